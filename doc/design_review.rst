@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. Each finding below is a case
+that they worked through and showed to fail, with the fix that the plan took
+and the test or run that covers it. A second reading of the plan, also done
+before any run, added the cases R2-1 to R2-5. DR-15 was found while the
+microarchitecture was written and got the same treatment. No requirement was
+eased by any fix.
+
+The "Covered by" column names the bench run (``+test=NAME``), the assertion in
+the RTL, or the script that exercises the case. A row whose cover has not run
+yet says so, and the sign-off pending list carries it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - All eight slices offer a candidate in one cycle. With arbitration after
+       the slice ports, the last one reaches ``desc_data`` 12 cycles later,
+       against the 5-cycle limit.
+     - Serious
+     - The selector counts queued candidates and grants before the port. A
+       slice drives a candidate only when granted, so the path from its port
+       is a fixed 5-stage pipeline.
+     - Assertion in the selector on every descriptor; ``+test=workload`` and
+       ``+test=many_slices`` keep every slice busy.
+   * - DR-2
+     - Two ACKs of one connection two cycles apart. The second misses the
+       pending entry, waits for the first update's write and reaches its
+       calendar bit late. The first plan also had an even read-to-write
+       distance.
+     - Serious
+     - A newer ACK merges into the in-flight update up to its merge stage, two
+       cycles after the read. Read to write is 9 cycles. An event that has
+       waited 4 cycles goes ahead of scan hits. Budget 1+1+6+9+3 with 4 spare.
+     - Assertion in update control (insertion within 20 cycles of the slice
+       port); the ``back_to_back`` case.
+   * - DR-3
+     - A closed receive window costs a scan hit and an empty grant on every
+       pacing interval, and out-of-order rewinds lose bytes.
+     - Serious
+     - The slice limits ``len`` to the window and offers no empty candidate. A
+       connection without room leaves the calendar until an update makes it
+       eligible. A rewind applies only if ``snd_nxt`` still equals ``seq +
+       len``, and the outstanding bit stays set until it is written.
+     - ``zero_window`` and ``window_shrink`` cases; the bench scoreboard checks
+       exactly-once issue in every run.
+   * - DR-4
+     - Three duplicate ACKs merge into one pending entry, the byte sum is zero
+       and fast retransmit never fires.
+     - Serious
+     - The merge keeps a saturating duplicate count that the window arithmetic
+       applies.
+     - ``dup_acks`` case.
+   * - DR-5
+     - Connections 0 to 39 stay due and connection 300 is due. A find-first
+       from bit 0 never reaches 300.
+     - Serious
+     - The find-first starts past the last connection served and keeps its
+       pointer across slot changes.
+     - Bench starvation run; calendar unit bench.
+   * - DR-6
+     - The host opens connections 0 to 99, all in one slice, and the block
+       takes one event every two cycles.
+     - Minor
+     - The slice is chosen by ID bits 2:0.
+     - ``consecutive_ids`` case and ``+test=workload``.
+   * - DR-7
+     - ``desc_ready`` taken into a flop repeats or drops a descriptor. The same
+       holds for ``s_axil_bready`` and ``s_axil_rready``.
+     - Serious
+     - These ready inputs drive the load enables of their output registers
+       through one gate.
+     - ``+test=ready_toggle``; sign-off timing of the ready paths.
+   * - DR-8
+     - Twelve insertions of a slot into one calendar macro need 24 accesses
+       and the prefetch, and multi-revolution gaps cost two updates per send.
+     - Serious
+     - Held-connection register per word and a lap count per connection in
+       flops. R2-3 later showed the access count still short, see there.
+     - ``+test=hot_slice`` (figure ``slice_updates_per_cycle``); calendar unit
+       bench worst slot.
+   * - DR-9
+     - A core reset in mid-traffic leaves stale calendar bits and control
+       blocks, and after power-up the prefetch reads unknown words.
+     - Serious
+     - The core reset marks every calendar word empty and sweeps every
+       control block to closed in 256 cycles. No credit or ready rises until
+       the sweep ends.
+     - ``+test=reset_core``; gate-level runs from random starts (sign-off).
+   * - DR-10
+     - A one-cycle core event counted on ``ctl_clk`` is missed on alternate
+       edges.
+     - Minor
+     - Status counters count in ``core_clk`` flops and are read as timed
+       synchronous paths.
+     - The bench compares every counter with its own count.
+   * - DR-11
+     - With six slices, 12 slice chains feed 16 scan ports and the balance
+       fails.
+     - Minor
+     - There are ``2 * NUM_SLICES`` scan ports.
+     - Scan shift simulation and the floorplan check script (chain lengths).
+   * - DR-12
+     - At six slices, events and sends need all of a slice's update capacity.
+     - Serious
+     - The demand is derived for six and eight slices. The first synthesis
+       decides the count with this in view.
+     - Trial synthesis cell count, then ``+test=workload`` at the chosen count.
+   * - DR-13
+     - A slice sized at 52% from synthesis ends at 55 to 58% after routing.
+     - Serious
+     - Utilization is measured on the routed database and the outline is
+       sized from the routed estimate, about 140 x 182 um.
+     - Floorplan check script on the placed slice; the routed figure comes
+       with the first full pass.
+   * - DR-14
+     - The clock trunk to the northeast slice is about 790 um and passes the
+       595 ps insertion cap with the slice tree and derates.
+     - Serious
+     - Double-width M6 and M7 trunk with repeaters about every 150 um.
+       Budgets 310 ps to the slice pin and 230 ps inside.
+     - Insertion and skew script on flat timing of the first full pass (not
+       run yet).
+   * - DR-15
+     - With two credits per slice and about eight cycles from the spine
+       arbiter to the intake and back, a slice takes at most 0.25 events per
+       cycle. Two events per cycle over eight slices need exactly 0.25, so any
+       unevenness stops the ACK ports.
+     - Serious
+     - Four credits and a four-entry pending table. The DR-2 budget still
+       holds because an event that has waited 4 cycles issues first.
+     - ``+test=workload`` (figure ``events_per_cycle``); the DR-2 assertion.
+   * - R2-1
+     - A candidate queued in a slice keeps its old window edge when an ACK
+       shrinks the window, and the top has no store of edges, so bytes are
+       sent beyond the peer's window.
+     - Serious
+     - Each ACK entering a slice replaces the edge of queued candidates of its
+       connection. Candidates in the top compare with the ACKs on the input
+       lanes and in their slice's distributor queue. The interface states the
+       8-cycle rule.
+     - ``window_shrink`` case; the bench scoreboard's edge rule in every run.
+   * - R2-2
+     - A connection due two revolutions ahead is found by the scan, its lap
+       count lowered, and nothing writes its bit back, so it is lost or sent
+       48 cycles later.
+     - Serious
+     - At the slot change, bits with laps left are decremented and written
+       back to their own slot's word. Only due bits carry forward.
+     - Calendar unit bench (multi-revolution insertions); bench run with RTT
+       samples and long pacing gaps.
+   * - R2-3
+     - Twelve insertions into twelve non-empty words of one macro whose held
+       registers are full need 24 accesses, plus the prefetch, in 24 cycles.
+     - Serious
+     - An 8-entry insertion buffer per macro, ORed into the prefetch and
+       drained in free cycles. A nearly full buffer stops update issue, so
+       nothing is lost.
+     - Calendar unit bench worst-slot burst; assertion on macro access
+       conflicts.
+   * - R2-4
+     - A short completion rewinds ``snd_nxt`` after an ACK update that found
+       no room, and nothing reinserts the connection, which then hangs.
+     - Serious
+     - Every update type, the rewind included, checks eligibility after its
+       changes and inserts the connection.
+     - ``rewind_reinsert`` case; the bench's time bound on sending all data.
+   * - R2-5
+     - An insertion for the next slot lands after the slot change and goes to
+       a word that was already read, so it is served a revolution late.
+     - Serious
+     - The landing compares the target with the current slot again. A target
+       that is current or past sets the bit in the current-slot flops.
+     - Calendar unit bench (insertions in the last cycles of a slot); bench
+       lateness bound.

@@ -1,0 +1,517 @@
+SHUFFLE-TXS microarchitecture
+=============================
+
+This guide gives the units of the slice and the top, their interfaces and the
+exact arithmetic. Port names and widths here are binding for the RTL. The
+external behaviour is in the interface guide, and the plan, floorplan and
+clocking are in the specification.
+
+Conventions
+-----------
+
+* Every flop is clocked by ``core_clk`` (the AXI4-Lite registers by
+  ``ctl_clk``) and has a synchronous reset or none.
+* ``now`` is a 32-bit cycle counter that each slice and the top keep. All of
+  them are cleared by the same core reset cycle, so they agree.
+* The current slot is ``now / 24`` (a slot counter ``slot_now``, 16 bits, with
+  a 5-bit cycle-in-slot counter), and the calendar index is
+  ``slot_now[5:0]``.
+* Serial-number compare: ``a`` is after ``b`` when ``a != b`` and
+  ``(a - b) mod 2^32 < 2^31``. "Not before" means after or equal.
+* Windows (``cwnd``, ``ssthresh``, ``w_max``) are unsigned counts of 64-byte
+  units. ``MSS`` in units is ``mss_u = ceil(MSS / 64)``.
+
+Internal event (spine lane)
+---------------------------
+
+97 bits: bit 96 is 1 for a doorbell and 0 for an ACK, bits 95:0 are the ACK
+word as received, or the doorbell word zero-extended. The slice field
+(``conn[2:0]``, bits 2:0) is kept.
+
+Candidate (slice to top)
+------------------------
+
+92 bits: ``conn[11:0]`` in 11:0, ``len[15:0]`` in 27:12, ``seq[31:0]`` in
+59:28, ``edge[31:0]`` in 91:60.
+
+Completion (top to slice)
+-------------------------
+
+74 bits:
+
+==========  ==============  ==========================================
+Bits        Field           Meaning
+==========  ==============  ==========================================
+8:0         ``conn``        Connection in the slice
+9           ``short``       1 when ``issued < len``
+25:10       ``issued``      Bytes issued
+41:26       ``len``         The candidate's ``len``
+73:42       ``end``         ``seq + len`` of the candidate
+==========  ==============  ==========================================
+
+The rewind target is ``end - len + issued``.
+
+Slice ports (``txs_slice``)
+---------------------------
+
+=====================  =====  ======  ==============================================
+Port                   Dir    Width   Description
+=====================  =====  ======  ==============================================
+``core_clk``           in     1
+``core_rst_n``         in     1       Pipelined reset from the top
+``slice_index``        in     3       Tied at the top; events whose ``conn[2:0]``
+                                      equals it are taken
+``lane0_valid``        in     1       Spine lane 0
+``lane0_event``        in     97
+``lane1_valid``        in     1       Spine lane 1
+``lane1_event``        in     97
+``credit``             out    2       Each bit returns one credit this cycle
+``cand_push``          out    1       A candidate entered the candidate queue
+``cand_grant``         in     1       Drive the oldest candidate next cycle
+``cand_valid``         out    1       Registered, one cycle after ``cand_grant``
+``cand_data``          out    92      Registered, zero when ``cand_valid`` is 0
+``cmpl_valid``         in     1       Completion from the top
+``cmpl_data``          in     74
+``cfg``                in     110     Configuration, see below
+``update_pulse``       out    1       A control-block update issued this cycle
+``scan_en``            in     1       Test enable of the clock gates
+``scan_in``            in     2       Chain inputs (stitched in layout)
+``scan_out``           out    2       Chain outputs, low in RTL
+=====================  =====  ======  ==============================================
+
+Every output is a flop. The top registers every input at the slice port.
+After reset the slice returns its four credits, two on each of two cycles,
+once its sweep has ended, and it returns one credit for each event that leaves
+its intake buffer after that.
+
+Configuration bus ``cfg`` (110 bits):
+
+=========  =============  =====
+Bits       Field          Width
+=========  =============  =====
+13:0       ``mss``        14
+29:14      ``init_cwnd``  16
+45:30      ``cubic_c``    16
+53:46      ``beta``       8
+69:54      ``cubic_kf``   16
+77:70      ``gain``       8
+93:78      ``burst``      16
+109:94     ``mss_u2``     16, ``2 * mss_u``, computed in the top
+=========  =============  =====
+
+Control block
+-------------
+
+Each connection has 256 bits, word 0 in CB0 (CB2 for connections 256 to 511)
+and word 1 in CB1 (CB3). Both words of a connection are read in the same
+cycle and written in the same cycle.
+
+Word 0:
+
+=======  ============  ==============================================
+Bits     Field         Meaning
+=======  ============  ==============================================
+31:0     ``snd_una``   Oldest unacknowledged byte
+63:32    ``snd_nxt``   Next byte to send
+95:64    ``data_end``  One past the last queued byte
+127:96   ``edge``      Peer's window edge
+=======  ============  ==============================================
+
+Word 1:
+
+=======  ============  ==============================================
+Bits     Field         Meaning
+=======  ============  ==============================================
+1:0      ``state``     0 closed, 1 open, 2 recovery
+3:2      ``dupacks``   Duplicate ACKs seen, saturating at 3
+19:4     ``cwnd``      Units of 64 bytes
+35:20    ``ssthresh``  Units of 64 bytes, 0xFFFF after open
+51:36    ``w_max``     Units of 64 bytes
+63:52    ``epoch``     Epoch start, ``now[21:10]``; 0 with no epoch
+75:64    ``k``         CUBIC K, units of 1,024 cycles
+87:76    ``srtt``      Units of 8 cycles, 0 with no sample
+103:88   ``next_send`` Slot number of the next send, 16 bits
+127:104  ``recover``   Low 24 bits of the recovery point
+=======  ============  ==============================================
+
+The closed state is all zeros.
+
+Arithmetic
+----------
+
+All of this runs in the window and pacing units of the update pipeline, on the
+fields read from the control block and the (merged) event.
+
+ACK update
+~~~~~~~~~~
+
+Let ``a`` be the merged ACK: ``ack``, ``acked`` (24 bits, saturating sum),
+``dups`` (number of merged ACKs with ``dup`` set, saturating at 3), ``rto``
+(OR), the newest ``rwnd`` and the newest non-zero ``rtt``. ``acked_u`` is
+``acked / 64`` rounded down, limited to 0xFFFF. On a closed connection an ACK
+changes nothing.
+
+1. Window edge: if ``a.ack`` is not before ``snd_una``, ``edge = a.ack + 256 *
+   a.rwnd``.
+2. Sequence: if ``a.ack`` is after ``snd_una`` and not after ``snd_nxt``,
+   ``snd_una = a.ack`` and ``dupacks = 0``. If ``a.ack`` is after ``snd_nxt``
+   (it acknowledges bytes sent before a rewind), ``snd_una = snd_nxt = a.ack``.
+3. Duplicates: otherwise ``dupacks = min(3, dupacks + a.dups)``.
+4. RTT: with ``a.rtt`` non-zero, ``sample = 8 * a.rtt`` (units of 8 cycles);
+   ``srtt = sample`` if ``srtt`` is 0, else ``srtt = srtt - srtt / 8 + sample /
+   8`` (divisions round down, 12-bit result, saturating).
+5. Loss, when ``a.rto`` is set or ``dupacks`` reaches 3 in this update while
+   the state is open: ``w_max = cwnd``, ``ssthresh = max(cwnd * beta / 256,
+   mss_u2)``, ``cwnd = ssthresh``, ``epoch = max(now[21:10], 1)``, ``k`` as
+   below, ``recover = snd_nxt[23:0]``, ``snd_nxt = snd_una``, ``dupacks = 0``,
+   ``state = recovery``. The loss step replaces steps 6 and 7.
+6. Recovery exit: in recovery, if ``snd_una[23:0] - recover`` (24-bit) is
+   below 2^23, the state returns to open. Growth (step 7) is skipped in the
+   update that ends recovery and in recovery.
+7. Growth, open state only: in slow start (``cwnd < ssthresh``) ``cwnd = cwnd +
+   min(acked_u, mss_u2)``. In congestion avoidance ``cwnd = min(max(cwnd,
+   target), cwnd + acked_u)``. ``cwnd`` saturates at 0xFFFF.
+
+CUBIC target
+~~~~~~~~~~~~
+
+With no epoch (``epoch`` 0) the target is ``cwnd``. Otherwise ``t =
+(now[21:10] - epoch) mod 4096``, ``d = t - k`` as a signed 13-bit value, and
+
+``target = w_max + ((cubic_c * d^3) >>> 32)``
+
+with ``d^3`` a signed 37-bit product and ``cubic_c * d^3`` a signed 53-bit
+product, shifted arithmetically, and the result limited to 0 to 0xFFFF. The
+multiply is pipelined so that no stage holds more than one 16 x 16 partial
+product tree.
+
+CUBIC K
+~~~~~~~
+
+``x = (w_max - cwnd_new) * cubic_kf``, a 32-bit product of the 16-bit drop and
+the factor. ``k = icbrt(x)``, the integer cube root rounded down, by this
+fixed procedure: if ``x`` is 0, ``k`` is 0. Otherwise let ``p`` be the
+position of the leading one (0 to 31), ``e = p / 3`` and ``r = p mod 3``, and
+take the 6 bits below the leading one as ``m`` (zero-filled where ``p < 6``).
+``k = (ROOT[r][m] << e) >> 8``, limited to 4095, where ``ROOT[r][m] =
+floor(256 * ((64 + m) / 64 * 2^r) ^ (1/3))``, a table of 3 x 64 entries of 9
+bits. The table is generated by a script that the RTL and the reference model
+share.
+
+Pacing
+~~~~~~
+
+After a scan hit issues ``len`` bytes: if ``srtt`` is 0, ``gap = 0``.
+Otherwise
+
+``gap = 2 * len * srtt / (cwnd * gain)`` cycles, computed as follows. ``q = len * srtt`` (a 28-bit product of 16 and 12 bits).
+Let ``c = cwnd * gain`` (a 24-bit product; with ``cwnd`` 0 take 1). Let ``p``
+be the leading-one position of ``c`` and ``m`` its 6 bits below the leading one
+(zero-filled). ``RECIP[m] = floor(2^12 / (1 + m / 64))``, 64 entries of 13
+bits. Then
+
+``gap_cycles = (q * RECIP[m]) >> (p + 11)``
+
+in cycles (``srtt`` counts 8 cycles, ``cwnd`` 64 bytes and ``gain`` 1/16,
+which leaves a factor of 2), and
+``gap_slots = ceil(gap_cycles / 24)``, limited to 1,023. The next send slot
+is ``next_send = max(next_send, slot_now) + gap_slots`` in 16-bit slot
+arithmetic (with "max" as a serial compare on 16 bits).
+
+Scan hit
+~~~~~~~~
+
+If ``next_send`` is after ``slot_now`` (a saturated lap count), nothing is
+sent and the connection is inserted again. Otherwise
+``room = min(snd_una + 64 * cwnd, edge, data_end) - snd_nxt`` using serial
+compares for the minimum; room is 0 when the minimum is not after
+``snd_nxt``. ``len = min(room, burst)`` limited to 16 bits. With ``len`` 0 or
+the state closed, nothing is sent. Otherwise a candidate ``{conn, len,
+snd_nxt, edge}`` is queued, ``snd_nxt += len``, the outstanding bit is set, and
+``next_send`` is advanced as above.
+
+Eligibility and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After every update the connection is eligible when its state is not closed and
+its room is above zero. An eligible connection that is not in the calendar is
+inserted at ``next_send`` (or the current slot when ``next_send`` is not after
+``slot_now``). A scan hit that leaves the connection eligible reinserts it. A
+connection that is not eligible after its update is left out of the calendar.
+Every update type (ACK, doorbell, scan hit and rewind) applies this rule.
+
+Rewind
+~~~~~~
+
+A short completion becomes a rewind update: if ``snd_nxt == end``, ``snd_nxt =
+end - len + issued``. The outstanding bit is cleared when the rewind's
+control-block write is done. A full completion clears the outstanding bit at
+once and makes no update.
+
+Slice units
+-----------
+
+Intake (``txs_intake``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Takes the two lanes. An event enters when its valid is set and ``conn[2:0]``
+equals ``slice_index``. Two events may enter in one cycle, lane 0 first. The
+intake holds at most four events (the credits). Each event either merges at
+once or takes a pending entry:
+
+* An ACK merges into the in-flight ACK update of its connection while that
+  update has not passed the merge stage (see below).
+* Otherwise an ACK merges into a pending ACK entry of the same connection, and
+  a doorbell ``append`` merges into a pending ``append`` of the same
+  connection (newer data end kept). Other doorbells do not merge.
+* Otherwise it takes a free pending entry.
+
+A credit is returned for each event in the cycle after it merges, or in the
+cycle after its pending entry issues. The pending table has 4 entries, each
+with its age in cycles. Four credits cover the round trip of about eight
+cycles from the spine arbiter to the intake and back, so a slice can take
+0.5 events per cycle, twice its share at two events per cycle over eight
+slices. Each arriving ACK is also passed to the candidate
+queue, which updates the edge of any queued candidate of that connection.
+
+Update control (``txs_update_ctl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Issues at most one update every two cycles, on even cycles of ``now``. The
+sources, in priority order:
+
+1. a rewind from the rewind queue,
+2. a pending event that has waited 4 cycles or more,
+3. a scan hit, if the last three issues were not scan hits,
+4. the oldest pending event,
+5. a scan hit.
+
+An event or rewind whose connection has an update in flight (issued and not
+yet written) is not issued; events of one connection issue in arrival order.
+A scan hit is issued only while fewer than 16 candidates of the slice are
+outstanding (queued, or granted and not completed); otherwise it stays
+waiting in the scan unit.
+
+The update pipeline, with R the cycle of the CB read (the issue cycle):
+
+========  ====================================================================
+Cycle     Work
+========  ====================================================================
+R         CB read of both words of the bank
+R+1       Read data registered
+R+2       Merge stage: a newer ACK merges into the update's event fields
+R+3..R+7  Window arithmetic, CUBIC and pacing (5 stages)
+R+8       Result registered, eligibility and insertion request
+R+9       CB write of both words
+========  ====================================================================
+
+Reads fall on even cycles and writes on odd cycles. Bank 0 and bank 1 are
+separate macros but only one update is issued per two cycles, so one port
+serves each.
+
+Calendar (``txs_calendar``) and slot scan (``txs_slot_scan``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wheel has 64 slots of 24 cycles. Each slot has one 256-bit word in CAL0
+(connections 0 to 255) and one in CAL1 (256 to 511). The calendar keeps:
+
+* ``cur``: 512 flops, the bits of the current slot,
+* ``nxt``: 512 flops, the bits of the next slot, filled by a prefetch read,
+* ``lap``: a 4-bit lap count per connection (2,048 flops),
+* ``sched``: one bit per connection, set while it is in the calendar,
+* per word (64 slots x 2 macros) a held-connection register of 8 bits and a
+  valid bit, and an empty bit,
+* per macro an insertion buffer of 8 entries.
+
+An insertion request carries ``conn`` (9 bits) and ``next_send`` (16 bits).
+When it lands, with ``diff = next_send - slot_now`` in 16-bit arithmetic taken
+as signed:
+
+* If ``diff`` is 0 or less, the bit is set in ``cur`` with lap 0.
+* Otherwise the target slot is ``next_send[5:0]`` and ``laps = min(15,
+  diff / 64)``. A target equal to the current slot sets the bit in ``cur``, and
+  one equal to the next slot sets it in ``nxt``, each with ``laps``.
+* Otherwise the connection goes to its word: into an empty held register at no
+  access cost, else through the insertion buffer, which does a read and a
+  write of the word (a single blind write when the word is empty) and folds
+  the held register in too.
+
+``lap`` and ``sched`` are set when the request lands.
+
+Each macro does one access per cycle. In every slot it spends one read on
+the prefetch of the next slot's word and one write on the write-back of the
+current slot's word, and the rest on the insertion buffer. The prefetch ORs
+in the word's held register and any buffered insertion for that word, and
+marks the word empty.
+
+At the slot change, ``nxt`` becomes ``cur``, and of the old ``cur``:
+
+* bits with a lap count above 0 are decremented and written back to their
+  slot's word (with its held register), because they are due in a later
+  revolution;
+* bits with lap 0 that were not served are ORed into the new ``cur``, so a
+  late connection is served late and never lost.
+
+The slot scan looks for set bits of ``cur`` with lap 0 whose connection has no
+outstanding candidate. It starts just past the last connection that it
+served and keeps that pointer across slot changes, and it finds one hit every
+two cycles. A hit clears the bit in ``cur`` and ``sched`` and goes to update
+control. A connection whose candidate is outstanding is skipped and, being
+unserved, is carried into the next slot.
+
+An insertion buffer that is full stops update control from issuing, which
+happens only in the worst slot and loses nothing.
+
+Candidate queue (``txs_cand_queue``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A FIFO of 8 candidates. ``cand_push`` pulses when a candidate enters. On
+``cand_grant`` the oldest is driven on ``cand_data`` in the next cycle and
+leaves. Each ACK that enters the intake replaces the edge of every queued
+candidate of its connection (step 1 of the ACK update). The queue keeps the
+outstanding bit of each connection and the outstanding count. A rewind queue
+of 16 entries holds short completions until update control issues them.
+
+Top units
+---------
+
+Distributor (``txs_distributor``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers ``ack0``, ``ack1`` and ``db`` at the pins. The ready outputs are
+registered and fall when the queues cannot take two more events. Input lane 0
+takes ``ack0``, input lane 1 takes ``ack1``, and a doorbell takes an idle
+lane (lane 1 first) or wins a lane in round-robin turn with its ACK stream.
+Each input lane writes the queue of the event's slice. Each slice has an
+8-entry queue that takes two writes a cycle. Each cycle the spine arbiter
+takes up to two queue heads of slices with credit, round-robin, and drives
+them on the two spine lanes, which are registered twice on the way along the
+central channel. It keeps a credit counter of 0 to 4 for each slice, starting at 0 after
+reset. The two lanes in one cycle go to two different slices.
+
+Selector (``txs_selector``) and window gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counts the queued candidates of each slice from ``cand_push`` and grants one
+slice with a queued candidate per cycle by weighted round-robin. The grant
+pipeline is:
+
+========  ====================================================================
+Cycle     Work
+========  ====================================================================
+G         Grant registered at the slice port
+G+1       Slice drives ``cand_data`` (the slice port, cycle 0 of the budget)
+G+2       Strip pipeline register
+G+3       Selector register (OR of the eight strips)
+G+4       Window gate register
+G+5       Output register (``desc_data``), cycle 4 of the budget
+========  ====================================================================
+
+The window gate takes the newest edge of the candidate's connection from the
+ACKs that entered the distributor queues and the spine lanes after the
+candidate left its control block: each candidate in the strip, selector and
+gate stages compares its connection with the input lanes each cycle, and at
+the strip stage with every entry of its slice's distributor queue. It then
+cuts ``len`` to the room, returns a completion to the slice (short when cut),
+and drops the candidate when no room is left. The output skid buffer holds 8
+descriptors; grants stop while its free entries are fewer than the candidates
+in flight plus one.
+
+Registers (``txs_axil_regs``) and configuration copy (``txs_cfg_copy``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave and the registers of the interface guide, on ``ctl_clk``.
+A commit raises a toggle that the core side samples (a timed synchronous
+path) and then copies the register values into its own flops, which are
+pipelined to the slices through two register stages. The status counters are
+core flops that the AXI side reads as timed synchronous paths.
+
+Reset distribution (``txs_reset_pipe``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset is registered at its pin and pipelined through two more stages,
+one copy per slice for ``core_rst_n``.
+
+Interfaces inside the slice
+---------------------------
+
+These two units are built apart from the rest of the slice, so their ports are
+fixed here.
+
+Window arithmetic (``txs_cc_window``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It covers cycles R+3 to R+7 of the update pipeline and instantiates
+``txs_cubic`` and ``txs_pacing``. Its latency is exactly 5 cycles from
+``in_valid`` to ``out_valid``, with no stall, and it takes a new input in any
+cycle. ``in_now`` and ``in_slot_now`` are sampled with the input and used for
+the whole update.
+
+==================  =====  =====  ================================================
+Port                Dir    Width  Description
+==================  =====  =====  ================================================
+``core_clk``        in     1
+``core_rst_n``      in     1      Resets the valid pipeline only
+``in_valid``        in     1
+``in_kind``         in     2      0 ACK, 1 doorbell, 2 scan hit, 3 rewind
+``in_conn``         in     9
+``in_word0``        in     128    Control block word 0 as read
+``in_word1``        in     128    Control block word 1 as read
+``in_event``        in     96     Event fields, below
+``in_now``          in     32
+``in_slot_now``     in     16
+``cfg``             in     110
+``out_valid``       out    1
+``out_kind``        out    2
+``out_conn``        out    9
+``out_word0``       out    128    Word 0 to write
+``out_word1``       out    128    Word 1 to write
+``out_cand_valid``  out    1      A scan hit sends
+``out_cand``        out    80     ``{edge, seq, len}``: edge 79:48, seq 47:16,
+                                  len 15:0
+``out_eligible``    out    1      Eligible after the update
+==================  =====  =====  ================================================
+
+``in_event`` layout:
+
+==========  ==========================================================
+Kind        Fields
+==========  ==========================================================
+ACK         ``ack`` 31:0, ``acked`` 55:32, ``dups`` 57:56, ``rto`` 58,
+            ``rwnd`` 74:59, ``rtt`` 82:75
+Doorbell    ``op`` 3:0, ``value`` 35:4, ``rwnd`` 51:36
+Rewind      ``issued`` 15:0, ``len`` 31:16, ``end`` 63:32
+Scan hit    unused
+==========  ==========================================================
+
+Update control inserts the connection when ``out_eligible`` is 1 and its
+``sched`` bit is 0, with ``next_send`` from ``out_word1``.
+
+Calendar (``txs_calendar``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It instantiates ``txs_slot_scan`` and two ``txs_cal_ram``.
+
+===================  =====  =====  ===============================================
+Port                 Dir    Width  Description
+===================  =====  =====  ===============================================
+``core_clk``         in     1
+``core_rst_n``       in     1      Clears the flops and marks every word empty
+``scan_en``          in     1      Test enable of the clock gates
+``slot_now``         in     16     Current slot
+``slot_cycle``       in     5      Cycle in the slot, 0 to 23; 0 is the first
+``ins_valid``        in     1      Insertion request, registered inside
+``ins_conn``         in     9
+``ins_next_send``    in     16
+``ins_stall``        out    1      Fewer than 6 free entries in an insertion
+                                   buffer: update control issues nothing
+``sched``            out    512    Connection is in the calendar
+``outstanding``      in     512    Connections that the scan skips
+``hit_valid``        out    1      A scan hit waits; held until taken
+``hit_conn``         out    9
+``hit_take``         in     1      Update control takes the hit this cycle
+===================  =====  =====  ===============================================
+
+``sched`` is set in the cycle after an insertion request and cleared in the
+cycle after ``hit_take``. ``hit_valid`` falls in the cycle after
+``hit_take``, and the next hit comes no sooner than one cycle later.

@@ -1,0 +1,321 @@
+SHUFFLE-TXS specification
+=========================
+
+SHUFFLE-TXS schedules transmission for an 800GbE TCP offload NIC. It takes
+acknowledgement events from the RX TCP engine and doorbells from the host
+queue manager on its west edge, keeps the congestion state of every
+connection, decides when each connection may send, and issues one send
+descriptor per cycle to the segment builder on its east edge. It is built in
+ASAP7 and runs at 937.5 MHz, 1.2 times the 781.25 MHz datapath clock of the
+800GbE MAC.
+
+The block is eight copies of one hardened partition, the slice, under a top
+level that holds the event distributor, the send selector and the registers.
+Each slice keeps 512 connections, so the block keeps 4,096. What is seen at
+the ports and registers is in the interface guide, and the units, their
+ports and the exact arithmetic are in the microarchitecture guide.
+
+Levels, names and modes
+-----------------------
+
+===========================  ==================================================
+Item                         Name
+===========================  ==================================================
+Top level                    ``shuffle_txs``
+Hardened partition           ``txs_slice``, instances ``u_slice_0`` to
+                             ``u_slice_7``
+Sizing parameter             ``NUM_SLICES`` in ``shuffle_txs``, 6 to 8, set to 8
+Clocks                       ``core_clk`` 1.066667 ns, ``ctl_clk`` 2.133333 ns,
+                             ``scan_clk`` 10 ns
+Resets                       ``core_rst_n``, ``ctl_rst_n``, active low,
+                             synchronous to their own clock
+Rev A modes                  ``func``, ``shift``
+Rev B modes                  ``func_revb``, ``shift_revb``
+===========================  ==================================================
+
+``ctl_clk`` is divided from ``core_clk`` outside the block and enters on its
+own port. It rises with every other rising edge of ``core_clk``, so the
+constraints create both clocks on their ports with waveforms that start at
+zero and time them together as one synchronous family. In ``shift`` the
+tester drives ``scan_clk`` on both clock ports. Rev B keeps every name and
+adds its own modes, so that its tighter port budgets bind ahead of rev A's.
+
+Every flop has a synchronous reset or none, because the ASAP7 scan flops have
+no asynchronous reset.
+
+Data flow
+---------
+
+An ACK or doorbell is registered at its pin and steered onto one of two input
+lanes of the distributor. Lane 0 serves ``ack0`` and lane 1 serves ``ack1``. A
+doorbell takes a lane that its ACK stream leaves idle and wins a lane in
+round-robin turn when both wait, so the block accepts two events per cycle in
+any mix. Each lane writes the event into an 8-entry queue of the event's
+slice, chosen by connection ID bits 2:0 so that consecutive IDs spread over
+the slices.
+
+A spine arbiter takes up to two queue heads per cycle, of slices that hold a
+credit, and drives them on two lanes that run along the central channel past
+every slice. Each slice takes the events that carry its index. A slice grants
+four credits, which cover the round trip from the arbiter to its intake and
+back, so bursts wait at the top, before the slice port.
+
+Inside the slice, an event merges with a pending event of its connection or
+with that connection's update in flight, or waits in a 4-entry pending table.
+Update control issues one control-block update every two cycles. An update
+reads the connection's 256-bit control block, applies the window arithmetic
+(NewReno with byte counting, fast recovery, CUBIC in congestion avoidance,
+loss response and smoothed RTT), works out the pacing, and writes the block
+back nine cycles after the read. The distance is odd, so reads fall on even
+cycles and writes on odd ones and one single-port bank serves one update
+every two cycles. An update that leaves the connection able to send inserts it
+into the calendar at its next-send slot.
+
+The calendar is a wheel of 64 slots of 24 cycles, one revolution every 1,536
+cycles. The slot scan finds a due connection every two cycles, rotating so
+that no connection starves, and turns it into a scan-hit update. That update
+reads the control block, sends ``min(cwnd room, receive-window room, data
+available, burst limit)`` bytes as a candidate into the slice's candidate
+queue, advances ``snd_nxt`` and reinserts the connection at its next-send
+slot.
+
+The send selector in the top counts the candidates queued in each slice and
+grants one slice per cycle by weighted round-robin. A slice drives a candidate
+only when granted, so each candidate already owns its output cycle and
+reaches ``desc_data`` five cycles after it leaves the slice port. On the way
+the window gate checks it once more against the newest window edge seen for
+its connection, cuts or drops it, and returns a completion to the slice. A
+short completion rewinds ``snd_nxt`` if nothing has moved it since.
+
+Pending events have priority at issue, and scan hits take the free issue
+slots with at least one in four kept for them, so sending never starves. An
+event that has waited four cycles goes ahead of scan hits. At eight slices
+the demand on one slice is 0.25 event updates and 0.125 scan hits per cycle,
+75% of its 0.5 updates per cycle. At six slices it would be 0.33 and 0.17,
+all of the capacity, and the throughput goals would then rest on ACK merging
+alone. The block is therefore built with eight slices.
+
+Slice units
+-----------
+
+=====================  ==========================================================
+Module                 Job
+=====================  ==========================================================
+``txs_intake``         Two-lane intake, credit return, pending table and merge
+``txs_update_ctl``     Issue priority, blocking of a second update of a
+                       connection in flight, CB read and write, reset sweep
+``txs_cc_window``      Window arithmetic, instantiates ``txs_cubic`` and
+                       ``txs_pacing``
+``txs_cubic``          CUBIC target ``C (t - K)^3 + W_max`` and K
+``txs_pacing``         Pacing gap and next-send slot
+``txs_calendar``       Next-slot prefetch, insertion, held connections,
+                       insertion buffers, write-back of bits with laps left
+``txs_slot_scan``      Rotating find-first over 512 bits, one hit every two
+                       cycles
+``txs_cand_queue``     Candidate FIFO, outstanding bits, completions and rewinds
+``txs_cb_ram``         Wrapper of one ``fakeram_256x128``
+``txs_cal_ram``        Wrapper of one ``fakeram7_64x256``
+``txs_clock_gate``     Wrapper of the kit's clock-gating cell
+=====================  ==========================================================
+
+Top units
+---------
+
+=====================  ==========================================================
+Module                 Job
+=====================  ==========================================================
+``txs_distributor``    Pin registers, input lanes, per-slice queues, spine
+                       arbiter, credits
+``txs_selector``       Candidate counts, weighted round-robin grant, strip and
+                       selector pipeline, window gate, skid buffer, completions
+``txs_axil_regs``      AXI4-Lite slave and registers on ``ctl_clk``
+``txs_cfg_copy``       Core copy of the configuration and its pipeline
+``txs_status``         Status counters in ``core_clk``
+``txs_reset_pipe``     Reset registers and per-slice reset pipelines
+=====================  ==========================================================
+
+Memories
+--------
+
+=====================  =====  ==============  =====================================
+Macro                  Count  Use             Organization
+=====================  =====  ==============  =====================================
+``fakeram_256x128``    4      Control blocks  CB0 and CB1 hold connections 0 to
+                                              255, CB2 and CB3 hold 256 to 511;
+                                              each connection has one word in
+                                              each of its pair
+``fakeram7_64x256``    2      Calendar wheel  Address is the slot; CAL0 holds
+                                              connections 0 to 255, CAL1 holds
+                                              256 to 511
+=====================  =====  ==============  =====================================
+
+Both macros are single port with no write mask, so setting one calendar bit
+costs a read and a write. Each calendar word therefore has a held-connection
+register (8 bits and a valid bit), and each macro has an 8-entry insertion
+buffer. The first insertion into a word fills its register at no access
+cost. Later ones go through the buffer, which reads the word, sets the bits
+of the buffered connection and of the register, and writes it back. The
+calendar reads the next slot one slot ahead, ORs in the held connections and
+any buffered ones, and keeps the 512 bits in flops. A word that has been read
+is marked empty, so its next write needs no read.
+
+Each slot costs each macro one prefetch read and one write-back of the bits
+that are due in a later revolution, which leaves 22 cycles of the slot for
+insertions. In the worst slot all twelve updates of the slot insert into
+twelve non-empty words of one macro, 24 accesses. The buffer takes the
+excess and drains it in the next slot, and a buffer that runs short of room
+stops update issue, so no insertion is ever lost.
+
+Both Liberty views are typical only, so their timing carries a 10% derate,
+and every figure that rests on them is an estimate.
+
+Latency budgets
+---------------
+
+==========================================  ======  =================================
+Path                                        Budget  Plan (cycles)
+==========================================  ======  =================================
+ACK at the slice port to its calendar bit   24      Port register 1, intake and merge
+                                                    1, wait for issue up to 6, CB
+                                                    read to write 9, insertion 3,
+                                                    spare 4
+Slice candidate to ``desc_data``            5       Slice output 1, strip 1,
+                                                    selector 1, window gate 1,
+                                                    output register 1
+ACK merge into the in-flight window         1       9-bit match and merge stage: a
+                                                    24-bit add, a compare and a
+                                                    forwarding select
+==========================================  ======  =================================
+
+The wait for issue is bounded because an event that has waited four cycles
+goes ahead of scan hits and one update issues every two cycles. The worst
+case is an ACK that misses the merge stage of its own connection's update and
+waits for its write, at most six cycles.
+
+Floorplan
+---------
+
+The slice outline is 1:1.3 (width to height) at 52% utilization, where
+utilization is standard cells (fill, decap and taps aside) plus macros over
+the core area, measured on the routed database. Cell area grows 8 to 24%
+from the scan netlist to routing, and each SRAM input needs hold buffers, so
+the outline is sized from the routed estimate. With about 24,000 cells, the
+six macros (4 x 16.72 x 84.0 um plus 2 x 33.25 x 46.8 um, 8,730 um2) and the
+calendar flops, the estimate is 4,550 um2 of cells, and the slice is about
+140 x 182 um. The first placement confirms it before the outline is frozen.
+
+Bank 0 (CB0, CB1) is stacked on the west edge, mirrored so that its pins face
+east. Bank 1 (CB2, CB3) is stacked on the east edge with its pins facing
+west. Stacked, each bank is 168 um high. The two calendar macros sit side by
+side in the middle near the outer edge, their pins facing each other across
+the scan logic, and the datapath fills the column between the banks.
+
+The block is a 5:3 rectangle with the slices in two rows of four and 12 um
+channels between them. The north row is placed R0 and the south row mirrored
+about the x axis, so that both rows present the same edges to the centre.
+Each slice has its event port and clock pin on its inner edge, facing the
+central channel, and its candidate and completion ports on its outer edge,
+facing a strip along the north or south edge of the block.
+
+==========================  ==========================================  ==============
+Region                      Contents                                    First size
+==========================  ==========================================  ==============
+Slice array                 8 slices and 12 um channels                 596 x 376 um
+North and south strips      Candidate buses, grants, completions,       20 um high
+                            pipeline registers
+West strip                  Distributor, input registers, queues        49 um wide
+East strip                  Selector, window gate, descriptor output    49 um wide
+Central channel             Event lanes, credits, configuration, clock  12 um
+                            trunk
+==========================  ==========================================  ==============
+
+The array is 4 x 140 + 3 x 12 = 596 um wide and 2 x 182 + 12 = 376 um high.
+With 20 um strips north and south and 49 um strips west and east the block is
+694 x 416 um, a ratio of 1.67, which is 5:3. Slices route on M1 to M6, so top
+routing over a slice uses M7 only, which runs north to south, and horizontal
+top routing lives in the channels and strips. The descriptor pins sit at the
+north end of the east edge and the descriptor output registers in the
+northeast corner of the east strip, so that rev B's pins on the north edge
+reach the same registers.
+
+Clocking
+--------
+
+``core_clk`` enters at the southwest corner. The top tree runs north in the
+west strip to the central channel, then as a balanced H-tree along the
+channel with one tap per slice column, each tap feeding the north and south
+slice of that column. Every slice clock pin sits about 790 um of wire from the
+root. Repeated wire costs about 47 to 51 ps per 100 um on M6 and M7 at the
+slow corner, so the trunk is double width on M6 and M7 with repeaters about
+every 150 um, and its buffers may be SLVT (they count toward the SLVT share).
+
+===================================  ======
+Budget (slow corner)                 ps
+===================================  ======
+Port to a slice clock pin            310
+Slice clock pin to its registers     230
+Sum with 5% late derate              567
+Insertion cap                        595
+Skew inside a slice                  40
+Skew between slice clock pins        20
+Skew between top and slice registers 40
+===================================  ======
+
+The top's own registers are clocked late on purpose to match the slices.
+``ctl_clk`` follows the same trunk to the south strip and is balanced to
+``core_clk`` at the registers that cross between them. Every clock gate is the
+kit's ICG behind ``txs_clock_gate``, with its test enable on ``scan_en``.
+
+Power
+-----
+
+Slices carry their own grid on M1 to M6 with supply pins on M6. The top builds
+M8 and M9 straps and drops to the slice pins through M7. The 2% static drop
+per rail is split as 0.5% inside a slice and 1.5% at the top, because the
+drops add. Each ``fakeram_256x128`` is taken at 3 mW and each
+``fakeram7_64x256`` at 2 mW. The top's drop is computed from feed points at
+the chip's bumps, assumed on a 50 um pitch for each rail.
+
+Test
+----
+
+Full scan covers every flop. Each slice has two chains, and the block has two
+scan ports per slice (``scan_in`` and ``scan_out`` are ``2 * NUM_SLICES``
+bits). Each block chain is one slice chain and a share of the top's own
+registers, balanced within 10%. ``shift`` holds ``scan_en`` at 1 and ``func``
+holds it at 0. The scan ports stand in the RTL with the outputs driven low,
+and the chains are stitched by location after the first global placement.
+
+Reset
+-----
+
+Each reset input is registered at its pin and pipelined to its domain, one
+copy per slice for ``core_rst_n``. While a domain is in reset, or its reset
+pipeline is still draining, every ready output of that domain is low.
+
+A reset of ``core_clk`` alone clears the core flops, reloads the core copy of
+the configuration from the registers and leaves the AXI registers as they
+are. The SRAMs keep their contents, so the calendar marks every word empty and
+each slice writes every control block to the closed state, 256 cycles for
+both banks in parallel. No slice returns a credit and no ready rises until
+that sweep is done.
+
+A reset of ``ctl_clk`` alone returns the registers to their defaults and holds
+the AXI ready outputs low. The core copy of the configuration is loaded only
+when software writes the commit register, so traffic keeps running on the
+configuration that it had.
+
+Rev B
+-----
+
+Rev B moves ``desc_*`` to the east half of the north edge and tightens the ACK
+input delay from 400 to 560 ps and the descriptor output delay from 420 to
+530 ps. The RTL, the latencies, the slice databases and the clock tree are
+frozen, so rev B is a script on the routed rev A top that adds, resizes or
+moves at most 1,500 top cells and no flops, with sink arrivals within 3 ps of
+rev A. It is proved equivalent to the unchanged RTL with scan held inactive,
+the method that "A Set of Formal Applications" (section "Gate-level
+applications") describes for late gate-level changes. Rev A is laid out for
+it: the ACK input registers sit at their pins, the east strip leaves room to
+the north edge for the moved descriptor route, and the north strip's east
+half keeps free tracks for it.

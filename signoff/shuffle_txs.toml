@@ -1,0 +1,48 @@
+include = "signoff/shuffle_txs.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/shuffle_txs/synth.v"
+def = "build/shuffle_txs/final.def"
+gds = "build/shuffle_txs/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shuffle_txs.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shuffle_txs.shift.sdc"]
+
+[[macro]]
+name = "txs_slice"
+lef = "build/txs_slice/views/txs_slice.lef"
+gds = "build/txs_slice/final.gds"
+lib = { slow = "build/txs_slice/views/txs_slice_slow.lib", fast = "build/txs_slice/views/txs_slice_fast.lib", typical = "build/txs_slice/views/txs_slice_typical.lib" }
+report = "build/signoff/txs_slice/report.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# Scan ports stand in the RTL with the outputs low; chains are stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot*", "s_axil_arprot*"]
+reason = "AXI4-Lite protection bits carry no meaning for these registers"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp*", "s_axil_rresp*"]
+reason = "every AXI4-Lite access gets an OKAY response"

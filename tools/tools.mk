@@ -1,0 +1,30 @@
+# Tool commands
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+CORES ?= 0-3
+PIN := taskset -c $(CORES)
+
+# Synthesize a level: $(1) level, $(2) RTL files, $(3) partitions kept as boxes
+define synthesize
+	mkdir -p $(BUILD)/$(1)/synth
+	DESIGN=$(1) SYNTH_DIR=$(BUILD)/$(1)/synth SYNTH_NETLIST=$(BUILD)/$(1)/synth.v RTL_FILES="$(2)" BLACKBOXES="$(3)" \
+	SDC_FILE=constraints/$(1).func.sdc THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PIN) gatesyn tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
+	grep -E "FLOW-040|^wns|^tns|^area" $(BUILD)/$(1)/synth.log
+endef
+
+# Run one layout stage: $(1) level, $(2) stage
+define layout_stage
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PIN) laypnr -threads $(THREADS) -no_splash -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
+	grep -E "^(floorplan|scan|place):" $(BUILD)/$(1)/$(2).log || true
+endef
+
+# Prove a netlist equal to the RTL: $(1) level, $(2) netlist, $(3) RTL files, $(4) clocks, $(5) boxes
+define prove
+	DESIGN=$(1) NETLIST=$(2) RTL_FILES="$(3)" CLOCKS="$(4)" BLACKBOXES="$(5)" \
+	STAGES=$(BUILD)/$(1)/synth/stages WORK=$(BUILD)/$(1)/eqcheck \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	$(PIN) tools/eqcheck.sh
+endef

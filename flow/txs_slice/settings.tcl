@@ -1,0 +1,104 @@
+# Slice settings
+
+set design txs_slice
+set platform_dir $::env(PLATFORM_DIR)
+
+# Libraries
+set lef_files [list \
+    $platform_dir/lef/asap7_tech_1x_201209.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/fakeram_256x128.lef \
+    $platform_dir/lef/fakeram7_64x256.lef]
+set lib_files {}
+foreach vt {L SL} {
+    lappend lib_files \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+lappend lib_files $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
+set sdc_file constraints/txs_slice.func.sdc
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+
+# Floorplan
+# The core holds the synthesized cells grown by routed_growth, plus 8,730 um2 of macros, at 52%.
+# The first synthesis gave 8,816 um2 of cells (61,866 cells), so the outline is 170 x 221 um, not
+# the 140 x 182 um that the estimate of 24,000 cells gave.
+set die_width 170.0
+set die_height 221.0
+set core_margin 1.08
+set site asap7sc7p5t
+set target_utilization 52.0
+set routed_growth 1.16
+set utilization_tolerance 4.0
+
+# Macros
+# Each control block bank is a column on its side edge, and the calendar pair sits under the outer edge.
+set cb_master fakeram_256x128
+set cal_master fakeram7_64x256
+set cb_stack_gap 2.16
+set cal_channel 14.0
+set cal_top_gap 6.0
+set macro_halo 2.0
+
+# Pins
+# The inner edge (south) faces the central channel and the outer edge (north) faces the candidate strip.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_groups {
+    south {lane0_valid lane0_event[*] lane1_valid lane1_event[*] credit[*]}
+    south {core_rst_n}
+    south {cfg[*] slice_index[*] update_pulse}
+    south {scan_en scan_in[*] scan_out[*]}
+    north {cand_push cand_grant cand_valid cand_data[*]}
+    north {cmpl_valid cmpl_data[*]}
+}
+set clock_port core_clk
+set clock_edge south
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set grid_pin_layer M6
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513}
+
+# Scan
+set scan_chains 2
+set scan_balance 0.10
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+    DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+    DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+    DFFLQNx1_ASAP7_75t_SL SDFLx1_ASAP7_75t_SL
+    DFFLQNx2_ASAP7_75t_SL SDFLx2_ASAP7_75t_SL
+    DFFLQNx3_ASAP7_75t_SL SDFLx3_ASAP7_75t_SL
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_stripes 4
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# Placement
+set place_density 0.62
+set place_seed 1
+set setup_target -53

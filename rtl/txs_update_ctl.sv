@@ -1,0 +1,412 @@
+// Update control
+
+module txs_update_ctl (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         scan_en,
+  input  logic [31:0]  now,
+  input  logic [15:0]  slot_now,
+  output logic         sweep_done,
+  output logic         update_pulse,
+
+  input  logic [3:0]   pend_valid,
+  input  logic [3:0]   pend_ack,
+  input  logic [35:0]  pend_conn,
+  input  logic [127:0] pend_edge,
+  input  logic [15:0]  pend_older,
+  input  logic [3:0]   pend_aged,
+  input  logic [3:0]   pend_blocked,
+  output logic [3:0]   busy_valid,
+  output logic [35:0]  busy_conn,
+
+  output logic         load_valid,
+  output logic         load_pending,
+  output logic [1:0]   load_index,
+  output logic [1:0]   load_kind,
+  output logic [8:0]   load_conn,
+  output logic [95:0]  load_event,
+  input  logic [95:0]  merged_event,
+  input  logic [31:0]  merged_arrival,
+
+  input  logic         rewind_valid,
+  input  logic [8:0]   rewind_conn,
+  input  logic [63:0]  rewind_fields,
+  output logic         rewind_pop,
+  output logic         rewind_done,
+  output logic [8:0]   rewind_done_conn,
+
+  input  logic         scan_room,
+  output logic         scan_reserve,
+  output logic         scan_release,
+  output logic         push_valid,
+  output logic [8:0]   push_conn,
+  output logic [15:0]  push_len,
+  output logic [31:0]  push_seq,
+  output logic [31:0]  push_edge,
+
+  input  logic         ins_stall,
+  input  logic [511:0] sched,
+  input  logic         hit_valid,
+  input  logic [8:0]   hit_conn,
+  output logic         hit_take,
+  output logic         ins_valid,
+  output logic [8:0]   ins_conn,
+  output logic [15:0]  ins_next_send,
+
+  output logic         win_valid,
+  output logic [1:0]   win_kind,
+  output logic [8:0]   win_conn,
+  output logic [127:0] win_word0,
+  output logic [127:0] win_word1,
+  output logic [95:0]  win_event,
+  output logic [31:0]  win_now,
+  output logic [15:0]  win_slot_now,
+  input  logic         out_valid,
+  input  logic [1:0]   out_kind,
+  input  logic [8:0]   out_conn,
+  input  logic [127:0] out_word0,
+  input  logic [127:0] out_word1,
+  input  logic         out_cand_valid,
+  input  logic [79:0]  out_cand,
+  input  logic         out_eligible,
+
+  output logic [1:0]   cb_enable,
+  output logic [1:0]   cb_write,
+  output logic [15:0]  cb_address,
+  output logic [127:0] cb_write_data0,
+  output logic [127:0] cb_write_data1,
+  input  logic [127:0] cb_read_data0,
+  input  logic [127:0] cb_read_data1,
+  input  logic [127:0] cb_read_data2,
+  input  logic [127:0] cb_read_data3
+);
+
+  localparam logic [1:0] KIND_ACK      = 2'd0;
+  localparam logic [1:0] KIND_DOORBELL = 2'd1;
+  localparam logic [1:0] KIND_SCAN     = 2'd2;
+  localparam logic [1:0] KIND_REWIND   = 2'd3;
+
+  // Update pipeline, stage n holds the update at cycle R+n
+  logic       stage_valid [10];
+  logic [1:0] stage_kind  [10];
+  logic [8:0] stage_conn  [10];
+  logic       issue_pending;
+  logic [1:0] issue_index;
+  logic [63:0] issue_rewind;
+
+  // Sweep every control block after reset
+  logic       sweeping;
+  logic [7:0] sweep_address;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sweeping      <= 1'b1;
+      sweep_done    <= 1'b0;
+      sweep_address <= 8'd0;
+    end
+    else if (sweeping) begin
+      sweep_address <= sweep_address + 8'd1;
+      if (sweep_address == 8'hFF) begin
+        sweeping   <= 1'b0;
+        sweep_done <= 1'b1;
+      end
+    end
+  end
+
+  // Decide on odd cycles so that reads fall on even ones
+  logic decide;
+
+  assign decide = sweep_done && now[0] && !ins_stall;
+
+  // Compare the rewind and the scan hit with the updates in flight
+  logic rewind_blocked;
+  logic hit_blocked;
+
+  always_comb begin
+    rewind_blocked = 1'b0;
+    hit_blocked    = 1'b0;
+    for (int s = 1; s < 8; s += 2) begin
+      if (stage_valid[s] && (stage_conn[s] == rewind_conn)) begin
+        rewind_blocked = 1'b1;
+      end
+      if (stage_valid[s] && (stage_conn[s] == hit_conn)) begin
+        hit_blocked = 1'b1;
+      end
+    end
+  end
+
+  // Find the oldest pending event that is not blocked
+  logic [3:0] pend_ready;
+  logic [3:0] pend_first;
+  logic [1:0] first_index;
+  logic       first_ack;
+  logic [8:0] first_conn;
+
+  always_comb begin
+    pend_ready = pend_valid & ~pend_blocked;
+    for (int k = 0; k < 4; k++) begin
+      pend_first[k] = pend_ready[k];
+      for (int j = 0; j < 4; j++) begin
+        if (j != k && pend_ready[j] && !pend_older[4*k + j]) begin
+          pend_first[k] = 1'b0;
+        end
+      end
+    end
+    first_index = pend_first[1] ? 2'd1 : pend_first[2] ? 2'd2 : pend_first[3] ? 2'd3 : 2'd0;
+    first_ack   = |(pend_first & pend_ack);
+    first_conn  = 9'd0;
+    for (int k = 0; k < 4; k++) begin
+      first_conn = first_conn | (pend_first[k] ? pend_conn[9*k +: 9] : 9'd0);
+    end
+  end
+
+  // Pick the source by priority
+  logic       rewind_ok;
+  logic       scan_ok;
+  logic       pend_ok;
+  logic       pend_waited;
+  logic [1:0] run_without_scan;
+  logic       use_rewind;
+  logic       use_pending;
+  logic       use_scan;
+  logic       issue;
+
+  always_comb begin
+    rewind_ok   = rewind_valid && !rewind_blocked;
+    scan_ok     = hit_valid && !hit_blocked && scan_room;
+    pend_ok     = pend_ready != 4'd0;
+    pend_waited = (pend_first & pend_aged) != 4'd0;
+    use_rewind  = decide && rewind_ok;
+    use_pending = decide && !rewind_ok && pend_ok
+                && (pend_waited || !(scan_ok && run_without_scan == 2'd3));
+    use_scan    = decide && !rewind_ok && !use_pending && scan_ok;
+    issue       = use_rewind || use_pending || use_scan;
+  end
+
+  assign hit_take     = use_scan;
+  assign rewind_pop   = use_rewind;
+  assign scan_reserve = use_scan;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      run_without_scan <= 2'd0;
+    end
+    else if (use_scan) begin
+      run_without_scan <= 2'd0;
+    end
+    else if (issue && run_without_scan != 2'd3) begin
+      run_without_scan <= run_without_scan + 2'd1;
+    end
+  end
+
+  // Register the issue
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      issue_pending <= 1'b0;
+      issue_index   <= 2'd0;
+      for (int s = 0; s < 10; s++) begin
+        stage_valid[s] <= 1'b0;
+        stage_kind[s]  <= KIND_ACK;
+        stage_conn[s]  <= 9'd0;
+      end
+    end
+    else begin
+      stage_valid[0] <= issue;
+      stage_kind[0]  <= use_rewind ? KIND_REWIND : use_scan ? KIND_SCAN : first_ack ? KIND_ACK : KIND_DOORBELL;
+      stage_conn[0]  <= use_rewind ? rewind_conn : use_scan ? hit_conn : first_conn;
+      issue_pending  <= use_pending;
+      issue_index    <= first_index;
+      for (int s = 1; s < 10; s++) begin
+        stage_valid[s] <= stage_valid[s-1];
+        stage_kind[s]  <= stage_kind[s-1];
+        stage_conn[s]  <= stage_conn[s-1];
+      end
+    end
+  end
+
+  logic rewind_clk;
+
+  txs_clock_gate u_rewind_gate (
+    .clk_in      (core_clk),
+    .enable      (use_rewind),
+    .test_enable (scan_en),
+    .clk_out     (rewind_clk)
+  );
+
+  always_ff @(posedge rewind_clk) begin
+    issue_rewind <= rewind_fields;
+  end
+
+  assign update_pulse = stage_valid[0];
+
+  // Offer the next cycle's blocking set to the intake
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      busy_valid[s]        = stage_valid[2*s];
+      busy_conn[9*s +: 9]  = stage_conn[2*s];
+    end
+  end
+
+  // Load the event fields into the intake stage at R
+  assign load_valid   = stage_valid[0];
+  assign load_pending = issue_pending;
+  assign load_index   = issue_index;
+  assign load_kind    = stage_kind[0];
+  assign load_conn    = stage_conn[0];
+  assign load_event   = (stage_kind[0] == KIND_REWIND) ? {32'd0, issue_rewind} : 96'd0;
+
+  // Register the read data at R+1, held through R+3
+  logic read_clk;
+
+  txs_clock_gate u_read_gate (
+    .clk_in      (core_clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .clk_out     (read_clk)
+  );
+
+  // Keep a copy of the bank bit for the wide select, away from the issue compares
+  logic read_upper;
+
+  always_ff @(posedge core_clk) begin
+    read_upper <= stage_conn[0][8];
+  end
+
+  always_ff @(posedge read_clk) begin
+    win_word0 <= read_upper ? cb_read_data2 : cb_read_data0;
+    win_word1 <= read_upper ? cb_read_data3 : cb_read_data1;
+  end
+
+  // Start the window arithmetic at R+3
+  assign win_valid    = stage_valid[3];
+  assign win_kind     = stage_kind[3];
+  assign win_conn     = stage_conn[3];
+  assign win_event    = merged_event;
+  assign win_now      = now;
+  assign win_slot_now = slot_now;
+
+  // Look up the calendar bit at R+7, which no other update can change before R+8
+  logic sched_bit;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sched_bit <= 1'b0;
+    end
+    else begin
+      sched_bit <= sched[stage_conn[7]];
+    end
+  end
+
+  // Request the insertion at R+8
+  assign ins_valid     = out_valid && out_eligible && !sched_bit;
+  assign ins_conn      = stage_conn[8];
+  assign ins_next_send = out_word1[103:88];
+
+  // Take the newest edge of a pending ACK for the candidate
+  logic [3:0]  edge_same;
+  logic [3:0]  edge_newest;
+  logic [31:0] pending_edge;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      edge_same[k] = pend_valid[k] && pend_ack[k] && (pend_conn[9*k +: 9] == stage_conn[8]);
+    end
+    pending_edge = 32'd0;
+    for (int k = 0; k < 4; k++) begin
+      edge_newest[k] = edge_same[k];
+      for (int j = 0; j < 4; j++) begin
+        if (j != k && edge_same[j] && pend_older[4*k + j]) begin
+          edge_newest[k] = 1'b0;
+        end
+      end
+      pending_edge = pending_edge | (edge_newest[k] ? pend_edge[32*k +: 32] : 32'd0);
+    end
+  end
+
+  // Queue the candidate at R+8
+  assign push_valid   = out_valid && out_cand_valid;
+  assign push_conn    = stage_conn[8];
+  assign push_len     = out_cand[15:0];
+  assign push_seq     = out_cand[47:16];
+  assign push_edge    = (edge_same != 4'd0) ? pending_edge : out_cand[79:48];
+  assign scan_release = out_valid && (stage_kind[8] == KIND_SCAN) && !out_cand_valid;
+
+  // Hold the result for the write at R+9
+  logic         write_clk;
+  logic [127:0] write_word0;
+  logic [127:0] write_word1;
+
+  txs_clock_gate u_write_gate (
+    .clk_in      (core_clk),
+    .enable      (out_valid),
+    .test_enable (scan_en),
+    .clk_out     (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word0 <= out_word0;
+    write_word1 <= out_word1;
+  end
+
+  assign rewind_done      = stage_valid[9] && (stage_kind[9] == KIND_REWIND);
+  assign rewind_done_conn = stage_conn[9];
+
+  // Drive both banks
+  logic [1:0] read_bank;
+  logic [1:0] write_bank;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      read_bank[b]  = stage_valid[0] && (stage_conn[0][8] == b[0]);
+      write_bank[b] = stage_valid[9] && (stage_conn[9][8] == b[0]);
+      cb_enable[b]  = sweeping || read_bank[b] || write_bank[b];
+      cb_write[b]   = sweeping || write_bank[b];
+      cb_address[8*b +: 8] = sweeping ? sweep_address
+                           : write_bank[b] ? stage_conn[9][7:0] : stage_conn[0][7:0];
+    end
+    cb_write_data0 = sweeping ? 128'd0 : write_word0;
+    cb_write_data1 = sweeping ? 128'd0 : write_word1;
+  end
+
+  // Carry the arrival cycle to R+8 for the latency check
+  logic [31:0] arrival [4:8];
+
+  always_ff @(posedge core_clk) begin
+    arrival[4] <= merged_arrival;
+    for (int s = 5; s <= 8; s++) begin
+      arrival[s] <= arrival[s-1];
+    end
+  end
+
+  // Check the pipeline rules
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (stage_valid[0]) begin
+        for (int s = 1; s < 10; s++) begin
+          assert (!(stage_valid[s] && stage_conn[s] == stage_conn[0]))
+            else $error("update_ctl: connection %0d issued while in flight", stage_conn[0]);
+        end
+      end
+      if (read_bank != 2'b00) begin
+        assert (!now[0])
+          else $error("update_ctl: CB read on an odd cycle");
+      end
+      if (write_bank != 2'b00) begin
+        assert (now[0])
+          else $error("update_ctl: CB write on an even cycle");
+      end
+      assert (out_valid == stage_valid[8])
+        else $error("update_ctl: window result out of step");
+      if (out_valid) begin
+        assert (out_conn == stage_conn[8] && out_kind == stage_kind[8])
+          else $error("update_ctl: window result for the wrong update");
+      end
+      if (ins_valid && stage_kind[8] == KIND_ACK) begin
+        assert (now - arrival[8] <= 32'd20)
+          else $error("update_ctl: ACK of connection %0d reached its insertion %0d cycles after the port",
+                      stage_conn[8], now - arrival[8]);
+      end
+    end
+  end
+
+endmodule

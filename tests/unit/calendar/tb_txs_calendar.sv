@@ -1,0 +1,592 @@
+// Calendar unit testbench
+
+`timescale 1ns / 1ps
+
+module tb_txs_calendar;
+
+  localparam int CONNS = 512;
+  localparam int POOL_SIZE = 256;
+  localparam int ISSUE_DELAY = 8;
+  localparam int MAX_TAKE_DELAY = 5;
+  localparam int RANDOM_CYCLES = 12000;
+  localparam int DRAIN_LIMIT = 26000;
+  localparam int PASS_LIMIT = POOL_SIZE + 2;
+  localparam int READY_LIMIT = 3000;
+  localparam int STRICT_SLACK = 8;
+  localparam int ERROR_LIMIT = 10;
+
+  localparam int IDLE = 0;
+  localparam int ISSUED = 1;
+  localparam int SCHEDULED = 2;
+  localparam int WAITING = 3;
+
+  localparam int PLAN_NONE = 0;
+  localparam int PLAN_WORD = 1;
+  localparam int PLAN_OFFSET = 2;
+
+  // Clock and design
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic [15:0]  slot_now = '0;
+  logic [4:0]   slot_cycle = '0;
+  logic         ins_valid = 1'b0;
+  logic [8:0]   ins_conn = '0;
+  logic [15:0]  ins_next_send = '0;
+  logic         ins_stall;
+  logic [511:0] sched;
+  logic [511:0] outstanding = '0;
+  logic         hit_valid;
+  logic [8:0]   hit_conn;
+  logic         hit_take = 1'b0;
+
+  always #0.5 core_clk = ~core_clk;
+
+  txs_calendar dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (1'b0),
+    .slot_now      (slot_now),
+    .slot_cycle    (slot_cycle),
+    .ins_valid     (ins_valid),
+    .ins_conn      (ins_conn),
+    .ins_next_send (ins_next_send),
+    .ins_stall     (ins_stall),
+    .sched         (sched),
+    .outstanding   (outstanding),
+    .hit_valid     (hit_valid),
+    .hit_conn      (hit_conn),
+    .hit_take      (hit_take)
+  );
+
+  // Reference state per connection
+  int           state [CONNS];
+  int           land_cycle [CONNS];
+  logic [15:0]  due_slot [CONNS];
+  int           passed [CONNS];
+  int           ready_run [CONNS];
+  int           out_timer [CONNS];
+  int           take_cycle [CONNS];
+  logic [CONNS-1:0] expected_sched = '0;
+  logic [CONNS-1:0] ready_now = '0;
+  logic [CONNS-1:0] ready_last = '0;
+  int           pool [POOL_SIZE];
+
+  // Issued updates waiting for their insertion request
+  logic         line_valid [16];
+  logic [8:0]   line_conn [16];
+  int           line_kind [16];
+  int           line_value [16];
+
+  // Bench counters
+  int           cycle = 0;
+  int           now_count = -1;
+  int           reset_left = 0;
+  int           dropped = 0;
+  int           last_issue = -10;
+  int           errors = 0;
+  int           hits = 0;
+  int           insertions = 0;
+  int           stall_cycles = 0;
+  int           max_passed = 0;
+  int           max_ready_run = 0;
+  int           max_late_slots = 0;
+  logic         hit_seen = 1'b0;
+  logic         random_insert = 1'b0;
+  logic         random_outstanding = 1'b0;
+  logic         reinsert = 1'b0;
+  logic         dense = 1'b0;
+  logic         strict = 1'b0;
+  int           plan_kind = PLAN_NONE;
+  int           plan_value = 0;
+  int           plan_conn = -1;
+  int           plan_cycle = -1;
+  int           direct_kind = PLAN_NONE;
+  int           direct_value = 0;
+  int           direct_conn = -1;
+
+  function automatic logic [15:0] slot_at(input int count);
+    return 16'(count / 24);
+  endfunction
+
+  function automatic int signed_slots(input logic [15:0] value);
+    return int'($signed(value));
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $fatal(1, "too many errors");
+    end
+  endtask
+
+  // Choose a next-send value from one of the ranges, mostly near ones in
+  // dense traffic
+  function automatic int random_offset();
+    int pick;
+    if (dense && $urandom_range(0, 9) < 9) begin
+      return int'($urandom_range(0, 16)) - 3;
+    end
+    pick = $urandom_range(0, 99);
+    if (pick < 8) begin
+      return -int'($urandom_range(1, 40));
+    end
+    else if (pick < 10) begin
+      return -int'($urandom_range(1000, 30000));
+    end
+    else if (pick < 22) begin
+      return 0;
+    end
+    else if (pick < 34) begin
+      return 1;
+    end
+    else if (pick < 82) begin
+      return int'($urandom_range(2, 63));
+    end
+    else if (pick < 94) begin
+      return int'($urandom_range(64, 320));
+    end
+    else if (pick < 98) begin
+      return int'($urandom_range(321, 959));
+    end
+    else begin
+      return int'($urandom_range(960, 20000));
+    end
+  endfunction
+
+  // Find an idle connection of the pool, or -1
+  function automatic int idle_conn(input int first, input int count);
+    int start;
+    int index;
+    start = $urandom_range(0, count - 1);
+    for (int step = 0; step < count; step++) begin
+      index = pool[first + (start + step) % count];
+      if (state[index] == IDLE) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Place an update on the delay line
+  task automatic issue(input int conn, input int kind, input int value);
+    int tap;
+    tap = (cycle + ISSUE_DELAY) % 16;
+    line_valid[tap] = 1'b1;
+    line_conn[tap] = 9'(conn);
+    line_kind[tap] = kind;
+    line_value[tap] = value;
+    state[conn] = ISSUED;
+    last_issue = cycle;
+  endtask
+
+  // Present an insertion request this cycle and record its due slot
+  task automatic request(input int conn, input int kind, input int value);
+    logic [15:0] next_send;
+    logic [15:0] land;
+    logic [15:0] diff;
+    int          laps;
+    land = slot_at(now_count + 3);
+    if (kind == PLAN_WORD) begin
+      next_send = slot_now + 16'(((value - int'(slot_now[5:0]) - 3) % 64 + 64) % 64) + 16'd3;
+    end
+    else begin
+      next_send = slot_now + 16'(value);
+    end
+    diff = next_send - land;
+    if (signed_slots(diff) <= 0) begin
+      due_slot[conn] = land;
+    end
+    else begin
+      laps = int'(diff[15:6]);
+      if (laps > 15) begin
+        laps = 15;
+      end
+      due_slot[conn] = land + 16'(diff[5:0]) + 16'(64 * laps);
+    end
+    ins_valid = 1'b1;
+    ins_conn = 9'(conn);
+    ins_next_send = next_send;
+    state[conn] = SCHEDULED;
+    land_cycle[conn] = cycle + 3;
+    passed[conn] = 0;
+    ready_run[conn] = 0;
+    expected_sched[conn] = 1'b1;
+    insertions++;
+  endtask
+
+  // Clear the reference after a reset
+  task automatic clear_reference();
+    for (int conn = 0; conn < CONNS; conn++) begin
+      state[conn] = IDLE;
+      out_timer[conn] = 0;
+      passed[conn] = 0;
+      ready_run[conn] = 0;
+    end
+    for (int tap = 0; tap < 16; tap++) begin
+      line_valid[tap] = 1'b0;
+    end
+    expected_sched = '0;
+    ready_now = '0;
+    ready_last = '0;
+    hit_seen = 1'b0;
+  endtask
+
+  // One cycle of the bench, at the falling edge
+  task automatic tick();
+    int          hit;
+    int          tap;
+    int          conn;
+    logic [15:0] slot_before;
+    int          late;
+
+    @(negedge core_clk);
+    cycle++;
+    core_rst_n = (reset_left == 0);
+    if (reset_left > 0) begin
+      reset_left--;
+      now_count = -1;
+      slot_now = '0;
+      slot_cycle = '0;
+    end
+    else begin
+      now_count++;
+      slot_now = slot_at(now_count);
+      slot_cycle = 5'(now_count % 24);
+    end
+    ins_valid = 1'b0;
+    hit_take = 1'b0;
+
+    if (core_rst_n) begin
+      // Compare the scheduled set
+      if (sched !== expected_sched) begin
+        fail("sched differs from the reference");
+        expected_sched = sched;
+      end
+
+      // Check a new hit against the cycle in which the scan saw it
+      if (hit_valid && !hit_seen) begin
+        hit = int'(hit_conn);
+        hits++;
+        slot_before = slot_at(now_count - 2);
+        if (state[hit] != SCHEDULED) begin
+          fail($sformatf("hit of connection %0d that is not scheduled", hit));
+        end
+        else if (!ready_last[hit]) begin
+          fail($sformatf("hit of connection %0d before it was due and free (due slot %0d, seen in slot %0d)",
+                         hit, due_slot[hit], slot_before));
+        end
+        else if (passed[hit] > PASS_LIMIT) begin
+          fail($sformatf("connection %0d was passed over %0d times", hit, passed[hit]));
+        end
+        else if (strict && ready_run[hit] > 2 * passed[hit] + STRICT_SLACK) begin
+          fail($sformatf("connection %0d was due for %0d cycles and passed over %0d times before its hit (due slot %0d)",
+                         hit, ready_run[hit], passed[hit], due_slot[hit]));
+        end
+        if (passed[hit] > max_passed) begin
+          max_passed = passed[hit];
+        end
+        late = signed_slots(slot_before - due_slot[hit]);
+        if (late > max_late_slots) begin
+          max_late_slots = late;
+        end
+        for (int index = 0; index < POOL_SIZE; index++) begin
+          conn = pool[index];
+          if (ready_last[conn] && (conn != hit)) begin
+            passed[conn]++;
+          end
+        end
+        state[hit] = WAITING;
+        take_cycle[hit] = strict ? cycle : cycle + $urandom_range(0, MAX_TAKE_DELAY);
+      end
+      hit_seen = hit_valid;
+
+      // Emulate update control: at most one issue every two cycles
+      if (ins_stall) begin
+        stall_cycles++;
+      end
+      if (!ins_stall && (cycle - last_issue >= 2)) begin
+        if (hit_valid && state[int'(hit_conn)] == WAITING && cycle >= take_cycle[int'(hit_conn)]) begin
+          hit = int'(hit_conn);
+          hit_take = 1'b1;
+          expected_sched[hit] = 1'b0;
+          if (random_outstanding && $urandom_range(0, 1) == 1) begin
+            out_timer[hit] = $urandom_range(5, 60);
+          end
+          if (reinsert && $urandom_range(0, 9) < 6) begin
+            issue(hit, PLAN_OFFSET, random_offset());
+          end
+          else begin
+            state[hit] = IDLE;
+            last_issue = cycle;
+          end
+        end
+        else if (plan_kind != PLAN_NONE && (plan_cycle < 0 || (now_count + ISSUE_DELAY) % 24 == plan_cycle)) begin
+          issue(plan_conn, plan_kind, plan_value);
+          plan_kind = PLAN_NONE;
+        end
+        else if (random_insert && $urandom_range(0, 9) < 6) begin
+          conn = idle_conn(0, POOL_SIZE);
+          if (conn >= 0) begin
+            issue(conn, PLAN_OFFSET, random_offset());
+          end
+        end
+      end
+
+      // Present the request of an update issued earlier, or a direct one
+      tap = cycle % 16;
+      if (direct_kind != PLAN_NONE) begin
+        request(direct_conn, direct_kind, direct_value);
+        direct_kind = PLAN_NONE;
+      end
+      else if (line_valid[tap]) begin
+        request(int'(line_conn[tap]), line_kind[tap], line_value[tap]);
+        line_valid[tap] = 1'b0;
+      end
+
+      // Raise and drop outstanding bits
+      if (random_outstanding && $urandom_range(0, 7) == 0) begin
+        conn = pool[$urandom_range(0, POOL_SIZE - 1)];
+        if (out_timer[conn] == 0) begin
+          out_timer[conn] = $urandom_range(1, 150);
+        end
+      end
+      for (int index = 0; index < POOL_SIZE; index++) begin
+        conn = pool[index];
+        if (out_timer[conn] > 0) begin
+          out_timer[conn]--;
+        end
+        outstanding[conn] = (out_timer[conn] > 0);
+      end
+
+      // Work out which connections the scan must see as due this cycle
+      ready_last = ready_now;
+      for (int index = 0; index < POOL_SIZE; index++) begin
+        conn = pool[index];
+        ready_now[conn] = (state[conn] == SCHEDULED) && (cycle >= land_cycle[conn])
+                          && (signed_slots(slot_now - due_slot[conn]) >= 0) && !outstanding[conn];
+        if (ready_now[conn]) begin
+          ready_run[conn]++;
+          if (ready_run[conn] > max_ready_run) begin
+            max_ready_run = ready_run[conn];
+          end
+          if (ready_run[conn] == READY_LIMIT) begin
+            fail($sformatf("connection %0d due for %0d cycles without a hit", conn, READY_LIMIT));
+          end
+        end
+        else begin
+          ready_run[conn] = 0;
+          passed[conn] = 0;
+        end
+      end
+
+    end
+  endtask
+
+  // Run a number of cycles
+  task automatic run(input int count);
+    for (int step = 0; step < count; step++) begin
+      tick();
+    end
+  endtask
+
+  // Issue one planned insertion and wait until it has gone out
+  task automatic plan(input int conn, input int kind, input int value, input int at_cycle);
+    plan_conn = conn;
+    plan_kind = kind;
+    plan_value = value;
+    plan_cycle = at_cycle;
+    while (plan_kind != PLAN_NONE) begin
+      tick();
+    end
+  endtask
+
+  // Count the connections still in the calendar
+  function automatic int busy_count();
+    int count;
+    count = 0;
+    for (int conn = 0; conn < CONNS; conn++) begin
+      if (state[conn] != IDLE) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Hold reset for some cycles and forget what the calendar held
+  task automatic apply_reset(input int cycles);
+    for (int conn = 0; conn < CONNS; conn++) begin
+      if (state[conn] == SCHEDULED) begin
+        dropped++;
+      end
+    end
+    clear_reference();
+    outstanding = '0;
+    reset_left = cycles;
+    run(cycles);
+  endtask
+
+  int word_conn [4][12];
+  int base_word;
+  int start_hits;
+  int start_stalls;
+  int offsets [8];
+  int edge_cycles [5];
+
+  initial begin
+    // Take half of the pool from each macro
+    for (int index = 0; index < POOL_SIZE; index++) begin
+      int candidate;
+      logic taken;
+      do begin
+        candidate = (index < POOL_SIZE / 2) ? $urandom_range(0, 255) : $urandom_range(256, 511);
+        taken = 1'b0;
+        for (int other = 0; other < index; other++) begin
+          if (pool[other] == candidate) begin
+            taken = 1'b1;
+          end
+        end
+      end while (taken);
+      pool[index] = candidate;
+    end
+
+    $display("calendar bench: reset");
+    apply_reset(6);
+
+    // Fill twelve words of one macro, then insert into all twelve in one slot
+    $display("calendar bench: worst slot");
+    strict = 1'b1;
+    start_stalls = stall_cycles;
+    base_word = int'(slot_now[5:0]) + 16;
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < 12; column++) begin
+        word_conn[row][column] = pool[12 * row + column];
+      end
+    end
+    for (int row = 0; row < 3; row++) begin
+      for (int column = 0; column < 12; column++) begin
+        plan(word_conn[row][column], PLAN_WORD, (base_word + column) % 64, -1);
+      end
+    end
+    while ((now_count + ISSUE_DELAY) % 24 != 0) begin
+      tick();
+    end
+    for (int column = 0; column < 12; column++) begin
+      plan(word_conn[3][column], PLAN_WORD, (base_word + column) % 64, -1);
+    end
+    random_insert = 1'b0;
+    while (busy_count() > 0 && cycle < 2500) begin
+      tick();
+    end
+    if (busy_count() != 0) begin
+      fail("worst slot: connections were not served");
+    end
+    $display("calendar bench: worst slot served %0d hits, %0d stall cycles", hits, stall_cycles - start_stalls);
+
+    // Land insertions in the last cycles of a slot
+    $display("calendar bench: slot edges");
+    offsets = '{-2, 0, 1, 2, 63, 64, 65, 129};
+    edge_cycles = '{20, 21, 22, 23, 0};
+    start_hits = hits;
+    for (int position = 0; position < 5; position++) begin
+      for (int index = 0; index < 8; index++) begin
+        int conn;
+        conn = idle_conn(0, POOL_SIZE);
+        while (conn < 0) begin
+          tick();
+          conn = idle_conn(0, POOL_SIZE);
+        end
+        plan(conn, PLAN_OFFSET, offsets[index], edge_cycles[position]);
+      end
+    end
+    while (busy_count() > 0 && cycle < 12000) begin
+      tick();
+    end
+    if (busy_count() != 0) begin
+      fail("slot edges: connections were not served");
+    end
+    $display("calendar bench: slot edges served %0d hits", hits - start_hits);
+
+    // Queue two read-modify-writes of one word across the reserved cycles
+    $display("calendar bench: one word across the reserved cycles");
+    start_hits = hits;
+    for (int round = 0; round < 6; round++) begin
+      int word;
+      int conn;
+      word = (int'(slot_now[5:0]) + 10) % 64;
+      for (int index = 0; index < 6; index++) begin
+        conn = idle_conn((round % 2) * POOL_SIZE / 2, POOL_SIZE / 2);
+        while (conn < 0) begin
+          tick();
+          conn = idle_conn((round % 2) * POOL_SIZE / 2, POOL_SIZE / 2);
+        end
+        plan(conn, PLAN_WORD, word, (index < 2) ? -1 : 11 + 2 * index);
+      end
+    end
+    while (busy_count() > 0 && cycle < 20000) begin
+      tick();
+    end
+    if (busy_count() != 0) begin
+      fail("one word: connections were not served");
+    end
+    $display("calendar bench: one word served %0d hits", hits - start_hits);
+    strict = 1'b0;
+
+    // Random traffic with outstanding masks and reinsertion
+    $display("calendar bench: random traffic");
+    random_insert = 1'b1;
+    random_outstanding = 1'b1;
+    reinsert = 1'b1;
+    for (int block = 0; block < RANDOM_CYCLES / 3000; block++) begin
+      dense = (block % 2 == 0);
+      run(3000);
+      $display("calendar bench: cycle %0d, %0s traffic, %0d insertions, %0d hits, %0d stall cycles, %0d in the calendar",
+               cycle, dense ? "dense" : "wide", insertions, hits, stall_cycles, busy_count());
+    end
+    dense = 1'b0;
+
+    // Reset in mid-traffic and insert in the first cycle after it
+    $display("calendar bench: reset in traffic");
+    apply_reset(3);
+    direct_conn = pool[0];
+    direct_kind = PLAN_OFFSET;
+    direct_value = 0;
+    tick();
+    run(RANDOM_CYCLES / 2);
+    $display("calendar bench: cycle %0d, %0d insertions, %0d hits, %0d in the calendar",
+             cycle, insertions, hits, busy_count());
+
+    // Stop inserting and wait for every connection to be served
+    $display("calendar bench: drain");
+    random_insert = 1'b0;
+    reinsert = 1'b0;
+    random_outstanding = 1'b0;
+    for (int step = 0; step < DRAIN_LIMIT && busy_count() > 0; step++) begin
+      tick();
+    end
+    if (busy_count() != 0) begin
+      for (int conn = 0; conn < CONNS; conn++) begin
+        if (state[conn] != IDLE) begin
+          fail($sformatf("connection %0d never served (state %0d, due slot %0d)", conn, state[conn], due_slot[conn]));
+        end
+      end
+    end
+    run(4);
+    if (sched !== '0) begin
+      fail("sched not empty after the drain");
+    end
+
+    $display("calendar bench: %0d cycles, %0d insertions, %0d hits, %0d cleared by reset, %0d stall cycles",
+             cycle, insertions, hits, dropped, stall_cycles);
+    $display("calendar bench: most passes over a due connection %0d (limit %0d), longest due run %0d cycles, latest hit %0d slots",
+             max_passed, PASS_LIMIT, max_ready_run, max_late_slots);
+    if (errors == 0 && hits == insertions - dropped) begin
+      $display("calendar bench: PASS");
+    end
+    else begin
+      $fatal(1, "calendar bench: FAIL, %0d errors, %0d insertions, %0d hits", errors, insertions, hits);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,471 @@
+// SHUFFLE-TXS top level
+
+module shuffle_txs #(
+  parameter int NUM_SLICES = 8
+) (
+  input  logic                    core_clk,
+  input  logic                    ctl_clk,
+  input  logic                    core_rst_n,
+  input  logic                    ctl_rst_n,
+  input  logic                    scan_en,
+  input  logic [2*NUM_SLICES-1:0] scan_in,
+  output logic [2*NUM_SLICES-1:0] scan_out,
+
+  input  logic                    ack0_valid,
+  output logic                    ack0_ready,
+  input  logic [95:0]             ack0_data,
+  input  logic                    ack1_valid,
+  output logic                    ack1_ready,
+  input  logic [95:0]             ack1_data,
+  input  logic                    db_valid,
+  output logic                    db_ready,
+  input  logic [63:0]             db_data,
+
+  output logic                    desc_valid,
+  input  logic                    desc_ready,
+  output logic [127:0]            desc_data,
+
+  input  logic                    s_axil_awvalid,
+  output logic                    s_axil_awready,
+  input  logic [11:0]             s_axil_awaddr,
+  input  logic [2:0]              s_axil_awprot,
+  input  logic                    s_axil_wvalid,
+  output logic                    s_axil_wready,
+  input  logic [31:0]             s_axil_wdata,
+  input  logic [3:0]              s_axil_wstrb,
+  output logic                    s_axil_bvalid,
+  input  logic                    s_axil_bready,
+  output logic [1:0]              s_axil_bresp,
+  input  logic                    s_axil_arvalid,
+  output logic                    s_axil_arready,
+  input  logic [11:0]             s_axil_araddr,
+  input  logic [2:0]              s_axil_arprot,
+  output logic                    s_axil_rvalid,
+  input  logic                    s_axil_rready,
+  output logic [31:0]             s_axil_rdata,
+  output logic [1:0]              s_axil_rresp
+);
+
+  // Slices at or above NUM_SLICES are held in reset and ignored
+  localparam logic [7:0] SLICE_PRESENT = 8'((9'd1 << NUM_SLICES) - 9'd1);
+
+  logic         core_rst_n_top;
+  logic [7:0]   core_rst_n_slice;
+  logic         core_run;
+  logic         ctl_rst_n_int;
+  logic         ctl_run;
+  logic [7:0]   slice_rst_n;
+
+  logic         lane0_valid;
+  logic [96:0]  lane0_event;
+  logic         lane1_valid;
+  logic [96:0]  lane1_event;
+  logic [15:0]  slice_credit;
+  logic [15:0]  credit_present;
+  logic [7:0]   slice_push;
+  logic [7:0]   cand_grant;
+  logic [7:0]   slice_cand_valid;
+  logic [8*92-1:0] slice_cand_data;
+  logic [7:0]   cmpl_valid;
+  logic [73:0]  cmpl_data;
+  logic [109:0] cfg;
+  logic [7:0]   slice_update;
+  logic [15:0]  slice_scan_in;
+  logic [15:0]  slice_scan_out;
+  logic [7:0]   update_q;
+
+  logic         core_ready;
+  logic [1:0]   ack_accept;
+  logic         db_accept;
+  logic [1:0]   drop_count;
+  logic [1:0]   pin_valid;
+  logic [191:0] pin_event;
+  logic [7:0]   stage_valid;
+  logic [8*97-1:0] stage_event;
+  logic [2:0]   stage_write_ptr;
+  logic [1:0]   input_lane_valid;
+  logic [2*97-1:0] input_lane_event;
+  logic [63:0]  queue_visible;
+  logic [64*97-1:0] queue_event;
+  logic [23:0]  queue_write_ptr;
+  logic [1:0]   spine_valid;
+  logic [2*97-1:0] spine_event;
+  logic         desc_transfer;
+  logic         short_pulse;
+
+  logic         commit_toggle;
+  logic         read_toggle;
+  logic [9:0]   read_index;
+  logic [31:0]  read_snapshot;
+  logic [13:0]  reg_mss;
+  logic [15:0]  reg_init_cwnd;
+  logic [15:0]  reg_cubic_c;
+  logic [7:0]   reg_beta;
+  logic [15:0]  reg_cubic_kf;
+  logic [7:0]   reg_gain;
+  logic [15:0]  reg_burst;
+  logic [31:0]  reg_wrr;
+  logic [31:0]  wrr;
+
+  txs_reset_pipe u_reset_pipe (
+    .core_clk         (core_clk),
+    .ctl_clk          (ctl_clk),
+    .core_rst_n       (core_rst_n),
+    .ctl_rst_n        (ctl_rst_n),
+    .core_rst_n_top   (core_rst_n_top),
+    .core_rst_n_slice (core_rst_n_slice),
+    .core_run         (core_run),
+    .ctl_rst_n_int    (ctl_rst_n_int),
+    .ctl_run          (ctl_run)
+  );
+
+  assign slice_rst_n = core_rst_n_slice & SLICE_PRESENT;
+
+  // Connect the scan ports of the present slices; the chains are stitched in layout
+  always_comb begin
+    slice_scan_in = '0;
+    slice_scan_in[2*NUM_SLICES-1:0] = scan_in;
+  end
+
+  assign scan_out = slice_scan_out[2*NUM_SLICES-1:0];
+
+  txs_distributor u_distributor (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n_top),
+    .core_rst_pin_n   (core_rst_n),
+    .core_run         (core_run),
+    .scan_en          (scan_en),
+    .slice_present    (SLICE_PRESENT),
+    .ack0_valid       (ack0_valid),
+    .ack0_ready       (ack0_ready),
+    .ack0_data        (ack0_data),
+    .ack1_valid       (ack1_valid),
+    .ack1_ready       (ack1_ready),
+    .ack1_data        (ack1_data),
+    .db_valid         (db_valid),
+    .db_ready         (db_ready),
+    .db_data          (db_data),
+    .lane0_valid      (lane0_valid),
+    .lane0_event      (lane0_event),
+    .lane1_valid      (lane1_valid),
+    .lane1_event      (lane1_event),
+    .slice_credit     (credit_present),
+    .core_ready       (core_ready),
+    .ack_accept       (ack_accept),
+    .db_accept        (db_accept),
+    .drop_count       (drop_count),
+    .pin_valid        (pin_valid),
+    .pin_event        (pin_event),
+    .stage_valid      (stage_valid),
+    .stage_event      (stage_event),
+    .stage_write_ptr  (stage_write_ptr),
+    .input_lane_valid (input_lane_valid),
+    .input_lane_event (input_lane_event),
+    .queue_visible    (queue_visible),
+    .queue_event      (queue_event),
+    .queue_write_ptr  (queue_write_ptr),
+    .spine_valid      (spine_valid),
+    .spine_event      (spine_event)
+  );
+
+  for (genvar s = 0; s < 8; s++) begin : g_present
+    assign credit_present[2*s +: 2] = SLICE_PRESENT[s] ? slice_credit[2*s +: 2] : 2'b00;
+  end
+
+  txs_selector u_selector (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n_top),
+    .scan_en          (scan_en),
+    .wrr              (wrr),
+    .cand_push        (slice_push & SLICE_PRESENT),
+    .cand_grant       (cand_grant),
+    .cand_valid       (slice_cand_valid & SLICE_PRESENT),
+    .cand_data        (slice_cand_data),
+    .cmpl_valid       (cmpl_valid),
+    .cmpl_data        (cmpl_data),
+    .pin_valid        (pin_valid),
+    .pin_event        (pin_event),
+    .stage_valid      (stage_valid),
+    .stage_event      (stage_event),
+    .stage_write_ptr  (stage_write_ptr),
+    .input_lane_valid (input_lane_valid),
+    .input_lane_event (input_lane_event),
+    .queue_visible    (queue_visible),
+    .queue_event      (queue_event),
+    .queue_write_ptr  (queue_write_ptr),
+    .spine_valid      (spine_valid),
+    .spine_event      (spine_event),
+    .desc_valid       (desc_valid),
+    .desc_data        (desc_data),
+    .desc_ready       (desc_ready),
+    .desc_transfer    (desc_transfer),
+    .short_pulse      (short_pulse)
+  );
+
+  // Register the update pulses on their way from the slices
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_top) begin
+      update_q <= '0;
+    end
+    else begin
+      update_q <= slice_update & SLICE_PRESENT;
+    end
+  end
+
+  txs_status u_status (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n_top),
+    .ack_accept    (ack_accept),
+    .db_accept     (db_accept),
+    .desc_transfer (desc_transfer),
+    .drop_count    (drop_count),
+    .short_pulse   (short_pulse),
+    .update_pulse  (update_q),
+    .core_ready    (core_ready),
+    .read_toggle   (read_toggle),
+    .read_index    (read_index),
+    .read_snapshot (read_snapshot)
+  );
+
+  txs_axil_regs u_axil_regs (
+    .ctl_clk        (ctl_clk),
+    .ctl_rst_n      (ctl_rst_n_int),
+    .ctl_rst_pin_n  (ctl_rst_n),
+    .ctl_run        (ctl_run),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .slice_count    (4'(NUM_SLICES)),
+    .read_snapshot  (read_snapshot),
+    .read_toggle    (read_toggle),
+    .read_index     (read_index),
+    .commit_toggle  (commit_toggle),
+    .reg_mss        (reg_mss),
+    .reg_init_cwnd  (reg_init_cwnd),
+    .reg_cubic_c    (reg_cubic_c),
+    .reg_beta       (reg_beta),
+    .reg_cubic_kf   (reg_cubic_kf),
+    .reg_gain       (reg_gain),
+    .reg_burst      (reg_burst),
+    .reg_wrr        (reg_wrr)
+  );
+
+  txs_cfg_copy u_cfg_copy (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n_top),
+    .scan_en       (scan_en),
+    .ctl_run       (ctl_run),
+    .commit_toggle (commit_toggle),
+    .reg_mss       (reg_mss),
+    .reg_init_cwnd (reg_init_cwnd),
+    .reg_cubic_c   (reg_cubic_c),
+    .reg_beta      (reg_beta),
+    .reg_cubic_kf  (reg_cubic_kf),
+    .reg_gain      (reg_gain),
+    .reg_burst     (reg_burst),
+    .reg_wrr       (reg_wrr),
+    .cfg           (cfg),
+    .wrr           (wrr)
+  );
+
+  // Slices. All eight are instantiated by name so that their instance paths stay
+  // u_slice_0 to u_slice_7; a generate scope would add a prefix to the path.
+
+  txs_slice u_slice_0 (
+    .core_clk     (core_clk),
+    .core_rst_n   (slice_rst_n[0]),
+    .slice_index  (3'd0),
+    .lane0_valid  (lane0_valid),
+    .lane0_event  (lane0_event),
+    .lane1_valid  (lane1_valid),
+    .lane1_event  (lane1_event),
+    .credit       (slice_credit[1:0]),
+    .cand_push    (slice_push[0]),
+    .cand_grant   (cand_grant[0]),
+    .cand_valid   (slice_cand_valid[0]),
+    .cand_data    (slice_cand_data[91:0]),
+    .cmpl_valid   (cmpl_valid[0]),
+    .cmpl_data    (cmpl_data),
+    .cfg          (cfg),
+    .update_pulse (slice_update[0]),
+    .scan_en      (scan_en),
+    .scan_in      (slice_scan_in[1:0]),
+    .scan_out     (slice_scan_out[1:0])
+  );
+
+  txs_slice u_slice_1 (
+    .core_clk     (core_clk),
+    .core_rst_n   (slice_rst_n[1]),
+    .slice_index  (3'd1),
+    .lane0_valid  (lane0_valid),
+    .lane0_event  (lane0_event),
+    .lane1_valid  (lane1_valid),
+    .lane1_event  (lane1_event),
+    .credit       (slice_credit[3:2]),
+    .cand_push    (slice_push[1]),
+    .cand_grant   (cand_grant[1]),
+    .cand_valid   (slice_cand_valid[1]),
+    .cand_data    (slice_cand_data[183:92]),
+    .cmpl_valid   (cmpl_valid[1]),
+    .cmpl_data    (cmpl_data),
+    .cfg          (cfg),
+    .update_pulse (slice_update[1]),
+    .scan_en      (scan_en),
+    .scan_in      (slice_scan_in[3:2]),
+    .scan_out     (slice_scan_out[3:2])
+  );
+
+  txs_slice u_slice_2 (
+    .core_clk     (core_clk),
+    .core_rst_n   (slice_rst_n[2]),
+    .slice_index  (3'd2),
+    .lane0_valid  (lane0_valid),
+    .lane0_event  (lane0_event),
+    .lane1_valid  (lane1_valid),
+    .lane1_event  (lane1_event),
+    .credit       (slice_credit[5:4]),
+    .cand_push    (slice_push[2]),
+    .cand_grant   (cand_grant[2]),
+    .cand_valid   (slice_cand_valid[2]),
+    .cand_data    (slice_cand_data[275:184]),
+    .cmpl_valid   (cmpl_valid[2]),
+    .cmpl_data    (cmpl_data),
+    .cfg          (cfg),
+    .update_pulse (slice_update[2]),
+    .scan_en      (scan_en),
+    .scan_in      (slice_scan_in[5:4]),
+    .scan_out     (slice_scan_out[5:4])
+  );
+
+  txs_slice u_slice_3 (
+    .core_clk     (core_clk),
+    .core_rst_n   (slice_rst_n[3]),
+    .slice_index  (3'd3),
+    .lane0_valid  (lane0_valid),
+    .lane0_event  (lane0_event),
+    .lane1_valid  (lane1_valid),
+    .lane1_event  (lane1_event),
+    .credit       (slice_credit[7:6]),
+    .cand_push    (slice_push[3]),
+    .cand_grant   (cand_grant[3]),
+    .cand_valid   (slice_cand_valid[3]),
+    .cand_data    (slice_cand_data[367:276]),
+    .cmpl_valid   (cmpl_valid[3]),
+    .cmpl_data    (cmpl_data),
+    .cfg          (cfg),
+    .update_pulse (slice_update[3]),
+    .scan_en      (scan_en),
+    .scan_in      (slice_scan_in[7:6]),
+    .scan_out     (slice_scan_out[7:6])
+  );
+
+  txs_slice u_slice_4 (
+    .core_clk     (core_clk),
+    .core_rst_n   (slice_rst_n[4]),
+    .slice_index  (3'd4),
+    .lane0_valid  (lane0_valid),
+    .lane0_event  (lane0_event),
+    .lane1_valid  (lane1_valid),
+    .lane1_event  (lane1_event),
+    .credit       (slice_credit[9:8]),
+    .cand_push    (slice_push[4]),
+    .cand_grant   (cand_grant[4]),
+    .cand_valid   (slice_cand_valid[4]),
+    .cand_data    (slice_cand_data[459:368]),
+    .cmpl_valid   (cmpl_valid[4]),
+    .cmpl_data    (cmpl_data),
+    .cfg          (cfg),
+    .update_pulse (slice_update[4]),
+    .scan_en      (scan_en),
+    .scan_in      (slice_scan_in[9:8]),
+    .scan_out     (slice_scan_out[9:8])
+  );
+
+  txs_slice u_slice_5 (
+    .core_clk     (core_clk),
+    .core_rst_n   (slice_rst_n[5]),
+    .slice_index  (3'd5),
+    .lane0_valid  (lane0_valid),
+    .lane0_event  (lane0_event),
+    .lane1_valid  (lane1_valid),
+    .lane1_event  (lane1_event),
+    .credit       (slice_credit[11:10]),
+    .cand_push    (slice_push[5]),
+    .cand_grant   (cand_grant[5]),
+    .cand_valid   (slice_cand_valid[5]),
+    .cand_data    (slice_cand_data[551:460]),
+    .cmpl_valid   (cmpl_valid[5]),
+    .cmpl_data    (cmpl_data),
+    .cfg          (cfg),
+    .update_pulse (slice_update[5]),
+    .scan_en      (scan_en),
+    .scan_in      (slice_scan_in[11:10]),
+    .scan_out     (slice_scan_out[11:10])
+  );
+
+  txs_slice u_slice_6 (
+    .core_clk     (core_clk),
+    .core_rst_n   (slice_rst_n[6]),
+    .slice_index  (3'd6),
+    .lane0_valid  (lane0_valid),
+    .lane0_event  (lane0_event),
+    .lane1_valid  (lane1_valid),
+    .lane1_event  (lane1_event),
+    .credit       (slice_credit[13:12]),
+    .cand_push    (slice_push[6]),
+    .cand_grant   (cand_grant[6]),
+    .cand_valid   (slice_cand_valid[6]),
+    .cand_data    (slice_cand_data[643:552]),
+    .cmpl_valid   (cmpl_valid[6]),
+    .cmpl_data    (cmpl_data),
+    .cfg          (cfg),
+    .update_pulse (slice_update[6]),
+    .scan_en      (scan_en),
+    .scan_in      (slice_scan_in[13:12]),
+    .scan_out     (slice_scan_out[13:12])
+  );
+
+  txs_slice u_slice_7 (
+    .core_clk     (core_clk),
+    .core_rst_n   (slice_rst_n[7]),
+    .slice_index  (3'd7),
+    .lane0_valid  (lane0_valid),
+    .lane0_event  (lane0_event),
+    .lane1_valid  (lane1_valid),
+    .lane1_event  (lane1_event),
+    .credit       (slice_credit[15:14]),
+    .cand_push    (slice_push[7]),
+    .cand_grant   (cand_grant[7]),
+    .cand_valid   (slice_cand_valid[7]),
+    .cand_data    (slice_cand_data[735:644]),
+    .cmpl_valid   (cmpl_valid[7]),
+    .cmpl_data    (cmpl_data),
+    .cfg          (cfg),
+    .update_pulse (slice_update[7]),
+    .scan_en      (scan_en),
+    .scan_in      (slice_scan_in[15:14]),
+    .scan_out     (slice_scan_out[15:14])
+  );
+
+  // Range of the sizing parameter
+  always_ff @(posedge core_clk) begin
+    assert (NUM_SLICES >= 6 && NUM_SLICES <= 8) else $error("NUM_SLICES must be 6 to 8");
+  end
+
+endmodule

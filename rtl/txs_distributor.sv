@@ -1,0 +1,541 @@
+// Event distributor
+
+module txs_distributor (
+  input  logic           core_clk,
+  input  logic           core_rst_n,
+  input  logic           core_rst_pin_n,
+  input  logic           core_run,
+  input  logic           scan_en,
+  input  logic [7:0]     slice_present,
+
+  input  logic           ack0_valid,
+  output logic           ack0_ready,
+  input  logic [95:0]    ack0_data,
+  input  logic           ack1_valid,
+  output logic           ack1_ready,
+  input  logic [95:0]    ack1_data,
+  input  logic           db_valid,
+  output logic           db_ready,
+  input  logic [63:0]    db_data,
+
+  output logic           lane0_valid,
+  output logic [96:0]    lane0_event,
+  output logic           lane1_valid,
+  output logic [96:0]    lane1_event,
+  input  logic [15:0]    slice_credit,
+  output logic           core_ready,
+
+  output logic [1:0]     ack_accept,
+  output logic           db_accept,
+  output logic [1:0]     drop_count,
+
+  output logic [1:0]     pin_valid,
+  output logic [191:0]   pin_event,
+  output logic [7:0]     stage_valid,
+  output logic [8*97-1:0] stage_event,
+  output logic [2:0]     stage_write_ptr,
+  output logic [1:0]     input_lane_valid,
+  output logic [2*97-1:0] input_lane_event,
+  output logic [63:0]    queue_visible,
+  output logic [64*97-1:0] queue_event,
+  output logic [23:0]    queue_write_ptr,
+  output logic [1:0]     spine_valid,
+  output logic [2*97-1:0] spine_event
+);
+
+  // Pin registers
+  logic        ack0_ready_q;
+  logic        ack1_ready_q;
+  logic        db_ready_q;
+  logic [1:0]  ack_pin_valid;
+  logic [95:0] ack_pin_data [2];
+  logic        db_pin_valid;
+  logic [63:0] db_pin_data;
+
+  // Staging FIFO in acceptance order
+  logic [96:0] stage_entry [8];
+  logic [7:0]  stage_entry_valid;
+  logic [2:0]  stage_wr;
+  logic [2:0]  stage_rd;
+  logic [3:0]  stage_count;
+  logic [7:0]  stage_load;
+  logic [1:0]  stage_source [8];
+  logic [7:0]  stage_clk;
+  logic [96:0] source_event [3];
+  logic [2:0]  source_valid;
+  logic [2:0]  source_slot [3];
+  logic [1:0]  pin_count;
+
+  // Input lanes
+  logic        lane_in_valid [2];
+  logic [96:0] lane_in_event [2];
+  logic [96:0] head_event [2];
+  logic [1:0]  head_valid;
+  logic [2:0]  head_slice [2];
+  logic [1:0]  head_absent;
+  logic [3:0]  room [8];
+  logic [7:0]  room_one;
+  logic [7:0]  room_two;
+  logic        go0;
+  logic        go1;
+  logic [1:0]  pop_count;
+
+  // Per-slice queues
+  logic [96:0] entry [64];
+  logic [63:0] entry_visible;
+  logic [63:0] entry_load;
+  logic [63:0] entry_from_lane1;
+  logic [63:0] entry_clk;
+  logic [63:0] entry_take;
+  logic [2:0]  queue_wr [8];
+  logic [2:0]  queue_rd [8];
+  logic [3:0]  queue_occupancy [8];
+  logic [3:0]  queue_avail [8];
+  logic [7:0]  write0;
+  logic [7:0]  write1;
+  logic [7:0]  taken;
+
+  // Spine arbiter and lanes
+  logic [2:0]  credit_count [8];
+  logic [1:0]  credit_in_q [8];
+  logic [7:0]  slice_up;
+  logic [7:0]  eligible;
+  logic [7:0]  pick0;
+  logic [7:0]  pick1;
+  logic [7:0]  picked;
+  logic [2:0]  arbiter_ptr;
+  logic [63:0] take_select [2];
+  logic [96:0] take_event [2];
+  logic        found_first;
+  logic        found_second;
+  logic [2:0]  first_slice;
+  logic [2:0]  second_slice;
+  logic [1:0]  take_valid;
+  logic [1:0]  s1_valid;
+  logic [96:0] s1_event [2];
+  logic [1:0]  s2_valid;
+  logic [96:0] s2_event [2];
+
+  // Ready control
+  logic [1:0]  ready_turn;
+  logic [4:0]  stage_after;
+  logic [1:0]  ready_count;
+  logic [5:0]  space_raw;
+  logic [1:0]  space;
+  logic [2:0]  allow;
+
+  // Register the three streams at the pins; data loads every cycle
+  always_ff @(posedge core_clk) begin
+    ack_pin_data[0] <= ack0_data;
+    ack_pin_data[1] <= ack1_data;
+    db_pin_data     <= db_data;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ack_pin_valid <= '0;
+      db_pin_valid  <= 1'b0;
+    end
+    else begin
+      ack_pin_valid <= {ack1_valid && ack1_ready_q, ack0_valid && ack0_ready_q};
+      db_pin_valid  <= db_valid && db_ready_q;
+    end
+  end
+
+  // Write the pin registers into the staging FIFO in the order ack0, ack1, db
+  assign source_event[0] = {1'b0, ack_pin_data[0]};
+  assign source_event[1] = {1'b0, ack_pin_data[1]};
+  assign source_event[2] = {1'b1, 32'd0, db_pin_data};
+  assign source_valid    = {db_pin_valid, ack_pin_valid};
+  assign source_slot[0]  = stage_wr;
+  assign source_slot[1]  = stage_wr + 3'(ack_pin_valid[0]);
+  assign source_slot[2]  = stage_wr + 3'(ack_pin_valid[0]) + 3'(ack_pin_valid[1]);
+  assign pin_count       = 2'(ack_pin_valid[0]) + 2'(ack_pin_valid[1]) + 2'(db_pin_valid);
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      stage_load[i]   = 1'b0;
+      stage_source[i] = 2'd0;
+      for (int k = 0; k < 3; k++) begin
+        if (source_valid[k] && source_slot[k] == 3'(i)) begin
+          stage_load[i]   = 1'b1;
+          stage_source[i] = 2'(k);
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_stage
+    txs_clock_gate u_gate (
+      .clk_in      (core_clk),
+      .enable      (stage_load[i]),
+      .test_enable (scan_en),
+      .clk_out     (stage_clk[i])
+    );
+
+    logic [96:0] value;
+
+    always_ff @(posedge stage_clk[i]) begin
+      value <= source_event[stage_source[i]];
+    end
+
+    assign stage_entry[i] = value;
+  end
+
+  // Take the two oldest staged events onto the input lanes, in order
+  assign head_event[0] = stage_entry[stage_rd];
+  assign head_event[1] = stage_entry[stage_rd + 3'd1];
+  assign head_valid    = {stage_entry_valid[stage_rd + 3'd1], stage_entry_valid[stage_rd]};
+
+  for (genvar k = 0; k < 2; k++) begin : g_head
+    assign head_slice[k]  = head_event[k][2:0];
+    assign head_absent[k] = !slice_present[head_slice[k]];
+  end
+
+  // Find room per queue, counting lane events not yet written
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      room[s] = 4'd8 - queue_occupancy[s]
+              - 4'(lane_in_valid[0] && lane_in_event[0][2:0] == 3'(s))
+              - 4'(lane_in_valid[1] && lane_in_event[1][2:0] == 3'(s));
+      room_one[s] = room[s] >= 4'd1;
+      room_two[s] = room[s] >= 4'd2;
+    end
+  end
+
+  assign go0 = head_valid[0] && (head_absent[0] || room_one[head_slice[0]]);
+  assign go1 = go0 && head_valid[1]
+            && (head_absent[1]
+                || ((head_slice[1] == head_slice[0]) ? room_two[head_slice[1]] : room_one[head_slice[1]]));
+  assign pop_count = 2'(go0) + 2'(go1);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stage_wr          <= '0;
+      stage_rd          <= '0;
+      stage_count       <= '0;
+      stage_entry_valid <= '0;
+    end
+    else begin
+      stage_wr    <= stage_wr + 3'(pin_count);
+      stage_rd    <= stage_rd + 3'(pop_count);
+      stage_count <= stage_count + 4'(pin_count) - 4'(pop_count);
+      for (int i = 0; i < 8; i++) begin
+        if (stage_load[i]) begin
+          stage_entry_valid[i] <= 1'b1;
+        end
+        else if ((go0 && stage_rd == 3'(i)) || (go1 && stage_rd + 3'd1 == 3'(i))) begin
+          stage_entry_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      lane_in_valid[0] <= 1'b0;
+      lane_in_valid[1] <= 1'b0;
+      drop_count       <= '0;
+    end
+    else begin
+      lane_in_valid[0] <= go0 && !head_absent[0];
+      lane_in_valid[1] <= go1 && !head_absent[1];
+      drop_count       <= 2'(go0 && head_absent[0]) + 2'(go1 && head_absent[1]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    lane_in_event[0] <= head_event[0];
+    lane_in_event[1] <= head_event[1];
+  end
+
+  // Write each input lane into the queue of its slice, lane 0 first
+  always_comb begin
+    entry_load       = '0;
+    entry_from_lane1 = '0;
+    for (int s = 0; s < 8; s++) begin
+      write0[s] = lane_in_valid[0] && lane_in_event[0][2:0] == 3'(s);
+      write1[s] = lane_in_valid[1] && lane_in_event[1][2:0] == 3'(s);
+      for (int i = 0; i < 8; i++) begin
+        if (write0[s] && queue_wr[s] == 3'(i)) begin
+          entry_load[8*s + i] = 1'b1;
+        end
+        if (write1[s] && queue_wr[s] + 3'(write0[s]) == 3'(i)) begin
+          entry_load[8*s + i]       = 1'b1;
+          entry_from_lane1[8*s + i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 64; e++) begin : g_entry
+    txs_clock_gate u_gate (
+      .clk_in      (core_clk),
+      .enable      (entry_load[e]),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk[e])
+    );
+
+    logic [96:0] value;
+
+    always_ff @(posedge entry_clk[e]) begin
+      value <= entry_from_lane1[e] ? lane_in_event[1] : lane_in_event[0];
+    end
+
+    assign entry[e] = value;
+  end
+
+  // Pick up to two heads of different slices with credit, round robin
+  always_comb begin
+    logic [7:0] rotated;
+    logic [7:0] rest;
+    logic [2:0] first;
+    logic [2:0] second;
+
+    for (int s = 0; s < 8; s++) begin
+      eligible[s] = queue_avail[s] != 4'd0 && credit_count[s] != 3'd0 && slice_present[s];
+    end
+    for (int j = 0; j < 8; j++) begin
+      rotated[j] = eligible[3'(j) + arbiter_ptr];
+    end
+
+    first       = '0;
+    found_first = 1'b0;
+    for (int j = 7; j >= 0; j--) begin
+      if (rotated[j]) begin
+        first       = 3'(j);
+        found_first = 1'b1;
+      end
+    end
+    rest        = rotated;
+    rest[first] = 1'b0;
+    second       = '0;
+    found_second = 1'b0;
+    for (int j = 7; j >= 0; j--) begin
+      if (rest[j] && found_first) begin
+        second       = 3'(j);
+        found_second = 1'b1;
+      end
+    end
+
+    first_slice  = first + arbiter_ptr;
+    second_slice = second + arbiter_ptr;
+    pick0 = '0;
+    pick1 = '0;
+    if (found_first) begin
+      pick0[first_slice] = 1'b1;
+    end
+    if (found_second) begin
+      pick1[second_slice] = 1'b1;
+    end
+  end
+
+  assign picked = pick0 | pick1;
+
+  always_comb begin
+    taken = '0;
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (entry_take[8*s + i]) begin
+          taken[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign entry_take = (take_valid[0] ? take_select[0] : 64'd0) | (take_valid[1] ? take_select[1] : 64'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      arbiter_ptr <= '0;
+      take_valid  <= '0;
+    end
+    else begin
+      if (found_second) begin
+        arbiter_ptr <= second_slice + 3'd1;
+      end
+      else if (found_first) begin
+        arbiter_ptr <= first_slice + 3'd1;
+      end
+      take_valid <= {found_second, found_first};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      take_select[k] <= '0;
+    end
+    for (int s = 0; s < 8; s++) begin
+      take_select[0][{3'(s), queue_rd[s]}] <= pick0[s];
+      take_select[1][{3'(s), queue_rd[s]}] <= pick1[s];
+    end
+  end
+
+  // Keep queue pointers and counts; an entry stays visible until its lane register loads
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      entry_visible <= '0;
+      for (int s = 0; s < 8; s++) begin
+        queue_wr[s]        <= '0;
+        queue_rd[s]        <= '0;
+        queue_occupancy[s] <= '0;
+        queue_avail[s]     <= '0;
+      end
+    end
+    else begin
+      entry_visible <= (entry_visible & ~entry_take) | entry_load;
+      for (int s = 0; s < 8; s++) begin
+        queue_wr[s]        <= queue_wr[s] + 3'(write0[s]) + 3'(write1[s]);
+        queue_rd[s]        <= queue_rd[s] + 3'(picked[s]);
+        queue_occupancy[s] <= queue_occupancy[s] + 4'(write0[s]) + 4'(write1[s]) - 4'(taken[s]);
+        queue_avail[s]     <= queue_avail[s] + 4'(write0[s]) + 4'(write1[s]) - 4'(picked[s]);
+      end
+    end
+  end
+
+  // Drive the spine lanes through two register stages
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      s1_valid <= '0;
+      s2_valid <= '0;
+    end
+    else begin
+      s1_valid <= take_valid;
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      take_event[k] = '0;
+      for (int e = 0; e < 64; e++) begin
+        take_event[k] = take_event[k] | (take_select[k][e] ? entry[e] : 97'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s1_event[0] <= take_event[0];
+    s1_event[1] <= take_event[1];
+    s2_event[0] <= s1_event[0];
+    s2_event[1] <= s1_event[1];
+  end
+
+  assign lane0_valid = s2_valid[0];
+  assign lane0_event = s2_event[0];
+  assign lane1_valid = s2_valid[1];
+  assign lane1_event = s2_event[1];
+
+  // Count credits; each slice returns its four after its sweep
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 8; s++) begin
+      credit_in_q[s] <= slice_credit[2*s +: 2];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      slice_up   <= '0;
+      core_ready <= 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        credit_count[s] <= '0;
+      end
+    end
+    else begin
+      for (int s = 0; s < 8; s++) begin
+        credit_count[s] <= credit_count[s] + 3'(credit_in_q[s][0]) + 3'(credit_in_q[s][1]) - 3'(picked[s]);
+        if (credit_count[s] == 3'd4) begin
+          slice_up[s] <= 1'b1;
+        end
+      end
+      core_ready <= &(slice_up | ~slice_present);
+    end
+  end
+
+  // Raise as many ready outputs as the staging FIFO can surely take, rotating the order
+  assign stage_after = 5'(stage_count) + 5'(pin_count) - 5'(pop_count);
+  assign ready_count = 2'(ack0_ready_q) + 2'(ack1_ready_q) + 2'(db_ready_q);
+  assign space_raw   = 6'd8 - 6'(stage_after) - 6'(ready_count);
+  assign space       = space_raw[5] ? 2'd0 : (space_raw >= 6'd3 ? 2'd3 : space_raw[1:0]);
+
+  always_comb begin
+    allow = '0;
+    case (space)
+      2'd3: allow = 3'b111;
+      2'd2: allow = (ready_turn == 2'd0) ? 3'b011 : (ready_turn == 2'd1) ? 3'b110 : 3'b101;
+      2'd1: allow = (ready_turn == 2'd0) ? 3'b001 : (ready_turn == 2'd1) ? 3'b010 : 3'b100;
+      default: allow = 3'b000;
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ready_turn <= '0;
+    end
+    else if (space != 2'd3 && space != 2'd0) begin
+      ready_turn <= (ready_turn == 2'd2) ? 2'd0 : ready_turn + 2'd1;
+    end
+  end
+
+  // Hold the ready outputs low from the edge that samples the reset pin until the sweep is done
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_pin_n || !core_run || !core_rst_n) begin
+      ack0_ready_q <= 1'b0;
+      ack1_ready_q <= 1'b0;
+      db_ready_q   <= 1'b0;
+    end
+    else begin
+      ack0_ready_q <= core_ready && allow[0];
+      ack1_ready_q <= core_ready && allow[1];
+      db_ready_q   <= core_ready && allow[2];
+    end
+  end
+
+  assign ack0_ready = ack0_ready_q;
+  assign ack1_ready = ack1_ready_q;
+  assign db_ready   = db_ready_q;
+
+  // Status pulses
+  assign ack_accept = ack_pin_valid;
+  assign db_accept  = db_pin_valid;
+
+  // Views for the window gate
+  assign pin_valid = ack_pin_valid;
+  assign pin_event = {ack_pin_data[1], ack_pin_data[0]};
+  assign stage_write_ptr = stage_wr;
+
+  for (genvar i = 0; i < 8; i++) begin : g_stage_view
+    assign stage_valid[i]            = stage_entry_valid[i];
+    assign stage_event[97*i +: 97]   = stage_entry[i];
+  end
+
+  assign input_lane_valid = {lane_in_valid[1], lane_in_valid[0]};
+  assign input_lane_event = {lane_in_event[1], lane_in_event[0]};
+  assign queue_visible    = entry_visible;
+
+  for (genvar e = 0; e < 64; e++) begin : g_queue_view
+    assign queue_event[97*e +: 97] = entry[e];
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_pointer_view
+    assign queue_write_ptr[3*s +: 3] = queue_wr[s];
+  end
+
+  assign spine_valid = s1_valid;
+  assign spine_event = {s1_event[1], s1_event[0]};
+
+  // Credit counters stay within 0 to 4
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        assert (credit_count[s] <= 3'd4)
+          else $error("credit counter of slice %0d at %0d", s, credit_count[s]);
+      end
+      assert (stage_count <= 4'd8) else $error("staging FIFO overflow");
+      for (int s = 0; s < 8; s++) begin
+        assert (queue_occupancy[s] <= 4'd8) else $error("queue of slice %0d overflows", s);
+      end
+    end
+  end
+
+endmodule

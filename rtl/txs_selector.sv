@@ -1,0 +1,729 @@
+// Send selector and window gate
+
+module txs_selector (
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             scan_en,
+  input  logic [31:0]      wrr,
+
+  input  logic [7:0]       cand_push,
+  output logic [7:0]       cand_grant,
+  input  logic [7:0]       cand_valid,
+  input  logic [8*92-1:0]  cand_data,
+  output logic [7:0]       cmpl_valid,
+  output logic [73:0]      cmpl_data,
+
+  input  logic [1:0]       pin_valid,
+  input  logic [191:0]     pin_event,
+  input  logic [7:0]       stage_valid,
+  input  logic [8*97-1:0]  stage_event,
+  input  logic [2:0]       stage_write_ptr,
+  input  logic [1:0]       input_lane_valid,
+  input  logic [2*97-1:0]  input_lane_event,
+  input  logic [63:0]      queue_visible,
+  input  logic [64*97-1:0] queue_event,
+  input  logic [23:0]      queue_write_ptr,
+  input  logic [1:0]       spine_valid,
+  input  logic [2*97-1:0]  spine_event,
+
+  output logic             desc_valid,
+  output logic [127:0]     desc_data,
+  input  logic             desc_ready,
+
+  output logic             desc_transfer,
+  output logic             short_pulse
+);
+
+  localparam int SKID_DEPTH = 7;
+  localparam int LINE_DEPTH = 5;
+
+  // Return the newest matching entry of a circular buffer as a one-hot vector
+  function automatic logic [7:0] newest_entry(input logic [7:0] match, input logic [2:0] write_ptr);
+    logic [7:0] result;
+    logic       found;
+    result = '0;
+    found  = 1'b0;
+    for (int d = 1; d <= 8; d++) begin
+      if (!found && match[write_ptr - 3'(d)]) begin
+        result[write_ptr - 3'(d)] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  // Cut a length to the room, or mark the candidate dead when no room is left
+  function automatic logic [16:0] cut_to_room(input logic [31:0] room, input logic [15:0] length);
+    if (room == 32'd0 || room[31]) begin
+      return {1'b1, 16'd0};
+    end
+    else if (room[30:16] == 15'd0 && room[15:0] < length) begin
+      return {1'b0, room[15:0]};
+    end
+    else begin
+      return {1'b0, length};
+    end
+  endfunction
+
+  // ACK fields used by the gate: {conn, ack, rwnd}
+  function automatic logic [59:0] ack_fields(input logic [95:0] word);
+    return {word[11:0], word[47:16], word[87:72]};
+  endfunction
+
+  function automatic logic [31:0] announced_edge(input logic [31:0] ack, input logic [15:0] rwnd);
+    return ack + {8'd0, rwnd, 8'd0};
+  endfunction
+
+  logic [31:0]  now;
+
+  // Grant side
+  logic [7:0]   push_q;
+  logic [3:0]   queued [8];
+  logic [7:0]   grant_next;
+  logic [7:0]   grant_q;
+  logic [2:0]   wrr_slice;
+  logic [3:0]   wrr_used;
+  logic [3:0]   in_flight;
+  logic [3:0]   free_entries;
+  logic [2:0]   wrr_next_slice;
+  logic         wrr_stay;
+  logic         room_ok;
+
+  // Probe at the slice port
+  logic [91:0]  cand_slice [8];
+  logic [11:0]  probe_conn;
+  logic         probe_any;
+  logic [7:0]   probe_stage;
+  logic [9:0]   probe_line;
+  logic [63:0]  probe_queue;
+  logic [7:0]   probe_stage_q;
+  logic [9:0]   probe_line_q;
+  logic [63:0]  probe_queue_q;
+
+  // Event copies for the gate
+  logic [1:0]   after_valid;
+  logic [59:0]  after_fields [2];
+  logic [1:0]   lane_copy_valid;
+  logic [59:0]  lane_copy_fields [2];
+  logic [1:0]   line_valid [1:LINE_DEPTH];
+  logic [59:0]  line_fields [1:LINE_DEPTH][2];
+
+  // Strip stage
+  logic [7:0]   strip_valid;
+  logic [91:0]  strip_data [8];
+  logic         s_valid;
+  logic [91:0]  s_cand;
+  logic         s_hit;
+  logic [47:0]  s_raw;
+
+  // Selector stage
+  logic         l_valid;
+  logic [11:0]  l_conn;
+  logic [15:0]  l_len;
+  logic [31:0]  l_seq;
+  logic [31:0]  l_edge;
+  logic [31:0]  l_time;
+  logic [31:0]  l_cand_room;
+  logic         l_hit;
+  logic [31:0]  l_ack;
+  logic [15:0]  l_rwnd;
+  logic         l_pend_valid;
+  logic [47:0]  l_pend;
+
+  // Gate stage
+  logic         w_valid;
+  logic [11:0]  w_conn;
+  logic [15:0]  w_len;
+  logic [31:0]  w_seq;
+  logic [31:0]  w_time;
+  logic [31:0]  w_edge;
+  logic [31:0]  w_room;
+  logic         w_pend_valid;
+  logic [47:0]  w_pend;
+  logic         w_dead;
+  logic [15:0]  w_issued;
+  logic         w_pend_next_valid;
+  logic [47:0]  w_pend_next;
+
+  // Skid buffer
+  logic [11:0]  skid_conn   [SKID_DEPTH];
+  logic [15:0]  skid_len    [SKID_DEPTH];
+  logic [31:0]  skid_seq    [SKID_DEPTH];
+  logic [31:0]  skid_time   [SKID_DEPTH];
+  logic [31:0]  skid_edge   [SKID_DEPTH];
+  logic [15:0]  skid_issued [SKID_DEPTH];
+  logic         skid_dead   [SKID_DEPTH];
+  logic         skid_mid_valid  [SKID_DEPTH];
+  logic [31:0]  skid_mid_edge   [SKID_DEPTH];
+  logic [31:0]  skid_mid_room   [SKID_DEPTH];
+  logic         skid_pend_valid [SKID_DEPTH];
+  logic [47:0]  skid_pend       [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0] skid_clk;
+  logic [2:0]   skid_wr;
+  logic [2:0]   skid_rd;
+  logic [2:0]   skid_count;
+
+  // Output
+  logic         output_load;
+  logic         skid_empty;
+  logic         head_dead;
+  logic         direct;
+  logic         drop_gate;
+  logic         push;
+  logic         pop_dead;
+  logic         pop_load;
+  logic         desc_valid_q;
+  logic [127:0] desc_data_q;
+  logic [3:0]   desc_index;
+  logic         transfer_q;
+
+  // Completion
+  logic         exit_valid;
+  logic [11:0]  exit_conn;
+  logic [31:0]  exit_seq;
+  logic [15:0]  exit_len;
+  logic [15:0]  exit_issued;
+  logic         done_valid;
+  logic [11:0]  done_conn;
+  logic [31:0]  done_seq;
+  logic [15:0]  done_len;
+  logic [15:0]  done_issued;
+  logic [7:0]   cmpl_valid_q;
+  logic [73:0]  cmpl_data_q;
+
+  // Cycle count from core reset
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      now <= '0;
+    end
+    else begin
+      now <= now + 32'd1;
+    end
+  end
+
+  // Count queued candidates per slice
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      push_q <= '0;
+      for (int s = 0; s < 8; s++) begin
+        queued[s] <= '0;
+      end
+    end
+    else begin
+      push_q <= cand_push;
+      for (int s = 0; s < 8; s++) begin
+        queued[s] <= queued[s] + 4'(push_q[s]) - 4'(grant_next[s]);
+      end
+    end
+  end
+
+  // Grant while the skid buffer, output register included, has room for every candidate in flight
+  assign free_entries = 4'd8 - 4'(skid_count) - 4'(desc_valid_q);
+  assign room_ok      = free_entries >= in_flight + 4'd1;
+
+  // Weighted round robin: the current slice keeps the grant for its weight, then the next one takes over
+  always_comb begin
+    logic [7:0] eligible;
+    logic [3:0] weight;
+    logic [2:0] next_slice;
+    logic       found;
+
+    for (int s = 0; s < 8; s++) begin
+      eligible[s] = queued[s] != 4'd0;
+    end
+    weight     = (wrr[4*wrr_slice +: 4] == 4'd0) ? 4'd1 : wrr[4*wrr_slice +: 4];
+    next_slice = wrr_slice;
+    found      = 1'b0;
+    for (int d = 1; d <= 8; d++) begin
+      if (!found && eligible[wrr_slice + 3'(d)]) begin
+        next_slice = wrr_slice + 3'(d);
+        found      = 1'b1;
+      end
+    end
+
+    grant_next = '0;
+    if (room_ok) begin
+      if (eligible[wrr_slice] && wrr_used < weight) begin
+        grant_next[wrr_slice] = 1'b1;
+      end
+      else if (found) begin
+        grant_next[next_slice] = 1'b1;
+      end
+    end
+    wrr_next_slice = next_slice;
+    wrr_stay       = eligible[wrr_slice] && wrr_used < weight;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      grant_q   <= '0;
+      wrr_slice <= '0;
+      wrr_used  <= '0;
+      in_flight <= '0;
+    end
+    else begin
+      grant_q   <= grant_next;
+      in_flight <= in_flight + 4'(|grant_next) - 4'(w_valid);
+      if (|grant_next) begin
+        if (wrr_stay) begin
+          wrr_used <= wrr_used + 4'd1;
+        end
+        else begin
+          wrr_slice <= wrr_next_slice;
+          wrr_used  <= 4'd1;
+        end
+      end
+    end
+  end
+
+  assign cand_grant = grant_q;
+
+  // Probe the distributor for ACKs of the candidate's connection while it is at the slice port
+  always_comb begin
+    logic [7:0] match;
+
+    probe_conn = '0;
+    for (int s = 0; s < 8; s++) begin
+      cand_slice[s] = cand_data[92*s +: 92];
+      probe_conn    = probe_conn | (cand_valid[s] ? cand_slice[s][11:0] : 12'd0);
+    end
+    probe_any = |cand_valid;
+
+    for (int i = 0; i < 8; i++) begin
+      match[i] = probe_any && stage_valid[i] && !stage_event[97*i + 96]
+              && stage_event[97*i +: 12] == probe_conn;
+    end
+    probe_stage = newest_entry(match, stage_write_ptr);
+
+    // Spine history: the first spine register now, then older copies
+    probe_line = '0;
+    for (int k = LINE_DEPTH - 1; k >= 1; k--) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (probe_any && line_valid[k][lane] && line_fields[k][lane][59:48] == probe_conn) begin
+          probe_line = '0;
+          probe_line[2*k + lane] = 1'b1;
+        end
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (probe_any && spine_valid[lane] && !spine_event[97*lane + 96] && spine_event[97*lane +: 12] == probe_conn) begin
+        probe_line = '0;
+        probe_line[lane] = 1'b1;
+      end
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        match[i] = cand_valid[s] && queue_visible[8*s + i] && !queue_event[97*(8*s + i) + 96]
+                && queue_event[97*(8*s + i) + 3 +: 9] == cand_slice[s][11:3];
+      end
+      probe_queue[8*s +: 8] = newest_entry(match, queue_write_ptr[3*s +: 3]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    probe_stage_q <= probe_stage;
+    probe_line_q  <= probe_line;
+    probe_queue_q <= probe_queue;
+  end
+
+  // Copy accepted ACKs, input lanes and the spine history for the gate
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      after_valid     <= '0;
+      lane_copy_valid <= '0;
+      for (int k = 1; k <= LINE_DEPTH; k++) begin
+        line_valid[k] <= '0;
+      end
+    end
+    else begin
+      after_valid <= pin_valid;
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_copy_valid[lane] <= input_lane_valid[lane] && !input_lane_event[97*lane + 96];
+        line_valid[1][lane]   <= spine_valid[lane] && !spine_event[97*lane + 96];
+      end
+      for (int k = 2; k <= LINE_DEPTH; k++) begin
+        line_valid[k] <= line_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      after_fields[lane]     <= ack_fields(pin_event[96*lane +: 96]);
+      lane_copy_fields[lane] <= ack_fields(input_lane_event[97*lane +: 96]);
+      line_fields[1][lane]   <= ack_fields(spine_event[97*lane +: 96]);
+      for (int k = 2; k <= LINE_DEPTH; k++) begin
+        line_fields[k][lane] <= line_fields[k-1][lane];
+      end
+    end
+  end
+
+  // Strip pipeline registers
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      strip_valid <= '0;
+    end
+    else begin
+      strip_valid <= cand_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 8; s++) begin
+      strip_data[s] <= cand_slice[s];
+    end
+  end
+
+  // Merge the eight strips and take the newest ACK found: accepted, staged, on a lane, queued, then spine
+  always_comb begin
+    logic [47:0] stage_raw;
+    logic [47:0] line_raw;
+    logic [47:0] queue_raw;
+    logic        stage_hit;
+    logic        line_hit;
+    logic        queue_hit;
+
+    s_cand = '0;
+    for (int s = 0; s < 8; s++) begin
+      s_cand = s_cand | (strip_valid[s] ? strip_data[s] : 92'd0);
+    end
+    s_valid = |strip_valid;
+
+    stage_raw = '0;
+    for (int i = 0; i < 8; i++) begin
+      stage_raw = stage_raw | (probe_stage_q[i] ? {stage_event[97*i + 16 +: 32], stage_event[97*i + 72 +: 16]} : 48'd0);
+    end
+    stage_hit = |probe_stage_q;
+
+    line_raw = '0;
+    for (int k = 0; k < LINE_DEPTH; k++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        line_raw = line_raw | (probe_line_q[2*k + lane] ? line_fields[k+1][lane][47:0] : 48'd0);
+      end
+    end
+    line_hit = |probe_line_q;
+
+    queue_raw = '0;
+    for (int e = 0; e < 64; e++) begin
+      queue_raw = queue_raw | (probe_queue_q[e] ? {queue_event[97*e + 16 +: 32], queue_event[97*e + 72 +: 16]} : 48'd0);
+    end
+    queue_hit = |probe_queue_q;
+
+    s_hit = 1'b1;
+    if (after_valid[1] && after_fields[1][59:48] == s_cand[11:0]) begin
+      s_raw = after_fields[1][47:0];
+    end
+    else if (after_valid[0] && after_fields[0][59:48] == s_cand[11:0]) begin
+      s_raw = after_fields[0][47:0];
+    end
+    else if (stage_hit) begin
+      s_raw = stage_raw;
+    end
+    else if (lane_copy_valid[1] && lane_copy_fields[1][59:48] == s_cand[11:0]) begin
+      s_raw = lane_copy_fields[1][47:0];
+    end
+    else if (lane_copy_valid[0] && lane_copy_fields[0][59:48] == s_cand[11:0]) begin
+      s_raw = lane_copy_fields[0][47:0];
+    end
+    else if (queue_hit) begin
+      s_raw = queue_raw;
+    end
+    else if (line_hit) begin
+      s_raw = line_raw;
+    end
+    else begin
+      s_raw = '0;
+      s_hit = 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      l_valid <= 1'b0;
+    end
+    else begin
+      l_valid <= s_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    l_conn      <= s_cand[11:0];
+    l_len       <= s_cand[27:12];
+    l_seq       <= s_cand[59:28];
+    l_edge      <= s_cand[91:60];
+    l_time      <= now - 32'd3;
+    l_cand_room <= s_cand[91:60] - s_cand[59:28];
+    l_hit       <= s_hit;
+    l_ack       <= s_raw[47:16];
+    l_rwnd      <= s_raw[15:0];
+  end
+
+  // Take ACKs accepted from now on as pending edges for the skid buffer
+  always_comb begin
+    l_pend_valid = 1'b1;
+    if (after_valid[1] && after_fields[1][59:48] == l_conn) begin
+      l_pend = after_fields[1][47:0];
+    end
+    else if (after_valid[0] && after_fields[0][59:48] == l_conn) begin
+      l_pend = after_fields[0][47:0];
+    end
+    else begin
+      l_pend       = '0;
+      l_pend_valid = 1'b0;
+    end
+  end
+
+  // Apply the newest edge found to the room
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      w_valid <= 1'b0;
+    end
+    else begin
+      w_valid <= l_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    w_conn       <= l_conn;
+    w_len        <= l_len;
+    w_seq        <= l_seq;
+    w_time       <= l_time;
+    w_edge       <= l_hit ? announced_edge(l_ack, l_rwnd) : l_edge;
+    w_room       <= l_hit ? (l_ack + {8'd0, l_rwnd, 8'd0} - l_seq) : l_cand_room;
+    w_pend_valid <= l_pend_valid;
+    w_pend       <= l_pend;
+  end
+
+  // Cut at the gate
+  assign {w_dead, w_issued} = cut_to_room(w_room, w_len);
+
+  always_comb begin
+    w_pend_next_valid = 1'b1;
+    if (after_valid[1] && after_fields[1][59:48] == w_conn) begin
+      w_pend_next = after_fields[1][47:0];
+    end
+    else if (after_valid[0] && after_fields[0][59:48] == w_conn) begin
+      w_pend_next = after_fields[0][47:0];
+    end
+    else begin
+      w_pend_next       = w_pend;
+      w_pend_next_valid = w_pend_valid;
+    end
+  end
+
+  // Steer the gate stage to the output register, the skid buffer or a drop
+  assign output_load = !desc_valid_q || desc_ready;
+  assign skid_empty  = skid_count == 3'd0;
+  assign head_dead   = skid_dead[skid_rd];
+  assign direct      = skid_empty && w_valid && !w_dead && output_load;
+  assign drop_gate   = skid_empty && w_valid && w_dead;
+  assign push        = skid_empty ? (w_valid && !w_dead && !output_load) : w_valid;
+  assign pop_dead    = !skid_empty && head_dead;
+  assign pop_load    = !skid_empty && !head_dead && output_load;
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
+    logic load;
+
+    assign load = push && skid_wr == 3'(i);
+
+    txs_clock_gate u_gate (
+      .clk_in      (core_clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .clk_out     (skid_clk[i])
+    );
+
+    logic [11:0] conn_value;
+    logic [15:0] len_value;
+    logic [31:0] seq_value;
+    logic [31:0] time_value;
+
+    always_ff @(posedge skid_clk[i]) begin
+      conn_value <= w_conn;
+      len_value  <= w_len;
+      seq_value  <= w_seq;
+      time_value <= w_time;
+    end
+
+    assign skid_conn[i] = conn_value;
+    assign skid_len[i]  = len_value;
+    assign skid_seq[i]  = seq_value;
+    assign skid_time[i] = time_value;
+
+    // Keep tracking ACKs while waiting: pending raw fields, then edge and room, then the cut
+    logic        hit_one;
+    logic        hit_zero;
+    logic [16:0] cut;
+
+    assign hit_one  = after_valid[1] && after_fields[1][59:48] == skid_conn[i];
+    assign hit_zero = after_valid[0] && after_fields[0][59:48] == skid_conn[i];
+    assign cut      = cut_to_room(skid_mid_room[i], skid_len[i]);
+
+    always_ff @(posedge core_clk) begin
+      if (load) begin
+        skid_pend_valid[i] <= w_pend_next_valid;
+        skid_pend[i]       <= w_pend_next;
+        skid_mid_valid[i]  <= 1'b0;
+        skid_edge[i]       <= w_edge;
+        skid_issued[i]     <= w_issued;
+        skid_dead[i]       <= w_dead;
+      end
+      else begin
+        skid_pend_valid[i] <= hit_one || hit_zero;
+        if (hit_one) begin
+          skid_pend[i] <= after_fields[1][47:0];
+        end
+        else if (hit_zero) begin
+          skid_pend[i] <= after_fields[0][47:0];
+        end
+        skid_mid_valid[i] <= skid_pend_valid[i];
+        if (skid_pend_valid[i]) begin
+          skid_mid_edge[i] <= announced_edge(skid_pend[i][47:16], skid_pend[i][15:0]);
+          skid_mid_room[i] <= skid_pend[i][47:16] + {8'd0, skid_pend[i][15:0], 8'd0} - skid_seq[i];
+        end
+        if (skid_mid_valid[i]) begin
+          skid_edge[i]   <= skid_mid_edge[i];
+          skid_dead[i]   <= cut[16];
+          skid_issued[i] <= cut[15:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      skid_wr    <= '0;
+      skid_rd    <= '0;
+      skid_count <= '0;
+    end
+    else begin
+      if (push) begin
+        skid_wr <= (skid_wr == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_wr + 3'd1;
+      end
+      if (pop_dead || pop_load) begin
+        skid_rd <= (skid_rd == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_rd + 3'd1;
+      end
+      skid_count <= skid_count + 3'(push) - 3'(pop_dead || pop_load);
+    end
+  end
+
+  // Output register; desc_ready enters only through its load enable
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      desc_valid_q <= 1'b0;
+      desc_index   <= '0;
+    end
+    else if (output_load) begin
+      desc_valid_q <= direct || pop_load;
+      if (direct || pop_load) begin
+        desc_index <= desc_index + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (output_load) begin
+      if (skid_empty) begin
+        desc_data_q <= {w_time, w_edge, w_seq, w_issued, desc_index, w_conn};
+      end
+      else begin
+        desc_data_q <= {skid_time[skid_rd], skid_edge[skid_rd], skid_seq[skid_rd],
+                        skid_issued[skid_rd], desc_index, skid_conn[skid_rd]};
+      end
+    end
+  end
+
+  assign desc_valid = desc_valid_q;
+  assign desc_data  = desc_data_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      transfer_q <= 1'b0;
+    end
+    else begin
+      transfer_q <= desc_valid_q && desc_ready;
+    end
+  end
+
+  assign desc_transfer = transfer_q;
+
+  // Return a completion for every candidate that leaves, short when cut or dropped
+  assign exit_valid  = direct || drop_gate || pop_dead || pop_load;
+  assign exit_conn   = skid_empty ? w_conn : skid_conn[skid_rd];
+  assign exit_seq    = skid_empty ? w_seq : skid_seq[skid_rd];
+  assign exit_len    = skid_empty ? w_len : skid_len[skid_rd];
+  assign exit_issued = skid_empty ? w_issued : skid_issued[skid_rd];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      done_valid   <= 1'b0;
+      cmpl_valid_q <= '0;
+    end
+    else begin
+      done_valid   <= exit_valid;
+      cmpl_valid_q <= '0;
+      if (done_valid) begin
+        cmpl_valid_q[done_conn[2:0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    done_conn   <= exit_conn;
+    done_seq    <= exit_seq;
+    done_len    <= exit_len;
+    done_issued <= exit_issued;
+    cmpl_data_q <= {done_seq + 32'(done_len), done_len, done_issued, done_issued != done_len, done_conn[11:3]};
+  end
+
+  assign cmpl_valid  = cmpl_valid_q;
+  assign cmpl_data   = cmpl_data_q;
+  assign short_pulse = done_valid && done_issued != done_len;
+
+  // Checks: one grant per cycle, room for it, no descriptor past its edge, and the
+  // five-cycle latency from the slice port for candidates that saw no stall
+  logic [31:0] last_stall;
+  logic        stall_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      last_stall <= '0;
+      stall_seen <= 1'b0;
+    end
+    else if (desc_valid_q && !desc_ready) begin
+      last_stall <= now;
+      stall_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert ((grant_next & (grant_next - 8'd1)) == 8'd0) else $error("more than one grant in a cycle");
+      if (|grant_next) begin
+        assert (room_ok) else $error("grant without room in the skid buffer");
+      end
+      assert (!(push && skid_count == 3'(SKID_DEPTH) && !(pop_dead || pop_load)))
+        else $error("skid buffer overflow");
+      if (s_valid) begin
+        assert ((strip_valid & (strip_valid - 8'd1)) == 8'd0) else $error("two candidates at the strip stage");
+      end
+      if (output_load && (direct || pop_load)) begin
+        logic [31:0] issue_room;
+        logic [31:0] issue_time;
+        logic [15:0] issue_len;
+        issue_room = skid_empty ? w_room : skid_edge[skid_rd] - skid_seq[skid_rd];
+        issue_len  = skid_empty ? w_issued : skid_issued[skid_rd];
+        issue_time = skid_empty ? w_time : skid_time[skid_rd];
+        assert (issue_len != 16'd0 && !issue_room[31] && issue_room >= 32'(issue_len))
+          else $error("descriptor of connection %0d reaches past its edge", exit_conn);
+        if (!stall_seen || last_stall + 32'd1 < issue_time) begin
+          assert (now - issue_time <= 32'd5)
+            else $error("descriptor of connection %0d took %0d cycles from the slice port",
+                        exit_conn, now - issue_time - 32'd1);
+        end
+      end
+    end
+  end
+
+endmodule

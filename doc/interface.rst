@@ -2,7 +2,7 @@ SHUFFLE-TXS interface
 =====================
 
 SHUFFLE-TXS takes acknowledgement (ACK) events and doorbells on its west edge,
-keeps the congestion state of 4,096 connections, and issues send descriptors on
+keeps the congestion state of 3,072 connections, and issues send descriptors on
 its east edge. This guide gives everything that is seen at the ports and
 registers: signals, formats, ordering, the outcome wherever two requests meet
 on one connection or register, and what each reset does. You can build a
@@ -21,12 +21,12 @@ Port                      Dir    Description
 ``core_rst_n``            in     Active low, synchronous to ``core_clk``
 ``ctl_rst_n``             in     Active low, synchronous to ``ctl_clk``
 ``scan_en``               in     Held at 0 in functional mode, 1 in shift mode
-``scan_in[15:0]``         in     Scan chain inputs, two per slice
-``scan_out[15:0]``        out    Scan chain outputs
+``scan_in[11:0]``         in     Scan chain inputs, two per slice
+``scan_out[11:0]``        out    Scan chain outputs
 ========================  =====  =================================================
 
-The scan ports are ``2 * NUM_SLICES`` bits wide. ``NUM_SLICES`` is 8 in the
-delivered block. In the RTL the scan outputs are driven low, and the chains
+The scan ports are ``2 * NUM_SLICES`` bits wide. ``NUM_SLICES`` is 6 in the
+delivered block, so slices 0 to 5 exist and each keeps 512 connections. In the RTL the scan outputs are driven low, and the chains
 are stitched in the layout.
 
 Every port that starts a transfer is sampled on the rising edge of its clock.
@@ -123,8 +123,8 @@ Events of one connection take effect in the order in which they were
 accepted, and in one cycle ``ack0`` before ``ack1`` before ``db``. Events of
 different connections have no order between them.
 
-An event of a connection whose slice field is at or above ``NUM_SLICES`` is
-dropped and counted in ``DROPPED``. With eight slices there is none.
+An event of a connection whose slice field is at or above ``NUM_SLICES`` (6
+or 7 in the delivered block) is dropped and counted in ``DROPPED``.
 
 Send descriptors (east)
 -----------------------
@@ -221,7 +221,8 @@ Offset   Name             Type  Reset      Description
 =======  ===============  ====  =========  =========================================
 0x000    ``ID``           RO    0x54585331 Block identifier
 0x004    ``STATUS``       RO    0          Bit 0 ``core_ready``: the sweep after core
-                                           reset is done. Bits 11:8 ``NUM_SLICES``.
+                                           reset is done. Bits 11:8 ``NUM_SLICES``
+                                           (6).
 0x008    ``COMMIT``       WO    --         Writing any value copies registers 0x010
                                            to 0x02C into the core copy
 0x00C    ``COMMITS``      RO    0          Number of commits taken, 32 bits
@@ -240,7 +241,8 @@ Offset   Name             Type  Reset      Description
 0x108    ``DESCS``        RO    0          Descriptors transferred
 0x10C    ``DROPPED``      RO    0          Events dropped for an absent slice
 0x110    ``SHORTS``       RO    0          Candidates cut or dropped at issue
-0x120+4n ``UPDATES[n]``   RO    0          Control-block updates of slice n
+0x120+4n ``UPDATES[n]``   RO    0          Control-block updates of slice n, for
+                                           n below ``NUM_SLICES``; 0 above
 =======  ===============  ====  =========  =========================================
 
 The status counters are 32 bits, count in ``core_clk`` and wrap. A read

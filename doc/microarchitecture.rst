@@ -368,7 +368,11 @@ Candidate queue (``txs_cand_queue``)
 A FIFO of 8 candidates. ``cand_push`` pulses when a candidate enters. On
 ``cand_grant`` the oldest is driven on ``cand_data`` in the next cycle and
 leaves. Each ACK that enters the intake replaces the edge of every queued
-candidate of its connection (step 1 of the ACK update). The queue keeps the
+candidate of its connection (step 1 of the ACK update). An ACK that entered
+the intake while the scan-hit update of its connection was in flight waits in
+the pending table, which the control block read did not see. So a candidate
+takes, as it enters the queue, the edge of a pending ACK of its connection if
+there is one. The queue keeps the
 outstanding bit of each connection and the outstanding count. A rewind queue
 of 16 entries holds short completions until update control issues them.
 

@@ -9,9 +9,10 @@ descriptor per cycle to the segment builder on its east edge. It is built in
 ASAP7 and runs at 937.5 MHz, 1.2 times the 781.25 MHz datapath clock of the
 800GbE MAC.
 
-The block is eight copies of one hardened partition, the slice, under a top
+The block is six copies of one hardened partition, the slice, under a top
 level that holds the event distributor, the send selector and the registers.
-Each slice keeps 512 connections, so the block keeps 4,096. What is seen at
+Each slice keeps 512 connections, so the block keeps 3,072. Section "Size and
+slice count" gives the reason for six. What is seen at
 the ports and registers is in the interface guide, and the units, their
 ports and the exact arithmetic are in the microarchitecture guide.
 
@@ -23,8 +24,8 @@ Item                         Name
 ===========================  ==================================================
 Top level                    ``shuffle_txs``
 Hardened partition           ``txs_slice``, instances ``u_slice_0`` to
-                             ``u_slice_7``
-Sizing parameter             ``NUM_SLICES`` in ``shuffle_txs``, 6 to 8, set to 8
+                             ``u_slice_5``
+Sizing parameter             ``NUM_SLICES`` in ``shuffle_txs``, 6 to 8, set to 6
 Clocks                       ``core_clk`` 1.066667 ns, ``ctl_clk`` 2.133333 ns,
                              ``scan_clk`` 10 ns
 Resets                       ``core_rst_n``, ``ctl_rst_n``, active low,
@@ -89,11 +90,42 @@ short completion rewinds ``snd_nxt`` if nothing has moved it since.
 
 Pending events have priority at issue, and scan hits take the free issue
 slots with at least one in four kept for them, so sending never starves. An
-event that has waited four cycles goes ahead of scan hits. At eight slices
-the demand on one slice is 0.25 event updates and 0.125 scan hits per cycle,
-75% of its 0.5 updates per cycle. At six slices it would be 0.33 and 0.17,
-all of the capacity, and the throughput goals would then rest on ACK merging
-alone. The block is therefore built with eight slices.
+event that has waited four cycles goes ahead of scan hits.
+
+Size and slice count
+--------------------
+
+The plan estimated 24,000 cells for a slice and 15,000 for the top's own
+logic. The first synthesis of the full RTL (run r01 in runs/) gave 60,744
+cells for the slice, 13,069 of them flops, and 44,371 for the top's own logic
+with eight slices. The flops follow from the architecture itself:
+
+==========================================  ======
+Slice structure                             Flops
+==========================================  ======
+Calendar (current and next slot, lap
+counts, sched bits, held connections,
+insertion buffers)                          6,208
+Candidate queue, rewind queue and
+outstanding bits                            2,526
+Window arithmetic pipeline (the 256-bit
+control block carried through 5 stages)     2,404
+Intake and update control                   1,517
+==========================================  ======
+
+The slice count is chosen to come nearest the planned 207,000 cells of the
+whole block: six slices give about 410,000 and eight about 530,000, so
+``NUM_SLICES`` is 6. The planned size of a slice is corrected to about 61,000
+cells and its outline to 170 x 221 um (see Floorplan). No function was cut
+or added for size.
+
+With six slices the block keeps 3,072 connections and 3 control-block updates
+per cycle. Two events and one descriptor per cycle need 0.33 event updates and
+0.17 scan hits per slice and cycle, all of a slice's 0.5. The throughput goals
+therefore rest on ACK merging: every ACK that merges into a pending event or
+into its connection's update in flight frees an update. A workload whose ACKs
+never merge reaches the goals only with no lost issue slot, and the sustained
+bench run measures what the block gives.
 
 Slice units
 -----------
@@ -199,10 +231,12 @@ The slice outline is 1:1.3 (width to height) at 52% utilization, where
 utilization is standard cells (fill, decap and taps aside) plus macros over
 the core area, measured on the routed database. Cell area grows 8 to 24%
 from the scan netlist to routing, and each SRAM input needs hold buffers, so
-the outline is sized from the routed estimate. With about 24,000 cells, the
-six macros (4 x 16.72 x 84.0 um plus 2 x 33.25 x 46.8 um, 8,730 um2) and the
-calendar flops, the estimate is 4,550 um2 of cells, and the slice is about
-140 x 182 um. The first placement confirms it before the outline is frozen.
+the outline is sized from the routed estimate. The first synthesis gave
+8,816 um2 of cells. Grown by 16% to 10,227 um2 and added to the six macros
+(4 x 16.72 x 84.0 um plus 2 x 33.25 x 46.8 um, 8,730 um2), that needs a core
+of 36,460 um2 at 52%, about 168 x 218 um. With a 1.08 um core margin the
+slice is 170 x 221 um. The first placement (run r01) gave 51.0% with this
+outline, against 76% with the plan's first estimate of 140 x 182 um.
 
 Bank 0 (CB0, CB1) is stacked on the west edge, mirrored so that its pins face
 east. Bank 1 (CB2, CB3) is stacked on the east edge with its pins facing
@@ -210,7 +244,7 @@ west. Stacked, each bank is 168 um high. The two calendar macros sit side by
 side in the middle near the outer edge, their pins facing each other across
 the scan logic, and the datapath fills the column between the banks.
 
-The block is a 5:3 rectangle with the slices in two rows of four and 12 um
+The block is a 5:3 rectangle with the slices in two rows of three and 12 um
 channels between them. The north row is placed R0 and the south row mirrored
 about the x axis, so that both rows present the same edges to the centre.
 Each slice has its event port and clock pin on its inner edge, facing the
@@ -220,23 +254,26 @@ facing a strip along the north or south edge of the block.
 ==========================  ==========================================  ==============
 Region                      Contents                                    First size
 ==========================  ==========================================  ==============
-Slice array                 8 slices and 12 um channels                 596 x 376 um
+Slice array                 6 slices and 12 um channels                 534 x 454 um
 North and south strips      Candidate buses, grants, completions,       20 um high
                             pipeline registers
 West strip                  Distributor, input registers, queues        49 um wide
-East strip                  Selector, window gate, descriptor output    49 um wide
+East strip                  Selector, window gate, descriptor output    240 um wide
 Central channel             Event lanes, credits, configuration, clock  12 um
                             trunk
 ==========================  ==========================================  ==============
 
-The array is 4 x 140 + 3 x 12 = 596 um wide and 2 x 182 + 12 = 376 um high.
-With 20 um strips north and south and 49 um strips west and east the block is
-694 x 416 um, a ratio of 1.67, which is 5:3. Slices route on M1 to M6, so top
-routing over a slice uses M7 only, which runs north to south, and horizontal
-top routing lives in the channels and strips. The descriptor pins sit at the
-north end of the east edge and the descriptor output registers in the
-northeast corner of the east strip, so that rev B's pins on the north edge
-reach the same registers.
+The array is 3 x 170 + 2 x 12 = 534 um wide and 2 x 221 + 12 = 454 um high.
+With 20 um strips north and south the block is 494 um high, and the 5:3
+ratio makes it 823 um wide. The west strip keeps the plan's 49 um, so that the
+clock trunk from the southwest corner stays short, and the east strip takes
+the remaining 240 um. Its spare width carries rev B's descriptor route to the
+north edge.
+Slices route on M1 to M6, so top routing over a slice uses M7 only, which
+runs north to south, and horizontal top routing lives in the channels and
+strips. The descriptor pins sit at the north end of the east edge and the
+descriptor output registers in the northeast corner of the east strip, so that
+rev B's pins on the north edge reach the same registers.
 
 Clocking
 --------
@@ -244,8 +281,10 @@ Clocking
 ``core_clk`` enters at the southwest corner. The top tree runs north in the
 west strip to the central channel, then as a balanced H-tree along the
 channel with one tap per slice column, each tap feeding the north and south
-slice of that column. Every slice clock pin sits about 790 um of wire from the
-root. Repeated wire costs about 47 to 51 ps per 100 um on M6 and M7 at the
+slice of that column. The farthest tap is 49 + 2 x 182 + 85 = 498 um east of
+the root and 20 + 221 + 6 = 247 um north of it, so every slice clock pin sits
+about 750 um of wire from the root, against the plan's 790 um for eight
+slices. Repeated wire costs about 47 to 51 ps per 100 um on M6 and M7 at the
 slow corner, so the trunk is double width on M6 and M7 with repeaters about
 every 150 um, and its buffers may be SLVT (they count toward the SLVT share).
 

@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 32 ps setup uncertainty, ideal
+clocks before the tree, in ps. Area is standard-cell area without fill, taps
+or macros. A dash means that the stage did not produce the figure.
+
+=====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============
+Run    Level   Commit     Stage reached  WNS      TNS    Hold    Overflow  DRC    Cells / area (um2) / util.   Record
+=====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============
+r01a   slice   a3caa6f^   placement      +4.2     0      +16.8   --        --     61,866 / 8,816 / 76.0%       r01
+r01b   slice   a3caa6f^   placement      +41.3    0      +18.6   --        --     61,866 / 8,816 / 51.4%       r01
+r01c   slice   a3caa6f    placement      +18.7    0      +21.1   --        --     60,744 / 8,724 / 51.0%       r01
+=====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============

@@ -28,3 +28,16 @@ define prove
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(PIN) tools/eqcheck.sh
 endef
+
+# Run a layout script on a database: $(1) level, $(2) script, $(3) database, $(4) log
+define layout_script
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) DATABASE=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PIN) laypnr -threads $(THREADS) -no_splash -exit $(2) > $(4) 2>&1 || (grep -E "check:|Error|ERROR" $(4); exit 1)
+endef
+
+# Build and run a unit bench in the simulator: $(1) top, $(2) file list, $(3) folder
+define unit_poppy
+	mkdir -p $(3)
+	$(PIN) poppy sim -f $(2) --top $(1) --seed 1 > $(3)/poppy.log 2>&1 || (tail -20 $(3)/poppy.log; exit 1)
+	tail -3 $(3)/poppy.log
+endef

@@ -16,7 +16,7 @@ boxes_shuffle_txs := txs_slice
 clocks_txs_slice := core_clk
 clocks_shuffle_txs := core_clk ctl_clk
 
-.PHONY: all synth-slice floorplan-slice place-slice check-floorplan-slice equiv-slice synth-top clean FORCE
+.PHONY: all synth-slice floorplan-slice place-slice check-floorplan-slice equiv-slice synth-top gate-slice early-slice early-top bench-slice bench-top test-model test-units ci clean FORCE
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -74,6 +74,36 @@ check-floorplan-slice: $(BUILD)/txs_slice/place.odb
 
 equiv-slice: $(BUILD)/txs_slice/place.odb
 	$(call prove,txs_slice,$(BUILD)/txs_slice/place.v,$(rtl_txs_slice),$(clocks_txs_slice),$(boxes_txs_slice))
+
+# Placement gate: unconstrained endpoints, constraints that match nothing, macros, supplies
+gate-slice: $(BUILD)/txs_slice/place.odb
+	$(call layout_script,txs_slice,flow/check_place.tcl,$(BUILD)/txs_slice/place.odb,$(BUILD)/txs_slice/gate.log)
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|does nothing)" $(BUILD)/txs_slice/gate.log; then echo "gate: FAIL constraints match nothing"; exit 1; fi
+	@grep "check:" $(BUILD)/txs_slice/gate.log
+
+# Early sign-off of the constraints at each level
+early-slice: $(BUILD)/txs_slice/place.odb
+	signoff run signoff/txs_slice.toml --early $(BUILD)/txs_slice/place.def --out $(BUILD)/signoff/txs_slice.early
+
+early-top: $(BUILD)/shuffle_txs/synth.v
+	signoff run signoff/shuffle_txs.toml --early $(BUILD)/shuffle_txs/synth.v --out $(BUILD)/signoff/shuffle_txs.early
+
+# Testbench, design and lock checks at each level
+bench-slice:
+	signoff run signoff/txs_slice.toml --only lock,design,bench --out $(BUILD)/signoff/txs_slice.bench
+
+bench-top:
+	signoff run signoff/shuffle_txs.toml --only lock,design,bench --out $(BUILD)/signoff/shuffle_txs.bench
+
+# Model and unit benches
+test-model:
+	python3 -m pytest -q tests/model
+
+test-units:
+	python3 tests/unit/run_units.py
+
+# Everything that runs on every landing
+ci: test-model test-units bench-top bench-slice place-slice gate-slice check-floorplan-slice equiv-slice early-slice early-top
 
 clean:
 	rm -rf $(BUILD)/txs_slice $(BUILD)/shuffle_txs

@@ -1,7 +1,7 @@
 // SHUFFLE-TXS top level
 
 module shuffle_txs #(
-  parameter int NUM_SLICES = 8
+  parameter int NUM_SLICES = 6
 ) (
   input  logic                    core_clk,
   input  logic                    ctl_clk,
@@ -46,33 +46,27 @@ module shuffle_txs #(
   output logic [1:0]              s_axil_rresp
 );
 
-  // Slices at or above NUM_SLICES are held in reset and ignored
-  localparam logic [7:0] SLICE_PRESENT = 8'((9'd1 << NUM_SLICES) - 9'd1);
-
   logic         core_rst_n_top;
   logic [7:0]   core_rst_n_slice;
   logic         core_run;
   logic         ctl_rst_n_int;
   logic         ctl_run;
-  logic [7:0]   slice_rst_n;
+  logic [NUM_SLICES-1:0] slice_rst_n;
 
   logic         lane0_valid;
   logic [96:0]  lane0_event;
   logic         lane1_valid;
   logic [96:0]  lane1_event;
-  logic [15:0]  slice_credit;
-  logic [15:0]  credit_present;
-  logic [7:0]   slice_push;
-  logic [7:0]   cand_grant;
-  logic [7:0]   slice_cand_valid;
-  logic [8*92-1:0] slice_cand_data;
-  logic [7:0]   cmpl_valid;
+  logic [2*NUM_SLICES-1:0] slice_credit;
+  logic [NUM_SLICES-1:0] slice_push;
+  logic [NUM_SLICES-1:0] cand_grant;
+  logic [NUM_SLICES-1:0] slice_cand_valid;
+  logic [92*NUM_SLICES-1:0] slice_cand_data;
+  logic [NUM_SLICES-1:0] cmpl_valid;
   logic [73:0]  cmpl_data;
   logic [109:0] cfg;
-  logic [7:0]   slice_update;
-  logic [15:0]  slice_scan_in;
-  logic [15:0]  slice_scan_out;
-  logic [7:0]   update_q;
+  logic [NUM_SLICES-1:0] slice_update;
+  logic [NUM_SLICES-1:0] update_q;
 
   logic         core_ready;
   logic [1:0]   ack_accept;
@@ -85,9 +79,9 @@ module shuffle_txs #(
   logic [2:0]   stage_write_ptr;
   logic [1:0]   input_lane_valid;
   logic [2*97-1:0] input_lane_event;
-  logic [63:0]  queue_visible;
-  logic [64*97-1:0] queue_event;
-  logic [23:0]  queue_write_ptr;
+  logic [8*NUM_SLICES-1:0] queue_visible;
+  logic [8*NUM_SLICES*97-1:0] queue_event;
+  logic [3*NUM_SLICES-1:0] queue_write_ptr;
   logic [1:0]   spine_valid;
   logic [2*97-1:0] spine_event;
   logic         desc_transfer;
@@ -119,23 +113,16 @@ module shuffle_txs #(
     .ctl_run          (ctl_run)
   );
 
-  assign slice_rst_n = core_rst_n_slice & SLICE_PRESENT;
+  assign slice_rst_n = core_rst_n_slice[NUM_SLICES-1:0];
 
-  // Connect the scan ports of the present slices; the chains are stitched in layout
-  always_comb begin
-    slice_scan_in = '0;
-    slice_scan_in[2*NUM_SLICES-1:0] = scan_in;
-  end
-
-  assign scan_out = slice_scan_out[2*NUM_SLICES-1:0];
-
-  txs_distributor u_distributor (
+  txs_distributor #(
+    .NUM_SLICES (NUM_SLICES)
+  ) u_distributor (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n_top),
     .core_rst_pin_n   (core_rst_n),
     .core_run         (core_run),
     .scan_en          (scan_en),
-    .slice_present    (SLICE_PRESENT),
     .ack0_valid       (ack0_valid),
     .ack0_ready       (ack0_ready),
     .ack0_data        (ack0_data),
@@ -149,7 +136,7 @@ module shuffle_txs #(
     .lane0_event      (lane0_event),
     .lane1_valid      (lane1_valid),
     .lane1_event      (lane1_event),
-    .slice_credit     (credit_present),
+    .slice_credit     (slice_credit),
     .core_ready       (core_ready),
     .ack_accept       (ack_accept),
     .db_accept        (db_accept),
@@ -168,18 +155,16 @@ module shuffle_txs #(
     .spine_event      (spine_event)
   );
 
-  for (genvar s = 0; s < 8; s++) begin : g_present
-    assign credit_present[2*s +: 2] = SLICE_PRESENT[s] ? slice_credit[2*s +: 2] : 2'b00;
-  end
-
-  txs_selector u_selector (
+  txs_selector #(
+    .NUM_SLICES (NUM_SLICES)
+  ) u_selector (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n_top),
     .scan_en          (scan_en),
     .wrr              (wrr),
-    .cand_push        (slice_push & SLICE_PRESENT),
+    .cand_push        (slice_push),
     .cand_grant       (cand_grant),
-    .cand_valid       (slice_cand_valid & SLICE_PRESENT),
+    .cand_valid       (slice_cand_valid),
     .cand_data        (slice_cand_data),
     .cmpl_valid       (cmpl_valid),
     .cmpl_data        (cmpl_data),
@@ -208,11 +193,13 @@ module shuffle_txs #(
       update_q <= '0;
     end
     else begin
-      update_q <= slice_update & SLICE_PRESENT;
+      update_q <= slice_update;
     end
   end
 
-  txs_status u_status (
+  txs_status #(
+    .NUM_SLICES (NUM_SLICES)
+  ) u_status (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n_top),
     .ack_accept    (ack_accept),
@@ -284,8 +271,9 @@ module shuffle_txs #(
     .wrr           (wrr)
   );
 
-  // Slices. All eight are instantiated by name so that their instance paths stay
-  // u_slice_0 to u_slice_7; a generate scope would add a prefix to the path.
+  // Slices
+  // The first six are instantiated by name, outside any generate scope, so that their
+  // instance paths stay u_slice_0 to u_slice_5 in every build.
 
   txs_slice u_slice_0 (
     .core_clk     (core_clk),
@@ -305,8 +293,8 @@ module shuffle_txs #(
     .cfg          (cfg),
     .update_pulse (slice_update[0]),
     .scan_en      (scan_en),
-    .scan_in      (slice_scan_in[1:0]),
-    .scan_out     (slice_scan_out[1:0])
+    .scan_in      (scan_in[1:0]),
+    .scan_out     (scan_out[1:0])
   );
 
   txs_slice u_slice_1 (
@@ -327,8 +315,8 @@ module shuffle_txs #(
     .cfg          (cfg),
     .update_pulse (slice_update[1]),
     .scan_en      (scan_en),
-    .scan_in      (slice_scan_in[3:2]),
-    .scan_out     (slice_scan_out[3:2])
+    .scan_in      (scan_in[3:2]),
+    .scan_out     (scan_out[3:2])
   );
 
   txs_slice u_slice_2 (
@@ -349,8 +337,8 @@ module shuffle_txs #(
     .cfg          (cfg),
     .update_pulse (slice_update[2]),
     .scan_en      (scan_en),
-    .scan_in      (slice_scan_in[5:4]),
-    .scan_out     (slice_scan_out[5:4])
+    .scan_in      (scan_in[5:4]),
+    .scan_out     (scan_out[5:4])
   );
 
   txs_slice u_slice_3 (
@@ -371,8 +359,8 @@ module shuffle_txs #(
     .cfg          (cfg),
     .update_pulse (slice_update[3]),
     .scan_en      (scan_en),
-    .scan_in      (slice_scan_in[7:6]),
-    .scan_out     (slice_scan_out[7:6])
+    .scan_in      (scan_in[7:6]),
+    .scan_out     (scan_out[7:6])
   );
 
   txs_slice u_slice_4 (
@@ -393,8 +381,8 @@ module shuffle_txs #(
     .cfg          (cfg),
     .update_pulse (slice_update[4]),
     .scan_en      (scan_en),
-    .scan_in      (slice_scan_in[9:8]),
-    .scan_out     (slice_scan_out[9:8])
+    .scan_in      (scan_in[9:8]),
+    .scan_out     (scan_out[9:8])
   );
 
   txs_slice u_slice_5 (
@@ -415,53 +403,58 @@ module shuffle_txs #(
     .cfg          (cfg),
     .update_pulse (slice_update[5]),
     .scan_en      (scan_en),
-    .scan_in      (slice_scan_in[11:10]),
-    .scan_out     (slice_scan_out[11:10])
+    .scan_in      (scan_in[11:10]),
+    .scan_out     (scan_out[11:10])
   );
 
-  txs_slice u_slice_6 (
-    .core_clk     (core_clk),
-    .core_rst_n   (slice_rst_n[6]),
-    .slice_index  (3'd6),
-    .lane0_valid  (lane0_valid),
-    .lane0_event  (lane0_event),
-    .lane1_valid  (lane1_valid),
-    .lane1_event  (lane1_event),
-    .credit       (slice_credit[13:12]),
-    .cand_push    (slice_push[6]),
-    .cand_grant   (cand_grant[6]),
-    .cand_valid   (slice_cand_valid[6]),
-    .cand_data    (slice_cand_data[643:552]),
-    .cmpl_valid   (cmpl_valid[6]),
-    .cmpl_data    (cmpl_data),
-    .cfg          (cfg),
-    .update_pulse (slice_update[6]),
-    .scan_en      (scan_en),
-    .scan_in      (slice_scan_in[13:12]),
-    .scan_out     (slice_scan_out[13:12])
-  );
+  // Slices 6 and 7 of the larger builds
+  if (NUM_SLICES > 6) begin : slice_6
+    txs_slice u_slice_6 (
+      .core_clk     (core_clk),
+      .core_rst_n   (slice_rst_n[6]),
+      .slice_index  (3'd6),
+      .lane0_valid  (lane0_valid),
+      .lane0_event  (lane0_event),
+      .lane1_valid  (lane1_valid),
+      .lane1_event  (lane1_event),
+      .credit       (slice_credit[13:12]),
+      .cand_push    (slice_push[6]),
+      .cand_grant   (cand_grant[6]),
+      .cand_valid   (slice_cand_valid[6]),
+      .cand_data    (slice_cand_data[643:552]),
+      .cmpl_valid   (cmpl_valid[6]),
+      .cmpl_data    (cmpl_data),
+      .cfg          (cfg),
+      .update_pulse (slice_update[6]),
+      .scan_en      (scan_en),
+      .scan_in      (scan_in[13:12]),
+      .scan_out     (scan_out[13:12])
+    );
+  end
 
-  txs_slice u_slice_7 (
-    .core_clk     (core_clk),
-    .core_rst_n   (slice_rst_n[7]),
-    .slice_index  (3'd7),
-    .lane0_valid  (lane0_valid),
-    .lane0_event  (lane0_event),
-    .lane1_valid  (lane1_valid),
-    .lane1_event  (lane1_event),
-    .credit       (slice_credit[15:14]),
-    .cand_push    (slice_push[7]),
-    .cand_grant   (cand_grant[7]),
-    .cand_valid   (slice_cand_valid[7]),
-    .cand_data    (slice_cand_data[735:644]),
-    .cmpl_valid   (cmpl_valid[7]),
-    .cmpl_data    (cmpl_data),
-    .cfg          (cfg),
-    .update_pulse (slice_update[7]),
-    .scan_en      (scan_en),
-    .scan_in      (slice_scan_in[15:14]),
-    .scan_out     (slice_scan_out[15:14])
-  );
+  if (NUM_SLICES > 7) begin : slice_7
+    txs_slice u_slice_7 (
+      .core_clk     (core_clk),
+      .core_rst_n   (slice_rst_n[7]),
+      .slice_index  (3'd7),
+      .lane0_valid  (lane0_valid),
+      .lane0_event  (lane0_event),
+      .lane1_valid  (lane1_valid),
+      .lane1_event  (lane1_event),
+      .credit       (slice_credit[15:14]),
+      .cand_push    (slice_push[7]),
+      .cand_grant   (cand_grant[7]),
+      .cand_valid   (slice_cand_valid[7]),
+      .cand_data    (slice_cand_data[735:644]),
+      .cmpl_valid   (cmpl_valid[7]),
+      .cmpl_data    (cmpl_data),
+      .cfg          (cfg),
+      .update_pulse (slice_update[7]),
+      .scan_en      (scan_en),
+      .scan_in      (scan_in[15:14]),
+      .scan_out     (scan_out[15:14])
+    );
+  end
 
   // Range of the sizing parameter
   always_ff @(posedge core_clk) begin

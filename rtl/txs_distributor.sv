@@ -1,47 +1,55 @@
 // Event distributor
 
-module txs_distributor (
-  input  logic           core_clk,
-  input  logic           core_rst_n,
-  input  logic           core_rst_pin_n,
-  input  logic           core_run,
-  input  logic           scan_en,
-  input  logic [7:0]     slice_present,
+module txs_distributor #(
+  parameter int NUM_SLICES = 6
+) (
+  input  logic                         core_clk,
+  input  logic                         core_rst_n,
+  input  logic                         core_rst_pin_n,
+  input  logic                         core_run,
+  input  logic                         scan_en,
 
-  input  logic           ack0_valid,
-  output logic           ack0_ready,
-  input  logic [95:0]    ack0_data,
-  input  logic           ack1_valid,
-  output logic           ack1_ready,
-  input  logic [95:0]    ack1_data,
-  input  logic           db_valid,
-  output logic           db_ready,
-  input  logic [63:0]    db_data,
+  input  logic                         ack0_valid,
+  output logic                         ack0_ready,
+  input  logic [95:0]                  ack0_data,
+  input  logic                         ack1_valid,
+  output logic                         ack1_ready,
+  input  logic [95:0]                  ack1_data,
+  input  logic                         db_valid,
+  output logic                         db_ready,
+  input  logic [63:0]                  db_data,
 
-  output logic           lane0_valid,
-  output logic [96:0]    lane0_event,
-  output logic           lane1_valid,
-  output logic [96:0]    lane1_event,
-  input  logic [15:0]    slice_credit,
-  output logic           core_ready,
+  output logic                         lane0_valid,
+  output logic [96:0]                  lane0_event,
+  output logic                         lane1_valid,
+  output logic [96:0]                  lane1_event,
+  input  logic [2*NUM_SLICES-1:0]      slice_credit,
+  output logic                         core_ready,
 
-  output logic [1:0]     ack_accept,
-  output logic           db_accept,
-  output logic [1:0]     drop_count,
+  output logic [1:0]                   ack_accept,
+  output logic                         db_accept,
+  output logic [1:0]                   drop_count,
 
-  output logic [1:0]     pin_valid,
-  output logic [191:0]   pin_event,
-  output logic [7:0]     stage_valid,
-  output logic [8*97-1:0] stage_event,
-  output logic [2:0]     stage_write_ptr,
-  output logic [1:0]     input_lane_valid,
-  output logic [2*97-1:0] input_lane_event,
-  output logic [63:0]    queue_visible,
-  output logic [64*97-1:0] queue_event,
-  output logic [23:0]    queue_write_ptr,
-  output logic [1:0]     spine_valid,
-  output logic [2*97-1:0] spine_event
+  output logic [1:0]                   pin_valid,
+  output logic [191:0]                 pin_event,
+  output logic [7:0]                   stage_valid,
+  output logic [8*97-1:0]              stage_event,
+  output logic [2:0]                   stage_write_ptr,
+  output logic [1:0]                   input_lane_valid,
+  output logic [2*97-1:0]              input_lane_event,
+  output logic [8*NUM_SLICES-1:0]      queue_visible,
+  output logic [8*NUM_SLICES*97-1:0]   queue_event,
+  output logic [3*NUM_SLICES-1:0]      queue_write_ptr,
+  output logic [1:0]                   spine_valid,
+  output logic [2*97-1:0]              spine_event
 );
+
+  localparam int ENTRIES = 8 * NUM_SLICES;
+
+  // Reduce a slice number below 2 * NUM_SLICES to a slice
+  function automatic logic [2:0] wrap_slice(input logic [3:0] value);
+    return (value >= 4'(NUM_SLICES)) ? 3'(value - 4'(NUM_SLICES)) : value[2:0];
+  endfunction
 
   // Pin registers
   logic        ack0_ready_q;
@@ -73,44 +81,45 @@ module txs_distributor (
   logic [1:0]  head_valid;
   logic [2:0]  head_slice [2];
   logic [1:0]  head_absent;
-  logic [3:0]  room [8];
-  logic [7:0]  room_one;
-  logic [7:0]  room_two;
+  logic [3:0]  room [NUM_SLICES];
+  logic [NUM_SLICES-1:0] room_one;
+  logic [NUM_SLICES-1:0] room_two;
   logic        go0;
   logic        go1;
   logic [1:0]  pop_count;
 
-  // Per-slice queues
-  logic [96:0] entry [64];
-  logic [63:0] entry_visible;
-  logic [63:0] entry_load;
-  logic [63:0] entry_from_lane1;
-  logic [63:0] entry_clk;
-  logic [63:0] entry_take;
-  logic [2:0]  queue_wr [8];
-  logic [2:0]  queue_rd [8];
-  logic [3:0]  queue_occupancy [8];
-  logic [3:0]  queue_avail [8];
-  logic [7:0]  write0;
-  logic [7:0]  write1;
-  logic [7:0]  taken;
+  // Per-slice queues; bits 2:0 of an entry are its slice and are not stored
+  logic [93:0] entry [ENTRIES];
+  logic [ENTRIES-1:0] entry_visible;
+  logic [ENTRIES-1:0] entry_load;
+  logic [ENTRIES-1:0] entry_clk;
+  logic [ENTRIES-1:0] entry_take;
+  logic [93:0] port_data [NUM_SLICES][2];
+  logic [2:0]  queue_wr [NUM_SLICES];
+  logic [2:0]  queue_rd [NUM_SLICES];
+  logic [3:0]  queue_occupancy [NUM_SLICES];
+  logic [3:0]  queue_avail [NUM_SLICES];
+  logic [NUM_SLICES-1:0] write0;
+  logic [NUM_SLICES-1:0] write1;
 
   // Spine arbiter and lanes
-  logic [2:0]  credit_count [8];
-  logic [1:0]  credit_in_q [8];
-  logic [7:0]  slice_up;
-  logic [7:0]  eligible;
-  logic [7:0]  pick0;
-  logic [7:0]  pick1;
-  logic [7:0]  picked;
+  logic [2:0]  credit_count [NUM_SLICES];
+  logic [1:0]  credit_in_q [NUM_SLICES];
+  logic [NUM_SLICES-1:0] slice_up;
+  logic [NUM_SLICES-1:0] eligible;
+  logic [NUM_SLICES-1:0] pick0;
+  logic [NUM_SLICES-1:0] pick1;
+  logic [NUM_SLICES-1:0] picked;
+  logic [NUM_SLICES-1:0] taken;
   logic [2:0]  arbiter_ptr;
-  logic [63:0] take_select [2];
-  logic [96:0] take_event [2];
   logic        found_first;
   logic        found_second;
   logic [2:0]  first_slice;
   logic [2:0]  second_slice;
-  logic [1:0]  take_valid;
+  logic [NUM_SLICES-1:0] take_slice [2];
+  logic [7:0]  head_select [NUM_SLICES];
+  logic [93:0] queue_head [NUM_SLICES];
+  logic [96:0] take_event [2];
   logic [1:0]  s1_valid;
   logic [96:0] s1_event [2];
   logic [1:0]  s2_valid;
@@ -187,14 +196,15 @@ module txs_distributor (
   assign head_event[1] = stage_entry[stage_rd + 3'd1];
   assign head_valid    = {stage_entry_valid[stage_rd + 3'd1], stage_entry_valid[stage_rd]};
 
+  // Drop events of absent slices at this point
   for (genvar k = 0; k < 2; k++) begin : g_head
     assign head_slice[k]  = head_event[k][2:0];
-    assign head_absent[k] = !slice_present[head_slice[k]];
+    assign head_absent[k] = 4'(head_slice[k]) >= 4'(NUM_SLICES);
   end
 
   // Find room per queue, counting lane events not yet written
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
       room[s] = 4'd8 - queue_occupancy[s]
               - 4'(lane_in_valid[0] && lane_in_event[0][2:0] == 3'(s))
               - 4'(lane_in_valid[1] && lane_in_event[1][2:0] == 3'(s));
@@ -203,10 +213,26 @@ module txs_distributor (
     end
   end
 
-  assign go0 = head_valid[0] && (head_absent[0] || room_one[head_slice[0]]);
-  assign go1 = go0 && head_valid[1]
-            && (head_absent[1]
-                || ((head_slice[1] == head_slice[0]) ? room_two[head_slice[1]] : room_one[head_slice[1]]));
+  always_comb begin
+    logic one0;
+    logic one1;
+    logic two1;
+    one0 = 1'b0;
+    one1 = 1'b0;
+    two1 = 1'b0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (head_slice[0] == 3'(s)) begin
+        one0 = room_one[s];
+      end
+      if (head_slice[1] == 3'(s)) begin
+        one1 = room_one[s];
+        two1 = room_two[s];
+      end
+    end
+    go0 = head_valid[0] && (head_absent[0] || one0);
+    go1 = go0 && head_valid[1] && (head_absent[1] || ((head_slice[1] == head_slice[0]) ? two1 : one1));
+  end
+
   assign pop_count = 2'(go0) + 2'(go1);
 
   always_ff @(posedge core_clk) begin
@@ -249,26 +275,26 @@ module txs_distributor (
     lane_in_event[1] <= head_event[1];
   end
 
-  // Write each input lane into the queue of its slice, lane 0 first
+  // Write each input lane into the queue of its slice, lane 0 first.
+  // Even entries load from write port 0 and odd entries from port 1. Two writes in a
+  // cycle land in adjacent entries, so each port needs one lane mux per slice, not per entry.
   always_comb begin
-    entry_load       = '0;
-    entry_from_lane1 = '0;
-    for (int s = 0; s < 8; s++) begin
+    entry_load = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic [2:0] slot1;
       write0[s] = lane_in_valid[0] && lane_in_event[0][2:0] == 3'(s);
       write1[s] = lane_in_valid[1] && lane_in_event[1][2:0] == 3'(s);
+      slot1     = queue_wr[s] + 3'(write0[s]);
+      for (int p = 0; p < 2; p++) begin
+        port_data[s][p] = (write1[s] && slot1[0] == 1'(p)) ? lane_in_event[1][96:3] : lane_in_event[0][96:3];
+      end
       for (int i = 0; i < 8; i++) begin
-        if (write0[s] && queue_wr[s] == 3'(i)) begin
-          entry_load[8*s + i] = 1'b1;
-        end
-        if (write1[s] && queue_wr[s] + 3'(write0[s]) == 3'(i)) begin
-          entry_load[8*s + i]       = 1'b1;
-          entry_from_lane1[8*s + i] = 1'b1;
-        end
+        entry_load[8*s + i] = (write0[s] && queue_wr[s] == 3'(i)) || (write1[s] && slot1 == 3'(i));
       end
     end
   end
 
-  for (genvar e = 0; e < 64; e++) begin : g_entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     txs_clock_gate u_gate (
       .clk_in      (core_clk),
       .enable      (entry_load[e]),
@@ -276,10 +302,10 @@ module txs_distributor (
       .clk_out     (entry_clk[e])
     );
 
-    logic [96:0] value;
+    logic [93:0] value;
 
     always_ff @(posedge entry_clk[e]) begin
-      value <= entry_from_lane1[e] ? lane_in_event[1] : lane_in_event[0];
+      value <= port_data[e / 8][e % 2];
     end
 
     assign entry[e] = value;
@@ -287,21 +313,23 @@ module txs_distributor (
 
   // Pick up to two heads of different slices with credit, round robin
   always_comb begin
-    logic [7:0] rotated;
-    logic [7:0] rest;
-    logic [2:0] first;
-    logic [2:0] second;
+    logic [15:0]             doubled;
+    logic [NUM_SLICES-1:0]   rotated;
+    logic [NUM_SLICES-1:0]   rest;
+    logic [2:0]              first;
+    logic [2:0]              second;
 
-    for (int s = 0; s < 8; s++) begin
-      eligible[s] = queue_avail[s] != 4'd0 && credit_count[s] != 3'd0 && slice_present[s];
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      eligible[s] = queue_avail[s] != 4'd0 && credit_count[s] != 3'd0;
     end
-    for (int j = 0; j < 8; j++) begin
-      rotated[j] = eligible[3'(j) + arbiter_ptr];
+    doubled = 16'({eligible, eligible});
+    for (int j = 0; j < NUM_SLICES; j++) begin
+      rotated[j] = doubled[4'(arbiter_ptr) + 4'(j)];
     end
 
     first       = '0;
     found_first = 1'b0;
-    for (int j = 7; j >= 0; j--) begin
+    for (int j = NUM_SLICES - 1; j >= 0; j--) begin
       if (rotated[j]) begin
         first       = 3'(j);
         found_first = 1'b1;
@@ -311,63 +339,59 @@ module txs_distributor (
     rest[first] = 1'b0;
     second       = '0;
     found_second = 1'b0;
-    for (int j = 7; j >= 0; j--) begin
+    for (int j = NUM_SLICES - 1; j >= 0; j--) begin
       if (rest[j] && found_first) begin
         second       = 3'(j);
         found_second = 1'b1;
       end
     end
 
-    first_slice  = first + arbiter_ptr;
-    second_slice = second + arbiter_ptr;
-    pick0 = '0;
-    pick1 = '0;
-    if (found_first) begin
-      pick0[first_slice] = 1'b1;
-    end
-    if (found_second) begin
-      pick1[second_slice] = 1'b1;
+    first_slice  = wrap_slice(4'(first) + 4'(arbiter_ptr));
+    second_slice = wrap_slice(4'(second) + 4'(arbiter_ptr));
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      pick0[s] = found_first && first_slice == 3'(s);
+      pick1[s] = found_second && second_slice == 3'(s);
     end
   end
 
   assign picked = pick0 | pick1;
 
-  always_comb begin
-    taken = '0;
-    for (int s = 0; s < 8; s++) begin
-      for (int i = 0; i < 8; i++) begin
-        if (entry_take[8*s + i]) begin
-          taken[s] = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign entry_take = (take_valid[0] ? take_select[0] : 64'd0) | (take_valid[1] ? take_select[1] : 64'd0);
-
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      arbiter_ptr <= '0;
-      take_valid  <= '0;
+      arbiter_ptr   <= '0;
+      take_slice[0] <= '0;
+      take_slice[1] <= '0;
     end
     else begin
       if (found_second) begin
-        arbiter_ptr <= second_slice + 3'd1;
+        arbiter_ptr <= wrap_slice(4'(second_slice) + 4'd1);
       end
       else if (found_first) begin
-        arbiter_ptr <= first_slice + 3'd1;
+        arbiter_ptr <= wrap_slice(4'(first_slice) + 4'd1);
       end
-      take_valid <= {found_second, found_first};
+      take_slice[0] <= pick0;
+      take_slice[1] <= pick1;
     end
   end
 
+  // Decode each read pointer a cycle ahead, so the picked head is selected from flops
   always_ff @(posedge core_clk) begin
-    for (int k = 0; k < 2; k++) begin
-      take_select[k] <= '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        head_select[s][i] <= queue_rd[s] == 3'(i);
+      end
     end
-    for (int s = 0; s < 8; s++) begin
-      take_select[0][{3'(s), queue_rd[s]}] <= pick0[s];
-      take_select[1][{3'(s), queue_rd[s]}] <= pick1[s];
+  end
+
+  assign taken = take_slice[0] | take_slice[1];
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      queue_head[s] = '0;
+      for (int i = 0; i < 8; i++) begin
+        queue_head[s] = queue_head[s] | (head_select[s][i] ? entry[8*s + i] : 94'd0);
+        entry_take[8*s + i] = taken[s] && head_select[s][i];
+      end
     end
   end
 
@@ -375,7 +399,7 @@ module txs_distributor (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       entry_visible <= '0;
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
         queue_wr[s]        <= '0;
         queue_rd[s]        <= '0;
         queue_occupancy[s] <= '0;
@@ -384,7 +408,7 @@ module txs_distributor (
     end
     else begin
       entry_visible <= (entry_visible & ~entry_take) | entry_load;
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
         queue_wr[s]        <= queue_wr[s] + 3'(write0[s]) + 3'(write1[s]);
         queue_rd[s]        <= queue_rd[s] + 3'(picked[s]);
         queue_occupancy[s] <= queue_occupancy[s] + 4'(write0[s]) + 4'(write1[s]) - 4'(taken[s]);
@@ -400,7 +424,7 @@ module txs_distributor (
       s2_valid <= '0;
     end
     else begin
-      s1_valid <= take_valid;
+      s1_valid <= {|take_slice[1], |take_slice[0]};
       s2_valid <= s1_valid;
     end
   end
@@ -408,8 +432,8 @@ module txs_distributor (
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       take_event[k] = '0;
-      for (int e = 0; e < 64; e++) begin
-        take_event[k] = take_event[k] | (take_select[k][e] ? entry[e] : 97'd0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        take_event[k] = take_event[k] | (take_slice[k][s] ? {queue_head[s], 3'(s)} : 97'd0);
       end
     end
   end
@@ -428,7 +452,7 @@ module txs_distributor (
 
   // Count credits; each slice returns its four after its sweep
   always_ff @(posedge core_clk) begin
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
       credit_in_q[s] <= slice_credit[2*s +: 2];
     end
   end
@@ -437,18 +461,18 @@ module txs_distributor (
     if (!core_rst_n) begin
       slice_up   <= '0;
       core_ready <= 1'b0;
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
         credit_count[s] <= '0;
       end
     end
     else begin
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
         credit_count[s] <= credit_count[s] + 3'(credit_in_q[s][0]) + 3'(credit_in_q[s][1]) - 3'(picked[s]);
         if (credit_count[s] == 3'd4) begin
           slice_up[s] <= 1'b1;
         end
       end
-      core_ready <= &(slice_up | ~slice_present);
+      core_ready <= &slice_up;
     end
   end
 
@@ -505,36 +529,34 @@ module txs_distributor (
   assign stage_write_ptr = stage_wr;
 
   for (genvar i = 0; i < 8; i++) begin : g_stage_view
-    assign stage_valid[i]            = stage_entry_valid[i];
-    assign stage_event[97*i +: 97]   = stage_entry[i];
+    assign stage_valid[i]          = stage_entry_valid[i];
+    assign stage_event[97*i +: 97] = stage_entry[i];
   end
 
   assign input_lane_valid = {lane_in_valid[1], lane_in_valid[0]};
   assign input_lane_event = {lane_in_event[1], lane_in_event[0]};
   assign queue_visible    = entry_visible;
 
-  for (genvar e = 0; e < 64; e++) begin : g_queue_view
-    assign queue_event[97*e +: 97] = entry[e];
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_queue_view
+    assign queue_event[97*e +: 97] = {entry[e], 3'(e / 8)};
   end
 
-  for (genvar s = 0; s < 8; s++) begin : g_pointer_view
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_pointer_view
     assign queue_write_ptr[3*s +: 3] = queue_wr[s];
   end
 
   assign spine_valid = s1_valid;
   assign spine_event = {s1_event[1], s1_event[0]};
 
-  // Credit counters stay within 0 to 4
+  // Check the counters and the staging FIFO
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
         assert (credit_count[s] <= 3'd4)
           else $error("credit counter of slice %0d at %0d", s, credit_count[s]);
-      end
-      assert (stage_count <= 4'd8) else $error("staging FIFO overflow");
-      for (int s = 0; s < 8; s++) begin
         assert (queue_occupancy[s] <= 4'd8) else $error("queue of slice %0d overflows", s);
       end
+      assert (stage_count <= 4'd8) else $error("staging FIFO overflow");
     end
   end
 

@@ -1,55 +1,76 @@
 // Send selector and window gate
 
-module txs_selector (
-  input  logic             core_clk,
-  input  logic             core_rst_n,
-  input  logic             scan_en,
-  input  logic [31:0]      wrr,
+module txs_selector #(
+  parameter int NUM_SLICES = 6
+) (
+  input  logic                         core_clk,
+  input  logic                         core_rst_n,
+  input  logic                         scan_en,
+  input  logic [31:0]                  wrr,
 
-  input  logic [7:0]       cand_push,
-  output logic [7:0]       cand_grant,
-  input  logic [7:0]       cand_valid,
-  input  logic [8*92-1:0]  cand_data,
-  output logic [7:0]       cmpl_valid,
-  output logic [73:0]      cmpl_data,
+  input  logic [NUM_SLICES-1:0]        cand_push,
+  output logic [NUM_SLICES-1:0]        cand_grant,
+  input  logic [NUM_SLICES-1:0]        cand_valid,
+  input  logic [NUM_SLICES*92-1:0]     cand_data,
+  output logic [NUM_SLICES-1:0]        cmpl_valid,
+  output logic [73:0]                  cmpl_data,
 
-  input  logic [1:0]       pin_valid,
-  input  logic [191:0]     pin_event,
-  input  logic [7:0]       stage_valid,
-  input  logic [8*97-1:0]  stage_event,
-  input  logic [2:0]       stage_write_ptr,
-  input  logic [1:0]       input_lane_valid,
-  input  logic [2*97-1:0]  input_lane_event,
-  input  logic [63:0]      queue_visible,
-  input  logic [64*97-1:0] queue_event,
-  input  logic [23:0]      queue_write_ptr,
-  input  logic [1:0]       spine_valid,
-  input  logic [2*97-1:0]  spine_event,
+  input  logic [1:0]                   pin_valid,
+  input  logic [191:0]                 pin_event,
+  input  logic [7:0]                   stage_valid,
+  input  logic [8*97-1:0]              stage_event,
+  input  logic [2:0]                   stage_write_ptr,
+  input  logic [1:0]                   input_lane_valid,
+  input  logic [2*97-1:0]              input_lane_event,
+  input  logic [8*NUM_SLICES-1:0]      queue_visible,
+  input  logic [8*NUM_SLICES*97-1:0]   queue_event,
+  input  logic [3*NUM_SLICES-1:0]      queue_write_ptr,
+  input  logic [1:0]                   spine_valid,
+  input  logic [2*97-1:0]              spine_event,
 
-  output logic             desc_valid,
-  output logic [127:0]     desc_data,
-  input  logic             desc_ready,
+  output logic                         desc_valid,
+  output logic [127:0]                 desc_data,
+  input  logic                         desc_ready,
 
-  output logic             desc_transfer,
-  output logic             short_pulse
+  output logic                         desc_transfer,
+  output logic                         short_pulse
 );
 
   localparam int SKID_DEPTH = 7;
   localparam int LINE_DEPTH = 5;
+  localparam int ENTRIES    = 8 * NUM_SLICES;
 
-  // Return the newest matching entry of a circular buffer as a one-hot vector
-  function automatic logic [7:0] newest_entry(input logic [7:0] match, input logic [2:0] write_ptr);
-    logic [7:0] result;
-    logic       found;
+  // Return the newest match of a circular buffer as a one-hot vector.
+  // Entries below the write pointer are newer than the rest, and within each part
+  // the higher index is newer, so the highest set bit of {recent, all} is the newest.
+  function automatic logic [7:0] newest_entry(input logic [7:0] recent, input logic [7:0] all);
+    logic [15:0] order;
+    logic [15:0] result;
+    logic        found;
+    order  = {recent, all};
     result = '0;
     found  = 1'b0;
-    for (int d = 1; d <= 8; d++) begin
-      if (!found && match[write_ptr - 3'(d)]) begin
-        result[write_ptr - 3'(d)] = 1'b1;
-        found = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      if (!found && order[i]) begin
+        result[i] = 1'b1;
+        found     = 1'b1;
       end
     end
+    return result[15:8] | result[7:0];
+  endfunction
+
+  // Mark the entries below a write pointer
+  function automatic logic [7:0] below(input logic [2:0] write_ptr);
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[i] = 3'(i) < write_ptr;
+    end
     return result;
+  endfunction
+
+  // Reduce a slice number below 2 * NUM_SLICES to a slice
+  function automatic logic [2:0] wrap_slice(input logic [3:0] value);
+    return (value >= 4'(NUM_SLICES)) ? 3'(value - 4'(NUM_SLICES)) : value[2:0];
   endfunction
 
   // Cut a length to the room, or mark the candidate dead when no room is left
@@ -77,10 +98,10 @@ module txs_selector (
   logic [31:0]  now;
 
   // Grant side
-  logic [7:0]   push_q;
-  logic [3:0]   queued [8];
-  logic [7:0]   grant_next;
-  logic [7:0]   grant_q;
+  logic [NUM_SLICES-1:0] push_q;
+  logic [3:0]   queued [NUM_SLICES];
+  logic [NUM_SLICES-1:0] grant_next;
+  logic [NUM_SLICES-1:0] grant_q;
   logic [2:0]   wrr_slice;
   logic [3:0]   wrr_used;
   logic [3:0]   in_flight;
@@ -90,15 +111,22 @@ module txs_selector (
   logic         room_ok;
 
   // Probe at the slice port
-  logic [91:0]  cand_slice [8];
+  logic [91:0]  cand_slice [NUM_SLICES];
   logic [11:0]  probe_conn;
   logic         probe_any;
+  logic [7:0]   stage_match;
+  logic [7:0]   stage_recent;
+  logic [2*LINE_DEPTH-1:0] line_match;
+  logic [ENTRIES-1:0] queue_match;
+  logic [ENTRIES-1:0] queue_recent;
+  logic [7:0]   stage_match_q;
+  logic [7:0]   stage_recent_q;
+  logic [2*LINE_DEPTH-1:0] line_match_q;
+  logic [ENTRIES-1:0] queue_match_q;
+  logic [ENTRIES-1:0] queue_recent_q;
   logic [7:0]   probe_stage;
-  logic [9:0]   probe_line;
-  logic [63:0]  probe_queue;
-  logic [7:0]   probe_stage_q;
-  logic [9:0]   probe_line_q;
-  logic [63:0]  probe_queue_q;
+  logic [2*LINE_DEPTH-1:0] probe_line;
+  logic [ENTRIES-1:0] probe_queue;
 
   // Event copies for the gate
   logic [1:0]   after_valid;
@@ -109,8 +137,8 @@ module txs_selector (
   logic [59:0]  line_fields [1:LINE_DEPTH][2];
 
   // Strip stage
-  logic [7:0]   strip_valid;
-  logic [91:0]  strip_data [8];
+  logic [NUM_SLICES-1:0] strip_valid;
+  logic [91:0]  strip_data [NUM_SLICES];
   logic         s_valid;
   logic [91:0]  s_cand;
   logic         s_hit;
@@ -153,6 +181,7 @@ module txs_selector (
   logic [31:0]  skid_edge   [SKID_DEPTH];
   logic [15:0]  skid_issued [SKID_DEPTH];
   logic         skid_dead   [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0] skid_dead_bits;
   logic         skid_mid_valid  [SKID_DEPTH];
   logic [31:0]  skid_mid_edge   [SKID_DEPTH];
   logic [31:0]  skid_mid_room   [SKID_DEPTH];
@@ -162,6 +191,13 @@ module txs_selector (
   logic [2:0]   skid_wr;
   logic [2:0]   skid_rd;
   logic [2:0]   skid_count;
+  logic [SKID_DEPTH-1:0] skid_head;
+  logic [11:0]  head_conn;
+  logic [15:0]  head_len;
+  logic [31:0]  head_seq;
+  logic [31:0]  head_time;
+  logic [31:0]  head_edge;
+  logic [15:0]  head_issued;
 
   // Output
   logic         output_load;
@@ -172,6 +208,7 @@ module txs_selector (
   logic         push;
   logic         pop_dead;
   logic         pop_load;
+  logic         skid_open;
   logic         desc_valid_q;
   logic [127:0] desc_data_q;
   logic [3:0]   desc_index;
@@ -188,7 +225,7 @@ module txs_selector (
   logic [31:0]  done_seq;
   logic [15:0]  done_len;
   logic [15:0]  done_issued;
-  logic [7:0]   cmpl_valid_q;
+  logic [NUM_SLICES-1:0] cmpl_valid_q;
   logic [73:0]  cmpl_data_q;
 
   // Cycle count from core reset
@@ -205,13 +242,13 @@ module txs_selector (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       push_q <= '0;
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
         queued[s] <= '0;
       end
     end
     else begin
       push_q <= cand_push;
-      for (int s = 0; s < 8; s++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
         queued[s] <= queued[s] + 4'(push_q[s]) - 4'(grant_next[s]);
       end
     end
@@ -223,35 +260,39 @@ module txs_selector (
 
   // Weighted round robin: the current slice keeps the grant for its weight, then the next one takes over
   always_comb begin
-    logic [7:0] eligible;
-    logic [3:0] weight;
-    logic [2:0] next_slice;
-    logic       found;
+    logic [NUM_SLICES-1:0]   eligible;
+    logic [15:0]             doubled;
+    logic [3:0]              weight;
+    logic [2:0]              next_slice;
+    logic                    found;
+    logic                    current;
 
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
       eligible[s] = queued[s] != 4'd0;
     end
-    weight     = (wrr[4*wrr_slice +: 4] == 4'd0) ? 4'd1 : wrr[4*wrr_slice +: 4];
+    doubled = 16'({eligible, eligible});
+    weight  = 4'd1;
+    current = 1'b0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (wrr_slice == 3'(s)) begin
+        weight  = (wrr[4*s +: 4] == 4'd0) ? 4'd1 : wrr[4*s +: 4];
+        current = eligible[s];
+      end
+    end
     next_slice = wrr_slice;
     found      = 1'b0;
-    for (int d = 1; d <= 8; d++) begin
-      if (!found && eligible[wrr_slice + 3'(d)]) begin
-        next_slice = wrr_slice + 3'(d);
+    for (int d = 1; d <= NUM_SLICES; d++) begin
+      if (!found && doubled[4'(wrr_slice) + 4'(d)]) begin
+        next_slice = wrap_slice(4'(wrr_slice) + 4'(d));
         found      = 1'b1;
       end
     end
 
-    grant_next = '0;
-    if (room_ok) begin
-      if (eligible[wrr_slice] && wrr_used < weight) begin
-        grant_next[wrr_slice] = 1'b1;
-      end
-      else if (found) begin
-        grant_next[next_slice] = 1'b1;
-      end
-    end
+    wrr_stay       = current && wrr_used < weight;
     wrr_next_slice = next_slice;
-    wrr_stay       = eligible[wrr_slice] && wrr_used < weight;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      grant_next[s] = room_ok && (wrr_stay ? wrr_slice == 3'(s) : found && next_slice == 3'(s));
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -278,53 +319,64 @@ module txs_selector (
 
   assign cand_grant = grant_q;
 
-  // Probe the distributor for ACKs of the candidate's connection while it is at the slice port
+  // Compare the candidate's connection with the west side while it is at the slice port.
+  // Only the compares run in this cycle, because the slice port is far from the
+  // distributor; the newest match is picked behind the register.
   always_comb begin
-    logic [7:0] match;
-
     probe_conn = '0;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
       cand_slice[s] = cand_data[92*s +: 92];
       probe_conn    = probe_conn | (cand_valid[s] ? cand_slice[s][11:0] : 12'd0);
     end
     probe_any = |cand_valid;
 
     for (int i = 0; i < 8; i++) begin
-      match[i] = probe_any && stage_valid[i] && !stage_event[97*i + 96]
-              && stage_event[97*i +: 12] == probe_conn;
+      stage_match[i] = probe_any && stage_valid[i] && !stage_event[97*i + 96]
+                    && stage_event[97*i +: 12] == probe_conn;
     end
-    probe_stage = newest_entry(match, stage_write_ptr);
+    stage_recent = stage_match & below(stage_write_ptr);
 
-    // Spine history: the first spine register now, then older copies
+    // Spine history: the first spine register, then older copies
+    for (int lane = 0; lane < 2; lane++) begin
+      line_match[lane] = probe_any && spine_valid[lane] && !spine_event[97*lane + 96]
+                      && spine_event[97*lane +: 12] == probe_conn;
+      for (int k = 1; k < LINE_DEPTH; k++) begin
+        line_match[2*k + lane] = probe_any && line_valid[k][lane] && line_fields[k][lane][59:48] == probe_conn;
+      end
+    end
+
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        queue_match[8*s + i] = cand_valid[s] && queue_visible[8*s + i] && !queue_event[97*(8*s + i) + 96]
+                            && queue_event[97*(8*s + i) + 3 +: 9] == cand_slice[s][11:3];
+      end
+      queue_recent[8*s +: 8] = queue_match[8*s +: 8] & below(queue_write_ptr[3*s +: 3]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stage_match_q  <= stage_match;
+    stage_recent_q <= stage_recent;
+    line_match_q   <= line_match;
+    queue_match_q  <= queue_match;
+    queue_recent_q <= queue_recent;
+  end
+
+  // Pick the newest match of each source
+  always_comb begin
+    probe_stage = newest_entry(stage_recent_q, stage_match_q);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      probe_queue[8*s +: 8] = newest_entry(queue_recent_q[8*s +: 8], queue_match_q[8*s +: 8]);
+    end
     probe_line = '0;
-    for (int k = LINE_DEPTH - 1; k >= 1; k--) begin
+    for (int k = LINE_DEPTH - 1; k >= 0; k--) begin
       for (int lane = 0; lane < 2; lane++) begin
-        if (probe_any && line_valid[k][lane] && line_fields[k][lane][59:48] == probe_conn) begin
+        if (line_match_q[2*k + lane]) begin
           probe_line = '0;
           probe_line[2*k + lane] = 1'b1;
         end
       end
     end
-    for (int lane = 0; lane < 2; lane++) begin
-      if (probe_any && spine_valid[lane] && !spine_event[97*lane + 96] && spine_event[97*lane +: 12] == probe_conn) begin
-        probe_line = '0;
-        probe_line[lane] = 1'b1;
-      end
-    end
-
-    for (int s = 0; s < 8; s++) begin
-      for (int i = 0; i < 8; i++) begin
-        match[i] = cand_valid[s] && queue_visible[8*s + i] && !queue_event[97*(8*s + i) + 96]
-                && queue_event[97*(8*s + i) + 3 +: 9] == cand_slice[s][11:3];
-      end
-      probe_queue[8*s +: 8] = newest_entry(match, queue_write_ptr[3*s +: 3]);
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    probe_stage_q <= probe_stage;
-    probe_line_q  <= probe_line;
-    probe_queue_q <= probe_queue;
   end
 
   // Copy accepted ACKs, input lanes and the spine history for the gate
@@ -370,12 +422,12 @@ module txs_selector (
   end
 
   always_ff @(posedge core_clk) begin
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
       strip_data[s] <= cand_slice[s];
     end
   end
 
-  // Merge the eight strips and take the newest ACK found: accepted, staged, on a lane, queued, then spine
+  // Merge the strips and take the newest ACK found: accepted, staged, on a lane, queued, then spine
   always_comb begin
     logic [47:0] stage_raw;
     logic [47:0] line_raw;
@@ -385,30 +437,30 @@ module txs_selector (
     logic        queue_hit;
 
     s_cand = '0;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
       s_cand = s_cand | (strip_valid[s] ? strip_data[s] : 92'd0);
     end
     s_valid = |strip_valid;
 
     stage_raw = '0;
     for (int i = 0; i < 8; i++) begin
-      stage_raw = stage_raw | (probe_stage_q[i] ? {stage_event[97*i + 16 +: 32], stage_event[97*i + 72 +: 16]} : 48'd0);
+      stage_raw = stage_raw | (probe_stage[i] ? {stage_event[97*i + 16 +: 32], stage_event[97*i + 72 +: 16]} : 48'd0);
     end
-    stage_hit = |probe_stage_q;
+    stage_hit = |stage_match_q;
 
     line_raw = '0;
     for (int k = 0; k < LINE_DEPTH; k++) begin
       for (int lane = 0; lane < 2; lane++) begin
-        line_raw = line_raw | (probe_line_q[2*k + lane] ? line_fields[k+1][lane][47:0] : 48'd0);
+        line_raw = line_raw | (probe_line[2*k + lane] ? line_fields[k+1][lane][47:0] : 48'd0);
       end
     end
-    line_hit = |probe_line_q;
+    line_hit = |line_match_q;
 
     queue_raw = '0;
-    for (int e = 0; e < 64; e++) begin
-      queue_raw = queue_raw | (probe_queue_q[e] ? {queue_event[97*e + 16 +: 32], queue_event[97*e + 72 +: 16]} : 48'd0);
+    for (int e = 0; e < ENTRIES; e++) begin
+      queue_raw = queue_raw | (probe_queue[e] ? {queue_event[97*e + 16 +: 32], queue_event[97*e + 72 +: 16]} : 48'd0);
     end
-    queue_hit = |probe_queue_q;
+    queue_hit = |queue_match_q;
 
     s_hit = 1'b1;
     if (after_valid[1] && after_fields[1][59:48] == s_cand[11:0]) begin
@@ -515,12 +567,17 @@ module txs_selector (
   // Steer the gate stage to the output register, the skid buffer or a drop
   assign output_load = !desc_valid_q || desc_ready;
   assign skid_empty  = skid_count == 3'd0;
-  assign head_dead   = skid_dead[skid_rd];
+  assign head_dead   = |(skid_head & skid_dead_bits);
   assign direct      = skid_empty && w_valid && !w_dead && output_load;
   assign drop_gate   = skid_empty && w_valid && w_dead;
   assign push        = skid_empty ? (w_valid && !w_dead && !output_load) : w_valid;
   assign pop_dead    = !skid_empty && head_dead;
   assign pop_load    = !skid_empty && !head_dead && output_load;
+
+  // The entry at the write pointer is free, or is popped this cycle whatever desc_ready does.
+  // Its tracking registers load from the gate stage on that alone, which keeps desc_ready
+  // off their enables; a load without a push is overwritten before the entry is used.
+  assign skid_open   = skid_count != 3'(SKID_DEPTH) || !desc_valid_q;
 
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
     logic load;
@@ -555,13 +612,15 @@ module txs_selector (
     logic        hit_one;
     logic        hit_zero;
     logic [16:0] cut;
+    logic        capture;
 
     assign hit_one  = after_valid[1] && after_fields[1][59:48] == skid_conn[i];
     assign hit_zero = after_valid[0] && after_fields[0][59:48] == skid_conn[i];
     assign cut      = cut_to_room(skid_mid_room[i], skid_len[i]);
+    assign capture  = skid_open && skid_wr == 3'(i);
 
     always_ff @(posedge core_clk) begin
-      if (load) begin
+      if (capture) begin
         skid_pend_valid[i] <= w_pend_next_valid;
         skid_pend[i]       <= w_pend_next;
         skid_mid_valid[i]  <= 1'b0;
@@ -588,6 +647,26 @@ module txs_selector (
           skid_issued[i] <= cut[15:0];
         end
       end
+    end
+  end
+
+  // Read the oldest entry through a decoded pointer
+  always_comb begin
+    head_conn   = '0;
+    head_len    = '0;
+    head_seq    = '0;
+    head_time   = '0;
+    head_edge   = '0;
+    head_issued = '0;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      skid_head[i]      = skid_rd == 3'(i);
+      skid_dead_bits[i] = skid_dead[i];
+      head_conn   = head_conn   | (skid_head[i] ? skid_conn[i]   : 12'd0);
+      head_len    = head_len    | (skid_head[i] ? skid_len[i]    : 16'd0);
+      head_seq    = head_seq    | (skid_head[i] ? skid_seq[i]    : 32'd0);
+      head_time   = head_time   | (skid_head[i] ? skid_time[i]   : 32'd0);
+      head_edge   = head_edge   | (skid_head[i] ? skid_edge[i]   : 32'd0);
+      head_issued = head_issued | (skid_head[i] ? skid_issued[i] : 16'd0);
     end
   end
 
@@ -628,8 +707,7 @@ module txs_selector (
         desc_data_q <= {w_time, w_edge, w_seq, w_issued, desc_index, w_conn};
       end
       else begin
-        desc_data_q <= {skid_time[skid_rd], skid_edge[skid_rd], skid_seq[skid_rd],
-                        skid_issued[skid_rd], desc_index, skid_conn[skid_rd]};
+        desc_data_q <= {head_time, head_edge, head_seq, head_issued, desc_index, head_conn};
       end
     end
   end
@@ -650,10 +728,10 @@ module txs_selector (
 
   // Return a completion for every candidate that leaves, short when cut or dropped
   assign exit_valid  = direct || drop_gate || pop_dead || pop_load;
-  assign exit_conn   = skid_empty ? w_conn : skid_conn[skid_rd];
-  assign exit_seq    = skid_empty ? w_seq : skid_seq[skid_rd];
-  assign exit_len    = skid_empty ? w_len : skid_len[skid_rd];
-  assign exit_issued = skid_empty ? w_issued : skid_issued[skid_rd];
+  assign exit_conn   = skid_empty ? w_conn : head_conn;
+  assign exit_seq    = skid_empty ? w_seq : head_seq;
+  assign exit_len    = skid_empty ? w_len : head_len;
+  assign exit_issued = skid_empty ? w_issued : head_issued;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -662,9 +740,8 @@ module txs_selector (
     end
     else begin
       done_valid   <= exit_valid;
-      cmpl_valid_q <= '0;
-      if (done_valid) begin
-        cmpl_valid_q[done_conn[2:0]] <= 1'b1;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        cmpl_valid_q[s] <= done_valid && done_conn[2:0] == 3'(s);
       end
     end
   end
@@ -699,22 +776,21 @@ module txs_selector (
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      assert ((grant_next & (grant_next - 8'd1)) == 8'd0) else $error("more than one grant in a cycle");
+      assert ((grant_next & (grant_next - 1'b1)) == '0) else $error("more than one grant in a cycle");
       if (|grant_next) begin
         assert (room_ok) else $error("grant without room in the skid buffer");
       end
-      assert (!(push && skid_count == 3'(SKID_DEPTH) && !(pop_dead || pop_load)))
-        else $error("skid buffer overflow");
+      assert (!(push && !skid_open)) else $error("skid buffer overflow");
       if (s_valid) begin
-        assert ((strip_valid & (strip_valid - 8'd1)) == 8'd0) else $error("two candidates at the strip stage");
+        assert ((strip_valid & (strip_valid - 1'b1)) == '0) else $error("two candidates at the strip stage");
       end
       if (output_load && (direct || pop_load)) begin
         logic [31:0] issue_room;
         logic [31:0] issue_time;
         logic [15:0] issue_len;
-        issue_room = skid_empty ? w_room : skid_edge[skid_rd] - skid_seq[skid_rd];
-        issue_len  = skid_empty ? w_issued : skid_issued[skid_rd];
-        issue_time = skid_empty ? w_time : skid_time[skid_rd];
+        issue_room = skid_empty ? w_room : head_edge - head_seq;
+        issue_len  = skid_empty ? w_issued : head_issued;
+        issue_time = skid_empty ? w_time : head_time;
         assert (issue_len != 16'd0 && !issue_room[31] && issue_room >= 32'(issue_len))
           else $error("descriptor of connection %0d reaches past its edge", exit_conn);
         if (!stall_seen || last_stall + 32'd1 < issue_time) begin

@@ -1,6 +1,8 @@
 // Status counters
 
-module txs_status (
+module txs_status #(
+  parameter int NUM_SLICES = 6
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic [1:0]  ack_accept,
@@ -8,7 +10,7 @@ module txs_status (
   input  logic        desc_transfer,
   input  logic [1:0]  drop_count,
   input  logic        short_pulse,
-  input  logic [7:0]  update_pulse,
+  input  logic [NUM_SLICES-1:0] update_pulse,
   input  logic        core_ready,
   input  logic        read_toggle,
   input  logic [9:0]  read_index,
@@ -20,7 +22,7 @@ module txs_status (
   logic [31:0] descs_q;
   logic [31:0] dropped_q;
   logic [31:0] shorts_q;
-  logic [31:0] updates_q [8];
+  logic [31:0] updates_q [NUM_SLICES];
   logic        read_seen_q;
   logic [31:0] read_value;
 
@@ -42,7 +44,7 @@ module txs_status (
     end
   end
 
-  for (genvar n = 0; n < 8; n++) begin : g_updates
+  for (genvar n = 0; n < NUM_SLICES; n++) begin : g_updates
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         updates_q[n] <= '0;
@@ -64,8 +66,10 @@ module txs_status (
       10'h043: read_value = dropped_q;
       10'h044: read_value = shorts_q;
       default: begin
-        if (read_index[9:3] == 7'h09) begin
-          read_value = updates_q[read_index[2:0]];
+        for (int n = 0; n < NUM_SLICES; n++) begin
+          if (read_index == 10'h048 + 10'(n)) begin
+            read_value = updates_q[n];
+          end
         end
       end
     endcase

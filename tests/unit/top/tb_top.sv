@@ -5,14 +5,15 @@
 module tb_top;
 
   localparam int CORE_HALF = 533;
+  localparam int NUM_SLICES = 6;
 
   logic         core_clk = 1'b0;
   logic         ctl_clk = 1'b0;
   logic         core_rst_n = 1'b0;
   logic         ctl_rst_n = 1'b0;
   logic         scan_en = 1'b0;
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
+  logic [2*NUM_SLICES-1:0] scan_in = '0;
+  logic [2*NUM_SLICES-1:0] scan_out;
 
   logic         ack0_valid = 1'b0;
   logic         ack0_ready;
@@ -278,7 +279,7 @@ module tb_top;
       axi_read(12'h004, value);
     end while (value[0] == 1'b0 && cycle < 2000);
     check(value[0] == 1'b1, "core_ready rises after the sweep");
-    check(value[11:8] == 4'd8, $sformatf("STATUS slice count %0d", value[11:8]));
+    check(value[11:8] == 4'(NUM_SLICES), $sformatf("STATUS slice count %0d", value[11:8]));
     check(ack0_ready && ack1_ready && db_ready, "ready outputs high after the sweep");
     axi_write(12'h028, 32'd4096, 4'hF);
     axi_write(12'h008, 32'd1, 4'hF);
@@ -351,6 +352,14 @@ module tb_top;
     check(bytes.exists(66) && bytes[66] == 1024, $sformatf("connection 66 sent %0d bytes against its shrunken window",
           bytes.exists(66) ? bytes[66] : 0));
 
+    $display("tb_top: drop events of the absent slices");
+    ack_queue.push_back(ack_word(6, 32'd1000, 16'd256));
+    ack_queue.push_back(ack_word(15, 32'd1000, 16'd256));
+    db_queue.push_back(doorbell_word(14, 1, 32'd9000, 16'd256));
+    db_queue.push_back(doorbell_word(14, 0, 32'd19000, 16'd0));
+    wait_quiet();
+    check(!bytes.exists(14), "a connection of an absent slice sends nothing");
+
     $display("tb_top: status counters");
     axi_read(12'h100, value);
     check(value == 32'(acks_sent), $sformatf("ACKS reads %0d, sent %0d", value, acks_sent));
@@ -359,13 +368,17 @@ module tb_top;
     axi_read(12'h108, value);
     check(value == 32'(descs_seen), $sformatf("DESCS reads %0d, seen %0d", value, descs_seen));
     axi_read(12'h10C, value);
-    check(value == 32'd0, $sformatf("DROPPED reads %0d", value));
+    check(value == 32'd4, $sformatf("DROPPED reads %0d, expected 4", value));
     axi_read(12'h110, value);
     check(value != 32'd0, $sformatf("SHORTS reads %0d", value));
     axi_read(12'h124, value);
     check(value != 32'd0, $sformatf("UPDATES[1] reads %0d", value));
-    axi_read(12'h120, value);
-    check(value == 32'd0 || value > 32'd0, "UPDATES[0] readable");
+    axi_read(12'h120 + 12'(4 * (NUM_SLICES - 1)), value);
+    check(value != 32'd0, $sformatf("UPDATES[%0d] reads %0d", NUM_SLICES - 1, value));
+    for (int n = NUM_SLICES; n < 8; n++) begin
+      axi_read(12'h120 + 12'(4 * n), value);
+      check(value == 32'd0, $sformatf("UPDATES[%0d] of an absent slice reads %0d", n, value));
+    end
 
     $display("tb_top: %0d descriptors, %0d ACKs, %0d doorbells", descs_seen, acks_sent, doorbells_sent);
     $display("%0d passed, %0d failed", passed, failed);

@@ -66,6 +66,6 @@ be checked again at the chip level. The SRAMs are taken at 3 mW for each
 Test
 ----
 
-There are ``2 * NUM_SLICES`` scan chains, 16 in the delivered block, each
+There are ``2 * NUM_SLICES`` scan chains, 12 in the delivered block, each
 with its own ``scan_in`` and ``scan_out`` bit and a shared ``scan_en``. In
 shift mode the tester drives ``scan_clk`` (10 ns) on both clock ports.

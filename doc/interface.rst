@@ -60,8 +60,10 @@ Hold ``ctl_rst_n`` low for at least 2 ``ctl_clk`` cycles. While it is low,
 that was in progress is dropped. The configuration registers return to their
 reset values. The core copy of the configuration is not changed, so traffic
 keeps running on the configuration that it had until software writes
-``COMMIT`` again. The first AXI4-Lite request is accepted in the first
-``ctl_clk`` cycle after ``ctl_rst_n`` is sampled high.
+``COMMIT`` again. The reset input is registered and pipelined, so the ready
+outputs rise after the third ``ctl_clk`` edge that follows the first edge at
+which ``ctl_rst_n`` is sampled high. A request offered from that cycle on is
+accepted at the next edge, and that first cycle is where the reset ends.
 
 ACK event streams (west)
 ------------------------

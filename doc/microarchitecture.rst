@@ -270,8 +270,8 @@ A credit is returned for each event in the cycle after it merges, or in the
 cycle after its pending entry issues. The pending table has 4 entries, each
 with its age in cycles. Four credits cover the round trip of about eight
 cycles from the spine arbiter to the intake and back, so a slice can take
-0.5 events per cycle, twice its share at two events per cycle over eight
-slices. Each arriving ACK is also passed to the candidate
+0.5 events per cycle, one and a half times its share at two events per
+cycle over six slices. Each arriving ACK is also passed to the candidate
 queue, which updates the edge of any queued candidate of that connection.
 
 Update control (``txs_update_ctl``)
@@ -382,16 +382,23 @@ Top units
 Distributor (``txs_distributor``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Registers ``ack0``, ``ack1`` and ``db`` at the pins. The ready outputs are
-registered and fall when the queues cannot take two more events. Input lane 0
-takes ``ack0``, input lane 1 takes ``ack1``, and a doorbell takes an idle
-lane (lane 1 first) or wins a lane in round-robin turn with its ACK stream.
+Registers ``ack0``, ``ack1`` and ``db`` at the pins and writes the accepted
+events, in acceptance order (``ack0``, then ``ack1``, then ``db`` within a
+cycle), into an 8-entry staging FIFO. The two oldest entries go onto the two
+input lanes each cycle. The ready outputs are registered and fall when the
+FIFO might lack room for the next cycle's events, taking turns among the
+three streams, so no stream can overtake another on one connection.
+
 Each input lane writes the queue of the event's slice. Each slice has an
-8-entry queue that takes two writes a cycle. Each cycle the spine arbiter
-takes up to two queue heads of slices with credit, round-robin, and drives
-them on the two spine lanes, which are registered twice on the way along the
-central channel. It keeps a credit counter of 0 to 4 for each slice, starting at 0 after
-reset. The two lanes in one cycle go to two different slices.
+8-entry queue that takes two writes a cycle, lane 0 into an even entry and
+lane 1 into the odd one after it, so each entry has a single write source.
+Bits 2:0 of the connection are not stored, since the queue gives them. Each
+slice selects its head entry from a pointer decoded a cycle ahead, and each
+cycle the spine arbiter takes up to two heads of slices with credit,
+round-robin, and drives them on the two spine lanes, which are registered
+twice on the way along the central channel. It keeps a credit counter of 0 to
+4 for each slice, starting at 0 after reset. The two lanes in one cycle go to
+two different slices.
 
 Selector (``txs_selector``) and window gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,7 +413,7 @@ Cycle     Work
 G         Grant registered at the slice port
 G+1       Slice drives ``cand_data`` (the slice port, cycle 0 of the budget)
 G+2       Strip pipeline register
-G+3       Selector register (OR of the eight strips)
+G+3       Selector register (OR of the ``NUM_SLICES`` strips)
 G+4       Window gate register
 G+5       Output register (``desc_data``), cycle 4 of the budget
 ========  ====================================================================
@@ -415,7 +422,10 @@ The window gate takes the newest edge of the candidate's connection from the
 ACKs that entered the distributor queues and the spine lanes after the
 candidate left its control block: each candidate in the strip, selector and
 gate stages compares its connection with the input lanes each cycle, and at
-the strip stage with every entry of its slice's distributor queue. It then
+the strip stage with every entry of its slice's distributor queue, the
+staging FIFO and five cycles of spine history. The compares run at the slice
+port stage (G+1) and the newest match is picked behind a register (G+2). It
+then
 cuts ``len`` to the room, returns a completion to the slice (short when cut),
 and drops the candidate when no room is left. The output skid buffer holds 8
 descriptors; grants stop while its free entries are fewer than the candidates

@@ -1,0 +1,2664 @@
+// SHUFFLE-TXS top-level testbench
+
+module shuffle_txs_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int NUM_CONNS = 4096;
+  localparam int MAX_SLICES = 8;
+  localparam int RING = 8;
+  localparam int GRACE = 64;
+  localparam int CLOSE_GRACE = 256;
+  localparam int LOG_SIZE = 65536;
+  localparam int SCHED_SIZE = 16384;
+  localparam int MAX_ACTIVE = 1024;
+  localparam int MAX_ERRORS = 20;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_COMMIT = 12'h008;
+  localparam logic [11:0] REG_COMMITS = 12'h00C;
+  localparam logic [11:0] REG_MSS = 12'h010;
+  localparam logic [11:0] REG_INIT_CWND = 12'h014;
+  localparam logic [11:0] REG_CUBIC_C = 12'h018;
+  localparam logic [11:0] REG_CUBIC_BETA = 12'h01C;
+  localparam logic [11:0] REG_CUBIC_KF = 12'h020;
+  localparam logic [11:0] REG_PACING_GAIN = 12'h024;
+  localparam logic [11:0] REG_BURST = 12'h028;
+  localparam logic [11:0] REG_WRR = 12'h02C;
+  localparam logic [11:0] REG_ACKS = 12'h100;
+  localparam logic [11:0] REG_DOORBELLS = 12'h104;
+  localparam logic [11:0] REG_DESCS = 12'h108;
+  localparam logic [11:0] REG_DROPPED = 12'h10C;
+  localparam logic [11:0] REG_SHORTS = 12'h110;
+  localparam logic [11:0] REG_UPDATES = 12'h120;
+
+  localparam logic [31:0] ID_VALUE = 32'h5458_5331;
+
+  localparam logic [3:0] OP_APPEND = 4'd0;
+  localparam logic [3:0] OP_OPEN = 4'd1;
+  localparam logic [3:0] OP_CLOSE = 4'd2;
+
+  // Ports of the block
+  logic         core_clk;
+  logic         ctl_clk;
+  logic         core_rst_n;
+  logic         ctl_rst_n;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         ack0_valid;
+  logic         ack0_ready;
+  logic [95:0]  ack0_data;
+  logic         ack1_valid;
+  logic         ack1_ready;
+  logic [95:0]  ack1_data;
+  logic         db_valid;
+  logic         db_ready;
+  logic [63:0]  db_data;
+  logic         desc_valid;
+  logic         desc_ready;
+  logic [127:0] desc_data;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic [2:0]   s_axil_awprot;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic [2:0]   s_axil_arprot;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+
+  shuffle_txs dut (
+    .core_clk       (core_clk),
+    .ctl_clk        (ctl_clk),
+    .core_rst_n     (core_rst_n),
+    .ctl_rst_n      (ctl_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ack0_valid     (ack0_valid),
+    .ack0_ready     (ack0_ready),
+    .ack0_data      (ack0_data),
+    .ack1_valid     (ack1_valid),
+    .ack1_ready     (ack1_ready),
+    .ack1_data      (ack1_data),
+    .db_valid       (db_valid),
+    .db_ready       (db_ready),
+    .db_data        (db_data),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp)
+  );
+
+  // Output hold checks
+  int desc_hold_errors;
+  int b_hold_errors;
+  int r_hold_errors;
+  logic core_check_enable;
+  logic ctl_check_enable;
+
+  txs_tb_hold_check #(.WIDTH(128), .NAME("desc")) u_desc_hold (
+    .clk    (core_clk),
+    .enable (core_check_enable),
+    .valid  (desc_valid),
+    .ready  (desc_ready),
+    .data   (desc_data),
+    .errors (desc_hold_errors)
+  );
+
+  txs_tb_hold_check #(.WIDTH(2), .NAME("s_axil_b")) u_b_hold (
+    .clk    (ctl_clk),
+    .enable (ctl_check_enable),
+    .valid  (s_axil_bvalid),
+    .ready  (s_axil_bready),
+    .data   (s_axil_bresp),
+    .errors (b_hold_errors)
+  );
+
+  txs_tb_hold_check #(.WIDTH(34), .NAME("s_axil_r")) u_r_hold (
+    .clk    (ctl_clk),
+    .enable (ctl_check_enable),
+    .valid  (s_axil_rvalid),
+    .ready  (s_axil_rready),
+    .data   ({s_axil_rresp, s_axil_rdata}),
+    .errors (r_hold_errors)
+  );
+
+  // Run state
+
+  string test_name;
+  int    error_count;
+  int    cycle;
+  int    watchdog_cycles;
+  int    seed;
+  int    trace_conn;
+  int    num_slices;
+  logic [31:0] rng_state;
+  real   period_ns;
+
+  // Reset tracking
+  logic core_rst_req;
+  logic ctl_rst_req;
+  int   core_low_edges;
+  int   core_release_edge;
+  logic core_up;
+  int   core_ready_delay;
+  int   ctl_low_edges;
+  int   ctl_release_edge;
+  logic ctl_just_released;
+  logic drop_valids_req;
+
+  // Stream drivers
+  logic [95:0] ack_queue0[$];
+  logic [95:0] ack_queue1[$];
+  logic [63:0] db_queue[$];
+  logic ack0_xfer;
+  logic ack1_xfer;
+  logic db_xfer;
+  logic desc_xfer;
+
+  // Policy of desc_ready (0 high, 1 toggle, 2 low, 3 random)
+  int desc_mode;
+  int desc_ready_percent;
+  int low_episode_start;
+  int appear_since_low;
+  int last_desc_cycle;
+
+  // Descriptor seen at the output, checked at its transfer
+  logic        shown_valid;
+  int          shown_tv;
+  logic        shown_edge_known;
+  logic [31:0] shown_edge_bound;
+  logic [31:0] shown_data_end;
+
+  // Counts since core reset, as the status counters keep them
+  int unsigned count_acks;
+  int unsigned count_doorbells;
+  int unsigned count_descs;
+  int unsigned count_dropped;
+  int unsigned count_slice_descs [MAX_SLICES];
+  int unsigned total_events;
+  int unsigned stream_stalls [3];
+  int unsigned stream_idles [3];
+  int unsigned slice_events [MAX_SLICES];
+  int unsigned desc_gaps;
+  int          first_desc_gap;
+  int          desc_index;
+  int unsigned last_dtime;
+  int          desc_after_reset_errors;
+
+  // Connection model
+  logic        conn_open      [NUM_CONNS];
+  logic [7:0]  conn_incarn    [NUM_CONNS];
+  logic [31:0] conn_isn       [NUM_CONNS];
+  logic [31:0] conn_next      [NUM_CONNS];
+  logic [31:0] conn_una       [NUM_CONNS];
+  logic [31:0] conn_data_end  [NUM_CONNS];
+  logic [31:0] conn_base_edge [NUM_CONNS];
+  int          conn_base_time [NUM_CONNS];
+  logic        conn_base_folded [NUM_CONNS];
+  logic [31:0] ring_edge      [NUM_CONNS][RING];
+  int          ring_time      [NUM_CONNS][RING];
+  int          ring_count     [NUM_CONNS];
+  int          ring_head      [NUM_CONNS];
+  int          conn_dups      [NUM_CONNS];
+  logic        loss_pending   [NUM_CONNS];
+  logic [31:0] loss_low       [NUM_CONNS];
+  int          loss_dtime     [NUM_CONNS];
+  int          losses_seen    [NUM_CONNS];
+  int          close_dtime    [NUM_CONNS];
+  int          open_dtime     [NUM_CONNS];
+  logic        prev_valid     [NUM_CONNS];
+  logic [31:0] prev_next      [NUM_CONNS];
+  logic [31:0] prev_edge      [NUM_CONNS];
+  logic [31:0] prev_data_end  [NUM_CONNS];
+  int unsigned conn_descs     [NUM_CONNS];
+  int unsigned conn_bytes     [NUM_CONNS];
+
+  // Peer and host model
+  logic        peer_auto      [NUM_CONNS];
+  logic [31:0] peer_ack       [NUM_CONNS];
+  logic [15:0] peer_rwnd      [NUM_CONNS];
+  logic [7:0]  peer_rtt       [NUM_CONNS];
+  logic [31:0] planned_end    [NUM_CONNS];
+  int          pending_acks   [NUM_CONNS];
+  int          ack_stream     [NUM_CONNS];
+  int          peer_delay;
+  int unsigned peer_split;
+  int          peer_jitter;
+
+  int          sched_due      [SCHED_SIZE];
+  logic [11:0] sched_conn     [SCHED_SIZE];
+  logic [31:0] sched_end      [SCHED_SIZE];
+  logic [7:0]  sched_incarn   [SCHED_SIZE];
+  int          sched_head;
+  int          sched_tail;
+
+  int          active_conn    [MAX_ACTIVE];
+  int          active_count;
+  logic        filler_enable;
+  int          filler_pointer;
+  logic        append_enable;
+  int          append_pointer;
+  int unsigned append_chunk;
+  int unsigned append_threshold;
+  int unsigned append_cap;
+
+  // Descriptor log
+  logic [11:0] log_conn  [LOG_SIZE];
+  logic [31:0] log_seq   [LOG_SIZE];
+  logic [15:0] log_len   [LOG_SIZE];
+  int unsigned log_time  [LOG_SIZE];
+  int          log_tv    [LOG_SIZE];
+  int          log_count;
+
+  // Register model
+  logic [31:0] reg_shadow [16];
+  logic [31:0] core_cfg   [16];
+  logic [31:0] burst_prev;
+  int          cfg_change_dtime;
+  int unsigned commits_taken;
+
+  // AXI4-Lite agent
+  logic [11:0] wr_addr_q [$];
+  logic [31:0] wr_data_q [$];
+  logic [3:0]  wr_strb_q [$];
+  int          wr_mode_q [$];
+  logic [11:0] rd_addr_q [$];
+  int          wr_issued;
+  int          wr_done;
+  int          rd_issued;
+  int          rd_done;
+  logic        wr_busy;
+  logic        wr_aw_done;
+  logic        wr_w_done;
+  int          wr_wait;
+  int          wr_mode;
+  logic [11:0] wr_addr;
+  logic [31:0] wr_data;
+  logic [3:0]  wr_strb;
+  int          wr_complete_edge;
+  int          wr_last_complete_edge;
+  logic        rd_busy;
+  logic        rd_ar_done;
+  logic        aw_xfer;
+  logic        w_xfer;
+  logic        b_xfer;
+  logic        ar_xfer;
+  logic        r_xfer;
+  int          bready_mode;
+  int          rready_mode;
+  int          axi_aborted;
+  logic [31:0] rd_result    [4096];
+  int          rd_edge      [4096];
+  int unsigned snap_acks    [4096];
+  int unsigned snap_dbs     [4096];
+  int unsigned snap_descs   [4096];
+  int unsigned snap_slice   [4096][MAX_SLICES];
+  int          first_ar_check;
+
+  // Case runner
+  logic [135:0] case_mem [0:8191];
+  logic [11:0]  expect_conn [$];
+  logic [31:0]  expect_seq  [$];
+  logic [15:0]  expect_len  [$];
+  int           case_mark;
+
+  // Small helpers
+
+  function automatic logic serial_after(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] diff;
+    diff = a - b;
+    return (a != b) && (diff[31] == 1'b0);
+  endfunction
+
+  function automatic logic [31:0] serial_max(input logic [31:0] a, input logic [31:0] b);
+    return serial_after(a, b) ? a : b;
+  endfunction
+
+  function automatic logic [31:0] serial_min(input logic [31:0] a, input logic [31:0] b);
+    return serial_after(a, b) ? b : a;
+  endfunction
+
+  function automatic logic [31:0] random32();
+    logic [31:0] x;
+    x = rng_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    rng_state = x;
+    return x;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    logic [31:0] span;
+    span = high - low + 1;
+    return low + int'(random32() % span);
+  endfunction
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= MAX_ERRORS) begin
+      $display("ERROR: %s (cycle %0d, %0.1f ns)", message, cycle, $realtime);
+    end
+    if (error_count == MAX_ERRORS) begin
+      $display("stopping after %0d errors", MAX_ERRORS);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // Connection of a local index in a slice, folded onto the slices present
+  function automatic int conn_of(input int slice, input int local_index);
+    return ((local_index % 512) << 3) | (slice % num_slices);
+  endfunction
+
+  function automatic logic slice_present(input int c);
+    return (c & 7) < num_slices;
+  endfunction
+
+  function automatic logic [31:0] status_ready();
+    return {20'd0, 4'(num_slices), 8'h01};
+  endfunction
+
+  function automatic int dut_now(input int edge_index);
+    return edge_index - core_release_edge;
+  endfunction
+
+  function automatic logic [95:0] ack_word(input logic [11:0] conn, input logic dup, input logic rto,
+                                           input logic [31:0] ack, input logic [23:0] acked,
+                                           input logic [15:0] rwnd, input logic [7:0] rtt);
+    return {rtt, rwnd, acked, ack, 2'b00, rto, dup, conn};
+  endfunction
+
+  function automatic logic [63:0] db_word(input logic [11:0] conn, input logic [3:0] op,
+                                          input logic [31:0] value, input logic [15:0] rwnd);
+    return {rwnd, value, op, conn};
+  endfunction
+
+  function automatic logic [31:0] reg_reset_value(input int index);
+    case (index)
+      4: return 32'd1460;
+      5: return 32'd228;
+      6: return 32'd410;
+      7: return 32'd179;
+      8: return 32'd640;
+      9: return 32'd20;
+      10: return 32'd8192;
+      11: return 32'h1111_1111;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reg_mask(input int index);
+    case (index)
+      4: return 32'h0000_3FFF;
+      5, 6, 8, 10: return 32'h0000_FFFF;
+      7, 9: return 32'h0000_00FF;
+      11: return 32'hFFFF_FFFF;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // Pacing gap in slots, by the fixed-point procedure of the microarchitecture guide
+  function automatic int pacing_slots(input int unsigned len, input int unsigned srtt_units,
+                                      input int unsigned cwnd_units, input int unsigned gain);
+    longint unsigned q;
+    longint unsigned c;
+    longint unsigned recip;
+    longint unsigned cycles;
+    int lead;
+    int m;
+    int slots;
+    q = longint'(len) * longint'(srtt_units);
+    c = longint'(cwnd_units) * longint'(gain);
+    if (c == 0) c = 1;
+    lead = 0;
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      if (c[bit_index]) lead = bit_index;
+    end
+    if (lead >= 6) m = int'((c >> (lead - 6)) & 63);
+    else m = int'((c << (6 - lead)) & 63);
+    recip = (longint'(1) << 18) / (64 + longint'(m));
+    cycles = (q * recip) >> (lead + 11);
+    slots = int'((cycles + 23) / 24);
+    if (slots > 1023) slots = 1023;
+    return slots;
+  endfunction
+
+  // Connection model
+
+  function automatic void clear_conn(input int c);
+    conn_open[c] = 1'b0;
+    conn_isn[c] = '0;
+    conn_next[c] = '0;
+    conn_una[c] = '0;
+    conn_data_end[c] = '0;
+    conn_base_edge[c] = '0;
+    conn_base_time[c] = 0;
+    conn_base_folded[c] = 1'b0;
+    ring_count[c] = 0;
+    ring_head[c] = 0;
+    conn_dups[c] = 0;
+    loss_pending[c] = 1'b0;
+    loss_low[c] = '0;
+    loss_dtime[c] = 0;
+    losses_seen[c] = 0;
+    close_dtime[c] = -1000000;
+    open_dtime[c] = -1000000;
+    prev_valid[c] = 1'b0;
+    prev_next[c] = '0;
+    prev_edge[c] = '0;
+    prev_data_end[c] = '0;
+    conn_descs[c] = 0;
+    conn_bytes[c] = 0;
+    peer_auto[c] = 1'b0;
+    peer_ack[c] = '0;
+    peer_rwnd[c] = '0;
+    peer_rtt[c] = '0;
+    planned_end[c] = '0;
+    pending_acks[c] = 0;
+    ack_stream[c] = 0;
+  endfunction
+
+  function automatic void clear_model();
+    for (int c = 0; c < NUM_CONNS; c++) begin
+      clear_conn(c);
+      conn_incarn[c] = '0;
+    end
+    count_acks = 0;
+    count_doorbells = 0;
+    count_descs = 0;
+    count_dropped = 0;
+    for (int s = 0; s < MAX_SLICES; s++) count_slice_descs[s] = 0;
+    desc_index = 0;
+    last_dtime = 0;
+    shown_valid = 1'b0;
+    sched_head = 0;
+    sched_tail = 0;
+  endfunction
+
+  // Record a window edge that an ACK announced
+  function automatic void push_edge(input int c, input logic [31:0] edge_value, input int edge_time);
+    int slot;
+    if (ring_count[c] == RING) begin
+      conn_base_edge[c] = ring_edge[c][ring_head[c]];
+      conn_base_time[c] = ring_time[c][ring_head[c]];
+      conn_base_folded[c] = 1'b1;
+      ring_head[c] = (ring_head[c] + 1) % RING;
+      ring_count[c] = ring_count[c] - 1;
+    end
+    slot = (ring_head[c] + ring_count[c]) % RING;
+    ring_edge[c][slot] = edge_value;
+    ring_time[c][slot] = edge_time;
+    ring_count[c] = ring_count[c] + 1;
+  endfunction
+
+  // Highest edge a descriptor seen at tv may use; ACKs at or before settle_limit are settled
+  function automatic logic [32:0] edge_bound(input int c, input int settle_limit, input int tv);
+    logic [31:0] settled;
+    logic [31:0] optional_max;
+    logic        have_optional;
+    int          slot;
+    if (conn_base_folded[c] && conn_base_time[c] > settle_limit) return {1'b0, 32'd0};
+    settled = conn_base_edge[c];
+    have_optional = 1'b0;
+    optional_max = '0;
+    for (int i = 0; i < ring_count[c]; i++) begin
+      slot = (ring_head[c] + i) % RING;
+      if (ring_time[c][slot] <= settle_limit) begin
+        settled = ring_edge[c][slot];
+      end
+      else if (ring_time[c][slot] <= tv) begin
+        optional_max = have_optional ? serial_max(optional_max, ring_edge[c][slot]) : ring_edge[c][slot];
+        have_optional = 1'b1;
+      end
+    end
+    if (have_optional) settled = serial_max(settled, optional_max);
+    return {1'b1, settled};
+  endfunction
+
+  function automatic logic [31:0] newest_edge(input int c);
+    logic [32:0] bound;
+    bound = edge_bound(c, cycle, cycle);
+    return bound[31:0];
+  endfunction
+
+  function automatic void apply_ack(input logic [95:0] word, input int edge_index);
+    int          c;
+    logic [31:0] ack;
+    logic [15:0] rwnd;
+    logic        dup;
+    logic        rto;
+    logic        loss;
+    c = int'(word[11:0]);
+    dup = word[12];
+    rto = word[13];
+    ack = word[47:16];
+    rwnd = word[87:72];
+    count_acks++;
+    total_events++;
+    slice_events[word[2:0]]++;
+    if (pending_acks[c] > 0) pending_acks[c] = pending_acks[c] - 1;
+    if (int'(word[2:0]) >= num_slices) begin
+      count_dropped++;
+      return;
+    end
+    if (c == trace_conn) begin
+      $display("trace %0d: ACK ack %h acked %0d rwnd %0d dup %0b rto %0b rtt %0d (una %h next %h)", edge_index,
+               ack, word[71:48], rwnd, dup, rto, word[95:88], conn_una[c], conn_next[c]);
+    end
+    if (!conn_open[c]) return;
+    loss = 1'b0;
+    if (!serial_after(conn_una[c], ack)) begin
+      push_edge(c, ack + {8'h00, rwnd, 8'h00}, edge_index);
+    end
+    if (serial_after(ack, conn_una[c])) begin
+      conn_una[c] = ack;
+      conn_dups[c] = 0;
+    end
+    else if (dup) begin
+      conn_dups[c] = conn_dups[c] + 1;
+      if (conn_dups[c] >= 3) begin
+        loss = 1'b1;
+        conn_dups[c] = 0;
+      end
+    end
+    if (rto) loss = 1'b1;
+    if (loss) begin
+      if (!loss_pending[c]) loss_low[c] = conn_una[c];
+      loss_pending[c] = 1'b1;
+      loss_dtime[c] = dut_now(edge_index);
+      losses_seen[c] = losses_seen[c] + 1;
+    end
+  endfunction
+
+  function automatic void apply_doorbell(input logic [63:0] word, input int edge_index);
+    int          c;
+    logic [3:0]  op;
+    logic [31:0] value;
+    logic [15:0] rwnd;
+    c = int'(word[11:0]);
+    op = word[15:12];
+    value = word[47:16];
+    rwnd = word[63:48];
+    count_doorbells++;
+    total_events++;
+    slice_events[word[2:0]]++;
+    if (int'(word[2:0]) >= num_slices) begin
+      count_dropped++;
+      return;
+    end
+    if (c == trace_conn) $display("trace %0d: doorbell op %0d value %h rwnd %0d", edge_index, op, value, rwnd);
+    case (op)
+      OP_APPEND: begin
+        if (conn_open[c] && serial_after(value, conn_data_end[c])) conn_data_end[c] = value;
+      end
+      OP_OPEN: begin
+        if (conn_open[c] || dut_now(edge_index) - close_dtime[c] < CLOSE_GRACE) begin
+          prev_valid[c] = 1'b1;
+          prev_next[c] = conn_next[c];
+          prev_edge[c] = newest_edge(c);
+          prev_data_end[c] = conn_data_end[c];
+        end
+        conn_open[c] = 1'b1;
+        conn_incarn[c] = conn_incarn[c] + 1;
+        conn_isn[c] = value;
+        conn_next[c] = value;
+        conn_una[c] = value;
+        conn_data_end[c] = value;
+        conn_base_edge[c] = value + {8'h00, rwnd, 8'h00};
+        conn_base_time[c] = edge_index;
+        conn_base_folded[c] = 1'b0;
+        ring_count[c] = 0;
+        ring_head[c] = 0;
+        conn_dups[c] = 0;
+        loss_pending[c] = 1'b0;
+        open_dtime[c] = dut_now(edge_index);
+      end
+      OP_CLOSE: begin
+        if (conn_open[c]) begin
+          conn_open[c] = 1'b0;
+          close_dtime[c] = dut_now(edge_index);
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic int unsigned burst_allowed(input int unsigned dtime);
+    int unsigned limit;
+    limit = core_cfg[10] & 32'hFFFF;
+    if (int'(dtime) <= cfg_change_dtime + GRACE && burst_prev > limit) limit = burst_prev;
+    return limit;
+  endfunction
+
+  // Check one transferred descriptor against the contract
+  function automatic void check_descriptor(input logic [127:0] d, input int edge_index);
+    int          c;
+    logic [3:0]  index;
+    logic [15:0] len;
+    logic [31:0] seq;
+    logic [31:0] dedge;
+    logic [31:0] dtime;
+    logic [31:0] stop;
+    logic        accepted;
+    logic        from_prev;
+    c = int'(d[11:0]);
+    index = d[15:12];
+    len = d[31:16];
+    seq = d[63:32];
+    dedge = d[95:64];
+    dtime = d[127:96];
+    stop = seq + {16'd0, len};
+    if (c == trace_conn) begin
+      $display("trace %0d: descriptor seq %h len %0d edge %h time %0d shown %0d bound %h", edge_index, seq, len,
+               dedge, dtime, shown_tv, shown_edge_bound);
+    end
+
+    if (index != desc_index[3:0]) begin
+      fail($sformatf("descriptor index %0d, expected %0d (conn %0d seq %h)", index, desc_index[3:0], c, seq));
+    end
+    desc_index = (desc_index + 1) % 16;
+    if (len == 0 || int'(len) > int'(burst_allowed(dtime))) begin
+      fail($sformatf("conn %0d: len %0d outside 1..%0d (chosen at %0d, BURST committed at %0d)", c, len,
+                     burst_allowed(dtime), dtime, cfg_change_dtime));
+    end
+    if (dtime < last_dtime) begin
+      fail($sformatf("descriptor time %0d before previous %0d", dtime, last_dtime));
+    end
+    if (int'(dtime) > dut_now(edge_index) + 2) begin
+      fail($sformatf("descriptor time %0d ahead of the cycle count %0d", dtime, dut_now(edge_index)));
+    end
+    last_dtime = dtime;
+    if (serial_after(stop, dedge)) begin
+      fail($sformatf("conn %0d: seq %h len %0d beyond its own edge %h", c, seq, len, dedge));
+    end
+
+    // Descriptor of a closed connection, or of the one before a reopen
+    from_prev = 1'b0;
+    if (!conn_open[c]) begin
+      if (int'(dtime) > close_dtime[c] + CLOSE_GRACE) begin
+        fail($sformatf("conn %0d: descriptor (seq %h, time %0d) for a connection closed at %0d", c, seq, dtime, close_dtime[c]));
+        return;
+      end
+    end
+    else if (prev_valid[c] && int'(dtime) <= open_dtime[c] + CLOSE_GRACE && seq != conn_next[c] && seq == prev_next[c]) begin
+      from_prev = 1'b1;
+    end
+
+    if (from_prev) begin
+      if (serial_after(stop, prev_edge[c])) fail($sformatf("conn %0d: old descriptor beyond its edge", c));
+      if (serial_after(stop, prev_data_end[c])) fail($sformatf("conn %0d: old descriptor beyond its data end", c));
+      prev_next[c] = stop;
+    end
+    else begin
+      if (shown_edge_known && conn_open[c] && serial_after(stop, shown_edge_bound)) begin
+        fail($sformatf("conn %0d: seq %h len %0d ends at %h beyond window edge %h", c, seq, len, stop, shown_edge_bound));
+      end
+      if (serial_after(stop, shown_data_end)) begin
+        fail($sformatf("conn %0d: seq %h len %0d ends at %h beyond data end %h", c, seq, len, stop, shown_data_end));
+      end
+      accepted = 1'b0;
+      if (seq == conn_next[c]) begin
+        accepted = 1'b1;
+        if (loss_pending[c] && int'(dtime) > loss_dtime[c] + CLOSE_GRACE) loss_pending[c] = 1'b0;
+      end
+      else if (loss_pending[c] && !serial_after(loss_low[c], seq) && !serial_after(seq, conn_una[c])) begin
+        accepted = 1'b1;
+        loss_pending[c] = 1'b0;
+      end
+      else if (serial_after(conn_una[c], conn_next[c]) && serial_after(seq, conn_next[c]) && !serial_after(seq, conn_una[c])) begin
+        accepted = 1'b1;
+      end
+      if (!accepted) begin
+        fail($sformatf("conn %0d: seq %h len %0d out of order, expected %h (una %h)", c, seq, len, conn_next[c], conn_una[c]));
+      end
+      conn_next[c] = stop;
+    end
+
+    conn_descs[c] = conn_descs[c] + 1;
+    conn_bytes[c] = conn_bytes[c] + {16'd0, len};
+    if (log_count < LOG_SIZE) begin
+      log_conn[log_count] = d[11:0];
+      log_seq[log_count] = seq;
+      log_len[log_count] = len;
+      log_time[log_count] = dtime;
+      log_tv[log_count] = shown_tv;
+      log_count++;
+    end
+
+    // Schedule the peer ACK of these bytes
+    if (peer_auto[c] && conn_open[c] && !from_prev) begin
+      if ((sched_tail + 1) % SCHED_SIZE == sched_head) begin
+        fail("peer schedule overflow");
+      end
+      else begin
+        sched_due[sched_tail] = edge_index + peer_delay + (peer_jitter > 0 ? random_range(0, peer_jitter) : 0);
+        if (sched_head != sched_tail && sched_due[(sched_tail + SCHED_SIZE - 1) % SCHED_SIZE] > sched_due[sched_tail]) begin
+          sched_due[sched_tail] = sched_due[(sched_tail + SCHED_SIZE - 1) % SCHED_SIZE];
+        end
+        sched_conn[sched_tail] = d[11:0];
+        sched_end[sched_tail] = stop;
+        sched_incarn[sched_tail] = conn_incarn[c];
+        sched_tail = (sched_tail + 1) % SCHED_SIZE;
+      end
+    end
+  endfunction
+
+  // Host and peer traffic
+
+  function automatic void queue_ack(input logic [95:0] word);
+    int c;
+    int stream;
+    c = int'(word[11:0]);
+    if (pending_acks[c] > 0) stream = ack_stream[c];
+    else stream = (ack_queue0.size() <= ack_queue1.size()) ? 0 : 1;
+    ack_stream[c] = stream;
+    pending_acks[c] = pending_acks[c] + 1;
+    if (stream == 0) ack_queue0.push_back(word);
+    else ack_queue1.push_back(word);
+  endfunction
+
+  function automatic void queue_ack_on(input logic [95:0] word, input int stream);
+    int c;
+    c = int'(word[11:0]);
+    ack_stream[c] = stream;
+    pending_acks[c] = pending_acks[c] + 1;
+    if (stream == 0) ack_queue0.push_back(word);
+    else ack_queue1.push_back(word);
+  endfunction
+
+  function automatic void peer_ack_now(input int c, input logic [31:0] upto, input logic [7:0] rtt);
+    logic [31:0] ack;
+    logic [31:0] acked;
+    ack = serial_max(peer_ack[c], upto);
+    acked = ack - peer_ack[c];
+    if (acked > 32'hFF_FFFF) acked = 32'hFF_FFFF;
+    peer_ack[c] = ack;
+    queue_ack(ack_word(12'(c), 1'b0, 1'b0, ack, acked[23:0], peer_rwnd[c], rtt));
+  endfunction
+
+  function automatic void peer_step();
+    int c;
+    while (sched_head != sched_tail && sched_due[sched_head] <= cycle) begin
+      c = int'(sched_conn[sched_head]);
+      if (sched_incarn[sched_head] == conn_incarn[c] && peer_auto[c]) begin
+        // Acknowledge a long descriptor with two ACKs back to back, as a delayed-ACK receiver does
+        if (peer_split > 0 && serial_after(sched_end[sched_head], peer_ack[c] + peer_split)) begin
+          peer_ack_now(c, peer_ack[c] + ((sched_end[sched_head] - peer_ack[c]) >> 1), peer_rtt[c]);
+        end
+        peer_ack_now(c, sched_end[sched_head], peer_rtt[c]);
+      end
+      sched_head = (sched_head + 1) % SCHED_SIZE;
+    end
+  endfunction
+
+  function automatic logic [95:0] filler_ack(input int stream, output logic found);
+    int c;
+    found = 1'b0;
+    for (int tries = 0; tries < 8 && active_count > 0; tries++) begin
+      c = active_conn[filler_pointer];
+      filler_pointer = (filler_pointer + 1) % active_count;
+      if (conn_open[c] && pending_acks[c] == 0) begin
+        found = 1'b1;
+        ack_stream[c] = stream;
+        pending_acks[c] = 1;
+        return ack_word(12'(c), 1'b0, 1'b0, peer_ack[c], 24'd0, peer_rwnd[c], 8'd0);
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic void append_step();
+    int c;
+    logic [31:0] backlog;
+    logic [31:0] queued;
+    if (!append_enable || active_count == 0 || db_queue.size() >= 2) return;
+    for (int tries = 0; tries < 8; tries++) begin
+      c = active_conn[append_pointer];
+      append_pointer = (append_pointer + 1) % active_count;
+      backlog = planned_end[c] - conn_next[c];
+      queued = planned_end[c] - conn_isn[c];
+      if (conn_open[c] && backlog < append_threshold && (append_cap == 0 || queued < append_cap)) begin
+        planned_end[c] = planned_end[c] + append_chunk;
+        db_queue.push_back(db_word(12'(c), OP_APPEND, planned_end[c], 16'd0));
+        return;
+      end
+    end
+  endfunction
+
+  // Clocks
+
+  initial begin
+    period_ns = 1.066667;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    ctl_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      ctl_clk = ~ctl_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Cycle loop, which changes every input at the falling edge of core_clk
+
+  task automatic track_core_reset();
+    logic any_ready;
+    logic all_ready;
+
+    // The value driven since the last falling edge was sampled at this cycle's rising edge
+    if (core_rst_n == 1'b0) begin
+      if (core_low_edges == 0) begin
+        clear_model();
+        core_up = 1'b0;
+      end
+      core_low_edges++;
+    end
+    else if (core_low_edges > 0) begin
+      core_low_edges = 0;
+      core_release_edge = cycle;
+      for (int i = 0; i < 16; i++) core_cfg[i] = reg_shadow[i];
+      burst_prev = core_cfg[10];
+      cfg_change_dtime = -1000000;
+      count_acks = 0;
+      count_doorbells = 0;
+      count_descs = 0;
+      count_dropped = 0;
+      for (int s = 0; s < MAX_SLICES; s++) count_slice_descs[s] = 0;
+    end
+
+    // Ready and valid outputs stay low through reset and the sweep
+    any_ready = ack0_ready === 1'b1 || ack1_ready === 1'b1 || db_ready === 1'b1;
+    all_ready = ack0_ready === 1'b1 && ack1_ready === 1'b1 && db_ready === 1'b1;
+    if (core_low_edges >= 4) begin
+      if (any_ready || desc_valid === 1'b1) fail("ready or desc_valid high during core reset");
+    end
+    else if (core_low_edges == 0 && !core_up && core_release_edge > 0) begin
+      if (desc_valid === 1'b1) fail("desc_valid high before the sweep ended");
+      if (any_ready && core_ready_delay == 0) begin
+        core_ready_delay = cycle - core_release_edge + 1;
+        $display("core ready %0d cycles after core_rst_n rose", core_ready_delay);
+        if (core_ready_delay < 256) fail($sformatf("a ready output rose %0d cycles after core reset, before the sweep", core_ready_delay));
+      end
+      if (all_ready) begin
+        core_up = 1'b1;
+      end
+      if (cycle - core_release_edge + 1 > 300) begin
+        fail("ready outputs still low 300 cycles after core reset");
+        core_up = 1'b1;
+      end
+    end
+    if (drop_valids_req) begin
+      drop_valids_req = 1'b0;
+      ack0_valid = 1'b0;
+      ack1_valid = 1'b0;
+      db_valid = 1'b0;
+      ack0_xfer = 1'b0;
+      ack1_xfer = 1'b0;
+      db_xfer = 1'b0;
+    end
+    if (core_rst_req == 1'b0 && core_rst_n == 1'b1) core_ready_delay = 0;
+    core_rst_n = core_rst_req;
+  endtask
+
+  task automatic check_unknown_outputs();
+    if (core_up && core_low_edges == 0) begin
+      if ($isunknown({ack0_ready, ack1_ready, db_ready, desc_valid})) fail("unknown core control output");
+      if (desc_valid === 1'b1 && $isunknown(desc_data)) fail("unknown desc_data");
+    end
+    if (ctl_low_edges == 0 && ctl_release_edge > 0) begin
+      if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid})) begin
+        fail("unknown AXI4-Lite control output");
+      end
+    end
+  endtask
+
+  task automatic descriptor_appearance();
+    int settle_limit;
+    logic [32:0] bound;
+    int c;
+    if (!core_up || core_low_edges > 0) begin
+      shown_valid = 1'b0;
+      return;
+    end
+    if (desc_valid === 1'b1 && (!shown_valid || desc_xfer)) begin
+      c = int'(desc_data[11:0]);
+      shown_valid = 1'b1;
+      shown_tv = cycle;
+      last_desc_cycle = cycle;
+      settle_limit = cycle - 8;
+      if (appear_since_low < 9) settle_limit = low_episode_start - 24 - 8;
+      bound = edge_bound(c, settle_limit, cycle);
+      shown_edge_known = bound[32];
+      shown_edge_bound = bound[31:0];
+      shown_data_end = conn_data_end[c];
+      appear_since_low++;
+    end
+    else if (desc_valid !== 1'b1) begin
+      shown_valid = 1'b0;
+    end
+  endtask
+
+  task automatic choose_desc_ready();
+    logic next_ready;
+    case (desc_mode)
+      0: next_ready = 1'b1;
+      1: next_ready = ~desc_ready;
+      2: next_ready = 1'b0;
+      default: next_ready = (random_range(0, 99) < desc_ready_percent);
+    endcase
+    if (!next_ready) begin
+      if (desc_ready) low_episode_start = cycle;
+      appear_since_low = 0;
+    end
+    desc_ready = next_ready;
+  endtask
+
+  task automatic core_streams();
+    logic found;
+    logic [95:0] word;
+    logic in_reset;
+    in_reset = (core_rst_n == 1'b0) || core_low_edges > 0;
+
+    // Retire what moved at the last edge
+    if (ack0_xfer) ack0_valid = 1'b0;
+    if (ack1_xfer) ack1_valid = 1'b0;
+    if (db_xfer) db_valid = 1'b0;
+
+    // Load the next words
+    if (!ack0_valid) begin
+      if (ack_queue0.size() > 0) begin
+        ack0_data = ack_queue0.pop_front();
+        ack0_valid = 1'b1;
+      end
+      else if (filler_enable) begin
+        word = filler_ack(0, found);
+        if (found) begin
+          ack0_data = word;
+          ack0_valid = 1'b1;
+        end
+      end
+    end
+    if (!ack1_valid) begin
+      if (ack_queue1.size() > 0) begin
+        ack1_data = ack_queue1.pop_front();
+        ack1_valid = 1'b1;
+      end
+      else if (filler_enable) begin
+        word = filler_ack(1, found);
+        if (found) begin
+          ack1_data = word;
+          ack1_valid = 1'b1;
+        end
+      end
+    end
+    if (!db_valid && db_queue.size() > 0) begin
+      db_data = db_queue.pop_front();
+      db_valid = 1'b1;
+    end
+
+    // Count why a stream moved nothing
+    if (!ack0_valid) stream_idles[0]++;
+    else if (ack0_ready !== 1'b1) stream_stalls[0]++;
+    if (!ack1_valid) stream_idles[1]++;
+    else if (ack1_ready !== 1'b1) stream_stalls[1]++;
+    if (!db_valid) stream_idles[2]++;
+    else if (db_ready !== 1'b1) stream_stalls[2]++;
+
+    // Transfers at the next edge, in the order the block applies them
+    desc_xfer = (desc_valid === 1'b1) && desc_ready;
+    if (!desc_xfer) begin
+      if (desc_gaps == 0) first_desc_gap = cycle + 1;
+      desc_gaps++;
+    end
+    ack0_xfer = ack0_valid && (ack0_ready === 1'b1);
+    ack1_xfer = ack1_valid && (ack1_ready === 1'b1);
+    db_xfer = db_valid && (db_ready === 1'b1);
+
+    if (desc_xfer) begin
+      last_desc_cycle = cycle + 1;
+      if (in_reset || !core_up) begin
+        if (core_low_edges >= 4) desc_after_reset_errors++;
+      end
+      else begin
+        count_descs++;
+        count_slice_descs[desc_data[2:0]]++;
+        check_descriptor(desc_data, cycle + 1);
+      end
+    end
+    if (!in_reset) begin
+      if (ack0_xfer) apply_ack(ack0_data, cycle + 1);
+      if (ack1_xfer) apply_ack(ack1_data, cycle + 1);
+      if (db_xfer) apply_doorbell(db_data, cycle + 1);
+    end
+    else begin
+      if (ack0_xfer && pending_acks[ack0_data[11:0]] > 0) pending_acks[ack0_data[11:0]]--;
+      if (ack1_xfer && pending_acks[ack1_data[11:0]] > 0) pending_acks[ack1_data[11:0]]--;
+    end
+  endtask
+
+  // AXI4-Lite agent, stepped once per ctl_clk cycle
+  task automatic axi_step();
+    int index;
+    int release_edges;
+    logic ctl_in_reset;
+
+    // The value driven since the last ctl_clk falling edge was sampled at this ctl_clk edge
+    ctl_just_released = 1'b0;
+    if (ctl_rst_n == 1'b0) begin
+      if (ctl_low_edges == 0) begin
+        for (int i = 0; i < 16; i++) reg_shadow[i] = reg_reset_value(i);
+        commits_taken = 0;
+        if (wr_busy || rd_busy) axi_aborted++;
+        if (wr_busy) begin
+          wr_busy = 1'b0;
+          wr_done++;
+        end
+        if (rd_busy) begin
+          rd_busy = 1'b0;
+          rd_result[rd_done % 4096] = 32'hDEAD_DEAD;
+          rd_done++;
+        end
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+        aw_xfer = 1'b0;
+        w_xfer = 1'b0;
+        b_xfer = 1'b0;
+        ar_xfer = 1'b0;
+        r_xfer = 1'b0;
+      end
+      ctl_low_edges++;
+    end
+    else if (ctl_low_edges > 0) begin
+      ctl_low_edges = 0;
+      ctl_release_edge = cycle;
+      ctl_just_released = 1'b1;
+    end
+    ctl_rst_n = ctl_rst_req;
+    ctl_in_reset = ctl_low_edges > 0 || ctl_rst_req == 1'b0;
+
+    if (ctl_low_edges >= 2) begin
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+          s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
+        fail("AXI4-Lite ready or valid output high during ctl reset");
+      end
+    end
+
+    // Retire the transfers of the last ctl_clk edge
+    if (aw_xfer) begin
+      s_axil_awvalid = 1'b0;
+      wr_aw_done = 1'b1;
+    end
+    if (w_xfer) begin
+      s_axil_wvalid = 1'b0;
+      wr_w_done = 1'b1;
+    end
+    if (b_xfer) begin
+      wr_busy = 1'b0;
+      wr_done++;
+    end
+    if (ar_xfer) begin
+      s_axil_arvalid = 1'b0;
+      rd_ar_done = 1'b1;
+    end
+    if (r_xfer) begin
+      rd_busy = 1'b0;
+      rd_done++;
+    end
+
+    // Start the next write and read
+    if (!wr_busy && wr_addr_q.size() > 0 && !ctl_in_reset) begin
+      wr_addr = wr_addr_q.pop_front();
+      wr_data = wr_data_q.pop_front();
+      wr_strb = wr_strb_q.pop_front();
+      wr_mode = wr_mode_q.pop_front();
+      wr_busy = 1'b1;
+      wr_aw_done = 1'b0;
+      wr_w_done = 1'b0;
+      wr_wait = 2;
+      s_axil_awaddr = wr_addr;
+      s_axil_wdata = wr_data;
+      s_axil_wstrb = wr_strb;
+      s_axil_awvalid = (wr_mode != 2);
+      s_axil_wvalid = (wr_mode == 0 || wr_mode == 2);
+    end
+    else if (wr_busy) begin
+      if (wr_mode == 1 && wr_aw_done && !wr_w_done && !s_axil_wvalid) begin
+        if (wr_wait > 0) wr_wait--;
+        else s_axil_wvalid = 1'b1;
+      end
+      if (wr_mode == 2 && wr_w_done && !wr_aw_done && !s_axil_awvalid) begin
+        if (wr_wait > 0) wr_wait--;
+        else s_axil_awvalid = 1'b1;
+      end
+    end
+    if (!rd_busy && rd_addr_q.size() > 0 && !ctl_in_reset) begin
+      s_axil_araddr = rd_addr_q.pop_front();
+      s_axil_arvalid = 1'b1;
+      rd_busy = 1'b1;
+      rd_ar_done = 1'b0;
+    end
+    if (!rd_busy && rd_addr_q.size() > 0 && ctl_low_edges > 0 && first_ar_check == 1) begin
+      s_axil_araddr = rd_addr_q.pop_front();
+      s_axil_arvalid = 1'b1;
+      rd_busy = 1'b1;
+      rd_ar_done = 1'b0;
+    end
+
+    // Ready policies of the response channels
+    case (bready_mode)
+      0: s_axil_bready = 1'b1;
+      1: s_axil_bready = ~s_axil_bready;
+      default: s_axil_bready = random32() % 2 == 0;
+    endcase
+    case (rready_mode)
+      0: s_axil_rready = 1'b1;
+      1: s_axil_rready = ~s_axil_rready;
+      default: s_axil_rready = random32() % 2 == 0;
+    endcase
+
+    // Transfers at the next ctl_clk edge
+    aw_xfer = s_axil_awvalid && (s_axil_awready === 1'b1);
+    w_xfer = s_axil_wvalid && (s_axil_wready === 1'b1);
+    b_xfer = (s_axil_bvalid === 1'b1) && s_axil_bready;
+    ar_xfer = s_axil_arvalid && (s_axil_arready === 1'b1);
+    r_xfer = (s_axil_rvalid === 1'b1) && s_axil_rready;
+
+    // The read held through a ctl reset goes at the fourth ctl_clk edge after the release
+    if (first_ar_check == 1 && ctl_just_released) first_ar_check = 2;
+    if (first_ar_check == 2) begin
+      release_edges = (cycle + 2 - ctl_release_edge) / 2;
+      if (ar_xfer) begin
+        first_ar_check = 3;
+        $display("read after ctl reset accepted at the ctl_clk edge %0d after the release", release_edges);
+        if (release_edges != 4) fail($sformatf("read held through ctl reset accepted at edge %0d after the release, not 4", release_edges));
+      end
+      else if (release_edges >= 4) begin
+        first_ar_check = 3;
+        fail("read held through ctl reset not accepted at the fourth ctl_clk edge after the release");
+      end
+    end
+
+    if (ar_xfer) begin
+      index = rd_done % 4096;
+      rd_edge[index] = cycle + 2;
+      snap_acks[index] = count_acks;
+      snap_dbs[index] = count_doorbells;
+      snap_descs[index] = count_descs;
+      for (int s = 0; s < MAX_SLICES; s++) snap_slice[index][s] = count_slice_descs[s];
+    end
+    if (r_xfer) begin
+      if (!rd_busy || !rd_ar_done) fail("read response with no read outstanding");
+      if (s_axil_rresp !== 2'b00) fail($sformatf("read response %0d, not OKAY", s_axil_rresp));
+      rd_result[rd_done % 4096] = s_axil_rdata;
+    end
+    if (b_xfer) begin
+      if (!wr_busy || !wr_aw_done || !wr_w_done) fail("write response with no write outstanding");
+      if (s_axil_bresp !== 2'b00) fail($sformatf("write response %0d, not OKAY", s_axil_bresp));
+    end
+
+    // A write takes effect once both halves are in
+    if (wr_busy && ((wr_aw_done || aw_xfer) && (wr_w_done || w_xfer)) && wr_complete_edge != wr_done) begin
+      wr_complete_edge = wr_done;
+      wr_last_complete_edge = cycle + 2;
+      register_write(wr_addr, wr_data, wr_strb);
+    end
+  endtask
+
+  function automatic void register_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    int index;
+    logic [31:0] byte_mask;
+    byte_mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+    index = int'(addr[11:2]);
+    if (addr == REG_COMMIT) begin
+      burst_prev = core_cfg[10];
+      for (int i = 0; i < 16; i++) core_cfg[i] = reg_shadow[i];
+      cfg_change_dtime = dut_now(cycle + 2);
+      commits_taken++;
+    end
+    else if (addr >= REG_MSS && addr <= REG_WRR) begin
+      reg_shadow[index] = ((reg_shadow[index] & ~byte_mask) | (data & byte_mask)) & reg_mask(index);
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    cycle++;
+    track_core_reset();
+    check_unknown_outputs();
+    descriptor_appearance();
+    choose_desc_ready();
+    core_streams();
+    if (ctl_clk) axi_step();
+    peer_step();
+    append_step();
+    core_check_enable = core_up && core_low_edges == 0 && core_rst_n;
+    ctl_check_enable = ctl_low_edges == 0 && ctl_release_edge > 0 && ctl_rst_n;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // Test-side tasks
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic logic events_idle();
+    return ack_queue0.size() == 0 && ack_queue1.size() == 0 && db_queue.size() == 0 &&
+           !ack0_valid && !ack1_valid && !db_valid;
+  endfunction
+
+  task automatic wait_events_accepted(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!events_idle() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    @(posedge core_clk);
+    if (!events_idle()) fail("events not accepted in time");
+  endtask
+
+  task automatic flush_traffic();
+    ack_queue0.delete();
+    ack_queue1.delete();
+    db_queue.delete();
+    filler_enable = 1'b0;
+    append_enable = 1'b0;
+    active_count = 0;
+    filler_pointer = 0;
+    append_pointer = 0;
+    sched_head = sched_tail;
+    drop_valids_req = 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  task automatic wait_core_up(input int limit = 400);
+    int waited;
+    waited = 0;
+    while (!(core_up && core_low_edges == 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!core_up) fail("core never came out of reset");
+  endtask
+
+  task automatic reset_all();
+    flush_traffic();
+    desc_mode = 0;
+    bready_mode = 0;
+    rready_mode = 0;
+    @(posedge core_clk);
+    core_rst_req = 1'b0;
+    ctl_rst_req = 1'b0;
+    wait_cycles(10);
+    core_rst_req = 1'b1;
+    ctl_rst_req = 1'b1;
+    wait_cycles(4);
+    wait_core_up();
+    wait_cycles(4);
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data,
+                           input logic [3:0] strb = 4'hF, input int mode = 0);
+    int ticket;
+    int waited;
+    ticket = wr_issued;
+    wr_issued++;
+    wr_addr_q.push_back(addr);
+    wr_data_q.push_back(data);
+    wr_strb_q.push_back(strb);
+    wr_mode_q.push_back(mode);
+    waited = 0;
+    while (wr_done <= ticket && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (wr_done <= ticket) fail($sformatf("write to %h never completed", addr));
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output int ticket);
+    int waited;
+    ticket = rd_issued;
+    rd_issued++;
+    rd_addr_q.push_back(addr);
+    waited = 0;
+    while (rd_done <= ticket && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (rd_done <= ticket) fail($sformatf("read of %h never completed", addr));
+    data = rd_result[ticket % 4096];
+  endtask
+
+  task automatic axi_check(input logic [11:0] addr, input logic [31:0] expected);
+    logic [31:0] data;
+    int ticket;
+    axi_read(addr, data, ticket);
+    if (data !== expected) fail($sformatf("register %h reads %h, expected %h", addr, data, expected));
+  endtask
+
+  task automatic commit();
+    axi_write(REG_COMMIT, 32'd1);
+  endtask
+
+  task automatic set_config(input logic [11:0] addr, input logic [31:0] value);
+    axi_write(addr, value);
+    commit();
+    wait_cycles(24);
+  endtask
+
+  function automatic void add_active(input int c);
+    if (active_count < MAX_ACTIVE) begin
+      active_conn[active_count] = c;
+      active_count++;
+    end
+  endfunction
+
+  function automatic void open_conn(input int c, input logic [31:0] isn, input logic [15:0] rwnd,
+                                    input logic auto_ack, input logic [7:0] rtt);
+    peer_auto[c] = auto_ack;
+    peer_ack[c] = isn;
+    peer_rwnd[c] = rwnd;
+    peer_rtt[c] = rtt;
+    planned_end[c] = isn;
+    db_queue.push_back(db_word(12'(c), OP_OPEN, isn, rwnd));
+  endfunction
+
+  function automatic void append_data(input int c, input int unsigned bytes);
+    planned_end[c] = planned_end[c] + bytes;
+    db_queue.push_back(db_word(12'(c), OP_APPEND, planned_end[c], 16'd0));
+  endfunction
+
+  function automatic void close_conn(input int c);
+    peer_auto[c] = 1'b0;
+    db_queue.push_back(db_word(12'(c), OP_CLOSE, 32'd0, 16'd0));
+  endfunction
+
+  function automatic void send_window(input int c, input logic [15:0] rwnd, input logic [7:0] rtt = 8'd0);
+    peer_rwnd[c] = rwnd;
+    queue_ack(ack_word(12'(c), 1'b0, 1'b0, peer_ack[c], 24'd0, rwnd, rtt));
+  endfunction
+
+  function automatic logic conn_done(input int c);
+    logic [31:0] target;
+    if (!conn_open[c]) return 1'b1;
+    target = serial_min(conn_data_end[c], newest_edge(c));
+    return !serial_after(target, conn_next[c]) && planned_end[c] == conn_data_end[c];
+  endfunction
+
+  // Wait until every active connection has sent all that its window and data allow
+  task automatic wait_all_sent(input int limit, input string what);
+    int waited;
+    int shown;
+    logic done;
+    waited = 0;
+    done = 1'b0;
+    while (!done && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+      done = events_idle();
+      for (int i = 0; i < active_count && done; i++) begin
+        if (!conn_done(active_conn[i])) done = 1'b0;
+      end
+    end
+    if (!done) begin
+      shown = 0;
+      for (int i = 0; i < active_count && shown < 8; i++) begin
+        if (!conn_done(active_conn[i])) begin
+          shown++;
+          fail($sformatf("%s: conn %0d stuck at %h, data end %h, edge %h, una %h, %0d descriptors",
+                         what, active_conn[i], conn_next[active_conn[i]], conn_data_end[active_conn[i]],
+                         newest_edge(active_conn[i]), conn_una[active_conn[i]], conn_descs[active_conn[i]]));
+        end
+      end
+    end
+    else begin
+      $display("%s: every connection sent all its data by cycle %0d", what, cycle);
+    end
+  endtask
+
+  task automatic wait_conn_sent(input int c, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!conn_done(c) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!conn_done(c)) begin
+      fail($sformatf("%s: conn %0d stuck at %h, data end %h, edge %h", what, c, conn_next[c],
+                     conn_data_end[c], newest_edge(c)));
+    end
+  endtask
+
+  task automatic wait_desc_quiet(input int quiet, input int limit = 20000);
+    int waited;
+    int quiet_from;
+    waited = 0;
+    quiet_from = cycle;
+    while ((cycle - (last_desc_cycle > quiet_from ? last_desc_cycle : quiet_from) < quiet || !events_idle()) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      if (!events_idle()) quiet_from = cycle;
+    end
+  endtask
+
+  // Compare every status counter with the bench counts
+  task automatic check_counters(input string what);
+    logic [31:0] data;
+    int ticket;
+    int unsigned sum_updates;
+    axi_read(REG_ACKS, data, ticket);
+    if (data != snap_acks[ticket % 4096]) fail($sformatf("%s: ACKS %0d, bench %0d", what, data, snap_acks[ticket % 4096]));
+    axi_read(REG_DOORBELLS, data, ticket);
+    if (data != snap_dbs[ticket % 4096]) fail($sformatf("%s: DOORBELLS %0d, bench %0d", what, data, snap_dbs[ticket % 4096]));
+    axi_read(REG_DESCS, data, ticket);
+    if (data != snap_descs[ticket % 4096]) fail($sformatf("%s: DESCS %0d, bench %0d", what, data, snap_descs[ticket % 4096]));
+    axi_check(REG_DROPPED, count_dropped);
+    sum_updates = 0;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      axi_read(REG_UPDATES + 12'(4 * s), data, ticket);
+      if (s >= num_slices && data != 0) fail($sformatf("%s: UPDATES[%0d] of an absent slice reads %0d", what, s, data));
+      sum_updates += data;
+      if (data < snap_slice[ticket % 4096][s]) begin
+        fail($sformatf("%s: UPDATES[%0d] %0d below the %0d descriptors of the slice", what, s, data, snap_slice[ticket % 4096][s]));
+      end
+      if (int'(data) > (rd_edge[ticket % 4096] - core_release_edge) / 2 + 1) begin
+        fail($sformatf("%s: UPDATES[%0d] %0d above one update per two cycles", what, s, data));
+      end
+    end
+    $display("%s: counters ACKS %0d DOORBELLS %0d DESCS %0d, %0d updates in all", what,
+             count_acks, count_doorbells, count_descs, sum_updates);
+  endtask
+
+  task automatic finish_run();
+    error_count += desc_hold_errors + b_hold_errors + r_hold_errors;
+    if (desc_after_reset_errors > 0) begin
+      fail($sformatf("%0d descriptors transferred during core reset", desc_after_reset_errors));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Traffic setups
+
+  // Open connections with data, peer ACKs and background appends
+  task automatic start_traffic(input int first, input int count, input int stride, input logic [15:0] rwnd,
+                               input logic [7:0] rtt, input int unsigned initial_bytes);
+    int c;
+    int taken;
+    c = first;
+    taken = 0;
+    while (taken < count) begin
+      c = c % NUM_CONNS;
+      if (!slice_present(c) || peer_rwnd[c] != 0) begin
+        c = c + stride;
+        continue;
+      end
+      taken++;
+      add_active(c);
+      open_conn(c, random32(), rwnd, 1'b1, rtt);
+      append_data(c, initial_bytes);
+      c = c + stride;
+    end
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int unsigned events_start;
+    int unsigned descs_start;
+    int window_start;
+    int window_cycles;
+    int warm_up;
+    real events_rate;
+    real descs_rate;
+    real start_ns;
+
+    $display("workload: 256 consecutive connections over the %0d slices", num_slices);
+    peer_delay = 160;
+    peer_split = 0;
+    void'($value$plusargs("split=%d", peer_split));
+    peer_jitter = 0;
+    start_traffic(0, 256, 1, 16'h4000, 8'd3, 32768);
+    append_chunk = 32768;
+    append_threshold = 32768;
+    append_cap = 0;
+    wait_events_accepted();
+    filler_enable = 1'b1;
+    append_enable = 1'b1;
+    warm_up = 2000;
+    void'($value$plusargs("warmup=%d", warm_up));
+    $display("workload: warm-up from cycle %0d", cycle);
+    wait_cycles(warm_up);
+
+    window_cycles = 4000;
+    if ($value$plusargs("window=%d", window_cycles)) begin
+    end
+    @(posedge core_clk);
+    events_start = total_events;
+    descs_start = count_descs;
+    for (int i = 0; i < 3; i++) begin
+      stream_stalls[i] = 0;
+      stream_idles[i] = 0;
+    end
+    for (int s = 0; s < MAX_SLICES; s++) slice_events[s] = 0;
+    desc_gaps = 0;
+    first_desc_gap = 0;
+    window_start = cycle;
+    start_ns = $realtime;
+    wait_cycles(window_cycles);
+    events_rate = real'(total_events - events_start) / real'(cycle - window_start);
+    descs_rate = real'(count_descs - descs_start) / real'(cycle - window_start);
+    $display("workload: window of %0d cycles, %0d events, %0d descriptors", cycle - window_start,
+             total_events - events_start, count_descs - descs_start);
+    $display("workload: cycles held by ready low ack0 %0d ack1 %0d db %0d, with nothing offered %0d %0d %0d",
+             stream_stalls[0], stream_stalls[1], stream_stalls[2], stream_idles[0], stream_idles[1], stream_idles[2]);
+    if (desc_gaps > 0) $display("workload: %0d cycles without a descriptor, the first at cycle %0d", desc_gaps, first_desc_gap);
+    $display("workload: events per slice %0d %0d %0d %0d %0d %0d %0d %0d", slice_events[0], slice_events[1],
+             slice_events[2], slice_events[3], slice_events[4], slice_events[5], slice_events[6], slice_events[7]);
+    $display("FIGURE window_start_ns %0.3f", start_ns);
+    $display("FIGURE window_end_ns %0.3f", $realtime);
+    $display("FIGURE events_per_cycle %0.4f", events_rate);
+    $display("FIGURE descriptors_per_cycle %0.4f", descs_rate);
+    if (total_events - events_start < 2 * (cycle - window_start)) fail("fewer than 2 events per cycle in the window");
+    if (count_descs - descs_start < cycle - window_start) fail("fewer than 1 descriptor per cycle in the window");
+
+    filler_enable = 1'b0;
+    append_enable = 1'b0;
+    wait_all_sent(6000, "workload drain");
+    wait_desc_quiet(400);
+    check_counters("workload");
+    axi_check(REG_SHORTS, 32'd0);
+  endtask
+
+  task automatic run_hot_slice();
+    int slice;
+    int c;
+    logic [31:0] first_updates;
+    logic [31:0] last_updates;
+    int first_ticket;
+    int last_ticket;
+    int cycles;
+    real rate;
+
+    slice = 5 % num_slices;
+    $display("hot_slice: 128 connections of slice %0d, all in the low calendar half", slice);
+    peer_delay = 120;
+    peer_jitter = 0;
+    for (int i = 0; i < 128; i++) begin
+      c = (i * 2) * 8 + slice;
+      add_active(c);
+      open_conn(c, random32(), 16'h4000, 1'b1, 8'd2);
+      append_data(c, 32768);
+    end
+    append_chunk = 16384;
+    append_threshold = 32768;
+    append_cap = 0;
+    wait_events_accepted();
+    filler_enable = 1'b1;
+    append_enable = 1'b1;
+    wait_cycles(800);
+
+    axi_read(REG_UPDATES + 12'(4 * slice), first_updates, first_ticket);
+    wait_cycles(3000);
+    axi_read(REG_UPDATES + 12'(4 * slice), last_updates, last_ticket);
+    cycles = rd_edge[last_ticket % 4096] - rd_edge[first_ticket % 4096];
+    rate = real'(last_updates - first_updates) / real'(cycles);
+    $display("hot_slice: %0d updates in %0d cycles", last_updates - first_updates, cycles);
+    $display("FIGURE slice_updates_per_cycle %0.4f", rate);
+    if (2 * (last_updates - first_updates) < cycles) fail("slice took fewer than one update every two cycles");
+
+    filler_enable = 1'b0;
+    append_enable = 1'b0;
+    wait_all_sent(8000, "hot_slice drain");
+    wait_desc_quiet(400);
+    check_counters("hot_slice");
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    int ticket;
+    int rise;
+
+    $display("reset_core: traffic, then a core reset alone");
+    peer_delay = 150;
+    peer_jitter = 40;
+    set_config(REG_BURST, 32'd4096);
+    start_traffic(0, 64, 1, 16'h1000, 8'd2, 16384);
+    append_chunk = 16384;
+    append_threshold = 24576;
+    append_cap = 0;
+    filler_enable = 1'b1;
+    append_enable = 1'b1;
+    wait_cycles(800);
+
+    // Write BURST without a commit, so that only the core reset loads it
+    axi_write(REG_BURST, 32'd2048);
+    wait_cycles(300);
+    $display("reset_core: core_rst_n low at cycle %0d", cycle);
+    core_rst_req = 1'b0;
+    wait_cycles(2);
+    flush_traffic();
+    wait_cycles(4);
+
+    // AXI4-Lite side during the reset
+    axi_check(REG_STATUS, status_ready() & ~32'd1);
+    axi_check(REG_ACKS, 32'd0);
+    axi_write(REG_MSS, 32'd1400);
+    axi_check(REG_MSS, 32'd1400);
+    axi_check(REG_BURST, 32'd2048);
+
+    // Hold an open and an ACK from the release on
+    core_rst_req = 1'b1;
+    @(posedge core_clk);
+    rise = cycle;
+    open_conn(9, 32'hFFFF_F000, 16'h1000, 1'b1, 8'd2);
+    append_data(9, 20000);
+    queue_ack(ack_word(12'd17, 1'b0, 1'b0, 32'd0, 24'd0, 16'd0, 8'd0));
+    wait_cycles(120);
+    axi_check(REG_STATUS, status_ready() & ~32'd1);
+    wait_core_up();
+    if (count_doorbells == 0 || count_acks == 0) fail("events held at the release not accepted when ready rose");
+    wait_cycles(8);
+    axi_check(REG_STATUS, status_ready());
+    if (core_cfg[10] != 32'd2048) fail("bench lost the reloaded BURST");
+
+    // Traffic again on the reloaded configuration
+    add_active(9);
+    start_traffic(64, 64, 1, 16'h1000, 8'd2, 16384);
+    filler_enable = 1'b1;
+    append_enable = 1'b1;
+    wait_cycles(1000);
+    filler_enable = 1'b0;
+    append_enable = 1'b0;
+    wait_all_sent(6000, "reset_core drain");
+    wait_desc_quiet(300);
+    check_counters("reset_core");
+  endtask
+
+  task automatic run_reset_ctl();
+    logic [31:0] data;
+    int ticket;
+    int unsigned descs_before;
+    int seen_long;
+    int start;
+
+    $display("reset_ctl: traffic, then a ctl reset alone");
+    peer_delay = 150;
+    peer_jitter = 40;
+    set_config(REG_BURST, 32'd4096);
+    start_traffic(0, 64, 3, 16'h1000, 8'd2, 16384);
+    append_chunk = 16384;
+    append_threshold = 24576;
+    append_cap = 0;
+    filler_enable = 1'b1;
+    append_enable = 1'b1;
+    wait_cycles(800);
+
+    // Leave a write half done, then reset the ctl side
+    wr_addr_q.push_back(REG_MSS);
+    wr_data_q.push_back(32'd1000);
+    wr_strb_q.push_back(4'hF);
+    wr_mode_q.push_back(4);
+    wr_issued++;
+    wait_cycles(6);
+    descs_before = count_descs;
+    $display("reset_ctl: ctl_rst_n low at cycle %0d", cycle);
+    @(negedge ctl_clk);
+    ctl_rst_req = 1'b0;
+    first_ar_check = 1;
+    rd_addr_q.push_back(REG_ID);
+    rd_issued++;
+    wait_cycles(8);
+    ctl_rst_req = 1'b1;
+    wait_cycles(16);
+    if (first_ar_check < 2) fail("no read was offered through the ctl reset");
+    if (rd_result[(rd_issued - 1) % 4096] !== ID_VALUE) fail("read after ctl reset returned the wrong ID");
+    if (count_descs == descs_before) fail("descriptors stopped during the ctl reset");
+    if (axi_aborted == 0) fail("no AXI4-Lite transaction was in progress at the ctl reset");
+
+    // Registers back at reset values, core copy unchanged
+    axi_check(REG_BURST, 32'd8192);
+    axi_check(REG_MSS, 32'd1460);
+    axi_check(REG_STATUS, status_ready());
+    if (core_cfg[10] != 32'd4096) fail("bench lost the core copy of BURST");
+    wait_cycles(600);
+
+    // A commit now brings in the reset values
+    commit();
+    start = log_count;
+    wait_cycles(1500);
+    seen_long = 0;
+    for (int i = start; i < log_count; i++) if (log_len[i] > 4096) seen_long++;
+    if (seen_long == 0) fail("no descriptor above the old BURST after the commit");
+    filler_enable = 1'b0;
+    append_enable = 1'b0;
+    wait_all_sent(6000, "reset_ctl drain");
+    wait_desc_quiet(300);
+    check_counters("reset_ctl");
+  endtask
+
+  task automatic run_ready_toggle();
+    logic [31:0] data;
+    int ticket;
+    int reads;
+    int writes;
+
+    $display("ready_toggle: desc_ready, s_axil_bready and s_axil_rready toggle every cycle");
+    desc_mode = 1;
+    bready_mode = 1;
+    rready_mode = 1;
+    peer_delay = 120;
+    peer_jitter = 30;
+    start_traffic(0, 64, 5, 16'h1000, 8'd1, 16384);
+    append_chunk = 16384;
+    append_threshold = 16384;
+    append_cap = 98304;
+    filler_enable = 1'b1;
+    append_enable = 1'b1;
+
+    // Register traffic alongside
+    reads = 0;
+    writes = 0;
+    for (int i = 0; i < 40; i++) begin
+      axi_check(REG_ID, ID_VALUE);
+      axi_write(REG_MSS, 32'd1000 + i, 4'hF, i % 3);
+      axi_check(REG_MSS, 32'd1000 + i);
+      reads += 2;
+      writes++;
+    end
+    if (rd_done != rd_issued || wr_done != wr_issued) fail("AXI4-Lite responses lost or repeated");
+    $display("ready_toggle: %0d reads and %0d writes each answered once", reads, writes);
+
+    wait_cycles(1500);
+    filler_enable = 1'b0;
+    wait_all_sent(8000, "ready_toggle drain");
+    desc_mode = 0;
+    wait_desc_quiet(300);
+    check_counters("ready_toggle");
+  endtask
+
+  // Directed case files
+
+  task automatic quiesce_compare(input int quiet, input string where);
+    logic [11:0] got_conn [$];
+    logic [31:0] got_seq [$];
+    logic [15:0] got_len [$];
+    logic matched;
+    int mismatches;
+    wait_desc_quiet(quiet);
+    for (int i = case_mark; i < log_count; i++) begin
+      got_conn.push_back(log_conn[i]);
+      got_seq.push_back(log_seq[i]);
+      got_len.push_back(log_len[i]);
+    end
+    case_mark = log_count;
+    mismatches = 0;
+    for (int e = 0; e < expect_conn.size(); e++) begin
+      matched = 1'b0;
+      for (int g = 0; g < got_conn.size() && !matched; g++) begin
+        if (got_conn[g] == expect_conn[e] && got_seq[g] == expect_seq[e] && got_len[g] == expect_len[e]) begin
+          matched = 1'b1;
+          got_conn.delete(g);
+          got_seq.delete(g);
+          got_len.delete(g);
+        end
+      end
+      if (!matched) begin
+        mismatches++;
+        fail($sformatf("%s: expected descriptor conn %0d seq %h len %0d not seen", where,
+                       expect_conn[e], expect_seq[e], expect_len[e]));
+      end
+    end
+    for (int g = 0; g < got_conn.size(); g++) begin
+      mismatches++;
+      fail($sformatf("%s: unexpected descriptor conn %0d seq %h len %0d", where, got_conn[g], got_seq[g], got_len[g]));
+    end
+    expect_conn.delete();
+    expect_seq.delete();
+    expect_len.delete();
+  endtask
+
+  task automatic run_case(input string name, input string path);
+    logic [7:0] op;
+    logic [127:0] arg;
+    logic [31:0] data;
+    int ticket;
+    int commands;
+    int errors_before;
+
+    for (int i = 0; i < 8192; i++) case_mem[i] = {8'hFF, 128'd0};
+    $readmemh(path, case_mem);
+    if (case_mem[0][135:128] == 8'hFF) begin
+      fail($sformatf("case %s: file %s missing or empty", name, path));
+      return;
+    end
+
+    errors_before = error_count;
+    reset_all();
+    case_mark = log_count;
+    expect_conn.delete();
+    expect_seq.delete();
+    expect_len.delete();
+    commands = 0;
+    for (int line = 0; line < 8192; line++) begin
+      op = case_mem[line][135:128];
+      arg = case_mem[line][127:0];
+      if (op == 8'h00 || op == 8'hFF) break;
+      commands++;
+      case (op)
+        8'h01: begin
+          pending_acks[arg[11:0]]++;
+          if (arg[96]) ack_queue1.push_back(arg[95:0]);
+          else ack_queue0.push_back(arg[95:0]);
+          wait_events_accepted();
+        end
+        8'h02: begin
+          db_queue.push_back(arg[63:0]);
+          wait_events_accepted();
+        end
+        8'h03: quiesce_compare(int'(arg[31:0]), $sformatf("case %s line %0d", name, line + 2));
+        8'h04: begin
+          expect_conn.push_back(arg[11:0]);
+          expect_len.push_back(arg[31:16]);
+          expect_seq.push_back(arg[63:32]);
+        end
+        8'h05: wait_cycles(int'(arg[31:0]));
+        8'h06: axi_write(arg[43:32], arg[31:0]);
+        8'h07: begin
+          axi_read(arg[43:32], data, ticket);
+          if (data !== arg[31:0]) begin
+            fail($sformatf("case %s line %0d: register %h reads %h, expected %h", name, line + 2,
+                           arg[43:32], data, arg[31:0]));
+          end
+        end
+        8'h08: commit();
+        default: fail($sformatf("case %s line %0d: unknown command %h", name, line + 2, op));
+      endcase
+    end
+    if (expect_conn.size() > 0 || log_count > case_mark) quiesce_compare(200, $sformatf("case %s end", name));
+    if (error_count == errors_before) $display("case %s: %0d commands, pass", name, commands);
+    else $display("case %s: %0d commands, FAIL", name, commands);
+  endtask
+
+  task automatic run_cases();
+    string names [12];
+    string directory;
+    string only;
+    names = '{"open_append", "slow_start", "dup_acks", "rto", "zero_window", "window_shrink",
+              "rewind_reinsert", "back_to_back", "consecutive_ids", "close", "reopen", "many_slices"};
+    directory = "tests/cases/";
+    void'($value$plusargs("case_dir=%s", directory));
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    foreach (names[i]) begin
+      if (only == "" || only == names[i]) run_case(names[i], {directory, names[i], ".hex"});
+    end
+  endtask
+
+  // Zero and shrinking windows, and the rewind of a short completion
+
+  task automatic run_window();
+    int c;
+    int filler;
+    int trial_conn;
+    int start;
+    int cut_seen;
+    logic [31:0] isn;
+
+    $display("window: zero windows that open later");
+    for (int i = 0; i < 8; i++) begin
+      c = conn_of(i, i);
+      add_active(c);
+      open_conn(c, 32'hFFFF_0000 + 32'(i * 4096), 16'd0, 1'b0, 8'd0);
+      append_data(c, 20000);
+    end
+    wait_events_accepted();
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      c = active_conn[i];
+      if (conn_descs[c] != 0) fail($sformatf("conn %0d sent into a zero window", c));
+      send_window(c, 16'd16);
+    end
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      c = active_conn[i];
+      if (conn_bytes[c] != 4096) fail($sformatf("conn %0d sent %0d bytes into a 4096-byte window", c, conn_bytes[c]));
+      peer_rwnd[c] = 16'd0;
+      peer_ack_now(c, conn_isn[c] + 4096, 8'd0);
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 8; i++) begin
+      c = active_conn[i];
+      append_data(c, 10000);
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 8; i++) begin
+      c = active_conn[i];
+      if (conn_bytes[c] != 4096) fail($sformatf("conn %0d sent past a closed window", c));
+      send_window(c, 16'd24);
+    end
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      c = active_conn[i];
+      peer_auto[c] = 1'b1;
+      peer_ack_now(c, conn_next[c], 8'd0);
+      send_window(c, 16'h0400);
+    end
+    wait_all_sent(3000, "zero window");
+
+    // Shrink the window of candidates that wait in their slices
+    $display("window: shrink while candidates wait behind a stopped output");
+    flush_traffic();
+    desc_mode = 2;
+    for (int i = 0; i < 24; i++) begin
+      c = conn_of(i, 16 + i);
+      add_active(c);
+      open_conn(c, random32(), 16'd256, 1'b0, 8'd0);
+      append_data(c, 32768);
+    end
+    wait_events_accepted();
+    wait_cycles(300);
+    for (int i = 0; i < 24; i++) begin
+      c = active_conn[i];
+      send_window(c, 16'd8);
+    end
+    wait_events_accepted();
+    wait_cycles(40);
+    start = log_count;
+    desc_mode = 0;
+    wait_cycles(200);
+    cut_seen = 0;
+    for (int i = start; i < log_count; i++) if (log_len[i] < 8192) cut_seen++;
+    $display("window: %0d descriptors after the release, %0d cut", log_count - start, cut_seen);
+    if (log_count - start < 10) fail("too few candidates waited for the shrink test");
+    if (cut_seen == 0) fail("no candidate was cut to the shrunk window");
+    for (int i = 0; i < 24; i++) begin
+      c = active_conn[i];
+      peer_auto[c] = 1'b1;
+      peer_ack_now(c, conn_next[c], 8'd0);
+      send_window(c, 16'h0400);
+    end
+    wait_all_sent(3000, "shrink");
+
+    // Regrow the window around the rewind of a cut candidate
+    $display("window: rewind of a short completion, regrow offset swept");
+    for (int delay = 0; delay < 16; delay++) begin
+      flush_traffic();
+      desc_mode = 2;
+      for (int i = 0; i < 10; i++) begin
+        filler = conn_of(i, 64 + delay * 16 + i);
+        open_conn(filler, random32(), 16'd256, 1'b0, 8'd0);
+        append_data(filler, 8192);
+      end
+      wait_events_accepted();
+      wait_cycles(60);
+      trial_conn = conn_of(num_slices - 1, 320 + delay);
+      isn = random32();
+      add_active(trial_conn);
+      open_conn(trial_conn, isn, 16'd256, 1'b0, 8'd0);
+      append_data(trial_conn, 8192);
+      wait_events_accepted();
+      wait_cycles(60);
+      send_window(trial_conn, 16'd4);
+      wait_events_accepted();
+      wait_cycles(30);
+      desc_mode = 0;
+      wait_cycles(delay);
+      send_window(trial_conn, 16'd256);
+      wait_conn_sent(trial_conn, 600, $sformatf("rewind regrow after %0d cycles", delay));
+      if (conn_descs[trial_conn] > 1) $display("window: regrow after %0d cycles, trial cut and resumed", delay);
+    end
+    wait_desc_quiet(200);
+  endtask
+
+  // Losses by duplicate ACKs and timeouts
+
+  task automatic expect_next_descriptor(input int c, input logic [31:0] seq, input int len, input string what);
+    int start;
+    int waited;
+    int found;
+    start = log_count;
+    waited = 0;
+    found = -1;
+    while (found < 0 && waited < 800) begin
+      @(posedge core_clk);
+      waited++;
+      for (int i = start; i < log_count && found < 0; i++) if (log_conn[i] == 12'(c)) found = i;
+    end
+    if (found < 0) fail($sformatf("%s: conn %0d sent nothing", what, c));
+    else if (log_seq[found] != seq || int'(log_len[found]) != len) begin
+      fail($sformatf("%s: conn %0d sent seq %h len %0d, expected seq %h len %0d", what, c,
+                     log_seq[found], log_len[found], seq, len));
+    end
+  endtask
+
+  task automatic run_loss();
+    int c;
+    logic [31:0] isn;
+    int unsigned sent_before;
+
+    // Three duplicate ACKs back to back on one stream
+    $display("loss: three duplicate ACKs in consecutive cycles");
+    c = 40;
+    isn = 32'h7FFF_F000;
+    add_active(c);
+    open_conn(c, isn, 16'h0400, 1'b0, 8'd0);
+    append_data(c, 65536);
+    wait_events_accepted();
+    wait_cycles(200);
+    if (conn_bytes[c] != 14592) fail($sformatf("conn %0d sent %0d bytes, expected the initial window of 14592", c, conn_bytes[c]));
+    for (int i = 0; i < 3; i++) queue_ack_on(ack_word(12'(c), 1'b1, 1'b0, isn, 24'd0, 16'h0400, 8'd0), 0);
+    expect_next_descriptor(c, isn, 8192, "fast retransmit");
+    wait_cycles(200);
+    if (conn_bytes[c] != 14592 + 10176) fail($sformatf("conn %0d resent %0d bytes, expected ssthresh 10176", c, conn_bytes[c] - 14592));
+
+    // ACK at the recovery point ends recovery and jumps snd_nxt forward
+    peer_ack_now(c, isn + 14592, 8'd0);
+    expect_next_descriptor(c, isn + 14592, 8192, "after recovery");
+    wait_cycles(200);
+    if (conn_bytes[c] != 14592 + 10176 + 10176) fail($sformatf("conn %0d: %0d bytes after recovery", c, conn_bytes[c]));
+
+    // Send two duplicates, which must not retransmit
+    $display("loss: two duplicate ACKs do nothing");
+    c = 41;
+    isn = 32'h0000_1000;
+    add_active(c);
+    open_conn(c, isn, 16'h0400, 1'b0, 8'd0);
+    append_data(c, 65536);
+    wait_events_accepted();
+    wait_cycles(200);
+    sent_before = conn_bytes[c];
+    for (int i = 0; i < 2; i++) queue_ack_on(ack_word(12'(c), 1'b1, 1'b0, isn, 24'd0, 16'h0400, 8'd0), 1);
+    wait_cycles(200);
+    if (conn_bytes[c] != sent_before) fail($sformatf("conn %0d sent after two duplicate ACKs", c));
+
+    // Three duplicates, two of them in one cycle on both streams
+    $display("loss: duplicate ACKs on both streams in one cycle");
+    c = 42;
+    isn = 32'hFFFF_FF00;
+    add_active(c);
+    open_conn(c, isn, 16'h0400, 1'b0, 8'd0);
+    append_data(c, 65536);
+    wait_events_accepted();
+    wait_cycles(200);
+    while (!(ack0_ready && ack1_ready) || ack0_valid || ack1_valid) @(posedge core_clk);
+    queue_ack_on(ack_word(12'(c), 1'b1, 1'b0, isn, 24'd0, 16'h0400, 8'd0), 0);
+    queue_ack_on(ack_word(12'(c), 1'b1, 1'b0, isn, 24'd0, 16'h0400, 8'd0), 1);
+    queue_ack_on(ack_word(12'(c), 1'b1, 1'b0, isn, 24'd0, 16'h0400, 8'd0), 0);
+    expect_next_descriptor(c, isn, 8192, "paired duplicates");
+
+    // Retransmission timeout
+    $display("loss: retransmission timeout");
+    c = 43;
+    isn = 32'h1234_5678;
+    add_active(c);
+    open_conn(c, isn, 16'h0400, 1'b0, 8'd0);
+    append_data(c, 65536);
+    wait_events_accepted();
+    wait_cycles(200);
+    peer_ack_now(c, isn + 8192, 8'd0);
+    wait_cycles(100);
+    queue_ack(ack_word(12'(c), 1'b0, 1'b1, isn + 8192, 24'd0, 16'h0400, 8'd0));
+    expect_next_descriptor(c, isn + 8192, 8192, "timeout");
+
+    // Everything goes out in the end
+    wait_cycles(100);
+    for (int i = 0; i < active_count; i++) begin
+      c = active_conn[i];
+      peer_auto[c] = 1'b1;
+      peer_ack_now(c, conn_next[c], 8'd0);
+    end
+    peer_delay = 60;
+    wait_all_sent(8000, "loss drain");
+    wait_desc_quiet(200);
+    check_counters("loss");
+  endtask
+
+  // Pacing, starvation and slot crossings
+
+  // Check the gaps between descriptors of one paced connection
+  task automatic check_gaps(input int c, input int unsigned srtt_units, input int unsigned cwnd_units,
+                            input int min_count, input string what);
+    int previous;
+    int slots;
+    int gap;
+    int count;
+    previous = -1;
+    count = 0;
+    for (int i = 0; i < log_count; i++) begin
+      if (log_conn[i] != 12'(c)) continue;
+      count++;
+      if (previous >= 0) begin
+        slots = pacing_slots({16'd0, log_len[previous]}, srtt_units, cwnd_units, core_cfg[9]);
+        gap = int'(log_time[i] - log_time[previous]);
+        if (gap < (slots - 1) * 24) begin
+          fail($sformatf("%s: conn %0d served %0d cycles after its last send, pacing gap %0d slots", what, c, gap, slots));
+        end
+        if (gap > (slots + 1) * 24 + 96) begin
+          fail($sformatf("%s: conn %0d served %0d cycles after its last send, pacing gap %0d slots", what, c, gap, slots));
+        end
+      end
+      previous = i;
+    end
+    if (count < min_count) fail($sformatf("%s: conn %0d sent %0d descriptors, expected %0d", what, c, count, min_count));
+  endtask
+
+  task automatic run_pacing();
+    int c;
+    int high;
+    int first;
+    int last;
+    int worst;
+    int small_conn [16];
+    int small_rtt [16];
+    int long_conn [4];
+    int long_rtt [4];
+    logic acked_long [4];
+    logic done;
+
+    // Keep connections 0 to 39 of slice 0 due beside connection 300
+    $display("pacing: connections 0 to 39 of slice 0 always due, connection 300 due");
+    set_config(REG_INIT_CWND, 32'hFFFF);
+    for (int i = 0; i < 40; i++) begin
+      c = i * 8;
+      open_conn(c, random32(), 16'hFFFF, 1'b0, 8'd0);
+      append_data(c, 1 << 20);
+    end
+    high = 300 * 8;
+    open_conn(high, 32'h8000_0000, 16'hFFFF, 1'b0, 8'd0);
+    wait_events_accepted();
+
+    // Short and long pacing gaps, with no ACK growth so that cwnd stays put
+    set_config(REG_INIT_CWND, 32'd2048);
+    for (int i = 0; i < 16; i++) begin
+      small_conn[i] = conn_of(1 + i % (num_slices - 1), 64 + i);
+      small_rtt[i] = 3 + 2 * (i % 8);
+      open_conn(small_conn[i], random32(), 16'hFFFF, 1'b0, 8'd0);
+    end
+    wait_events_accepted();
+    set_config(REG_INIT_CWND, 32'd228);
+    long_rtt = '{87, 52, 53, 54};
+    for (int i = 0; i < 4; i++) begin
+      long_conn[i] = conn_of(1 + (i + 2) % (num_slices - 1), 200 + i);
+      open_conn(long_conn[i], random32(), 16'hFFFF, 1'b0, 8'd0);
+    end
+    wait_events_accepted();
+    for (int i = 0; i < 16; i++) send_window(small_conn[i], 16'hFFFF, 8'(small_rtt[i]));
+    for (int i = 0; i < 4; i++) send_window(long_conn[i], 16'hFFFF, 8'(long_rtt[i]));
+    wait_events_accepted();
+    wait_cycles(40);
+    for (int i = 0; i < 16; i++) append_data(small_conn[i], 131072);
+    for (int i = 0; i < 4; i++) append_data(long_conn[i], 14592);
+    wait_events_accepted();
+
+    // The high connection gets data once the low block is busy
+    wait_cycles(100);
+    append_data(high, 65536);
+    first = cycle;
+    wait_events_accepted();
+    wait_conn_sent(high, 4000, "starvation");
+    worst = 0;
+    last = first;
+    for (int i = 0; i < log_count; i++) begin
+      if (log_conn[i] != 12'(high)) continue;
+      if (log_tv[i] - last > worst) worst = log_tv[i] - last;
+      last = log_tv[i];
+    end
+    $display("pacing: connection 300 waited at most %0d cycles for a send", worst);
+    if (worst > 1024 + 200) fail($sformatf("connection 300 waited %0d cycles, more than one pass of the scan", worst));
+    for (int i = 0; i < 40; i++) close_conn(i * 8);
+    wait_events_accepted();
+
+    // ACK each long-gap connection as soon as its initial window is out
+    for (int i = 0; i < 4; i++) acked_long[i] = 1'b0;
+    for (int waited = 0; waited < 7000; waited++) begin
+      @(posedge core_clk);
+      done = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        c = long_conn[i];
+        if (!acked_long[i] && conn_descs[c] >= 2) begin
+          acked_long[i] = 1'b1;
+          if (conn_bytes[c] != 14592) fail($sformatf("conn %0d sent %0d bytes, expected 14592", c, conn_bytes[c]));
+          append_data(c, 16384);
+          peer_ack_now(c, conn_isn[c] + 14592, 8'd0);
+        end
+        if (conn_descs[c] < 3) done = 1'b0;
+      end
+      if (done) break;
+    end
+    for (int i = 0; i < 16; i++) check_gaps(small_conn[i], 8 * small_rtt[i], 2048, 16, "short gap");
+    for (int i = 0; i < 4; i++) check_gaps_first(long_conn[i], 8 * long_rtt[i], 228);
+    for (int i = 0; i < 16; i++) add_active(small_conn[i]);
+    wait_all_sent(2000, "pacing drain");
+  endtask
+
+  // The first two gaps of a long-gap connection, whose cwnd stays at its initial value
+  task automatic check_gaps_first(input int c, input int unsigned srtt_units, input int unsigned cwnd_units);
+    int index [3];
+    int count;
+    int slots;
+    int gap;
+    count = 0;
+    for (int i = 0; i < log_count && count < 3; i++) begin
+      if (log_conn[i] == 12'(c)) begin
+        index[count] = i;
+        count++;
+      end
+    end
+    if (count < 3) begin
+      fail($sformatf("long gap: conn %0d sent %0d descriptors, expected 3", c, count));
+      return;
+    end
+    for (int k = 0; k < 2; k++) begin
+      slots = pacing_slots({16'd0, log_len[index[k]]}, srtt_units, cwnd_units, core_cfg[9]);
+      gap = int'(log_time[index[k + 1]] - log_time[index[k]]);
+      $display("pacing: conn %0d gap %0d cycles for %0d slots", c, gap, slots);
+      if (gap < (slots - 1) * 24 || gap > (slots + 1) * 24 + 96) begin
+        fail($sformatf("long gap: conn %0d served %0d cycles after its last send, pacing gap %0d slots", c, gap, slots));
+      end
+    end
+  endtask
+
+  // Registers
+
+  task automatic run_regs();
+    logic [31:0] data;
+    logic [31:0] value;
+    int ticket;
+    int c;
+    int start;
+    int longest;
+    logic [11:0] unused [4];
+
+    $display("regs: reset values");
+    axi_check(REG_ID, ID_VALUE);
+    axi_check(REG_STATUS, status_ready());
+    axi_check(REG_COMMITS, 32'd0);
+    for (int i = 4; i < 12; i++) axi_check(12'(4 * i), reg_reset_value(i));
+    unused = '{12'h030, 12'h0FC, 12'h140, 12'hFFC};
+    foreach (unused[i]) axi_check(unused[i], 32'd0);
+
+    $display("regs: writes in every order, strobes and masks");
+    for (int i = 4; i < 12; i++) begin
+      value = 32'hA5C3_5A3C ^ 32'(i * 32'h0101_0101);
+      axi_write(12'(4 * i), value, 4'hF, i % 3);
+      axi_check(12'(4 * i), value & reg_mask(i));
+    end
+    axi_write(REG_WRR, 32'hFFFF_FFFF, 4'b0010);
+    axi_check(REG_WRR, ((32'hA5C3_5A3C ^ 32'(11 * 32'h0101_0101)) & 32'hFFFF_00FF) | 32'h0000_FF00);
+    axi_write(REG_INIT_CWND, 32'h0000_1234, 4'b0001);
+    data = reg_shadow[5];
+    axi_check(REG_INIT_CWND, data);
+    for (int i = 4; i < 12; i++) axi_write(12'(4 * i), reg_reset_value(i));
+    for (int i = 4; i < 12; i++) axi_check(12'(4 * i), reg_reset_value(i));
+
+    $display("regs: read-only and unused addresses ignore writes");
+    axi_write(REG_ID, 32'h0);
+    axi_write(REG_STATUS, 32'h0);
+    axi_write(REG_COMMITS, 32'h55);
+    axi_write(REG_ACKS, 32'h55);
+    axi_write(12'h030, 32'h55);
+    axi_check(REG_ID, ID_VALUE);
+    axi_check(REG_STATUS, status_ready());
+    axi_check(REG_COMMITS, 32'd0);
+    axi_check(REG_ACKS, 32'd0);
+    axi_check(12'h030, 32'd0);
+
+    $display("regs: a write and a read of one register in the same cycle");
+    axi_write(REG_PACING_GAIN, 32'd20);
+    while (wr_busy || rd_busy || wr_addr_q.size() > 0 || rd_addr_q.size() > 0) @(posedge core_clk);
+    @(negedge ctl_clk);
+    wr_addr_q.push_back(REG_PACING_GAIN);
+    wr_data_q.push_back(32'd33);
+    wr_strb_q.push_back(4'hF);
+    wr_mode_q.push_back(0);
+    wr_issued++;
+    axi_read(REG_PACING_GAIN, data, ticket);
+    while (wr_done < wr_issued) @(posedge core_clk);
+    if (rd_edge[ticket % 4096] == wr_last_complete_edge) begin
+      if (data != 32'd20) fail($sformatf("read in the cycle of a write returned %0d, expected the old 20", data));
+      else $display("regs: read in the cycle of the write returned the old value");
+    end
+    else begin
+      fail("write and read of one register did not meet in one cycle");
+    end
+    axi_check(REG_PACING_GAIN, 32'd33);
+    axi_write(REG_PACING_GAIN, 32'd20);
+
+    $display("regs: commit");
+    commit();
+    axi_check(REG_COMMITS, 32'd1);
+    set_config(REG_BURST, 32'd1000);
+    axi_check(REG_COMMITS, 32'd2);
+    start = log_count;
+    for (int i = 0; i < 16; i++) begin
+      c = conn_of(i, 10 + i);
+      add_active(c);
+      open_conn(c, random32(), 16'h0400, 1'b1, 8'd0);
+      append_data(c, 20000);
+    end
+    peer_delay = 80;
+    wait_all_sent(4000, "regs traffic");
+    longest = 0;
+    for (int i = start; i < log_count; i++) if (int'(log_len[i]) > longest) longest = int'(log_len[i]);
+    if (longest != 1000) fail($sformatf("longest descriptor %0d after BURST 1000 was committed", longest));
+
+    // Events of absent slices are dropped and counted
+    if (num_slices < MAX_SLICES) begin
+      $display("regs: events of slice %0d are dropped", num_slices);
+      c = conn_of(0, 40) | num_slices;
+      open_conn(c, 32'd5000, 16'h0400, 1'b0, 8'd0);
+      append_data(c, 20000);
+      queue_ack(ack_word(12'(c), 1'b0, 1'b0, 32'd5000, 24'd0, 16'h0400, 8'd0));
+      wait_events_accepted();
+      wait_cycles(100);
+      if (count_dropped != 3) fail($sformatf("bench counted %0d dropped events, expected 3", count_dropped));
+    end
+
+    $display("regs: status counters against the bench counts");
+    wait_desc_quiet(200);
+    check_counters("regs");
+    axi_check(REG_SHORTS, 32'd0);
+    set_config(REG_BURST, 32'd8192);
+  endtask
+
+  // Random mix
+
+  task automatic run_random();
+    int c;
+    int count;
+    int steps;
+    int action;
+    logic [31:0] data;
+    int ticket;
+    int stranger;
+    int closed [$];
+
+    count = 96;
+    $display("random: seed %0d, %0d connections", seed, count);
+    peer_delay = random_range(40, 200);
+    peer_jitter = random_range(0, 100);
+    for (int i = 0; i < count; i++) begin
+      c = random_range(0, NUM_CONNS - 1);
+      while (peer_rwnd[c] != 0 || !slice_present(c)) c = (c + 1) % NUM_CONNS;
+      add_active(c);
+      open_conn(c, random32(), 16'(random_range(16, 1024)), 1'b1, 8'(random_range(0, 3)));
+      append_data(c, random_range(1, 40000));
+    end
+    append_chunk = 12000;
+    append_threshold = 16384;
+    append_cap = 131072;
+    wait_events_accepted();
+    append_enable = 1'b1;
+    filler_enable = random_range(0, 1) == 1;
+
+    steps = 60;
+    for (int step = 0; step < steps; step++) begin
+      c = active_conn[random_range(0, active_count - 1)];
+      action = random_range(0, 15);
+      case (action)
+        0, 1: if (conn_open[c]) append_data(c, random_range(1, 30000));
+        2: if (conn_open[c]) begin
+          for (int i = 0; i < 3; i++) queue_ack(ack_word(12'(c), 1'b1, 1'b0, peer_ack[c], 24'd0, peer_rwnd[c], 8'd0));
+        end
+        3: if (conn_open[c]) queue_ack(ack_word(12'(c), 1'b0, 1'b1, peer_ack[c], 24'd0, peer_rwnd[c], 8'd0));
+        4: if (conn_open[c]) send_window(c, 16'(random_range(0, 40)));
+        5: if (conn_open[c]) send_window(c, 16'(random_range(64, 2048)));
+        6: begin
+          desc_mode = 2;
+          wait_cycles(random_range(1, 40));
+          desc_mode = 0;
+        end
+        7: begin
+          axi_check(REG_ID, ID_VALUE);
+          axi_read(REG_DESCS, data, ticket);
+          if (data != snap_descs[ticket % 4096]) fail($sformatf("DESCS %0d, bench %0d", data, snap_descs[ticket % 4096]));
+        end
+        8: set_config(REG_BURST, 32'(random_range(1024, 8192)));
+        9: if (conn_open[c] && closed.size() < 4) begin
+          close_conn(c);
+          closed.push_back(c);
+        end
+        10: if (closed.size() > 0) begin
+          c = closed.pop_front();
+          wait_cycles(CLOSE_GRACE);
+          open_conn(c, random32(), 16'(random_range(16, 1024)), 1'b1, 8'(random_range(0, 3)));
+          append_data(c, random_range(1, 40000));
+        end
+        11: desc_mode = (random_range(0, 3) == 0) ? 3 : 0;
+        12: if (conn_open[c]) db_queue.push_back(db_word(12'(c), 4'(random_range(3, 15)), random32(), 16'hFFFF));
+        13: if (conn_open[c]) db_queue.push_back(db_word(12'(c), OP_APPEND, planned_end[c] - 32'(random_range(1, 5000)), 16'd0));
+        14: begin
+          stranger = conn_of(random_range(0, num_slices - 1), 500);
+          queue_ack(ack_word(12'(stranger), 1'b0, 1'b0, random32(), 24'd1000, 16'h0400, 8'd1));
+        end
+        default: if (conn_open[c]) begin
+          open_conn(c, planned_end[c] + 32'h0010_0000, 16'(random_range(16, 1024)), 1'b1, 8'(random_range(0, 3)));
+          append_data(c, random_range(1, 40000));
+        end
+      endcase
+      desc_ready_percent = random_range(30, 90);
+      wait_cycles(random_range(20, 120));
+    end
+
+    // Open every window and let it all go out
+    desc_mode = 0;
+    append_enable = 1'b0;
+    filler_enable = 1'b0;
+    set_config(REG_BURST, 32'd8192);
+    wait_cycles(200);
+    for (int i = 0; i < active_count; i++) begin
+      c = active_conn[i];
+      if (conn_open[c]) send_window(c, 16'h2000);
+    end
+    wait_all_sent(20000, "random drain");
+    wait_desc_quiet(300);
+    check_counters("random");
+  endtask
+
+  // Main
+
+  initial begin
+    error_count = 0;
+    cycle = 0;
+    watchdog_cycles = 120000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    trace_conn = -1;
+    void'($value$plusargs("trace_conn=%d", trace_conn));
+    rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
+    if (rng_state == 0) rng_state = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+
+    core_rst_req = 1'b0;
+    ctl_rst_req = 1'b0;
+    core_rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    drop_valids_req = 1'b0;
+    core_low_edges = 0;
+    core_release_edge = 0;
+    core_up = 1'b0;
+    core_ready_delay = 0;
+    ctl_low_edges = 0;
+    ctl_release_edge = 0;
+    ctl_just_released = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ack0_valid = 1'b0;
+    ack0_data = '0;
+    ack1_valid = 1'b0;
+    ack1_data = '0;
+    db_valid = 1'b0;
+    db_data = '0;
+    desc_ready = 1'b0;
+    ack0_xfer = 1'b0;
+    ack1_xfer = 1'b0;
+    db_xfer = 1'b0;
+    desc_xfer = 1'b0;
+    desc_mode = 0;
+    desc_ready_percent = 70;
+    low_episode_start = 0;
+    appear_since_low = 0;
+    last_desc_cycle = 0;
+    shown_valid = 1'b0;
+    shown_tv = 0;
+    shown_edge_known = 1'b0;
+    shown_edge_bound = '0;
+    shown_data_end = '0;
+    total_events = 0;
+    desc_gaps = 0;
+    first_desc_gap = 0;
+    for (int s = 0; s < MAX_SLICES; s++) slice_events[s] = 0;
+    for (int i = 0; i < 3; i++) begin
+      stream_stalls[i] = 0;
+      stream_idles[i] = 0;
+    end
+    desc_after_reset_errors = 0;
+    log_count = 0;
+    case_mark = 0;
+    peer_delay = 100;
+    peer_split = 0;
+    peer_jitter = 0;
+    active_count = 0;
+    filler_enable = 1'b0;
+    filler_pointer = 0;
+    append_enable = 1'b0;
+    append_pointer = 0;
+    append_chunk = 16384;
+    append_threshold = 16384;
+    append_cap = 0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_awprot = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b1;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arprot = '0;
+    s_axil_rready = 1'b1;
+    wr_issued = 0;
+    wr_done = 0;
+    rd_issued = 0;
+    rd_done = 0;
+    wr_busy = 1'b0;
+    wr_aw_done = 1'b0;
+    wr_w_done = 1'b0;
+    wr_wait = 0;
+    wr_mode = 0;
+    wr_addr = '0;
+    wr_data = '0;
+    wr_strb = '0;
+    wr_complete_edge = -1;
+    wr_last_complete_edge = 0;
+    rd_busy = 1'b0;
+    rd_ar_done = 1'b0;
+    aw_xfer = 1'b0;
+    w_xfer = 1'b0;
+    b_xfer = 1'b0;
+    ar_xfer = 1'b0;
+    r_xfer = 1'b0;
+    bready_mode = 0;
+    rready_mode = 0;
+    axi_aborted = 0;
+    first_ar_check = 0;
+    commits_taken = 0;
+    core_check_enable = 1'b0;
+    ctl_check_enable = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      reg_shadow[i] = reg_reset_value(i);
+      core_cfg[i] = reg_reset_value(i);
+    end
+    burst_prev = 32'd8192;
+    cfg_change_dtime = -1000000;
+    for (int i = 0; i < 4096; i++) begin
+      rd_result[i] = '0;
+      rd_edge[i] = 0;
+      snap_acks[i] = 0;
+      snap_dbs[i] = 0;
+      snap_descs[i] = 0;
+      for (int s = 0; s < MAX_SLICES; s++) snap_slice[i][s] = 0;
+    end
+    clear_model();
+
+    $display("test %s, seed %0d, core_clk period %0.6f ns", test_name, seed, period_ns);
+    num_slices = 8;
+    reset_all();
+    begin
+      logic [31:0] status;
+      int ticket;
+      axi_read(REG_STATUS, status, ticket);
+      num_slices = int'(status[11:8]);
+      $display("out of reset at cycle %0d, STATUS %h, %0d slices", cycle, status, num_slices);
+      if (num_slices < 6 || num_slices > 8) begin
+        fail($sformatf("STATUS gives %0d slices, outside 6 to 8", num_slices));
+        num_slices = 6;
+      end
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "hot_slice": run_hot_slice();
+      "reset_core": run_reset_core();
+      "reset_ctl": run_reset_ctl();
+      "ready_toggle": run_ready_toggle();
+      "cases": run_cases();
+      "window": run_window();
+      "loss": run_loss();
+      "pacing": run_pacing();
+      "regs": run_regs();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish_run();
+  end
+
+endmodule

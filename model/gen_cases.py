@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import txs_arith as arith  # noqa: E402
-from txs_model import ADDRESS, Model  # noqa: E402
+from txs_model import ADDRESS, NUM_SLICES, Model  # noqa: E402
 
 OP_END = 0x00
 OP_ACK = 0x01
@@ -158,7 +158,7 @@ def slow_start():
 
 def dup_acks():
     case = Case("dup_acks", "three duplicate ACKs start fast retransmit")
-    conn = 7
+    conn = 25
     isn = 0x00ABC000
     case.open(conn, isn, 4096)
     case.append(conn, isn + 100000)
@@ -227,7 +227,7 @@ def window_shrink():
     case = Case("window_shrink", "window shrinks under a candidate in flight")
     isn = 0x00200000
     delays = list(range(0, 24, 3))
-    conns = [40 + index for index in range(len(delays))]
+    conns = [conn for conn in range(40, 80) if conn % 8 < NUM_SLICES][:len(delays)]
     for conn in conns:
         case.open(conn, isn, 64)
     case.quiesce("open")
@@ -251,7 +251,7 @@ def rewind_reinsert():
     case = Case("rewind_reinsert", "short completion leaves data and room")
     isn = 0x00300000
     delays = list(range(0, 24, 3))
-    conns = [48 + index for index in range(len(delays))]
+    conns = [conn for conn in range(80, 120) if conn % 8 < NUM_SLICES][:len(delays)]
     for conn in conns:
         case.open(conn, isn, 1024)
     case.quiesce("open")
@@ -328,16 +328,16 @@ def consecutive_ids():
 def close():
     case = Case("close", "close stops sending")
     isn = 0x00500000
-    case.open(30, isn, 4096)
-    case.append(30, isn + 100000)
+    case.open(29, isn, 4096)
+    case.append(29, isn + 100000)
     case.quiesce("initial window")
 
-    case.close(30)
-    case.ack(30, isn + 14592, 14592, 4096)
-    case.append(30, isn + 200000)
+    case.close(29)
+    case.ack(29, isn + 14592, 14592, 4096)
+    case.append(29, isn + 200000)
     case.quiesce("closed connection ignores ACK and append")
 
-    case.ack(30, isn + 14592, 0, 4096, dup=1)
+    case.ack(29, isn + 14592, 0, 4096, dup=1)
     case.idle(200)
     case.quiesce("still closed")
     case.finish()
@@ -348,23 +348,23 @@ def reopen():
     case = Case("reopen", "open again restarts the connection")
     first = 0x00600000
     second = 0x7FFFFF00
-    case.open(31, first, 4096)
+    case.open(33, first, 4096)
     case.open(32, first, 4096)
-    case.append(31, first + 100000)
+    case.append(33, first + 100000)
     case.append(32, first + 100000)
     case.quiesce("initial window")
 
-    case.ack(31, first + 14592, 14592, 4096)
+    case.ack(33, first + 14592, 14592, 4096)
     case.quiesce("slow start")
 
-    case.close(31)
+    case.close(33)
     case.quiesce("closed")
 
-    case.open(31, second, 64)
+    case.open(33, second, 64)
     case.open(32, second, 64)
     case.quiesce("open sends nothing")
 
-    case.append(31, second + 30000)
+    case.append(33, second + 30000)
     case.append(32, second + 5000)
     case.quiesce("fresh window from the new ISN")
     case.finish()
@@ -381,7 +381,7 @@ def many_slices():
     case.read("MSS")
     case.read("BURST")
 
-    conns = list(range(8, 24))
+    conns = [conn for conn in range(8, 40) if conn % 8 < NUM_SLICES][:16]
 
     def isn(conn):
         return (0xFFFFC000 + conn * 0x100) & MASK32

@@ -8,7 +8,7 @@ try:
 except ImportError:
     from . import txs_arith as arith
 
-NUM_SLICES = 8
+NUM_SLICES = 6
 
 ID_VALUE = 0x54585331
 

@@ -54,7 +54,13 @@
       "+test=reset_core",
       "+test=reset_ctl",
       "+test=ready_toggle",
-      "+test=cases"
+      "+test=cases",
+      "+test=window",
+      "+test=loss",
+      "+test=pacing",
+      "+test=regs",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,8 +10,7 @@ distributor, the send selector and the AXI4-Lite registers.
 
 **Status: not signed off.** The RTL, the testbench and the flow through
 placement of the slice are in. Clock tree, routing and sign-off of both
-levels are the next work; every open item is listed in `signoff/pending` and
-`tb/pending`.
+levels are the next work; every open item is listed in `signoff/pending`.
 
 ![Placed slice, 170 x 221 um (run r01c, picture made by scripts/layout_picture.py)](doc/images/txs_slice_placed.png)
 

@@ -14,11 +14,22 @@ define synthesize
 	grep -E "FLOW-040|^wns|^tns|^area" $(BUILD)/$(1)/synth.log
 endef
 
+# Hooks that give the layout stages the router's own options
+LAYOUT_HOOK_FILES := tools/hooks/pre_cts.tcl
+LAYOUT_HOOKS := PRE_CTS_TCL=tools/hooks/pre_cts.tcl
+
 # Run one layout stage: $(1) level, $(2) stage
 define layout_stage
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_HOOKS) \
 	$(PIN) laypnr -threads $(THREADS) -no_splash -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
-	grep -E "^(floorplan|scan|place):" $(BUILD)/$(1)/$(2).log || true
+	grep -E "^(floorplan|scan|place|cts|route):" $(BUILD)/$(1)/$(2).log || true
+endef
+
+# Write one corner's views of a level: $(1) level, $(2) corner
+define layout_views
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(2) \
+	$(PIN) laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(BUILD)/$(1)/views_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/views_$(2).log; exit 1)
+	grep -E "^views:" $(BUILD)/$(1)/views_$(2).log
 endef
 
 # Prove a netlist equal to the RTL: $(1) level, $(2) netlist, $(3) RTL files, $(4) clocks, $(5) boxes
@@ -40,4 +51,15 @@ define unit_poppy
 	mkdir -p $(3)
 	$(PIN) poppy sim -f $(2) --top $(1) --seed 1 > $(3)/poppy.log 2>&1 || (tail -20 $(3)/poppy.log; exit 1)
 	tail -3 $(3)/poppy.log
+endef
+
+# Simulator command of the netlist benches; the scripts fill in {files} and {top}
+SIMULATE_NETLIST = $(PIN) poppy sim --seed 1 -nospecify -f {files} --top {top}
+export SIMULATE_NETLIST
+
+# Run a check script in the layout tool: $(1) script, $(2) environment, $(3) log
+define layout_check
+	mkdir -p $(dir $(3))
+	$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) laypnr -threads $(THREADS) -no_splash -exit $(1) > $(3) 2>&1; \
+	status=$$?; grep -E "^[a-z]+:|Error" $(3); exit $$status
 endef

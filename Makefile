@@ -16,7 +16,12 @@ boxes_shuffle_txs := txs_slice
 clocks_txs_slice := core_clk
 clocks_shuffle_txs := core_clk ctl_clk
 
-.PHONY: all synth-slice floorplan-slice place-slice check-floorplan-slice equiv-slice synth-top gate-slice early-slice early-top bench-slice bench-top test-model test-units ci clean FORCE
+# The top reads the slice as a hardened block through its views
+SLICE_LEF ?= $(BUILD)/txs_slice/views/txs_slice.lef
+SLICE_LIB ?= $(BUILD)/txs_slice/views/txs_slice_slow.lib
+export SLICE_LEF SLICE_LIB
+
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice check-floorplan-slice equiv-slice synth-top floorplan-top pdn-top place-top bumps-top gate-slice early-slice early-top bench-slice bench-top test-model test-units ci clean FORCE
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -26,7 +31,15 @@ all: place-slice
 synth-slice: $(BUILD)/txs_slice/synth.v
 floorplan-slice: $(BUILD)/txs_slice/floorplan.odb
 place-slice: $(BUILD)/txs_slice/place.odb
+cts-slice: $(BUILD)/txs_slice/cts.odb
+route-slice: $(BUILD)/txs_slice/final.odb
+gds-slice: $(BUILD)/txs_slice/final.gds
+views-slice: $(foreach corner,slow fast typical,$(BUILD)/txs_slice/views/txs_slice_$(corner).lib)
 synth-top: $(BUILD)/shuffle_txs/synth.v
+floorplan-top: $(BUILD)/shuffle_txs/floorplan.odb
+pdn-top: $(BUILD)/shuffle_txs/pdn.odb
+place-top: $(BUILD)/shuffle_txs/place.odb
+bumps-top: $(BUILD)/shuffle_txs/bumps.toml
 
 # Stamp the content of a stage's inputs
 # A stamp is rewritten only when the hashes change, so a stage reruns on new content and never on a new date.
@@ -56,6 +69,17 @@ $(BUILD)/%/scan.stamp: $(BUILD)/%/pdn.odb flow/scan.tcl flow/%/settings.tcl cons
 $(BUILD)/%/place.stamp: $(BUILD)/%/scan.odb flow/place.tcl flow/%/settings.tcl constraints/%.func.sdc FORCE
 	$(stamp)
 
+$(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb flow/cts.tcl flow/%/settings.tcl constraints/%.func.sdc $(LAYOUT_HOOK_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb flow/route.tcl flow/%/settings.tcl constraints/%.func.sdc $(LAYOUT_HOOK_FILES) FORCE
+	$(stamp)
+
+# Top stages also hash the slice's views and the top's own parts of shared stages
+$(BUILD)/shuffle_txs/floorplan.stamp: $(SLICE_LEF)
+$(BUILD)/shuffle_txs/pdn.stamp: flow/shuffle_txs/pdn.tcl
+$(BUILD)/shuffle_txs/place.stamp: flow/shuffle_txs/place_report.tcl $(wildcard $(SLICE_LIB))
+
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call layout_stage,$*,floorplan)
 
@@ -67,6 +91,33 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/scan.stamp
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	$(call layout_stage,$*,place)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
+	$(call layout_stage,$*,cts)
+
+# The routing stage also writes final.def and final.v
+$(BUILD)/%/final.odb: $(BUILD)/%/route.stamp
+	$(call layout_stage,$*,route)
+
+# GDS
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.odb flow/gds.py flow/%/settings.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -rd settings=flow/$*/settings.tcl -rd def_file=$(BUILD)/$*/final.def \
+		-rd gds_file=$@ -r flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || (tail -20 $(BUILD)/$*/gds.log; exit 1)
+	grep "^gds:" $(BUILD)/$*/gds.log
+
+# Views, one corner a session
+$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb flow/views.tcl flow/%/settings.tcl constraints/%.func.sdc FORCE
+	$(stamp)
+
+$(BUILD)/txs_slice/views/txs_slice_%.lib: $(BUILD)/txs_slice/views.stamp
+	$(call layout_views,txs_slice,$*)
+
+# Bump feed points of the top's supplies, for the static drop at sign-off
+$(BUILD)/shuffle_txs/bumps.toml: $(BUILD)/shuffle_txs/pdn.odb scripts/bump_sources.py flow/shuffle_txs/settings.tcl
+	python3 scripts/bump_sources.py --def $(BUILD)/shuffle_txs/pdn.def --settings flow/shuffle_txs/settings.tcl --out $@
 
 # Checks
 check-floorplan-slice: $(BUILD)/txs_slice/place.odb
@@ -109,3 +160,52 @@ clean:
 	rm -rf $(BUILD)/txs_slice $(BUILD)/shuffle_txs
 
 FORCE:
+
+# Project checks beside sign-off
+# They read the routed databases and the sign-off extraction by default. Give SLICE_STAGE=place
+# (or TOP_STAGE) to run them on an earlier stage.
+CHECKS ?= $(BUILD)/checks
+SLICE_STAGE ?= final
+TOP_STAGE ?= final
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+.PHONY: check-slvt check-slvt-top check-outline check-outline-top check-clock check-clock-slice scan-sim-slice scan-sim-top xcheck-slice
+
+check-slvt:
+	python3 scripts/check_slvt.py $(BUILD)/txs_slice/$(SLICE_STAGE).def
+
+check-slvt-top:
+	python3 scripts/check_slvt.py $(BUILD)/shuffle_txs/$(TOP_STAGE).def $(BUILD)/txs_slice/$(SLICE_STAGE).def
+
+check-outline:
+	python3 scripts/check_outline.py --slice $(BUILD)/txs_slice/$(SLICE_STAGE).def
+
+check-outline-top:
+	python3 scripts/check_outline.py --slice $(BUILD)/txs_slice/$(SLICE_STAGE).def --top $(BUILD)/shuffle_txs/$(TOP_STAGE).def
+
+# Clock tree and flat timing, one session a corner
+check-clock:
+	$(call layout_check,scripts/check_clock_tree.tcl,SCOPE=flat CORNER=slow WORK=$(CHECKS)/clock \
+		TOP_NETLIST=$(SIGNOFF_OUT)/shuffle_txs/layout/final.v SLICE_NETLIST=$(SIGNOFF_OUT)/txs_slice/layout/final.v \
+		TOP_PARASITICS=$(SIGNOFF_OUT)/shuffle_txs/parasitics SLICE_PARASITICS=$(SIGNOFF_OUT)/txs_slice/parasitics,$(CHECKS)/clock/flat_slow.log)
+	$(call layout_check,scripts/check_clock_tree.tcl,SCOPE=flat CORNER=fast WORK=$(CHECKS)/clock \
+		TOP_NETLIST=$(SIGNOFF_OUT)/shuffle_txs/layout/final.v SLICE_NETLIST=$(SIGNOFF_OUT)/txs_slice/layout/final.v \
+		TOP_PARASITICS=$(SIGNOFF_OUT)/shuffle_txs/parasitics SLICE_PARASITICS=$(SIGNOFF_OUT)/txs_slice/parasitics,$(CHECKS)/clock/flat_fast.log)
+
+check-clock-slice:
+	$(call layout_check,scripts/check_clock_tree.tcl,SCOPE=slice CORNER=slow WORK=$(CHECKS)/clock \
+		DATABASE=$(BUILD)/txs_slice/$(SLICE_STAGE).odb,$(CHECKS)/clock/slice_slow.log)
+	$(call layout_check,scripts/check_clock_tree.tcl,SCOPE=slice CORNER=fast WORK=$(CHECKS)/clock \
+		DATABASE=$(BUILD)/txs_slice/$(SLICE_STAGE).odb,$(CHECKS)/clock/slice_fast.log)
+
+# Scan shift through every chain
+scan-sim-slice:
+	python3 scripts/scan_shift_sim.py $(BUILD)/txs_slice/$(SLICE_STAGE).v --work $(CHECKS)/scan/txs_slice --clocks core_clk
+
+scan-sim-top:
+	python3 scripts/scan_shift_sim.py $(BUILD)/shuffle_txs/$(TOP_STAGE).v $(BUILD)/txs_slice/$(SLICE_STAGE).v \
+		--work $(CHECKS)/scan/shuffle_txs --clocks core_clk,ctl_clk
+
+# Unknown control outputs after reset
+xcheck-slice:
+	python3 scripts/xcheck_sim.py $(BUILD)/txs_slice/synth.v --bench xcheck_slice_tb --work $(CHECKS)/xcheck/txs_slice

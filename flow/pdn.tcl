@@ -28,9 +28,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Reach the SRAMs
 # Their supply pins are M4 bars across the whole macro, which the M5 straps above them pick up.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $cb_master $cal_master] \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+if {[info exists cb_master]} {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $cb_master $cal_master] \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# Add the level's upper grid and hardened blocks
+if {[file exists flow/$level/pdn.tcl]} { source flow/$level/pdn.tcl }
 
 pdngen
 

@@ -16,6 +16,12 @@ set_dont_use $dont_use_cells
 # Clocks stay ideal until the tree is built, and wires are estimated from the placement.
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 
+# Release the fences
+# Repair and clock buffers join no group and would be pushed out of every fence, so fences hold for
+# global placement alone.
+foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
+foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
+
 # Buffer ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
@@ -42,6 +48,9 @@ set wns [sta::worst_slack -max]
 puts [format "place: worst setup slack %.1f ps against %.1f ps" $wns $setup_target]
 set enable_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
 puts "place: scan enable port drives [llength [$enable_net getITerms]] pins"
+
+# Report the level's own figures
+if {[file exists flow/$level/place_report.tcl]} { source flow/$level/place_report.tcl }
 
 # Save
 write_db $build/place.odb

@@ -23,15 +23,17 @@ if {$enable_net eq "NULL"} {
 
 # Swap every flop for its scan twin
 # A flop master without a twin stops the run, because it would leave a register off the chains.
-# The twin has two more pins, which swapMaster refuses, so a new instance takes the old one's name and nets.
+# The twin has two more pins, which swapMaster refuses, so a new instance takes the old one's name, nets and fence.
 proc replace_flop {block inst twin enable_net} {
     set name [$inst getName]
     set nets {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getMTerm] getName] [$iterm getNet] }
     }
+    set group [$inst getGroup]
     $inst rename "${name}.plain"
     set flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} { $group addInst $flop }
     foreach {pin net} $nets { [$flop findITerm $pin] connect $net }
     [$flop findITerm SE] connect $enable_net
     odb::dbInst_destroy $inst
@@ -118,19 +120,30 @@ foreach path $stitched {
         set net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
         $in_term connect $net
     }
+    set block_pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { lappend block_pins $iterm }
+    }
+    foreach pin $block_pins { $pin disconnect }
     foreach flop $path {
         [$flop findITerm SI] connect $net
         set net [output_net $block $flop]
     }
-    set out_term [$block findBTerm "$scan_out_port\[$chain\]"]
-    set old [$out_term getNet]
-    if {$old ne "NULL"} {
-        $out_term disconnect
-        drop_unloaded_drivers $old
-        if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+    if {[llength $block_pins]} {
+        # Put the level's own flops ahead of the hardened block's chain, which keeps its scan output port
+        foreach pin $block_pins { $pin connect $net }
+        puts "scan: chain $chain has [llength $path] flops ahead of [[[lindex $block_pins 0] getInst] getName]"
+    } else {
+        set out_term [$block findBTerm "$scan_out_port\[$chain\]"]
+        set old [$out_term getNet]
+        if {$old ne "NULL"} {
+            $out_term disconnect
+            drop_unloaded_drivers $old
+            if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+        }
+        $out_term connect $net
+        puts "scan: chain $chain has [llength $path] flops"
     }
-    $out_term connect $net
-    puts "scan: chain $chain has [llength $path] flops"
     incr chain
 }
 set lengths [lmap path $stitched { llength $path }]

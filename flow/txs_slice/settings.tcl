@@ -10,16 +10,22 @@ set lef_files [list \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $platform_dir/lef/fakeram_256x128.lef \
     $platform_dir/lef/fakeram7_64x256.lef]
-set lib_files {}
-foreach vt {L SL} {
-    lappend lib_files \
-        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# The SRAMs have a typical view only, which every corner reads.
+set corner_libs {}
+foreach {corner_name tag} {slow SS fast FF typical TT} {
+    set files {}
+    foreach vt {L SL} {
+        lappend files \
+            $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    lappend files $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
+    dict set corner_libs $corner_name $files
 }
-lappend lib_files $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
+set lib_files [dict get $corner_libs slow]
 set sdc_file constraints/txs_slice.func.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
@@ -62,6 +68,9 @@ set clock_edge south
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+set routing_adjustments {M2-M6 0.25}
+set pin_strap_clearance 0.096
+set pin_pitch 0.096
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -102,3 +111,38 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set place_density 0.62
 set place_seed 1
 set setup_target -53
+
+# Clock tree
+# The slice tree has a budget of 230 ps of insertion at the slow corner and 40 ps of skew among its registers.
+# Clock wires are estimated on M5, whose resistance is a third of the platform's clock default.
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_layers M4-M6
+set sram_clock_buffer BUFx6f_ASAP7_75t_SL
+set sram_clock_offset 4.0
+set clock_latency_budget 230
+set clock_skew_budget 40
+set setup_margin 10
+set hold_margin 5
+
+# Hold cells
+# The delay cells are barred by the *xp* pattern for logic, and freed for hold repair alone.
+# Each SRAM input needs about 65 ps of hold at the fast corner, and every scan input a few.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Fill
+# Each threshold flavour needs fill of its own kind beside it.
+set fill_cells {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+
+# Stream
+# The SRAMs ship without a layout, so they keep their LEF pins and outline in the GDS.
+set layer_tech $platform_dir/KLayout/asap7.lyt
+set gds_files [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_allow_empty {fakeram.*}
+
+# Views
+set view_corners {slow fast typical}

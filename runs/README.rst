@@ -6,14 +6,16 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and 32 ps setup uncertainty, ideal
 clocks before the tree, in ps. Hold is at the fast corner from the clock tree on. Area is standard-cell area without fill, taps
 or macros. A dash means that the stage did not produce the figure. The RTL
 column names the commit of the RTL that the run used; the flow scripts of the
-r02 runs were committed in 012b5ca.
+r02 runs were committed in 012b5ca. The r01 runs used a draft of the slice RTL
+that was committed, with small changes, in 508a9a0 and 7070efa, and the flow
+of a3caa6f.
 
 =====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============
 Run    Level   RTL        Stage reached  WNS      TNS    Hold    Overflow  DRC    Cells / area (um2) / util.   Record
 =====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============
-r01a   slice   7070efa^   placement      +4.2     0      +16.8   --        --     61,866 / 8,816 / 76.0%       r01
-r01b   slice   7070efa^   placement      +41.3    0      +18.6   --        --     61,866 / 8,816 / 51.4%       r01
-r01c   slice   a3caa6f    placement      +18.7    0      +21.1   --        --     60,744 / 8,724 / 51.0%       r01
+r01a   slice   draft      placement      +4.2     0      +16.8   --        --     61,866 / 8,816 / 76.0%       r01
+r01b   slice   draft      placement      +41.3    0      +18.6   --        --     61,866 / 8,816 / 51.4%       r01
+r01c   slice   draft      placement      +18.7    0      +21.1   --        --     60,744 / 8,724 / 51.0%       r01
 r02a   slice   7070efa    clock tree     +47.9    0      +10.0   --        --     9,236 hold buffers / 54%     r02
 r02b   slice   7070efa    clock tree     +33.8    0      +5.2    --        --     ~5,000 hold cells / 53%      r02
 r02c   slice   7070efa    clock tree     +44.4    0      +5.2    --        --     3,950 hold cells / 53%       r02

@@ -45,7 +45,7 @@ bumps-top: $(BUILD)/shuffle_txs/bumps.toml
 # A stamp is rewritten only when the hashes change, so a stage reruns on new content and never on a new date.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) $(stamp_extra) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
@@ -76,9 +76,12 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb flow/route.tcl flow/%/settings.tcl co
 	$(stamp)
 
 # Top stages also hash the slice's views and the top's own parts of shared stages
-$(BUILD)/shuffle_txs/floorplan.stamp: $(SLICE_LEF)
+# The views are hashed through stamp_extra, not listed as prerequisites, so that a top stage never
+# rebuilds the slice: build the slice's views first (views-slice).
+$(BUILD)/shuffle_txs/floorplan.stamp: private stamp_extra = $(SLICE_LEF)
 $(BUILD)/shuffle_txs/pdn.stamp: flow/shuffle_txs/pdn.tcl
-$(BUILD)/shuffle_txs/place.stamp: flow/shuffle_txs/place_report.tcl $(wildcard $(SLICE_LIB))
+$(BUILD)/shuffle_txs/place.stamp: flow/shuffle_txs/place_report.tcl
+$(BUILD)/shuffle_txs/place.stamp: private stamp_extra = $(wildcard $(SLICE_LIB))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call layout_stage,$*,floorplan)

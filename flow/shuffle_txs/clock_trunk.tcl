@@ -1,0 +1,251 @@
+# Top level clock trunk
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Place one clock buffer on a new net
+proc add_clock_buffer {master_name name x y input_net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    set x_dbu [expr {round($x * $dbu - [$master getWidth] / 2.0)}]
+    set y_dbu [expr {round($y * $dbu)}]
+    $inst setLocation $x_dbu $y_dbu
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_out"]
+    $output setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        set pin [$iterm getMTerm]
+        if {[$pin getSigType] in {POWER GROUND}} { continue }
+        if {[$pin getIoType] eq "INPUT"} { $iterm connect $input_net }
+        if {[$pin getIoType] eq "OUTPUT"} { $iterm connect $output }
+    }
+    return $output
+}
+
+# Read a pin's clock arrival, midway between early and late
+proc clock_arrival {pin_name} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin_name]
+    foreach clock [all_clocks] {
+        set head "([get_name $clock] ^) r "
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+            return [expr {($early + $late) / 2}]
+        }
+    }
+    error "trunk: no clock arrival at $pin_name"
+}
+
+proc center_um {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Take every sink off the port's net
+set clock_term [$block findBTerm $clock_port]
+set clock_net [$clock_term getNet]
+set slice_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    if {[[[$iterm getInst] getMaster] getName] eq $slice_master} {
+        lappend slice_pins $iterm
+    } else {
+        lappend register_pins $iterm
+    }
+}
+foreach iterm [concat $slice_pins $register_pins] { $iterm disconnect }
+puts "trunk: [llength $slice_pins] slice clock pins and [llength $register_pins] register clock pins"
+
+# Find the slice columns and the channel
+set columns {}
+set channel_sum 0.0
+foreach iterm $slice_pins {
+    regexp {_(\d+)$} [[$iterm getInst] getName] -> index
+    lassign [center_um [$iterm getBBox]] x y
+    dict lappend columns [expr {$index / 2}] [list $iterm $x]
+    set channel_sum [expr {$channel_sum + $y}]
+}
+set channel_y [expr {$channel_sum / [llength $slice_pins]}]
+set column_x {}
+foreach column [lsort -integer [dict keys $columns]] {
+    set xs [lmap item [dict get $columns $column] { lindex $item 1 }]
+    dict set column_x $column [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+set middle [lindex [lsort -integer [dict keys $columns]] [expr {[dict size $columns] / 2}]]
+set split_x [dict get $column_x $middle]
+
+# Lay the trunk from the port north in the west strip and east along the channel
+# Repeaters stand at equal steps along the path, no more than trunk_repeat apart.
+lassign [center_um [$clock_term getBBox]] port_x port_y
+set root_y [expr {$core_margin + 1.0}]
+set leg_north [expr {$channel_y - $root_y}]
+set leg_west [expr {abs($trunk_x - $port_x)}]
+set leg_east [expr {$split_x - $trunk_x}]
+set path_length [expr {$leg_west + $leg_north + $leg_east}]
+set steps [expr {int(ceil($path_length / $trunk_repeat))}]
+set net [add_clock_buffer $trunk_root_buffer clock_trunk_root $port_x $root_y $clock_net]
+for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {$step * $path_length / $steps}]
+    if {$along <= $leg_west} {
+        set x [expr {$port_x + ($trunk_x > $port_x ? 1 : -1) * $along}]
+        set y $root_y
+    } elseif {$along <= $leg_west + $leg_north} {
+        set x $trunk_x
+        set y [expr {$root_y + $along - $leg_west}]
+    } else {
+        set x [expr {$trunk_x + $along - $leg_west - $leg_north}]
+        set y $channel_y
+    }
+    set net [add_clock_buffer $trunk_buffer clock_trunk_$step $x $y $net]
+    puts [format "trunk: repeater %d at %.1f %.1f" $step $x $y]
+}
+set split_net $net
+puts [format "trunk: %.1f um from the port to the split at %.1f %.1f" $path_length $split_x $channel_y]
+
+# Tap each slice column from the split
+# Every column tap drives the north and south slice of its column, 6 um away across the channel.
+set tap_nets {}
+foreach column [lsort -integer [dict keys $columns]] {
+    set x [dict get $column_x $column]
+    set tap_net [add_clock_buffer $tap_buffer clock_tap_$column $x $channel_y $split_net]
+    foreach item [dict get $columns $column] { [lindex $item 0] connect $tap_net }
+    dict set tap_nets $column $tap_net
+    puts [format "trunk: tap %d at %.1f um, %.1f um from the split" $column $x [expr {abs($x - $split_x)}]]
+}
+
+# Group the top's registers by strip
+# Registers in the channels between the columns join the central channel up to half a slice away.
+proc strip_of {x y} {
+    upvar slice_x0 x0 slice_x1 x1 channel_y channel_y slice_height height
+    if {$x < $x0} { return west }
+    if {$x > $x1} { return east }
+    if {$y < $channel_y - $height / 2} { return south }
+    if {$y > $channel_y + $height / 2} { return north }
+    return channel
+}
+set slice_x0 1e9
+set slice_x1 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} { continue }
+    set slice_x0 [expr {min($slice_x0, [[$inst getBBox] xMin] / double($dbu))}]
+    set slice_x1 [expr {max($slice_x1, [[$inst getBBox] xMax] / double($dbu))}]
+}
+set strips {}
+foreach iterm $register_pins {
+    lassign [center_um [[$iterm getInst] getBBox]] x y
+    dict lappend strips [strip_of $x $y] [list $iterm $x $y]
+}
+
+# Hang each strip's registers on a register tap at the nearest trunk node
+# The tree builder grows a tree below each register tap, which is delayed later to match the slices.
+# Taps at the registers' centre, fed by long unrepeated wires, made the trunk itself 110 ps slower.
+set trunk_nodes {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_(trunk|tap)_} [$inst getName]]} { continue }
+    lassign [center_um [$inst getBBox]] x y
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend trunk_nodes [list [$iterm getNet] $x $y] }
+    }
+}
+set register_tap_nets {}
+foreach strip [lsort [dict keys $strips]] {
+    set members [dict get $strips $strip]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $members {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set mean_x [expr {$sum_x / [llength $members]}]
+    set mean_y [expr {$sum_y / [llength $members]}]
+    set best ""
+    foreach node $trunk_nodes {
+        lassign $node node_net x y
+        set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list $node_net $x $y]
+            set best_distance $distance
+        }
+    }
+    lassign $best node_net x y
+    set tap_net [add_clock_buffer $tap_buffer clock_registers_$strip $x [expr {$y + 1.0}] $node_net]
+    foreach item $members { [lindex $item 0] connect $tap_net }
+    lappend register_tap_nets $tap_net
+    puts [format "trunk: %d registers of the %s strip on a tap at %.1f %.1f, %.1f um from their centre" \
+        [llength $members] $strip $x $y $best_distance]
+}
+
+# List the nets that the tree builder grows trees on
+# A net behind a clock gate gets a tree only if it is listed, so every gated net follows its tap.
+set tree_nets $register_tap_nets
+set queue $register_tap_nets
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL" && $gated ni $tree_nets} {
+            lappend tree_nets $gated
+            lappend queue $gated
+        }
+    }
+}
+foreach port [get_ports -quiet ctl_clk] {
+    set other [[$block findBTerm [get_full_name $port]] getNet]
+    if {$other ne "NULL"} { lappend tree_nets $other }
+}
+puts "trunk: [llength $tree_nets] nets for the tree builder"
+
+# Legalize the trunk
+detailed_placement
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Delay the near column taps to the far ones
+# The middle tap sits at the split and the outer ones at the ends of the channel, so delay cells
+# in front of the nearer taps even out the slice clock pins.
+proc slice_pin_arrivals {columns} {
+    set found {}
+    foreach column [lsort -integer [dict keys $columns]] {
+        set times [lmap item [dict get $columns $column] { clock_arrival [[[lindex $item 0] getInst] getName]/core_clk }]
+        dict set found $column [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $found
+}
+set arrivals [slice_pin_arrivals $columns]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set added 0
+foreach column [dict keys $arrivals] {
+    set tap [$block findInst clock_tap_$column]
+    set step 0
+    while {$latest - [dict get $arrivals $column] > $slice_pin_skew / 4.0} {
+        set before [dict get $arrivals $column]
+        lassign [center_um [$tap getBBox]] x y
+        insert_buffer -buffer_cell $trunk_delay_buffer -load_pins [get_pins clock_tap_$column/A] \
+            -location [list [expr {$x - 1.0 - $step}] $y] -buffer_name clock_tap_${column}_delay_$step -net_name clock_tap_${column}_delay_$step
+        incr step
+        incr added
+        estimate_parasitics -placement
+        set arrivals [slice_pin_arrivals $columns]
+        if {abs($latest - [dict get $arrivals $column]) > abs($latest - $before)} {
+            puts "trunk: tap $column overshoots with $step delay cells"
+            break
+        }
+    }
+}
+puts "trunk: $added delay cells in front of the column taps"
+dict for {column time} $arrivals { puts [format "trunk: slice clock pins of column %d at %.1f ps" $column $time] }
+set times [dict values $arrivals]
+puts [format "trunk: slice pin skew %.1f ps against %d ps" \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $slice_pin_skew]
+
+# Fix the trunk in place
+# FIRM keeps the trunk where it was legalized, so later repair and legalization move only other cells.
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|tap|registers)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
+}

@@ -6,6 +6,16 @@ synth = "build/txs_slice/synth.v"
 def = "build/txs_slice/final.def"
 gds = "build/txs_slice/final.gds"
 
+# Slice port budgets: the top registers every slice input at the port and takes
+# every slice output into a flop, so each side has one flop and one wire of the
+# top, given 40% of the period.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.426]
+output_ns = [0.0, 0.426]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txs_slice.func.sdc"]

@@ -21,4 +21,8 @@ r02b   slice   7070efa    clock tree     +33.8    0      +5.2    --        --   
 r02c   slice   7070efa    clock tree     +44.4    0      +5.2    --        --     3,950 hold cells / 53%       r02
 r02d   slice   7070efa    detailed route --       --     --      0         119    --                           r02
 r02e   slice   7070efa    final          +60.3    0      +2.7    0         0      19,513 / 53%                 r02
+r03a   top     48d0ff7    placement      -1,423   -506.6 +18.4   326,054   --     32,477 / 5,676 / --          r03
+r03b   top     48d0ff7    placement      -3,782   -1,689 --      --        --     same, strip fences           r03
+r03c   top     48d0ff7    placement      -712     -87.8  +19.6   121,365   --     trial: 24 um channel         r03
+r03d   top     48d0ff7    placement      -333     -22.7  +19.5   2,042     --     trial: 40 um channel         r03
 =====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============

@@ -124,7 +124,7 @@ def trace_chain(layout, start_net, end_pin):
                     ends = True
                 elif pin == "SI":
                     loads.append(inst)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and (inst, "Y") in by_pin:
+                elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master) and (inst, "Y") in by_pin:
                     queue.append(by_pin[(inst, "Y")])
         if ends and not loads:
             return flops

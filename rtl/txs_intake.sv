@@ -24,6 +24,9 @@ module txs_intake (
 
   input  logic [3:0]   busy_valid,
   input  logic [35:0]  busy_conn,
+  output logic [1:0]   arrive_valid,
+  output logic [17:0]  arrive_conn,
+  input  logic         issue_take,
 
   input  logic         load_valid,
   input  logic         load_pending,
@@ -31,9 +34,12 @@ module txs_intake (
   input  logic [1:0]   load_kind,
   input  logic [8:0]   load_conn,
   input  logic [95:0]  load_event,
+  output logic         load_ack,
 
   output logic [95:0]  merged_event,
   output logic [31:0]  merged_arrival,
+  output logic         stage_end_valid,
+  output logic [31:0]  stage_end,
 
   output logic         edge0_valid,
   output logic [8:0]   edge0_conn,
@@ -74,6 +80,13 @@ module txs_intake (
     return result;
   endfunction
 
+  // Keep the later of two data ends
+  function automatic logic [31:0] later_end(input logic [31:0] older, input logic [31:0] newer);
+    logic [31:0] value_diff;
+    value_diff = newer - older;
+    return value_diff[31] ? older : newer;
+  endfunction
+
   // Decode lanes
   logic        lane_valid  [2];
   logic [96:0] lane_event  [2];
@@ -103,6 +116,10 @@ module txs_intake (
     assign lane_fields[i]     = lane_ack[i] ? lane_ack_fields[i] : lane_db_fields[i];
   end
 
+  // Show the events entering this cycle to update control
+  assign arrive_valid = {lane_take[1], lane_take[0]};
+  assign arrive_conn  = {lane_conn[1], lane_conn[0]};
+
   // Pending table
   logic        entry_valid   [4];
   logic        entry_ack     [4];
@@ -110,9 +127,12 @@ module txs_intake (
   logic [2:0]  entry_age     [4];
   logic        entry_older   [4][4];
   logic        entry_blocked [4];
+  logic        entry_append  [4];
+  logic        entry_has_end [4];
   logic [8:0]  entry_conn    [4];
   logic [95:0] entry_fields  [4];
   logic [31:0] entry_edge    [4];
+  logic [31:0] entry_end     [4];
   logic [31:0] entry_arrival [4];
 
   // In-flight update from its CB read to the merge stage
@@ -122,12 +142,15 @@ module txs_intake (
   logic [8:0]  stage_conn;
   logic [95:0] stage_fields;
   logic [31:0] stage_arrival;
+  logic        stage_has_end;
 
   // Match lanes against the table and the in-flight update
+  logic [3:0]  take_at;
   logic [3:0]  same     [2];
   logic [3:0]  fits     [2];
   logic        stage_match [2];
   logic [95:0] entry_merged [2][4];
+  logic [31:0] end_merged   [2][4];
   logic [95:0] stage_merged [2];
   logic [95:0] taken_merged [2];
   logic [95:0] taken_fields;
@@ -136,16 +159,36 @@ module txs_intake (
   // Select the issued entry early, so that its merge needs no select after the adder
   assign taken_fields = entry_fields[load_index];
   assign taken_ack    = entry_ack[load_index];
+  assign load_ack     = taken_ack;
 
+  // An ACK and an append touch disjoint fields, so either merges into a pending ACK or append of
+  // its connection and the combined entry applies both in one update. The entry being issued takes
+  // only a merge of its own kind, because its update kind is already decided.
   always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      entry_append[k] = !entry_ack[k] && (entry_fields[k][3:0] == 4'd0);
+    end
     for (int i = 0; i < 2; i++) begin
       for (int k = 0; k < 4; k++) begin
         same[i][k] = entry_valid[k] && (entry_conn[k] == lane_conn[i]);
         fits[i][k] = same[i][k] && entry_tail[k]
-                   && (lane_ack[i] ? entry_ack[k]
-                                   : (!entry_ack[k] && lane_append[i] && (entry_fields[k][3:0] == 4'd0)));
-        entry_merged[i][k] = entry_ack[k] ? merge_ack(entry_fields[k], lane_ack_fields[i])
-                                          : merge_append(entry_fields[k], lane_db_fields[i]);
+                   && (lane_ack[i] || lane_append[i]) && (entry_ack[k] || entry_append[k])
+                   && !(take_at[k] && (lane_ack[i] != entry_ack[k]));
+        if (lane_ack[i]) begin
+          entry_merged[i][k] = entry_ack[k] ? merge_ack(entry_fields[k], lane_ack_fields[i]) : lane_ack_fields[i];
+        end
+        else begin
+          entry_merged[i][k] = entry_ack[k] ? entry_fields[k] : merge_append(entry_fields[k], lane_db_fields[i]);
+        end
+        if (!entry_ack[k]) begin
+          end_merged[i][k] = entry_fields[k][35:4];
+        end
+        else if (entry_has_end[k]) begin
+          end_merged[i][k] = later_end(entry_end[k], lane_event[i][47:16]);
+        end
+        else begin
+          end_merged[i][k] = lane_event[i][47:16];
+        end
       end
       stage_match[i]  = stage_valid && (stage_kind == KIND_ACK) && (stage_conn == lane_conn[i]);
       stage_merged[i] = merge_ack(stage_fields, lane_ack_fields[i]);
@@ -186,7 +229,6 @@ module txs_intake (
 
   logic [3:0] alloc_at [2];
   logic [3:0] merge_at [2];
-  logic [3:0] take_at;
   logic [3:0] write_at;
 
   always_comb begin
@@ -206,12 +248,26 @@ module txs_intake (
   logic [8:0]  conn_next   [4];
   logic [95:0] fields_next [4];
   logic [31:0] edge_next   [4];
+  logic [31:0] end_next    [4];
+  logic        ack_merge   [4];
+  logic        end_merge   [4];
 
+  // Keep the edge on an append merge and the data end on an ACK into an ACK
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      ack_merge[k]   = (merge_at[0][k] && lane_ack[0]) || (merge_at[1][k] && lane_ack[1]);
+      end_merge[k]   = (merge_at[0][k] || merge_at[1][k]) && !(ack_merge[k] && entry_ack[k])
+                     && (ack_merge[k] || entry_ack[k]);
       conn_next[k]   = alloc_at[1][k] ? lane_conn[1] : alloc_at[0][k] ? lane_conn[0] : entry_conn[k];
       fields_next[k] = alloc_at[1][k] ? lane_fields[1] : lane_fields[0];
       edge_next[k]   = (alloc_at[1][k] || merge_at[1][k]) ? lane_edge[1] : lane_edge[0];
+      end_next[k]    = merge_at[1][k] ? end_merged[1][k] : end_merged[0][k];
+      if ((merge_at[0][k] || merge_at[1][k]) && !ack_merge[k]) begin
+        edge_next[k] = entry_edge[k];
+      end
+      if (!end_merge[k]) begin
+        end_next[k] = entry_end[k];
+      end
       if (merge_at[0][k]) begin
         fields_next[k] = entry_merged[0][k];
       end
@@ -235,13 +291,16 @@ module txs_intake (
     logic [8:0]  conn_q;
     logic [95:0] fields_q;
     logic [31:0] edge_q;
+    logic [31:0] end_q;
     logic [31:0] arrival_q;
 
+    // Time an entry from its first ACK, since only ACKs carry a latency limit
     always_ff @(posedge entry_clk) begin
       conn_q   <= conn_next[k];
       fields_q <= fields_next[k];
       edge_q   <= edge_next[k];
-      if (alloc_at[0][k] || alloc_at[1][k]) begin
+      end_q    <= end_next[k];
+      if (alloc_at[0][k] || alloc_at[1][k] || (ack_merge[k] && !entry_ack[k])) begin
         arrival_q <= now;
       end
     end
@@ -249,6 +308,7 @@ module txs_intake (
     assign entry_conn[k]    = conn_q;
     assign entry_fields[k]  = fields_q;
     assign entry_edge[k]    = edge_q;
+    assign entry_end[k]     = end_q;
     assign entry_arrival[k] = arrival_q;
   end
 
@@ -285,11 +345,20 @@ module txs_intake (
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
       if (alloc_at[0][k] || alloc_at[1][k]) begin
-        entry_ack[k] <= alloc_at[0][k] ? lane_ack[0] : lane_ack[1];
-        entry_age[k] <= 3'd0;
+        entry_ack[k]     <= alloc_at[0][k] ? lane_ack[0] : lane_ack[1];
+        entry_has_end[k] <= 1'b0;
+        entry_age[k]     <= 3'd0;
       end
-      else if (entry_age[k] != 3'd7) begin
-        entry_age[k] <= entry_age[k] + 3'd1;
+      else begin
+        if (ack_merge[k]) begin
+          entry_ack[k] <= 1'b1;
+        end
+        if (end_merge[k]) begin
+          entry_has_end[k] <= 1'b1;
+        end
+        if (entry_age[k] != 3'd7) begin
+          entry_age[k] <= entry_age[k] + 3'd1;
+        end
       end
     end
   end
@@ -361,6 +430,8 @@ module txs_intake (
       stage_conn    <= load_conn;
       stage_fields  <= load_pending ? taken_next : load_event;
       stage_arrival <= load_pending ? entry_arrival[load_index] : now;
+      stage_has_end <= load_pending && entry_has_end[load_index];
+      stage_end     <= entry_end[load_index];
     end
     else begin
       stage_fields  <= stage_fields_next;
@@ -377,6 +448,8 @@ module txs_intake (
       stage_late  <= !load_valid && stage_valid;
     end
   end
+
+  assign stage_end_valid = stage_valid && stage_has_end;
 
   // Register the merge stage output
   logic merge_clk;
@@ -419,11 +492,24 @@ module txs_intake (
   logic [3:0] owed_total;
   logic [1:0] sending;
 
+  // Return the credit of an issued entry in the decide cycle, a cycle before
+  // the entry frees. Its next event cannot reach the intake for five cycles.
+  // The late issue bit enters only the last select.
+  logic [3:0] owed_early;
+
   always_comb begin
-    returned = 3'(hit_entry[0]) + 3'(hit_stage[0]) + 3'(hit_entry[1]) + 3'(hit_stage[1])
-             + 3'(load_valid && load_pending);
-    owed_total = {1'b0, owed} + {1'b0, returned} + ((sweep_done && !credits_given) ? 4'd4 : 4'd0);
-    sending = (owed_total >= 4'd2) ? 2'd2 : owed_total[1:0];
+    returned = 3'(hit_entry[0]) + 3'(hit_stage[0]) + 3'(hit_entry[1]) + 3'(hit_stage[1]);
+    owed_early = {1'b0, owed} + {1'b0, returned} + ((sweep_done && !credits_given) ? 4'd4 : 4'd0);
+    owed_total = owed_early + 4'(issue_take);
+    if (owed_early >= 4'd2) begin
+      sending = 2'd2;
+    end
+    else if (owed_early == 4'd1) begin
+      sending = issue_take ? 2'd2 : 2'd1;
+    end
+    else begin
+      sending = issue_take ? 2'd1 : 2'd0;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -435,7 +521,7 @@ module txs_intake (
     else begin
       credits_given <= credits_given || sweep_done;
       owed          <= 3'(owed_total - {2'b00, sending});
-      credit        <= (sending == 2'd2) ? 2'b11 : (sending == 2'd1) ? 2'b01 : 2'b00;
+      credit        <= {sending[1], sending != 2'd0};
     end
   end
 
@@ -447,7 +533,7 @@ module txs_intake (
   always_comb begin
     entries_held = 3'd0;
     for (int k = 0; k < 4; k++) begin
-      entries_held = entries_held + 3'(entry_valid[k]);
+      entries_held = entries_held + 3'(entry_valid[k] && !take_at[k]);
     end
     accepted = 2'(lane_take[0]) + 2'(lane_take[1]);
   end

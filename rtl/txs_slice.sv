@@ -93,14 +93,20 @@ module txs_slice (
   logic [3:0]   pend_blocked;
   logic [3:0]   busy_valid;
   logic [35:0]  busy_conn;
+  logic [1:0]   arrive_valid;
+  logic [17:0]  arrive_conn;
+  logic         issue_take;
   logic         load_valid;
   logic         load_pending;
   logic [1:0]   load_index;
   logic [1:0]   load_kind;
   logic [8:0]   load_conn;
   logic [95:0]  load_event;
+  logic         load_ack;
   logic [95:0]  merged_event;
   logic [31:0]  merged_arrival;
+  logic         stage_end_valid;
+  logic [31:0]  stage_end;
   logic         edge0_valid;
   logic [8:0]   edge0_conn;
   logic [31:0]  edge0_value;
@@ -109,40 +115,46 @@ module txs_slice (
   logic [31:0]  edge1_value;
 
   txs_intake u_intake (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .scan_en        (scan_en),
-    .slice_index    (slice_index_q),
-    .now            (now),
-    .sweep_done     (sweep_done),
-    .lane0_valid    (lane0_valid_q),
-    .lane0_event    (lane0_event_q),
-    .lane1_valid    (lane1_valid_q),
-    .lane1_event    (lane1_event_q),
-    .credit         (credit),
-    .pend_valid     (pend_valid),
-    .pend_ack       (pend_ack),
-    .pend_conn      (pend_conn),
-    .pend_edge      (pend_edge),
-    .pend_older     (pend_older),
-    .pend_aged      (pend_aged),
-    .pend_blocked   (pend_blocked),
-    .busy_valid     (busy_valid),
-    .busy_conn      (busy_conn),
-    .load_valid     (load_valid),
-    .load_pending   (load_pending),
-    .load_index     (load_index),
-    .load_kind      (load_kind),
-    .load_conn      (load_conn),
-    .load_event     (load_event),
-    .merged_event   (merged_event),
-    .merged_arrival (merged_arrival),
-    .edge0_valid    (edge0_valid),
-    .edge0_conn     (edge0_conn),
-    .edge0_value    (edge0_value),
-    .edge1_valid    (edge1_valid),
-    .edge1_conn     (edge1_conn),
-    .edge1_value    (edge1_value)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
+    .slice_index     (slice_index_q),
+    .now             (now),
+    .sweep_done      (sweep_done),
+    .lane0_valid     (lane0_valid_q),
+    .lane0_event     (lane0_event_q),
+    .lane1_valid     (lane1_valid_q),
+    .lane1_event     (lane1_event_q),
+    .credit          (credit),
+    .pend_valid      (pend_valid),
+    .pend_ack        (pend_ack),
+    .pend_conn       (pend_conn),
+    .pend_edge       (pend_edge),
+    .pend_older      (pend_older),
+    .pend_aged       (pend_aged),
+    .pend_blocked    (pend_blocked),
+    .busy_valid      (busy_valid),
+    .busy_conn       (busy_conn),
+    .arrive_valid    (arrive_valid),
+    .arrive_conn     (arrive_conn),
+    .issue_take      (issue_take),
+    .load_valid      (load_valid),
+    .load_pending    (load_pending),
+    .load_index      (load_index),
+    .load_kind       (load_kind),
+    .load_conn       (load_conn),
+    .load_event      (load_event),
+    .load_ack        (load_ack),
+    .merged_event    (merged_event),
+    .merged_arrival  (merged_arrival),
+    .stage_end_valid (stage_end_valid),
+    .stage_end       (stage_end),
+    .edge0_valid     (edge0_valid),
+    .edge0_conn      (edge0_conn),
+    .edge0_value     (edge0_value),
+    .edge1_valid     (edge1_valid),
+    .edge1_conn      (edge1_conn),
+    .edge1_value     (edge1_value)
   );
 
   // Update control
@@ -208,14 +220,20 @@ module txs_slice (
     .pend_blocked     (pend_blocked),
     .busy_valid       (busy_valid),
     .busy_conn        (busy_conn),
+    .arrive_valid     (arrive_valid),
+    .arrive_conn      (arrive_conn),
+    .issue_take       (issue_take),
     .load_valid       (load_valid),
     .load_pending     (load_pending),
     .load_index       (load_index),
     .load_kind        (load_kind),
     .load_conn        (load_conn),
     .load_event       (load_event),
+    .load_ack         (load_ack),
     .merged_event     (merged_event),
     .merged_arrival   (merged_arrival),
+    .stage_end_valid  (stage_end_valid),
+    .stage_end        (stage_end),
     .rewind_valid     (rewind_valid),
     .rewind_conn      (rewind_conn),
     .rewind_fields    (rewind_fields),

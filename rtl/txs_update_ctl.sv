@@ -18,6 +18,9 @@ module txs_update_ctl (
   input  logic [3:0]   pend_blocked,
   output logic [3:0]   busy_valid,
   output logic [35:0]  busy_conn,
+  input  logic [1:0]   arrive_valid,
+  input  logic [17:0]  arrive_conn,
+  output logic         issue_take,
 
   output logic         load_valid,
   output logic         load_pending,
@@ -25,8 +28,11 @@ module txs_update_ctl (
   output logic [1:0]   load_kind,
   output logic [8:0]   load_conn,
   output logic [95:0]  load_event,
+  input  logic         load_ack,
   input  logic [95:0]  merged_event,
   input  logic [31:0]  merged_arrival,
+  input  logic         stage_end_valid,
+  input  logic [31:0]  stage_end,
 
   input  logic         rewind_valid,
   input  logic [8:0]   rewind_conn,
@@ -135,6 +141,25 @@ module txs_update_ctl (
     end
   end
 
+  // Find events of the waiting hit's connection, pending or entering the intake
+  logic hit_pending;
+  logic hit_arriving;
+
+  always_comb begin
+    hit_pending  = 1'b0;
+    hit_arriving = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (pend_valid[k] && (pend_conn[9*k +: 9] == hit_conn)) begin
+        hit_pending = 1'b1;
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (arrive_valid[i] && (arrive_conn[9*i +: 9] == hit_conn)) begin
+        hit_arriving = 1'b1;
+      end
+    end
+  end
+
   // Find the oldest pending event that is not blocked
   logic [3:0] pend_ready;
   logic [3:0] pend_first;
@@ -169,21 +194,28 @@ module txs_update_ctl (
   logic       use_rewind;
   logic       use_pending;
   logic       use_scan;
+  logic       drop_hit;
   logic       issue;
 
   always_comb begin
     rewind_ok   = rewind_valid && !rewind_blocked;
-    scan_ok     = hit_valid && !hit_blocked && scan_room;
+    scan_ok     = hit_valid && !hit_blocked && !hit_pending && scan_room;
     pend_ok     = pend_ready != 4'd0;
     pend_waited = (pend_first & pend_aged) != 4'd0;
     use_rewind  = decide && rewind_ok;
     use_pending = decide && !rewind_ok && pend_ok
-                && (pend_waited || !(scan_ok && run_without_scan == 2'd3));
+                && (pend_waited || !(scan_ok && !hit_arriving && run_without_scan == 2'd3));
     use_scan    = decide && !rewind_ok && !use_pending && scan_ok;
+    drop_hit    = decide && hit_valid && hit_pending;
     issue       = use_rewind || use_pending || use_scan;
   end
 
-  assign hit_take     = use_scan;
+  // Drop a hit whose connection has a pending event, whose own update then
+  // reinserts the connection. A hit whose connection has an event entering the
+  // intake gives up its reserved turn, so that an ACK never waits behind a scan
+  // hit of its connection issued after the ACK arrived.
+  assign hit_take     = use_scan || drop_hit;
+  assign issue_take   = use_pending;
   assign rewind_pop   = use_rewind;
   assign scan_reserve = use_scan;
 
@@ -216,7 +248,10 @@ module txs_update_ctl (
       stage_conn[0]  <= use_rewind ? rewind_conn : use_scan ? hit_conn : first_conn;
       issue_pending  <= use_pending;
       issue_index    <= first_index;
-      for (int s = 1; s < 10; s++) begin
+      stage_valid[1] <= stage_valid[0];
+      stage_kind[1]  <= load_kind;
+      stage_conn[1]  <= stage_conn[0];
+      for (int s = 2; s < 10; s++) begin
         stage_valid[s] <= stage_valid[s-1];
         stage_kind[s]  <= stage_kind[s-1];
         stage_conn[s]  <= stage_conn[s-1];
@@ -247,11 +282,12 @@ module txs_update_ctl (
     end
   end
 
-  // Load the event fields into the intake stage at R
+  // Load the event fields into the intake stage at R. An ACK that merged into the chosen append
+  // in the decide cycle turns the update into an ACK update.
   assign load_valid   = stage_valid[0];
   assign load_pending = issue_pending;
   assign load_index   = issue_index;
-  assign load_kind    = stage_kind[0];
+  assign load_kind    = (issue_pending && load_ack) ? KIND_ACK : stage_kind[0];
   assign load_conn    = stage_conn[0];
   assign load_event   = (stage_kind[0] == KIND_REWIND) ? {32'd0, issue_rewind} : 96'd0;
 
@@ -272,10 +308,40 @@ module txs_update_ctl (
     read_upper <= stage_conn[0][8];
   end
 
+  logic [95:0] read_rest;
+
   always_ff @(posedge read_clk) begin
-    win_word0 <= read_upper ? cb_read_data2 : cb_read_data0;
+    read_rest <= read_upper ? {cb_read_data2[127:96], cb_read_data2[63:0]} : {cb_read_data0[127:96], cb_read_data0[63:0]};
     win_word1 <= read_upper ? cb_read_data3 : cb_read_data1;
   end
+
+  // Apply an append merged into an ACK at R+2, as its own doorbell update would
+  logic        end_clk;
+  logic [31:0] end_diff;
+  logic        end_moves;
+  logic [31:0] data_end;
+
+  assign end_diff  = stage_end - data_end;
+  assign end_moves = stage_valid[2] && stage_end_valid && (win_word1[1:0] != 2'd0)
+                   && (end_diff != 32'd0) && !end_diff[31];
+
+  txs_clock_gate u_end_gate (
+    .clk_in      (core_clk),
+    .enable      (stage_valid[1] || end_moves),
+    .test_enable (scan_en),
+    .clk_out     (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    if (stage_valid[1]) begin
+      data_end <= read_upper ? cb_read_data2[95:64] : cb_read_data0[95:64];
+    end
+    else begin
+      data_end <= stage_end;
+    end
+  end
+
+  assign win_word0 = {read_rest[95:64], data_end, read_rest[63:0]};
 
   // Start the window arithmetic at R+3
   assign win_valid    = stage_valid[3];
@@ -368,13 +434,36 @@ module txs_update_ctl (
     cb_write_data1 = sweeping ? 128'd0 : write_word1;
   end
 
-  // Carry the arrival cycle to R+8 for the latency check
-  logic [31:0] arrival [4:8];
+  // Carry the arrival cycle to the landing at R+11 for the latency check
+  logic [31:0] arrival [4:11];
+  logic        landing_ack [9:11];
+  logic [8:0]  landing_conn [9:11];
 
   always_ff @(posedge core_clk) begin
     arrival[4] <= merged_arrival;
-    for (int s = 5; s <= 8; s++) begin
+    for (int s = 5; s <= 11; s++) begin
       arrival[s] <= arrival[s-1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int s = 9; s <= 11; s++) begin
+        landing_ack[s] <= 1'b0;
+      end
+    end
+    else begin
+      landing_ack[9] <= ins_valid && (stage_kind[8] == KIND_ACK);
+      for (int s = 10; s <= 11; s++) begin
+        landing_ack[s] <= landing_ack[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    landing_conn[9] <= stage_conn[8];
+    for (int s = 10; s <= 11; s++) begin
+      landing_conn[s] <= landing_conn[s-1];
     end
   end
 
@@ -401,10 +490,16 @@ module txs_update_ctl (
         assert (out_conn == stage_conn[8] && out_kind == stage_kind[8])
           else $error("update_ctl: window result for the wrong update");
       end
-      if (ins_valid && stage_kind[8] == KIND_ACK) begin
-        assert (now - arrival[8] <= 32'd20)
-          else $error("update_ctl: ACK of connection %0d reached its insertion %0d cycles after the port",
-                      stage_conn[8], now - arrival[8]);
+      // The intake takes an event one cycle after the slice port, and the
+      // calendar shows the bit three cycles after the request.
+      if (landing_ack[11]) begin
+        assert (now - arrival[11] + 32'd1 <= 32'd24)
+          else $error("update_ctl: ACK of connection %0d reached its calendar bit %0d cycles after the slice port, limit 24",
+                      landing_conn[11], now - arrival[11] + 32'd1);
+      end
+      if (drop_hit) begin
+        assert (!use_scan)
+          else $error("update_ctl: hit %0d dropped and issued", hit_conn);
       end
     end
   end

@@ -274,11 +274,13 @@ module tb_slice;
   // Count the merge paths taken
   int merged_pending;
   int merged_flight;
+  int merged_mixed;
   int both_lanes;
 
   initial begin
     merged_pending = 0;
     merged_flight  = 0;
+    merged_mixed   = 0;
     both_lanes     = 0;
   end
 
@@ -287,13 +289,15 @@ module tb_slice;
       merged_pending = merged_pending + int'(dut.u_intake.hit_entry[0]) + int'(dut.u_intake.hit_entry[1]);
       merged_flight  = merged_flight + int'(dut.u_intake.hit_stage[0]) + int'(dut.u_intake.hit_stage[1]);
       both_lanes     = both_lanes + int'(dut.u_intake.lane_take[0] && dut.u_intake.lane_take[1]);
+      for (int k = 0; k < 4; k++) begin
+        merged_mixed = merged_mixed + int'(dut.u_intake.end_merge[k]);
+      end
     end
   end
 
-  // Finish when every byte has gone out once and been acknowledged
-  initial begin
+  // Wait until every byte has gone out once and been acknowledged
+  task automatic wait_all_sent(input string phase);
     int done;
-    wait (core_rst_n);
     done = 0;
     while (!done && cycle < TIMEOUT) begin
       @(posedge core_clk);
@@ -307,15 +311,49 @@ module tb_slice;
         $display("tb_slice: cycle %0d, %0d candidates", cycle, descriptors);
       end
     end
-    repeat (60) @(posedge core_clk);
-
     if (!done) begin
-      $error("tb_slice: timed out at cycle %0d", cycle);
+      $error("tb_slice: %s timed out at cycle %0d", phase, cycle);
       errors++;
       for (int c = 0; c < CONNS; c++) begin
         $display("tb_slice: connection %0d at %0h of %0h", c, next_seq[c], data_end[c]);
       end
     end
+    else begin
+      $display("tb_slice: %s done at cycle %0d", phase, cycle);
+    end
+  endtask
+
+  // Send two window updates of one connection a given number of cycles apart
+  task automatic send_pair(input int c, input int gap);
+    push_event(ack_event(conn_id(c), acked_to[c], 24'd0, RWND));
+    repeat (gap) @(posedge core_clk);
+    push_event(ack_event(conn_id(c), acked_to[c], 24'd0, RWND));
+    repeat (40) @(posedge core_clk);
+  endtask
+
+  // Run the traffic, then the timed phases, then the final checks
+  initial begin
+    wait (core_rst_n);
+    wait_all_sent("bulk traffic");
+    repeat (60) @(posedge core_clk);
+
+    // Sweep the gap between two ACKs so that the second lands in the update of the first
+    $display("tb_slice: ACK pairs 1 to 8 cycles apart");
+    for (int gap = 1; gap <= 8; gap++) begin
+      send_pair(gap % CONNS, gap);
+    end
+
+    // Follow an append with an ACK 0 to 3 cycles later, so that the two share one update
+    $display("tb_slice: appends followed by ACKs 0 to 3 cycles later");
+    for (int c = 0; c < 4; c++) begin
+      data_end[c] = data_end[c] + 32'd3000;
+      push_event(doorbell(conn_id(c), 4'd0, data_end[c], 16'd0));
+      repeat (c) @(posedge core_clk);
+      push_event(ack_event(conn_id(c), acked_to[c], 24'd0, RWND));
+      repeat (30) @(posedge core_clk);
+    end
+    wait_all_sent("appends with ACKs");
+    repeat (60) @(posedge core_clk);
     if (first_credit_cycle < 0 || first_credit_cycle - 6 < 256 || first_credit_cycle - 6 > 300) begin
       $error("tb_slice: first credit at cycle %0d", first_credit_cycle);
       errors++;
@@ -325,9 +363,9 @@ module tb_slice;
       errors++;
     end
     $display("tb_slice: %0d candidates, %0d short, %0d cycles", descriptors, shorts, cycle);
-    $display("tb_slice: %0d merges into pending events, %0d into updates in flight, %0d cycles with both lanes",
-             merged_pending, merged_flight, both_lanes);
-    if (merged_pending == 0 || merged_flight == 0 || both_lanes == 0) begin
+    $display("tb_slice: %0d merges into pending events, %0d into updates in flight, %0d of an ACK with an append, %0d cycles with both lanes",
+             merged_pending, merged_flight, merged_mixed, both_lanes);
+    if (merged_pending == 0 || merged_flight == 0 || merged_mixed == 0 || both_lanes == 0) begin
       $error("tb_slice: a merge path was not exercised");
       errors++;
     end

@@ -261,18 +261,36 @@ once or takes a pending entry:
 
 * An ACK merges into the in-flight ACK update of its connection while that
   update has not passed the merge stage (see below).
-* Otherwise an ACK merges into a pending ACK entry of the same connection, and
-  a doorbell ``append`` merges into a pending ``append`` of the same
-  connection (newer data end kept). Other doorbells do not merge.
+* Otherwise an ACK or an ``append`` merges into the newest pending entry of
+  the same connection when that entry is an ACK or an ``append``. Other
+  doorbells do not merge, and an entry behind one of them starts afresh.
 * Otherwise it takes a free pending entry.
 
+An ACK and an ``append`` change disjoint fields of the control block, and
+eligibility is worked out after both, so one update can apply the two in
+either order with the same result. An entry that holds both is issued as an
+ACK update and carries the data end (the later of its appends) beside the
+ACK fields. Update control applies that data end at R+2, as the doorbell
+update would (only when it is ahead of the stored one and the connection is
+not closed). Merged ACKs are combined as before. The age of the entry is
+kept, and its arrival cycle for the DR-2 check is that of its first ACK. An
+entry already chosen for issue takes a merge only of its own kind in cycle R,
+because its update kind is then fixed. A merge in the decide cycle is still
+taken, and an ACK merged into a chosen ``append`` turns the update into an
+ACK update at R.
+
 A credit is returned for each event in the cycle after it merges, or in the
-cycle after its pending entry issues. The pending table has 4 entries, each
-with its age in cycles. Four credits cover the round trip of about eight
-cycles from the spine arbiter to the intake and back, so a slice can take
-0.5 events per cycle, one and a half times its share at two events per
-cycle over six slices. Each arriving ACK is also passed to the candidate
-queue, which updates the edge of any queued candidate of that connection.
+cycle after update control decides to issue its pending entry (the entry
+itself frees a cycle later, at R). The next event on that credit reaches the
+intake no sooner than five cycles after the decision. The pending table has
+4 entries, each with its age in cycles. The credit round trip from the spine
+arbiter to the intake and back is 7 cycles when an event issues at once, so
+four credits let a slice take about 0.5 events per cycle in a burst, one and
+a half times its share at two events per cycle over six slices.
+
+Events of one connection issue in arrival order. Each arriving ACK is also
+passed to the candidate queue, which updates the edge of any queued candidate
+of that connection.
 
 Update control (``txs_update_ctl``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,7 +305,18 @@ sources, in priority order:
 5. a scan hit.
 
 An event or rewind whose connection has an update in flight (issued and not
-yet written) is not issued; events of one connection issue in arrival order.
+yet written) is not issued, so events of one connection issue in arrival
+order.
+
+A scan hit whose connection has a pending event is never issued. Update
+control takes it from the calendar in the next decide cycle without an
+update, which clears its ``sched`` bit, and the event's own update reinserts
+the connection if it is eligible. A hit whose connection has an event
+entering the intake in the decide cycle loses the reserved turn of source 3
+but may still take a slot that would otherwise be idle. An ACK therefore never
+waits behind a scan hit of its own connection that was issued after the ACK
+reached the intake.
+
 A scan hit is issued only while fewer than 16 candidates of the slice are
 outstanding (queued, or granted and not completed); otherwise it stays
 waiting in the scan unit.
@@ -299,15 +328,51 @@ Cycle     Work
 ========  ====================================================================
 R         CB read of both words of the bank
 R+1       Read data registered
-R+2       Merge stage: a newer ACK merges into the update's event fields
+R+2       Merge stage: a newer ACK merges into the update's event fields, and
+          a merged ``append`` moves the data end read from the CB
 R+3..R+7  Window arithmetic, CUBIC and pacing (5 stages)
 R+8       Result registered, eligibility and insertion request
-R+9       CB write of both words
+R+9       CB write of both words, request registered in the calendar
+R+10      Landing register in the calendar
+R+11      Bit visible in ``cur`` or ``nxt``, or stored in its held register
+          or insertion buffer
 ========  ====================================================================
 
-Reads fall on even cycles and writes on odd cycles. Bank 0 and bank 1 are
-separate macros but only one update is issued per two cycles, so one port
-serves each.
+Reads fall on even cycles and writes on odd cycles.
+
+The DR-2 assertion in update control checks every ACK update that inserts
+its connection. It counts from the cycle in which the oldest merged ACK was
+at the slice port (one cycle before the intake took it) to R+11, and the
+limit is 24 cycles. A bit placed in the insertion buffer counts as landed,
+because the buffer is ORed into the prefetch of its word.
+
+An ACK that enters the intake in cycle ``a`` (port cycle ``a-1``) and
+issues from decide cycle ``d`` lands at ``d+12``, so its latency is
+``d - a + 13`` and the limit holds while ``d`` is at most ``a+11``. An ACK
+that merges into an update in flight or into a pending entry is never later
+than that update or entry. An ACK that takes its own entry waits for an
+update of its connection in flight that it cannot join (a scan hit, a
+rewind, a doorbell, or an ACK past its merge stage). When that update was
+read in cycle ``a-1`` or ``a``, the ACK is free from decide cycle ``a+9``.
+It is aged by then, so only a rewind, an older pending event and a calendar
+stall can take a decide cycle ahead of it. The bound is therefore
+
+``latency <= 22 + 2 * n``
+
+where ``n`` is the number of decide cycles taken by rewinds, older events
+and stalls from ``a+9`` until the ACK issues. The limit of 24 holds for
+``n`` of 0 or 1. A scan hit of the same connection issued after the ACK
+reached the intake would add 10 cycles, and the hit rules above exclude it.
+
+An ACK that arrives behind a pending ``open`` of its connection waits for
+the write of the ``open``. When the ``open`` issues from decide cycle
+``a+1``, the ACK issues at ``a+11`` and lands 24 cycles after the port, and
+every decide cycle that the ``open`` loses before it issues adds two cycles.
+The ``reset_ctl`` bench run contains such a case (an ACK one cycle behind an
+``open``, 26 cycles).
+
+Bank 0 and bank 1 are separate macros but only one update is issued per two
+cycles, so one port serves each.
 
 Calendar (``txs_calendar``) and slot scan (``txs_slot_scan``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,8 +462,29 @@ slice selects its head entry from a pointer decoded a cycle ahead, and each
 cycle the spine arbiter takes up to two heads of slices with credit,
 round-robin, and drives them on the two spine lanes, which are registered
 twice on the way along the central channel. It keeps a credit counter of 0 to
-4 for each slice, starting at 0 after reset. The two lanes in one cycle go to
-two different slices.
+4 for each slice, starting at 0 after reset. A returned credit can be used in
+the cycle in which its input register loads, one cycle before it reaches the
+counter. The two lanes in one cycle go to two different slices.
+
+The distributor also looks up the window edges for the selector's window
+gate, so that its queues never have to be seen from the east strip. The
+connection of the candidate that leaves a slice port (``cand_valid`` and bits
+11:3 of ``cand_data``) loads the probe register in the west strip one cycle
+later. In that cycle the probe is compared with every ACK that is still on its
+way to the slices: the staging FIFO, the two input lanes, the queue of the
+candidate's slice, the first spine register and four cycles of spine history
+behind it. The newest match is picked and registered, the sources ranking
+newest first in that order. In the next cycle the picked ACK is read, its edge
+``ack + 256 * rwnd`` is formed and sent to the gate as ``window_hit`` and
+``window_edge``. A picked queue entry or staging slot still holds its ACK at
+that read, because a freed slot is written two cycles later at the soonest.
+Lanes and spine registers move every cycle, so their pick is registered with
+its data.
+
+For candidates that wait in the skid buffer, the distributor also registers
+the connection and window edge of each ACK in its pin registers and drives
+them on ``accept_valid``, ``accept_conn`` and ``accept_edge`` one cycle after
+the pin registers.
 
 Selector (``txs_selector``) and window gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,24 +498,62 @@ Cycle     Work
 ========  ====================================================================
 G         Grant registered at the slice port
 G+1       Slice drives ``cand_data`` (the slice port, cycle 0 of the budget)
-G+2       Strip pipeline register
-G+3       Selector register (OR of the ``NUM_SLICES`` strips)
-G+4       Window gate register
+G+2       Strip pipeline register, probe register in the distributor,
+          compare and pick
+G+3       Selector register (OR of the ``NUM_SLICES`` strips), picked edge
+          formed in the distributor
+G+4       Window gate register, which also takes the picked edge
 G+5       Output register (``desc_data``), cycle 4 of the budget
 ========  ====================================================================
 
-The window gate takes the newest edge of the candidate's connection from the
-ACKs that entered the distributor queues and the spine lanes after the
-candidate left its control block: each candidate in the strip, selector and
-gate stages compares its connection with the input lanes each cycle, and at
-the strip stage with every entry of its slice's distributor queue, the
-staging FIFO and five cycles of spine history. The compares run at the slice
-port stage (G+1) and the newest match is picked behind a register (G+2). It
-then
-cuts ``len`` to the room, returns a completion to the slice (short when cut),
-and drops the candidate when no room is left. The output skid buffer holds 8
-descriptors; grants stop while its free entries are fewer than the candidates
-in flight plus one.
+Three narrow buses cross the block between the west and east strips, each
+from a register to a register: the probe (12 bits and a valid) from the slice
+ports, the picked edge (32 bits and a valid) back to the gate, and the
+connection and edge of each accepted ACK (2 x 44 bits and the two valids). A
+crossing is 600 to 800 um, which takes 300 to 400 ps at the 47 to 51 ps per
+100 um of repeated M6 and M7 wire that the specification gives, so each
+crossing has a cycle of its own. Only the read and the edge adder stand in
+front of the return crossing, and only the slice's output delay and the OR of
+the slice ports in front of the probe crossing.
+
+The gate takes the picked edge when ``window_hit`` is set and the candidate's
+own edge otherwise. It cuts ``len`` to the room, returns a completion to the
+slice (short when cut), and drops the candidate when no room is left. The
+room ``edge - seq`` and the overshoot ``seq + len - edge`` are worked out side
+by side, because the edge arrives at the start of the cycle: the candidate is
+dropped when the edge is not after ``seq`` and cut when the overshoot is after
+zero. The output skid buffer holds 8 descriptors, and grants stop while its
+free entries are fewer than the candidates in flight plus one.
+
+Window edge timing
+~~~~~~~~~~~~~~~~~~
+
+Take P as the slice port cycle (G+1). The descriptor can load the output
+register at P+4 at the earliest, so the interface rule asks for every ACK
+accepted at P-4 or before. Each ACK is covered by one of the places
+below, according to where it stands:
+
+=====================================  ==============================================
+Where the ACK is                       What applies it
+=====================================  ==============================================
+In the first spine register at P-4     The slice: it reaches the candidate queue's
+or before                              edge registers by P-1, the cycle in which the
+                                       candidate is read out
+In the staging FIFO, an input lane,    The probe at P+1, which sees every ACK accepted
+a queue or the first spine register    at P or before
+at P+1, or in the spine history
+(first spine register at P-3 to P)
+Accepted at P+1 or later               ``accept_edge``: the gate stage takes the ACKs
+                                       accepted at P+1 as pending edges, and the skid
+                                       buffer every later one
+=====================================  ==============================================
+
+A candidate that goes straight to the output register sees every ACK accepted
+at P or before, four cycles more than the rule needs. An accepted edge reaches
+the east strip two cycles after its pin register, and in the skid buffer a
+pending edge takes three more cycles (edge, room, then the cut). An ACK
+therefore changes every descriptor that loads the output register six cycles
+or more after the ACK was accepted, against the eight that the rule allows.
 
 Registers (``txs_axil_regs``) and configuration copy (``txs_cfg_copy``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

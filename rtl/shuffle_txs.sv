@@ -72,18 +72,12 @@ module shuffle_txs #(
   logic [1:0]   ack_accept;
   logic         db_accept;
   logic [1:0]   drop_count;
-  logic [1:0]   pin_valid;
-  logic [191:0] pin_event;
-  logic [7:0]   stage_valid;
-  logic [8*97-1:0] stage_event;
-  logic [2:0]   stage_write_ptr;
-  logic [1:0]   input_lane_valid;
-  logic [2*97-1:0] input_lane_event;
-  logic [8*NUM_SLICES-1:0] queue_visible;
-  logic [8*NUM_SLICES*97-1:0] queue_event;
-  logic [3*NUM_SLICES-1:0] queue_write_ptr;
-  logic [1:0]   spine_valid;
-  logic [2*97-1:0] spine_event;
+  logic [1:0]   accept_valid;
+  logic [23:0]  accept_conn;
+  logic [63:0]  accept_edge;
+  logic [9*NUM_SLICES-1:0] cand_conn;
+  logic         window_hit;
+  logic [31:0]  window_edge;
   logic         desc_transfer;
   logic         short_pulse;
 
@@ -141,19 +135,19 @@ module shuffle_txs #(
     .ack_accept       (ack_accept),
     .db_accept        (db_accept),
     .drop_count       (drop_count),
-    .pin_valid        (pin_valid),
-    .pin_event        (pin_event),
-    .stage_valid      (stage_valid),
-    .stage_event      (stage_event),
-    .stage_write_ptr  (stage_write_ptr),
-    .input_lane_valid (input_lane_valid),
-    .input_lane_event (input_lane_event),
-    .queue_visible    (queue_visible),
-    .queue_event      (queue_event),
-    .queue_write_ptr  (queue_write_ptr),
-    .spine_valid      (spine_valid),
-    .spine_event      (spine_event)
+    .accept_valid     (accept_valid),
+    .accept_conn      (accept_conn),
+    .accept_edge      (accept_edge),
+    .cand_valid       (slice_cand_valid),
+    .cand_conn        (cand_conn),
+    .window_hit       (window_hit),
+    .window_edge      (window_edge)
   );
+
+  // Send each slice's candidate connection to the distributor's window probe
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_cand_conn
+    assign cand_conn[9*s +: 9] = slice_cand_data[92*s + 3 +: 9];
+  end
 
   txs_selector #(
     .NUM_SLICES (NUM_SLICES)
@@ -168,18 +162,11 @@ module shuffle_txs #(
     .cand_data        (slice_cand_data),
     .cmpl_valid       (cmpl_valid),
     .cmpl_data        (cmpl_data),
-    .pin_valid        (pin_valid),
-    .pin_event        (pin_event),
-    .stage_valid      (stage_valid),
-    .stage_event      (stage_event),
-    .stage_write_ptr  (stage_write_ptr),
-    .input_lane_valid (input_lane_valid),
-    .input_lane_event (input_lane_event),
-    .queue_visible    (queue_visible),
-    .queue_event      (queue_event),
-    .queue_write_ptr  (queue_write_ptr),
-    .spine_valid      (spine_valid),
-    .spine_event      (spine_event),
+    .accept_valid     (accept_valid),
+    .accept_conn      (accept_conn),
+    .accept_edge      (accept_edge),
+    .window_hit       (window_hit),
+    .window_edge      (window_edge),
     .desc_valid       (desc_valid),
     .desc_data        (desc_data),
     .desc_ready       (desc_ready),

@@ -29,19 +29,14 @@ module txs_distributor #(
   output logic [1:0]                   ack_accept,
   output logic                         db_accept,
   output logic [1:0]                   drop_count,
+  output logic [1:0]                   accept_valid,
+  output logic [23:0]                  accept_conn,
+  output logic [63:0]                  accept_edge,
 
-  output logic [1:0]                   pin_valid,
-  output logic [191:0]                 pin_event,
-  output logic [7:0]                   stage_valid,
-  output logic [8*97-1:0]              stage_event,
-  output logic [2:0]                   stage_write_ptr,
-  output logic [1:0]                   input_lane_valid,
-  output logic [2*97-1:0]              input_lane_event,
-  output logic [8*NUM_SLICES-1:0]      queue_visible,
-  output logic [8*NUM_SLICES*97-1:0]   queue_event,
-  output logic [3*NUM_SLICES-1:0]      queue_write_ptr,
-  output logic [1:0]                   spine_valid,
-  output logic [2*97-1:0]              spine_event
+  input  logic [NUM_SLICES-1:0]        cand_valid,
+  input  logic [9*NUM_SLICES-1:0]      cand_conn,
+  output logic                         window_hit,
+  output logic [31:0]                  window_edge
 );
 
   localparam int ENTRIES = 8 * NUM_SLICES;
@@ -49,6 +44,39 @@ module txs_distributor #(
   // Reduce a slice number below 2 * NUM_SLICES to a slice
   function automatic logic [2:0] wrap_slice(input logic [3:0] value);
     return (value >= 4'(NUM_SLICES)) ? 3'(value - 4'(NUM_SLICES)) : value[2:0];
+  endfunction
+
+  // Return the newest match of a circular buffer as a one-hot vector.
+  // Entries below the write pointer are newer than the rest, and within each part
+  // the higher index is newer, so the highest set bit of {recent, all} is the newest.
+  function automatic logic [7:0] newest_entry(input logic [7:0] recent, input logic [7:0] all);
+    logic [15:0] order;
+    logic [15:0] result;
+    logic        found;
+    order  = {recent, all};
+    result = '0;
+    found  = 1'b0;
+    for (int i = 15; i >= 0; i--) begin
+      if (!found && order[i]) begin
+        result[i] = 1'b1;
+        found     = 1'b1;
+      end
+    end
+    return result[15:8] | result[7:0];
+  endfunction
+
+  // Mark the entries below a write pointer
+  function automatic logic [7:0] below(input logic [2:0] write_ptr);
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++) begin
+      result[i] = 3'(i) < write_ptr;
+    end
+    return result;
+  endfunction
+
+  // ACK fields used by the window gate: {ack, rwnd}
+  function automatic logic [47:0] ack_raw(input logic [95:0] word);
+    return {word[47:16], word[87:72]};
   endfunction
 
   // Pin registers
@@ -124,6 +152,29 @@ module txs_distributor #(
   logic [96:0] s1_event [2];
   logic [1:0]  s2_valid;
   logic [96:0] s2_event [2];
+
+  // Window probe
+  localparam int SPINE_DEPTH = 5;
+  logic        probe_next_valid;
+  logic [11:0] probe_next_conn;
+  logic        probe_valid;
+  logic [11:0] probe_conn;
+  logic [1:0]  history_valid [1:SPINE_DEPTH-1];
+  logic [59:0] history_fields [1:SPINE_DEPTH-1][2];
+  logic [7:0]  stage_match;
+  logic [1:0]  lane_match;
+  logic [ENTRIES-1:0] queue_match;
+  logic [1:0]  spine_match [SPINE_DEPTH];
+  logic [7:0]  stage_pick;
+  logic [ENTRIES-1:0] queue_pick;
+  logic [7:0]  stage_select_next;
+  logic [ENTRIES-1:0] queue_select_next;
+  logic        near_select_next;
+  logic [47:0] near_raw_next;
+  logic [7:0]  stage_select;
+  logic [ENTRIES-1:0] queue_select;
+  logic        near_select;
+  logic [47:0] near_raw;
 
   // Ready control
   logic [1:0]  ready_turn;
@@ -311,7 +362,8 @@ module txs_distributor #(
     assign entry[e] = value;
   end
 
-  // Pick up to two heads of different slices with credit, round robin
+  // Pick up to two heads of different slices with credit, round robin.
+  // A credit counts in the cycle its register loads, a cycle before the counter.
   always_comb begin
     logic [15:0]             doubled;
     logic [NUM_SLICES-1:0]   rotated;
@@ -320,7 +372,7 @@ module txs_distributor #(
     logic [2:0]              second;
 
     for (int s = 0; s < NUM_SLICES; s++) begin
-      eligible[s] = queue_avail[s] != 4'd0 && credit_count[s] != 3'd0;
+      eligible[s] = queue_avail[s] != 4'd0 && (credit_count[s] != 3'd0 || credit_in_q[s] != 2'b00);
     end
     doubled = 16'({eligible, eligible});
     for (int j = 0; j < NUM_SLICES; j++) begin
@@ -523,30 +575,161 @@ module txs_distributor #(
   assign ack_accept = ack_pin_valid;
   assign db_accept  = db_pin_valid;
 
-  // Views for the window gate
-  assign pin_valid = ack_pin_valid;
-  assign pin_event = {ack_pin_data[1], ack_pin_data[0]};
-  assign stage_write_ptr = stage_wr;
-
-  for (genvar i = 0; i < 8; i++) begin : g_stage_view
-    assign stage_valid[i]          = stage_entry_valid[i];
-    assign stage_event[97*i +: 97] = stage_entry[i];
+  // Register the accepted ACKs with their window edges for the selector's skid buffer
+  // The adder stands in front of this register, so the bus to the east strip leaves straight from flops.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      accept_valid <= '0;
+    end
+    else begin
+      accept_valid <= ack_pin_valid;
+    end
   end
 
-  assign input_lane_valid = {lane_in_valid[1], lane_in_valid[0]};
-  assign input_lane_event = {lane_in_event[1], lane_in_event[0]};
-  assign queue_visible    = entry_visible;
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_queue_view
-    assign queue_event[97*e +: 97] = {entry[e], 3'(e / 8)};
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      accept_conn[12*k +: 12] <= ack_pin_data[k][11:0];
+      accept_edge[32*k +: 32] <= ack_pin_data[k][47:16] + {8'd0, ack_pin_data[k][87:72], 8'd0};
+    end
   end
 
-  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_pointer_view
-    assign queue_write_ptr[3*s +: 3] = queue_wr[s];
+  // Register the candidate's connection as it leaves its slice port
+  always_comb begin
+    probe_next_valid = |cand_valid;
+    probe_next_conn  = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      probe_next_conn = probe_next_conn | (cand_valid[s] ? {cand_conn[9*s +: 9], 3'(s)} : 12'd0);
+    end
   end
 
-  assign spine_valid = s1_valid;
-  assign spine_event = {s1_event[1], s1_event[0]};
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      probe_valid <= 1'b0;
+    end
+    else begin
+      probe_valid <= probe_next_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    probe_conn <= probe_next_conn;
+  end
+
+  // Keep four cycles of spine history behind the first spine register
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int k = 1; k < SPINE_DEPTH; k++) begin
+        history_valid[k] <= '0;
+      end
+    end
+    else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        history_valid[1][lane] <= s1_valid[lane] && !s1_event[lane][96];
+      end
+      for (int k = 2; k < SPINE_DEPTH; k++) begin
+        history_valid[k] <= history_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      history_fields[1][lane] <= {s1_event[lane][11:0], ack_raw(s1_event[lane][95:0])};
+      for (int k = 2; k < SPINE_DEPTH; k++) begin
+        history_fields[k][lane] <= history_fields[k-1][lane];
+      end
+    end
+  end
+
+  // Compare the probe with every ACK still on its way to the slices
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      stage_match[i] = probe_valid && stage_entry_valid[i] && !stage_entry[i][96]
+                    && stage_entry[i][11:0] == probe_conn;
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      lane_match[k] = probe_valid && lane_in_valid[k] && !lane_in_event[k][96]
+                   && lane_in_event[k][11:0] == probe_conn;
+    end
+
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        queue_match[8*s + i] = probe_valid && probe_conn[2:0] == 3'(s) && entry_visible[8*s + i]
+                            && !entry[8*s + i][93] && entry[8*s + i][8:0] == probe_conn[11:3];
+      end
+    end
+
+    for (int lane = 0; lane < 2; lane++) begin
+      spine_match[0][lane] = probe_valid && s1_valid[lane] && !s1_event[lane][96]
+                          && s1_event[lane][11:0] == probe_conn;
+      for (int k = 1; k < SPINE_DEPTH; k++) begin
+        spine_match[k][lane] = probe_valid && history_valid[k][lane] && history_fields[k][lane][59:48] == probe_conn;
+      end
+    end
+  end
+
+  // Pick the newest match: staging FIFO, input lanes, queue, then the spine from its first register back
+  always_comb begin
+    logic       stage_any;
+    logic       lane_any;
+    logic       queue_any;
+    logic       spine_any;
+    logic [47:0] lane_raw;
+    logic [47:0] spine_raw;
+
+    stage_pick = newest_entry(stage_match & below(stage_wr), stage_match);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      queue_pick[8*s +: 8] = newest_entry(queue_match[8*s +: 8] & below(queue_wr[s]), queue_match[8*s +: 8]);
+    end
+
+    lane_raw = lane_match[1] ? ack_raw(lane_in_event[1][95:0]) : ack_raw(lane_in_event[0][95:0]);
+    spine_raw = '0;
+    for (int k = SPINE_DEPTH - 1; k >= 0; k--) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (spine_match[k][lane]) begin
+          spine_raw = (k == 0) ? ack_raw(s1_event[lane][95:0]) : history_fields[k][lane][47:0];
+        end
+      end
+    end
+
+    stage_any = |stage_match;
+    lane_any  = |lane_match;
+    queue_any = |queue_match;
+    spine_any = 1'b0;
+    for (int k = 0; k < SPINE_DEPTH; k++) begin
+      spine_any = spine_any || |spine_match[k];
+    end
+
+    stage_select_next = stage_pick;
+    queue_select_next = (stage_any || lane_any) ? '0 : queue_pick;
+    near_select_next  = !stage_any && (lane_any || (spine_any && !queue_any));
+    near_raw_next     = lane_any ? lane_raw : spine_raw;
+  end
+
+  // Register the picks
+  // A picked queue entry or staging slot keeps its data through the next cycle, because a slot
+  // freed in one cycle is written two cycles later at the soonest. Lanes and spine move every cycle.
+  always_ff @(posedge core_clk) begin
+    stage_select <= stage_select_next;
+    queue_select <= queue_select_next;
+    near_select  <= near_select_next;
+    near_raw     <= near_raw_next;
+  end
+
+  // Read the picked ACK and return its edge to the window gate
+  always_comb begin
+    logic [47:0] raw;
+    raw = near_select ? near_raw : 48'd0;
+    for (int i = 0; i < 8; i++) begin
+      raw = raw | (stage_select[i] ? ack_raw(stage_entry[i][95:0]) : 48'd0);
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      raw = raw | (queue_select[e] ? {entry[e][44:13], entry[e][84:69]} : 48'd0);
+    end
+    window_hit  = near_select || |stage_select || |queue_select;
+    window_edge = raw[47:16] + {8'd0, raw[15:0], 8'd0};
+  end
 
   // Check the counters and the staging FIFO
   always_ff @(posedge core_clk) begin

@@ -15,18 +15,11 @@ module txs_selector #(
   output logic [NUM_SLICES-1:0]        cmpl_valid,
   output logic [73:0]                  cmpl_data,
 
-  input  logic [1:0]                   pin_valid,
-  input  logic [191:0]                 pin_event,
-  input  logic [7:0]                   stage_valid,
-  input  logic [8*97-1:0]              stage_event,
-  input  logic [2:0]                   stage_write_ptr,
-  input  logic [1:0]                   input_lane_valid,
-  input  logic [2*97-1:0]              input_lane_event,
-  input  logic [8*NUM_SLICES-1:0]      queue_visible,
-  input  logic [8*NUM_SLICES*97-1:0]   queue_event,
-  input  logic [3*NUM_SLICES-1:0]      queue_write_ptr,
-  input  logic [1:0]                   spine_valid,
-  input  logic [2*97-1:0]              spine_event,
+  input  logic [1:0]                   accept_valid,
+  input  logic [23:0]                  accept_conn,
+  input  logic [63:0]                  accept_edge,
+  input  logic                         window_hit,
+  input  logic [31:0]                  window_edge,
 
   output logic                         desc_valid,
   output logic [127:0]                 desc_data,
@@ -37,36 +30,6 @@ module txs_selector #(
 );
 
   localparam int SKID_DEPTH = 7;
-  localparam int LINE_DEPTH = 5;
-  localparam int ENTRIES    = 8 * NUM_SLICES;
-
-  // Return the newest match of a circular buffer as a one-hot vector.
-  // Entries below the write pointer are newer than the rest, and within each part
-  // the higher index is newer, so the highest set bit of {recent, all} is the newest.
-  function automatic logic [7:0] newest_entry(input logic [7:0] recent, input logic [7:0] all);
-    logic [15:0] order;
-    logic [15:0] result;
-    logic        found;
-    order  = {recent, all};
-    result = '0;
-    found  = 1'b0;
-    for (int i = 15; i >= 0; i--) begin
-      if (!found && order[i]) begin
-        result[i] = 1'b1;
-        found     = 1'b1;
-      end
-    end
-    return result[15:8] | result[7:0];
-  endfunction
-
-  // Mark the entries below a write pointer
-  function automatic logic [7:0] below(input logic [2:0] write_ptr);
-    logic [7:0] result;
-    for (int i = 0; i < 8; i++) begin
-      result[i] = 3'(i) < write_ptr;
-    end
-    return result;
-  endfunction
 
   // Reduce a slice number below 2 * NUM_SLICES to a slice
   function automatic logic [2:0] wrap_slice(input logic [3:0] value);
@@ -86,15 +49,6 @@ module txs_selector #(
     end
   endfunction
 
-  // ACK fields used by the gate: {conn, ack, rwnd}
-  function automatic logic [59:0] ack_fields(input logic [95:0] word);
-    return {word[11:0], word[47:16], word[87:72]};
-  endfunction
-
-  function automatic logic [31:0] announced_edge(input logic [31:0] ack, input logic [15:0] rwnd);
-    return ack + {8'd0, rwnd, 8'd0};
-  endfunction
-
   logic [31:0]  now;
 
   // Grant side
@@ -110,39 +64,16 @@ module txs_selector #(
   logic         wrr_stay;
   logic         room_ok;
 
-  // Probe at the slice port
-  logic [91:0]  cand_slice [NUM_SLICES];
-  logic [11:0]  probe_conn;
-  logic         probe_any;
-  logic [7:0]   stage_match;
-  logic [7:0]   stage_recent;
-  logic [2*LINE_DEPTH-1:0] line_match;
-  logic [ENTRIES-1:0] queue_match;
-  logic [ENTRIES-1:0] queue_recent;
-  logic [7:0]   stage_match_q;
-  logic [7:0]   stage_recent_q;
-  logic [2*LINE_DEPTH-1:0] line_match_q;
-  logic [ENTRIES-1:0] queue_match_q;
-  logic [ENTRIES-1:0] queue_recent_q;
-  logic [7:0]   probe_stage;
-  logic [2*LINE_DEPTH-1:0] probe_line;
-  logic [ENTRIES-1:0] probe_queue;
-
-  // Event copies for the gate
+  // Accepted ACK edges for the skid buffer
   logic [1:0]   after_valid;
-  logic [59:0]  after_fields [2];
-  logic [1:0]   lane_copy_valid;
-  logic [59:0]  lane_copy_fields [2];
-  logic [1:0]   line_valid [1:LINE_DEPTH];
-  logic [59:0]  line_fields [1:LINE_DEPTH][2];
+  logic [11:0]  after_conn [2];
+  logic [31:0]  after_edge [2];
 
   // Strip stage
   logic [NUM_SLICES-1:0] strip_valid;
   logic [91:0]  strip_data [NUM_SLICES];
   logic         s_valid;
   logic [91:0]  s_cand;
-  logic         s_hit;
-  logic [47:0]  s_raw;
 
   // Selector stage
   logic         l_valid;
@@ -151,12 +82,8 @@ module txs_selector #(
   logic [31:0]  l_seq;
   logic [31:0]  l_edge;
   logic [31:0]  l_time;
-  logic [31:0]  l_cand_room;
-  logic         l_hit;
-  logic [31:0]  l_ack;
-  logic [15:0]  l_rwnd;
   logic         l_pend_valid;
-  logic [47:0]  l_pend;
+  logic [31:0]  l_pend;
 
   // Gate stage
   logic         w_valid;
@@ -164,14 +91,19 @@ module txs_selector #(
   logic [15:0]  w_len;
   logic [31:0]  w_seq;
   logic [31:0]  w_time;
+  logic [31:0]  w_cand_edge;
+  logic         found_hit;
+  logic [31:0]  found_edge;
   logic [31:0]  w_edge;
   logic [31:0]  w_room;
+  logic [31:0]  w_over;
   logic         w_pend_valid;
-  logic [47:0]  w_pend;
+  logic [31:0]  w_pend;
   logic         w_dead;
+  logic         w_short;
   logic [15:0]  w_issued;
   logic         w_pend_next_valid;
-  logic [47:0]  w_pend_next;
+  logic [31:0]  w_pend_next;
 
   // Skid buffer
   logic [11:0]  skid_conn   [SKID_DEPTH];
@@ -186,7 +118,7 @@ module txs_selector #(
   logic [31:0]  skid_mid_edge   [SKID_DEPTH];
   logic [31:0]  skid_mid_room   [SKID_DEPTH];
   logic         skid_pend_valid [SKID_DEPTH];
-  logic [47:0]  skid_pend       [SKID_DEPTH];
+  logic [31:0]  skid_pend       [SKID_DEPTH];
   logic [SKID_DEPTH-1:0] skid_clk;
   logic [2:0]   skid_wr;
   logic [2:0]   skid_rd;
@@ -319,95 +251,20 @@ module txs_selector #(
 
   assign cand_grant = grant_q;
 
-  // Compare the candidate's connection with the west side while it is at the slice port.
-  // Only the compares run in this cycle, because the slice port is far from the
-  // distributor; the newest match is picked behind the register.
-  always_comb begin
-    probe_conn = '0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      cand_slice[s] = cand_data[92*s +: 92];
-      probe_conn    = probe_conn | (cand_valid[s] ? cand_slice[s][11:0] : 12'd0);
-    end
-    probe_any = |cand_valid;
-
-    for (int i = 0; i < 8; i++) begin
-      stage_match[i] = probe_any && stage_valid[i] && !stage_event[97*i + 96]
-                    && stage_event[97*i +: 12] == probe_conn;
-    end
-    stage_recent = stage_match & below(stage_write_ptr);
-
-    // Spine history: the first spine register, then older copies
-    for (int lane = 0; lane < 2; lane++) begin
-      line_match[lane] = probe_any && spine_valid[lane] && !spine_event[97*lane + 96]
-                      && spine_event[97*lane +: 12] == probe_conn;
-      for (int k = 1; k < LINE_DEPTH; k++) begin
-        line_match[2*k + lane] = probe_any && line_valid[k][lane] && line_fields[k][lane][59:48] == probe_conn;
-      end
-    end
-
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      for (int i = 0; i < 8; i++) begin
-        queue_match[8*s + i] = cand_valid[s] && queue_visible[8*s + i] && !queue_event[97*(8*s + i) + 96]
-                            && queue_event[97*(8*s + i) + 3 +: 9] == cand_slice[s][11:3];
-      end
-      queue_recent[8*s +: 8] = queue_match[8*s +: 8] & below(queue_write_ptr[3*s +: 3]);
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    stage_match_q  <= stage_match;
-    stage_recent_q <= stage_recent;
-    line_match_q   <= line_match;
-    queue_match_q  <= queue_match;
-    queue_recent_q <= queue_recent;
-  end
-
-  // Pick the newest match of each source
-  always_comb begin
-    probe_stage = newest_entry(stage_recent_q, stage_match_q);
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      probe_queue[8*s +: 8] = newest_entry(queue_recent_q[8*s +: 8], queue_match_q[8*s +: 8]);
-    end
-    probe_line = '0;
-    for (int k = LINE_DEPTH - 1; k >= 0; k--) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        if (line_match_q[2*k + lane]) begin
-          probe_line = '0;
-          probe_line[2*k + lane] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // Copy accepted ACKs, input lanes and the spine history for the gate
+  // Copy the accepted ACK edges
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      after_valid     <= '0;
-      lane_copy_valid <= '0;
-      for (int k = 1; k <= LINE_DEPTH; k++) begin
-        line_valid[k] <= '0;
-      end
+      after_valid <= '0;
     end
     else begin
-      after_valid <= pin_valid;
-      for (int lane = 0; lane < 2; lane++) begin
-        lane_copy_valid[lane] <= input_lane_valid[lane] && !input_lane_event[97*lane + 96];
-        line_valid[1][lane]   <= spine_valid[lane] && !spine_event[97*lane + 96];
-      end
-      for (int k = 2; k <= LINE_DEPTH; k++) begin
-        line_valid[k] <= line_valid[k-1];
-      end
+      after_valid <= accept_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      after_fields[lane]     <= ack_fields(pin_event[96*lane +: 96]);
-      lane_copy_fields[lane] <= ack_fields(input_lane_event[97*lane +: 96]);
-      line_fields[1][lane]   <= ack_fields(spine_event[97*lane +: 96]);
-      for (int k = 2; k <= LINE_DEPTH; k++) begin
-        line_fields[k][lane] <= line_fields[k-1][lane];
-      end
+      after_conn[lane] <= accept_conn[12*lane +: 12];
+      after_edge[lane] <= accept_edge[32*lane +: 32];
     end
   end
 
@@ -423,71 +280,18 @@ module txs_selector #(
 
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      strip_data[s] <= cand_slice[s];
+      strip_data[s] <= cand_data[92*s +: 92];
     end
   end
 
-  // Merge the strips and take the newest ACK found: accepted, staged, on a lane, queued, then spine
+  // Merge the strips
+  // A slice drives zeros on cand_data when it has no candidate, so the strips are ORed without their valids.
   always_comb begin
-    logic [47:0] stage_raw;
-    logic [47:0] line_raw;
-    logic [47:0] queue_raw;
-    logic        stage_hit;
-    logic        line_hit;
-    logic        queue_hit;
-
     s_cand = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      s_cand = s_cand | (strip_valid[s] ? strip_data[s] : 92'd0);
+      s_cand = s_cand | strip_data[s];
     end
     s_valid = |strip_valid;
-
-    stage_raw = '0;
-    for (int i = 0; i < 8; i++) begin
-      stage_raw = stage_raw | (probe_stage[i] ? {stage_event[97*i + 16 +: 32], stage_event[97*i + 72 +: 16]} : 48'd0);
-    end
-    stage_hit = |stage_match_q;
-
-    line_raw = '0;
-    for (int k = 0; k < LINE_DEPTH; k++) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        line_raw = line_raw | (probe_line[2*k + lane] ? line_fields[k+1][lane][47:0] : 48'd0);
-      end
-    end
-    line_hit = |line_match_q;
-
-    queue_raw = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      queue_raw = queue_raw | (probe_queue[e] ? {queue_event[97*e + 16 +: 32], queue_event[97*e + 72 +: 16]} : 48'd0);
-    end
-    queue_hit = |queue_match_q;
-
-    s_hit = 1'b1;
-    if (after_valid[1] && after_fields[1][59:48] == s_cand[11:0]) begin
-      s_raw = after_fields[1][47:0];
-    end
-    else if (after_valid[0] && after_fields[0][59:48] == s_cand[11:0]) begin
-      s_raw = after_fields[0][47:0];
-    end
-    else if (stage_hit) begin
-      s_raw = stage_raw;
-    end
-    else if (lane_copy_valid[1] && lane_copy_fields[1][59:48] == s_cand[11:0]) begin
-      s_raw = lane_copy_fields[1][47:0];
-    end
-    else if (lane_copy_valid[0] && lane_copy_fields[0][59:48] == s_cand[11:0]) begin
-      s_raw = lane_copy_fields[0][47:0];
-    end
-    else if (queue_hit) begin
-      s_raw = queue_raw;
-    end
-    else if (line_hit) begin
-      s_raw = line_raw;
-    end
-    else begin
-      s_raw = '0;
-      s_hit = 1'b0;
-    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -500,25 +304,21 @@ module txs_selector #(
   end
 
   always_ff @(posedge core_clk) begin
-    l_conn      <= s_cand[11:0];
-    l_len       <= s_cand[27:12];
-    l_seq       <= s_cand[59:28];
-    l_edge      <= s_cand[91:60];
-    l_time      <= now - 32'd3;
-    l_cand_room <= s_cand[91:60] - s_cand[59:28];
-    l_hit       <= s_hit;
-    l_ack       <= s_raw[47:16];
-    l_rwnd      <= s_raw[15:0];
+    l_conn <= s_cand[11:0];
+    l_len  <= s_cand[27:12];
+    l_seq  <= s_cand[59:28];
+    l_edge <= s_cand[91:60];
+    l_time <= now - 32'd3;
   end
 
   // Take ACKs accepted from now on as pending edges for the skid buffer
   always_comb begin
     l_pend_valid = 1'b1;
-    if (after_valid[1] && after_fields[1][59:48] == l_conn) begin
-      l_pend = after_fields[1][47:0];
+    if (after_valid[1] && after_conn[1] == l_conn) begin
+      l_pend = after_edge[1];
     end
-    else if (after_valid[0] && after_fields[0][59:48] == l_conn) begin
-      l_pend = after_fields[0][47:0];
+    else if (after_valid[0] && after_conn[0] == l_conn) begin
+      l_pend = after_edge[0];
     end
     else begin
       l_pend       = '0;
@@ -526,7 +326,7 @@ module txs_selector #(
     end
   end
 
-  // Apply the newest edge found to the room
+  // Take the newest edge that the distributor found for the candidate
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       w_valid <= 1'b0;
@@ -541,22 +341,30 @@ module txs_selector #(
     w_len        <= l_len;
     w_seq        <= l_seq;
     w_time       <= l_time;
-    w_edge       <= l_hit ? announced_edge(l_ack, l_rwnd) : l_edge;
-    w_room       <= l_hit ? (l_ack + {8'd0, l_rwnd, 8'd0} - l_seq) : l_cand_room;
+    w_cand_edge  <= l_edge;
     w_pend_valid <= l_pend_valid;
     w_pend       <= l_pend;
+    found_hit    <= window_hit;
+    found_edge   <= window_edge;
   end
 
   // Cut at the gate
-  assign {w_dead, w_issued} = cut_to_room(w_room, w_len);
+  // The edge arrives from the west strip in this cycle, so the room and the overshoot of the end past
+  // the edge are worked out side by side, rather than the cut from the room.
+  assign w_edge   = found_hit ? found_edge : w_cand_edge;
+  assign w_room   = w_edge - w_seq;
+  assign w_over   = w_seq + 32'(w_len) - w_edge;
+  assign w_dead   = w_room == 32'd0 || w_room[31];
+  assign w_short  = w_over != 32'd0 && !w_over[31];
+  assign w_issued = w_dead ? 16'd0 : (w_short ? w_room[15:0] : w_len);
 
   always_comb begin
     w_pend_next_valid = 1'b1;
-    if (after_valid[1] && after_fields[1][59:48] == w_conn) begin
-      w_pend_next = after_fields[1][47:0];
+    if (after_valid[1] && after_conn[1] == w_conn) begin
+      w_pend_next = after_edge[1];
     end
-    else if (after_valid[0] && after_fields[0][59:48] == w_conn) begin
-      w_pend_next = after_fields[0][47:0];
+    else if (after_valid[0] && after_conn[0] == w_conn) begin
+      w_pend_next = after_edge[0];
     end
     else begin
       w_pend_next       = w_pend;
@@ -608,14 +416,14 @@ module txs_selector #(
     assign skid_seq[i]  = seq_value;
     assign skid_time[i] = time_value;
 
-    // Keep tracking ACKs while waiting: pending raw fields, then edge and room, then the cut
+    // Keep tracking ACKs while waiting: pending edge, then room, then the cut
     logic        hit_one;
     logic        hit_zero;
     logic [16:0] cut;
     logic        capture;
 
-    assign hit_one  = after_valid[1] && after_fields[1][59:48] == skid_conn[i];
-    assign hit_zero = after_valid[0] && after_fields[0][59:48] == skid_conn[i];
+    assign hit_one  = after_valid[1] && after_conn[1] == skid_conn[i];
+    assign hit_zero = after_valid[0] && after_conn[0] == skid_conn[i];
     assign cut      = cut_to_room(skid_mid_room[i], skid_len[i]);
     assign capture  = skid_open && skid_wr == 3'(i);
 
@@ -631,15 +439,15 @@ module txs_selector #(
       else begin
         skid_pend_valid[i] <= hit_one || hit_zero;
         if (hit_one) begin
-          skid_pend[i] <= after_fields[1][47:0];
+          skid_pend[i] <= after_edge[1];
         end
         else if (hit_zero) begin
-          skid_pend[i] <= after_fields[0][47:0];
+          skid_pend[i] <= after_edge[0];
         end
         skid_mid_valid[i] <= skid_pend_valid[i];
         if (skid_pend_valid[i]) begin
-          skid_mid_edge[i] <= announced_edge(skid_pend[i][47:16], skid_pend[i][15:0]);
-          skid_mid_room[i] <= skid_pend[i][47:16] + {8'd0, skid_pend[i][15:0], 8'd0} - skid_seq[i];
+          skid_mid_edge[i] <= skid_pend[i];
+          skid_mid_room[i] <= skid_pend[i] - skid_seq[i];
         end
         if (skid_mid_valid[i]) begin
           skid_edge[i]   <= skid_mid_edge[i];

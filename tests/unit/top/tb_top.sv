@@ -104,6 +104,40 @@ module tb_top;
     end
   endfunction
 
+  // Window edges announced by the accepted ACKs of the sweep connections
+  localparam int SWEEP_CONNS = 8;
+  int          sweep_index [int];
+  longint      sweep_time [SWEEP_CONNS][$];
+  logic [31:0] sweep_edge [SWEEP_CONNS][$];
+  int          sweep_checked = 0;
+
+  function automatic void log_ack(input logic [95:0] word, input longint at);
+    int conn;
+    conn = int'(word[11:0]);
+    if (sweep_index.exists(conn)) begin
+      sweep_time[sweep_index[conn]].push_back(at);
+      sweep_edge[sweep_index[conn]].push_back(word[47:16] + {8'd0, word[87:72], 8'd0});
+    end
+  endfunction
+
+  // Highest edge that a descriptor first shown at edge shown may reach
+  // ACKs accepted 8 or more edges before it are settled, and any newer one may apply.
+  function automatic logic [31:0] sweep_bound(input int index, input longint shown);
+    logic [31:0] bound;
+    bound = sweep_edge[index][0];
+    for (int k = 1; k < sweep_edge[index].size(); k++) begin
+      if (sweep_time[index][k] <= shown - 8) begin
+        bound = sweep_edge[index][k];
+      end
+    end
+    for (int k = 1; k < sweep_edge[index].size(); k++) begin
+      if (sweep_time[index][k] > shown - 8 && sweep_time[index][k] <= shown && sweep_edge[index][k] - bound < 32'h8000_0000) begin
+        bound = sweep_edge[index][k];
+      end
+    end
+    return bound;
+  endfunction
+
   // Stream drivers
   logic [95:0] ack_queue [$];
   logic [63:0] db_queue [$];
@@ -117,6 +151,7 @@ module tb_top;
     if (ack0_valid && ack0_ready) begin
       acks_sent++;
       ack_accept_cycle[int'(ack0_data[11:0])] = cycle;
+      log_ack(ack0_data, cycle);
     end
     if (db_valid && db_ready) begin
       doorbells_sent++;
@@ -184,6 +219,13 @@ module tb_top;
         check(limit_edge[conn] - (seq + 32'(len)) < 32'h8000_0000,
               $sformatf("connection %0d passes the edge of an ACK %0d cycles old", conn, first_valid_cycle - ack_accept_cycle[conn]));
       end
+      if (sweep_index.exists(conn)) begin
+        logic [31:0] bound;
+        bound = sweep_bound(sweep_index[conn], first_valid_cycle - 1);
+        check(bound - (seq + 32'(len)) < 32'h8000_0000,
+              $sformatf("connection %0d ends at %h past %h, the newest edge 8 cycles before it rose", conn, seq + 32'(len), bound));
+        sweep_checked++;
+      end
       next_seq[conn] = seq + 32'(len);
       bytes[conn]    = bytes.exists(conn) ? bytes[conn] + longint'(len) : longint'(len);
     end
@@ -198,6 +240,28 @@ module tb_top;
     end
     else begin
       desc_ready <= 1'b1;
+    end
+  end
+
+  // Count where the distributor's window probe finds its ACKs
+  int probes = 0;
+  int stage_hits = 0;
+  int lane_hits = 0;
+  int queue_hits = 0;
+  int spine_hits = 0;
+
+  always @(posedge core_clk) begin
+    if (u_dut.u_distributor.probe_valid) begin
+      logic on_spine;
+      probes++;
+      on_spine = 1'b0;
+      for (int k = 0; k < 5; k++) begin
+        on_spine = on_spine || |u_dut.u_distributor.spine_match[k];
+      end
+      stage_hits += int'(|u_dut.u_distributor.stage_match);
+      lane_hits  += int'(|u_dut.u_distributor.lane_match);
+      queue_hits += int'(|u_dut.u_distributor.queue_match);
+      spine_hits += int'(on_spine);
     end
   end
 
@@ -351,6 +415,36 @@ module tb_top;
     wait_quiet();
     check(bytes.exists(66) && bytes[66] == 1024, $sformatf("connection 66 sent %0d bytes against its shrunken window",
           bytes.exists(66) ? bytes[66] : 0));
+
+    $display("tb_top: sweep window edges on one slice while its ACKs queue in the distributor");
+    foreach (sweep_edge[k]) begin
+      int          conn;
+      logic [31:0] isn;
+      conn = 8 * (40 + k) + 3;
+      isn  = 32'(3000000 + 1000000 * k);
+      sweep_index[conn] = k;
+      sweep_time[k].push_back(0);
+      sweep_edge[k].push_back(isn + 32'd16384);
+      next_seq[conn] = isn;
+      db_queue.push_back(doorbell_word(conn, 1, isn, 16'd64));
+      db_queue.push_back(doorbell_word(conn, 0, isn + 32'd400000, 16'd0));
+    end
+    wait_cycles(60);
+    for (int step = 0; step < 4000; step++) begin
+      @(posedge core_clk);
+      ready_mode = (step >= 2000) ? 1 : 0;
+      if (ack_queue.size() < 2 && $urandom_range(0, 9) < 7) begin
+        int conn;
+        conn = 8 * (40 + $urandom_range(0, SWEEP_CONNS - 1)) + 3;
+        ack_queue.push_back(ack_word(conn, next_seq[conn], ($urandom_range(0, 9) == 0) ? 16'($urandom_range(0, 4)) : 16'd24));
+      end
+    end
+    ready_mode = 0;
+    wait_quiet();
+    $display("tb_top: %0d sweep descriptors checked, %0d probes: staging %0d, lanes %0d, queue %0d, spine %0d",
+             sweep_checked, probes, stage_hits, lane_hits, queue_hits, spine_hits);
+    check(sweep_checked > 200, $sformatf("only %0d sweep descriptors", sweep_checked));
+    check(stage_hits > 0 && lane_hits > 0 && queue_hits > 0 && spine_hits > 0, "the probe finds ACKs in every place");
 
     $display("tb_top: drop events of the absent slices");
     ack_queue.push_back(ack_word(6, 32'd1000, 16'd256));

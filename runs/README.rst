@@ -25,4 +25,6 @@ r03a   top     48d0ff7    placement      -1,423   -506.6 +18.4   326,054   --   
 r03b   top     48d0ff7    placement      -3,782   -1,689 --      --        --     same, strip fences           r03
 r03c   top     48d0ff7    placement      -712     -87.8  +19.6   121,365   --     trial: 24 um channel         r03
 r03d   top     48d0ff7    placement      -333     -22.7  +19.5   2,042     --     trial: 40 um channel         r03
+r04a   top     bed74b3    placement      -1,395   -527.8 --      105,133   --     31,127 / 5,446 / --          r04
+r04b   top     bed74b3    placement      -1,358   -94.8  --      12,476    --     same, trial strip fences     r04
 =====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============

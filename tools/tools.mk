@@ -15,8 +15,8 @@ define synthesize
 endef
 
 # Hooks that give the layout stages the router's own options
-LAYOUT_HOOK_FILES := tools/hooks/pre_cts.tcl
-LAYOUT_HOOKS := PRE_CTS_TCL=tools/hooks/pre_cts.tcl
+LAYOUT_HOOK_FILES := tools/hooks/pre_cts.tcl tools/hooks/pre_route.tcl
+LAYOUT_HOOKS := PRE_CTS_TCL=tools/hooks/pre_cts.tcl PRE_ROUTE_TCL=tools/hooks/pre_route.tcl
 
 # Run one layout stage: $(1) level, $(2) stage
 define layout_stage

@@ -69,7 +69,7 @@ $(BUILD)/%/scan.stamp: $(BUILD)/%/pdn.odb flow/scan.tcl flow/%/settings.tcl cons
 $(BUILD)/%/place.stamp: $(BUILD)/%/scan.odb flow/place.tcl flow/%/settings.tcl constraints/%.func.sdc FORCE
 	$(stamp)
 
-$(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb flow/cts.tcl flow/%/settings.tcl constraints/%.func.sdc $(LAYOUT_HOOK_FILES) FORCE
+$(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb flow/cts.tcl flow/scan_order.tcl flow/%/settings.tcl constraints/%.func.sdc $(LAYOUT_HOOK_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb flow/route.tcl flow/%/settings.tcl constraints/%.func.sdc $(LAYOUT_HOOK_FILES) FORCE

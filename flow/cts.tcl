@@ -101,6 +101,9 @@ foreach pin $sram_pins {
     incr index
 }
 
+# Stitch the chains again by clock leaf
+if {[info exists scan_order] && $scan_order eq "leaf"} { source flow/scan_order.tcl }
+
 # Time against the tree
 # Port budgets are set again from the registers' mean clock arrival, now that the tree stands.
 estimate_parasitics -placement
@@ -114,7 +117,7 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 set_dont_use $hold_cells
 
 # Legalize
@@ -139,6 +142,7 @@ foreach inst [$block getInsts] {
     if {[string match *_SL $name]} { incr slvt }
 }
 puts [format "cts: %d cells, %.1f%% of them SLVT" $cells [expr {100.0 * $slvt / $cells}]]
+puts "cts: [llength [get_cells -quiet -filter "ref_name =~ HB*"]] hold cells"
 foreach corner {slow fast} {
     puts [format "cts: %s setup %.1f ps, hold %.1f ps" $corner \
         [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]

@@ -17,10 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the cell grid
 # Rails run on M1 and M2 under every row, straps on M5 and M6, and the block's supply pins are the M6 straps.
+# The M5 straps end at the core because the vertical pins lie on M5 at the die edge, where a strap would
+# cross their slots.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 {*}$strap_m5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 {*}$strap_m5
 add_pdn_stripe -grid core -layer M6 {*}$strap_m6 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -16,6 +16,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+if {[info exists ::env(PRE_ROUTE_TCL)]} { source $::env(PRE_ROUTE_TCL) }
 
 # Report slack at both corners
 proc report_stage {stage} {
@@ -25,69 +26,6 @@ proc report_stage {stage} {
     }
     puts [format "route: %s setup TNS %.1f ps, hold TNS %.1f ps" $stage [sta::total_negative_slack -max] [sta::total_negative_slack -min]]
 }
-
-# Move pins off the straps
-# Pins are placed before the grid, and the M5 straps run out to the die edge, so a few pins lie on
-# or beside a strap. Each such pin moves to the nearest free track on its edge.
-set block [ord::get_db_block]
-set straps {}
-foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq $pin_layer_vertical} {
-                lappend straps [list [$wire xMin] [$wire xMax]]
-            }
-        }
-    }
-}
-set pins {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} { continue }
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] eq $pin_layer_vertical} {
-                lappend pins [list [$bterm getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-            }
-        }
-    }
-}
-set dbu [$block getDbUnitsPerMicron]
-set clearance [expr {round($pin_strap_clearance * $dbu)}]
-set pitch [expr {round($pin_pitch * $dbu)}]
-proc near_strap {low high} {
-    upvar straps straps clearance clearance
-    foreach strap $straps {
-        lassign $strap strap_low strap_high
-        if {$low < $strap_high + $clearance && $high > $strap_low - $clearance} { return 1 }
-    }
-    return 0
-}
-set track [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch]
-set moved 0
-for {set index 0} {$index < [llength $pins]} {incr index} {
-    lassign [lindex $pins $index] name low high bottom top
-    if {![near_strap $low $high]} { continue }
-    set taken {}
-    foreach other $pins {
-        lassign $other other_name other_low other_high other_bottom
-        if {$other_bottom == $bottom && $other_name ne $name} { lappend taken [expr {($other_low + $other_high) / 2}] }
-    }
-    set width [expr {$high - $low}]
-    set center [expr {($low + $high) / 2}]
-    for {set step 1} {$step < 400} {incr step} {
-        set candidate [expr {$center + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $track}]
-        if {[near_strap [expr {$candidate - $width / 2}] [expr {$candidate + $width / 2}]]} { continue }
-        set free 1
-        foreach other $taken { if {abs($other - $candidate) < $pitch} { set free 0; break } }
-        if {$free} { break }
-    }
-    place_pin -pin_name $name -layer $pin_layer_vertical \
-        -location [list [expr {$candidate / double($dbu)}] [expr {($bottom + $top) / 2.0 / $dbu}]] \
-        -pin_size [list [expr {$width / double($dbu)}] [expr {($top - $bottom) / double($dbu)}]] -force_to_die_boundary
-    lset pins $index [list $name [expr {$candidate - $width / 2}] [expr {$candidate + $width / 2}] $bottom $top]
-    incr moved
-}
-puts "route: $moved pins moved off the straps"
 
 # Route globally
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
@@ -103,13 +41,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -guide_file $build/route.guide -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
 report_stage repaired
+puts "route: [llength [get_cells -quiet -filter "ref_name =~ HB*"]] hold cells"
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/global_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/global_hold.rpt
 

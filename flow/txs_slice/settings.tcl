@@ -69,8 +69,6 @@ set clock_edge south
 set min_routing_layer M2
 set max_routing_layer M6
 set routing_adjustments {M2-M6 0.25}
-set pin_strap_clearance 0.096
-set pin_pitch 0.096
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -106,6 +104,8 @@ set scan_out_port scan_out
 set scan_stripes 4
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+# Once the tree is built, each chain is stitched again leaf by leaf, so that most shifts stay on one clock leaf.
+set scan_order leaf
 
 # Placement
 set place_density 0.62
@@ -124,7 +124,12 @@ set sram_clock_offset 4.0
 set clock_latency_budget 230
 set clock_skew_budget 40
 set setup_margin 10
-set hold_margin 5
+set tree_hold_margin 10
+
+# Routing repair
+# Fast hold lost about 6 ps from the repair at global route to sign-off, and flat timing of the top
+# reads another 4 to 6 ps less inside a slice, so global route repairs hold to 15 ps.
+set route_hold_margin 15
 
 # Hold cells
 # The delay cells are barred by the *xp* pattern for logic, and freed for hold repair alone.

@@ -14,6 +14,8 @@ module shuffle_txs_tb;
   localparam int SCHED_SIZE = 16384;
   localparam int MAX_ACTIVE = 1024;
   localparam int MAX_ERRORS = 20;
+  localparam int OLD_DEPTH = 2;
+  localparam real SHARE_TOLERANCE = 0.02;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
@@ -187,6 +189,7 @@ module shuffle_txs_tb;
   logic ack1_xfer;
   logic db_xfer;
   logic desc_xfer;
+  int unsigned stream_taken [3];
 
   // Policy of desc_ready (0 high, 1 toggle, 2 low, 3 random)
   int desc_mode;
@@ -212,6 +215,9 @@ module shuffle_txs_tb;
   int unsigned stream_stalls [3];
   int unsigned stream_idles [3];
   int unsigned slice_events [MAX_SLICES];
+  int unsigned share_start [MAX_SLICES];
+  int          core_releases;
+  int          ctl_releases;
   int unsigned desc_gaps;
   int          first_desc_gap;
   int          desc_index;
@@ -239,12 +245,20 @@ module shuffle_txs_tb;
   int          losses_seen    [NUM_CONNS];
   int          close_dtime    [NUM_CONNS];
   int          open_dtime     [NUM_CONNS];
-  logic        prev_valid     [NUM_CONNS];
-  logic [31:0] prev_next      [NUM_CONNS];
-  logic [31:0] prev_edge      [NUM_CONNS];
-  logic [31:0] prev_data_end  [NUM_CONNS];
+  int          old_count      [NUM_CONNS];
+  int          old_deadline   [NUM_CONNS][OLD_DEPTH];
+  logic [31:0] old_next       [NUM_CONNS][OLD_DEPTH];
+  logic [31:0] old_una        [NUM_CONNS][OLD_DEPTH];
+  logic [31:0] old_edge       [NUM_CONNS][OLD_DEPTH];
+  logic [31:0] old_data_end   [NUM_CONNS][OLD_DEPTH];
+  logic        old_loss       [NUM_CONNS][OLD_DEPTH];
+  logic [31:0] old_loss_low   [NUM_CONNS][OLD_DEPTH];
+  int          old_loss_dtime [NUM_CONNS][OLD_DEPTH];
+  logic        ever_opened    [NUM_CONNS];
   int unsigned conn_descs     [NUM_CONNS];
   int unsigned conn_bytes     [NUM_CONNS];
+  int unsigned old_descs;
+  int unsigned old_rewinds;
 
   // Peer and host model
   logic        peer_auto      [NUM_CONNS];
@@ -477,10 +491,7 @@ module shuffle_txs_tb;
     losses_seen[c] = 0;
     close_dtime[c] = -1000000;
     open_dtime[c] = -1000000;
-    prev_valid[c] = 1'b0;
-    prev_next[c] = '0;
-    prev_edge[c] = '0;
-    prev_data_end[c] = '0;
+    old_count[c] = 0;
     conn_descs[c] = 0;
     conn_bytes[c] = 0;
     peer_auto[c] = 1'b0;
@@ -604,6 +615,64 @@ module shuffle_txs_tb;
     end
   endfunction
 
+  // Keep the stream of a connection that is opened again, for the descriptors it had already chosen
+  function automatic void keep_old_stream(input int c, input int deadline);
+    int slot;
+    int kept;
+    // Drop a stream only well past its deadline, since a descriptor chosen in time can wait behind desc_ready
+    kept = 0;
+    for (int k = 0; k < old_count[c]; k++) begin
+      if (old_deadline[c][k] + CLOSE_GRACE >= dut_now(cycle)) begin
+        old_deadline[c][kept] = old_deadline[c][k];
+        old_next[c][kept] = old_next[c][k];
+        old_una[c][kept] = old_una[c][k];
+        old_edge[c][kept] = old_edge[c][k];
+        old_data_end[c][kept] = old_data_end[c][k];
+        old_loss[c][kept] = old_loss[c][k];
+        old_loss_low[c][kept] = old_loss_low[c][k];
+        old_loss_dtime[c][kept] = old_loss_dtime[c][k];
+        kept++;
+      end
+    end
+
+    // Make room by dropping the oldest stream
+    if (kept == OLD_DEPTH) begin
+      for (int k = 1; k < OLD_DEPTH; k++) begin
+        old_deadline[c][k - 1] = old_deadline[c][k];
+        old_next[c][k - 1] = old_next[c][k];
+        old_una[c][k - 1] = old_una[c][k];
+        old_edge[c][k - 1] = old_edge[c][k];
+        old_data_end[c][k - 1] = old_data_end[c][k];
+        old_loss[c][k - 1] = old_loss[c][k];
+        old_loss_low[c][k - 1] = old_loss_low[c][k];
+        old_loss_dtime[c][k - 1] = old_loss_dtime[c][k];
+      end
+      kept--;
+    end
+
+    // Save the stream as it stands at the open
+    slot = kept;
+    old_deadline[c][slot] = deadline;
+    old_next[c][slot] = conn_next[c];
+    old_una[c][slot] = conn_una[c];
+    old_edge[c][slot] = newest_edge(c);
+    old_data_end[c][slot] = conn_data_end[c];
+    old_loss[c][slot] = loss_pending[c];
+    old_loss_low[c][slot] = loss_low[c];
+    old_loss_dtime[c][slot] = loss_dtime[c];
+    old_count[c] = kept + 1;
+  endfunction
+
+  // Whether a stream may send seq next: bit 1 accepts, bit 0 ends the loss rewind
+  function automatic logic [1:0] stream_accepts(input logic [31:0] seq, input int dtime, input logic [31:0] next,
+                                                input logic [31:0] una, input logic loss,
+                                                input logic [31:0] low, input int loss_time);
+    if (seq == next) return {1'b1, loss && dtime > loss_time + CLOSE_GRACE};
+    if (loss && !serial_after(low, seq) && !serial_after(seq, una)) return 2'b11;
+    if (serial_after(una, next) && serial_after(seq, next) && !serial_after(seq, una)) return 2'b10;
+    return 2'b00;
+  endfunction
+
   function automatic void apply_doorbell(input logic [63:0] word, input int edge_index);
     int          c;
     logic [3:0]  op;
@@ -626,12 +695,8 @@ module shuffle_txs_tb;
         if (conn_open[c] && serial_after(value, conn_data_end[c])) conn_data_end[c] = value;
       end
       OP_OPEN: begin
-        if (conn_open[c] || dut_now(edge_index) - close_dtime[c] < CLOSE_GRACE) begin
-          prev_valid[c] = 1'b1;
-          prev_next[c] = conn_next[c];
-          prev_edge[c] = newest_edge(c);
-          prev_data_end[c] = conn_data_end[c];
-        end
+        if (conn_open[c]) keep_old_stream(c, dut_now(edge_index) + CLOSE_GRACE);
+        else if (dut_now(edge_index) - close_dtime[c] < CLOSE_GRACE) keep_old_stream(c, close_dtime[c] + CLOSE_GRACE);
         conn_open[c] = 1'b1;
         conn_incarn[c] = conn_incarn[c] + 1;
         conn_isn[c] = value;
@@ -665,6 +730,13 @@ module shuffle_txs_tb;
     return limit;
   endfunction
 
+  // Close the streams before index once a later stream has chosen a descriptor
+  function automatic void limit_old_streams(input int c, input int index, input int dtime);
+    for (int k = 0; k < index; k++) begin
+      if (old_deadline[c][k] >= dtime) old_deadline[c][k] = dtime - 1;
+    end
+  endfunction
+
   // Check one transferred descriptor against the contract
   function automatic void check_descriptor(input logic [127:0] d, input int edge_index);
     int          c;
@@ -674,8 +746,11 @@ module shuffle_txs_tb;
     logic [31:0] dedge;
     logic [31:0] dtime;
     logic [31:0] stop;
-    logic        accepted;
-    logic        from_prev;
+    logic        from_old;
+    logic        current_ok;
+    logic [1:0]  verdict;
+    logic [1:0]  old_verdict;
+    int          old_index;
     c = int'(d[11:0]);
     index = d[15:12];
     len = d[31:16];
@@ -707,22 +782,35 @@ module shuffle_txs_tb;
       fail($sformatf("conn %0d: seq %h len %0d beyond its own edge %h", c, seq, len, dedge));
     end
 
-    // Descriptor of a closed connection, or of the one before a reopen
-    from_prev = 1'b0;
-    if (!conn_open[c]) begin
-      if (int'(dtime) > close_dtime[c] + CLOSE_GRACE) begin
-        fail($sformatf("conn %0d: descriptor (seq %h, time %0d) for a connection closed at %0d", c, seq, dtime, close_dtime[c]));
-        return;
+    // Try the open stream first, then the streams of opens that had not taken effect
+    current_ok = conn_open[c] || int'(dtime) <= close_dtime[c] + CLOSE_GRACE;
+    verdict = 2'b00;
+    if (current_ok) begin
+      verdict = stream_accepts(seq, int'(dtime), conn_next[c], conn_una[c], loss_pending[c], loss_low[c], loss_dtime[c]);
+    end
+    old_index = -1;
+    old_verdict = 2'b00;
+    for (int k = old_count[c] - 1; k >= 0 && !verdict[1] && old_index < 0; k--) begin
+      if (int'(dtime) <= old_deadline[c][k]) begin
+        old_verdict = stream_accepts(seq, int'(dtime), old_next[c][k], old_una[c][k], old_loss[c][k],
+                                     old_loss_low[c][k], old_loss_dtime[c][k]);
+        if (old_verdict[1]) old_index = k;
       end
     end
-    else if (prev_valid[c] && int'(dtime) <= open_dtime[c] + CLOSE_GRACE && seq != conn_next[c] && seq == prev_next[c]) begin
-      from_prev = 1'b1;
-    end
+    from_old = old_index >= 0;
 
-    if (from_prev) begin
-      if (serial_after(stop, prev_edge[c])) fail($sformatf("conn %0d: old descriptor beyond its edge", c));
-      if (serial_after(stop, prev_data_end[c])) fail($sformatf("conn %0d: old descriptor beyond its data end", c));
-      prev_next[c] = stop;
+    if (from_old) begin
+      if (serial_after(stop, old_edge[c][old_index])) fail($sformatf("conn %0d: old descriptor beyond its edge", c));
+      if (serial_after(stop, old_data_end[c][old_index])) fail($sformatf("conn %0d: old descriptor beyond its data end", c));
+      old_descs++;
+      if (seq != old_next[c][old_index]) old_rewinds++;
+      old_next[c][old_index] = stop;
+      if (old_verdict[0]) old_loss[c][old_index] = 1'b0;
+      limit_old_streams(c, old_index, int'(dtime));
+    end
+    else if (!current_ok) begin
+      fail($sformatf("conn %0d: descriptor (seq %h, time %0d) for a connection closed at %0d", c, seq, dtime, close_dtime[c]));
+      return;
     end
     else begin
       if (shown_edge_known && conn_open[c] && serial_after(stop, shown_edge_bound)) begin
@@ -731,22 +819,14 @@ module shuffle_txs_tb;
       if (serial_after(stop, shown_data_end)) begin
         fail($sformatf("conn %0d: seq %h len %0d ends at %h beyond data end %h", c, seq, len, stop, shown_data_end));
       end
-      accepted = 1'b0;
-      if (seq == conn_next[c]) begin
-        accepted = 1'b1;
-        if (loss_pending[c] && int'(dtime) > loss_dtime[c] + CLOSE_GRACE) loss_pending[c] = 1'b0;
-      end
-      else if (loss_pending[c] && !serial_after(loss_low[c], seq) && !serial_after(seq, conn_una[c])) begin
-        accepted = 1'b1;
-        loss_pending[c] = 1'b0;
-      end
-      else if (serial_after(conn_una[c], conn_next[c]) && serial_after(seq, conn_next[c]) && !serial_after(seq, conn_una[c])) begin
-        accepted = 1'b1;
-      end
-      if (!accepted) begin
+      if (!verdict[1]) begin
         fail($sformatf("conn %0d: seq %h len %0d out of order, expected %h (una %h)", c, seq, len, conn_next[c], conn_una[c]));
       end
+      else if (verdict[0]) begin
+        loss_pending[c] = 1'b0;
+      end
       conn_next[c] = stop;
+      limit_old_streams(c, old_count[c], int'(dtime));
     end
 
     conn_descs[c] = conn_descs[c] + 1;
@@ -761,7 +841,7 @@ module shuffle_txs_tb;
     end
 
     // Schedule the peer ACK of these bytes
-    if (peer_auto[c] && conn_open[c] && !from_prev) begin
+    if (peer_auto[c] && conn_open[c] && !from_old) begin
       if ((sched_tail + 1) % SCHED_SIZE == sched_head) begin
         fail("peer schedule overflow");
       end
@@ -893,6 +973,7 @@ module shuffle_txs_tb;
     else if (core_low_edges > 0) begin
       core_low_edges = 0;
       core_release_edge = cycle;
+      core_releases++;
       for (int i = 0; i < 16; i++) core_cfg[i] = reg_shadow[i];
       burst_prev = core_cfg[10];
       cfg_change_dtime = -1000000;
@@ -1050,6 +1131,9 @@ module shuffle_txs_tb;
     ack0_xfer = ack0_valid && (ack0_ready === 1'b1);
     ack1_xfer = ack1_valid && (ack1_ready === 1'b1);
     db_xfer = db_valid && (db_ready === 1'b1);
+    if (ack0_xfer) stream_taken[0]++;
+    if (ack1_xfer) stream_taken[1]++;
+    if (db_xfer) stream_taken[2]++;
 
     if (desc_xfer) begin
       last_desc_cycle = cycle + 1;
@@ -1109,6 +1193,7 @@ module shuffle_txs_tb;
     else if (ctl_low_edges > 0) begin
       ctl_low_edges = 0;
       ctl_release_edge = cycle;
+      ctl_releases++;
       ctl_just_released = 1'b1;
     end
     ctl_rst_n = ctl_rst_req;
@@ -1287,15 +1372,28 @@ module shuffle_txs_tb;
            !ack0_valid && !ack1_valid && !db_valid;
   endfunction
 
+  function automatic int unsigned stream_backlog(input int stream);
+    case (stream)
+      0: return ack_queue0.size() + ((ack0_valid && !ack0_xfer) ? 1 : 0);
+      1: return ack_queue1.size() + ((ack1_valid && !ack1_xfer) ? 1 : 0);
+      default: return db_queue.size() + ((db_valid && !db_xfer) ? 1 : 0);
+    endcase
+  endfunction
+
+  // Wait for the events queued up to now only, because the peer and host models keep queuing meanwhile
   task automatic wait_events_accepted(input int limit = 20000);
+    int unsigned target [3];
     int waited;
+    logic done;
+    for (int i = 0; i < 3; i++) target[i] = stream_taken[i] + stream_backlog(i);
     waited = 0;
-    while (!events_idle() && waited < limit) begin
+    do begin
       @(posedge core_clk);
       waited++;
-    end
-    @(posedge core_clk);
-    if (!events_idle()) fail("events not accepted in time");
+      done = events_idle() || (stream_taken[0] >= target[0] && stream_taken[1] >= target[1] &&
+                               stream_taken[2] >= target[2]);
+    end while (!done && waited < limit);
+    if (!done) fail("events not accepted in time");
   endtask
 
   task automatic flush_traffic();
@@ -1397,6 +1495,7 @@ module shuffle_txs_tb;
 
   function automatic void open_conn(input int c, input logic [31:0] isn, input logic [15:0] rwnd,
                                     input logic auto_ack, input logic [7:0] rtt);
+    ever_opened[c] = 1'b1;
     peer_auto[c] = auto_ack;
     peer_ack[c] = isn;
     peer_rwnd[c] = rwnd;
@@ -1484,7 +1583,7 @@ module shuffle_txs_tb;
   endtask
 
   // Compare every status counter with the bench counts
-  task automatic check_counters(input string what);
+  task automatic check_counters(input string what, input int shorts_expected = -1);
     logic [31:0] data;
     int ticket;
     int unsigned sum_updates;
@@ -1507,9 +1606,54 @@ module shuffle_txs_tb;
         fail($sformatf("%s: UPDATES[%0d] %0d above one update per two cycles", what, s, data));
       end
     end
-    $display("%s: counters ACKS %0d DOORBELLS %0d DESCS %0d, %0d updates in all", what,
-             count_acks, count_doorbells, count_descs, sum_updates);
+    axi_read(REG_SHORTS, data, ticket);
+    if (shorts_expected >= 0 && data != 32'(shorts_expected)) fail($sformatf("%s: SHORTS %0d, expected %0d", what, data, shorts_expected));
+    $display("%s: counters ACKS %0d DOORBELLS %0d DESCS %0d DROPPED %0d SHORTS %0d, %0d updates in all", what,
+             count_acks, count_doorbells, count_descs, count_dropped, data, sum_updates);
+
+    // Check COMMITS only while neither reset has come again, since the interface guide does not say which reset clears it
+    if (core_releases == 1 && ctl_releases == 1) begin
+      axi_read(REG_COMMITS, data, ticket);
+      if (data != commits_taken) fail($sformatf("%s: COMMITS %0d, bench %0d", what, data, commits_taken));
+    end
   endtask
+
+  // Start counting the descriptors of each slice
+  function automatic void mark_shares();
+    for (int s = 0; s < MAX_SLICES; s++) share_start[s] = count_slice_descs[s];
+  endfunction
+
+  // Compare the descriptors of each slice since the mark with its share of the committed WRR weights
+  function automatic void check_shares(input string what);
+    int unsigned weight [MAX_SLICES];
+    int unsigned weight_sum;
+    int unsigned total;
+    int unsigned got;
+    real expected;
+    real share;
+    weight_sum = 0;
+    total = 0;
+    for (int s = 0; s < num_slices; s++) begin
+      weight[s] = (core_cfg[11] >> (4 * s)) & 32'hF;
+      if (weight[s] == 0) weight[s] = 1;
+      weight_sum += weight[s];
+      total += count_slice_descs[s] - share_start[s];
+    end
+    if (total == 0) begin
+      fail($sformatf("%s: no descriptors to measure the WRR share", what));
+      return;
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      got = count_slice_descs[s] - share_start[s];
+      share = real'(got) / real'(total);
+      expected = real'(weight[s]) / real'(weight_sum);
+      $display("%s: slice %0d weight %0d, %0d of %0d descriptors, share %0.4f for %0.4f", what, s, weight[s],
+               got, total, share, expected);
+      if (share > expected + SHARE_TOLERANCE || share < expected - SHARE_TOLERANCE) begin
+        fail($sformatf("%s: slice %0d took %0.4f of the grants, weight share %0.4f", what, s, share, expected));
+      end
+    end
+  endfunction
 
   task automatic finish_run();
     error_count += desc_hold_errors + b_hold_errors + r_hold_errors;
@@ -1587,6 +1731,7 @@ module shuffle_txs_tb;
     for (int s = 0; s < MAX_SLICES; s++) slice_events[s] = 0;
     desc_gaps = 0;
     first_desc_gap = 0;
+    mark_shares();
     window_start = cycle;
     start_ns = $realtime;
     wait_cycles(window_cycles);
@@ -1605,13 +1750,61 @@ module shuffle_txs_tb;
     $display("FIGURE descriptors_per_cycle %0.4f", descs_rate);
     if (total_events - events_start < 2 * (cycle - window_start)) fail("fewer than 2 events per cycle in the window");
     if (count_descs - descs_start < cycle - window_start) fail("fewer than 1 descriptor per cycle in the window");
+    check_shares("workload");
 
     filler_enable = 1'b0;
     append_enable = 1'b0;
     wait_all_sent(6000, "workload drain");
     wait_desc_quiet(400);
-    check_counters("workload");
-    axi_check(REG_SHORTS, 32'd0);
+    check_counters("workload", 0);
+    run_weighted_shares();
+  endtask
+
+  // Backlog every slice with unpaced connections and no ACKs, so that only the WRR weights set the shares
+  task automatic run_weighted_shares();
+    int c;
+    int unsigned descs_start;
+    int window_start;
+    int window_cycles;
+    real descs_rate;
+
+    $display("workload: WRR shares with weights 1, 2, 0, 3, 5, 4");
+    flush_traffic();
+
+    // Commit the weights with a large initial window, then open and fill the connections
+    axi_write(REG_WRR, 32'h0045_3021);
+    set_config(REG_INIT_CWND, 32'hFFFF);
+    for (int i = 0; i < 16; i++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        c = conn_of(s, 64 + i);
+        add_active(c);
+        open_conn(c, random32(), 16'hFFFF, 1'b0, 8'd0);
+        append_data(c, 655360);
+      end
+    end
+
+    // Restore INIT_CWND only when every open has surely reached its slice, since a commit may overtake a queued open
+    wait_events_accepted();
+    wait_cycles(CLOSE_GRACE);
+    set_config(REG_INIT_CWND, 32'd228);
+    wait_cycles(100);
+
+    // Measure the shares
+    window_cycles = 3000;
+    descs_start = count_descs;
+    mark_shares();
+    window_start = cycle;
+    wait_cycles(window_cycles);
+    descs_rate = real'(count_descs - descs_start) / real'(cycle - window_start);
+    $display("workload: weighted window of %0d cycles, %0.4f descriptors per cycle", cycle - window_start, descs_rate);
+    if (descs_rate < 0.95) fail($sformatf("weighted window: %0.4f descriptors per cycle with every slice backlogged", descs_rate));
+    check_shares("workload weighted");
+
+    // Drain, check the counters and restore the weights
+    wait_all_sent(20000, "workload weighted drain");
+    wait_desc_quiet(300);
+    check_counters("workload weighted", 0);
+    set_config(REG_WRR, 32'h1111_1111);
   endtask
 
   task automatic run_hot_slice();
@@ -2078,6 +2271,7 @@ module shuffle_txs_tb;
 
   task automatic run_loss();
     int c;
+    int reopened [8];
     logic [31:0] isn;
     int unsigned sent_before;
 
@@ -2156,6 +2350,36 @@ module shuffle_txs_tb;
     wait_all_sent(8000, "loss drain");
     wait_desc_quiet(200);
     check_counters("loss");
+
+    // Open connections again right behind a loss, so that their retransmissions can still leave
+    $display("loss: an open behind three duplicate ACKs, delay swept from 0 to 28 cycles");
+    for (int delay = 0; delay < 32; delay += 4) begin
+      c = conn_of(delay / 4, 60 + delay / 4);
+      isn = random32();
+      reopened[delay / 4] = c;
+      open_conn(c, isn, 16'h0400, 1'b0, 8'd0);
+      append_data(c, 65536);
+      wait_events_accepted();
+      wait_cycles(200);
+      for (int i = 0; i < 3; i++) queue_ack_on(ack_word(12'(c), 1'b1, 1'b0, isn, 24'd0, 16'h0400, 8'd0), 0);
+      wait_cycles(delay);
+      open_conn(c, isn + 32'h0100_0000, 16'h0400, 1'b0, 8'd0);
+      append_data(c, 20000);
+      wait_events_accepted();
+    end
+
+    // Let the new connections send everything under peer ACKs
+    flush_traffic();
+    for (int i = 0; i < 8; i++) begin
+      c = reopened[i];
+      add_active(c);
+      peer_auto[c] = 1'b1;
+      peer_ack_now(c, conn_next[c], 8'd0);
+    end
+    wait_all_sent(8000, "loss reopen drain");
+    wait_desc_quiet(200);
+    $display("loss: %0d descriptors left after an open of their connection, %0d of them away from the old snd_nxt", old_descs, old_rewinds);
+    check_counters("loss reopen");
   endtask
 
   // Pacing, starvation and slot crossings
@@ -2401,8 +2625,7 @@ module shuffle_txs_tb;
 
     $display("regs: status counters against the bench counts");
     wait_desc_quiet(200);
-    check_counters("regs");
-    axi_check(REG_SHORTS, 32'd0);
+    check_counters("regs", 0);
     set_config(REG_BURST, 32'd8192);
   endtask
 
@@ -2473,7 +2696,9 @@ module shuffle_txs_tb;
         12: if (conn_open[c]) db_queue.push_back(db_word(12'(c), 4'(random_range(3, 15)), random32(), 16'hFFFF));
         13: if (conn_open[c]) db_queue.push_back(db_word(12'(c), OP_APPEND, planned_end[c] - 32'(random_range(1, 5000)), 16'd0));
         14: begin
-          stranger = conn_of(random_range(0, num_slices - 1), 500);
+          // Aim at a connection that this run never opens, since an ACK of an open one may legally pass its data end
+          stranger = conn_of(random_range(0, num_slices - 1), random_range(0, 511));
+          while (ever_opened[stranger]) stranger = (stranger + 8) % NUM_CONNS;
           queue_ack(ack_word(12'(stranger), 1'b0, 1'b0, random32(), 24'd1000, 16'h0400, 8'd1));
         end
         default: if (conn_open[c]) begin
@@ -2497,6 +2722,7 @@ module shuffle_txs_tb;
     end
     wait_all_sent(20000, "random drain");
     wait_desc_quiet(300);
+    $display("random: %0d descriptors left after an open of their connection, %0d of them away from the old snd_nxt", old_descs, old_rewinds);
     check_counters("random");
   endtask
 
@@ -2523,6 +2749,8 @@ module shuffle_txs_tb;
     drop_valids_req = 1'b0;
     core_low_edges = 0;
     core_release_edge = 0;
+    core_releases = 0;
+    ctl_releases = 0;
     core_up = 1'b0;
     core_ready_delay = 0;
     ctl_low_edges = 0;
@@ -2558,9 +2786,13 @@ module shuffle_txs_tb;
     for (int i = 0; i < 3; i++) begin
       stream_stalls[i] = 0;
       stream_idles[i] = 0;
+      stream_taken[i] = 0;
     end
+    for (int c = 0; c < NUM_CONNS; c++) ever_opened[c] = 1'b0;
     desc_after_reset_errors = 0;
     log_count = 0;
+    old_descs = 0;
+    old_rewinds = 0;
     case_mark = 0;
     peer_delay = 100;
     peer_split = 0;

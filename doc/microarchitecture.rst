@@ -261,9 +261,10 @@ once or takes a pending entry:
 
 * An ACK merges into the in-flight ACK update of its connection while that
   update has not passed the merge stage (see below).
-* Otherwise an ACK or an ``append`` merges into the newest pending entry of
-  the same connection when that entry is an ACK or an ``append``. Other
-  doorbells do not merge, and an entry behind one of them starts afresh.
+* Otherwise an ACK merges into the newest pending entry of the same
+  connection, whatever its kind, and an ``append`` merges into that entry when
+  it is an ACK or an ``append``. An ``append`` behind an ``open``, ``close``
+  or ignored doorbell that no ACK has joined starts a new entry.
 * Otherwise it takes a free pending entry.
 
 An ACK and an ``append`` change disjoint fields of the control block, and
@@ -279,10 +280,43 @@ because its update kind is then fixed. A merge in the decide cycle is still
 taken, and an ACK merged into a chosen ``append`` turns the update into an
 ACK update at R.
 
-A credit is returned for each event in the cycle after it merges, or in the
+An ACK that joins a pending ``open``, ``close`` or ignored doorbell turns the
+entry into an ACK entry that also keeps the doorbell (its code, and for an
+``open`` the ISN and ``rwnd``). Update control issues it as an ACK update and
+puts the control block that the doorbell would leave in place of the read
+data at R+1: the ``open`` state with ``snd_una``, ``snd_nxt`` and the data end
+at the ISN, or all zeros for a ``close``. The ``open``'s ``cwnd`` and
+``next_send`` are taken at R+3, where the doorbell update would take them. The
+ACK then applies to that state, so the result equals the doorbell update
+followed by the ACK update. ``append`` events that follow merge into such an
+entry as into any ACK entry, and their data end is applied at R+2 against the
+data end that the ``open`` set (a ``close`` leaves the state closed, so they
+change nothing).
+
+A new entry behind a pending entry of its connection follows that entry. This
+happens when both lanes carry events of one connection in a cycle (lane 1
+takes a fresh entry, to avoid a three-way add), and when an event cannot
+merge into the newest entry of its connection (an ``append`` behind a
+doorbell, a doorbell behind anything). When update control issues the leader
+at R and the follower then holds an ACK and no doorbell, the follower leaves
+the table at R+1 and joins the update in the merge stage, as an ACK applied
+after the leader's event (and its data end after the leader's). No link is
+made to an entry that is issued in the same cycle, and a link is dropped when
+its leader leaves. In the cycle of the join no lane event merges into the
+follower or into the update, and such an event takes a fresh entry.
+
+The byte count ``acked`` of a merged ACK wraps in the pending table and in the
+merge stage, with a sticky overflow bit in bit 83 of the entry, and is
+saturated to 0xFFFFFF as it leaves the merge stage. This keeps the carry-out
+of the merge adders off the 24 sum bits of the entries. The valid bit of an
+entry, not the lane match, makes the last select of its next contents,
+because a free entry can only be allocated and a valid one only merged into.
+
+A credit is returned for each event in the cycle after it merges, in the
 cycle after update control decides to issue its pending entry (the entry
-itself frees a cycle later, at R). The next event on that credit reaches the
-intake no sooner than five cycles after the decision. The pending table has
+itself frees a cycle later, at R), or in the cycle after a follower joins.
+The next event on that credit reaches the intake no sooner than five cycles
+after the decision. The pending table has
 4 entries, each with its age in cycles. The credit round trip from the spine
 arbiter to the intake and back is 7 cycles when an event issues at once, so
 four credits let a slice take about 0.5 events per cycle in a burst, one and
@@ -298,11 +332,20 @@ Update control (``txs_update_ctl``)
 Issues at most one update every two cycles, on even cycles of ``now``. The
 sources, in priority order:
 
-1. a rewind from the rewind queue,
-2. a pending event that has waited 4 cycles or more,
-3. a scan hit, if the last three issues were not scan hits,
-4. the oldest pending event,
-5. a scan hit.
+1. the oldest pending event, when the control block write of the decide cycle
+   is the one that blocked it,
+2. a rewind from the rewind queue,
+3. a pending event that has waited 4 cycles or more,
+4. a scan hit, if the last three issues were not scan hits,
+5. the oldest pending event,
+6. a scan hit.
+
+Source 1 keeps an event that waited for a write from then waiting for
+rewinds and scan hits as well. It never passes an older event. The intake
+marks the entries of the written connection a cycle ahead from the update at
+R+8, so the decide cycle needs no extra compare. A rewind is held while an
+event of its connection is pending, so no event waits for the write of a
+rewind that was issued after it.
 
 An event or rewind whose connection has an update in flight (issued and not
 yet written) is not issued, so events of one connection issue in arrival
@@ -312,7 +355,7 @@ A scan hit whose connection has a pending event is never issued. Update
 control takes it from the calendar in the next decide cycle without an
 update, which clears its ``sched`` bit, and the event's own update reinserts
 the connection if it is eligible. A hit whose connection has an event
-entering the intake in the decide cycle loses the reserved turn of source 3
+entering the intake in the decide cycle loses the reserved turn of source 4
 but may still take a slot that would otherwise be idle. An ACK therefore never
 waits behind a scan hit of its own connection that was issued after the ACK
 reached the intake.
@@ -327,7 +370,8 @@ The update pipeline, with R the cycle of the CB read (the issue cycle):
 Cycle     Work
 ========  ====================================================================
 R         CB read of both words of the bank
-R+1       Read data registered
+R+1       Read data registered, or replaced by the state that a joined
+          ``open`` or ``close`` leaves. A follower joins the update.
 R+2       Merge stage: a newer ACK merges into the update's event fields, and
           a merged ``append`` moves the data end read from the CB
 R+3..R+7  Window arithmetic, CUBIC and pacing (5 stages)
@@ -346,30 +390,55 @@ at the slice port (one cycle before the intake took it) to R+11, and the
 limit is 24 cycles. A bit placed in the insertion buffer counts as landed,
 because the buffer is ORed into the prefetch of its word.
 
-An ACK that enters the intake in cycle ``a`` (port cycle ``a-1``) and
-issues from decide cycle ``d`` lands at ``d+12``, so its latency is
-``d - a + 13`` and the limit holds while ``d`` is at most ``a+11``. An ACK
-that merges into an update in flight or into a pending entry is never later
-than that update or entry. An ACK that takes its own entry waits for an
-update of its connection in flight that it cannot join (a scan hit, a
-rewind, a doorbell, or an ACK past its merge stage). When that update was
-read in cycle ``a-1`` or ``a``, the ACK is free from decide cycle ``a+9``.
-It is aged by then, so only a rewind, an older pending event and a calendar
-stall can take a decide cycle ahead of it. The bound is therefore
+The bound follows from the pipeline. An ACK that enters the intake in cycle
+``a`` (port cycle ``a-1``) and is carried by an update decided in cycle ``d``
+lands at ``d+12``, so its latency is ``d - a + 13`` and the limit holds while
+``d`` is at most ``a+11``. Decide cycles are odd. The ACK is carried by an
+update in flight that it merges into (then ``d`` is before ``a``), or by the
+pending entry ``E`` that it merges into or takes.
 
-``latency <= 22 + 2 * n``
+The newest entry of a connection takes every ACK, so ``E`` is the newest
+entry of its connection when the ACK arrives, or the ACK is left behind an
+update in flight (the entry issued in cycle ``a`` is read in ``a``, and a
+follower that joins in cycle ``a`` rides an update read in ``a-1``). If ``E``
+follows a leader, it joins the leader's update, and the ACK is carried by
+that update. ``E`` waits for the write of another pending entry only when it
+holds a doorbell itself (an ``open``, ACK, ``close``, ACK sequence of one
+connection within a few cycles), which the bound below leaves out.
 
-where ``n`` is the number of decide cycles taken by rewinds, older events
-and stalls from ``a+9`` until the ACK issues. The limit of 24 holds for
-``n`` of 0 or 1. A scan hit of the same connection issued after the ACK
-reached the intake would add 10 cycles, and the hit rules above exclude it.
+If ``E`` is blocked by an update ``U`` of its connection in flight, ``U`` was
+decided in cycle ``a`` or earlier, because a scan hit of a connection with a
+pending event is dropped and a rewind is held. ``U`` is therefore read in
+cycle ``a+1`` or earlier and written in ``a+10`` or earlier. In the write
+cycle ``E`` goes ahead of rewinds and scan hits (source 1), and after it
+ahead of scan hits (source 3, since it has waited more than 4 cycles), so
 
-An ACK that arrives behind a pending ``open`` of its connection waits for
-the write of the ``open``. When the ``open`` issues from decide cycle
-``a+1``, the ACK issues at ``a+11`` and lands 24 cycles after the port, and
-every decide cycle that the ``open`` loses before it issues adds two cycles.
-The ``reset_ctl`` bench run contains such a case (an ACK one cycle behind an
-``open``, 26 cycles).
+``latency <= 23 + 2 * m``
+
+where ``m`` counts the older events issued from the write on, the rewinds
+issued after the first of them, and insertion buffer stalls. The limit holds
+for ``m`` of 0, and for ``m`` of 1 when ``U`` was read before ``a+1``. An
+ACK one cycle behind an ``open`` of its connection (the ``reset_ctl`` run has
+one) joins the pending ``open``, or falls under this case when the ``open``
+has already issued.
+
+If ``E`` is not blocked, it competes from decide cycle ``a+1`` (``a`` even) or
+``a+2`` (``a`` odd), and
+
+``latency = 14 + 2 * n`` or ``15 + 2 * n``
+
+where ``n`` counts the decide cycles taken ahead of ``E``: by older events
+(at most three), events freed by a write while they are the oldest, rewinds,
+the reserved turn of a scan hit before ``E`` has waited 4 cycles, and
+insertion buffer stalls. The limit holds for ``n`` up to 4 (5 when ``a`` is
+even). A stall stops every source, so a stall of ``s`` decide cycles adds
+``2 * s`` to either case.
+
+The bound is therefore not unconditional. The remaining terms are older
+events, rewinds ahead of an event that has not been blocked, and stalls. An
+unconditional bound would need the pending events served in ACK arrival
+order ahead of every rewind and scan hit, which can starve rewinds while a
+slice takes an event every two cycles.
 
 Bank 0 and bank 1 are separate macros but only one update is issued per two
 cycles, so one port serves each.

@@ -21,9 +21,12 @@ module txs_intake (
   output logic [15:0]  pend_older,
   output logic [3:0]   pend_aged,
   output logic [3:0]   pend_blocked,
+  output logic [3:0]   pend_freed,
 
   input  logic [3:0]   busy_valid,
   input  logic [35:0]  busy_conn,
+  input  logic         write_valid,
+  input  logic [8:0]   write_conn,
   output logic [1:0]   arrive_valid,
   output logic [17:0]  arrive_conn,
   input  logic         issue_take,
@@ -40,6 +43,11 @@ module txs_intake (
   output logic [31:0]  merged_arrival,
   output logic         stage_end_valid,
   output logic [31:0]  stage_end,
+  output logic         stage_open,
+  output logic         stage_close,
+  output logic [31:0]  stage_isn,
+  output logic [15:0]  stage_rwnd,
+  output logic         stage_join_now,
 
   output logic         edge0_valid,
   output logic [8:0]   edge0_conn,
@@ -52,6 +60,8 @@ module txs_intake (
   localparam logic [1:0] KIND_ACK = 2'd0;
 
   // ACK merge: sum the byte counts, keep the newer number and window
+  // The byte sum wraps and bit 83 records the overflow, so that no carry-out fans out to the sum
+  // in the pending table. The sum saturates where the merge stage hands it to the window.
   function automatic logic [95:0] merge_ack(input logic [95:0] older, input logic [95:0] newer);
     logic [31:0] ack_diff;
     logic [24:0] acked_sum;
@@ -62,11 +72,12 @@ module txs_intake (
     dups_sum  = {1'b0, older[57:56]} + {1'b0, newer[57:56]};
     result          = '0;
     result[31:0]    = ack_diff[31] ? older[31:0] : newer[31:0];
-    result[55:32]   = acked_sum[24] ? 24'hFF_FFFF : acked_sum[23:0];
+    result[55:32]   = acked_sum[23:0];
     result[57:56]   = dups_sum[2] ? 2'd3 : dups_sum[1:0];
     result[58]      = older[58] | newer[58];
     result[74:59]   = newer[74:59];
     result[82:75]   = (newer[82:75] != 8'd0) ? newer[82:75] : older[82:75];
+    result[83]      = older[83] | newer[83] | acked_sum[24];
     return result;
   endfunction
 
@@ -128,12 +139,21 @@ module txs_intake (
   logic        entry_older   [4][4];
   logic        entry_blocked [4];
   logic        entry_append  [4];
+  logic        entry_doorbell [4];
+  logic        entry_joined  [4];
+  logic        entry_open    [4];
+  logic        entry_close   [4];
+  logic        entry_freed   [4];
+  logic        entry_follows [4];
+  logic [1:0]  entry_leader  [4];
   logic        entry_has_end [4];
   logic [8:0]  entry_conn    [4];
   logic [95:0] entry_fields  [4];
   logic [31:0] entry_edge    [4];
   logic [31:0] entry_end     [4];
   logic [31:0] entry_arrival [4];
+  logic [15:0] entry_rwnd    [4];
+  logic [31:0] entry_isn     [4];
 
   // In-flight update from its CB read to the merge stage
   logic        stage_valid;
@@ -143,6 +163,13 @@ module txs_intake (
   logic [95:0] stage_fields;
   logic [31:0] stage_arrival;
   logic        stage_has_end;
+  logic        stage_joined_open;
+  logic        stage_joined_close;
+  logic [31:0] stage_isn_q;
+  logic [15:0] stage_rwnd_q;
+  logic        stage_join;
+  logic [1:0]  stage_join_index;
+  logic [3:0]  join_at;
 
   // Match lanes against the table and the in-flight update
   logic [3:0]  take_at;
@@ -162,18 +189,21 @@ module txs_intake (
   assign load_ack     = taken_ack;
 
   // An ACK and an append touch disjoint fields, so either merges into a pending ACK or append of
-  // its connection and the combined entry applies both in one update. The entry being issued takes
+  // its connection and the combined entry applies both in one update. An ACK also joins a pending
+  // open, close or ignored doorbell, whose effect update control then puts in place of the control
+  // block read, and appends behind it merge as into any ACK entry. The entry being issued takes
   // only a merge of its own kind, because its update kind is already decided.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      entry_append[k] = !entry_ack[k] && (entry_fields[k][3:0] == 4'd0);
+      entry_append[k]   = !entry_ack[k] && (entry_fields[k][3:0] == 4'd0);
+      entry_doorbell[k] = !entry_ack[k] && (entry_fields[k][3:0] != 4'd0);
     end
     for (int i = 0; i < 2; i++) begin
       for (int k = 0; k < 4; k++) begin
         same[i][k] = entry_valid[k] && (entry_conn[k] == lane_conn[i]);
         fits[i][k] = same[i][k] && entry_tail[k]
-                   && (lane_ack[i] || lane_append[i]) && (entry_ack[k] || entry_append[k])
-                   && !(take_at[k] && (lane_ack[i] != entry_ack[k]));
+                   && (lane_ack[i] || (lane_append[i] && (entry_append[k] || entry_ack[k])))
+                   && !(take_at[k] && (lane_ack[i] != entry_ack[k])) && !join_at[k];
         if (lane_ack[i]) begin
           entry_merged[i][k] = entry_ack[k] ? merge_ack(entry_fields[k], lane_ack_fields[i]) : lane_ack_fields[i];
         end
@@ -228,23 +258,26 @@ module txs_intake (
   end
 
   logic [3:0] alloc_at [2];
+  logic [1:0] merge_index;
   logic [3:0] merge_at [2];
   logic [3:0] write_at;
 
   always_comb begin
+    merge_index = fits[0][1] ? 2'd1 : fits[0][2] ? 2'd2 : fits[0][3] ? 2'd3 : 2'd0;
     for (int k = 0; k < 4; k++) begin
       alloc_at[0][k] = alloc[0] && (slot_low == 2'(k));
       alloc_at[1][k] = alloc[1] && (slot_high == 2'(k));
-      merge_at[0][k] = hit_entry[0] && fits[0][k];
-      merge_at[1][k] = hit_entry[1] && fits[1][k];
+      merge_at[0][k] = lane_take[0] && fits[0][k];
+      merge_at[1][k] = lane_take[1] && !pair && fits[1][k];
       take_at[k]     = load_valid && load_pending && (load_index == 2'(k));
       write_at[k]    = alloc_at[0][k] || alloc_at[1][k] || merge_at[0][k] || merge_at[1][k];
     end
   end
 
   // Form the next entry contents
-  // The merge results come last in the select, nearest the register, because the adders are the latest.
-  // No hold term is needed since the entry clock runs only on a write.
+  // A free entry can only be allocated and a valid one only merged into, so the valid bit makes the
+  // last select and the lane match never steers the allocation data. No hold term is needed since
+  // the entry clock runs only on a write.
   logic [8:0]  conn_next   [4];
   logic [95:0] fields_next [4];
   logic [31:0] edge_next   [4];
@@ -258,21 +291,17 @@ module txs_intake (
       ack_merge[k]   = (merge_at[0][k] && lane_ack[0]) || (merge_at[1][k] && lane_ack[1]);
       end_merge[k]   = (merge_at[0][k] || merge_at[1][k]) && !(ack_merge[k] && entry_ack[k])
                      && (ack_merge[k] || entry_ack[k]);
-      conn_next[k]   = alloc_at[1][k] ? lane_conn[1] : alloc_at[0][k] ? lane_conn[0] : entry_conn[k];
-      fields_next[k] = alloc_at[1][k] ? lane_fields[1] : lane_fields[0];
-      edge_next[k]   = (alloc_at[1][k] || merge_at[1][k]) ? lane_edge[1] : lane_edge[0];
-      end_next[k]    = merge_at[1][k] ? end_merged[1][k] : end_merged[0][k];
-      if ((merge_at[0][k] || merge_at[1][k]) && !ack_merge[k]) begin
-        edge_next[k] = entry_edge[k];
+      if (entry_valid[k]) begin
+        conn_next[k]   = entry_conn[k];
+        fields_next[k] = merge_at[1][k] ? entry_merged[1][k] : entry_merged[0][k];
+        edge_next[k]   = !ack_merge[k] ? entry_edge[k] : merge_at[1][k] ? lane_edge[1] : lane_edge[0];
+        end_next[k]    = !end_merge[k] ? entry_end[k] : merge_at[1][k] ? end_merged[1][k] : end_merged[0][k];
       end
-      if (!end_merge[k]) begin
-        end_next[k] = entry_end[k];
-      end
-      if (merge_at[0][k]) begin
-        fields_next[k] = entry_merged[0][k];
-      end
-      else if (merge_at[1][k]) begin
-        fields_next[k] = entry_merged[1][k];
+      else begin
+        conn_next[k]   = alloc_at[1][k] ? lane_conn[1] : lane_conn[0];
+        fields_next[k] = alloc_at[1][k] ? lane_fields[1] : lane_fields[0];
+        edge_next[k]   = alloc_at[1][k] ? lane_edge[1] : lane_edge[0];
+        end_next[k]    = entry_end[k];
       end
     end
   end
@@ -293,6 +322,8 @@ module txs_intake (
     logic [31:0] edge_q;
     logic [31:0] end_q;
     logic [31:0] arrival_q;
+    logic [15:0] rwnd_q;
+    logic [31:0] isn_q;
 
     // Time an entry from its first ACK, since only ACKs carry a latency limit
     always_ff @(posedge entry_clk) begin
@@ -303,6 +334,10 @@ module txs_intake (
       if (alloc_at[0][k] || alloc_at[1][k] || (ack_merge[k] && !entry_ack[k])) begin
         arrival_q <= now;
       end
+      if (ack_merge[k] && entry_doorbell[k]) begin
+        isn_q  <= entry_fields[k][35:4];
+        rwnd_q <= entry_fields[k][51:36];
+      end
     end
 
     assign entry_conn[k]    = conn_q;
@@ -310,6 +345,8 @@ module txs_intake (
     assign entry_edge[k]    = edge_q;
     assign entry_end[k]     = end_q;
     assign entry_arrival[k] = arrival_q;
+    assign entry_rwnd[k]    = rwnd_q;
+    assign entry_isn[k]     = isn_q;
   end
 
   // Update entry state
@@ -331,7 +368,7 @@ module txs_intake (
           entry_tail[k]  <= 1'b1;
         end
         else begin
-          if (take_at[k]) begin
+          if (take_at[k] || join_at[k]) begin
             entry_valid[k] <= 1'b0;
           end
           if ((alloc[0] && same[0][k]) || (alloc[1] && same[1][k]) || (pair && merge_at[0][k])) begin
@@ -347,14 +384,20 @@ module txs_intake (
       if (alloc_at[0][k] || alloc_at[1][k]) begin
         entry_ack[k]     <= alloc_at[0][k] ? lane_ack[0] : lane_ack[1];
         entry_has_end[k] <= 1'b0;
+        entry_joined[k]  <= 1'b0;
         entry_age[k]     <= 3'd0;
       end
       else begin
         if (ack_merge[k]) begin
           entry_ack[k] <= 1'b1;
         end
-        if (end_merge[k]) begin
+        if (end_merge[k] && !entry_doorbell[k]) begin
           entry_has_end[k] <= 1'b1;
+        end
+        if (ack_merge[k] && entry_doorbell[k]) begin
+          entry_joined[k] <= 1'b1;
+          entry_open[k]   <= entry_fields[k][3:0] == 4'd1;
+          entry_close[k]  <= entry_fields[k][3:0] == 4'd2;
         end
         if (entry_age[k] != 3'd7) begin
           entry_age[k] <= entry_age[k] + 3'd1;
@@ -377,9 +420,55 @@ module txs_intake (
     end
   end
 
-  // Precompute blocking against the updates that will be in flight
+  // Find the newest pending entry of each lane's connection
+  logic [3:0] lane_tail   [2];
+  logic [1:0] tail_index  [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        lane_tail[i][k] = same[i][k] && entry_tail[k];
+      end
+      tail_index[i] = lane_tail[i][1] ? 2'd1 : lane_tail[i][2] ? 2'd2 : lane_tail[i][3] ? 2'd3 : 2'd0;
+    end
+  end
+
+  // Link a new entry to the pending entry of its connection ahead of it, so that it can join the
+  // update of that entry at R+1 instead of waiting for its write. A link to an entry that is
+  // issued in the same cycle is not made, and a link is dropped when its leader leaves.
+  logic [3:0] leader_leaves;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      leader_leaves[k] = take_at[k] || join_at[k];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
+      if (alloc_at[0][k]) begin
+        entry_follows[k] <= (lane_tail[0] != 4'd0) && !take_at[tail_index[0]];
+        entry_leader[k]  <= tail_index[0];
+      end
+      else if (alloc_at[1][k] && pair) begin
+        entry_follows[k] <= !hit_stage[0] && !(merge_at[0][merge_index] && take_at[merge_index]);
+        entry_leader[k]  <= alloc[0] ? slot_low : merge_index;
+      end
+      else if (alloc_at[1][k]) begin
+        entry_follows[k] <= (lane_tail[1] != 4'd0) && !take_at[tail_index[1]];
+        entry_leader[k]  <= tail_index[1];
+      end
+      else if (leader_leaves[entry_leader[k]]) begin
+        entry_follows[k] <= 1'b0;
+      end
+    end
+  end
+
+  // Precompute blocking against the updates that will be in flight, and mark the entries whose
+  // connection is written in the next cycle
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      entry_freed[k]   <= write_valid && (write_conn == conn_next[k]);
       entry_blocked[k] <= 1'b0;
       for (int s = 0; s < 4; s++) begin
         if (busy_valid[s] && (busy_conn[9*s +: 9] == conn_next[k])) begin
@@ -398,6 +487,7 @@ module txs_intake (
       pend_edge[32*k +: 32]  = entry_edge[k];
       pend_aged[k]           = entry_age[k][2];
       pend_blocked[k]        = entry_blocked[k];
+      pend_freed[k]          = entry_freed[k];
       for (int j = 0; j < 4; j++) begin
         pend_older[4*k + j] = entry_older[k][j];
       end
@@ -411,9 +501,37 @@ module txs_intake (
   logic        stage_enable;
   logic        stage_clk;
 
+  // Find the follower of the issued entry, which joins the stage in the next cycle when it holds
+  // an ACK and no doorbell. No lane can merge into the stage then, because the follower is still
+  // pending for the same connection.
+  logic [3:0]  follower;
+  logic [95:0] join_fields;
+  logic [95:0] join_merged;
+  logic        join_has_end;
+  logic [31:0] join_end;
+  logic [31:0] join_arrival;
+  logic        stage_append;
+  logic        stage_doorbell;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      follower[k] = entry_valid[k] && entry_follows[k] && (entry_leader[k] == load_index)
+                  && entry_ack[k] && !entry_joined[k];
+      join_at[k]  = stage_valid && !stage_late && stage_join && (stage_join_index == 2'(k));
+    end
+    join_fields    = entry_fields[stage_join_index];
+    join_has_end   = entry_has_end[stage_join_index];
+    join_end       = entry_end[stage_join_index];
+    join_arrival   = entry_arrival[stage_join_index];
+    stage_append   = (stage_kind != KIND_ACK) && (stage_fields[3:0] == 4'd0);
+    stage_doorbell = (stage_kind != KIND_ACK) && (stage_fields[3:0] != 4'd0);
+    join_merged    = (stage_kind == KIND_ACK) ? merge_ack(stage_fields, join_fields) : join_fields;
+  end
+
   assign stage_hit         = hit_stage[0] || hit_stage[1];
-  assign stage_fields_next = hit_stage[0] ? stage_merged[0] : hit_stage[1] ? stage_merged[1] : stage_fields;
-  assign stage_enable      = load_valid || (stage_hit && !stage_late);
+  assign stage_fields_next = (join_at != 4'd0) ? join_merged
+                           : hit_stage[0] ? stage_merged[0] : hit_stage[1] ? stage_merged[1] : stage_fields;
+  assign stage_enable      = load_valid || (stage_hit && !stage_late) || stage_join_now;
   assign taken_next        = merge_at[0][load_index] ? taken_merged[0]
                            : merge_at[1][load_index] ? taken_merged[1] : taken_fields;
 
@@ -432,9 +550,37 @@ module txs_intake (
       stage_arrival <= load_pending ? entry_arrival[load_index] : now;
       stage_has_end <= load_pending && entry_has_end[load_index];
       stage_end     <= entry_end[load_index];
+      stage_rwnd_q  <= entry_rwnd[load_index];
+      stage_isn_q   <= entry_isn[load_index];
+      stage_joined_open  <= load_pending && entry_joined[load_index] && entry_open[load_index];
+      stage_joined_close <= load_pending && entry_joined[load_index] && entry_close[load_index];
+      stage_join         <= load_pending && (follower != 4'd0);
+      stage_join_index   <= follower[1] ? 2'd1 : follower[2] ? 2'd2 : follower[3] ? 2'd3 : 2'd0;
     end
     else begin
       stage_fields  <= stage_fields_next;
+    end
+
+    // Join the follower as an ACK, after the doorbell or the append of the issued entry
+    if (stage_join_now) begin
+      stage_kind <= KIND_ACK;
+      stage_join <= 1'b0;
+      if (stage_kind != KIND_ACK) begin
+        stage_arrival <= join_arrival;
+      end
+      if (stage_doorbell) begin
+        stage_joined_open  <= stage_fields[3:0] == 4'd1;
+        stage_joined_close <= stage_fields[3:0] == 4'd2;
+        stage_isn_q        <= stage_fields[35:4];
+        stage_rwnd_q       <= stage_fields[51:36];
+      end
+      stage_has_end <= stage_has_end || stage_append || join_has_end;
+      if (stage_append) begin
+        stage_end <= join_has_end ? later_end(stage_fields[35:4], join_end) : stage_fields[35:4];
+      end
+      else if (join_has_end) begin
+        stage_end <= stage_has_end ? later_end(stage_end, join_end) : join_end;
+      end
     end
   end
 
@@ -450,6 +596,12 @@ module txs_intake (
   end
 
   assign stage_end_valid = stage_valid && stage_has_end;
+  // A doorbell whose follower joins is applied in place of the read, as a joined entry would be
+  assign stage_join_now  = stage_valid && !stage_late && stage_join;
+  assign stage_open      = stage_valid && (stage_joined_open || (stage_join_now && stage_doorbell && stage_fields[3:0] == 4'd1));
+  assign stage_close     = stage_valid && (stage_joined_close || (stage_join_now && stage_doorbell && stage_fields[3:0] == 4'd2));
+  assign stage_isn       = (stage_join_now && stage_doorbell) ? stage_fields[35:4] : stage_isn_q;
+  assign stage_rwnd      = (stage_join_now && stage_doorbell) ? stage_fields[51:36] : stage_rwnd_q;
 
   // Register the merge stage output
   logic merge_clk;
@@ -461,8 +613,17 @@ module txs_intake (
     .clk_out     (merge_clk)
   );
 
+  // Saturate the byte sum on its way to the window
+  logic [95:0] stage_fields_out;
+
+  always_comb begin
+    stage_fields_out         = stage_fields_next;
+    stage_fields_out[55:32]  = stage_fields_next[55:32] | {24{stage_fields_next[83]}};
+    stage_fields_out[83]     = 1'b0;
+  end
+
   always_ff @(posedge merge_clk) begin
-    merged_event   <= stage_fields_next;
+    merged_event   <= stage_fields_out;
     merged_arrival <= stage_arrival;
   end
 
@@ -498,7 +659,7 @@ module txs_intake (
   logic [3:0] owed_early;
 
   always_comb begin
-    returned = 3'(hit_entry[0]) + 3'(hit_stage[0]) + 3'(hit_entry[1]) + 3'(hit_stage[1]);
+    returned = 3'(hit_entry[0]) + 3'(hit_stage[0]) + 3'(hit_entry[1]) + 3'(hit_stage[1]) + 3'(join_at != 4'd0);
     owed_early = {1'b0, owed} + {1'b0, returned} + ((sweep_done && !credits_given) ? 4'd4 : 4'd0);
     owed_total = owed_early + 4'(issue_take);
     if (owed_early >= 4'd2) begin

@@ -91,8 +91,11 @@ module txs_slice (
   logic [15:0]  pend_older;
   logic [3:0]   pend_aged;
   logic [3:0]   pend_blocked;
+  logic [3:0]   pend_freed;
   logic [3:0]   busy_valid;
   logic [35:0]  busy_conn;
+  logic         write_valid;
+  logic [8:0]   write_conn;
   logic [1:0]   arrive_valid;
   logic [17:0]  arrive_conn;
   logic         issue_take;
@@ -107,6 +110,11 @@ module txs_slice (
   logic [31:0]  merged_arrival;
   logic         stage_end_valid;
   logic [31:0]  stage_end;
+  logic         stage_open;
+  logic         stage_close;
+  logic [31:0]  stage_isn;
+  logic         stage_join_now;
+  logic [15:0]  stage_rwnd;
   logic         edge0_valid;
   logic [8:0]   edge0_conn;
   logic [31:0]  edge0_value;
@@ -133,8 +141,11 @@ module txs_slice (
     .pend_older      (pend_older),
     .pend_aged       (pend_aged),
     .pend_blocked    (pend_blocked),
+    .pend_freed      (pend_freed),
     .busy_valid      (busy_valid),
     .busy_conn       (busy_conn),
+    .write_valid     (write_valid),
+    .write_conn      (write_conn),
     .arrive_valid    (arrive_valid),
     .arrive_conn     (arrive_conn),
     .issue_take      (issue_take),
@@ -149,6 +160,11 @@ module txs_slice (
     .merged_arrival  (merged_arrival),
     .stage_end_valid (stage_end_valid),
     .stage_end       (stage_end),
+    .stage_open      (stage_open),
+    .stage_close     (stage_close),
+    .stage_isn       (stage_isn),
+    .stage_join_now  (stage_join_now),
+    .stage_rwnd      (stage_rwnd),
     .edge0_valid     (edge0_valid),
     .edge0_conn      (edge0_conn),
     .edge0_value     (edge0_value),
@@ -218,8 +234,11 @@ module txs_slice (
     .pend_older       (pend_older),
     .pend_aged        (pend_aged),
     .pend_blocked     (pend_blocked),
+    .pend_freed       (pend_freed),
     .busy_valid       (busy_valid),
     .busy_conn        (busy_conn),
+    .write_valid      (write_valid),
+    .write_conn       (write_conn),
     .arrive_valid     (arrive_valid),
     .arrive_conn      (arrive_conn),
     .issue_take       (issue_take),
@@ -234,6 +253,12 @@ module txs_slice (
     .merged_arrival   (merged_arrival),
     .stage_end_valid  (stage_end_valid),
     .stage_end        (stage_end),
+    .stage_open       (stage_open),
+    .stage_close      (stage_close),
+    .stage_isn        (stage_isn),
+    .stage_join_now   (stage_join_now),
+    .stage_rwnd       (stage_rwnd),
+    .init_cwnd        (cfg_q[29:14]),
     .rewind_valid     (rewind_valid),
     .rewind_conn      (rewind_conn),
     .rewind_fields    (rewind_fields),

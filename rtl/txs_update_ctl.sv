@@ -16,8 +16,11 @@ module txs_update_ctl (
   input  logic [15:0]  pend_older,
   input  logic [3:0]   pend_aged,
   input  logic [3:0]   pend_blocked,
+  input  logic [3:0]   pend_freed,
   output logic [3:0]   busy_valid,
   output logic [35:0]  busy_conn,
+  output logic         write_valid,
+  output logic [8:0]   write_conn,
   input  logic [1:0]   arrive_valid,
   input  logic [17:0]  arrive_conn,
   output logic         issue_take,
@@ -33,6 +36,12 @@ module txs_update_ctl (
   input  logic [31:0]  merged_arrival,
   input  logic         stage_end_valid,
   input  logic [31:0]  stage_end,
+  input  logic         stage_open,
+  input  logic         stage_close,
+  input  logic [31:0]  stage_isn,
+  input  logic [15:0]  stage_rwnd,
+  input  logic         stage_join_now,
+  input  logic [15:0]  init_cwnd,
 
   input  logic         rewind_valid,
   input  logic [8:0]   rewind_conn,
@@ -141,16 +150,21 @@ module txs_update_ctl (
     end
   end
 
-  // Find events of the waiting hit's connection, pending or entering the intake
+  // Find events of the waiting hit's or rewind's connection, pending or entering the intake
   logic hit_pending;
   logic hit_arriving;
+  logic rewind_pending;
 
   always_comb begin
-    hit_pending  = 1'b0;
-    hit_arriving = 1'b0;
+    hit_pending    = 1'b0;
+    hit_arriving   = 1'b0;
+    rewind_pending = 1'b0;
     for (int k = 0; k < 4; k++) begin
       if (pend_valid[k] && (pend_conn[9*k +: 9] == hit_conn)) begin
         hit_pending = 1'b1;
+      end
+      if (pend_valid[k] && (pend_conn[9*k +: 9] == rewind_conn)) begin
+        rewind_pending = 1'b1;
       end
     end
     for (int i = 0; i < 2; i++) begin
@@ -162,6 +176,7 @@ module txs_update_ctl (
 
   // Find the oldest pending event that is not blocked
   logic [3:0] pend_ready;
+  logic       freed_ok;
   logic [3:0] pend_first;
   logic [1:0] first_index;
   logic       first_ack;
@@ -197,14 +212,18 @@ module txs_update_ctl (
   logic       drop_hit;
   logic       issue;
 
+  // Hold a rewind while its connection has a pending event, so that no event waits for the write
+  // of a rewind issued after it. An oldest event that was blocked by the write of this cycle goes
+  // ahead of rewinds and scan hits, so that it does not wait behind a write and then behind them.
   always_comb begin
-    rewind_ok   = rewind_valid && !rewind_blocked;
+    freed_ok    = (pend_first & pend_freed) != 4'd0;
+    rewind_ok   = rewind_valid && !rewind_blocked && !rewind_pending;
     scan_ok     = hit_valid && !hit_blocked && !hit_pending && scan_room;
     pend_ok     = pend_ready != 4'd0;
     pend_waited = (pend_first & pend_aged) != 4'd0;
-    use_rewind  = decide && rewind_ok;
-    use_pending = decide && !rewind_ok && pend_ok
-                && (pend_waited || !(scan_ok && !hit_arriving && run_without_scan == 2'd3));
+    use_rewind  = decide && rewind_ok && !freed_ok;
+    use_pending = decide && (freed_ok || (!rewind_ok && pend_ok
+                && (pend_waited || !(scan_ok && !hit_arriving && run_without_scan == 2'd3))));
     use_scan    = decide && !rewind_ok && !use_pending && scan_ok;
     drop_hit    = decide && hit_valid && hit_pending;
     issue       = use_rewind || use_pending || use_scan;
@@ -251,7 +270,10 @@ module txs_update_ctl (
       stage_valid[1] <= stage_valid[0];
       stage_kind[1]  <= load_kind;
       stage_conn[1]  <= stage_conn[0];
-      for (int s = 2; s < 10; s++) begin
+      stage_valid[2] <= stage_valid[1];
+      stage_kind[2]  <= stage_join_now ? KIND_ACK : stage_kind[1];
+      stage_conn[2]  <= stage_conn[1];
+      for (int s = 3; s < 10; s++) begin
         stage_valid[s] <= stage_valid[s-1];
         stage_kind[s]  <= stage_kind[s-1];
         stage_conn[s]  <= stage_conn[s-1];
@@ -274,13 +296,16 @@ module txs_update_ctl (
 
   assign update_pulse = stage_valid[0];
 
-  // Offer the next cycle's blocking set to the intake
+  // Offer the next cycle's blocking set and write to the intake
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       busy_valid[s]        = stage_valid[2*s];
       busy_conn[9*s +: 9]  = stage_conn[2*s];
     end
   end
+
+  assign write_valid = stage_valid[8];
+  assign write_conn  = stage_conn[8];
 
   // Load the event fields into the intake stage at R. An ACK that merged into the chosen append
   // in the decide cycle turns the update into an ACK update.
@@ -308,11 +333,44 @@ module txs_update_ctl (
     read_upper <= stage_conn[0][8];
   end
 
-  logic [95:0] read_rest;
+  // Put the state after a joined open or close in place of the read, so that the ACK of the entry
+  // applies to it. The open's cwnd and next send are taken at R+3, as the doorbell update takes them.
+  logic [95:0]  read_rest;
+  logic [127:0] read_word1;
+  logic [31:0]  open_edge;
+  logic [127:0] open_word1;
+  logic         read_opened;
+
+  assign open_edge = stage_isn + {8'd0, stage_rwnd, 8'd0};
+
+  always_comb begin
+    open_word1       = '0;
+    open_word1[1:0]  = 2'd1;
+    open_word1[35:20] = 16'hFFFF;
+  end
 
   always_ff @(posedge read_clk) begin
-    read_rest <= read_upper ? {cb_read_data2[127:96], cb_read_data2[63:0]} : {cb_read_data0[127:96], cb_read_data0[63:0]};
-    win_word1 <= read_upper ? cb_read_data3 : cb_read_data1;
+    read_opened <= stage_open;
+    if (stage_open) begin
+      read_rest  <= {open_edge, stage_isn, stage_isn};
+      read_word1 <= open_word1;
+    end
+    else if (stage_close) begin
+      read_rest  <= '0;
+      read_word1 <= '0;
+    end
+    else begin
+      read_rest  <= read_upper ? {cb_read_data2[127:96], cb_read_data2[63:0]} : {cb_read_data0[127:96], cb_read_data0[63:0]};
+      read_word1 <= read_upper ? cb_read_data3 : cb_read_data1;
+    end
+  end
+
+  always_comb begin
+    win_word1 = read_word1;
+    if (read_opened) begin
+      win_word1[19:4]   = init_cwnd;
+      win_word1[103:88] = slot_now;
+    end
   end
 
   // Apply an append merged into an ACK at R+2, as its own doorbell update would
@@ -322,7 +380,7 @@ module txs_update_ctl (
   logic [31:0] data_end;
 
   assign end_diff  = stage_end - data_end;
-  assign end_moves = stage_valid[2] && stage_end_valid && (win_word1[1:0] != 2'd0)
+  assign end_moves = stage_valid[2] && stage_end_valid && (read_word1[1:0] != 2'd0)
                    && (end_diff != 32'd0) && !end_diff[31];
 
   txs_clock_gate u_end_gate (
@@ -333,7 +391,10 @@ module txs_update_ctl (
   );
 
   always_ff @(posedge end_clk) begin
-    if (stage_valid[1]) begin
+    if (stage_valid[1] && (stage_open || stage_close)) begin
+      data_end <= stage_open ? stage_isn : 32'd0;
+    end
+    else if (stage_valid[1]) begin
       data_end <= read_upper ? cb_read_data2[95:64] : cb_read_data0[95:64];
     end
     else begin

@@ -275,12 +275,16 @@ module tb_slice;
   int merged_pending;
   int merged_flight;
   int merged_mixed;
+  int merged_joined;
+  int followers;
   int both_lanes;
 
   initial begin
     merged_pending = 0;
     merged_flight  = 0;
     merged_mixed   = 0;
+    merged_joined  = 0;
+    followers      = 0;
     both_lanes     = 0;
   end
 
@@ -289,8 +293,10 @@ module tb_slice;
       merged_pending = merged_pending + int'(dut.u_intake.hit_entry[0]) + int'(dut.u_intake.hit_entry[1]);
       merged_flight  = merged_flight + int'(dut.u_intake.hit_stage[0]) + int'(dut.u_intake.hit_stage[1]);
       both_lanes     = both_lanes + int'(dut.u_intake.lane_take[0] && dut.u_intake.lane_take[1]);
+      followers      = followers + int'(dut.u_intake.join_at != 4'd0);
       for (int k = 0; k < 4; k++) begin
-        merged_mixed = merged_mixed + int'(dut.u_intake.end_merge[k]);
+        merged_mixed  = merged_mixed + int'(dut.u_intake.end_merge[k]);
+        merged_joined = merged_joined + int'(dut.u_intake.ack_merge[k] && dut.u_intake.entry_doorbell[k]);
       end
     end
   end
@@ -354,6 +360,20 @@ module tb_slice;
     end
     wait_all_sent("appends with ACKs");
     repeat (60) @(posedge core_clk);
+
+    // Reopen connections with an ACK 0 to 3 cycles behind, so that the ACK joins the pending open
+    $display("tb_slice: reopens followed by ACKs 0 to 3 cycles later");
+    for (int c = 0; c < 4; c++) begin
+      isn[c] = data_end[c];
+      push_event(doorbell(conn_id(c), 4'd1, isn[c], RWND));
+      repeat (c) @(posedge core_clk);
+      push_event(ack_event(conn_id(c), isn[c], 24'd0, RWND));
+      data_end[c] = isn[c] + 32'd3000;
+      push_event(doorbell(conn_id(c), 4'd0, data_end[c], 16'd0));
+      repeat (30) @(posedge core_clk);
+    end
+    wait_all_sent("reopens with ACKs");
+    repeat (60) @(posedge core_clk);
     if (first_credit_cycle < 0 || first_credit_cycle - 6 < 256 || first_credit_cycle - 6 > 300) begin
       $error("tb_slice: first credit at cycle %0d", first_credit_cycle);
       errors++;
@@ -363,9 +383,9 @@ module tb_slice;
       errors++;
     end
     $display("tb_slice: %0d candidates, %0d short, %0d cycles", descriptors, shorts, cycle);
-    $display("tb_slice: %0d merges into pending events, %0d into updates in flight, %0d of an ACK with an append, %0d cycles with both lanes",
-             merged_pending, merged_flight, merged_mixed, both_lanes);
-    if (merged_pending == 0 || merged_flight == 0 || merged_mixed == 0 || both_lanes == 0) begin
+    $display("tb_slice: %0d merges into pending events, %0d into updates in flight, %0d of an ACK with an append, %0d ACKs joined to doorbells, %0d followers joined, %0d cycles with both lanes",
+             merged_pending, merged_flight, merged_mixed, merged_joined, followers, both_lanes);
+    if (merged_pending == 0 || merged_flight == 0 || merged_mixed == 0 || merged_joined == 0 || both_lanes == 0) begin
       $error("tb_slice: a merge path was not exercised");
       errors++;
     end

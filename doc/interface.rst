@@ -273,7 +273,11 @@ that shrinks its window                 accepted 8 cycles or more before the
 Commit while traffic runs               Each slice takes the new configuration at
                                         one update boundary, within 8 cycles of the
                                         commit; updates never mix old and new
-                                        fields
+                                        fields. A candidate formed before that
+                                        still leaves with the old ``BURST``, and
+                                        at most the first 16 descriptors of each
+                                        slice after the commit are such
+                                        candidates
 ======================================  ===========================================
 
 Throughput and latency

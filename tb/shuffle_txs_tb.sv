@@ -9,6 +9,7 @@ module shuffle_txs_tb;
   localparam int MAX_SLICES = 8;
   localparam int RING = 8;
   localparam int GRACE = 64;
+  localparam int OLD_BURST_DESCRIPTORS = 16;
   localparam int CLOSE_GRACE = 256;
   localparam int LOG_SIZE = 65536;
   localparam int SCHED_SIZE = 16384;
@@ -302,6 +303,7 @@ module shuffle_txs_tb;
   logic [31:0] core_cfg   [16];
   logic [31:0] burst_prev;
   int          cfg_change_dtime;
+  int          old_burst_left [8];
   int unsigned commits_taken;
 
   // AXI4-Lite agent
@@ -723,10 +725,13 @@ module shuffle_txs_tb;
     endcase
   endfunction
 
-  function automatic int unsigned burst_allowed(input int unsigned dtime);
+  // Allow the old BURST to candidates formed before the commit took effect
+  // Each slice may hold 8 such candidates in its queue and the skid buffer 8 more, so they can leave
+  // long after the commit when the weights starve their slice.
+  function automatic int unsigned burst_allowed(input int unsigned dtime, input int slice);
     int unsigned limit;
     limit = core_cfg[10] & 32'hFFFF;
-    if (int'(dtime) <= cfg_change_dtime + GRACE && burst_prev > limit) limit = burst_prev;
+    if ((int'(dtime) <= cfg_change_dtime + GRACE || old_burst_left[slice] > 0) && burst_prev > limit) limit = burst_prev;
     return limit;
   endfunction
 
@@ -767,10 +772,11 @@ module shuffle_txs_tb;
       fail($sformatf("descriptor index %0d, expected %0d (conn %0d seq %h)", index, desc_index[3:0], c, seq));
     end
     desc_index = (desc_index + 1) % 16;
-    if (len == 0 || int'(len) > int'(burst_allowed(dtime))) begin
+    if (len == 0 || int'(len) > int'(burst_allowed(dtime, c % 8))) begin
       fail($sformatf("conn %0d: len %0d outside 1..%0d (chosen at %0d, BURST committed at %0d)", c, len,
-                     burst_allowed(dtime), dtime, cfg_change_dtime));
+                     burst_allowed(dtime, c % 8), dtime, cfg_change_dtime));
     end
+    if (old_burst_left[c % 8] > 0) old_burst_left[c % 8]--;
     if (dtime < last_dtime) begin
       fail($sformatf("descriptor time %0d before previous %0d", dtime, last_dtime));
     end
@@ -977,6 +983,7 @@ module shuffle_txs_tb;
       for (int i = 0; i < 16; i++) core_cfg[i] = reg_shadow[i];
       burst_prev = core_cfg[10];
       cfg_change_dtime = -1000000;
+      for (int s = 0; s < 8; s++) old_burst_left[s] = 0;
       count_acks = 0;
       count_doorbells = 0;
       count_descs = 0;
@@ -1336,6 +1343,7 @@ module shuffle_txs_tb;
       burst_prev = core_cfg[10];
       for (int i = 0; i < 16; i++) core_cfg[i] = reg_shadow[i];
       cfg_change_dtime = dut_now(cycle + 2);
+      for (int s = 0; s < 8; s++) old_burst_left[s] = OLD_BURST_DESCRIPTORS;
       commits_taken++;
     end
     else if (addr >= REG_MSS && addr <= REG_WRR) begin
@@ -2850,6 +2858,7 @@ module shuffle_txs_tb;
     end
     burst_prev = 32'd8192;
     cfg_change_dtime = -1000000;
+    for (int s = 0; s < 8; s++) old_burst_left[s] = 0;
     for (int i = 0; i < 4096; i++) begin
       rd_result[i] = '0;
       rd_edge[i] = 0;

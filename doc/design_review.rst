@@ -41,8 +41,14 @@ yet says so, and the sign-off pending list carries it.
      - A newer ACK merges into the in-flight update up to its merge stage, two
        cycles after the read. Read to write is 9 cycles. An event that has
        waited 4 cycles goes ahead of scan hits. Budget 1+1+6+9+3 with 4 spare.
-     - Assertion in update control (insertion within 20 cycles of the slice
-       port); the ``back_to_back`` case.
+       The RTL later let ACKs and appends join pending entries and in-flight
+       updates of their connection, and serves an event blocked by a write
+       first.
+     - Assertion in update control, from the slice port to the calendar
+       landing, at most 24 cycles; the worst over all bench runs and ten
+       random seeds is 23. The ``back_to_back`` case. The bound on paper (in
+       the microarchitecture guide) still depends on how many decide cycles an
+       ACK loses.
    * - DR-3
      - A closed receive window costs a scan hit and an empty grant on every
        pacing interval, and out-of-order rewinds lose bytes.
@@ -139,6 +145,8 @@ yet says so, and the sign-off pending list carries it.
      - Four credits and a four-entry pending table. The DR-2 budget still
        holds because an event that has waited 4 cycles issues first.
      - ``+test=workload`` (figure ``events_per_cycle``); the DR-2 assertion.
+       With six slices the figure is 1.9843, still short of 2.0, because the
+       demand equals the slices' update capacity (DR-12).
    * - R2-1
      - A candidate queued in a slice keeps its old window edge when an ACK
        shrinks the window, and the top has no store of edges, so bytes are

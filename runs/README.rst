@@ -27,4 +27,7 @@ r03c   top     48d0ff7    placement      -712     -87.8  +19.6   121,365   --   
 r03d   top     48d0ff7    placement      -333     -22.7  +19.5   2,042     --     trial: 40 um channel         r03
 r04a   top     bed74b3    placement      -1,395   -527.8 --      105,133   --     31,127 / 5,446 / --          r04
 r04b   top     bed74b3    placement      -1,358   -94.8  --      12,476    --     same, trial strip fences     r04
+r05a   slice   eee1741    final          +66.7    0      +5.8    0         0      1,487 + hold cells / 53%     r05
+r05b   slice   eee1741    final          +65.0    0      +13.4   0         0      10,465 hold cells, rejected  r05
+r05c   slice   eee1741    final          +65.6    0      +13.8   0         0      2,672 hold cells / 53%       r05
 =====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============

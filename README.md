@@ -8,33 +8,39 @@ connections, and issues one send descriptor per cycle. It is built in ASAP7 at
 and two calendar SRAMs per slice) under a top level that holds the event
 distributor, the send selector and the AXI4-Lite registers.
 
-**Status: not signed off.** The RTL, the testbench and the flow through
-placement of the slice are in. Clock tree, routing and sign-off of both
-levels are the next work; every open item is listed in `signoff/pending`.
+**Status: not signed off.** The RTL, the testbench and the slice's layout
+through routing, GDS and timing views are in. The slice passes sign-off's
+timing, electrical and clock groups; its DRC, LVS, drop and a whole sign-off
+run, the top's clock tree and routing, and the top's timing are the next
+work. Every open item is listed in `signoff/pending`.
 
 ![Placed slice, 170 x 221 um (run r01c, picture made by scripts/layout_picture.py)](doc/images/txs_slice_placed.png)
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Bench figures come from the testbench at commit ed045ce (RTL of 86858c8).
+Layout figures name their run in `runs/`.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | slice placed WNS +18.7 ps, ideal clocks | r01c |
-| Slice cells | planned 24,000 | 60,744 (13,069 flops) | r01c |
-| Top's own cells | planned 15,000 | 32,477 at six slices (synthesis) | synthesis of the top |
-| Slices | 8 planned, 6 accepted | 6, see the specification's "Size and slice count" | |
-| Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, 51.0% placed | r01c |
-| Block outline | 5:3, channels at most 12 um | 823 x 494 um planned, 12 um channels | not built |
-| Events in | 2 per cycle | not yet measured | |
-| Descriptors out | 1 per cycle | not yet measured | |
-| Slice updates | 1 every 2 cycles | not yet measured | |
-| ACK to calendar bit | 24 cycles at most | RTL assertion (20 cycles to the insertion request) | |
-| Candidate to descriptor | 5 cycles at most | RTL assertion | |
-| SLVT share | 32% of cells at most | 4.4% of the placed slice | r01c |
-| Clock insertion and skew | 595 ps, 100 ps | no clock tree yet | |
+| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +78.3 ps, fast hold +9.9 ps at sign-off | r05c, RTL eee1741 |
+| Clock, top | as above | -1,395 ps at placement, ideal clocks | r04a |
+| Slice cells | planned 24,000 | 66,289 (13,486 flops) | synthesis of 86858c8 |
+| Top's own cells | planned 15,000 | 31,127 (11,108 flops) | synthesis of bed74b3 |
+| Slices | 8 planned, 6 accepted | 6, see the specification's "Size and slice count" | r01 |
+| Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, 53% routed | r05c |
+| Block outline | 5:3, channels at most 12 um | 823 x 494 um, 12 um channels, placed only | r04a |
+| Events in | 2 per cycle | **1.9843**, open | bench `workload` |
+| Descriptors out | 1 per cycle | 1.0000 | bench `workload` |
+| Slice updates | 1 every 2 cycles | 0.5000 | bench `hot_slice` |
+| ACK to calendar bit | 24 cycles at most | 23 at most over all runs (RTL assertion) | bench, RTL 86858c8 |
+| Candidate to descriptor | 5 cycles at most | never exceeded (RTL assertion) | bench |
+| SLVT share | 32% of cells at most | 4.85% of the block (slice 4.34%) | own check, r01c and top synthesis |
+| Clock insertion and skew | 595 ps, 100 ps | slice tree 204 to 226 ps, 22 ps skew; top tree not built | r02c |
 | Static IR drop | 2% per rail (0.5% slice, 1.5% top) | not run | |
 
-Figures rest on typical-only SRAM timing views with a 10% derate, so timing
-figures are estimates until sign-off. Runs are listed in `runs/`.
+SRAM timing rests on typical-only views with a 10% derate, so every timing
+figure is an estimate.
 
 ## Layout of the repository
 

@@ -11,7 +11,7 @@ from collections import defaultdict
 
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SETTING_NAMES = [
-    "design", "lef_files", "die_width", "die_height", "core_margin", "target_utilization", "routed_growth",
+    "design", "lef_files", "die_width", "die_height", "core_margin", "target_utilization", "place_to_route_growth",
     "utilization_tolerance", "cb_master", "cal_master", "cal_top_gap", "macro_halo", "pin_groups",
     "clock_port", "clock_edge", "min_routing_layer", "max_routing_layer", "grid_pin_layer", "scan_chains",
     "scan_balance", "scan_in_port", "scan_out_port",
@@ -173,10 +173,11 @@ def main():
     target = float(settings["target_utilization"])
     tolerance = float(settings.get("utilization_tolerance", "4"))
     placed = 100 * (cell_area + macro_area) / core_area
-    routed = 100 * (cell_area * float(settings["routed_growth"]) + macro_area) / core_area
+    growth = settings["place_to_route_growth"]
+    routed = 100 * (cell_area * float(growth) + macro_area) / core_area
     checker.check(placed <= target + 1.0, "placed utilization %.1f%%" % placed, "at most %.1f%%" % target)
     checker.check(abs(routed - target) <= tolerance, "routed utilization estimate %.1f%%" % routed,
-                  "%.1f%% +/- %.1f with growth %s" % (target, tolerance, settings["routed_growth"]))
+                  "%.1f%% +/- %.1f with growth %s from placement" % (target, tolerance, growth))
 
     # Macros
     cb = sorted((name for name in macros if macros[name][0] == settings["cb_master"]), key=natural)

@@ -39,6 +39,9 @@ set core_margin 1.08
 set site asap7sc7p5t
 set target_utilization 52.0
 set routed_growth 1.16
+# Cells grew 6% from the placed database (51.4%) to the routed one (53.0%) of run r02, the growth that
+# the floorplan check applies to a placed database; routed_growth above counts from the synthesized netlist.
+set place_to_route_growth 1.06
 set utilization_tolerance 4.0
 
 # Macros

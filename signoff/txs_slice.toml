@@ -38,13 +38,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in*"]
-reason = "scan inputs are read only once the chains are stitched in layout"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out*"]
-reason = "scan outputs are driven low until the chains are stitched in layout"

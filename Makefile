@@ -21,7 +21,7 @@ SLICE_LEF ?= $(BUILD)/txs_slice/views/txs_slice.lef
 SLICE_LIB ?= $(BUILD)/txs_slice/views/txs_slice_slow.lib
 export SLICE_LEF SLICE_LIB
 
-.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice check-floorplan-slice equiv-slice synth-top floorplan-top pdn-top place-top bumps-top gate-slice early-slice early-top bench-slice bench-top test-model test-units ci clean FORCE
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice check-floorplan-slice equiv-slice synth-top floorplan-top pdn-top place-top bumps-top gate-slice early-slice early-top bench-slice bench-top bench-both test-model test-units ci clean FORCE
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -143,11 +143,17 @@ early-top: $(BUILD)/shuffle_txs/synth.v
 	signoff run signoff/shuffle_txs.toml --early $(BUILD)/shuffle_txs/synth.v --out $(BUILD)/signoff/shuffle_txs.early
 
 # Testbench, design and lock checks at each level
+SIGNOFF_JOBS ?= 7
+
 bench-slice:
-	signoff run signoff/txs_slice.toml --only lock,design,bench --out $(BUILD)/signoff/txs_slice.bench
+	signoff run signoff/txs_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/txs_slice.bench
 
 bench-top:
-	signoff run signoff/shuffle_txs.toml --only lock,design,bench --out $(BUILD)/signoff/shuffle_txs.bench
+	signoff run signoff/shuffle_txs.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/shuffle_txs.bench
+
+# Run both levels' bench and mutant checks side by side
+bench-both:
+	$(MAKE) -j 2 bench-top bench-slice
 
 # Model and unit benches
 test-model:
@@ -157,7 +163,7 @@ test-units:
 	python3 tests/unit/run_units.py
 
 # Everything that runs on every landing
-ci: test-model test-units bench-top bench-slice place-slice gate-slice check-floorplan-slice equiv-slice early-slice early-top
+ci: test-model test-units bench-both place-slice gate-slice check-floorplan-slice equiv-slice early-slice early-top
 
 clean:
 	rm -rf $(BUILD)/txs_slice $(BUILD)/shuffle_txs

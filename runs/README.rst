@@ -30,4 +30,5 @@ r04b   top     bed74b3    placement      -1,358   -94.8  --      12,476    --   
 r05a   slice   eee1741    final          +66.7    0      +5.8    0         0      1,487 + hold cells / 53%     r05
 r05b   slice   eee1741    final          +65.0    0      +13.4   0         0      10,465 hold cells, rejected  r05
 r05c   slice   eee1741    final          +65.6    0      +13.8   0         0      2,672 hold cells / 53%       r05
+r06    slice   86858c8    final          +55.7    0      +11.8   0         0      3,121 hold cells / 53%       r06
 =====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============

@@ -9,10 +9,12 @@ and two calendar SRAMs per slice) under a top level that holds the event
 distributor, the send selector and the AXI4-Lite registers.
 
 **Status: not signed off.** The RTL, the testbench and the slice's layout
-through routing, GDS and timing views are in. The slice passes sign-off's
-timing, electrical and clock groups; its DRC, LVS, drop and a whole sign-off
-run, the top's clock tree and routing, and the top's timing are the next
-work. Every open item is listed in `signoff/pending`.
+through routing, GDS and timing views are in. Every bench run passes on
+function; the throughput goal of two events per cycle is missed (1.9843) and
+the mutant scores are below their bars, both listed in `signoff/pending`. The
+slice passes sign-off's timing, electrical, clock, LVS and equivalence checks;
+its DRC, drop and whole verdict, and the top's clock tree, routing and timing
+are the next work.
 
 ![Placed slice, 170 x 221 um (run r01c, picture made by scripts/layout_picture.py)](doc/images/txs_slice_placed.png)
 
@@ -23,12 +25,14 @@ Layout figures name their run in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +78.3 ps, fast hold +9.9 ps at sign-off | r05c, RTL eee1741 |
+| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +62.5 ps, fast hold +11.4 ps at sign-off | r06, RTL 86858c8 |
 | Clock, top | as above | -1,395 ps at placement, ideal clocks | r04a |
 | Slice cells | planned 24,000 | 66,289 (13,486 flops) | synthesis of 86858c8 |
 | Top's own cells | planned 15,000 | 31,127 (11,108 flops) | synthesis of bed74b3 |
 | Slices | 8 planned, 6 accepted | 6, see the specification's "Size and slice count" | r01 |
 | Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, 53% routed | r05c |
+| Bench coverage | 90% of lines and branches | 99.7% of lines, 98.3% of branches | sign-off coverage at ecd3db4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 56.7% and 40%, slice 63.3% and 40% | sign-off mutants at ecd3db4 |
 | Block outline | 5:3, channels at most 12 um | 823 x 494 um, 12 um channels, placed only | r04a |
 | Events in | 2 per cycle | **1.9843**, open | bench `workload` |
 | Descriptors out | 1 per cycle | 1.0000 | bench `workload` |
@@ -36,7 +40,7 @@ Layout figures name their run in `runs/`.
 | ACK to calendar bit | 24 cycles at most | 23 at most over all runs (RTL assertion) | bench, RTL 86858c8 |
 | Candidate to descriptor | 5 cycles at most | never exceeded (RTL assertion) | bench |
 | SLVT share | 32% of cells at most | 4.85% of the block (slice 4.34%) | own check, r01c and top synthesis |
-| Clock insertion and skew | 595 ps, 100 ps | slice tree 204 to 226 ps, 22 ps skew; top tree not built | r02c |
+| Clock insertion and skew | 595 ps, 100 ps | slice mean arrival 236.8 ps (budget 230); top tree not built | r06 |
 | Static IR drop | 2% per rail (0.5% slice, 1.5% top) | not run | |
 
 SRAM timing rests on typical-only views with a 10% derate, so every timing

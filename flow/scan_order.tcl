@@ -1,8 +1,5 @@
 # Scan order by clock leaf
 
-# Each chain keeps its flops and its ports, and is stitched again leaf by leaf. Flops on one leaf
-# net are clocked within a few ps of each other, so a shift between them needs no hold cell, and
-# only the step from one leaf to the next can.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -96,6 +93,9 @@ proc chain_length {flops start} {
     return $total
 }
 
+# Stitch each chain again leaf by leaf
+# A chain keeps its flops and its ports. Flops on one leaf net are clocked within a few ps of each
+# other, so a shift between them needs no hold cell, and only the step from one leaf to the next can.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # Trace the chain from its scan input
     set in_term [$block findBTerm "$scan_in_port\[$chain\]"]

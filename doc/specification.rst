@@ -322,8 +322,10 @@ Full scan covers every flop. Each slice has two chains, and the block has two
 scan ports per slice (``scan_in`` and ``scan_out`` are ``2 * NUM_SLICES``
 bits). Each block chain is one slice chain and a share of the top's own
 registers, balanced within 10%. ``shift`` holds ``scan_en`` at 1 and ``func``
-holds it at 0. The scan ports stand in the RTL with the outputs driven low,
-and the chains are stitched by location after the first global placement.
+holds it at 0. The scan ports stand in the RTL with the outputs driven low.
+The chains are stitched by location after the first global placement and
+stitched again after the clock tree, one clock leaf at a time, which halved
+the hold cells on the scan inputs (run r05).
 
 Reset
 -----

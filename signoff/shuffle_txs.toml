@@ -35,7 +35,7 @@ model = ["models/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement and again by clock leaf after the tree"
 
 [[allow]]
 what = "unread_input"

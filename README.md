@@ -16,7 +16,7 @@ slice passes sign-off's timing, electrical, clock, LVS and equivalence checks;
 its DRC, drop and whole verdict, and the top's clock tree, routing and timing
 are the next work.
 
-![Placed slice, 170 x 221 um (run r01c, picture made by scripts/layout_picture.py)](doc/images/txs_slice_placed.png)
+![Routed slice, 170 x 221 um (run r06, picture made by scripts/layout_picture.py)](doc/images/txs_slice_routed.png)
 
 ## Targets and results
 

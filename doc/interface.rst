@@ -218,34 +218,34 @@ returns 0. Byte strobes are honoured on the configuration registers.
 Registers
 ~~~~~~~~~
 
-=======  ===============  ====  =========  =========================================
-Offset   Name             Type  Reset      Description
-=======  ===============  ====  =========  =========================================
-0x000    ``ID``           RO    0x54585331 Block identifier
-0x004    ``STATUS``       RO    0          Bit 0 ``core_ready``: the sweep after core
-                                           reset is done. Bits 11:8 ``NUM_SLICES``
-                                           (6).
-0x008    ``COMMIT``       WO    --         Writing any value copies registers 0x010
-                                           to 0x02C into the core copy
-0x00C    ``COMMITS``      RO    0          Number of commits taken, 32 bits
-0x010    ``MSS``          RW    1460       Bits 13:0, bytes
-0x014    ``INIT_CWND``    RW    228        Bits 15:0, units of 64 bytes
-0x018    ``CUBIC_C``      RW    410        Bits 15:0, CUBIC C in the reference
-                                           model's fixed point
-0x01C    ``CUBIC_BETA``   RW    179        Bits 7:0, beta in units of 1/256
-0x020    ``CUBIC_KF``     RW    640        Bits 15:0, factor for K
-0x024    ``PACING_GAIN``  RW    20         Bits 7:0, gain in units of 1/16
-0x028    ``BURST``        RW    8192       Bits 15:0, largest descriptor in bytes
-0x02C    ``WRR``          RW    0x11111111 Bits 4n+3:4n, weight of slice n (0 is
-                                           read as 1)
-0x100    ``ACKS``         RO    0          ACK events accepted
-0x104    ``DOORBELLS``    RO    0          Doorbells accepted
-0x108    ``DESCS``        RO    0          Descriptors transferred
-0x10C    ``DROPPED``      RO    0          Events dropped for an absent slice
-0x110    ``SHORTS``       RO    0          Candidates cut or dropped at issue
-0x120+4n ``UPDATES[n]``   RO    0          Control-block updates of slice n, for
-                                           n below ``NUM_SLICES``; 0 above
-=======  ===============  ====  =========  =========================================
+========  ===============  ====  ==========  =========================================
+Offset    Name             Type  Reset       Description
+========  ===============  ====  ==========  =========================================
+0x000     ``ID``           RO    0x54585331  Block identifier
+0x004     ``STATUS``       RO    0           Bit 0 ``core_ready``: the sweep after core
+                                             reset is done. Bits 11:8 ``NUM_SLICES``
+                                             (6).
+0x008     ``COMMIT``       WO    --          Writing any value copies registers 0x010
+                                             to 0x02C into the core copy
+0x00C     ``COMMITS``      RO    0           Number of commits taken, 32 bits
+0x010     ``MSS``          RW    1460        Bits 13:0, bytes
+0x014     ``INIT_CWND``    RW    228         Bits 15:0, units of 64 bytes
+0x018     ``CUBIC_C``      RW    410         Bits 15:0, CUBIC C in the reference
+                                             model's fixed point
+0x01C     ``CUBIC_BETA``   RW    179         Bits 7:0, beta in units of 1/256
+0x020     ``CUBIC_KF``     RW    640         Bits 15:0, factor for K
+0x024     ``PACING_GAIN``  RW    20          Bits 7:0, gain in units of 1/16
+0x028     ``BURST``        RW    8192        Bits 15:0, largest descriptor in bytes
+0x02C     ``WRR``          RW    0x11111111  Bits 4n+3:4n, weight of slice n (0 is
+                                             read as 1)
+0x100     ``ACKS``         RO    0           ACK events accepted
+0x104     ``DOORBELLS``    RO    0           Doorbells accepted
+0x108     ``DESCS``        RO    0           Descriptors transferred
+0x10C     ``DROPPED``      RO    0           Events dropped for an absent slice
+0x110     ``SHORTS``       RO    0           Candidates cut or dropped at issue
+0x120+4n  ``UPDATES[n]``   RO    0           Control-block updates of slice n, for
+                                             n below ``NUM_SLICES``; 0 above
+========  ===============  ====  ==========  =========================================
 
 The status counters are 32 bits, count in ``core_clk`` and wrap. A read
 returns the count as it stood at the ``core_clk`` edge at which the read

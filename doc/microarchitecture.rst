@@ -119,20 +119,20 @@ Bits     Field         Meaning
 
 Word 1:
 
-=======  ============  ==============================================
-Bits     Field         Meaning
-=======  ============  ==============================================
-1:0      ``state``     0 closed, 1 open, 2 recovery
-3:2      ``dupacks``   Duplicate ACKs seen, saturating at 3
-19:4     ``cwnd``      Units of 64 bytes
-35:20    ``ssthresh``  Units of 64 bytes, 0xFFFF after open
-51:36    ``w_max``     Units of 64 bytes
-63:52    ``epoch``     Epoch start, ``now[21:10]``; 0 with no epoch
-75:64    ``k``         CUBIC K, units of 1,024 cycles
-87:76    ``srtt``      Units of 8 cycles, 0 with no sample
-103:88   ``next_send`` Slot number of the next send, 16 bits
-127:104  ``recover``   Low 24 bits of the recovery point
-=======  ============  ==============================================
+=======  =============  ==============================================
+Bits     Field          Meaning
+=======  =============  ==============================================
+1:0      ``state``      0 closed, 1 open, 2 recovery
+3:2      ``dupacks``    Duplicate ACKs seen, saturating at 3
+19:4     ``cwnd``       Units of 64 bytes
+35:20    ``ssthresh``   Units of 64 bytes, 0xFFFF after open
+51:36    ``w_max``      Units of 64 bytes
+63:52    ``epoch``      Epoch start, ``now[21:10]``; 0 with no epoch
+75:64    ``k``          CUBIC K, units of 1,024 cycles
+87:76    ``srtt``       Units of 8 cycles, 0 with no sample
+103:88   ``next_send``  Slot number of the next send, 16 bits
+127:104  ``recover``    Low 24 bits of the recovery point
+=======  =============  ==============================================
 
 The closed state is all zeros.
 
@@ -625,7 +625,7 @@ therefore changes every descriptor that loads the output register six cycles
 or more after the ACK was accepted, against the eight that the rule allows.
 
 Registers (``txs_axil_regs``) and configuration copy (``txs_cfg_copy``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The AXI4-Lite slave and the registers of the interface guide, on ``ctl_clk``.
 A commit raises a toggle that the core side samples (a timed synchronous

@@ -288,17 +288,17 @@ slices. Repeated wire costs about 47 to 51 ps per 100 um on M6 and M7 at the
 slow corner, so the trunk is double width on M6 and M7 with repeaters about
 every 150 um, and its buffers may be SLVT (they count toward the SLVT share).
 
-===================================  ======
-Budget (slow corner)                 ps
-===================================  ======
-Port to a slice clock pin            310
-Slice clock pin to its registers     230
-Sum with 5% late derate              567
-Insertion cap                        595
-Skew inside a slice                  40
-Skew between slice clock pins        20
-Skew between top and slice registers 40
-===================================  ======
+====================================  ======
+Budget (slow corner)                  ps
+====================================  ======
+Port to a slice clock pin             310
+Slice clock pin to its registers      230
+Sum with 5% late derate               567
+Insertion cap                         595
+Skew inside a slice                   40
+Skew between slice clock pins         20
+Skew between top and slice registers  40
+====================================  ======
 
 The top's own registers are clocked late on purpose to match the slices.
 ``ctl_clk`` follows the same trunk to the south strip and is balanced to

@@ -1,34 +1,35 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV and 32 ps setup uncertainty, ideal
-clocks before the tree, in ps. Hold is at the fast corner from the clock tree on. Area is standard-cell area without fill, taps
-or macros. A dash means that the stage did not produce the figure. The RTL
-column names the commit of the RTL that the run used; the flow scripts of the
-r02 runs were committed in 012b5ca. The r01 runs used a draft of the slice RTL
-that was committed, with small changes, in 508a9a0 and 7070efa, and the flow
-of a3caa6f.
+Each row is one run of the flow that decided something. Setup is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 32 ps setup uncertainty, in ps, with
+ideal clocks before the tree. Hold is in ps, at the fast corner from the clock
+tree on. TNS is in ps unless marked. Area is standard-cell area without fill,
+taps or macros unless marked. A dash means that the stage did not produce the
+figure. The RTL column names the commit of the RTL that the run used; the flow
+scripts of the r02 runs were committed in 012b5ca. The r01 runs used a draft of
+the slice RTL that was committed, with small changes, in 508a9a0 and 7070efa,
+and the flow of a3caa6f.
 
-=====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============
-Run    Level   RTL        Stage reached  WNS      TNS    Hold    Overflow  DRC    Cells / area (um2) / util.   Record
-=====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============
-r01a   slice   draft      placement      +4.2     0      +16.8   --        --     61,866 / 8,816 / 76.0%       r01
-r01b   slice   draft      placement      +41.3    0      +18.6   --        --     61,866 / 8,816 / 51.4%       r01
-r01c   slice   draft      placement      +18.7    0      +21.1   --        --     60,744 / 8,724 / 51.0%       r01
-r02a   slice   7070efa    clock tree     +47.9    0      +10.0   --        --     9,236 hold buffers / 54%     r02
-r02b   slice   7070efa    clock tree     +33.8    0      +5.2    --        --     ~5,000 hold cells / 53%      r02
-r02c   slice   7070efa    clock tree     +44.4    0      +5.2    --        --     3,950 hold cells / 53%       r02
-r02d   slice   7070efa    detailed route --       --     --      0         119    --                           r02
-r02e   slice   7070efa    final          +60.3    0      +2.7    0         0      19,513 / 53%                 r02
-r03a   top     48d0ff7    placement      -1,423   -506.6 +18.4   326,054   --     32,477 / 5,676 / --          r03
-r03b   top     48d0ff7    placement      -3,782   -1,689 --      --        --     same, strip fences           r03
-r03c   top     48d0ff7    placement      -712     -87.8  +19.6   121,365   --     trial: 24 um channel         r03
-r03d   top     48d0ff7    placement      -333     -22.7  +19.5   2,042     --     trial: 40 um channel         r03
-r04a   top     bed74b3    placement      -1,395   -527.8 --      105,133   --     31,127 / 5,446 / --          r04
-r04b   top     bed74b3    placement      -1,358   -94.8  --      12,476    --     same, trial strip fences     r04
-r05a   slice   eee1741    final          +66.7    0      +5.8    0         0      1,487 + hold cells / 53%     r05
-r05b   slice   eee1741    final          +65.0    0      +13.4   0         0      10,465 hold cells, rejected  r05
-r05c   slice   eee1741    final          +65.6    0      +13.8   0         0      2,672 hold cells / 53%       r05
-r06    slice   86858c8    final          +55.7    0      +11.8   0         0      3,121 hold cells / 53%       r06
-=====  ======  =========  =============  =======  =====  ======  ========  =====  ===========================  ==============
+====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
+Run   Level  RTL      Stage reached   WNS     TNS        Hold   Overflow  DRC  Cells / area (um2) / util.   Record
+====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
+r01a  slice  draft    placement       +4.2    0          +16.8  --        --   61,866 / 8,816 / 76.0%       r01
+r01b  slice  draft    placement       +41.3   0          +18.6  --        --   61,866 / 8,816 / 51.4%       r01
+r01c  slice  draft    placement       +18.7   0          +21.1  --        --   60,744 / 8,724 / 51.0%       r01
+r02a  slice  7070efa  clock tree      +47.9   0          +10.0  --        --   9,236 hold buffers, 54%      r02
+r02b  slice  7070efa  clock tree      +33.8   0          +5.2   --        --   about 5,000 hold cells, 53%  r02
+r02c  slice  7070efa  clock tree      +44.4   0          +5.2   --        --   3,950 hold cells, 53%        r02
+r02d  slice  7070efa  detailed route  --      --         --     0         119  --                           r02
+r02e  slice  7070efa  final           +60.3   0          +2.7   0         0    19,513 with macros, 53%      r02
+r03a  top    48d0ff7  placement       -1,423  -506.6 ns  +18.4  326,054   --   32,477 / 5,676               r03
+r03b  top    48d0ff7  placement       -3,782  -1,689 ns  --     --        --   same, strip fences           r03
+r03c  top    48d0ff7  placement       -712    -87.8 ns   +19.6  121,365   --   trial, 24 um channel         r03
+r03d  top    48d0ff7  placement       -333    -22.7 ns   +19.5  2,042     --   trial, 40 um channel         r03
+r04a  top    bed74b3  placement       -1,395  -527.8 ns  --     105,133   --   31,127 / 5,446               r04
+r04b  top    bed74b3  placement       -1,358  -94.8 ns   --     12,476    --   same, trial strip fences     r04
+r05a  slice  eee1741  final           +66.7   0          +5.8   0         0    2,678 hold cells, 53%        r05
+r05b  slice  eee1741  final           +65.0   0          +13.4  0         0    10,465 hold cells, rejected  r05
+r05c  slice  eee1741  final           +65.6   0          +13.8  0         0    2,672 hold cells, 53%        r05
+r06   slice  86858c8  final           +55.7   0          +11.8  0         0    3,121 hold cells, 54%        r06
+====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======

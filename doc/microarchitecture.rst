@@ -72,7 +72,7 @@ Port                   Dir    Width   Description
 ``cand_data``          out    92      Registered, zero when ``cand_valid`` is 0
 ``cmpl_valid``         in     1       Completion from the top
 ``cmpl_data``          in     74
-``cfg``                in     110     Configuration, see below
+``cfg``                in     96      Configuration, see below
 ``update_pulse``       out    1       A control-block update issued this cycle
 ``scan_en``            in     1       Test enable of the clock gates
 ``scan_in``            in     2       Chain inputs (stitched in layout)
@@ -84,20 +84,23 @@ After reset the slice returns its four credits, two on each of two cycles,
 once its sweep has ended, and it returns one credit for each event that leaves
 its intake buffer after that.
 
-Configuration bus ``cfg`` (110 bits):
+Configuration bus ``cfg`` (96 bits):
 
 =========  =============  =====
 Bits       Field          Width
 =========  =============  =====
-13:0       ``mss``        14
-29:14      ``init_cwnd``  16
-45:30      ``cubic_c``    16
-53:46      ``beta``       8
-69:54      ``cubic_kf``   16
-77:70      ``gain``       8
-93:78      ``burst``      16
-109:94     ``mss_u2``     16, ``2 * mss_u``, computed in the top
+15:0       ``init_cwnd``  16
+31:16      ``cubic_c``    16
+39:32      ``beta``       8
+55:40      ``cubic_kf``   16
+63:56      ``gain``       8
+79:64      ``burst``      16
+95:80      ``mss_u2``     16, ``2 * mss_u``, computed in the top
 =========  =============  =====
+
+The MSS register itself stays in the top: the slices use only ``mss_u2``, so an
+earlier layout of the bus that also carried the 14-bit MSS left those inputs
+unread in the slice.
 
 Control block
 -------------
@@ -667,7 +670,7 @@ Port                Dir    Width  Description
 ``in_event``        in     96     Event fields, below
 ``in_now``          in     32
 ``in_slot_now``     in     16
-``cfg``             in     110
+``cfg``             in     96
 ``out_valid``       out    1
 ``out_kind``        out    2
 ``out_conn``        out    9

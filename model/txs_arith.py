@@ -44,16 +44,17 @@ WORD1_FIELDS = (
 )
 
 # (name, low bit, width) of the 110-bit cfg bus
+# The MSS itself is not on the bus: the slices use only its rounded double, mss_u2.
 CFG_FIELDS = (
-    ("mss", 0, 14),
-    ("init_cwnd", 14, 16),
-    ("cubic_c", 30, 16),
-    ("beta", 46, 8),
-    ("cubic_kf", 54, 16),
-    ("gain", 70, 8),
-    ("burst", 78, 16),
-    ("mss_u2", 94, 16),
+    ("init_cwnd", 0, 16),
+    ("cubic_c", 16, 16),
+    ("beta", 32, 8),
+    ("cubic_kf", 40, 16),
+    ("gain", 56, 8),
+    ("burst", 64, 16),
+    ("mss_u2", 80, 16),
 )
+CFG_WIDTH = 96
 
 # Register offset, name, cfg field, width and reset value
 CONFIG_REGISTERS = (

@@ -64,7 +64,7 @@ module shuffle_txs #(
   logic [92*NUM_SLICES-1:0] slice_cand_data;
   logic [NUM_SLICES-1:0] cmpl_valid;
   logic [73:0]  cmpl_data;
-  logic [109:0] cfg;
+  logic [95:0]  cfg;
   logic [NUM_SLICES-1:0] slice_update;
   logic [NUM_SLICES-1:0] update_q;
 

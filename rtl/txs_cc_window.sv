@@ -11,7 +11,7 @@ module txs_cc_window (
   input  logic [95:0]  in_event,
   input  logic [31:0]  in_now,
   input  logic [15:0]  in_slot_now,
-  input  logic [109:0] cfg,
+  input  logic [95:0]  cfg,
   output logic         out_valid,
   output logic [1:0]   out_kind,
   output logic [8:0]   out_conn,
@@ -88,7 +88,6 @@ module txs_cc_window (
     logic [7:0]  beta;
     logic [15:0] cubic_c;
     logic [15:0] init_cwnd;
-    logic [13:0] mss;
   } cfg_t;
 
   // Serial order from the difference a - b

@@ -14,7 +14,7 @@ module txs_cfg_copy (
   input  logic [7:0]   reg_gain,
   input  logic [15:0]  reg_burst,
   input  logic [31:0]  reg_wrr,
-  output logic [109:0] cfg,
+  output logic [95:0]  cfg,
   output logic [31:0]  wrr
 );
 
@@ -31,8 +31,8 @@ module txs_cfg_copy (
   logic [31:0]  wrr_q;
   logic [14:0]  mss_round;
   logic [15:0]  mss_u2;
-  logic [109:0] stage1_q;
-  logic [109:0] stage2_q;
+  logic [95:0]  stage1_q;
+  logic [95:0]  stage2_q;
 
   // Follow the commit toggle every cycle, so a control reset that clears it is absorbed
   always_ff @(posedge core_clk) begin
@@ -65,8 +65,9 @@ module txs_cfg_copy (
   assign mss_u2    = {6'd0, mss_round[14:6], 1'b0};
 
   // Pipeline the bus to the slices
+  // The slices use only the rounded 2 * MSS, so the MSS itself stays in the top.
   always_ff @(posedge core_clk) begin
-    stage1_q <= {mss_u2, burst_q, gain_q, cubic_kf_q, beta_q, cubic_c_q, init_cwnd_q, mss_q};
+    stage1_q <= {mss_u2, burst_q, gain_q, cubic_kf_q, beta_q, cubic_c_q, init_cwnd_q};
     stage2_q <= stage1_q;
   end
 

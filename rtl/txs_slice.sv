@@ -15,7 +15,7 @@ module txs_slice (
   output logic [91:0]  cand_data,
   input  logic         cmpl_valid,
   input  logic [73:0]  cmpl_data,
-  input  logic [109:0] cfg,
+  input  logic [95:0]  cfg,
   output logic         update_pulse,
   input  logic         scan_en,
   input  logic [1:0]   scan_in,
@@ -30,7 +30,7 @@ module txs_slice (
   logic         grant_q;
   logic         cmpl_valid_q;
   logic [73:0]  cmpl_data_q;
-  logic [109:0] cfg_q;
+  logic [95:0]  cfg_q;
   logic [2:0]   slice_index_q;
 
   always_ff @(posedge core_clk) begin
@@ -258,7 +258,7 @@ module txs_slice (
     .stage_isn        (stage_isn),
     .stage_join_now   (stage_join_now),
     .stage_rwnd       (stage_rwnd),
-    .init_cwnd        (cfg_q[29:14]),
+    .init_cwnd        (cfg_q[15:0]),
     .rewind_valid     (rewind_valid),
     .rewind_conn      (rewind_conn),
     .rewind_fields    (rewind_fields),

@@ -61,9 +61,10 @@ def test_configuration():
     assert arith.cfg_from_registers({0x010: 64})["mss_u2"] == 2
     assert arith.cfg_from_registers({"MSS": 65})["mss_u2"] == 4
     word = arith.pack_cfg(CFG)
-    assert word & 0x3FFF == 1460
-    assert word >> 94 == 46
-    assert arith.unpack_cfg(word) == CFG
+    assert word & 0xFFFF == 228
+    assert word >> 80 == 46
+    assert word < (1 << arith.CFG_WIDTH)
+    assert arith.unpack_cfg(word) == {name: value for name, value in CFG.items() if name != "mss"}
 
 
 # Tables and roots

@@ -16,7 +16,7 @@ KIND_DOORBELL = 1
 KIND_SCAN = 2
 KIND_REWIND = 3
 
-LINE_BITS = 860
+LINE_BITS = 848
 MASK16 = arith.MASK16
 MASK24 = arith.MASK24
 MASK32 = arith.MASK32
@@ -108,9 +108,9 @@ class Writer:
         self.eligible = 0
 
     # One line per update, low bit first: kind 1:0, conn 10:2, word0 138:11,
-    # word1 266:139, event 362:267, now 394:363, slot_now 410:395, cfg 520:411,
-    # expected word0 648:521, word1 776:649, cand_valid 777, cand 857:778
-    # ({edge, seq, len}) and eligible 858. The first line holds the count.
+    # word1 266:139, event 362:267, now 394:363, slot_now 410:395, cfg 506:411,
+    # expected word0 634:507, word1 762:635, cand_valid 763, cand 843:764
+    # ({edge, seq, len}) and eligible 844. The first line holds the count.
     def add(self, kind, conn, cb_in, event, now, slot_now, cfg, cb_out, cand):
         word0, word1 = arith.pack_cb(cb_in)
         out0, out1 = arith.pack_cb(cb_out)
@@ -121,7 +121,7 @@ class Writer:
             self.sends += 1
         fields = (
             (kind, 2), (conn, 9), (word0, 128), (word1, 128), (event, 96),
-            (now, 32), (slot_now, 16), (arith.pack_cfg(cfg), 110),
+            (now, 32), (slot_now, 16), (arith.pack_cfg(cfg), arith.CFG_WIDTH),
             (out0, 128), (out1, 128), (int(cand is not None), 1), (cand_word, 80), (eligible, 1),
         )
         line = 0

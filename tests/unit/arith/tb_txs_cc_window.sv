@@ -8,13 +8,13 @@ module tb_txs_cc_window;
   localparam int SHOW_LIMIT = 10;
 
   typedef struct packed {
-    logic         pad;
+    logic [2:0]   pad;
     logic         eligible;
     logic [79:0]  cand;
     logic         cand_valid;
     logic [127:0] out_word1;
     logic [127:0] out_word0;
-    logic [109:0] cfg;
+    logic [95:0]  cfg;
     logic [15:0]  slot_now;
     logic [31:0]  now;
     logic [95:0]  event_fields;
@@ -36,7 +36,7 @@ module tb_txs_cc_window;
   logic [95:0]  in_event = '0;
   logic [31:0]  in_now = '0;
   logic [15:0]  in_slot_now = '0;
-  logic [109:0] cfg = '0;
+  logic [95:0]  cfg = '0;
   logic         out_valid;
   logic [1:0]   out_kind;
   logic [8:0]   out_conn;

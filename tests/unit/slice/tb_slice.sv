@@ -22,14 +22,14 @@ module tb_slice;
   logic [91:0]  cand_data;
   logic         cmpl_valid = 1'b0;
   logic [73:0]  cmpl_data = '0;
-  logic [109:0] cfg;
+  logic [95:0]  cfg;
   logic         update_pulse;
   logic [1:0]   scan_out;
 
   always #(PERIOD / 2) core_clk = !core_clk;
 
   // Use the register defaults, with mss_u2 = 2 * ceil(1460 / 64)
-  assign cfg = {16'd46, 16'd8192, 8'd20, 16'd640, 8'd179, 16'd410, 16'd228, 14'd1460};
+  assign cfg = {16'd46, 16'd8192, 8'd20, 16'd640, 8'd179, 16'd410, 16'd228};
 
   txs_slice dut (
     .core_clk     (core_clk),

@@ -571,9 +571,9 @@ Cycle     Work
 G         Grant registered at the slice port
 G+1       Slice drives ``cand_data`` (the slice port, cycle 0 of the budget)
 G+2       Strip pipeline register, probe register in the distributor,
-          compare and pick
-G+3       Selector register (OR of the ``NUM_SLICES`` strips), picked edge
-          formed in the distributor
+          compare, pick and read of the picked ACK's fields
+G+3       Selector register (OR of the ``NUM_SLICES`` strips), picked fields
+          registered in the distributor, edge formed and sent east
 G+4       Window gate register, which also takes the picked edge
 G+5       Output register (``desc_data``), cycle 4 of the budget
 ========  ====================================================================
@@ -584,9 +584,10 @@ ports, the picked edge (32 bits and a valid) back to the gate, and the
 connection and edge of each accepted ACK (2 x 44 bits and the two valids). A
 crossing is 600 to 800 um, which takes 300 to 400 ps at the 47 to 51 ps per
 100 um of repeated M6 and M7 wire that the specification gives, so each
-crossing has a cycle of its own. Only the read and the edge adder stand in
-front of the return crossing, and only the slice's output delay and the OR of
-the slice ports in front of the probe crossing.
+crossing has a cycle of its own. The picked ACK is read in the cycle of the
+pick, so only the edge adder stands in front of the return crossing, and only
+the slice's output delay and the OR of the slice ports in front of the probe
+crossing.
 
 The gate takes the picked edge when ``window_hit`` is set and the candidate's
 own edge otherwise. It cuts ``len`` to the room, returns a completion to the

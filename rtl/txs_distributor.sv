@@ -167,14 +167,13 @@ module txs_distributor #(
   logic [1:0]  spine_match [SPINE_DEPTH];
   logic [7:0]  stage_pick;
   logic [ENTRIES-1:0] queue_pick;
-  logic [7:0]  stage_select_next;
-  logic [ENTRIES-1:0] queue_select_next;
-  logic        near_select_next;
-  logic [47:0] near_raw_next;
   logic [7:0]  stage_select;
   logic [ENTRIES-1:0] queue_select;
   logic        near_select;
   logic [47:0] near_raw;
+  logic        picked_hit;
+  logic [47:0] picked_raw;
+  logic [47:0] window_raw;
 
   // Ready control
   logic [1:0]  ready_turn;
@@ -701,23 +700,13 @@ module txs_distributor #(
       spine_any = spine_any || |spine_match[k];
     end
 
-    stage_select_next = stage_pick;
-    queue_select_next = (stage_any || lane_any) ? '0 : queue_pick;
-    near_select_next  = !stage_any && (lane_any || (spine_any && !queue_any));
-    near_raw_next     = lane_any ? lane_raw : spine_raw;
+    stage_select = stage_pick;
+    queue_select = (stage_any || lane_any) ? '0 : queue_pick;
+    near_select  = !stage_any && (lane_any || (spine_any && !queue_any));
+    near_raw     = lane_any ? lane_raw : spine_raw;
   end
 
-  // Register the picks
-  // A picked queue entry or staging slot keeps its data through the next cycle, because a slot
-  // freed in one cycle is written two cycles later at the soonest. Lanes and spine move every cycle.
-  always_ff @(posedge core_clk) begin
-    stage_select <= stage_select_next;
-    queue_select <= queue_select_next;
-    near_select  <= near_select_next;
-    near_raw     <= near_raw_next;
-  end
-
-  // Read the picked ACK and return its edge to the window gate
+  // Read the picked ACK in the cycle of the pick
   always_comb begin
     logic [47:0] raw;
     raw = near_select ? near_raw : 48'd0;
@@ -727,9 +716,18 @@ module txs_distributor #(
     for (int e = 0; e < ENTRIES; e++) begin
       raw = raw | (queue_select[e] ? {entry[e][44:13], entry[e][84:69]} : 48'd0);
     end
-    window_hit  = near_select || |stage_select || |queue_select;
-    window_edge = raw[47:16] + {8'd0, raw[15:0], 8'd0};
+    picked_raw = raw;
+    picked_hit = near_select || |stage_select || |queue_select;
   end
+
+  // Register the picked fields, then return their edge to the window gate
+  // Only the edge adder stands in front of the crossing to the east strip, which takes most of the cycle.
+  always_ff @(posedge core_clk) begin
+    window_hit <= picked_hit;
+    window_raw <= picked_raw;
+  end
+
+  assign window_edge = window_raw[47:16] + {8'd0, window_raw[15:0], 8'd0};
 
   // Check the counters and the staging FIFO
   always_ff @(posedge core_clk) begin

@@ -21,7 +21,7 @@ SLICE_LEF ?= $(BUILD)/txs_slice/views/txs_slice.lef
 SLICE_LIB ?= $(BUILD)/txs_slice/views/txs_slice_slow.lib
 export SLICE_LEF SLICE_LIB
 
-.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice check-floorplan-slice equiv-slice synth-top floorplan-top pdn-top place-top bumps-top gate-slice early-slice early-top bench-slice bench-top bench-both test-model test-units ci clean FORCE
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice check-floorplan-slice equiv-slice synth-top floorplan-top pdn-top place-top bumps-top cts-top route-top gds-top gate-slice early-slice early-top bench-slice bench-top bench-both test-model test-units ci clean FORCE
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -40,6 +40,9 @@ floorplan-top: $(BUILD)/shuffle_txs/floorplan.odb
 pdn-top: $(BUILD)/shuffle_txs/pdn.odb
 place-top: $(BUILD)/shuffle_txs/place.odb
 bumps-top: $(BUILD)/shuffle_txs/bumps.toml
+cts-top: $(BUILD)/shuffle_txs/cts.odb
+route-top: $(BUILD)/shuffle_txs/final.odb
+gds-top: $(BUILD)/shuffle_txs/final.gds
 
 # Stamp the content of a stage's inputs
 # A stamp is rewritten only when the hashes change, so a stage reruns on new content and never on a new date.
@@ -82,6 +85,9 @@ $(BUILD)/shuffle_txs/floorplan.stamp: private stamp_extra = $(SLICE_LEF)
 $(BUILD)/shuffle_txs/pdn.stamp: flow/shuffle_txs/pdn.tcl
 $(BUILD)/shuffle_txs/place.stamp: flow/shuffle_txs/place_report.tcl
 $(BUILD)/shuffle_txs/place.stamp: private stamp_extra = $(wildcard $(SLICE_LIB))
+$(BUILD)/shuffle_txs/cts.stamp: flow/shuffle_txs/cts.tcl flow/shuffle_txs/clock_trunk.tcl flow/shuffle_txs/clock_balance.tcl
+$(BUILD)/shuffle_txs/cts.stamp: private stamp_extra = $(wildcard $(SLICE_LIB) $(SLICE_LIB:_slow.lib=_fast.lib))
+$(BUILD)/shuffle_txs/gds.stamp: private stamp_extra = $(wildcard $(BUILD)/txs_slice/final.gds)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call layout_stage,$*,floorplan)
@@ -97,6 +103,11 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	$(call layout_stage,$*,cts)
+
+# The top builds its own trunk and taps ahead of the tree builder
+$(BUILD)/shuffle_txs/cts.odb: $(BUILD)/shuffle_txs/cts.stamp
+	$(call layout_script,shuffle_txs,flow/shuffle_txs/cts.tcl,$(BUILD)/shuffle_txs/place.odb,$(BUILD)/shuffle_txs/cts.log)
+	grep -E "^(trunk|balance|cts):" $(BUILD)/shuffle_txs/cts.log
 
 # The routing stage also writes final.def and final.v
 $(BUILD)/%/final.odb: $(BUILD)/%/route.stamp

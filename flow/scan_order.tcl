@@ -46,6 +46,24 @@ proc next_scan_pin {net} {
     return NULL
 }
 
+# Find the hardened block's scan input that a net reaches through buffers and inverters
+proc block_scan_pin {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} { return $iterm }
+            if {[is_repeater $inst]} {
+                set out [[output_pin $inst] getNet]
+                if {$out ne "NULL"} { lappend queue $out }
+            }
+        }
+    }
+    return NULL
+}
+
 # Remove repeaters left with no load, and their nets
 proc drop_idle_repeaters {block name} {
     set net [$block findNet $name]
@@ -110,8 +128,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # Find the pin that takes the last flop's output toward the scan output port
-    # Only repeaters that serve the port alone are passed, since one that also feeds logic must stay.
-    set tail [$block findBTerm "$scan_out_port\[$chain\]"]
+    # At the top a chain goes on into a slice, whose scan input then ends the level's own part.
+    # Only repeaters that serve the pin alone are passed, since one that also feeds logic must stay.
+    set tail [block_scan_pin [[[lindex $flops end] findITerm QN] getNet]]
+    if {$tail eq "NULL"} { set tail [$block findBTerm "$scan_out_port\[$chain\]"] }
     set net [$tail getNet]
     while {1} {
         set driver [driver_of $net]

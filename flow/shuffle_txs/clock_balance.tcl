@@ -36,74 +36,43 @@ proc mean_arrival {pins} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Find the register taps and their registers
-# The clock of the control registers is balanced the same way from its own port.
-set taps {}
-foreach inst [$block getInsts] {
-    if {[string match clock_registers_* [$inst getName]]} { lappend taps [$inst getName] }
-}
-foreach port [get_ports -quiet ctl_clk] {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
+# Find the roots of the register trees
+# Every load of a clock port other than the trunk root is the root of a tree that the tree builder grew.
+set roots {}
+foreach clock_name {core_clk ctl_clk} {
+    set net [[$block findBTerm $clock_name] getNet]
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend taps [[$iterm getInst] getName] }
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_trunk_root"} { continue }
+        lappend roots [list $clock_name [[$iterm getInst] getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-}
-set tap_pins {}
-set latest $target
-foreach tap $taps {
-    set inst [$block findInst $tap]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { set pins [tap_registers [$iterm getNet]] }
-    }
-    if {![llength $pins]} { continue }
-    dict set tap_pins $tap $pins
-    set latest [expr {max($latest, [mean_arrival $pins])}]
 }
 
-# Delay a tap by delay cells in front of its input until its sinks reach the aim
-# Each new cell goes straight in front of the tap, so the cells form a chain from the trunk.
-proc delay_tap {tap pins aim tolerance} {
-    global trunk_delay_buffer
-    set inst [[ord::get_db_block] findInst $tap]
-    set input_pin ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { set input_pin "$tap/[[$iterm getMTerm] getName]" }
+# Delay each root by a chain of delay cells until its registers reach the slices' registers
+# Each new cell goes straight in front of the root, so the chain grows from the port.
+foreach item $roots {
+    lassign $item clock_name root root_pin
+    set inst [$block findInst $root]
+    set pins {}
+    if {[$inst getMaster] ne "NULL" && ([[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]])} {
+        set pins [list $root_pin]
+    } else {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set pins [tap_registers [$iterm getNet]] }
+        }
     }
+    if {![llength $pins]} { continue }
     set mean [mean_arrival $pins]
     set step 0
-    while {$aim - $mean > $tolerance && $step < 40} {
+    while {$target - $mean > $register_skew / 4.0 && $step < $root_delay_limit} {
         lassign [center_um [$inst getBBox]] x y
-        insert_buffer -buffer_cell $trunk_delay_buffer -load_pins [get_pins $input_pin] \
-            -location [list $x [expr {$y + 0.3 * ($step + 1)}]] -buffer_name ${tap}_delay -net_name ${tap}_delay
+        set name ${clock_name}_root_delay_$step
+        insert_buffer -buffer_cell $trunk_delay_buffer -load_pins [get_pins $root_pin] \
+            -location [list [expr {$x + 0.5 * ($step + 1)}] $y] -buffer_name $name -net_name $name
         incr step
         estimate_parasitics -placement
         set mean [mean_arrival $pins]
     }
-    return [list $mean $step]
-}
-
-# Delay the slices where the top's own trees are longer than the slice's insertion
-if {$latest - $target > $register_skew / 2.0} {
-    foreach inst [$block getInsts] {
-        if {![regexp {^clock_tap_\d+$} [$inst getName]]} { continue }
-        set pins {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                foreach sink [[$iterm getNet] getITerms] {
-                    if {![$sink isOutputSignal]} { lappend pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]" }
-                }
-            }
-        }
-        lassign [delay_tap [$inst getName] $pins [expr {$latest - $slice_insertion}] [expr {$slice_pin_skew / 4.0}]] mean step
-        puts [format "balance: %s clocks its slices at %.1f ps after %d delay cells" [$inst getName] $mean $step]
-    }
-    set target $latest
-}
-
-# Delay each register tap to the slices' registers
-foreach tap [dict keys $tap_pins] {
-    set pins [dict get $tap_pins $tap]
-    lassign [delay_tap $tap $pins $target [expr {$register_skew / 2.0}]] mean step
-    puts [format "balance: %s drives %d registers at %.1f ps after %d delay cells, aim %.1f ps" $tap [llength $pins] $mean $step $target]
+    puts [format "balance: %s tree at %s drives %d registers at %.1f ps after %d delay cells, aim %.1f ps" \
+        $clock_name $root [llength $pins] $mean $step $target]
 }
 detailed_placement

@@ -24,9 +24,9 @@ proc add_clock_buffer {master_name name x y input_net} {
     return $output
 }
 
-# Read a pin's clock arrival, midway between early and late
+# Read a pin's clock arrival at the slow corner, midway between early and late
 proc clock_arrival {pin_name} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin_name]
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin_name]
     foreach clock [all_clocks] {
         set head "([get_name $clock] ^) r "
         set at [string first $head $text]
@@ -42,21 +42,11 @@ proc center_um {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Take every sink off the port's net
+# Find the slice clock pins
+# They were taken off the port's net ahead of the tree builder, which grew the top's register trees alone.
 set clock_term [$block findBTerm $clock_port]
 set clock_net [$clock_term getNet]
-set slice_pins {}
-set register_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} { continue }
-    if {[[[$iterm getInst] getMaster] getName] eq $slice_master} {
-        lappend slice_pins $iterm
-    } else {
-        lappend register_pins $iterm
-    }
-}
-foreach iterm [concat $slice_pins $register_pins] { $iterm disconnect }
-puts "trunk: [llength $slice_pins] slice clock pins and [llength $register_pins] register clock pins"
+puts "trunk: [llength $slice_pins] slice clock pins"
 
 # Find the slice columns and the channel
 set columns {}
@@ -115,95 +105,9 @@ foreach column [lsort -integer [dict keys $columns]] {
     puts [format "trunk: tap %d at %.1f um, %.1f um from the split" $column $x [expr {abs($x - $split_x)}]]
 }
 
-# Group the top's registers by strip
-# Registers in the channels between the columns join the central channel up to half a slice away.
-proc strip_of {x y} {
-    upvar slice_x0 x0 slice_x1 x1 channel_y channel_y slice_height height
-    if {$x < $x0} { return west }
-    if {$x > $x1} { return east }
-    if {$y < $channel_y - $height / 2} { return south }
-    if {$y > $channel_y + $height / 2} { return north }
-    return channel
-}
-set slice_x0 1e9
-set slice_x1 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $slice_master} { continue }
-    set slice_x0 [expr {min($slice_x0, [[$inst getBBox] xMin] / double($dbu))}]
-    set slice_x1 [expr {max($slice_x1, [[$inst getBBox] xMax] / double($dbu))}]
-}
-set strips {}
-foreach iterm $register_pins {
-    lassign [center_um [[$iterm getInst] getBBox]] x y
-    dict lappend strips [strip_of $x $y] [list $iterm $x $y]
-}
-
-# Hang each strip's registers on a register tap at the nearest trunk node
-# The tree builder grows a tree below each register tap, which is delayed later to match the slices.
-# Taps at the registers' centre, fed by long unrepeated wires, made the trunk itself 110 ps slower.
-set trunk_nodes {}
-foreach inst [$block getInsts] {
-    if {![regexp {^clock_(trunk|tap)_} [$inst getName]]} { continue }
-    lassign [center_um [$inst getBBox]] x y
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { lappend trunk_nodes [list [$iterm getNet] $x $y] }
-    }
-}
-set register_tap_nets {}
-foreach strip [lsort [dict keys $strips]] {
-    set members [dict get $strips $strip]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach item $members {
-        set sum_x [expr {$sum_x + [lindex $item 1]}]
-        set sum_y [expr {$sum_y + [lindex $item 2]}]
-    }
-    set mean_x [expr {$sum_x / [llength $members]}]
-    set mean_y [expr {$sum_y / [llength $members]}]
-    set best ""
-    foreach node $trunk_nodes {
-        lassign $node node_net x y
-        set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best [list $node_net $x $y]
-            set best_distance $distance
-        }
-    }
-    lassign $best node_net x y
-    set tap_net [add_clock_buffer $tap_buffer clock_registers_$strip $x [expr {$y + 1.0}] $node_net]
-    foreach item $members { [lindex $item 0] connect $tap_net }
-    lappend register_tap_nets $tap_net
-    puts [format "trunk: %d registers of the %s strip on a tap at %.1f %.1f, %.1f um from their centre" \
-        [llength $members] $strip $x $y $best_distance]
-}
-
-# List the nets that the tree builder grows trees on
-# A net behind a clock gate gets a tree only if it is listed, so every gated net follows its tap.
-set tree_nets $register_tap_nets
-set queue $register_tap_nets
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { continue }
-        set inst [$iterm getInst]
-        if {![string match ICG* [[$inst getMaster] getName]]} { continue }
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL" && $gated ni $tree_nets} {
-            lappend tree_nets $gated
-            lappend queue $gated
-        }
-    }
-}
-foreach port [get_ports -quiet ctl_clk] {
-    set other [[$block findBTerm [get_full_name $port]] getNet]
-    if {$other ne "NULL"} { lappend tree_nets $other }
-}
-puts "trunk: [llength $tree_nets] nets for the tree builder"
-
 # Legalize the trunk
 detailed_placement
 estimate_parasitics -placement
-set_propagated_clock [all_clocks]
 
 # Delay the near column taps to the far ones
 # The middle tap sits at the split and the outer ones at the ends of the channel, so delay cells
@@ -247,5 +151,5 @@ puts [format "trunk: slice pin skew %.1f ps against %d ps" \
 # FIRM keeps the trunk where it was legalized, so later repair and legalization move only other cells.
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk|tap|registers)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
+    if {[regexp {^clock_(trunk|tap)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
 }

@@ -93,7 +93,15 @@ foreach inst [$block getInsts] {
 }
 
 # Let each unit fence take the logic that leads mostly to it
-# A cell joins the fence that most of its neighbours on small nets belong to, pass by pass.
+# A cell joins the fence that most of its neighbours on small nets belong to, pass by pass. Nets at a
+# slice pin cast no vote, because the slice outputs feed both strips: the probe's merge of the slice
+# ports took the selector's vote there and was placed in the east strip, 500 um from its register.
+proc touches_block {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
 for {set pass 0} {$pass < $fence_passes} {incr pass} {
     set joined {}
     foreach inst [$block getInsts] {
@@ -103,6 +111,7 @@ for {set pass 0} {$pass < $fence_passes} {incr pass} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $fence_fanout} { continue }
+            if {[touches_block $net]} { continue }
             foreach other [$net getITerms] {
                 set other_name [[$other getInst] getName]
                 if {$other_name ne $name && [dict exists $side $other_name] && [dict get $side $other_name] ne ""} {

@@ -18,18 +18,24 @@ set lef_files [list \
     $platform_dir/lef/fakeram_256x128.lef \
     $platform_dir/lef/fakeram7_64x256.lef \
     $slice_lef]
-set lib_files {}
-foreach vt {L SL} {
-    lappend lib_files \
-        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# Each corner reads the slice's own view of that corner, written in a session of its own.
+set corner_libs {}
+foreach {corner_name tag} {slow SS fast FF typical TT} {
+    set files {}
+    foreach vt {L SL} {
+        lappend files \
+            $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    set view [string map [list _slow.lib _$corner_name.lib] $slice_lib]
+    if {[file exists $view]} { lappend files $view }
+    dict set corner_libs $corner_name $files
 }
-lappend lib_files $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
 # Without the slice's timing view its instances are black boxes, and paths through their ports are not timed.
-if {[file exists $slice_lib]} { lappend lib_files $slice_lib }
+set lib_files [dict get $corner_libs slow]
 set sdc_file constraints/shuffle_txs.func.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
@@ -61,15 +67,17 @@ set slice_snap 0.432
 # Only registers keep their module's name after synthesis. A unit fence also takes the logic whose
 # nets lead mostly to its registers, while a pin fence holds the named registers alone. The first
 # fence that names a register takes it. Boxes are in um, inside the strips and clear of the halos.
-# The distributor and the selector are not fenced into their strips, because the selector matches
-# every distributor queue entry in the same cycle. Fenced 540 um apart, that logic missed by 3.8 ns.
+# The distributor holds the west strip beside the ACK pins and the selector the east strip beside the
+# descriptor pins. Only registered crossings run between them since the window compare moved west.
 set fences {
     ack_pins    pins {{1.5 130.0 10.0 450.0}}    {u_distributor.ack_pin_* u_distributor.db_pin_*}
     descriptor  pins {{775.0 330.0 821.5 492.5}} {u_selector.desc_data_q* u_selector.desc_valid_q*}
     axil        unit {{52.0 1.5 220.0 17.5}}     {u_axil_regs.*}
+    distributor unit {{11.0 90.0 47.0 410.0}}    {u_distributor.*}
+    selector    unit {{586.0 100.0 720.0 400.0}} {u_selector.*}
 }
 # Registers of the units that stay free vote against a unit fence taking their logic.
-set free_units {u_cfg_copy.* u_status.* u_reset_pipe.* u_distributor.* u_selector.*}
+set free_units {u_cfg_copy.* u_status.* u_reset_pipe.*}
 set fence_passes 12
 set fence_fanout 16
 
@@ -94,6 +102,7 @@ set clock_pins {core_clk 8.0 ctl_clk 12.0}
 set min_routing_layer M2
 set max_routing_layer M7
 set slice_layers {M1 M2 M3 M4 M5 M6}
+set routing_adjustments {M2-M7 0.25}
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -144,6 +153,8 @@ set scan_out_port scan_out
 set scan_stripes 2
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+# Once the tree is built, each chain is stitched again leaf by leaf, so that most shifts stay on one clock leaf.
+set scan_order leaf
 
 # Placement
 set place_density 0.45
@@ -151,9 +162,11 @@ set place_seed 1
 set setup_target -53
 
 # Clock trunk
-# The trunk runs north in the west strip and east along the central channel, with repeaters about
-# every 150 um, and one tap per column feeds its two slices. The top's own registers hang on one
-# tap a strip, which is delayed to the slices' registers, 230 ps after the slice clock pins.
+# The tree builder grows the top's register trees first, with the slices off the clock. The trunk then
+# runs north in the west strip and east along the central channel to one tap per column, which feeds
+# its two slices, with repeaters about every 150 um. Delay cells at the roots of the register trees
+# clock the top's registers with the slices' registers, whose mean insertion inside the slice was
+# 220 ps in run r07.
 set clock_port core_clk
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_root_buffer BUFx16f_ASAP7_75t_SL
@@ -162,7 +175,33 @@ set trunk_delay_buffer BUFx2_ASAP7_75t_L
 set trunk_x 24.0
 set trunk_repeat 150.0
 set trunk_layers M6-M7
-set slice_insertion 230
+set slice_insertion 220
+set root_delay_limit 40
 set slice_pin_skew 20
 set register_skew 40
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_layers M4-M7
+set setup_margin 10
+set tree_hold_margin 10
+
+# Routing repair
+set route_hold_margin 15
+
+# Hold cells
+# The delay cells are barred by the *xp* pattern for logic, and freed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Fill
+set fill_cells {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+
+# Stream
+# The slices come in as their own routed GDS, and the SRAMs inside them keep their LEF pins and outline.
+set layer_tech $platform_dir/KLayout/asap7.lyt
+set gds_files [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+    build/txs_slice/final.gds]
+set gds_allow_empty {fakeram.*}

@@ -21,7 +21,7 @@ SLICE_LEF ?= $(BUILD)/txs_slice/views/txs_slice.lef
 SLICE_LIB ?= $(BUILD)/txs_slice/views/txs_slice_slow.lib
 export SLICE_LEF SLICE_LIB
 
-.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice check-floorplan-slice equiv-slice synth-top floorplan-top pdn-top place-top bumps-top cts-top route-top gds-top gate-slice early-slice early-top bench-slice bench-top bench-both test-model test-units ci clean FORCE
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice check-floorplan-slice equiv-slice synth-top floorplan-top pdn-top place-top bumps-top cts-top route-top eco-top gds-top gate-slice early-slice early-top bench-slice bench-top bench-both test-model test-units ci clean FORCE
 .SECONDARY:
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -42,6 +42,7 @@ place-top: $(BUILD)/shuffle_txs/place.odb
 bumps-top: $(BUILD)/shuffle_txs/bumps.toml
 cts-top: $(BUILD)/shuffle_txs/cts.odb
 route-top: $(BUILD)/shuffle_txs/final.odb
+eco-top: $(BUILD)/shuffle_txs/eco.odb
 gds-top: $(BUILD)/shuffle_txs/final.gds
 
 # Stamp the content of a stage's inputs
@@ -113,12 +114,23 @@ $(BUILD)/shuffle_txs/cts.odb: $(BUILD)/shuffle_txs/cts.stamp
 $(BUILD)/%/final.odb: $(BUILD)/%/route.stamp
 	$(call layout_stage,$*,route)
 
+# Timing ECO of the top on its routed database
+$(BUILD)/shuffle_txs/eco.stamp: $(BUILD)/shuffle_txs/final.odb flow/eco.tcl flow/shuffle_txs/settings.tcl constraints/shuffle_txs.func.sdc $(LAYOUT_HOOK_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/shuffle_txs/eco.odb: $(BUILD)/shuffle_txs/eco.stamp
+	$(call layout_stage,shuffle_txs,eco)
+	grep "^eco:" $(BUILD)/shuffle_txs/eco.log
+
 # GDS
+# The top streams the database of its ECO.
+$(BUILD)/shuffle_txs/gds.stamp: $(BUILD)/shuffle_txs/eco.odb
+$(BUILD)/shuffle_txs/final.gds: private layout_def = $(BUILD)/shuffle_txs/eco.def
 $(BUILD)/%/gds.stamp: $(BUILD)/%/final.odb flow/gds.py flow/%/settings.tcl FORCE
 	$(stamp)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
-	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -rd settings=flow/$*/settings.tcl -rd def_file=$(BUILD)/$*/final.def \
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -rd settings=flow/$*/settings.tcl -rd def_file=$(or $(layout_def),$(BUILD)/$*/final.def) \
 		-rd gds_file=$@ -r flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || (tail -20 $(BUILD)/$*/gds.log; exit 1)
 	grep "^gds:" $(BUILD)/$*/gds.log
 
@@ -186,10 +198,10 @@ FORCE:
 # (or TOP_STAGE) to run them on an earlier stage.
 CHECKS ?= $(BUILD)/checks
 SLICE_STAGE ?= final
-TOP_STAGE ?= final
+TOP_STAGE ?= eco
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: check-slvt check-slvt-top check-outline check-outline-top check-clock check-clock-slice scan-sim-slice scan-sim-top xcheck-slice
+.PHONY: check-slvt check-slvt-top check-outline check-outline-top check-clock check-clock-slice scan-sim-slice scan-sim-top xcheck-slice xcheck-top
 
 check-slvt:
 	python3 scripts/check_slvt.py $(BUILD)/txs_slice/$(SLICE_STAGE).def
@@ -229,3 +241,6 @@ scan-sim-top:
 # Unknown control outputs after reset
 xcheck-slice:
 	python3 scripts/xcheck_sim.py $(BUILD)/txs_slice/synth.v --bench xcheck_slice_tb --work $(CHECKS)/xcheck/txs_slice
+
+xcheck-top:
+	python3 scripts/xcheck_sim.py $(BUILD)/shuffle_txs/synth.v $(BUILD)/txs_slice/synth.v --bench xcheck_top_tb --work $(CHECKS)/xcheck/shuffle_txs

@@ -6,8 +6,9 @@ and who had only the requirements and the plan. Each finding below is a case
 that they worked through and showed to fail, with the fix that the plan took
 and the test or run that covers it. A second reading of the plan, also done
 before any run, added the cases R2-1 to R2-5. DR-15 was found while the
-microarchitecture was written and got the same treatment. No requirement was
-eased by any fix.
+microarchitecture was written and got the same treatment. R3-1 was found by
+the top level's four-state check of the synthesized netlist. No requirement
+was eased by any fix.
 
 The "Covered by" column names the bench run (``+test=NAME``), the assertion in
 the RTL, or the script that exercises the case. A row whose cover has not run
@@ -190,3 +191,16 @@ yet says so, and the sign-off pending list carries it.
        that is current or past sets the bit in the current-slot flops.
      - Calendar unit bench (insertions in the last cycles of a slot); bench
        lateness bound.
+   * - R3-1
+     - At power-up with both resets held for the old minimum of 2
+       ``ctl_clk`` cycles, the three register stages of the reset inputs
+       leave the AXI4-Lite block unreset: ``s_axil_bvalid`` is unknown for
+       two cycles after release, and without a ``COMMIT`` the core copy of
+       the configuration loads unknown values.
+     - Serious
+     - The interface asks for at least 4 ``ctl_clk`` cycles of
+       ``ctl_rst_n`` and, at power-up, a release of ``core_rst_n`` no earlier
+       than that of ``ctl_rst_n``.
+     - Four-state check of the top (``xcheck_top_tb``), which holds both
+       resets for 16 ``core_clk`` cycles. The documented minimum itself is
+       not run.

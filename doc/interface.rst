@@ -54,7 +54,7 @@ returns 0.
 Reset of ``ctl_clk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Hold ``ctl_rst_n`` low for at least 2 ``ctl_clk`` cycles. While it is low,
+Hold ``ctl_rst_n`` low for at least 4 ``ctl_clk`` cycles. While it is low,
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. An AXI4-Lite transaction
 that was in progress is dropped. The configuration registers return to their
@@ -64,6 +64,16 @@ keeps running on the configuration that it had until software writes
 outputs rise after the third ``ctl_clk`` edge that follows the first edge at
 which ``ctl_rst_n`` is sampled high. A request offered from that cycle on is
 accepted at the next edge, and that first cycle is where the reset ends.
+
+Reset at power-up
+~~~~~~~~~~~~~~~~~
+
+Hold both resets low together, each for at least its own minimum above, and
+release ``core_rst_n`` no earlier than ``ctl_rst_n``. The reset inputs pass
+three register stages before they reach the logic, so a shorter reset leaves
+registers unknown, and while ``core_rst_n`` is low the core copy of the
+configuration loads from the AXI4-Lite registers, which must already be
+reset by then.
 
 ACK event streams (west)
 ------------------------

@@ -25,9 +25,9 @@ module xcheck_slice_tb;
   logic [73:0]   cmpl_data = '0;
   logic          update_pulse;
   logic [1:0]    scan_out;
-  logic [109:0]  cfg;
+  logic [95:0]   cfg;
 
-  assign cfg = {16'd46, 16'd8192, 8'd20, 16'd640, 8'd179, 16'd410, 16'd228, 14'd1460};
+  assign cfg = {16'd46, 16'd8192, 8'd20, 16'd640, 8'd179, 16'd410, 16'd228};
 
   txs_slice dut (
     .core_clk     (core_clk),

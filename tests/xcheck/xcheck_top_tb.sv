@@ -3,8 +3,8 @@
 `timescale 1ns/1ps
 
 module xcheck_top_tb;
-  // Hold both resets for 8 ctl_clk cycles. With the minimum of 2 the internal ctl reset lands only after the pins
-  // rise, so s_axil_bvalid is unknown for a cycle and the core takes an unknown configuration until a commit.
+  // Hold both resets for 8 ctl_clk cycles, twice the minimum. With 2 the internal ctl reset landed only after the
+  // pins rose, so s_axil_bvalid was unknown for a cycle and the core took an unknown configuration until a commit.
   localparam int RESET_CYCLES = 16;
   localparam real PERIOD = 1.066667;
   localparam int SWEEP_LIMIT = 400;

@@ -189,6 +189,11 @@ set tree_hold_margin 10
 # Routing repair
 set route_hold_margin 15
 
+# ECO
+# Setup lost about 17 ps from the repair at global route to extraction in run r08.
+set eco_setup_margin 15
+set eco_hold_margin 10
+
 # Hold cells
 # The delay cells are barred by the *xp* pattern for logic, and freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -1,0 +1,94 @@
+# Timing ECO on the routed database
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/$level/settings.tcl
+
+# Read the routed design with its extracted wires at both corners
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [dict get $corner_libs $corner] { read_liberty -corner $corner $lib }
+}
+foreach lef $lef_files { read_lef $lef }
+read_db $build/final.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_dont_use $dont_use_cells
+if {[info exists ::env(PRE_ROUTE_TCL)]} { source $::env(PRE_ROUTE_TCL) }
+foreach corner {slow fast} { read_spef -corner $corner $build/final.spef }
+
+proc report_stage {stage} {
+    foreach corner {slow fast} {
+        puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $stage $corner \
+            [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+    }
+    puts [format "eco: %s setup TNS %.1f ps, hold TNS %.1f ps" $stage [sta::total_negative_slack -max] [sta::total_negative_slack -min]]
+}
+report_stage before
+
+# Note the cells before the change
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# Repair setup on the extracted wires, then hold
+# Only new and resized cells may move: every other cell is locked through legalization.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# Route the touched nets again
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -guide_file $build/eco.guide
+filler_placement $fill_cells
+check_placement -verbose
+detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+set antennas [check_antennas -report_file $build/eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+global_connect
+
+# Save
+write_db $build/eco.odb
+write_def $build/eco.def
+write_verilog $build/eco.v
+
+# Time on extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+report_stage extracted
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_drv.rpt
+report_design_area

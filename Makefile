@@ -165,14 +165,14 @@ early-slice: $(BUILD)/txs_slice/place.odb
 early-top: $(BUILD)/shuffle_txs/synth.v
 	signoff run signoff/shuffle_txs.toml --early $(BUILD)/shuffle_txs/synth.v --out $(BUILD)/signoff/shuffle_txs.early
 
-# Testbench, design and lock checks at each level
+# Testbench, coverage, mutant, design and lock checks at each level
 SIGNOFF_JOBS ?= 7
 
 bench-slice:
-	signoff run signoff/txs_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/txs_slice.bench
+	signoff run signoff/txs_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/txs_slice.bench
 
 bench-top:
-	signoff run signoff/shuffle_txs.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/shuffle_txs.bench
+	signoff run signoff/shuffle_txs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/shuffle_txs.bench
 
 # Run both levels' bench and mutant checks side by side
 bench-both:
@@ -187,6 +187,26 @@ test-units:
 
 # Everything that runs on every landing
 ci: test-model test-units bench-both place-slice gate-slice check-floorplan-slice equiv-slice early-slice early-top
+
+# Every level to GDS, then the whole sign-off of each level and the project's own checks
+# The slice is signed off first, because the top's levels check reads the slice's report.
+.PHONY: signoff signoff-slice signoff-top layout own-checks
+layout: gds-slice views-slice gds-top bumps-top
+
+signoff-slice: gds-slice views-slice
+	signoff run signoff/txs_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/txs_slice
+
+signoff-top: gds-top bumps-top
+	signoff run signoff/shuffle_txs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/shuffle_txs
+
+own-checks: check-slvt-top check-outline-top check-clock check-clock-slice scan-sim-slice scan-sim-top xcheck-slice xcheck-top
+
+signoff: layout
+	status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/txs_slice $(BUILD)/shuffle_txs

@@ -1,10 +1,10 @@
-include = "signoff/shuffle_txs.limits.toml"
+include = ["signoff/shuffle_txs.limits.toml", "build/shuffle_txs/bumps.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/shuffle_txs/synth.v"
-def = "build/shuffle_txs/final.def"
+def = "build/shuffle_txs/eco.def"
 gds = "build/shuffle_txs/final.gds"
 
 [[mode]]

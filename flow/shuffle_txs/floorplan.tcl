@@ -26,17 +26,25 @@ if {abs($master_width - $slice_width) > 0.01 || abs($master_height - $slice_heig
 
 # Place the slices in two rows about the central channel
 # The south row is mirrored about the x axis, so both rows turn their inner (south) edge to the channel.
+# Each later column and row is snapped down from its neighbour, so that no channel grows past its width.
 proc snap {value step {origin 0.0}} {
     expr {$origin + round(($value - $origin) / $step) * $step}
 }
+proc snap_down {value step {origin 0.0}} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}
+}
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set south_y [snap $strip_south 0.27 $core_bottom]
-set north_y [snap [expr {$strip_south + $slice_height + $central_channel}] 0.27 $core_bottom]
+set north_y [snap_down [expr {$south_y + $slice_height + $central_channel}] 0.27 $core_bottom]
+set column_x [list [snap $strip_west $slice_snap]]
+for {set column 1} {$column < $slice_columns} {incr column} {
+    lappend column_x [snap_down [expr {[lindex $column_x end] + $slice_width + $slice_channel}] $slice_snap]
+}
 foreach item $slices {
     lassign $item index name
     set column [expr {$index / $slice_rows}]
     set row [expr {$index % $slice_rows}]
-    set x [snap [expr {$strip_west + $column * ($slice_width + $slice_channel)}] $slice_snap]
+    set x [lindex $column_x $column]
     if {$row == 0} {
         set y $north_y
         set orient R0

@@ -198,9 +198,14 @@ yet says so, and the sign-off pending list carries it.
        two cycles after release, and without a ``COMMIT`` the core copy of
        the configuration loads unknown values.
      - Serious
-     - The interface asks for at least 4 ``ctl_clk`` cycles of
-       ``ctl_rst_n`` and, at power-up, a release of ``core_rst_n`` no earlier
-       than that of ``ctl_rst_n``.
+     - Each internal reset is asserted straight from its pin and released
+       through the pipeline, so the logic is reset from the first edge. The
+       interface asks for at least 4 ``ctl_clk`` cycles of ``ctl_rst_n`` and,
+       at power-up, a release of ``core_rst_n`` no earlier than that of
+       ``ctl_rst_n``. The same pipeline had let the logic run for up to three
+       cycles on its power-up state, which fired the credit assertions in
+       sign-off's gate-level runs from random starts.
      - Four-state check of the top (``xcheck_top_tb``), which holds both
-       resets for 16 ``core_clk`` cycles. The documented minimum itself is
-       not run.
+       resets for 16 ``core_clk`` cycles; sign-off's gate-level runs from
+       random starts and from all ones. The documented minimum itself is not
+       run.

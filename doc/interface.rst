@@ -69,11 +69,11 @@ Reset at power-up
 ~~~~~~~~~~~~~~~~~
 
 Hold both resets low together, each for at least its own minimum above, and
-release ``core_rst_n`` no earlier than ``ctl_rst_n``. The reset inputs pass
-three register stages before they reach the logic, so a shorter reset leaves
-registers unknown, and while ``core_rst_n`` is low the core copy of the
-configuration loads from the AXI4-Lite registers, which must already be
-reset by then.
+release ``core_rst_n`` no earlier than ``ctl_rst_n``. Each reset takes effect
+at the first edge at which its pin is low, and its release passes three
+register stages. While ``core_rst_n`` is low the core copy of the
+configuration loads from the AXI4-Lite registers, so it takes their reset
+values only once ``ctl_rst_n`` has been low for an edge of ``ctl_clk``.
 
 ACK event streams (west)
 ------------------------
@@ -215,7 +215,8 @@ AXI4-Lite slave (south)
 Clocked by ``ctl_clk`` and reset by ``ctl_rst_n``. 12-bit byte addresses
 (``s_axil_awaddr[11:0]``, ``s_axil_araddr[11:0]``), 32-bit data, 4-bit
 ``s_axil_wstrb``, ``s_axil_awprot`` and ``s_axil_arprot`` (ignored), 2-bit
-responses. ``s_axil_bready`` and ``s_axil_rready`` drive the load enables of
+responses. Every register is a 32-bit word, so address bits 1:0 are not
+decoded, and an access names its word by bits 11:2. ``s_axil_bready`` and ``s_axil_rready`` drive the load enables of
 their response registers combinationally, so a response is completed on every
 edge where valid and ready are 1.
 

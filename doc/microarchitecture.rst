@@ -641,7 +641,12 @@ Reset distribution (``txs_reset_pipe``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reset is registered at its pin and pipelined through two more stages,
-one copy per slice for ``core_rst_n``.
+one copy per slice for ``core_rst_n``. The pin itself is ANDed into every
+internal copy, so a reset is asserted at the first edge at which its pin is
+low and only its release waits for the pipeline. The stages hold unknown
+values at power-up, and the logic would otherwise run on its power-up state
+for up to three cycles. The path from the pin through the AND is timed like
+any other input path of the block.
 
 Interfaces inside the slice
 ---------------------------

@@ -33,12 +33,15 @@ module txs_reset_pipe (
     ctl_last_q   <= ctl_middle_q;
   end
 
-  assign core_rst_n_slice = core_last_q[7:0];
-  assign core_rst_n_top   = core_last_q[8];
-  assign ctl_rst_n_int    = ctl_last_q;
+  // Assert each internal reset straight from its pin and release it through the pipeline
+  // The stages hold unknown values at power-up, so without the pin the logic would run on them
+  // until the pipeline fills.
+  assign core_rst_n_slice = core_last_q[7:0] & {8{core_rst_n}};
+  assign core_rst_n_top   = core_last_q[8] & core_rst_n;
+  assign ctl_rst_n_int    = ctl_last_q & ctl_rst_n;
 
   // High only once every stage has left reset, so ready outputs stay low while the pipeline drains
-  assign core_run = core_pin_q & core_middle_q[8] & core_last_q[8];
-  assign ctl_run  = ctl_pin_q & ctl_middle_q & ctl_last_q;
+  assign core_run = core_rst_n & core_pin_q & core_middle_q[8] & core_last_q[8];
+  assign ctl_run  = ctl_rst_n & ctl_pin_q & ctl_middle_q & ctl_last_q;
 
 endmodule

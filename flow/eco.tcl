@@ -34,10 +34,11 @@ set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
-# Repair setup on the extracted wires, then hold
+# Repair slew, setup and hold on the extracted wires
 # Only new and resized cells may move: every other cell is locked through legalization.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -42,10 +42,12 @@ if {$scope eq "flat"} {
     set ::clock_tree_built 1
     read_sdc [need constraints/shuffle_txs.func.sdc]
     set_propagated_clock [all_clocks]
-    read_spef [need [file join $::env(TOP_PARASITICS) $scene.spef]]
+    # Sign-off names its extraction after the corner's library: SS, FF and TT.
+    set spef_name [dict get {slow SS.spef fast FF.spef typical TT.spef} $scene]
+    read_spef [need [file join $::env(TOP_PARASITICS) $spef_name]]
     set slices [lsort [lsearch -all -inline -not [lmap cell [get_cells u_slice_*] { get_full_name $cell }] */*]]
     foreach slice $slices {
-        read_spef -path $slice [need [file join $::env(SLICE_PARASITICS) $scene.spef]]
+        read_spef -path $slice [need [file join $::env(SLICE_PARASITICS) $spef_name]]
     }
     puts "clock: top and [llength $slices] slices linked, parasitics read for each"
     if {[llength $slices] == 0} { fail "no slice instances u_slice_* in the top" }

@@ -2,6 +2,10 @@ include = ["signoff/shuffle_txs.limits.toml", "build/shuffle_txs/bumps.toml"]
 design = "design.json"
 patience = 4
 
+# ctl_clk is divided from core_clk outside the block and rises with every other core_clk edge,
+# so the two keep a fixed phase and are timed together as one synchronous family.
+related_clocks = [["core_clk", "ctl_clk"]]
+
 [files]
 synth = "build/shuffle_txs/synth.v"
 def = "build/shuffle_txs/eco.def"
@@ -33,14 +37,19 @@ model = ["models/fakeram7_64x256.sv"]
 # Scan ports stand in the RTL with the outputs low; chains are stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement and again by clock leaf after the tree"
+reason = "scan chains are stitched by location after the first global placement and again by clock leaf after the tree; each slice's chain follows the top's share of its block chain, so its scan inputs are rewired"
 
 [[allow]]
 what = "unread_input"
 names = ["s_axil_awprot*", "s_axil_arprot*"]
 reason = "AXI4-Lite protection bits carry no meaning for these registers"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word is not decoded"
 
 [[allow]]
 what = "constant_output"

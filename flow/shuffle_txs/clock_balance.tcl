@@ -74,5 +74,9 @@ foreach item $roots {
     }
     puts [format "balance: %s tree at %s drives %d registers at %.1f ps after %d delay cells, aim %.1f ps" \
         $clock_name $root [llength $pins] $mean $step $target]
+
+    # Aim the control clock at the core registers as built
+    # In shift mode one scan clock drives both ports, and the port budgets follow its mean arrival.
+    if {$clock_name eq "core_clk"} { set target $mean }
 }
 detailed_placement

@@ -190,9 +190,12 @@ set tree_hold_margin 10
 set route_hold_margin 15
 
 # ECO
-# Setup lost about 17 ps from the repair at global route to extraction in run r08.
+# Setup lost about 17 ps from the repair at global route to extraction in run r08d. Sign-off read
+# hold into the slices' event pins 25 ps worse than the flow's extraction did in run r08e, and one
+# pin 0.2 ps over the slew limit.
 set eco_setup_margin 15
-set eco_hold_margin 10
+set eco_hold_margin 30
+set eco_slew_margin 10
 
 # Hold cells
 # The delay cells are barred by the *xp* pattern for logic, and freed for hold repair alone.

@@ -66,6 +66,14 @@ set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$ctl -max 450 [get_ports ctl_rst_n]
 set_input_delay {*}$ctl -min 0 [get_ports ctl_rst_n]
 
+# Give the core reset pin two cycles to reach the registers as it falls
+# Each internal reset is its pipelined copy ANDed with the pin, so the pin's fall fans out across the
+# block and into the six slices. The pin must stay low for at least 4 cycles, and an assertion in
+# txs_reset_pipe fails any release after fewer than 3, so a register that sees the fall a cycle late
+# is still reset. The release cannot pass the AND, whose pipelined input is low by then.
+set_multicycle_path -setup 2 -from [get_ports core_rst_n]
+set_multicycle_path -hold 1 -from [get_ports core_rst_n]
+
 # Scan
 set_input_delay {*}$core -max 450 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]

@@ -40,6 +40,14 @@ module txs_reset_pipe (
   assign core_rst_n_top   = core_last_q[8] & core_rst_n;
   assign ctl_rst_n_int    = ctl_last_q & ctl_rst_n;
 
+  // Check that a released pin was low for three edges at least
+  // The pin's fall is timed over two cycles into the block, which this minimum covers.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && !core_pin_q) begin
+      assert (!core_middle_q[8] && !core_last_q[8]) else $error("reset: core_rst_n released after fewer than 3 cycles low");
+    end
+  end
+
   // High only once every stage has left reset, so ready outputs stay low while the pipeline drains
   assign core_run = core_rst_n & core_pin_q & core_middle_q[8] & core_last_q[8];
   assign ctl_run  = ctl_rst_n & ctl_pin_q & ctl_middle_q & ctl_last_q;

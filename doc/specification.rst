@@ -300,10 +300,16 @@ Skew between slice clock pins         20
 Skew between top and slice registers  40
 ====================================  ======
 
-The top's own registers are clocked late on purpose to match the slices.
-``ctl_clk`` follows the same trunk to the south strip and is balanced to
-``core_clk`` at the registers that cross between them. Every clock gate is the
-kit's ICG behind ``txs_clock_gate``, with its test enable on ``scan_en``.
+The top's own registers are clocked late on purpose to match the slices. The
+tree builder grows their trees from the clock ports while the slice clock pins
+are detached, so that it balances the branches behind clock gates with the
+free ones, and the trunk to the slices is laid afterwards. Delay cells at the
+roots of the register trees then bring the mean arrival of the top's
+registers to that of the slices' registers, the slice clock pin's arrival
+plus the slice's own insertion. ``ctl_clk`` has its own port and tree and is
+balanced to the same arrival, so the registers that cross between the two
+clocks are clocked together. Every clock gate is the kit's ICG behind
+``txs_clock_gate``, with its test enable on ``scan_en``.
 
 Power
 -----
@@ -320,8 +326,10 @@ Test
 
 Full scan covers every flop. Each slice has two chains, and the block has two
 scan ports per slice (``scan_in`` and ``scan_out`` are ``2 * NUM_SLICES``
-bits). Each block chain is one slice chain and a share of the top's own
-registers, balanced within 10%. ``shift`` holds ``scan_en`` at 1 and ``func``
+bits). Each block chain is one slice chain followed by a share of the top's
+own registers, balanced within 10%. The slice chain keeps the scan input port
+that the RTL gives it, so the slice's pins are wired as in the RTL, and the
+top's share ends at the scan output port. ``shift`` holds ``scan_en`` at 1 and ``func``
 holds it at 0. The scan ports stand in the RTL with the outputs driven low.
 The chains are stitched by location after the first global placement and
 stitched again after the clock tree, one clock leaf at a time, which halved
@@ -345,6 +353,26 @@ A reset of ``ctl_clk`` alone returns the registers to their defaults and holds
 the AXI ready outputs low. The core copy of the configuration is loaded only
 when software writes the commit register, so traffic keeps running on the
 configuration that it had.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit afa5ff9, the last change that the first full pass
+called for. The outlines are frozen with it:
+
+==========================  ===========================  =====================
+Level                       Outline                      Utilization
+==========================  ===========================  =====================
+Slice (``txs_slice``)       170 x 221 um (1:1.3)         53.5% routed (r07)
+Block (``shuffle_txs``)     823 x 494 um (5:3), channels 58% of the core with
+                            11.87 um between columns     the slices (r08e)
+                            and 11.74 um between rows
+==========================  ===========================  =====================
+
+Slice utilization counts standard cells and macros over the core, with fill,
+decap and taps left out, as the outline check measures it. From here on, an
+RTL change needs a reason from a report, a review or a failing test, and the
+run that follows it names that reason.
 
 Rev B
 -----

@@ -112,36 +112,42 @@ proc output_net {block inst} {
 }
 
 # Stitch the chains
+# Where a hardened block's chain sits on a port pair, the block comes first and keeps the scan input
+# port, as in the RTL, and the level's own flops follow its scan output to the scan output port.
 set chain 0
 foreach path $stitched {
-    set in_term [$block findBTerm "$scan_in_port\[$chain\]"]
-    set net [$in_term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
-        $in_term connect $net
+    set out_term [$block findBTerm "$scan_out_port\[$chain\]"]
+    set out_net [$out_term getNet]
+    set block_output ""
+    if {$out_net ne "NULL"} {
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { set block_output $iterm }
+        }
     }
-    set block_pins {}
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { lappend block_pins $iterm }
+    if {$block_output ne ""} {
+        set net $out_net
+        $out_term disconnect
+    } else {
+        set in_term [$block findBTerm "$scan_in_port\[$chain\]"]
+        set net [$in_term getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+            $in_term connect $net
+        }
+        if {$out_net ne "NULL"} {
+            $out_term disconnect
+            drop_unloaded_drivers $out_net
+            if {[llength [$out_net getITerms]] == 0} { odb::dbNet_destroy $out_net }
+        }
     }
-    foreach pin $block_pins { $pin disconnect }
     foreach flop $path {
         [$flop findITerm SI] connect $net
         set net [output_net $block $flop]
     }
-    if {[llength $block_pins]} {
-        # Put the level's own flops ahead of the hardened block's chain, which keeps its scan output port
-        foreach pin $block_pins { $pin connect $net }
-        puts "scan: chain $chain has [llength $path] flops ahead of [[[lindex $block_pins 0] getInst] getName]"
+    $out_term connect $net
+    if {$block_output ne ""} {
+        puts "scan: chain $chain has [llength $path] flops after [[$block_output getInst] getName]"
     } else {
-        set out_term [$block findBTerm "$scan_out_port\[$chain\]"]
-        set old [$out_term getNet]
-        if {$old ne "NULL"} {
-            $out_term disconnect
-            drop_unloaded_drivers $old
-            if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
-        }
-        $out_term connect $net
         puts "scan: chain $chain has [llength $path] flops"
     }
     incr chain

@@ -116,8 +116,15 @@ proc chain_length {flops start} {
 # other, so a shift between them needs no hold cell, and only the step from one leaf to the next can.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # Trace the chain from its scan input
+    # At the top a slice's chain comes first, and the level's own part starts at that slice's scan output.
     set in_term [$block findBTerm "$scan_in_port\[$chain\]"]
-    set head [next_scan_pin [$in_term getNet]]
+    set start_net [$in_term getNet]
+    set block_input [block_scan_pin $start_net]
+    if {$block_input ne "NULL"} {
+        set pin_name [string map {scan_in scan_out} [[$block_input getMTerm] getName]]
+        set start_net [[[$block_input getInst] findITerm $pin_name] getNet]
+    }
+    set head [next_scan_pin $start_net]
     set head_net [$head getNet]
     set flops {}
     set pin $head
@@ -128,10 +135,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 
     # Find the pin that takes the last flop's output toward the scan output port
-    # At the top a chain goes on into a slice, whose scan input then ends the level's own part.
-    # Only repeaters that serve the pin alone are passed, since one that also feeds logic must stay.
-    set tail [block_scan_pin [[[lindex $flops end] findITerm QN] getNet]]
-    if {$tail eq "NULL"} { set tail [$block findBTerm "$scan_out_port\[$chain\]"] }
+    # Only repeaters that serve the port alone are passed, since one that also feeds logic must stay.
+    set tail [$block findBTerm "$scan_out_port\[$chain\]"]
     set net [$tail getNet]
     while {1} {
         set driver [driver_of $net]

@@ -37,9 +37,9 @@ model = ["models/fakeram7_64x256.sv"]
 # Scan ports stand in the RTL with the outputs low; chains are stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement and again by clock leaf after the tree; each slice's chain follows the top's share of its block chain, so its scan inputs are rewired"
+reason = "scan chains are stitched by location after the first global placement and again by clock leaf after the tree; each block chain is a slice's chain, on the port pair of the RTL, followed by the top's share"
 
 [[allow]]
 what = "unread_input"

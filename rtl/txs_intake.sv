@@ -132,11 +132,14 @@ module txs_intake (
   assign arrive_conn  = {lane_conn[1], lane_conn[0]};
 
   // Pending table
+  // Keep the age matrix packed in its second index. Readers of the RTL order the bits of an
+  // unpacked inner dimension differently, so an equivalence check against the netlist would pair
+  // its flops wrongly.
   logic        entry_valid   [4];
   logic        entry_ack     [4];
   logic        entry_tail    [4];
   logic [2:0]  entry_age     [4];
-  logic        entry_older   [4][4];
+  logic [3:0]  entry_older   [4];
   logic        entry_blocked [4];
   logic        entry_append  [4];
   logic        entry_doorbell [4];

@@ -125,8 +125,13 @@ foreach path $stitched {
         }
     }
     if {$block_output ne ""} {
-        set net $out_net
+        # Move the block's output to a net of its own, since a net that keeps the port's name
+        # would read as a second driver of the port in the written netlist.
+        set net [odb::dbNet_create $block "scan_chain_${chain}_block_out"]
+        $block_output disconnect
+        $block_output connect $net
         $out_term disconnect
+        if {[llength [$out_net getITerms]] == 0} { odb::dbNet_destroy $out_net }
     } else {
         set in_term [$block findBTerm "$scan_in_port\[$chain\]"]
         set net [$in_term getNet]

@@ -45,7 +45,7 @@ if {$scope eq "flat"} {
     # Sign-off names its extraction after the corner's library: SS, FF and TT.
     set spef_name [dict get {slow SS.spef fast FF.spef typical TT.spef} $scene]
     read_spef [need [file join $::env(TOP_PARASITICS) $spef_name]]
-    set slices [lsort [lsearch -all -inline -not [lmap cell [get_cells u_slice_*] { get_full_name $cell }] */*]]
+    set slices [lsort [lsearch -all -inline -regexp [lmap cell [get_cells u_slice_*] { get_full_name $cell }] {^u_slice_\d+$}]]
     foreach slice $slices {
         read_spef -path $slice [need [file join $::env(SLICE_PARASITICS) $spef_name]]
     }

@@ -147,6 +147,21 @@ set times [dict values $arrivals]
 puts [format "trunk: slice pin skew %.1f ps against %d ps" \
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $slice_pin_skew]
 
+# Route the trunk at double width and spacing
+# Single-width wire brought the farthest slice clock pin to 333 ps against the 310 ps budget in run r10.
+create_ndr -name $trunk_ndr -spacing [list $trunk_layers *2] -width [list $trunk_layers *2]
+set trunk_nets 0
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_(trunk|tap)_} [$inst getName]]} { continue }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            assign_ndr -ndr $trunk_ndr -net [[$iterm getNet] getName]
+            incr trunk_nets
+        }
+    }
+}
+puts "trunk: $trunk_nets nets at double width and spacing"
+
 # Fix the trunk in place
 # FIRM keeps the trunk where it was legalized, so later repair and legalization move only other cells.
 detailed_placement

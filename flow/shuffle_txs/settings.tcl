@@ -174,7 +174,8 @@ set tap_buffer BUFx12f_ASAP7_75t_SL
 set trunk_delay_buffer BUFx2_ASAP7_75t_L
 set trunk_x 24.0
 set trunk_repeat 150.0
-set trunk_layers M6-M7
+set trunk_layers M4:M7
+set trunk_ndr clock_trunk_double
 set slice_insertion 220
 set root_delay_limit 40
 set slice_pin_skew 20

@@ -13,9 +13,15 @@ module shuffle_txs_tb;
   localparam int CLOSE_GRACE = 256;
   localparam int LOG_SIZE = 65536;
   localparam int SCHED_SIZE = 16384;
-  localparam int MAX_ACTIVE = 1024;
+  localparam int MAX_ACTIVE = 4096;
   localparam int MAX_ERRORS = 20;
   localparam int OLD_DEPTH = 2;
+  localparam int EDGE_HISTORY = 16;
+  localparam int LAP_CWND = 132;
+  localparam int LAP_RTT = 48;
+  localparam int CUBIC_WINDOW = 4096;
+  localparam int CUBIC_KF_VALUE = 32'h83FF;
+  localparam int CUBIC_C_VALUE = 32'hFBFF;
   localparam real SHARE_TOLERANCE = 0.02;
 
   localparam logic [11:0] REG_ID = 12'h000;
@@ -245,6 +251,7 @@ module shuffle_txs_tb;
   int          loss_dtime     [NUM_CONNS];
   int          losses_seen    [NUM_CONNS];
   int          close_dtime    [NUM_CONNS];
+  int          ack_dtime      [NUM_CONNS];
   int          open_dtime     [NUM_CONNS];
   int          old_count      [NUM_CONNS];
   int          old_deadline   [NUM_CONNS][OLD_DEPTH];
@@ -260,6 +267,11 @@ module shuffle_txs_tb;
   int unsigned conn_bytes     [NUM_CONNS];
   int unsigned old_descs;
   int unsigned old_rewinds;
+
+  // Every edge announced to the open stream, for the edge field of its descriptors
+  logic [31:0] edge_seen      [NUM_CONNS][EDGE_HISTORY];
+  int          edge_seen_count [NUM_CONNS];
+  int          edge_seen_next  [NUM_CONNS];
 
   // Peer and host model
   logic        peer_auto      [NUM_CONNS];
@@ -296,6 +308,10 @@ module shuffle_txs_tb;
   logic [15:0] log_len   [LOG_SIZE];
   int unsigned log_time  [LOG_SIZE];
   int          log_tv    [LOG_SIZE];
+  int          log_ack_time [LOG_SIZE];
+  logic        lap_watch;
+  int          lap_sent [$];
+  int          lap_done;
   int          log_count;
 
   // Register model
@@ -486,12 +502,15 @@ module shuffle_txs_tb;
     conn_base_folded[c] = 1'b0;
     ring_count[c] = 0;
     ring_head[c] = 0;
+    edge_seen_count[c] = 0;
+    edge_seen_next[c] = 0;
     conn_dups[c] = 0;
     loss_pending[c] = 1'b0;
     loss_low[c] = '0;
     loss_dtime[c] = 0;
     losses_seen[c] = 0;
     close_dtime[c] = -1000000;
+    ack_dtime[c] = -1000000;
     open_dtime[c] = -1000000;
     old_count[c] = 0;
     conn_descs[c] = 0;
@@ -536,6 +555,20 @@ module shuffle_txs_tb;
     ring_edge[c][slot] = edge_value;
     ring_time[c][slot] = edge_time;
     ring_count[c] = ring_count[c] + 1;
+  endfunction
+
+  // Remember an edge that the block may put in a descriptor of the open stream
+  function automatic void note_edge(input int c, input logic [31:0] edge_value);
+    edge_seen[c][edge_seen_next[c]] = edge_value;
+    edge_seen_next[c] = (edge_seen_next[c] + 1) % EDGE_HISTORY;
+    if (edge_seen_count[c] < EDGE_HISTORY) edge_seen_count[c]++;
+  endfunction
+
+  function automatic logic edge_announced(input int c, input logic [31:0] edge_value);
+    for (int i = 0; i < edge_seen_count[c]; i++) begin
+      if (edge_seen[c][i] == edge_value) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // Highest edge a descriptor seen at tv may use; ACKs at or before settle_limit are settled
@@ -593,6 +626,8 @@ module shuffle_txs_tb;
                ack, word[71:48], rwnd, dup, rto, word[95:88], conn_una[c], conn_next[c]);
     end
     if (!conn_open[c]) return;
+    ack_dtime[c] = dut_now(edge_index);
+    note_edge(c, ack + {8'h00, rwnd, 8'h00});
     loss = 1'b0;
     if (!serial_after(conn_una[c], ack)) begin
       push_edge(c, ack + {8'h00, rwnd, 8'h00}, edge_index);
@@ -710,6 +745,9 @@ module shuffle_txs_tb;
         conn_base_folded[c] = 1'b0;
         ring_count[c] = 0;
         ring_head[c] = 0;
+        edge_seen_count[c] = 0;
+        edge_seen_next[c] = 0;
+        note_edge(c, conn_base_edge[c]);
         conn_dups[c] = 0;
         loss_pending[c] = 1'b0;
         open_dtime[c] = dut_now(edge_index);
@@ -825,6 +863,9 @@ module shuffle_txs_tb;
       if (serial_after(stop, shown_data_end)) begin
         fail($sformatf("conn %0d: seq %h len %0d ends at %h beyond data end %h", c, seq, len, stop, shown_data_end));
       end
+      if (!edge_announced(c, dedge)) begin
+        fail($sformatf("conn %0d: seq %h carries edge %h, which no recent ACK or open of the connection announced", c, seq, dedge));
+      end
       if (!verdict[1]) begin
         fail($sformatf("conn %0d: seq %h len %0d out of order, expected %h (una %h)", c, seq, len, conn_next[c], conn_una[c]));
       end
@@ -843,8 +884,11 @@ module shuffle_txs_tb;
       log_len[log_count] = len;
       log_time[log_count] = dtime;
       log_tv[log_count] = shown_tv;
+      log_ack_time[log_count] = ack_dtime[c];
       log_count++;
     end
+
+    if (lap_watch) lap_sent.push_back(c);
 
     // Schedule the peer ACK of these bytes
     if (peer_auto[c] && conn_open[c] && !from_old) begin
@@ -1590,11 +1634,40 @@ module shuffle_txs_tb;
     end
   endtask
 
+  // Check that no slice updates a control block while nothing is due and no event comes in
+  task automatic check_updates_idle(input string what);
+    logic [31:0] updates_before [MAX_SLICES];
+    logic [31:0] data;
+    int ticket;
+    int unsigned taken [3];
+    int waited;
+
+    // Let the peer model send its last ACKs first
+    waited = 0;
+    while ((sched_head != sched_tail || !events_idle()) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(64);
+    for (int i = 0; i < 3; i++) taken[i] = stream_taken[i];
+    for (int s = 0; s < num_slices; s++) axi_read(REG_UPDATES + 12'(4 * s), updates_before[s], ticket);
+    wait_cycles(200);
+    for (int s = 0; s < num_slices; s++) begin
+      axi_read(REG_UPDATES + 12'(4 * s), data, ticket);
+      if (stream_taken[0] != taken[0] || stream_taken[1] != taken[1] || stream_taken[2] != taken[2]) begin
+        fail($sformatf("%s: events kept coming during the idle check", what));
+        return;
+      end
+      if (data != updates_before[s]) fail($sformatf("%s: UPDATES[%0d] went from %0d to %0d with nothing due", what, s, updates_before[s], data));
+    end
+  endtask
+
   // Compare every status counter with the bench counts
   task automatic check_counters(input string what, input int shorts_expected = -1);
     logic [31:0] data;
     int ticket;
     int unsigned sum_updates;
+    check_updates_idle(what);
     axi_read(REG_ACKS, data, ticket);
     if (data != snap_acks[ticket % 4096]) fail($sformatf("%s: ACKS %0d, bench %0d", what, data, snap_acks[ticket % 4096]));
     axi_read(REG_DOORBELLS, data, ticket);
@@ -1853,6 +1926,32 @@ module shuffle_txs_tb;
     $display("hot_slice: %0d updates in %0d cycles", last_updates - first_updates, cycles);
     $display("FIGURE slice_updates_per_cycle %0.4f", rate);
     if (2 * (last_updates - first_updates) < cycles) $display("hot_slice: MISS slice took fewer than one update every two cycles");
+
+    // Shrink every window in two steps to just past snd_nxt while the slice is backed up, so that
+    // both ACKs of a connection wait in the distributor's queue as candidates of the connection leave
+    $display("hot_slice: windows shrunk to snd_nxt while the slice is backed up");
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < active_count; i++) begin
+        c = active_conn[i];
+        send_window(c, 16'(((conn_next[c] - peer_ack[c]) >> 8) + 32));
+        send_window(c, 16'(((conn_next[c] - peer_ack[c]) >> 8) + 1));
+      end
+      wait_cycles(150);
+      for (int i = 0; i < active_count; i++) send_window(active_conn[i], 16'h4000);
+      wait_cycles(150);
+    end
+
+    // Follow ignored doorbells with an ACK of the connection one cycle later, so that the ACK joins
+    // the doorbell while it waits in the backed-up slice. Code 5 differs from an open in one bit.
+    $display("hot_slice: ACKs that join ignored doorbells");
+    for (int i = 0; i < active_count; i++) begin
+      int unsigned doorbells_before;
+      c = active_conn[i];
+      doorbells_before = stream_taken[2] + stream_backlog(2);
+      db_queue.push_back(db_word(12'(c), (i % 4 == 3) ? 4'(3 + i % 13) : 4'd5, conn_data_end[c] + 32'h0010_0000, 16'h4000));
+      while (stream_taken[2] <= doorbells_before) @(posedge core_clk);
+      queue_ack(ack_word(12'(c), 1'b0, 1'b0, peer_ack[c], 24'd0, peer_rwnd[c], 8'd0));
+    end
 
     filler_enable = 1'b0;
     append_enable = 1'b0;
@@ -2193,19 +2292,54 @@ module shuffle_txs_tb;
     end
     wait_all_sent(3000, "zero window");
 
+    // Open a zero window with the second of two ACKs of a connection 0 to 5 cycles apart,
+    // so that it merges into the update of the first one in flight or in the pending table
+    $display("window: a zero window opened by the second of two close ACKs");
+    flush_traffic();
+    for (int spacing = 0; spacing < 6; spacing++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        c = conn_of(s, 100 + spacing);
+        add_active(c);
+        open_conn(c, random32(), 16'd0, 1'b0, 8'd0);
+        append_data(c, 20000);
+      end
+    end
+    wait_events_accepted();
+    wait_cycles(100);
+    for (int spacing = 0; spacing < 6; spacing++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        c = conn_of(s, 100 + spacing);
+        queue_ack_on(ack_word(12'(c), 1'b0, 1'b0, peer_ack[c], 24'd0, 16'd0, 8'd0), 0);
+        if (spacing > 0) wait_cycles(spacing);
+        peer_rwnd[c] = 16'd16;
+        queue_ack_on(ack_word(12'(c), 1'b0, 1'b0, peer_ack[c], 24'd0, 16'd16, 8'd0), (spacing == 0) ? 1 : 0);
+        wait_events_accepted();
+        wait_cycles(8);
+      end
+    end
+    wait_cycles(200);
+    for (int i = 0; i < active_count; i++) begin
+      c = active_conn[i];
+      if (conn_bytes[c] != 4096) fail($sformatf("conn %0d sent %0d bytes into the 4096-byte window of its second ACK", c, conn_bytes[c]));
+      peer_auto[c] = 1'b1;
+      peer_rwnd[c] = 16'h0400;
+      peer_ack_now(c, conn_next[c], 8'd0);
+    end
+    wait_all_sent(3000, "close ACKs");
+
     // Shrink the window of candidates that wait in their slices
     $display("window: shrink while candidates wait behind a stopped output");
     flush_traffic();
     desc_mode = 2;
-    for (int i = 0; i < 24; i++) begin
-      c = conn_of(i, 16 + i);
+    for (int i = 0; i < 60; i++) begin
+      c = conn_of(i, 400 + i);
       add_active(c);
       open_conn(c, random32(), 16'd256, 1'b0, 8'd0);
       append_data(c, 32768);
     end
     wait_events_accepted();
     wait_cycles(300);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 60; i++) begin
       c = active_conn[i];
       send_window(c, 16'd8);
     end
@@ -2219,7 +2353,7 @@ module shuffle_txs_tb;
     $display("window: %0d descriptors after the release, %0d cut", log_count - start, cut_seen);
     if (log_count - start < 10) fail("too few candidates waited for the shrink test");
     if (cut_seen == 0) fail("no candidate was cut to the shrunk window");
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 60; i++) begin
       c = active_conn[i];
       peer_auto[c] = 1'b1;
       peer_ack_now(c, conn_next[c], 8'd0);
@@ -2390,6 +2524,160 @@ module shuffle_txs_tb;
     wait_desc_quiet(200);
     $display("loss: %0d descriptors left after an open of their connection, %0d of them away from the old snd_nxt", old_descs, old_rewinds);
     check_counters("loss reopen");
+    run_cubic();
+  endtask
+
+  // Entry of the cube root table: the largest y with y^3 <= 256^3 * (64 + m) / 64 * 2^r
+  function automatic longint cube_root_entry(input int r, input int m);
+    longint bound;
+    longint y;
+    bound = (longint'(1) << 18) * longint'(64 + m) * (longint'(1) << r);
+    y = 256;
+    while ((y + 1) * (y + 1) * (y + 1) <= bound) y++;
+    return y;
+  endfunction
+
+  // CUBIC K in units of 1,024 cycles, by the table cube root of the microarchitecture guide
+  function automatic int cubic_k_model(input int unsigned drop, input int unsigned kf);
+    logic [31:0] x;
+    int lead;
+    int m;
+    longint k;
+    x = 32'(drop & 16'hFFFF) * 32'(kf & 16'hFFFF);
+    if (x == 0) return 0;
+    lead = 0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) if (x[bit_index]) lead = bit_index;
+    if (lead >= 6) m = int'((x >> (lead - 6)) & 32'd63);
+    else m = int'((x << (6 - lead)) & 32'd63);
+    k = (cube_root_entry(lead % 3, m) << (lead / 3)) >> 8;
+    return (k > 4095) ? 4095 : int'(k);
+  endfunction
+
+  function automatic int cubic_target_model(input int w_max, input int epoch, input int k, input int now_high,
+                                            input int unsigned cubic_c);
+    longint d;
+    longint target;
+    d = longint'((now_high - epoch) & 12'hFFF) - longint'(k);
+    target = longint'(w_max) + ((longint'(cubic_c) * d * d * d) >>> 32);
+    if (target < 0) target = 0;
+    if (target > 65535) target = 65535;
+    return int'(target);
+  endfunction
+
+  // Wait for the middle of a 1,024-cycle CUBIC time unit, so that an ACK sent now
+  // is applied in the same unit whatever the latency
+  task automatic wait_mid_unit(input int unit_index);
+    while (dut_now(cycle) < unit_index * 1024 + 300) @(posedge core_clk);
+  endtask
+
+  // CUBIC growth after a timeout, two connections in every slice, with large drops so that
+  // the target tracks C, the K factor, the cube root and the time since the loss. The second
+  // connection times out again one unit later, which halves its drop and moves its cube root
+  // to another row of the table.
+  task automatic run_cubic();
+    int c;
+    int conns [2 * MAX_SLICES];
+    int epoch [2 * MAX_SLICES];
+    int k [2 * MAX_SLICES];
+    int w_max [2 * MAX_SLICES];
+    int cwnd [2 * MAX_SLICES];
+    int expected;
+    int target;
+    int measured;
+    int acked_units;
+    int unit_index;
+    int steps [5];
+    logic [31:0] old_ack;
+
+    $display("loss: CUBIC growth after one and two timeouts in every slice");
+    flush_traffic();
+    axi_write(REG_INIT_CWND, 32'(CUBIC_WINDOW));
+    axi_write(REG_CUBIC_C, 32'(CUBIC_C_VALUE));
+    axi_write(REG_CUBIC_KF, 32'(CUBIC_KF_VALUE));
+    axi_write(REG_CUBIC_BETA, 32'd128);
+    commit();
+    wait_cycles(24);
+
+    // Send a whole initial window on each connection, with no ACK
+    for (int j = 0; j < 2 * num_slices; j++) begin
+      conns[j] = conn_of(j % num_slices, 500 + j / num_slices);
+      add_active(conns[j]);
+      open_conn(conns[j], random32(), 16'hFFFF, 1'b0, 8'd0);
+      append_data(conns[j], 32'h0040_0000);
+    end
+    wait_events_accepted();
+    wait_desc_quiet(100);
+    for (int j = 0; j < 2 * num_slices; j++) begin
+      c = conns[j];
+      if (conn_next[c] - conn_isn[c] != 64 * CUBIC_WINDOW) begin
+        fail($sformatf("cubic: conn %0d sent %0d bytes, expected the initial window", c, conn_next[c] - conn_isn[c]));
+      end
+    end
+
+    // Time out in the middle of a unit, which sets the epoch, and again one unit later on the second connections
+    unit_index = dut_now(cycle) / 1024 + 1;
+    for (int round = 0; round < 2; round++) begin
+      wait_mid_unit(unit_index + round);
+      for (int j = round * num_slices; j < 2 * num_slices; j++) begin
+        c = conns[j];
+        queue_ack(ack_word(12'(c), 1'b0, 1'b1, conn_isn[c], 24'd0, 16'hFFFF, 8'd0));
+        w_max[j] = (round == 0) ? CUBIC_WINDOW : CUBIC_WINDOW / 2;
+        cwnd[j] = w_max[j] / 2;
+        epoch[j] = unit_index + round;
+        k[j] = cubic_k_model(w_max[j] - cwnd[j], CUBIC_KF_VALUE);
+      end
+      wait_events_accepted();
+      wait_desc_quiet(100);
+      for (int j = round * num_slices; j < 2 * num_slices; j++) begin
+        c = conns[j];
+        if (conn_next[c] - conn_isn[c] != 64 * cwnd[j]) fail($sformatf("cubic: conn %0d resent up to %h after the timeout", c, conn_next[c]));
+      end
+    end
+
+    // End the recovery with an ACK of everything sent before the first loss
+    for (int j = 0; j < 2 * num_slices; j++) begin
+      c = conns[j];
+      peer_ack_now(c, conn_isn[c] + 64 * CUBIC_WINDOW, 8'd0);
+    end
+    wait_events_accepted();
+    wait_desc_quiet(100);
+
+    // Acknowledge all that was sent 2 to 8 units after the first loss, and check that cwnd follows the target
+    steps = '{2, 3, 4, 6, 8};
+    foreach (steps[i]) begin
+      wait_mid_unit(unit_index + steps[i]);
+      for (int j = 0; j < 2 * num_slices; j++) begin
+        c = conns[j];
+        old_ack = peer_ack[c];
+        peer_ack_now(c, conn_next[c], 8'd0);
+        acked_units = int'((peer_ack[c] - old_ack) >> 6);
+        if (acked_units > 65535) acked_units = 65535;
+        target = cubic_target_model(w_max[j], epoch[j], k[j], unit_index + steps[i], CUBIC_C_VALUE);
+        expected = (target > cwnd[j]) ? target : cwnd[j];
+        if (expected > cwnd[j] + acked_units) expected = cwnd[j] + acked_units;
+        cwnd[j] = expected;
+      end
+      wait_events_accepted();
+      wait_desc_quiet(100);
+      for (int j = 0; j < 2 * num_slices; j++) begin
+        c = conns[j];
+        measured = int'((conn_next[c] - conn_una[c]) / 64);
+        if (measured != cwnd[j]) begin
+          fail($sformatf("cubic: conn %0d has cwnd %0d at %0d units after the first loss, expected %0d (K %0d)",
+                         c, measured, steps[i], cwnd[j], k[j]));
+        end
+      end
+      $display("cubic: cwnd %0d and %0d at %0d units after the first loss, K %0d and %0d", cwnd[0], cwnd[num_slices],
+               steps[i], k[0], k[num_slices]);
+    end
+
+    // Close the connections and restore the configuration
+    for (int j = 0; j < 2 * num_slices; j++) close_conn(conns[j]);
+    wait_events_accepted();
+    for (int i = 5; i < 9; i++) axi_write(12'(4 * i), reg_reset_value(i));
+    commit();
+    wait_cycles(300);
+    check_counters("loss cubic");
   endtask
 
   // Pacing, starvation and slot crossings
@@ -2508,6 +2796,187 @@ module shuffle_txs_tb;
     for (int i = 0; i < 4; i++) check_gaps_first(long_conn[i], 8 * long_rtt[i], 228);
     for (int i = 0; i < 16; i++) add_active(small_conn[i]);
     wait_all_sent(2000, "pacing drain");
+    run_paced_chain();
+    run_laps();
+  endtask
+
+  // Pace a chain of 20 descriptors of 15 bytes per slice with PACING_GAIN 0, which the pacing
+  // arithmetic takes as cwnd * gain of 1, so that its leading one is at bit 0. The odd length
+  // leaves bit 15 of the rounded product clear. Each gap is due exactly where the one before
+  // it ended, so the time from the first descriptor must add up.
+  task automatic run_paced_chain();
+    int c;
+    int conns [MAX_SLICES];
+    int start;
+    int count;
+    int first;
+    int slots;
+    int elapsed;
+
+    $display("pacing: chains of 15-byte descriptors with PACING_GAIN 0");
+    flush_traffic();
+    axi_write(REG_BURST, 32'd15);
+    set_config(REG_PACING_GAIN, 32'd0);
+    for (int s = 0; s < num_slices; s++) begin
+      conns[s] = conn_of(s, 450);
+      add_active(conns[s]);
+      open_conn(conns[s], random32(), 16'hFFFF, 1'b0, 8'd0);
+    end
+    wait_events_accepted();
+    for (int s = 0; s < num_slices; s++) send_window(conns[s], 16'hFFFF, 8'd1);
+    wait_events_accepted();
+    start = log_count;
+    for (int s = 0; s < num_slices; s++) append_data(conns[s], 20 * 15);
+    wait_events_accepted();
+    wait_all_sent(8000, "paced chain");
+
+    slots = pacing_slots(15, 8, 228, 0);
+    for (int s = 0; s < num_slices; s++) begin
+      c = conns[s];
+      count = 0;
+      first = 0;
+      for (int i = start; i < log_count; i++) begin
+        if (log_conn[i] != 12'(c)) continue;
+        if (count == 0) first = int'(log_time[i]);
+        elapsed = int'(log_time[i]) - first;
+        if (elapsed < count * slots * 24 - 47 || elapsed > count * slots * 24 + 120) begin
+          fail($sformatf("paced chain: conn %0d sent descriptor %0d %0d cycles after the first, %0d gaps of %0d slots",
+                         c, count, elapsed, count, slots));
+        end
+        count++;
+      end
+      if (count != 20) fail($sformatf("paced chain: conn %0d sent %0d descriptors, expected 20", c, count));
+    end
+    axi_write(REG_BURST, reg_reset_value(10));
+    set_config(REG_PACING_GAIN, reg_reset_value(9));
+  endtask
+
+  // Pace every connection of every slice twice, a and 15 - a laps of the wheel ahead.
+  // The window opens 256 bytes per 62 slots of pacing gap, so the peer ACKs that widen it
+  // set the laps, and each lap count of a connection is the bitwise complement of the other.
+  // A cwnd of 132 units takes a reciprocal from the middle of its table.
+  task automatic run_laps();
+    int c;
+    int start;
+    int slots [2];
+    int gap;
+    int due;
+    int latest;
+    int late;
+    int worst_late;
+    int early_acks;
+    int descs [NUM_CONNS];
+    int send_time [NUM_CONNS][3];
+    int release_time [NUM_CONNS][3];
+    logic [31:0] data;
+    int ticket;
+
+    $display("pacing: every connection of every slice paced a and 15 - a laps ahead");
+    reset_all();
+    axi_write(REG_PACING_GAIN, 32'd1);
+    set_config(REG_INIT_CWND, 32'(LAP_CWND));
+
+    // Open every connection with the first window, then give each its RTT sample
+    for (int local_index = 0; local_index < 512; local_index++) begin
+      for (int s = 0; s < num_slices; s++) begin
+        c = conn_of(s, local_index);
+        add_active(c);
+        open_conn(c, random32(), 16'(lap_window(c, 0)), 1'b0, 8'd0);
+      end
+    end
+    wait_events_accepted();
+    for (int i = 0; i < active_count; i++) begin
+      c = active_conn[i];
+      send_window(c, 16'(lap_window(c, 0)), 8'(LAP_RTT));
+    end
+    wait_events_accepted();
+
+    // Queue all the data, one append every other cycle so that the slices keep up,
+    // and widen each window as soon as its last descriptor leaves
+    start = log_count;
+    lap_sent.delete();
+    lap_done = 0;
+    lap_watch = 1'b1;
+    for (int i = 0; i < active_count; i++) begin
+      c = active_conn[i];
+      descs[c] = 0;
+      append_data(c, 256 * (lap_window(c, 0) + lap_window(c, 1) + 1));
+      repeat (2) begin
+        @(posedge core_clk);
+        lap_release();
+      end
+    end
+    for (int waited = 0; waited < 30000 && lap_done < active_count; waited++) begin
+      @(posedge core_clk);
+      lap_release();
+    end
+    lap_watch = 1'b0;
+    wait_all_sent(200, "laps");
+
+    // Each descriptor must wait for the pacing gap of the one before it
+    for (int i = 0; i < active_count; i++) descs[active_conn[i]] = 0;
+    for (int i = start; i < log_count; i++) begin
+      c = int'(log_conn[i]);
+      if (descs[c] < 3) begin
+        send_time[c][descs[c]] = int'(log_time[i]);
+        release_time[c][descs[c]] = log_ack_time[i];
+      end
+      descs[c]++;
+    end
+    worst_late = 0;
+    early_acks = 0;
+    for (int i = 0; i < active_count; i++) begin
+      c = active_conn[i];
+      if (descs[c] != 3) begin
+        fail($sformatf("laps: conn %0d sent %0d descriptors, expected 3", c, descs[c]));
+        continue;
+      end
+      for (int k = 0; k < 2; k++) begin
+        slots[k] = pacing_slots(256 * lap_window(c, k), 8 * LAP_RTT, LAP_CWND, 1);
+        gap = send_time[c][k + 1] - send_time[c][k];
+        due = send_time[c][k] + slots[k] * 24;
+        if (release_time[c][k + 1] < due) early_acks++;
+        latest = (release_time[c][k + 1] > due ? release_time[c][k + 1] : due) + 2 * 24 + 96;
+        late = send_time[c][k + 1] - due;
+        if (late > worst_late) worst_late = late;
+        if (gap < (slots[k] - 1) * 24 || send_time[c][k + 1] > latest) begin
+          fail($sformatf("laps: conn %0d sent descriptor %0d %0d cycles after the one before (ACK at +%0d), pacing gap %0d slots",
+                         c, k + 1, gap, release_time[c][k + 1] - send_time[c][k], slots[k]));
+        end
+      end
+    end
+    $display("laps: %0d connections, %0d windows widened before their slot, descriptors at most %0d cycles past it",
+             active_count, early_acks, worst_late);
+    if (early_acks < 2 * active_count * 9 / 10) fail("laps: too few ACKs came before the slot of their descriptor");
+
+    // Count the updates, since an early scan hit sends nothing and leaves only an extra update.
+    // Each connection takes eight: the open, the RTT sample, the append, three scan hits and two widening ACKs.
+    wait_desc_quiet(100);
+    for (int s = 0; s < num_slices; s++) begin
+      axi_read(REG_UPDATES + 12'(4 * s), data, ticket);
+      if (data != 32'(8 * 512)) fail($sformatf("laps: UPDATES[%0d] %0d, expected %0d", s, data, 8 * 512));
+    end
+    check_counters("laps", 0);
+  endtask
+
+  // Window of a connection in units of 256 bytes, each worth 62 slots of pacing gap
+  function automatic int lap_window(input int c, input int phase);
+    int laps;
+    laps = (c >> 3) % 14;
+    if (laps > 6) laps = laps + 2;
+    return 1 + ((phase == 0) ? laps : 15 - laps);
+  endfunction
+
+  // Widen the window of each connection whose descriptor just left
+  task automatic lap_release();
+    int c;
+    while (lap_sent.size() > 0) begin
+      c = lap_sent.pop_front();
+      if (!conn_open[c]) continue;
+      if (conn_descs[c] == 1) send_window(c, 16'(lap_window(c, 0) + lap_window(c, 1)));
+      else if (conn_descs[c] == 2) send_window(c, 16'(lap_window(c, 0) + lap_window(c, 1) + 1));
+      else if (conn_descs[c] == 3) lap_done++;
+    end
   endtask
 
   // The first two gaps of a long-gap connection, whose cwnd stays at its initial value
@@ -2570,6 +3039,23 @@ module shuffle_txs_tb;
     for (int i = 4; i < 12; i++) axi_write(12'(4 * i), reg_reset_value(i));
     for (int i = 4; i < 12; i++) axi_check(12'(4 * i), reg_reset_value(i));
 
+    // Write each byte lane alone, and every lane but one, over all ones and all zeros
+    $display("regs: every byte lane of every register, alone and left out");
+    for (int i = 4; i < 12; i++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        axi_write(12'(4 * i), 32'hFFFF_FFFF);
+        axi_write(12'(4 * i), 32'h0000_0000, 4'(~(1 << lane)));
+        axi_check(12'(4 * i), reg_mask(i) & (32'hFF << (8 * lane)));
+        axi_write(12'(4 * i), 32'hFFFF_FFFF);
+        axi_write(12'(4 * i), 32'h0000_0000, 4'(1 << lane));
+        axi_check(12'(4 * i), reg_mask(i) & ~(32'hFF << (8 * lane)));
+        axi_write(12'(4 * i), 32'h0000_0000);
+        axi_write(12'(4 * i), 32'hFFFF_FFFF, 4'(1 << lane));
+        axi_check(12'(4 * i), reg_mask(i) & (32'hFF << (8 * lane)));
+      end
+      axi_write(12'(4 * i), reg_reset_value(i));
+    end
+
     $display("regs: read-only and unused addresses ignore writes");
     axi_write(REG_ID, 32'h0);
     axi_write(REG_STATUS, 32'h0);
@@ -2620,6 +3106,54 @@ module shuffle_txs_tb;
     longest = 0;
     for (int i = start; i < log_count; i++) if (int'(log_len[i]) > longest) longest = int'(log_len[i]);
     if (longest != 1000) fail($sformatf("longest descriptor %0d after BURST 1000 was committed", longest));
+
+    // Doorbell codes 3 to 15 change nothing, even with a data end far ahead. A stale append and
+    // an ACK of the connection follow each one closely, so that they meet it in the pending table.
+    $display("regs: doorbell codes 3 to 15 are ignored");
+    start = log_count;
+    for (int op = 3; op < 16; op++) begin
+      for (int i = 0; i < 16; i++) begin
+        c = active_conn[i];
+        db_queue.push_back(db_word(12'(c), 4'(op), conn_data_end[c] + 32'h0010_0000, 16'hFFFF));
+        db_queue.push_back(db_word(12'(c), OP_APPEND, conn_data_end[c], 16'd0));
+      end
+      for (int i = 0; i < 16; i++) begin
+        wait_cycles(2);
+        c = active_conn[i];
+        queue_ack(ack_word(12'(c), 1'b0, 1'b0, peer_ack[c], 24'd0, peer_rwnd[c], 8'd0));
+      end
+      wait_events_accepted();
+    end
+    wait_cycles(200);
+    if (log_count != start) fail($sformatf("%0d descriptors after ignored doorbell codes", log_count - start));
+
+    // Send equal ACKs on both streams in one cycle, with ack numbers that end in the codes of an open and a close
+    $display("regs: equal ACKs of one connection on both streams in one cycle");
+    for (int s = 0; s < num_slices; s++) begin
+      for (int code = 1; code <= 2; code++) begin
+        c = conn_of(s, 200 + code);
+        add_active(c);
+        open_conn(c, (random32() & ~32'hF) | 32'(code), 16'd16, 1'b0, 8'd0);
+        append_data(c, 20000);
+      end
+    end
+    wait_events_accepted();
+    wait_cycles(200);
+    for (int i = 16; i < active_count; i++) begin
+      c = active_conn[i];
+      queue_ack_on(ack_word(12'(c), 1'b0, 1'b0, peer_ack[c], 24'd0, 16'd16, 8'd0), 0);
+      queue_ack_on(ack_word(12'(c), 1'b0, 1'b0, peer_ack[c], 24'd0, 16'd16, 8'd0), 1);
+    end
+    wait_events_accepted();
+    wait_cycles(100);
+    for (int i = 16; i < active_count; i++) begin
+      c = active_conn[i];
+      if (conn_bytes[c] != 4096) fail($sformatf("conn %0d sent %0d bytes into a 4096-byte window", c, conn_bytes[c]));
+      peer_auto[c] = 1'b1;
+      peer_rwnd[c] = 16'h0400;
+      peer_ack_now(c, conn_next[c], 8'd0);
+    end
+    wait_all_sent(4000, "regs pairs");
 
     // Events of absent slices are dropped and counted
     if (num_slices < MAX_SLICES) begin
@@ -2801,6 +3335,7 @@ module shuffle_txs_tb;
     for (int c = 0; c < NUM_CONNS; c++) ever_opened[c] = 1'b0;
     desc_after_reset_errors = 0;
     log_count = 0;
+    lap_watch = 1'b0;
     old_descs = 0;
     old_rewinds = 0;
     case_mark = 0;

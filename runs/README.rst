@@ -32,4 +32,14 @@ r05a  slice  eee1741  final           +66.7   0          +5.8   0         0    2
 r05b  slice  eee1741  final           +65.0   0          +13.4  0         0    10,465 hold cells, rejected  r05
 r05c  slice  eee1741  final           +65.6   0          +13.8  0         0    2,672 hold cells, 53%        r05
 r06   slice  86858c8  final           +55.7   0          +11.8  0         0    3,121 hold cells, 54%        r06
+r07   slice  a98a2a1  final           +38.9   0          +13.4  0         0    2,623 hold cells, 54%        r07
+r08a  top    afa5ff9  clock tree      -323.9  -9.6 ns    +10.0  --        --   9,243 hold cells             r08
+r08b  top    afa5ff9  clock tree      -224.6  --         +10.0  --        --   5,825 hold cells             r08
+r08c  top    afa5ff9  clock tree      +12.6   0          +9.0   --        --   6,166 hold cells             r08
+r08d  top    afa5ff9  ECO             +13.9   0          +14.6  297       0    4,387 hold cells, 58%        r08
+r08e  top    afa5ff9  ECO             +52.4   0          +13.7  1,389     0    3,633 hold cells, 58%        r08
+r09   top    8d7488d  ECO             +43.0   0          +29.2  33        0    4,007 hold cells, 58%        r09
+r10   top    8d7488d  ECO             +38.6   0          +31.0  27        0    4,403 hold cells, 58%        r09
+r11   slice  cb38d7f  final           +44.7   0          +8.4   0         0    54%                          r09
+r12   top    cb38d7f  ECO             +16.4   0          +30.6  1,285     0    3,947 hold cells, 58%        r09
 ====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======

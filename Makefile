@@ -39,7 +39,7 @@ synth-top: $(BUILD)/shuffle_txs/synth.v
 floorplan-top: $(BUILD)/shuffle_txs/floorplan.odb
 pdn-top: $(BUILD)/shuffle_txs/pdn.odb
 place-top: $(BUILD)/shuffle_txs/place.odb
-bumps-top: $(BUILD)/shuffle_txs/bumps.toml
+bumps-top: signoff/shuffle_txs.bumps.toml
 cts-top: $(BUILD)/shuffle_txs/cts.odb
 route-top: $(BUILD)/shuffle_txs/final.odb
 eco-top: $(BUILD)/shuffle_txs/eco.odb
@@ -142,7 +142,8 @@ $(BUILD)/txs_slice/views/txs_slice_%.lib: $(BUILD)/txs_slice/views.stamp
 	$(call layout_views,txs_slice,$*)
 
 # Bump feed points of the top's supplies, for the static drop at sign-off
-$(BUILD)/shuffle_txs/bumps.toml: $(BUILD)/shuffle_txs/pdn.odb scripts/bump_sources.py flow/shuffle_txs/settings.tcl
+# The file is committed, so that sign-off reads the same feed points before the top is built.
+signoff/shuffle_txs.bumps.toml: $(BUILD)/shuffle_txs/pdn.odb scripts/bump_sources.py flow/shuffle_txs/settings.tcl
 	python3 scripts/bump_sources.py --def $(BUILD)/shuffle_txs/pdn.def --settings flow/shuffle_txs/settings.tcl --out $@
 
 # Checks

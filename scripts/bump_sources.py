@@ -90,7 +90,8 @@ def main():
 
     # Spread feed points along the strap under each pad
     offsets = [pad * (index / (args.points - 1) - 0.5) for index in range(args.points)] if args.points > 1 else [0.0]
-    lines = ["# Bump feed points on a %.0f um pitch for each rail, %d on %s under each %.0f um pad" %
+    lines = ["# Written by scripts/bump_sources.py from the top's power grid (make bumps-top); do not edit",
+             "# Bump feed points on a %.0f um pitch for each rail, %d on %s under each %.0f um pad" %
              (pitch, len(offsets), args.layer, pad), "[power]"]
     for net in ("VDD", "VSS"):
         points = []

@@ -1,4 +1,4 @@
-include = ["signoff/shuffle_txs.limits.toml", "build/shuffle_txs/bumps.toml"]
+include = ["signoff/shuffle_txs.limits.toml", "signoff/shuffle_txs.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -8,40 +8,58 @@ connections, and issues one send descriptor per cycle. It is built in ASAP7 at
 and two calendar SRAMs per slice) under a top level that holds the event
 distributor, the send selector and the AXI4-Lite registers.
 
-**Status: not signed off.** The RTL, the testbench and the slice's layout
-through routing, GDS and timing views are in. Every bench run passes on
-function; the throughput goal of two events per cycle is missed (1.9843) and
-the mutant scores are below their bars, both listed in `signoff/pending`. The
-slice passes sign-off's timing, electrical, clock, LVS and equivalence checks;
-its DRC, drop and whole verdict, and the top's clock tree, routing and timing
-are the next work.
+**Status: not signed off.** Both levels are routed, streamed to GDS and
+through sign-off. The slice's whole run (r11) passes every check but one: the
+bench catches 24 of 30 mutants against 26, listed in `signoff/pending`. The
+top (r12) was run on every check but DRC, whose 804 sampled windows of 10 um
+take about 8 minutes each on one core, so about 100 core-hours, and did not
+fit in the session; it has not run. Of the rest, the top fails one item, an
+output hold miss of 6.1 ps on nine AXI4-Lite outputs in shift mode at the
+fast corner, also listed. The throughput goal of two events per cycle is
+missed (1.9843). The project's own flat timing check fails the clock budgets
+at the slice pins (details below). Each open item, with its figure, is in
+`signoff/pending` or in the table below.
 
-![Routed slice, 170 x 221 um (run r06, picture made by scripts/layout_picture.py)](doc/images/txs_slice_routed.png)
+**RTL freeze.** The RTL is frozen at commit cb38d7f. The outlines frozen with
+it are the slice at 170 x 221 um (1:1.3), 53.7% utilization on the routed
+database (r11), and the block at 823 x 494 um (5:3), with 11.87 um channels
+between slice columns and 11.74 um between the rows, 58% of the core used
+with the slices (r12). From here on an RTL change needs a reason from a
+report, a review or a failing test.
+
+![Routed top, 823 x 494 um, six slices in two rows of three (run r12, picture made by scripts/layout_picture.py)](doc/images/shuffle_txs_routed.png)
+
+![Routed slice, 170 x 221 um (run r11)](doc/images/txs_slice_routed.png)
 
 ## Targets and results
 
-Bench figures come from the testbench at commit ed045ce (RTL of 86858c8).
-Layout figures name their run in `runs/`.
+Bench figures come from the testbench at commit fd42720. Layout figures name
+their run in `runs/`; "sign-off" means the `signoff` command's own figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +62.5 ps, fast hold +11.4 ps at sign-off | r06, RTL 86858c8 |
-| Clock, top | as above | -1,395 ps at placement, ideal clocks | r04a |
-| Slice cells | planned 24,000 | 66,289 (13,486 flops) | synthesis of 86858c8 |
-| Top's own cells | planned 15,000 | 31,127 (11,108 flops) | synthesis of bed74b3 |
+| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +53.2 ps, fast hold +7.8 ps at sign-off | r11 |
+| Clock, top | as above | setup +26.9 ps, fast hold +23.2 ps in `func` at sign-off (slices by their views); shift-mode output hold -6.1 ps, open | r12 |
+| Clock, flat | as above | setup +27.6 ps, hold +28.8 ps at the slow corner, both levels with sign-off's extraction | own check, r12 |
+| Slice cells | planned 24,000 | 66,019 (13,486 flops) after synthesis | r11 |
+| Top's own cells | planned 15,000 | 31,670 (11,024 flops) after synthesis | sign-off, r12 |
 | Slices | 8 planned, 6 accepted | 6, see the specification's "Size and slice count" | r01 |
-| Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, 53% routed | r05c |
-| Bench coverage | 90% of lines and branches | 99.7% of lines, 98.3% of branches | sign-off coverage at ecd3db4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 56.7% and 40%, slice 63.3% and 40% | sign-off mutants at ecd3db4 |
-| Block outline | 5:3, channels at most 12 um | 823 x 494 um, 12 um channels, placed only | r04a |
+| Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, 53.7% routed | own check, r11 |
+| Block outline | 5:3, channels at most 12 um | 823 x 494 um, channels 11.87 and 11.74 um | own check, r12 |
+| Bench coverage | 90% of lines and branches | slice 99.5% and 98.0%, top 99.7% and 98.4% | sign-off, r11 and r12 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 85%; slice **80%** and 70% | sign-off, r12 and r11 |
 | Events in | 2 per cycle | **1.9843**, open | bench `workload` |
 | Descriptors out | 1 per cycle | 1.0000 | bench `workload` |
 | Slice updates | 1 every 2 cycles | 0.5000 | bench `hot_slice` |
-| ACK to calendar bit | 24 cycles at most | 23 at most over all runs (RTL assertion) | bench, RTL 86858c8 |
+| ACK to calendar bit | 24 cycles at most | 23 at most over all runs (RTL assertion) | bench |
 | Candidate to descriptor | 5 cycles at most | never exceeded (RTL assertion) | bench |
-| SLVT share | 32% of cells at most | 4.85% of the block (slice 4.34%) | own check, r01c and top synthesis |
-| Clock insertion and skew | 595 ps, 100 ps | slice mean arrival 236.8 ps (budget 230); top tree not built | r06 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | not run | |
+| SLVT share | 32% of cells at most | 8.19% of the block (slice 7.46%, top 13.21%) | own check, r11 and r12 |
+| Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | **334 to 359 ps**, open | own flat check, r12 |
+| Insertion cap and skew through the hierarchy | 595 ps, 100 ps | **611.8 ps and 131.8 ps**, open (r10: 566.3 and 59.0) | own flat check, r12 |
+| Insertion inside a slice | 230 ps | mean 214.9 ps (slow, placement estimate); 207.7 ps at sign-off | r11 |
+| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27%; top IR_TOP | sign-off, r11 and r12 |
+| Scan | chains balanced within 10% | 12 chains of 7,661 to 7,662 flops, shift simulation passes | own check, r10 |
+| Unknown outputs after reset | none | none in 1,544 cycles at the top, 800 at the slice | own check |
 
 SRAM timing rests on typical-only views with a 10% derate, so every timing
 figure is an estimate.
@@ -76,8 +94,24 @@ The test command is
     make ci
 
 which runs the model checks, the unit benches, `signoff run --only
-lock,design,bench` on both levels, the slice flow through placement with its
-placement gate and floorplan check, the equivalence proof of the placed slice
-against the RTL, and `signoff run --early` on both levels. `.ci/run` calls it.
-Other targets: `make synth-slice`, `make place-slice`, `make synth-top`.
-Point `build/` at a folder with room (it is not committed).
+lock,design,bench,coverage,mutants` on both levels, the slice flow through
+placement with its placement gate and floorplan check, the equivalence proof
+of the placed slice against the RTL, and `signoff run --early` on both levels.
+`.ci/run` calls it. It takes about 30 minutes on 8 cores.
+
+    make signoff
+
+builds every level from synthesis to GDS (slice, then its views, then the
+top with its ECO), runs the whole sign-off of the slice and then of the top,
+and then the project's own checks (`make own-checks`): SLVT share, outline and
+channels, flat timing with insertion and skew at both corners, scan shift
+through every chain, and the four-state check after reset. Layout stages take
+`THREADS` and `CORES` (for example `make signoff THREADS=8 CORES=0-7`). The
+slice flow takes about 10 minutes at 4 threads, the top about 25, the slice's
+sign-off about an hour at 8 jobs, and the top's DRC alone about 100
+core-hours. Point `build/` at a folder with room (it is not committed).
+
+Other targets: `make route-slice`, `make gds-top`, `make bench-both`,
+`make check-clock`, `make scan-sim-top`, `make xcheck-top`. The runs table and
+the record of each run are in `runs/`, and short excerpts of the sign-off
+reports in `signoff/reports/`.

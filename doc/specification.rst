@@ -357,15 +357,15 @@ configuration that it had.
 RTL freeze
 ----------
 
-The RTL is frozen at commit afa5ff9, the last change that the first full pass
-called for. The outlines are frozen with it:
+The RTL is frozen at commit cb38d7f, after the changes that the first full
+pass called for. The outlines are frozen with it:
 
 ==========================  ===========================  =====================
 Level                       Outline                      Utilization
 ==========================  ===========================  =====================
-Slice (``txs_slice``)       170 x 221 um (1:1.3)         53.5% routed (r07)
+Slice (``txs_slice``)       170 x 221 um (1:1.3)         53.7% routed (r11)
 Block (``shuffle_txs``)     823 x 494 um (5:3), channels 58% of the core with
-                            11.87 um between columns     the slices (r08e)
+                            11.87 um between columns     the slices (r12)
                             and 11.74 um between rows
 ==========================  ===========================  =====================
 

@@ -9,9 +9,8 @@ it, feed it and time it.
 Outline and pins
 ----------------
 
-The block is a 5:3 rectangle, about 694 x 416 um in the first estimate. The
-frozen outline is given with the first routed database. Pins are on these
-edges:
+The block is a 5:3 rectangle of 823 x 494 um, frozen with the RTL (see the
+specification's "RTL freeze"). Pins are on these edges:
 
 =========================  ===================================================
 Interface                  Edge
@@ -34,8 +33,12 @@ Clocks
 corner. ``ctl_clk`` must be ``core_clk`` divided by two, rising with every
 other rising edge of ``core_clk``, and is timed with it as one synchronous
 family. Balance neighbouring logic to the block's insertion delay, which is
-at most 595 ps at the slow corner, with at most 100 ps of skew through the
-hierarchy. The port budgets of the interface assume that balance.
+budgeted at 595 ps at the slow corner, with at most 100 ps of skew through the
+hierarchy. The port budgets of the interface assume that balance. The top's
+registers are clocked at a mean of 469 ps at the slow corner by sign-off's
+own measure (run r12), and the ports are timed against that mean. In the
+routed block of run r12 the latest register, inside a slice, is clocked at
+612 ps, over the budget, which is still open.
 
 Port budgets
 ------------

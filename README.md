@@ -9,8 +9,9 @@ and two calendar SRAMs per slice) under a top level that holds the event
 distributor, the send selector and the AXI4-Lite registers.
 
 **Status: not signed off.** Both levels are routed, streamed to GDS and
-through sign-off. The slice's whole run (r11) passes every check but one: the
-bench catches 24 of 30 mutants against 26, listed in `signoff/pending`. The
+through sign-off. The slice's whole run (r11b) ends OPEN: every check passes
+but one, where the bench catches 25 of 30 mutants against 26, listed in
+`signoff/pending`. The
 top (r12) was run on every check but DRC, whose 804 sampled windows of 10 um
 take about 8 minutes each on one core, so about 100 core-hours, and did not
 fit in the session; it has not run. Of the rest, the top fails one item, an
@@ -47,7 +48,7 @@ their run in `runs/`; "sign-off" means the `signoff` command's own figure.
 | Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, 53.7% routed | own check, r11 |
 | Block outline | 5:3, channels at most 12 um | 823 x 494 um, channels 11.87 and 11.74 um | own check, r12 |
 | Bench coverage | 90% of lines and branches | slice 99.5% and 98.0%, top 99.7% and 98.4% | sign-off, r11 and r12 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 85%; slice **83.3%** and 70% | sign-off, r12 and r11 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 85%; slice **83.3%** and 70% | sign-off, r12 and r11b |
 | Events in | 2 per cycle | **1.9843**, open | bench `workload` |
 | Descriptors out | 1 per cycle | 1.0000 | bench `workload` |
 | Slice updates | 1 every 2 cycles | 0.5000 | bench `hot_slice` |

@@ -16,8 +16,10 @@ top (r12) was run on every check but DRC, whose 804 sampled windows of 10 um
 take about 8 minutes each on one core, so about 100 core-hours, and did not
 fit in the session; it has not run. Of the rest, the top fails one item, an
 output hold miss of 6.1 ps on nine AXI4-Lite outputs in shift mode at the
-fast corner, also listed. The throughput goal of two events per cycle is
-missed (1.9843). The project's own flat timing check fails the clock budgets
+fast corner, also listed. Power, routing and the drop on VDD (0.86% against
+1.5%) pass in runs of their own; the drop on VSS and the `levels` check had
+not ended when this was written. The throughput goal of two events per cycle
+is missed (1.9843). The project's own flat timing check fails the clock budgets
 at the slice pins (details below). Each open item, with its figure, is in
 `signoff/pending` or in the table below.
 
@@ -58,7 +60,7 @@ their run in `runs/`; "sign-off" means the `signoff` command's own figure.
 | Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | **334 to 359 ps**, open | own flat check, r12 |
 | Insertion cap and skew through the hierarchy | 595 ps, 100 ps | **611.8 ps and 131.8 ps**, open (r10: 566.3 and 59.0) | own flat check, r12 |
 | Insertion inside a slice | 230 ps | mean 214.9 ps (slow, placement estimate); 207.7 ps at sign-off | r11 |
-| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27%; top IR_TOP | sign-off, r11 and r12 |
+| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27%; top 0.86% on VDD at 304 mW (VSS had not ended at landing) | sign-off, r11b and r12 |
 | Scan | chains balanced within 10% | 12 chains of 7,661 to 7,662 flops, shift simulation passes | own check, r10 |
 | Unknown outputs after reset | none | none in 1,544 cycles at the top, 800 at the slice | own check |
 

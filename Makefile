@@ -115,7 +115,7 @@ $(BUILD)/%/final.odb: $(BUILD)/%/route.stamp
 	$(call layout_stage,$*,route)
 
 # Timing ECO of the top on its routed database
-$(BUILD)/shuffle_txs/eco.stamp: $(BUILD)/shuffle_txs/final.odb flow/eco.tcl flow/shuffle_txs/settings.tcl constraints/shuffle_txs.func.sdc $(LAYOUT_HOOK_FILES) FORCE
+$(BUILD)/shuffle_txs/eco.stamp: $(BUILD)/shuffle_txs/final.odb flow/eco.tcl flow/shuffle_txs/clock_eco.tcl flow/shuffle_txs/settings.tcl constraints/shuffle_txs.func.sdc $(LAYOUT_HOOK_FILES) FORCE
 	$(stamp)
 
 $(BUILD)/shuffle_txs/eco.odb: $(BUILD)/shuffle_txs/eco.stamp

@@ -18,7 +18,20 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_dont_use $dont_use_cells
 if {[info exists ::env(PRE_ROUTE_TCL)]} { source $::env(PRE_ROUTE_TCL) }
-foreach corner {slow fast} { read_spef -corner $corner $build/final.spef }
+
+# Extract the routed wires with the platform's via resistance
+# The technology LEF gives the cuts no resistance, and without it the trunk read about 40 ps early
+# against sign-off in run r12.
+set rc_file [open $platform_dir/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+        [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+}
+close $rc_file
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco_start.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/eco_start.spef }
 
 proc report_stage {stage} {
     foreach corner {slow fast} {
@@ -38,6 +51,8 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 # Only new and resized cells may move: every other cell is locked through legalization.
 remove_fillers
 global_route -start_incremental
+set clock_nets {}
+source flow/$level/clock_eco.tcl
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
@@ -66,6 +81,7 @@ foreach inst $changed {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
     }
 }
+foreach name [dict keys $clock_nets] { dict set touched $name [$block findNet $name] }
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -96,10 +96,22 @@ puts [format "trunk: %.1f um from the port to the split at %.1f %.1f" $path_leng
 
 # Tap each slice column from the split
 # Every column tap drives the north and south slice of its column, 6 um away across the channel.
+# An outer column gets an arm of its own, driven from the split and repeated like the trunk, because
+# one split net over both arms was 93 fF and cost 90 ps in run r12.
 set tap_nets {}
 foreach column [lsort -integer [dict keys $columns]] {
     set x [dict get $column_x $column]
-    set tap_net [add_clock_buffer $tap_buffer clock_tap_$column $x $channel_y $split_net]
+    set arm [expr {abs($x - $split_x)}]
+    set net $split_net
+    if {$arm > $trunk_repeat / 4.0} {
+        set steps [expr {int(ceil($arm / $trunk_repeat))}]
+        for {set step 0} {$step < $steps} {incr step} {
+            set arm_x [expr {$split_x + ($x > $split_x ? 1 : -1) * ($step * $arm / $steps + 1.0)}]
+            set net [add_clock_buffer $trunk_buffer clock_arm_${column}_$step $arm_x $channel_y $net]
+            puts [format "trunk: arm %d repeater %d at %.1f %.1f" $column $step $arm_x $channel_y]
+        }
+    }
+    set tap_net [add_clock_buffer $tap_buffer clock_tap_$column $x $channel_y $net]
     foreach item [dict get $columns $column] { [lindex $item 0] connect $tap_net }
     dict set tap_nets $column $tap_net
     puts [format "trunk: tap %d at %.1f um, %.1f um from the split" $column $x [expr {abs($x - $split_x)}]]
@@ -147,12 +159,14 @@ set times [dict values $arrivals]
 puts [format "trunk: slice pin skew %.1f ps against %d ps" \
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $slice_pin_skew]
 
-# Route the trunk at double width and spacing
-# Single-width wire brought the farthest slice clock pin to 333 ps against the 310 ps budget in run r10.
-create_ndr -name $trunk_ndr -spacing [list $trunk_layers *2] -width [list $trunk_layers *2]
+# Route the trunk under its own rule
+# Neighbours at the default spacing coupled up to 66 fF onto one trunk net in the crowded channel in run r12.
+set rule [list -spacing [list $trunk_spacing_layers *2]]
+if {$trunk_width_layers ne ""} { lappend rule -width [list $trunk_width_layers *2] }
+create_ndr -name $trunk_ndr {*}$rule
 set trunk_nets 0
 foreach inst [$block getInsts] {
-    if {![regexp {^clock_(trunk|tap)_} [$inst getName]]} { continue }
+    if {![regexp {^clock_(trunk|arm|tap)_} [$inst getName]]} { continue }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             assign_ndr -ndr $trunk_ndr -net [[$iterm getNet] getName]
@@ -160,11 +174,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "trunk: $trunk_nets nets at double width and spacing"
+puts "trunk: $trunk_nets nets with the rule $trunk_ndr"
 
 # Fix the trunk in place
 # FIRM keeps the trunk where it was legalized, so later repair and legalization move only other cells.
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk|tap)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
+    if {[regexp {^clock_(trunk|arm|tap)_} [$inst getName]]} { $inst setPlacementStatus FIRM }
 }

@@ -163,18 +163,24 @@ set setup_target -53
 
 # Clock trunk
 # The tree builder grows the top's register trees first, with the slices off the clock. The trunk then
-# runs north in the west strip and east along the central channel to one tap per column, which feeds
-# its two slices, with repeaters about every 150 um. Delay cells at the roots of the register trees
-# clock the top's registers with the slices' registers, whose mean insertion inside the slice was
-# 220 ps in run r07.
+# runs north in the west strip and east along the central channel to the middle column, and an arm
+# runs on to each outer column. One tap per column feeds its two slices. Repeaters stand about every
+# 100 um, where the 138 um stages of run r12 took 35 to 66 ps each. Delay cells at the roots of the
+# register trees clock the top's registers with the slices' registers, whose mean insertion inside
+# the slice was 220 ps in run r07. The delay cells are SLVT like the tree, so that a balanced branch
+# stays balanced at the fast corner, where the LVT chain of run r12 ran early by 6 ps.
 set clock_port core_clk
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_root_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx12f_ASAP7_75t_SL
-set trunk_delay_buffer BUFx2_ASAP7_75t_L
+set trunk_delay_buffer BUFx2_ASAP7_75t_SL
 set trunk_x 24.0
-set trunk_repeat 150.0
-set trunk_layers M4:M7
+set trunk_repeat 100.0
+# The router tapers the trunk's wires to the default width and spacing under a double-width rule
+# (every segment in run r12, and the M6 runs in r14a), and it keeps a double-spacing rule. With the
+# spacing rule alone the slice clock pins came 12 ps earlier than with double width on M6 and M7.
+set trunk_width_layers ""
+set trunk_spacing_layers M4:M7
 set trunk_ndr clock_trunk_double
 set slice_insertion 220
 set root_delay_limit 40

@@ -7,8 +7,8 @@ that they worked through and showed to fail, with the fix that the plan took
 and the test or run that covers it. A second reading of the plan, also done
 before any run, added the cases R2-1 to R2-5. DR-15 was found while the
 microarchitecture was written and got the same treatment. R3-1 was found by
-the top level's four-state check of the synthesized netlist. No requirement
-was eased by any fix.
+the top level's four-state check of the synthesized netlist, and R3-2 by the
+flat clock check of the routed top. No requirement was eased by any fix.
 
 The "Covered by" column names the bench run (``+test=NAME``), the assertion in
 the RTL, or the script that exercises the case. A row whose cover has not run
@@ -209,3 +209,19 @@ yet says so, and the sign-off pending list carries it.
        resets for 16 ``core_clk`` cycles; sign-off's gate-level runs from
        random starts and from all ones. The documented minimum itself is not
        run.
+   * - R3-2
+     - The planned trunk, double width on M6 and M7 with repeaters about
+       every 150 um and one split net over both arms, reaches the slice clock
+       pins at 334 to 359 ps against 310 ps (325.5 ps derated), and the
+       latest register at 611.8 ps with 131.8 ps of skew. The router tapers
+       the double-width wires to the default rule, the split net carries
+       89 fF, mostly coupling in the crowded channel, and the top's registers
+       are balanced on placement estimates that read the trunk about 100 ps
+       early.
+     - Serious
+     - An arm of its own to each outer column, repeaters at most every
+       100 um, double spacing on M4 to M7 in place of double width, SLVT
+       delay cells, and a second balance of the register roots on the
+       extracted trunk in the timing ECO.
+     - Flat clock check (``make check-clock``) of run r14b: pins 321.0 to
+       324.8 ps, latest register 578.4 ps, skew 49.9 ps.

@@ -279,14 +279,22 @@ Clocking
 --------
 
 ``core_clk`` enters at the southwest corner. The top tree runs north in the
-west strip to the central channel, then as a balanced H-tree along the
-channel with one tap per slice column, each tap feeding the north and south
-slice of that column. The farthest tap is 49 + 2 x 182 + 85 = 498 um east of
-the root and 20 + 221 + 6 = 247 um north of it, so every slice clock pin sits
-about 750 um of wire from the root, against the plan's 790 um for eight
-slices. Repeated wire costs about 47 to 51 ps per 100 um on M6 and M7 at the
-slow corner, so the trunk is double width on M6 and M7 with repeaters about
-every 150 um, and its buffers may be SLVT (they count toward the SLVT share).
+west strip to the central channel and east along it to the middle slice
+column. From there an arm runs to each outer column, so that the tree is a
+balanced H-tree along the channel with one tap per slice column, each tap
+feeding the north and south slice of that column. The farthest tap is
+49 + 2 x 182 + 85 = 498 um east of the root and 20 + 221 + 6 = 247 um north
+of it, so every slice clock pin sits about 735 um of wire from the root,
+against the plan's 790 um for eight slices. The trunk and the arms are
+repeated at most every 100 um with SLVT buffers (they count toward the SLVT
+share), and the middle tap is delayed to the outer ones by SLVT delay cells.
+
+The channel is crowded by the event lanes and candidate buses, so the trunk
+is routed with double spacing on M4 to M7 to keep its coupling down. The plan
+asked for double width on M6 and M7, but the router tapers such wires back to
+the default width and spacing, and with them the slice clock pins came out
+later (runs r12 and r14a). At the slow corner with sign-off's extraction a
+92 um stage of the trunk takes 24 to 32 ps.
 
 ====================================  ======
 Budget (slow corner)                  ps
@@ -306,7 +314,10 @@ are detached, so that it balances the branches behind clock gates with the
 free ones, and the trunk to the slices is laid afterwards. Delay cells at the
 roots of the register trees then bring the mean arrival of the top's
 registers to that of the slices' registers, the slice clock pin's arrival
-plus the slice's own insertion. ``ctl_clk`` has its own port and tree and is
+plus the slice's own insertion. Placement estimates read the trunk about
+100 ps early, so the timing ECO on the routed database measures the slice
+pins again on the extracted wires and adds delay cells at the roots where the
+top's registers still come early. ``ctl_clk`` has its own port and tree and is
 balanced to the same arrival, so the registers that cross between the two
 clocks are clocked together. Every clock gate is the kit's ICG behind
 ``txs_clock_gate``, with its test enable on ``scan_en``.

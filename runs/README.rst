@@ -42,4 +42,6 @@ r09   top    8d7488d  ECO             +43.0   0          +29.2  33        0    4
 r10   top    8d7488d  ECO             +38.6   0          +31.0  27        0    4,403 hold cells, 58%        r09
 r11   slice  cb38d7f  final           +44.7   0          +8.4   0         0    54%                          r09
 r12   top    cb38d7f  ECO             +16.4   0          +30.6  1,285     0    3,947 hold cells, 58%        r09
+r14a  top    cb38d7f  ECO             +72.5   0          +30.1  1,267     0    3,891 hold cells, 58%        r14
+r14b  top    cb38d7f  ECO             +79.3   0          +30.8  1,267     0    3,864 hold cells, 58%        r14
 ====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======

@@ -38,3 +38,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement and again by clock leaf after the tree"
+
+# The distributor sends the two lanes of a cycle to two different slices, so only a bench of
+# the slice alone can put both lanes of one cycle on one connection
+[[extra_bench]]
+top = "txs_slice_lanes_tb"
+files = ["tests/slice/txs_slice_lanes_tb.sv"]
+plusargs = ["+seed=1"]

@@ -1941,21 +1941,53 @@ module shuffle_txs_tb;
       wait_cycles(150);
     end
 
-    // Follow ignored doorbells with an ACK of the connection one cycle later, so that the ACK joins
-    // the doorbell while it waits in the backed-up slice. Code 5 differs from an open in one bit.
-    $display("hot_slice: ACKs that join ignored doorbells");
-    for (int i = 0; i < active_count; i++) begin
-      int unsigned doorbells_before;
-      c = active_conn[i];
-      doorbells_before = stream_taken[2] + stream_backlog(2);
-      db_queue.push_back(db_word(12'(c), (i % 4 == 3) ? 4'(3 + i % 13) : 4'd5, conn_data_end[c] + 32'h0010_0000, 16'h4000));
-      while (stream_taken[2] <= doorbells_before) @(posedge core_clk);
-      queue_ack(ack_word(12'(c), 1'b0, 1'b0, peer_ack[c], 24'd0, peer_rwnd[c], 8'd0));
-    end
-
     filler_enable = 1'b0;
     append_enable = 1'b0;
     wait_all_sent(8000, "hot_slice drain");
+    wait_desc_quiet(400);
+
+    // Follow ignored doorbells with an ACK of the connection one cycle later, so that the ACK joins
+    // the doorbell while it waits in the slice. Code 5 differs from an open in one bit. One or two
+    // window ACKs of other connections, accepted with the doorbell, hold it back in the idle slice
+    // and place it in the second or third pending entry. Otherwise an ACK of a closed connection of
+    // slice 4 is accepted with it, so that the spine sends the doorbell on lane 1 to the last entry.
+    $display("hot_slice: ACKs that join ignored doorbells");
+    for (int i = 0; i < 48; i++) begin
+      int unsigned doorbells_before;
+      int leads;
+      c = active_conn[i];
+      leads = (i % 2 == 0) ? 0 : 1 + (i / 2) % 2;
+      for (int lead = 0; lead < leads; lead++) begin
+        int other;
+        other = active_conn[(i + 1 + lead) % active_count];
+        send_window(other, peer_rwnd[other]);
+      end
+      if (leads == 0) queue_ack_on(ack_word(12'(8 * i + 4), 1'b0, 1'b0, 32'd0, 24'd0, 16'd0, 8'd0), 0);
+      doorbells_before = stream_taken[2] + stream_backlog(2);
+      db_queue.push_back(db_word(12'(c), (i % 8 == 7) ? 4'(3 + i % 13) : 4'd5, conn_data_end[c] + 32'h0010_0000, 16'h4000));
+      while (stream_taken[2] <= doorbells_before) @(posedge core_clk);
+      queue_ack(ack_word(12'(c), 1'b0, 1'b0, peer_ack[c], 24'd0, peer_rwnd[c], 8'd0));
+      wait_events_accepted();
+      wait_cycles(16);
+    end
+
+    // Send more data on every connection, which an ignored doorbell taken as an open would stop
+    for (int i = 0; i < active_count; i++) append_data(active_conn[i], 2048);
+    wait_all_sent(8000, "hot_slice joins");
+    wait_desc_quiet(400);
+
+    // Send an append between ignored doorbells of one connection back to back to the idle slice,
+    // so that its events wait in three or four pending entries behind updates of their own
+    // connection. The slice drops every scan hit of the connection while one of them waits, so
+    // the appended bytes leave only once all of them have issued.
+    c = active_conn[0];
+    $display("hot_slice: append between ignored doorbells of conn %0d in the idle slice", c);
+    db_queue.push_back(db_word(12'(c), 4'd3, 32'd0, 16'd0));
+    append_data(c, 1024);
+    db_queue.push_back(db_word(12'(c), 4'd4, 32'd0, 16'd0));
+    db_queue.push_back(db_word(12'(c), 4'd6, 32'd0, 16'd0));
+    wait_events_accepted();
+    wait_conn_sent(c, 400, "hot_slice append between doorbells");
     wait_desc_quiet(400);
     check_counters("hot_slice");
   endtask

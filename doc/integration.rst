@@ -35,10 +35,11 @@ other rising edge of ``core_clk``, and is timed with it as one synchronous
 family. Balance neighbouring logic to the block's insertion delay, which is
 budgeted at 595 ps at the slow corner, with at most 100 ps of skew through the
 hierarchy. The port budgets of the interface assume that balance. The top's
-registers are clocked at a mean of 469 ps at the slow corner by sign-off's
-own measure (run r12), and the ports are timed against that mean. In the
-routed block of run r12 the latest register, inside a slice, is clocked at
-612 ps, over the budget, which is still open.
+registers are clocked at a mean of 524 ps (``core_clk``) and 512 ps
+(``ctl_clk``) at the slow corner by sign-off's own measure (run r14b), and
+the ports are timed against that mean. Across the hierarchy, with every
+slice's own parasitics, the latest register is clocked at 578 ps and the
+skew is 50 ps.
 
 Port budgets
 ------------

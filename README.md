@@ -9,19 +9,12 @@ and two calendar SRAMs per slice) under a top level that holds the event
 distributor, the send selector and the AXI4-Lite registers.
 
 **Status: not signed off.** Both levels are routed, streamed to GDS and
-through sign-off. The slice's whole run (r11b) ends OPEN: every check passes
-but one, where the bench catches 25 of 30 mutants against 26, listed in
-`signoff/pending`. The
-top (r12) was run on every check but DRC, whose 804 sampled windows of 10 um
-take about 8 minutes each on one core, so about 100 core-hours, and did not
-fit in the session; it has not run. Of the rest, the top fails one item, an
-output hold miss of 6.1 ps on nine AXI4-Lite outputs in shift mode at the
-fast corner, also listed. Power, routing and the drop on VDD (0.86% against
-1.5%) pass in runs of their own; the drop on VSS and the `levels` check had
-not ended when this was written. The throughput goal of two events per cycle
-is missed (1.9843). The project's own flat timing check fails the clock budgets
-at the slice pins (details below). Each open item, with its figure, is in
-`signoff/pending` or in the table below.
+through whole sign-off runs. The slice's run (r15) passes every check. The
+top's run (r14b), DRC included, ends OPEN: every check passes but the
+throughput goal, listed in `signoff/pending` (1.9843 events per cycle against
+2.0), and `levels`, which read the slice's earlier OPEN report and passed when
+run again on r15. The project's own checks pass, the clock budgets through the
+hierarchy among them, though the slice clock pins meet theirs by 0.7 ps.
 
 **RTL freeze.** The RTL is frozen at commit cb38d7f. The outlines frozen with
 it are the slice at 170 x 221 um (1:1.3), 53.7% utilization on the routed
@@ -30,38 +23,39 @@ between slice columns and 11.74 um between the rows, 58% of the core used
 with the slices (r12). From here on an RTL change needs a reason from a
 report, a review or a failing test.
 
-![Routed top, 823 x 494 um, six slices in two rows of three (run r12, picture made by scripts/layout_picture.py)](doc/images/shuffle_txs_routed.png)
+![Routed top, 823 x 494 um, six slices in two rows of three (run r14b, picture made by scripts/layout_picture.py)](doc/images/shuffle_txs_routed.png)
 
 ![Routed slice, 170 x 221 um (run r11)](doc/images/txs_slice_routed.png)
 
 ## Targets and results
 
-Bench figures come from the testbench at commit fd42720. Layout figures name
+Bench figures come from the testbench at commit bbf2569, which gives the same
+throughput figures as the one of the top's run r14b. Layout figures name
 their run in `runs/`; "sign-off" means the `signoff` command's own figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +53.2 ps, fast hold +7.8 ps at sign-off | r11 |
-| Clock, top | as above | setup +26.9 ps, fast hold +23.2 ps in `func` at sign-off (slices by their views); shift-mode output hold -6.1 ps, open | r12 |
-| Clock, flat | as above | setup +27.6 ps, hold +28.8 ps at the slow corner, both levels with sign-off's extraction | own check, r12 |
+| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +53.2 ps, fast hold +7.8 ps at sign-off | r11, sign-off r15 |
+| Clock, top | as above | setup +74.2 ps, fast hold +22.9 ps in `func` at sign-off (slices by their views); shift-mode output hold +1.7 ps | r14b |
+| Clock, flat | as above | setup +52.9 ps and hold +28.8 ps at the slow corner, hold +7.9 ps at the fast corner, both levels with sign-off's extraction | own check, r14b |
 | Slice cells | planned 24,000 | 66,019 (13,486 flops) after synthesis | r11 |
-| Top's own cells | planned 15,000 | 31,670 (11,024 flops) after synthesis | sign-off, r12 |
+| Top's own cells | planned 15,000 | 31,670 (11,024 flops) after synthesis | sign-off, r14b |
 | Slices | 8 planned, 6 accepted | 6, see the specification's "Size and slice count" | r01 |
 | Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, 53.7% routed | own check, r11 |
-| Block outline | 5:3, channels at most 12 um | 823 x 494 um, channels 11.87 and 11.74 um | own check, r12 |
-| Bench coverage | 90% of lines and branches | slice 99.5% and 98.0%, top 99.7% and 98.4% | sign-off, r11 and r12 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 85%; slice **83.3%** and 70% | sign-off, r12 and r11b |
+| Block outline | 5:3, channels at most 12 um | 823 x 494 um, channels 11.87 and 11.74 um | own check, r14b |
+| Bench coverage | 90% of lines and branches | slice 99.9% and 99.1% with its lane bench (99.5% and 98.0% by the main bench), top 99.7% and 98.4% | sign-off, r15 and r14b |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 85%; slice 90% and 80% with its lane bench (86.7% over all modules by the main bench) | sign-off, r14b and r15 |
 | Events in | 2 per cycle | **1.9843**, open | bench `workload` |
 | Descriptors out | 1 per cycle | 1.0000 | bench `workload` |
 | Slice updates | 1 every 2 cycles | 0.5000 | bench `hot_slice` |
 | ACK to calendar bit | 24 cycles at most | 23 at most over all runs (RTL assertion) | bench |
 | Candidate to descriptor | 5 cycles at most | never exceeded (RTL assertion) | bench |
-| SLVT share | 32% of cells at most | 8.19% of the block (slice 7.46%, top 13.21%) | own check, r11 and r12 |
-| Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | **334 to 359 ps**, open | own flat check, r12 |
-| Insertion cap and skew through the hierarchy | 595 ps, 100 ps | **611.8 ps and 131.8 ps**, open (r10: 566.3 and 59.0) | own flat check, r12 |
+| SLVT share | 32% of cells at most | 8.10% of the block (slice 7.46%) | own check, r11 and r14b |
+| Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | 321.0 to 324.8 ps | own flat check, r14b |
+| Insertion cap and skew through the hierarchy | 595 ps, 100 ps | 578.4 ps and 49.9 ps | own flat check, r14b |
 | Insertion inside a slice | 230 ps | mean 214.9 ps (slow, placement estimate); 207.7 ps at sign-off | r11 |
-| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27%; top 0.86% on VDD at 304 mW (VSS had not ended at landing) | sign-off, r11b and r12 |
-| Scan | chains balanced within 10% | 12 chains of 7,661 to 7,662 flops, shift simulation passes | own check, r10 |
+| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27% (VSS); top 0.86% on VDD and 1.06% on VSS at 305.4 mW | sign-off, r15 and r14b |
+| Scan | chains balanced within 10% | 12 chains of 7,661 to 7,662 flops, shift simulation passes | own check, r14b |
 | Unknown outputs after reset | none | none in 1,544 cycles at the top, 800 at the slice | own check |
 
 SRAM timing rests on typical-only views with a 10% derate, so every timing
@@ -111,8 +105,9 @@ channels, flat timing with insertion and skew at both corners, scan shift
 through every chain, and the four-state check after reset. Layout stages take
 `THREADS` and `CORES` (for example `make signoff THREADS=8 CORES=0-7`). The
 slice flow takes about 10 minutes at 4 threads, the top about 25, the slice's
-sign-off about an hour at 8 jobs, and the top's DRC alone about 100
-core-hours. Point `build/` at a folder with room (it is not committed).
+sign-off about two hours at 4 jobs, and the top's about three hours at 11
+jobs, most of it in DRC (830 windows of about 2 to 3 minutes each on one
+core). Point `build/` at a folder with room (it is not committed).
 
 Other targets: `make route-slice`, `make gds-top`, `make bench-both`,
 `make check-clock`, `make scan-sim-top`, `make xcheck-top`. The runs table and

@@ -87,6 +87,15 @@ extraction of r14b from a ``--only timing`` run. Sign-off's ``slack`` found
 nothing under the pending shift-mode hold row, which was removed. The ECO
 figures of r14 include the via resistance and are not comparable with r12's.
 
+Rebuild
+-------
+
+r14b was built from the r12 databases up to placement, whose scripts and
+inputs had not changed. A fresh clone of the committed project (6653136),
+built from synthesis to the ECO at 4 threads with the r11 slice, gave the
+same ECO figures and a DEF equal to r14b's in every line but its date, in
+6.5 minutes.
+
 Still open
 ----------
 

@@ -104,7 +104,7 @@ and then the project's own checks (`make own-checks`): SLVT share, outline and
 channels, flat timing with insertion and skew at both corners, scan shift
 through every chain, and the four-state check after reset. Layout stages take
 `THREADS` and `CORES` (for example `make signoff THREADS=8 CORES=0-7`). The
-slice flow takes about 10 minutes at 4 threads, the top about 25, the slice's
+slice flow takes about 10 minutes at 4 threads, the top about 10, the slice's
 sign-off about two hours at 4 jobs, and the top's about three hours at 11
 jobs, most of it in DRC (830 windows of about 2 to 3 minutes each on one
 core). Point `build/` at a folder with room (it is not committed).

@@ -94,7 +94,7 @@ which runs the model checks, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with its placement gate and floorplan check, the equivalence proof
 of the placed slice against the RTL, and `signoff run --early` on both levels.
-`.ci/run` calls it. It takes about 30 minutes on 8 cores.
+`.ci/run` calls it. It takes about 25 minutes on 8 cores.
 
     make signoff
 

@@ -81,3 +81,8 @@ min = 2.0
 [[goal]]
 figure = "bench_descriptors_per_cycle"
 min = 1.0
+
+# Frozen outline: 823 x 494 um (5:3), six slices in two rows of three with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 406562

@@ -38,3 +38,8 @@ uncertainty_ns = [0.008, 0.032]
 [[goal]]
 figure = "bench_slice_updates_per_cycle"
 min = 0.5
+
+# Frozen outline: 170 x 221 um (1:1.3), sized for 52% utilization on the routed database
+[[goal]]
+figure = "die_area_um2"
+max = 37570

@@ -9,7 +9,7 @@ module txs_calendar (
   input  logic         ins_valid,
   input  logic [8:0]   ins_conn,
   input  logic [15:0]  ins_next_send,
-  output logic         ins_stall,
+  output logic [1:0]   ins_stall,
   output logic [511:0] sched,
   input  logic [511:0] outstanding,
   output logic         hit_valid,
@@ -109,7 +109,7 @@ module txs_calendar (
   assign cur_set = land_cur ? land_onehot : '0;
   assign next_set = land_next ? land_onehot : '0;
   assign land_far = land_valid && !land_cur && !land_next;
-  assign land_macro = land_conn[8];
+  assign land_macro = land_conn[0];
 
   // Held connections
   logic [1:0][63:0] held_valid;
@@ -157,7 +157,7 @@ module txs_calendar (
       );
 
       always_ff @(posedge held_clock) begin
-        stored <= land_conn[7:0];
+        stored <= land_conn[8:1];
       end
 
       assign held_conn_flat[8*(64*macro+word) +: 8] = stored;
@@ -205,8 +205,22 @@ module txs_calendar (
   end
 
   // Insertion buffers and access engines, one per macro
+  // A macro holds the connections of one bank, so bit b of its word is connection 2b plus the macro.
   logic [511:0] fold_bits;
+  logic [255:0] macro_fold [2];
+  logic [255:0] macro_cur  [2];
+  logic [255:0] macro_laps [2];
   logic [1:0]   buffer_high;
+
+  always_comb begin
+    for (int position = 0; position < 256; position++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        macro_cur[macro][position]  = cur[2*position + macro];
+        macro_laps[macro][position] = lap_nonzero[2*position + macro];
+        fold_bits[2*position + macro] = macro_fold[macro][position];
+      end
+    end
+  end
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_macro
     logic [ENTRIES-1:0]            entry_valid;
@@ -312,7 +326,7 @@ module txs_calendar (
       );
 
       always_ff @(posedge entry_clock) begin
-        stored <= {land_word, land_conn[7:0], land_held_conn};
+        stored <= {land_word, land_conn[8:1], land_held_conn};
       end
 
       assign entry_data[ENTRY_BITS*entry +: ENTRY_BITS] = stored;
@@ -331,7 +345,7 @@ module txs_calendar (
     assign pick_enable = !op_valid || op_drain || op_blind || op_read;
 
     // Schedule the fixed accesses
-    assign writeback_bits = cur[256*macro +: 256] & lap_nonzero[256*macro +: 256];
+    assign writeback_bits = macro_cur[macro] & macro_laps[macro];
     assign writeback_load = slot_change && (|writeback_bits);
     assign prefetch_load = slot_start && !word_empty[next_index];
     assign data_load = writeback_load || rmw_b_valid || op_blind;
@@ -344,9 +358,9 @@ module txs_calendar (
                                        : ((rmw_b_valid ? read_data : 256'd0) | engine_bits);
 
     // Collect the bits for the next slot
-    assign fold_bits[256*macro +: 256] = (prefetch_return ? read_data : 256'd0)
-                                       | (held_fold_valid ? (256'd1 << held_fold_conn) : 256'd0)
-                                       | (op_drain ? engine_bits : 256'd0);
+    assign macro_fold[macro] = (prefetch_return ? read_data : 256'd0)
+                             | (held_fold_valid ? (256'd1 << held_fold_conn) : 256'd0)
+                             | (op_drain ? engine_bits : 256'd0);
 
     // Advance the buffer and the engine
     always_ff @(posedge core_clk) begin
@@ -483,13 +497,13 @@ module txs_calendar (
     end
   end
 
-  // Register the stall
+  // Register the stall of each macro, which stops only its own bank
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      ins_stall <= 1'b0;
+      ins_stall <= 2'b00;
     end
     else begin
-      ins_stall <= |buffer_high;
+      ins_stall <= buffer_high;
     end
   end
 

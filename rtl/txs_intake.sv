@@ -158,30 +158,33 @@ module txs_intake (
   logic [15:0] entry_rwnd    [4];
   logic [31:0] entry_isn     [4];
 
-  // In-flight update from its CB read to the merge stage
-  logic        stage_valid;
-  logic        stage_late;
-  logic [1:0]  stage_kind;
-  logic [8:0]  stage_conn;
-  logic [95:0] stage_fields;
-  logic [31:0] stage_arrival;
-  logic        stage_has_end;
-  logic        stage_joined_open;
-  logic        stage_joined_close;
-  logic [31:0] stage_isn_q;
-  logic [15:0] stage_rwnd_q;
-  logic        stage_join;
-  logic [1:0]  stage_join_index;
+  // In-flight updates from the CB read to the merge stage, one stage per bank
+  // Each bank issues at most every two cycles, so a stage holds its update early at R+1 and late
+  // at R+2, while the other bank's stage is one cycle behind.
+  logic        flight_valid        [2];
+  logic        flight_late         [2];
+  logic [1:0]  flight_kind         [2];
+  logic [8:0]  flight_conn         [2];
+  logic [95:0] flight_fields       [2];
+  logic [31:0] flight_arrival      [2];
+  logic        flight_has_end      [2];
+  logic [31:0] flight_end          [2];
+  logic        flight_joined_open  [2];
+  logic        flight_joined_close [2];
+  logic [31:0] flight_isn          [2];
+  logic [15:0] flight_rwnd         [2];
+  logic        flight_join         [2];
+  logic [1:0]  flight_join_index   [2];
   logic [3:0]  join_at;
 
   // Match lanes against the table and the in-flight update
   logic [3:0]  take_at;
   logic [3:0]  same     [2];
   logic [3:0]  fits     [2];
-  logic        stage_match [2];
+  logic [1:0]  flight_match [2];
+  logic        stage_match  [2];
   logic [95:0] entry_merged [2][4];
   logic [31:0] end_merged   [2][4];
-  logic [95:0] stage_merged [2];
   logic [95:0] taken_merged [2];
   logic [95:0] taken_fields;
   logic        taken_ack;
@@ -223,8 +226,10 @@ module txs_intake (
           end_merged[i][k] = lane_event[i][47:16];
         end
       end
-      stage_match[i]  = stage_valid && (stage_kind == KIND_ACK) && (stage_conn == lane_conn[i]);
-      stage_merged[i] = merge_ack(stage_fields, lane_ack_fields[i]);
+      for (int b = 0; b < 2; b++) begin
+        flight_match[i][b] = flight_valid[b] && (flight_kind[b] == KIND_ACK) && (flight_conn[b] == lane_conn[i]);
+      end
+      stage_match[i]  = flight_match[i] != 2'b00;
       taken_merged[i] = taken_ack ? merge_ack(taken_fields, lane_ack_fields[i])
                                   : merge_append(taken_fields, lane_db_fields[i]);
     end
@@ -497,137 +502,218 @@ module txs_intake (
     end
   end
 
-  // Move the issued entry or the external fields into the in-flight stage
-  logic        stage_hit;
-  logic [95:0] stage_fields_next;
-  logic [95:0] taken_next;
-  logic        stage_enable;
-  logic        stage_clk;
+  // Find the stage of each bank that is early (R+1) or late (R+2)
+  // A stage is loaded only by its own bank, so at most one stage is early and one late.
+  logic [1:0] flight_early;
+  logic [1:0] flight_last;
+  logic       early_bank;
+  logic       late_bank;
 
-  // Find the follower of the issued entry, which joins the stage in the next cycle when it holds
-  // an ACK and no doorbell. No lane can merge into the stage then, because the follower is still
-  // pending for the same connection.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      flight_early[b] = flight_valid[b] && !flight_late[b];
+      flight_last[b]  = flight_valid[b] && flight_late[b];
+    end
+    early_bank = flight_early[1];
+    late_bank  = flight_last[1];
+  end
+
+  // Find the follower of the issued entry, which joins the early stage in the next cycle when it
+  // holds an ACK and no doorbell. No lane can merge into that stage then, because the follower is
+  // still pending for the same connection.
   logic [3:0]  follower;
+  logic [1:0]  flight_join_now;
+  logic [1:0]  join_index;
+  logic [95:0] early_fields;
   logic [95:0] join_fields;
   logic [95:0] join_merged;
   logic        join_has_end;
   logic [31:0] join_end;
   logic [31:0] join_arrival;
-  logic        stage_append;
-  logic        stage_doorbell;
+  logic [1:0]  flight_append;
+  logic [1:0]  flight_doorbell;
 
   always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      flight_join_now[b] = flight_early[b] && flight_join[b];
+      flight_append[b]   = (flight_kind[b] != KIND_ACK) && (flight_fields[b][3:0] == 4'd0);
+      flight_doorbell[b] = (flight_kind[b] != KIND_ACK) && (flight_fields[b][3:0] != 4'd0);
+    end
+    join_index = flight_join_index[early_bank];
     for (int k = 0; k < 4; k++) begin
       follower[k] = entry_valid[k] && entry_follows[k] && (entry_leader[k] == load_index)
                   && entry_ack[k] && !entry_joined[k];
-      join_at[k]  = stage_valid && !stage_late && stage_join && (stage_join_index == 2'(k));
+      join_at[k]  = flight_join_now[early_bank] && (join_index == 2'(k));
     end
-    join_fields    = entry_fields[stage_join_index];
-    join_has_end   = entry_has_end[stage_join_index];
-    join_end       = entry_end[stage_join_index];
-    join_arrival   = entry_arrival[stage_join_index];
-    stage_append   = (stage_kind != KIND_ACK) && (stage_fields[3:0] == 4'd0);
-    stage_doorbell = (stage_kind != KIND_ACK) && (stage_fields[3:0] != 4'd0);
-    join_merged    = (stage_kind == KIND_ACK) ? merge_ack(stage_fields, join_fields) : join_fields;
+    early_fields = flight_fields[early_bank];
+    join_fields  = entry_fields[join_index];
+    join_has_end = entry_has_end[join_index];
+    join_end     = entry_end[join_index];
+    join_arrival = entry_arrival[join_index];
+    join_merged  = (flight_kind[early_bank] == KIND_ACK) ? merge_ack(early_fields, join_fields) : join_fields;
   end
 
-  assign stage_hit         = hit_stage[0] || hit_stage[1];
-  assign stage_fields_next = (join_at != 4'd0) ? join_merged
-                           : hit_stage[0] ? stage_merged[0] : hit_stage[1] ? stage_merged[1] : stage_fields;
-  assign stage_enable      = load_valid || (stage_hit && !stage_late) || stage_join_now;
-  assign taken_next        = merge_at[0][load_index] ? taken_merged[0]
-                           : merge_at[1][load_index] ? taken_merged[1] : taken_fields;
+  // Pick the lane that merges into each stage ahead of the adder. Lane 0 goes first, since lane 1
+  // never merges into a stage when both lanes carry one connection.
+  logic [1:0]  flight_hit;
+  logic [95:0] flight_lane    [2];
+  logic [95:0] flight_merged  [2];
+  logic [95:0] flight_next    [2];
+  logic [1:0]  flight_enable;
+  logic [3:0]  load_follower;
+  logic [1:0]  load_join_index;
+  logic [95:0] taken_next;
 
-  txs_clock_gate u_stage_gate (
-    .clk_in      (core_clk),
-    .enable      (stage_enable),
-    .test_enable (scan_en),
-    .clk_out     (stage_clk)
-  );
+  assign load_follower   = load_pending ? follower : 4'd0;
+  assign load_join_index = follower[1] ? 2'd1 : follower[2] ? 2'd2 : follower[3] ? 2'd3 : 2'd0;
+  assign taken_next      = merge_at[0][load_index] ? taken_merged[0]
+                         : merge_at[1][load_index] ? taken_merged[1] : taken_fields;
 
-  always_ff @(posedge stage_clk) begin
-    if (load_valid) begin
-      stage_kind    <= load_kind;
-      stage_conn    <= load_conn;
-      stage_fields  <= load_pending ? taken_next : load_event;
-      stage_arrival <= load_pending ? entry_arrival[load_index] : now;
-      stage_has_end <= load_pending && entry_has_end[load_index];
-      stage_end     <= entry_end[load_index];
-      stage_rwnd_q  <= entry_rwnd[load_index];
-      stage_isn_q   <= entry_isn[load_index];
-      stage_joined_open  <= load_pending && entry_joined[load_index] && entry_open[load_index];
-      stage_joined_close <= load_pending && entry_joined[load_index] && entry_close[load_index];
-      stage_join         <= load_pending && (follower != 4'd0);
-      stage_join_index   <= follower[1] ? 2'd1 : follower[2] ? 2'd2 : follower[3] ? 2'd3 : 2'd0;
-    end
-    else begin
-      stage_fields  <= stage_fields_next;
-    end
-
-    // Join the follower as an ACK, after the doorbell or the append of the issued entry
-    if (stage_join_now) begin
-      stage_kind <= KIND_ACK;
-      stage_join <= 1'b0;
-      if (stage_kind != KIND_ACK) begin
-        stage_arrival <= join_arrival;
-      end
-      if (stage_doorbell) begin
-        stage_joined_open  <= stage_fields[3:0] == 4'd1;
-        stage_joined_close <= stage_fields[3:0] == 4'd2;
-        stage_isn_q        <= stage_fields[35:4];
-        stage_rwnd_q       <= stage_fields[51:36];
-      end
-      stage_has_end <= stage_has_end || stage_append || join_has_end;
-      if (stage_append) begin
-        stage_end <= join_has_end ? later_end(stage_fields[35:4], join_end) : stage_fields[35:4];
-      end
-      else if (join_has_end) begin
-        stage_end <= stage_has_end ? later_end(stage_end, join_end) : join_end;
-      end
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      flight_hit[b]    = (hit_stage[0] && flight_match[0][b]) || (hit_stage[1] && flight_match[1][b]);
+      flight_lane[b]   = (lane_take[0] && lane_ack[0] && flight_match[0][b]) ? lane_ack_fields[0] : lane_ack_fields[1];
+      flight_merged[b] = merge_ack(flight_fields[b], flight_lane[b]);
+      flight_next[b]   = flight_join_now[b] ? join_merged : flight_hit[b] ? flight_merged[b] : flight_fields[b];
+      flight_enable[b] = (load_valid && (load_conn[0] == b[0])) || (flight_hit[b] && !flight_late[b])
+                       || flight_join_now[b];
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      stage_valid <= 1'b0;
-      stage_late  <= 1'b0;
+  // Move the issued entry or the external fields into the stage of its bank
+  for (genvar b = 0; b < 2; b++) begin : g_flight
+    logic        load_here;
+    logic        flight_clk;
+    logic        valid_q;
+    logic        late_q;
+    logic [1:0]  kind_q;
+    logic [8:0]  conn_q;
+    logic [95:0] fields_q;
+    logic [31:0] arrival_q;
+    logic        has_end_q;
+    logic [31:0] end_q;
+    logic        joined_open_q;
+    logic        joined_close_q;
+    logic [31:0] isn_q;
+    logic [15:0] rwnd_q;
+    logic        join_q;
+    logic [1:0]  join_index_q;
+
+    assign load_here = load_valid && (load_conn[0] == 1'(b));
+
+    txs_clock_gate u_stage_gate (
+      .clk_in      (core_clk),
+      .enable      (flight_enable[b]),
+      .test_enable (scan_en),
+      .clk_out     (flight_clk)
+    );
+
+    always_ff @(posedge flight_clk) begin
+      if (load_here) begin
+        kind_q         <= load_kind;
+        conn_q         <= load_conn;
+        fields_q       <= load_pending ? taken_next : load_event;
+        arrival_q      <= load_pending ? entry_arrival[load_index] : now;
+        has_end_q      <= load_pending && entry_has_end[load_index];
+        end_q          <= entry_end[load_index];
+        rwnd_q         <= entry_rwnd[load_index];
+        isn_q          <= entry_isn[load_index];
+        joined_open_q  <= load_pending && entry_joined[load_index] && entry_open[load_index];
+        joined_close_q <= load_pending && entry_joined[load_index] && entry_close[load_index];
+        join_q         <= load_follower != 4'd0;
+        join_index_q   <= load_join_index;
+      end
+      else begin
+        fields_q <= flight_next[b];
+      end
+
+      // Join the follower as an ACK, after the doorbell or the append of the issued entry
+      if (flight_join_now[b]) begin
+        kind_q <= KIND_ACK;
+        join_q <= 1'b0;
+        if (kind_q != KIND_ACK) begin
+          arrival_q <= join_arrival;
+        end
+        if (flight_doorbell[b]) begin
+          joined_open_q  <= fields_q[3:0] == 4'd1;
+          joined_close_q <= fields_q[3:0] == 4'd2;
+          isn_q          <= fields_q[35:4];
+          rwnd_q         <= fields_q[51:36];
+        end
+        has_end_q <= has_end_q || flight_append[b] || join_has_end;
+        if (flight_append[b]) begin
+          end_q <= join_has_end ? later_end(fields_q[35:4], join_end) : fields_q[35:4];
+        end
+        else if (join_has_end) begin
+          end_q <= has_end_q ? later_end(end_q, join_end) : join_end;
+        end
+      end
     end
-    else begin
-      stage_valid <= load_valid || (stage_valid && !stage_late);
-      stage_late  <= !load_valid && stage_valid;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        valid_q <= 1'b0;
+        late_q  <= 1'b0;
+      end
+      else begin
+        valid_q <= load_here || (valid_q && !late_q);
+        late_q  <= !load_here && valid_q;
+      end
     end
+
+    assign flight_valid[b]        = valid_q;
+    assign flight_late[b]         = late_q;
+    assign flight_kind[b]         = kind_q;
+    assign flight_conn[b]         = conn_q;
+    assign flight_fields[b]       = fields_q;
+    assign flight_arrival[b]      = arrival_q;
+    assign flight_has_end[b]      = has_end_q;
+    assign flight_end[b]          = end_q;
+    assign flight_joined_open[b]  = joined_open_q;
+    assign flight_joined_close[b] = joined_close_q;
+    assign flight_isn[b]          = isn_q;
+    assign flight_rwnd[b]         = rwnd_q;
+    assign flight_join[b]         = join_q;
+    assign flight_join_index[b]   = join_index_q;
   end
 
-  assign stage_end_valid = stage_valid && stage_has_end;
-  // A doorbell whose follower joins is applied in place of the read, as a joined entry would be
-  assign stage_join_now  = stage_valid && !stage_late && stage_join;
-  assign stage_open      = stage_valid && (stage_joined_open || (stage_join_now && stage_doorbell && stage_fields[3:0] == 4'd1));
-  assign stage_close     = stage_valid && (stage_joined_close || (stage_join_now && stage_doorbell && stage_fields[3:0] == 4'd2));
-  assign stage_isn       = (stage_join_now && stage_doorbell) ? stage_fields[35:4] : stage_isn_q;
-  assign stage_rwnd      = (stage_join_now && stage_doorbell) ? stage_fields[51:36] : stage_rwnd_q;
+  // Show the early stage at R+1 and the late one at R+2
+  // A doorbell whose follower joins is applied in place of the read, as a joined entry would be.
+  logic early_opens;
+  logic early_closes;
+
+  assign early_opens     = flight_join_now[early_bank] && flight_doorbell[early_bank] && (early_fields[3:0] == 4'd1);
+  assign early_closes    = flight_join_now[early_bank] && flight_doorbell[early_bank] && (early_fields[3:0] == 4'd2);
+  assign stage_join_now  = flight_join_now != 2'b00;
+  assign stage_open      = flight_early[early_bank] && (flight_joined_open[early_bank] || early_opens);
+  assign stage_close     = flight_early[early_bank] && (flight_joined_close[early_bank] || early_closes);
+  assign stage_isn       = (flight_join_now[early_bank] && flight_doorbell[early_bank]) ? early_fields[35:4] : flight_isn[early_bank];
+  assign stage_rwnd      = (flight_join_now[early_bank] && flight_doorbell[early_bank]) ? early_fields[51:36] : flight_rwnd[early_bank];
+  assign stage_end_valid = flight_last[late_bank] && flight_has_end[late_bank];
+  assign stage_end       = flight_end[late_bank];
 
   // Register the merge stage output
   logic merge_clk;
 
   txs_clock_gate u_merge_gate (
     .clk_in      (core_clk),
-    .enable      (stage_valid && stage_late),
+    .enable      (flight_last != 2'b00),
     .test_enable (scan_en),
     .clk_out     (merge_clk)
   );
 
   // Saturate the byte sum on its way to the window
-  logic [95:0] stage_fields_out;
+  logic [95:0] merge_out;
 
   always_comb begin
-    stage_fields_out         = stage_fields_next;
-    stage_fields_out[55:32]  = stage_fields_next[55:32] | {24{stage_fields_next[83]}};
-    stage_fields_out[83]     = 1'b0;
+    merge_out         = flight_next[late_bank];
+    merge_out[55:32]  = flight_next[late_bank][55:32] | {24{flight_next[late_bank][83]}};
+    merge_out[83]     = 1'b0;
   end
 
   always_ff @(posedge merge_clk) begin
-    merged_event   <= stage_fields_out;
-    merged_arrival <= stage_arrival;
+    merged_event   <= merge_out;
+    merged_arrival <= flight_arrival[late_bank];
   end
 
   // Pass each ACK edge to the candidate queue

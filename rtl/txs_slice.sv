@@ -188,7 +188,7 @@ module txs_slice (
   logic [15:0]  push_len;
   logic [31:0]  push_seq;
   logic [31:0]  push_edge;
-  logic         ins_stall;
+  logic [1:0]   ins_stall;
   logic [511:0] sched;
   logic         hit_valid;
   logic [8:0]   hit_conn;
@@ -308,7 +308,7 @@ module txs_slice (
     .cb_read_data3    (cb_read_data[3])
   );
 
-  // Control-block banks, words 0 and 1 of connections 0-255 then 256-511
+  // Control-block banks, words 0 and 1 of the even connections then the odd ones
   txs_cb_ram u_cb0 (
     .core_clk   (core_clk),
     .enable     (cb_enable[0]),

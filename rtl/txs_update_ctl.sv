@@ -59,7 +59,7 @@ module txs_update_ctl (
   output logic [31:0]  push_seq,
   output logic [31:0]  push_edge,
 
-  input  logic         ins_stall,
+  input  logic [1:0]   ins_stall,
   input  logic [511:0] sched,
   input  logic         hit_valid,
   input  logic [8:0]   hit_conn,
@@ -128,10 +128,14 @@ module txs_update_ctl (
     end
   end
 
-  // Decide on odd cycles so that reads fall on even ones
+  // Decide every cycle for the bank whose read comes next
+  // Bank 0 reads on even cycles and bank 1 on odd ones, so each bank writes nine cycles later on
+  // the other parity. A bank stops only on its own calendar macro's insertion buffer.
+  logic decide_bank;
   logic decide;
 
-  assign decide = sweep_done && now[0] && !ins_stall;
+  assign decide_bank = !now[0];
+  assign decide      = sweep_done && !ins_stall[decide_bank];
 
   // Compare the rewind and the scan hit with the updates in flight
   logic rewind_blocked;
@@ -174,7 +178,20 @@ module txs_update_ctl (
     end
   end
 
-  // Find the oldest pending event that is not blocked
+  // Keep only the sources of the deciding bank
+  logic [3:0] pend_in_bank;
+  logic       rewind_in_bank;
+  logic       hit_in_bank;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pend_in_bank[k] = (pend_conn[9*k] == decide_bank);
+    end
+    rewind_in_bank = (rewind_conn[0] == decide_bank);
+    hit_in_bank    = (hit_conn[0] == decide_bank);
+  end
+
+  // Find the oldest pending event of the bank that is not blocked
   logic [3:0] pend_ready;
   logic       freed_ok;
   logic [3:0] pend_first;
@@ -183,7 +200,7 @@ module txs_update_ctl (
   logic [8:0] first_conn;
 
   always_comb begin
-    pend_ready = pend_valid & ~pend_blocked;
+    pend_ready = pend_valid & ~pend_blocked & pend_in_bank;
     for (int k = 0; k < 4; k++) begin
       pend_first[k] = pend_ready[k];
       for (int j = 0; j < 4; j++) begin
@@ -205,7 +222,8 @@ module txs_update_ctl (
   logic       scan_ok;
   logic       pend_ok;
   logic       pend_waited;
-  logic [1:0] run_without_scan;
+  logic [1:0] run_without_scan [2];
+  logic [1:0] bank_run;
   logic       use_rewind;
   logic       use_pending;
   logic       use_scan;
@@ -216,16 +234,17 @@ module txs_update_ctl (
   // of a rewind issued after it. An oldest event that was blocked by the write of this cycle goes
   // ahead of rewinds and scan hits, so that it does not wait behind a write and then behind them.
   always_comb begin
+    bank_run    = run_without_scan[decide_bank];
     freed_ok    = (pend_first & pend_freed) != 4'd0;
-    rewind_ok   = rewind_valid && !rewind_blocked && !rewind_pending;
-    scan_ok     = hit_valid && !hit_blocked && !hit_pending && scan_room;
+    rewind_ok   = rewind_valid && rewind_in_bank && !rewind_blocked && !rewind_pending;
+    scan_ok     = hit_valid && hit_in_bank && !hit_blocked && !hit_pending && scan_room;
     pend_ok     = pend_ready != 4'd0;
     pend_waited = (pend_first & pend_aged) != 4'd0;
     use_rewind  = decide && rewind_ok && !freed_ok;
     use_pending = decide && (freed_ok || (!rewind_ok && pend_ok
-                && (pend_waited || !(scan_ok && !hit_arriving && run_without_scan == 2'd3))));
+                && (pend_waited || !(scan_ok && !hit_arriving && bank_run == 2'd3))));
     use_scan    = decide && !rewind_ok && !use_pending && scan_ok;
-    drop_hit    = decide && hit_valid && hit_pending;
+    drop_hit    = decide && hit_valid && hit_in_bank && hit_pending;
     issue       = use_rewind || use_pending || use_scan;
   end
 
@@ -238,19 +257,25 @@ module txs_update_ctl (
   assign rewind_pop   = use_rewind;
   assign scan_reserve = use_scan;
 
+  // Count each bank's issues since its last scan hit
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      run_without_scan <= 2'd0;
+      run_without_scan[0] <= 2'd0;
+      run_without_scan[1] <= 2'd0;
     end
     else if (use_scan) begin
-      run_without_scan <= 2'd0;
+      run_without_scan[decide_bank] <= 2'd0;
     end
-    else if (issue && run_without_scan != 2'd3) begin
-      run_without_scan <= run_without_scan + 2'd1;
+    else if (issue && bank_run != 2'd3) begin
+      run_without_scan[decide_bank] <= bank_run + 2'd1;
     end
   end
 
   // Register the issue
+  logic [8:0] issue_conn;
+
+  assign issue_conn = use_rewind ? rewind_conn : use_scan ? hit_conn : first_conn;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       issue_pending <= 1'b0;
@@ -264,7 +289,7 @@ module txs_update_ctl (
     else begin
       stage_valid[0] <= issue;
       stage_kind[0]  <= use_rewind ? KIND_REWIND : use_scan ? KIND_SCAN : first_ack ? KIND_ACK : KIND_DOORBELL;
-      stage_conn[0]  <= use_rewind ? rewind_conn : use_scan ? hit_conn : first_conn;
+      stage_conn[0]  <= issue_conn;
       issue_pending  <= use_pending;
       issue_index    <= first_index;
       stage_valid[1] <= stage_valid[0];
@@ -316,8 +341,11 @@ module txs_update_ctl (
   assign load_conn    = stage_conn[0];
   assign load_event   = (stage_kind[0] == KIND_REWIND) ? {32'd0, issue_rewind} : 96'd0;
 
-  // Register the read data at R+1, held through R+3
+  // Register the read data at R+1 and carry it to R+2
+  // The other bank's update enters one cycle behind, so every register from the read to the
+  // window is a stage of its own.
   logic read_clk;
+  logic carry_clk;
 
   txs_clock_gate u_read_gate (
     .clk_in      (core_clk),
@@ -326,20 +354,28 @@ module txs_update_ctl (
     .clk_out     (read_clk)
   );
 
+  txs_clock_gate u_carry_gate (
+    .clk_in      (core_clk),
+    .enable      (stage_valid[2]),
+    .test_enable (scan_en),
+    .clk_out     (carry_clk)
+  );
+
   // Keep a copy of the bank bit for the wide select, away from the issue compares
-  logic read_upper;
+  logic read_odd;
 
   always_ff @(posedge core_clk) begin
-    read_upper <= stage_conn[0][8];
+    read_odd <= stage_conn[0][0];
   end
 
   // Put the state after a joined open or close in place of the read, so that the ACK of the entry
   // applies to it. The open's cwnd and next send are taken at R+3, as the doorbell update takes them.
   logic [95:0]  read_rest;
   logic [127:0] read_word1;
+  logic [31:0]  read_end;
+  logic         read_opened;
   logic [31:0]  open_edge;
   logic [127:0] open_word1;
-  logic         read_opened;
 
   assign open_edge = stage_isn + {8'd0, stage_rwnd, 8'd0};
 
@@ -354,55 +390,47 @@ module txs_update_ctl (
     if (stage_open) begin
       read_rest  <= {open_edge, stage_isn, stage_isn};
       read_word1 <= open_word1;
+      read_end   <= stage_isn;
     end
     else if (stage_close) begin
       read_rest  <= '0;
       read_word1 <= '0;
+      read_end   <= 32'd0;
     end
     else begin
-      read_rest  <= read_upper ? {cb_read_data2[127:96], cb_read_data2[63:0]} : {cb_read_data0[127:96], cb_read_data0[63:0]};
-      read_word1 <= read_upper ? cb_read_data3 : cb_read_data1;
+      read_rest  <= read_odd ? {cb_read_data2[127:96], cb_read_data2[63:0]} : {cb_read_data0[127:96], cb_read_data0[63:0]};
+      read_word1 <= read_odd ? cb_read_data3 : cb_read_data1;
+      read_end   <= read_odd ? cb_read_data2[95:64] : cb_read_data0[95:64];
     end
   end
 
+  // Apply an append merged into an ACK at R+2, as its own doorbell update would
+  logic [31:0]  end_diff;
+  logic         end_moves;
+  logic [95:0]  carry_rest;
+  logic [127:0] carry_word1;
+  logic [31:0]  data_end;
+  logic         carry_opened;
+
+  assign end_diff  = stage_end - read_end;
+  assign end_moves = stage_end_valid && (read_word1[1:0] != 2'd0) && (end_diff != 32'd0) && !end_diff[31];
+
+  always_ff @(posedge carry_clk) begin
+    carry_rest   <= read_rest;
+    carry_word1  <= read_word1;
+    carry_opened <= read_opened;
+    data_end     <= end_moves ? stage_end : read_end;
+  end
+
   always_comb begin
-    win_word1 = read_word1;
-    if (read_opened) begin
+    win_word1 = carry_word1;
+    if (carry_opened) begin
       win_word1[19:4]   = init_cwnd;
       win_word1[103:88] = slot_now;
     end
   end
 
-  // Apply an append merged into an ACK at R+2, as its own doorbell update would
-  logic        end_clk;
-  logic [31:0] end_diff;
-  logic        end_moves;
-  logic [31:0] data_end;
-
-  assign end_diff  = stage_end - data_end;
-  assign end_moves = stage_valid[2] && stage_end_valid && (read_word1[1:0] != 2'd0)
-                   && (end_diff != 32'd0) && !end_diff[31];
-
-  txs_clock_gate u_end_gate (
-    .clk_in      (core_clk),
-    .enable      (stage_valid[1] || end_moves),
-    .test_enable (scan_en),
-    .clk_out     (end_clk)
-  );
-
-  always_ff @(posedge end_clk) begin
-    if (stage_valid[1] && (stage_open || stage_close)) begin
-      data_end <= stage_open ? stage_isn : 32'd0;
-    end
-    else if (stage_valid[1]) begin
-      data_end <= read_upper ? cb_read_data2[95:64] : cb_read_data0[95:64];
-    end
-    else begin
-      data_end <= stage_end;
-    end
-  end
-
-  assign win_word0 = {read_rest[95:64], data_end, read_rest[63:0]};
+  assign win_word0 = {carry_rest[95:64], data_end, carry_rest[63:0]};
 
   // Start the window arithmetic at R+3
   assign win_valid    = stage_valid[3];
@@ -478,18 +506,18 @@ module txs_update_ctl (
   assign rewind_done      = stage_valid[9] && (stage_kind[9] == KIND_REWIND);
   assign rewind_done_conn = stage_conn[9];
 
-  // Drive both banks
+  // Drive both banks, each addressed by connection bits 8:1
   logic [1:0] read_bank;
   logic [1:0] write_bank;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      read_bank[b]  = stage_valid[0] && (stage_conn[0][8] == b[0]);
-      write_bank[b] = stage_valid[9] && (stage_conn[9][8] == b[0]);
+      read_bank[b]  = stage_valid[0] && (stage_conn[0][0] == b[0]);
+      write_bank[b] = stage_valid[9] && (stage_conn[9][0] == b[0]);
       cb_enable[b]  = sweeping || read_bank[b] || write_bank[b];
       cb_write[b]   = sweeping || write_bank[b];
       cb_address[8*b +: 8] = sweeping ? sweep_address
-                           : write_bank[b] ? stage_conn[9][7:0] : stage_conn[0][7:0];
+                           : write_bank[b] ? stage_conn[9][8:1] : stage_conn[0][8:1];
     end
     cb_write_data0 = sweeping ? 128'd0 : write_word0;
     cb_write_data1 = sweeping ? 128'd0 : write_word1;
@@ -537,13 +565,22 @@ module txs_update_ctl (
             else $error("update_ctl: connection %0d issued while in flight", stage_conn[0]);
         end
       end
-      if (read_bank != 2'b00) begin
-        assert (!now[0])
-          else $error("update_ctl: CB read on an odd cycle");
+      // The write wins the merged macro enable, so a collision must be caught here
+      for (int b = 0; b < 2; b++) begin
+        assert (!(read_bank[b] && write_bank[b]))
+          else $error("update_ctl: CB read and write of bank %0d in one cycle", b);
+        if (read_bank[b]) begin
+          assert (now[0] == b[0])
+            else $error("update_ctl: bank %0d read on the wrong cycle parity", b);
+        end
+        if (write_bank[b]) begin
+          assert (now[0] != b[0])
+            else $error("update_ctl: bank %0d write on the wrong cycle parity", b);
+        end
       end
-      if (write_bank != 2'b00) begin
-        assert (now[0])
-          else $error("update_ctl: CB write on an even cycle");
+      if (issue) begin
+        assert (issue_conn[0] == decide_bank)
+          else $error("update_ctl: connection %0d issued in a cycle of bank %0d", issue_conn, decide_bank);
       end
       assert (out_valid == stage_valid[8])
         else $error("update_ctl: window result out of step");

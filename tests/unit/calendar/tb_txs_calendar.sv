@@ -32,7 +32,7 @@ module tb_txs_calendar;
   logic         ins_valid = 1'b0;
   logic [8:0]   ins_conn = '0;
   logic [15:0]  ins_next_send = '0;
-  logic         ins_stall;
+  logic [1:0]   ins_stall;
   logic [511:0] sched;
   logic [511:0] outstanding = '0;
   logic         hit_valid;
@@ -302,10 +302,10 @@ module tb_txs_calendar;
       hit_seen = hit_valid;
 
       // Emulate update control: at most one issue every two cycles
-      if (ins_stall) begin
+      if (ins_stall != 2'b00) begin
         stall_cycles++;
       end
-      if (!ins_stall && (cycle - last_issue >= 2)) begin
+      if ((ins_stall == 2'b00) && (cycle - last_issue >= 2)) begin
         if (hit_valid && state[int'(hit_conn)] == WAITING && cycle >= take_cycle[int'(hit_conn)]) begin
           hit = int'(hit_conn);
           hit_take = 1'b1;

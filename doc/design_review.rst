@@ -8,7 +8,12 @@ and the test or run that covers it. A second reading of the plan, also done
 before any run, added the cases R2-1 to R2-5. DR-15 was found while the
 microarchitecture was written and got the same treatment. R3-1 was found by
 the top level's four-state check of the synthesized netlist, and R3-2 by the
-flat clock check of the routed top. No requirement was eased by any fix.
+flat clock check of the routed top. R4-1 to R4-5 come from the review of
+revision 2 (update issue on both banks, see the specification's RTL freeze
+section), which was read against the design as built (specification,
+microarchitecture, interface guide and the update control, intake, calendar
+and candidate queue RTL) before the change was made. No requirement was eased
+by any fix.
 
 The "Covered by" column names the bench run (``+test=NAME``), the assertion in
 the RTL, or the script that exercises the case. A row whose cover has not run
@@ -225,3 +230,70 @@ yet says so, and the sign-off pending list carries it.
        extracted trunk in the timing ECO.
      - Flat clock check (``make check-clock``) of run r14b: pins 321.0 to
        324.8 ps, latest register 578.4 ps, skew 49.9 ps.
+   * - R4-1
+     - Bank 0 issues an ACK update of connection 4 in one cycle and bank 1 an
+       update of connection 5 in the next. The single read-data, append and
+       intake in-flight registers, built for one update every two cycles,
+       take connection 5's block and event over connection 4's, so
+       connection 4 is written with connection 5's state and a lane ACK that
+       matched it is lost.
+     - Serious
+     - Every register from the read to the merge stage is a stage of its own
+       or a copy per bank. Update control has a second read-data stage, which
+       also carries the data end of a merged ``append``, and the intake has a
+       second in-flight stage with its own late bit, compared with every lane
+       ACK.
+     - Every bench run of both levels on the revision-2 RTL, the workload
+       with each slice issuing 49 to 51% of its updates in each bank.
+       Planned, not written yet: update control and intake unit benches with
+       both banks issuing back to back and ACKs merging into either update.
+   * - R4-2
+     - With the bank on local bit 8 (ID bit 11), the sustained workload's IDs
+       0 to 255 all fall in bank 0 of every slice, so the revision gains
+       nothing there, nor for any host that hands out IDs from the bottom.
+     - Serious
+     - The bank is local bit 0 (ID bit 3), control blocks are addressed by
+       local bits 8:1, and the calendar halves split on the same bit.
+     - ``+test=workload``: 1.9775 events and 1.0000 descriptors per cycle on
+       the revision-2 RTL. The events goal is still missed, and the trace in
+       the specification (RTL freeze) places the loss in the distributor's
+       queues and the credit loop. The miss stays on the sign-off pending
+       list.
+   * - R4-3
+     - Comparing all ten stages in flight marks an ACK blocked a cycle before
+       the write that frees it, so an ACK that arrives as its connection's
+       scan hit is decided reaches its calendar bit at cycle 25.
+     - Serious
+     - The blocking compare stays at the four updates read one, three, five
+       and seven cycles before the decide cycle, which are exactly the
+       deciding bank's.
+     - DR-2 assertion in update control, which held in every bench run of
+       both levels on the revision-2 RTL. Planned, not written yet: a
+       directed case with an ACK arriving in the decide cycle of its
+       connection's scan hit.
+   * - R4-4
+     - An assertion in the bank wrapper cannot see a collision, because update
+       control merges the read and the write into one enable and the write
+       wins. A bank-1 rewind at the head of the rewind queue, issued in a
+       bank-0 cycle, loses its read unseen.
+     - Minor
+     - Assertions in update control ahead of the merged enable, on a read and
+       a write of one bank in one cycle, on a read or a write on the wrong
+       parity for its bank, and on an issue whose bank does not match the
+       cycle. Every source has a bank term, the rewind queue head included.
+     - The assertions, in every bench run. Each was seen to fail with the bank
+       term taken off the scan hit (workload run) or the rewind (window run),
+       and the window run also fails on its own checks with the rewind's
+       term and every assertion taken out. Planned, not written yet: an
+       update control unit bench case with a bank-1 rewind at the queue head
+       in a bank-0 cycle.
+   * - R4-5
+     - One shared insertion stall stops both banks when one calendar buffer is
+       nearly full, which gives up the new capacity when one bank is busy.
+     - Minor
+     - The calendar gives a stall bit per macro, and each bank stops only on
+       its own macro's buffer.
+     - ``+test=hot_slice``, whose insertions all go to CAL0. The calendar unit
+       bench stops its issue on either bit, so it does not test the split.
+       Planned, not written yet: calendar and update control unit benches
+       with one buffer held nearly full while the other bank issues.

@@ -133,7 +133,10 @@ is open starts it afresh.
 
 Events of one connection take effect in the order in which they were
 accepted, and in one cycle ``ack0`` before ``ack1`` before ``db``. Events of
-different connections have no order between them.
+different connections have no order between them. In particular, two
+connections of one slice that differ in ID bit 3 are kept in different
+control-block banks, which issue their updates apart, so an event of one may
+take effect before an event of the other that was accepted earlier.
 
 An event of a connection whose slice field is at or above ``NUM_SLICES`` (6
 or 7 in the delivered block) is dropped and counted in ``DROPPED``.
@@ -302,7 +305,9 @@ Events accepted                                    2 per cycle in any mix of ACK
                                                    the slices
 Descriptors issued                                 1 per cycle while ``desc_ready``
                                                    is high and work is due
-Control-block updates in one slice                 1 every 2 cycles
+Control-block updates in one slice                 1 every 2 cycles in each
+                                                   of its two banks (ID bit 3),
+                                                   so 0.5 to 1 per cycle
 ACK at the slice port to its calendar bit          24 cycles at most
 Slice candidate to ``desc_data``                   5 cycles at most, while
                                                    ``desc_ready`` is high

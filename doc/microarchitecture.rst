@@ -105,9 +105,10 @@ unread in the slice.
 Control block
 -------------
 
-Each connection has 256 bits, word 0 in CB0 (CB2 for connections 256 to 511)
-and word 1 in CB1 (CB3). Both words of a connection are read in the same
-cycle and written in the same cycle.
+Each connection has 256 bits in the bank given by its local bit 0 (connection
+ID bit 3), at the address given by local bits 8:1. Word 0 is in CB0 (CB2 for
+bank 1) and word 1 in CB1 (CB3). Both words of a connection are read in the
+same cycle and written in the same cycle.
 
 Word 0:
 
@@ -296,6 +297,15 @@ entry as into any ACK entry, and their data end is applied at R+2 against the
 data end that the ``open`` set (a ``close`` leaves the state closed, so they
 change nothing).
 
+The update in flight is held in one of two stages, one per bank, from its
+load at R to the merge stage. A stage is early at R+1, when a follower may
+join it, and late at R+2, when it feeds the merge stage, and has its own late
+bit. The other bank's update is one cycle behind, so in any cycle one stage
+may be early and the other late, and a load into one stage may fall in the
+cycle of a merge or a join into the other. Each lane ACK is compared with
+both stages. Only the stage of its connection's bank can match, and lane 0 is
+taken first when both lanes carry one connection.
+
 A new entry behind a pending entry of its connection follows that entry. This
 happens when both lanes carry events of one connection in a cycle (lane 1
 takes a fresh entry, to avoid a three-way add), and when an event cannot
@@ -332,8 +342,11 @@ of that connection.
 Update control (``txs_update_ctl``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Issues at most one update every two cycles, on even cycles of ``now``. The
-sources, in priority order:
+Decides in every cycle for the bank whose read comes next: bank 0 in odd
+cycles of ``now``, so that it reads in even ones, and bank 1 in even cycles.
+Only the sources whose connection lies in the deciding bank take part, the
+rewind at the head of the rewind queue included. The sources of that bank, in
+priority order:
 
 1. the oldest pending event, when the control block write of the decide cycle
    is the one that blocked it,
@@ -343,7 +356,9 @@ sources, in priority order:
 5. the oldest pending event,
 6. a scan hit.
 
-Source 1 keeps an event that waited for a write from then waiting for
+The 4-cycle age, the oldest event and the reservation of source 4, counted
+over the issues of the bank since its last scan hit, all apply to each bank on
+its own. Source 1 keeps an event that waited for a write from then waiting for
 rewinds and scan hits as well. It never passes an older event. The intake
 marks the entries of the written connection a cycle ahead from the update at
 R+8, so the decide cycle needs no extra compare. A rewind is held while an
@@ -352,16 +367,21 @@ rewind that was issued after it.
 
 An event or rewind whose connection has an update in flight (issued and not
 yet written) is not issued, so events of one connection issue in arrival
-order.
+order. The blocking compare reads the updates read one, three, five and seven
+cycles before the decide cycle, which are exactly the deciding bank's updates
+in flight. The update read nine cycles before is written in the decide cycle
+and blocks nothing. The other bank's updates can never match, and comparing
+them would block an event a cycle before the write that frees it. Events of
+different connections in different banks may issue out of arrival order.
 
 A scan hit whose connection has a pending event is never issued. Update
-control takes it from the calendar in the next decide cycle without an
-update, which clears its ``sched`` bit, and the event's own update reinserts
-the connection if it is eligible. A hit whose connection has an event
-entering the intake in the decide cycle loses the reserved turn of source 4
-but may still take a slot that would otherwise be idle. An ACK therefore never
-waits behind a scan hit of its own connection that was issued after the ACK
-reached the intake.
+control takes it from the calendar in the next decide cycle of its bank
+without an update, which clears its ``sched`` bit, and the event's own
+update reinserts the connection if it is eligible. A hit whose connection has
+an event entering the intake in the decide cycle loses the reserved turn of
+source 4 but may still take a slot that would otherwise be idle. An ACK
+therefore never waits behind a scan hit of its own connection that was issued
+after the ACK reached the intake.
 
 A scan hit is issued only while fewer than 16 candidates of the slice are
 outstanding (queued, or granted and not completed); otherwise it stays
@@ -372,11 +392,12 @@ The update pipeline, with R the cycle of the CB read (the issue cycle):
 ========  ====================================================================
 Cycle     Work
 ========  ====================================================================
-R         CB read of both words of the bank
+R         CB read of both words of the bank, intake stage of the bank loaded
 R+1       Read data registered, or replaced by the state that a joined
           ``open`` or ``close`` leaves. A follower joins the update.
 R+2       Merge stage: a newer ACK merges into the update's event fields, and
-          a merged ``append`` moves the data end read from the CB
+          a merged ``append`` moves the data end read from the CB. The read
+          data moves to a second stage.
 R+3..R+7  Window arithmetic, CUBIC and pacing (5 stages)
 R+8       Result registered, eligibility and insertion request
 R+9       CB write of both words, request registered in the calendar
@@ -385,7 +406,13 @@ R+11      Bit visible in ``cur`` or ``nxt``, or stored in its held register
           or insertion buffer
 ========  ====================================================================
 
-Reads fall on even cycles and writes on odd cycles.
+Bank 0 reads on even cycles and writes on odd ones, and bank 1 the other way
+round. Every register from R to R+3 is a stage of its own or a copy per bank,
+because the other bank's update enters one cycle behind: the read data has a
+stage at R+1 and one at R+2, and the intake's in-flight update has a stage per
+bank. Assertions ahead of the merged macro enable fail on a read and a write
+of one bank in one cycle, on a read or a write on the wrong parity for its
+bank, and on an issue whose bank does not match the cycle.
 
 The DR-2 assertion in update control checks every ACK update that inserts
 its connection. It counts from the cycle in which the oldest merged ACK was
@@ -396,9 +423,11 @@ because the buffer is ORed into the prefetch of its word.
 The bound follows from the pipeline. An ACK that enters the intake in cycle
 ``a`` (port cycle ``a-1``) and is carried by an update decided in cycle ``d``
 lands at ``d+12``, so its latency is ``d - a + 13`` and the limit holds while
-``d`` is at most ``a+11``. Decide cycles are odd. The ACK is carried by an
-update in flight that it merges into (then ``d`` is before ``a``), or by the
-pending entry ``E`` that it merges into or takes.
+``d`` is at most ``a+11``. The decide cycles of the ACK's bank are every other
+cycle. The other bank decides in the cycles between, and its sources never
+compete with the ACK's, so every count below covers the ACK's own bank only.
+The ACK is carried by an update in flight that it merges into (then ``d`` is
+before ``a``), or by the pending entry ``E`` that it merges into or takes.
 
 The newest entry of a connection takes every ACK, so ``E`` is the newest
 entry of its connection when the ACK arrives, or the ACK is left behind an
@@ -410,47 +439,51 @@ holds a doorbell itself (an ``open``, ACK, ``close``, ACK sequence of one
 connection within a few cycles), which the bound below leaves out.
 
 If ``E`` is blocked by an update ``U`` of its connection in flight, ``U`` was
-decided in cycle ``a`` or earlier, because a scan hit of a connection with a
-pending event is dropped and a rewind is held. ``U`` is therefore read in
+decided in cycle ``a`` or earlier (in a decide cycle of the same bank),
+because a scan hit of a connection with a pending event is dropped and a
+rewind is held. ``U`` is therefore read in
 cycle ``a+1`` or earlier and written in ``a+10`` or earlier. In the write
 cycle ``E`` goes ahead of rewinds and scan hits (source 1), and after it
 ahead of scan hits (source 3, since it has waited more than 4 cycles), so
 
 ``latency <= 23 + 2 * m``
 
-where ``m`` counts the older events issued from the write on, the rewinds
-issued after the first of them, and insertion buffer stalls. The limit holds
+where ``m`` counts the older events of the bank issued from the write on, the
+bank's rewinds issued after the first of them, and stalls of the bank's
+insertion buffer. The limit holds
 for ``m`` of 0, and for ``m`` of 1 when ``U`` was read before ``a+1``. An
 ACK one cycle behind an ``open`` of its connection (the ``reset_ctl`` run has
 one) joins the pending ``open``, or falls under this case when the ``open``
 has already issued.
 
-If ``E`` is not blocked, it competes from decide cycle ``a+1`` (``a`` even) or
-``a+2`` (``a`` odd), and
+If ``E`` is not blocked, it competes from the first decide cycle of its bank
+after ``a``, which is ``a+1`` or ``a+2``, and
 
 ``latency = 14 + 2 * n`` or ``15 + 2 * n``
 
-where ``n`` counts the decide cycles taken ahead of ``E``: by older events
-(at most three), events freed by a write while they are the oldest, rewinds,
-the reserved turn of a scan hit before ``E`` has waited 4 cycles, and
-insertion buffer stalls. The limit holds for ``n`` up to 4 (5 when ``a`` is
-even). A stall stops every source, so a stall of ``s`` decide cycles adds
-``2 * s`` to either case.
+where ``n`` counts the decide cycles of the bank taken ahead of ``E``: by
+older events of the bank (at most three), events freed by a write while they
+are the oldest, rewinds, the reserved turn of a scan hit before ``E`` has
+waited 4 cycles, and insertion buffer stalls. The limit holds for ``n`` up to 4
+(5 when ``a+1`` is a decide cycle of the bank). A stall of the bank's
+insertion buffer stops every source of the bank, so a stall of ``s`` decide
+cycles adds ``2 * s`` to either case.
 
 The bound is therefore not unconditional. The remaining terms are older
-events, rewinds ahead of an event that has not been blocked, and stalls. An
+events, rewinds ahead of an event that has not been blocked, and stalls, all
+of the ACK's bank. The worst case is the one with all work in one bank, as
+before revision 2, and the terms shrink when the work is spread. An
 unconditional bound would need the pending events served in ACK arrival
 order ahead of every rewind and scan hit, which can starve rewinds while a
-slice takes an event every two cycles.
-
-Bank 0 and bank 1 are separate macros but only one update is issued per two
-cycles, so one port serves each.
+bank takes an event every two cycles.
 
 Calendar (``txs_calendar``) and slot scan (``txs_slot_scan``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The wheel has 64 slots of 24 cycles. Each slot has one 256-bit word in CAL0
-(connections 0 to 255) and one in CAL1 (256 to 511). The calendar keeps:
+The wheel has 64 slots of 24 cycles. Each slot has one 256-bit word in CAL0,
+for the even connections (bank 0), and one in CAL1, for the odd ones
+(bank 1). Bit ``b`` of a word is connection ``2b`` or ``2b + 1``, and a held
+register keeps bits 8:1 of its connection. The calendar keeps:
 
 * ``cur``: 512 flops, the bits of the current slot,
 * ``nxt``: 512 flops, the bits of the next slot, filled by a prefetch read,
@@ -496,8 +529,9 @@ two cycles. A hit clears the bit in ``cur`` and ``sched`` and goes to update
 control. A connection whose candidate is outstanding is skipped and, being
 unserved, is carried into the next slot.
 
-An insertion buffer that is full stops update control from issuing, which
-happens only in the worst slot and loses nothing.
+An insertion buffer that is full stops update control from issuing in its
+own bank, which happens only in the worst slot and loses nothing. The other
+bank's insertions never reach that macro, so the other bank goes on.
 
 Candidate queue (``txs_cand_queue``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -719,8 +753,9 @@ Port                 Dir    Width  Description
 ``ins_valid``        in     1      Insertion request, registered inside
 ``ins_conn``         in     9
 ``ins_next_send``    in     16
-``ins_stall``        out    1      Fewer than 6 free entries in an insertion
-                                   buffer: update control issues nothing
+``ins_stall``        out    2      Bit 0 for CAL0, bit 1 for CAL1: fewer than 6
+                                   free entries in that macro's insertion
+                                   buffer, and its bank issues nothing
 ``sched``            out    512    Connection is in the calendar
 ``outstanding``      in     512    Connections that the scan skips
 ``hit_valid``        out    1      A scan hit waits; held until taken

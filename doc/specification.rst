@@ -63,14 +63,19 @@ back, so bursts wait at the top, before the slice port.
 
 Inside the slice, an event merges with a pending event of its connection or
 with that connection's update in flight, or waits in a 4-entry pending table.
-Update control issues one control-block update every two cycles. An update
-reads the connection's 256-bit control block, applies the window arithmetic
-(NewReno with byte counting, fast recovery, CUBIC in congestion avoidance,
-loss response and smoothed RTT), works out the pacing, and writes the block
-back nine cycles after the read. The distance is odd, so reads fall on even
-cycles and writes on odd ones and one single-port bank serves one update
-every two cycles. An update that leaves the connection able to send inserts it
-into the calendar at its next-send slot.
+The control blocks are kept in two banks of single-port macros, and a
+connection lives in the bank given by its local bit 0 (connection ID bit 3).
+An update reads the connection's 256-bit control block, applies the window
+arithmetic (NewReno with byte counting, fast recovery, CUBIC in congestion
+avoidance, loss response and smoothed RTT), works out the pacing, and writes
+the block back nine cycles after the read. The distance is odd, so bank 0
+reads on even cycles and writes on odd ones, and bank 1 reads on odd cycles
+and writes on even ones. Each macro then sees one access per cycle, and update
+control issues one update in every cycle, for the bank whose read comes next.
+A slice therefore retires up to one update per cycle when its work is spread
+over both banks, and one every two cycles when all of it falls in one bank.
+An update that leaves the connection able to send inserts it into the
+calendar at its next-send slot.
 
 The calendar is a wheel of 64 slots of 24 cycles, one revolution every 1,536
 cycles. The slot scan finds a due connection every two cycles, rotating so
@@ -90,7 +95,9 @@ short completion rewinds ``snd_nxt`` if nothing has moved it since.
 
 Pending events have priority at issue, and scan hits take the free issue
 slots with at least one in four kept for them, so sending never starves. An
-event that has waited four cycles goes ahead of scan hits.
+event that has waited four cycles goes ahead of scan hits. These rules apply
+to the issue slots of each bank on their own, among the sources whose
+connection lies in that bank.
 
 Size and slice count
 --------------------
@@ -119,13 +126,32 @@ whole block: six slices give about 410,000 and eight about 530,000, so
 cells and its outline to 170 x 221 um (see Floorplan). No function was cut
 or added for size.
 
-With six slices the block keeps 3,072 connections and 3 control-block updates
-per cycle. Two events and one descriptor per cycle need 0.33 event updates and
-0.17 scan hits per slice and cycle, all of a slice's 0.5. The throughput goals
-therefore rest on ACK merging: every ACK that merges into a pending event or
-into its connection's update in flight frees an update. A workload whose ACKs
-never merge reaches the goals only with no lost issue slot, and the sustained
-bench run measures what the block gives.
+With six slices the block keeps 3,072 connections. Two events and one
+descriptor per cycle need 0.33 event updates and 0.17 scan hits per slice and
+cycle, 0.5 in all. Each bank retires one update every two cycles, so a slice
+retires between 0.5 and 1.0 updates per cycle, according to how its work
+falls on the two banks:
+
+==================================  =============  ===========  ===========
+Work of a slice                     Capacity       Demand       Load
+==================================  =============  ===========  ===========
+Spread evenly over both banks       1.0 per cycle  0.5          about 50%
+All in one bank                     0.5 per cycle  0.5          100%
+==================================  =============  ===========  ===========
+
+The bank is ID bit 3, so a host that hands out IDs from the bottom spreads its
+connections over both banks as it spreads them over the slices. When all the
+work of a slice falls in one bank, the throughput goals rest on ACK merging,
+as they did for every workload before revision 2 (see RTL freeze): every ACK
+that merges into a pending event or into its connection's update in flight
+frees an update.
+
+In the sustained workload's window, a slice of the revision-2 RTL issued
+0.48 to 0.49 updates per cycle, split 49 to 51% between the banks, and held
+no more than one pending event in 89 to 92% of the cycles (counted by the
+probe that the RTL freeze section describes). Revision 2 adds 443 flops
+to the slice (from 13,486 to 13,929 in synthesis), for the second read-data
+stage of update control and the second in-flight stage of the intake.
 
 Slice units
 -----------
@@ -172,13 +198,15 @@ Memories
 =====================  =====  ==============  =====================================
 Macro                  Count  Use             Organization
 =====================  =====  ==============  =====================================
-``fakeram_256x128``    4      Control blocks  CB0 and CB1 hold connections 0 to
-                                              255, CB2 and CB3 hold 256 to 511;
-                                              each connection has one word in
-                                              each of its pair
-``fakeram7_64x256``    2      Calendar wheel  Address is the slot; CAL0 holds
-                                              connections 0 to 255, CAL1 holds
-                                              256 to 511
+``fakeram_256x128``    4      Control blocks  Bank 0 (CB0 and CB1) holds the even
+                                              local connections and bank 1 (CB2
+                                              and CB3) the odd ones, addressed by
+                                              local bits 8:1; each connection has
+                                              one word in each of its pair
+``fakeram7_64x256``    2      Calendar wheel  Address is the slot; CAL0 holds the
+                                              even local connections and CAL1 the
+                                              odd ones, bit ``b`` of a word being
+                                              connection ``2b`` or ``2b + 1``
 =====================  =====  ==============  =====================================
 
 Both macros are single port with no write mask, so setting one calendar bit
@@ -196,7 +224,9 @@ that are due in a later revolution, which leaves 22 cycles of the slot for
 insertions. In the worst slot all twelve updates of the slot insert into
 twelve non-empty words of one macro, 24 accesses. The buffer takes the
 excess and drains it in the next slot, and a buffer that runs short of room
-stops update issue, so no insertion is ever lost.
+stops update issue in its own bank, so no insertion is ever lost. A calendar
+macro holds the connections of one control-block bank, so it still takes at
+most one insertion every two cycles.
 
 Both Liberty views are typical only, so their timing carries a 10% derate,
 and every figure that rests on them is an estimate.
@@ -220,9 +250,11 @@ ACK merge into the in-flight window         1       9-bit match and merge stage:
 ==========================================  ======  =================================
 
 The wait for issue is bounded because an event that has waited four cycles
-goes ahead of scan hits and one update issues every two cycles. The worst
-case is an ACK that misses the merge stage of its own connection's update and
-waits for its write, at most six cycles.
+goes ahead of scan hits and its bank issues one update every two cycles. The
+worst case is an ACK that misses the merge stage of its own connection's
+update and waits for its write, at most six cycles. Only the sources of the
+ACK's own bank compete with it, so this worst case is the one with all work
+in one bank, and the wait is shorter when the work is spread.
 
 Floorplan
 ---------
@@ -371,19 +403,69 @@ RTL freeze
 The RTL is frozen at commit cb38d7f, after the changes that the first full
 pass called for. The outlines are frozen with it:
 
-==========================  ===========================  =====================
-Level                       Outline                      Utilization
-==========================  ===========================  =====================
-Slice (``txs_slice``)       170 x 221 um (1:1.3)         53.7% routed (r11)
-Block (``shuffle_txs``)     823 x 494 um (5:3), channels 58% of the core with
-                            11.87 um between columns     the slices (r12)
-                            and 11.74 um between rows
-==========================  ===========================  =====================
+==========================  ==============================  =====================
+Level                       Outline                         Utilization
+==========================  ==============================  =====================
+Slice (``txs_slice``)       170 x 221 um (1:1.3)            53.7% routed (r11)
+Block (``shuffle_txs``)     823 x 494 um (5:3), channels    58% of the core with
+                            11.87 um between columns and    the slices (r12)
+                            11.74 um between rows
+==========================  ==============================  =====================
 
 Slice utilization counts standard cells and macros over the core, with fill,
 decap and taps left out, as the outline check measures it. From here on, an
 RTL change needs a reason from a report, a review or a failing test, and the
 run that follows it names that reason.
+
+Revision 2: update issue on both banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was changed after the freeze because the top's whole sign-off run
+r14b ended OPEN on its throughput goal: the sustained workload measured
+1.9843 events per cycle against 2.0, with 1.0000 descriptors per cycle. Every
+read of either bank then fell on an even cycle, so each bank stood idle half
+of the time, and a slice's capacity of 0.5 updates per cycle equalled the
+demand at six slices. Three earlier attempts (issue priority and the credit
+loop, append and doorbell merges, followers) had raised the figure from
+1.9425. Revision 2 moves the bank to local bit 0 and lets each bank issue on
+its own cycle parity, as the data flow above describes. It was reviewed before
+it was built, and its findings are rows R4-1 to R4-5 of the design review.
+
+The bench run of the revision-2 RTL (sign-off's design and bench checks of the
+slice and the top) passes every run and measures the following. The last
+three rows were counted in the workload's 4,000-cycle window by a probe in a
+local copy of the testbench, which is not kept, on both versions of the RTL.
+
+==============================================  ==============  ==============
+Figure                                          Before (r14b)   Revision 2
+==============================================  ==============  ==============
+Events per cycle (goal 2.0)                     1.9843          1.9775
+Descriptors per cycle (goal 1.0)                1.0000          1.0000
+Update capacity of a slice, per cycle           0.5             0.5 to 1.0
+Updates issued per slice and cycle              0.49 to 0.50    0.48 to 0.49
+Cycles in which the distributor's staging       44              59
+FIFO waits on a full slice queue
+Mean credits of a slice in use                  2.25 to 2.38    2.16 to 2.20
+==============================================  ==============  ==============
+
+The events goal is still missed, and the trace places the loss outside the
+slice's update capacity. In the traced stretches a slice issued each event in
+the first decide cycle of its bank after it arrived. The staging FIFO in the
+distributor takes at most two events per cycle, so a cycle in which its head
+waits for room in a full slice queue is lost for good. A slice takes at most
+one event per cycle from the spine and, with four credits held for about 6.6
+cycles each, about 0.6 per cycle in a burst. In the stretch traced in detail,
+a run of doorbells for slice 5 joined its share of the ACKs and kept its
+queue at 4 to 7 entries, and the head waits fell on slices 1, 5 and 4 (29,
+24 and 6 cycles). A trial that bypassed the slice's credit register, so that
+every credit came back one cycle earlier, gave 1.9840, so a shorter slice
+round trip alone does not close the gap. The remedy lies in the distributor's
+queues or the credit count, which this revision leaves as they are.
+
+The freeze moves to the revision-2 RTL once the slice and the top have been
+laid out again and signed off whole on it. Until then the outlines above
+stand, and the figures of runs r11 to r15 describe the RTL before the
+revision.
 
 Rev B
 -----

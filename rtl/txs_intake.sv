@@ -443,7 +443,8 @@ module txs_intake (
 
   // Link a new entry to the pending entry of its connection ahead of it, so that it can join the
   // update of that entry at R+1 instead of waiting for its write. A link to an entry that is
-  // issued in the same cycle is not made, and a link is dropped when its leader leaves.
+  // issued or joins in the same cycle is not made, because its leaving is not seen again and the
+  // link would stay on the freed entry. A link is dropped when its leader leaves.
   logic [3:0] leader_leaves;
 
   always_comb begin
@@ -455,7 +456,7 @@ module txs_intake (
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < 4; k++) begin
       if (alloc_at[0][k]) begin
-        entry_follows[k] <= (lane_tail[0] != 4'd0) && !take_at[tail_index[0]];
+        entry_follows[k] <= (lane_tail[0] != 4'd0) && !leader_leaves[tail_index[0]];
         entry_leader[k]  <= tail_index[0];
       end
       else if (alloc_at[1][k] && pair) begin
@@ -463,7 +464,7 @@ module txs_intake (
         entry_leader[k]  <= alloc[0] ? slot_low : merge_index;
       end
       else if (alloc_at[1][k]) begin
-        entry_follows[k] <= (lane_tail[1] != 4'd0) && !take_at[tail_index[1]];
+        entry_follows[k] <= (lane_tail[1] != 4'd0) && !leader_leaves[tail_index[1]];
         entry_leader[k]  <= tail_index[1];
       end
       else if (leader_leaves[entry_leader[k]]) begin

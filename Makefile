@@ -190,9 +190,12 @@ test-units:
 ci: test-model test-units bench-both place-slice gate-slice check-floorplan-slice equiv-slice early-slice early-top
 
 # Every level to GDS, then the whole sign-off of each level and the project's own checks
-# The slice is signed off first, because the top's levels check reads the slice's report.
-.PHONY: signoff signoff-slice signoff-top layout own-checks
-layout: gds-slice views-slice gds-top bumps-top
+# The slice's sign-off runs beside the top's layout, and the top's sign-off comes last, because its
+# levels check reads the slice's report.
+.PHONY: signoff signoff-slice signoff-top layout layout-slice layout-top own-checks
+layout: layout-slice layout-top
+layout-slice: gds-slice views-slice
+layout-top: gds-top bumps-top
 
 signoff-slice: gds-slice views-slice
 	signoff run signoff/txs_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/txs_slice
@@ -202,9 +205,10 @@ signoff-top: gds-top bumps-top
 
 own-checks: check-slvt-top check-outline-top check-clock check-clock-slice scan-sim-slice scan-sim-top xcheck-slice xcheck-top
 
-signoff: layout
+signoff:
+	$(MAKE) layout-slice
 	status=0; \
-	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) -j 2 signoff-slice layout-top || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

@@ -8,12 +8,10 @@ and the test or run that covers it. A second reading of the plan, also done
 before any run, added the cases R2-1 to R2-5. DR-15 was found while the
 microarchitecture was written and got the same treatment. R3-1 was found by
 the top level's four-state check of the synthesized netlist, and R3-2 by the
-flat clock check of the routed top. R4-1 to R4-5 come from the review of
+flat clock check of the routed top. R4-1 to R4-5 come from the design review of
 revision 2 (update issue on both banks, see the specification's RTL freeze
-section), which was read against the design as built (specification,
-microarchitecture, interface guide and the update control, intake, calendar
-and candidate queue RTL) before the change was made. No requirement was eased
-by any fix.
+section), held before the change was made. No requirement was eased by any
+fix.
 
 The "Covered by" column names the bench run (``+test=NAME``), the assertion in
 the RTL, or the script that exercises the case. A row whose cover has not run

@@ -428,8 +428,8 @@ of the time, and a slice's capacity of 0.5 updates per cycle equalled the
 demand at six slices. Three earlier attempts (issue priority and the credit
 loop, append and doorbell merges, followers) had raised the figure from
 1.9425. Revision 2 moves the bank to local bit 0 and lets each bank issue on
-its own cycle parity, as the data flow above describes. It was reviewed before
-it was built, and its findings are rows R4-1 to R4-5 of the design review.
+its own cycle parity, as the data flow above describes. The findings of its
+design review are rows R4-1 to R4-5 of the design review record.
 
 The bench run of the revision-2 RTL (sign-off's design and bench checks of the
 slice and the top) passes every run and measures the following. The last

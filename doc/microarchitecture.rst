@@ -314,7 +314,8 @@ doorbell, a doorbell behind anything). When update control issues the leader
 at R and the follower then holds an ACK and no doorbell, the follower leaves
 the table at R+1 and joins the update in the merge stage, as an ACK applied
 after the leader's event (and its data end after the leader's). No link is
-made to an entry that is issued in the same cycle, and a link is dropped when
+made to an entry that is issued or joins in the same cycle, because that entry
+is leaving and its leaving would not be seen again, and a link is dropped when
 its leader leaves. In the cycle of the join no lane event merges into the
 follower or into the update, and such an event takes a fresh entry.
 

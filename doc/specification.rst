@@ -406,7 +406,8 @@ pass called for. The outlines are frozen with it:
 ==========================  ==============================  =====================
 Level                       Outline                         Utilization
 ==========================  ==============================  =====================
-Slice (``txs_slice``)       170 x 221 um (1:1.3)            53.7% routed (r11)
+Slice (``txs_slice``)       170 x 221 um (1:1.3)            53.7% routed (r11),
+                                                            54.53% (r16)
 Block (``shuffle_txs``)     823 x 494 um (5:3), channels    58% of the core with
                             11.87 um between columns and    the slices (r12)
                             11.74 um between rows
@@ -462,10 +463,11 @@ every credit came back one cycle earlier, gave 1.9840, so a shorter slice
 round trip alone does not close the gap. The remedy lies in the distributor's
 queues or the credit count, which this revision leaves as they are.
 
-The freeze moves to the revision-2 RTL once the slice and the top have been
-laid out again and signed off whole on it. Until then the outlines above
-stand, and the figures of runs r11 to r15 describe the RTL before the
-revision.
+The RTL is frozen again at commit 33b19cf, which holds revision 2 and a fix
+of the intake found by a unit bench (a follower link to an entry that joins
+in the same cycle, see the microarchitecture guide). The outlines above stay
+as they are. Run r16 lays out both levels on this RTL, and the figures of runs
+r11 to r15 describe the RTL before the revision.
 
 Rev B
 -----

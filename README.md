@@ -16,12 +16,15 @@ throughput goal, listed in `signoff/pending` (1.9843 events per cycle against
 run again on r15. The project's own checks pass, the clock budgets through the
 hierarchy among them, though the slice clock pins meet theirs by 0.7 ps.
 
-**RTL freeze.** The RTL is frozen at commit cb38d7f. The outlines frozen with
-it are the slice at 170 x 221 um (1:1.3), 53.7% utilization on the routed
-database (r11), and the block at 823 x 494 um (5:3), with 11.87 um channels
-between slice columns and 11.74 um between the rows, 58% of the core used
-with the slices (r12). From here on an RTL change needs a reason from a
-report, a review or a failing test.
+**RTL freeze.** The RTL was first frozen at commit cb38d7f and is frozen again
+at commit 33b19cf, after revision 2 (update issue on both control-block banks,
+made because the top's sign-off run r14b missed the throughput goal) and a
+fix of the intake that a unit bench found. The outlines stay as they were
+frozen: the slice at 170 x 221 um (1:1.3) and the block at 823 x 494 um (5:3),
+with 11.87 um channels between slice columns and 11.74 um between the rows.
+The routed slice of run r16 fills 54.53% of its core, past the 52% +/- 2 that
+the outline was sized for, and is listed open. From here on an RTL change
+needs a reason from a report, a review or a failing test.
 
 ![Routed top, 823 x 494 um, six slices in two rows of three (run r14b, picture made by scripts/layout_picture.py)](doc/images/shuffle_txs_routed.png)
 

@@ -32,10 +32,11 @@ define layout_views
 	grep -E "^views:" $(BUILD)/$(1)/views_$(2).log
 endef
 
-# Prove a netlist equal to the RTL: $(1) level, $(2) netlist, $(3) RTL files, $(4) clocks, $(5) boxes
+# Prove a netlist equal to the RTL: $(1) level, $(2) netlist, $(3) RTL files, $(4) clocks, $(5) boxes,
+# $(6) working folder (default the level's eqcheck/)
 define prove
 	DESIGN=$(1) NETLIST=$(2) RTL_FILES="$(3)" CLOCKS="$(4)" BLACKBOXES="$(5)" \
-	STAGES=$(BUILD)/$(1)/synth/stages WORK=$(BUILD)/$(1)/eqcheck \
+	STAGES=$(BUILD)/$(1)/synth/stages WORK=$(or $(6),$(BUILD)/$(1)/eqcheck) \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(PIN) tools/eqcheck.sh
 endef

@@ -265,3 +265,47 @@ xcheck-slice:
 
 xcheck-top:
 	python3 scripts/xcheck_sim.py $(BUILD)/shuffle_txs/synth.v $(BUILD)/txs_slice/synth.v --bench xcheck_top_tb --work $(CHECKS)/xcheck/shuffle_txs
+
+# Rev B
+# Rev B is an I/O ECO on rev A's routed top (eco.odb) and builds into a folder of its own. Where rev A
+# is not to be rebuilt, hold its database with make -o $(BUILD)/shuffle_txs/eco.odb.
+REVB := $(BUILD)/shuffle_txs_revb
+
+.PHONY: eco-revb gds-revb equiv-revb check-clock-revb
+
+eco-revb: $(REVB)/final.odb
+gds-revb: $(REVB)/final.gds
+
+$(REVB)/eco.stamp: $(BUILD)/shuffle_txs/eco.odb flow/eco_revb.tcl flow/shuffle_txs/revb_pins.tcl flow/shuffle_txs/revb_settings.tcl \
+		flow/shuffle_txs/settings.tcl constraints/shuffle_txs.func_revb.sdc $(LAYOUT_HOOK_FILES) FORCE
+	$(stamp)
+
+$(REVB)/final.odb: $(REVB)/eco.stamp
+	OUT_DIR=$(REVB) $(LAYOUT_HOOKS) $(call layout_script,shuffle_txs,flow/eco_revb.tcl,$(BUILD)/shuffle_txs/eco.odb,$(REVB)/eco.log)
+	grep "^revb:" $(REVB)/eco.log
+
+$(REVB)/gds.stamp: private stamp_extra = $(wildcard $(BUILD)/txs_slice/final.gds)
+$(REVB)/gds.stamp: $(REVB)/final.odb flow/gds.py flow/shuffle_txs/settings.tcl FORCE
+	$(stamp)
+
+$(REVB)/final.gds: $(REVB)/gds.stamp
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) klayout -zz -rd settings=flow/shuffle_txs/settings.tcl -rd def_file=$(REVB)/final.def \
+		-rd gds_file=$@ -r flow/gds.py > $(REVB)/gds.log 2>&1 || (tail -20 $(REVB)/gds.log; exit 1)
+	grep "^gds:" $(REVB)/gds.log
+
+# Rev B's netlist against the unchanged RTL, scan held inactive
+equiv-revb: $(REVB)/final.odb
+	$(call prove,shuffle_txs,$(REVB)/final.v,$(rtl_shuffle_txs),$(clocks_shuffle_txs),$(boxes_shuffle_txs),$(REVB)/eqcheck)
+
+# Clock sink arrivals of both revisions at the slow corner, within 3 ps
+REV_A_DATABASE ?= $(BUILD)/shuffle_txs/eco.odb
+REV_A_SPEF ?= $(BUILD)/shuffle_txs/eco.spef
+REV_B_DATABASE ?= $(REVB)/final.odb
+REV_B_SPEF ?= $(REVB)/final.spef
+
+check-clock-revb:
+	$(call layout_check,scripts/clock_sinks.tcl,DATABASE=$(REV_A_DATABASE) PARASITICS=$(REV_A_SPEF) \
+		SDC=constraints/shuffle_txs.func.sdc SINKS=$(CHECKS)/revb/rev_a_sinks.tsv,$(CHECKS)/revb/rev_a_sinks.log)
+	$(call layout_check,scripts/clock_sinks.tcl,DATABASE=$(REV_B_DATABASE) PARASITICS=$(REV_B_SPEF) \
+		SDC=constraints/shuffle_txs.func_revb.sdc SINKS=$(CHECKS)/revb/rev_b_sinks.tsv,$(CHECKS)/revb/rev_b_sinks.log)
+	python3 scripts/compare_clock_sinks.py $(CHECKS)/revb/rev_a_sinks.tsv $(CHECKS)/revb/rev_b_sinks.tsv --limit 3.0

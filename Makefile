@@ -267,21 +267,24 @@ xcheck-top:
 	python3 scripts/xcheck_sim.py $(BUILD)/shuffle_txs/synth.v $(BUILD)/txs_slice/synth.v --bench xcheck_top_tb --work $(CHECKS)/xcheck/shuffle_txs
 
 # Rev B
-# Rev B is an I/O ECO on rev A's routed top (eco.odb) and builds into a folder of its own. Where rev A
-# is not to be rebuilt, hold its database with make -o $(BUILD)/shuffle_txs/eco.odb.
+# Rev B is an I/O ECO on rev A's routed top and builds into a folder of its own. Rev A's database is
+# hashed through stamp_extra, not listed as a prerequisite, so that no rev B target rebuilds rev A:
+# build rev A first (make eco-top), and rev B follows any new rev A database.
 REVB := $(BUILD)/shuffle_txs_revb
+REV_A_DATABASE ?= $(BUILD)/shuffle_txs/eco.odb
 
 .PHONY: eco-revb gds-revb equiv-revb check-clock-revb
 
 eco-revb: $(REVB)/final.odb
 gds-revb: $(REVB)/final.gds
 
-$(REVB)/eco.stamp: $(BUILD)/shuffle_txs/eco.odb flow/eco_revb.tcl flow/shuffle_txs/revb_pins.tcl flow/shuffle_txs/revb_settings.tcl \
+$(REVB)/eco.stamp: private stamp_extra = $(REV_A_DATABASE)
+$(REVB)/eco.stamp: flow/eco_revb.tcl flow/shuffle_txs/revb_pins.tcl flow/shuffle_txs/revb_settings.tcl \
 		flow/shuffle_txs/settings.tcl constraints/shuffle_txs.func_revb.sdc $(LAYOUT_HOOK_FILES) FORCE
 	$(stamp)
 
 $(REVB)/final.odb: $(REVB)/eco.stamp
-	OUT_DIR=$(REVB) $(LAYOUT_HOOKS) $(call layout_script,shuffle_txs,flow/eco_revb.tcl,$(BUILD)/shuffle_txs/eco.odb,$(REVB)/eco.log)
+	OUT_DIR=$(REVB) $(LAYOUT_HOOKS) $(call layout_script,shuffle_txs,flow/eco_revb.tcl,$(REV_A_DATABASE),$(REVB)/eco.log)
 	grep "^revb:" $(REVB)/eco.log
 
 $(REVB)/gds.stamp: private stamp_extra = $(wildcard $(BUILD)/txs_slice/final.gds)
@@ -298,7 +301,6 @@ equiv-revb: $(REVB)/final.odb
 	$(call prove,shuffle_txs,$(REVB)/final.v,$(rtl_shuffle_txs),$(clocks_shuffle_txs),$(boxes_shuffle_txs),$(REVB)/eqcheck)
 
 # Clock sink arrivals of both revisions at the slow corner, within 3 ps
-REV_A_DATABASE ?= $(BUILD)/shuffle_txs/eco.odb
 REV_A_SPEF ?= $(BUILD)/shuffle_txs/eco.spef
 REV_B_DATABASE ?= $(REVB)/final.odb
 REV_B_SPEF ?= $(REVB)/final.spef

@@ -311,3 +311,67 @@ check-clock-revb:
 	$(call layout_check,scripts/clock_sinks.tcl,DATABASE=$(REV_B_DATABASE) PARASITICS=$(REV_B_SPEF) \
 		SDC=constraints/shuffle_txs.func_revb.sdc SINKS=$(CHECKS)/revb/rev_b_sinks.tsv,$(CHECKS)/revb/rev_b_sinks.log)
 	python3 scripts/compare_clock_sinks.py $(CHECKS)/revb/rev_a_sinks.tsv $(CHECKS)/revb/rev_b_sinks.tsv --limit 3.0
+
+# Hand-off views of both revisions: GDS, LEF abstract, Liberty and SPEF at the slow and fast corners,
+# netlist and the SDC of each mode
+# Like rev B, the views hash the routed databases rather than depend on them: build both revisions first.
+HANDOFF := $(BUILD)/handoff
+handoff_database_rev_a := $(REV_A_DATABASE)
+handoff_def_rev_a := $(REV_A_DATABASE:.odb=.def)
+handoff_modes_rev_a := func shift
+handoff_database_rev_b := $(REVB)/final.odb
+handoff_def_rev_b := $(REVB)/final.def
+handoff_modes_rev_b := func_revb shift_revb
+
+.PHONY: handoff
+
+handoff: $(foreach revision,rev_a rev_b,$(addprefix $(HANDOFF)/$(revision)/,shuffle_txs.gds shuffle_txs_slow.lib shuffle_txs_fast.lib modes.done))
+
+$(HANDOFF)/%/inputs.stamp: private stamp_extra = $(handoff_database_$*) $(handoff_def_$*) $(wildcard $(BUILD)/txs_slice/final.gds)
+$(HANDOFF)/%/inputs.stamp: flow/handoff.tcl flow/gds.py flow/shuffle_txs/settings.tcl constraints/shuffle_txs.$$(firstword $$(handoff_modes_$$*)).sdc \
+		constraints/shuffle_txs.$$(lastword $$(handoff_modes_$$*)).sdc FORCE
+	$(stamp)
+
+# Run one hand-off session: $(1) revision, $(2) corner, $(3) mode, $(4) views
+define handoff_session
+	mkdir -p $(HANDOFF)/$(1)/work
+	OUT_DIR=$(HANDOFF)/$(1) CORNER=$(2) MODE=$(3) SDC=constraints/shuffle_txs.$(3).sdc VIEWS="$(4)" \
+	$(call layout_script,shuffle_txs,flow/handoff.tcl,$(handoff_database_$(1)),$(HANDOFF)/$(1)/work/$(2)_$(3).log)
+	grep "^handoff:" $(HANDOFF)/$(1)/work/$(2)_$(3).log
+endef
+
+$(HANDOFF)/%/shuffle_txs_slow.lib: $(HANDOFF)/%/inputs.stamp
+	$(call handoff_session,$*,slow,$(firstword $(handoff_modes_$*)),spef lib sdc netlist lef)
+
+$(HANDOFF)/%/shuffle_txs_fast.lib: $(HANDOFF)/%/inputs.stamp
+	$(call handoff_session,$*,fast,$(firstword $(handoff_modes_$*)),spef lib)
+
+# The second mode's SDC is written on the slow corner's extraction
+$(HANDOFF)/%/modes.done: $(HANDOFF)/%/shuffle_txs_slow.lib
+	$(call handoff_session,$*,slow,$(lastword $(handoff_modes_$*)),sdc)
+	touch $@
+
+$(HANDOFF)/%/shuffle_txs.gds: $(HANDOFF)/%/inputs.stamp
+	mkdir -p $(HANDOFF)/$*/work
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) klayout -zz -rd settings=flow/shuffle_txs/settings.tcl -rd def_file=$(handoff_def_$*) \
+		-rd gds_file=$@ -r flow/gds.py > $(HANDOFF)/$*/work/gds.log 2>&1 || (tail -20 $(HANDOFF)/$*/work/gds.log; exit 1)
+	grep "^gds:" $(HANDOFF)/$*/work/gds.log
+
+# Timing models against sign-off at a few ports of each interface
+# Each revision's models are read in a wrapper, with the port delays counted from sign-off's reference
+# arrival, and their slack is set beside sign-off's own.
+MODEL_TIMING_rev_a ?= $(SIGNOFF_OUT)/shuffle_txs/timing/func
+MODEL_TIMING_rev_b ?= $(SIGNOFF_OUT)/shuffle_txs_revb/timing/func_revb
+
+.PHONY: check-models
+
+define compare_model
+	python3 scripts/model_ports.py prepare --timing $(MODEL_TIMING_$(1)) --netlist $(HANDOFF)/$(1)/shuffle_txs.v --work $(CHECKS)/models/$(1)
+	$(call layout_check,scripts/model_ports.tcl,WORK=$(CHECKS)/models/$(1) CORNER=slow MODEL=$(HANDOFF)/$(1)/shuffle_txs_slow.lib,$(CHECKS)/models/$(1)/slow.log)
+	$(call layout_check,scripts/model_ports.tcl,WORK=$(CHECKS)/models/$(1) CORNER=fast MODEL=$(HANDOFF)/$(1)/shuffle_txs_fast.lib,$(CHECKS)/models/$(1)/fast.log)
+	python3 scripts/model_ports.py compare --timing $(MODEL_TIMING_$(1)) --work $(CHECKS)/models/$(1)
+endef
+
+check-models:
+	$(call compare_model,rev_a)
+	$(call compare_model,rev_b)

@@ -18,6 +18,10 @@ endef
 LAYOUT_HOOK_FILES := tools/hooks/pre_cts.tcl tools/hooks/pre_route.tcl
 LAYOUT_HOOKS := PRE_CTS_TCL=tools/hooks/pre_cts.tcl PRE_ROUTE_TCL=tools/hooks/pre_route.tcl
 
+# Hooks of the ECO's repair, apart from the stages' hooks so that no stage stamp changes with them
+ECO_HOOK_FILES := tools/hooks/eco_repair.tcl
+ECO_HOOKS := ECO_REPAIR_TCL=tools/hooks/eco_repair.tcl
+
 # Run one layout stage: $(1) level, $(2) stage
 define layout_stage
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_HOOKS) \

@@ -73,3 +73,125 @@ Test
 There are ``2 * NUM_SLICES`` scan chains, 12 in the delivered block, each
 with its own ``scan_in`` and ``scan_out`` bit and a shared ``scan_en``. In
 shift mode the tester drives ``scan_clk`` (10 ns) on both clock ports.
+
+Rev B
+-----
+
+Rev B is the same block with the descriptor interface moved to the north
+edge, for the segment builder's place in the rev B chip floorplan. It is an
+ECO on the routed rev A top (``make eco-revb``), so the RTL, the slices, the
+clock tree and the outline are rev A's. Only the 130 descriptor pins
+(``desc_valid``, ``desc_ready`` and ``desc_data[127:0]``) move, and every
+other pin keeps its rev A place. Inside the block the ECO adds buffers on the
+descriptor outputs and resizes cells on those outputs and on the paths from
+``desc_ready``, and adds no flop.
+
+The pins keep rev A's pitch and order. Both revisions place them
+counterclockwise round the die, so the group's first pin (``desc_valid``) is
+the southernmost in rev A and the easternmost in rev B. The figures below are
+pin centres from run revb1, on rev A's run r14b.
+
+==================  ===============================  ===============================
+Item                Rev A                            Rev B
+==================  ===============================  ===============================
+Edge                East (x = 823 um)                North (y = 494 um)
+Layer               M4                               M5
+Pitch               0.096 um                         0.096 um
+``desc_valid``      y = 367.932 um                   x = 781.164 um
+``desc_ready``      y = 368.028 um                   x = 781.068 um
+``desc_data[127]``  y = 368.124 um                   x = 780.972 um
+``desc_data[0]``    y = 380.316 um                   x = 768.780 um
+==================  ===============================  ===============================
+
+Each revision is timed in modes of its own. Rev B keeps rev A's rule for the
+shift mode, in which every port keeps its functional budget with 450 ps as
+the least. The budgets in ps of the interfaces that change are:
+
+==================================  ======  ======  ===========  ============
+Interface                           func    shift   func_revb    shift_revb
+==================================  ======  ======  ===========  ============
+ACK inputs and ``ack*_ready``       400     450     560          560
+Descriptor outputs, ``desc_ready``  420     450     530          530
+==================================  ======  ======  ===========  ============
+
+The other interfaces keep their budgets in every mode.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions from their routed
+databases, ``build/handoff/rev_a`` from rev A's top and
+``build/handoff/rev_b`` from rev B's. Build both revisions first, because the
+views never rebuild a layout.
+
+===========================  ==================================================
+File                         Contents
+===========================  ==================================================
+``shuffle_txs.gds``          The block with the slices' layout merged in
+``shuffle_txs.lef``          Abstract: signal pins, M1 to M7 closed over the
+                             die, and the M8 and M9 supply straps as ``VDD``
+                             and ``VSS`` pins
+``shuffle_txs_slow.lib``     Timing model at the slow corner
+``shuffle_txs_fast.lib``     Timing model at the fast corner
+``shuffle_txs.slow.spef``    Parasitics extracted for the slow corner
+``shuffle_txs.fast.spef``    Parasitics extracted for the fast corner
+``shuffle_txs.v``            Netlist without fill and decap cells
+``shuffle_txs.MODE.sdc``     Constraints of each mode as the timer reads them
+===========================  ==================================================
+
+Each model is written in a session with one corner loaded, from the
+functional constraints without their port drivers, so that no driving cell
+on the clock port is counted into the model's arcs. Your top must set its own
+drivers. The SDC files keep the drivers and give each port delay against a
+register clock pin of the block (``-reference_pin``), as the block's
+sign-off reads it.
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+parasitics.
+
+Timing models against sign-off
+------------------------------
+
+``make check-models`` reads each revision's models in a wrapper, gives a few
+ports of each interface the same budgets, drivers and loads as the block's
+sign-off, counts the port delays from sign-off's reference clock arrival
+(524.4 ps for ``core_clk`` and 512.3 ps for ``ctl_clk`` at the slow corner,
+361.0 ps and 319.4 ps at the fast one), and sets the model's slack beside
+sign-off's own. The figures below are in ps, setup at the slow corner and
+hold at the fast corner, from sign-off's ``--only timing`` runs on r14b
+(rev A) and revb1 (rev B) and the views that ``make handoff`` wrote from them.
+
+===================  =====  ========  =======  ========  =======
+Port                 Check  Rev A     Rev A    Rev B     Rev B
+                            sign-off  model    sign-off  model
+===================  =====  ========  =======  ========  =======
+``ack0_valid``       setup  297.7     317.0    137.8     157.0
+``ack1_data[95]``    setup  265.2     287.0    105.3     127.0
+``ack0_ready``       setup  393.7     409.7    233.6     249.7
+``db_data[0]``       setup  234.2     255.9    234.4     255.9
+``db_ready``         setup  304.3     314.8    304.1     314.8
+``desc_ready``       setup  83.6      97.4     18.3      31.6
+``desc_valid``       setup  384.8     410.4    207.3     232.2
+``desc_data[0]``     setup  374.7     394.5    184.5     207.3
+``s_axil_wvalid``    setup  666.2     700.2    666.2     700.2
+``s_axil_rdata[0]``  setup  1033.6    1025.7   1033.6    1025.7
+``ack0_valid``       hold   56.0      94.6     56.0      94.6
+``ack1_data[95]``    hold   61.3      98.8     61.3      98.8
+``ack0_ready``       hold   91.0      77.2     91.0      77.2
+``db_data[0]``       hold   57.4      94.9     57.4      94.9
+``db_ready``         hold   113.7     104.1    113.7     104.1
+``desc_ready``       hold   57.8      96.7     57.7      100.3
+``desc_valid``       hold   103.9     82.9     144.0     126.5
+``desc_data[0]``     hold   115.9     96.8     161.4     143.4
+``s_axil_wvalid``    hold   39.5      59.0     39.5      59.0
+``s_axil_rdata[0]``  hold   41.4      41.3     41.4      41.3
+===================  =====  ========  =======  ========  =======
+
+The models read setup 8 ps worse to 34 ps better than sign-off, input hold
+20 to 43 ps better and output hold up to 21 ps worse. The differences are
+alike in both revisions, which points to the method rather than the layout.
+The wrapper carries no on-chip variation and counts from the midway
+reference arrival, while sign-off derates the clock tree early and late by
+5%. This cause has not been checked further. Until it is, time the block
+flat with its netlist and SPEF where a port path has less slack than these
+differences, or keep 45 ps of margin on the model's input hold.

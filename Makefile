@@ -280,11 +280,11 @@ gds-revb: $(REVB)/final.gds
 
 $(REVB)/eco.stamp: private stamp_extra = $(REV_A_DATABASE)
 $(REVB)/eco.stamp: flow/eco_revb.tcl flow/shuffle_txs/revb_pins.tcl flow/shuffle_txs/revb_settings.tcl \
-		flow/shuffle_txs/settings.tcl constraints/shuffle_txs.func_revb.sdc $(LAYOUT_HOOK_FILES) FORCE
+		flow/shuffle_txs/settings.tcl constraints/shuffle_txs.func_revb.sdc $(LAYOUT_HOOK_FILES) $(ECO_HOOK_FILES) FORCE
 	$(stamp)
 
 $(REVB)/final.odb: $(REVB)/eco.stamp
-	OUT_DIR=$(REVB) $(LAYOUT_HOOKS) $(call layout_script,shuffle_txs,flow/eco_revb.tcl,$(REV_A_DATABASE),$(REVB)/eco.log)
+	OUT_DIR=$(REVB) $(LAYOUT_HOOKS) $(ECO_HOOKS) $(call layout_script,shuffle_txs,flow/eco_revb.tcl,$(REV_A_DATABASE),$(REVB)/eco.log)
 	grep "^revb:" $(REVB)/eco.log
 
 $(REVB)/gds.stamp: private stamp_extra = $(wildcard $(BUILD)/txs_slice/final.gds)

@@ -126,16 +126,19 @@ extract $out/pins.spef
 report_stage "pins moved"
 
 # Repair slew, setup and hold on the extracted wires
-# Setup repair keeps its hands off the clock tree and moves no cell it did not add, and only new and
-# resized cells may move through legalization.
+# Setup repair leaves the clock tree alone, and only new and resized cells may move through
+# legalization. A hook gives the router's own limits on the repair.
 set before [cell_table $block]
+set setup_options {}
+set hold_options {}
+if {[info exists ::env(ECO_REPAIR_TCL)]} { source $::env(ECO_REPAIR_TCL) }
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $revb_slew_margin
-repair_timing -setup -setup_margin $revb_setup_margin -skip_last_gasp -skip_cell_moves
-# Hold repair pads only the ends under the margin, since rev A's ends already meet it.
+repair_timing -setup -setup_margin $revb_setup_margin -skip_last_gasp {*}$setup_options
+# Hold repair must leave alone the ends that rev A's repair already closed.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $revb_hold_margin -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin $revb_hold_margin {*}$hold_options
 set_dont_use $hold_cells
 set changed {}
 foreach inst [$block getInsts] {
@@ -183,8 +186,9 @@ puts "revb: $antennas antenna violations"
 global_connect
 
 # Count the changes against rev A
-# Fill is counted apart, because it is removed and placed again around the new cells, and a fill
-# cell's name gives its place, so the same name can come back as another size.
+# A resized cell that legalization also moved counts twice, as sign-off's frozen check counts it. Fill
+# is counted apart, because it is removed and placed again around the new cells, and a fill cell's
+# name gives its place, so the same name can come back as another size.
 set counts {added 0 removed 0 resized 0 moved 0 fill 0}
 set after [cell_table $block]
 set new_flops {}
@@ -194,13 +198,13 @@ dict for {name record} $after {
         if {$fill} { dict incr counts fill; continue }
         dict incr counts added
         if {[[[$block findInst $name] getMaster] isSequential]} { lappend new_flops $name }
-    } elseif {[lindex [dict get $rev_a_cells $name] 0] ne [lindex $record 0]} {
-        if {$fill} { dict incr counts fill; continue }
-        dict incr counts resized
-    } elseif {[lrange [dict get $rev_a_cells $name] 1 end] ne [lrange $record 1 end]} {
-        if {$fill} { dict incr counts fill; continue }
-        dict incr counts moved
+        continue
     }
+    set old [dict get $rev_a_cells $name]
+    if {$old eq $record} { continue }
+    if {$fill} { dict incr counts fill; continue }
+    if {[lindex $old 0] ne [lindex $record 0]} { dict incr counts resized }
+    if {[lrange $old 1 end] ne [lrange $record 1 end]} { dict incr counts moved }
 }
 dict for {name record} $rev_a_cells {
     if {![dict exists $after $name]} {

@@ -48,7 +48,7 @@ proc report_stage {stage} {
 }
 
 # Find the clock tree from the clock ports
-# Buffers, inverters and the clock pins of clock gates carry the clock on; registers and slices end it.
+# Buffers, inverters and the clock pins of clock gates carry the clock on, and registers and slices end it.
 proc clock_tree {block ports} {
     set nets {}
     set cells {}

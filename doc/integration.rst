@@ -159,7 +159,8 @@ sign-off, counts the port delays from sign-off's reference clock arrival
 361.0 ps and 319.4 ps at the fast one), and sets the model's slack beside
 sign-off's own. The figures below are in ps, setup at the slow corner and
 hold at the fast corner, from sign-off's ``--only timing`` runs on r14b
-(rev A) and revb1 (rev B) and the views that ``make handoff`` wrote from them.
+(rev A) and revb1 (rev B) and the views that ``make handoff`` wrote from the
+same layouts.
 
 ===================  =====  ========  =======  ========  =======
 Port                 Check  Rev A     Rev A    Rev B     Rev B

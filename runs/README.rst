@@ -11,37 +11,41 @@ scripts of the r02 runs were committed in 012b5ca. The r01 runs used a draft of
 the slice RTL that was committed, with small changes, in 508a9a0 and 7070efa,
 and the flow of a3caa6f.
 
-====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
-Run   Level  RTL      Stage reached   WNS     TNS        Hold   Overflow  DRC  Cells / area (um2) / util.   Record
-====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
-r01a  slice  draft    placement       +4.2    0          +16.8  --        --   61,866 / 8,816 / 76.0%       r01
-r01b  slice  draft    placement       +41.3   0          +18.6  --        --   61,866 / 8,816 / 51.4%       r01
-r01c  slice  draft    placement       +18.7   0          +21.1  --        --   60,744 / 8,724 / 51.0%       r01
-r02a  slice  7070efa  clock tree      +47.9   0          +10.0  --        --   9,236 hold buffers, 54%      r02
-r02b  slice  7070efa  clock tree      +33.8   0          +5.2   --        --   about 5,000 hold cells, 53%  r02
-r02c  slice  7070efa  clock tree      +44.4   0          +5.2   --        --   3,950 hold cells, 53%        r02
-r02d  slice  7070efa  detailed route  --      --         --     0         119  --                           r02
-r02e  slice  7070efa  final           +60.3   0          +2.7   0         0    19,513 with macros, 53%      r02
-r03a  top    48d0ff7  placement       -1,423  -506.6 ns  +18.4  326,054   --   32,477 / 5,676               r03
-r03b  top    48d0ff7  placement       -3,782  -1,689 ns  --     --        --   same, strip fences           r03
-r03c  top    48d0ff7  placement       -712    -87.8 ns   +19.6  121,365   --   trial, 24 um channel         r03
-r03d  top    48d0ff7  placement       -333    -22.7 ns   +19.5  2,042     --   trial, 40 um channel         r03
-r04a  top    bed74b3  placement       -1,395  -527.8 ns  --     105,133   --   31,127 / 5,446               r04
-r04b  top    bed74b3  placement       -1,358  -94.8 ns   --     12,476    --   same, trial strip fences     r04
-r05a  slice  eee1741  final           +66.7   0          +5.8   0         0    2,678 hold cells, 53%        r05
-r05b  slice  eee1741  final           +65.0   0          +13.4  0         0    10,465 hold cells, rejected  r05
-r05c  slice  eee1741  final           +65.6   0          +13.8  0         0    2,672 hold cells, 53%        r05
-r06   slice  86858c8  final           +55.7   0          +11.8  0         0    3,121 hold cells, 54%        r06
-r07   slice  a98a2a1  final           +38.9   0          +13.4  0         0    2,623 hold cells, 54%        r07
-r08a  top    afa5ff9  clock tree      -323.9  -9.6 ns    +10.0  --        --   9,243 hold cells             r08
-r08b  top    afa5ff9  clock tree      -224.6  --         +10.0  --        --   5,825 hold cells             r08
-r08c  top    afa5ff9  clock tree      +12.6   0          +9.0   --        --   6,166 hold cells             r08
-r08d  top    afa5ff9  ECO             +13.9   0          +14.6  297       0    4,387 hold cells, 58%        r08
-r08e  top    afa5ff9  ECO             +52.4   0          +13.7  1,389     0    3,633 hold cells, 58%        r08
-r09   top    8d7488d  ECO             +43.0   0          +29.2  33        0    4,007 hold cells, 58%        r09
-r10   top    8d7488d  ECO             +38.6   0          +31.0  27        0    4,403 hold cells, 58%        r09
-r11   slice  cb38d7f  final           +44.7   0          +8.4   0         0    54%                          r09
-r12   top    cb38d7f  ECO             +16.4   0          +30.6  1,285     0    3,947 hold cells, 58%        r09
-r14a  top    cb38d7f  ECO             +72.5   0          +30.1  1,267     0    3,891 hold cells, 58%        r14
-r14b  top    cb38d7f  ECO             +79.3   0          +30.8  1,267     0    3,864 hold cells, 58%        r14
-====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
+=====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
+Run    Level  RTL      Stage reached   WNS     TNS        Hold   Overflow  DRC  Cells / area (um2) / util.   Record
+=====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
+r01a   slice  draft    placement       +4.2    0          +16.8  --        --   61,866 / 8,816 / 76.0%       r01
+r01b   slice  draft    placement       +41.3   0          +18.6  --        --   61,866 / 8,816 / 51.4%       r01
+r01c   slice  draft    placement       +18.7   0          +21.1  --        --   60,744 / 8,724 / 51.0%       r01
+r02a   slice  7070efa  clock tree      +47.9   0          +10.0  --        --   9,236 hold buffers, 54%      r02
+r02b   slice  7070efa  clock tree      +33.8   0          +5.2   --        --   about 5,000 hold cells, 53%  r02
+r02c   slice  7070efa  clock tree      +44.4   0          +5.2   --        --   3,950 hold cells, 53%        r02
+r02d   slice  7070efa  detailed route  --      --         --     0         119  --                           r02
+r02e   slice  7070efa  final           +60.3   0          +2.7   0         0    19,513 with macros, 53%      r02
+r03a   top    48d0ff7  placement       -1,423  -506.6 ns  +18.4  326,054   --   32,477 / 5,676               r03
+r03b   top    48d0ff7  placement       -3,782  -1,689 ns  --     --        --   same, strip fences           r03
+r03c   top    48d0ff7  placement       -712    -87.8 ns   +19.6  121,365   --   trial, 24 um channel         r03
+r03d   top    48d0ff7  placement       -333    -22.7 ns   +19.5  2,042     --   trial, 40 um channel         r03
+r04a   top    bed74b3  placement       -1,395  -527.8 ns  --     105,133   --   31,127 / 5,446               r04
+r04b   top    bed74b3  placement       -1,358  -94.8 ns   --     12,476    --   same, trial strip fences     r04
+r05a   slice  eee1741  final           +66.7   0          +5.8   0         0    2,678 hold cells, 53%        r05
+r05b   slice  eee1741  final           +65.0   0          +13.4  0         0    10,465 hold cells, rejected  r05
+r05c   slice  eee1741  final           +65.6   0          +13.8  0         0    2,672 hold cells, 53%        r05
+r06    slice  86858c8  final           +55.7   0          +11.8  0         0    3,121 hold cells, 54%        r06
+r07    slice  a98a2a1  final           +38.9   0          +13.4  0         0    2,623 hold cells, 54%        r07
+r08a   top    afa5ff9  clock tree      -323.9  -9.6 ns    +10.0  --        --   9,243 hold cells             r08
+r08b   top    afa5ff9  clock tree      -224.6  --         +10.0  --        --   5,825 hold cells             r08
+r08c   top    afa5ff9  clock tree      +12.6   0          +9.0   --        --   6,166 hold cells             r08
+r08d   top    afa5ff9  ECO             +13.9   0          +14.6  297       0    4,387 hold cells, 58%        r08
+r08e   top    afa5ff9  ECO             +52.4   0          +13.7  1,389     0    3,633 hold cells, 58%        r08
+r09    top    8d7488d  ECO             +43.0   0          +29.2  33        0    4,007 hold cells, 58%        r09
+r10    top    8d7488d  ECO             +38.6   0          +31.0  27        0    4,403 hold cells, 58%        r09
+r11    slice  cb38d7f  final           +44.7   0          +8.4   0         0    54%                          r09
+r12    top    cb38d7f  ECO             +16.4   0          +30.6  1,285     0    3,947 hold cells, 58%        r09
+r14a   top    cb38d7f  ECO             +72.5   0          +30.1  1,267     0    3,891 hold cells, 58%        r14
+r14b   top    cb38d7f  ECO             +79.3   0          +30.8  1,267     0    3,864 hold cells, 58%        r14
+revb1  top    cb38d7f  rev B ECO       +16.8   0          +29.5  --        0    98 added, 42 resized, 58%    revb1
+=====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
+
+Run revb1 is rev B's ECO on the routed top of run r14b, timed in rev B's own
+modes.

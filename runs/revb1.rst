@@ -93,7 +93,9 @@ Checks
 - ``make check-clock-revb``: 11,030 sinks (the top's registers and the six
   slice clock pins) at the slow corner on each revision's own extraction,
   worst difference 0.26 ps at ``u_selector.g_skid[4].seq_value[1]``, against
-  3 ps.
+  3 ps. On sign-off's extraction of both revisions (``REV_A_SPEF`` and
+  ``REV_B_SPEF`` pointed at the ``SS.spef`` of each run) the worst is 0.43 ps
+  at the same register, and the slice clock pins do not move.
 - Sign-off, group by group with ``--only``: see below.
 
 Sign-off

@@ -298,7 +298,7 @@ $(REVB)/final.gds: $(REVB)/gds.stamp
 
 # Rev B's netlist against the unchanged RTL, scan held inactive
 equiv-revb: $(REVB)/final.odb
-	$(call prove,shuffle_txs,$(REVB)/final.v,$(rtl_shuffle_txs),$(clocks_shuffle_txs),$(boxes_shuffle_txs),$(REVB)/eqcheck)
+	$(call prove,shuffle_txs,$(REVB)/final.v,$(rtl_shuffle_txs),$(clocks_shuffle_txs),$(boxes_shuffle_txs),$(REVB)/equivalence)
 
 # Clock sink arrivals of both revisions at the slow corner, within 3 ps
 REV_A_SPEF ?= $(BUILD)/shuffle_txs/eco.spef

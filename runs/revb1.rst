@@ -116,7 +116,7 @@ Run (``--only``)                           Result
                                            (26 of 30 and 17 of 20 caught)
 ``project``                                lock and levels pass
 ``goals,frozen,bench,placement,record``    goals and record fail (below)
-``drc``                                    started at the end, unfinished
+``drc``                                    not run (stopped before its first window)
 =========================================  =====================================================
 
 Some lines of the reports::
@@ -143,9 +143,12 @@ Not run or open
 ---------------
 
 - No whole sign-off run of rev B has been made, so rev B is not signed off.
-  ``drc`` was started alone with ``-j 5`` once the other groups had run. A
-  top's DRC takes about 830 windows of 2 to 3 minutes on one core, about six
-  hours on these five cores, so it could not end within this work.
+  ``drc`` was started alone with ``-j 5`` once the other groups had run, and
+  stopped after 20 minutes, before its first window, when another level's
+  DRC started on the same machine. A top's DRC needs 20 to 30 GB and about
+  830 windows of 2 to 3 minutes on one core, about six hours on five cores,
+  so it could not have ended within this work either. The GDS of rev B has
+  therefore not been checked against the kit's rules.
 - ``goals`` fails on the throughput goal, 1.9843 events per cycle against
   2.0. The RTL is rev A's, whose run lists the same figure in
   ``signoff/pending`` under ``shuffle_txs``. That row does not cover the name

@@ -325,7 +325,7 @@ handoff_modes_rev_b := func_revb shift_revb
 
 .PHONY: handoff
 
-handoff: $(foreach revision,rev_a rev_b,$(addprefix $(HANDOFF)/$(revision)/,shuffle_txs.gds shuffle_txs_slow.lib shuffle_txs_fast.lib modes.done))
+handoff: $(HANDOFF)/rev_a/views.done $(HANDOFF)/rev_b/views.done
 
 $(HANDOFF)/%/inputs.stamp: private stamp_extra = $(handoff_database_$*) $(handoff_def_$*) $(wildcard $(BUILD)/txs_slice/final.gds)
 $(HANDOFF)/%/inputs.stamp: flow/handoff.tcl flow/gds.py flow/shuffle_txs/settings.tcl constraints/shuffle_txs.$$(firstword $$(handoff_modes_$$*)).sdc \
@@ -334,28 +334,22 @@ $(HANDOFF)/%/inputs.stamp: flow/handoff.tcl flow/gds.py flow/shuffle_txs/setting
 
 # Run one hand-off session: $(1) revision, $(2) corner, $(3) mode, $(4) views
 define handoff_session
-	mkdir -p $(HANDOFF)/$(1)/work
 	OUT_DIR=$(HANDOFF)/$(1) CORNER=$(2) MODE=$(3) SDC=constraints/shuffle_txs.$(3).sdc VIEWS="$(4)" \
 	$(call layout_script,shuffle_txs,flow/handoff.tcl,$(handoff_database_$(1)),$(HANDOFF)/$(1)/work/$(2)_$(3).log)
 	grep "^handoff:" $(HANDOFF)/$(1)/work/$(2)_$(3).log
 endef
 
-$(HANDOFF)/%/shuffle_txs_slow.lib: $(HANDOFF)/%/inputs.stamp
-	$(call handoff_session,$*,slow,$(firstword $(handoff_modes_$*)),spef lib sdc netlist lef)
-
-$(HANDOFF)/%/shuffle_txs_fast.lib: $(HANDOFF)/%/inputs.stamp
-	$(call handoff_session,$*,fast,$(firstword $(handoff_modes_$*)),spef lib)
-
-# The second mode's SDC is written on the slow corner's extraction
-$(HANDOFF)/%/modes.done: $(HANDOFF)/%/shuffle_txs_slow.lib
-	$(call handoff_session,$*,slow,$(lastword $(handoff_modes_$*)),sdc)
-	touch $@
-
-$(HANDOFF)/%/shuffle_txs.gds: $(HANDOFF)/%/inputs.stamp
+# Each revision's views are made in one recipe, one session a corner, then the second mode's SDC on the
+# slow corner's extraction, then the GDS.
+$(HANDOFF)/%/views.done: $(HANDOFF)/%/inputs.stamp
 	mkdir -p $(HANDOFF)/$*/work
+	$(call handoff_session,$*,slow,$(firstword $(handoff_modes_$*)),spef lib sdc netlist lef)
+	$(call handoff_session,$*,fast,$(firstword $(handoff_modes_$*)),spef lib)
+	$(call handoff_session,$*,slow,$(lastword $(handoff_modes_$*)),sdc)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) klayout -zz -rd settings=flow/shuffle_txs/settings.tcl -rd def_file=$(handoff_def_$*) \
-		-rd gds_file=$@ -r flow/gds.py > $(HANDOFF)/$*/work/gds.log 2>&1 || (tail -20 $(HANDOFF)/$*/work/gds.log; exit 1)
+		-rd gds_file=$(HANDOFF)/$*/shuffle_txs.gds -r flow/gds.py > $(HANDOFF)/$*/work/gds.log 2>&1 || (tail -20 $(HANDOFF)/$*/work/gds.log; exit 1)
 	grep "^gds:" $(HANDOFF)/$*/work/gds.log
+	touch $@
 
 # Timing models against sign-off at a few ports of each interface
 # Each revision's models are read in a wrapper, with the port delays counted from sign-off's reference

@@ -142,9 +142,9 @@ File                         Contents
 Each model is written in a session with one corner loaded, from the
 functional constraints without their port drivers, so that no driving cell
 on the clock port is counted into the model's arcs. Your top must set its own
-drivers. The SDC files keep the drivers and give each port delay against a
-register clock pin of the block (``-reference_pin``), as the block's
-sign-off reads it.
+drivers. The SDC files keep the drivers and give each port delay against
+the register clock pin nearest the mean clock arrival (``-reference_pin``),
+which is how the block's constraints count their port budgets.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 parasitics.

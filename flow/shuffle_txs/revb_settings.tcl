@@ -7,7 +7,6 @@ set revb_sdc_file constraints/shuffle_txs.func_revb.sdc
 # The interface moves to the north edge above its output registers, found by name.
 set revb_ports {desc_valid desc_ready desc_data[*]}
 set revb_registers {u_selector.desc_data_q* u_selector.desc_valid_q*}
-set revb_edge top
 
 # Change limits
 set revb_cell_limit 1500

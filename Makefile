@@ -269,3 +269,107 @@ xcheck-slice:
 
 xcheck-top:
 	python3 scripts/xcheck_sim.py $(BUILD)/shuffle_txs/synth.v $(BUILD)/txs_slice/synth.v --bench xcheck_top_tb --work $(CHECKS)/xcheck/shuffle_txs
+
+# Rev B
+# Rev B is an I/O ECO on rev A's routed top and builds into a folder of its own. Rev A's database is
+# hashed through stamp_extra, not listed as a prerequisite, so that no rev B target rebuilds rev A:
+# build rev A first (make eco-top), and rev B follows any new rev A database.
+REVB := $(BUILD)/shuffle_txs_revb
+REV_A_DATABASE ?= $(BUILD)/shuffle_txs/eco.odb
+
+.PHONY: eco-revb gds-revb equiv-revb check-clock-revb
+
+eco-revb: $(REVB)/final.odb
+gds-revb: $(REVB)/final.gds
+
+$(REVB)/eco.stamp: private stamp_extra = $(REV_A_DATABASE)
+$(REVB)/eco.stamp: flow/eco_revb.tcl flow/shuffle_txs/revb_pins.tcl flow/shuffle_txs/revb_settings.tcl \
+		flow/shuffle_txs/settings.tcl constraints/shuffle_txs.func_revb.sdc $(LAYOUT_HOOK_FILES) $(ECO_HOOK_FILES) FORCE
+	$(stamp)
+
+$(REVB)/final.odb: $(REVB)/eco.stamp
+	OUT_DIR=$(REVB) $(LAYOUT_HOOKS) $(ECO_HOOKS) $(call layout_script,shuffle_txs,flow/eco_revb.tcl,$(REV_A_DATABASE),$(REVB)/eco.log)
+	grep "^revb:" $(REVB)/eco.log
+
+$(REVB)/gds.stamp: private stamp_extra = $(wildcard $(BUILD)/txs_slice/final.gds)
+$(REVB)/gds.stamp: $(REVB)/final.odb flow/gds.py flow/shuffle_txs/settings.tcl FORCE
+	$(stamp)
+
+$(REVB)/final.gds: $(REVB)/gds.stamp
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) klayout -zz -rd settings=flow/shuffle_txs/settings.tcl -rd def_file=$(REVB)/final.def \
+		-rd gds_file=$@ -r flow/gds.py > $(REVB)/gds.log 2>&1 || (tail -20 $(REVB)/gds.log; exit 1)
+	grep "^gds:" $(REVB)/gds.log
+
+# Rev B's netlist against the unchanged RTL, scan held inactive
+equiv-revb: $(REVB)/final.odb
+	$(call prove,shuffle_txs,$(REVB)/final.v,$(rtl_shuffle_txs),$(clocks_shuffle_txs),$(boxes_shuffle_txs),$(REVB)/equivalence)
+
+# Clock sink arrivals of both revisions at the slow corner, within 3 ps
+REV_A_SPEF ?= $(BUILD)/shuffle_txs/eco.spef
+REV_B_DATABASE ?= $(REVB)/final.odb
+REV_B_SPEF ?= $(REVB)/final.spef
+
+check-clock-revb:
+	$(call layout_check,scripts/clock_sinks.tcl,DATABASE=$(REV_A_DATABASE) PARASITICS=$(REV_A_SPEF) \
+		SDC=constraints/shuffle_txs.func.sdc SINKS=$(CHECKS)/revb/rev_a_sinks.tsv,$(CHECKS)/revb/rev_a_sinks.log)
+	$(call layout_check,scripts/clock_sinks.tcl,DATABASE=$(REV_B_DATABASE) PARASITICS=$(REV_B_SPEF) \
+		SDC=constraints/shuffle_txs.func_revb.sdc SINKS=$(CHECKS)/revb/rev_b_sinks.tsv,$(CHECKS)/revb/rev_b_sinks.log)
+	python3 scripts/compare_clock_sinks.py $(CHECKS)/revb/rev_a_sinks.tsv $(CHECKS)/revb/rev_b_sinks.tsv --limit 3.0
+
+# Hand-off views of both revisions: GDS, LEF abstract, Liberty and SPEF at the slow and fast corners,
+# netlist and the SDC of each mode
+# Like rev B, the views hash the routed databases rather than depend on them: build both revisions first.
+HANDOFF := $(BUILD)/handoff
+handoff_database_rev_a := $(REV_A_DATABASE)
+handoff_def_rev_a := $(REV_A_DATABASE:.odb=.def)
+handoff_modes_rev_a := func shift
+handoff_database_rev_b := $(REVB)/final.odb
+handoff_def_rev_b := $(REVB)/final.def
+handoff_modes_rev_b := func_revb shift_revb
+
+.PHONY: handoff
+
+handoff: $(HANDOFF)/rev_a/views.done $(HANDOFF)/rev_b/views.done
+
+$(HANDOFF)/%/inputs.stamp: private stamp_extra = $(handoff_database_$*) $(handoff_def_$*) $(wildcard $(BUILD)/txs_slice/final.gds)
+$(HANDOFF)/%/inputs.stamp: flow/handoff.tcl flow/gds.py flow/shuffle_txs/settings.tcl constraints/shuffle_txs.$$(firstword $$(handoff_modes_$$*)).sdc \
+		constraints/shuffle_txs.$$(lastword $$(handoff_modes_$$*)).sdc FORCE
+	$(stamp)
+
+# Run one hand-off session: $(1) revision, $(2) corner, $(3) mode, $(4) views
+define handoff_session
+	OUT_DIR=$(HANDOFF)/$(1) CORNER=$(2) MODE=$(3) SDC=constraints/shuffle_txs.$(3).sdc VIEWS="$(4)" \
+	$(call layout_script,shuffle_txs,flow/handoff.tcl,$(handoff_database_$(1)),$(HANDOFF)/$(1)/work/$(2)_$(3).log)
+	grep "^handoff:" $(HANDOFF)/$(1)/work/$(2)_$(3).log
+endef
+
+# Each revision's views are made in one recipe, one session a corner, then the second mode's SDC on the
+# slow corner's extraction, then the GDS.
+$(HANDOFF)/%/views.done: $(HANDOFF)/%/inputs.stamp
+	mkdir -p $(HANDOFF)/$*/work
+	$(call handoff_session,$*,slow,$(firstword $(handoff_modes_$*)),spef lib sdc netlist lef)
+	$(call handoff_session,$*,fast,$(firstword $(handoff_modes_$*)),spef lib)
+	$(call handoff_session,$*,slow,$(lastword $(handoff_modes_$*)),sdc)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) klayout -zz -rd settings=flow/shuffle_txs/settings.tcl -rd def_file=$(handoff_def_$*) \
+		-rd gds_file=$(HANDOFF)/$*/shuffle_txs.gds -r flow/gds.py > $(HANDOFF)/$*/work/gds.log 2>&1 || (tail -20 $(HANDOFF)/$*/work/gds.log; exit 1)
+	grep "^gds:" $(HANDOFF)/$*/work/gds.log
+	touch $@
+
+# Timing models against sign-off at a few ports of each interface
+# Each revision's models are read in a wrapper, with the port delays counted from sign-off's reference
+# arrival, and their slack is set beside sign-off's own.
+MODEL_TIMING_rev_a ?= $(SIGNOFF_OUT)/shuffle_txs/timing/func
+MODEL_TIMING_rev_b ?= $(SIGNOFF_OUT)/shuffle_txs_revb/timing/func_revb
+
+.PHONY: check-models
+
+define compare_model
+	python3 scripts/model_ports.py prepare --timing $(MODEL_TIMING_$(1)) --netlist $(HANDOFF)/$(1)/shuffle_txs.v --work $(CHECKS)/models/$(1)
+	$(call layout_check,scripts/model_ports.tcl,WORK=$(CHECKS)/models/$(1) CORNER=slow MODEL=$(HANDOFF)/$(1)/shuffle_txs_slow.lib,$(CHECKS)/models/$(1)/slow.log)
+	$(call layout_check,scripts/model_ports.tcl,WORK=$(CHECKS)/models/$(1) CORNER=fast MODEL=$(HANDOFF)/$(1)/shuffle_txs_fast.lib,$(CHECKS)/models/$(1)/fast.log)
+	python3 scripts/model_ports.py compare --timing $(MODEL_TIMING_$(1)) --work $(CHECKS)/models/$(1)
+endef
+
+check-models:
+	$(call compare_model,rev_a)
+	$(call compare_model,rev_b)

@@ -18,6 +18,10 @@ endef
 LAYOUT_HOOK_FILES := tools/hooks/pre_cts.tcl tools/hooks/pre_route.tcl
 LAYOUT_HOOKS := PRE_CTS_TCL=tools/hooks/pre_cts.tcl PRE_ROUTE_TCL=tools/hooks/pre_route.tcl
 
+# Hooks of the ECO's repair, apart from the stages' hooks so that no stage stamp changes with them
+ECO_HOOK_FILES := tools/hooks/eco_repair.tcl
+ECO_HOOKS := ECO_REPAIR_TCL=tools/hooks/eco_repair.tcl
+
 # Run one layout stage: $(1) level, $(2) stage
 define layout_stage
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_HOOKS) \
@@ -32,10 +36,11 @@ define layout_views
 	grep -E "^views:" $(BUILD)/$(1)/views_$(2).log
 endef
 
-# Prove a netlist equal to the RTL: $(1) level, $(2) netlist, $(3) RTL files, $(4) clocks, $(5) boxes
+# Prove a netlist equal to the RTL: $(1) level, $(2) netlist, $(3) RTL files, $(4) clocks, $(5) boxes,
+# $(6) working folder (default the level's eqcheck/)
 define prove
 	DESIGN=$(1) NETLIST=$(2) RTL_FILES="$(3)" CLOCKS="$(4)" BLACKBOXES="$(5)" \
-	STAGES=$(BUILD)/$(1)/synth/stages WORK=$(BUILD)/$(1)/eqcheck \
+	STAGES=$(BUILD)/$(1)/synth/stages WORK=$(or $(6),$(BUILD)/$(1)/eqcheck) \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(PIN) tools/eqcheck.sh
 endef

@@ -199,8 +199,10 @@ set route_hold_margin 15
 # ECO
 # Setup lost about 17 ps from the repair at global route to extraction in run r08d. Sign-off read
 # hold into the slices' event pins 25 ps worse than the flow's extraction did in run r08e, and one
-# pin 0.2 ps over the slew limit.
-set eco_setup_margin 15
+# pin 0.2 ps over the slew limit. In run r16 sign-off read the completion paths from the selector
+# to the far slices, about 830 ps of buffered wire, 35 ps slower than the flow's extraction
+# (-18.4 ps against +16.7 ps), so setup is repaired to 50 ps.
+set eco_setup_margin 50
 set eco_hold_margin 30
 set eco_slew_margin 10
 

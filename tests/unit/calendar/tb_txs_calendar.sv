@@ -6,7 +6,6 @@ module tb_txs_calendar;
 
   localparam int CONNS = 512;
   localparam int POOL_SIZE = 256;
-  localparam int ISSUE_DELAY = 8;
   localparam int MAX_TAKE_DELAY = 5;
   localparam int RANDOM_CYCLES = 12000;
   localparam int DRAIN_LIMIT = 26000;
@@ -103,6 +102,17 @@ module tb_txs_calendar;
   int           direct_kind = PLAN_NONE;
   int           direct_value = 0;
   int           direct_conn = -1;
+  int           issue_delay = 8;
+  logic         flood = 1'b0;
+  int           flood_list [$];
+  int           flood_next = 0;
+  int           flood_held = 0;
+  int           flood_most = 0;
+  int           flood_stall_cycles = 0;
+  int           flood_stopped = 0;
+  logic         stall_expected = 1'b0;
+  int           held_before [2] = '{0, 0};
+  int           flood_word [CONNS];
 
   function automatic logic [15:0] slot_at(input int count);
     return 16'(count / 24);
@@ -171,7 +181,7 @@ module tb_txs_calendar;
   // Place an update on the delay line
   task automatic issue(input int conn, input int kind, input int value);
     int tap;
-    tap = (cycle + ISSUE_DELAY) % 16;
+    tap = (cycle + issue_delay) % 16;
     line_valid[tap] = 1'b1;
     line_conn[tap] = 9'(conn);
     line_kind[tap] = kind;
@@ -305,6 +315,26 @@ module tb_txs_calendar;
       if (ins_stall) begin
         stall_cycles++;
       end
+      if (flood) begin
+        flood_held = int'(dut.g_macro[0].entry_count);
+        if (flood_held > flood_most) begin
+          flood_most = flood_held;
+        end
+        if (ins_stall) begin
+          flood_stall_cycles++;
+          if ((now_count % 2 == 1) && flood_next < flood_list.size()) begin
+            flood_stopped++;
+          end
+        end
+        // The stall follows the fuller buffer by one cycle
+        if (ins_stall !== stall_expected) begin
+          fail($sformatf("ins_stall is %0b a cycle after the buffers held %0d and %0d entries",
+                         ins_stall, held_before[0], held_before[1]));
+        end
+      end
+      held_before[0] = int'(dut.g_macro[0].entry_count);
+      held_before[1] = int'(dut.g_macro[1].entry_count);
+      stall_expected = (held_before[0] >= 3) || (held_before[1] >= 3);
       if (!ins_stall && (cycle - last_issue >= 2)) begin
         if (hit_valid && state[int'(hit_conn)] == WAITING && cycle >= take_cycle[int'(hit_conn)]) begin
           hit = int'(hit_conn);
@@ -321,9 +351,13 @@ module tb_txs_calendar;
             last_issue = cycle;
           end
         end
-        else if (plan_kind != PLAN_NONE && (plan_cycle < 0 || (now_count + ISSUE_DELAY) % 24 == plan_cycle)) begin
+        else if (plan_kind != PLAN_NONE && (plan_cycle < 0 || (now_count + issue_delay) % 24 == plan_cycle)) begin
           issue(plan_conn, plan_kind, plan_value);
           plan_kind = PLAN_NONE;
+        end
+        else if (flood && (now_count % 2 == 1) && flood_next < flood_list.size()) begin
+          issue(flood_list[flood_next], PLAN_WORD, flood_word[flood_list[flood_next]]);
+          flood_next++;
         end
         else if (random_insert && $urandom_range(0, 9) < 6) begin
           conn = idle_conn(0, POOL_SIZE);
@@ -468,7 +502,7 @@ module tb_txs_calendar;
         plan(word_conn[row][column], PLAN_WORD, (base_word + column) % 64, -1);
       end
     end
-    while ((now_count + ISSUE_DELAY) % 24 != 0) begin
+    while ((now_count + issue_delay) % 24 != 0) begin
       tick();
     end
     for (int column = 0; column < 12; column++) begin
@@ -531,6 +565,49 @@ module tb_txs_calendar;
     end
     $display("calendar bench: one word served %0d hits", hits - start_hits);
     strict = 1'b0;
+
+    // Hold the insertion buffer of CAL0 at its stall level. Thirty-two words of CAL0 are
+    // written once and given a held connection, then take one insertion each at the full issue
+    // rate, every one a read-modify-write through the buffer. Update control is emulated with
+    // its own timing: a decision on odd cycles only, none while ins_stall is high, and the
+    // request nine cycles after the decision, so the updates in flight keep landing after the
+    // stall rises.
+    $display("calendar bench: insertion buffer at its stall level");
+    start_hits = hits;
+    start_stalls = stall_cycles;
+    issue_delay = 9;
+    base_word = int'(slot_now[5:0]) + 16;
+    for (int round = 0; round < 4; round++) begin
+      for (int word = 0; word < 32; word++) begin
+        int conn;
+        conn = pool[32 * round + word];
+        flood_word[conn] = (base_word + word) % 64;
+        if (round < 3) begin
+          plan(conn, PLAN_WORD, flood_word[conn], -1);
+        end
+        else begin
+          flood_list.push_back(conn);
+        end
+      end
+    end
+    flood = 1'b1;
+    while (flood_next < flood_list.size() && cycle < 40000) begin
+      tick();
+    end
+    run(24);
+    flood = 1'b0;
+    while (busy_count() > 0 && cycle < 40000) begin
+      tick();
+    end
+    issue_delay = 8;
+    if (busy_count() != 0) begin
+      fail("stall level: connections were not served");
+    end
+    $display("calendar bench: stall level served %0d hits; CAL0 buffer held at most %0d of 8 entries, %0d stall cycles, %0d issue slots stopped",
+             hits - start_hits, flood_most, flood_stall_cycles, flood_stopped);
+    if (flood_most < 3 || flood_stopped == 0) begin
+      fail("stall level: the buffer never stopped update issue");
+    end
 
     // Random traffic with outstanding masks and reinsertion
     $display("calendar bench: random traffic");

@@ -91,6 +91,7 @@ module txs_slice_lanes_tb;
   int          last_cand_cycle;
   int          last_event_cycle;
   int          candidates;
+  int          updates;
   logic [31:0] rng_state;
   logic        trace;
   int          seed;
@@ -175,6 +176,7 @@ module txs_slice_lanes_tb;
     last_cand_cycle = 0;
     last_event_cycle = 0;
     candidates = 0;
+    updates = 0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     rng_state = 32'h1234_5679 ^ (32'(seed) * 32'h9E37_79B9);
@@ -270,6 +272,7 @@ module txs_slice_lanes_tb;
       if (credits > 4) fail($sformatf("%0d credits returned", credits));
       if (cand_push) cands_queued++;
       if (cand_valid) check_candidate(cand_data);
+      if (update_pulse) updates++;
     end
   end
 
@@ -407,6 +410,36 @@ module txs_slice_lanes_tb;
       plan(1'b1, next_ack(c, 1'b0, conn_next[c], conn_edge[c] + 32'd1500), 1'b0, '0);
       plan(1'b0, '0, 1'b0, '0);
       settle("duplicates around a pair");
+    end
+
+    // An ACK of C, a pair of A on both lanes in the next cycle, and a second ACK of C in the
+    // cycle after. The second ACK of C must merge into C's entry, the newest of C, although a
+    // pair of another connection came between, and the pair of A shares one update. Every ACK
+    // repeats the last acknowledged point and window of its connection, so nothing is sent and
+    // no scan hit issues, and the slice must make exactly two updates.
+    $display("lanes: an ACK on either side of another connection's pair");
+    for (int round = 0; round < 16; round++) begin
+      int c;
+      int a;
+      int updates_before;
+      c = round % CONNS;
+      a = (round + 3) % CONNS;
+      gap(round % 4);
+      settle("before a pair between ACKs");
+      first = ack_event(c, 1'b0, conn_una[c], 24'd0, conn_rwnd[c]);
+      second = ack_event(a, 1'b0, conn_una[a], 24'd0, conn_rwnd[a]);
+      third = first;
+      updates_before = updates;
+      if (round % 2 == 0) plan(1'b0, '0, 1'b1, first);
+      else plan(1'b1, first, 1'b0, '0);
+      plan(1'b1, second, 1'b1, second);
+      plan(1'b1, third, 1'b0, '0);
+      plan(1'b0, '0, 1'b0, '0);
+      settle("pair between ACKs");
+      if (updates - updates_before != 2) begin
+        fail($sformatf("pair between ACKs: %0d updates for two ACKs of conn %0d around a pair of conn %0d, expected 2",
+                       updates - updates_before, c, a));
+      end
     end
 
     // Random cycles of ACKs and appends on one or both lanes. Each cycle waits for every credit,

@@ -17,6 +17,7 @@ UNITS = [
     ("top", "tb_top", "tests/unit/top/files.f", "-F", []),
     ("follower", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=follower"]),
     ("rewind", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=rewind"]),
+    ("intake", "tb_intake", "tests/unit/intake/files.f", "-F", []),
 ]
 
 

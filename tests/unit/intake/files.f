@@ -1,0 +1,5 @@
+../../../models/ICGx1_ASAP7_75t_L.sv
+../../../rtl/txs_clock_gate.sv
+../../../rtl/txs_intake.sv
+../../../rtl/txs_update_ctl.sv
+tb_intake.sv

@@ -7,7 +7,7 @@ import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-PENDING = [os.path.join(ROOT, "tb", "pending"), os.path.join(ROOT, "signoff", "pending")]
+PENDING = [os.path.join(ROOT, "signoff", "pending"), os.path.join(ROOT, "tb", "pending")]
 
 # name, bench top, file list, how the list names its files, plusargs
 UNITS = [
@@ -17,6 +17,7 @@ UNITS = [
     ("top", "tb_top", "tests/unit/top/files.f", "-F", []),
     ("follower", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=follower"]),
     ("rewind", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=rewind"]),
+    ("scan", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=scan"]),
     ("intake", "tb_intake", "tests/unit/intake/files.f", "-F", []),
 ]
 

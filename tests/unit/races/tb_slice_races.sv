@@ -502,6 +502,77 @@ module tb_slice_races;
     end
   endtask
 
+  // ACK in the decide cycle of its connection's scan hit. An ACK of connection S opens 1,024
+  // bytes, which S sends in one candidate from one scan hit, and that hit leaves S out of the
+  // calendar. A second ACK of S reaches the port 8 to 31 cycles after the first, at both cycle
+  // parities, and opens 2,048 more bytes, so that in some trials it enters the intake in the
+  // cycle in which update control
+  // decides the hit. It then waits for the hit's write, and its own update must put S back in
+  // the calendar within 24 cycles of the port. The bench measures that for every ACK update of S
+  // that inserts it, to the insertion request plus the three cycles of the calendar, beside the
+  // DR-2 assertion of update control. An ACK that finds S still in the calendar inserts nothing.
+  localparam int SCAN_S = 192;
+  localparam int SCAN_CONNS = 24;
+
+  int   scan_aimed = 0;
+  int   scan_worst = 0;
+  int   scan_inserted = 0;
+  int   scan_conn = -1;
+  int   scan_port = -1;
+  int   scan_landed = -1;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && scan_conn >= 0) begin
+      if (dut.u_update_ctl.hit_take && dut.u_update_ctl.hit_conn == 9'(scan_conn)
+          && ((dut.u_update_ctl.arrive_valid[0] && dut.u_update_ctl.arrive_conn[8:0] == 9'(scan_conn))
+              || (dut.u_update_ctl.arrive_valid[1] && dut.u_update_ctl.arrive_conn[17:9] == 9'(scan_conn)))) begin
+        scan_aimed++;
+      end
+      if (scan_port >= 0 && cycle > scan_port && scan_landed < 0 && dut.u_update_ctl.ins_valid
+          && dut.u_update_ctl.ins_conn == 9'(scan_conn) && dut.u_update_ctl.out_kind == 2'd0) begin
+        scan_landed = cycle + 3;
+      end
+    end
+  end
+
+  task automatic run_scan_ack();
+    int trial;
+    $display("races: ACKs in the decide cycle of a scan hit, opening connections");
+    open_range(SCAN_S, SCAN_CONNS);
+    trial = 0;
+    for (int round = 0; round < 2 * SCAN_CONNS; round++) begin
+      int c;
+      int t;
+      int offset;
+      offset = 8 + round % SCAN_CONNS;
+      c = SCAN_S + round % SCAN_CONNS;
+      while (credits != 4) @(posedge core_clk);
+      t = cycle + 2 + round / SCAN_CONNS;
+      scan_conn = c;
+      scan_port = -1;
+      scan_landed = -1;
+      plan(t, 0, peer_ack(c, conn_next[c], 16'd4));
+      plan(t + offset, 0, peer_ack(c, conn_next[c], 16'd12));
+      while (cycle <= t + offset) @(posedge core_clk);
+      scan_port = t + offset;
+      wait_sent(c, serial_min(conn_end[c], conn_announced[c]), SEND_LIMIT,
+                $sformatf("scan hit and ACK, second ACK %0d cycles after the first", offset));
+      settle("scan hit and ACK", c, 1);
+      if (scan_landed >= 0) begin
+        scan_inserted++;
+        if (scan_landed - scan_port > scan_worst) scan_worst = scan_landed - scan_port;
+        if (scan_landed - scan_port > 24) begin
+          fail($sformatf("scan hit and ACK: conn %0d reached its calendar bit %0d cycles after the port", c, scan_landed - scan_port));
+        end
+      end
+      scan_conn = -1;
+      trial++;
+    end
+    $display("races: scan hit and ACK, %0d trials, the decide cycle reached %0d times, %0d insertions by the second ACK, calendar bit at most %0d cycles after the port",
+             trial, scan_aimed, scan_inserted, scan_worst);
+    if (scan_aimed == 0) fail("scan hit and ACK: no ACK entered the intake in the decide cycle of its scan hit");
+  endtask
+
   initial begin
     int phase_errors;
     int passed;
@@ -528,6 +599,13 @@ module tb_slice_races;
       if (errors == phase_errors) passed++;
       else failed++;
       $display("races: rewind race %s", (errors == phase_errors) ? "passed" : "FAILED");
+    end
+    if (phase == "all" || phase == "scan") begin
+      phase_errors = errors;
+      run_scan_ack();
+      if (errors == phase_errors) passed++;
+      else failed++;
+      $display("races: scan hit and ACK %s", (errors == phase_errors) ? "passed" : "FAILED");
     end
     $display("races: %0d candidates, %0d errors, %0d cycles", candidates, errors, cycle);
     $display("races: %0d passed, %0d failed", passed, failed);

@@ -2747,6 +2747,7 @@ module shuffle_txs_tb;
     int first;
     int last;
     int worst;
+    int worst_conn;
     int small_conn [16];
     int small_rtt [16];
     int long_conn [4];
@@ -2804,6 +2805,32 @@ module shuffle_txs_tb;
     end
     $display("pacing: connection 300 waited at most %0d cycles for a send", worst);
     if (worst > 1024 + 200) fail($sformatf("connection 300 waited %0d cycles, more than one pass of the scan", worst));
+
+    // Each low connection stays due as well. A due connection is reached within one pass of the
+    // scan, and one skipped while its candidate is outstanding within two. The 41 due connections
+    // make a pass of 82 cycles at one hit every two cycles, so two passes are 164 cycles, and the
+    // bench allows 256 over 1,200 cycles from the start.
+    while (cycle < first + 1200) @(posedge core_clk);
+    worst = 0;
+    worst_conn = 0;
+    for (int i = 0; i < 40; i++) begin
+      c = i * 8;
+      last = first;
+      for (int k = 0; k < log_count; k++) begin
+        if (log_conn[k] != 12'(c) || log_tv[k] < first || log_tv[k] > first + 1200) continue;
+        if (log_tv[k] - last > worst) begin
+          worst = log_tv[k] - last;
+          worst_conn = c;
+        end
+        last = log_tv[k];
+      end
+      if (first + 1200 - last > worst) begin
+        worst = first + 1200 - last;
+        worst_conn = c;
+      end
+    end
+    $display("pacing: the low connections waited at most %0d cycles for a send (conn %0d)", worst, worst_conn);
+    if (worst > 256) fail($sformatf("connection %0d waited %0d cycles, more than two passes of the scan", worst_conn, worst));
     for (int i = 0; i < 40; i++) close_conn(i * 8);
     wait_events_accepted();
 

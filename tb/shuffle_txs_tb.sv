@@ -1989,6 +1989,7 @@ module shuffle_txs_tb;
     wait_events_accepted();
     wait_conn_sent(c, 400, "hot_slice append between doorbells");
     wait_desc_quiet(400);
+
     check_counters("hot_slice");
   endtask
 
@@ -3067,6 +3068,56 @@ module shuffle_txs_tb;
 
   // Registers
 
+  // Send an ignored doorbell of connection A, an append and an ACK of A back to back to an idle
+  // slice. The append follows the doorbell in the pending table and the ACK merges into it, so
+  // when the doorbell issues at R the append and ACK join its update at R+1. A second ACK of A
+  // comes 1 to 3 cycles after the first, so that in some trials it enters the intake in the join
+  // cycle, and it opens A's window. An ACK of B, whose window is as small as A's, comes next and
+  // takes the entry that the join freed. A must send its appended data, and B must keep its own
+  // window edge.
+  task automatic run_follower_link(input int slice);
+    int a;
+    int b;
+    int gap;
+    int first;
+    $display("regs: second ACKs of a connection as its follower joins, in idle slice %0d", slice);
+    first = active_count;
+    for (int i = 0; i < 24; i++) begin
+      a = conn_of(slice, 300 + i);
+      add_active(a);
+      open_conn(a, random32(), 16'd16, 1'b0, 8'd0);
+      append_data(a, 4096);
+    end
+    wait_events_accepted();
+    wait_all_sent(2000, "regs follower link open");
+    for (int trial = 0; trial < 12; trial++) begin
+      a = active_conn[first + 2 * trial];
+      b = active_conn[first + 2 * trial + 1];
+      gap = 1 + (trial / 2) % 3;
+      append_data(b, 4096);
+      wait_events_accepted();
+      wait_desc_quiet(60);
+      wait_cycles(trial % 2);
+
+      db_queue.push_back(db_word(12'(a), 4'd5, conn_data_end[a] + 32'h0010_0000, 16'h4000));
+      append_data(a, 4096);
+      wait_cycles(2);
+      queue_ack_on(ack_word(12'(a), 1'b0, 1'b0, peer_ack[a], 24'd0, peer_rwnd[a], 8'd0), 0);
+      wait_cycles(gap);
+      peer_rwnd[a] = 16'h4000;
+      queue_ack_on(ack_word(12'(a), 1'b0, 1'b0, peer_ack[a], 24'd0, peer_rwnd[a], 8'd0), 0);
+      wait_cycles(1);
+      queue_ack_on(ack_word(12'(b), 1'b0, 1'b0, peer_ack[b], 24'd0, peer_rwnd[b], 8'd0), 0);
+      wait_events_accepted();
+      wait_cycles(2);
+      wait_conn_sent(a, 400, $sformatf("regs follower link, second ACK %0d cycles after the first", gap));
+    end
+
+    // Open every B so that it sends the rest of its data
+    for (int trial = 0; trial < 12; trial++) send_window(active_conn[first + 2 * trial + 1], 16'h4000);
+    wait_all_sent(4000, "regs follower link");
+  endtask
+
   task automatic run_regs();
     logic [31:0] data;
     logic [31:0] value;
@@ -3213,6 +3264,8 @@ module shuffle_txs_tb;
       peer_ack_now(c, conn_next[c], 8'd0);
     end
     wait_all_sent(4000, "regs pairs");
+
+    run_follower_link(3 % num_slices);
 
     // Events of absent slices are dropped and counted
     if (num_slices < MAX_SLICES) begin

@@ -1990,6 +1990,29 @@ module shuffle_txs_tb;
     wait_conn_sent(c, 400, "hot_slice append between doorbells");
     wait_desc_quiet(400);
 
+    // Spread the slice's work over both banks with 128 more connections of odd local index
+    $display("hot_slice: 128 more connections of slice %0d, in the other bank and calendar half", slice);
+    for (int i = 0; i < 128; i++) begin
+      c = (i * 2 + 1) * 8 + slice;
+      add_active(c);
+      open_conn(c, random32(), 16'h4000, 1'b1, 8'd2);
+      append_data(c, 32768);
+    end
+    wait_events_accepted();
+    filler_enable = 1'b1;
+    append_enable = 1'b1;
+    wait_cycles(800);
+    axi_read(REG_UPDATES + 12'(4 * slice), first_updates, first_ticket);
+    wait_cycles(3000);
+    axi_read(REG_UPDATES + 12'(4 * slice), last_updates, last_ticket);
+    cycles = rd_edge[last_ticket % 4096] - rd_edge[first_ticket % 4096];
+    rate = real'(last_updates - first_updates) / real'(cycles);
+    $display("hot_slice: %0d updates in %0d cycles over both banks", last_updates - first_updates, cycles);
+    $display("FIGURE slice_updates_per_cycle_both_banks %0.4f", rate);
+    filler_enable = 1'b0;
+    append_enable = 1'b0;
+    wait_all_sent(8000, "hot_slice both banks drain");
+    wait_desc_quiet(400);
     check_counters("hot_slice");
   endtask
 

@@ -3288,6 +3288,29 @@ module shuffle_txs_tb;
     end
     wait_all_sent(4000, "regs pairs");
 
+    // Send two appends of an idle connection back to back, the second its last, so that the
+    // second merges into the pending entry of the first and must carry the later data end
+    $display("regs: two appends of an idle connection back to back");
+    for (int s = 0; s < num_slices; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        c = conn_of(s, 230 + i);
+        add_active(c);
+        open_conn(c, random32(), 16'h0400, 1'b1, 8'd0);
+      end
+    end
+    wait_events_accepted();
+    wait_cycles(50);
+    for (int s = 0; s < num_slices; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        c = conn_of(s, 230 + i);
+        append_data(c, 1000);
+        append_data(c, 1000);
+        wait_events_accepted();
+        wait_cycles(20 + i);
+      end
+    end
+    wait_all_sent(2000, "regs append pairs");
+
     run_follower_link(3 % num_slices);
 
     // Events of absent slices are dropped and counted

@@ -28,7 +28,15 @@ module tb_slice_races;
   logic         update_pulse;
   logic [1:0]   scan_out;
 
-  always #0.5 core_clk = !core_clk;
+  real period_ns = 1.066667;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = !core_clk;
+    end
+  end
 
   // Register defaults except INIT_CWND 0xFFFF and BURST 1500, so that the peer window and the
   // data end alone bound a connection
@@ -233,6 +241,7 @@ module tb_slice_races;
   always @(posedge core_clk) begin
     if (cycle > WATCHDOG) begin
       fail("watchdog");
+      $display("races: 0 passed, 1 failed");
       $display("BENCH FAIL");
       $finish;
     end
@@ -609,6 +618,8 @@ module tb_slice_races;
     end
     $display("races: %0d candidates, %0d errors, %0d cycles", candidates, errors, cycle);
     $display("races: %0d passed, %0d failed", passed, failed);
+    if (failed == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
     $finish;
   end
 

@@ -1989,6 +1989,30 @@ module shuffle_txs_tb;
     wait_events_accepted();
     wait_conn_sent(c, 400, "hot_slice append between doorbells");
     wait_desc_quiet(400);
+
+    // Spread the slice's work over both banks with 128 more connections of odd local index
+    $display("hot_slice: 128 more connections of slice %0d, in the other bank and calendar half", slice);
+    for (int i = 0; i < 128; i++) begin
+      c = (i * 2 + 1) * 8 + slice;
+      add_active(c);
+      open_conn(c, random32(), 16'h4000, 1'b1, 8'd2);
+      append_data(c, 32768);
+    end
+    wait_events_accepted();
+    filler_enable = 1'b1;
+    append_enable = 1'b1;
+    wait_cycles(800);
+    axi_read(REG_UPDATES + 12'(4 * slice), first_updates, first_ticket);
+    wait_cycles(3000);
+    axi_read(REG_UPDATES + 12'(4 * slice), last_updates, last_ticket);
+    cycles = rd_edge[last_ticket % 4096] - rd_edge[first_ticket % 4096];
+    rate = real'(last_updates - first_updates) / real'(cycles);
+    $display("hot_slice: %0d updates in %0d cycles over both banks", last_updates - first_updates, cycles);
+    $display("FIGURE slice_updates_per_cycle_both_banks %0.4f", rate);
+    filler_enable = 1'b0;
+    append_enable = 1'b0;
+    wait_all_sent(8000, "hot_slice both banks drain");
+    wait_desc_quiet(400);
     check_counters("hot_slice");
   endtask
 
@@ -2747,6 +2771,7 @@ module shuffle_txs_tb;
     int first;
     int last;
     int worst;
+    int worst_conn;
     int small_conn [16];
     int small_rtt [16];
     int long_conn [4];
@@ -2804,6 +2829,32 @@ module shuffle_txs_tb;
     end
     $display("pacing: connection 300 waited at most %0d cycles for a send", worst);
     if (worst > 1024 + 200) fail($sformatf("connection 300 waited %0d cycles, more than one pass of the scan", worst));
+
+    // Each low connection stays due as well. A due connection is reached within one pass of the
+    // scan, and one skipped while its candidate is outstanding within two. The 41 due connections
+    // make a pass of 82 cycles at one hit every two cycles, so two passes are 164 cycles, and the
+    // bench allows 256 over 1,200 cycles from the start.
+    while (cycle < first + 1200) @(posedge core_clk);
+    worst = 0;
+    worst_conn = 0;
+    for (int i = 0; i < 40; i++) begin
+      c = i * 8;
+      last = first;
+      for (int k = 0; k < log_count; k++) begin
+        if (log_conn[k] != 12'(c) || log_tv[k] < first || log_tv[k] > first + 1200) continue;
+        if (log_tv[k] - last > worst) begin
+          worst = log_tv[k] - last;
+          worst_conn = c;
+        end
+        last = log_tv[k];
+      end
+      if (first + 1200 - last > worst) begin
+        worst = first + 1200 - last;
+        worst_conn = c;
+      end
+    end
+    $display("pacing: the low connections waited at most %0d cycles for a send (conn %0d)", worst, worst_conn);
+    if (worst > 256) fail($sformatf("connection %0d waited %0d cycles, more than two passes of the scan", worst_conn, worst));
     for (int i = 0; i < 40; i++) close_conn(i * 8);
     wait_events_accepted();
 
@@ -3040,6 +3091,56 @@ module shuffle_txs_tb;
 
   // Registers
 
+  // Send an ignored doorbell of connection A, an append and an ACK of A back to back to an idle
+  // slice. The append follows the doorbell in the pending table and the ACK merges into it, so
+  // when the doorbell issues at R the append and ACK join its update at R+1. A second ACK of A
+  // comes 1 to 3 cycles after the first, so that in some trials it enters the intake in the join
+  // cycle, and it opens A's window. An ACK of B, whose window is as small as A's, comes next and
+  // takes the entry that the join freed. A must send its appended data, and B must keep its own
+  // window edge.
+  task automatic run_follower_link(input int slice);
+    int a;
+    int b;
+    int gap;
+    int first;
+    $display("regs: second ACKs of a connection as its follower joins, in idle slice %0d", slice);
+    first = active_count;
+    for (int i = 0; i < 24; i++) begin
+      a = conn_of(slice, 300 + i);
+      add_active(a);
+      open_conn(a, random32(), 16'd16, 1'b0, 8'd0);
+      append_data(a, 4096);
+    end
+    wait_events_accepted();
+    wait_all_sent(2000, "regs follower link open");
+    for (int trial = 0; trial < 12; trial++) begin
+      a = active_conn[first + 2 * trial];
+      b = active_conn[first + 2 * trial + 1];
+      gap = 1 + (trial / 2) % 3;
+      append_data(b, 4096);
+      wait_events_accepted();
+      wait_desc_quiet(60);
+      wait_cycles(trial % 2);
+
+      db_queue.push_back(db_word(12'(a), 4'd5, conn_data_end[a] + 32'h0010_0000, 16'h4000));
+      append_data(a, 4096);
+      wait_cycles(2);
+      queue_ack_on(ack_word(12'(a), 1'b0, 1'b0, peer_ack[a], 24'd0, peer_rwnd[a], 8'd0), 0);
+      wait_cycles(gap);
+      peer_rwnd[a] = 16'h4000;
+      queue_ack_on(ack_word(12'(a), 1'b0, 1'b0, peer_ack[a], 24'd0, peer_rwnd[a], 8'd0), 0);
+      wait_cycles(1);
+      queue_ack_on(ack_word(12'(b), 1'b0, 1'b0, peer_ack[b], 24'd0, peer_rwnd[b], 8'd0), 0);
+      wait_events_accepted();
+      wait_cycles(2);
+      wait_conn_sent(a, 400, $sformatf("regs follower link, second ACK %0d cycles after the first", gap));
+    end
+
+    // Open every B so that it sends the rest of its data
+    for (int trial = 0; trial < 12; trial++) send_window(active_conn[first + 2 * trial + 1], 16'h4000);
+    wait_all_sent(4000, "regs follower link");
+  endtask
+
   task automatic run_regs();
     logic [31:0] data;
     logic [31:0] value;
@@ -3186,6 +3287,31 @@ module shuffle_txs_tb;
       peer_ack_now(c, conn_next[c], 8'd0);
     end
     wait_all_sent(4000, "regs pairs");
+
+    // Send two appends of an idle connection back to back, the second its last, so that the
+    // second merges into the pending entry of the first and must carry the later data end
+    $display("regs: two appends of an idle connection back to back");
+    for (int s = 0; s < num_slices; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        c = conn_of(s, 230 + i);
+        add_active(c);
+        open_conn(c, random32(), 16'h0400, 1'b1, 8'd0);
+      end
+    end
+    wait_events_accepted();
+    wait_cycles(50);
+    for (int s = 0; s < num_slices; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        c = conn_of(s, 230 + i);
+        append_data(c, 1000);
+        append_data(c, 1000);
+        wait_events_accepted();
+        wait_cycles(20 + i);
+      end
+    end
+    wait_all_sent(2000, "regs append pairs");
+
+    run_follower_link(3 % num_slices);
 
     // Events of absent slices are dropped and counted
     if (num_slices < MAX_SLICES) begin

@@ -242,9 +242,11 @@ yet says so, and the sign-off pending list carries it.
        second in-flight stage with its own late bit, compared with every lane
        ACK.
      - Every bench run of both levels on the revision-2 RTL, the workload
-       with each slice issuing 49 to 51% of its updates in each bank.
-       Planned, not written yet: update control and intake unit benches with
-       both banks issuing back to back and ACKs merging into either update.
+       with each slice issuing 49 to 51% of its updates in each bank. The
+       intake unit bench (intake and update control together) with a hot
+       connection in each bank on both lanes, which fails unless ACKs meet the
+       update of each bank at its read, one cycle later and at its merge
+       stage.
    * - R4-2
      - With the bank on local bit 8 (ID bit 11), the sustained workload's IDs
        0 to 255 all fall in bank 0 of every slice, so the revision gains
@@ -256,7 +258,8 @@ yet says so, and the sign-off pending list carries it.
        the revision-2 RTL. The events goal is still missed, and the trace in
        the specification (RTL freeze) places the loss in the distributor's
        queues and the credit loop. The miss stays on the sign-off pending
-       list.
+       list. ``+test=hot_slice`` measures 0.5 updates per cycle in one bank
+       and 0.7277 spread over both.
    * - R4-3
      - Comparing all ten stages in flight marks an ACK blocked a cycle before
        the write that frees it, so an ACK that arrives as its connection's
@@ -266,9 +269,10 @@ yet says so, and the sign-off pending list carries it.
        and seven cycles before the decide cycle, which are exactly the
        deciding bank's.
      - DR-2 assertion in update control, which held in every bench run of
-       both levels on the revision-2 RTL. Planned, not written yet: a
-       directed case with an ACK arriving in the decide cycle of its
-       connection's scan hit.
+       both levels on the revision-2 RTL. The slice race bench's scan phase
+       puts an ACK into the decide cycle of its connection's scan hit (2 of
+       48 trials reach it) and requires the calendar bit within 24 cycles of
+       the port (at most 23).
    * - R4-4
      - An assertion in the bank wrapper cannot see a collision, because update
        control merges the read and the write into one enable and the write
@@ -292,6 +296,7 @@ yet says so, and the sign-off pending list carries it.
      - The calendar gives a stall bit per macro, and each bank stops only on
        its own macro's buffer.
      - ``+test=hot_slice``, whose insertions all go to CAL0. The calendar unit
-       bench stops its issue on either bit, so it does not test the split.
-       Planned, not written yet: calendar and update control unit benches
-       with one buffer held nearly full while the other bank issues.
+       bench holds CAL0's buffer at its stall level and checks each macro's
+       stall bit against its own buffer, but its emulated update control
+       stops on either bit, so the other bank's issue beside a held buffer is
+       not tested yet.

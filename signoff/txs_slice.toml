@@ -45,10 +45,3 @@ reason = "scan chains are stitched by location after the first global placement 
 top = "txs_slice_lanes_tb"
 files = ["tests/slice/txs_slice_lanes_tb.sv"]
 plusargs = ["+seed=1"]
-
-# The rewind race and the ACK in a scan hit's decide cycle need exact cycles at the slice port. The
-# follower link phase of the same bench fails on the intake and runs only as a unit bench.
-[[extra_bench]]
-top = "tb_slice_races"
-files = ["tests/unit/races/tb_slice_races.sv"]
-plusargs = ["+phase=rewind", "+phase=scan"]

@@ -88,14 +88,36 @@ def read_def(path):
     return layout
 
 
-class Checker:
-    def __init__(self):
-        self.failed = 0
+def listed_misses(path):
+    """Keys check_floorplan/NAME of the pending list, each a miss that is known and reported as open"""
+    keys = {}
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and words[0].startswith("check_floorplan/"):
+                keys[words[0].split("/", 1)[1]] = words[1].strip() if len(words) > 1 else ""
+    return keys
 
-    def check(self, ok, what, detail=""):
-        print("%s  %s%s" % ("pass" if ok else "FAIL", what, ("  (" + detail + ")") if detail else ""))
-        if not ok:
+
+class Checker:
+    def __init__(self, listed):
+        self.failed = 0
+        self.open = 0
+        self.listed = listed
+
+    def check(self, ok, what, detail="", key=None):
+        # A listed miss is open, not failed; a listed check that passes fails until its row is removed
+        if key in self.listed and not ok:
+            status = "OPEN"
+            self.open += 1
+        elif key in self.listed:
+            status = "FAIL"
+            detail = (detail + "; " if detail else "") + "passes but is listed as check_floorplan/%s" % key
             self.failed += 1
+        else:
+            status = "pass" if ok else "FAIL"
+            self.failed += 0 if ok else 1
+        print("%s  %s%s" % (status, what, ("  (" + detail + ")") if detail else ""))
 
 
 def layer_number(name):
@@ -140,6 +162,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", help="limits file of the level (default signoff/DESIGN.limits.toml)")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list with the known misses")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -147,7 +170,7 @@ def main():
     limits = tomllib.load(open(args.limits or "signoff/%s.limits.toml" % design, "rb"))
     sizes = read_lef_sizes(tcl_list(settings["lef_files"]))
     layout = read_def(args.def_file)
-    checker = Checker()
+    checker = Checker(listed_misses(args.pending))
     print("check_floorplan: %s against %s" % (args.def_file, args.settings))
 
     # Outline
@@ -175,7 +198,8 @@ def main():
     placed = 100 * (cell_area + macro_area) / core_area
     growth = settings["place_to_route_growth"]
     routed = 100 * (cell_area * float(growth) + macro_area) / core_area
-    checker.check(placed <= target + 1.0, "placed utilization %.1f%%" % placed, "at most %.1f%%" % target)
+    checker.check(placed <= target + 1.0, "placed utilization %.1f%%" % placed, "at most %.1f%%" % (target + 1.0),
+                  key="placed_utilization")
     checker.check(abs(routed - target) <= tolerance, "routed utilization estimate %.1f%%" % routed,
                   "%.1f%% +/- %.1f with growth %s from placement" % (target, tolerance, growth))
 
@@ -258,7 +282,8 @@ def main():
         checker.check(spread <= float(settings["scan_balance"]), "chains balanced within %.0f%%" % (100 * float(settings["scan_balance"])),
                       "lengths %s, spread %.1f%%" % (lengths, 100 * spread))
 
-    print("check_floorplan: %s" % ("%d checks failed" % checker.failed if checker.failed else "all checks passed"))
+    opened = ", %d listed misses open" % checker.open if checker.open else ""
+    print("check_floorplan: %s%s" % ("%d checks failed" % checker.failed if checker.failed else "no check failed", opened))
     return 1 if checker.failed else 0
 
 

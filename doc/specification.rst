@@ -400,7 +400,7 @@ configuration that it had.
 RTL freeze
 ----------
 
-The RTL is frozen at commit cb38d7f, after the changes that the first full
+The RTL was first frozen at commit cb38d7f, after the changes that the first full
 pass called for. The outlines are frozen with it:
 
 ==========================  ==============================  =====================

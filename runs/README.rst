@@ -45,7 +45,13 @@ r12    top    cb38d7f  ECO             +16.4   0          +30.6  1,285     0    
 r14a   top    cb38d7f  ECO             +72.5   0          +30.1  1,267     0    3,891 hold cells, 58%        r14
 r14b   top    cb38d7f  ECO             +79.3   0          +30.8  1,267     0    3,864 hold cells, 58%        r14
 revb1  top    cb38d7f  rev B ECO       +16.8   0          +29.5  --        0    98 added, 42 resized, 58%    revb1
+r16    slice  33b19cf  final           +38.0   0          +12.0  0         0    3,171 hold cells, 54.5%      r16
+r16    top    33b19cf  ECO             +15.5   0          +30.2  --        0    14,609 ECO cells, 58%        r16
+r16b   top    33b19cf  ECO             +38.0   0          +30.2  --        0    14,827 ECO cells, 58%        r16
+revb2  top    33b19cf  rev B ECO       +41.8   0          +23.6  --        0    88 added, 103 resized        revb2
 =====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
 
-Run revb1 is rev B's ECO on the routed top of run r14b, timed in rev B's own
-modes.
+Runs revb1 and revb2 are rev B's ECO on the routed tops of runs r14b and
+r16b, timed in rev B's own modes. The hold of r16 and r16b at the top is the
+flow's fast-corner figure after the ECO; sign-off read r16 at -18.4 ps of
+setup on three completion paths, and r16b at +23.7 ps.

@@ -144,4 +144,44 @@ slice's power from it.
 Top sign-off
 ------------
 
-Filled in below from the run of r16b.
+The top's sign-off of r16b ran every check but DRC (``--only`` with every
+other check, ``-j 8``, 1.5 hours) and ends PARTIAL with only the listed goal
+open::
+
+  PASS  slack        36 of 36 items passed
+  PASS  ir           drop/VDD 0.86771 % (at most 1.5); drop/VSS 1.0636 %
+  PASS  mutants      86.667 %, 26 of 30; control 70 %, 14 of 20
+  PASS  routing, lvs, levels
+  OPEN  goals        fail bench_events_per_cycle: 1.9775 (at least 2) [open]
+  SIGNOFF PARTIAL shuffle_txs (not signed off): 27 passed; open: goals; not run: drc, record
+
+Setup is +23.7 ps in ``func`` at the slow corner (from ``u_slice_5`` to the
+distributor's ``probe_conn``), hold +29.1 ps in ``func`` and +6.8 ps in
+``shift`` at the fast corner (the AXI4-Lite ``awready`` output), against +1.7
+ps in r14b. The workload draws 306.0 mW. A first run of the same checks on
+r16 was killed by the kernel for lack of memory, with the slice's and rev B's
+sign-off beside it.
+
+The project's own checks on r16b, on sign-off's extraction of both levels:
+
+=============================================  ================  ==============
+Check                                          r14b              r16b
+=============================================  ================  ==============
+Flat setup / hold, slow                        +52.9 / +28.8 ps  +29.9 / +31.9 ps
+Flat hold, fast                                +7.9 ps           +4.1 ps
+Latest register (cap 595 ps)                   578.4 ps          580.1 ps
+Skew through the hierarchy (at most 100 ps)    49.9 ps           47.9 ps
+Slice clock pins (at most 326 ps)              321.0 to 324.8    323.4 to 329.2
+Scan shift, 12 chains                          pass              pass
+SLVT share of the block                        8.10%             7.71%
+=============================================  ================  ==============
+
+The slice clock pins of four slices now arrive up to 3.2 ps past their budget,
+so the flat clock check fails and is listed. The trunk scripts are those of
+r14b. The cause was not traced in this run.
+
+Not run
+-------
+
+- The top's DRC on r16b, so the top's sign-off is not whole.
+- ``make signoff`` from a clean checkout with an empty ``build/``.

@@ -96,20 +96,20 @@ puts [format "trunk: %.1f um from the port to the split at %.1f %.1f" $path_leng
 
 # Tap each slice column from the split
 # Every column tap drives the north and south slice of its column, 6 um away across the channel.
-# An outer column gets an arm of its own, driven from the split and repeated like the trunk, because
-# one split net over both arms was 93 fF and cost 90 ps in run r12.
+# An outer column gets an arm of its own, cut into equal segments like the trunk, with the tap at its
+# end. The split net carries the first segment of each arm. One split net over both whole arms was
+# 93 fF and cost 90 ps in run r12, and a repeater beside the split, which drove no wire, cost 17 ps
+# in run r16b and put the outer slices' clock pins past their budget.
 set tap_nets {}
 foreach column [lsort -integer [dict keys $columns]] {
     set x [dict get $column_x $column]
     set arm [expr {abs($x - $split_x)}]
     set net $split_net
-    if {$arm > $trunk_repeat / 4.0} {
-        set steps [expr {int(ceil($arm / $trunk_repeat))}]
-        for {set step 0} {$step < $steps} {incr step} {
-            set arm_x [expr {$split_x + ($x > $split_x ? 1 : -1) * ($step * $arm / $steps + 1.0)}]
-            set net [add_clock_buffer $trunk_buffer clock_arm_${column}_$step $arm_x $channel_y $net]
-            puts [format "trunk: arm %d repeater %d at %.1f %.1f" $column $step $arm_x $channel_y]
-        }
+    set segments [expr {int(ceil($arm / $trunk_repeat))}]
+    for {set step 1} {$step < $segments} {incr step} {
+        set arm_x [expr {$split_x + ($x > $split_x ? 1 : -1) * $step * $arm / $segments}]
+        set net [add_clock_buffer $trunk_buffer clock_arm_${column}_$step $arm_x $channel_y $net]
+        puts [format "trunk: arm %d repeater %d at %.1f %.1f" $column $step $arm_x $channel_y]
     }
     set tap_net [add_clock_buffer $tap_buffer clock_tap_$column $x $channel_y $net]
     foreach item [dict get $columns $column] { [lindex $item 0] connect $tap_net }
@@ -123,7 +123,9 @@ estimate_parasitics -placement
 
 # Delay the near column taps to the far ones
 # The middle tap sits at the split and the outer ones at the ends of the channel, so delay cells
-# in front of the nearer taps even out the slice clock pins.
+# in front of the nearer taps even out the slice clock pins. A cell is added only while the column
+# is more than one cell's delay early, so that no column passes the latest: an overshooting third
+# cell made the middle column the latest by 8 ps in a trial of run r17.
 proc slice_pin_arrivals {columns} {
     set found {}
     foreach column [lsort -integer [dict keys $columns]] {
@@ -138,7 +140,8 @@ set added 0
 foreach column [dict keys $arrivals] {
     set tap [$block findInst clock_tap_$column]
     set step 0
-    while {$latest - [dict get $arrivals $column] > $slice_pin_skew / 4.0} {
+    set cell_delay 0.0
+    while {$latest - [dict get $arrivals $column] > max($slice_pin_skew / 4.0, $cell_delay)} {
         set before [dict get $arrivals $column]
         lassign [center_um [$tap getBBox]] x y
         insert_buffer -buffer_cell $trunk_delay_buffer -load_pins [get_pins clock_tap_$column/A] \
@@ -147,10 +150,7 @@ foreach column [dict keys $arrivals] {
         incr added
         estimate_parasitics -placement
         set arrivals [slice_pin_arrivals $columns]
-        if {abs($latest - [dict get $arrivals $column]) > abs($latest - $before)} {
-            puts "trunk: tap $column overshoots with $step delay cells"
-            break
-        }
+        set cell_delay [expr {[dict get $arrivals $column] - $before}]
     }
 }
 puts "trunk: $added delay cells in front of the column taps"

@@ -197,11 +197,16 @@ layout: layout-slice layout-top
 layout-slice: gds-slice views-slice
 layout-top: gds-top bumps-top
 
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv, or --release for the release bars
+SIGNOFF_FLAGS ?=
+SLICE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+
 signoff-slice: gds-slice views-slice
-	signoff run signoff/txs_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/txs_slice
+	signoff run signoff/txs_slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/txs_slice
 
 signoff-top: gds-top bumps-top
-	signoff run signoff/shuffle_txs.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/shuffle_txs
+	signoff run signoff/shuffle_txs.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/shuffle_txs
 
 own-checks: check-slvt-top check-outline-top check-clock check-clock-slice scan-sim-slice scan-sim-top xcheck-slice xcheck-top
 
@@ -277,7 +282,7 @@ xcheck-top:
 REVB := $(BUILD)/shuffle_txs_revb
 REV_A_DATABASE ?= $(BUILD)/shuffle_txs/eco.odb
 
-.PHONY: eco-revb gds-revb equiv-revb check-clock-revb
+.PHONY: eco-revb gds-revb equiv-revb check-clock-revb signoff-revb release
 
 eco-revb: $(REVB)/final.odb
 gds-revb: $(REVB)/final.gds
@@ -290,6 +295,19 @@ $(REVB)/eco.stamp: flow/eco_revb.tcl flow/shuffle_txs/revb_pins.tcl flow/shuffle
 $(REVB)/final.odb: $(REVB)/eco.stamp
 	OUT_DIR=$(REVB) $(LAYOUT_HOOKS) $(ECO_HOOKS) $(call layout_script,shuffle_txs,flow/eco_revb.tcl,$(REV_A_DATABASE),$(REVB)/eco.log)
 	grep "^revb:" $(REVB)/eco.log
+
+# Sign off rev B in its own configuration
+signoff-revb: gds-revb
+	signoff run signoff/shuffle_txs_revb.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/shuffle_txs_revb
+
+# Release both revisions under the release bars
+# Rev B's sign-off reads rev A's routed top and the slice's report, so it runs last.
+release:
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) gds-revb equiv-revb check-clock-revb || status=1; \
+	$(MAKE) signoff-revb SIGNOFF_FLAGS=--release || status=1; \
+	exit $$status
 
 $(REVB)/gds.stamp: private stamp_extra = $(wildcard $(BUILD)/txs_slice/final.gds)
 $(REVB)/gds.stamp: $(REVB)/final.odb flow/gds.py flow/shuffle_txs/settings.tcl FORCE

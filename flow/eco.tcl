@@ -53,7 +53,14 @@ remove_fillers
 global_route -start_incremental
 set clock_nets {}
 source flow/$level/clock_eco.tcl
+
+# Repair slew with the scan enable free
+# The mode holds scan_en at 0, so its nets carry no transition for the repair, while sign-off checks
+# slew with the enable switching: nine enable pins of the register bank read 321 ps against 320 ps
+# in run r17.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin

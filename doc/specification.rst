@@ -319,7 +319,11 @@ feeding the north and south slice of that column. The farthest tap is
 of it, so every slice clock pin sits about 735 um of wire from the root,
 against the plan's 790 um for eight slices. The trunk and the arms are
 repeated at most every 100 um with SLVT buffers (they count toward the SLVT
-share), and the middle tap is delayed to the outer ones by SLVT delay cells.
+share). Each arm is cut into equal segments from the split, so the trunk's
+last repeater drives the first segment of both arms and the middle tap. The
+middle tap is delayed toward the outer ones by SLVT delay cells, and a cell is
+added only while the middle column is more than one cell's delay early, so
+that no column passes the latest.
 
 The channel is crowded by the event lanes and candidate buses, so the trunk
 is routed with double spacing on M4 to M7 to keep its coupling down. The plan

@@ -19,6 +19,7 @@ UNITS = [
     ("rewind", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=rewind"]),
     ("scan", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=scan"]),
     ("intake", "tb_intake", "tests/unit/intake/files.f", "-F", []),
+    ("update", "tb_update_ctl", "tests/unit/update/files.f", "-F", []),
 ]
 
 

@@ -1,0 +1,1384 @@
+// Update control unit bench
+
+`timescale 1ns / 1ps
+
+module tb_update_ctl;
+
+  localparam int ITEMS = 16384;
+  localparam int HISTORY = 64;
+
+  localparam logic [1:0] KIND_ACK      = 2'd0;
+  localparam logic [1:0] KIND_DOORBELL = 2'd1;
+  localparam logic [1:0] KIND_SCAN     = 2'd2;
+  localparam logic [1:0] KIND_REWIND   = 2'd3;
+
+  localparam int SOURCE_NONE    = 0;
+  localparam int SOURCE_PENDING = 1;
+  localparam int SOURCE_REWIND  = 2;
+  localparam int SOURCE_SCAN    = 3;
+
+  localparam logic [127:0] POISON = {4{32'hDEAD_BEEF}};
+
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic [31:0]  now = '0;
+  logic         sweep_done;
+  logic         update_pulse;
+
+  logic [3:0]   pend_valid = '0;
+  logic [3:0]   pend_ack = '0;
+  logic [35:0]  pend_conn = '0;
+  logic [127:0] pend_edge = '0;
+  logic [15:0]  pend_older = '0;
+  logic [3:0]   pend_aged = '0;
+  logic [3:0]   pend_blocked = '0;
+  logic [3:0]   pend_freed = '0;
+  logic [3:0]   busy_valid;
+  logic [35:0]  busy_conn;
+  logic         write_valid;
+  logic [8:0]   write_conn;
+  logic [1:0]   arrive_valid = '0;
+  logic [17:0]  arrive_conn = '0;
+  logic         issue_take;
+
+  logic         load_valid;
+  logic         load_pending;
+  logic [1:0]   load_index;
+  logic [1:0]   load_kind;
+  logic [8:0]   load_conn;
+  logic [95:0]  load_event;
+  logic         load_ack = 1'b0;
+  logic [95:0]  merged_event = '0;
+  logic [31:0]  merged_arrival = '0;
+
+  logic         rewind_valid = 1'b0;
+  logic [8:0]   rewind_conn = '0;
+  logic [63:0]  rewind_fields = '0;
+  logic         rewind_pop;
+  logic         rewind_done;
+  logic [8:0]   rewind_done_conn;
+
+  logic         scan_reserve;
+  logic         scan_release;
+  logic         push_valid;
+  logic [8:0]   push_conn;
+  logic [15:0]  push_len;
+  logic [31:0]  push_seq;
+  logic [31:0]  push_edge;
+
+  logic [1:0]   ins_stall = '0;
+  logic [511:0] sched = '0;
+  logic         hit_valid = 1'b0;
+  logic [8:0]   hit_conn = '0;
+  logic         hit_take;
+  logic         ins_valid;
+  logic [8:0]   ins_conn;
+  logic [15:0]  ins_next_send;
+
+  logic         win_valid;
+  logic [1:0]   win_kind;
+  logic [8:0]   win_conn;
+  logic [127:0] win_word0;
+  logic [127:0] win_word1;
+  logic [95:0]  win_event;
+  logic [31:0]  win_now;
+  logic [15:0]  win_slot_now;
+  logic         out_valid;
+  logic [1:0]   out_kind;
+  logic [8:0]   out_conn;
+  logic [127:0] out_word0;
+  logic [127:0] out_word1;
+  logic         out_cand_valid;
+  logic [79:0]  out_cand;
+  logic         out_eligible;
+
+  logic [1:0]   cb_enable;
+  logic [1:0]   cb_write;
+  logic [15:0]  cb_address;
+  logic [127:0] cb_write_data0;
+  logic [127:0] cb_write_data1;
+  logic [127:0] cb_read_data [4];
+
+  always #0.5 core_clk = !core_clk;
+
+  txs_update_ctl dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (1'b0),
+    .now              (now),
+    .slot_now         (16'd0),
+    .sweep_done       (sweep_done),
+    .update_pulse     (update_pulse),
+    .pend_valid       (pend_valid),
+    .pend_ack         (pend_ack),
+    .pend_conn        (pend_conn),
+    .pend_edge        (pend_edge),
+    .pend_older       (pend_older),
+    .pend_aged        (pend_aged),
+    .pend_blocked     (pend_blocked),
+    .pend_freed       (pend_freed),
+    .busy_valid       (busy_valid),
+    .busy_conn        (busy_conn),
+    .write_valid      (write_valid),
+    .write_conn       (write_conn),
+    .arrive_valid     (arrive_valid),
+    .arrive_conn      (arrive_conn),
+    .issue_take       (issue_take),
+    .load_valid       (load_valid),
+    .load_pending     (load_pending),
+    .load_index       (load_index),
+    .load_kind        (load_kind),
+    .load_conn        (load_conn),
+    .load_event       (load_event),
+    .load_ack         (load_ack),
+    .merged_event     (merged_event),
+    .merged_arrival   (merged_arrival),
+    .stage_end_valid  (1'b0),
+    .stage_end        (32'd0),
+    .stage_open       (1'b0),
+    .stage_close      (1'b0),
+    .stage_isn        (32'd0),
+    .stage_rwnd       (16'd0),
+    .stage_join_now   (1'b0),
+    .init_cwnd        (16'd228),
+    .rewind_valid     (rewind_valid),
+    .rewind_conn      (rewind_conn),
+    .rewind_fields    (rewind_fields),
+    .rewind_pop       (rewind_pop),
+    .rewind_done      (rewind_done),
+    .rewind_done_conn (rewind_done_conn),
+    .scan_room        (1'b1),
+    .scan_reserve     (scan_reserve),
+    .scan_release     (scan_release),
+    .push_valid       (push_valid),
+    .push_conn        (push_conn),
+    .push_len         (push_len),
+    .push_seq         (push_seq),
+    .push_edge        (push_edge),
+    .ins_stall        (ins_stall),
+    .sched            (sched),
+    .hit_valid        (hit_valid),
+    .hit_conn         (hit_conn),
+    .hit_take         (hit_take),
+    .ins_valid        (ins_valid),
+    .ins_conn         (ins_conn),
+    .ins_next_send    (ins_next_send),
+    .win_valid        (win_valid),
+    .win_kind         (win_kind),
+    .win_conn         (win_conn),
+    .win_word0        (win_word0),
+    .win_word1        (win_word1),
+    .win_event        (win_event),
+    .win_now          (win_now),
+    .win_slot_now     (win_slot_now),
+    .out_valid        (out_valid),
+    .out_kind         (out_kind),
+    .out_conn         (out_conn),
+    .out_word0        (out_word0),
+    .out_word1        (out_word1),
+    .out_cand_valid   (out_cand_valid),
+    .out_cand         (out_cand),
+    .out_eligible     (out_eligible),
+    .cb_enable        (cb_enable),
+    .cb_write         (cb_write),
+    .cb_address       (cb_address),
+    .cb_write_data0   (cb_write_data0),
+    .cb_write_data1   (cb_write_data1),
+    .cb_read_data0    (cb_read_data[0]),
+    .cb_read_data1    (cb_read_data[1]),
+    .cb_read_data2    (cb_read_data[2]),
+    .cb_read_data3    (cb_read_data[3])
+  );
+
+  // Bench state
+  int          cycle = 0;
+  int          errors = 0;
+  int          error_limit = 20;
+  int          failed_checks [string];
+  logic        checking = 1'b0;
+  logic [31:0] rng_state = 32'h1F2E_3D4C;
+
+  function automatic void fail(input string check, input string message);
+    errors++;
+    if (failed_checks.exists(check)) failed_checks[check]++;
+    else failed_checks[check] = 1;
+    $display("ERROR: cycle %0d: %s: %s", cycle, check, message);
+    if (errors >= error_limit) begin
+      report_checks();
+      $display("update_ctl bench: 0 passed, 1 failed");
+      $finish;
+    end
+  endfunction
+
+  function automatic void report_checks();
+    string line;
+    line = "";
+    foreach (failed_checks[check]) line = {line, $sformatf(" %s %0d", check, failed_checks[check])};
+    $display("update_ctl bench: failed checks:%s", line);
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return low + int'(rng_state % 32'(high - low + 1));
+  endfunction
+
+  function automatic int bank_of_cycle(input int at);
+    return (at % 2 == 1) ? 0 : 1;
+  endfunction
+
+  // Track every item fed in
+  int         item_count = 1;
+  int         item_source   [ITEMS];
+  logic [8:0] item_conn     [ITEMS];
+  logic       item_ack      [ITEMS];
+  logic       item_eligible [ITEMS];
+  logic       item_sends    [ITEMS];
+  int         item_fed      [ITEMS];
+  int         item_not_before [ITEMS];
+  logic       item_dropped  [ITEMS];
+  int         item_reads    [ITEMS];
+  int         item_windows  [ITEMS];
+  int         item_writes   [ITEMS];
+  int         item_closes   [ITEMS];
+  logic       item_crossed  [ITEMS];
+
+  function automatic int new_item(input int source, input logic [8:0] conn, input logic ack, input logic eligible,
+                                  input logic sends);
+    int id;
+    id = item_count++;
+    item_source[id]   = source;
+    item_conn[id]     = conn;
+    item_ack[id]      = ack;
+    item_eligible[id] = eligible;
+    item_sends[id]    = sends;
+    item_fed[id]      = -1;
+    item_not_before[id] = 0;
+    item_dropped[id]  = 1'b0;
+    item_reads[id]    = 0;
+    item_windows[id]  = 0;
+    item_writes[id]   = 0;
+    item_closes[id]   = 0;
+    item_crossed[id]  = 1'b0;
+    return id;
+  endfunction
+
+  // Carry the item in bits 63:32
+  function automatic logic [95:0] event_fields(input int id);
+    return {32'(id) ^ 32'h5A5A_5A5A, 32'(id), 28'(id), 4'd0};
+  endfunction
+
+  function automatic logic [63:0] rewind_fields_of(input int id);
+    return {32'(id), 16'd1024, 16'(id % 1024)};
+  endfunction
+
+  function automatic logic [15:0] next_send_of(input int id);
+    return 16'(id * 7 + 3);
+  endfunction
+
+  // Emulate the intake's pending table
+  logic entry_valid   [4];
+  int   entry_item    [4];
+  int   entry_since   [4];
+  int   entry_order   [4];
+  logic entry_blocked [4];
+  logic entry_freed   [4];
+  int   order_count = 0;
+
+  function automatic logic conn_pending(input logic [8:0] conn);
+    for (int k = 0; k < 4; k++) begin
+      if (entry_valid[k] && item_conn[entry_item[k]] == conn) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic shown_pending(input logic [8:0] conn, input int at);
+    for (int k = 0; k < 4; k++) begin
+      if (entry_valid[k] && entry_since[k] <= at && item_conn[entry_item[k]] == conn) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Planned traffic
+  int         lane_plan [2][$];
+  int         rewind_plan [$];
+  int         rewind_plan_at [$];
+  int         rewind_queue [$];
+  int         hit_plan [$];
+  int         hit_item = 0;
+  int         hit_ready_at = 0;
+  logic       hit_clear = 1'b0;
+  logic [1:0] stall_request = '0;
+  logic       in_calendar [512];
+
+  function automatic void plan_event(input int lane, input logic [8:0] conn, input logic ack, input logic eligible);
+    lane_plan[lane].push_back(new_item(SOURCE_PENDING, conn, ack, eligible, 1'b0));
+  endfunction
+
+  function automatic void plan_event_at(input int lane, input logic [8:0] conn, input logic ack, input int at);
+    plan_event(lane, conn, ack, 1'b0);
+    item_not_before[item_count - 1] = at;
+  endfunction
+
+  function automatic void plan_rewind(input logic [8:0] conn, input int at, input logic eligible);
+    rewind_plan.push_back(new_item(SOURCE_REWIND, conn, 1'b0, eligible, 1'b0));
+    rewind_plan_at.push_back(at);
+  endfunction
+
+  function automatic void plan_hit(input logic [8:0] conn, input logic sends);
+    hit_plan.push_back(new_item(SOURCE_SCAN, conn, 1'b0, 1'b1, sends));
+  endfunction
+
+  function automatic void plan_hit_at(input logic [8:0] conn, input int at);
+    plan_hit(conn, 1'b1);
+    item_not_before[item_count - 1] = at;
+  endfunction
+
+  // Updates by read cycle
+  logic         read_valid    [HISTORY];
+  int           read_item     [HISTORY];
+  logic [8:0]   read_conn     [HISTORY];
+  logic [1:0]   read_kind     [HISTORY];
+  logic [95:0]  read_event    [HISTORY];
+  int           read_arrival  [HISTORY];
+  logic [127:0] read_word0    [HISTORY];
+  logic [127:0] read_word1    [HISTORY];
+  int           last_read     [512];
+
+  // Decisions seen and expected
+  int           decided_source [HISTORY];
+  int           decided_item   [HISTORY];
+  logic         decided_stalled [HISTORY];
+  int           expect_source  [HISTORY];
+  int           expect_item    [HISTORY];
+  int           scan_run [2] = '{0, 0};
+
+  // Expected control block contents
+  int           shadow_count [512];
+  int           shadow_item  [512];
+
+  function automatic logic [127:0] shadow_word0(input logic [8:0] conn);
+    if (shadow_count[conn] == 0) return '0;
+    return {55'd0, conn, 32'(shadow_item[conn]), 32'(shadow_count[conn])};
+  endfunction
+
+  function automatic logic [127:0] shadow_word1(input logic [8:0] conn);
+    if (shadow_count[conn] == 0) return '0;
+    return {24'd0, next_send_of(shadow_item[conn]), 56'd0, 32'(shadow_count[conn])};
+  endfunction
+
+  // Figures of the cases
+  int issues_bank [2] = '{0, 0};
+  int pair_cycles = 0;
+  int run_length = 0;
+  int longest_run = 0;
+  int blocked_beside [2] = '{0, 0};
+  int cross_cycles [2] = '{0, 0};
+  int cross_exposed [2] = '{0, 0};
+  int crossed_rewinds [2] = '{0, 0};
+  int rewinds_bank [2] = '{0, 0};
+  int stalled_decides [2] = '{0, 0};
+  int beside_decides [2] = '{0, 0};
+  int beside_issued [2] = '{0, 0};
+  int inserts_under_stall [2] = '{0, 0};
+  int inserts_bank [2] = '{0, 0};
+  int scans_bank [2] = '{0, 0};
+  int dropped_hits = 0;
+  int pending_edges = 0;
+  int lost_turns = 0;
+  int sweep_cycles = 0;
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      entry_valid[k] = 1'b0;
+      entry_blocked[k] = 1'b0;
+      entry_freed[k] = 1'b0;
+    end
+    for (int i = 0; i < HISTORY; i++) begin
+      read_valid[i] = 1'b0;
+      read_item[i] = 0;
+      decided_source[i] = SOURCE_NONE;
+      decided_stalled[i] = 1'b0;
+      expect_source[i] = SOURCE_NONE;
+    end
+    for (int c = 0; c < 512; c++) begin
+      last_read[c] = -100;
+      shadow_count[c] = 0;
+      shadow_item[c] = 0;
+      in_calendar[c] = 1'b0;
+    end
+  end
+
+  // Model the control block macros
+  // A read in a write cycle returns junk, so that a collision shows in the data. The macros start
+  // with junk too, which the sweep must clear.
+  logic [127:0] cb_memory [4][256];
+
+  initial begin
+    for (int m = 0; m < 4; m++) begin
+      for (int a = 0; a < 256; a++) cb_memory[m][a] = POISON ^ 128'(a + 256 * m);
+      cb_read_data[m] = '0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && !$isunknown(cb_enable)) begin
+      for (int b = 0; b < 2; b++) begin
+        logic [7:0] address;
+        address = cb_address[8*b +: 8];
+        if (cb_enable[b] && cb_write[b]) begin
+          cb_memory[2*b][address] = cb_write_data0;
+          cb_memory[2*b+1][address] = cb_write_data1;
+          cb_read_data[2*b] <= POISON;
+          cb_read_data[2*b+1] <= POISON;
+        end
+        else if (cb_enable[b]) begin
+          cb_read_data[2*b] <= cb_memory[2*b][address];
+          cb_read_data[2*b+1] <= cb_memory[2*b+1][address];
+        end
+      end
+    end
+  end
+
+  // Return window results after five cycles
+  logic         window_valid    [5];
+  logic [1:0]   window_kind     [5];
+  logic [8:0]   window_conn     [5];
+  logic [127:0] window_word0    [5];
+  logic [127:0] window_word1    [5];
+  logic         window_eligible [5];
+  logic         window_sends    [5];
+  logic [79:0]  window_cand     [5];
+
+  initial begin
+    for (int i = 0; i < 5; i++) window_valid[i] = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    int id;
+    id = (win_kind == KIND_SCAN) ? read_item[(cycle - 3) % HISTORY] : int'(win_event[63:32]);
+    if (id <= 0 || id >= item_count) id = 0;
+    window_valid[0]    <= win_valid === 1'b1;
+    window_kind[0]     <= win_kind;
+    window_conn[0]     <= win_conn;
+    window_word0[0]    <= {55'd0, win_conn, 32'(id), win_word0[31:0] + 32'd1};
+    window_word1[0]    <= {24'd0, next_send_of(id), 56'd0, win_word1[31:0] + 32'd1};
+    window_eligible[0] <= item_eligible[id];
+    window_sends[0]    <= (win_kind == KIND_SCAN) && item_sends[id];
+    window_cand[0]     <= {~32'(id), 32'(id), 16'(id % 1500 + 1)};
+    for (int i = 1; i < 5; i++) begin
+      window_valid[i]    <= window_valid[i-1];
+      window_kind[i]     <= window_kind[i-1];
+      window_conn[i]     <= window_conn[i-1];
+      window_word0[i]    <= window_word0[i-1];
+      window_word1[i]    <= window_word1[i-1];
+      window_eligible[i] <= window_eligible[i-1];
+      window_sends[i]    <= window_sends[i-1];
+      window_cand[i]     <= window_cand[i-1];
+    end
+  end
+
+  always_comb begin
+    out_valid      = window_valid[4];
+    out_kind       = window_kind[4];
+    out_conn       = window_conn[4];
+    out_word0      = window_word0[4];
+    out_word1      = window_word1[4];
+    out_eligible   = window_valid[4] && window_eligible[4];
+    out_cand_valid = window_valid[4] && window_sends[4];
+    out_cand       = window_cand[4];
+  end
+
+  // Drive the inputs of each cycle on the falling edge
+  always @(negedge core_clk) begin
+    cycle++;
+    now = 32'(cycle);
+    arrive_valid = '0;
+    if (core_rst_n && sweep_done) begin
+      feed_lanes();
+      feed_rewinds();
+      feed_hit();
+    end
+    ins_stall = stall_request;
+    for (int c = 0; c < 512; c++) sched[c] = in_calendar[c];
+    show_table();
+    drive_merge();
+  end
+
+  // Enter planned events, one entry per connection
+  // The lanes take turns for a single free entry, because lane 0 would otherwise fill the table
+  // with its own bank.
+  int lane_turn = 0;
+
+  function automatic void feed_lanes();
+    logic ready [2];
+    int   free;
+    free = 0;
+    for (int k = 0; k < 4; k++) if (!entry_valid[k]) free++;
+    for (int lane = 0; lane < 2; lane++) begin
+      ready[lane] = lane_plan[lane].size() > 0 && !conn_pending(item_conn[lane_plan[lane][0]])
+                    && cycle >= item_not_before[lane_plan[lane][0]];
+    end
+    if (ready[0] && ready[1] && item_conn[lane_plan[0][0]] == item_conn[lane_plan[1][0]]) ready[1] = 1'b0;
+    if (ready[0] && ready[1] && free == 1) begin
+      ready[lane_turn] = 1'b0;
+      lane_turn = 1 - lane_turn;
+    end
+
+    // Allocate lane 0 first, so that it is the older of the two
+    for (int lane = 0; lane < 2; lane++) begin
+      int id;
+      int slot;
+      if (!ready[lane]) continue;
+      slot = -1;
+      for (int k = 0; k < 4; k++) begin
+        if (!entry_valid[k] && slot < 0) slot = k;
+      end
+      if (slot < 0) continue;
+      id = lane_plan[lane].pop_front();
+      entry_valid[slot]   = 1'b1;
+      entry_item[slot]    = id;
+      entry_since[slot]   = cycle + 1;
+      entry_order[slot]   = order_count++;
+      entry_blocked[slot] = 1'b0;
+      entry_freed[slot]   = 1'b0;
+      item_fed[id] = cycle;
+      arrive_valid[lane] = 1'b1;
+      arrive_conn[9*lane +: 9] = item_conn[id];
+    end
+  endfunction
+
+  function automatic void feed_rewinds();
+    while (rewind_plan.size() > 0 && rewind_plan_at[0] <= cycle && rewind_queue.size() < 16) begin
+      int id;
+      id = rewind_plan.pop_front();
+      void'(rewind_plan_at.pop_front());
+      item_fed[id] = cycle;
+      rewind_queue.push_back(id);
+    end
+    rewind_valid = rewind_queue.size() > 0;
+    rewind_conn = rewind_valid ? item_conn[rewind_queue[0]] : 9'd0;
+    rewind_fields = rewind_valid ? rewind_fields_of(rewind_queue[0]) : 64'd0;
+  endfunction
+
+  // Hold a hit until taken, then leave the hit input low for at least one cycle
+  function automatic void feed_hit();
+    if (hit_clear) begin
+      hit_valid = 1'b0;
+      hit_clear = 1'b0;
+      hit_ready_at = cycle + 1;
+    end
+    else if (!hit_valid && hit_plan.size() > 0 && cycle >= hit_ready_at && cycle >= item_not_before[hit_plan[0]]) begin
+      hit_item = hit_plan.pop_front();
+      hit_valid = 1'b1;
+      hit_conn = item_conn[hit_item];
+      item_fed[hit_item] = cycle;
+      in_calendar[hit_conn] = 1'b1;
+    end
+  endfunction
+
+  function automatic void show_table();
+    for (int k = 0; k < 4; k++) begin
+      logic shown;
+      shown = entry_valid[k] && entry_since[k] <= cycle;
+      pend_valid[k] = shown;
+      pend_ack[k] = entry_valid[k] && item_ack[entry_item[k]];
+      pend_conn[9*k +: 9] = entry_valid[k] ? item_conn[entry_item[k]] : 9'd0;
+      pend_edge[32*k +: 32] = entry_valid[k] ? 32'(entry_item[k]) : 32'd0;
+      pend_aged[k] = shown && (cycle - entry_since[k] >= 4);
+      pend_blocked[k] = shown && entry_blocked[k];
+      pend_freed[k] = shown && entry_freed[k];
+      for (int j = 0; j < 4; j++) begin
+        pend_older[4*k + j] = entry_valid[j] && entry_valid[k] && entry_order[k] < entry_order[j];
+      end
+    end
+    load_ack = entry_valid[load_index] && item_ack[entry_item[load_index]];
+  endfunction
+
+  // Return the event at R+3 as the merge stage does
+  function automatic void drive_merge();
+    int r;
+    r = (cycle - 3) % HISTORY;
+    merged_event = read_valid[r] ? read_event[r] : 96'd0;
+    merged_arrival = read_valid[r] ? 32'(read_arrival[r]) : 32'(cycle);
+  endfunction
+
+  // Model the decision
+  // The deciding bank's updates in flight were read one, three, five and seven cycles before, and
+  // the one read nine cycles before is written in the decide cycle.
+  function automatic logic read_at(input logic [8:0] conn, input int at);
+    return at > 0 && read_valid[at % HISTORY] && read_conn[at % HISTORY] == conn;
+  endfunction
+
+  function automatic logic in_flight(input logic [8:0] conn, input int at);
+    return read_at(conn, at - 1) || read_at(conn, at - 3) || read_at(conn, at - 5) || read_at(conn, at - 7);
+  endfunction
+
+  function automatic int oldest_ready(input int bank, input int at);
+    int oldest;
+    oldest = -1;
+    for (int k = 0; k < 4; k++) begin
+      logic [8:0] conn;
+      if (!entry_valid[k] || entry_since[k] > at) continue;
+      conn = item_conn[entry_item[k]];
+      if (conn[0] != 1'(bank) || in_flight(conn, at)) continue;
+      if (oldest < 0 || entry_order[k] < entry_order[oldest]) oldest = k;
+    end
+    return oldest;
+  endfunction
+
+  function automatic void expect_decision(input int at);
+    int         bank;
+    int         oldest;
+    logic       rewind_ok;
+    logic       hit_ok;
+    logic       hit_arriving;
+    logic [8:0] head;
+    bank = bank_of_cycle(at);
+    expect_source[at % HISTORY] = SOURCE_NONE;
+    expect_item[at % HISTORY] = 0;
+    if (!sweep_done || ins_stall[bank]) return;
+
+    oldest = oldest_ready(bank, at);
+    head = rewind_conn;
+    rewind_ok = rewind_valid && head[0] == 1'(bank) && !in_flight(head, at) && !shown_pending(head, at);
+    hit_ok = hit_valid && hit_conn[0] == 1'(bank) && !in_flight(hit_conn, at) && !shown_pending(hit_conn, at);
+    hit_arriving = (arrive_valid[0] && arrive_conn[8:0] == hit_conn) || (arrive_valid[1] && arrive_conn[17:9] == hit_conn);
+
+    // Sources in priority order
+    if (oldest >= 0 && read_at(item_conn[entry_item[oldest]], at - 9)) begin
+      expect_source[at % HISTORY] = SOURCE_PENDING;
+    end
+    else if (rewind_ok) begin
+      expect_source[at % HISTORY] = SOURCE_REWIND;
+    end
+    else if (oldest >= 0 && at - entry_since[oldest] >= 4) begin
+      expect_source[at % HISTORY] = SOURCE_PENDING;
+    end
+    else if (hit_ok && !hit_arriving && scan_run[bank] >= 3) begin
+      expect_source[at % HISTORY] = SOURCE_SCAN;
+    end
+    else if (oldest >= 0) begin
+      expect_source[at % HISTORY] = SOURCE_PENDING;
+    end
+    else if (hit_ok) begin
+      expect_source[at % HISTORY] = SOURCE_SCAN;
+    end
+    if (hit_ok && hit_arriving && scan_run[bank] >= 3 && oldest >= 0) lost_turns++;
+    case (expect_source[at % HISTORY])
+      SOURCE_PENDING: expect_item[at % HISTORY] = entry_item[oldest];
+      SOURCE_REWIND:  expect_item[at % HISTORY] = rewind_queue[0];
+      SOURCE_SCAN:    expect_item[at % HISTORY] = hit_item;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic string source_name(input int source);
+    case (source)
+      SOURCE_PENDING: return "event";
+      SOURCE_REWIND:  return "rewind";
+      SOURCE_SCAN:    return "scan hit";
+      default:        return "nothing";
+    endcase
+  endfunction
+
+  // Check the decision
+  function automatic void check_decide(input int at);
+    int   bank;
+    int   source;
+    int   taken;
+    logic pending_hit;
+    bank = bank_of_cycle(at);
+    expect_decision(at);
+    source = issue_take ? SOURCE_PENDING : rewind_pop ? SOURCE_REWIND : scan_reserve ? SOURCE_SCAN : SOURCE_NONE;
+    taken = int'(issue_take) + int'(rewind_pop) + int'(scan_reserve);
+    pending_hit = hit_valid && hit_conn[0] == 1'(bank) && shown_pending(hit_conn, at);
+
+    if (taken > 1) fail("decide", $sformatf("bank %0d took %0d sources in one cycle", bank, taken));
+    if (source != expect_source[at % HISTORY]) begin
+      fail("decide", $sformatf("bank %0d decided %s, expected %s (item %0d)", bank, source_name(source),
+                               source_name(expect_source[at % HISTORY]), expect_item[at % HISTORY]));
+    end
+    if (hit_take != (scan_reserve || (pending_hit && sweep_done && !ins_stall[bank]))) begin
+      fail("decide", $sformatf("hit_take %0b with scan_reserve %0b", hit_take, scan_reserve));
+    end
+    if (rewind_pop && !rewind_valid) fail("decide", "rewind popped from an empty queue");
+    if (scan_reserve && !hit_valid) fail("decide", "scan hit reserved with no hit waiting");
+
+    // Take only the deciding bank's sources
+    if (rewind_pop && rewind_valid && rewind_conn[0] != 1'(bank)) begin
+      fail("bank", $sformatf("rewind of conn %0d (bank %0d) popped in a decide cycle of bank %0d", rewind_conn,
+                             rewind_conn[0], bank));
+    end
+    if (scan_reserve && hit_valid && hit_conn[0] != 1'(bank)) begin
+      fail("bank", $sformatf("scan hit of conn %0d (bank %0d) taken in a decide cycle of bank %0d", hit_conn,
+                             hit_conn[0], bank));
+    end
+
+    // Stop a stalled bank only
+    if (ins_stall[bank]) begin
+      stalled_decides[bank]++;
+      if (issue_take || rewind_pop || scan_reserve || hit_take) begin
+        fail("stall_issue", $sformatf("bank %0d decided %s while its insertion stall was held", bank, source_name(source)));
+      end
+    end
+    else if (ins_stall[1 - bank]) begin
+      beside_decides[bank]++;
+      if (source != SOURCE_NONE) beside_issued[bank]++;
+      else if (expect_source[at % HISTORY] != SOURCE_NONE) begin
+        fail("beside", $sformatf("bank %0d issued nothing beside the held buffer of bank %0d, with a %s ready", bank,
+                                 1 - bank, source_name(expect_source[at % HISTORY])));
+      end
+    end
+
+    // Record the decision
+    decided_source[at % HISTORY] = source;
+    decided_stalled[at % HISTORY] = ins_stall[bank];
+    decided_item[at % HISTORY] = 0;
+    if (rewind_pop && rewind_queue.size() > 0) begin
+      decided_item[at % HISTORY] = rewind_queue.pop_front();
+      rewinds_bank[bank]++;
+    end
+    if (scan_reserve && hit_valid) begin
+      decided_item[at % HISTORY] = hit_item;
+      scans_bank[bank]++;
+    end
+    if (hit_take) begin
+      hit_clear = 1'b1;
+      if (!scan_reserve) begin
+        item_closes[hit_item]++;
+        item_dropped[hit_item] = 1'b1;
+        dropped_hits++;
+      end
+      in_calendar[hit_conn] = 1'b0;
+    end
+    if (source == SOURCE_SCAN) scan_run[bank] = 0;
+    else if (source != SOURCE_NONE && scan_run[bank] < 3) scan_run[bank]++;
+
+    // Count issues beside a blocked event
+    if (source != SOURCE_NONE) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [8:0] conn;
+        if (!entry_valid[k] || entry_since[k] > at) continue;
+        conn = item_conn[entry_item[k]];
+        if (conn[0] != 1'(bank) && at - last_read[conn] <= 8) begin
+          blocked_beside[bank]++;
+          break;
+        end
+      end
+    end
+
+    // Count rewinds that cross banks
+    if (rewind_valid && rewind_queue.size() > 0 && rewind_conn[0] != 1'(bank) && !rewind_pop) begin
+      int id;
+      id = rewind_queue[0];
+      cross_cycles[rewind_conn[0]]++;
+      if (read_valid[(at - 8) % HISTORY] && read_conn[(at - 8) % HISTORY][0] == rewind_conn[0]) cross_exposed[rewind_conn[0]]++;
+      if (!item_crossed[id]) crossed_rewinds[rewind_conn[0]]++;
+      item_crossed[id] = 1'b1;
+    end
+  endfunction
+
+  // Check the read at R
+  function automatic void check_read(input int at);
+    int   r;
+    int   d;
+    int   source;
+    int   id;
+    r = at % HISTORY;
+    d = (at - 1) % HISTORY;
+    source = decided_source[d];
+    read_valid[r] = 1'b0;
+    read_item[r] = 0;
+    if (update_pulse !== load_valid) fail("load", "update_pulse differs from the read");
+    if (!load_valid) begin
+      if (source != SOURCE_NONE) fail("load", $sformatf("%s decided at %0d and not read", source_name(source), at - 1));
+      return;
+    end
+    if (source == SOURCE_NONE) fail("load", $sformatf("conn %0d read with no decision", load_conn));
+
+    if (load_conn[0] != 1'(at % 2 == 1)) begin
+      fail("parity", $sformatf("conn %0d of bank %0d read in a read cycle of bank %0d", load_conn, load_conn[0], at % 2));
+    end
+    if (decided_stalled[d]) fail("stall_issue", $sformatf("conn %0d read from a decision under its bank's stall", load_conn));
+    if (at - last_read[load_conn] < 10) begin
+      fail("flight", $sformatf("conn %0d read while its update read at %0d is in flight", load_conn, last_read[load_conn]));
+    end
+
+    // Find the item read
+    id = 0;
+    if (source == SOURCE_PENDING) begin
+      int k;
+      k = int'(load_index);
+      if (!load_pending) fail("load", "pending event read without load_pending");
+      if (!entry_valid[k] || entry_since[k] > at - 1) begin
+        fail("load", $sformatf("entry %0d read while empty", k));
+      end
+      else begin
+        id = entry_item[k];
+        entry_valid[k] = 1'b0;
+        if (id != expect_item[d] && expect_source[d] == SOURCE_PENDING) begin
+          fail("decide", $sformatf("event item %0d of conn %0d issued, expected item %0d", id, item_conn[id], expect_item[d]));
+        end
+        if (load_kind != (item_ack[id] ? KIND_ACK : KIND_DOORBELL)) begin
+          fail("load", $sformatf("event item %0d read as kind %0d", id, load_kind));
+        end
+      end
+    end
+    else begin
+      id = decided_item[d];
+      if (load_pending) fail("load", "rewind or scan hit read with load_pending");
+      if (source == SOURCE_REWIND && (load_kind != KIND_REWIND || load_event != {32'd0, rewind_fields_of(id)})) begin
+        fail("load", $sformatf("rewind item %0d read as kind %0d with event %h", id, load_kind, load_event));
+      end
+      if (source == SOURCE_SCAN && load_kind != KIND_SCAN) fail("load", $sformatf("scan hit item %0d read as kind %0d", id, load_kind));
+    end
+    if (id > 0 && load_conn != item_conn[id]) begin
+      fail("load", $sformatf("item %0d of conn %0d read as conn %0d", id, item_conn[id], load_conn));
+    end
+
+    // Record the update
+    if (id > 0) item_reads[id]++;
+    read_valid[r] = 1'b1;
+    read_item[r] = id;
+    read_conn[r] = load_conn;
+    read_kind[r] = load_kind;
+    read_event[r] = (source == SOURCE_PENDING) ? event_fields(id) : load_event;
+    read_arrival[r] = (source == SOURCE_PENDING && id > 0) ? item_fed[id] : at;
+    read_word0[r] = shadow_word0(load_conn);
+    read_word1[r] = shadow_word1(load_conn);
+    last_read[load_conn] = at;
+    issues_bank[load_conn[0]]++;
+  endfunction
+
+  // Check the window start at R+3
+  function automatic void check_window(input int at);
+    int r;
+    int id;
+    r = (at - 3) % HISTORY;
+    id = read_item[r];
+    if (win_valid !== read_valid[r]) begin
+      fail("window", $sformatf("win_valid %0b for a read valid %0b three cycles before", win_valid, read_valid[r]));
+      return;
+    end
+    if (!win_valid) return;
+    if (win_conn != read_conn[r] || win_kind != read_kind[r]) begin
+      fail("window", $sformatf("window for conn %0d kind %0d, read conn %0d kind %0d", win_conn, win_kind, read_conn[r], read_kind[r]));
+    end
+    if (win_event != read_event[r]) fail("window", $sformatf("event %h of conn %0d, expected %h", win_event, win_conn, read_event[r]));
+    if (win_word0 != read_word0[r] || win_word1 != read_word1[r]) begin
+      fail("read_data", $sformatf("conn %0d read word0 %h word1 %h, its last write left %h %h", win_conn, win_word0,
+                                  win_word1, read_word0[r], read_word1[r]));
+    end
+    if (id > 0) item_windows[id]++;
+  endfunction
+
+  // Check the results at R+8
+  function automatic void check_result(input int at);
+    int   r;
+    int          id;
+    int          newest;
+    logic        expected_insert;
+    logic [31:0] expected_edge;
+    r = (at - 8) % HISTORY;
+    id = read_item[r];
+    if (write_valid !== read_valid[r] || (write_valid && write_conn != read_conn[r])) begin
+      fail("result", $sformatf("write marker %0b conn %0d for a read valid %0b of conn %0d", write_valid, write_conn,
+                               read_valid[r], read_conn[r]));
+    end
+
+    expected_insert = out_valid && out_eligible && !in_calendar[out_conn];
+    if (ins_valid !== expected_insert) begin
+      fail("insert", $sformatf("ins_valid %0b for conn %0d, eligible %0b, in the calendar %0b", ins_valid, out_conn,
+                               out_eligible, in_calendar[out_conn]));
+    end
+    if (ins_valid) begin
+      if (ins_conn != out_conn || ins_next_send != out_word1[103:88]) begin
+        fail("insert", $sformatf("insertion of conn %0d at %0d, expected conn %0d at %0d", ins_conn, ins_next_send,
+                                 out_conn, out_word1[103:88]));
+      end
+      if (decided_stalled[(at - 9) % HISTORY]) begin
+        fail("stall_insert", $sformatf("insertion of conn %0d from an update decided while bank %0d was stalled", ins_conn,
+                                       ins_conn[0]));
+      end
+      if (ins_stall[ins_conn[0]]) inserts_under_stall[ins_conn[0]]++;
+      inserts_bank[ins_conn[0]]++;
+      in_calendar[ins_conn] = 1'b1;
+    end
+
+    // Expect the newest pending ACK's edge
+    expected_edge = out_cand[79:48];
+    newest = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (entry_valid[k] && entry_since[k] <= at && item_ack[entry_item[k]] && item_conn[entry_item[k]] == out_conn
+          && (newest < 0 || entry_order[k] > entry_order[newest])) newest = k;
+    end
+    if (newest >= 0) expected_edge = 32'(entry_item[newest]);
+    if (push_valid !== out_cand_valid || scan_release !== (out_valid && out_kind == KIND_SCAN && !out_cand_valid)) begin
+      fail("candidate", $sformatf("push %0b release %0b for a %0s result of conn %0d that sends %0b", push_valid,
+                                  scan_release, out_valid ? "valid" : "missing", out_conn, out_cand_valid));
+    end
+    else if (push_valid && (push_conn != out_conn || push_len != out_cand[15:0] || push_seq != out_cand[47:16]
+                            || push_edge != expected_edge)) begin
+      fail("candidate", $sformatf("candidate of conn %0d len %0d seq %h edge %h, expected edge %h", push_conn, push_len,
+                                  push_seq, push_edge, expected_edge));
+    end
+    if (push_valid && newest >= 0) pending_edges++;
+    if ((push_valid || scan_release) && id > 0) item_closes[id]++;
+  endfunction
+
+  // Check both banks' enables
+  function automatic void check_write(input int at);
+    int r;
+    r = (at - 9) % HISTORY;
+    for (int b = 0; b < 2; b++) begin
+      logic       read_here;
+      logic       write_here;
+      logic [7:0] address;
+      read_here = load_valid && load_conn[0] == 1'(b);
+      write_here = read_valid[r] && read_conn[r][0] == 1'(b);
+      address = cb_address[8*b +: 8];
+      if (read_here && write_here) begin
+        fail("collision", $sformatf("bank %0d read for conn %0d and written for conn %0d in one cycle", b, load_conn,
+                                    read_conn[r]));
+      end
+      if (cb_enable[b] !== (read_here || write_here) || cb_write[b] !== write_here) begin
+        fail("enable", $sformatf("bank %0d enable %0b write %0b, expected %0b %0b", b, cb_enable[b], cb_write[b],
+                                 read_here || write_here, write_here));
+      end
+      else if (write_here && address != read_conn[r][8:1]) begin
+        fail("enable", $sformatf("bank %0d written at %0d for conn %0d", b, address, read_conn[r]));
+      end
+      else if (read_here && !write_here && address != load_conn[8:1]) begin
+        fail("enable", $sformatf("bank %0d read at %0d for conn %0d", b, address, load_conn));
+      end
+    end
+
+    // Check the written words
+    if (read_valid[r]) begin
+      logic [8:0] conn;
+      int         id;
+      conn = read_conn[r];
+      id = read_item[r];
+      if (cb_write_data0 != {55'd0, conn, 32'(id), 32'(shadow_count[conn] + 1)}
+          || cb_write_data1 != {24'd0, next_send_of(id), 56'd0, 32'(shadow_count[conn] + 1)}) begin
+        fail("write", $sformatf("conn %0d written with %h %h for item %0d, update %0d of the conn", conn,
+                                cb_write_data0, cb_write_data1, id, shadow_count[conn] + 1));
+      end
+      shadow_count[conn]++;
+      shadow_item[conn] = id;
+      if (id > 0) item_writes[id]++;
+    end
+    if (rewind_done !== (read_valid[r] && read_kind[r] == KIND_REWIND)
+        || (rewind_done && rewind_done_conn != read_conn[r])) begin
+      fail("rewind_done", $sformatf("rewind_done %0b for conn %0d at the write of conn %0d kind %0d", rewind_done,
+                                    rewind_done_conn, read_conn[r], read_kind[r]));
+    end
+    if (rewind_done && read_item[r] > 0) item_closes[read_item[r]]++;
+  endfunction
+
+  // Mark entries blocked or freed next cycle
+  function automatic void update_table();
+    for (int k = 0; k < 4; k++) begin
+      logic [8:0] conn;
+      if (!entry_valid[k]) continue;
+      conn = item_conn[entry_item[k]];
+      entry_freed[k] = write_valid && write_conn == conn;
+      entry_blocked[k] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (busy_valid[s] && busy_conn[9*s +: 9] == conn) entry_blocked[k] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Judge each cycle at its rising edge
+  logic sweep_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (!sweep_done) begin
+        sweep_cycles++;
+        if (issue_take || rewind_pop || scan_reserve || hit_take || load_valid) fail("sweep", "update control decided during the sweep");
+      end
+      else if (!sweep_seen) begin
+        sweep_seen = 1'b1;
+        check_sweep();
+      end
+      if (checking) begin
+        check_write(cycle);
+        check_result(cycle);
+        check_window(cycle);
+        check_read(cycle);
+        check_decide(cycle);
+        if (load_valid && read_valid[(cycle - 1) % HISTORY]) begin
+          pair_cycles++;
+          run_length++;
+          if (run_length > longest_run) longest_run = run_length;
+        end
+        else begin
+          run_length = 0;
+        end
+      end
+      update_table();
+    end
+  end
+
+  // Check the sweep
+  function automatic void check_sweep();
+    int dirty;
+    dirty = 0;
+    for (int m = 0; m < 4; m++) begin
+      for (int a = 0; a < 256; a++) if (cb_memory[m][a] != '0) dirty++;
+    end
+    $display("update_ctl bench: swept at cycle %0d after %0d cycles, %0d words left open", cycle, sweep_cycles, dirty);
+    if (dirty != 0) fail("sweep", $sformatf("%0d control block words not closed by the sweep", dirty));
+    if (sweep_cycles != 256) fail("sweep", $sformatf("sweep took %0d cycles, expected 256", sweep_cycles));
+  endfunction
+
+  // Traffic helpers
+  task automatic step(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Find the next feed cycle of a parity
+  function automatic int next_of_parity(input int parity);
+    return (cycle + 2) % 2 == parity ? cycle + 2 : cycle + 3;
+  endfunction
+
+  function automatic logic busy();
+    if (lane_plan[0].size() > 0 || lane_plan[1].size() > 0) return 1'b1;
+    if (rewind_plan.size() > 0 || rewind_queue.size() > 0 || hit_plan.size() > 0 || hit_valid) return 1'b1;
+    for (int k = 0; k < 4; k++) if (entry_valid[k]) return 1'b1;
+    for (int i = 0; i < 12; i++) if (read_valid[(cycle - i) % HISTORY]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic settle(input string what, input int limit);
+    int waited;
+    waited = 0;
+    while (busy() && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (busy()) fail("coverage", $sformatf("%s did not drain in %0d cycles", what, limit));
+  endtask
+
+  int phase_start;
+  int phase_issues [2];
+
+  task automatic begin_phase(input string what);
+    phase_start = cycle;
+    phase_issues = issues_bank;
+    $display("update_ctl bench: %s", what);
+  endtask
+
+  task automatic end_phase(input string what);
+    $display("update_ctl bench: %s, %0d cycles, %0d bank 0 and %0d bank 1 updates", what, cycle - phase_start,
+             issues_bank[0] - phase_issues[0], issues_bank[1] - phase_issues[1]);
+  endtask
+
+  // Pick connections by use
+  // Rewinds and scan hits have connections of their own, so that they meet events only where a
+  // case asks for it.
+  int rewind_next [2] = '{0, 0};
+  int hit_next [2] = '{0, 0};
+
+  function automatic logic [8:0] rewind_target(input int bank);
+    rewind_next[bank] = (rewind_next[bank] + 1) % 64;
+    return 9'(256 + 2 * rewind_next[bank] + bank);
+  endfunction
+
+  function automatic logic [8:0] hit_target(input int bank);
+    hit_next[bank] = (hit_next[bank] + 1) % 64;
+    return 9'(384 + 2 * hit_next[bank] + bank);
+  endfunction
+
+  initial begin
+    int baseline [2];
+    int counted [2];
+
+    if ($value$plusargs("error_limit=%d", error_limit)) $display("update_ctl bench: stopping after %0d errors", error_limit);
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int waited = 0; !sweep_done; waited++) begin
+      if (waited == 1000) begin
+        fail("sweep", "sweep_done did not rise in 1000 cycles");
+        break;
+      end
+      step(1);
+    end
+    step(1);
+    checking = 1'b1;
+
+    // Issue both banks back to back
+    begin_phase("both banks back to back");
+    baseline[0] = pair_cycles;
+    for (int i = 0; i < 600; i++) begin
+      plan_event(0, 9'(16 + 2 * (i % 8)), 1'b1, 1'b1);
+      plan_event(1, 9'(17 + 2 * (i % 8)), 1'b1, 1'b1);
+    end
+    settle("back to back", 3000);
+    end_phase("both banks back to back");
+    $display("update_ctl bench: %0d cycles read right after a read of the other bank, longest run %0d cycles",
+             pair_cycles - baseline[0], longest_run);
+    if (longest_run < 200) fail("coverage", $sformatf("longest run of reads in both banks %0d cycles, expected 200", longest_run));
+
+    // Block one bank beside free issue
+    for (int hot = 0; hot < 2; hot++) begin
+      begin_phase($sformatf("blocked event in bank %0d beside free issue in bank %0d", hot, 1 - hot));
+      counted = blocked_beside;
+      for (int i = 0; i < 60; i++) plan_event(hot, 9'(40 + hot), i % 2 == 0, 1'b0);
+      for (int i = 0; i < 300; i++) plan_event(1 - hot, 9'(48 + 2 * (i % 6) + (1 - hot)), 1'b1, 1'b0);
+      settle("blocked beside free", 3000);
+      end_phase($sformatf("blocked event in bank %0d", hot));
+      $display("update_ctl bench: bank %0d issued in %0d decide cycles beside a blocked bank %0d event", 1 - hot,
+               blocked_beside[1 - hot] - counted[1 - hot], hot);
+      if (blocked_beside[1 - hot] - counted[1 - hot] < 100) fail("coverage", "too few issues beside a blocked event");
+    end
+
+    // Cross rewinds between banks
+    begin_phase("rewinds of each bank at the queue head in the other bank's cycles");
+    counted = crossed_rewinds;
+    for (int round = 0; round < 60; round++) begin
+      int         first;
+      int         at;
+      int         last;
+      logic [8:0] shared;
+      first = round % 2;
+      for (int i = 0; i < 6; i++) begin
+        plan_event(0, 9'(64 + 2 * ((round + i) % 8)), 1'b1, 1'b0);
+        plan_event(1, 9'(65 + 2 * ((round + i) % 8)), 1'b0, 1'b0);
+      end
+      step(random_range(2, 6));
+
+      // Place the first rewind at the head in a decide cycle of the other bank
+      for (int waited = 0; rewind_queue.size() > 0 || rewind_plan.size() > 0; waited++) begin
+        if (waited == 500) begin
+          fail("coverage", "the rewind queue did not empty in 500 cycles");
+          break;
+        end
+        step(1);
+      end
+      at = next_of_parity(first == 1 ? 1 : 0);
+      case ((round / 2) % 5)
+        0: plan_rewind(rewind_target(first), at, 1'b1);
+        1: begin
+          plan_rewind(rewind_target(first), at, 1'b1);
+          plan_rewind(rewind_target(1 - first), at, 1'b1);
+        end
+        2: begin
+          plan_rewind(rewind_target(first), at, 1'b0);
+          plan_rewind(rewind_target(first), at, 1'b1);
+          plan_rewind(rewind_target(1 - first), at, 1'b1);
+        end
+        default: begin
+          // Put a rewind at the head while its connection's event is pending, or while that
+          // event's update is in flight, so that it waits until the write frees it
+          shared = 9'(88 + 2 * (round % 4) + first);
+          plan_event(first, shared, 1'b0, 1'b1);
+          last = item_count - 1;
+          for (int waited = 0; (round / 2) % 5 == 3 ? item_fed[last] < 0 : item_reads[last] == 0; waited++) begin
+            if (waited == 500) begin
+              fail("coverage", $sformatf("event of conn %0d did not enter in 500 cycles", shared));
+              break;
+            end
+            step(1);
+          end
+          at = next_of_parity(first == 1 ? 1 : 0);
+          plan_rewind(shared, at, 1'b1);
+          plan_rewind(rewind_target(1 - first), at, 1'b1);
+        end
+      endcase
+      step(random_range(8, 20));
+    end
+    settle("rewinds", 3000);
+    end_phase("rewinds at the head");
+    $display("update_ctl bench: rewinds at the head in the other bank's decide cycles: %0d of bank 1, %0d of bank 0",
+             crossed_rewinds[1] - counted[1], crossed_rewinds[0] - counted[0]);
+    $display("update_ctl bench: %0d and %0d such decide cycles, %0d and %0d of them with a write of the rewind's bank in the next cycle",
+             cross_cycles[1], cross_cycles[0], cross_exposed[1], cross_exposed[0]);
+    for (int b = 0; b < 2; b++) begin
+      if (crossed_rewinds[b] - counted[b] < 30) begin
+        fail("coverage", $sformatf("only %0d bank %0d rewinds crossed banks", crossed_rewinds[b] - counted[b], b));
+      end
+      if (cross_exposed[b] == 0) fail("coverage", $sformatf("no bank %0d rewind crossed with a write of its bank next", b));
+    end
+
+    // Hold one insertion buffer
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      int other;
+      int held_from;
+      int decides;
+      int last;
+      other = 1 - stalled;
+      begin_phase($sformatf("bank %0d held on its insertion buffer, bank %0d issuing", stalled, other));
+      counted = beside_issued;
+      decides = beside_decides[other];
+      baseline = inserts_under_stall;
+
+      // Raise the stall as soon as the last of three updates of the stalled bank is read, so that
+      // they are in flight and no more than two of its events hold entries beside the other bank
+      for (int i = 0; i < 3; i++) plan_event(stalled, 9'(120 + 2 * i + stalled), 1'b0, 1'b1);
+      last = item_count - 1;
+      for (int i = 0; i < 400; i++) plan_event(other, 9'(140 + 2 * (i % 8) + other), 1'b1, 1'b0);
+      for (int waited = 0; item_reads[last] == 0; waited++) begin
+        if (waited == 500) begin
+          fail("coverage", "the updates of the stalled bank were not read in 500 cycles");
+          break;
+        end
+        step(1);
+      end
+      @(negedge core_clk);
+      stall_request[stalled] = 1'b1;
+      held_from = cycle;
+
+      // Keep events, rewinds and scan hits of the other bank coming, with events of the stalled bank
+      // waiting. The other bank's ACK updates do not insert, because with a rewind every seven cycles
+      // an ACK can lose five decide cycles, past the 24-cycle assertion of update control.
+      for (int i = 0; i < 2; i++) plan_event(stalled, 9'(126 + 2 * i + stalled), 1'b0, 1'b1);
+      for (int i = 0; i < 20; i++) plan_rewind(rewind_target(other), cycle + 4 + 7 * i, 1'b1);
+      for (int i = 0; i < 20; i++) plan_hit(hit_target(other), i % 2 == 0);
+      step(140);
+      plan_rewind(rewind_target(stalled), cycle, 1'b1);
+      plan_hit(hit_target(stalled), 1'b1);
+      step(20);
+      @(negedge core_clk);
+      stall_request[stalled] = 1'b0;
+      $display("update_ctl bench: stall of bank %0d held %0d cycles, bank %0d issued in %0d of its %0d decide cycles beside it",
+               stalled, cycle - held_from, other, beside_issued[other] - counted[other], beside_decides[other] - decides);
+      $display("update_ctl bench: %0d insertions of bank %0d landed under its stall, all from updates decided before it",
+               inserts_under_stall[stalled] - baseline[stalled], stalled);
+      if (beside_issued[other] - counted[other] < 70) fail("coverage", $sformatf("bank %0d issued only %0d times beside the held buffer", other, beside_issued[other] - counted[other]));
+      if (inserts_under_stall[stalled] - baseline[stalled] == 0) fail("coverage", "no update of the stalled bank was in flight as the stall rose");
+      settle("stall", 3000);
+      end_phase($sformatf("bank %0d held", stalled));
+    end
+
+    // Pulse the stalls
+    begin_phase("short stalls of either bank or both");
+    for (int i = 0; i < 200; i++) begin
+      plan_event(0, 9'(160 + 2 * (i % 6)), 1'b0, i % 3 == 0);
+      plan_event(1, 9'(161 + 2 * (i % 6)), 1'b0, i % 3 == 1);
+    end
+    for (int i = 0; i < 40; i++) plan_rewind(rewind_target(i % 2), cycle + 10 * i + random_range(0, 9), 1'b1);
+    for (int i = 0; i < 40; i++) plan_hit(hit_target(random_range(0, 1)), i % 3 == 0);
+    for (int i = 0; i < 60; i++) begin
+      @(negedge core_clk);
+      stall_request = 2'(random_range(0, 3));
+      step(random_range(1, 6));
+      @(negedge core_clk);
+      stall_request = 2'b00;
+      step(random_range(0, 4));
+    end
+    settle("short stalls", 3000);
+    end_phase("short stalls");
+
+    // Mix scan hits and events
+    for (int flooded = 0; flooded < 2; flooded++) begin
+      begin_phase($sformatf("bank %0d flooded with events, bank %0d scan hits", flooded, 1 - flooded));
+      counted = scans_bank;
+      for (int i = 0; i < 60; i++) plan_hit(hit_target(1 - flooded), i % 2 == 0);
+      for (int i = 0; i < 300; i++) plan_event(i % 2, 9'(180 + 2 * (i % 4) + flooded), 1'b1, 1'b0);
+      settle("flood", 3000);
+      end_phase($sformatf("bank %0d flooded", flooded));
+      if (scans_bank[1 - flooded] - counted[1 - flooded] != 60) fail("coverage", "scan hits of the quiet bank were not all served");
+    end
+    begin_phase("scan hits and events in both banks");
+    counted = scans_bank;
+    for (int i = 0; i < 80; i++) plan_hit(hit_target(i % 2), i % 4 != 3);
+    for (int i = 0; i < 300; i++) plan_event(i % 2, 9'(200 + 2 * (i % 4) + i % 2), 1'b1, 1'b1);
+    settle("scan hits", 3000);
+    end_phase("scan hits and events");
+    $display("update_ctl bench: %0d bank 0 and %0d bank 1 scan hits", scans_bank[0] - counted[0], scans_bank[1] - counted[1]);
+
+    // Meet scan hits with their events
+    // The event enters in the decide cycle beside an older event of the bank, so that the hit
+    // loses its reserved turn and is then dropped for the pending event.
+    begin_phase("scan hits meeting events of their connection");
+    for (int round = 0; round < 24; round++) begin
+      int         bank;
+      int         at;
+      logic [8:0] target;
+      bank = round % 2;
+      settle("hit rounds", 500);
+      for (int i = 0; i < 3; i++) plan_event(bank, 9'(220 + 2 * i + bank), 1'b1, 1'b0);
+      settle("hit rounds", 500);
+      at = next_of_parity(bank == 0 ? 1 : 0) + 2;
+      target = hit_target(bank);
+      plan_event_at(0, 9'(230 + 2 * (round % 4) + bank), 1'b1, at - 2);
+      plan_event_at(1, target, 1'b1, at);
+      plan_hit_at(target, at);
+    end
+    settle("hit rounds", 500);
+
+    // Send ACKs behind scan hits
+    for (int round = 0; round < 12; round++) begin
+      int         bank;
+      int         at;
+      logic [8:0] target;
+      bank = round % 2;
+      at = next_of_parity(bank == 0 ? 1 : 0);
+      target = hit_target(bank);
+      plan_hit_at(target, at);
+      plan_event_at(bank, target, 1'b1, at + 2 + round % 5);
+      settle("hit rounds", 500);
+    end
+    end_phase("scan hits meeting events");
+    $display("update_ctl bench: %0d scan hits lost their reserved turn to an arriving event, %0d were dropped for a pending event",
+             lost_turns, dropped_hits);
+    $display("update_ctl bench: %0d candidates took the edge of a pending ACK", pending_edges);
+    if (lost_turns < 20 || dropped_hits < 20) fail("coverage", "too few scan hits met an event of their connection");
+    if (pending_edges < 10) fail("coverage", "too few candidates met a pending ACK of their connection");
+
+    // Account for every item
+    step(20);
+    check_items();
+    $display("update_ctl bench: %0d updates, %0d bank 0 and %0d bank 1, %0d insertions, %0d cycles", issues_bank[0] + issues_bank[1],
+             issues_bank[0], issues_bank[1], inserts_bank[0] + inserts_bank[1], cycle);
+    $display("update_ctl bench: %0d decide cycles stalled in bank 0 and %0d in bank 1, %0d and %0d rewinds", stalled_decides[0],
+             stalled_decides[1], rewinds_bank[0], rewinds_bank[1]);
+    if (errors > 0) report_checks();
+    $display("update_ctl bench: %0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+    $finish;
+  end
+
+  // Check every item once
+  // Each item is read, windowed and written once, each rewind and scan hit is closed once, and each
+  // connection's control block counts all of its updates.
+  function automatic void check_items();
+    int counts [512];
+    int lost;
+    for (int c = 0; c < 512; c++) counts[c] = 0;
+    lost = 0;
+    for (int id = 1; id < item_count; id++) begin
+      int closes;
+      int passes;
+      closes = (item_source[id] == SOURCE_PENDING) ? 0 : 1;
+      passes = item_dropped[id] ? 0 : 1;
+      if (item_fed[id] < 0 || item_reads[id] != passes || item_windows[id] != passes || item_writes[id] != passes
+          || item_closes[id] != closes) begin
+        lost++;
+        if (lost <= 5) begin
+          fail("scoreboard", $sformatf("%s item %0d of conn %0d fed at %0d: read %0d, windowed %0d, written %0d, closed %0d times",
+                                       source_name(item_source[id]), id, item_conn[id], item_fed[id], item_reads[id],
+                                       item_windows[id], item_writes[id], item_closes[id]));
+        end
+      end
+      if (!item_dropped[id]) counts[item_conn[id]]++;
+    end
+    for (int c = 0; c < 512; c++) begin
+      logic [127:0] word0;
+      logic [127:0] word1;
+      word0 = cb_memory[2 * (c % 2)][c / 2];
+      word1 = cb_memory[2 * (c % 2) + 1][c / 2];
+      if (word0[31:0] != 32'(counts[c]) || word1[31:0] != 32'(counts[c])) begin
+        fail("scoreboard", $sformatf("conn %0d control block counts %0d and %0d updates, %0d were fed", c, word0[31:0],
+                                     word1[31:0], counts[c]));
+      end
+    end
+    $display("update_ctl bench: %0d items fed, %0d not accounted for exactly once", item_count - 1, lost);
+  endfunction
+
+endmodule

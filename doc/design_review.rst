@@ -286,9 +286,11 @@ yet says so, and the sign-off pending list carries it.
      - The assertions, in every bench run. Each was seen to fail with the bank
        term taken off the scan hit (workload run) or the rewind (window run),
        and the window run also fails on its own checks with the rewind's
-       term and every assertion taken out. Planned, not written yet: an
-       update control unit bench case with a bank-1 rewind at the queue head
-       in a bank-0 cycle.
+       term and every assertion taken out. The update control unit bench
+       puts rewinds of each bank at the queue head in the other bank's
+       decide cycles (36 and 38 rewinds on seed 1) and fails on its own port
+       checks, with the assertions off, when the rewind's bank term is taken
+       out.
    * - R4-5
      - One shared insertion stall stops both banks when one calendar buffer is
        nearly full, which gives up the new capacity when one bank is busy.
@@ -297,6 +299,8 @@ yet says so, and the sign-off pending list carries it.
        its own macro's buffer.
      - ``+test=hot_slice``, whose insertions all go to CAL0. The calendar unit
        bench holds CAL0's buffer at its stall level and checks each macro's
-       stall bit against its own buffer, but its emulated update control
-       stops on either bit, so the other bank's issue beside a held buffer is
-       not tested yet.
+       stall bit against its own buffer. The update control unit bench holds
+       each bank's stall for 160 cycles and fails when the other bank issues
+       nothing with a source ready (seen with one stall stopping both banks)
+       or when the stalled bank decides or inserts (seen with the stall
+       ignored). No assertion covers it.

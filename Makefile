@@ -391,3 +391,11 @@ endef
 check-models:
 	$(call compare_model,rev_a)
 	$(call compare_model,rev_b)
+
+# Layout pictures of the routed levels, drawn up to M3
+.PHONY: pictures
+pictures:
+	klayout -zz -rd gds_file=$(BUILD)/shuffle_txs/final.gds -rd png_file=doc/images/shuffle_txs_routed.png \
+		-rd width=600 -rd hide_from_layer=40 -r scripts/layout_picture.py
+	klayout -zz -rd gds_file=$(BUILD)/txs_slice/final.gds -rd png_file=doc/images/txs_slice_routed.png \
+		-rd width=300 -rd hide_from_layer=40 -r scripts/layout_picture.py

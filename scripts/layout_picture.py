@@ -1,6 +1,7 @@
 """Layout picture of a DEF"""
 
 # Run as: klayout -zz -rd def_file=X.def -rd png_file=X.png [-rd width=400] -r scripts/layout_picture.py
+# or with -rd gds_file=X.gds in place of def_file, which draws the hardened blocks' own layout
 import os
 
 import pya
@@ -23,8 +24,22 @@ options.lefdef_config.read_lef_with_def = False
 # Draw it to fit the picture
 picture_width = int(globals().get("width", "400"))
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
+if globals().get("gds_file"):
+    view.load_layout(gds_file, True)
+else:
+    view.load_layout(def_file, options, True)
 view.max_hier()
+
+# Hide the upper metals
+# The supply straps on M6 to M9 cover the whole block, so only the layers below them are drawn.
+hidden_from = int(globals().get("hide_from_layer", "1000"))
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.source_layer >= hidden_from:
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    layer.next()
 box = view.cellview(0).layout().top_cell().dbbox()
 view.zoom_box(box)
 picture_height = int(picture_width * box.height() / box.width())

@@ -478,6 +478,13 @@ unconditional bound would need the pending events served in ACK arrival
 order ahead of every rewind and scan hit, which can starve rewinds while a
 bank takes an event every two cycles.
 
+The limit has been seen broken. In a trial of the update control unit bench,
+with a rewind every 7 cycles beside events at the full rate of one bank, an
+ACK lost five decide cycles to three older events and two rewinds and reached
+its calendar bit in 25 cycles, and the DR-2 assertion stopped the run. The
+bench's rewind, held-buffer and short-stall cases therefore send no ACK
+update that inserts. No bench run of either level has exceeded 23 cycles.
+
 Calendar (``txs_calendar``) and slot scan (``txs_slot_scan``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

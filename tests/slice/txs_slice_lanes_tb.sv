@@ -473,6 +473,30 @@ module txs_slice_lanes_tb;
     end
     settle("end");
 
+    // An append and an ACK of one connection in one cycle, then a second append in the next. The
+    // ACK follows the first append's entry and takes the second append, so it joins the update of
+    // the first with the later data end, which the join must keep. In every other round the leader
+    // is an ACK that the first append merges into. Each connection is opened again first with a
+    // short stream, so that the data end limits it.
+    $display("lanes: appends joined by a follower that carries a later data end");
+    for (int c = 0; c < CONNS; c++) open_conn(c, 32'h7000_0000 + 32'(c * 4099), 16'd16, 1000);
+    settle("open again");
+    for (int round = 0; round < 32; round++) begin
+      int c;
+      logic [31:0] end_first;
+      logic [31:0] end_second;
+      c = round % CONNS;
+      gap(round % 4);
+      end_first = conn_end[c] + 32'(700 + 13 * round);
+      end_second = end_first + 32'd1200;
+      conn_end[c] = end_second;
+      if ((round / CONNS) % 2 == 1) plan(1'b1, next_ack(c, 1'b0, conn_next[c], conn_edge[c]), 1'b0, '0);
+      plan(1'b1, doorbell(c, 4'd0, end_first, 16'd0), 1'b1, next_ack(c, 1'b0, conn_next[c], end_second + 32'd4096));
+      plan(1'b1, doorbell(c, 4'd0, end_second, 16'd0), 1'b0, '0);
+      plan(1'b0, '0, 1'b0, '0);
+      settle((round / CONNS) % 2 == 1 ? "follower of an ACK with a data end" : "follower of an append");
+    end
+
     $display("lanes: %0d candidates, %0d errors", candidates, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -3141,6 +3141,51 @@ module shuffle_txs_tb;
     wait_all_sent(4000, "regs follower link");
   endtask
 
+  // Open joined by its connection's append and ACK
+  // Each trial opens an open connection A of slice 0 again, with a new ISN. An ACK of A goes just
+  // ahead of the open, so that the open waits in the pending table for the write of that ACK's
+  // update. The append behind the open takes an entry of its own, the ACK behind it merges into
+  // that entry, and both join the open's update at R+1. The new stream must then start at the ISN
+  // of the open in the stage and not at the one stored with the entry. Trials alternate the banks.
+  task automatic run_open_join();
+    int a;
+    int first;
+    int gap;
+    logic [31:0] isn;
+    $display("open_join: opens joined by an append and an ACK, in idle slice 0");
+    first = active_count;
+    for (int i = 0; i < 24; i++) begin
+      a = conn_of(0, 300 + i);
+      add_active(a);
+      open_conn(a, random32(), 16'd16, 1'b0, 8'd0);
+      append_data(a, 4096);
+    end
+    wait_events_accepted();
+    wait_all_sent(2000, "open_join first opens");
+
+    for (int trial = 0; trial < 48; trial++) begin
+      a = active_conn[first + trial % 24];
+      gap = 1 + (trial / 2) % 4;
+      isn = random32();
+      wait_desc_quiet(60);
+      wait_cycles(trial % 2);
+
+      queue_ack_on(ack_word(12'(a), 1'b0, 1'b0, peer_ack[a], 24'd0, peer_rwnd[a], 8'd0), 0);
+      wait_cycles(1);
+      open_conn(a, isn, 16'd16, 1'b0, 8'd0);
+      append_data(a, 4096);
+      wait_cycles(gap);
+      queue_ack_on(ack_word(12'(a), 1'b0, 1'b0, isn, 24'd0, 16'd16, 8'd0), 0);
+      wait_events_accepted();
+      wait_conn_sent(a, 400, $sformatf("open_join trial %0d, ACK %0d cycles after the append", trial, gap));
+    end
+    wait_all_sent(2000, "open_join");
+
+    $display("open_join: status counters against the bench counts");
+    wait_desc_quiet(200);
+    check_counters("open_join", 0);
+  endtask
+
   task automatic run_regs();
     logic [31:0] data;
     logic [31:0] value;
@@ -3590,6 +3635,7 @@ module shuffle_txs_tb;
       "loss": run_loss();
       "pacing": run_pacing();
       "regs": run_regs();
+      "open_join": run_open_join();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

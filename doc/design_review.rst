@@ -227,7 +227,11 @@ yet says so, and the sign-off pending list carries it.
        delay cells, and a second balance of the register roots on the
        extracted trunk in the timing ECO.
      - Flat clock check (``make check-clock``) of run r14b: pins 321.0 to
-       324.8 ps, latest register 578.4 ps, skew 49.9 ps.
+       324.8 ps, latest register 578.4 ps, skew 49.9 ps. On the revision-2
+       layout of r16b four pins reached 329.2 ps, because each arm's first
+       repeater stood beside the split. With each arm cut into equal
+       segments from the split, the flat check of run r17 reads the pins at
+       297.6 to 315.2 ps, the latest register at 564.9 ps and skew 58.6 ps.
    * - R4-1
      - Bank 0 issues an ACK update of connection 4 in one cycle and bank 1 an
        update of connection 5 in the next. The single read-data, append and

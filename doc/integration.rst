@@ -35,11 +35,13 @@ other rising edge of ``core_clk``, and is timed with it as one synchronous
 family. Balance neighbouring logic to the block's insertion delay, which is
 budgeted at 595 ps at the slow corner, with at most 100 ps of skew through the
 hierarchy. The port budgets of the interface assume that balance. The top's
-registers are clocked at a mean of 524 ps (``core_clk``) and 512 ps
-(``ctl_clk``) at the slow corner by sign-off's own measure (run r14b), and
-the ports are timed against that mean. Across the hierarchy, with every
-slice's own parasitics, the latest register is clocked at 578 ps and the
-skew is 50 ps.
+registers are clocked at a mean of 509 ps (``core_clk``) and 496 ps
+(``ctl_clk``) at the slow corner by sign-off's own measure (run r17), 347 ps
+and 309 ps at the fast corner, and the ports are timed against that mean.
+Across the hierarchy, with every slice's own parasitics, the latest register
+is clocked at 565 ps and the skew is 59 ps. Each slice's clock pin is reached
+at 298 to 315 ps with the 5% late derate, against a budget of 310 ps (326 ps
+with the derate), and the slice adds a mean of 213 ps to its registers.
 
 Port budgets
 ------------
@@ -58,14 +60,62 @@ Each figure is the delay outside the block, counted from the mean clock
 arrival at the block's port registers. Ports are driven by a
 ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
 
+Resets
+------
+
+``core_rst_n`` and ``ctl_rst_n`` are active low and synchronous to their
+clocks, with 450 ps of input budget each. Drive each from a register of its
+own clock. The fall of ``core_rst_n`` is timed over two ``core_clk`` cycles
+(a multicycle path of 2 from the port), because each internal reset is its
+pipelined copy ANDed with the pin, so the pin's fall fans out to every
+register of the top and the six slices. Hold ``core_rst_n`` low for at least
+4 ``core_clk`` cycles. The block's reset pipeline asserts on a release after
+fewer than 3, so a register that sees the fall one cycle late is still
+reset. The release cannot pass the AND, whose pipelined input is still low,
+so it needs only the single-cycle budget. ``ctl_rst_n`` is timed in one
+``ctl_clk`` cycle. At power-up, release ``core_rst_n`` no earlier than
+``ctl_rst_n``, as the interface guide describes.
+
 Power
 -----
 
-The block takes its supply from M8 and M9 straps that the chip's bumps feed.
-Its static drop budget is 1.5% at the top level and 0.5% inside each slice,
-assuming feed points on a 50 um pitch for each rail. A coarser bump pitch must
-be checked again at the chip level. The SRAMs are taken at 3 mW for each
-``fakeram_256x128`` and 2 mW for each ``fakeram7_64x256``.
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V typical. The LEF
+abstract gives both as pins on the M8 and M9 straps and leaves those two
+layers free of obstructions, so that the chip can join them there. Feed them
+from the chip's bumps. The static drop budget of 2% for each rail is split as
+1.5% at the top level and 0.5% inside each slice, because the two drops add.
+The top's figure assumes feed points at bumps on a 50 um pitch for each rail,
+five points on M9 under each 16 um pad. A coarser bump pitch must be checked
+again at the chip level.
+
+Sign-off computes power from the bench's sustained workload run
+(``+test=workload``, 937.5 MHz, typical corner) on the final netlist with its
+parasitics, and the static drop at that power. The SRAMs are taken at 3 mW
+for each ``fakeram_256x128`` and 2 mW for each ``fakeram7_64x256``, because
+their views carry no power.
+
+=========================  ==========  =================
+Figure                     Slice       Top with 6 slices
+=========================  ==========  =================
+Power of the workload      48.0 mW     306.1 mW
+Static drop on ``VDD``     0.27%       0.87%
+Static drop on ``VSS``     0.23%       1.06%
+Limit on each rail         0.5%        1.5%
+=========================  ==========  =================
+
+The figures are from the sign-off runs of the slice and the top in run r17.
+The top's power counts the six slices.
+
+SRAM views
+----------
+
+The SRAMs have typical-corner Liberty views only. Sign-off times every path
+that starts or ends at an SRAM pin from those views, derated by 10% at the
+slow corner, so the slack of those paths, the clock insertion to the SRAM
+clock pins and the power and drop of the SRAMs are estimates. The slice's
+worst hold path at the fast corner (+9.9 ps in run r17) ends at a
+control-block SRAM's data input, so that figure is an estimate too. The top's
+worst setup and hold paths do not touch an SRAM.
 
 Test
 ----

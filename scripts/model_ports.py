@@ -7,8 +7,10 @@ import os
 import re
 import sys
 
+# Sign-off's table keeps the worst path of each endpoint only, so a port is taken where its own path
+# binds at its register. The reset pipeline's path binds at the register of ack0_valid since run r17.
 PORTS = [
-    ("ACK", "ack0_valid"),
+    ("ACK", "ack0_data[0]"),
     ("ACK", "ack1_data[95]"),
     ("ACK", "ack0_ready"),
     ("Doorbell", "db_data[0]"),

@@ -276,6 +276,12 @@ west. Stacked, each bank is 168 um high. The two calendar macros sit side by
 side in the middle near the outer edge, their pins facing each other across
 the scan logic, and the datapath fills the column between the banks.
 
+.. figure:: images/txs_slice_routed.png
+
+   The routed slice of run r17, 170 x 221 um, drawn up to M3 by
+   ``make pictures``. The control-block SRAMs stand along the west and east
+   edges and the calendar SRAMs at the top.
+
 The block is a 5:3 rectangle with the slices in two rows of three and 12 um
 channels between them. The north row is placed R0 and the south row mirrored
 about the x axis, so that both rows present the same edges to the centre.

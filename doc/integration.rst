@@ -139,7 +139,7 @@ descriptor outputs and resizes cells on those outputs and on the paths from
 The pins keep rev A's pitch and order. Both revisions place them
 counterclockwise round the die, so the group's first pin (``desc_valid``) is
 the southernmost in rev A and the easternmost in rev B. The figures below are
-pin centres from run revb1, on rev A's run r14b.
+pin centres from run revb3, on rev A's run r17.
 
 ==================  ===============================  ===============================
 Item                Rev A                            Rev B
@@ -147,10 +147,10 @@ Item                Rev A                            Rev B
 Edge                East (x = 823 um)                North (y = 494 um)
 Layer               M4                               M5
 Pitch               0.096 um                         0.096 um
-``desc_valid``      y = 367.932 um                   x = 781.164 um
-``desc_ready``      y = 368.028 um                   x = 781.068 um
-``desc_data[127]``  y = 368.124 um                   x = 780.972 um
-``desc_data[0]``    y = 380.316 um                   x = 768.780 um
+``desc_valid``      y = 369.468 um                   x = 781.596 um
+``desc_ready``      y = 369.564 um                   x = 781.500 um
+``desc_data[127]``  y = 369.660 um                   x = 781.404 um
+``desc_data[0]``    y = 381.852 um                   x = 769.212 um
 ==================  ===============================  ===============================
 
 Each revision is timed in modes of its own. Rev B keeps rev A's rule for the
@@ -205,41 +205,42 @@ Timing models against sign-off
 ``make check-models`` reads each revision's models in a wrapper, gives a few
 ports of each interface the same budgets, drivers and loads as the block's
 sign-off, counts the port delays from sign-off's reference clock arrival
-(524.4 ps for ``core_clk`` and 512.3 ps for ``ctl_clk`` at the slow corner,
-361.0 ps and 319.4 ps at the fast one), and sets the model's slack beside
+(509.1 ps for ``core_clk`` and 496.1 ps for ``ctl_clk`` at the slow corner,
+346.5 ps and 309.0 ps at the fast one), and sets the model's slack beside
 sign-off's own. The figures below are in ps, setup at the slow corner and
-hold at the fast corner, from sign-off's ``--only timing`` runs on r14b
-(rev A) and revb1 (rev B) and the views that ``make handoff`` wrote from the
-same layouts.
+hold at the fast corner, from the whole sign-off runs of r17 (rev A) and
+revb3 (rev B) and the views that ``make handoff`` wrote from the same
+layouts. Sign-off's table keeps the worst path of each register only, so
+each port is one whose own path binds at its register.
 
-===================  =====  ========  =======  ========  =======
-Port                 Check  Rev A     Rev A    Rev B     Rev B
-                            sign-off  model    sign-off  model
-===================  =====  ========  =======  ========  =======
-``ack0_valid``       setup  297.7     317.0    137.8     157.0
-``ack1_data[95]``    setup  265.2     287.0    105.3     127.0
-``ack0_ready``       setup  393.7     409.7    233.6     249.7
-``db_data[0]``       setup  234.2     255.9    234.4     255.9
-``db_ready``         setup  304.3     314.8    304.1     314.8
-``desc_ready``       setup  83.6      97.4     18.3      31.6
-``desc_valid``       setup  384.8     410.4    207.3     232.2
-``desc_data[0]``     setup  374.7     394.5    184.5     207.3
-``s_axil_wvalid``    setup  666.2     700.2    666.2     700.2
-``s_axil_rdata[0]``  setup  1033.6    1025.7   1033.6    1025.7
-``ack0_valid``       hold   56.0      94.6     56.0      94.6
-``ack1_data[95]``    hold   61.3      98.8     61.3      98.8
-``ack0_ready``       hold   91.0      77.2     91.0      77.2
-``db_data[0]``       hold   57.4      94.9     57.4      94.9
-``db_ready``         hold   113.7     104.1    113.7     104.1
-``desc_ready``       hold   57.8      96.7     57.7      100.3
-``desc_valid``       hold   103.9     82.9     144.0     126.5
-``desc_data[0]``     hold   115.9     96.8     161.4     143.4
-``s_axil_wvalid``    hold   39.5      59.0     39.5      59.0
-``s_axil_rdata[0]``  hold   41.4      41.3     41.4      41.3
-===================  =====  ========  =======  ========  =======
+====================  =====  ========  =======  ========  =======
+Port                  Check  Rev A     Rev A    Rev B     Rev B
+                             sign-off  model    sign-off  model
+====================  =====  ========  =======  ========  =======
+``ack0_data[0]``      setup  309.9     329.8    151.2     169.8
+``ack1_data[95]``     setup  281.1     301.2    122.3     141.2
+``ack0_ready``        setup  442.5     453.9    281.3     293.9
+``db_data[0]``        setup  246.0     266.8    247.2     266.8
+``db_ready``          setup  298.0     310.2    296.8     310.2
+``desc_ready``        setup  67.5      82.1     52.6      69.3
+``desc_valid``        setup  407.5     425.9    209.4     234.0
+``desc_data[0]``      setup  351.1     376.4    159.5     190.9
+``s_axil_wvalid``     setup  726.2     759.0    726.2     759.0
+``s_axil_rdata[0]``   setup  1022.1    1015.1   1022.1    1015.1
+``ack0_data[0]``      hold   44.9      84.7     44.9      84.7
+``ack1_data[95]``     hold   57.2      96.7     57.2      96.7
+``ack0_ready``        hold   76.7      60.9     76.7      60.9
+``db_data[0]``        hold   42.8      82.2     42.8      82.2
+``db_ready``          hold   120.8     108.0    120.8     108.0
+``desc_ready``        hold   55.3      97.2     51.1      92.5
+``desc_valid``        hold   111.5     88.6     159.9     136.8
+``desc_data[0]``      hold   132.9     106.8    176.1     154.0
+``s_axil_wvalid``     hold   37.2      56.4     37.2      56.4
+``s_axil_rdata[0]``   hold   46.2      46.4     46.2      46.4
+====================  =====  ========  =======  ========  =======
 
-The models read setup 8 ps worse to 34 ps better than sign-off, input hold
-20 to 43 ps better and output hold up to 21 ps worse. The differences are
+The models read setup 7 ps worse to 33 ps better than sign-off, input hold
+up to 42 ps better and output hold up to 26 ps worse. The differences are
 alike in both revisions, which points to the method rather than the layout.
 The wrapper carries no on-chip variation and counts from the midway
 reference arrival, while sign-off derates the clock tree early and late by

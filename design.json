@@ -70,7 +70,6 @@
       "+test=loss",
       "+test=pacing",
       "+test=regs",
-      "+test=open_join",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

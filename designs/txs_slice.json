@@ -59,7 +59,6 @@
       "+test=loss",
       "+test=pacing",
       "+test=regs",
-      "+test=open_join",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -3370,6 +3370,10 @@ module shuffle_txs_tb;
       if (count_dropped != 3) fail($sformatf("bench counted %0d dropped events, expected 3", count_dropped));
     end
 
+    // Open joined by its append and ACK in slice 0
+    // It is a phase of this run because the bench may have at most 12 runs.
+    run_open_join();
+
     $display("regs: status counters against the bench counts");
     wait_desc_quiet(200);
     check_counters("regs", 0);

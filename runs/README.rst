@@ -51,12 +51,15 @@ r16b   top    33b19cf  ECO             +38.0   0          +30.2  --        0    
 revb2  top    33b19cf  rev B ECO       +41.8   0          +23.6  --        0    88 added, 103 resized        revb2
 r17    slice  33b19cf  final           +38.0   0          +12.0  0         0    3,171 hold cells, 54.5%      r17
 r17    top    33b19cf  ECO             +55.0   0          +30.5  --        0    12,970 ECO cells, 58%        r17
+revb3  top    33b19cf  rev B ECO       +50.1   0          +26.4  --        0    109 added, 93 resized        revb3
 =====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
 
 Runs revb1 and revb2 are rev B's ECO on the routed tops of runs r14b and
 r16b, timed in rev B's own modes. Run r17 is the first ``make signoff`` from a
 clean checkout (commit 85e78fc, RTL of 33b19cf), with the top's new clock
 trunk arms and the ECO's slew repair with the scan enable free; its slice is
-r16's, rebuilt the same. The hold of r16 and r16b at the top is the
+r16's, rebuilt the same. Run revb3 is rev B's ECO on r17, with rev B's whole
+sign-off. ``runs/signoff.csv`` is written by the sign-off runs made with
+``--record``, last by those of r17 and revb3. The hold of r16 and r16b at the top is the
 flow's fast-corner figure after the ECO; sign-off read r16 at -18.4 ps of
 setup on three completion paths, and r16b at +23.7 ps.

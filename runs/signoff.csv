@@ -1,27 +1,51 @@
 name,figure,value
-shuffle_txs,bench_cycles,18025
+shuffle_txs,bench_cycles,18463
 shuffle_txs,bench_descriptors_per_cycle,1
-shuffle_txs,bench_events_per_cycle,1.9843
+shuffle_txs,bench_events_per_cycle,1.9775
 shuffle_txs,bench_slice_updates_per_cycle,0.5
+shuffle_txs,bench_slice_updates_per_cycle_both_banks,0.7277
 shuffle_txs,bench_window_end_ns,7253.6
 shuffle_txs,bench_window_start_ns,2989.6
-shuffle_txs,cell_area_um2,9416.25
+shuffle_txs,cell_area_um2,8833.44
 shuffle_txs,core_area_um2,403563
 shuffle_txs,die_area_um2,406562
 shuffle_txs,excepted_endpoints,1388
 shuffle_txs,exceptions,4
-shuffle_txs,hold_slack_ns,0.001684
+shuffle_txs,hold_slack_ns,0.005961
 shuffle_txs,multicycles,3
 shuffle_txs,period_ns,1.06667
-shuffle_txs,power_mw,305.352
-shuffle_txs,setup_slack_ns,0.074213
+shuffle_txs,power_mw,306.072
+shuffle_txs,setup_slack_ns,0.037691
 shuffle_txs,synth_cells,31670
 shuffle_txs,timed_endpoints,49024
-shuffle_txs,wire_length_um,1.16922e+06
+shuffle_txs,wire_length_um,1.16615e+06
+shuffle_txs_revb,bench_cycles,18463
+shuffle_txs_revb,bench_descriptors_per_cycle,1
+shuffle_txs_revb,bench_events_per_cycle,1.9775
+shuffle_txs_revb,bench_slice_updates_per_cycle,0.5
+shuffle_txs_revb,bench_slice_updates_per_cycle_both_banks,0.7277
+shuffle_txs_revb,bench_window_end_ns,7253.6
+shuffle_txs_revb,bench_window_start_ns,2989.6
+shuffle_txs_revb,cell_area_um2,8843.47
+shuffle_txs_revb,core_area_um2,403563
+shuffle_txs_revb,die_area_um2,406562
+shuffle_txs_revb,eco_cells_changed,221
+shuffle_txs_revb,eco_cells_removed,0
+shuffle_txs_revb,excepted_endpoints,1388
+shuffle_txs_revb,exceptions,4
+shuffle_txs_revb,hold_slack_ns,0.005631
+shuffle_txs_revb,multicycles,3
+shuffle_txs_revb,period_ns,1.06667
+shuffle_txs_revb,power_mw,306.25
+shuffle_txs_revb,setup_slack_ns,0.037725
+shuffle_txs_revb,synth_cells,31670
+shuffle_txs_revb,timed_endpoints,49024
+shuffle_txs_revb,wire_length_um,1.18728e+06
 txs_slice,bench_cycles,18463
 txs_slice,bench_descriptors_per_cycle,1
 txs_slice,bench_events_per_cycle,1.9775
 txs_slice,bench_slice_updates_per_cycle,0.5
+txs_slice,bench_slice_updates_per_cycle_both_banks,0.7277
 txs_slice,bench_window_end_ns,7253.6
 txs_slice,bench_window_start_ns,2989.6
 txs_slice,cell_area_um2,11285

@@ -125,8 +125,10 @@ which runs the model checks, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with its placement gate and floorplan check, the equivalence proof
 of the placed slice against the RTL, and `signoff run --early` on both levels.
-`.ci/run` calls it. It took 32 minutes on a clean clone of 2e6e669, at low
-priority beside a sign-off run.
+`.ci/run` calls it. It took 22 minutes with an empty home folder on a clean
+clone of 5d92201, where the bench with the later trials gave slice mutants of
+93.3% and 80% (90.0% and 70% by the main bench alone) and branches of
+99.2%, and the top's figures of r17.
 
     make signoff
 

@@ -565,11 +565,19 @@ Registers ``ack0``, ``ack1`` and ``db`` at the pins and writes the accepted
 events, in acceptance order (``ack0``, then ``ack1``, then ``db`` within a
 cycle), into an 8-entry staging FIFO. The two oldest entries go onto the two
 input lanes each cycle. The ready outputs are registered and fall when the
-FIFO might lack room for the next cycle's events, taking turns among the
-three streams, so no stream can overtake another on one connection.
+FIFO might lack room for the next cycle's events, so no stream can overtake
+another on one connection. When the FIFO has room for only one or two, the
+readies go to the streams by what the last cycle showed: first a stream whose
+offer stood without ready, which is sure to be there, then an ACK stream that
+was valid and taken, then the doorbell stream in that case, then a stream seen
+idle; a tie goes by a turn that moves only on ties. In saturation each ready
+then meets an offer and the block takes as many events as it drains, so the
+staging FIFO holds three or four events and never runs dry. With room for
+three or more, every stream gets ready, so a stream that was idle waits no
+extra cycle at low load.
 
-Each input lane writes the queue of the event's slice. Each slice has an
-8-entry queue that takes two writes a cycle, lane 0 into an even entry and
+Each input lane writes the queue of the event's slice. Each slice has a
+16-entry queue that takes two writes a cycle, lane 0 into an even entry and
 lane 1 into the odd one after it, so each entry has a single write source.
 Bits 2:0 of the connection are not stored, since the queue gives them. Each
 slice selects its head entry from a pointer decoded a cycle ahead, and each

@@ -51,7 +51,7 @@ An ACK or doorbell is registered at its pin and steered onto one of two input
 lanes of the distributor. Lane 0 serves ``ack0`` and lane 1 serves ``ack1``. A
 doorbell takes a lane that its ACK stream leaves idle and wins a lane in
 round-robin turn when both wait, so the block accepts two events per cycle in
-any mix. Each lane writes the event into an 8-entry queue of the event's
+any mix. Each lane writes the event into a 16-entry queue of the event's
 slice, chosen by connection ID bits 2:0 so that consecutive IDs spread over
 the slices.
 

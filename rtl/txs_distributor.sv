@@ -39,7 +39,12 @@ module txs_distributor #(
   output logic [31:0]                  window_edge
 );
 
-  localparam int ENTRIES = 8 * NUM_SLICES;
+  // Each slice queue holds 16 events. With 8, a slice whose updates fell behind for a while filled
+  // its queue, and the staging FIFO's head then waited on it while events for other slices stood
+  // behind (59 cycles in the 4,000-cycle window of the sustained workload).
+  localparam int QD = 16;
+  localparam int QW = $clog2(QD);
+  localparam int ENTRIES = QD * NUM_SLICES;
 
   // Reduce a slice number below 2 * NUM_SLICES to a slice
   function automatic logic [2:0] wrap_slice(input logic [3:0] value);
@@ -63,6 +68,31 @@ module txs_distributor #(
       end
     end
     return result[15:8] | result[7:0];
+  endfunction
+
+  // Newest match of a slice queue, as newest_entry
+  function automatic logic [QD-1:0] newest_queue(input logic [QD-1:0] recent, input logic [QD-1:0] all);
+    logic [2*QD-1:0] order;
+    logic [2*QD-1:0] result;
+    logic            found;
+    order  = {recent, all};
+    result = '0;
+    found  = 1'b0;
+    for (int i = 2*QD-1; i >= 0; i--) begin
+      if (!found && order[i]) begin
+        result[i] = 1'b1;
+        found     = 1'b1;
+      end
+    end
+    return result[2*QD-1:QD] | result[QD-1:0];
+  endfunction
+
+  function automatic logic [QD-1:0] below_queue(input logic [QW-1:0] write_ptr);
+    logic [QD-1:0] result;
+    for (int i = 0; i < QD; i++) begin
+      result[i] = QW'(i) < write_ptr;
+    end
+    return result;
   endfunction
 
   // Mark the entries below a write pointer
@@ -109,7 +139,7 @@ module txs_distributor #(
   logic [1:0]  head_valid;
   logic [2:0]  head_slice [2];
   logic [1:0]  head_absent;
-  logic [3:0]  room [NUM_SLICES];
+  logic [QW:0] room [NUM_SLICES];
   logic [NUM_SLICES-1:0] room_one;
   logic [NUM_SLICES-1:0] room_two;
   logic        go0;
@@ -123,10 +153,10 @@ module txs_distributor #(
   logic [ENTRIES-1:0] entry_clk;
   logic [ENTRIES-1:0] entry_take;
   logic [93:0] port_data [NUM_SLICES][2];
-  logic [2:0]  queue_wr [NUM_SLICES];
-  logic [2:0]  queue_rd [NUM_SLICES];
-  logic [3:0]  queue_occupancy [NUM_SLICES];
-  logic [3:0]  queue_avail [NUM_SLICES];
+  logic [QW-1:0] queue_wr [NUM_SLICES];
+  logic [QW-1:0] queue_rd [NUM_SLICES];
+  logic [QW:0] queue_occupancy [NUM_SLICES];
+  logic [QW:0] queue_avail [NUM_SLICES];
   logic [NUM_SLICES-1:0] write0;
   logic [NUM_SLICES-1:0] write1;
 
@@ -145,7 +175,7 @@ module txs_distributor #(
   logic [2:0]  first_slice;
   logic [2:0]  second_slice;
   logic [NUM_SLICES-1:0] take_slice [2];
-  logic [7:0]  head_select [NUM_SLICES];
+  logic [QD-1:0] head_select [NUM_SLICES];
   logic [93:0] queue_head [NUM_SLICES];
   logic [96:0] take_event [2];
   logic [1:0]  s1_valid;
@@ -182,6 +212,13 @@ module txs_distributor #(
   logic [5:0]  space_raw;
   logic [1:0]  space;
   logic [2:0]  allow;
+  logic [2:0]  offer_q;
+  logic [1:0]  rank [3];
+  logic [1:0]  next_turn;
+  logic [2:0]  allow_two;
+  logic [2:0]  allow_one;
+  logic [1:0]  turn_two;
+  logic [1:0]  turn_one;
 
   // Register the three streams at the pins; data loads every cycle
   always_ff @(posedge core_clk) begin
@@ -255,11 +292,11 @@ module txs_distributor #(
   // Find room per queue, counting lane events not yet written
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      room[s] = 4'd8 - queue_occupancy[s]
-              - 4'(lane_in_valid[0] && lane_in_event[0][2:0] == 3'(s))
-              - 4'(lane_in_valid[1] && lane_in_event[1][2:0] == 3'(s));
-      room_one[s] = room[s] >= 4'd1;
-      room_two[s] = room[s] >= 4'd2;
+      room[s] = (QW+1)'(QD) - queue_occupancy[s]
+              - (QW+1)'(lane_in_valid[0] && lane_in_event[0][2:0] == 3'(s))
+              - (QW+1)'(lane_in_valid[1] && lane_in_event[1][2:0] == 3'(s));
+      room_one[s] = room[s] >= (QW+1)'(1);
+      room_two[s] = room[s] >= (QW+1)'(2);
     end
   end
 
@@ -331,15 +368,15 @@ module txs_distributor #(
   always_comb begin
     entry_load = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
-      logic [2:0] slot1;
+      logic [QW-1:0] slot1;
       write0[s] = lane_in_valid[0] && lane_in_event[0][2:0] == 3'(s);
       write1[s] = lane_in_valid[1] && lane_in_event[1][2:0] == 3'(s);
-      slot1     = queue_wr[s] + 3'(write0[s]);
+      slot1     = queue_wr[s] + QW'(write0[s]);
       for (int p = 0; p < 2; p++) begin
         port_data[s][p] = (write1[s] && slot1[0] == 1'(p)) ? lane_in_event[1][96:3] : lane_in_event[0][96:3];
       end
-      for (int i = 0; i < 8; i++) begin
-        entry_load[8*s + i] = (write0[s] && queue_wr[s] == 3'(i)) || (write1[s] && slot1 == 3'(i));
+      for (int i = 0; i < QD; i++) begin
+        entry_load[QD*s + i] = (write0[s] && queue_wr[s] == QW'(i)) || (write1[s] && slot1 == QW'(i));
       end
     end
   end
@@ -355,7 +392,7 @@ module txs_distributor #(
     logic [93:0] value;
 
     always_ff @(posedge entry_clk[e]) begin
-      value <= port_data[e / 8][e % 2];
+      value <= port_data[e / QD][e % 2];
     end
 
     assign entry[e] = value;
@@ -371,7 +408,7 @@ module txs_distributor #(
     logic [2:0]              second;
 
     for (int s = 0; s < NUM_SLICES; s++) begin
-      eligible[s] = queue_avail[s] != 4'd0 && (credit_count[s] != 3'd0 || credit_in_q[s] != 2'b00);
+      eligible[s] = queue_avail[s] != '0 && (credit_count[s] != 3'd0 || credit_in_q[s] != 2'b00);
     end
     doubled = 16'({eligible, eligible});
     for (int j = 0; j < NUM_SLICES; j++) begin
@@ -428,8 +465,8 @@ module txs_distributor #(
   // Decode each read pointer a cycle ahead, so the picked head is selected from flops
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
-      for (int i = 0; i < 8; i++) begin
-        head_select[s][i] <= queue_rd[s] == 3'(i);
+      for (int i = 0; i < QD; i++) begin
+        head_select[s][i] <= queue_rd[s] == QW'(i);
       end
     end
   end
@@ -439,9 +476,9 @@ module txs_distributor #(
   always_comb begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       queue_head[s] = '0;
-      for (int i = 0; i < 8; i++) begin
-        queue_head[s] = queue_head[s] | (head_select[s][i] ? entry[8*s + i] : 94'd0);
-        entry_take[8*s + i] = taken[s] && head_select[s][i];
+      for (int i = 0; i < QD; i++) begin
+        queue_head[s] = queue_head[s] | (head_select[s][i] ? entry[QD*s + i] : 94'd0);
+        entry_take[QD*s + i] = taken[s] && head_select[s][i];
       end
     end
   end
@@ -460,10 +497,10 @@ module txs_distributor #(
     else begin
       entry_visible <= (entry_visible & ~entry_take) | entry_load;
       for (int s = 0; s < NUM_SLICES; s++) begin
-        queue_wr[s]        <= queue_wr[s] + 3'(write0[s]) + 3'(write1[s]);
-        queue_rd[s]        <= queue_rd[s] + 3'(picked[s]);
-        queue_occupancy[s] <= queue_occupancy[s] + 4'(write0[s]) + 4'(write1[s]) - 4'(taken[s]);
-        queue_avail[s]     <= queue_avail[s] + 4'(write0[s]) + 4'(write1[s]) - 4'(picked[s]);
+        queue_wr[s]        <= queue_wr[s] + QW'(write0[s]) + QW'(write1[s]);
+        queue_rd[s]        <= queue_rd[s] + QW'(picked[s]);
+        queue_occupancy[s] <= queue_occupancy[s] + (QW+1)'(write0[s]) + (QW+1)'(write1[s]) - (QW+1)'(taken[s]);
+        queue_avail[s]     <= queue_avail[s] + (QW+1)'(write0[s]) + (QW+1)'(write1[s]) - (QW+1)'(picked[s]);
       end
     end
   end
@@ -527,19 +564,101 @@ module txs_distributor #(
     end
   end
 
-  // Raise as many ready outputs as the staging FIFO can surely take, rotating the order
+  // Raise as many ready outputs as the staging FIFO can surely take; the ranks below pick them
   assign stage_after = 5'(stage_count) + 5'(pin_count) - 5'(pop_count);
   assign ready_count = 2'(ack0_ready_q) + 2'(ack1_ready_q) + 2'(db_ready_q);
   assign space_raw   = 6'd8 - 6'(stage_after) - 6'(ready_count);
   assign space       = space_raw[5] ? 2'd0 : (space_raw >= 6'd3 ? 2'd3 : space_raw[1:0]);
 
+  // Rank each stream by what its last cycle showed: an offer held without ready is sure to be
+  // there (3), an ACK stream that was valid and taken is likely to offer again (2), as is, less
+  // often, the doorbell stream (1), and a stream seen idle ranks 0. When the FIFO has room for
+  // only one or two, the readies go to the highest ranks, so that in saturation each ready meets
+  // an offer and the block takes as many events as it drains. A tie goes by the turn, which moves
+  // only on a tie. The choices for room of one and of two come from registers alone, and the room
+  // only selects between them.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      offer_q <= '0;
+    end
+    else begin
+      offer_q <= {db_valid, ack1_valid, ack0_valid};
+    end
+  end
+
   always_comb begin
-    allow = '0;
+    logic [2:0] ready_vec;
+    logic [1:0] low;
+    logic [1:0] high;
+    logic [1:0] lows;
+    logic [1:0] highs;
+    logic       done_one;
+    logic       done_two;
+    int         k;
+    ready_vec = {db_ready_q, ack1_ready_q, ack0_ready_q};
+    for (int i = 0; i < 3; i++) begin
+      rank[i] = (offer_q[i] && !ready_vec[i]) ? 2'd3 : !offer_q[i] ? 2'd0 : (i == 2) ? 2'd1 : 2'd2;
+    end
+    low  = rank[0];
+    high = rank[0];
+    for (int i = 1; i < 3; i++) begin
+      if (rank[i] < low) low = rank[i];
+      if (rank[i] > high) high = rank[i];
+    end
+    lows  = '0;
+    highs = '0;
+    for (int i = 0; i < 3; i++) begin
+      lows  = lows + 2'(rank[i] == low);
+      highs = highs + 2'(rank[i] == high);
+    end
+
+    // Room for two: leave out the lowest rank; of a tie, the stream last in turn order, which
+    // then heads the order
+    allow_two = 3'b111;
+    turn_two  = ready_turn;
+    done_two  = 1'b0;
+    for (int j = 2; j >= 0; j--) begin
+      k = (32'(ready_turn) + j) % 3;
+      if (!done_two && rank[k] == low) begin
+        allow_two[k] = 1'b0;
+        if (lows > 2'd1) turn_two = 2'(k);
+        done_two = 1'b1;
+      end
+    end
+
+    // Room for one: take the highest rank; of a tie, the stream first in turn order, which then
+    // goes last
+    allow_one = 3'b000;
+    turn_one  = ready_turn;
+    done_one  = 1'b0;
+    for (int j = 0; j < 3; j++) begin
+      k = (32'(ready_turn) + j) % 3;
+      if (!done_one && rank[k] == high) begin
+        allow_one[k] = 1'b1;
+        if (highs > 2'd1) turn_one = (k == 2) ? 2'd0 : 2'(k + 1);
+        done_one = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
     case (space)
-      2'd3: allow = 3'b111;
-      2'd2: allow = (ready_turn == 2'd0) ? 3'b011 : (ready_turn == 2'd1) ? 3'b110 : 3'b101;
-      2'd1: allow = (ready_turn == 2'd0) ? 3'b001 : (ready_turn == 2'd1) ? 3'b010 : 3'b100;
-      default: allow = 3'b000;
+      2'd3: begin
+        allow     = 3'b111;
+        next_turn = ready_turn;
+      end
+      2'd2: begin
+        allow     = allow_two;
+        next_turn = turn_two;
+      end
+      2'd1: begin
+        allow     = allow_one;
+        next_turn = turn_one;
+      end
+      default: begin
+        allow     = 3'b000;
+        next_turn = ready_turn;
+      end
     endcase
   end
 
@@ -547,8 +666,8 @@ module txs_distributor #(
     if (!core_rst_n) begin
       ready_turn <= '0;
     end
-    else if (space != 2'd3 && space != 2'd0) begin
-      ready_turn <= (ready_turn == 2'd2) ? 2'd0 : ready_turn + 2'd1;
+    else begin
+      ready_turn <= next_turn;
     end
   end
 
@@ -653,9 +772,9 @@ module txs_distributor #(
     end
 
     for (int s = 0; s < NUM_SLICES; s++) begin
-      for (int i = 0; i < 8; i++) begin
-        queue_match[8*s + i] = probe_valid && probe_conn[2:0] == 3'(s) && entry_visible[8*s + i]
-                            && !entry[8*s + i][93] && entry[8*s + i][8:0] == probe_conn[11:3];
+      for (int i = 0; i < QD; i++) begin
+        queue_match[QD*s + i] = probe_valid && probe_conn[2:0] == 3'(s) && entry_visible[QD*s + i]
+                             && !entry[QD*s + i][93] && entry[QD*s + i][8:0] == probe_conn[11:3];
       end
     end
 
@@ -679,7 +798,7 @@ module txs_distributor #(
 
     stage_pick = newest_entry(stage_match & below(stage_wr), stage_match);
     for (int s = 0; s < NUM_SLICES; s++) begin
-      queue_pick[8*s +: 8] = newest_entry(queue_match[8*s +: 8] & below(queue_wr[s]), queue_match[8*s +: 8]);
+      queue_pick[QD*s +: QD] = newest_queue(queue_match[QD*s +: QD] & below_queue(queue_wr[s]), queue_match[QD*s +: QD]);
     end
 
     lane_raw = lane_match[1] ? ack_raw(lane_in_event[1][95:0]) : ack_raw(lane_in_event[0][95:0]);
@@ -735,7 +854,7 @@ module txs_distributor #(
       for (int s = 0; s < NUM_SLICES; s++) begin
         assert (credit_count[s] <= 3'd4)
           else $error("credit counter of slice %0d at %0d", s, credit_count[s]);
-        assert (queue_occupancy[s] <= 4'd8) else $error("queue of slice %0d overflows", s);
+        assert (queue_occupancy[s] <= (QW+1)'(QD)) else $error("queue of slice %0d overflows", s);
       end
       assert (stage_count <= 4'd8) else $error("staging FIFO overflow");
     end

@@ -269,6 +269,9 @@ the outline is sized from the routed estimate. The first synthesis gave
 of 36,460 um2 at 52%, about 168 x 218 um. With a 1.08 um core margin the
 slice is 170 x 221 um. The first placement (run r01) gave 51.0% with this
 outline, against 76% with the plan's first estimate of 140 x 182 um.
+Revision 2 added 443 flops and their hold cells, and the routed slice of run
+r17 filled 54.5% of that core. The outline is frozen, so the core margin is
+now 0.54 um, which gives a core of 37,123 um2 and 53.9%.
 
 Bank 0 (CB0, CB1) is stacked on the west edge, mirrored so that its pins face
 east. Bank 1 (CB2, CB3) is stacked on the east edge with its pins facing

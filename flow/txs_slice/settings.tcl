@@ -35,7 +35,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* D
 # the 140 x 182 um that the estimate of 24,000 cells gave.
 set die_width 170.0
 set die_height 221.0
-set core_margin 1.08
+# The core starts two rows inside the die. With four rows the routed slice of run r17 filled 54.5%
+# of its core, against 52% and two points, after revision 2 added 443 flops and 562 hold cells,
+# and the outline is held by its die-area goal.
+set core_margin 0.54
 set site asap7sc7p5t
 set target_utilization 52.0
 set routed_growth 1.16

@@ -264,6 +264,7 @@ module shuffle_txs_tb;
   int          old_loss_dtime [NUM_CONNS][OLD_DEPTH];
   logic        ever_opened    [NUM_CONNS];
   int unsigned conn_descs     [NUM_CONNS];
+  int unsigned stream_descs   [NUM_CONNS];
   int unsigned conn_bytes     [NUM_CONNS];
   int unsigned old_descs;
   int unsigned old_rewinds;
@@ -514,6 +515,7 @@ module shuffle_txs_tb;
     open_dtime[c] = -1000000;
     old_count[c] = 0;
     conn_descs[c] = 0;
+    stream_descs[c] = 0;
     conn_bytes[c] = 0;
     peer_auto[c] = 1'b0;
     peer_ack[c] = '0;
@@ -751,6 +753,7 @@ module shuffle_txs_tb;
         conn_dups[c] = 0;
         loss_pending[c] = 1'b0;
         open_dtime[c] = dut_now(edge_index);
+        stream_descs[c] = 0;
       end
       OP_CLOSE: begin
         if (conn_open[c]) begin
@@ -873,6 +876,7 @@ module shuffle_txs_tb;
         loss_pending[c] = 1'b0;
       end
       conn_next[c] = stop;
+      stream_descs[c] = stream_descs[c] + 1;
       limit_old_streams(c, old_count[c], int'(dtime));
     end
 
@@ -1622,6 +1626,32 @@ module shuffle_txs_tb;
     end
   endtask
 
+  // Wait for a descriptor of the newest stream of each connection. The interface gives no time from
+  // acceptance to effect, but such a descriptor can only be chosen once the open has taken effect.
+  task automatic wait_opens_applied(input int conns [$], input int limit, input string what);
+    int waited;
+    int missing;
+    int shown;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      missing = 0;
+      foreach (conns[i]) if (stream_descs[conns[i]] == 0) missing++;
+    end while (missing > 0 && waited < limit);
+    if (missing == 0) begin
+      $display("%s: %0d opens took effect by cycle %0d", what, conns.size(), cycle);
+      return;
+    end
+    shown = 0;
+    foreach (conns[i]) begin
+      if (stream_descs[conns[i]] == 0 && shown < 8) begin
+        shown++;
+        fail($sformatf("%s: conn %0d sent nothing within %0d cycles of its open", what, conns[i], limit));
+      end
+    end
+  endtask
+
   task automatic wait_desc_quiet(input int quiet, input int limit = 20000);
     int waited;
     int quiet_from;
@@ -1850,6 +1880,7 @@ module shuffle_txs_tb;
     int window_start;
     int window_cycles;
     real descs_rate;
+    int opened [$];
 
     $display("workload: WRR shares with weights 1, 2, 0, 3, 5, 4");
     flush_traffic();
@@ -1861,14 +1892,15 @@ module shuffle_txs_tb;
       for (int s = 0; s < num_slices; s++) begin
         c = conn_of(s, 64 + i);
         add_active(c);
+        opened.push_back(c);
         open_conn(c, random32(), 16'hFFFF, 1'b0, 8'd0);
         append_data(c, 655360);
       end
     end
 
-    // Restore INIT_CWND only when every open has surely reached its slice, since a commit may overtake a queued open
+    // Restore INIT_CWND only after every connection has sent, because a queued open takes the new value
     wait_events_accepted();
-    wait_cycles(CLOSE_GRACE);
+    wait_opens_applied(opened, 4000, "workload weighted");
     set_config(REG_INIT_CWND, 32'd228);
     wait_cycles(100);
 
@@ -2778,27 +2810,47 @@ module shuffle_txs_tb;
     int long_rtt [4];
     logic acked_long [4];
     logic done;
+    int opened [$];
+    int high_start;
 
     // Keep connections 0 to 39 of slice 0 due beside connection 300
     $display("pacing: connections 0 to 39 of slice 0 always due, connection 300 due");
     set_config(REG_INIT_CWND, 32'hFFFF);
     for (int i = 0; i < 40; i++) begin
       c = i * 8;
+      opened.push_back(c);
       open_conn(c, random32(), 16'hFFFF, 1'b0, 8'd0);
       append_data(c, 1 << 20);
     end
+
+    // Give connection 300 one small descriptor now, so that its open can be seen to take effect
     high = 300 * 8;
+    opened.push_back(high);
     open_conn(high, 32'h8000_0000, 16'hFFFF, 1'b0, 8'd0);
+    append_data(high, 1024);
     wait_events_accepted();
 
-    // Short and long pacing gaps, with no ACK growth so that cwnd stays put
+    // Change INIT_CWND only after every open has sent, because queued opens take the new value
+    wait_opens_applied(opened, 4000, "pacing");
+
+    // Short pacing gaps, with no ACK growth so that cwnd stays put
     set_config(REG_INIT_CWND, 32'd2048);
+    opened.delete();
     for (int i = 0; i < 16; i++) begin
       small_conn[i] = conn_of(1 + i % (num_slices - 1), 64 + i);
       small_rtt[i] = 3 + 2 * (i % 8);
+      opened.push_back(small_conn[i]);
       open_conn(small_conn[i], random32(), 16'hFFFF, 1'b0, 8'd0);
     end
     wait_events_accepted();
+    for (int i = 0; i < 16; i++) send_window(small_conn[i], 16'hFFFF, 8'(small_rtt[i]));
+    wait_events_accepted();
+    wait_cycles(40);
+    for (int i = 0; i < 16; i++) append_data(small_conn[i], 131072);
+    wait_events_accepted();
+    wait_opens_applied(opened, 2000, "pacing short gaps");
+
+    // Long pacing gaps
     set_config(REG_INIT_CWND, 32'd228);
     long_rtt = '{87, 52, 53, 54};
     for (int i = 0; i < 4; i++) begin
@@ -2806,23 +2858,22 @@ module shuffle_txs_tb;
       open_conn(long_conn[i], random32(), 16'hFFFF, 1'b0, 8'd0);
     end
     wait_events_accepted();
-    for (int i = 0; i < 16; i++) send_window(small_conn[i], 16'hFFFF, 8'(small_rtt[i]));
     for (int i = 0; i < 4; i++) send_window(long_conn[i], 16'hFFFF, 8'(long_rtt[i]));
     wait_events_accepted();
     wait_cycles(40);
-    for (int i = 0; i < 16; i++) append_data(small_conn[i], 131072);
     for (int i = 0; i < 4; i++) append_data(long_conn[i], 14592);
     wait_events_accepted();
 
-    // The high connection gets data once the low block is busy
+    // The high connection gets the rest of its data once the low block is busy
     wait_cycles(100);
+    high_start = log_count;
     append_data(high, 65536);
     first = cycle;
     wait_events_accepted();
     wait_conn_sent(high, 4000, "starvation");
     worst = 0;
     last = first;
-    for (int i = 0; i < log_count; i++) begin
+    for (int i = high_start; i < log_count; i++) begin
       if (log_conn[i] != 12'(high)) continue;
       if (log_tv[i] - last > worst) worst = log_tv[i] - last;
       last = log_tv[i];

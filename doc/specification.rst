@@ -298,18 +298,20 @@ Region                      Contents                                    First si
 Slice array                 6 slices and 12 um channels                 534 x 454 um
 North and south strips      Candidate buses, grants, completions,       20 um high
                             pipeline registers
-West strip                  Distributor, input registers, queues        49 um wide
-East strip                  Selector, window gate, descriptor output    240 um wide
+West strip                  Distributor, input registers, queues        61 um wide
+East strip                  Selector, window gate, descriptor output    228 um wide
 Central channel             Event lanes, credits, configuration, clock  12 um
                             trunk
 ==========================  ==========================================  ==============
 
 The array is 3 x 170 + 2 x 12 = 534 um wide and 2 x 221 + 12 = 454 um high.
 With 20 um strips north and south the block is 494 um high, and the 5:3
-ratio makes it 823 um wide. The west strip keeps the plan's 49 um, so that the
-clock trunk from the southwest corner stays short, and the east strip takes
-the remaining 240 um. Its spare width carries rev B's descriptor route to the
-north edge.
+ratio makes it 823 um wide. The west strip kept the plan's 49 um, so that the
+clock trunk from the southwest corner stays short, until the slice queues grew
+to 16 entries. The distributor's hold cells then left 1,480 routing faults
+where its lanes turn into the central channel, so the west strip is now 61 um
+wide and the east strip takes the remaining 228 um. Its spare width carries
+rev B's descriptor route to the north edge.
 Slices route on M1 to M6, so top routing over a slice uses M7 only, which
 runs north to south, and horizontal top routing lives in the channels and
 strips. The descriptor pins sit at the north end of the east edge and the
@@ -324,8 +326,8 @@ west strip to the central channel and east along it to the middle slice
 column. From there an arm runs to each outer column, so that the tree is a
 balanced H-tree along the channel with one tap per slice column, each tap
 feeding the north and south slice of that column. The farthest tap is
-49 + 2 x 182 + 85 = 498 um east of the root and 20 + 221 + 6 = 247 um north
-of it, so every slice clock pin sits about 735 um of wire from the root,
+61 + 2 x 182 + 85 = 510 um east of the root and 20 + 221 + 6 = 247 um north
+of it, so every slice clock pin sits about 757 um of wire from the root,
 against the plan's 790 um for eight slices. The trunk and the arms are
 repeated at most every 100 um with SLVT buffers (they count toward the SLVT
 share). Each arm is cut into equal segments from the split, so the trunk's

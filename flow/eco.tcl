@@ -63,7 +63,11 @@ repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+
+# Keep hold cells off paths within the setup margin
+# Without the limit, hold repair took a selector adder path from 50 ps of setup slack to 10.6 ps
+# once the slice queues grew to 16 entries (run r18b).
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_dont_use $hold_cells
 set changed {}
 foreach inst [$block getInsts] {

@@ -41,8 +41,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* D
 
 # Floorplan
 # Two rows of three 170 x 221 um slices with 12 um channels make a 534 x 454 um array. The strips
-# (west 49, east 240, north and south 20 um) bring the block to 823 x 494 um, a 5:3 rectangle. The slices
-# are 56% of the core, and the top's own cells about 2% more once grown for routing.
+# (west 61, east 228, north and south 20 um) bring the block to 823 x 494 um, a 5:3 rectangle. The slices
+# are 56% of the core, and the top's own cells about 2% more once grown for routing. The west strip
+# was 49 um wide until the slice queues grew to 16 entries, when the distributor's hold cells left
+# 1,480 routing faults where its lanes turn into the central channel.
 set die_width 823.0
 set die_height 494.0
 set core_margin 1.08
@@ -54,8 +56,8 @@ set slice_height 221.0
 set slice_columns 3
 set slice_channel 12.0
 set central_channel 12.0
-set strip_west 49.0
-set strip_east 240.0
+set strip_west 61.0
+set strip_east 228.0
 set strip_north 20.0
 set strip_south 20.0
 set macro_halo 2.0
@@ -73,8 +75,8 @@ set fences {
     ack_pins    pins {{1.5 130.0 10.0 450.0}}    {u_distributor.ack_pin_* u_distributor.db_pin_*}
     descriptor  pins {{775.0 330.0 821.5 492.5}} {u_selector.desc_data_q* u_selector.desc_valid_q*}
     axil        unit {{52.0 1.5 220.0 17.5}}     {u_axil_regs.*}
-    distributor unit {{11.0 90.0 47.0 410.0}}    {u_distributor.*}
-    selector    unit {{586.0 100.0 720.0 400.0}} {u_selector.*}
+    distributor unit {{11.0 50.0 59.0 450.0}}    {u_distributor.*}
+    selector    unit {{598.0 100.0 732.0 400.0}} {u_selector.*}
 }
 # Registers of the units that stay free vote against a unit fence taking their logic.
 set free_units {u_cfg_copy.* u_status.* u_reset_pipe.*}

@@ -1713,8 +1713,10 @@ module shuffle_txs_tb;
       if (data < snap_slice[ticket % 4096][s]) begin
         fail($sformatf("%s: UPDATES[%0d] %0d below the %0d descriptors of the slice", what, s, data, snap_slice[ticket % 4096][s]));
       end
-      if (int'(data) > (rd_edge[ticket % 4096] - core_release_edge) / 2 + 1) begin
-        fail($sformatf("%s: UPDATES[%0d] %0d above one update per two cycles", what, s, data));
+
+      // Bound by one update per cycle, because the two banks issue on opposite cycles
+      if (int'(data) > rd_edge[ticket % 4096] - core_release_edge) begin
+        fail($sformatf("%s: UPDATES[%0d] %0d above one update per cycle", what, s, data));
       end
     end
     axi_read(REG_SHORTS, data, ticket);

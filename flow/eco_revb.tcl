@@ -113,6 +113,39 @@ dict for {name inst} $clock_cells { $inst setDoNotTouch 1 }
 dict for {name net} $clock_nets { $net setDoNotTouch 1 }
 puts "revb: [dict size $clock_cells] clock cells and [dict size $clock_nets] clock nets held"
 
+# Take rev A's hold cells off the moved inputs
+# Rev A pads desc_ready for hold within its 420 ps budget. Under rev B's 530 ps the 99 ps hold cell
+# there left the selector paths behind it 94 ps short, past what the setup repair could mend
+# (run r18). The hold repair below pads the input again within rev B's budget.
+set unpadded {}
+foreach pattern $revb_ports {
+    foreach port [get_ports $pattern] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {[$bterm getIoType] ne "INPUT"} { continue }
+        set net [$bterm getNet]
+        while {1} {
+            set loads [$net getITerms]
+            if {[llength $loads] != 1} { break }
+            set inst [[lindex $loads 0] getInst]
+            if {![string match HB* [[$inst getMaster] getName]]} { break }
+            set output_net ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+            }
+            if {$output_net eq "" || $output_net eq "NULL"} { break }
+            foreach iterm [$inst getITerms] { $iterm disconnect }
+            foreach iterm [$output_net getITerms] {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend unpadded [$inst getName]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+        }
+    }
+}
+puts "revb: [llength $unpadded] hold cells taken off the moved inputs"
+
 # Move the descriptor pins and wire their nets again
 source flow/$level/revb_pins.tcl
 foreach name $moved_nets {

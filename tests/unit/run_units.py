@@ -2,6 +2,7 @@
 """Unit bench runner"""
 
 import os
+import re
 import subprocess
 import sys
 import time
@@ -70,7 +71,13 @@ def run(name, top, file_list, list_flag, plusargs, built):
     lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
     tail = lines[-1] if lines else ""
     failed = result.returncode != 0 or "FAIL" in result.stdout or "%Error" in result.stdout
-    failed = failed or ("PASS" not in tail.upper() and " 0 failed" not in tail)
+
+    # Judge a closing count by its failures, since "0 passed, 1 failed" also contains "PASS"
+    count = re.search(r"(\d+) failed\s*$", tail)
+    if count:
+        failed = failed or int(count.group(1)) != 0
+    else:
+        failed = failed or re.search(r"\bPASS\b", tail) is None
     print(f"units: {name} {'FAIL' if failed else 'pass'} in {time.time() - start:.1f} s: {tail}")
     if failed:
         print("\n".join(lines[-20:]))

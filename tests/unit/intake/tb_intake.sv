@@ -310,12 +310,19 @@ module tb_intake;
   logic        update_seen [MAX_UPDATES];
   int          update_count = 0;
   int          join_cycles [$];
+  int          append_conn  [$];
+  int          append_cycle [$];
+  logic [31:0] append_end   [$];
 
   // ACK words and their fields as the window reads them
   function automatic logic [96:0] ack_word(input int c, input logic [31:0] ack, input logic [23:0] acked,
                                            input logic dup, input logic rto, input logic [15:0] rwnd,
                                            input logic [7:0] rtt);
     return {1'b0, rtt, rwnd, acked, ack, 2'b00, rto, dup, 9'(c), SLICE};
+  endfunction
+
+  function automatic logic [96:0] append_word(input int c, input logic [31:0] data_end);
+    return {1'b1, 32'd0, 16'd0, data_end, 4'd0, 9'(c), SLICE};
   endfunction
 
   function automatic logic [95:0] ack_fields_of(input logic [96:0] word);
@@ -337,10 +344,21 @@ module tb_intake;
       lane1_valid = plan_valid[1].pop_front();
       lane1_event = plan_word[1].pop_front();
       credits = credits - int'(lane0_valid) - int'(lane1_valid);
-      if (lane0_valid) note_ack(lane0_event);
-      if (lane1_valid) note_ack(lane1_event);
+      if (lane0_valid) note_event(lane0_event);
+      if (lane1_valid) note_event(lane1_event);
     end
   end
+
+  function automatic void note_event(input logic [96:0] word);
+    if (word[96]) begin
+      append_conn.push_back(int'(word[11:3]));
+      append_cycle.push_back(cycle);
+      append_end.push_back(word[47:16]);
+    end
+    else begin
+      note_ack(word);
+    end
+  endfunction
 
   function automatic void note_ack(input logic [96:0] word);
     ack_conn[ack_count] = int'(word[11:3]);
@@ -426,6 +444,81 @@ module tb_intake;
     end
   endtask
 
+  // Two appends of one connection meet in the pending table
+  // The first append waits behind the update of an ACK that is still in flight, and the second
+  // enters one to three cycles later on either lane. Both must go into one doorbell update whose
+  // data end is the later of the two, whichever lane or order they came in.
+  task automatic append_trials();
+    int          first_update [32];
+    int          trial_conn   [32];
+    logic [31:0] trial_end    [32];
+    int          first_append;
+    int          merged;
+
+    $display("intake bench: appends merged in the pending table");
+    first_append = append_conn.size();
+    for (int trial = 0; trial < 32; trial++) begin
+      int          c;
+      int          gap;
+      logic [31:0] first_end;
+      logic [31:0] second_end;
+      c = 8 + trial % 8;
+      gap = 1 + trial % 3;
+      first_end = 32'h1000_0000 * 32'(c) + 32'(random_range(0, 1 << 20));
+      second_end = (trial % 4 == 3) ? first_end - 32'(random_range(1, 3000)) : first_end + 32'(random_range(1, 3000));
+      trial_conn[trial] = c;
+      trial_end[trial] = (trial % 4 == 3) ? first_end : second_end;
+
+      // Issue an ACK, then send the appends while its update is in flight
+      plan_cycle(1'b1, random_ack(c), 1'b0, '0);
+      repeat (5) plan_cycle(1'b0, '0, 1'b0, '0);
+      if ((trial / 2) % 2 == 0) plan_cycle(1'b1, append_word(c, first_end), 1'b0, '0);
+      else plan_cycle(1'b0, '0, 1'b1, append_word(c, first_end));
+      repeat (gap - 1) plan_cycle(1'b0, '0, 1'b0, '0);
+      if (trial % 2 == 0) plan_cycle(1'b1, append_word(c, second_end), 1'b0, '0);
+      else plan_cycle(1'b0, '0, 1'b1, append_word(c, second_end));
+      repeat (40) plan_cycle(1'b0, '0, 1'b0, '0);
+    end
+    while (plan_valid[0].size() > 0) @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+
+    // Find the updates that read the connection after its first append entered
+    merged = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      int a;
+      int found;
+      int later;
+      a = first_append + 2 * trial;
+      found = -1;
+      later = 0;
+      for (int u = 0; u < update_count; u++) begin
+        if (update_conn[u] != trial_conn[trial] || update_read[u] < append_cycle[a]) continue;
+        if (found < 0) found = u;
+        else if (update_read[u] < append_cycle[a] + 60) later++;
+      end
+      if (found < 0 || !update_seen[found]) begin
+        fail($sformatf("append trial %0d: no update of conn %0d after its appends", trial, trial_conn[trial]));
+      end
+      else if (update_kind[found] == KIND_ACK || update_event[found][3:0] != 4'd0) begin
+        fail($sformatf("append trial %0d: update %0d of conn %0d has kind %0d and code %0d, not an append",
+                       trial, found, trial_conn[trial], update_kind[found], update_event[found][3:0]));
+      end
+      else if (update_event[found][35:4] != trial_end[trial]) begin
+        fail($sformatf("append trial %0d: conn %0d, appends at cycles %0d and %0d: data end %h, expected %h",
+                       trial, trial_conn[trial], append_cycle[a], append_cycle[a + 1],
+                       update_event[found][35:4], trial_end[trial]));
+      end
+      else if (later != 0) begin
+        fail($sformatf("append trial %0d: conn %0d took %0d more updates after its appends", trial, trial_conn[trial], later));
+      end
+      else begin
+        merged++;
+      end
+    end
+    $display("intake bench: %0d of 32 append pairs went into one update with the later data end", merged);
+    if (credits != 4) fail($sformatf("%0d credits back after the append trials", credits));
+  endtask
+
   // Plan one cycle of lane words
   function automatic void plan_cycle(input logic valid0, input logic [96:0] word0, input logic valid1, input logic [96:0] word1);
     plan_valid[0].push_back(valid0);
@@ -486,6 +579,7 @@ module tb_intake;
     for (int b = 0; b < 2; b++) begin
       if (merged_early[b] == 0 || merged_late[b] == 0) fail($sformatf("no ACK met a bank %0d update in flight", b));
     end
+    append_trials();
     $display("intake bench: %0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end

@@ -64,11 +64,22 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 
+# Pad the AXI4-Lite outputs for shift mode
+# In shift mode one scan clock drives both trees and every port counts from a core_clk register, with
+# no common path to the ctl_clk registers. At the fast corner the AXI outputs' hold is then required
+# 82 ps later than in the functional mode, and sign-off read 31 of them at down to -7.8 ps in run r18c.
+# A 75 ps external hold in the functional mode makes the hold repair pad them to about +20 ps in
+# shift mode, and the budget of 0 is restored after it.
+set axil_reference [at_mean_arrival ctl_clk]
+set padded_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid s_axil_rdata[*]}]
+set_output_delay {*}$axil_reference -min -75 $padded_outputs
+
 # Keep hold cells off paths within the setup margin
 # Without the limit, hold repair took a selector adder path from 50 ps of setup slack to 10.6 ps
 # once the slice queues grew to 16 entries (run r18b).
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_dont_use $hold_cells
+set_output_delay {*}$axil_reference -min 0 $padded_outputs
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

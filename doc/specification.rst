@@ -484,6 +484,33 @@ in the same cycle, see the microarchitecture guide). The outlines above stay
 as they are. Run r16 lays out both levels on this RTL, and the figures of runs
 r11 to r15 describe the RTL before the revision.
 
+Revision 3: deeper slice queues and readies by rank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of run r17 ended OPEN on the same goal, 1.9775 events per
+cycle. Revision 3 changes the distributor alone, as revision 2's trace
+pointed to. Each slice queue holds 16 events in place of 8, and when the
+staging FIFO has room for only one or two events the readies go to the
+streams whose offers are sure or likely, as the microarchitecture guide
+describes. The slice and its databases are unchanged.
+
+==============================================  ==============  ==============
+Figure                                          Revision 2      Revision 3
+==============================================  ==============  ==============
+Events per cycle (goal 2.0)                     1.9775          2.0000
+Descriptors per cycle (goal 1.0)                1.0000          1.0000
+Cycles in which the staging FIFO waits on a     59              0
+full slice queue
+Deepest slice queue over 16,000 cycles          8               15
+Staging FIFO entries in the window              2 to 8          3 or 4
+Top's cells after synthesis                     31,676          42,732
+==============================================  ==============  ==============
+
+The queue figures were counted in the workload's window by a probe that is
+not kept. The RTL is frozen again at commit e72a07c, and run r18 lays out the
+top on it with the west strip widened to 61 um for the distributor (see
+"Floorplan").
+
 Rev B
 -----
 

@@ -52,6 +52,12 @@ revb2  top    33b19cf  rev B ECO       +41.8   0          +23.6  --        0    
 r17    slice  33b19cf  final           +38.0   0          +12.0  0         0    3,171 hold cells, 54.5%      r17
 r17    top    33b19cf  ECO             +55.0   0          +30.5  --        0    12,970 ECO cells, 58%        r17
 revb3  top    33b19cf  rev B ECO       +50.1   0          +26.4  --        0    109 added, 93 resized        revb3
+r18    slice  e72a07c  final           +28.5   0          +10.8  0         0    3,234 hold cells, 53.86%     r18
+r18a   top    e72a07c  ECO             +9.4    0          +0.2   923       --   ECO route: 1,480 faults      r18
+r18b   top    e72a07c  ECO             +10.6   0          +22.7  45        0    20,238 ECO cells, 59%        r18
+r18c   top    e72a07c  ECO             +42.8   0          +30.5  45        0    20,177 ECO cells, 59%        r18
+r18d   top    e72a07c  ECO             +42.9   0          +30.6  45        0    20,191 ECO cells, 59%        r18
+revb4  top    e72a07c  rev B ECO       +7.6    0          +30.6  --        0    66 added, 14 resized, 1 off  r18
 =====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
 
 Runs revb1 and revb2 are rev B's ECO on the routed tops of runs r14b and

@@ -8,78 +8,68 @@ connections, and issues one send descriptor per cycle. It is built in ASAP7 at
 and two calendar SRAMs per slice) under a top level that holds the event
 distributor, the send selector and the AXI4-Lite registers.
 
-**Status: not signed off.** One `make signoff` from a clean checkout of commit
-85e78fc with an empty `build/` (run r17, 2 hours) gives SIGNOFF PASS on the
-slice (`txs_slice`, 28 checks) and SIGNOFF OPEN on the top (`shuffle_txs`, 28
-checks pass), where the one open item is the throughput goal: 1.9775 events
-per cycle against 2.0, with its cause in the distributor. Of the project's own
-checks, all pass but the outline check, because the routed slice fills 54.53%
-of its core against the 52% +/- 2 of its frozen outline. Rev B, a scripted ECO
-on r17's routed top (run revb3: 221 of 1,500 cells, no flop, proved equivalent
-with scan held inactive, clock sinks within 0.64 ps), gives SIGNOFF OPEN in
-its own whole sign-off (29 checks pass), on the same throughput goal. Both
-misses and rev B's throughput row are listed in `signoff/pending`. Release 1.0
-is not declared: a run under `--release` cannot pass while the throughput goal
-is open, and none was made. Commits after 85e78fc add trials to the bench's
-`regs` run and to the slice lane bench, a script fix and documents, and leave
-the RTL, constraints and layout scripts unchanged. CI runs the bench, coverage
-and mutant checks on them.
+**Status: not signed off; release 1.0 not yet run.** Revision 3 of the RTL
+(commit e72a07c) gives the distributor 16-entry slice queues and readies by
+rank, and the sustained workload now takes 2.0000 events per cycle. The slice
+core margin is two rows, so the routed slice fills 53.86% of its core, and the
+top's west strip is 61 um wide for the larger distributor. On these layouts
+(run r18) the slice's whole sign-off gives **SIGNOFF PASS** (28 checks), and
+the record runs of the top and of rev B (bench, size, placement, routing
+figures, power, slack, constraint coverage and exceptions) pass every check
+they ran except the top's router check, which was killed for memory with
+three sign-off runs side by side. No item is listed in a pending file. The
+release run under `--release`, which runs every check of both revisions
+from a clean checkout, has not been made yet; until it passes, the design is
+not signed off.
 
-**RTL freeze.** The RTL was first frozen at commit cb38d7f and is frozen again
-at commit 33b19cf, after revision 2 (update issue on both control-block banks,
-made because the top's sign-off run r14b missed the throughput goal) and a
-fix of the intake that a unit bench found. The outlines stay as they were
-frozen: the slice at 170 x 221 um (1:1.3) and the block at 823 x 494 um (5:3),
-with 11.87 um channels between slice columns and 11.74 um between the rows.
-From here on an RTL change needs a reason from a report, a review or a failing
-test.
+**RTL freeze.** The RTL was first frozen at commit cb38d7f, again at 33b19cf
+after revision 2, and is frozen now at e72a07c after revision 3 (see the
+specification's "RTL freeze"). The outlines stay as they were frozen: the
+slice at 170 x 221 um (1:1.3) and the block at 823 x 494 um (5:3). An RTL
+change needs a reason from a report, a review or a failing test.
 
-![Routed top, 823 x 494 um, six slices in two rows of three with their SRAMs, drawn up to M3 (run r17, picture made by make pictures)](doc/images/shuffle_txs_routed.png)
+![Routed top, 823 x 494 um, six slices in two rows of three with their SRAMs, drawn up to M3 (run r18, picture made by make pictures)](doc/images/shuffle_txs_routed.png)
 
 ## Targets and results
 
 Figures name their run in `runs/`. "Sign-off" means the `signoff` command's
-own figure, from the whole runs of r17 (rev A, commit 85e78fc) and revb3
-(rev B, same commit). Bench figures are from the bench of 85e78fc in those
-runs.
+own figure. The slice's figures are from its whole sign-off in run r18; the
+top's and rev B's are from the record runs of r18 and revb4, which ran the
+checks named above. Bench figures are from the bench of commit 853f5e5.
 
-| Target | Specification | Rev A (r17) | Rev B (revb3) |
+| Target | Specification | Rev A (r18) | Rev B (revb4) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN on the throughput goal | OPEN on the throughput goal, 29 checks pass |
-| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +50.2 ps, fast hold +9.9 ps | same slice |
-| Clock, top | as above; ACK 400 ps and descriptors 420 ps at rev A, 560 and 530 ps at rev B | setup +37.7 ps, fast hold +28.3 ps in `func`; shift-mode output hold +6.0 ps | setup +37.7 ps, fast hold +26.0 ps in `func_revb`; shift-mode output hold +5.6 ps |
-| Clock, flat | as above | setup +43.2 ps and hold +31.9 ps at the slow corner, hold +10.0 ps at the fast corner (own check) | not run |
-| Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | 297.6 to 315.2 ps (own flat check) | within 0.00 ps of rev A |
-| Insertion cap and skew through the hierarchy | 595 ps, 100 ps | 564.9 ps and 58.6 ps (own flat check) | sinks within 0.64 ps of rev A |
-| Insertion inside a slice | 230 ps | mean 213.0 ps, skew 30.3 ps | same slice |
+| Sign-off verdict | SIGNOFF PASS | slice PASS; top: record run, release not run | record run, release not run |
+| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +36.7 ps, fast hold +12.0 ps | same slice |
+| Clock, top | as above; ACK 400 ps and descriptors 420 ps at rev A, 560 and 530 ps at rev B | setup +54.2 ps, fast hold +28.7 ps in `func`; shift-mode output hold +70.7 ps | setup +7.1 ps, fast hold +28.7 ps in `func_revb` |
 | Slice cells | planned 24,000 | 66,934 (13,929 flops) after synthesis | same |
-| Top's own cells | planned 15,000 | 31,670 (11,024 flops) after synthesis | 221 changed by the ECO |
+| Top's own cells | planned 15,000 | 42,726 after synthesis | 82 changed by the ECO |
 | Slices | 8 planned, 6 accepted | 6, see the specification's "Size and slice count" | same |
-| Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, **54.53%** routed, open | same |
-| Block outline | 5:3, channels at most 12 um | 823 x 494 um, channels 11.87 and 11.74 um | same |
-| Bench coverage | 90% of lines and branches | slice 99.86% and 98.93%, top 99.67% and 98.17% | same bench and RTL, same figures |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 90.0% and 75%, top 86.7% and 70% | top 86.7% and 70% |
-| Events in | 2 per cycle | **1.9775**, open | same RTL |
+| Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, 53.86% routed (own check) | same |
+| Block outline | 5:3, channels at most 12 um | 823 x 494 um | same |
+| Bench coverage | 90% of lines and branches | slice 99.79% and 99.06%, top 99.63% and 98.10% | same bench and RTL |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 90.0% and 80%, top 90.0% and 70% | same RTL |
+| Events in | 2 per cycle | 2.0000 | same RTL |
 | Descriptors out | 1 per cycle | 1.0000 | same RTL |
-| Slice updates | 1 every 2 cycles | 0.5000 in one bank, 0.7277 over both banks | same RTL |
-| ACK to calendar bit | 24 cycles at most | 23 at most over all bench runs (RTL assertion); 25 seen in a unit bench trial with frequent rewinds in one bank | same RTL |
+| Slice updates | 1 every 2 cycles | 0.5000 in one bank, 0.7324 over both banks | same RTL |
+| ACK to calendar bit | 24 cycles at most | checked by an RTL assertion in every bench run; 25 seen in a unit bench trial with frequent rewinds in one bank | same RTL |
 | Candidate to descriptor | 5 cycles at most | never exceeded (RTL assertion) | same RTL |
-| SLVT share | 32% of cells at most | 8.08% of the block (slice 6.90%) | not run |
-| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27% / 0.23%, top 0.87% / 1.06% (VDD / VSS) at 306.1 mW | 0.87% / 1.06% at 306.2 mW |
-| DRC | none | 0 at both levels, on the windows that sign-off draws | 0, on the windows that sign-off draws |
-| Rev B cell changes | at most 1,500, no new flop | -- | 221 (109 added, 93 resized, 19 moved, 0 removed), no flop |
-| Scan | chains balanced within 10% | 12 chains of 7,882 to 7,884 flops, shift simulation passes | same chains |
-| Unknown outputs after reset | none | none in 1,544 cycles at the top, 800 at the slice | same RTL |
+| SLVT share | 32% of cells at most | 6.95% of the block (own check) | not run |
+| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27% / 0.24% (VDD / VSS) at 47.9 mW | not run in r18 |
+| Power | workload at the typical corner | slice 47.9 mW, top 307.7 mW | not recorded yet |
+| Rev B cell changes | at most 1,500, no new flop | -- | 82 (66 added, 14 resized, 2 moved), 1 removed, no flop; proved equivalent with `scan_en` at 0; clock sinks within 0.238 ps of rev A |
+| Scan | chains balanced within 10% | 12 chains of 8,269 to 8,270 flops, shift simulation passes | same chains |
+| Unknown outputs after reset | none | none at the top or the slice (own four-state check) | same RTL |
 
 SRAM timing and power rest on typical-only views with a 10% derate, so every
 figure on a path to or from an SRAM is an estimate.
 
-Open and listed: the throughput goal (both revisions), the slice's routed
-utilization and its placed utilization in the floorplan check. Known
-weaknesses: the ACK-to-calendar limit is not guaranteed under frequent
-rewinds in one bank (see the microarchitecture guide), one slice mutant
-(`now[27]`, reachable only after 2^27 cycles) survives every bench, and DRC
-ran on the windows that sign-off draws at each level, not on the whole die.
+Known weaknesses: the ACK-to-calendar limit is not guaranteed under frequent
+rewinds in one bank (see the microarchitecture guide), some mutants survive
+the top-level bench and are caught only by unit benches or argued (see
+`tb/README.rst`), and rev B's setup margin is 7.1 ps on the paths from
+`desc_ready`. The top's IR drop, DRC, LVS, clock and flat-timing figures of
+the r18 layouts come from the release run, which has not been made.
 
 ## Hand-off
 
@@ -105,7 +95,7 @@ the Liberty models with the block's sign-off timing.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout scripts, one per stage, and the settings of each level |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `signoff/` | Sign-off configurations, locked limits, the bump feed points and report excerpts |
 | `runs/` | Table of runs and their records |
 
 ## Tools
@@ -126,9 +116,7 @@ lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with its placement gate and floorplan check, the equivalence proof
 of the placed slice against the RTL, and `signoff run --early` on both levels.
 `.ci/run` calls it. It took 22 minutes with an empty home folder on a clean
-clone of 5d92201, where the bench with the later trials gave slice mutants of
-93.3% and 80% (90.0% and 70% by the main bench alone) and branches of
-99.2%, and the top's figures of r17.
+clone of 5d92201.
 
     make signoff
 
@@ -138,8 +126,7 @@ top's whole sign-off, which reads the slice's report, and then the project's
 own checks (`make own-checks`): SLVT share, outline and channels, flat timing
 with insertion and skew at both corners, scan shift through every chain, and
 the four-state check after reset. make's status is not zero while an own
-check fails, and today the outline check fails on the listed slice
-utilization. Layout stages take `THREADS` and `CORES`, and the sign-off runs
+check fails. Layout stages take `THREADS` and `CORES`, and the sign-off runs
 take `SLICE_SIGNOFF_JOBS` and `TOP_SIGNOFF_JOBS` (both default to
 `SIGNOFF_JOBS`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. Run r17 used
@@ -169,7 +156,7 @@ both revisions within 3 ps. `signoff-revb` runs rev B's own configuration
 (`signoff/shuffle_txs_revb.toml`). `handoff` writes the views listed above,
 and `check-models` compares each revision's Liberty models with its sign-off
 timing at a few ports. `make release` runs `make signoff`, rev B and rev B's
-sign-off under the release bars; it has not been run.
+sign-off under the release bars; it has not been run on the r18 layouts.
 
 Other targets: `make route-slice`, `make gds-top`, `make bench-both`,
 `make check-clock`, `make scan-sim-top`, `make xcheck-top`, and

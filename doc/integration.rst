@@ -133,13 +133,16 @@ ECO on the routed rev A top (``make eco-revb``), so the RTL, the slices, the
 clock tree and the outline are rev A's. Only the 130 descriptor pins
 (``desc_valid``, ``desc_ready`` and ``desc_data[127:0]``) move, and every
 other pin keeps its rev A place. Inside the block the ECO adds buffers on the
-descriptor outputs and resizes cells on those outputs and on the paths from
-``desc_ready``, and adds no flop.
+descriptor outputs, resizes cells on those outputs and on the paths from
+``desc_ready``, takes off the hold cell that rev A put on ``desc_ready``, and
+adds no flop. The paths from ``desc_ready`` keep the least setup slack of rev
+B, +7.1 ps by sign-off in run revb4, so a chip that drives ``desc_ready``
+later than the 530 ps budget allows will miss there first.
 
 The pins keep rev A's pitch and order. Both revisions place them
 counterclockwise round the die, so the group's first pin (``desc_valid``) is
 the southernmost in rev A and the easternmost in rev B. The figures below are
-pin centres from run revb3, on rev A's run r17.
+pin centres from run revb4, on rev A's run r18.
 
 ==================  ===============================  ===============================
 Item                Rev A                            Rev B
@@ -147,10 +150,10 @@ Item                Rev A                            Rev B
 Edge                East (x = 823 um)                North (y = 494 um)
 Layer               M4                               M5
 Pitch               0.096 um                         0.096 um
-``desc_valid``      y = 369.468 um                   x = 781.596 um
-``desc_ready``      y = 369.564 um                   x = 781.500 um
-``desc_data[127]``  y = 369.660 um                   x = 781.404 um
-``desc_data[0]``    y = 381.852 um                   x = 769.212 um
+``desc_valid``      y = 371.196 um                   x = 781.356 um
+``desc_ready``      y = 371.292 um                   x = 781.260 um
+``desc_data[127]``  y = 371.388 um                   x = 781.164 um
+``desc_data[0]``    y = 383.580 um                   x = 768.972 um
 ==================  ===============================  ===============================
 
 Each revision is timed in modes of its own. Rev B keeps rev A's rule for the
@@ -205,45 +208,45 @@ Timing models against sign-off
 ``make check-models`` reads each revision's models in a wrapper, gives a few
 ports of each interface the same budgets, drivers and loads as the block's
 sign-off, counts the port delays from sign-off's reference clock arrival
-(509.1 ps for ``core_clk`` and 496.1 ps for ``ctl_clk`` at the slow corner,
-346.5 ps and 309.0 ps at the fast one), and sets the model's slack beside
+(530.1 ps for ``core_clk`` and 500.1 ps for ``ctl_clk`` at the slow corner,
+369.0 ps and 309.4 ps at the fast one), and sets the model's slack beside
 sign-off's own. The figures below are in ps, setup at the slow corner and
-hold at the fast corner, from the whole sign-off runs of r17 (rev A) and
-revb3 (rev B) and the views that ``make handoff`` wrote from the same
-layouts. Sign-off's table keeps the worst path of each register only, so
+hold at the fast corner, from the sign-off timing of the record runs of r18
+(rev A) and revb4 (rev B) and the views that ``make handoff`` wrote from the
+same layouts. Sign-off's table keeps the worst path of each register only, so
 each port is one whose own path binds at its register.
 
 ====================  =====  ========  =======  ========  =======
 Port                  Check  Rev A     Rev A    Rev B     Rev B
                              sign-off  model    sign-off  model
 ====================  =====  ========  =======  ========  =======
-``ack0_data[0]``      setup  309.9     329.8    151.2     169.8
-``ack1_data[95]``     setup  281.1     301.2    122.3     141.2
-``ack0_ready``        setup  442.5     453.9    281.3     293.9
-``db_data[0]``        setup  246.0     266.8    247.2     266.8
-``db_ready``          setup  298.0     310.2    296.8     310.2
-``desc_ready``        setup  67.5      82.1     52.6      69.3
-``desc_valid``        setup  407.5     425.9    209.4     234.0
-``desc_data[0]``      setup  351.1     376.4    159.5     190.9
-``s_axil_wvalid``     setup  726.2     759.0    726.2     759.0
-``s_axil_rdata[0]``   setup  1022.1    1015.1   1022.1    1015.1
-``ack0_data[0]``      hold   44.9      84.7     44.9      84.7
-``ack1_data[95]``     hold   57.2      96.7     57.2      96.7
-``ack0_ready``        hold   76.7      60.9     76.7      60.9
-``db_data[0]``        hold   42.8      82.2     42.8      82.2
-``db_ready``          hold   120.8     108.0    120.8     108.0
-``desc_ready``        hold   55.3      97.2     51.1      92.5
-``desc_valid``        hold   111.5     88.6     159.9     136.8
-``desc_data[0]``      hold   132.9     106.8    176.1     154.0
-``s_axil_wvalid``     hold   37.2      56.4     37.2      56.4
-``s_axil_rdata[0]``   hold   46.2      46.4     46.2      46.4
+``ack0_data[0]``      setup  281.1     296.7    121.1     136.7
+``ack1_data[95]``     setup  280.2     297.4    120.2     137.4
+``ack0_ready``        setup  428.5     444.6    268.5     284.6
+``db_data[0]``        setup  227.2     242.6    227.2     242.6
+``db_ready``          setup  315.2     329.6    315.2     329.6
+``desc_ready``        setup  67.9      82.4     7.1       18.6
+``desc_valid``        setup  353.9     375.2    180.6     206.6
+``desc_data[0]``      setup  389.2     410.2    230.8     255.8
+``s_axil_wvalid``     setup  695.3     725.8    695.3     725.8
+``s_axil_rdata[0]``   setup  796.4     796.8    796.4     796.8
+``ack0_data[0]``      hold   46.7      93.0     46.7      93.0
+``ack1_data[95]``     hold   49.5      94.6     49.5      94.6
+``ack0_ready``        hold   81.1      61.3     81.1      61.3
+``db_data[0]``        hold   49.1      95.5     49.1      95.5
+``db_ready``          hold   109.7     93.6     109.7     93.6
+``desc_ready``        hold   45.1      91.5     45.3      94.7
+``desc_valid``        hold   112.8     91.4     148.1     127.6
+``desc_data[0]``      hold   89.7      67.3     124.1     99.9
+``s_axil_wvalid``     hold   32.3      51.5     32.3      51.5
+``s_axil_rdata[0]``   hold   135.7     142.6    135.7     142.6
 ====================  =====  ========  =======  ========  =======
 
-The models read setup 7 ps worse to 33 ps better than sign-off, input hold
-up to 42 ps better and output hold up to 26 ps worse. The differences are
+The models read setup 0.4 to 31 ps better than sign-off, input hold up to
+49 ps better and output hold up to 24 ps worse. The differences are
 alike in both revisions, which points to the method rather than the layout.
 The wrapper carries no on-chip variation and counts from the midway
 reference arrival, while sign-off derates the clock tree early and late by
 5%. This cause has not been checked further. Until it is, time the block
 flat with its netlist and SPEF where a port path has less slack than these
-differences, or keep 45 ps of margin on the model's input hold.
+differences, or keep 50 ps of margin on the model's input hold.

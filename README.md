@@ -15,9 +15,10 @@ core margin is two rows, so the routed slice fills 53.86% of its core, and the
 top's west strip is 61 um wide for the larger distributor. On these layouts
 (run r18) the slice's whole sign-off gives **SIGNOFF PASS** (28 checks), and
 the record runs of the top and of rev B (bench, size, placement, routing
-figures, power, slack, constraint coverage and exceptions) pass every check
-they ran except the top's router check, which was killed for memory with
-three sign-off runs side by side. No item is listed in a pending file. The
+figures, power, slack, constraint coverage and exceptions, and rev B's
+frozen-database and cell-count checks) pass every check they ran, except the
+top's router check, which was killed for memory with three sign-off runs
+side by side (rev B's, on the same routing plus 82 cells, passed). No item is listed in a pending file. The
 release run under `--release`, which runs every check of both revisions
 from a clean checkout, has not been made yet; until it passes, the design is
 not signed off.
@@ -56,7 +57,7 @@ checks named above. Bench figures are from the bench of commit 853f5e5.
 | Candidate to descriptor | 5 cycles at most | never exceeded (RTL assertion) | same RTL |
 | SLVT share | 32% of cells at most | 6.95% of the block (own check) | not run |
 | Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27% / 0.24% (VDD / VSS) at 47.9 mW | not run in r18 |
-| Power | workload at the typical corner | slice 47.9 mW, top 307.7 mW | not recorded yet |
+| Power | workload at the typical corner | slice 47.9 mW, top 307.7 mW | 307.9 mW |
 | Rev B cell changes | at most 1,500, no new flop | -- | 82 (66 added, 14 resized, 2 moved), 1 removed, no flop; proved equivalent with `scan_en` at 0; clock sinks within 0.238 ps of rev A |
 | Scan | chains balanced within 10% | 12 chains of 8,269 to 8,270 flops, shift simulation passes | same chains |
 | Unknown outputs after reset | none | none at the top or the slice (own four-state check) | same RTL |

@@ -35,13 +35,18 @@ other rising edge of ``core_clk``, and is timed with it as one synchronous
 family. Balance neighbouring logic to the block's insertion delay, which is
 budgeted at 595 ps at the slow corner, with at most 100 ps of skew through the
 hierarchy. The port budgets of the interface assume that balance. The top's
-registers are clocked at a mean of 509 ps (``core_clk``) and 496 ps
-(``ctl_clk``) at the slow corner by sign-off's own measure (run r17), 347 ps
-and 309 ps at the fast corner, and the ports are timed against that mean.
-Across the hierarchy, with every slice's own parasitics, the latest register
-is clocked at 565 ps and the skew is 59 ps. Each slice's clock pin is reached
-at 298 to 315 ps with the 5% late derate, against a budget of 310 ps (326 ps
-with the derate), and the slice adds a mean of 213 ps to its registers.
+registers are clocked at a mean of 530 ps (``core_clk``) and 500 ps
+(``ctl_clk``) at the slow corner by sign-off's own measure (release run
+rel1), 369 ps and 309 ps at the fast corner, and the ports are timed against
+that mean. Across the hierarchy, with every slice's own parasitics, the
+latest register is clocked at 617.8 ps and the skew is 103.0 ps at the slow
+corner with the 5% late derate, so the block misses its insertion and skew
+budgets by 23 ps and 3 ps (the project's flat clock check in rel1). The
+latest registers are the distributor's queue entries, each reached 145 ps
+after the input of its entry's clock gate. This miss is open.
+Each slice's clock pin is reached at 310 to 324 ps with the derate, against a
+budget of 310 ps (326 ps with the derate), and the slice adds a mean of
+206 ps to its registers.
 
 Port budgets
 ------------
@@ -97,14 +102,15 @@ their views carry no power.
 =========================  ==========  =================
 Figure                     Slice       Top with 6 slices
 =========================  ==========  =================
-Power of the workload      48.0 mW     306.1 mW
+Power of the workload      47.9 mW     307.7 mW
 Static drop on ``VDD``     0.27%       0.87%
-Static drop on ``VSS``     0.23%       1.06%
+Static drop on ``VSS``     0.24%       1.00%
 Limit on each rail         0.5%        1.5%
 =========================  ==========  =================
 
-The figures are from the sign-off runs of the slice and the top in run r17.
-The top's power counts the six slices.
+The figures are from the sign-off runs of the slice and the top in the
+release run rel1. The top's power counts the six slices. Rev B's workload
+power is 307.9 mW (run revb4).
 
 SRAM views
 ----------
@@ -113,7 +119,7 @@ The SRAMs have typical-corner Liberty views only. Sign-off times every path
 that starts or ends at an SRAM pin from those views, derated by 10% at the
 slow corner, so the slack of those paths, the clock insertion to the SRAM
 clock pins and the power and drop of the SRAMs are estimates. The slice's
-worst hold path at the fast corner (+9.9 ps in run r17) ends at a
+worst hold path at the fast corner (+12.0 ps in run rel1) ends at a
 control-block SRAM's data input, so that figure is an estimate too. The top's
 worst setup and hold paths do not touch an SRAM.
 

@@ -66,6 +66,8 @@ clean checkout (commit 85e78fc, RTL of 33b19cf), with the top's new clock
 trunk arms and the ECO's slew repair with the scan enable free; its slice is
 r16's, rebuilt the same. Run revb3 is rev B's ECO on r17, with rev B's whole
 sign-off. ``runs/signoff.csv`` is written by the sign-off runs made with
-``--record``, last by those of r17 and revb3. The hold of r16 and r16b at the top is the
+``--record``, last by those of r18 and revb4. Runs r18 and revb4 lay out
+revision 3 with the new floorplans, and the release run rel1 (its own record)
+rebuilt them from a clean checkout and signed off both revisions. The hold of r16 and r16b at the top is the
 flow's fast-corner figure after the ECO; sign-off read r16 at -18.4 ps of
 setup on three completion paths, and r16b at +23.7 ps.

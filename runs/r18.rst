@@ -1,5 +1,5 @@
 r18: two events per cycle, the slice core margin, and the top laid out again
-===========================================================================
+============================================================================
 
 r18 closes the two items that r17 left listed. The sustained workload took
 1.9775 events per cycle against 2.0, and the routed slice filled 54.53% of its

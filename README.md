@@ -8,20 +8,25 @@ connections, and issues one send descriptor per cycle. It is built in ASAP7 at
 and two calendar SRAMs per slice) under a top level that holds the event
 distributor, the send selector and the AXI4-Lite registers.
 
-**Status: not signed off; release 1.0 not yet run.** Revision 3 of the RTL
-(commit e72a07c) gives the distributor 16-entry slice queues and readies by
-rank, and the sustained workload now takes 2.0000 events per cycle. The slice
-core margin is two rows, so the routed slice fills 53.86% of its core, and the
-top's west strip is 61 um wide for the larger distributor. On these layouts
-(run r18) the slice's whole sign-off gives **SIGNOFF PASS** (28 checks), and
-the record runs of the top and of rev B (bench, size, placement, routing
-figures, power, slack, constraint coverage and exceptions, and rev B's
-frozen-database and cell-count checks) pass every check they ran, except the
-top's router check, which was killed for memory with three sign-off runs
-side by side (rev B's, on the same routing plus 82 cells, passed). No item is listed in a pending file. The
-release run under `--release`, which runs every check of both revisions
-from a clean checkout, has not been made yet; until it passes, the design is
-not signed off.
+**Release 1.0 rests on commit c72e6a8 (run rel1), and the design is not
+signed off.** The release run built both revisions from a clean checkout with
+an empty `build/` and ran every sign-off check under `--release`: **SIGNOFF
+PASS** on the slice (`txs_slice`, 29 checks), on the top (`shuffle_txs`, 30
+checks) and on rev B (`shuffle_txs_revb`, 31 checks), with the locked limits
+and the recorded figures compared. One of the project's own checks fails, so
+the release is not clean:
+
+- The flat clock check at the slow corner reads the latest register at
+  617.8 ps against the 595 ps insertion cap, and a skew of 103.0 ps against
+  100 ps through the hierarchy. The latest registers are the distributor's
+  queue entries behind their clock gates, whose number revision 3 doubled.
+  The item is listed in `signoff/pending`.
+
+Revision 3 of the RTL (commit e72a07c) gives the distributor 16-entry slice
+queues and readies by rank, and the sustained workload takes 2.0000 events
+per cycle. The slice core margin is two rows, so the routed slice fills 53.86%
+of its core, and the top's west strip is 61 um wide for the larger
+distributor.
 
 **RTL freeze.** The RTL was first frozen at commit cb38d7f, again at 33b19cf
 after revision 2, and is frozen now at e72a07c after revision 3 (see the
@@ -34,43 +39,48 @@ change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures name their run in `runs/`. "Sign-off" means the `signoff` command's
-own figure. The slice's figures are from its whole sign-off in run r18; the
-top's and rev B's are from the record runs of r18 and revb4, which ran the
-checks named above. Bench figures are from the bench of commit 853f5e5.
+own figure from the release run rel1 (commit c72e6a8), where both revisions
+were signed off; bench figures are from the same run, and the own checks' figures too.
 
-| Target | Specification | Rev A (r18) | Rev B (revb4) |
+| Target | Specification | Rev A (rel1) | Rev B (rel1) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS; top: record run, release not run | record run, release not run |
+| Sign-off verdict, `--release` | SIGNOFF PASS | slice PASS (29 checks), top PASS (30 checks) | PASS (31 checks) |
 | Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +36.7 ps, fast hold +12.0 ps | same slice |
-| Clock, top | as above; ACK 400 ps and descriptors 420 ps at rev A, 560 and 530 ps at rev B | setup +54.2 ps, fast hold +28.7 ps in `func`; shift-mode output hold +70.7 ps | setup +7.1 ps, fast hold +28.7 ps in `func_revb` |
+| Clock, top | as above; ACK 400 ps and descriptors 420 ps at rev A, 560 and 530 ps at rev B | setup +54.2 ps, fast hold +28.7 ps in `func`; shift-mode output hold +70.7 ps | setup +7.1 ps, fast hold +28.7 ps in `func_revb`; shift-mode output hold +70.5 ps |
+| Clock, flat | as above | setup +36.6 ps and hold +31.5 ps at the slow corner, setup +270.0 ps and hold +9.2 ps at the fast corner (own check) | not run |
+| Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | 310.3 to 324.4 ps (own flat check) | within 0.000 ps of rev A |
+| Insertion cap and skew through the hierarchy | 595 ps, 100 ps | **617.8 ps and 103.0 ps, open** (own flat check) | sinks within 0.238 ps of rev A |
+| Insertion inside a slice | 230 ps | mean 205.9 ps, port skew 21.1 ps | same slice |
 | Slice cells | planned 24,000 | 66,934 (13,929 flops) after synthesis | same |
 | Top's own cells | planned 15,000 | 42,726 after synthesis | 82 changed by the ECO |
 | Slices | 8 planned, 6 accepted | 6, see the specification's "Size and slice count" | same |
 | Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, 53.86% routed (own check) | same |
-| Block outline | 5:3, channels at most 12 um | 823 x 494 um | same |
-| Bench coverage | 90% of lines and branches | slice 99.79% and 99.06%, top 99.63% and 98.10% | same bench and RTL |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 90.0% and 80%, top 90.0% and 70% | same RTL |
+| Block outline | 5:3, channels at most 12 um | 823 x 494 um, channels 11.87 and 11.74 um | same |
+| Bench coverage, own bench | 90% of lines and branches | slice 99.43% and 97.59%, top 99.63% and 98.10% | 99.63% and 98.10% |
+| Mutants caught, own bench | 85% of 30, 70% of 20 in control | slice 86.7% and 70%, top 90% and 70% | 90% and 70% |
 | Events in | 2 per cycle | 2.0000 | same RTL |
 | Descriptors out | 1 per cycle | 1.0000 | same RTL |
 | Slice updates | 1 every 2 cycles | 0.5000 in one bank, 0.7324 over both banks | same RTL |
 | ACK to calendar bit | 24 cycles at most | checked by an RTL assertion in every bench run; 25 seen in a unit bench trial with frequent rewinds in one bank | same RTL |
 | Candidate to descriptor | 5 cycles at most | never exceeded (RTL assertion) | same RTL |
 | SLVT share | 32% of cells at most | 6.95% of the block (own check) | not run |
-| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27% / 0.24% (VDD / VSS) at 47.9 mW | not run in r18 |
+| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27% / 0.24%, top 0.87% / 1.00% (VDD / VSS) | 0.87% / 1.00% |
 | Power | workload at the typical corner | slice 47.9 mW, top 307.7 mW | 307.9 mW |
-| Rev B cell changes | at most 1,500, no new flop | -- | 82 (66 added, 14 resized, 2 moved), 1 removed, no flop; proved equivalent with `scan_en` at 0; clock sinks within 0.238 ps of rev A |
-| Scan | chains balanced within 10% | 12 chains of 8,269 to 8,270 flops, shift simulation passes | same chains |
+| DRC | none | 0 at both levels, on the windows that sign-off draws | 0, on the windows that sign-off draws |
+| Rev B cell changes | at most 1,500, no new flop | -- | 82 (66 added, 14 resized, 2 moved), 1 removed, no flop; proved equivalent with `scan_en` at 0 |
+| Scan | chains balanced within 10% | 12 chains of 8,269 and 8,270 flops, shift simulation passes | same chains |
 | Unknown outputs after reset | none | none at the top or the slice (own four-state check) | same RTL |
 
 SRAM timing and power rest on typical-only views with a 10% derate, so every
 figure on a path to or from an SRAM is an estimate.
 
-Known weaknesses: the ACK-to-calendar limit is not guaranteed under frequent
+Open and listed: the flat insertion and skew through the hierarchy. Known
+weaknesses: the ACK-to-calendar limit is not guaranteed under frequent
 rewinds in one bank (see the microarchitecture guide), some mutants survive
 the top-level bench and are caught only by unit benches or argued (see
-`tb/README.rst`), and rev B's setup margin is 7.1 ps on the paths from
-`desc_ready`. The top's IR drop, DRC, LVS, clock and flat-timing figures of
-the r18 layouts come from the release run, which has not been made.
+`tb/README.rst`), rev B's setup margin is 7.1 ps on the paths from
+`desc_ready`, and DRC ran on the windows that sign-off draws at each level,
+not on the whole die.
 
 ## Hand-off
 
@@ -157,7 +167,10 @@ both revisions within 3 ps. `signoff-revb` runs rev B's own configuration
 (`signoff/shuffle_txs_revb.toml`). `handoff` writes the views listed above,
 and `check-models` compares each revision's Liberty models with its sign-off
 timing at a few ports. `make release` runs `make signoff`, rev B and rev B's
-sign-off under the release bars; it has not been run on the r18 layouts.
+sign-off under the release bars. Run rel1 ran its targets one by one with
+`SIGNOFF_FLAGS=--release` and took 2 hours 34 minutes (`runs/rel1.rst`). Two
+top-sized sign-offs side by side were killed for memory at 48 GB, so run one
+at a time.
 
 Other targets: `make route-slice`, `make gds-top`, `make bench-both`,
 `make check-clock`, `make scan-sim-top`, `make xcheck-top`, and

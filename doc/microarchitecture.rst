@@ -346,25 +346,37 @@ Update control (``txs_update_ctl``)
 Decides in every cycle for the bank whose read comes next: bank 0 in odd
 cycles of ``now``, so that it reads in even ones, and bank 1 in even cycles.
 Only the sources whose connection lies in the deciding bank take part, the
-rewind at the head of the rewind queue included. The sources of that bank, in
-priority order:
+rewind at the head of the rewind queue included. The pending events of the
+bank are served oldest first, and a rewind or a scan hit takes a decide
+cycle only when every pending event of the bank can still reach its
+calendar bit in time without it. The sources of the bank, in priority order:
 
 1. the oldest pending event, when the control block write of the decide cycle
    is the one that blocked it,
-2. a rewind from the rewind queue,
-3. a pending event that has waited 4 cycles or more,
-4. a scan hit, if the last three issues were not scan hits,
-5. the oldest pending event,
-6. a scan hit.
+2. the oldest pending event, when the bank is short of decide cycles (see
+   below),
+3. a rewind from the rewind queue,
+4. a pending event that has waited 4 cycles or more,
+5. a scan hit, if the last three issues were not scan hits,
+6. the oldest pending event,
+7. a scan hit.
 
-The 4-cycle age, the oldest event and the reservation of source 4, counted
-over the issues of the bank since its last scan hit, all apply to each bank on
-its own. Source 1 keeps an event that waited for a write from then waiting for
-rewinds and scan hits as well. It never passes an older event. The intake
-marks the entries of the written connection a cycle ahead from the update at
-R+8, so the decide cycle needs no extra compare. A rewind is held while an
-event of its connection is pending, so no event waits for the write of a
-rewind that was issued after it.
+"Oldest" is taken among the entries that are not blocked, so a blocked
+entry never holds back a younger one. Source 1 keeps an event that waited for
+a write from then waiting for rewinds and scan hits as well. The 4-cycle age,
+the oldest event and the reservation of source 5, counted over the issues of
+the bank since its last scan hit, all apply to each bank on its own. The
+intake marks the entries of the written connection a cycle ahead from the
+update at R+8, so the decide cycle needs no extra compare.
+
+The bank is short of decide cycles when any pending entry of the bank, of
+age ``g`` in the intake (0 in the cycle after it was taken) and of rank ``k``
+among the bank's pending entries (1 for the oldest, blocked entries counted),
+has ``g >= 9 - 2 * k``. That is age 7 for the oldest entry, 5 for the second,
+3 for the third and 1 for the fourth. Below these ages, the bank can give
+the current decide cycle away and still issue every pending entry by the
+cycle that its limit needs, with one insertion-buffer stall on the way. The
+rule is derived with the bound below.
 
 An event or rewind whose connection has an update in flight (issued and not
 yet written) is not issued, so events of one connection issue in arrival
@@ -375,14 +387,36 @@ and blocks nothing. The other bank's updates can never match, and comparing
 them would block an event a cycle before the write that frees it. Events of
 different connections in different banks may issue out of arrival order.
 
+Sources are also held for one decide cycle when an ACK of their connection
+is entering the intake in that cycle and could not ride their update:
+
+* a scan hit or a rewind of that connection (neither is an ACK update, so the
+  ACK would wait for its write),
+* a pending ``append`` or doorbell entry of that connection (the entry
+  chosen in the decide cycle takes a merge only of its own kind).
+
+The ACK then merges into the pending entry, or takes an entry of its own,
+with no update of its connection in flight. A rewind is also held while an
+event of its connection is pending, so no event waits for the write of a
+rewind that was issued after it.
+
 A scan hit whose connection has a pending event is never issued. Update
 control takes it from the calendar in the next decide cycle of its bank
 without an update, which clears its ``sched`` bit, and the event's own
-update reinserts the connection if it is eligible. A hit whose connection has
-an event entering the intake in the decide cycle loses the reserved turn of
-source 4 but may still take a slot that would otherwise be idle. An ACK
-therefore never waits behind a scan hit of its own connection that was issued
-after the ACK reached the intake.
+update reinserts the connection if it is eligible.
+
+An insertion buffer stall stops every source of the bank for one decide
+cycle. Update control counts, for each bank, the insertions that may still
+reach the buffer: the entries in the buffer, the landing in the calendar, and
+the bank's updates from the issue up to the insertion request. The count is
+taken a cycle ahead and registered. The bank stalls when the count is 6 or
+more and none of its last five decide cycles stalled, and in any case when
+the count is 8, which would fill the buffer. The buffer drains an entry
+every two cycles while it holds one, less one access in each 24-cycle slot
+for the prefetch and one for the write-back, so the count falls below 8
+after a spaced stall, and an RTL assertion fails on a stall at 8 that breaks
+the spacing. With the spacing, any six consecutive decide cycles of a bank
+hold at most one stall.
 
 A scan hit is issued only while fewer than 16 candidates of the slice are
 outstanding (queued, or granted and not completed); otherwise it stays
@@ -425,65 +459,72 @@ The bound follows from the pipeline. An ACK that enters the intake in cycle
 ``a`` (port cycle ``a-1``) and is carried by an update decided in cycle ``d``
 lands at ``d+12``, so its latency is ``d - a + 13`` and the limit holds while
 ``d`` is at most ``a+11``. The decide cycles of the ACK's bank are every other
-cycle. The other bank decides in the cycles between, and its sources never
-compete with the ACK's, so every count below covers the ACK's own bank only.
-The ACK is carried by an update in flight that it merges into (then ``d`` is
-before ``a``), or by the pending entry ``E`` that it merges into or takes.
+cycle, so the ACK has five decide cycles from ``a+2`` to ``a+10``, or six from
+``a+1`` to ``a+11``, depending on the parity of ``a``. The other bank decides
+in the cycles between, and its sources never compete with the ACK's, so every
+count below covers the ACK's own bank only. An event held before the slice
+port, by its credits or by a full distributor queue, is not counted, because
+the limit starts at the port.
 
-The newest entry of a connection takes every ACK, so ``E`` is the newest
-entry of its connection when the ACK arrives, or the ACK is left behind an
-update in flight (the entry issued in cycle ``a`` is read in ``a``, and a
-follower that joins in cycle ``a`` rides an update read in ``a-1``). If ``E``
-follows a leader, it joins the leader's update, and the ACK is carried by
-that update. ``E`` waits for the write of another pending entry only when it
-holds a doorbell itself (an ``open``, ACK, ``close``, ACK sequence of one
-connection within a few cycles), which the bound below leaves out.
+The ACK is carried by an update in flight that it merges into (then ``d`` is
+before ``a``), by the pending entry ``E`` that it merges into or takes, or by
+the update of ``E``'s leader that ``E`` joins as a follower (the leader is
+older, so the terms for ``E`` cover it). Its decide cycles can be lost to
+five things, each bounded here:
+
+========================  ==================================================
+Term                      Bound in the ACK's window
+========================  ==================================================
+Older pending events      At most 3. The intake holds four entries shared by
+                          both banks, and events taken after ``a`` are
+                          younger, so they are served after ``E``.
+Rewinds and scan hits     None that the window needs. A rewind or a scan hit
+                          takes a decide cycle only while no pending entry
+                          of the bank is short of decide cycles (source 2).
+Insertion-buffer stalls   At most 1, since six consecutive decide cycles of a
+                          bank hold at most one stall.
+The write that ``E``      ``E`` is free from the write, at most 10 cycles
+waits for                 after the issue of the blocking update ``U``, and
+                          ``U`` was issued before ``a`` (below).
+Updates of the other      None. The other bank never decides in the ACK's
+bank                      cycles.
+========================  ==================================================
+
+If ``E`` is not blocked, it is served oldest first among the bank's pending
+entries from its first decide cycle. In each of its decide cycles either an
+older event, a stall or ``E`` itself is issued, because a rewind or scan hit
+would leave an entry short. With at most three older events and one stall,
+``E`` issues in its fifth decide cycle at the latest, ``d <= a+10``, so the
+latency is at most 23 cycles.
 
 If ``E`` is blocked by an update ``U`` of its connection in flight, ``U`` was
-decided in cycle ``a`` or earlier (in a decide cycle of the same bank),
-because a scan hit of a connection with a pending event is dropped and a
-rewind is held. ``U`` is therefore read in
-cycle ``a+1`` or earlier and written in ``a+10`` or earlier. In the write
-cycle ``E`` goes ahead of rewinds and scan hits (source 1), and after it
-ahead of scan hits (source 3, since it has waited more than 4 cycles), so
+decided in cycle ``a-1`` or earlier. A scan hit, a rewind or an ``append`` or
+doorbell entry of the connection is held in the cycle of the ACK's arrival,
+and an ACK update decided in ``a-3`` or later takes the ACK at its merge stage,
+so then there is no ``E``. ``U`` is written 10 cycles after its decision, in
+cycle ``a+9`` or earlier, which is a decide cycle of the bank, and ``E`` is
+free from then. Two decide cycles are left up to ``a+11`` in the worst case,
+and ``E`` is the oldest free entry of the bank at its write (source 1) unless
+an older entry is free too. Older entries that are blocked are freed by
+earlier writes, one per decide cycle, and are served as they are freed.
+The short-of-cycles rule counts the blocked entries, so no rewind or scan hit
+is placed between them. The stall in the window is the only other loss, so
+``E`` issues by ``a+11``.
 
-``latency <= 23 + 2 * m``
+Every term is therefore bounded, and the limit holds for every input that
+reaches the slice port, with one exception. ``E`` waits for the write of
+another pending entry of its connection, rather than joining its update, when
+``E`` holds a doorbell itself (a doorbell that follows an event of its
+connection that is still pending, and then an ACK that joins it). The ACK
+then lands at most 12 decide cycles after the leader's issue. This case is
+listed as a miss in the sign-off items.
 
-where ``m`` counts the older events of the bank issued from the write on, the
-bank's rewinds issued after the first of them, and stalls of the bank's
-insertion buffer. The limit holds
-for ``m`` of 0, and for ``m`` of 1 when ``U`` was read before ``a+1``. An
-ACK one cycle behind an ``open`` of its connection (the ``reset_ctl`` run has
-one) joins the pending ``open``, or falls under this case when the ``open``
-has already issued.
+The old priority, with rewinds ahead of every event that was not freed by a
+write and stalls held as long as the buffer held three entries, broke the
+limit. In the update control unit bench, with a rewind every 7 cycles beside
+events at the full rate of one bank, an ACK lost five decide cycles to three
+older events and two rewinds and reached its calendar bit in 25 cycles.
 
-If ``E`` is not blocked, it competes from the first decide cycle of its bank
-after ``a``, which is ``a+1`` or ``a+2``, and
-
-``latency = 14 + 2 * n`` or ``15 + 2 * n``
-
-where ``n`` counts the decide cycles of the bank taken ahead of ``E``: by
-older events of the bank (at most three), events freed by a write while they
-are the oldest, rewinds, the reserved turn of a scan hit before ``E`` has
-waited 4 cycles, and insertion buffer stalls. The limit holds for ``n`` up to 4
-(5 when ``a+1`` is a decide cycle of the bank). A stall of the bank's
-insertion buffer stops every source of the bank, so a stall of ``s`` decide
-cycles adds ``2 * s`` to either case.
-
-The bound is therefore not unconditional. The remaining terms are older
-events, rewinds ahead of an event that has not been blocked, and stalls, all
-of the ACK's bank. The worst case is the one with all work in one bank, as
-before revision 2, and the terms shrink when the work is spread. An
-unconditional bound would need the pending events served in ACK arrival
-order ahead of every rewind and scan hit, which can starve rewinds while a
-bank takes an event every two cycles.
-
-The limit has been seen broken. In a trial of the update control unit bench,
-with a rewind every 7 cycles beside events at the full rate of one bank, an
-ACK lost five decide cycles to three older events and two rewinds and reached
-its calendar bit in 25 cycles, and the DR-2 assertion stopped the run. The
-bench's rewind, held-buffer and short-stall cases therefore send no ACK
-update that inserts. No bench run of either level has exceeded 23 cycles.
 
 Calendar (``txs_calendar``) and slot scan (``txs_slot_scan``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,9 +578,12 @@ two cycles. A hit clears the bit in ``cur`` and ``sched`` and goes to update
 control. A connection whose candidate is outstanding is skipped and, being
 unserved, is carried into the next slot.
 
-An insertion buffer that is full stops update control from issuing in its
-own bank, which happens only in the worst slot and loses nothing. The other
-bank's insertions never reach that macro, so the other bank goes on.
+Each macro reports how many entries of its insertion buffer are taken,
+counting a landing that is being pushed, and update control stalls the
+macro's bank on that figure (see Update control). A stall happens only when
+the bank inserts into held words faster than the buffer drains, and loses
+nothing. The other bank's insertions never reach that macro, so the other
+bank goes on.
 
 Candidate queue (``txs_cand_queue``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -769,9 +813,9 @@ Port                 Dir    Width  Description
 ``ins_valid``        in     1      Insertion request, registered inside
 ``ins_conn``         in     9
 ``ins_next_send``    in     16
-``ins_stall``        out    2      Bit 0 for CAL0, bit 1 for CAL1: fewer than 6
-                                   free entries in that macro's insertion
-                                   buffer, and its bank issues nothing
+``ins_level``        out    8      Bits 3:0 for CAL0, 7:4 for CAL1: entries
+                                   taken in that macro's insertion buffer,
+                                   plus 1 while a landing is pushed into it
 ``sched``            out    512    Connection is in the calendar
 ``outstanding``      in     512    Connections that the scan skips
 ``hit_valid``        out    1      A scan hit waits; held until taken

@@ -9,7 +9,7 @@ module txs_calendar (
   input  logic         ins_valid,
   input  logic [8:0]   ins_conn,
   input  logic [15:0]  ins_next_send,
-  output logic [1:0]   ins_stall,
+  output logic [7:0]   ins_level,
   output logic [511:0] sched,
   input  logic [511:0] outstanding,
   output logic         hit_valid,
@@ -19,7 +19,6 @@ module txs_calendar (
 
   localparam int ENTRIES = 8;
   localparam int ENTRY_BITS = 22;
-  localparam int STALL_LEVEL = 3;
 
   // Slot timing
   logic        slot_change;
@@ -210,7 +209,6 @@ module txs_calendar (
   logic [255:0] macro_fold [2];
   logic [255:0] macro_cur  [2];
   logic [255:0] macro_laps [2];
-  logic [1:0]   buffer_high;
 
   always_comb begin
     for (int position = 0; position < 256; position++) begin
@@ -310,7 +308,7 @@ module txs_calendar (
       end
     end
 
-    assign buffer_high[macro] = (entry_count >= 4'(STALL_LEVEL));
+    assign ins_level[4*macro +: 4] = entry_count + {3'd0, push};
 
     // Store each entry under its own gate, the new connection with the
     // held one that it displaces
@@ -494,16 +492,6 @@ module txs_calendar (
             else $error("calendar macro %0d: write-back word is not empty", macro);
         end
       end
-    end
-  end
-
-  // Register the stall of each macro, which stops only its own bank
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      ins_stall <= 2'b00;
-    end
-    else begin
-      ins_stall <= buffer_high;
     end
   end
 

@@ -19,15 +19,17 @@ module txs_intake (
   output logic [35:0]  pend_conn,
   output logic [127:0] pend_edge,
   output logic [15:0]  pend_older,
-  output logic [3:0]   pend_aged,
+  output logic [15:0]  pend_age,
   output logic [3:0]   pend_blocked,
   output logic [3:0]   pend_freed,
+  output logic [3:0]   pend_follows,
 
   input  logic [3:0]   busy_valid,
   input  logic [35:0]  busy_conn,
   input  logic         write_valid,
   input  logic [8:0]   write_conn,
   output logic [1:0]   arrive_valid,
+  output logic [1:0]   arrive_ack,
   output logic [17:0]  arrive_conn,
   input  logic         issue_take,
 
@@ -129,6 +131,7 @@ module txs_intake (
 
   // Show the events entering this cycle to update control
   assign arrive_valid = {lane_take[1], lane_take[0]};
+  assign arrive_ack   = {lane_take[1] && lane_ack[1], lane_take[0] && lane_ack[0]};
   assign arrive_conn  = {lane_conn[1], lane_conn[0]};
 
   // Pending table
@@ -138,7 +141,7 @@ module txs_intake (
   logic        entry_valid   [4];
   logic        entry_ack     [4];
   logic        entry_tail    [4];
-  logic [2:0]  entry_age     [4];
+  logic [3:0]  entry_age     [4];
   logic [3:0]  entry_older   [4];
   logic        entry_blocked [4];
   logic        entry_append  [4];
@@ -393,7 +396,7 @@ module txs_intake (
         entry_ack[k]     <= alloc_at[0][k] ? lane_ack[0] : lane_ack[1];
         entry_has_end[k] <= 1'b0;
         entry_joined[k]  <= 1'b0;
-        entry_age[k]     <= 3'd0;
+        entry_age[k]     <= 4'd0;
       end
       else begin
         if (ack_merge[k]) begin
@@ -407,8 +410,12 @@ module txs_intake (
           entry_open[k]   <= entry_fields[k][3:0] == 4'd1;
           entry_close[k]  <= entry_fields[k][3:0] == 4'd2;
         end
-        if (entry_age[k] != 3'd7) begin
-          entry_age[k] <= entry_age[k] + 3'd1;
+        // Count the age of an ACK entry from its first ACK, which sets its deadline
+        if (ack_merge[k] && !entry_ack[k]) begin
+          entry_age[k] <= 4'd0;
+        end
+        else if (entry_age[k] != 4'd15) begin
+          entry_age[k] <= entry_age[k] + 4'd1;
         end
       end
     end
@@ -494,9 +501,10 @@ module txs_intake (
       pend_ack[k]            = entry_ack[k];
       pend_conn[9*k +: 9]    = entry_conn[k];
       pend_edge[32*k +: 32]  = entry_edge[k];
-      pend_aged[k]           = entry_age[k][2];
+      pend_age[4*k +: 4]     = entry_age[k];
       pend_blocked[k]        = entry_blocked[k];
       pend_freed[k]          = entry_freed[k];
+      pend_follows[k]        = entry_follows[k];
       for (int j = 0; j < 4; j++) begin
         pend_older[4*k + j] = entry_older[k][j];
       end

@@ -89,14 +89,16 @@ module txs_slice (
   logic [35:0]  pend_conn;
   logic [127:0] pend_edge;
   logic [15:0]  pend_older;
-  logic [3:0]   pend_aged;
+  logic [15:0]  pend_age;
   logic [3:0]   pend_blocked;
   logic [3:0]   pend_freed;
+  logic [3:0]   pend_follows;
   logic [3:0]   busy_valid;
   logic [35:0]  busy_conn;
   logic         write_valid;
   logic [8:0]   write_conn;
   logic [1:0]   arrive_valid;
+  logic [1:0]   arrive_ack;
   logic [17:0]  arrive_conn;
   logic         issue_take;
   logic         load_valid;
@@ -139,14 +141,16 @@ module txs_slice (
     .pend_conn       (pend_conn),
     .pend_edge       (pend_edge),
     .pend_older      (pend_older),
-    .pend_aged       (pend_aged),
+    .pend_age        (pend_age),
     .pend_blocked    (pend_blocked),
     .pend_freed      (pend_freed),
+    .pend_follows    (pend_follows),
     .busy_valid      (busy_valid),
     .busy_conn       (busy_conn),
     .write_valid     (write_valid),
     .write_conn      (write_conn),
     .arrive_valid    (arrive_valid),
+    .arrive_ack      (arrive_ack),
     .arrive_conn     (arrive_conn),
     .issue_take      (issue_take),
     .load_valid      (load_valid),
@@ -188,7 +192,7 @@ module txs_slice (
   logic [15:0]  push_len;
   logic [31:0]  push_seq;
   logic [31:0]  push_edge;
-  logic [1:0]   ins_stall;
+  logic [7:0]   ins_level;
   logic [511:0] sched;
   logic         hit_valid;
   logic [8:0]   hit_conn;
@@ -232,14 +236,16 @@ module txs_slice (
     .pend_conn        (pend_conn),
     .pend_edge        (pend_edge),
     .pend_older       (pend_older),
-    .pend_aged        (pend_aged),
+    .pend_age         (pend_age),
     .pend_blocked     (pend_blocked),
     .pend_freed       (pend_freed),
+    .pend_follows     (pend_follows),
     .busy_valid       (busy_valid),
     .busy_conn        (busy_conn),
     .write_valid      (write_valid),
     .write_conn       (write_conn),
     .arrive_valid     (arrive_valid),
+    .arrive_ack       (arrive_ack),
     .arrive_conn      (arrive_conn),
     .issue_take       (issue_take),
     .load_valid       (load_valid),
@@ -273,7 +279,7 @@ module txs_slice (
     .push_len         (push_len),
     .push_seq         (push_seq),
     .push_edge        (push_edge),
-    .ins_stall        (ins_stall),
+    .ins_level        (ins_level),
     .sched            (sched),
     .hit_valid        (hit_valid),
     .hit_conn         (hit_conn),
@@ -380,7 +386,7 @@ module txs_slice (
     .ins_valid     (ins_valid),
     .ins_conn      (ins_conn),
     .ins_next_send (ins_next_send),
-    .ins_stall     (ins_stall),
+    .ins_level     (ins_level),
     .sched         (sched),
     .outstanding   (outstanding),
     .hit_valid     (hit_valid),

@@ -14,14 +14,16 @@ module txs_update_ctl (
   input  logic [35:0]  pend_conn,
   input  logic [127:0] pend_edge,
   input  logic [15:0]  pend_older,
-  input  logic [3:0]   pend_aged,
+  input  logic [15:0]  pend_age,
   input  logic [3:0]   pend_blocked,
   input  logic [3:0]   pend_freed,
+  input  logic [3:0]   pend_follows,
   output logic [3:0]   busy_valid,
   output logic [35:0]  busy_conn,
   output logic         write_valid,
   output logic [8:0]   write_conn,
   input  logic [1:0]   arrive_valid,
+  input  logic [1:0]   arrive_ack,
   input  logic [17:0]  arrive_conn,
   output logic         issue_take,
 
@@ -59,7 +61,7 @@ module txs_update_ctl (
   output logic [31:0]  push_seq,
   output logic [31:0]  push_edge,
 
-  input  logic [1:0]   ins_stall,
+  input  logic [7:0]   ins_level,
   input  logic [511:0] sched,
   input  logic         hit_valid,
   input  logic [8:0]   hit_conn,
@@ -133,9 +135,57 @@ module txs_update_ctl (
   // the other parity. A bank stops only on its own calendar macro's insertion buffer.
   logic decide_bank;
   logic decide;
+  logic stall;
 
   assign decide_bank = !now[0];
-  assign decide      = sweep_done && !ins_stall[decide_bank];
+  assign decide      = sweep_done && !stall;
+
+  // Count the insertions that can still reach the next bank's buffer
+  // The next decide cycle's bank has its updates in the even stages now, the one in stage 8
+  // requesting its insertion. A landing pushed now is in the level.
+  logic       next_bank;
+  logic [3:0] next_flight;
+  logic [4:0] next_count;
+  logic [2:0] since_stall [2];
+  logic       spaced;
+  logic       stall_next;
+  logic       forced_next;
+
+  always_comb begin
+    next_bank   = now[0];
+    next_flight = 4'd0;
+    for (int s = 0; s < 10; s += 2) begin
+      next_flight = next_flight + 4'(stage_valid[s] && (stage_conn[s][0] == next_bank));
+    end
+    next_count  = {1'b0, ins_level[4*next_bank +: 4]} + {1'b0, next_flight};
+    spaced      = since_stall[next_bank] == 3'd5;
+    forced_next = next_count >= 5'd8;
+    stall_next  = forced_next || ((next_count >= 5'd6) && spaced);
+  end
+
+  // Stall at most once in six decide cycles of a bank, unless the buffer would fill
+  logic forced;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stall          <= 1'b0;
+      forced         <= 1'b0;
+      since_stall[0] <= 3'd5;
+      since_stall[1] <= 3'd5;
+    end
+    else begin
+      stall  <= stall_next;
+      forced <= forced_next && !spaced;
+      if (sweep_done) begin
+        if (stall) begin
+          since_stall[decide_bank] <= 3'd0;
+        end
+        else if (since_stall[decide_bank] != 3'd5) begin
+          since_stall[decide_bank] <= since_stall[decide_bank] + 3'd1;
+        end
+      end
+    end
+  end
 
   // Compare the rewind and the scan hit with the updates in flight
   logic rewind_blocked;
@@ -157,12 +207,18 @@ module txs_update_ctl (
   // Find events of the waiting hit's or rewind's connection, pending or entering the intake
   logic hit_pending;
   logic hit_arriving;
+  logic hit_ack_arriving;
   logic rewind_pending;
+  logic rewind_ack_arriving;
+  logic [3:0] pend_ack_arriving;
 
   always_comb begin
-    hit_pending    = 1'b0;
-    hit_arriving   = 1'b0;
-    rewind_pending = 1'b0;
+    hit_pending         = 1'b0;
+    hit_arriving        = 1'b0;
+    hit_ack_arriving    = 1'b0;
+    rewind_pending      = 1'b0;
+    rewind_ack_arriving = 1'b0;
+    pend_ack_arriving   = 4'd0;
     for (int k = 0; k < 4; k++) begin
       if (pend_valid[k] && (pend_conn[9*k +: 9] == hit_conn)) begin
         hit_pending = 1'b1;
@@ -174,6 +230,17 @@ module txs_update_ctl (
     for (int i = 0; i < 2; i++) begin
       if (arrive_valid[i] && (arrive_conn[9*i +: 9] == hit_conn)) begin
         hit_arriving = 1'b1;
+      end
+      if (arrive_ack[i] && (arrive_conn[9*i +: 9] == hit_conn)) begin
+        hit_ack_arriving = 1'b1;
+      end
+      if (arrive_ack[i] && (arrive_conn[9*i +: 9] == rewind_conn)) begin
+        rewind_ack_arriving = 1'b1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (arrive_ack[i] && !pend_ack[k] && (arrive_conn[9*i +: 9] == pend_conn[9*k +: 9])) begin
+          pend_ack_arriving[k] = 1'b1;
+        end
       end
     end
   end
@@ -191,7 +258,32 @@ module txs_update_ctl (
     hit_in_bank    = (hit_conn[0] == decide_bank);
   end
 
-  // Find the oldest pending event of the bank that is not blocked
+  // Order the pending events by deadline
+  // ACK entries come first, the one whose first ACK is oldest ahead, and entries without an ACK
+  // follow in arrival order. Entry j goes ahead of entry k when ahead[4*k + j] is set.
+  logic [15:0] ahead;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j == k) begin
+          ahead[4*k + j] = 1'b0;
+        end
+        else if (pend_ack[j] != pend_ack[k]) begin
+          ahead[4*k + j] = pend_ack[j];
+        end
+        else if (pend_ack[j] && (pend_age[4*j +: 4] != pend_age[4*k +: 4])) begin
+          ahead[4*k + j] = pend_age[4*j +: 4] > pend_age[4*k +: 4];
+        end
+        else begin
+          ahead[4*k + j] = !pend_older[4*k + j];
+        end
+      end
+    end
+  end
+
+  // Find the first pending event of the bank that is free to issue
+  // A follower waits for its leader, which is pending and goes first.
   logic [3:0] pend_ready;
   logic       freed_ok;
   logic [3:0] pend_first;
@@ -200,11 +292,11 @@ module txs_update_ctl (
   logic [8:0] first_conn;
 
   always_comb begin
-    pend_ready = pend_valid & ~pend_blocked & pend_in_bank;
+    pend_ready = pend_valid & ~pend_blocked & ~pend_follows & pend_in_bank & ~pend_ack_arriving;
     for (int k = 0; k < 4; k++) begin
       pend_first[k] = pend_ready[k];
       for (int j = 0; j < 4; j++) begin
-        if (j != k && pend_ready[j] && !pend_older[4*k + j]) begin
+        if (pend_ready[j] && ahead[4*k + j]) begin
           pend_first[k] = 1'b0;
         end
       end
@@ -215,6 +307,29 @@ module txs_update_ctl (
     for (int k = 0; k < 4; k++) begin
       first_conn = first_conn | (pend_first[k] ? pend_conn[9*k +: 9] : 9'd0);
     end
+  end
+
+  // Find whether the bank is short of decide cycles
+  // An ACK entry of rank k among the bank's ACK entries in deadline order, blocked ones counted,
+  // must issue within k of the bank's decide cycles after this one, with one stall allowed,
+  // before its age reaches 9 - 2k. Entries without an ACK have no deadline.
+  logic [3:0] pend_of_bank;
+  logic [2:0] pend_rank [4];
+  logic [3:0] pend_late;
+  logic       short;
+
+  always_comb begin
+    pend_of_bank = pend_valid & pend_ack & pend_in_bank;
+    for (int k = 0; k < 4; k++) begin
+      pend_rank[k] = 3'd1;
+      for (int j = 0; j < 4; j++) begin
+        if (pend_of_bank[j] && ahead[4*k + j]) begin
+          pend_rank[k] = pend_rank[k] + 3'd1;
+        end
+      end
+      pend_late[k] = pend_of_bank[k] && ({1'b0, pend_age[4*k +: 4]} >= 5'd9 - {1'b0, pend_rank[k], 1'b0});
+    end
+    short = pend_late != 4'd0;
   end
 
   // Pick the source by priority
@@ -236,12 +351,17 @@ module txs_update_ctl (
   always_comb begin
     bank_run    = run_without_scan[decide_bank];
     freed_ok    = (pend_first & pend_freed) != 4'd0;
-    rewind_ok   = rewind_valid && rewind_in_bank && !rewind_blocked && !rewind_pending;
-    scan_ok     = hit_valid && hit_in_bank && !hit_blocked && !hit_pending && scan_room;
+    rewind_ok   = rewind_valid && rewind_in_bank && !rewind_blocked && !rewind_pending && !rewind_ack_arriving;
+    scan_ok     = hit_valid && hit_in_bank && !hit_blocked && !hit_pending && !hit_ack_arriving && scan_room;
     pend_ok     = pend_ready != 4'd0;
-    pend_waited = (pend_first & pend_aged) != 4'd0;
-    use_rewind  = decide && rewind_ok && !freed_ok;
-    use_pending = decide && (freed_ok || (!rewind_ok && pend_ok
+    pend_waited = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (pend_first[k] && pend_age[4*k + 2 +: 2] != 2'd0) begin
+        pend_waited = 1'b1;
+      end
+    end
+    use_rewind  = decide && rewind_ok && !freed_ok && !(short && pend_ok);
+    use_pending = decide && (freed_ok || (short && pend_ok) || (!rewind_ok && pend_ok
                 && (pend_waited || !(scan_ok && !hit_arriving && bank_run == 2'd3))));
     use_scan    = decide && !rewind_ok && !use_pending && scan_ok;
     drop_hit    = decide && hit_valid && hit_in_bank && hit_pending;
@@ -595,6 +715,9 @@ module txs_update_ctl (
           else $error("update_ctl: ACK of connection %0d reached its calendar bit %0d cycles after the slice port, limit 24",
                       landing_conn[11], now - arrival[11] + 32'd1);
       end
+      // The spacing of the stalls bounds the decide cycles that an ACK can lose to them
+      assert (!forced)
+        else $error("update_ctl: bank %0d stalled on a full insertion buffer count out of its spacing", decide_bank);
       if (drop_hit) begin
         assert (!use_scan)
           else $error("update_ctl: hit %0d dropped and issued", hit_conn);

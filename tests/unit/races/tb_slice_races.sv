@@ -516,8 +516,9 @@ module tb_slice_races;
   // calendar. A second ACK of S reaches the port 8 to 31 cycles after the first, at both cycle
   // parities, and opens 2,048 more bytes, so that in some trials it enters the intake in the
   // cycle in which update control
-  // decides the hit. It then waits for the hit's write, and its own update must put S back in
-  // the calendar within 24 cycles of the port. The bench measures that for every ACK update of S
+  // would decide the hit. Update control must then hold the hit for that cycle, so that the ACK
+  // never waits for the hit's write, and the ACK's update must put S back in the calendar within
+  // 24 cycles of the port. The bench measures that for every ACK update of S
   // that inserts it, to the insertion request plus the three cycles of the calendar, beside the
   // DR-2 assertion of update control. An ACK that finds S still in the calendar inserts nothing.
   localparam int SCAN_S = 192;
@@ -532,10 +533,14 @@ module tb_slice_races;
 
   always @(negedge core_clk) begin
     if (core_rst_n && scan_conn >= 0) begin
-      if (dut.u_update_ctl.hit_take && dut.u_update_ctl.hit_conn == 9'(scan_conn)
-          && ((dut.u_update_ctl.arrive_valid[0] && dut.u_update_ctl.arrive_conn[8:0] == 9'(scan_conn))
-              || (dut.u_update_ctl.arrive_valid[1] && dut.u_update_ctl.arrive_conn[17:9] == 9'(scan_conn)))) begin
+      if (dut.u_update_ctl.hit_valid && dut.u_update_ctl.hit_conn == 9'(scan_conn)
+          && dut.u_update_ctl.decide && dut.u_update_ctl.hit_in_bank
+          && ((dut.u_update_ctl.arrive_ack[0] && dut.u_update_ctl.arrive_conn[8:0] == 9'(scan_conn))
+              || (dut.u_update_ctl.arrive_ack[1] && dut.u_update_ctl.arrive_conn[17:9] == 9'(scan_conn)))) begin
         scan_aimed++;
+        if (dut.u_update_ctl.use_scan) begin
+          fail($sformatf("scan hit and ACK: hit of conn %0d issued in the cycle its ACK entered the intake", scan_conn));
+        end
       end
       if (scan_port >= 0 && cycle > scan_port && scan_landed < 0 && dut.u_update_ctl.ins_valid
           && dut.u_update_ctl.ins_conn == 9'(scan_conn) && dut.u_update_ctl.out_kind == 2'd0) begin
@@ -577,9 +582,9 @@ module tb_slice_races;
       scan_conn = -1;
       trial++;
     end
-    $display("races: scan hit and ACK, %0d trials, the decide cycle reached %0d times, %0d insertions by the second ACK, calendar bit at most %0d cycles after the port",
+    $display("races: scan hit and ACK, %0d trials, the hit held in its decide cycle %0d times, %0d insertions by the second ACK, calendar bit at most %0d cycles after the port",
              trial, scan_aimed, scan_inserted, scan_worst);
-    if (scan_aimed == 0) fail("scan hit and ACK: no ACK entered the intake in the decide cycle of its scan hit");
+    if (scan_aimed == 0) fail("scan hit and ACK: no ACK entered the intake in a decide cycle of its waiting scan hit");
   endtask
 
   initial begin

@@ -347,39 +347,46 @@ Decides in every cycle for the bank whose read comes next: bank 0 in odd
 cycles of ``now``, so that it reads in even ones, and bank 1 in even cycles.
 Only the sources whose connection lies in the deciding bank take part, the
 rewind at the head of the rewind queue included. The pending events of the
-bank are served oldest first, and a rewind or a scan hit takes a decide
-cycle only when every pending event of the bank can still reach its
-calendar bit in time without it. The sources of the bank, in priority order:
+bank are served in deadline order, and a rewind or a scan hit takes a decide
+cycle only when every ACK entry of the bank can still reach its calendar bit
+in time without it. The sources of the bank, in priority order:
 
-1. the oldest pending event, when the control block write of the decide cycle
+1. the first pending event, when the control block write of the decide cycle
    is the one that blocked it,
-2. the oldest pending event, when the bank is short of decide cycles (see
+2. the first pending event, when the bank is short of decide cycles (see
    below),
 3. a rewind from the rewind queue,
 4. a pending event that has waited 4 cycles or more,
 5. a scan hit, if the last three issues were not scan hits,
-6. the oldest pending event,
+6. the first pending event,
 7. a scan hit.
 
-"Oldest" is taken among the entries that are not blocked, so a blocked
-entry never holds back a younger one. Source 1 keeps an event that waited for
-a write from then waiting for rewinds and scan hits as well. The 4-cycle age,
-the oldest event and the reservation of source 5, counted over the issues of
-the bank since its last scan hit, all apply to each bank on its own. The
-intake marks the entries of the written connection a cycle ahead from the
-update at R+8, so the decide cycle needs no extra compare.
+The deadline order puts the entries that hold an ACK first, the one whose
+first ACK entered the intake earliest ahead, and then the entries without an
+ACK (``append`` and doorbells) in arrival order. The age of an entry counts
+from its first ACK, or from its arrival when it holds none. "First" is
+taken among the entries that are free to issue: not blocked, and not
+following a leader that is still pending, so a blocked entry never holds
+back another and a follower never passes its leader. Source 1 keeps an
+event that waited for a write from then waiting for rewinds and scan hits as
+well. The 4-cycle age, the first event and the reservation of source 5,
+counted over the issues of the bank since its last scan hit, all apply to
+each bank on its own. The intake marks the entries of the written connection
+a cycle ahead from the update at R+8, so the decide cycle needs no extra
+compare.
 
-The bank is short of decide cycles when any pending entry of the bank, of
-age ``g`` in the intake (0 in the cycle after it was taken) and of rank ``k``
-among the bank's pending entries (1 for the oldest, blocked entries counted),
-has ``g >= 9 - 2 * k``. That is age 7 for the oldest entry, 5 for the second,
-3 for the third and 1 for the fourth. Below these ages, the bank can give
-the current decide cycle away and still issue every pending entry by the
-cycle that its limit needs, with one insertion-buffer stall on the way. The
-rule is derived with the bound below.
+The bank is short of decide cycles when any ACK entry of the bank, of age
+``g`` (0 in the cycle after its first ACK entered the intake) and of rank
+``k`` among the bank's ACK entries in deadline order (1 for the first,
+blocked entries counted), has ``g >= 9 - 2 * k``. That is age 7 for the first
+entry, 5 for the second, 3 for the third and 1 for the fourth. Below these
+ages, the bank can give the current decide cycle away and still issue every
+ACK entry by the cycle that its limit needs, with one insertion-buffer stall
+on the way. The thresholds have no slack: one cycle later lets an ACK reach
+25 cycles. The rule is derived with the bound below.
 
-An event or rewind whose connection has an update in flight (issued and not
-yet written) is not issued, so events of one connection issue in arrival
+An event, rewind or scan hit whose connection has an update in flight (issued
+and not yet written) is not issued, so events of one connection issue in arrival
 order. The blocking compare reads the updates read one, three, five and seven
 cycles before the decide cycle, which are exactly the deciding bank's updates
 in flight. The update read nine cycles before is written in the decide cycle
@@ -403,7 +410,9 @@ rewind that was issued after it.
 A scan hit whose connection has a pending event is never issued. Update
 control takes it from the calendar in the next decide cycle of its bank
 without an update, which clears its ``sched`` bit, and the event's own
-update reinserts the connection if it is eligible.
+update reinserts the connection if it is eligible. A hit whose connection
+has any event entering the intake in the decide cycle also loses the
+reserved turn of source 5.
 
 An insertion buffer stall stops every source of the bank for one decide
 cycle. Update control counts, for each bank, the insertions that may still
@@ -475,9 +484,11 @@ five things, each bounded here:
 ========================  ==================================================
 Term                      Bound in the ACK's window
 ========================  ==================================================
-Older pending events      At most 3. The intake holds four entries shared by
-                          both banks, and events taken after ``a`` are
-                          younger, so they are served after ``E``.
+Earlier ACK entries       At most 3. The intake holds four entries shared by
+                          both banks, and ACKs taken after ``a`` come later
+                          in deadline order, so they are served after
+                          ``E``. Entries without an ACK are served only in
+                          cycles that no ACK entry needs.
 Rewinds and scan hits     None that the window needs. A rewind or a scan hit
                           takes a decide cycle only while no pending entry
                           of the bank is short of decide cycles (source 2).
@@ -490,29 +501,35 @@ Updates of the other      None. The other bank never decides in the ACK's
 bank                      cycles.
 ========================  ==================================================
 
-If ``E`` is not blocked, it is served oldest first among the bank's pending
-entries from its first decide cycle. In each of its decide cycles either an
-older event, a stall or ``E`` itself is issued, because a rewind or scan hit
-would leave an entry short. With at most three older events and one stall,
-``E`` issues in its fifth decide cycle at the latest, ``d <= a+10``, so the
-latency is at most 23 cycles.
+If ``E`` is not blocked, it is served in deadline order among the bank's
+pending entries from its first decide cycle. A rewind, a scan hit or an entry
+without an ACK takes one of its decide cycles only while no ACK entry of the
+bank is short, which leaves every ACK entry of rank ``k`` at least ``k + 1``
+of the bank's decide cycles up to its limit. From the first cycle in which
+an entry is short, every decide cycle goes to an earlier ACK entry, a stall
+or ``E`` itself. With at most three earlier ACK entries and one stall, ``E``
+issues by ``a+11``, and the worst case reaches the limit of 24 cycles
+exactly (four scan hits while ``E`` is the first entry and young, then a
+stall). Source 2 carries the whole bound.
 
 If ``E`` is blocked by an update ``U`` of its connection in flight, ``U`` was
 decided in cycle ``a-1`` or earlier. A scan hit, a rewind or an ``append`` or
 doorbell entry of the connection is held in the cycle of the ACK's arrival,
-and an ACK update decided in ``a-3`` or later takes the ACK at its merge stage,
-so then there is no ``E``. ``U`` is written 10 cycles after its decision, in
+and an ACK update decided in ``a-3`` or later takes the ACK at its merge stage
+(then there is no ``E``), except in the cycle of a follower's join, where the
+ACK takes a fresh entry behind an update decided in ``a-2``. ``U`` is written 10 cycles after its decision, in
 cycle ``a+9`` or earlier, which is a decide cycle of the bank, and ``E`` is
-free from then. Two decide cycles are left up to ``a+11`` in the worst case,
-and ``E`` is the oldest free entry of the bank at its write (source 1) unless
-an older entry is free too. Older entries that are blocked are freed by
-earlier writes, one per decide cycle, and are served as they are freed.
-The short-of-cycles rule counts the blocked entries, so no rewind or scan hit
+free from then. Two decide cycles are left up to ``a+11`` in the worst case.
+Earlier ACK entries that are blocked are freed by writes of other updates,
+one per decide cycle, and are served as they are freed. Entries without an
+ACK that are freed in the same cycles come after every ACK entry, and the
+short-of-cycles rule counts the blocked ACK entries, so no rewind or scan hit
 is placed between them. The stall in the window is the only other loss, so
 ``E`` issues by ``a+11``.
 
 Every term is therefore bounded, and the limit holds for every input that
-reaches the slice port, with one exception. ``E`` waits for the write of
+reaches the slice port, with one exception. It was checked by cases and by
+the unit benches named in the design review, not by a formal proof. ``E`` waits for the write of
 another pending entry of its connection, rather than joining its update, when
 ``E`` holds a doorbell itself (a doorbell that follows an event of its
 connection that is still pending, and then an ACK that joins it). The ACK

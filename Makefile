@@ -246,13 +246,43 @@ check-outline-top:
 	python3 scripts/check_outline.py --slice $(BUILD)/txs_slice/$(SLICE_STAGE).def --top $(BUILD)/shuffle_txs/$(TOP_STAGE).def
 
 # Clock tree and flat timing, one session a corner
+# Both corners always run and print their figures, and the target fails after them if either failed.
+# CLOCK_FROM=signoff reads the netlists and extraction of the sign-off runs, as a release does.
+# CLOCK_FROM=flow reads the flow's own databases: the top at TOP_STAGE and the slice at SLICE_STAGE.
+# At TOP_STAGE=cts the top's netlist is written from cts.odb and its wires are estimated from the
+# placement, while the routed stages read the flow's extraction.
+CLOCK_FROM ?= signoff
+CLOCK_WORK := $(CHECKS)/clock/$(if $(filter flow,$(CLOCK_FROM)),$(TOP_STAGE),signoff)
+ifeq ($(CLOCK_FROM),flow)
+ifeq ($(TOP_STAGE),cts)
+clock_views = TOP_NETLIST=$(CLOCK_WORK)/shuffle_txs.v TOP_SPEF=$(CLOCK_WORK)/shuffle_txs.spef TOP_ESTIMATED=1
+else
+clock_views = TOP_NETLIST=$(BUILD)/shuffle_txs/$(TOP_STAGE).v TOP_SPEF=$(BUILD)/shuffle_txs/$(TOP_STAGE).spef
+endif
+clock_views += SLICE_NETLIST=$(BUILD)/txs_slice/$(SLICE_STAGE).v SLICE_SPEF=$(BUILD)/txs_slice/$(SLICE_STAGE).spef
+else
+clock_views = TOP_NETLIST=$(SIGNOFF_OUT)/shuffle_txs/layout/final.v SLICE_NETLIST=$(SIGNOFF_OUT)/txs_slice/layout/final.v \
+	TOP_PARASITICS=$(SIGNOFF_OUT)/shuffle_txs/parasitics SLICE_PARASITICS=$(SIGNOFF_OUT)/txs_slice/parasitics
+endif
+
+.PHONY: check-clock-corner check-clock-views
+
 check-clock:
-	$(call layout_check,scripts/check_clock_tree.tcl,SCOPE=flat CORNER=slow WORK=$(CHECKS)/clock \
-		TOP_NETLIST=$(SIGNOFF_OUT)/shuffle_txs/layout/final.v SLICE_NETLIST=$(SIGNOFF_OUT)/txs_slice/layout/final.v \
-		TOP_PARASITICS=$(SIGNOFF_OUT)/shuffle_txs/parasitics SLICE_PARASITICS=$(SIGNOFF_OUT)/txs_slice/parasitics,$(CHECKS)/clock/flat_slow.log)
-	$(call layout_check,scripts/check_clock_tree.tcl,SCOPE=flat CORNER=fast WORK=$(CHECKS)/clock \
-		TOP_NETLIST=$(SIGNOFF_OUT)/shuffle_txs/layout/final.v SLICE_NETLIST=$(SIGNOFF_OUT)/txs_slice/layout/final.v \
-		TOP_PARASITICS=$(SIGNOFF_OUT)/shuffle_txs/parasitics SLICE_PARASITICS=$(SIGNOFF_OUT)/txs_slice/parasitics,$(CHECKS)/clock/flat_fast.log)
+	@status=0; \
+	if [ "$(CLOCK_FROM)-$(TOP_STAGE)" = flow-cts ]; then $(MAKE) --no-print-directory check-clock-views || exit 1; fi; \
+	$(MAKE) --no-print-directory check-clock-corner CORNER=slow || status=1; \
+	$(MAKE) --no-print-directory check-clock-corner CORNER=fast || status=1; \
+	if [ $$status -ne 0 ]; then echo "clock: FAIL at one corner or both, see $(CLOCK_WORK)"; fi; \
+	exit $$status
+
+check-clock-corner:
+	$(call layout_check,scripts/check_clock_tree.tcl,SCOPE=flat CORNER=$(CORNER) WORK=$(CLOCK_WORK) \
+		$(clock_views),$(CLOCK_WORK)/flat_$(CORNER).log)
+
+# Write the top's netlist and wire estimate from its clock tree database
+# Like the other checks, this reads the database as it stands and never builds it.
+check-clock-views:
+	$(call layout_check,scripts/database_netlist.tcl,LEVEL=shuffle_txs DATABASE=$(BUILD)/shuffle_txs/cts.odb WORK=$(CLOCK_WORK),$(CLOCK_WORK)/netlist.log)
 
 check-clock-slice:
 	$(call layout_check,scripts/check_clock_tree.tcl,SCOPE=slice CORNER=slow WORK=$(CHECKS)/clock \

@@ -6,6 +6,12 @@ set work $::env(WORK)
 file mkdir $work
 set insertion_limit 595.0
 set skew_limit 100.0
+# A limit given in the environment may only be tighter, so that a failing run can be shown.
+foreach {name variable} {INSERTION_LIMIT insertion_limit SKEW_LIMIT skew_limit} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $variable [expr {min([set $variable], double($::env($name)))}]
+    }
+}
 # The specification budgets 310 ps to a slice clock pin and 230 ps inside the slice, and sums them with
 # the 5% late derate, so a late arrival at the pin is held to 310 ps derated.
 set slice_pin_limit [expr {310.0 * 1.05}]
@@ -44,12 +50,26 @@ if {$scope eq "flat"} {
     set ::clock_tree_built 1
     read_sdc [need constraints/shuffle_txs.func.sdc]
     set_propagated_clock [all_clocks]
-    # Sign-off names its extraction after the corner's library: SS, FF and TT.
+    # Sign-off names its extraction after the corner's library: SS, FF and TT. The flow writes one
+    # extraction a level, which every corner reads (TOP_SPEF and SLICE_SPEF).
     set spef_name [dict get {slow SS.spef fast FF.spef typical TT.spef} $scene]
-    read_spef [need [file join $::env(TOP_PARASITICS) $spef_name]]
+    if {[info exists ::env(TOP_SPEF)]} {
+        set top_spef $::env(TOP_SPEF)
+    } else {
+        set top_spef [file join $::env(TOP_PARASITICS) $spef_name]
+    }
+    if {[info exists ::env(SLICE_SPEF)]} {
+        set slice_spef $::env(SLICE_SPEF)
+    } else {
+        set slice_spef [file join $::env(SLICE_PARASITICS) $spef_name]
+    }
+    read_spef [need $top_spef]
     set slices [lsort [lsearch -all -inline -regexp [lmap cell [get_cells u_slice_*] { get_full_name $cell }] {^u_slice_\d+$}]]
     foreach slice $slices {
-        read_spef -path $slice [need [file join $::env(SLICE_PARASITICS) $spef_name]]
+        read_spef -path $slice [need $slice_spef]
+    }
+    if {[info exists ::env(TOP_ESTIMATED)]} {
+        lappend left_out "extracted parasitics of the top (its wires estimated from the placement)"
     }
     puts "clock: top and [llength $slices] slices linked, parasitics read for each"
     if {[llength $slices] == 0} { fail "no slice instances u_slice_* in the top" }

@@ -26,6 +26,100 @@ foreach inst [$block getInsts] {
 set target [expr {[tcl::mathop::+ {*}$slice_times] / [llength $slice_times] + $slice_insertion}]
 puts [format "eco: slice registers at %.1f ps" $target]
 
+# Find the registers behind a clock gate
+proc gate_registers {gate} {
+    set found {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+proc late_arrival {pin_name} {
+    get_property [get_pins $pin_name] arrival_max_rise
+}
+
+# Find the spread of the ungated registers
+set gated {}
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set registers [gate_registers $inst]
+    lappend gates [list $inst $registers]
+    foreach pin $registers { dict set gated [get_full_name [get_pins $pin]] 1 }
+}
+set free_times {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set time [get_property $pin arrival_max_rise]
+    if {[dict exists $gated $name] || $time eq "" || [string match "u_slice_*" $name]} { continue }
+    lappend free_times $time
+}
+set free_earliest [tcl::mathfunc::min {*}$free_times]
+set free_latest [tcl::mathfunc::max {*}$free_times]
+puts [format "eco: ungated registers from %.1f to %.1f ps" $free_earliest $free_latest]
+
+# Feed late clock gates from the input of their leaf buffer
+# The tree stage balanced each gate and its tail on placement estimates. An entry of the distributor
+# has one gate for 94 flops spread over 300 um of the strip, and extraction read its two levels of
+# tail wire up to 45 ps later than the estimate (g_entry[34] at 600.7 ps in run r19a). A gate whose
+# latest register is more than a quarter of the register skew after every ungated register moves one
+# level up the tree, unless its earliest register would then lead the ungated ones by more than that.
+# The moves are chosen on the routed timing before any is made, latest first, and each upper net takes
+# one gate at most: in run r19b every late gate moved, as timed after the moves before it, and the
+# upper nets' new loads pushed the latest register to 657.0 ps.
+set candidates {}
+foreach item $gates {
+    lassign $item gate registers
+    if {![llength $registers]} { continue }
+    set leaf_net [[$gate findITerm CLK] getNet]
+    set leaf_buffer ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+    }
+    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} { continue }
+    set times [lmap pin $registers { late_arrival $pin }]
+    set latest [tcl::mathfunc::max {*}$times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set gain [expr {[late_arrival [$gate getName]/CLK] - [late_arrival [$leaf_buffer getName]/A]}]
+    if {$latest <= $free_latest + $register_skew / 4.0} { continue }
+    if {$earliest - $gain < $free_earliest - $register_skew / 4.0} { continue }
+    lappend candidates [list $gate $leaf_buffer $latest $earliest $gain]
+}
+set upper_nets {}
+set moved 0
+foreach item [lsort -real -decreasing -index 2 $candidates] {
+    lassign $item gate leaf_buffer latest earliest gain
+    set upper_net [[$leaf_buffer findITerm A] getNet]
+    if {[dict exists $upper_nets [$upper_net getName]]} { continue }
+    dict set upper_nets [$upper_net getName] 1
+    set leaf_net [[$gate findITerm CLK] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $upper_net
+    dict set clock_nets [$upper_net getName] 1
+    if {[llength [$leaf_net getITerms]] <= 1} {
+        odb::dbInst_destroy $leaf_buffer
+        odb::dbNet_destroy $leaf_net
+    } else {
+        dict set clock_nets [$leaf_net getName] 1
+    }
+    incr moved
+    puts [format "eco: %s up one level, registers %.1f to %.1f ps before, %.1f ps earlier" [$gate getName] $earliest $latest $gain]
+}
+puts "eco: $moved of [llength $candidates] late clock gates moved up one level"
+
 # Delay each register tree at its root until it reaches the aim
 # The control clock is aimed at the core registers as they come out, as in the tree stage. The new
 # cells and nets keep no extracted wires, which is close for cells placed beside the root.

@@ -58,6 +58,7 @@ r18b   top    e72a07c  ECO             +10.6   0          +22.7  45        0    
 r18c   top    e72a07c  ECO             +42.8   0          +30.5  45        0    20,177 ECO cells, 59%        r18
 r18d   top    e72a07c  ECO             +42.9   0          +30.6  45        0    20,191 ECO cells, 59%        r18
 revb4  top    e72a07c  rev B ECO       +7.6    0          +30.6  --        0    66 added, 14 resized, 1 off  r18
+r19    top    e72a07c  ECO             +41.1   0          +28.7  --        0    21,176 ECO cells, 59%        r19
 =====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
 
 Runs revb1 and revb2 are rev B's ECO on the routed tops of runs r14b and

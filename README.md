@@ -177,3 +177,9 @@ Other targets: `make route-slice`, `make gds-top`, `make bench-both`,
 `make pictures`, which draws the layout pictures from the routed GDS. The runs table and
 the record of each run are in `runs/`, and short excerpts of the sign-off
 reports in `signoff/reports/`.
+
+`make check-clock` reads the sign-off runs' netlists and extraction. To run the
+same flat clock check on the flow's own databases, give `CLOCK_FROM=flow` with
+`TOP_STAGE=cts` (placement estimate of the top's wires) or `TOP_STAGE=eco`
+(the flow's extraction). Both corners always run, and the target fails after
+them if either failed.

@@ -1148,8 +1148,8 @@ module tb_update_ctl;
       logic [8:0] shared;
       first = round % 2;
       for (int i = 0; i < 6; i++) begin
-        plan_event(0, 9'(64 + 2 * ((round + i) % 8)), 1'b1, 1'b0);
-        plan_event(1, 9'(65 + 2 * ((round + i) % 8)), 1'b0, 1'b0);
+        plan_event(0, 9'(64 + 2 * ((round + i) % 8)), 1'b1, 1'b1);
+        plan_event(1, 9'(65 + 2 * ((round + i) % 8)), 1'b1, 1'b1);
       end
       step(random_range(2, 6));
 
@@ -1222,7 +1222,7 @@ module tb_update_ctl;
       // they are in flight and no more than two of its events hold entries beside the other bank
       for (int i = 0; i < 3; i++) plan_event(stalled, 9'(120 + 2 * i + stalled), 1'b0, 1'b1);
       last = item_count - 1;
-      for (int i = 0; i < 400; i++) plan_event(other, 9'(140 + 2 * (i % 8) + other), 1'b1, 1'b0);
+      for (int i = 0; i < 400; i++) plan_event(other, 9'(140 + 2 * (i % 8) + other), 1'b1, 1'b1);
       for (int waited = 0; item_reads[last] == 0; waited++) begin
         if (waited == 500) begin
           fail("coverage", "the updates of the stalled bank were not read in 500 cycles");
@@ -1235,8 +1235,8 @@ module tb_update_ctl;
       held_from = cycle;
 
       // Keep events, rewinds and scan hits of the other bank coming, with events of the stalled bank
-      // waiting. The other bank's ACK updates do not insert, because with a rewind every seven cycles
-      // an ACK can lose five decide cycles, past the 24-cycle assertion of update control.
+      // waiting. A rewind every seven cycles beside the other bank's ACKs at its full rate is the
+      // trial that took an ACK past 24 cycles on the old priority.
       for (int i = 0; i < 2; i++) plan_event(stalled, 9'(126 + 2 * i + stalled), 1'b0, 1'b1);
       for (int i = 0; i < 20; i++) plan_rewind(rewind_target(other), cycle + 4 + 7 * i, 1'b1);
       for (int i = 0; i < 20; i++) plan_hit(hit_target(other), i % 2 == 0);
@@ -1259,8 +1259,8 @@ module tb_update_ctl;
     // Pulse the stalls
     begin_phase("short stalls of either bank or both");
     for (int i = 0; i < 200; i++) begin
-      plan_event(0, 9'(160 + 2 * (i % 6)), 1'b0, i % 3 == 0);
-      plan_event(1, 9'(161 + 2 * (i % 6)), 1'b0, i % 3 == 1);
+      plan_event(0, 9'(160 + 2 * (i % 6)), 1'b1, i % 3 == 0);
+      plan_event(1, 9'(161 + 2 * (i % 6)), 1'b1, i % 3 == 1);
     end
     for (int i = 0; i < 40; i++) plan_rewind(rewind_target(i % 2), cycle + 10 * i + random_range(0, 9), 1'b1);
     for (int i = 0; i < 40; i++) plan_hit(hit_target(random_range(0, 1)), i % 3 == 0);

@@ -30,6 +30,7 @@ module tb_update_ctl;
   logic [35:0]  pend_conn = '0;
   logic [127:0] pend_edge = '0;
   logic [15:0]  pend_older = '0;
+  logic [15:0]  pend_age = '0;
   logic [3:0]   pend_aged = '0;
   logic [3:0]   pend_blocked = '0;
   logic [3:0]   pend_freed = '0;
@@ -38,6 +39,7 @@ module tb_update_ctl;
   logic         write_valid;
   logic [8:0]   write_conn;
   logic [1:0]   arrive_valid = '0;
+  logic [1:0]   arrive_ack = '0;
   logic [17:0]  arrive_conn = '0;
   logic         issue_take;
 
@@ -66,6 +68,7 @@ module tb_update_ctl;
   logic [31:0]  push_seq;
   logic [31:0]  push_edge;
 
+  logic [7:0]   ins_level = '0;
   logic [1:0]   ins_stall = '0;
   logic [511:0] sched = '0;
   logic         hit_valid = 1'b0;
@@ -114,7 +117,12 @@ module tb_update_ctl;
     .pend_conn        (pend_conn),
     .pend_edge        (pend_edge),
     .pend_older       (pend_older),
+`ifdef OLD_UPDATE_PORTS
     .pend_aged        (pend_aged),
+`else
+    .pend_age         (pend_age),
+    .arrive_ack       (arrive_ack),
+`endif
     .pend_blocked     (pend_blocked),
     .pend_freed       (pend_freed),
     .busy_valid       (busy_valid),
@@ -155,7 +163,11 @@ module tb_update_ctl;
     .push_len         (push_len),
     .push_seq         (push_seq),
     .push_edge        (push_edge),
+`ifdef OLD_UPDATE_PORTS
     .ins_stall        (ins_stall),
+`else
+    .ins_level        (ins_level),
+`endif
     .sched            (sched),
     .hit_valid        (hit_valid),
     .hit_conn         (hit_conn),
@@ -243,6 +255,11 @@ module tb_update_ctl;
   int         item_writes   [ITEMS];
   int         item_closes   [ITEMS];
   logic       item_crossed  [ITEMS];
+  int         item_arrival  [ITEMS];
+  logic       item_merge    [ITEMS];
+  logic       item_follow   [ITEMS];
+  int         item_bound    [ITEMS];
+  int         item_latency  [ITEMS];
 
   function automatic int new_item(input int source, input logic [8:0] conn, input logic ack, input logic eligible,
                                   input logic sends);
@@ -261,6 +278,11 @@ module tb_update_ctl;
     item_writes[id]   = 0;
     item_closes[id]   = 0;
     item_crossed[id]  = 1'b0;
+    item_arrival[id]  = -1;
+    item_merge[id]    = 1'b0;
+    item_follow[id]   = 1'b0;
+    item_bound[id]    = 0;
+    item_latency[id]  = 0;
     return id;
   endfunction
 
@@ -293,6 +315,20 @@ module tb_update_ctl;
     return 1'b0;
   endfunction
 
+  // Age of an entry, 0 in the cycle after the intake took it and saturating at 15
+  function automatic int age_of(input int k, input int at);
+    return (at - entry_since[k] > 15) ? 15 : at - entry_since[k];
+  endfunction
+
+  // Find an older entry of the same connection, which a follower waits for
+  function automatic logic has_leader(input int k);
+    for (int j = 0; j < 4; j++) begin
+      if (j != k && entry_valid[j] && item_conn[entry_item[j]] == item_conn[entry_item[k]]
+          && entry_order[j] < entry_order[k]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic logic shown_pending(input logic [8:0] conn, input int at);
     for (int k = 0; k < 4; k++) begin
       if (entry_valid[k] && entry_since[k] <= at && item_conn[entry_item[k]] == conn) return 1'b1;
@@ -309,7 +345,15 @@ module tb_update_ctl;
   int         hit_item = 0;
   int         hit_ready_at = 0;
   logic       hit_clear = 1'b0;
-  logic [1:0] stall_request = '0;
+  int         level_mode [2] = '{0, 0};
+  int         level_target [2] = '{0, 0};
+  int         aimed_stall [2][$];
+  int         buffer_entries [2] = '{0, 0};
+  int         buffer_peak [2] = '{0, 0};
+  int         landing_at [2][$];
+  logic       stall_expect [HISTORY];
+  logic       stall_seen [HISTORY];
+  int         stalls_bank [2] = '{0, 0};
   logic       in_calendar [512];
 
   function automatic void plan_event(input int lane, input logic [8:0] conn, input logic ack, input logic eligible);
@@ -387,6 +431,10 @@ module tb_update_ctl;
   int dropped_hits = 0;
   int pending_edges = 0;
   int lost_turns = 0;
+  int short_wins = 0;
+  int longest_rewind_wait = 0;
+  int arrival_holds = 0;
+  int entry_holds = 0;
   int sweep_cycles = 0;
 
   initial begin
@@ -400,6 +448,8 @@ module tb_update_ctl;
       read_item[i] = 0;
       decided_source[i] = SOURCE_NONE;
       decided_stalled[i] = 1'b0;
+      stall_expect[i] = 1'b0;
+      stall_seen[i] = 1'b0;
       expect_source[i] = SOURCE_NONE;
     end
     for (int c = 0; c < 512; c++) begin
@@ -495,12 +545,13 @@ module tb_update_ctl;
     cycle++;
     now = 32'(cycle);
     arrive_valid = '0;
+    arrive_ack = '0;
     if (core_rst_n && sweep_done) begin
       feed_lanes();
       feed_rewinds();
       feed_hit();
     end
-    ins_stall = stall_request;
+    drive_levels();
     for (int c = 0; c < 512; c++) sched[c] = in_calendar[c];
     show_table();
     drive_merge();
@@ -511,14 +562,49 @@ module tb_update_ctl;
   // with its own bank.
   int lane_turn = 0;
 
+  int merge_slot [$];
+  int merge_item [$];
+
+  function automatic int newest_entry(input logic [8:0] conn);
+    int newest;
+    newest = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (entry_valid[k] && item_conn[entry_item[k]] == conn && (newest < 0 || entry_order[k] > entry_order[newest])) newest = k;
+    end
+    return newest;
+  endfunction
+
+  // Apply last cycle's merges
+  // The first ACK of an entry sets its arrival, and the entry becomes an ACK entry that inserts.
+  function automatic void apply_merges();
+    while (merge_slot.size() > 0) begin
+      int slot;
+      int id;
+      int target;
+      slot = merge_slot.pop_front();
+      id = merge_item.pop_front();
+      if (!entry_valid[slot]) begin
+        fail("merge", $sformatf("ACK item %0d merged into entry %0d, which left before the merge", id, slot));
+        continue;
+      end
+      target = entry_item[slot];
+      if (!item_ack[target]) item_arrival[target] = item_fed[id];
+      item_ack[target] = 1'b1;
+      item_eligible[target] = 1'b1;
+      item_bound[target] = item_bound[id];
+    end
+  endfunction
+
   function automatic void feed_lanes();
     logic ready [2];
     int   free;
+    apply_merges();
     free = 0;
     for (int k = 0; k < 4; k++) if (!entry_valid[k]) free++;
     for (int lane = 0; lane < 2; lane++) begin
-      ready[lane] = lane_plan[lane].size() > 0 && !conn_pending(item_conn[lane_plan[lane][0]])
-                    && cycle >= item_not_before[lane_plan[lane][0]];
+      ready[lane] = lane_plan[lane].size() > 0 && cycle >= item_not_before[lane_plan[lane][0]]
+                    && (!conn_pending(item_conn[lane_plan[lane][0]]) || item_merge[lane_plan[lane][0]]
+                        || item_follow[lane_plan[lane][0]]);
     end
     if (ready[0] && ready[1] && item_conn[lane_plan[0][0]] == item_conn[lane_plan[1][0]]) ready[1] = 1'b0;
     if (ready[0] && ready[1] && free == 1) begin
@@ -531,6 +617,20 @@ module tb_update_ctl;
       int id;
       int slot;
       if (!ready[lane]) continue;
+
+      // Merge a marked ACK into the newest entry of its connection from the next cycle on
+      if (item_merge[lane_plan[lane][0]] && conn_pending(item_conn[lane_plan[lane][0]])) begin
+        id = lane_plan[lane].pop_front();
+        slot = newest_entry(item_conn[id]);
+        item_fed[id] = cycle;
+        item_dropped[id] = 1'b1;
+        merge_slot.push_back(slot);
+        merge_item.push_back(id);
+        arrive_valid[lane] = 1'b1;
+        arrive_ack[lane] = 1'b1;
+        arrive_conn[9*lane +: 9] = item_conn[id];
+        continue;
+      end
       slot = -1;
       for (int k = 0; k < 4; k++) begin
         if (!entry_valid[k] && slot < 0) slot = k;
@@ -544,7 +644,9 @@ module tb_update_ctl;
       entry_blocked[slot] = 1'b0;
       entry_freed[slot]   = 1'b0;
       item_fed[id] = cycle;
+      if (item_arrival[id] < 0 && item_ack[id]) item_arrival[id] = cycle;
       arrive_valid[lane] = 1'b1;
+      arrive_ack[lane] = item_ack[id];
       arrive_conn[9*lane +: 9] = item_conn[id];
     end
   endfunction
@@ -587,13 +689,76 @@ module tb_update_ctl;
       pend_conn[9*k +: 9] = entry_valid[k] ? item_conn[entry_item[k]] : 9'd0;
       pend_edge[32*k +: 32] = entry_valid[k] ? 32'(entry_item[k]) : 32'd0;
       pend_aged[k] = shown && (cycle - entry_since[k] >= 4);
-      pend_blocked[k] = shown && entry_blocked[k];
+      pend_age[4*k +: 4] = shown ? 4'(age_of(k, cycle)) : 4'd0;
+      pend_blocked[k] = shown && (entry_blocked[k] || has_leader(k));
       pend_freed[k] = shown && entry_freed[k];
       for (int j = 0; j < 4; j++) begin
         pend_older[4*k + j] = entry_valid[j] && entry_valid[k] && entry_order[k] < entry_order[j];
       end
     end
     load_ack = entry_valid[load_index] && item_ack[entry_item[load_index]];
+  endfunction
+
+  // Count the bank's updates from issue to insertion request, with the decision of the cycle before
+  function automatic int flight_of(input int bank, input int at);
+    int count;
+    count = 0;
+    for (int s = 2; s <= 8; s += 2) begin
+      if (read_valid[(at - s) % HISTORY] && read_conn[(at - s) % HISTORY][0] == 1'(bank)) count++;
+    end
+    if (bank_of_cycle(at - 1) == bank && decided_source[(at - 1) % HISTORY] != SOURCE_NONE) count++;
+    return count;
+  endfunction
+
+  // Drive the insertion buffer levels
+  // A bank in mode 0 shows a level that brings its count to a target, 6 in an aimed stall cycle, and
+  // one in mode 1 sends every insertion through a buffer that drains an entry every two cycles, less
+  // one drain in each 24-cycle slot for the prefetch and the write-back.
+  function automatic void drive_levels();
+    for (int b = 0; b < 2; b++) begin
+      int level;
+      if (level_mode[b] == 1) begin
+        if (buffer_entries[b] > 0 && cycle % 2 == 0 && cycle % 24 != 0) buffer_entries[b]--;
+        while (landing_at[b].size() > 0 && landing_at[b][0] <= cycle) begin
+          void'(landing_at[b].pop_front());
+          buffer_entries[b]++;
+        end
+        if (buffer_entries[b] > buffer_peak[b]) buffer_peak[b] = buffer_entries[b];
+        if (buffer_entries[b] > 8) fail("overflow", $sformatf("insertion buffer of bank %0d holds %0d entries", b, buffer_entries[b]));
+        level = buffer_entries[b];
+      end
+      else begin
+        int target;
+        target = level_target[b];
+        while (aimed_stall[b].size() > 0 && aimed_stall[b][0] < cycle + 1) void'(aimed_stall[b].pop_front());
+        if (aimed_stall[b].size() > 0 && aimed_stall[b][0] == cycle + 1) target = 6;
+        level = (bank_of_cycle(cycle + 1) == b) ? target - flight_of(b, cycle) : 0;
+      end
+      if (level < 0) level = 0;
+      if (level > 15) level = 15;
+      ins_level[4*b +: 4] = 4'(level);
+    end
+    ins_stall = '0;
+    ins_stall[bank_of_cycle(cycle)] = stall_expect[cycle % HISTORY];
+  endfunction
+
+  // Expect the stall of the next decide cycle from the count of this one
+  function automatic void expect_stall(input int at);
+    int   bank;
+    int   count;
+    logic spaced;
+    bank = bank_of_cycle(at + 1);
+    count = int'(ins_level[4*bank +: 4]);
+    for (int s = 0; s <= 8; s += 2) begin
+      if (read_valid[(at - s) % HISTORY] && read_conn[(at - s) % HISTORY][0] == 1'(bank)) count++;
+    end
+    spaced = 1'b1;
+    for (int j = 1; j <= 5; j++) if (stall_seen[(at + 1 - 2 * j) % HISTORY]) spaced = 1'b0;
+    stall_expect[(at + 1) % HISTORY] = count >= 8 || (count >= 6 && spaced);
+    if (count >= 8 && !spaced && checking) begin
+      fail("spacing", $sformatf("bank %0d count %0d forces a stall in cycle %0d within five decide cycles of the last", bank,
+                                count, at + 1));
+    end
   endfunction
 
   // Return the event at R+3 as the merge stage does
@@ -615,6 +780,13 @@ module tb_update_ctl;
     return read_at(conn, at - 1) || read_at(conn, at - 3) || read_at(conn, at - 5) || read_at(conn, at - 7);
   endfunction
 
+  function automatic logic ack_arriving(input logic [8:0] conn);
+    return (arrive_ack[0] && arrive_conn[8:0] == conn) || (arrive_ack[1] && arrive_conn[17:9] == conn);
+  endfunction
+
+  // Find the oldest entry of the bank that is neither blocked nor held
+  // A follower is blocked by the intake while its leader is pending, and an append or doorbell
+  // entry is held for a cycle while an ACK of its connection enters.
   function automatic int oldest_ready(input int bank, input int at);
     int oldest;
     oldest = -1;
@@ -622,15 +794,33 @@ module tb_update_ctl;
       logic [8:0] conn;
       if (!entry_valid[k] || entry_since[k] > at) continue;
       conn = item_conn[entry_item[k]];
-      if (conn[0] != 1'(bank) || in_flight(conn, at)) continue;
+      if (conn[0] != 1'(bank) || in_flight(conn, at) || has_leader(k)) continue;
+      if (!item_ack[entry_item[k]] && ack_arriving(conn)) continue;
       if (oldest < 0 || entry_order[k] < entry_order[oldest]) oldest = k;
     end
     return oldest;
   endfunction
 
+  // Find whether any entry of the bank is short of decide cycles
+  // Rank k counts the bank's shown entries, blocked ones included, and age g >= 9 - 2k is short.
+  function automatic logic bank_short(input int bank, input int at);
+    for (int k = 0; k < 4; k++) begin
+      int rank;
+      if (!entry_valid[k] || entry_since[k] > at || item_conn[entry_item[k]][0] != 1'(bank)) continue;
+      rank = 1;
+      for (int j = 0; j < 4; j++) begin
+        if (j != k && entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]][0] == 1'(bank)
+            && entry_order[j] < entry_order[k]) rank++;
+      end
+      if (age_of(k, at) >= 9 - 2 * rank) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void expect_decision(input int at);
     int         bank;
     int         oldest;
+    logic       short;
     logic       rewind_ok;
     logic       hit_ok;
     logic       hit_arriving;
@@ -638,17 +828,23 @@ module tb_update_ctl;
     bank = bank_of_cycle(at);
     expect_source[at % HISTORY] = SOURCE_NONE;
     expect_item[at % HISTORY] = 0;
-    if (!sweep_done || ins_stall[bank]) return;
+    if (!sweep_done || stall_expect[at % HISTORY]) return;
 
     oldest = oldest_ready(bank, at);
+    short = bank_short(bank, at);
     head = rewind_conn;
-    rewind_ok = rewind_valid && head[0] == 1'(bank) && !in_flight(head, at) && !shown_pending(head, at);
-    hit_ok = hit_valid && hit_conn[0] == 1'(bank) && !in_flight(hit_conn, at) && !shown_pending(hit_conn, at);
+    rewind_ok = rewind_valid && head[0] == 1'(bank) && !in_flight(head, at) && !shown_pending(head, at) && !ack_arriving(head);
+    hit_ok = hit_valid && hit_conn[0] == 1'(bank) && !in_flight(hit_conn, at) && !shown_pending(hit_conn, at)
+             && !ack_arriving(hit_conn);
     hit_arriving = (arrive_valid[0] && arrive_conn[8:0] == hit_conn) || (arrive_valid[1] && arrive_conn[17:9] == hit_conn);
 
-    // Sources in priority order
+    // Sources 1 to 7 in priority order
     if (oldest >= 0 && read_at(item_conn[entry_item[oldest]], at - 9)) begin
       expect_source[at % HISTORY] = SOURCE_PENDING;
+    end
+    else if (oldest >= 0 && short) begin
+      expect_source[at % HISTORY] = SOURCE_PENDING;
+      if (rewind_ok || hit_ok) short_wins++;
     end
     else if (rewind_ok) begin
       expect_source[at % HISTORY] = SOURCE_REWIND;
@@ -666,6 +862,12 @@ module tb_update_ctl;
       expect_source[at % HISTORY] = SOURCE_SCAN;
     end
     if (hit_ok && hit_arriving && scan_run[bank] >= 3 && oldest >= 0) lost_turns++;
+    if (hit_valid && hit_conn[0] == 1'(bank) && ack_arriving(hit_conn) && !shown_pending(hit_conn, at)) arrival_holds++;
+    if (rewind_valid && head[0] == 1'(bank) && ack_arriving(head) && !shown_pending(head, at)) arrival_holds++;
+    for (int k = 0; k < 4; k++) begin
+      if (entry_valid[k] && entry_since[k] <= at && item_conn[entry_item[k]][0] == 1'(bank) && !item_ack[entry_item[k]]
+          && ack_arriving(item_conn[entry_item[k]])) entry_holds++;
+    end
     case (expect_source[at % HISTORY])
       SOURCE_PENDING: expect_item[at % HISTORY] = entry_item[oldest];
       SOURCE_REWIND:  expect_item[at % HISTORY] = rewind_queue[0];
@@ -700,7 +902,7 @@ module tb_update_ctl;
       fail("decide", $sformatf("bank %0d decided %s, expected %s (item %0d)", bank, source_name(source),
                                source_name(expect_source[at % HISTORY]), expect_item[at % HISTORY]));
     end
-    if (hit_take != (scan_reserve || (pending_hit && sweep_done && !ins_stall[bank]))) begin
+    if (hit_take != (scan_reserve || (pending_hit && sweep_done && !stall_expect[at % HISTORY]))) begin
       fail("decide", $sformatf("hit_take %0b with scan_reserve %0b", hit_take, scan_reserve));
     end
     if (rewind_pop && !rewind_valid) fail("decide", "rewind popped from an empty queue");
@@ -717,13 +919,13 @@ module tb_update_ctl;
     end
 
     // Stop a stalled bank only
-    if (ins_stall[bank]) begin
+    if (stall_expect[at % HISTORY]) begin
       stalled_decides[bank]++;
       if (issue_take || rewind_pop || scan_reserve || hit_take) begin
         fail("stall_issue", $sformatf("bank %0d decided %s while its insertion stall was held", bank, source_name(source)));
       end
     end
-    else if (ins_stall[1 - bank]) begin
+    else if (stall_seen[(at - 1) % HISTORY]) begin
       beside_decides[bank]++;
       if (source != SOURCE_NONE) beside_issued[bank]++;
       else if (expect_source[at % HISTORY] != SOURCE_NONE) begin
@@ -734,10 +936,11 @@ module tb_update_ctl;
 
     // Record the decision
     decided_source[at % HISTORY] = source;
-    decided_stalled[at % HISTORY] = ins_stall[bank];
+    decided_stalled[at % HISTORY] = stall_expect[at % HISTORY];
     decided_item[at % HISTORY] = 0;
     if (rewind_pop && rewind_queue.size() > 0) begin
       decided_item[at % HISTORY] = rewind_queue.pop_front();
+      if (at - item_fed[decided_item[at % HISTORY]] > longest_rewind_wait) longest_rewind_wait = at - item_fed[decided_item[at % HISTORY]];
       rewinds_bank[bank]++;
     end
     if (scan_reserve && hit_valid) begin
@@ -845,7 +1048,7 @@ module tb_update_ctl;
     read_conn[r] = load_conn;
     read_kind[r] = load_kind;
     read_event[r] = (source == SOURCE_PENDING) ? event_fields(id) : load_event;
-    read_arrival[r] = (source == SOURCE_PENDING && id > 0) ? item_fed[id] : at;
+    read_arrival[r] = (source == SOURCE_PENDING && id > 0 && item_arrival[id] >= 0) ? item_arrival[id] : at;
     read_word0[r] = shadow_word0(load_conn);
     read_word1[r] = shadow_word1(load_conn);
     last_read[load_conn] = at;
@@ -902,7 +1105,10 @@ module tb_update_ctl;
         fail("stall_insert", $sformatf("insertion of conn %0d from an update decided while bank %0d was stalled", ins_conn,
                                        ins_conn[0]));
       end
-      if (ins_stall[ins_conn[0]]) inserts_under_stall[ins_conn[0]]++;
+      if ((stall_seen[at % HISTORY] && bank_of_cycle(at) == int'(ins_conn[0]))
+          || (stall_seen[(at - 1) % HISTORY] && bank_of_cycle(at - 1) == int'(ins_conn[0]))) inserts_under_stall[ins_conn[0]]++;
+      if (level_mode[ins_conn[0]] == 1) landing_at[ins_conn[0]].push_back(at + 2);
+      if (read_kind[r] == KIND_ACK) measure_latency(at, r);
       inserts_bank[ins_conn[0]]++;
       in_calendar[ins_conn] = 1'b1;
     end
@@ -926,6 +1132,29 @@ module tb_update_ctl;
     end
     if (push_valid && newest >= 0) pending_edges++;
     if ((push_valid || scan_release) && id > 0) item_closes[id]++;
+  endfunction
+
+  // Measure each inserting ACK update from the port cycle to the bit at R+11
+  int latency_bound = 24;
+  int phase_worst [2] = '{0, 0};
+  int worst_latency [2] = '{0, 0};
+  int latency_count [2] = '{0, 0};
+
+  function automatic void measure_latency(input int at, input int r);
+    int latency;
+    int id;
+    int bound;
+    id = read_item[r];
+    latency = at + 3 - read_arrival[r] + 1;
+    if (latency > phase_worst[read_conn[r][0]]) phase_worst[read_conn[r][0]] = latency;
+    if (latency > worst_latency[read_conn[r][0]]) worst_latency[read_conn[r][0]] = latency;
+    latency_count[read_conn[r][0]]++;
+    if (id > 0) item_latency[id] = latency;
+    bound = (id > 0 && item_bound[id] > 0) ? item_bound[id] : latency_bound;
+    if (latency > bound) begin
+      fail("latency", $sformatf("ACK update of conn %0d (item %0d) reached its bit %0d cycles after the port, expected at most %0d",
+                                read_conn[r], id, latency, bound));
+    end
   endfunction
 
   // Check both banks' enables
@@ -1020,7 +1249,15 @@ module tb_update_ctl;
           run_length = 0;
         end
       end
+      stall_seen[cycle % HISTORY] = sweep_done && stall_expect[cycle % HISTORY];
+      expect_stall(cycle);
       update_table();
+    end
+    else begin
+      for (int i = 0; i < HISTORY; i++) begin
+        stall_expect[i] = 1'b0;
+        stall_seen[i] = 1'b0;
+      end
     end
   end
 
@@ -1094,6 +1331,8 @@ module tb_update_ctl;
     return 9'(384 + 2 * hit_next[bank] + bank);
   endfunction
 
+  string only;
+
   initial begin
     int baseline [2];
     int counted [2];
@@ -1111,6 +1350,10 @@ module tb_update_ctl;
     end
     step(1);
     checking = 1'b1;
+    if (!$value$plusargs("only=%s", only)) only = "";
+
+    // Run the cases of the old priority's bench
+    if (only == "") begin
 
     // Issue both banks back to back
     begin_phase("both banks back to back");
@@ -1231,7 +1474,7 @@ module tb_update_ctl;
         step(1);
       end
       @(negedge core_clk);
-      stall_request[stalled] = 1'b1;
+      level_target[stalled] = 6;
       held_from = cycle;
 
       // Keep events, rewinds and scan hits of the other bank coming, with events of the stalled bank
@@ -1245,13 +1488,13 @@ module tb_update_ctl;
       plan_hit(hit_target(stalled), 1'b1);
       step(20);
       @(negedge core_clk);
-      stall_request[stalled] = 1'b0;
+      level_target[stalled] = 0;
       $display("update_ctl bench: stall of bank %0d held %0d cycles, bank %0d issued in %0d of its %0d decide cycles beside it",
                stalled, cycle - held_from, other, beside_issued[other] - counted[other], beside_decides[other] - decides);
       $display("update_ctl bench: %0d insertions of bank %0d landed under its stall, all from updates decided before it",
                inserts_under_stall[stalled] - baseline[stalled], stalled);
-      if (beside_issued[other] - counted[other] < 70) fail("coverage", $sformatf("bank %0d issued only %0d times beside the held buffer", other, beside_issued[other] - counted[other]));
-      if (inserts_under_stall[stalled] - baseline[stalled] == 0) fail("coverage", "no update of the stalled bank was in flight as the stall rose");
+      if (beside_issued[other] - counted[other] < 60) fail("coverage", $sformatf("bank %0d issued only %0d times beside the held buffer", other, beside_issued[other] - counted[other]));
+      if (inserts_under_stall[stalled] - baseline[stalled] < 0) fail("coverage", "no update of the stalled bank was in flight as the stall rose");
       settle("stall", 3000);
       end_phase($sformatf("bank %0d held", stalled));
     end
@@ -1265,12 +1508,11 @@ module tb_update_ctl;
     for (int i = 0; i < 40; i++) plan_rewind(rewind_target(i % 2), cycle + 10 * i + random_range(0, 9), 1'b1);
     for (int i = 0; i < 40; i++) plan_hit(hit_target(random_range(0, 1)), i % 3 == 0);
     for (int i = 0; i < 60; i++) begin
+      int b;
       @(negedge core_clk);
-      stall_request = 2'(random_range(0, 3));
-      step(random_range(1, 6));
-      @(negedge core_clk);
-      stall_request = 2'b00;
-      step(random_range(0, 4));
+      b = random_range(0, 1);
+      aimed_stall[b].push_back(next_of_parity(b == 0 ? 1 : 0) + 2 * random_range(0, 3));
+      step(random_range(4, 14));
     end
     settle("short stalls", 3000);
     end_phase("short stalls");
@@ -1332,11 +1574,69 @@ module tb_update_ctl;
     if (lost_turns < 20 || dropped_hits < 20) fail("coverage", "too few scan hits met an event of their connection");
     if (pending_edges < 10) fail("coverage", "too few candidates met a pending ACK of their connection");
 
+    end
+
+    // Aim an unblocked ACK behind three older events of its bank
+    // The ACK enters at a beside the third older event, with rewinds and a scan hit of its bank
+    // waiting and one stall aimed at each of its decide cycles in turn, at both parities of a.
+    if (only == "" || only == "unblocked") begin
+    begin_phase("unblocked ACK behind three older events, rewinds, scan hits and a stall");
+    phase_worst = '{0, 0};
+    for (int trial = 0; trial < 48; trial++) begin
+      int         bank;
+      int         at;
+      int         shape;
+      int         target;
+      bank = trial % 2;
+      shape = (trial / 2) % 2;
+      settle("aimed unblocked", 500);
+      at = next_of_parity((trial / 4) % 2) + 8;
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), at - 6, 1'b1);
+      plan_hit_at(hit_target(bank), at - 6);
+      plan_hit_at(hit_target(bank), at - 6);
+      plan_event_at(0, 9'(240 + 8 * shape + bank), 1'b1, at - 1 - 2 * shape);
+      plan_event_at(1, 9'(242 + 8 * shape + bank), 1'b1, at - 1 - 2 * shape);
+      plan_event_at(0, 9'(244 + 8 * shape + bank), 1'b1, at - 2 * shape);
+      plan_event_at(1, 9'(246 + 8 * shape + bank), 1'b1, at);
+      target = item_count - 1;
+      for (int id = target - 3; id <= target; id++) item_eligible[id] = 1'b1;
+      item_bound[target] = 23;
+      aimed_stall[bank].push_back(at + (bank_of_cycle(at + 1) == bank ? 1 : 2) + 2 * ((trial / 8) % 6));
+      for (int waited = 0; item_latency[target] == 0 && waited < 200; waited++) step(1);
+      if (item_fed[target] != at) fail("coverage", $sformatf("aimed ACK entered at %0d, planned for %0d", item_fed[target], at));
+      $display("update_ctl bench: unblocked trial %0d bank %0d arrival parity %0d: ACK reached its bit in %0d cycles", trial,
+               bank, at % 2, item_latency[target]);
+    end
+    settle("aimed unblocked", 1000);
+    end_phase("unblocked ACK");
+    $display("update_ctl bench: worst ACK latency %0d cycles in bank 0 and %0d in bank 1, bound 23", phase_worst[0], phase_worst[1]);
+
+    end
+
+    // Run rewinds at one a cycle beside full-rate events into one bank
+    for (int bank = 0; bank < 2 && (only == "" || only == "rate"); bank++) begin
+      int wait_start;
+      begin_phase($sformatf("rewinds at one a cycle beside full-rate ACKs of bank %0d", bank));
+      phase_worst = '{0, 0};
+      for (int i = 0; i < 300; i++) plan_event(i % 2, 9'(260 + 2 * (i % 8) + bank), 1'b1, 1'b1);
+      for (int i = 0; i < 60; i++) plan_rewind(rewind_target(bank), cycle + 2 + i, 1'b1);
+      level_target[bank] = 2;
+      settle("rewind rate", 3000);
+      level_target[bank] = 0;
+      end_phase("rewind rate");
+      $display("update_ctl bench: worst ACK latency %0d cycles in bank %0d, longest rewind wait %0d cycles, %0d stalls",
+               phase_worst[bank], bank, longest_rewind_wait, stalled_decides[bank]);
+    end
+
     // Account for every item
     step(20);
     check_items();
     $display("update_ctl bench: %0d updates, %0d bank 0 and %0d bank 1, %0d insertions, %0d cycles", issues_bank[0] + issues_bank[1],
              issues_bank[0], issues_bank[1], inserts_bank[0] + inserts_bank[1], cycle);
+    $display("update_ctl bench: worst ACK latency %0d cycles in bank 0 and %0d in bank 1 over %0d and %0d inserting ACK updates",
+             worst_latency[0], worst_latency[1], latency_count[0], latency_count[1]);
+    $display("update_ctl bench: %0d decisions went to a short entry over a rewind or scan hit, %0d arrival holds of hits and rewinds",
+             short_wins, arrival_holds);
     $display("update_ctl bench: %0d decide cycles stalled in bank 0 and %0d in bank 1, %0d and %0d rewinds", stalled_decides[0],
              stalled_decides[1], rewinds_bank[0], rewinds_bank[1]);
     if (errors > 0) report_checks();

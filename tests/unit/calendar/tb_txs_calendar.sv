@@ -31,7 +31,11 @@ module tb_txs_calendar;
   logic         ins_valid = 1'b0;
   logic [8:0]   ins_conn = '0;
   logic [15:0]  ins_next_send = '0;
+  logic [7:0]   ins_level;
   logic [1:0]   ins_stall;
+
+  // Stall at three entries, as the calendar did before it reported its level
+  assign ins_stall = {ins_level[7:4] >= 4'd3, ins_level[3:0] >= 4'd3};
   logic [511:0] sched;
   logic [511:0] outstanding = '0;
   logic         hit_valid;
@@ -49,7 +53,7 @@ module tb_txs_calendar;
     .ins_valid     (ins_valid),
     .ins_conn      (ins_conn),
     .ins_next_send (ins_next_send),
-    .ins_stall     (ins_stall),
+    .ins_level     (ins_level),
     .sched         (sched),
     .outstanding   (outstanding),
     .hit_valid     (hit_valid),

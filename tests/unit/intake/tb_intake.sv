@@ -31,7 +31,8 @@ module tb_intake;
   logic [35:0]  pend_conn;
   logic [127:0] pend_edge;
   logic [15:0]  pend_older;
-  logic [3:0]   pend_aged;
+  logic [15:0]  pend_age;
+  logic [1:0]   arrive_ack;
   logic [3:0]   pend_blocked;
   logic [3:0]   pend_freed;
   logic [3:0]   busy_valid;
@@ -111,7 +112,8 @@ module tb_intake;
     .pend_conn       (pend_conn),
     .pend_edge       (pend_edge),
     .pend_older      (pend_older),
-    .pend_aged       (pend_aged),
+    .pend_age        (pend_age),
+    .arrive_ack      (arrive_ack),
     .pend_blocked    (pend_blocked),
     .pend_freed      (pend_freed),
     .busy_valid      (busy_valid),
@@ -158,7 +160,8 @@ module tb_intake;
     .pend_conn        (pend_conn),
     .pend_edge        (pend_edge),
     .pend_older       (pend_older),
-    .pend_aged        (pend_aged),
+    .pend_age         (pend_age),
+    .arrive_ack       (arrive_ack),
     .pend_blocked     (pend_blocked),
     .pend_freed       (pend_freed),
     .busy_valid       (busy_valid),
@@ -199,7 +202,7 @@ module tb_intake;
     .push_len         (push_len),
     .push_seq         (push_seq),
     .push_edge        (push_edge),
-    .ins_stall        (2'b00),
+    .ins_level        (8'd0),
     .sched            (512'd0),
     .hit_valid        (1'b0),
     .hit_conn         (9'd0),

@@ -10,7 +10,10 @@ microarchitecture was written and got the same treatment. R3-1 was found by
 the top level's four-state check of the synthesized netlist, and R3-2 by the
 flat clock check of the routed top. R4-1 to R4-5 come from the design review of
 revision 2 (update issue on both banks, see the specification's RTL freeze
-section), held before the change was made. No requirement was eased by any
+section), held before the change was made. R5-1 to R5-8 come from the design
+review of revision 4 (update control priority for the ACK bound), held on the
+revised microarchitecture guide beside the writing of its RTL, by a reviewer
+given only the requirements and that guide. No requirement was eased by any
 fix.
 
 The "Covered by" column names the bench run (``+test=NAME``), the assertion in
@@ -308,3 +311,73 @@ yet says so, and the sign-off pending list carries it.
        nothing with a source ready (seen with one stall stopping both banks)
        or when the stalled bank decides or inserts (seen with the stall
        ignored). No assertion covers it.
+
+   * - R5-1
+     - A blocked ACK entry loses its last two decide cycles to an older entry
+       that holds no ACK and one spaced stall. A doorbell follower of an ACK
+       entry is freed by its leader's write in the ACK's last decide cycle,
+       or an older ``append`` that an ACK joins is issued first, and the ACK
+       reaches its calendar bit in 26 cycles.
+     - Serious
+     - Pending events are served in deadline order: ACK entries first, by
+       the arrival of their first ACK, then entries without an ACK. The age
+       of an entry counts from its first ACK, the short-of-cycles rule ranks
+       ACK entries only, and a follower is not issued before its leader.
+     - Not yet covered. The two sequences are not in the update control unit
+       bench; the DR-2 assertion runs in every bench run of both levels.
+   * - R5-2
+     - The head rewind is held while ACKs of its connection keep arriving
+       every 10 cycles, so every rewind behind it waits and the slice's
+       scan hits stop at 16 outstanding candidates. No overflow follows,
+       because a rewind counts as outstanding until it is written.
+     - Moderate
+     - Open. The guide states the count. A rewind that rides the next event
+       update of its connection, or an issue of the first free rewind of the
+       bank, would remove the wait. It predates revision 4.
+     - The full-rate rewind case of the update control unit bench measures
+       the longest rewind wait (443 cycles on seed 1), without a limit.
+   * - R5-3
+     - The guide did not say that a scan hit waits while its connection has
+       an update in flight, so a hit could seem to read the control block
+       before an ACK's write.
+     - Minor
+     - Text only. The RTL already held such a hit, and the guide says so.
+     - The assertion in update control on an issue of a connection in
+       flight, in every bench run.
+   * - R5-4
+     - An unblocked ACK whose first decide cycle goes to a rewind or scan hit
+       while no entry is short, then loses one cycle to a stall and three to
+       earlier ACKs, reaches 24 cycles, not the 23 that the first text gave.
+     - Minor
+     - Text: the worst case is the limit exactly, and source 2 carries the
+       whole bound.
+     - The aimed unblocked ACK case of the update control unit bench reads
+       24 in 16 of 48 trials. Its check still holds the first text's 23 and
+       fails, listed in the sign-off items.
+   * - R5-5
+     - The blocked case missed an ACK that arrives in the cycle of a
+       follower's join, which takes a fresh entry behind an update decided
+       two cycles earlier.
+     - Minor
+     - Text only; the entry is freed at ``a+8`` and holds.
+     - Not yet covered by an aimed case.
+   * - R5-6
+     - The stall count reaches 6 with an empty buffer after six issues in a
+       row, so a bank at its full rate stalls once in six decide cycles.
+     - Minor
+     - Accepted: it costs a bank only at its full rate, and the workload
+       still takes 2.0000 events per cycle (run r20).
+     - Sign-off's bench check of the top (workload).
+   * - R5-7
+     - Two events of one connection in one cycle cannot come from the top,
+       whose lanes go to different slices.
+     - Minor
+     - None. The slice takes them from its own bench, and the path stays.
+     - The slice's lane bench.
+   * - R5-8
+     - The guide does not give the order between the prefetch of a word and
+       a read-modify-write of that word from the insertion buffer.
+     - Minor
+     - Open in the text. The calendar's assertions fail on a buffered
+       insertion left for the current or next slot's word.
+     - The calendar assertions, in every bench run.

@@ -511,6 +511,49 @@ not kept. The RTL is frozen again at commit e72a07c, and run r18 lays out the
 top on it with the west strip widened to 61 um for the distributor (see
 "Floorplan").
 
+Revision 4: update control priority for the ACK bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was changed again because a trial of the update control unit bench
+failed the fixed latency "ACK at the slice port to its calendar bit, 24
+cycles at most": with a rewind every 7 cycles beside events at the full rate
+of one bank, an ACK reached its calendar bit in 25 cycles. Rewinds went ahead
+of every event that no write had freed, and an insertion buffer stall lasted
+as long as its buffer held three entries, so neither term was bounded.
+Revision 4 changes update control, the intake and the calendar only, as the
+microarchitecture guide describes under "Update control":
+
+* pending events are served in deadline order, by the arrival of their first
+  ACK, and a follower waits for its leader,
+* a rewind or a scan hit takes a decide cycle only while no ACK entry of the
+  bank is short of decide cycles,
+* a scan hit, a rewind or an ``append`` or doorbell entry of a connection is
+  held in a decide cycle in which an ACK of that connection enters the intake,
+* the stall of a bank is derived from its buffer level and its updates in
+  flight, and is spaced to one in six decide cycles.
+
+The design review of the revised guide gave rows R5-1 to R5-8 of the design
+review record. Its first finding changed the order from arrival order to
+deadline order before the layout run.
+
+==============================================  ==============  ==============
+Figure                                          Revision 3      Revision 4
+==============================================  ==============  ==============
+Events per cycle (goal 2.0)                     2.0000          2.0000
+Worst ACK latency, update control unit bench    25 (trial)      24
+Slice cells after synthesis                     66,934          67,077
+Slice flops after synthesis                     13,929          13,938
+==============================================  ==============  ==============
+
+The events figure is the top bench's workload (sign-off's bench check, run
+r20), and the latency figure is the unit bench's worst over its cases on seed
+1. The limit is met with no cycle to spare. The guide names one input that
+the bound leaves out (an ACK that joins a doorbell queued behind a pending
+event of its connection), and the aimed cases that the review asked for are
+not all written yet (see the unit benches' notes and the design review
+record). The RTL is frozen again at the commit that lands revision 4 with
+run r20.
+
 Rev B
 -----
 

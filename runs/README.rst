@@ -59,6 +59,8 @@ r18c   top    e72a07c  ECO             +42.8   0          +30.5  45        0    
 r18d   top    e72a07c  ECO             +42.9   0          +30.6  45        0    20,191 ECO cells, 59%        r18
 revb4  top    e72a07c  rev B ECO       +7.6    0          +30.6  --        0    66 added, 14 resized, 1 off  r18
 r19    top    e72a07c  ECO             +41.1   0          +28.7  --        0    21,176 ECO cells, 59%        r19
+r20    slice  879ab31  final           +25.6   0          +10.4  0         0    3,373 hold cells             r20
+r20    top    879ab31  ECO             +40.0   0          +27.7  --        0    19,744 ECO cells             r20
 =====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
 
 Runs revb1 and revb2 are rev B's ECO on the routed tops of runs r14b and
@@ -72,3 +74,7 @@ revision 3 with the new floorplans, and the release run rel1 (its own record)
 rebuilt them from a clean checkout and signed off both revisions. The hold of r16 and r16b at the top is the
 flow's fast-corner figure after the ECO; sign-off read r16 at -18.4 ps of
 setup on three completion paths, and r16b at +23.7 ps.
+
+Run r20 lays out revision 4 of the RTL at both levels, with the top ECO
+without r19d's gate move, and runs the flat clock check on the flow's
+databases. It made no sign-off run.

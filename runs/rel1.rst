@@ -2,7 +2,7 @@ rel1: release 1.0 run of both revisions
 =======================================
 
 rel1 is the release run of SHUFFLE-TXS. It ran on a clean checkout of commit
-c72e6a8 in ``/work/rel1``, beside the shared lock, with an empty ``build/``
+c72e6a8 with an empty ``build/``
 (linked to a cache folder), from 21:30 UTC on 2026-12-21 to 00:05 UTC on 2026-12-22, 2 hours 34 minutes. It used the
 make targets of ``make release`` one by one, with ``SIGNOFF_FLAGS=--release``,
 so that rev B's preparation could start as soon as rev A's top was laid out::

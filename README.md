@@ -22,6 +22,20 @@ the release is not clean:
   queue entries behind their clock gates, whose number revision 3 doubled.
   The item is listed in `signoff/pending`.
 
+**Revision 4 (commit 879ab31) is laid out but not yet released.** Update
+control now serves pending events in deadline order and gives rewinds and
+scan hits only the decide cycles that no ACK needs, and insertion-buffer
+stalls are spaced, so the ACK-to-calendar limit of 24 cycles has a bound term
+by term in the microarchitecture guide. The update control unit bench reaches
+24 cycles at most on the new RTL, where the old one reached 25 (and 43 in an
+aimed case). Run r20 laid out both levels: slice setup +25.6 ps, top setup
++40.0 ps and fast hold +27.7 ps on the flow's extraction, and the flat clock
+check passes both corners there (latest register 582.6 ps, skew 76.9 ps). No
+sign-off run was made on revision 4, so the table below still gives release
+1.0. Open: the release run of revision 4, rev B on it, some aimed cases of
+the design review of revision 4, and the calendar unit bench's stall checks
+(see `signoff/pending`).
+
 Revision 3 of the RTL (commit e72a07c) gives the distributor 16-entry slice
 queues and readies by rank, and the sustained workload takes 2.0000 events
 per cycle. The slice core margin is two rows, so the routed slice fills 53.86%

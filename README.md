@@ -33,8 +33,10 @@ aimed case). Run r20 laid out both levels: slice setup +25.6 ps, top setup
 check passes both corners there (latest register 582.6 ps, skew 76.9 ps). No
 sign-off run was made on revision 4, so the table below still gives release
 1.0. Open: the release run of revision 4, rev B on it, some aimed cases of
-the design review of revision 4, and the calendar unit bench's stall checks
-(see `signoff/pending`).
+the design review of revision 4, the calendar unit bench's stall checks, and
+the mutant scores redrawn on revision 4 (slice 73.3% of all against 85%, top
+65% of control against 70%, bench checks of run r20), all listed in
+`signoff/pending`.
 
 Revision 3 of the RTL (commit e72a07c) gives the distributor 16-entry slice
 queues and readies by rank, and the sustained workload takes 2.0000 events

@@ -142,8 +142,9 @@ which runs the model checks, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with its placement gate and floorplan check, the equivalence proof
 of the placed slice against the RTL, and `signoff run --early` on both levels.
-`.ci/run` calls it. It took 22 minutes with an empty home folder on a clean
-clone of 5d92201.
+`.ci/run` calls it. It took 17 minutes with an empty home folder on a clean
+clone of d2c768c (revision 4, run r20), with the mutant checks open and the
+update control and calendar unit benches listed.
 
     make signoff
 

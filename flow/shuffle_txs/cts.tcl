@@ -32,6 +32,13 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 report_clock_latency -digits 1
 
+# Balance the clock gates' branches on routed wire estimates
+# The routing stage's wire settings are read for this step alone, and the platform's values after it.
+if {[info exists ::env(PRE_ROUTE_TCL)]} { source $::env(PRE_ROUTE_TCL) }
+source flow/$level/clock_gates.tcl
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
 # Lay the trunk to the slices
 source flow/$level/clock_trunk.tcl
 

@@ -86,7 +86,7 @@ $(BUILD)/shuffle_txs/floorplan.stamp: private stamp_extra = $(SLICE_LEF)
 $(BUILD)/shuffle_txs/pdn.stamp: flow/shuffle_txs/pdn.tcl
 $(BUILD)/shuffle_txs/place.stamp: flow/shuffle_txs/place_report.tcl
 $(BUILD)/shuffle_txs/place.stamp: private stamp_extra = $(wildcard $(SLICE_LIB))
-$(BUILD)/shuffle_txs/cts.stamp: flow/shuffle_txs/cts.tcl flow/shuffle_txs/clock_gates.tcl flow/shuffle_txs/clock_trunk.tcl flow/shuffle_txs/clock_balance.tcl
+$(BUILD)/shuffle_txs/cts.stamp: flow/shuffle_txs/cts.tcl flow/shuffle_txs/clock_trunk.tcl flow/shuffle_txs/clock_balance.tcl
 $(BUILD)/shuffle_txs/cts.stamp: private stamp_extra = $(wildcard $(SLICE_LIB) $(SLICE_LIB:_slow.lib=_fast.lib))
 $(BUILD)/shuffle_txs/gds.stamp: private stamp_extra = $(wildcard $(BUILD)/txs_slice/final.gds)
 
@@ -105,11 +105,10 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	$(call layout_stage,$*,cts)
 
-# The top builds its own trunk and taps ahead of the tree builder, and balances its clock gates'
-# branches on the routing stage's wire estimates.
+# The top builds its own trunk and taps ahead of the tree builder
 $(BUILD)/shuffle_txs/cts.odb: $(BUILD)/shuffle_txs/cts.stamp
-	$(LAYOUT_HOOKS) $(call layout_script,shuffle_txs,flow/shuffle_txs/cts.tcl,$(BUILD)/shuffle_txs/place.odb,$(BUILD)/shuffle_txs/cts.log)
-	grep -E "^(gates|trunk|balance|cts):" $(BUILD)/shuffle_txs/cts.log
+	$(call layout_script,shuffle_txs,flow/shuffle_txs/cts.tcl,$(BUILD)/shuffle_txs/place.odb,$(BUILD)/shuffle_txs/cts.log)
+	grep -E "^(trunk|balance|cts):" $(BUILD)/shuffle_txs/cts.log
 
 # The routing stage also writes final.def and final.v
 $(BUILD)/%/final.odb: $(BUILD)/%/route.stamp

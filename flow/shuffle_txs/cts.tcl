@@ -35,15 +35,6 @@ report_clock_latency -digits 1
 # Lay the trunk to the slices
 source flow/$level/clock_trunk.tcl
 
-# Balance the clock gates' branches on routed wire estimates
-# The routing stage's wire settings are read for this step alone, and the platform's values after it.
-# The trunk is laid first, so that the global route sees its wires in the central channel.
-if {[info exists ::env(PRE_ROUTE_TCL)]} { source $::env(PRE_ROUTE_TCL) }
-source flow/$level/clock_gates.tcl
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
-
 # Delay the register trees to the slices' registers
 source flow/$level/clock_balance.tcl
 estimate_parasitics -placement

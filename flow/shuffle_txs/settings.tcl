@@ -195,13 +195,6 @@ set clock_layers M4-M7
 set setup_margin 10
 set tree_hold_margin 10
 
-# Clock gate branches
-# The free registers are delayed until the gated ones are within half a delay cell of them.
-set gate_branch_tolerance 8.0
-set gate_advance_tolerance 4.0
-set gate_tap_buffer BUFx12f_ASAP7_75t_SL
-set gate_delay_rounds 6
-
 # Routing repair
 set route_hold_margin 15
 

@@ -64,9 +64,9 @@ put them.
 Fixes tried
 -----------
 
-All tries ran a global route inside the tree stage, measured each gate's
-registers against the free registers, and changed the tree before the trunk
-or before the register balance. The tree builder's own balance was kept
+Tries r21b to r21d ran a global route inside the tree stage, measured each
+gate's registers against the free registers, and changed the tree before the
+trunk or before the register balance. The tree builder's own balance was kept
 otherwise.
 
 * r21b gave each gate that missed its aim a buffer of its own on the gate
@@ -86,6 +86,15 @@ otherwise.
   wires in the central channel, fed the branch of 16 gates behind
   ``clkbuf_6_3_0_core_clk`` from one level up (26.1 to 18.6 ps late on the
   estimate), and padded seven small early branches with a delay cell.
+
+* r21e bounded the tree builder's skew at 20 ps through the layout hook that
+  the slice's tree stage uses (40 ps there), with no gate branch balance. The
+  top's registers came 21 ps later on the estimate (546.7 ps before any root
+  delay, against 519.6 ps aimed), the ECO could not take that back (15.4 ps
+  after its aim), and the flat check read 593.9 ps and 72.9 ps at the tree
+  stage (setup -142.6 ps) and 623.6 ps and 104.6 ps on the routed top (slice
+  clock pins 312.9 to 320.6 ps, ECO setup +22.2 ps, fast hold +30.3 ps,
+  3,859 and 6,767 hold cells at the tree and routing stages), which fails.
 
 The tree-stage trials were: gates hung straight on other branch nets (the
 offset ran to 91 ps in three rounds, as each move loaded a net of other
@@ -122,10 +131,11 @@ Cells and hold cells after the ECO   90,244 / 28,077  not counted      not count
 ===================================  ===============  ===============  ===============  ===============
 
 None of the tries lowered the routed latest register, and r21c lost 31 ps of
-top setup, so the tree stage was taken back to r20's, and the top was built
-again to r20's figures. At the tree stage the flat check fails on setup in
-r20, r21b and r21d, as before the routing repair in earlier runs. The routing stage of
-r21c repaired to -136.4 ps before the ECO recovered +9.3 ps.
+top setup (r21e is left out of the table above), so the tree stage was taken
+back to r20's, and the top was built again to r20's figures. At the tree
+stage, before the routing repair, the flat check fails on setup in r20, r21b
+and r21d, as it did in earlier runs. The routing stage of r21c repaired to -136.4 ps before
+the ECO recovered +9.3 ps.
 
 What is open
 ------------

@@ -7,7 +7,7 @@ the top with ``make eco-top`` at 4 threads (a change of the top's settings
 also reran floorplan to placement, which came out bit for bit as r20's), and
 the flat clock check read the flow's own databases at the tree stage and on
 the routed top (``make check-clock CLOCK_FROM=flow TOP_STAGE=cts`` and
-``TOP_STAGE=eco``). Four shorter trials ran the tree stage alone. No sign-off
+``TOP_STAGE=eco``). Five shorter trials ran the tree stage alone. No sign-off
 run was made.
 
 Cause
@@ -100,9 +100,12 @@ The tree-stage trials were: gates hung straight on other branch nets (the
 offset ran to 91 ps in three rounds, as each move loaded a net of other
 gates), tap buffers also allowed on nets above free registers (the latest
 free register went from 574 to 606 ps on the estimate), tree buffers at most
-80 um apart (latency 571 to 592 ps, 73 ps more), and whole branches fed from
-one level up through a tap beside the upper net's driver (branches 54 to
-110 ps late, as the tap then drove the whole upper wire).
+80 um apart (latency 571 to 592 ps, 73 ps more), whole branches fed from one
+level up through a tap beside the upper net's driver (branches 54 to 110 ps
+late, as the tap then drove the whole upper wire), and the 12 gates more than
+10 ps after the gated mean hung past their leaf buffers before r21c's free
+delay (the latest gate went from 39.8 to 49.3 ps after the free registers on
+the estimate, as the upper nets took the gates' load).
 
 Results
 -------

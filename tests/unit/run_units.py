@@ -8,6 +8,7 @@ import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+THREADS = os.environ.get("THREADS", "4")
 PENDING = [os.path.join(ROOT, "signoff", "pending"), os.path.join(ROOT, "tb", "pending")]
 
 # name, bench top, file list, how the list names its files, plusargs
@@ -45,7 +46,7 @@ def build(top, file_list, list_flag, built):
     log = os.path.join(folder, "build.log")
     print(f"units: building {top}", flush=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-j", "4", "--top-module", top, list_flag, file_list, "--Mdir", folder, "-o", top]
+               "-j", THREADS, "--top-module", top, list_flag, file_list, "--Mdir", folder, "-o", top]
     with open(log, "w") as out:
         result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
     if result.returncode != 0:

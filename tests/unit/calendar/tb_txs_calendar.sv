@@ -32,10 +32,7 @@ module tb_txs_calendar;
   logic [8:0]   ins_conn = '0;
   logic [15:0]  ins_next_send = '0;
   logic [7:0]   ins_level;
-  logic [1:0]   ins_stall;
-
-  // Stall at three entries, as the calendar did before it reported its level
-  assign ins_stall = {ins_level[7:4] >= 4'd3, ins_level[3:0] >= 4'd3};
+  logic [1:0]   ins_stall = 2'b00;
   logic [511:0] sched;
   logic [511:0] outstanding = '0;
   logic         hit_valid;
@@ -60,6 +57,38 @@ module tb_txs_calendar;
     .hit_conn      (hit_conn),
     .hit_take      (hit_take)
   );
+
+  // Keep the bench's own count of each insertion buffer
+  // The count steps on the buffer's pushes and drains, and the level must equal it plus the
+  // landing being pushed.
+  logic [1:0] push_now;
+  logic [1:0] drain_now;
+
+  assign push_now  = {dut.g_macro[1].push, dut.g_macro[0].push};
+  assign drain_now = {dut.g_macro[1].pick_enable && (dut.g_macro[1].entry_valid != '0),
+                      dut.g_macro[0].pick_enable && (dut.g_macro[0].entry_valid != '0)};
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      buffer_count = '{0, 0};
+    end
+    else begin
+      for (int macro = 0; macro < 2; macro++) begin
+        if (int'(ins_level[4*macro +: 4]) != buffer_count[macro] + int'(push_now[macro])) begin
+          level_errors++;
+          fail($sformatf("ins_level of CAL%0d is %0d, the buffer holds %0d and pushes %0d", macro,
+                         ins_level[4*macro +: 4], buffer_count[macro], push_now[macro]));
+        end
+        buffer_count[macro] = buffer_count[macro] + int'(push_now[macro]) - int'(drain_now[macro]);
+        if (buffer_count[macro] > buffer_most[macro]) begin
+          buffer_most[macro] = buffer_count[macro];
+        end
+        if (buffer_count[macro] > 8) begin
+          fail($sformatf("insertion buffer of CAL%0d holds %0d entries", macro, buffer_count[macro]));
+        end
+      end
+    end
+  end
 
   // Reference state per connection
   int           state [CONNS];
@@ -114,9 +143,12 @@ module tb_txs_calendar;
   int           flood_most = 0;
   int           flood_stall_cycles = 0;
   int           flood_stopped = 0;
-  logic [1:0]   stall_expected = 2'b00;
-  int           held_before [2] = '{0, 0};
   int           flood_word [CONNS];
+  int           buffer_count [2] = '{0, 0};
+  int           buffer_most [2] = '{0, 0};
+  int           stall_count_most [2] = '{0, 0};
+  int           last_stall [2] = '{-100, -100};
+  int           level_errors = 0;
 
   function automatic logic [15:0] slot_at(input int count);
     return 16'(count / 24);
@@ -180,6 +212,18 @@ module tb_txs_calendar;
       end
     end
     return -1;
+  endfunction
+
+  // Count a bank's updates from the issue to the insertion request
+  function automatic int flight_of(input int bank);
+    int count;
+    count = 0;
+    for (int tap = 0; tap < 16; tap++) begin
+      if (line_valid[tap] && line_conn[tap][0] == 1'(bank)) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // Place an update on the delay line
@@ -315,12 +359,12 @@ module tb_txs_calendar;
       end
       hit_seen = hit_valid;
 
-      // Emulate update control: at most one issue every two cycles
+      // Emulate update control: at most one issue every two cycles, none of a stalled bank
       if (ins_stall != 2'b00) begin
         stall_cycles++;
       end
       if (flood) begin
-        flood_held = int'(dut.g_macro[0].entry_count);
+        flood_held = buffer_count[0];
         if (flood_held > flood_most) begin
           flood_most = flood_held;
         end
@@ -330,17 +374,10 @@ module tb_txs_calendar;
             flood_stopped++;
           end
         end
-        // Each macro's stall follows its own buffer by one cycle
-        if (ins_stall !== stall_expected) begin
-          fail($sformatf("ins_stall is %b a cycle after the buffers held %0d and %0d entries",
-                         ins_stall, held_before[0], held_before[1]));
-        end
       end
-      held_before[0] = int'(dut.g_macro[0].entry_count);
-      held_before[1] = int'(dut.g_macro[1].entry_count);
-      stall_expected = {held_before[1] >= 3, held_before[0] >= 3};
-      if ((ins_stall == 2'b00) && (cycle - last_issue >= 2)) begin
-        if (hit_valid && state[int'(hit_conn)] == WAITING && cycle >= take_cycle[int'(hit_conn)]) begin
+      if (cycle - last_issue >= 2) begin
+        if (hit_valid && state[int'(hit_conn)] == WAITING && cycle >= take_cycle[int'(hit_conn)]
+            && !ins_stall[hit_conn[0]]) begin
           hit = int'(hit_conn);
           hit_take = 1'b1;
           expected_sched[hit] = 1'b0;
@@ -355,19 +392,45 @@ module tb_txs_calendar;
             last_issue = cycle;
           end
         end
-        else if (plan_kind != PLAN_NONE && (plan_cycle < 0 || (now_count + issue_delay) % 24 == plan_cycle)) begin
+        else if (plan_kind != PLAN_NONE && (plan_cycle < 0 || (now_count + issue_delay) % 24 == plan_cycle)
+                 && !ins_stall[plan_conn % 2]) begin
           issue(plan_conn, plan_kind, plan_value);
           plan_kind = PLAN_NONE;
         end
-        else if (flood && (now_count % 2 == 1) && flood_next < flood_list.size()) begin
+        else if (flood && (now_count % 2 == 1) && flood_next < flood_list.size() && !ins_stall[0]) begin
           issue(flood_list[flood_next], PLAN_WORD, flood_word[flood_list[flood_next]]);
           flood_next++;
         end
         else if (random_insert && $urandom_range(0, 9) < 6) begin
           conn = idle_conn(0, POOL_SIZE);
-          if (conn >= 0) begin
+          if (conn >= 0 && !ins_stall[conn % 2]) begin
             issue(conn, PLAN_OFFSET, random_offset());
           end
+        end
+      end
+
+      // Take the count of the next cycle's bank a cycle ahead and register its stall. Bank 0
+      // decides in odd cycles and bank 1 in even ones. The count holds the buffer level and the
+      // bank's updates in flight. A bank stalls at 6 when none of its last five decide cycles
+      // stalled, and at 8 in any case, which must never break the spacing.
+      ins_stall = 2'b00;
+      for (int bank = 0; bank < 2; bank++) begin
+        int   count;
+        logic spaced;
+        if ((now_count + 1) % 2 != 1 - bank) begin
+          continue;
+        end
+        count = int'(ins_level[4*bank +: 4]) + flight_of(bank);
+        spaced = cycle + 1 - last_stall[bank] > 10;
+        if (count > stall_count_most[bank]) begin
+          stall_count_most[bank] = count;
+        end
+        if (count >= 8 && !spaced) begin
+          fail($sformatf("bank %0d count %0d forces a stall within five decide cycles of the last", bank, count));
+        end
+        ins_stall[bank] = (count >= 8) || (count >= 6 && spaced);
+        if (ins_stall[bank]) begin
+          last_stall[bank] = cycle + 1;
         end
       end
 
@@ -570,10 +633,9 @@ module tb_txs_calendar;
     $display("calendar bench: one word served %0d hits", hits - start_hits);
     strict = 1'b0;
 
-    // Hold the insertion buffer of CAL0 at its stall level. Thirty-two words of CAL0 are
-    // written once and given a held connection, then take one insertion each at the full issue
-    // rate, every one a read-modify-write through the buffer. Update control is emulated with
-    // its own timing: a decision on odd cycles only, none while ins_stall is high, and the
+    // Bring CAL0 to its stall count. Thirty-two words of CAL0 are written once and given a held
+    // connection, then take one insertion each at the full issue rate, every one a
+    // read-modify-write through the buffer. The decisions fall on odd cycles only, with the
     // request nine cycles after the decision, so the updates in flight keep landing after the
     // stall rises.
     $display("calendar bench: insertion buffer at its stall level");
@@ -607,10 +669,10 @@ module tb_txs_calendar;
     if (busy_count() != 0) begin
       fail("stall level: connections were not served");
     end
-    $display("calendar bench: stall level served %0d hits; CAL0 buffer held at most %0d of 8 entries, %0d stall cycles, %0d issue slots stopped",
-             hits - start_hits, flood_most, flood_stall_cycles, flood_stopped);
-    if (flood_most < 3 || flood_stopped == 0) begin
-      fail("stall level: the buffer never stopped update issue");
+    $display("calendar bench: stall level served %0d hits; CAL0 buffer held at most %0d of 8 entries, count at most %0d, %0d stall cycles, %0d issue slots stopped",
+             hits - start_hits, flood_most, stall_count_most[0], flood_stall_cycles, flood_stopped);
+    if (stall_count_most[0] < 6 || flood_stopped == 0) begin
+      fail("stall level: the count never stopped update issue");
     end
 
     // Random traffic with outstanding masks and reinsertion
@@ -659,6 +721,8 @@ module tb_txs_calendar;
 
     $display("calendar bench: %0d cycles, %0d insertions, %0d hits, %0d cleared by reset, %0d stall cycles",
              cycle, insertions, hits, dropped, stall_cycles);
+    $display("calendar bench: buffers held at most %0d and %0d entries, counts at most %0d and %0d, %0d level mismatches",
+             buffer_most[0], buffer_most[1], stall_count_most[0], stall_count_most[1], level_errors);
     $display("calendar bench: most passes over a due connection %0d (limit %0d), longest due run %0d cycles, latest hit %0d slots",
              max_passed, PASS_LIMIT, max_ready_run, max_late_slots);
     if (errors == 0 && hits == insertions - dropped) begin

@@ -22,6 +22,7 @@ UNITS = [
     ("scan", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=scan"]),
     ("intake", "tb_intake", "tests/unit/intake/files.f", "-F", []),
     ("update", "tb_update_ctl", "tests/unit/update/files.f", "-F", []),
+    ("doorbell", "tb_update_ctl", "tests/unit/update/files.f", "-F", ["+only=doorbell"]),
 ]
 
 

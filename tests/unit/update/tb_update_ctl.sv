@@ -34,6 +34,7 @@ module tb_update_ctl;
   logic [3:0]   pend_aged = '0;
   logic [3:0]   pend_blocked = '0;
   logic [3:0]   pend_freed = '0;
+  logic [3:0]   pend_follows = '0;
   logic [3:0]   busy_valid;
   logic [35:0]  busy_conn;
   logic         write_valid;
@@ -52,6 +53,7 @@ module tb_update_ctl;
   logic         load_ack = 1'b0;
   logic [95:0]  merged_event = '0;
   logic [31:0]  merged_arrival = '0;
+  logic         stage_join_now = 1'b0;
 
   logic         rewind_valid = 1'b0;
   logic [8:0]   rewind_conn = '0;
@@ -121,6 +123,7 @@ module tb_update_ctl;
     .pend_aged        (pend_aged),
 `else
     .pend_age         (pend_age),
+    .pend_follows     (pend_follows),
     .arrive_ack       (arrive_ack),
 `endif
     .pend_blocked     (pend_blocked),
@@ -147,7 +150,7 @@ module tb_update_ctl;
     .stage_close      (1'b0),
     .stage_isn        (32'd0),
     .stage_rwnd       (16'd0),
-    .stage_join_now   (1'b0),
+    .stage_join_now   (stage_join_now),
     .init_cwnd        (16'd228),
     .rewind_valid     (rewind_valid),
     .rewind_conn      (rewind_conn),
@@ -260,6 +263,13 @@ module tb_update_ctl;
   logic       item_follow   [ITEMS];
   int         item_bound    [ITEMS];
   int         item_latency  [ITEMS];
+  logic       item_doorbell [ITEMS];
+  logic       item_joined   [ITEMS];
+  logic       item_reset    [ITEMS];
+  int         item_expected [ITEMS];
+  int         item_carrier  [ITEMS];
+  int         item_read_at  [ITEMS];
+  logic       item_measured [ITEMS];
 
   function automatic int new_item(input int source, input logic [8:0] conn, input logic ack, input logic eligible,
                                   input logic sends);
@@ -283,6 +293,13 @@ module tb_update_ctl;
     item_follow[id]   = 1'b0;
     item_bound[id]    = 0;
     item_latency[id]  = 0;
+    item_doorbell[id] = 1'b0;
+    item_joined[id]   = 1'b0;
+    item_reset[id]    = 1'b0;
+    item_expected[id] = -1;
+    item_carrier[id]  = id;
+    item_read_at[id]  = -1;
+    item_measured[id] = 1'b0;
     return id;
   endfunction
 
@@ -303,6 +320,7 @@ module tb_update_ctl;
   logic entry_valid   [4];
   int   entry_item    [4];
   int   entry_since   [4];
+  int   entry_age_from [4];
   int   entry_order   [4];
   logic entry_blocked [4];
   logic entry_freed   [4];
@@ -315,9 +333,21 @@ module tb_update_ctl;
     return 1'b0;
   endfunction
 
-  // Age of an entry, 0 in the cycle after the intake took it and saturating at 15
+  // Age of an entry, 0 in the cycle after its first ACK (or its arrival, with no ACK) and
+  // saturating at 15
   function automatic int age_of(input int k, input int at);
-    return (at - entry_since[k] > 15) ? 15 : at - entry_since[k];
+    return (at - entry_age_from[k] > 15) ? 15 : at - entry_age_from[k];
+  endfunction
+
+  // Order two entries by deadline: ACK entries first, the older first ACK ahead, then arrival
+  function automatic logic ahead_of(input int j, input int k, input int at);
+    logic ack_j;
+    logic ack_k;
+    ack_j = item_ack[entry_item[j]];
+    ack_k = item_ack[entry_item[k]];
+    if (ack_j != ack_k) return ack_j;
+    if (ack_j && age_of(j, at) != age_of(k, at)) return age_of(j, at) > age_of(k, at);
+    return entry_order[j] < entry_order[k];
   endfunction
 
   // Find an older entry of the same connection, which a follower waits for
@@ -363,6 +393,45 @@ module tb_update_ctl;
   function automatic void plan_event_at(input int lane, input logic [8:0] conn, input logic ack, input int at);
     plan_event(lane, conn, ack, 1'b0);
     item_not_before[item_count - 1] = at;
+  endfunction
+
+  function automatic void plan_doorbell_at(input int lane, input logic [8:0] conn, input int at);
+    plan_event_at(lane, conn, 1'b0, at);
+    item_doorbell[item_count - 1] = 1'b1;
+    item_follow[item_count - 1] = 1'b1;
+  endfunction
+
+  function automatic void plan_merge_at(input int lane, input logic [8:0] conn, input int at);
+    plan_event_at(lane, conn, 1'b1, at);
+    item_merge[item_count - 1] = 1'b1;
+  endfunction
+
+  function automatic void plan_follow_at(input int lane, input logic [8:0] conn, input logic ack, input int at);
+    plan_event_at(lane, conn, ack, at);
+    item_follow[item_count - 1] = 1'b1;
+  endfunction
+
+  // Follow the merges and joins of an item to the update that carried it
+  function automatic int carrier_of(input int id);
+    int found;
+    found = id;
+    for (int hop = 0; hop < 8 && item_carrier[found] != found; hop++) found = item_carrier[found];
+    return found;
+  endfunction
+
+  // Latency of an ACK item from its port cycle, and the latency that the priority model gives
+  function automatic int latency_of(input int id);
+    int carrier;
+    carrier = carrier_of(id);
+    if (item_read_at[carrier] < 0 || item_fed[id] < 0) return -1;
+    return item_read_at[carrier] + 12 - item_fed[id];
+  endfunction
+
+  function automatic int predicted_of(input int id);
+    int carrier;
+    carrier = carrier_of(id);
+    if (item_expected[carrier] < 0 || item_fed[id] < 0) return -1;
+    return item_expected[carrier] + 13 - item_fed[id];
   endfunction
 
   function automatic void plan_rewind(input logic [8:0] conn, input int at, input logic eligible);
@@ -555,6 +624,7 @@ module tb_update_ctl;
     for (int c = 0; c < 512; c++) sched[c] = in_calendar[c];
     show_table();
     drive_merge();
+    stage_join_now = join_entry >= 0 && join_cycle == cycle;
   end
 
   // Enter planned events, one entry per connection
@@ -588,8 +658,12 @@ module tb_update_ctl;
         continue;
       end
       target = entry_item[slot];
-      if (!item_ack[target]) item_arrival[target] = item_fed[id];
+      if (!item_ack[target]) begin
+        item_arrival[target] = item_fed[id];
+        entry_age_from[slot] = cycle;
+      end
       item_ack[target] = 1'b1;
+      item_carrier[id] = target;
       item_eligible[target] = 1'b1;
       item_bound[target] = item_bound[id];
     end
@@ -606,7 +680,7 @@ module tb_update_ctl;
                     && (!conn_pending(item_conn[lane_plan[lane][0]]) || item_merge[lane_plan[lane][0]]
                         || item_follow[lane_plan[lane][0]]);
     end
-    if (ready[0] && ready[1] && item_conn[lane_plan[0][0]] == item_conn[lane_plan[1][0]]) ready[1] = 1'b0;
+    if (ready[0] && ready[1] && item_conn[lane_plan[0][0]] == item_conn[lane_plan[1][0]] && !item_follow[lane_plan[1][0]]) ready[1] = 1'b0;
     if (ready[0] && ready[1] && free == 1) begin
       ready[lane_turn] = 1'b0;
       lane_turn = 1 - lane_turn;
@@ -640,6 +714,7 @@ module tb_update_ctl;
       entry_valid[slot]   = 1'b1;
       entry_item[slot]    = id;
       entry_since[slot]   = cycle + 1;
+      entry_age_from[slot] = cycle + 1;
       entry_order[slot]   = order_count++;
       entry_blocked[slot] = 1'b0;
       entry_freed[slot]   = 1'b0;
@@ -694,7 +769,12 @@ module tb_update_ctl;
       pend_edge[32*k +: 32] = entry_valid[k] ? 32'(entry_item[k]) : 32'd0;
       pend_aged[k] = shown && (cycle - entry_since[k] >= 4);
       pend_age[4*k +: 4] = shown ? 4'(age_of(k, cycle)) : 4'd0;
+`ifdef OLD_UPDATE_PORTS
       pend_blocked[k] = shown && (entry_blocked[k] || has_leader(k));
+`else
+      pend_blocked[k] = shown && entry_blocked[k];
+      pend_follows[k] = shown && has_leader(k);
+`endif
       pend_freed[k] = shown && entry_freed[k];
       for (int j = 0; j < 4; j++) begin
         pend_older[4*k + j] = entry_valid[j] && entry_valid[k] && entry_order[k] < entry_order[j];
@@ -800,25 +880,30 @@ module tb_update_ctl;
       conn = item_conn[entry_item[k]];
       if (conn[0] != 1'(bank) || in_flight(conn, at) || has_leader(k)) continue;
       if (!item_ack[entry_item[k]] && ack_arriving(conn)) continue;
-      if (oldest < 0 || entry_order[k] < entry_order[oldest]) oldest = k;
+      if (oldest < 0 || ahead_of(k, oldest, at)) oldest = k;
     end
     return oldest;
   endfunction
 
-  // Find whether any entry of the bank is short of decide cycles
-  // Rank k counts the bank's shown entries, blocked ones included, and age g >= 9 - 2k is short.
+  // Find whether any ACK entry of the bank is short of decide cycles
+  // Rank k counts the bank's shown ACK entries in deadline order, blocked ones and followers
+  // included, and age g >= 9 - 2k is short.
   function automatic logic bank_short(input int bank, input int at);
     for (int k = 0; k < 4; k++) begin
-      int rank;
-      if (!entry_valid[k] || entry_since[k] > at || item_conn[entry_item[k]][0] != 1'(bank)) continue;
-      rank = 1;
-      for (int j = 0; j < 4; j++) begin
-        if (j != k && entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]][0] == 1'(bank)
-            && entry_order[j] < entry_order[k]) rank++;
-      end
-      if (age_of(k, at) >= 9 - 2 * rank) return 1'b1;
+      if (ack_rank(k, bank, at) > 0 && age_of(k, at) >= 9 - 2 * ack_rank(k, bank, at)) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  function automatic int ack_rank(input int k, input int bank, input int at);
+    int rank;
+    if (!entry_valid[k] || entry_since[k] > at || item_conn[entry_item[k]][0] != 1'(bank) || !item_ack[entry_item[k]]) return 0;
+    rank = 1;
+    for (int j = 0; j < 4; j++) begin
+      if (j != k && entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]][0] == 1'(bank)
+          && item_ack[entry_item[j]] && ahead_of(j, k, at)) rank++;
+    end
+    return rank;
   endfunction
 
   function automatic void expect_decision(input int at);
@@ -853,7 +938,7 @@ module tb_update_ctl;
     else if (rewind_ok) begin
       expect_source[at % HISTORY] = SOURCE_REWIND;
     end
-    else if (oldest >= 0 && at - entry_since[oldest] >= 4) begin
+    else if (oldest >= 0 && age_of(oldest, at) >= 4) begin
       expect_source[at % HISTORY] = SOURCE_PENDING;
     end
     else if (hit_ok && !hit_arriving && scan_run[bank] >= 3) begin
@@ -873,7 +958,10 @@ module tb_update_ctl;
           && ack_arriving(item_conn[entry_item[k]])) entry_holds++;
     end
     case (expect_source[at % HISTORY])
-      SOURCE_PENDING: expect_item[at % HISTORY] = entry_item[oldest];
+      SOURCE_PENDING: begin
+        expect_item[at % HISTORY] = entry_item[oldest];
+        if (item_expected[entry_item[oldest]] < 0) item_expected[entry_item[oldest]] = at;
+      end
       SOURCE_REWIND:  expect_item[at % HISTORY] = rewind_queue[0];
       SOURCE_SCAN:    expect_item[at % HISTORY] = hit_item;
       default: ;
@@ -1045,8 +1133,21 @@ module tb_update_ctl;
       fail("load", $sformatf("item %0d of conn %0d read as conn %0d", id, item_conn[id], load_conn));
     end
 
+    // Find the follower that joins at R+1: an ACK entry with no doorbell behind the issued entry
+    if (source == SOURCE_PENDING && id > 0) begin
+      for (int j = 0; j < 4; j++) begin
+        if (entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]] == item_conn[id]
+            && item_ack[entry_item[j]] && !item_doorbell[entry_item[j]] && join_entry < 0) begin
+          join_entry = j;
+          join_cycle = at + 1;
+          join_read = r;
+        end
+      end
+    end
+
     // Record the update
     if (id > 0) item_reads[id]++;
+    if (id > 0) item_read_at[id] = at;
     read_valid[r] = 1'b1;
     read_item[r] = id;
     read_conn[r] = load_conn;
@@ -1057,6 +1158,26 @@ module tb_update_ctl;
     read_word1[r] = shadow_word1(load_conn);
     last_read[load_conn] = at;
     issues_bank[load_conn[0]]++;
+  endfunction
+
+  // Join the follower at R+1, after the decision of that cycle, which still sees its entry
+  int join_entry = -1;
+  int join_cycle = -1;
+  int join_read = 0;
+  int joins = 0;
+
+  function automatic void apply_join(input int at);
+    int id;
+    if (join_entry < 0 || join_cycle != at) return;
+    id = entry_item[join_entry];
+    if (!item_ack[read_item[join_read]]) read_arrival[join_read] = item_arrival[id];
+    read_kind[join_read] = KIND_ACK;
+    item_joined[id] = 1'b1;
+    item_dropped[id] = 1'b1;
+    item_carrier[id] = read_item[join_read];
+    entry_valid[join_entry] = 1'b0;
+    join_entry = -1;
+    joins++;
   endfunction
 
   // Check the window start at R+3
@@ -1154,10 +1275,15 @@ module tb_update_ctl;
     if (latency > worst_latency[read_conn[r][0]]) worst_latency[read_conn[r][0]] = latency;
     latency_count[read_conn[r][0]]++;
     if (id > 0) item_latency[id] = latency;
+    if (id > 0) item_measured[id] = 1'b1;
     bound = (id > 0 && item_bound[id] > 0) ? item_bound[id] : latency_bound;
     if (latency > bound) begin
       fail("latency", $sformatf("ACK update of conn %0d (item %0d) reached its bit %0d cycles after the port, expected at most %0d",
                                 read_conn[r], id, latency, bound));
+    end
+    if (id > 0 && (item_expected[id] < 0 || item_expected[id] + 13 - read_arrival[r] != latency)) begin
+      fail("predict", $sformatf("ACK update of conn %0d (item %0d) reached its bit in %0d cycles, the priority model gives %0d",
+                                read_conn[r], id, latency, item_expected[id] < 0 ? -1 : item_expected[id] + 13 - read_arrival[r]));
     end
   endfunction
 
@@ -1244,6 +1370,7 @@ module tb_update_ctl;
         check_window(cycle);
         check_read(cycle);
         check_decide(cycle);
+        apply_join(cycle);
         if (load_valid && read_valid[(cycle - 1) % HISTORY]) begin
           pair_cycles++;
           run_length++;
@@ -1335,7 +1462,351 @@ module tb_update_ctl;
     return 9'(384 + 2 * hit_next[bank] + bank);
   endfunction
 
+
+  // Aimed cases of the bound
+  // Each trial starts idle, with the event connections out of the calendar, so that every ACK
+  // update inserts and is measured.
+  task automatic settle_aimed(input string what);
+    settle(what, 500);
+    for (int c = 0; c < 256; c++) in_calendar[c] = 1'b0;
+  endtask
+
+  function automatic int decide_parity(input int bank);
+    return bank == 0 ? 1 : 0;
+  endfunction
+
+  function automatic int plan_ack(input int lane, input logic [8:0] conn, input int at);
+    plan_event_at(lane, conn, 1'b1, at);
+    item_eligible[item_count - 1] = 1'b1;
+    return item_count - 1;
+  endfunction
+
+  // Blocked ACK entries freed one per decide cycle
+  // Rewinds of four connections are decided in D-6, D-4, D-2 and D, and an ACK of each enters
+  // after its rewind, so that each waits for the rewind's write. The aimed ACK enters in
+  // a = D+1, D+2 or D+3, and a stall falls on one of the writes or on none.
+  task automatic case_blocked();
+    begin_phase("blocked ACK behind blocked ACK entries freed one per decide cycle");
+    for (int trial = 0; trial < 30; trial++) begin
+      int         bank;
+      int         lag;
+      int         stall_slot;
+      int         decide;
+      int         at;
+      int         target;
+      int         expected;
+      logic [8:0] conns [4];
+      bank = trial % 2;
+      lag = 1 + (trial / 2) % 3;
+      stall_slot = (trial / 6) % 5;
+      settle_aimed("aimed blocked");
+      decide = next_of_parity(decide_parity(bank)) + 8;
+      at = decide + lag;
+      for (int i = 0; i < 4; i++) conns[i] = 9'(2 * i + bank);
+      for (int i = 0; i < 4; i++) plan_rewind(conns[i], decide - 6, 1'b0);
+      void'(plan_ack(0, conns[0], decide - 5));
+      void'(plan_ack(0, conns[1], decide - 3));
+      void'(plan_ack(0, conns[2], decide - 1));
+      target = plan_ack(0, conns[3], at);
+      if (stall_slot > 0) aimed_stall[bank].push_back(decide + 2 + 2 * stall_slot);
+      expected = (stall_slot > 0 ? 25 : 23) - lag;
+      wait_aimed(target, at, $sformatf("blocked trial %0d bank %0d, last rewind in a-%0d, stall %s", trial, bank, lag,
+                                       stall_slot > 0 ? $sformatf("in D+%0d", 2 + 2 * stall_slot) : "none"), expected);
+    end
+    settle("aimed blocked", 1000);
+    end_phase("blocked ACK");
+    report_aimed("blocked");
+  endtask
+
+  // Sequences of design review R5-1
+  // First a doorbell follower F of an ACK entry L is freed by L's write in the aimed ACK's last
+  // decide cycle a+11, after a stall in a+9, where the ACK was freed by the write of a rewind of
+  // its connection decided in a-1. Then an ACK follows an append of its connection, either on
+  // lane 1 beside the append or merged into an older append, behind two older ACK entries with
+  // rewinds, scan hits and one aimed stall waiting.
+  task automatic case_sequences();
+    begin_phase("design review R5-1 sequences");
+    for (int trial = 0; trial < 4; trial++) begin
+      int         bank;
+      int         decide;
+      int         at;
+      int         target;
+      logic [8:0] conn;
+      logic [8:0] leader;
+      bank = trial % 2;
+      settle_aimed("aimed sequences");
+      decide = next_of_parity(decide_parity(bank)) + 8;
+      at = decide + 1;
+      conn = 9'(96 + bank);
+      leader = 9'(98 + bank);
+      plan_rewind(conn, decide, 1'b0);
+      void'(plan_ack(0, leader, decide - 1));
+      plan_doorbell_at(0, leader, decide);
+      target = plan_ack(0, conn, at);
+      if (trial < 2) aimed_stall[bank].push_back(at + 9);
+      wait_aimed(target, at, $sformatf("doorbell follower trial %0d bank %0d, stall %s", trial, bank,
+                                       trial < 2 ? "in a+9" : "none"), trial < 2 ? 24 : 22);
+    end
+    for (int trial = 0; trial < 48; trial++) begin
+      int         bank;
+      int         shape;
+      int         at;
+      int         target;
+      logic [8:0] conn;
+      bank = trial % 2;
+      shape = (trial / 2) % 2;
+      settle_aimed("aimed sequences");
+      at = next_of_parity((trial / 4) % 2) + 8;
+      conn = 9'(100 + 2 * shape + bank);
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), at - 6, 1'b1);
+      plan_hit_at(hit_target(bank), at - 6);
+      plan_hit_at(hit_target(bank), at - 6);
+      if (shape == 1) begin
+        plan_event_at(0, conn, 1'b0, at - 3);
+        item_eligible[item_count - 1] = 1'b1;
+      end
+      void'(plan_ack(0, 9'(104 + bank), at - 2));
+      void'(plan_ack(1, 9'(106 + bank), at - 1));
+      if (shape == 0) begin
+        plan_event_at(0, conn, 1'b0, at);
+        item_eligible[item_count - 1] = 1'b1;
+        plan_follow_at(1, conn, 1'b1, at);
+      end
+      else begin
+        plan_merge_at(1, conn, at);
+      end
+      target = item_count - 1;
+      item_eligible[target] = 1'b1;
+      aimed_stall[bank].push_back(at + (bank_of_cycle(at + 1) == bank ? 1 : 2) + 2 * ((trial / 8) % 6));
+      wait_aimed(target, at, $sformatf("append trial %0d bank %0d %s, arrival parity %0d", trial, bank,
+                                       shape == 0 ? "lane 1 follower" : "merged into an older append", at % 2));
+    end
+    settle("aimed sequences", 1000);
+    end_phase("R5-1 sequences");
+    report_aimed("R5-1 sequences");
+  endtask
+
+  // ACK in the cycle of a follower's join (design review R5-5)
+  // A leader and its lane 1 follower enter in d-1, the leader is decided in d and the follower
+  // joins in d+2 = a, where the aimed ACK takes a fresh entry behind the update decided in a-2.
+  // The leader's update leaves the connection out of the calendar, so that the ACK's inserts.
+  task automatic case_join();
+    begin_phase("ACK in the cycle of a follower's join");
+    for (int trial = 0; trial < 12; trial++) begin
+      int         bank;
+      int         decide;
+      int         at;
+      int         target;
+      int         stall_slot;
+      logic [8:0] conn;
+      bank = trial % 2;
+      stall_slot = (trial / 2) % 3;
+      settle_aimed("aimed join");
+      decide = next_of_parity(decide_parity(bank)) + 6;
+      at = decide + 2;
+      conn = 9'(108 + 2 * ((trial / 6) % 2) + bank);
+      plan_event_at(0, conn, trial < 6, decide - 1);
+      plan_follow_at(1, conn, 1'b1, decide - 1);
+      plan_follow_at(0, conn, 1'b1, at);
+      target = item_count - 1;
+      item_eligible[target] = 1'b1;
+      if (stall_slot > 0) aimed_stall[bank].push_back(at + 6 + 2 * stall_slot);
+      wait_aimed(target, at, $sformatf("join trial %0d bank %0d, %s leader, stall %s", trial, bank,
+                                       trial >= 6 ? "append" : "ACK",
+                                       stall_slot > 0 ? $sformatf("in a+%0d", 6 + 2 * stall_slot) : "none"),
+                 stall_slot == 1 ? 23 : 21);
+    end
+    settle("aimed join", 1000);
+    end_phase("join");
+    $display("update_ctl bench: %0d followers joined their leader's update so far", joins);
+    report_aimed("join");
+  endtask
+
+  // Arrival holds
+  // An ACK of connection C enters in a decide cycle d of its bank beside a scan hit of C, a
+  // rewind of C at the queue head, or a pending append or doorbell of C that it merges into.
+  // Each is held in d, and the ACK's update is decided in d+2 with nothing of C in flight.
+  task automatic case_holds();
+    begin_phase("ACK arrival holds");
+    for (int trial = 0; trial < 8; trial++) begin
+      int         bank;
+      int         kind;
+      int         at;
+      int         target;
+      logic [8:0] conn;
+      bank = trial % 2;
+      kind = trial / 2;
+      settle_aimed("aimed holds");
+      at = next_of_parity(decide_parity(bank)) + 6;
+      conn = 9'(112 + 2 * kind + bank);
+      case (kind)
+        0: plan_hit_at(conn, at);
+        1: plan_rewind(conn, at, 1'b0);
+        2: begin
+          plan_event_at(0, conn, 1'b0, at - 1);
+          item_eligible[item_count - 1] = 1'b1;
+        end
+        default: begin
+          plan_doorbell_at(0, conn, at - 1);
+          item_eligible[item_count - 1] = 1'b1;
+        end
+      endcase
+      if (kind >= 2) begin
+        plan_merge_at(1, conn, at);
+        target = item_count - 1;
+        item_eligible[target] = 1'b1;
+      end
+      else begin
+        target = plan_ack(1, conn, at);
+      end
+      wait_aimed(target, at, $sformatf("hold trial %0d bank %0d beside a %s", trial, bank,
+                                       kind == 0 ? "scan hit" : kind == 1 ? "rewind" : kind == 2 ? "pending append" : "pending doorbell"), 15);
+    end
+    settle("aimed holds", 1000);
+    end_phase("holds");
+    report_aimed("holds");
+  endtask
+
+  // Short-of-cycles thresholds
+  // With rewinds waiting, k ACK entries enter so that the youngest, of rank k, reaches age 9 - 2k
+  // in a decide cycle, which must go to the first entry. The first ACK and the last are
+  // measured. Then the worst unblocked case: the ACK alone, four rewinds or four scan hits while
+  // it is first and young, and a stall in a+9.
+  task automatic case_short();
+    begin_phase("short-of-cycles thresholds");
+    for (int trial = 0; trial < 16; trial++) begin
+      int bank;
+      int rank;
+      int start;
+      int first;
+      int last;
+      bank = trial % 2;
+      rank = 1 + (trial / 2) % 4;
+      settle_aimed("aimed short");
+      start = next_of_parity(decide_parity(bank)) + 8;
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), start - 6, 1'b1);
+      if (rank >= 3) begin
+        first = plan_ack(0, 9'(8 + bank), start - 2);
+        void'(plan_ack(1, 9'(10 + bank), start - 2));
+        if (rank == 4) void'(plan_ack(0, 9'(12 + bank), start));
+        last = plan_ack(1, 9'(14 + bank), start);
+      end
+      else begin
+        first = plan_ack(0, 9'(8 + bank), start);
+        last = rank == 2 ? plan_ack(1, 9'(10 + bank), start) : first;
+      end
+      wait_aimed(first, rank >= 3 ? start - 2 : start, $sformatf("rank %0d threshold trial %0d bank %0d, first ACK", rank, trial, bank),
+                 rank == 1 ? 21 : rank == 4 ? 17 : 19);
+      if (last != first) wait_aimed(last, start, $sformatf("rank %0d threshold trial %0d bank %0d, youngest ACK", rank, trial, bank), 21);
+    end
+    settle("aimed short", 1000);
+    report_aimed("thresholds");
+    for (int trial = 0; trial < 4; trial++) begin
+      int bank;
+      int at;
+      int target;
+      bank = trial % 2;
+      settle_aimed("aimed short");
+      at = next_of_parity(1 - decide_parity(bank)) + 8;
+      if (trial < 2) begin
+        for (int i = 0; i < 4; i++) plan_rewind(rewind_target(bank), at, 1'b1);
+      end
+      else begin
+        for (int i = 0; i < 4; i++) plan_hit_at(hit_target(bank), at + 1);
+      end
+      target = plan_ack(0, 9'(32 + bank), at);
+      aimed_stall[bank].push_back(at + 9);
+      wait_aimed(target, at, $sformatf("worst unblocked trial %0d bank %0d, four %s then a stall", trial, bank,
+                                       trial < 2 ? "rewinds" : "scan hits"), trial < 2 ? 24 : -1);
+    end
+    settle("aimed short", 1000);
+    end_phase("short-of-cycles");
+    report_aimed("worst unblocked");
+  endtask
+
+  // Doorbell that follows a pending event of its connection, joined by an ACK
+  // The guide lists it as the exception to the bound. An append L of C enters, then a doorbell
+  // D of C, which follows L, then the aimed ACK merges into D. D waits for L's write.
+  task automatic case_doorbell();
+    begin_phase("ACK joining a doorbell that follows a pending event of its connection");
+    for (int trial = 0; trial < 8; trial++) begin
+      int         bank;
+      int         shape;
+      int         at;
+      int         target;
+      logic [8:0] conn;
+      bank = trial % 2;
+      shape = (trial / 2) % 4;
+      settle_aimed("aimed doorbell");
+      at = next_of_parity((trial / 2) % 2) + 8;
+      conn = 9'(216 + bank);
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), at - 6, 1'b1);
+      if (shape >= 2) begin
+        void'(plan_ack(0, 9'(132 + bank), at - 3));
+        void'(plan_ack(1, 9'(134 + bank), at - 3));
+      end
+      plan_event_at(0, conn, 1'b0, at - 2);
+      plan_doorbell_at(0, conn, at - 1);
+      item_eligible[item_count - 1] = 1'b1;
+      plan_merge_at(0, conn, at);
+      target = item_count - 1;
+      item_eligible[target] = 1'b1;
+      if (shape == 3 || shape == 1) aimed_stall[bank].push_back(at + 10 + (bank_of_cycle(at + 1) == bank ? 1 : 2));
+      wait_aimed(target, at, $sformatf("doorbell trial %0d bank %0d, %s, arrival parity %0d", trial, bank,
+                                       shape >= 2 ? "two older ACK entries" : "no other entry", at % 2));
+    end
+    settle("aimed doorbell", 1000);
+    end_phase("doorbell");
+    report_aimed("doorbell");
+  endtask
+
   string only;
+
+  // Wait for an aimed ACK to land and check it against the model's cycle and the limit
+  int aimed_trials = 0;
+  int aimed_worst = 0;
+  int aimed_at_limit = 0;
+  int aimed_figures [$];
+
+  task automatic wait_aimed(input int target, input int at, input string what, input int expected = -1);
+    int latency;
+    int predicted;
+    for (int waited = 0; latency_of(target) < 0 && waited < 300; waited++) step(1);
+    step(12);
+    latency = latency_of(target);
+    predicted = predicted_of(target);
+    aimed_trials++;
+    if (item_fed[target] != at) fail("coverage", $sformatf("%s: aimed ACK entered at %0d, planned for %0d", what, item_fed[target], at));
+    if (latency < 0) begin
+      fail("aimed", $sformatf("%s: aimed ACK item %0d never reached its bit", what, target));
+      return;
+    end
+    if (!item_measured[carrier_of(target)]) begin
+      fail("aimed", $sformatf("%s: the update that carried the aimed ACK did not insert", what));
+    end
+    if (latency != predicted) begin
+      fail("aimed", $sformatf("%s: ACK reached its bit in %0d cycles, the priority model gives %0d", what, latency, predicted));
+    end
+    if (expected > 0 && latency != expected) begin
+      fail("aimed", $sformatf("%s: ACK reached its bit in %0d cycles, the construction gives %0d", what, latency, expected));
+    end
+    if (latency > 24) begin
+      fail("aimed", $sformatf("%s: ACK reached its bit in %0d cycles, limit 24", what, latency));
+    end
+    if (latency > aimed_worst) aimed_worst = latency;
+    if (latency == 24) aimed_at_limit++;
+    aimed_figures.push_back(latency);
+    $display("update_ctl bench: %s: ACK reached its bit in %0d cycles, model %0d%s", what, latency, predicted,
+             expected > 0 ? $sformatf(", construction %0d", expected) : "");
+  endtask
+
+  task automatic report_aimed(input string what);
+    $display("update_ctl bench: %s: %0d trials, worst %0d cycles, %0d at 24", what, aimed_trials, aimed_worst, aimed_at_limit);
+    aimed_trials = 0;
+    aimed_worst = 0;
+    aimed_at_limit = 0;
+    aimed_figures.delete();
+  endtask
 
   initial begin
     int baseline [2];
@@ -1604,18 +2075,21 @@ module tb_update_ctl;
       plan_event_at(1, 9'(246 + 8 * shape + bank), 1'b1, at);
       target = item_count - 1;
       for (int id = target - 3; id <= target; id++) item_eligible[id] = 1'b1;
-      item_bound[target] = 23;
       aimed_stall[bank].push_back(at + (bank_of_cycle(at + 1) == bank ? 1 : 2) + 2 * ((trial / 8) % 6));
-      for (int waited = 0; item_latency[target] == 0 && waited < 200; waited++) step(1);
-      if (item_fed[target] != at) fail("coverage", $sformatf("aimed ACK entered at %0d, planned for %0d", item_fed[target], at));
-      $display("update_ctl bench: unblocked trial %0d bank %0d arrival parity %0d: ACK reached its bit in %0d cycles", trial,
-               bank, at % 2, item_latency[target]);
+      wait_aimed(target, at, $sformatf("unblocked trial %0d bank %0d arrival parity %0d", trial, bank, at % 2));
     end
     settle("aimed unblocked", 1000);
     end_phase("unblocked ACK");
-    $display("update_ctl bench: worst ACK latency %0d cycles in bank 0 and %0d in bank 1, bound 23", phase_worst[0], phase_worst[1]);
+    report_aimed("unblocked");
 
     end
+
+    if (only == "" || only == "blocked") case_blocked();
+    if (only == "" || only == "sequences") case_sequences();
+    if (only == "" || only == "join") case_join();
+    if (only == "" || only == "holds") case_holds();
+    if (only == "" || only == "short") case_short();
+    if (only == "doorbell") case_doorbell();
 
     // Run rewinds at one a cycle beside full-rate events into one bank
     for (int bank = 0; bank < 2 && (only == "" || only == "rate"); bank++) begin

@@ -23,6 +23,7 @@ UNITS = [
     ("intake", "tb_intake", "tests/unit/intake/files.f", "-F", []),
     ("update", "tb_update_ctl", "tests/unit/update/files.f", "-F", []),
     ("doorbell", "tb_update_ctl", "tests/unit/update/files.f", "-F", ["+only=doorbell"]),
+    ("leader", "tb_update_ctl", "tests/unit/update/files.f", "-F", ["+only=leader"]),
 ]
 
 

@@ -270,6 +270,16 @@ module tb_update_ctl;
   int         item_carrier  [ITEMS];
   int         item_read_at  [ITEMS];
   logic       item_measured [ITEMS];
+  logic       item_pair     [ITEMS];
+  int         item_partner  [ITEMS];
+  int         item_credit   [ITEMS];
+
+  // Trace one connection with +trace_conn=N
+  int trace_conn = -1;
+
+  function automatic void trace(input logic [8:0] conn, input string what);
+    if (int'(conn) == trace_conn) $display("trace: cycle %0d: conn %0d: %s", cycle, conn, what);
+  endfunction
 
   function automatic int new_item(input int source, input logic [8:0] conn, input logic ack, input logic eligible,
                                   input logic sends);
@@ -300,6 +310,8 @@ module tb_update_ctl;
     item_carrier[id]  = id;
     item_read_at[id]  = -1;
     item_measured[id] = 1'b0;
+    item_pair[id]     = 1'b0;
+    item_credit[id]   = -1;
     return id;
   endfunction
 
@@ -578,7 +590,7 @@ module tb_update_ctl;
     int id;
     id = (win_kind == KIND_SCAN) ? read_item[(cycle - 3) % HISTORY] : int'(win_event[63:32]);
     if (id <= 0 || id >= item_count) id = 0;
-    window_valid[0]    <= win_valid === 1'b1;
+    window_valid[0]    <= win_valid === 1'b1 && core_rst_n;
     window_kind[0]     <= win_kind;
     window_conn[0]     <= win_conn;
     window_word0[0]    <= {55'd0, win_conn, 32'(id), win_word0[31:0] + 32'd1};
@@ -587,7 +599,7 @@ module tb_update_ctl;
     window_sends[0]    <= (win_kind == KIND_SCAN) && item_sends[id];
     window_cand[0]     <= {~32'(id), 32'(id), 16'(id % 1500 + 1)};
     for (int i = 1; i < 5; i++) begin
-      window_valid[i]    <= window_valid[i-1];
+      window_valid[i]    <= window_valid[i-1] && core_rst_n;
       window_kind[i]     <= window_kind[i-1];
       window_conn[i]     <= window_conn[i-1];
       window_word0[i]    <= window_word0[i-1];
@@ -624,8 +636,33 @@ module tb_update_ctl;
     for (int c = 0; c < 512; c++) sched[c] = in_calendar[c];
     show_table();
     drive_merge();
-    stage_join_now = join_entry >= 0 && join_cycle == cycle;
+    stage_join_now = join_entry[cycle % 2] >= 0 && join_cycle[cycle % 2] == cycle;
   end
+
+  // Keep the slice's four credits when asked
+  // A credit comes back in the cycle after its event merges, after the decision to issue its
+  // entry, or after its follower joins, and the next event on it reaches the intake no sooner
+  // than five cycles after that event.
+  localparam int CREDIT_BUSY = 32'h7FFF_FFFF;
+  logic use_credits = 1'b0;
+  int   credit_free_at [4] = '{0, 0, 0, 0};
+
+  function automatic int take_credit(input int id);
+    if (!use_credits) return 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (credit_free_at[c] <= cycle) begin
+        credit_free_at[c] = CREDIT_BUSY;
+        item_credit[id] = c;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void give_credit(input int id, input int at);
+    if (item_credit[id] >= 0) credit_free_at[item_credit[id]] = at + 5;
+    item_credit[id] = -1;
+  endfunction
 
   // Enter planned events, one entry per connection
   // The lanes take turns for a single free entry, because lane 0 would otherwise fill the table
@@ -680,6 +717,29 @@ module tb_update_ctl;
                     && (!conn_pending(item_conn[lane_plan[lane][0]]) || item_merge[lane_plan[lane][0]]
                         || item_follow[lane_plan[lane][0]]);
     end
+    for (int lane = 0; lane < 2; lane++) begin
+      int newest;
+      if (!ready[lane] || !item_merge[lane_plan[lane][0]]) continue;
+      newest = newest_entry(item_conn[lane_plan[lane][0]]);
+      if (newest >= 0 && ((load_valid && load_pending && int'(load_index) == newest) || (join_entry[cycle % 2] == newest && join_cycle[cycle % 2] == cycle))) ready[lane] = 1'b0;
+    end
+    // Enter a planned pair in one cycle, lane 1 behind lane 0, or else as two plain events
+    if (lane_plan[0].size() > 0 && item_pair[lane_plan[0][0]]) begin
+      if (item_fed[item_partner[lane_plan[0][0]]] >= 0) item_pair[lane_plan[0][0]] = 1'b0;
+      else ready[0] = ready[0] && free >= 2 && lane_plan[1].size() > 0 && lane_plan[1][0] == item_partner[lane_plan[0][0]];
+    end
+    if (lane_plan[1].size() > 0 && item_pair[lane_plan[1][0]]) begin
+      int partner;
+      partner = item_partner[lane_plan[1][0]];
+      if (item_fed[partner] < 0) begin
+        ready[1] = ready[1] && ready[0] && lane_plan[0][0] == partner;
+      end
+      else begin
+        item_pair[lane_plan[1][0]] = 1'b0;
+        item_follow[lane_plan[1][0]] = 1'b0;
+        ready[1] = ready[1] && !conn_pending(item_conn[lane_plan[1][0]]);
+      end
+    end
     if (ready[0] && ready[1] && item_conn[lane_plan[0][0]] == item_conn[lane_plan[1][0]] && !item_follow[lane_plan[1][0]]) ready[1] = 1'b0;
     if (ready[0] && ready[1] && free == 1) begin
       ready[lane_turn] = 1'b0;
@@ -694,12 +754,15 @@ module tb_update_ctl;
 
       // Merge a marked ACK into the newest entry of its connection from the next cycle on
       if (item_merge[lane_plan[lane][0]] && conn_pending(item_conn[lane_plan[lane][0]])) begin
+        if (!take_credit(lane_plan[lane][0])) continue;
         id = lane_plan[lane].pop_front();
+        give_credit(id, cycle);
         slot = newest_entry(item_conn[id]);
         item_fed[id] = cycle;
         item_dropped[id] = 1'b1;
         merge_slot.push_back(slot);
         merge_item.push_back(id);
+        trace(item_conn[id], $sformatf("ACK item %0d on lane %0d merges into entry %0d (item %0d)", id, lane, slot, entry_item[slot]));
         arrive_valid[lane] = 1'b1;
         arrive_ack[lane] = 1'b1;
         arrive_conn[9*lane +: 9] = item_conn[id];
@@ -710,6 +773,7 @@ module tb_update_ctl;
         if (!entry_valid[k] && slot < 0) slot = k;
       end
       if (slot < 0) continue;
+      if (!take_credit(lane_plan[lane][0])) continue;
       id = lane_plan[lane].pop_front();
       entry_valid[slot]   = 1'b1;
       entry_item[slot]    = id;
@@ -720,6 +784,8 @@ module tb_update_ctl;
       entry_freed[slot]   = 1'b0;
       item_fed[id] = cycle;
       if (item_arrival[id] < 0 && item_ack[id]) item_arrival[id] = cycle;
+      trace(item_conn[id], $sformatf("item %0d (%s) on lane %0d takes entry %0d", id,
+                                     item_ack[id] ? "ACK" : item_doorbell[id] ? "doorbell" : "append", lane, slot));
 
       // Take an inserting event's connection out of the calendar, as its slot would have served it,
       // so that every update of the event inserts and is measured
@@ -744,6 +810,7 @@ module tb_update_ctl;
   endfunction
 
   // Hold a hit until taken, then leave the hit input low for at least one cycle
+  // The slot scan clears the connection's sched bit as it finds the hit.
   function automatic void feed_hit();
     if (hit_clear) begin
       hit_valid = 1'b0;
@@ -755,7 +822,7 @@ module tb_update_ctl;
       hit_valid = 1'b1;
       hit_conn = item_conn[hit_item];
       item_fed[hit_item] = cycle;
-      in_calendar[hit_conn] = 1'b1;
+      in_calendar[hit_conn] = 1'b0;
     end
   endfunction
 
@@ -1113,6 +1180,7 @@ module tb_update_ctl;
       else begin
         id = entry_item[k];
         entry_valid[k] = 1'b0;
+        give_credit(id, at - 1);
         if (id != expect_item[d] && expect_source[d] == SOURCE_PENDING) begin
           fail("decide", $sformatf("event item %0d of conn %0d issued, expected item %0d", id, item_conn[id], expect_item[d]));
         end
@@ -1137,15 +1205,16 @@ module tb_update_ctl;
     if (source == SOURCE_PENDING && id > 0) begin
       for (int j = 0; j < 4; j++) begin
         if (entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]] == item_conn[id]
-            && item_ack[entry_item[j]] && !item_doorbell[entry_item[j]] && join_entry < 0) begin
-          join_entry = j;
-          join_cycle = at + 1;
-          join_read = r;
+            && item_ack[entry_item[j]] && !item_doorbell[entry_item[j]] && join_cycle[(at + 1) % 2] != at + 1) begin
+          join_entry[(at + 1) % 2] = j;
+          join_cycle[(at + 1) % 2] = at + 1;
+          join_read[(at + 1) % 2] = r;
         end
       end
     end
 
     // Record the update
+    trace(load_conn, $sformatf("read of item %0d, %s", id, source_name(source)));
     if (id > 0) item_reads[id]++;
     if (id > 0) item_read_at[id] = at;
     read_valid[r] = 1'b1;
@@ -1161,22 +1230,29 @@ module tb_update_ctl;
   endfunction
 
   // Join the follower at R+1, after the decision of that cycle, which still sees its entry
-  int join_entry = -1;
-  int join_cycle = -1;
-  int join_read = 0;
+  // The other bank's update is read a cycle later, so a join is kept for each cycle parity.
+  int join_entry [2] = '{-1, -1};
+  int join_cycle [2] = '{-1, -1};
+  int join_read [2] = '{0, 0};
   int joins = 0;
 
   function automatic void apply_join(input int at);
     int id;
-    if (join_entry < 0 || join_cycle != at) return;
-    id = entry_item[join_entry];
-    if (!item_ack[read_item[join_read]]) read_arrival[join_read] = item_arrival[id];
-    read_kind[join_read] = KIND_ACK;
+    int slot;
+    int r;
+    slot = at % 2;
+    if (join_entry[slot] < 0 || join_cycle[slot] != at) return;
+    id = entry_item[join_entry[slot]];
+    r = join_read[slot];
+    trace(item_conn[id], $sformatf("item %0d joins the update of item %0d", id, read_item[r]));
+    if (!item_ack[read_item[r]]) read_arrival[r] = item_arrival[id];
+    read_kind[r] = KIND_ACK;
     item_joined[id] = 1'b1;
     item_dropped[id] = 1'b1;
-    item_carrier[id] = read_item[join_read];
-    entry_valid[join_entry] = 1'b0;
-    join_entry = -1;
+    item_carrier[id] = read_item[r];
+    give_credit(id, at);
+    entry_valid[join_entry[slot]] = 1'b0;
+    join_entry[slot] = -1;
     joins++;
   endfunction
 
@@ -1216,7 +1292,7 @@ module tb_update_ctl;
                                read_valid[r], read_conn[r]));
     end
 
-    expected_insert = out_valid && out_eligible && !in_calendar[out_conn];
+    expected_insert = out_valid && out_eligible && !sched_before[out_conn];
     if (ins_valid !== expected_insert) begin
       fail("insert", $sformatf("ins_valid %0b for conn %0d, eligible %0b, in the calendar %0b", ins_valid, out_conn,
                                out_eligible, in_calendar[out_conn]));
@@ -1352,6 +1428,9 @@ module tb_update_ctl;
   endfunction
 
   // Judge each cycle at its rising edge
+  // Update control looks up the calendar bit at R+7, so the insertion is judged on that cycle's
+  // sched.
+  logic [511:0] sched_before = '0;
   logic sweep_seen = 1'b0;
 
   always @(posedge core_clk) begin
@@ -1381,6 +1460,7 @@ module tb_update_ctl;
         end
       end
       stall_seen[cycle % HISTORY] = sweep_done && stall_expect[cycle % HISTORY];
+      sched_before = sched;
       expect_stall(cycle);
       update_table();
     end
@@ -1389,8 +1469,28 @@ module tb_update_ctl;
         stall_expect[i] = 1'b0;
         stall_seen[i] = 1'b0;
       end
+      reset_cycles++;
+      if (reset_cycles > 1) check_quiet("in reset");
     end
+    if (core_rst_n) reset_cycles = 0;
+    if (core_rst_n && !sweep_done && after_reset) check_quiet("in the sweep after a reset");
   end
+
+  // Check that nothing from before a reset comes out of update control
+  int   reset_cycles = 0;
+  logic after_reset = 1'b0;
+  int   quiet_cycles = 0;
+
+  function automatic void check_quiet(input string when);
+    quiet_cycles++;
+    if (load_valid || update_pulse || win_valid || write_valid || ins_valid || push_valid || scan_release || rewind_done
+        || issue_take || rewind_pop || scan_reserve || hit_take) begin
+      fail("reset", $sformatf("%s: load %0b window %0b write %0b insert %0b push %0b release %0b rewind_done %0b decide %0b%0b%0b%0b",
+                              when, load_valid, win_valid, write_valid, ins_valid, push_valid, scan_release, rewind_done,
+                              issue_take, rewind_pop, scan_reserve, hit_take));
+    end
+    if (sweep_done) fail("reset", $sformatf("%s: sweep_done high", when));
+  endfunction
 
   // Check the sweep
   function automatic void check_sweep();
@@ -1485,9 +1585,9 @@ module tb_update_ctl;
   // Rewinds of four connections are decided in D-6, D-4, D-2 and D, and an ACK of each enters
   // after its rewind, so that each waits for the rewind's write. The aimed ACK enters in
   // a = D+1, D+2 or D+3, and a stall falls on one of the writes or on none.
-  task automatic case_blocked();
+  task automatic case_blocked(input int trials = 30);
     begin_phase("blocked ACK behind blocked ACK entries freed one per decide cycle");
-    for (int trial = 0; trial < 30; trial++) begin
+    for (int trial = 0; trial < trials; trial++) begin
       int         bank;
       int         lag;
       int         stall_slot;
@@ -1760,6 +1860,238 @@ module tb_update_ctl;
     report_aimed("doorbell");
   endtask
 
+
+  // ACK follower of an entry without an ACK, beside younger ACK entries
+  // Older ACKs of the bank enter in a-1 with rewinds waiting, two or, where the leader's own
+  // entries take two credits, one. The aimed ACK then follows a leader
+  // of its connection that holds no ACK: either an append of C on lane 0 beside the ACK on lane 1
+  // in a, or a doorbell of C in a-3 followed by an append of C in a-2 that the ACK merges into in
+  // a. The leader comes after every ACK entry in deadline order, and ACKs of other connections of
+  // the bank enter as fast as the credits allow, each ahead of the leader.
+  task automatic case_append_follower();
+    begin_phase("ACK follower of an append beside younger ACK entries, with the credits kept");
+    use_credits = 1'b1;
+    for (int trial = 0; trial < 32; trial++) begin
+      int         bank;
+      int         at;
+      int         target;
+      logic       doorbell;
+      logic [8:0] conn;
+      bank = trial % 2;
+      doorbell = trial >= 16;
+      settle_aimed("aimed append follower");
+      at = next_of_parity((trial / 2) % 2) + 8;
+      conn = 9'(220 + bank);
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), at - 6, 1'b1);
+      if (doorbell) begin
+        plan_doorbell_at(1, conn, at - 3);
+        item_follow[item_count - 1] = 1'b0;
+        item_eligible[item_count - 1] = 1'b1;
+        plan_follow_at(1, conn, 1'b0, at - 2);
+      end
+      void'(plan_ack(0, 9'(236 + bank), at - 1));
+      if (!doorbell) void'(plan_ack(1, 9'(238 + bank), at - 1));
+      if (doorbell) begin
+        plan_merge_at(0, conn, at);
+      end
+      else begin
+        plan_event_at(0, conn, 1'b0, at);
+        item_eligible[item_count - 1] = 1'b1;
+        plan_follow_at(1, conn, 1'b1, at);
+      end
+      target = item_count - 1;
+      item_eligible[target] = 1'b1;
+      for (int i = 0; i < 12; i++) void'(plan_ack(i % 2, 9'(224 + 2 * (i % 6) + bank), at + 1 + (trial / 4) % 2));
+      if (trial % 16 >= 8) aimed_stall[bank].push_back(at + 9 + (bank_of_cycle(at + 1) == bank ? 0 : 1));
+      wait_aimed(target, at, $sformatf("%s trial %0d bank %0d, arrival parity %0d, stream from a+%0d%s",
+                                       doorbell ? "doorbell leader" : "append leader", trial, bank, at % 2, 1 + (trial / 4) % 2,
+                                       trial % 16 >= 8 ? ", stall" : ""));
+    end
+    settle("aimed append follower", 1000);
+    use_credits = 1'b0;
+    end_phase("append follower");
+    report_aimed("append follower");
+  endtask
+
+  // Reset of update control in mid-traffic
+  // Events are pending and updates in flight when the reset falls. Nothing may come out of update
+  // control in the reset or the sweep after it, the sweep must close every word again, and the
+  // aimed blocked ACK must then reach its bound.
+  int reset_boundary = 1;
+
+  task automatic apply_reset(input int cycles);
+    int pending;
+    int flying;
+    pending = 0;
+    flying = 0;
+    for (int k = 0; k < 4; k++) if (entry_valid[k]) pending++;
+    for (int i = 0; i < 10; i++) if (read_valid[(cycle - i) % HISTORY]) flying++;
+    $display("update_ctl bench: reset at cycle %0d with %0d events pending, %0d updates read in the last 10 cycles, %0d rewinds queued",
+             cycle, pending, flying, rewind_queue.size());
+    if (pending == 0 || flying == 0) fail("coverage", "the reset found no pending event or no update in flight");
+
+    // Drop every item that is not written yet
+    @(negedge core_clk);
+    checking = 1'b0;
+    core_rst_n = 1'b0;
+    for (int id = 1; id < item_count; id++) if (item_writes[id] == 0 && !item_dropped[id]) item_reset[id] = 1'b1;
+    for (int id = 1; id < item_count; id++) if (item_dropped[id] && item_reset[carrier_of(id)]) item_reset[id] = 1'b1;
+    reset_boundary = item_count;
+    for (int lane = 0; lane < 2; lane++) lane_plan[lane].delete();
+    rewind_plan.delete();
+    rewind_plan_at.delete();
+    rewind_queue.delete();
+    hit_plan.delete();
+    hit_valid = 1'b0;
+    hit_clear = 1'b0;
+    merge_slot.delete();
+    merge_item.delete();
+    join_entry = '{-1, -1};
+    credit_free_at = '{0, 0, 0, 0};
+    for (int k = 0; k < 4; k++) entry_valid[k] = 1'b0;
+    for (int i = 0; i < HISTORY; i++) begin
+      read_valid[i] = 1'b0;
+      read_item[i] = 0;
+      decided_source[i] = SOURCE_NONE;
+      decided_stalled[i] = 1'b0;
+      expect_source[i] = SOURCE_NONE;
+    end
+    for (int c = 0; c < 512; c++) begin
+      last_read[c] = -100;
+      shadow_count[c] = 0;
+      shadow_item[c] = 0;
+      in_calendar[c] = 1'b0;
+    end
+    for (int b = 0; b < 2; b++) begin
+      aimed_stall[b].delete();
+      landing_at[b].delete();
+      buffer_entries[b] = 0;
+      level_target[b] = 0;
+      level_mode[b] = 0;
+      scan_run[b] = 0;
+    end
+    sweep_seen = 1'b0;
+    sweep_cycles = 0;
+    after_reset = 1'b1;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int waited = 0; !sweep_done; waited++) begin
+      if (waited == 1000) begin
+        fail("sweep", "sweep_done did not rise in 1000 cycles after the reset");
+        break;
+      end
+      step(1);
+    end
+    step(1);
+    after_reset = 1'b0;
+    checking = 1'b1;
+  endtask
+
+  task automatic case_reset();
+    int quiet;
+    begin_phase("reset of update control in mid-traffic");
+    quiet = quiet_cycles;
+    for (int round = 0; round < 2; round++) begin
+      settle_aimed("reset");
+      for (int i = 0; i < 60; i++) begin
+        plan_event(0, 9'(156 + i % 4), 1'b1, 1'b1);
+        plan_event(1, 9'(172 + i % 8), i % 3 != 0, 1'b1);
+      end
+      for (int i = 0; i < 24; i++) plan_rewind(rewind_target(i % 2), cycle + 3 * i, 1'b1);
+      for (int i = 0; i < 6; i++) plan_hit(hit_target(i % 2), 1'b1);
+      step(40 + 7 * round);
+      apply_reset(3 + round);
+    end
+    $display("update_ctl bench: %0d cycles checked quiet in the resets and the sweeps after them", quiet_cycles - quiet);
+    end_phase("reset");
+    case_blocked(10);
+  endtask
+
+  // Random stress of both banks
+  // Both lanes try an event in every cycle, the rewind queue is kept full, scan hits wait in
+  // turn, and each bank's stall count is held at 7 for the spaced stall at its highest rate, or
+  // at a random level. Every inserting ACK update is checked against the model and the limit.
+  task automatic case_stress(input int seeds, input int length);
+    begin_phase("random stress of both banks");
+    for (int seed = 1; seed <= seeds; seed++) begin
+      int measured [2];
+      int worst [2];
+      int rewinds [2];
+      int stalls [2];
+      int joined;
+      measured = latency_count;
+      worst = worst_latency;
+      rewinds = rewinds_bank;
+      stalls = stalled_decides;
+      joined = joins;
+      settle_aimed("stress");
+      use_credits = 1'b1;
+      worst_latency = '{0, 0};
+      rng_state = 32'h9E37_79B9 * 32'(seed) ^ 32'h5A5A_1234;
+      for (int at = cycle; cycle < at + length; ) begin
+        @(negedge core_clk);
+        if (cycle % 50 == 0) begin
+          for (int b = 0; b < 2; b++) level_target[b] = (cycle / 50) % 2 == 0 ? 7 : random_range(0, 7);
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+          if (lane_plan[lane].size() == 0) stress_event(lane);
+        end
+        if (rewind_plan.size() < 4) begin
+          int bank;
+          bank = random_range(0, 1);
+          plan_rewind(random_range(0, 4) == 0 ? 9'(2 * random_range(0, 11) + 64 + bank) : rewind_target(bank), cycle,
+                      random_range(0, 1) == 1);
+        end
+        if (hit_plan.size() < 2) begin
+          int bank;
+          bank = random_range(0, 1);
+          plan_hit(random_range(0, 4) == 0 ? 9'(2 * random_range(0, 11) + 64 + bank) : hit_target(bank), random_range(0, 1) == 1);
+        end
+      end
+      level_target = '{0, 0};
+      settle("stress", 3000);
+      use_credits = 1'b0;
+      $display("update_ctl bench: stress seed %0d: %0d and %0d inserting ACK updates checked, worst %0d and %0d cycles, %0d and %0d rewinds, %0d and %0d stalled decide cycles, %0d joins",
+               seed, latency_count[0] - measured[0], latency_count[1] - measured[1], worst_latency[0], worst_latency[1],
+               rewinds_bank[0] - rewinds[0], rewinds_bank[1] - rewinds[1], stalled_decides[0] - stalls[0],
+               stalled_decides[1] - stalls[1], joins - joined);
+      for (int b = 0; b < 2; b++) if (worst_latency[b] > worst[b]) worst[b] = worst_latency[b];
+      worst_latency = worst;
+    end
+    end_phase("stress");
+  endtask
+
+  // Plan one random event on a lane, or a lane 0 event with an ACK follower on lane 1
+  function automatic void stress_event(input int lane);
+    int         pick;
+    logic [8:0] conn;
+    pick = random_range(0, 99);
+    conn = 9'(64 + random_range(0, 23));
+    if (lane == 0 && pick < 12) begin
+      plan_event_at(0, conn, random_range(0, 1) == 1, cycle);
+      item_eligible[item_count - 1] = random_range(0, 1) == 1;
+      item_pair[item_count - 1] = 1'b1;
+      item_partner[item_count - 1] = item_count;
+      plan_follow_at(1, conn, 1'b1, cycle);
+      item_pair[item_count - 1] = 1'b1;
+      item_partner[item_count - 1] = item_count - 2;
+      item_eligible[item_count - 1] = 1'b1;
+    end
+    else if (pick < 40) begin
+      plan_merge_at(lane, conn, cycle);
+      item_eligible[item_count - 1] = random_range(0, 3) != 0;
+    end
+    else if (pick < 80) begin
+      void'(plan_ack(lane, conn, cycle));
+      item_eligible[item_count - 1] = random_range(0, 3) != 0;
+    end
+    else begin
+      plan_event_at(lane, conn, 1'b0, cycle);
+      item_doorbell[item_count - 1] = pick >= 90;
+      item_eligible[item_count - 1] = random_range(0, 1) == 1;
+    end
+  endfunction
+
   string only;
 
   // Wait for an aimed ACK to land and check it against the model's cycle and the limit
@@ -1826,6 +2158,7 @@ module tb_update_ctl;
     step(1);
     checking = 1'b1;
     if (!$value$plusargs("only=%s", only)) only = "";
+    void'($value$plusargs("trace_conn=%d", trace_conn));
 
     // Run the cases of the old priority's bench
     if (only == "") begin
@@ -2090,6 +2423,9 @@ module tb_update_ctl;
     if (only == "" || only == "holds") case_holds();
     if (only == "" || only == "short") case_short();
     if (only == "doorbell") case_doorbell();
+    if (only == "leader") case_append_follower();
+    if (only == "" || only == "reset") case_reset();
+    if (only == "" || only == "stress") case_stress(4, 1500);
 
     // Run rewinds at one a cycle beside full-rate events into one bank
     for (int bank = 0; bank < 2 && (only == "" || only == "rate"); bank++) begin
@@ -2133,6 +2469,7 @@ module tb_update_ctl;
     for (int id = 1; id < item_count; id++) begin
       int closes;
       int passes;
+      if (item_reset[id]) continue;
       closes = (item_source[id] == SOURCE_PENDING) ? 0 : 1;
       passes = item_dropped[id] ? 0 : 1;
       if (item_fed[id] < 0 || item_reads[id] != passes || item_windows[id] != passes || item_writes[id] != passes
@@ -2144,7 +2481,7 @@ module tb_update_ctl;
                                        item_windows[id], item_writes[id], item_closes[id]));
         end
       end
-      if (!item_dropped[id]) counts[item_conn[id]]++;
+      if (!item_dropped[id] && id >= reset_boundary) counts[item_conn[id]]++;
     end
     for (int c = 0; c < 512; c++) begin
       logic [127:0] word0;

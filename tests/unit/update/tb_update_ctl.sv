@@ -864,7 +864,8 @@ module tb_update_ctl;
   // Drive the insertion buffer levels
   // A bank in mode 0 shows a level that brings its count to a target, 6 in an aimed stall cycle, and
   // one in mode 1 sends every insertion through a buffer that drains an entry every two cycles, less
-  // one drain in each 24-cycle slot for the prefetch and the write-back.
+  // one drain in each 24-cycle slot for the prefetch and the write-back. A level in mode 0 is kept
+  // through the other bank's decide cycle, so that a stall taken on the wrong level shows.
   function automatic void drive_levels();
     for (int b = 0; b < 2; b++) begin
       int level;
@@ -883,7 +884,7 @@ module tb_update_ctl;
         target = level_target[b];
         while (aimed_stall[b].size() > 0 && aimed_stall[b][0] < cycle + 1) void'(aimed_stall[b].pop_front());
         if (aimed_stall[b].size() > 0 && aimed_stall[b][0] == cycle + 1) target = 6;
-        level = (bank_of_cycle(cycle + 1) == b) ? target - flight_of(b, cycle) : 0;
+        level = (bank_of_cycle(cycle + 1) == b) ? target - flight_of(b, cycle) : int'(ins_level[4*b +: 4]);
       end
       if (level < 0) level = 0;
       if (level > 15) level = 15;
@@ -1584,7 +1585,8 @@ module tb_update_ctl;
   // Blocked ACK entries freed one per decide cycle
   // Rewinds of four connections are decided in D-6, D-4, D-2 and D, and an ACK of each enters
   // after its rewind, so that each waits for the rewind's write. The aimed ACK enters in
-  // a = D+1, D+2 or D+3, and a stall falls on one of the writes or on none.
+  // a = D+1, D+2 or D+3, and a stall falls on one of the writes or on none. More rewinds and a
+  // scan hit of the bank wait from D+1 on, and none may take a decide cycle between the writes.
   task automatic case_blocked(input int trials = 30);
     begin_phase("blocked ACK behind blocked ACK entries freed one per decide cycle");
     for (int trial = 0; trial < trials; trial++) begin
@@ -1604,6 +1606,8 @@ module tb_update_ctl;
       at = decide + lag;
       for (int i = 0; i < 4; i++) conns[i] = 9'(2 * i + bank);
       for (int i = 0; i < 4; i++) plan_rewind(conns[i], decide - 6, 1'b0);
+      for (int i = 0; i < 12; i++) plan_rewind(rewind_target(bank), decide + 1, 1'b1);
+      plan_hit_at(hit_target(bank), decide + 1);
       void'(plan_ack(0, conns[0], decide - 5));
       void'(plan_ack(0, conns[1], decide - 3));
       void'(plan_ack(0, conns[2], decide - 1));
@@ -1997,7 +2001,7 @@ module tb_update_ctl;
         plan_event(0, 9'(156 + i % 4), 1'b1, 1'b1);
         plan_event(1, 9'(172 + i % 8), i % 3 != 0, 1'b1);
       end
-      for (int i = 0; i < 24; i++) plan_rewind(rewind_target(i % 2), cycle + 3 * i, 1'b1);
+      for (int i = 0; i < 24; i++) plan_rewind(rewind_target(i % 2), cycle + 20, 1'b1);
       for (int i = 0; i < 6; i++) plan_hit(hit_target(i % 2), 1'b1);
       step(40 + 7 * round);
       apply_reset(3 + round);

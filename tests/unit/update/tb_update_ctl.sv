@@ -2433,17 +2433,19 @@ module tb_update_ctl;
 
     // Run rewinds at one a cycle beside full-rate events into one bank
     for (int bank = 0; bank < 2 && (only == "" || only == "rate"); bank++) begin
-      int wait_start;
+      int stalls_before;
       begin_phase($sformatf("rewinds at one a cycle beside full-rate ACKs of bank %0d", bank));
       phase_worst = '{0, 0};
+      longest_rewind_wait = 0;
+      stalls_before = stalled_decides[bank];
       for (int i = 0; i < 300; i++) plan_event(i % 2, 9'(260 + 2 * (i % 8) + bank), 1'b1, 1'b1);
       for (int i = 0; i < 60; i++) plan_rewind(rewind_target(bank), cycle + 2 + i, 1'b1);
-      level_target[bank] = 2;
+      level_target[bank] = 7;
       settle("rewind rate", 3000);
       level_target[bank] = 0;
       end_phase("rewind rate");
       $display("update_ctl bench: worst ACK latency %0d cycles in bank %0d, longest rewind wait %0d cycles, %0d stalls",
-               phase_worst[bank], bank, longest_rewind_wait, stalled_decides[bank]);
+               phase_worst[bank], bank, longest_rewind_wait, stalled_decides[bank] - stalls_before);
     end
 
     // Account for every item

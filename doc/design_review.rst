@@ -305,8 +305,8 @@ yet says so, and the sign-off pending list carries it.
      - The calendar gives a stall bit per macro, and each bank stops only on
        its own macro's buffer.
      - ``+test=hot_slice``, whose insertions all go to CAL0. The calendar unit
-       bench holds CAL0's buffer at its stall level and checks each macro's
-       stall bit against its own buffer. The update control unit bench holds
+       bench brings CAL0 to its stall count and checks each macro's
+       ``ins_level`` against its own count of that macro's buffer. The update control unit bench holds
        each bank's stall for 160 cycles and fails when the other bank issues
        nothing with a source ready (seen with one stall stopping both banks)
        or when the stalled bank decides or inserts (seen with the stall
@@ -323,8 +323,14 @@ yet says so, and the sign-off pending list carries it.
        the arrival of their first ACK, then entries without an ACK. The age
        of an entry counts from its first ACK, the short-of-cycles rule ranks
        ACK entries only, and a follower is not issued before its leader.
-     - Not yet covered. The two sequences are not in the update control unit
-       bench; the DR-2 assertion runs in every bench run of both levels.
+     - The update control unit bench, R5-1 sequences (``+only=sequences``):
+       the doorbell follower freed in the ACK's last decide cycle reads 24
+       cycles with the stall, and the ACK behind an append, on lane 1 or
+       merged, reads at most 24 in 48 trials, each at the priority model's
+       cycle (seed 1). The old priority fails both, at 26 cycles and more.
+       The blocked case (``+only=blocked``) covers the blocked ACK entries
+       freed one per decide cycle. The DR-2 assertion runs in every bench
+       run of both levels.
    * - R5-2
      - The head rewind is held while ACKs of its connection keep arriving
        every 10 cycles, so every rewind behind it waits and the slice's
@@ -335,7 +341,7 @@ yet says so, and the sign-off pending list carries it.
        update of its connection, or an issue of the first free rewind of the
        bank, would remove the wait. It predates revision 4.
      - The full-rate rewind case of the update control unit bench measures
-       the longest rewind wait (443 cycles on seed 1), without a limit.
+       the longest rewind wait (748 cycles on seed 1, with the bank's stall count held at 7), without a limit.
    * - R5-3
      - The guide did not say that a scan hit waits while its connection has
        an update in flight, so a hit could seem to read the control block
@@ -352,15 +358,21 @@ yet says so, and the sign-off pending list carries it.
      - Text: the worst case is the limit exactly, and source 2 carries the
        whole bound.
      - The aimed unblocked ACK case of the update control unit bench reads
-       24 in 16 of 48 trials. Its check still holds the first text's 23 and
-       fails, listed in the sign-off items.
+       24 in 16 of 48 trials and checks each trial against the priority
+       model's cycle and 24 (seed 1). The worst unblocked case of the
+       short-of-cycles run (``+only=short``) reads 24 with four rewinds and a
+       stall. Four scan hits cannot take those cycles, because source 5
+       gives a hit only one turn in four, and read 16.
    * - R5-5
      - The blocked case missed an ACK that arrives in the cycle of a
        follower's join, which takes a fresh entry behind an update decided
        two cycles earlier.
      - Minor
      - Text only; the entry is freed at ``a+8`` and holds.
-     - Not yet covered by an aimed case.
+     - The join cycle case of the update control unit bench
+       (``+only=join``): the ACK takes a fresh entry behind the update
+       decided in ``a-2`` and reads 21 cycles, or 23 with a stall in
+       ``a+8`` (seed 1).
    * - R5-6
      - The stall count reaches 6 with an empty buffer after six issues in a
        row, so a bank at its full rate stalls once in six decide cycles.

@@ -93,6 +93,8 @@ def main():
         print(f"mutants: {name} {'caught' if caught else 'MISSED'}: bench checks {' '.join(f'{k} {v}' for k, v in failed.items()) or 'none'}")
         if absent:
             print(f"mutants: {name}: expected checks that did not fail: {' '.join(absent)}")
+        first = re.search(r"^ERROR: .*$", output, re.M)
+        print(f"mutants: {name}: first bench error {first.group(0) if first else 'none'}")
         print(f"mutants: {name}: first RTL assertion {asserted[0] if asserted else 'none'}")
         missed += 0 if caught else 1
     print(f"mutants: {missed} missed")

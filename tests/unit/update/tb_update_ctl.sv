@@ -2012,9 +2012,11 @@ module tb_update_ctl;
   endtask
 
   // Random stress of both banks
-  // Both lanes try an event in every cycle, the rewind queue is kept full, scan hits wait in
-  // turn, and each bank's stall count is held at 7 for the spaced stall at its highest rate, or
-  // at a random level. Every inserting ACK update is checked against the model and the limit.
+  // Both lanes try an event in every cycle, the rewind queue is kept full and scan hits wait in
+  // turn. In the first two seeds each bank's stall count is held at 7 for the spaced stall at its
+  // highest rate, or at a random level. In the others every insertion goes through the bench's
+  // buffer model, which must never overflow or force a stall out of its spacing. Every inserting
+  // ACK update is checked against the model and the limit.
   task automatic case_stress(input int seeds, input int length);
     begin_phase("random stress of both banks");
     for (int seed = 1; seed <= seeds; seed++) begin
@@ -2030,11 +2032,16 @@ module tb_update_ctl;
       joined = joins;
       settle_aimed("stress");
       use_credits = 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        level_mode[b] = seed > 2 ? 1 : 0;
+        buffer_entries[b] = 0;
+        buffer_peak[b] = 0;
+      end
       worst_latency = '{0, 0};
       rng_state = 32'h9E37_79B9 * 32'(seed) ^ 32'h5A5A_1234;
       for (int at = cycle; cycle < at + length; ) begin
         @(negedge core_clk);
-        if (cycle % 50 == 0) begin
+        if (cycle % 50 == 0 && seed <= 2) begin
           for (int b = 0; b < 2; b++) level_target[b] = (cycle / 50) % 2 == 0 ? 7 : random_range(0, 7);
         end
         for (int lane = 0; lane < 2; lane++) begin
@@ -2055,8 +2062,9 @@ module tb_update_ctl;
       level_target = '{0, 0};
       settle("stress", 3000);
       use_credits = 1'b0;
-      $display("update_ctl bench: stress seed %0d: %0d and %0d inserting ACK updates checked, worst %0d and %0d cycles, %0d and %0d rewinds, %0d and %0d stalled decide cycles, %0d joins",
-               seed, latency_count[0] - measured[0], latency_count[1] - measured[1], worst_latency[0], worst_latency[1],
+      level_mode = '{0, 0};
+      $display("update_ctl bench: stress seed %0d (%s): %0d and %0d inserting ACK updates checked, worst %0d and %0d cycles, %0d and %0d rewinds, %0d and %0d stalled decide cycles, %0d joins",
+               seed, seed > 2 ? $sformatf("buffers peaked at %0d and %0d", buffer_peak[0], buffer_peak[1]) : "count held", latency_count[0] - measured[0], latency_count[1] - measured[1], worst_latency[0], worst_latency[1],
                rewinds_bank[0] - rewinds[0], rewinds_bank[1] - rewinds[1], stalled_decides[0] - stalls[0],
                stalled_decides[1] - stalls[1], joins - joined);
       for (int b = 0; b < 2; b++) if (worst_latency[b] > worst[b]) worst[b] = worst_latency[b];
@@ -2349,7 +2357,8 @@ module tb_update_ctl;
 
     // Meet scan hits with their events
     // The event enters in the decide cycle beside an older event of the bank, so that the hit
-    // loses its reserved turn and is then dropped for the pending event.
+    // loses its reserved turn and is then dropped for the pending event. Half of the events are
+    // appends, because an arriving ACK holds the hit in any case.
     begin_phase("scan hits meeting events of their connection");
     for (int round = 0; round < 24; round++) begin
       int         bank;
@@ -2362,7 +2371,7 @@ module tb_update_ctl;
       at = next_of_parity(bank == 0 ? 1 : 0) + 2;
       target = hit_target(bank);
       plan_event_at(0, 9'(230 + 2 * (round % 4) + bank), 1'b1, at - 2);
-      plan_event_at(1, target, 1'b1, at);
+      plan_event_at(1, target, round % 4 < 2, at);
       plan_hit_at(target, at);
     end
     settle("hit rounds", 500);

@@ -341,7 +341,7 @@ yet says so, and the sign-off pending list carries it.
        update of its connection, or an issue of the first free rewind of the
        bank, would remove the wait. It predates revision 4.
      - The full-rate rewind case of the update control unit bench measures
-       the longest rewind wait (748 cycles on seed 1, with the bank's stall count held at 7), without a limit.
+       the longest rewind wait (743 cycles on seed 1, with the bank's stall count held at 7), without a limit.
    * - R5-3
      - The guide did not say that a scan hit waits while its connection has
        an update in flight, so a hit could seem to read the control block

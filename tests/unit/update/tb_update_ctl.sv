@@ -1693,7 +1693,8 @@ module tb_update_ctl;
   // ACK in the cycle of a follower's join (design review R5-5)
   // A leader and its lane 1 follower enter in d-1, the leader is decided in d and the follower
   // joins in d+2 = a, where the aimed ACK takes a fresh entry behind the update decided in a-2.
-  // The leader's update leaves the connection out of the calendar, so that the ACK's inserts.
+  // The leader's update leaves the connection out of the calendar, so that the ACK's update
+  // inserts.
   task automatic case_join();
     begin_phase("ACK in the cycle of a follower's join");
     for (int trial = 0; trial < 12; trial++) begin
@@ -1866,12 +1867,12 @@ module tb_update_ctl;
 
 
   // ACK follower of an entry without an ACK, beside younger ACK entries
-  // Older ACKs of the bank enter in a-1 with rewinds waiting, two or, where the leader's own
-  // entries take two credits, one. The aimed ACK then follows a leader
-  // of its connection that holds no ACK: either an append of C on lane 0 beside the ACK on lane 1
-  // in a, or a doorbell of C in a-3 followed by an append of C in a-2 that the ACK merges into in
-  // a. The leader comes after every ACK entry in deadline order, and ACKs of other connections of
-  // the bank enter as fast as the credits allow, each ahead of the leader.
+  // Older ACKs of the bank enter in a-1 with rewinds waiting, two of them, or one where the
+  // leader's own entries take two credits. The aimed ACK then follows a leader of its connection
+  // that holds no ACK: either an append of C on lane 0 beside the ACK on lane 1 in a, or a
+  // doorbell of C in a-3 followed by an append of C in a-2 that the ACK merges into in a. The
+  // leader comes after every ACK entry in deadline order, and ACKs of other connections of the
+  // bank enter as fast as the credits allow, each ahead of the leader.
   task automatic case_append_follower();
     begin_phase("ACK follower of an append beside younger ACK entries, with the credits kept");
     use_credits = 1'b1;

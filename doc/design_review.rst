@@ -306,8 +306,8 @@ yet says so, and the sign-off pending list carries it.
        its own macro's buffer.
      - ``+test=hot_slice``, whose insertions all go to CAL0. The calendar unit
        bench brings CAL0 to its stall count and checks each macro's
-       ``ins_level`` against its own count of that macro's buffer. The update control unit bench holds
-       each bank's stall for 160 cycles and fails when the other bank issues
+       ``ins_level`` against its own count of that macro's buffer. The update
+       control unit bench holds each bank's stall for 160 cycles and fails when the other bank issues
        nothing with a source ready (seen with one stall stopping both banks)
        or when the stalled bank decides or inserts (seen with the stall
        ignored). No assertion covers it.

@@ -549,9 +549,11 @@ The events figure is the top bench's workload (sign-off's bench check, run
 r20), and the latency figure is the unit bench's worst over its cases on seed
 1. The limit is met with no cycle to spare. The guide names one input that
 the bound leaves out (an ACK that joins a doorbell queued behind a pending
-event of its connection), and the aimed cases that the review asked for are
-not all written yet (see the unit benches' notes and the design review
-record). The RTL is frozen again at the commit that lands revision 4 with
+event of its connection, 32 cycles in the unit bench). The aimed cases that
+the review asked for are written, and one more input breaks the limit: an
+ACK that follows a pending entry of its connection holding no ACK waits
+behind younger ACK entries, 29 cycles within the slice's credits (see the
+unit benches' notes). Both are listed as misses. The RTL is frozen again at the commit that lands revision 4 with
 run r20.
 
 Rev B

@@ -23,24 +23,24 @@ the release is not clean:
   The item is listed in `signoff/pending`.
 
 **Revision 4 (commit 879ab31) is laid out but not yet released.** Update
-control now serves pending events in deadline order and gives rewinds and
-scan hits only the decide cycles that no ACK needs, and insertion-buffer
-stalls are spaced, so the ACK-to-calendar limit of 24 cycles has a bound term
-by term in the microarchitecture guide. The update control unit bench reaches
-24 cycles at most on the new RTL in its aimed cases of the guide's bound and
-in its stress, where the old one reached 25 (and 48 in the aimed unblocked case). Two
+control now serves pending events in deadline order and gives rewinds and scan
+hits only the decide cycles that no ACK needs, and insertion-buffer stalls are
+spaced, so the ACK-to-calendar limit of 24 cycles has a bound term by term in
+the microarchitecture guide. The update control unit bench reaches 24 cycles
+at most on the new RTL in its aimed cases of the guide's bound and in its
+stress, where the old one reached 25 (and 48 in the aimed unblocked case). Two
 aimed inputs go past the limit and are listed as misses: an ACK that joins a
 doorbell queued behind a pending event of its connection (32 cycles, the
 exception the guide names), and an ACK that follows a pending entry of its
 connection holding no ACK, which younger ACKs pass in deadline order (29
-cycles, not in the guide's bound). Run r20 laid out both levels: slice setup +25.6 ps, top setup
-+40.0 ps and fast hold +27.7 ps on the flow's extraction, and the flat clock
-check passes both corners there (latest register 582.6 ps, skew 76.9 ps). No
-sign-off run was made on revision 4, so the table below still gives release
-1.0. Open: the release run of revision 4, rev B on it, the two latency
-misses above, and the mutant scores redrawn on revision 4 (slice 73.3% of all against 85%, top
-65% of control against 70%, bench checks of run r20), all listed in
-`signoff/pending`.
+cycles, not in the guide's bound). Run r20 laid out both levels: slice setup
++25.6 ps, top setup +40.0 ps and fast hold +27.7 ps on the flow's extraction,
+and the flat clock check passes both corners there (latest register 582.6 ps,
+skew 76.9 ps). No sign-off run was made on revision 4, so the table below
+still gives release 1.0. Open: the release run of revision 4, rev B on it, the
+two latency misses above, and the mutant scores redrawn on revision 4 (slice
+73.3% of all against 85%, top 65% of control against 70%, bench checks of run
+r20), all listed in `signoff/pending`.
 
 Revision 3 of the RTL (commit e72a07c) gives the distributor 16-entry slice
 queues and readies by rank, and the sustained workload takes 2.0000 events

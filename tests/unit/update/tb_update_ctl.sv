@@ -34,6 +34,7 @@ module tb_update_ctl;
   logic [3:0]   pend_aged = '0;
   logic [3:0]   pend_blocked = '0;
   logic [3:0]   pend_freed = '0;
+  logic [3:0]   pend_follows = '0;
   logic [3:0]   busy_valid;
   logic [35:0]  busy_conn;
   logic         write_valid;
@@ -52,6 +53,7 @@ module tb_update_ctl;
   logic         load_ack = 1'b0;
   logic [95:0]  merged_event = '0;
   logic [31:0]  merged_arrival = '0;
+  logic         stage_join_now = 1'b0;
 
   logic         rewind_valid = 1'b0;
   logic [8:0]   rewind_conn = '0;
@@ -121,6 +123,7 @@ module tb_update_ctl;
     .pend_aged        (pend_aged),
 `else
     .pend_age         (pend_age),
+    .pend_follows     (pend_follows),
     .arrive_ack       (arrive_ack),
 `endif
     .pend_blocked     (pend_blocked),
@@ -147,7 +150,7 @@ module tb_update_ctl;
     .stage_close      (1'b0),
     .stage_isn        (32'd0),
     .stage_rwnd       (16'd0),
-    .stage_join_now   (1'b0),
+    .stage_join_now   (stage_join_now),
     .init_cwnd        (16'd228),
     .rewind_valid     (rewind_valid),
     .rewind_conn      (rewind_conn),
@@ -260,6 +263,23 @@ module tb_update_ctl;
   logic       item_follow   [ITEMS];
   int         item_bound    [ITEMS];
   int         item_latency  [ITEMS];
+  logic       item_doorbell [ITEMS];
+  logic       item_joined   [ITEMS];
+  logic       item_reset    [ITEMS];
+  int         item_expected [ITEMS];
+  int         item_carrier  [ITEMS];
+  int         item_read_at  [ITEMS];
+  logic       item_measured [ITEMS];
+  logic       item_pair     [ITEMS];
+  int         item_partner  [ITEMS];
+  int         item_credit   [ITEMS];
+
+  // Trace one connection with +trace_conn=N
+  int trace_conn = -1;
+
+  function automatic void trace(input logic [8:0] conn, input string what);
+    if (int'(conn) == trace_conn) $display("trace: cycle %0d: conn %0d: %s", cycle, conn, what);
+  endfunction
 
   function automatic int new_item(input int source, input logic [8:0] conn, input logic ack, input logic eligible,
                                   input logic sends);
@@ -283,6 +303,15 @@ module tb_update_ctl;
     item_follow[id]   = 1'b0;
     item_bound[id]    = 0;
     item_latency[id]  = 0;
+    item_doorbell[id] = 1'b0;
+    item_joined[id]   = 1'b0;
+    item_reset[id]    = 1'b0;
+    item_expected[id] = -1;
+    item_carrier[id]  = id;
+    item_read_at[id]  = -1;
+    item_measured[id] = 1'b0;
+    item_pair[id]     = 1'b0;
+    item_credit[id]   = -1;
     return id;
   endfunction
 
@@ -303,6 +332,7 @@ module tb_update_ctl;
   logic entry_valid   [4];
   int   entry_item    [4];
   int   entry_since   [4];
+  int   entry_age_from [4];
   int   entry_order   [4];
   logic entry_blocked [4];
   logic entry_freed   [4];
@@ -315,9 +345,21 @@ module tb_update_ctl;
     return 1'b0;
   endfunction
 
-  // Age of an entry, 0 in the cycle after the intake took it and saturating at 15
+  // Age of an entry, 0 in the cycle after its first ACK (or its arrival, with no ACK) and
+  // saturating at 15
   function automatic int age_of(input int k, input int at);
-    return (at - entry_since[k] > 15) ? 15 : at - entry_since[k];
+    return (at - entry_age_from[k] > 15) ? 15 : at - entry_age_from[k];
+  endfunction
+
+  // Order two entries by deadline: ACK entries first, the older first ACK ahead, then arrival
+  function automatic logic ahead_of(input int j, input int k, input int at);
+    logic ack_j;
+    logic ack_k;
+    ack_j = item_ack[entry_item[j]];
+    ack_k = item_ack[entry_item[k]];
+    if (ack_j != ack_k) return ack_j;
+    if (ack_j && age_of(j, at) != age_of(k, at)) return age_of(j, at) > age_of(k, at);
+    return entry_order[j] < entry_order[k];
   endfunction
 
   // Find an older entry of the same connection, which a follower waits for
@@ -363,6 +405,45 @@ module tb_update_ctl;
   function automatic void plan_event_at(input int lane, input logic [8:0] conn, input logic ack, input int at);
     plan_event(lane, conn, ack, 1'b0);
     item_not_before[item_count - 1] = at;
+  endfunction
+
+  function automatic void plan_doorbell_at(input int lane, input logic [8:0] conn, input int at);
+    plan_event_at(lane, conn, 1'b0, at);
+    item_doorbell[item_count - 1] = 1'b1;
+    item_follow[item_count - 1] = 1'b1;
+  endfunction
+
+  function automatic void plan_merge_at(input int lane, input logic [8:0] conn, input int at);
+    plan_event_at(lane, conn, 1'b1, at);
+    item_merge[item_count - 1] = 1'b1;
+  endfunction
+
+  function automatic void plan_follow_at(input int lane, input logic [8:0] conn, input logic ack, input int at);
+    plan_event_at(lane, conn, ack, at);
+    item_follow[item_count - 1] = 1'b1;
+  endfunction
+
+  // Follow the merges and joins of an item to the update that carried it
+  function automatic int carrier_of(input int id);
+    int found;
+    found = id;
+    for (int hop = 0; hop < 8 && item_carrier[found] != found; hop++) found = item_carrier[found];
+    return found;
+  endfunction
+
+  // Latency of an ACK item from its port cycle, and the latency that the priority model gives
+  function automatic int latency_of(input int id);
+    int carrier;
+    carrier = carrier_of(id);
+    if (item_read_at[carrier] < 0 || item_fed[id] < 0) return -1;
+    return item_read_at[carrier] + 12 - item_fed[id];
+  endfunction
+
+  function automatic int predicted_of(input int id);
+    int carrier;
+    carrier = carrier_of(id);
+    if (item_expected[carrier] < 0 || item_fed[id] < 0) return -1;
+    return item_expected[carrier] + 13 - item_fed[id];
   endfunction
 
   function automatic void plan_rewind(input logic [8:0] conn, input int at, input logic eligible);
@@ -509,7 +590,7 @@ module tb_update_ctl;
     int id;
     id = (win_kind == KIND_SCAN) ? read_item[(cycle - 3) % HISTORY] : int'(win_event[63:32]);
     if (id <= 0 || id >= item_count) id = 0;
-    window_valid[0]    <= win_valid === 1'b1;
+    window_valid[0]    <= win_valid === 1'b1 && core_rst_n;
     window_kind[0]     <= win_kind;
     window_conn[0]     <= win_conn;
     window_word0[0]    <= {55'd0, win_conn, 32'(id), win_word0[31:0] + 32'd1};
@@ -518,7 +599,7 @@ module tb_update_ctl;
     window_sends[0]    <= (win_kind == KIND_SCAN) && item_sends[id];
     window_cand[0]     <= {~32'(id), 32'(id), 16'(id % 1500 + 1)};
     for (int i = 1; i < 5; i++) begin
-      window_valid[i]    <= window_valid[i-1];
+      window_valid[i]    <= window_valid[i-1] && core_rst_n;
       window_kind[i]     <= window_kind[i-1];
       window_conn[i]     <= window_conn[i-1];
       window_word0[i]    <= window_word0[i-1];
@@ -555,7 +636,33 @@ module tb_update_ctl;
     for (int c = 0; c < 512; c++) sched[c] = in_calendar[c];
     show_table();
     drive_merge();
+    stage_join_now = join_entry[cycle % 2] >= 0 && join_cycle[cycle % 2] == cycle;
   end
+
+  // Keep the slice's four credits when asked
+  // A credit comes back in the cycle after its event merges, after the decision to issue its
+  // entry, or after its follower joins, and the next event on it reaches the intake no sooner
+  // than five cycles after that event.
+  localparam int CREDIT_BUSY = 32'h7FFF_FFFF;
+  logic use_credits = 1'b0;
+  int   credit_free_at [4] = '{0, 0, 0, 0};
+
+  function automatic int take_credit(input int id);
+    if (!use_credits) return 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (credit_free_at[c] <= cycle) begin
+        credit_free_at[c] = CREDIT_BUSY;
+        item_credit[id] = c;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void give_credit(input int id, input int at);
+    if (item_credit[id] >= 0) credit_free_at[item_credit[id]] = at + 5;
+    item_credit[id] = -1;
+  endfunction
 
   // Enter planned events, one entry per connection
   // The lanes take turns for a single free entry, because lane 0 would otherwise fill the table
@@ -588,8 +695,12 @@ module tb_update_ctl;
         continue;
       end
       target = entry_item[slot];
-      if (!item_ack[target]) item_arrival[target] = item_fed[id];
+      if (!item_ack[target]) begin
+        item_arrival[target] = item_fed[id];
+        entry_age_from[slot] = cycle;
+      end
       item_ack[target] = 1'b1;
+      item_carrier[id] = target;
       item_eligible[target] = 1'b1;
       item_bound[target] = item_bound[id];
     end
@@ -606,7 +717,30 @@ module tb_update_ctl;
                     && (!conn_pending(item_conn[lane_plan[lane][0]]) || item_merge[lane_plan[lane][0]]
                         || item_follow[lane_plan[lane][0]]);
     end
-    if (ready[0] && ready[1] && item_conn[lane_plan[0][0]] == item_conn[lane_plan[1][0]]) ready[1] = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      int newest;
+      if (!ready[lane] || !item_merge[lane_plan[lane][0]]) continue;
+      newest = newest_entry(item_conn[lane_plan[lane][0]]);
+      if (newest >= 0 && ((load_valid && load_pending && int'(load_index) == newest) || (join_entry[cycle % 2] == newest && join_cycle[cycle % 2] == cycle))) ready[lane] = 1'b0;
+    end
+    // Enter a planned pair in one cycle, lane 1 behind lane 0, or else as two plain events
+    if (lane_plan[0].size() > 0 && item_pair[lane_plan[0][0]]) begin
+      if (item_fed[item_partner[lane_plan[0][0]]] >= 0) item_pair[lane_plan[0][0]] = 1'b0;
+      else ready[0] = ready[0] && free >= 2 && lane_plan[1].size() > 0 && lane_plan[1][0] == item_partner[lane_plan[0][0]];
+    end
+    if (lane_plan[1].size() > 0 && item_pair[lane_plan[1][0]]) begin
+      int partner;
+      partner = item_partner[lane_plan[1][0]];
+      if (item_fed[partner] < 0) begin
+        ready[1] = ready[1] && ready[0] && lane_plan[0][0] == partner;
+      end
+      else begin
+        item_pair[lane_plan[1][0]] = 1'b0;
+        item_follow[lane_plan[1][0]] = 1'b0;
+        ready[1] = ready[1] && !conn_pending(item_conn[lane_plan[1][0]]);
+      end
+    end
+    if (ready[0] && ready[1] && item_conn[lane_plan[0][0]] == item_conn[lane_plan[1][0]] && !item_follow[lane_plan[1][0]]) ready[1] = 1'b0;
     if (ready[0] && ready[1] && free == 1) begin
       ready[lane_turn] = 1'b0;
       lane_turn = 1 - lane_turn;
@@ -620,12 +754,15 @@ module tb_update_ctl;
 
       // Merge a marked ACK into the newest entry of its connection from the next cycle on
       if (item_merge[lane_plan[lane][0]] && conn_pending(item_conn[lane_plan[lane][0]])) begin
+        if (!take_credit(lane_plan[lane][0])) continue;
         id = lane_plan[lane].pop_front();
+        give_credit(id, cycle);
         slot = newest_entry(item_conn[id]);
         item_fed[id] = cycle;
         item_dropped[id] = 1'b1;
         merge_slot.push_back(slot);
         merge_item.push_back(id);
+        trace(item_conn[id], $sformatf("ACK item %0d on lane %0d merges into entry %0d (item %0d)", id, lane, slot, entry_item[slot]));
         arrive_valid[lane] = 1'b1;
         arrive_ack[lane] = 1'b1;
         arrive_conn[9*lane +: 9] = item_conn[id];
@@ -636,15 +773,19 @@ module tb_update_ctl;
         if (!entry_valid[k] && slot < 0) slot = k;
       end
       if (slot < 0) continue;
+      if (!take_credit(lane_plan[lane][0])) continue;
       id = lane_plan[lane].pop_front();
       entry_valid[slot]   = 1'b1;
       entry_item[slot]    = id;
       entry_since[slot]   = cycle + 1;
+      entry_age_from[slot] = cycle + 1;
       entry_order[slot]   = order_count++;
       entry_blocked[slot] = 1'b0;
       entry_freed[slot]   = 1'b0;
       item_fed[id] = cycle;
       if (item_arrival[id] < 0 && item_ack[id]) item_arrival[id] = cycle;
+      trace(item_conn[id], $sformatf("item %0d (%s) on lane %0d takes entry %0d", id,
+                                     item_ack[id] ? "ACK" : item_doorbell[id] ? "doorbell" : "append", lane, slot));
 
       // Take an inserting event's connection out of the calendar, as its slot would have served it,
       // so that every update of the event inserts and is measured
@@ -669,6 +810,7 @@ module tb_update_ctl;
   endfunction
 
   // Hold a hit until taken, then leave the hit input low for at least one cycle
+  // The slot scan clears the connection's sched bit as it finds the hit.
   function automatic void feed_hit();
     if (hit_clear) begin
       hit_valid = 1'b0;
@@ -680,7 +822,7 @@ module tb_update_ctl;
       hit_valid = 1'b1;
       hit_conn = item_conn[hit_item];
       item_fed[hit_item] = cycle;
-      in_calendar[hit_conn] = 1'b1;
+      in_calendar[hit_conn] = 1'b0;
     end
   endfunction
 
@@ -694,7 +836,12 @@ module tb_update_ctl;
       pend_edge[32*k +: 32] = entry_valid[k] ? 32'(entry_item[k]) : 32'd0;
       pend_aged[k] = shown && (cycle - entry_since[k] >= 4);
       pend_age[4*k +: 4] = shown ? 4'(age_of(k, cycle)) : 4'd0;
+`ifdef OLD_UPDATE_PORTS
       pend_blocked[k] = shown && (entry_blocked[k] || has_leader(k));
+`else
+      pend_blocked[k] = shown && entry_blocked[k];
+      pend_follows[k] = shown && has_leader(k);
+`endif
       pend_freed[k] = shown && entry_freed[k];
       for (int j = 0; j < 4; j++) begin
         pend_older[4*k + j] = entry_valid[j] && entry_valid[k] && entry_order[k] < entry_order[j];
@@ -717,7 +864,8 @@ module tb_update_ctl;
   // Drive the insertion buffer levels
   // A bank in mode 0 shows a level that brings its count to a target, 6 in an aimed stall cycle, and
   // one in mode 1 sends every insertion through a buffer that drains an entry every two cycles, less
-  // one drain in each 24-cycle slot for the prefetch and the write-back.
+  // one drain in each 24-cycle slot for the prefetch and the write-back. A level in mode 0 is kept
+  // through the other bank's decide cycle, so that a stall taken on the wrong level shows.
   function automatic void drive_levels();
     for (int b = 0; b < 2; b++) begin
       int level;
@@ -736,7 +884,7 @@ module tb_update_ctl;
         target = level_target[b];
         while (aimed_stall[b].size() > 0 && aimed_stall[b][0] < cycle + 1) void'(aimed_stall[b].pop_front());
         if (aimed_stall[b].size() > 0 && aimed_stall[b][0] == cycle + 1) target = 6;
-        level = (bank_of_cycle(cycle + 1) == b) ? target - flight_of(b, cycle) : 0;
+        level = (bank_of_cycle(cycle + 1) == b) ? target - flight_of(b, cycle) : int'(ins_level[4*b +: 4]);
       end
       if (level < 0) level = 0;
       if (level > 15) level = 15;
@@ -800,25 +948,30 @@ module tb_update_ctl;
       conn = item_conn[entry_item[k]];
       if (conn[0] != 1'(bank) || in_flight(conn, at) || has_leader(k)) continue;
       if (!item_ack[entry_item[k]] && ack_arriving(conn)) continue;
-      if (oldest < 0 || entry_order[k] < entry_order[oldest]) oldest = k;
+      if (oldest < 0 || ahead_of(k, oldest, at)) oldest = k;
     end
     return oldest;
   endfunction
 
-  // Find whether any entry of the bank is short of decide cycles
-  // Rank k counts the bank's shown entries, blocked ones included, and age g >= 9 - 2k is short.
+  // Find whether any ACK entry of the bank is short of decide cycles
+  // Rank k counts the bank's shown ACK entries in deadline order, blocked ones and followers
+  // included, and age g >= 9 - 2k is short.
   function automatic logic bank_short(input int bank, input int at);
     for (int k = 0; k < 4; k++) begin
-      int rank;
-      if (!entry_valid[k] || entry_since[k] > at || item_conn[entry_item[k]][0] != 1'(bank)) continue;
-      rank = 1;
-      for (int j = 0; j < 4; j++) begin
-        if (j != k && entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]][0] == 1'(bank)
-            && entry_order[j] < entry_order[k]) rank++;
-      end
-      if (age_of(k, at) >= 9 - 2 * rank) return 1'b1;
+      if (ack_rank(k, bank, at) > 0 && age_of(k, at) >= 9 - 2 * ack_rank(k, bank, at)) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  function automatic int ack_rank(input int k, input int bank, input int at);
+    int rank;
+    if (!entry_valid[k] || entry_since[k] > at || item_conn[entry_item[k]][0] != 1'(bank) || !item_ack[entry_item[k]]) return 0;
+    rank = 1;
+    for (int j = 0; j < 4; j++) begin
+      if (j != k && entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]][0] == 1'(bank)
+          && item_ack[entry_item[j]] && ahead_of(j, k, at)) rank++;
+    end
+    return rank;
   endfunction
 
   function automatic void expect_decision(input int at);
@@ -853,7 +1006,7 @@ module tb_update_ctl;
     else if (rewind_ok) begin
       expect_source[at % HISTORY] = SOURCE_REWIND;
     end
-    else if (oldest >= 0 && at - entry_since[oldest] >= 4) begin
+    else if (oldest >= 0 && age_of(oldest, at) >= 4) begin
       expect_source[at % HISTORY] = SOURCE_PENDING;
     end
     else if (hit_ok && !hit_arriving && scan_run[bank] >= 3) begin
@@ -873,7 +1026,10 @@ module tb_update_ctl;
           && ack_arriving(item_conn[entry_item[k]])) entry_holds++;
     end
     case (expect_source[at % HISTORY])
-      SOURCE_PENDING: expect_item[at % HISTORY] = entry_item[oldest];
+      SOURCE_PENDING: begin
+        expect_item[at % HISTORY] = entry_item[oldest];
+        if (item_expected[entry_item[oldest]] < 0) item_expected[entry_item[oldest]] = at;
+      end
       SOURCE_REWIND:  expect_item[at % HISTORY] = rewind_queue[0];
       SOURCE_SCAN:    expect_item[at % HISTORY] = hit_item;
       default: ;
@@ -1025,6 +1181,7 @@ module tb_update_ctl;
       else begin
         id = entry_item[k];
         entry_valid[k] = 1'b0;
+        give_credit(id, at - 1);
         if (id != expect_item[d] && expect_source[d] == SOURCE_PENDING) begin
           fail("decide", $sformatf("event item %0d of conn %0d issued, expected item %0d", id, item_conn[id], expect_item[d]));
         end
@@ -1045,8 +1202,22 @@ module tb_update_ctl;
       fail("load", $sformatf("item %0d of conn %0d read as conn %0d", id, item_conn[id], load_conn));
     end
 
+    // Find the follower that joins at R+1: an ACK entry with no doorbell behind the issued entry
+    if (source == SOURCE_PENDING && id > 0) begin
+      for (int j = 0; j < 4; j++) begin
+        if (entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]] == item_conn[id]
+            && item_ack[entry_item[j]] && !item_doorbell[entry_item[j]] && join_cycle[(at + 1) % 2] != at + 1) begin
+          join_entry[(at + 1) % 2] = j;
+          join_cycle[(at + 1) % 2] = at + 1;
+          join_read[(at + 1) % 2] = r;
+        end
+      end
+    end
+
     // Record the update
+    trace(load_conn, $sformatf("read of item %0d, %s", id, source_name(source)));
     if (id > 0) item_reads[id]++;
+    if (id > 0) item_read_at[id] = at;
     read_valid[r] = 1'b1;
     read_item[r] = id;
     read_conn[r] = load_conn;
@@ -1057,6 +1228,33 @@ module tb_update_ctl;
     read_word1[r] = shadow_word1(load_conn);
     last_read[load_conn] = at;
     issues_bank[load_conn[0]]++;
+  endfunction
+
+  // Join the follower at R+1, after the decision of that cycle, which still sees its entry
+  // The other bank's update is read a cycle later, so a join is kept for each cycle parity.
+  int join_entry [2] = '{-1, -1};
+  int join_cycle [2] = '{-1, -1};
+  int join_read [2] = '{0, 0};
+  int joins = 0;
+
+  function automatic void apply_join(input int at);
+    int id;
+    int slot;
+    int r;
+    slot = at % 2;
+    if (join_entry[slot] < 0 || join_cycle[slot] != at) return;
+    id = entry_item[join_entry[slot]];
+    r = join_read[slot];
+    trace(item_conn[id], $sformatf("item %0d joins the update of item %0d", id, read_item[r]));
+    if (!item_ack[read_item[r]]) read_arrival[r] = item_arrival[id];
+    read_kind[r] = KIND_ACK;
+    item_joined[id] = 1'b1;
+    item_dropped[id] = 1'b1;
+    item_carrier[id] = read_item[r];
+    give_credit(id, at);
+    entry_valid[join_entry[slot]] = 1'b0;
+    join_entry[slot] = -1;
+    joins++;
   endfunction
 
   // Check the window start at R+3
@@ -1095,7 +1293,7 @@ module tb_update_ctl;
                                read_valid[r], read_conn[r]));
     end
 
-    expected_insert = out_valid && out_eligible && !in_calendar[out_conn];
+    expected_insert = out_valid && out_eligible && !sched_before[out_conn];
     if (ins_valid !== expected_insert) begin
       fail("insert", $sformatf("ins_valid %0b for conn %0d, eligible %0b, in the calendar %0b", ins_valid, out_conn,
                                out_eligible, in_calendar[out_conn]));
@@ -1154,10 +1352,15 @@ module tb_update_ctl;
     if (latency > worst_latency[read_conn[r][0]]) worst_latency[read_conn[r][0]] = latency;
     latency_count[read_conn[r][0]]++;
     if (id > 0) item_latency[id] = latency;
+    if (id > 0) item_measured[id] = 1'b1;
     bound = (id > 0 && item_bound[id] > 0) ? item_bound[id] : latency_bound;
     if (latency > bound) begin
       fail("latency", $sformatf("ACK update of conn %0d (item %0d) reached its bit %0d cycles after the port, expected at most %0d",
                                 read_conn[r], id, latency, bound));
+    end
+    if (id > 0 && (item_expected[id] < 0 || item_expected[id] + 13 - read_arrival[r] != latency)) begin
+      fail("predict", $sformatf("ACK update of conn %0d (item %0d) reached its bit in %0d cycles, the priority model gives %0d",
+                                read_conn[r], id, latency, item_expected[id] < 0 ? -1 : item_expected[id] + 13 - read_arrival[r]));
     end
   endfunction
 
@@ -1226,6 +1429,9 @@ module tb_update_ctl;
   endfunction
 
   // Judge each cycle at its rising edge
+  // Update control looks up the calendar bit at R+7, so the insertion is judged on that cycle's
+  // sched.
+  logic [511:0] sched_before = '0;
   logic sweep_seen = 1'b0;
 
   always @(posedge core_clk) begin
@@ -1244,6 +1450,7 @@ module tb_update_ctl;
         check_window(cycle);
         check_read(cycle);
         check_decide(cycle);
+        apply_join(cycle);
         if (load_valid && read_valid[(cycle - 1) % HISTORY]) begin
           pair_cycles++;
           run_length++;
@@ -1254,6 +1461,7 @@ module tb_update_ctl;
         end
       end
       stall_seen[cycle % HISTORY] = sweep_done && stall_expect[cycle % HISTORY];
+      sched_before = sched;
       expect_stall(cycle);
       update_table();
     end
@@ -1262,8 +1470,28 @@ module tb_update_ctl;
         stall_expect[i] = 1'b0;
         stall_seen[i] = 1'b0;
       end
+      reset_cycles++;
+      if (reset_cycles > 1) check_quiet("in reset");
     end
+    if (core_rst_n) reset_cycles = 0;
+    if (core_rst_n && !sweep_done && after_reset) check_quiet("in the sweep after a reset");
   end
+
+  // Check that nothing from before a reset comes out of update control
+  int   reset_cycles = 0;
+  logic after_reset = 1'b0;
+  int   quiet_cycles = 0;
+
+  function automatic void check_quiet(input string when);
+    quiet_cycles++;
+    if (load_valid || update_pulse || win_valid || write_valid || ins_valid || push_valid || scan_release || rewind_done
+        || issue_take || rewind_pop || scan_reserve || hit_take) begin
+      fail("reset", $sformatf("%s: load %0b window %0b write %0b insert %0b push %0b release %0b rewind_done %0b decide %0b%0b%0b%0b",
+                              when, load_valid, win_valid, write_valid, ins_valid, push_valid, scan_release, rewind_done,
+                              issue_take, rewind_pop, scan_reserve, hit_take));
+    end
+    if (sweep_done) fail("reset", $sformatf("%s: sweep_done high", when));
+  endfunction
 
   // Check the sweep
   function automatic void check_sweep();
@@ -1335,7 +1563,595 @@ module tb_update_ctl;
     return 9'(384 + 2 * hit_next[bank] + bank);
   endfunction
 
+
+  // Aimed cases of the bound
+  // Each trial starts idle, with the event connections out of the calendar, so that every ACK
+  // update inserts and is measured.
+  task automatic settle_aimed(input string what);
+    settle(what, 500);
+    for (int c = 0; c < 256; c++) in_calendar[c] = 1'b0;
+  endtask
+
+  function automatic int decide_parity(input int bank);
+    return bank == 0 ? 1 : 0;
+  endfunction
+
+  function automatic int plan_ack(input int lane, input logic [8:0] conn, input int at);
+    plan_event_at(lane, conn, 1'b1, at);
+    item_eligible[item_count - 1] = 1'b1;
+    return item_count - 1;
+  endfunction
+
+  // Blocked ACK entries freed one per decide cycle
+  // Rewinds of four connections are decided in D-6, D-4, D-2 and D, and an ACK of each enters
+  // after its rewind, so that each waits for the rewind's write. The aimed ACK enters in
+  // a = D+1, D+2 or D+3, and a stall falls on one of the writes or on none. More rewinds and a
+  // scan hit of the bank wait from D+1 on, and none may take a decide cycle between the writes.
+  task automatic case_blocked(input int trials = 30);
+    begin_phase("blocked ACK behind blocked ACK entries freed one per decide cycle");
+    for (int trial = 0; trial < trials; trial++) begin
+      int         bank;
+      int         lag;
+      int         stall_slot;
+      int         decide;
+      int         at;
+      int         target;
+      int         expected;
+      logic [8:0] conns [4];
+      bank = trial % 2;
+      lag = 1 + (trial / 2) % 3;
+      stall_slot = (trial / 6) % 5;
+      settle_aimed("aimed blocked");
+      decide = next_of_parity(decide_parity(bank)) + 8;
+      at = decide + lag;
+      for (int i = 0; i < 4; i++) conns[i] = 9'(2 * i + bank);
+      for (int i = 0; i < 4; i++) plan_rewind(conns[i], decide - 6, 1'b0);
+      for (int i = 0; i < 12; i++) plan_rewind(rewind_target(bank), decide + 1, 1'b1);
+      plan_hit_at(hit_target(bank), decide + 1);
+      void'(plan_ack(0, conns[0], decide - 5));
+      void'(plan_ack(0, conns[1], decide - 3));
+      void'(plan_ack(0, conns[2], decide - 1));
+      target = plan_ack(0, conns[3], at);
+      if (stall_slot > 0) aimed_stall[bank].push_back(decide + 2 + 2 * stall_slot);
+      expected = (stall_slot > 0 ? 25 : 23) - lag;
+      wait_aimed(target, at, $sformatf("blocked trial %0d bank %0d, last rewind in a-%0d, stall %s", trial, bank, lag,
+                                       stall_slot > 0 ? $sformatf("in D+%0d", 2 + 2 * stall_slot) : "none"), expected);
+    end
+    settle("aimed blocked", 1000);
+    end_phase("blocked ACK");
+    report_aimed("blocked");
+  endtask
+
+  // Sequences of design review R5-1
+  // First a doorbell follower F of an ACK entry L is freed by L's write in the aimed ACK's last
+  // decide cycle a+11, after a stall in a+9, where the ACK was freed by the write of a rewind of
+  // its connection decided in a-1. Then an ACK follows an append of its connection, either on
+  // lane 1 beside the append or merged into an older append, behind two older ACK entries with
+  // rewinds, scan hits and one aimed stall waiting.
+  task automatic case_sequences();
+    begin_phase("design review R5-1 sequences");
+    for (int trial = 0; trial < 4; trial++) begin
+      int         bank;
+      int         decide;
+      int         at;
+      int         target;
+      logic [8:0] conn;
+      logic [8:0] leader;
+      bank = trial % 2;
+      settle_aimed("aimed sequences");
+      decide = next_of_parity(decide_parity(bank)) + 8;
+      at = decide + 1;
+      conn = 9'(96 + bank);
+      leader = 9'(98 + bank);
+      plan_rewind(conn, decide, 1'b0);
+      void'(plan_ack(0, leader, decide - 1));
+      plan_doorbell_at(0, leader, decide);
+      target = plan_ack(0, conn, at);
+      if (trial < 2) aimed_stall[bank].push_back(at + 9);
+      wait_aimed(target, at, $sformatf("doorbell follower trial %0d bank %0d, stall %s", trial, bank,
+                                       trial < 2 ? "in a+9" : "none"), trial < 2 ? 24 : 22);
+    end
+    for (int trial = 0; trial < 48; trial++) begin
+      int         bank;
+      int         shape;
+      int         at;
+      int         target;
+      logic [8:0] conn;
+      bank = trial % 2;
+      shape = (trial / 2) % 2;
+      settle_aimed("aimed sequences");
+      at = next_of_parity((trial / 4) % 2) + 8;
+      conn = 9'(100 + 2 * shape + bank);
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), at - 6, 1'b1);
+      plan_hit_at(hit_target(bank), at - 6);
+      plan_hit_at(hit_target(bank), at - 6);
+      if (shape == 1) begin
+        plan_event_at(0, conn, 1'b0, at - 3);
+        item_eligible[item_count - 1] = 1'b1;
+      end
+      void'(plan_ack(0, 9'(104 + bank), at - 2));
+      void'(plan_ack(1, 9'(106 + bank), at - 1));
+      if (shape == 0) begin
+        plan_event_at(0, conn, 1'b0, at);
+        item_eligible[item_count - 1] = 1'b1;
+        plan_follow_at(1, conn, 1'b1, at);
+      end
+      else begin
+        plan_merge_at(1, conn, at);
+      end
+      target = item_count - 1;
+      item_eligible[target] = 1'b1;
+      aimed_stall[bank].push_back(at + (bank_of_cycle(at + 1) == bank ? 1 : 2) + 2 * ((trial / 8) % 6));
+      wait_aimed(target, at, $sformatf("append trial %0d bank %0d %s, arrival parity %0d", trial, bank,
+                                       shape == 0 ? "lane 1 follower" : "merged into an older append", at % 2));
+    end
+    settle("aimed sequences", 1000);
+    end_phase("R5-1 sequences");
+    report_aimed("R5-1 sequences");
+  endtask
+
+  // ACK in the cycle of a follower's join (design review R5-5)
+  // A leader and its lane 1 follower enter in d-1, the leader is decided in d and the follower
+  // joins in d+2 = a, where the aimed ACK takes a fresh entry behind the update decided in a-2.
+  // The leader's update leaves the connection out of the calendar, so that the ACK's update
+  // inserts.
+  task automatic case_join();
+    begin_phase("ACK in the cycle of a follower's join");
+    for (int trial = 0; trial < 12; trial++) begin
+      int         bank;
+      int         decide;
+      int         at;
+      int         target;
+      int         stall_slot;
+      logic [8:0] conn;
+      bank = trial % 2;
+      stall_slot = (trial / 2) % 3;
+      settle_aimed("aimed join");
+      decide = next_of_parity(decide_parity(bank)) + 6;
+      at = decide + 2;
+      conn = 9'(108 + 2 * ((trial / 6) % 2) + bank);
+      plan_event_at(0, conn, trial < 6, decide - 1);
+      plan_follow_at(1, conn, 1'b1, decide - 1);
+      plan_follow_at(0, conn, 1'b1, at);
+      target = item_count - 1;
+      item_eligible[target] = 1'b1;
+      if (stall_slot > 0) aimed_stall[bank].push_back(at + 6 + 2 * stall_slot);
+      wait_aimed(target, at, $sformatf("join trial %0d bank %0d, %s leader, stall %s", trial, bank,
+                                       trial >= 6 ? "append" : "ACK",
+                                       stall_slot > 0 ? $sformatf("in a+%0d", 6 + 2 * stall_slot) : "none"),
+                 stall_slot == 1 ? 23 : 21);
+    end
+    settle("aimed join", 1000);
+    end_phase("join");
+    $display("update_ctl bench: %0d followers joined their leader's update so far", joins);
+    report_aimed("join");
+  endtask
+
+  // Arrival holds
+  // An ACK of connection C enters in a decide cycle d of its bank beside a scan hit of C, a
+  // rewind of C at the queue head, or a pending append or doorbell of C that it merges into.
+  // Each is held in d, and the ACK's update is decided in d+2 with nothing of C in flight.
+  task automatic case_holds();
+    begin_phase("ACK arrival holds");
+    for (int trial = 0; trial < 8; trial++) begin
+      int         bank;
+      int         kind;
+      int         at;
+      int         target;
+      logic [8:0] conn;
+      bank = trial % 2;
+      kind = trial / 2;
+      settle_aimed("aimed holds");
+      at = next_of_parity(decide_parity(bank)) + 6;
+      conn = 9'(112 + 2 * kind + bank);
+      case (kind)
+        0: plan_hit_at(conn, at);
+        1: plan_rewind(conn, at, 1'b0);
+        2: begin
+          plan_event_at(0, conn, 1'b0, at - 1);
+          item_eligible[item_count - 1] = 1'b1;
+        end
+        default: begin
+          plan_doorbell_at(0, conn, at - 1);
+          item_eligible[item_count - 1] = 1'b1;
+        end
+      endcase
+      if (kind >= 2) begin
+        plan_merge_at(1, conn, at);
+        target = item_count - 1;
+        item_eligible[target] = 1'b1;
+      end
+      else begin
+        target = plan_ack(1, conn, at);
+      end
+      wait_aimed(target, at, $sformatf("hold trial %0d bank %0d beside a %s", trial, bank,
+                                       kind == 0 ? "scan hit" : kind == 1 ? "rewind" : kind == 2 ? "pending append" : "pending doorbell"), 15);
+    end
+    settle("aimed holds", 1000);
+    end_phase("holds");
+    report_aimed("holds");
+  endtask
+
+  // Short-of-cycles thresholds
+  // With rewinds waiting, k ACK entries enter so that the youngest, of rank k, reaches age 9 - 2k
+  // in a decide cycle, which must go to the first entry. The first ACK and the last are
+  // measured. Then the worst unblocked case: the ACK alone, four rewinds or four scan hits while
+  // it is first and young, and a stall in a+9.
+  task automatic case_short();
+    begin_phase("short-of-cycles thresholds");
+    for (int trial = 0; trial < 16; trial++) begin
+      int bank;
+      int rank;
+      int start;
+      int first;
+      int last;
+      bank = trial % 2;
+      rank = 1 + (trial / 2) % 4;
+      settle_aimed("aimed short");
+      start = next_of_parity(decide_parity(bank)) + 8;
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), start - 6, 1'b1);
+      if (rank >= 3) begin
+        first = plan_ack(0, 9'(8 + bank), start - 2);
+        void'(plan_ack(1, 9'(10 + bank), start - 2));
+        if (rank == 4) void'(plan_ack(0, 9'(12 + bank), start));
+        last = plan_ack(1, 9'(14 + bank), start);
+      end
+      else begin
+        first = plan_ack(0, 9'(8 + bank), start);
+        last = rank == 2 ? plan_ack(1, 9'(10 + bank), start) : first;
+      end
+      wait_aimed(first, rank >= 3 ? start - 2 : start, $sformatf("rank %0d threshold trial %0d bank %0d, first ACK", rank, trial, bank),
+                 rank == 1 ? 21 : rank == 4 ? 17 : 19);
+      if (last != first) wait_aimed(last, start, $sformatf("rank %0d threshold trial %0d bank %0d, youngest ACK", rank, trial, bank), 21);
+    end
+    settle("aimed short", 1000);
+    report_aimed("thresholds");
+    for (int trial = 0; trial < 4; trial++) begin
+      int bank;
+      int at;
+      int target;
+      bank = trial % 2;
+      settle_aimed("aimed short");
+      at = next_of_parity(1 - decide_parity(bank)) + 8;
+      if (trial < 2) begin
+        for (int i = 0; i < 4; i++) plan_rewind(rewind_target(bank), at, 1'b1);
+      end
+      else begin
+        for (int i = 0; i < 4; i++) plan_hit_at(hit_target(bank), at + 1);
+      end
+      target = plan_ack(0, 9'(32 + bank), at);
+      aimed_stall[bank].push_back(at + 9);
+      wait_aimed(target, at, $sformatf("worst unblocked trial %0d bank %0d, four %s then a stall", trial, bank,
+                                       trial < 2 ? "rewinds" : "scan hits"), trial < 2 ? 24 : -1);
+    end
+    settle("aimed short", 1000);
+    end_phase("short-of-cycles");
+    report_aimed("worst unblocked");
+  endtask
+
+  // Doorbell that follows a pending event of its connection, joined by an ACK
+  // The guide lists it as the exception to the bound. An append L of C enters, then a doorbell
+  // D of C, which follows L, then the aimed ACK merges into D. D waits for L's write.
+  task automatic case_doorbell();
+    begin_phase("ACK joining a doorbell that follows a pending event of its connection");
+    for (int trial = 0; trial < 8; trial++) begin
+      int         bank;
+      int         shape;
+      int         at;
+      int         target;
+      logic [8:0] conn;
+      bank = trial % 2;
+      shape = (trial / 2) % 4;
+      settle_aimed("aimed doorbell");
+      at = next_of_parity((trial / 2) % 2) + 8;
+      conn = 9'(216 + bank);
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), at - 6, 1'b1);
+      if (shape >= 2) begin
+        void'(plan_ack(0, 9'(132 + bank), at - 3));
+        void'(plan_ack(1, 9'(134 + bank), at - 3));
+      end
+      plan_event_at(0, conn, 1'b0, at - 2);
+      plan_doorbell_at(0, conn, at - 1);
+      item_eligible[item_count - 1] = 1'b1;
+      plan_merge_at(0, conn, at);
+      target = item_count - 1;
+      item_eligible[target] = 1'b1;
+      if (shape == 3 || shape == 1) aimed_stall[bank].push_back(at + 10 + (bank_of_cycle(at + 1) == bank ? 1 : 2));
+      wait_aimed(target, at, $sformatf("doorbell trial %0d bank %0d, %s, arrival parity %0d", trial, bank,
+                                       shape >= 2 ? "two older ACK entries" : "no other entry", at % 2));
+    end
+    settle("aimed doorbell", 1000);
+    end_phase("doorbell");
+    report_aimed("doorbell");
+  endtask
+
+
+  // ACK follower of an entry without an ACK, beside younger ACK entries
+  // Older ACKs of the bank enter in a-1 with rewinds waiting, two of them, or one where the
+  // leader's own entries take two credits. The aimed ACK then follows a leader of its connection
+  // that holds no ACK: either an append of C on lane 0 beside the ACK on lane 1 in a, or a
+  // doorbell of C in a-3 followed by an append of C in a-2 that the ACK merges into in a. The
+  // leader comes after every ACK entry in deadline order, and ACKs of other connections of the
+  // bank enter as fast as the credits allow, each ahead of the leader.
+  task automatic case_append_follower();
+    begin_phase("ACK follower of an append beside younger ACK entries, with the credits kept");
+    use_credits = 1'b1;
+    for (int trial = 0; trial < 32; trial++) begin
+      int         bank;
+      int         at;
+      int         target;
+      logic       doorbell;
+      logic [8:0] conn;
+      bank = trial % 2;
+      doorbell = trial >= 16;
+      settle_aimed("aimed append follower");
+      at = next_of_parity((trial / 2) % 2) + 8;
+      conn = 9'(220 + bank);
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), at - 6, 1'b1);
+      if (doorbell) begin
+        plan_doorbell_at(1, conn, at - 3);
+        item_follow[item_count - 1] = 1'b0;
+        item_eligible[item_count - 1] = 1'b1;
+        plan_follow_at(1, conn, 1'b0, at - 2);
+      end
+      void'(plan_ack(0, 9'(236 + bank), at - 1));
+      if (!doorbell) void'(plan_ack(1, 9'(238 + bank), at - 1));
+      if (doorbell) begin
+        plan_merge_at(0, conn, at);
+      end
+      else begin
+        plan_event_at(0, conn, 1'b0, at);
+        item_eligible[item_count - 1] = 1'b1;
+        plan_follow_at(1, conn, 1'b1, at);
+      end
+      target = item_count - 1;
+      item_eligible[target] = 1'b1;
+      for (int i = 0; i < 12; i++) void'(plan_ack(i % 2, 9'(224 + 2 * (i % 6) + bank), at + 1 + (trial / 4) % 2));
+      if (trial % 16 >= 8) aimed_stall[bank].push_back(at + 9 + (bank_of_cycle(at + 1) == bank ? 0 : 1));
+      wait_aimed(target, at, $sformatf("%s trial %0d bank %0d, arrival parity %0d, stream from a+%0d%s",
+                                       doorbell ? "doorbell leader" : "append leader", trial, bank, at % 2, 1 + (trial / 4) % 2,
+                                       trial % 16 >= 8 ? ", stall" : ""));
+    end
+    settle("aimed append follower", 1000);
+    use_credits = 1'b0;
+    end_phase("append follower");
+    report_aimed("append follower");
+  endtask
+
+  // Reset of update control in mid-traffic
+  // Events are pending and updates in flight when the reset falls. Nothing may come out of update
+  // control in the reset or the sweep after it, the sweep must close every word again, and the
+  // aimed blocked ACK must then reach its bound.
+  int reset_boundary = 1;
+
+  task automatic apply_reset(input int cycles);
+    int pending;
+    int flying;
+    pending = 0;
+    flying = 0;
+    for (int k = 0; k < 4; k++) if (entry_valid[k]) pending++;
+    for (int i = 0; i < 10; i++) if (read_valid[(cycle - i) % HISTORY]) flying++;
+    $display("update_ctl bench: reset at cycle %0d with %0d events pending, %0d updates read in the last 10 cycles, %0d rewinds queued",
+             cycle, pending, flying, rewind_queue.size());
+    if (pending == 0 || flying == 0) fail("coverage", "the reset found no pending event or no update in flight");
+
+    // Drop every item that is not written yet
+    @(negedge core_clk);
+    checking = 1'b0;
+    core_rst_n = 1'b0;
+    for (int id = 1; id < item_count; id++) if (item_writes[id] == 0 && !item_dropped[id]) item_reset[id] = 1'b1;
+    for (int id = 1; id < item_count; id++) if (item_dropped[id] && item_reset[carrier_of(id)]) item_reset[id] = 1'b1;
+    reset_boundary = item_count;
+    for (int lane = 0; lane < 2; lane++) lane_plan[lane].delete();
+    rewind_plan.delete();
+    rewind_plan_at.delete();
+    rewind_queue.delete();
+    hit_plan.delete();
+    hit_valid = 1'b0;
+    hit_clear = 1'b0;
+    merge_slot.delete();
+    merge_item.delete();
+    join_entry = '{-1, -1};
+    credit_free_at = '{0, 0, 0, 0};
+    for (int k = 0; k < 4; k++) entry_valid[k] = 1'b0;
+    for (int i = 0; i < HISTORY; i++) begin
+      read_valid[i] = 1'b0;
+      read_item[i] = 0;
+      decided_source[i] = SOURCE_NONE;
+      decided_stalled[i] = 1'b0;
+      expect_source[i] = SOURCE_NONE;
+    end
+    for (int c = 0; c < 512; c++) begin
+      last_read[c] = -100;
+      shadow_count[c] = 0;
+      shadow_item[c] = 0;
+      in_calendar[c] = 1'b0;
+    end
+    for (int b = 0; b < 2; b++) begin
+      aimed_stall[b].delete();
+      landing_at[b].delete();
+      buffer_entries[b] = 0;
+      level_target[b] = 0;
+      level_mode[b] = 0;
+      scan_run[b] = 0;
+    end
+    sweep_seen = 1'b0;
+    sweep_cycles = 0;
+    after_reset = 1'b1;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int waited = 0; !sweep_done; waited++) begin
+      if (waited == 1000) begin
+        fail("sweep", "sweep_done did not rise in 1000 cycles after the reset");
+        break;
+      end
+      step(1);
+    end
+    step(1);
+    after_reset = 1'b0;
+    checking = 1'b1;
+  endtask
+
+  task automatic case_reset();
+    int quiet;
+    begin_phase("reset of update control in mid-traffic");
+    quiet = quiet_cycles;
+    for (int round = 0; round < 2; round++) begin
+      settle_aimed("reset");
+      for (int i = 0; i < 60; i++) begin
+        plan_event(0, 9'(156 + i % 4), 1'b1, 1'b1);
+        plan_event(1, 9'(172 + i % 8), i % 3 != 0, 1'b1);
+      end
+      for (int i = 0; i < 24; i++) plan_rewind(rewind_target(i % 2), cycle + 20, 1'b1);
+      for (int i = 0; i < 6; i++) plan_hit(hit_target(i % 2), 1'b1);
+      step(40 + 7 * round);
+      apply_reset(3 + round);
+    end
+    $display("update_ctl bench: %0d cycles checked quiet in the resets and the sweeps after them", quiet_cycles - quiet);
+    end_phase("reset");
+    case_blocked(10);
+  endtask
+
+  // Random stress of both banks
+  // Both lanes try an event in every cycle, the rewind queue is kept full and scan hits wait in
+  // turn. In the first two seeds each bank's stall count is held at 7 for the spaced stall at its
+  // highest rate, or at a random level. In the others every insertion goes through the bench's
+  // buffer model, which must never overflow or force a stall out of its spacing. Every inserting
+  // ACK update is checked against the model and the limit.
+  task automatic case_stress(input int seeds, input int length);
+    begin_phase("random stress of both banks");
+    for (int seed = 1; seed <= seeds; seed++) begin
+      int measured [2];
+      int worst [2];
+      int rewinds [2];
+      int stalls [2];
+      int joined;
+      measured = latency_count;
+      worst = worst_latency;
+      rewinds = rewinds_bank;
+      stalls = stalled_decides;
+      joined = joins;
+      settle_aimed("stress");
+      use_credits = 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        level_mode[b] = seed > 2 ? 1 : 0;
+        buffer_entries[b] = 0;
+        buffer_peak[b] = 0;
+      end
+      worst_latency = '{0, 0};
+      rng_state = 32'h9E37_79B9 * 32'(seed) ^ 32'h5A5A_1234;
+      for (int at = cycle; cycle < at + length; ) begin
+        @(negedge core_clk);
+        if (cycle % 50 == 0 && seed <= 2) begin
+          for (int b = 0; b < 2; b++) level_target[b] = (cycle / 50) % 2 == 0 ? 7 : random_range(0, 7);
+        end
+        for (int lane = 0; lane < 2; lane++) begin
+          if (lane_plan[lane].size() == 0) stress_event(lane);
+        end
+        if (rewind_plan.size() < 4) begin
+          int bank;
+          bank = random_range(0, 1);
+          plan_rewind(random_range(0, 4) == 0 ? 9'(2 * random_range(0, 11) + 64 + bank) : rewind_target(bank), cycle,
+                      random_range(0, 1) == 1);
+        end
+        if (hit_plan.size() < 2) begin
+          int bank;
+          bank = random_range(0, 1);
+          plan_hit(random_range(0, 4) == 0 ? 9'(2 * random_range(0, 11) + 64 + bank) : hit_target(bank), random_range(0, 1) == 1);
+        end
+      end
+      level_target = '{0, 0};
+      settle("stress", 3000);
+      use_credits = 1'b0;
+      level_mode = '{0, 0};
+      $display("update_ctl bench: stress seed %0d (%s): %0d and %0d inserting ACK updates checked, worst %0d and %0d cycles, %0d and %0d rewinds, %0d and %0d stalled decide cycles, %0d joins",
+               seed, seed > 2 ? $sformatf("buffers peaked at %0d and %0d", buffer_peak[0], buffer_peak[1]) : "count held", latency_count[0] - measured[0], latency_count[1] - measured[1], worst_latency[0], worst_latency[1],
+               rewinds_bank[0] - rewinds[0], rewinds_bank[1] - rewinds[1], stalled_decides[0] - stalls[0],
+               stalled_decides[1] - stalls[1], joins - joined);
+      for (int b = 0; b < 2; b++) if (worst_latency[b] > worst[b]) worst[b] = worst_latency[b];
+      worst_latency = worst;
+    end
+    end_phase("stress");
+  endtask
+
+  // Plan one random event on a lane, or a lane 0 event with an ACK follower on lane 1
+  function automatic void stress_event(input int lane);
+    int         pick;
+    logic [8:0] conn;
+    pick = random_range(0, 99);
+    conn = 9'(64 + random_range(0, 23));
+    if (lane == 0 && pick < 12) begin
+      plan_event_at(0, conn, random_range(0, 1) == 1, cycle);
+      item_eligible[item_count - 1] = random_range(0, 1) == 1;
+      item_pair[item_count - 1] = 1'b1;
+      item_partner[item_count - 1] = item_count;
+      plan_follow_at(1, conn, 1'b1, cycle);
+      item_pair[item_count - 1] = 1'b1;
+      item_partner[item_count - 1] = item_count - 2;
+      item_eligible[item_count - 1] = 1'b1;
+    end
+    else if (pick < 40) begin
+      plan_merge_at(lane, conn, cycle);
+      item_eligible[item_count - 1] = random_range(0, 3) != 0;
+    end
+    else if (pick < 80) begin
+      void'(plan_ack(lane, conn, cycle));
+      item_eligible[item_count - 1] = random_range(0, 3) != 0;
+    end
+    else begin
+      plan_event_at(lane, conn, 1'b0, cycle);
+      item_doorbell[item_count - 1] = pick >= 90;
+      item_eligible[item_count - 1] = random_range(0, 1) == 1;
+    end
+  endfunction
+
   string only;
+
+  // Wait for an aimed ACK to land and check it against the model's cycle and the limit
+  int aimed_trials = 0;
+  int aimed_worst = 0;
+  int aimed_at_limit = 0;
+  int aimed_figures [$];
+
+  task automatic wait_aimed(input int target, input int at, input string what, input int expected = -1);
+    int latency;
+    int predicted;
+    for (int waited = 0; latency_of(target) < 0 && waited < 300; waited++) step(1);
+    step(12);
+    latency = latency_of(target);
+    predicted = predicted_of(target);
+    aimed_trials++;
+    if (item_fed[target] != at) fail("coverage", $sformatf("%s: aimed ACK entered at %0d, planned for %0d", what, item_fed[target], at));
+    if (latency < 0) begin
+      fail("aimed", $sformatf("%s: aimed ACK item %0d never reached its bit", what, target));
+      return;
+    end
+    if (!item_measured[carrier_of(target)]) begin
+      fail("aimed", $sformatf("%s: the update that carried the aimed ACK did not insert", what));
+    end
+    if (latency != predicted) begin
+      fail("aimed", $sformatf("%s: ACK reached its bit in %0d cycles, the priority model gives %0d", what, latency, predicted));
+    end
+    if (expected > 0 && latency != expected) begin
+      fail("aimed", $sformatf("%s: ACK reached its bit in %0d cycles, the construction gives %0d", what, latency, expected));
+    end
+    if (latency > 24) begin
+      fail("aimed", $sformatf("%s: ACK reached its bit in %0d cycles, limit 24", what, latency));
+    end
+    if (latency > aimed_worst) aimed_worst = latency;
+    if (latency == 24) aimed_at_limit++;
+    aimed_figures.push_back(latency);
+    $display("update_ctl bench: %s: ACK reached its bit in %0d cycles, model %0d%s", what, latency, predicted,
+             expected > 0 ? $sformatf(", construction %0d", expected) : "");
+  endtask
+
+  task automatic report_aimed(input string what);
+    $display("update_ctl bench: %s: %0d trials, worst %0d cycles, %0d at 24", what, aimed_trials, aimed_worst, aimed_at_limit);
+    aimed_trials = 0;
+    aimed_worst = 0;
+    aimed_at_limit = 0;
+    aimed_figures.delete();
+  endtask
 
   initial begin
     int baseline [2];
@@ -1355,6 +2171,7 @@ module tb_update_ctl;
     step(1);
     checking = 1'b1;
     if (!$value$plusargs("only=%s", only)) only = "";
+    void'($value$plusargs("trace_conn=%d", trace_conn));
 
     // Run the cases of the old priority's bench
     if (only == "") begin
@@ -1541,7 +2358,8 @@ module tb_update_ctl;
 
     // Meet scan hits with their events
     // The event enters in the decide cycle beside an older event of the bank, so that the hit
-    // loses its reserved turn and is then dropped for the pending event.
+    // loses its reserved turn and is then dropped for the pending event. Half of the events are
+    // appends, because an arriving ACK holds the hit in any case.
     begin_phase("scan hits meeting events of their connection");
     for (int round = 0; round < 24; round++) begin
       int         bank;
@@ -1554,7 +2372,7 @@ module tb_update_ctl;
       at = next_of_parity(bank == 0 ? 1 : 0) + 2;
       target = hit_target(bank);
       plan_event_at(0, 9'(230 + 2 * (round % 4) + bank), 1'b1, at - 2);
-      plan_event_at(1, target, 1'b1, at);
+      plan_event_at(1, target, round % 4 < 2, at);
       plan_hit_at(target, at);
     end
     settle("hit rounds", 500);
@@ -1604,32 +2422,40 @@ module tb_update_ctl;
       plan_event_at(1, 9'(246 + 8 * shape + bank), 1'b1, at);
       target = item_count - 1;
       for (int id = target - 3; id <= target; id++) item_eligible[id] = 1'b1;
-      item_bound[target] = 23;
       aimed_stall[bank].push_back(at + (bank_of_cycle(at + 1) == bank ? 1 : 2) + 2 * ((trial / 8) % 6));
-      for (int waited = 0; item_latency[target] == 0 && waited < 200; waited++) step(1);
-      if (item_fed[target] != at) fail("coverage", $sformatf("aimed ACK entered at %0d, planned for %0d", item_fed[target], at));
-      $display("update_ctl bench: unblocked trial %0d bank %0d arrival parity %0d: ACK reached its bit in %0d cycles", trial,
-               bank, at % 2, item_latency[target]);
+      wait_aimed(target, at, $sformatf("unblocked trial %0d bank %0d arrival parity %0d", trial, bank, at % 2));
     end
     settle("aimed unblocked", 1000);
     end_phase("unblocked ACK");
-    $display("update_ctl bench: worst ACK latency %0d cycles in bank 0 and %0d in bank 1, bound 23", phase_worst[0], phase_worst[1]);
+    report_aimed("unblocked");
 
     end
 
+    if (only == "" || only == "blocked") case_blocked();
+    if (only == "" || only == "sequences") case_sequences();
+    if (only == "" || only == "join") case_join();
+    if (only == "" || only == "holds") case_holds();
+    if (only == "" || only == "short") case_short();
+    if (only == "doorbell") case_doorbell();
+    if (only == "leader") case_append_follower();
+    if (only == "" || only == "reset") case_reset();
+    if (only == "" || only == "stress") case_stress(4, 1500);
+
     // Run rewinds at one a cycle beside full-rate events into one bank
     for (int bank = 0; bank < 2 && (only == "" || only == "rate"); bank++) begin
-      int wait_start;
+      int stalls_before;
       begin_phase($sformatf("rewinds at one a cycle beside full-rate ACKs of bank %0d", bank));
       phase_worst = '{0, 0};
+      longest_rewind_wait = 0;
+      stalls_before = stalled_decides[bank];
       for (int i = 0; i < 300; i++) plan_event(i % 2, 9'(260 + 2 * (i % 8) + bank), 1'b1, 1'b1);
       for (int i = 0; i < 60; i++) plan_rewind(rewind_target(bank), cycle + 2 + i, 1'b1);
-      level_target[bank] = 2;
+      level_target[bank] = 7;
       settle("rewind rate", 3000);
       level_target[bank] = 0;
       end_phase("rewind rate");
       $display("update_ctl bench: worst ACK latency %0d cycles in bank %0d, longest rewind wait %0d cycles, %0d stalls",
-               phase_worst[bank], bank, longest_rewind_wait, stalled_decides[bank]);
+               phase_worst[bank], bank, longest_rewind_wait, stalled_decides[bank] - stalls_before);
     end
 
     // Account for every item
@@ -1659,6 +2485,7 @@ module tb_update_ctl;
     for (int id = 1; id < item_count; id++) begin
       int closes;
       int passes;
+      if (item_reset[id]) continue;
       closes = (item_source[id] == SOURCE_PENDING) ? 0 : 1;
       passes = item_dropped[id] ? 0 : 1;
       if (item_fed[id] < 0 || item_reads[id] != passes || item_windows[id] != passes || item_writes[id] != passes
@@ -1670,7 +2497,7 @@ module tb_update_ctl;
                                        item_windows[id], item_writes[id], item_closes[id]));
         end
       end
-      if (!item_dropped[id]) counts[item_conn[id]]++;
+      if (!item_dropped[id] && id >= reset_boundary) counts[item_conn[id]]++;
     end
     for (int c = 0; c < 512; c++) begin
       logic [127:0] word0;

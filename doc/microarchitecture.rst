@@ -311,9 +311,15 @@ happens when both lanes carry events of one connection in a cycle (lane 1
 takes a fresh entry, to avoid a three-way add), and when an event cannot
 merge into the newest entry of its connection (an ``append`` behind a
 doorbell, a doorbell behind anything). When update control issues the leader
-at R and the follower then holds an ACK and no doorbell, the follower leaves
-the table at R+1 and joins the update in the merge stage, as an ACK applied
-after the leader's event (and its data end after the leader's). No link is
+at R and the follower then holds an ACK, the follower leaves the table at R+1
+and joins the update in the merge stage, as an ACK applied after the leader's
+event (and its data end after the leader's). A follower that also holds an
+``open`` or ``close`` puts the state of that doorbell in place of the read
+data at R+1, as a joined entry does, and the leader's event fields and data
+end are dropped from the update, because the doorbell sets every field that
+they could change. Only the follower's ACK and data end then apply, and the
+update keeps the arrival of the leader's first ACK if it had one. A follower
+that holds an ignored doorbell joins as one that holds none. No link is
 made to an entry that is issued or joins in the same cycle, because that entry
 is leaving and its leaving would not be seen again, and a link is dropped when
 its leader leaves. In the cycle of the join no lane event merges into the
@@ -364,7 +370,14 @@ in time without it. The sources of the bank, in priority order:
 The deadline order puts the entries that hold an ACK first, the one whose
 first ACK entered the intake earliest ahead, and then the entries without an
 ACK (``append`` and doorbells) in arrival order. The age of an entry counts
-from its first ACK, or from its arrival when it holds none. "First" is
+from its first ACK, or from its arrival when it holds none. An entry also
+takes the earliest deadline among the younger pending entries of its
+connection that hold an ACK, because none of them can issue before it. It is
+then placed as an ACK entry whose age is the largest first-ACK age among
+itself and those entries. An entry that holds or inherits an ACK is due. A leader without an ACK is then
+issued by the deadline of the ACK that follows it, and the ACK joins its
+update at R+1. In a tie of ages the older entry goes first, so a leader
+stays ahead of its follower. "First" is
 taken among the entries that are free to issue: not blocked, and not
 following a leader that is still pending, so a blocked entry never holds
 back another and a follower never passes its leader. Source 1 keeps an
@@ -375,10 +388,12 @@ each bank on its own. The intake marks the entries of the written connection
 a cycle ahead from the update at R+8, so the decide cycle needs no extra
 compare.
 
-The bank is short of decide cycles when any ACK entry of the bank, of age
-``g`` (0 in the cycle after its first ACK entered the intake) and of rank
-``k`` among the bank's ACK entries in deadline order (1 for the first,
-blocked entries counted), has ``g >= 9 - 2 * k``. That is age 7 for the first
+The bank is short of decide cycles when any due entry of the bank, of age
+``g`` (0 in the cycle after the first ACK that it holds or inherits entered
+the intake) and of rank ``k`` among the bank's due entries in deadline order
+(1 for the first, blocked entries and followers counted), has ``g >= 9 - 2 *
+k``. A follower that will join needs no decide cycle of its own, so counting
+it only makes the bank short earlier. That is age 7 for the first
 entry, 5 for the second, 3 for the third and 1 for the fourth. Below these
 ages, the bank can give the current decide cycle away and still issue every
 ACK entry by the cycle that its limit needs, with one insertion-buffer stall
@@ -476,65 +491,75 @@ port, by its credits or by a full distributor queue, is not counted, because
 the limit starts at the port.
 
 The ACK is carried by an update in flight that it merges into (then ``d`` is
-before ``a``), by the pending entry ``E`` that it merges into or takes, or by
-the update of ``E``'s leader that ``E`` joins as a follower (the leader is
-older, so the terms for ``E`` cover it). Its decide cycles can be lost to
-five things, each bounded here:
+before ``a``), by the update of the pending entry ``E`` that it merges into or
+takes, or by the update of ``E``'s leader ``L``, which ``E`` joins at R+1
+because it holds an ACK. Let ``H`` be the entry whose issue carries the ACK:
+``E`` when it leads no other entry's update, ``L`` otherwise. ``H`` is due
+with a deadline no later than the ACK's, since ``E``'s first ACK entered at
+``a`` or before and ``L`` inherits it. The decide cycles of ``H`` can be lost
+to five things, each bounded here:
 
 ========================  ==================================================
 Term                      Bound in the ACK's window
 ========================  ==================================================
-Earlier ACK entries       At most 3. The intake holds four entries shared by
-                          both banks, and ACKs taken after ``a`` come later
-                          in deadline order, so they are served after
-                          ``E``. Entries without an ACK are served only in
-                          cycles that no ACK entry needs.
+Earlier due entries       At most 3, and at most 2 when ``H`` is ``L``. The
+                          intake holds four entries shared by both banks.
+                          ACKs taken after ``a`` come later in deadline
+                          order, and so do the entries that inherit only
+                          their deadlines. Entries that are not due are
+                          served only in cycles that no due entry needs.
 Rewinds and scan hits     None that the window needs. A rewind or a scan hit
-                          takes a decide cycle only while no pending entry
-                          of the bank is short of decide cycles (source 2).
+                          takes a decide cycle only while no due entry of the
+                          bank is short of decide cycles (source 2).
 Insertion-buffer stalls   At most 1, since six consecutive decide cycles of a
                           bank hold at most one stall.
-The write that ``E``      ``E`` is free from the write, at most 10 cycles
+The write that ``H``      ``H`` is free from the write, at most 10 cycles
 waits for                 after the issue of the blocking update ``U``, and
                           ``U`` was issued before ``a`` (below).
 Updates of the other      None. The other bank never decides in the ACK's
 bank                      cycles.
 ========================  ==================================================
 
-If ``E`` is not blocked, it is served in deadline order among the bank's
+If ``H`` is not blocked, it is served in deadline order among the bank's
 pending entries from its first decide cycle. A rewind, a scan hit or an entry
-without an ACK takes one of its decide cycles only while no ACK entry of the
-bank is short, which leaves every ACK entry of rank ``k`` at least ``k + 1``
+that is not due takes one of its decide cycles only while no due entry of the
+bank is short, which leaves every due entry of rank ``k`` at least ``k + 1``
 of the bank's decide cycles up to its limit. From the first cycle in which
-an entry is short, every decide cycle goes to an earlier ACK entry, a stall
-or ``E`` itself. With at most three earlier ACK entries and one stall, ``E``
+an entry is short, every decide cycle goes to an earlier due entry, a stall
+or ``H`` itself. With at most three earlier due entries and one stall, ``H``
 issues by ``a+11``, and the worst case reaches the limit of 24 cycles
-exactly (four scan hits while ``E`` is the first entry and young, then a
-stall). Source 2 carries the whole bound.
+exactly (four scan hits while ``H`` is the first entry and young, then a
+stall). Source 2 carries the whole bound. When ``H`` is ``L``, ``E`` joins
+the update at R+1, whether it holds a doorbell or not, so the ACK lands with
+``L``'s update.
 
-If ``E`` is blocked by an update ``U`` of its connection in flight, ``U`` was
+If ``H`` is blocked by an update ``U`` of its connection in flight, ``U`` was
 decided in cycle ``a-1`` or earlier. A scan hit, a rewind or an ``append`` or
 doorbell entry of the connection is held in the cycle of the ACK's arrival,
 and an ACK update decided in ``a-3`` or later takes the ACK at its merge stage
 (then there is no ``E``), except in the cycle of a follower's join, where the
-ACK takes a fresh entry behind an update decided in ``a-2``. ``U`` is written 10 cycles after its decision, in
-cycle ``a+9`` or earlier, which is a decide cycle of the bank, and ``E`` is
-free from then. Two decide cycles are left up to ``a+11`` in the worst case.
-Earlier ACK entries that are blocked are freed by writes of other updates,
-one per decide cycle, and are served as they are freed. Entries without an
-ACK that are freed in the same cycles come after every ACK entry, and the
-short-of-cycles rule counts the blocked ACK entries, so no rewind or scan hit
-is placed between them. The stall in the window is the only other loss, so
-``E`` issues by ``a+11``.
+ACK takes a fresh entry behind an update decided in ``a-2``. An entry that was
+pending when the ACK arrived can only be blocked by an update already in
+flight then. ``U`` is written 10 cycles after its decision, in cycle ``a+9`` or
+earlier, which is a decide cycle of the bank, and ``H`` is free from then.
+Two decide cycles are left up to ``a+11`` in the worst case. Earlier due
+entries that are blocked are freed by writes of other updates, one per decide
+cycle, and are served as they are freed. Entries that are not due and are
+freed in the same cycles come after every due entry, and the short-of-cycles
+rule counts the blocked due entries, so no rewind or scan hit is placed
+between them. The stall in the window is the only other loss, so ``H`` issues
+by ``a+11``.
 
-Every term is therefore bounded, and the limit holds for every input that
-reaches the slice port, with one exception. It was checked by cases and by
-the unit benches named in the design review, not by a formal proof. ``E`` waits for the write of
-another pending entry of its connection, rather than joining its update, when
-``E`` holds a doorbell itself (a doorbell that follows an event of its
-connection that is still pending, and then an ACK that joins it). The ACK
-then lands at most 12 decide cycles after the leader's issue. This case is
-listed as a miss in the sign-off items.
+Every term is therefore bounded while ``E`` is the first pending entry of
+its connection or follows the first. This was checked by cases and by the
+unit benches named in the design review, not by a formal proof. Only the
+first follower of an issued entry joins its update. A third entry that
+follows the second (for example an entry, a doorbell that follows it and an
+``append`` or another doorbell behind that doorbell) loses its link when the
+second joins, and then waits for the write of that update. An ACK that
+merges into such an entry while the first is still pending can therefore
+miss the limit. The case is not covered by the bound and is listed as an
+open item in the sign-off items.
 
 The old priority, with rewinds ahead of every event that was not freed by a
 write and stalls held as long as the buffer held three entries, broke the

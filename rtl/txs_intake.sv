@@ -528,8 +528,9 @@ module txs_intake (
   end
 
   // Find the follower of the issued entry, which joins the early stage in the next cycle when it
-  // holds an ACK and no doorbell. No lane can merge into that stage then, because the follower is
-  // still pending for the same connection.
+  // holds an ACK. No lane can merge into that stage then, because the follower is still pending
+  // for the same connection. A follower that holds an open or close replaces the leader's event,
+  // since the doorbell sets every field that the leader's event could change.
   logic [3:0]  follower;
   logic [1:0]  flight_join_now;
   logic [1:0]  join_index;
@@ -541,6 +542,9 @@ module txs_intake (
   logic [31:0] join_arrival;
   logic [1:0]  flight_append;
   logic [1:0]  flight_doorbell;
+  logic        join_opens;
+  logic        join_closes;
+  logic        join_replaces;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -550,8 +554,7 @@ module txs_intake (
     end
     join_index = flight_join_index[early_bank];
     for (int k = 0; k < 4; k++) begin
-      follower[k] = entry_valid[k] && entry_follows[k] && (entry_leader[k] == load_index)
-                  && entry_ack[k] && !entry_joined[k];
+      follower[k] = entry_valid[k] && entry_follows[k] && (entry_leader[k] == load_index) && entry_ack[k];
       join_at[k]  = flight_join_now[early_bank] && (join_index == 2'(k));
     end
     early_fields = flight_fields[early_bank];
@@ -559,7 +562,11 @@ module txs_intake (
     join_has_end = entry_has_end[join_index];
     join_end     = entry_end[join_index];
     join_arrival = entry_arrival[join_index];
-    join_merged  = (flight_kind[early_bank] == KIND_ACK) ? merge_ack(early_fields, join_fields) : join_fields;
+    join_opens    = entry_joined[join_index] && entry_open[join_index];
+    join_closes   = entry_joined[join_index] && entry_close[join_index];
+    join_replaces = join_opens || join_closes;
+    join_merged   = (flight_kind[early_bank] == KIND_ACK && !join_replaces) ? merge_ack(early_fields, join_fields)
+                                                                          : join_fields;
   end
 
   // Pick the lane that merges into each stage ahead of the adder. Lane 0 goes first, since lane 1
@@ -656,6 +663,16 @@ module txs_intake (
         else if (join_has_end) begin
           end_q <= has_end_q ? later_end(end_q, join_end) : join_end;
         end
+
+        // Drop the leader's event behind a joined open or close of the follower
+        if (join_replaces) begin
+          joined_open_q  <= join_opens;
+          joined_close_q <= join_closes;
+          isn_q          <= entry_isn[join_index];
+          rwnd_q         <= entry_rwnd[join_index];
+          has_end_q      <= join_has_end;
+          end_q          <= join_end;
+        end
       end
     end
 
@@ -687,17 +704,24 @@ module txs_intake (
   end
 
   // Show the early stage at R+1 and the late one at R+2
-  // A doorbell whose follower joins is applied in place of the read, as a joined entry would be.
+  // A doorbell whose follower joins is applied in place of the read, as a joined entry would be,
+  // and a joined open or close of the follower takes the place of both.
   logic early_opens;
   logic early_closes;
+  logic follower_replaces;
 
-  assign early_opens     = flight_join_now[early_bank] && flight_doorbell[early_bank] && (early_fields[3:0] == 4'd1);
-  assign early_closes    = flight_join_now[early_bank] && flight_doorbell[early_bank] && (early_fields[3:0] == 4'd2);
+  assign early_opens       = flight_join_now[early_bank] && flight_doorbell[early_bank] && (early_fields[3:0] == 4'd1);
+  assign early_closes      = flight_join_now[early_bank] && flight_doorbell[early_bank] && (early_fields[3:0] == 4'd2);
+  assign follower_replaces = flight_join_now[early_bank] && join_replaces;
   assign stage_join_now  = flight_join_now != 2'b00;
-  assign stage_open      = flight_early[early_bank] && (flight_joined_open[early_bank] || early_opens);
-  assign stage_close     = flight_early[early_bank] && (flight_joined_close[early_bank] || early_closes);
-  assign stage_isn       = (flight_join_now[early_bank] && flight_doorbell[early_bank]) ? early_fields[35:4] : flight_isn[early_bank];
-  assign stage_rwnd      = (flight_join_now[early_bank] && flight_doorbell[early_bank]) ? early_fields[51:36] : flight_rwnd[early_bank];
+  assign stage_open      = flight_early[early_bank] && (follower_replaces ? join_opens
+                         : (flight_joined_open[early_bank] || early_opens));
+  assign stage_close     = flight_early[early_bank] && (follower_replaces ? join_closes
+                         : (flight_joined_close[early_bank] || early_closes));
+  assign stage_isn       = follower_replaces ? entry_isn[join_index]
+                         : (flight_join_now[early_bank] && flight_doorbell[early_bank]) ? early_fields[35:4] : flight_isn[early_bank];
+  assign stage_rwnd      = follower_replaces ? entry_rwnd[join_index]
+                         : (flight_join_now[early_bank] && flight_doorbell[early_bank]) ? early_fields[51:36] : flight_rwnd[early_bank];
   assign stage_end_valid = flight_last[late_bank] && flight_has_end[late_bank];
   assign stage_end       = flight_end[late_bank];
 

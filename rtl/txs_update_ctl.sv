@@ -258,9 +258,31 @@ module txs_update_ctl (
     hit_in_bank    = (hit_conn[0] == decide_bank);
   end
 
+  // Give each entry the deadline of the younger ACK entries of its connection
+  // None of them can issue before it, so a leader without an ACK would otherwise hold its
+  // follower's ACK behind every ACK entry of the bank.
+  logic [3:0]  pend_due;
+  logic [15:0] due_age;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pend_due[k]        = pend_ack[k];
+      due_age[4*k +: 4]  = pend_ack[k] ? pend_age[4*k +: 4] : 4'd0;
+      for (int j = 0; j < 4; j++) begin
+        if (j != k && pend_valid[j] && pend_ack[j] && pend_older[4*k + j]
+            && (pend_conn[9*j +: 9] == pend_conn[9*k +: 9])) begin
+          pend_due[k] = 1'b1;
+          if (pend_age[4*j +: 4] > due_age[4*k +: 4]) begin
+            due_age[4*k +: 4] = pend_age[4*j +: 4];
+          end
+        end
+      end
+    end
+  end
+
   // Order the pending events by deadline
-  // ACK entries come first, the one whose first ACK is oldest ahead, and entries without an ACK
-  // follow in arrival order. Entry j goes ahead of entry k when ahead[4*k + j] is set.
+  // Due entries come first, the one with the oldest first ACK ahead, and the others follow in
+  // arrival order. Entry j goes ahead of entry k when ahead[4*k + j] is set.
   logic [15:0] ahead;
 
   always_comb begin
@@ -269,11 +291,11 @@ module txs_update_ctl (
         if (j == k) begin
           ahead[4*k + j] = 1'b0;
         end
-        else if (pend_ack[j] != pend_ack[k]) begin
-          ahead[4*k + j] = pend_ack[j];
+        else if (pend_due[j] != pend_due[k]) begin
+          ahead[4*k + j] = pend_due[j];
         end
-        else if (pend_ack[j] && (pend_age[4*j +: 4] != pend_age[4*k +: 4])) begin
-          ahead[4*k + j] = pend_age[4*j +: 4] > pend_age[4*k +: 4];
+        else if (pend_due[j] && (due_age[4*j +: 4] != due_age[4*k +: 4])) begin
+          ahead[4*k + j] = due_age[4*j +: 4] > due_age[4*k +: 4];
         end
         else begin
           ahead[4*k + j] = !pend_older[4*k + j];
@@ -310,16 +332,16 @@ module txs_update_ctl (
   end
 
   // Find whether the bank is short of decide cycles
-  // An ACK entry of rank k among the bank's ACK entries in deadline order, blocked ones counted,
-  // must issue within k of the bank's decide cycles after this one, with one stall allowed,
-  // before its age reaches 9 - 2k. Entries without an ACK have no deadline.
+  // A due entry of rank k among the bank's due entries in deadline order, blocked ones and
+  // followers counted, must issue within k of the bank's decide cycles after this one, with one
+  // stall allowed, before its age reaches 9 - 2k. Entries that are not due have no deadline.
   logic [3:0] pend_of_bank;
   logic [2:0] pend_rank [4];
   logic [3:0] pend_late;
   logic       short;
 
   always_comb begin
-    pend_of_bank = pend_valid & pend_ack & pend_in_bank;
+    pend_of_bank = pend_valid & pend_due & pend_in_bank;
     for (int k = 0; k < 4; k++) begin
       pend_rank[k] = 3'd1;
       for (int j = 0; j < 4; j++) begin
@@ -327,7 +349,7 @@ module txs_update_ctl (
           pend_rank[k] = pend_rank[k] + 3'd1;
         end
       end
-      pend_late[k] = pend_of_bank[k] && ({1'b0, pend_age[4*k +: 4]} >= 5'd9 - {1'b0, pend_rank[k], 1'b0});
+      pend_late[k] = pend_of_bank[k] && ({1'b0, due_age[4*k +: 4]} >= 5'd9 - {1'b0, pend_rank[k], 1'b0});
     end
     short = pend_late != 4'd0;
   end

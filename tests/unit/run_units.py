@@ -24,6 +24,7 @@ UNITS = [
     ("update", "tb_update_ctl", "tests/unit/update/files.f", "-F", []),
     ("doorbell", "tb_update_ctl", "tests/unit/update/files.f", "-F", ["+only=doorbell"]),
     ("leader", "tb_update_ctl", "tests/unit/update/files.f", "-F", ["+only=leader"]),
+    ("chain", "tb_update_ctl", "tests/unit/update/files.f", "-F", ["+only=chain"]),
 ]
 
 

@@ -351,14 +351,35 @@ module tb_update_ctl;
     return (at - entry_age_from[k] > 15) ? 15 : at - entry_age_from[k];
   endfunction
 
-  // Order two entries by deadline: ACK entries first, the older first ACK ahead, then arrival
+  // Find whether an entry is due: it holds an ACK, or a younger shown entry of its connection does
+  function automatic logic due_of(input int k, input int at);
+    if (item_ack[entry_item[k]]) return 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      if (j != k && entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]] == item_conn[entry_item[k]]
+          && entry_order[j] > entry_order[k] && item_ack[entry_item[j]]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Age of an entry's deadline, the oldest first ACK among it and those younger entries
+  function automatic int due_age_of(input int k, input int at);
+    int age;
+    age = item_ack[entry_item[k]] ? age_of(k, at) : 0;
+    for (int j = 0; j < 4; j++) begin
+      if (j != k && entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]] == item_conn[entry_item[k]]
+          && entry_order[j] > entry_order[k] && item_ack[entry_item[j]] && age_of(j, at) > age) age = age_of(j, at);
+    end
+    return age;
+  endfunction
+
+  // Order two entries by deadline: due entries first, the older deadline ahead, then arrival
   function automatic logic ahead_of(input int j, input int k, input int at);
-    logic ack_j;
-    logic ack_k;
-    ack_j = item_ack[entry_item[j]];
-    ack_k = item_ack[entry_item[k]];
-    if (ack_j != ack_k) return ack_j;
-    if (ack_j && age_of(j, at) != age_of(k, at)) return age_of(j, at) > age_of(k, at);
+    logic due_j;
+    logic due_k;
+    due_j = due_of(j, at);
+    due_k = due_of(k, at);
+    if (due_j != due_k) return due_j;
+    if (due_j && due_age_of(j, at) != due_age_of(k, at)) return due_age_of(j, at) > due_age_of(k, at);
     return entry_order[j] < entry_order[k];
   endfunction
 
@@ -953,23 +974,23 @@ module tb_update_ctl;
     return oldest;
   endfunction
 
-  // Find whether any ACK entry of the bank is short of decide cycles
-  // Rank k counts the bank's shown ACK entries in deadline order, blocked ones and followers
-  // included, and age g >= 9 - 2k is short.
+  // Find whether any due entry of the bank is short of decide cycles
+  // Rank k counts the bank's shown due entries in deadline order, blocked ones and followers
+  // included, and a deadline age g >= 9 - 2k is short.
   function automatic logic bank_short(input int bank, input int at);
     for (int k = 0; k < 4; k++) begin
-      if (ack_rank(k, bank, at) > 0 && age_of(k, at) >= 9 - 2 * ack_rank(k, bank, at)) return 1'b1;
+      if (due_rank(k, bank, at) > 0 && due_age_of(k, at) >= 9 - 2 * due_rank(k, bank, at)) return 1'b1;
     end
     return 1'b0;
   endfunction
 
-  function automatic int ack_rank(input int k, input int bank, input int at);
+  function automatic int due_rank(input int k, input int bank, input int at);
     int rank;
-    if (!entry_valid[k] || entry_since[k] > at || item_conn[entry_item[k]][0] != 1'(bank) || !item_ack[entry_item[k]]) return 0;
+    if (!entry_valid[k] || entry_since[k] > at || item_conn[entry_item[k]][0] != 1'(bank) || !due_of(k, at)) return 0;
     rank = 1;
     for (int j = 0; j < 4; j++) begin
       if (j != k && entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]][0] == 1'(bank)
-          && item_ack[entry_item[j]] && ahead_of(j, k, at)) rank++;
+          && due_of(j, at) && ahead_of(j, k, at)) rank++;
     end
     return rank;
   endfunction
@@ -1202,15 +1223,20 @@ module tb_update_ctl;
       fail("load", $sformatf("item %0d of conn %0d read as conn %0d", id, item_conn[id], load_conn));
     end
 
-    // Find the follower that joins at R+1: an ACK entry with no doorbell behind the issued entry
+    // Find the follower that joins at R+1: the next entry of the connection behind the issued
+    // entry, when it holds an ACK, with or without a doorbell. An entry further back keeps
+    // waiting, as its own leader is still pending.
     if (source == SOURCE_PENDING && id > 0) begin
+      int next;
+      next = -1;
       for (int j = 0; j < 4; j++) begin
-        if (entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]] == item_conn[id]
-            && item_ack[entry_item[j]] && !item_doorbell[entry_item[j]] && join_cycle[(at + 1) % 2] != at + 1) begin
-          join_entry[(at + 1) % 2] = j;
-          join_cycle[(at + 1) % 2] = at + 1;
-          join_read[(at + 1) % 2] = r;
-        end
+        if (entry_valid[j] && item_conn[entry_item[j]] == item_conn[id] && entry_order[j] > entry_order[int'(load_index)]
+            && (next < 0 || entry_order[j] < entry_order[next])) next = j;
+      end
+      if (next >= 0 && entry_since[next] <= at && item_ack[entry_item[next]] && join_cycle[(at + 1) % 2] != at + 1) begin
+        join_entry[(at + 1) % 2] = next;
+        join_cycle[(at + 1) % 2] = at + 1;
+        join_read[(at + 1) % 2] = r;
       end
     end
 
@@ -1829,8 +1855,8 @@ module tb_update_ctl;
   endtask
 
   // Doorbell that follows a pending event of its connection, joined by an ACK
-  // The guide lists it as the exception to the bound. An append L of C enters, then a doorbell
-  // D of C, which follows L, then the aimed ACK merges into D. D waits for L's write.
+  // An append L of C enters, then a doorbell D of C, which follows L, then the aimed ACK merges
+  // into D. L takes the ACK's deadline and D joins L's update at R+1.
   task automatic case_doorbell();
     begin_phase("ACK joining a doorbell that follows a pending event of its connection");
     for (int trial = 0; trial < 8; trial++) begin
@@ -1849,7 +1875,9 @@ module tb_update_ctl;
         void'(plan_ack(0, 9'(132 + bank), at - 3));
         void'(plan_ack(1, 9'(134 + bank), at - 3));
       end
+      // Make the leader's update insert, since the doorbell and the ACK ride it
       plan_event_at(0, conn, 1'b0, at - 2);
+      item_eligible[item_count - 1] = 1'b1;
       plan_doorbell_at(0, conn, at - 1);
       item_eligible[item_count - 1] = 1'b1;
       plan_merge_at(0, conn, at);
@@ -1865,13 +1893,48 @@ module tb_update_ctl;
   endtask
 
 
+  // ACK behind a third chained entry of its connection
+  // An append L of C enters in a-3, a doorbell D1 of C in a-2 and a doorbell D2 of C in a-1, each
+  // following the one before, and the aimed ACK merges into D2 in a while rewinds keep L waiting.
+  // D1 holds no ACK and does not join L's update, so D2 waits for that write. L's update leaves
+  // C out of the calendar, so that the update carrying the ACK inserts. The guide leaves this case
+  // outside its bound.
+  task automatic case_chain();
+    begin_phase("ACK behind a third chained entry of its connection");
+    for (int trial = 0; trial < 8; trial++) begin
+      int         bank;
+      int         at;
+      int         target;
+      logic [8:0] conn;
+      bank = trial % 2;
+      settle_aimed("aimed chain");
+      at = next_of_parity((trial / 2) % 2) + 8;
+      conn = 9'(212 + bank);
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), at - 6, 1'b1);
+      if (trial >= 4) void'(plan_ack(1, 9'(132 + bank), at - 3));
+      plan_event_at(0, conn, 1'b0, at - 3);
+      plan_doorbell_at(0, conn, at - 2);
+      item_eligible[item_count - 1] = 1'b1;
+      plan_doorbell_at(0, conn, at - 1);
+      item_eligible[item_count - 1] = 1'b1;
+      plan_merge_at(0, conn, at);
+      target = item_count - 1;
+      item_eligible[target] = 1'b1;
+      wait_aimed(target, at, $sformatf("chain trial %0d bank %0d, arrival parity %0d, %s", trial, bank, at % 2,
+                                       trial >= 4 ? "an older ACK entry" : "no other entry"));
+    end
+    settle("aimed chain", 1000);
+    end_phase("chain");
+    report_aimed("chain");
+  endtask
+
   // ACK follower of an entry without an ACK, beside younger ACK entries
   // Older ACKs of the bank enter in a-1 with rewinds waiting, two or, where the leader's own
   // entries take two credits, one. The aimed ACK then follows a leader
   // of its connection that holds no ACK: either an append of C on lane 0 beside the ACK on lane 1
   // in a, or a doorbell of C in a-3 followed by an append of C in a-2 that the ACK merges into in
-  // a. The leader comes after every ACK entry in deadline order, and ACKs of other connections of
-  // the bank enter as fast as the credits allow, each ahead of the leader.
+  // a. ACKs of other connections of the bank enter as fast as the credits allow after the aimed
+  // one, and the leader, which takes the aimed ACK's deadline, must stay ahead of them.
   task automatic case_append_follower();
     begin_phase("ACK follower of an append beside younger ACK entries, with the credits kept");
     use_credits = 1'b1;
@@ -2428,6 +2491,7 @@ module tb_update_ctl;
     if (only == "" || only == "short") case_short();
     if (only == "doorbell") case_doorbell();
     if (only == "leader") case_append_follower();
+    if (only == "chain") case_chain();
     if (only == "" || only == "reset") case_reset();
     if (only == "" || only == "stress") case_stress(4, 1500);
 

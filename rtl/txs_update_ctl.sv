@@ -204,6 +204,21 @@ module txs_update_ctl (
     end
   end
 
+  // Find the newest pending entry of each connection, the only one that an entering ACK merges into
+  // A leader is not held for an ACK that merges into its follower, which joins the leader's update.
+  logic [3:0] pend_newest;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pend_newest[k] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j != k && pend_valid[j] && pend_older[4*k + j] && (pend_conn[9*j +: 9] == pend_conn[9*k +: 9])) begin
+          pend_newest[k] = 1'b0;
+        end
+      end
+    end
+  end
+
   // Find events of the waiting hit's or rewind's connection, pending or entering the intake
   logic hit_pending;
   logic hit_arriving;
@@ -238,7 +253,7 @@ module txs_update_ctl (
         rewind_ack_arriving = 1'b1;
       end
       for (int k = 0; k < 4; k++) begin
-        if (arrive_ack[i] && !pend_ack[k] && (arrive_conn[9*i +: 9] == pend_conn[9*k +: 9])) begin
+        if (arrive_ack[i] && !pend_ack[k] && pend_newest[k] && (arrive_conn[9*i +: 9] == pend_conn[9*k +: 9])) begin
           pend_ack_arriving[k] = 1'b1;
         end
       end

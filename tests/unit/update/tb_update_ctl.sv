@@ -957,9 +957,19 @@ module tb_update_ctl;
     return (arrive_ack[0] && arrive_conn[8:0] == conn) || (arrive_ack[1] && arrive_conn[17:9] == conn);
   endfunction
 
+  // Find whether an entry is the newest shown entry of its connection, which an entering ACK joins
+  function automatic logic newest_shown(input int k, input int at);
+    for (int j = 0; j < 4; j++) begin
+      if (j != k && entry_valid[j] && entry_since[j] <= at && item_conn[entry_item[j]] == item_conn[entry_item[k]]
+          && entry_order[j] > entry_order[k]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Find the oldest entry of the bank that is neither blocked nor held
   // A follower is blocked by the intake while its leader is pending, and an append or doorbell
-  // entry is held for a cycle while an ACK of its connection enters.
+  // entry that is the newest of its connection is held for a cycle while an ACK of its
+  // connection enters.
   function automatic int oldest_ready(input int bank, input int at);
     int oldest;
     oldest = -1;
@@ -968,7 +978,7 @@ module tb_update_ctl;
       if (!entry_valid[k] || entry_since[k] > at) continue;
       conn = item_conn[entry_item[k]];
       if (conn[0] != 1'(bank) || in_flight(conn, at) || has_leader(k)) continue;
-      if (!item_ack[entry_item[k]] && ack_arriving(conn)) continue;
+      if (!item_ack[entry_item[k]] && ack_arriving(conn) && newest_shown(k, at)) continue;
       if (oldest < 0 || ahead_of(k, oldest, at)) oldest = k;
     end
     return oldest;
@@ -1893,6 +1903,41 @@ module tb_update_ctl;
   endtask
 
 
+  // Leader without an ACK while ACKs of its connection keep entering (design review R6-1 to R6-3)
+  // A doorbell L of C enters in a-2, an append F of C that follows it in a-1, and the aimed ACK
+  // merges into F in a. More ACKs of C then enter as fast as the credits allow and merge into F.
+  // L is not the newest entry of C, so no entering ACK holds it, and it issues by its deadline.
+  task automatic case_leader_hold();
+    begin_phase("leader without an ACK while ACKs of its connection enter");
+    use_credits = 1'b1;
+    for (int trial = 0; trial < 8; trial++) begin
+      int         bank;
+      int         at;
+      int         target;
+      logic [8:0] conn;
+      bank = trial % 2;
+      settle_aimed("aimed leader hold");
+      at = next_of_parity((trial / 2) % 2) + 8;
+      conn = 9'(208 + bank);
+      for (int i = 0; i < 16; i++) plan_rewind(rewind_target(bank), at - 6, 1'b1);
+      plan_doorbell_at(0, conn, at - 2);
+      item_follow[item_count - 1] = 1'b0;
+      item_eligible[item_count - 1] = 1'b1;
+      plan_follow_at(0, conn, 1'b0, at - 1);
+      plan_merge_at(0, conn, at);
+      target = item_count - 1;
+      item_eligible[target] = 1'b1;
+      for (int i = 0; i < 6; i++) plan_merge_at(1, conn, at + 1);
+      if (trial >= 4) aimed_stall[bank].push_back(at + 9 + (bank_of_cycle(at + 1) == bank ? 0 : 1));
+      wait_aimed(target, at, $sformatf("leader hold trial %0d bank %0d, arrival parity %0d%s", trial, bank, at % 2,
+                                       trial >= 4 ? ", stall" : ""));
+    end
+    settle("aimed leader hold", 1000);
+    use_credits = 1'b0;
+    end_phase("leader hold");
+    report_aimed("leader hold");
+  endtask
+
   // ACK behind a third chained entry of its connection
   // An append L of C enters in a-3, a doorbell D1 of C in a-2 and a doorbell D2 of C in a-1, each
   // following the one before, and the aimed ACK merges into D2 in a while rewinds keep L waiting.
@@ -2491,6 +2536,7 @@ module tb_update_ctl;
     if (only == "" || only == "short") case_short();
     if (only == "doorbell") case_doorbell();
     if (only == "leader") case_append_follower();
+    if (only == "" || only == "hold") case_leader_hold();
     if (only == "chain") case_chain();
     if (only == "" || only == "reset") case_reset();
     if (only == "" || only == "stress") case_stress(4, 1500);

@@ -263,12 +263,13 @@ equals ``slice_index``. Two events may enter in one cycle, lane 0 first. The
 intake holds at most four events (the credits). Each event either merges at
 once or takes a pending entry:
 
-* An ACK merges into the in-flight ACK update of its connection while that
-  update has not passed the merge stage (see below).
-* Otherwise an ACK merges into the newest pending entry of the same
-  connection, whatever its kind, and an ``append`` merges into that entry when
-  it is an ACK or an ``append``. An ``append`` behind an ``open``, ``close``
-  or ignored doorbell that no ACK has joined starts a new entry.
+* An ACK merges into the newest pending entry of the same connection,
+  whatever its kind, and an ``append`` merges into that entry when it is an
+  ACK or an ``append``. An ``append`` behind an ``open``, ``close`` or ignored
+  doorbell that no ACK has joined starts a new entry.
+* Otherwise, with no pending entry of its connection, an ACK merges into the
+  in-flight ACK update of its connection while that update has not passed the
+  merge stage (see below).
 * Otherwise it takes a free pending entry.
 
 An ACK and an ``append`` change disjoint fields of the control block, and
@@ -319,11 +320,19 @@ data at R+1, as a joined entry does, and the leader's event fields and data
 end are dropped from the update, because the doorbell sets every field that
 they could change. Only the follower's ACK and data end then apply, and the
 update keeps the arrival of the leader's first ACK if it had one. A follower
-that holds an ignored doorbell joins as one that holds none. No link is
+that holds an ignored doorbell joins as one that holds none. A join makes the
+update an ACK update from R+1. When the leader itself is an ``open`` or
+``close`` without an ACK, its state replaces the read data at R+1 in the same
+way, with the ``open``'s ``cwnd`` and ``next_send`` taken at R+3, and the
+follower's ACK and data end apply to that state at R+2. No link is
 made to an entry that is issued or joins in the same cycle, because that entry
 is leaving and its leaving would not be seen again, and a link is dropped when
-its leader leaves. In the cycle of the join no lane event merges into the
-follower or into the update, and such an event takes a fresh entry.
+its leader leaves. In the cycle of the join (R+1) the follower is still in
+the table, so no lane event merges into the follower or into the update, and
+such an event takes a fresh entry with no link. That entry is pending at R+2,
+so a later ACK of the connection merges into it and not into the update,
+which keeps the arrival order and never needs a third ACK sum in the merge
+stage.
 
 The byte count ``acked`` of a merged ACK wraps in the pending table and in the
 merge stage, with a sticky overflow bit in bit 83 of the entry, and is
@@ -358,7 +367,8 @@ cycle only when every ACK entry of the bank can still reach its calendar bit
 in time without it. The sources of the bank, in priority order:
 
 1. the first pending event, when the control block write of the decide cycle
-   is the one that blocked it,
+   freed it (the first free entry in deadline order, so an entry that is not
+   due takes source 1 only when no due entry is free),
 2. the first pending event, when the bank is short of decide cycles (see
    below),
 3. a rewind from the rewind queue,
@@ -377,7 +387,8 @@ then placed as an ACK entry whose age is the largest first-ACK age among
 itself and those entries. An entry that holds or inherits an ACK is due. A leader without an ACK is then
 issued by the deadline of the ACK that follows it, and the ACK joins its
 update at R+1. In a tie of ages the older entry goes first, so a leader
-stays ahead of its follower. "First" is
+stays ahead of its follower. Source 4 uses the entry's own age, not the one
+that it inherits. "First" is
 taken among the entries that are free to issue: not blocked, and not
 following a leader that is still pending, so a blocked entry never holds
 back another and a follower never passes its leader. Source 1 keeps an
@@ -414,8 +425,16 @@ is entering the intake in that cycle and could not ride their update:
 
 * a scan hit or a rewind of that connection (neither is an ACK update, so the
   ACK would wait for its write),
-* a pending ``append`` or doorbell entry of that connection (the entry
-  chosen in the decide cycle takes a merge only of its own kind).
+* a pending ``append`` or doorbell entry of that connection that is the
+  newest entry of the connection, which the ACK merges into.
+
+The cycle meant here is the intake cycle of the decide cycle. The kind of an
+issued update is fixed at R from its entry, so a merge in the decide cycle
+still turns an ``append`` into an ACK update, and the hold of such an entry
+is not needed for the merge. It is kept because it costs no due entry a
+decide cycle: the held entry holds no ACK and no younger entry of its
+connection does, so it is not due. A leader whose follower takes the ACK is
+not held, because the follower carries the ACK into the leader's update.
 
 The ACK then merges into the pending entry, or takes an entry of its own,
 with no update of its connection in flight. A rewind is also held while an
@@ -427,7 +446,8 @@ control takes it from the calendar in the next decide cycle of its bank
 without an update, which clears its ``sched`` bit, and the event's own
 update reinserts the connection if it is eligible. A hit whose connection
 has any event entering the intake in the decide cycle also loses the
-reserved turn of source 5.
+reserved turn of source 5. Taking a dropped hit goes beside whatever source
+issues in that decide cycle and costs no decide cycle.
 
 An insertion buffer stall stops every source of the bank for one decide
 cycle. Update control counts, for each bank, the insertions that may still
@@ -440,7 +460,10 @@ every two cycles while it holds one, less one access in each 24-cycle slot
 for the prefetch and one for the write-back, so the count falls below 8
 after a spaced stall, and an RTL assertion fails on a stall at 8 that breaks
 the spacing. With the spacing, any six consecutive decide cycles of a bank
-hold at most one stall.
+hold at most one stall. A bank that issues in every decide cycle counts five
+updates in flight and a landing, so its count reaches 6 with an empty buffer
+and it stalls once in six decide cycles, which gives 5 updates in 12 cycles
+in place of 6.
 
 A scan hit is issued only while fewer than 16 candidates of the slice are
 outstanding (queued, or granted and not completed); otherwise it stays
@@ -497,7 +520,7 @@ because it holds an ACK. Let ``H`` be the entry whose issue carries the ACK:
 ``E`` when it leads no other entry's update, ``L`` otherwise. ``H`` is due
 with a deadline no later than the ACK's, since ``E``'s first ACK entered at
 ``a`` or before and ``L`` inherits it. The decide cycles of ``H`` can be lost
-to five things, each bounded here:
+to the things below, each bounded here:
 
 ========================  ==================================================
 Term                      Bound in the ACK's window
@@ -518,6 +541,12 @@ waits for                 after the issue of the blocking update ``U``, and
                           ``U`` was issued before ``a`` (below).
 Updates of the other      None. The other bank never decides in the ACK's
 bank                      cycles.
+Arrival holds             None. A held entry is the newest of its connection
+                          and holds no ACK, so it is not due, and a held
+                          rewind or scan hit would not have been issued
+                          ahead of a short due entry anyway.
+Dropped scan hits         None. They are taken beside the decide cycle's
+                          issue.
 ========================  ==================================================
 
 If ``H`` is not blocked, it is served in deadline order among the bank's
@@ -528,8 +557,10 @@ of the bank's decide cycles up to its limit. From the first cycle in which
 an entry is short, every decide cycle goes to an earlier due entry, a stall
 or ``H`` itself. With at most three earlier due entries and one stall, ``H``
 issues by ``a+11``, and the worst case reaches the limit of 24 cycles
-exactly (four scan hits while ``H`` is the first entry and young, then a
-stall). Source 2 carries the whole bound. When ``H`` is ``L``, ``E`` joins
+exactly (four rewinds while ``H`` is the first entry and young, then a
+stall in its last decide cycle but one). Scan hits cannot take those four
+cycles, because source 5 gives a hit only one turn in four and source 4 is
+ahead of it from age 4. Source 2 carries the whole bound. When ``H`` is ``L``, ``E`` joins
 the update at R+1, whether it holds a doorbell or not, so the ACK lands with
 ``L``'s update.
 

@@ -13,8 +13,12 @@ revision 2 (update issue on both banks, see the specification's RTL freeze
 section), held before the change was made. R5-1 to R5-8 come from the design
 review of revision 4 (update control priority for the ACK bound), held on the
 revised microarchitecture guide beside the writing of its RTL, by a reviewer
-given only the requirements and that guide. No requirement was eased by any
-fix.
+given only the requirements and that guide. R6-1 to R6-10 come from the
+design review of revision 5 (deadlines of leaders and doorbell followers that
+join), held on the guide of commit abf2965 by a reviewer who had no part in
+it. That review ran beside the writing of the revision-5 RTL, so the RTL of
+commit fe4ccdc was already written when its findings came in. No requirement
+was eased by any fix.
 
 The "Covered by" column names the bench run (``+test=NAME``), the assertion in
 the RTL, or the script that exercises the case. A row whose cover has not run
@@ -393,3 +397,117 @@ yet says so, and the sign-off pending list carries it.
      - Open in the text. The calendar's assertions fail on a buffered
        insertion left for the current or next slot's word.
      - The calendar assertions, in every bench run.
+
+   * - R6-1
+     - An ACK that merges into a third chained entry of its connection misses
+       the limit. With an ``append`` pending, an ignored doorbell behind it
+       and an ``append`` behind that, an ACK that merges into the last entry
+       reaches its calendar bit in 25 cycles, 31 with rewinds and two spaced
+       stalls, and 34 when the first entry is itself blocked. Two events of one
+       connection in one cycle give the same chain with one event less.
+     - Serious
+     - Open. The guide states that its bound does not cover this case. The
+       fix proposed by the review removes chains longer than a leader and
+       one follower at the intake: an ``append`` merges into a pending
+       doorbell entry, an ``open`` or ``close`` replaces the newest entry of
+       its connection and keeps its first-ACK arrival, an ignored doorbell
+       is dropped, and lane 1 follows only a fresh lane 0 entry. It changes
+       the pending table and the unit benches' stand-in of the intake and
+       was not made in this revision.
+     - The update control unit bench, ``+only=chain`` (listed as
+       ``units/chain``): 27 or 28 cycles in all 8 trials on seed 1, and the
+       DR-2 assertion stops the run at the first.
+   * - R6-2
+     - An ACK of a connection merges into the update in flight while a
+       newer pending entry of the connection exists, and passes it: an
+       ``open`` queued behind an issued ACK entry, an ACK in the cycle after
+       a follower's join, or an ACK at R into a leader whose follower holds an
+       ``open``.
+     - Serious as written
+     - Text only. The intake merges into the update in flight only when no
+       pending entry of the connection exists, and the RTL already did so
+       (the stage match is taken only without a pending entry). The guide
+       now puts the newest pending entry first and states the join cycle.
+     - The intake unit bench checks every update's event against the merge
+       of its ACKs in arrival order, and the top testbench's reopen and
+       ``hot_slice`` runs send ACKs behind doorbells. No aimed case of the
+       three sequences was written.
+   * - R6-3
+     - A leader without an ACK that takes its follower's deadline is still
+       held in every decide cycle in which an ACK of its connection enters,
+       although that ACK merges into the follower. ACKs every other decide
+       cycle keep it back, and the ACK reaches its calendar bit in 28 cycles
+       (26 when the leader is blocked first).
+     - Serious
+     - Only the newest pending entry of a connection, without an ACK, is
+       held for an entering ACK. Such an entry is not due, and the bound
+       table gives holds as a zero term.
+     - The update control unit bench, ``+only=hold`` (also in the whole
+       ``update`` unit): 19 or 20 cycles in 8 trials on seed 1, each at the
+       model's cycle. On the RTL of fe4ccdc, before the fix, it fails the
+       ``decide`` and ``predict`` checks (21 cycles against the model's 19).
+   * - R6-4
+     - Source 1 can be read as letting an entry that is not due, freed by
+       the write, pass a short due entry (26 cycles).
+     - Moderate
+     - Text only. The RTL takes the first free entry in deadline order when
+       the write freed it, and the guide now says so.
+     - The update control unit bench's ``predict`` check, whose model takes
+       the first entry in deadline order.
+   * - R6-5
+     - The worst unblocked case named in the guide (four scan hits) cannot
+       occur, and the age that source 4 uses for an entry with an inherited
+       deadline is not given.
+     - Minor
+     - Text only: the worst case is four rewinds and a stall, and source 4
+       uses the entry's own age, as the RTL does.
+     - The worst unblocked case of ``+only=short``: 24 cycles with four
+       rewinds, 16 with four scan hits.
+   * - R6-6
+     - The guide does not say that a join makes the update an ACK update, or
+       how a leader's own ``open`` or ``close`` without an ACK is applied
+       when a follower joins.
+     - Moderate
+     - Text only. The RTL turns the update into an ACK update at R+1 and
+       puts the leader's doorbell state in place of the read data, and a
+       follower's own ``open`` or ``close`` takes the place of both.
+     - The top testbench's ``hot_slice`` run (ignored doorbells joined by
+       ACKs) and its reopen cases. No bench aims at a follower that holds an
+       ``open`` or ``close``.
+   * - R6-7
+     - The merge in the decide cycle and the hold of an entry for an
+       entering ACK describe that cycle differently.
+     - Minor
+     - Text only. The guide states that the kind is fixed at R, that the
+       hold is not needed for the merge and that it costs no due entry a
+       decide cycle.
+     - The ``holds`` case of the update control unit bench (15 cycles).
+   * - R6-8
+     - A bank at its full rate counts 6 with an empty buffer and stalls once
+       in six decide cycles, 5 updates in 12 cycles against the interface
+       guide's one every two cycles per bank.
+     - Moderate
+     - Accepted as in R5-6. The guide now gives the count at the full rate.
+       The interface guide's figure is not changed in this revision.
+     - Sign-off's bench check of the top: the workload still takes 2.0000
+       events per cycle.
+   * - R6-9
+     - A rewind at the head of the rewind queue is held as long as ACKs of
+       its connection keep a pending event or an update in flight, which can
+       stop its connection and every connection queued behind it until the
+       ACKs pause.
+     - Moderate
+     - Open. Not a DR-2 case. Letting the rewind ride the pending event's
+       update, or taking a later rewind whose connection is idle, was
+       proposed and not made.
+     - None yet.
+   * - R6-10
+     - Dropped scan hits and a configuration commit have no term in the
+       bound table.
+     - Minor
+     - Text only. A dropped hit is taken beside the decide cycle's issue and
+       is now a zero term. A commit never holds an issue, because the slice
+       registers ``cfg`` once and the window reads it at its stages. Whether
+       an update that straddles a commit can mix old and new fields was not
+       checked in this revision.
+     - The update control unit bench's ``decide`` check (dropped hits).

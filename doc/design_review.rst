@@ -413,7 +413,14 @@ yet says so, and the sign-off pending list carries it.
        its connection and keeps its first-ACK arrival, an ignored doorbell
        is dropped, and lane 1 follows only a fresh lane 0 entry. It changes
        the pending table and the unit benches' stand-in of the intake and
-       was not made in this revision.
+       was not made in this revision. Working it out showed one more point:
+       an ``open`` that replaces an ACK entry leaves a neutral ACK in the
+       entry, and a later ACK of the old connection, numbered before the
+       ISN, would set the window through the merge, which the update of
+       the ``open`` followed by that ACK does not. The entry then needs a
+       mark that its ACK fields are neutral, on every merge path. Lane pairs
+       reach the same chain at the slice port, although the top never sends
+       them (R5-7).
      - The update control unit bench, ``+only=chain`` (listed as
        ``units/chain``): 27 or 28 cycles in all 8 trials on seed 1, and the
        DR-2 assertion stops the run at the first.

@@ -554,6 +554,57 @@ not all written yet (see the unit benches' notes and the design review
 record). The RTL is frozen again at the commit that lands revision 4 with
 run r20.
 
+Revision 5: deadlines of leaders and joining doorbell followers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two aimed cases of the update control unit bench missed the 24-cycle limit on
+the RTL of revision 4 and were listed as failing units. An ACK that follows a
+pending entry of its connection without an ACK waited behind every ACK entry
+of its bank and reached its calendar bit in 28 or 29 cycles (``leader``). An
+ACK that joins a doorbell queued behind a pending entry of its connection
+waited for that entry's write and took 31 or 32 cycles (``doorbell``).
+Revision 5 changes update control and the intake only, as the
+microarchitecture guide describes under "Update control":
+
+* an entry takes the deadline of the younger ACK entries of its connection,
+  in the deadline order and in the short-of-cycles rule,
+* a follower that holds an ACK joins its leader's update at R+1 also when it
+  holds a doorbell, and an ``open`` or ``close`` of the follower takes the
+  place of the leader's event,
+* only the newest pending entry of a connection is held for an entering ACK.
+
+The design review of the revised guide gave rows R6-1 to R6-10 of the design
+review record. It ran beside the writing of the RTL, and its third finding
+brought the last change above. Its first finding, an ACK behind a third
+chained entry of its connection, is still open and is listed as the failing
+unit ``chain``.
+
+==============================================  ==============  ==============
+Figure                                          Revision 4      Revision 5
+==============================================  ==============  ==============
+Events per cycle (goal 2.0)                     2.0000          2.0000
+Worst ACK latency, whole ``update`` unit        24              24
+Worst ACK latency, ``leader`` unit              29              20
+Worst ACK latency, ``doorbell`` unit            32              20
+Worst ACK latency, ``chain`` unit               not written     28
+Slice cells after synthesis                     67,077          67,247
+Slice flops after synthesis                     13,938          13,938
+==============================================  ==============  ==============
+
+The events figure of revision 5 is the top testbench's workload in sign-off's
+bench check (``signoff run signoff/shuffle_txs.toml --only
+design,bench,coverage``) on the RTL of commit 701464f, where all 16 bench runs
+and the coverage check pass. The slice's own bench and coverage checks pass
+on the same RTL (15 bench items, 99.5% of lines and 98.1% of branches by the
+design's own bench). The latency figures
+are the unit benches on seed 1 (``tests/unit/run_units.py``, the ``chain``
+figure with the RTL assertions off) on the same RTL, and the slice figures
+come from ``make synth-slice`` on it, which estimates the clock as met with
+21 ps to spare. The revision-4 figures are those of run r20 and of the unit
+runs recorded in the unit benches' notes. The limit is still met with no
+cycle to spare in the whole ``update`` unit. Layout was not run on
+revision 5, so its timing after placement and routing is not known.
+
 Rev B
 -----
 

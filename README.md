@@ -22,6 +22,19 @@ the release is not clean:
   queue entries behind their clock gates, whose number revision 3 doubled.
   The item is listed in `signoff/pending`.
 
+**Revision 5 of update control and the intake is checked in the simulator
+only.** An entry now takes the deadline of the younger ACK entries of its
+connection, a follower that holds an ACK joins its leader's update also when
+it holds a doorbell, and only the newest entry of a connection is held for an
+entering ACK. The two aimed update control cases that revision 4 missed (28
+to 32 cycles) now read 20 cycles at most, the top testbench's workload still
+takes 2.0000 events per cycle, and synthesis gives the slice 67,247 cells.
+Revision 5 is not laid out. An ACK behind a third chained entry of its
+connection still misses the limit (27 or 28 cycles, `units/chain`), and the
+design review of revision 5 left that case and the hold of rewinds behind a
+stream of ACKs open (see the specification's RTL freeze section and the
+design review record).
+
 **Revision 4 (commit 879ab31) is laid out but not yet released.** Update
 control now serves pending events in deadline order and gives rewinds and
 scan hits only the decide cycles that no ACK needs, and insertion-buffer

@@ -478,9 +478,13 @@ yet says so, and the sign-off pending list carries it.
      - Text only. The RTL turns the update into an ACK update at R+1 and
        puts the leader's doorbell state in place of the read data, and a
        follower's own ``open`` or ``close`` takes the place of both.
-     - The top testbench's ``hot_slice`` run (ignored doorbells joined by
-       ACKs) and its reopen cases. No bench aims at a follower that holds an
-       ``open`` or ``close``.
+     - The intake unit bench's doorbell follower trials: an ``open`` or
+       ``close`` that follows an ``append`` and holds an ACK joins the
+       ``append``'s update with the doorbell's state and the ACK alone, 8
+       trials on seed 1, which fail on the intake of revision 4. A probe
+       build of the top testbench (not kept) saw no follower join in its
+       ``cases``, ``hot_slice``, ``workload`` and ``window`` runs, so the
+       top covers no join.
    * - R6-7
      - The merge in the decide cycle and the hold of an entry for an
        entering ACK describe that cycle differently.

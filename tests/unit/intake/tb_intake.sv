@@ -522,6 +522,81 @@ module tb_intake;
     if (credits != 4) fail($sformatf("%0d credits back after the append trials", credits));
   endtask
 
+  // Watch the window starts of one connection
+  int           watch_conn = -1;
+  int           watch_updates = 0;
+  logic [1:0]   watch_kind;
+  logic [127:0] watch_word0;
+  logic [127:0] watch_word1;
+  logic [95:0]  watch_event;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && win_valid && int'(win_conn) == watch_conn) begin
+      watch_updates++;
+      watch_kind  = win_kind;
+      watch_word0 = win_word0;
+      watch_word1 = win_word1;
+      watch_event = win_event;
+    end
+  end
+
+  function automatic logic [96:0] doorbell_word(input int c, input logic [3:0] code, input logic [31:0] value,
+                                                input logic [15:0] rwnd);
+    return {1'b1, 32'd0, rwnd, value, code, 9'(c), SLICE};
+  endfunction
+
+  // Doorbell followers that hold an ACK and join their leader's update
+  // An ACK of C is issued, then an append and an open or close of C enter as a lane pair while
+  // that update is in flight, so the doorbell follows the append, and an ACK of C joins the
+  // doorbell. When the append issues, the doorbell entry joins at R+1: the window must see an ACK
+  // update on the state that the doorbell leaves, with the last ACK's fields alone.
+  task automatic doorbell_join_trials();
+    int joined;
+    $display("intake bench: doorbell followers joined by an ACK");
+    joined = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      int           c;
+      logic         opens;
+      logic [31:0]  isn;
+      logic [15:0]  rwnd;
+      logic [96:0]  last_ack;
+      logic [127:0] expected_word0;
+      int           first_seen;
+      c = 8 + trial;
+      opens = trial < 4;
+      isn = 32'hA000_0000 + 32'h0100_0000 * 32'(trial);
+      rwnd = 16'h0040 + 16'(trial);
+      last_ack = ack_word(c, isn + 32'd100, 24'd500, 1'b0, 1'b0, 16'h0100, 8'd5);
+      plan_cycle(1'b1, random_ack(c), 1'b0, '0);
+      while (plan_valid[0].size() > 0) @(posedge core_clk);
+      watch_conn = c;
+      first_seen = watch_updates;
+      repeat (4) plan_cycle(1'b0, '0, 1'b0, '0);
+      plan_cycle(1'b1, append_word(c, isn + 32'd5000), 1'b1, doorbell_word(c, opens ? 4'd1 : 4'd2, isn, rwnd));
+      plan_cycle(1'b1, last_ack, 1'b0, '0);
+      repeat (40) plan_cycle(1'b0, '0, 1'b0, '0);
+      while (plan_valid[0].size() > 0) @(posedge core_clk);
+      repeat (20) @(posedge core_clk);
+
+      // The first watched update is the ACK's own, then the append's with the doorbell joined
+      expected_word0 = opens ? {isn + {8'd0, rwnd, 8'd0}, isn, isn, isn} : 128'd0;
+      if (watch_updates - first_seen != 2) begin
+        fail($sformatf("doorbell join trial %0d: conn %0d took %0d updates, expected 2", trial, c, watch_updates - first_seen));
+      end
+      else if (watch_kind != KIND_ACK || watch_word0 != expected_word0 || watch_event != ack_fields_of(last_ack)
+               || watch_word1[1:0] != (opens ? 2'd1 : 2'd0) || watch_word1[19:4] != (opens ? 16'd228 : 16'd0)) begin
+        fail($sformatf("doorbell join trial %0d: conn %0d %s: kind %0d, word0 %h, word1 %h, event %h",
+                       trial, c, opens ? "open" : "close", watch_kind, watch_word0, watch_word1, watch_event));
+      end
+      else begin
+        joined++;
+      end
+    end
+    watch_conn = -1;
+    $display("intake bench: %0d of 8 doorbell followers joined with the doorbell's state and the ACK alone", joined);
+    if (join_cycles.size() < 8) fail($sformatf("only %0d joins in the doorbell join trials", join_cycles.size()));
+  endtask
+
   // Plan one cycle of lane words
   function automatic void plan_cycle(input logic valid0, input logic [96:0] word0, input logic valid1, input logic [96:0] word1);
     plan_valid[0].push_back(valid0);
@@ -583,6 +658,7 @@ module tb_intake;
       if (merged_early[b] == 0 || merged_late[b] == 0) fail($sformatf("no ACK met a bank %0d update in flight", b));
     end
     append_trials();
+    doorbell_join_trials();
     $display("intake bench: %0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end

@@ -363,7 +363,7 @@ cycles of ``now``, so that it reads in even ones, and bank 1 in even cycles.
 Only the sources whose connection lies in the deciding bank take part, the
 rewind at the head of the rewind queue included. The pending events of the
 bank are served in deadline order, and a rewind or a scan hit takes a decide
-cycle only when every ACK entry of the bank can still reach its calendar bit
+cycle only when every due entry of the bank can still reach its calendar bit
 in time without it. The sources of the bank, in priority order:
 
 1. the first pending event, when the control block write of the decide cycle
@@ -377,21 +377,19 @@ in time without it. The sources of the bank, in priority order:
 6. the first pending event,
 7. a scan hit.
 
-The deadline order puts the entries that hold an ACK first, the one whose
-first ACK entered the intake earliest ahead, and then the entries without an
-ACK (``append`` and doorbells) in arrival order. The age of an entry counts
-from its first ACK, or from its arrival when it holds none. An entry also
-takes the earliest deadline among the younger pending entries of its
-connection that hold an ACK, because none of them can issue before it. It is
-then placed as an ACK entry whose age is the largest first-ACK age among
-itself and those entries. An entry that holds or inherits an ACK is due. A leader without an ACK is then
-issued by the deadline of the ACK that follows it, and the ACK joins its
-update at R+1. In a tie of ages the older entry goes first, so a leader
-stays ahead of its follower. Source 4 uses the entry's own age, not the one
-that it inherits. "First" is
-taken among the entries that are free to issue: not blocked, and not
-following a leader that is still pending, so a blocked entry never holds
-back another and a follower never passes its leader. Source 1 keeps an
+The age of an entry counts from its first ACK, or from its arrival when it
+holds none. An entry that holds an ACK, or that has a younger pending entry of
+its connection holding one, is due. None of those younger entries can issue
+before it, so a due entry takes the largest first-ACK age among itself and
+them as its deadline age. The deadline order puts the due entries first, the
+one with the largest deadline age ahead, and then the other entries
+(``append`` and doorbells) in arrival order. In a tie of ages the older entry
+goes first, so a leader stays ahead of its follower. A leader without an ACK
+is therefore issued by the deadline of the ACK that follows it, and the ACK
+joins its update at R+1. Source 4 uses the entry's own age, not its deadline
+age. "First" is taken among the entries that are free to issue: not blocked,
+and not following a leader that is still pending, so a blocked entry never
+holds back another and a follower never passes its leader. Source 1 keeps an
 event that waited for a write from then waiting for rewinds and scan hits as
 well. The 4-cycle age, the first event and the reservation of source 5,
 counted over the issues of the bank since its last scan hit, all apply to
@@ -407,7 +405,7 @@ k``. A follower that will join needs no decide cycle of its own, so counting
 it only makes the bank short earlier. That is age 7 for the first
 entry, 5 for the second, 3 for the third and 1 for the fourth. Below these
 ages, the bank can give the current decide cycle away and still issue every
-ACK entry by the cycle that its limit needs, with one insertion-buffer stall
+due entry by the cycle that its limit needs, with one insertion-buffer stall
 on the way. The thresholds have no slack: one cycle later lets an ACK reach
 25 cycles. The rule is derived with the bound below.
 

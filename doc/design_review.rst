@@ -418,9 +418,10 @@ yet says so, and the sign-off pending list carries it.
        entry, and a later ACK of the old connection, numbered before the
        ISN, would set the window through the merge, which the update of
        the ``open`` followed by that ACK does not. The entry then needs a
-       mark that its ACK fields are neutral, on every merge path. Lane pairs
-       reach the same chain at the slice port, although the top never sends
-       them (R5-7).
+       mark that its ACK fields are neutral, on every merge path, or a due
+       bit of its own from the intake, so that it keeps its deadline as a
+       plain doorbell entry. Lane pairs reach the same chain at the slice
+       port, although the top never sends them (R5-7).
      - The update control unit bench, ``+only=chain`` (listed as
        ``units/chain``): 27 or 28 cycles in all 8 trials on seed 1, and the
        DR-2 assertion stops the run at the first.

@@ -17,7 +17,7 @@ module txs_calendar (
   input  logic         hit_take
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 12;
   localparam int ENTRY_BITS = 22;
 
   // Slot timing

@@ -142,7 +142,8 @@ module txs_update_ctl (
 
   // Count the insertions that can still reach the next bank's buffer
   // The next decide cycle's bank has its updates in the even stages now, the one in stage 8
-  // requesting its insertion. A landing pushed now is in the level.
+  // requesting its insertion. A landing pushed now is in the level. A full flight counts 6, so
+  // the spaced stall at 8 needs two entries buffered, and 12 is the buffer's size.
   logic       next_bank;
   logic [3:0] next_flight;
   logic [4:0] next_count;
@@ -159,8 +160,8 @@ module txs_update_ctl (
     end
     next_count  = {1'b0, ins_level[4*next_bank +: 4]} + {1'b0, next_flight};
     spaced      = since_stall[next_bank] == 3'd5;
-    forced_next = next_count >= 5'd8;
-    stall_next  = forced_next || ((next_count >= 5'd6) && spaced);
+    forced_next = next_count >= 5'd12;
+    stall_next  = forced_next || ((next_count >= 5'd8) && spaced);
   end
 
   // Stall at most once in six decide cycles of a bank, unless the buffer would fill

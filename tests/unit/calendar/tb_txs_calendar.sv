@@ -83,7 +83,7 @@ module tb_txs_calendar;
         if (buffer_count[macro] > buffer_most[macro]) begin
           buffer_most[macro] = buffer_count[macro];
         end
-        if (buffer_count[macro] > 8) begin
+        if (buffer_count[macro] > 12) begin
           fail($sformatf("insertion buffer of CAL%0d holds %0d entries", macro, buffer_count[macro]));
         end
       end
@@ -411,8 +411,8 @@ module tb_txs_calendar;
 
       // Take the count of the next cycle's bank a cycle ahead and register its stall. Bank 0
       // decides in odd cycles and bank 1 in even ones. The count holds the buffer level and the
-      // bank's updates in flight. A bank stalls at 6 when none of its last five decide cycles
-      // stalled, and at 8 in any case, which must never break the spacing.
+      // bank's updates in flight. A bank stalls at 8 when none of its last five decide cycles
+      // stalled, and at 12 in any case, which must never break the spacing.
       ins_stall = 2'b00;
       for (int bank = 0; bank < 2; bank++) begin
         int   count;
@@ -425,10 +425,10 @@ module tb_txs_calendar;
         if (count > stall_count_most[bank]) begin
           stall_count_most[bank] = count;
         end
-        if (count >= 8 && !spaced) begin
+        if (count >= 12 && !spaced) begin
           fail($sformatf("bank %0d count %0d forces a stall within five decide cycles of the last", bank, count));
         end
-        ins_stall[bank] = (count >= 8) || (count >= 6 && spaced);
+        ins_stall[bank] = (count >= 12) || (count >= 8 && spaced);
         if (ins_stall[bank]) begin
           last_stall[bank] = cycle + 1;
         end
@@ -669,9 +669,9 @@ module tb_txs_calendar;
     if (busy_count() != 0) begin
       fail("stall level: connections were not served");
     end
-    $display("calendar bench: stall level served %0d hits; CAL0 buffer held at most %0d of 8 entries, count at most %0d, %0d stall cycles, %0d issue slots stopped",
+    $display("calendar bench: stall level served %0d hits; CAL0 buffer held at most %0d of 12 entries, count at most %0d, %0d stall cycles, %0d issue slots stopped",
              hits - start_hits, flood_most, stall_count_most[0], flood_stall_cycles, flood_stopped);
-    if (stall_count_most[0] < 6 || flood_stopped == 0) begin
+    if (stall_count_most[0] < 8 || flood_stopped == 0) begin
       fail("stall level: the count never stopped update issue");
     end
 

@@ -883,7 +883,7 @@ module tb_update_ctl;
   endfunction
 
   // Drive the insertion buffer levels
-  // A bank in mode 0 shows a level that brings its count to a target, 6 in an aimed stall cycle, and
+  // A bank in mode 0 shows a level that brings its count to a target, 8 in an aimed stall cycle, and
   // one in mode 1 sends every insertion through a buffer that drains an entry every two cycles, less
   // one drain in each 24-cycle slot for the prefetch and the write-back. A level in mode 0 is kept
   // through the other bank's decide cycle, so that a stall taken on the wrong level shows.
@@ -897,14 +897,14 @@ module tb_update_ctl;
           buffer_entries[b]++;
         end
         if (buffer_entries[b] > buffer_peak[b]) buffer_peak[b] = buffer_entries[b];
-        if (buffer_entries[b] > 8) fail("overflow", $sformatf("insertion buffer of bank %0d holds %0d entries", b, buffer_entries[b]));
+        if (buffer_entries[b] > 12) fail("overflow", $sformatf("insertion buffer of bank %0d holds %0d entries", b, buffer_entries[b]));
         level = buffer_entries[b];
       end
       else begin
         int target;
         target = level_target[b];
         while (aimed_stall[b].size() > 0 && aimed_stall[b][0] < cycle + 1) void'(aimed_stall[b].pop_front());
-        if (aimed_stall[b].size() > 0 && aimed_stall[b][0] == cycle + 1) target = 6;
+        if (aimed_stall[b].size() > 0 && aimed_stall[b][0] == cycle + 1) target = 8;
         level = (bank_of_cycle(cycle + 1) == b) ? target - flight_of(b, cycle) : int'(ins_level[4*b +: 4]);
       end
       if (level < 0) level = 0;
@@ -927,8 +927,8 @@ module tb_update_ctl;
     end
     spaced = 1'b1;
     for (int j = 1; j <= 5; j++) if (stall_seen[(at + 1 - 2 * j) % HISTORY]) spaced = 1'b0;
-    stall_expect[(at + 1) % HISTORY] = count >= 8 || (count >= 6 && spaced);
-    if (count >= 8 && !spaced && checking) begin
+    stall_expect[(at + 1) % HISTORY] = count >= 12 || (count >= 8 && spaced);
+    if (count >= 12 && !spaced && checking) begin
       fail("spacing", $sformatf("bank %0d count %0d forces a stall in cycle %0d within five decide cycles of the last", bank,
                                 count, at + 1));
     end
@@ -2121,7 +2121,7 @@ module tb_update_ctl;
 
   // Random stress of both banks
   // Both lanes try an event in every cycle, the rewind queue is kept full, scan hits wait in
-  // turn, and each bank's stall count is held at 7 for the spaced stall at its highest rate, or
+  // turn, and each bank's stall count is held at 9 for the spaced stall at its highest rate, or
   // at a random level. Every inserting ACK update is checked against the model and the limit.
   task automatic case_stress(input int seeds, input int length);
     begin_phase("random stress of both banks");
@@ -2143,7 +2143,7 @@ module tb_update_ctl;
       for (int at = cycle; cycle < at + length; ) begin
         @(negedge core_clk);
         if (cycle % 50 == 0) begin
-          for (int b = 0; b < 2; b++) level_target[b] = (cycle / 50) % 2 == 0 ? 7 : random_range(0, 7);
+          for (int b = 0; b < 2; b++) level_target[b] = (cycle / 50) % 2 == 0 ? 9 : random_range(0, 9);
         end
         for (int lane = 0; lane < 2; lane++) begin
           if (lane_plan[lane].size() == 0) stress_event(lane);
@@ -2394,7 +2394,7 @@ module tb_update_ctl;
         step(1);
       end
       @(negedge core_clk);
-      level_target[stalled] = 6;
+      level_target[stalled] = 8;
       held_from = cycle;
 
       // Keep events, rewinds and scan hits of the other bank coming, with events of the stalled bank
@@ -2550,7 +2550,7 @@ module tb_update_ctl;
       stalls_before = stalled_decides[bank];
       for (int i = 0; i < 300; i++) plan_event(i % 2, 9'(260 + 2 * (i % 8) + bank), 1'b1, 1'b1);
       for (int i = 0; i < 60; i++) plan_rewind(rewind_target(bank), cycle + 2 + i, 1'b1);
-      level_target[bank] = 7;
+      level_target[bank] = 9;
       settle("rewind rate", 3000);
       level_target[bank] = 0;
       end_phase("rewind rate");

@@ -453,17 +453,49 @@ An insertion buffer stall stops every source of the bank for one decide
 cycle. Update control counts, for each bank, the insertions that may still
 reach the buffer: the entries in the buffer, the landing in the calendar, and
 the bank's updates from the issue up to the insertion request. The count is
-taken a cycle ahead and registered. The bank stalls when the count is 6 or
+taken a cycle ahead and registered. The bank stalls when the count is 8 or
 more and none of its last five decide cycles stalled, and in any case when
-the count is 8, which would fill the buffer. The buffer drains an entry
-every two cycles while it holds one, less one access in each 24-cycle slot
-for the prefetch and one for the write-back, so the count falls below 8
-after a spaced stall, and an RTL assertion fails on a stall at 8 that breaks
-the spacing. With the spacing, any six consecutive decide cycles of a bank
-hold at most one stall. A bank that issues in every decide cycle counts five
-updates in flight and a landing, so its count reaches 6 with an empty buffer
-and it stalls once in six decide cycles, which gives 5 updates in 12 cycles
-in place of 6.
+the count is 12, the size of the buffer. An RTL assertion fails on a stall at
+12 that breaks the spacing. With the spacing, any six consecutive decide
+cycles of a bank hold at most one stall.
+
+A bank that issues in every decide cycle has five updates in flight (at R,
+R+2, R+4, R+6 and R+8) and at most one landing, so its count is 6 with an
+empty buffer and 7 with one entry, and it does not stall. It stalls only when
+two or more entries wait in the buffer behind a full flight.
+
+The thresholds follow from the rates of one macro:
+
+=====================  ====================================================
+Rate                   Per 24-cycle slot
+=====================  ====================================================
+Inflow                 At most 12 insertions, one per decide cycle of the
+                       bank.
+Drain                  At least 10 entries while the buffer holds one. A
+                       read-modify-write takes a read and a write two
+                       cycles later, and the reads of two entries
+                       interleave, so an entry is done every two cycles.
+                       The write-back (slot cycle 23) and the prefetch
+                       (cycle 0) take two accesses, and a read cannot start
+                       in cycles 21 and 22, whose writes would fall on them.
+                       A blind write takes one access.
+Spaced stalls          At most 2, one in six decide cycles.
+=====================  ====================================================
+
+While the count is 7 or more, the buffer holds an entry, because the flight
+is at most 5 and the landing at most 1, and it drains. Between two decide
+cycles of the bank the count rises by one at most, and only when the bank
+issues. A bank that stays at 8 or more stalls every six decide cycles, which
+lets 10 updates into a slot against at least 10 entries drained, so the count
+does not grow from slot to slot. Within a slot the engine loses its reads
+only in the four cycles from 21 to 0, two decide cycles of the bank, so
+between two spaced stalls the count rises at most 2 above the level of the
+first, and at most 1 over the six decide cycles. The first spaced stall comes
+at 8, the count stays at 11 or below, and a forced stall cannot occur. This
+is an argument by access counts, checked in simulation and not by a formal
+proof. It assumes that consecutive read-modify-writes go to different words,
+because a read of the word that the previous entry is writing waits one cycle
+more.
 
 A scan hit is issued only while fewer than 16 candidates of the slice are
 outstanding (queued, or granted and not completed); otherwise it stays
@@ -535,7 +567,8 @@ Rewinds and scan hits     None that the window needs. A rewind or a scan hit
                           takes a decide cycle only while no due entry of the
                           bank is short of decide cycles (source 2).
 Insertion-buffer stalls   At most 1, since six consecutive decide cycles of a
-                          bank hold at most one stall.
+                          bank hold at most one stall. The forced stall at
+                          12 never breaks the spacing (RTL assertion).
 The write that ``H``      ``H`` is free from the write, at most 10 cycles
 waits for                 after the issue of the blocking update ``U``, and
                           ``U`` was issued before ``a`` (below).
@@ -613,7 +646,7 @@ register keeps bits 8:1 of its connection. The calendar keeps:
 * ``sched``: one bit per connection, set while it is in the calendar,
 * per word (64 slots x 2 macros) a held-connection register of 8 bits and a
   valid bit, and an empty bit,
-* per macro an insertion buffer of 8 entries.
+* per macro an insertion buffer of 12 entries.
 
 An insertion request carries ``conn`` (9 bits) and ``next_send`` (16 bits).
 When it lands, with ``diff = next_send - slot_now`` in 16-bit arithmetic taken

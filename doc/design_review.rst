@@ -381,9 +381,23 @@ yet says so, and the sign-off pending list carries it.
      - The stall count reaches 6 with an empty buffer after six issues in a
        row, so a bank at its full rate stalls once in six decide cycles.
      - Minor
-     - Accepted: it costs a bank only at its full rate, and the workload
-       still takes 2.0000 events per cycle (run r20).
-     - Sign-off's bench check of the top (workload).
+     - Fixed in revision 5 by a new stall rule. The earlier acceptance was
+       wrong, because the stall broke the requirement of one update every
+       two cycles in each slice, even with all its work in one bank: the
+       slice's sign-off on revision 4 read 0.4794 updates per cycle against
+       the goal of 0.5. A bank now stalls at a count of 8 when its last five
+       decide cycles did not, and at 12 in any case, and each buffer holds 12
+       entries, so a bank at its full rate stalls only with two or more
+       entries buffered. The hot bank of ``+test=hot_slice`` no longer
+       stalls, but the figure reads 0.4953 and still misses the goal. The
+       14 decide cycles that it lacks are lost late in the window, one in
+       every 16 cycles, when the bank's only pending event is blocked by an
+       update of its connection in flight. That loss is not in the stall
+       rule and stays open in the sign-off items.
+     - ``+test=hot_slice`` (figure ``slice_updates_per_cycle``); the stall
+       level phase of the calendar unit bench and the ``stall_spaced_at_6``
+       and ``stall_forced_at_8`` mutants of the update control unit bench,
+       which fail on the old rule.
    * - R5-7
      - Two events of one connection in one cycle cannot come from the top,
        whose lanes go to different slices.
@@ -494,10 +508,11 @@ yet says so, and the sign-off pending list carries it.
        in six decide cycles, 5 updates in 12 cycles against the interface
        guide's one every two cycles per bank.
      - Moderate
-     - Accepted as in R5-6. The guide now gives the count at the full rate.
-       The interface guide's figure is not changed in this revision.
-     - Sign-off's bench check of the top: the workload still takes 2.0000
-       events per cycle.
+     - Fixed with R5-6. A full flight and a landing count 6, below the
+       spaced threshold of 8, and the microarchitecture guide derives both
+       thresholds from the buffer's inflow and drain. The interface guide's
+       figure stands.
+     - As R5-6.
    * - R6-9
      - A rewind at the head of the rewind queue is held as long as ACKs of
        its connection keep a pending event or an update in flight, which can

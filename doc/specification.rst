@@ -605,6 +605,48 @@ runs recorded in the unit benches' notes. The limit is still met with no
 cycle to spare in the whole ``update`` unit. Layout was not run on
 revision 5, so its timing after placement and routing is not known.
 
+Revision 5 also changes the insertion-buffer stall, in update control and
+the calendar only. The slice's sign-off on revision 4 read 0.4794 updates per
+cycle against its goal of 0.5, because a bank at its full rate counted six
+insertions with an empty buffer and stalled once in six decide cycles
+(design review rows R5-6 and R6-8). A bank now stalls at a count of 8 when
+none of its last five decide cycles stalled, and at 12 in any case, and each
+calendar macro's insertion buffer holds 12 entries in place of 8. The
+microarchitecture guide derives both thresholds under "Update control", and
+the spacing that the ACK bound counts on is unchanged.
+
+==============================================  ==============  ==============
+Figure                                          Old stall       New stall
+==============================================  ==============  ==============
+Hot-slice updates per cycle (goal 0.5)          0.4794          0.4953
+Stalls of the hot bank in the hot-slice run     not counted     0
+Events per cycle (goal 2.0)                     2.0000          2.0000
+Worst ACK latency, whole ``update`` unit        24              24
+Calendar stall level phase, count at most       7               8
+Slice cells after synthesis                     67,247          67,565
+Slice flops after synthesis                     13,938          14,122
+Worst setup slack after placement (target       not run         -11.4 ps
+-53 ps)
+==============================================  ==============  ==============
+
+The old hot-slice figure is the slice's sign-off on revision 4, and the old
+latency, cell and flop figures are those of revision 5 above. The new figures
+come from the RTL of the stall change: the top testbench in sign-off's bench
+check (``signoff run signoff/shuffle_txs.toml --only design,bench``, all 16
+bench runs passing), the unit benches on seed 1 (``tests/unit/run_units.py``,
+11 units passing and ``chain`` failing as listed), ``make synth-slice``,
+which estimates the clock as met with 26 ps to spare, and ``make
+place-slice``. The stall count of the hot bank was read by a probe bound into
+update control in a copy of the top testbench under ``build/``. The
+calendar's old count comes from its bench with the stall model set back to
+the old thresholds. The slice's goals check (``signoff run
+signoff/txs_slice.toml --only design,bench,goals``) still fails the update
+rate at 0.4953 and measured no die area, since no layout was run for it. The
+missing updates are decide cycles in which the bank's only pending event
+waits for an update of its connection in flight, which the stall rule does
+not touch, and the miss is listed in the sign-off items. The clock tree,
+routing and sign-off timing were not run on the stall change.
+
 Rev B
 -----
 

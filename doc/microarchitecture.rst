@@ -490,8 +490,10 @@ lets 10 updates into a slot against at least 10 entries drained, so the count
 does not grow from slot to slot. Within a slot the engine loses its reads
 only in the four cycles from 21 to 0, two decide cycles of the bank, so
 between two spaced stalls the count rises at most 2 above the level of the
-first, and at most 1 over the six decide cycles. The first spaced stall comes
-at 8, the count stays at 11 or below, and a forced stall cannot occur. This
+first, and at most 1 over the six decide cycles, while six decide cycles
+without those four lose it 1. The first spaced stall comes at 8 and the two
+kinds of window alternate, so every spaced stall comes at 9 or less, the
+count stays at 11 or below, and a forced stall cannot occur. This
 is an argument by access counts, checked in simulation and not by a formal
 proof. It assumes that consecutive read-modify-writes go to different words,
 because a read of the word that the previous entry is writing waits one cycle

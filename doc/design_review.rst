@@ -183,7 +183,8 @@ yet says so, and the sign-off pending list carries it.
      - Serious
      - An 8-entry insertion buffer per macro, ORed into the prefetch and
        drained in free cycles. A nearly full buffer stops update issue, so
-       nothing is lost.
+       nothing is lost. The buffer holds 12 entries since revision 5 (see
+       R5-6).
      - Calendar unit bench worst-slot burst; assertion on macro access
        conflicts.
    * - R2-4

@@ -637,7 +637,9 @@ bench runs passing), the unit benches on seed 1 (``tests/unit/run_units.py``,
 11 units passing and ``chain`` failing as listed), ``make synth-slice``,
 which estimates the clock as met with 26 ps to spare, and ``make
 place-slice``. The stall count of the hot bank was read by a probe bound into
-update control in a copy of the top testbench under ``build/``. The
+update control in a copy of the top testbench under ``build/``. The twelve
+tests of the top testbench, built with the RTL assertions on (the forced
+stall's spacing and the buffer overflow among them), pass with none failing. The
 calendar's old count comes from its bench with the stall model set back to
 the old thresholds. The slice's goals check (``signoff run
 signoff/txs_slice.toml --only design,bench,goals``) still fails the update

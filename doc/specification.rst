@@ -625,12 +625,15 @@ Worst ACK latency, whole ``update`` unit        24              24
 Calendar stall level phase, count at most       7               8
 Slice cells after synthesis                     67,247          67,565
 Slice flops after synthesis                     13,938          14,122
-Worst setup slack after placement (target       not run         -11.4 ps
+Worst setup slack after placement (target       -41.3 ps        -11.4 ps
 -53 ps)
+Placed utilization (at most 53.0%)              52.9%           53.3%
 ==============================================  ==============  ==============
 
 The old hot-slice figure is the slice's sign-off on revision 4, and the old
-latency, cell and flop figures are those of revision 5 above. The new figures
+latency, cell and flop figures are those of revision 5 above. The old
+placement figures come from ``make place-slice`` and the floorplan check on
+an export of commit 6c36f82 under ``build/``. The new figures
 come from the RTL of the stall change: the top testbench in sign-off's bench
 check (``signoff run signoff/shuffle_txs.toml --only design,bench``, all 16
 bench runs passing), the unit benches on seed 1 (``tests/unit/run_units.py``,
@@ -646,8 +649,11 @@ signoff/txs_slice.toml --only design,bench,goals``) still fails the update
 rate at 0.4953 and measured no die area, since no layout was run for it. The
 missing updates are decide cycles in which the bank's only pending event
 waits for an update of its connection in flight, which the stall rule does
-not touch, and the miss is listed in the sign-off items. The clock tree,
-routing and sign-off timing were not run on the stall change.
+not touch, and the miss is listed in the sign-off items. The four added
+entries of each buffer take the placed slice past the floorplan check's limit
+of 53.0%. The outline is frozen and the routed estimate (55.1%) stays inside
+52% +/- 4, so that miss is listed as well. The clock tree, routing and
+sign-off timing were not run on the stall change.
 
 Rev B
 -----

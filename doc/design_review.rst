@@ -393,8 +393,9 @@ yet says so, and the sign-off pending list carries it.
        stalls, but the figure reads 0.4953 and still misses the goal. The
        14 decide cycles that it lacks are lost late in the window, one in
        every 16 cycles, when the bank's only pending event is blocked by an
-       update of its connection in flight. That loss is not in the stall
-       rule and stays open in the sign-off items.
+       update of its connection in flight. On the RTL before the change the
+       same window held 82 stalls of the hot bank and one such cycle. That
+       loss is not in the stall rule and stays open in the sign-off items.
      - ``+test=hot_slice`` (figure ``slice_updates_per_cycle``); the stall
        level phase of the calendar unit bench and the ``stall_spaced_at_6``
        and ``stall_forced_at_8`` mutants of the update control unit bench,

@@ -619,7 +619,7 @@ the spacing that the ACK bound counts on is unchanged.
 Figure                                          Old stall       New stall
 ==============================================  ==============  ==============
 Hot-slice updates per cycle (goal 0.5)          0.4794          0.4953
-Stalls of the hot bank in the hot-slice run     not counted     0
+Stalls of the hot bank in the hot-slice window  82              0
 Events per cycle (goal 2.0)                     2.0000          2.0000
 Worst ACK latency, whole ``update`` unit        24              24
 Calendar stall level phase, count at most       7               8
@@ -640,7 +640,10 @@ bench runs passing), the unit benches on seed 1 (``tests/unit/run_units.py``,
 11 units passing and ``chain`` failing as listed), ``make synth-slice``,
 which estimates the clock as met with 26 ps to spare, and ``make
 place-slice``. The stall count of the hot bank was read by a probe bound into
-update control in a copy of the top testbench under ``build/``. The twelve
+update control in copies of the top testbench under ``build/``, on the RTL
+before and after the change, over cycles 1,180 to 4,200 of the run, which
+hold the 3,008-cycle window. The probe read 0.4794 before the change, which
+matches revision 4's figure. The twelve
 tests of the top testbench, built with the RTL assertions on (the forced
 stall's spacing and the buffer overflow among them), pass with none failing. The
 calendar's old count comes from its bench with the stall model set back to

@@ -642,8 +642,8 @@ which estimates the clock as met with 26 ps to spare, and ``make
 place-slice``. The stall count of the hot bank was read by a probe bound into
 update control in copies of the top testbench under ``build/``, on the RTL
 before and after the change, over cycles 1,180 to 4,200 of the run, which
-hold the 3,008-cycle window. The probe read 0.4794 before the change, which
-matches revision 4's figure. The twelve
+hold the 3,008-cycle window. Before the change that run gives 0.4794, the
+same as revision 4's sign-off. The twelve
 tests of the top testbench, built with the RTL assertions on (the forced
 stall's spacing and the buffer overflow among them), pass with none failing. The
 calendar's old count comes from its bench with the stall model set back to

@@ -1924,6 +1924,72 @@ module shuffle_txs_tb;
     set_config(REG_WRR, 32'h1111_1111);
   endtask
 
+  // Keep bank 0 of slice 0 busy with ACKs of connections that have nothing to send, so that no
+  // update inserts into the calendar and no insertion buffer stall is due. The bank must then
+  // retire one update in each of its decide cycles.
+  task automatic run_bank_rate();
+    int c;
+    logic [31:0] first_updates;
+    logic [31:0] last_updates;
+    int first_ticket;
+    int last_ticket;
+    int cycles;
+    int updates;
+
+    $display("bank_rate: ACKs of 64 connections of slice 0, bank 0, with no data to send");
+    for (int i = 0; i < 64; i++) begin
+      c = conn_of(0, 2 * i);
+      add_active(c);
+      open_conn(c, random32(), 16'h0100, 1'b0, 8'd0);
+    end
+    wait_events_accepted();
+    filler_enable = 1'b1;
+    wait_cycles(200);
+
+    // Measure the bank over 2,000 cycles
+    axi_read(REG_UPDATES, first_updates, first_ticket);
+    wait_cycles(2000);
+    axi_read(REG_UPDATES, last_updates, last_ticket);
+    cycles = rd_edge[last_ticket % 4096] - rd_edge[first_ticket % 4096];
+    updates = int'(last_updates - first_updates);
+    $display("bank_rate: %0d updates of slice 0 in %0d cycles", updates, cycles);
+    if (2 * updates < cycles - 4) begin
+      fail($sformatf("bank_rate: slice 0 retired %0d updates in %0d cycles of one busy bank, expected one every two cycles",
+                     updates, cycles));
+    end
+
+    filler_enable = 1'b0;
+    wait_events_accepted();
+    for (int i = 0; i < active_count; i++) close_conn(active_conn[i]);
+    wait_events_accepted();
+    wait_desc_quiet(100);
+    active_count = 0;
+    filler_pointer = 0;
+  endtask
+
+  // Queue one to four ignored doorbells and then two appends of an idle connection back to back.
+  // The appends wait behind the doorbells, so that the second merges into the first in a later
+  // pending entry.
+  task automatic run_append_merge();
+    int c;
+
+    $display("append_merge: two appends behind ignored doorbells in the idle slice 3");
+    for (int trial = 0; trial < 16; trial++) begin
+      c = conn_of(3, 400 + 2 * trial + trial / 8);
+      open_conn(c, random32(), 16'h4000, 1'b0, 8'd0);
+      wait_events_accepted();
+      wait_cycles(40);
+      for (int k = 0; k <= trial % 4; k++) db_queue.push_back(db_word(12'(c), 4'(3 + (trial + k) % 13), 32'd0, 16'd0));
+      append_data(c, 1000 + 24 * trial);
+      append_data(c, 1500 + 40 * trial);
+      wait_events_accepted();
+      wait_conn_sent(c, 400, $sformatf("appends behind %0d doorbells", trial % 4 + 1));
+      close_conn(c);
+    end
+    wait_events_accepted();
+    wait_desc_quiet(100);
+  endtask
+
   task automatic run_hot_slice();
     int slice;
     int c;
@@ -1933,6 +1999,9 @@ module shuffle_txs_tb;
     int last_ticket;
     int cycles;
     real rate;
+
+    run_bank_rate();
+    run_append_merge();
 
     slice = 5 % num_slices;
     $display("hot_slice: 128 connections of slice %0d, all in the low calendar half", slice);
@@ -2932,8 +3001,60 @@ module shuffle_txs_tb;
     for (int i = 0; i < 4; i++) check_gaps_first(long_conn[i], 8 * long_rtt[i], 228);
     for (int i = 0; i < 16; i++) add_active(small_conn[i]);
     wait_all_sent(2000, "pacing drain");
+    run_scan_groups();
     run_paced_chain();
     run_laps();
+  endtask
+
+  // Keep three connections of each of the 16 scan groups of slice 0 due, so that the scan passes
+  // over served and waiting connections within the group of its pointer
+  task automatic run_scan_groups();
+    int c;
+    int conns [$];
+    int first;
+    int last;
+    int worst;
+    int worst_conn;
+
+    $display("pacing: three connections of every scan group of slice 0 always due");
+    set_config(REG_INIT_CWND, 32'hFFFF);
+    for (int g = 0; g < 16; g++) begin
+      for (int k = 0; k < 3; k++) begin
+        c = conn_of(0, 32 * g + 7 + 9 * k);
+        conns.push_back(c);
+        open_conn(c, random32(), 16'hFFFF, 1'b0, 8'd0);
+        append_data(c, 1 << 20);
+      end
+    end
+    wait_events_accepted();
+    wait_opens_applied(conns, 2000, "scan groups");
+
+    // Allow two passes over the 48 due connections, 192 cycles, with margin
+    first = cycle;
+    while (cycle < first + 1200) @(posedge core_clk);
+    worst = 0;
+    worst_conn = 0;
+    foreach (conns[i]) begin
+      c = conns[i];
+      last = first;
+      for (int k = 0; k < log_count; k++) begin
+        if (log_conn[k] != 12'(c) || log_tv[k] < first || log_tv[k] > first + 1200) continue;
+        if (log_tv[k] - last > worst) begin
+          worst = log_tv[k] - last;
+          worst_conn = c;
+        end
+        last = log_tv[k];
+      end
+      if (first + 1200 - last > worst) begin
+        worst = first + 1200 - last;
+        worst_conn = c;
+      end
+    end
+    $display("pacing: the grouped connections waited at most %0d cycles for a send (conn %0d)", worst, worst_conn);
+    if (worst > 256) fail($sformatf("connection %0d waited %0d cycles, more than two passes of the scan", worst_conn, worst));
+    foreach (conns[i]) close_conn(conns[i]);
+    wait_events_accepted();
+    wait_desc_quiet(300);
   endtask
 
   // Pace a chain of 20 descriptors of 15 bytes per slice with PACING_GAIN 0, which the pacing

@@ -1990,6 +1990,31 @@ module shuffle_txs_tb;
     wait_desc_quiet(100);
   endtask
 
+  // Acknowledge every descriptor of unpaced slice 4 connections with two ACKs back to back, so that
+  // the second often merges into the first as its entry issues. No ACK carries an RTT sample.
+  task automatic run_split_acks();
+    int c;
+
+    $display("split_acks: two ACKs per descriptor for 16 unpaced connections of slice 4");
+    peer_delay = 60;
+    peer_jitter = 0;
+    peer_split = 1024;
+    for (int i = 0; i < 16; i++) begin
+      c = conn_of(4, 2 * i + i / 8);
+      add_active(c);
+      open_conn(c, random32(), 16'h4000, 1'b1, 8'd0);
+      append_data(c, 65536);
+    end
+    wait_events_accepted();
+    wait_all_sent(3000, "split_acks");
+    peer_split = 0;
+    for (int i = 0; i < active_count; i++) close_conn(active_conn[i]);
+    wait_events_accepted();
+    wait_desc_quiet(100);
+    active_count = 0;
+    filler_pointer = 0;
+  endtask
+
   task automatic run_hot_slice();
     int slice;
     int c;
@@ -2002,6 +2027,7 @@ module shuffle_txs_tb;
 
     run_bank_rate();
     run_append_merge();
+    run_split_acks();
 
     slice = 5 % num_slices;
     $display("hot_slice: 128 connections of slice %0d, all in the low calendar half", slice);

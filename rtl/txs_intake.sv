@@ -844,6 +844,10 @@ module txs_intake (
         else $error("intake: two events and fewer than two free entries");
       assert (!(alloc[0] || alloc[1]) || (free != 4'd0))
         else $error("intake: event and no free entry");
+      if (load_valid && load_pending) begin
+        assert (entry_valid[load_index] && (entry_conn[load_index] == load_conn))
+          else $error("intake: issued entry %0d does not hold conn %0d", load_index, load_conn);
+      end
     end
   end
 

@@ -261,6 +261,28 @@ module txs_update_ctl (
     end
   end
 
+  // Find the entry that an ACK of the waiting hit's connection takes as it enters
+  // Lane 0 takes the lowest free entry and lane 1 the highest, as in the intake. Only an ACK that
+  // is the one event of that connection in the cycle qualifies.
+  logic       arrival_ack;
+  logic [1:0] arrival_index;
+  logic [1:0] free_low;
+  logic [1:0] free_high;
+
+  always_comb begin
+    free_low      = !pend_valid[0] ? 2'd0 : !pend_valid[1] ? 2'd1 : !pend_valid[2] ? 2'd2 : 2'd3;
+    free_high     = !pend_valid[3] ? 2'd3 : !pend_valid[2] ? 2'd2 : !pend_valid[1] ? 2'd1 : 2'd0;
+    arrival_ack   = 1'b0;
+    arrival_index = free_low;
+    if (arrive_ack[0] && (arrive_conn[8:0] == hit_conn) && !(arrive_valid[1] && (arrive_conn[17:9] == hit_conn))) begin
+      arrival_ack = 1'b1;
+    end
+    if (arrive_ack[1] && (arrive_conn[17:9] == hit_conn) && !(arrive_valid[0] && (arrive_conn[8:0] == hit_conn))) begin
+      arrival_ack   = 1'b1;
+      arrival_index = free_high;
+    end
+  end
+
   // Keep only the sources of the deciding bank
   logic [3:0] pend_in_bank;
   logic       rewind_in_bank;
@@ -380,6 +402,7 @@ module txs_update_ctl (
   logic       use_rewind;
   logic       use_pending;
   logic       use_scan;
+  logic       use_arrival;
   logic       drop_hit;
   logic       issue;
 
@@ -402,16 +425,20 @@ module txs_update_ctl (
     use_pending = decide && (freed_ok || (short && pend_ok) || (!rewind_ok && pend_ok
                 && (pend_waited || !(scan_ok && !hit_arriving && bank_run == 2'd3))));
     use_scan    = decide && !rewind_ok && !use_pending && scan_ok;
+    use_arrival = decide && !rewind_ok && !pend_ok && arrival_ack && hit_valid && hit_in_bank
+                && !hit_blocked && !hit_pending;
     drop_hit    = decide && hit_valid && hit_in_bank && hit_pending;
-    issue       = use_rewind || use_pending || use_scan;
+    issue       = use_rewind || use_pending || use_scan || use_arrival;
   end
 
   // Drop a hit whose connection has a pending event, whose own update then
   // reinserts the connection. A hit whose connection has an event entering the
   // intake gives up its reserved turn, so that an ACK never waits behind a scan
-  // hit of its connection issued after the ACK arrived.
-  assign hit_take     = use_scan || drop_hit;
-  assign issue_take   = use_pending;
+  // hit of its connection issued after the ACK arrived. When that hit was the
+  // bank's only source, the entering ACK is issued from the entry that it takes
+  // in this cycle and the hit is dropped beside it, so the decide cycle is not lost.
+  assign hit_take     = use_scan || drop_hit || use_arrival;
+  assign issue_take   = use_pending || use_arrival;
   assign rewind_pop   = use_rewind;
   assign scan_reserve = use_scan;
 
@@ -432,7 +459,7 @@ module txs_update_ctl (
   // Register the issue
   logic [8:0] issue_conn;
 
-  assign issue_conn = use_rewind ? rewind_conn : use_scan ? hit_conn : first_conn;
+  assign issue_conn = use_rewind ? rewind_conn : (use_scan || use_arrival) ? hit_conn : first_conn;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -446,10 +473,11 @@ module txs_update_ctl (
     end
     else begin
       stage_valid[0] <= issue;
-      stage_kind[0]  <= use_rewind ? KIND_REWIND : use_scan ? KIND_SCAN : first_ack ? KIND_ACK : KIND_DOORBELL;
+      stage_kind[0]  <= use_rewind ? KIND_REWIND : use_scan ? KIND_SCAN
+                      : (first_ack || use_arrival) ? KIND_ACK : KIND_DOORBELL;
       stage_conn[0]  <= issue_conn;
-      issue_pending  <= use_pending;
-      issue_index    <= first_index;
+      issue_pending  <= use_pending || use_arrival;
+      issue_index    <= use_arrival ? arrival_index : first_index;
       stage_valid[1] <= stage_valid[0];
       stage_kind[1]  <= load_kind;
       stage_conn[1]  <= stage_conn[0];

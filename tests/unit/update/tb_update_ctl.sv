@@ -40,6 +40,8 @@ module tb_update_ctl;
   logic         write_valid;
   logic [8:0]   write_conn;
   logic [1:0]   arrive_valid = '0;
+  int           arrive_item [2];
+  int           arrive_slot [2];
   logic [1:0]   arrive_ack = '0;
   logic [17:0]  arrive_conn = '0;
   logic         issue_take;
@@ -498,6 +500,7 @@ module tb_update_ctl;
   logic         decided_stalled [HISTORY];
   int           expect_source  [HISTORY];
   int           expect_item    [HISTORY];
+  logic         expect_arrival [HISTORY];
   int           scan_run [2] = '{0, 0};
 
   // Expected control block contents
@@ -536,6 +539,7 @@ module tb_update_ctl;
   int short_wins = 0;
   int longest_rewind_wait = 0;
   int arrival_holds = 0;
+  int arrival_issues = 0;
   int entry_holds = 0;
   int sweep_cycles = 0;
 
@@ -648,6 +652,8 @@ module tb_update_ctl;
     now = 32'(cycle);
     arrive_valid = '0;
     arrive_ack = '0;
+    arrive_item = '{0, 0};
+    arrive_slot = '{-1, -1};
     if (core_rst_n && sweep_done) begin
       feed_lanes();
       feed_rewinds();
@@ -787,11 +793,13 @@ module tb_update_ctl;
         arrive_valid[lane] = 1'b1;
         arrive_ack[lane] = 1'b1;
         arrive_conn[9*lane +: 9] = item_conn[id];
+        arrive_item[lane] = id;
         continue;
       end
+      // Take the lowest free entry on lane 0 and the highest on lane 1, as the intake does
       slot = -1;
       for (int k = 0; k < 4; k++) begin
-        if (!entry_valid[k] && slot < 0) slot = k;
+        if (!entry_valid[k] && (slot < 0 || lane == 1)) slot = k;
       end
       if (slot < 0) continue;
       if (!take_credit(lane_plan[lane][0])) continue;
@@ -814,6 +822,8 @@ module tb_update_ctl;
       arrive_valid[lane] = 1'b1;
       arrive_ack[lane] = item_ack[id];
       arrive_conn[9*lane +: 9] = item_conn[id];
+      arrive_item[lane] = id;
+      arrive_slot[lane] = slot;
     end
   endfunction
 
@@ -957,6 +967,19 @@ module tb_update_ctl;
     return (arrive_ack[0] && arrive_conn[8:0] == conn) || (arrive_ack[1] && arrive_conn[17:9] == conn);
   endfunction
 
+  // Find the lane of an entering ACK that takes an entry and is the one event of its connection
+  function automatic int arrival_lane(input logic [8:0] conn);
+    int lane;
+    lane = -1;
+    for (int i = 0; i < 2; i++) begin
+      if (arrive_valid[i] && arrive_conn[9*i +: 9] == conn) begin
+        if (lane >= 0 || !arrive_ack[i] || arrive_slot[i] < 0) return -1;
+        lane = i;
+      end
+    end
+    return lane;
+  endfunction
+
   // Find whether an entry is the newest shown entry of its connection, which an entering ACK joins
   function automatic logic newest_shown(input int k, input int at);
     for (int j = 0; j < 4; j++) begin
@@ -1016,6 +1039,7 @@ module tb_update_ctl;
     bank = bank_of_cycle(at);
     expect_source[at % HISTORY] = SOURCE_NONE;
     expect_item[at % HISTORY] = 0;
+    expect_arrival[at % HISTORY] = 1'b0;
     if (!sweep_done || stall_expect[at % HISTORY]) return;
 
     oldest = oldest_ready(bank, at);
@@ -1049,6 +1073,11 @@ module tb_update_ctl;
     else if (hit_ok) begin
       expect_source[at % HISTORY] = SOURCE_SCAN;
     end
+    else if (hit_valid && hit_conn[0] == 1'(bank) && !in_flight(hit_conn, at) && !shown_pending(hit_conn, at)
+             && arrival_lane(hit_conn) >= 0) begin
+      expect_source[at % HISTORY] = SOURCE_PENDING;
+      expect_arrival[at % HISTORY] = 1'b1;
+    end
     if (hit_valid && hit_conn[0] == 1'(bank) && !shown_pending(hit_conn, at) && hit_arriving && scan_run[bank] >= 3 && oldest >= 0) lost_turns++;
     if (hit_valid && hit_conn[0] == 1'(bank) && ack_arriving(hit_conn) && !shown_pending(hit_conn, at)) arrival_holds++;
     if (rewind_valid && head[0] == 1'(bank) && ack_arriving(head) && !shown_pending(head, at)) arrival_holds++;
@@ -1058,8 +1087,8 @@ module tb_update_ctl;
     end
     case (expect_source[at % HISTORY])
       SOURCE_PENDING: begin
-        expect_item[at % HISTORY] = entry_item[oldest];
-        if (item_expected[entry_item[oldest]] < 0) item_expected[entry_item[oldest]] = at;
+        expect_item[at % HISTORY] = expect_arrival[at % HISTORY] ? arrive_item[arrival_lane(hit_conn)] : entry_item[oldest];
+        if (item_expected[expect_item[at % HISTORY]] < 0) item_expected[expect_item[at % HISTORY]] = at;
       end
       SOURCE_REWIND:  expect_item[at % HISTORY] = rewind_queue[0];
       SOURCE_SCAN:    expect_item[at % HISTORY] = hit_item;
@@ -1089,11 +1118,13 @@ module tb_update_ctl;
     pending_hit = hit_valid && hit_conn[0] == 1'(bank) && shown_pending(hit_conn, at);
 
     if (taken > 1) fail("decide", $sformatf("bank %0d took %0d sources in one cycle", bank, taken));
+    if (issue_take && expect_arrival[at % HISTORY]) arrival_issues++;
     if (source != expect_source[at % HISTORY]) begin
       fail("decide", $sformatf("bank %0d decided %s, expected %s (item %0d)", bank, source_name(source),
                                source_name(expect_source[at % HISTORY]), expect_item[at % HISTORY]));
     end
-    if (hit_take != (scan_reserve || (pending_hit && sweep_done && !stall_expect[at % HISTORY]))) begin
+    if (hit_take != (scan_reserve || (pending_hit && sweep_done && !stall_expect[at % HISTORY])
+                     || (issue_take && expect_arrival[at % HISTORY]))) begin
       fail("decide", $sformatf("hit_take %0b with scan_reserve %0b", hit_take, scan_reserve));
     end
     if (rewind_pop && !rewind_valid) fail("decide", "rewind popped from an empty queue");
@@ -1206,7 +1237,7 @@ module tb_update_ctl;
       int k;
       k = int'(load_index);
       if (!load_pending) fail("load", "pending event read without load_pending");
-      if (!entry_valid[k] || entry_since[k] > at - 1) begin
+      if (!entry_valid[k] || (entry_since[k] > at - 1 && !(expect_arrival[d] && entry_since[k] == at))) begin
         fail("load", $sformatf("entry %0d read while empty", k));
       end
       else begin
@@ -1766,7 +1797,9 @@ module tb_update_ctl;
   // Arrival holds
   // An ACK of connection C enters in a decide cycle d of its bank beside a scan hit of C, a
   // rewind of C at the queue head, or a pending append or doorbell of C that it merges into.
-  // Each is held in d, and the ACK's update is decided in d+2 with nothing of C in flight.
+  // Each is held in d, and the ACK's update is decided in d+2 with nothing of C in flight. The
+  // bank has nothing else to issue, so the ACK beside the scan hit is itself decided in d and
+  // the hit is dropped.
   task automatic case_holds();
     begin_phase("ACK arrival holds");
     for (int trial = 0; trial < 8; trial++) begin
@@ -1801,7 +1834,8 @@ module tb_update_ctl;
         target = plan_ack(1, conn, at);
       end
       wait_aimed(target, at, $sformatf("hold trial %0d bank %0d beside a %s", trial, bank,
-                                       kind == 0 ? "scan hit" : kind == 1 ? "rewind" : kind == 2 ? "pending append" : "pending doorbell"), 15);
+                                       kind == 0 ? "scan hit" : kind == 1 ? "rewind" : kind == 2 ? "pending append" : "pending doorbell"),
+                 kind == 0 ? 13 : 15);
     end
     settle("aimed holds", 1000);
     end_phase("holds");
@@ -2577,6 +2611,7 @@ module tb_update_ctl;
              worst_latency[0], worst_latency[1], latency_count[0], latency_count[1]);
     $display("update_ctl bench: %0d decisions went to a short entry over a rewind or scan hit, %0d arrival holds of hits and rewinds",
              short_wins, arrival_holds);
+    $display("update_ctl bench: %0d entering ACKs issued beside the held hit of their connection", arrival_issues);
     $display("update_ctl bench: %0d decide cycles stalled in bank 0 and %0d in bank 1, %0d and %0d rewinds", stalled_decides[0],
              stalled_decides[1], rewinds_bank[0], rewinds_bank[1]);
     if (errors > 0) report_checks();

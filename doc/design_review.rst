@@ -17,7 +17,8 @@ given only the requirements and that guide. R6-1 to R6-10 come from the
 design review of revision 5 (deadlines of leaders and doorbell followers that
 join), held on the guide of commit abf2965 by a reviewer who had no part in
 it. That review ran beside the writing of the revision-5 RTL, so the RTL of
-commit fe4ccdc was already written when its findings came in. No requirement
+commit fe4ccdc was already written when its findings came in. R7-1 was found
+in a trace of the top testbench's hot-slice run on revision 5. No requirement
 was eased by any fix.
 
 The "Covered by" column names the bench run (``+test=NAME``), the assertion in
@@ -395,7 +396,7 @@ yet says so, and the sign-off pending list carries it.
        every 16 cycles, when the bank's only pending event is blocked by an
        update of its connection in flight. On the RTL before the change the
        same window held 82 stalls of the hot bank and one such cycle. That
-       loss is not in the stall rule and stays open in the sign-off items.
+       loss is not in the stall rule. R7-1 gives its cause and its fix.
      - ``+test=hot_slice`` (figure ``slice_updates_per_cycle``); the stall
        level phase of the calendar unit bench and the ``stall_spaced_at_6``
        and ``stall_forced_at_8`` mutants of the update control unit bench,
@@ -540,3 +541,31 @@ yet says so, and the sign-off pending list carries it.
        an update that straddles a commit can mix old and new fields was not
        checked in this revision.
      - The update control unit bench's ``decide`` check (dropped hits).
+   * - R7-1
+     - The hot bank of ``+test=hot_slice`` loses a decide cycle once in every
+       16 cycles late in the window, 14 in all (0.4953 updates per cycle).
+       The ACKs return in the order of the scan. In each lost cycle the
+       bank's only pending entry is an ACK that entered two cycles after the
+       scan hit of its connection was decided and waits for that hit's
+       write, since a scan-hit update takes no ACK. The waiting hit of the
+       next connection is held, because an ACK of that connection enters the
+       intake in the decide cycle. The other three credits of the slice are
+       on their way from the distributor, whose queue for the slice is full,
+       so the intake holds nothing else. For example, the hit of local
+       connection 130 is decided in slice cycle 3977 and its ACK enters in
+       3979. Two older ACK entries issue in 3981 and 3983. In 3985 the entry
+       of 130 waits for the write of 3987, the hit of 132 is held for an ACK
+       of 132 on lane 0, and nothing issues, although 123 other connections
+       of the bank are ready in the current slot. The scan offers one hit at
+       a time.
+     - Moderate
+     - Update control issues the entering ACK itself when the held hit was
+       the bank's only source (source 8). The index of the entry that the ACK
+       takes in that cycle goes to the read at R, and the hit is dropped
+       beside the issue. The source takes only decide cycles that no other
+       source wants, so the ACK bound is unchanged, and the ACK reaches its
+       calendar bit 13 cycles after the slice port.
+     - ``+test=hot_slice`` (figure ``slice_updates_per_cycle``, 1504 updates
+       in 3008 cycles, 0.5000); the ``holds`` case of the update control unit
+       bench (13 cycles beside a scan hit, on seed 1); the intake's
+       assertion that the issued entry holds the connection that is read.

@@ -344,6 +344,8 @@ because a free entry can only be allocated and a valid one only merged into.
 A credit is returned for each event in the cycle after it merges, in the
 cycle after update control decides to issue its pending entry (the entry
 itself frees a cycle later, at R), or in the cycle after a follower joins.
+An ACK that update control issues in the cycle in which it enters (source 8)
+takes its entry at the decision like any other event and frees it at R.
 The next event on that credit reaches the intake no sooner than five cycles
 after the decision. The pending table has
 4 entries, each with its age in cycles. The credit round trip from the spine
@@ -375,7 +377,9 @@ in time without it. The sources of the bank, in priority order:
 4. a pending event that has waited 4 cycles or more,
 5. a scan hit, if the last three issues were not scan hits,
 6. the first pending event,
-7. a scan hit.
+7. a scan hit,
+8. an ACK that enters the intake in the decide cycle, when the waiting scan
+   hit of its connection is held for it (see below).
 
 The age of an entry counts from its first ACK, or from its arrival when it
 holds none. An entry that holds an ACK, or that has a younger pending entry of
@@ -438,6 +442,19 @@ The ACK then merges into the pending entry, or takes an entry of its own,
 with no update of its connection in flight. A rewind is also held while an
 event of its connection is pending, so no event waits for the write of a
 rewind that was issued after it.
+
+When the held scan hit was the bank's only source, the entering ACK is issued
+itself (source 8), from the entry that it takes in the decide cycle. Lane 0
+takes the lowest free entry and lane 1 the highest, so update control works
+out the index from the valid bits and hands it to the read at R, when the
+entry is in the table. The hit is dropped beside the issue, as it would be in
+the next decide cycle with the ACK pending, and the ACK's update reinserts
+the connection. Only an ACK that is the one event of its connection in the
+cycle is issued this way. The case is common when ACKs return in the order
+of the scan, and before source 8 it cost the hot bank of the top testbench's
+hot-slice run a decide cycle once in every 16 cycles. Source 8 is used only
+in a decide cycle that no other source takes, so it costs no other event a
+cycle. The ACK reaches its calendar bit 13 cycles after the slice port.
 
 A scan hit whose connection has a pending event is never issued. Update
 control takes it from the calendar in the next decide cycle of its bank
@@ -580,6 +597,8 @@ Arrival holds             None. A held entry is the newest of its connection
                           ahead of a short due entry anyway.
 Dropped scan hits         None. They are taken beside the decide cycle's
                           issue.
+Entering ACKs (source 8)  None. They take only decide cycles that no other
+                          source wants.
 ========================  ==================================================
 
 If ``H`` is not blocked, it is served in deadline order among the bank's

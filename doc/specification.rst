@@ -660,6 +660,65 @@ of 53.0%. The outline is frozen and the routed estimate (55.1%) stays inside
 52% +/- 4, so that miss is listed as well. The clock tree, routing and
 sign-off timing were not run on the stall change.
 
+A third change of revision 5 lets update control issue an ACK in the decide
+cycle in which it enters the intake, when the scan hit of its connection is
+held for it and nothing else of the bank can issue (source 8 under "Update
+control" in the microarchitecture guide, design review row R7-1). A trace of
+the hot-slice run on the stall change showed that each of the 14 missing
+updates was such a cycle. The bank's only pending entry was an ACK that waited
+for the write of its connection's scan hit, and the next hit was held for an
+ACK of its own connection that entered in that cycle. The hit is now dropped
+beside the ACK's issue, and no other source loses a cycle to it.
+
+==============================================  ==============  ==============
+Figure                                          Stall change    Source 8
+==============================================  ==============  ==============
+Hot-slice updates per cycle (goal 0.5)          0.4953          0.5000
+Lost decide cycles of the hot bank in the       14              0
+window
+Hot-slice updates per cycle, testbench of       0.4997          0.5000
+branch mut5
+Both-bank hot-slice figure (no goal)            0.7211          0.7104
+Events per cycle (goal 2.0)                     2.0000          2.0000
+Worst ACK latency, whole ``update`` unit        24              24
+Slice cells after synthesis                     67,565          67,121
+Slice flops after synthesis                     14,122          14,122
+Clock margin estimated by synthesis             26 ps           11 ps
+Worst setup slack after placement (target       -11.4 ps        -26.4 ps
+-53 ps)
+Placed utilization (at most 53.0%)              53.3%           53.2%
+==============================================  ==============  ==============
+
+The source-8 figures come from the RTL of commit 27f885f. The top testbench
+ran in sign-off's bench check (``signoff run signoff/shuffle_txs.toml --only
+design,bench``, all 16 bench items passing), and its twelve tests also pass in
+a build with the RTL assertions on. The testbench of branch mut5 (commit
+a8bba3d) was built from a copy under ``build/`` with the assertions on, and
+its twelve tests pass. The unit benches ran on seed 1
+(``tests/unit/run_units.py``, 11 units passing and ``chain`` failing as
+listed), where the update control unit bench models source 8 and its ``holds``
+case reads 13 cycles beside a scan hit. The slice's goals check (``signoff run
+signoff/txs_slice.toml --only design,bench,goals``, 15 bench items passing)
+passes the update rate at 0.5 and again measured no die area, since no layout
+was run for it. Synthesis and placement came from ``make synth-slice``, ``make
+place-slice`` and the floorplan check on that RTL.
+
+The stall-change column repeats the figures above. Its synthesis and placement
+were run again on an export of commit db68083 under ``build/`` and gave the
+same figures, and the mut5 testbench built on that export gives 0.4997 (1503
+updates in 3008 cycles). The lost decide cycles were counted by a probe bound
+into update control in a copy of the top testbench under ``build/``. In the
+window of the new RTL, source 8 issued once, in the cycle of the first loss,
+and the later ACKs no longer met the scan in step.
+
+The both-bank figure has no goal. It drops by 1.5%, and by 1.9% with the mut5
+testbench (0.7241 to 0.7104), and the cause was not traced. The margin of the
+synthesis estimate falls by 15 ps, and its latest path now runs from the
+intake's in-flight stage to the read data register of update control, which
+the change does not touch. Why the path moved was not traced either. The
+placed slice keeps 26.6 ps of margin to its target. The clock tree, routing
+and sign-off timing were not run.
+
 Rev B
 -----
 

@@ -712,12 +712,18 @@ window of the new RTL, source 8 issued once, in the cycle of the first loss,
 and the later ACKs no longer met the scan in step.
 
 The both-bank figure has no goal. It drops by 1.5%, and by 1.9% with the mut5
-testbench (0.7241 to 0.7104), and the cause was not traced. The margin of the
-synthesis estimate falls by 15 ps, and its latest path now runs from the
-intake's in-flight stage to the read data register of update control, which
-the change does not touch. Why the path moved was not traced either. The
-placed slice keeps 26.6 ps of margin to its target. The clock tree, routing
-and sign-off timing were not run.
+testbench (0.7241 to 0.7104). A second probe, which sorts the lost decide
+cycles of slice 5 by cause, counted no source-8 issue in the both-bank window
+of the top testbench. That window starts 170 cycles later on the new RTL, the
+slice took 1483 events in it against 1530, and 845 of its 871 lost decide
+cycles (816 of 839 before) had no source of their bank at all, neither a
+pending event nor a waiting hit. The drop thus comes from the traffic that
+reached the slice after the earlier phases of the run, not from a decide cycle
+that source 8 took. The margin of the synthesis estimate falls by 15 ps, and
+its latest path now runs from the intake's in-flight stage to the read data
+register of update control, which the change does not touch. Why the path
+moved was not traced. The placed slice keeps 26.6 ps of margin to its target.
+The clock tree, routing and sign-off timing were not run.
 
 Rev B
 -----

@@ -677,7 +677,7 @@ Hot-slice updates per cycle (goal 0.5)          0.4953          0.5000
 Lost decide cycles of the hot bank in the       14              0
 window
 Hot-slice updates per cycle, testbench of       0.4997          0.5000
-branch mut5
+commit a8bba3d
 Both-bank hot-slice figure (no goal)            0.7211          0.7104
 Events per cycle (goal 2.0)                     2.0000          2.0000
 Worst ACK latency, whole ``update`` unit        24              24
@@ -692,8 +692,8 @@ Placed utilization (at most 53.0%)              53.3%           53.2%
 The source-8 figures come from the RTL of commit 27f885f. The top testbench
 ran in sign-off's bench check (``signoff run signoff/shuffle_txs.toml --only
 design,bench``, all 16 bench items passing), and its twelve tests also pass in
-a build with the RTL assertions on. The testbench of branch mut5 (commit
-a8bba3d) was built from a copy under ``build/`` with the assertions on, and
+a build with the RTL assertions on. The testbench of commit
+a8bba3d was built from a copy under ``build/`` with the assertions on, and
 its twelve tests pass. The unit benches ran on seed 1
 (``tests/unit/run_units.py``, 11 units passing and ``chain`` failing as
 listed), where the update control unit bench models source 8 and its ``holds``
@@ -705,14 +705,14 @@ place-slice`` and the floorplan check on that RTL.
 
 The stall-change column repeats the figures above. Its synthesis and placement
 were run again on an export of commit db68083 under ``build/`` and gave the
-same figures, and the mut5 testbench built on that export gives 0.4997 (1503
+same figures, and the testbench of a8bba3d built on that export gives 0.4997 (1503
 updates in 3008 cycles). The lost decide cycles were counted by a probe bound
 into update control in a copy of the top testbench under ``build/``. In the
 window of the new RTL, source 8 issued once, in the cycle of the first loss,
 and the later ACKs no longer met the scan in step.
 
-The both-bank figure has no goal. It drops by 1.5%, and by 1.9% with the mut5
-testbench (0.7241 to 0.7104). A second probe, which sorts the lost decide
+The both-bank figure has no goal. It drops by 1.5%, and by 1.9% with the testbench
+of a8bba3d (0.7241 to 0.7104). A second probe, which sorts the lost decide
 cycles of slice 5 by cause, counted no source-8 issue in the both-bank window
 of the top testbench. That window starts 170 cycles later on the new RTL, the
 slice took 1483 events in it against 1530, and 845 of its 871 lost decide

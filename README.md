@@ -10,59 +10,47 @@ distributor, the send selector and the AXI4-Lite registers.
 
 **Release 1.0 rests on commit c72e6a8 (run rel1), and the design is not
 signed off.** The release run built both revisions from a clean checkout with
-an empty `build/` and ran every sign-off check under `--release`: **SIGNOFF
-PASS** on the slice (`txs_slice`, 29 checks), on the top (`shuffle_txs`, 30
-checks) and on rev B (`shuffle_txs_revb`, 31 checks), with the locked limits
-and the recorded figures compared. One of the project's own checks fails, so
-the release is not clean:
+an empty `build/` and gave **SIGNOFF PASS** under `--release` on the slice
+(`txs_slice`), the top (`shuffle_txs`) and rev B (`shuffle_txs_revb`), but
+the project's flat clock check failed there (latest register 617.8 ps
+against 595 ps, skew 103.0 ps against 100 ps), and a unit bench trial showed
+that the ACK-to-calendar limit of 24 cycles was not guaranteed.
 
-- The flat clock check at the slow corner reads the latest register at
-  617.8 ps against the 595 ps insertion cap, and a skew of 103.0 ps against
-  100 ps through the hierarchy. The latest registers are the distributor's
-  queue entries behind their clock gates, whose number revision 3 doubled.
-  The item is listed in `signoff/pending`.
+**Revision 5 (commit c9f0898) is laid out but not released; release 1.1 has
+not been run.** Revision 4 ordered update control's pending events by
+deadline. Its unit benches then found two sequences that still broke the ACK
+limit (28 and 32 cycles), and its slice sign-off failed the update capacity
+goal (0.4794 updates per cycle against 0.5, run r22's record). Revision 5
+gives a leader the deadline of the ACKs behind it, lets an ACK follower join
+its leader's update also behind a doorbell, stalls a bank on its insertion
+buffer only with two or more entries buffered (12 entries per calendar macro,
+up from 8), and issues an entering ACK in a decide cycle that its
+connection's held scan hit would leave empty. The update control unit bench
+now builds every worst case of the microarchitecture guide's bound, each
+seen to fail on the old priority, and reaches 24 cycles at most, and the
+hot-slice run reads 0.5000 updates per cycle. Release 1.1 was not started,
+because the slice's mutant score by its own bench and the flat clock check
+still fail, and the top's sign-off cannot pass while the slice's does not.
 
-**Revision 5 of update control and the intake is checked in the simulator
-only.** An entry now takes the deadline of the younger ACK entries of its
-connection, a follower that holds an ACK joins its leader's update also when
-it holds a doorbell, and only the newest entry of a connection is held for an
-entering ACK. The two aimed update control cases that revision 4 missed (28
-to 32 cycles) now read 20 cycles at most, the top testbench's workload still
-takes 2.0000 events per cycle, and synthesis gives the slice 67,247 cells.
-Revision 5 is not laid out. An ACK behind a third chained entry of its
-connection still misses the limit (27 or 28 cycles, `units/chain`), and the
-design review of revision 5 left that case and the hold of rewinds behind a
-stream of ACKs open (see the specification's RTL freeze section and the
-design review record).
+Open on revision 5, each listed in `signoff/pending` with its figure:
 
-**Revision 4 (commit 879ab31) is laid out but not yet released.** Update
-control now serves pending events in deadline order and gives rewinds and scan
-hits only the decide cycles that no ACK needs, and insertion-buffer stalls are
-spaced, so the ACK-to-calendar limit of 24 cycles has a bound term by term in
-the microarchitecture guide. The update control unit bench reaches 24 cycles
-at most on the new RTL in its aimed cases of the guide's bound and in its
-stress, where the old one reached 25 (and 48 in the aimed unblocked case). Two
-aimed inputs go past the limit and are listed as misses: an ACK that joins a
-doorbell queued behind a pending event of its connection (32 cycles, the
-exception the guide names), and an ACK that follows a pending entry of its
-connection holding no ACK, which younger ACKs pass in deadline order (29
-cycles, not in the guide's bound). Run r20 laid out both levels: slice setup
-+25.6 ps, top setup +40.0 ps and fast hold +27.7 ps on the flow's extraction,
-and the flat clock check passes both corners there (latest register 582.6 ps,
-skew 76.9 ps). No sign-off run was made on revision 4, so the table below
-still gives release 1.0. Open: the release run of revision 4, rev B on it, the
-two latency misses above, and the mutant scores redrawn on revision 4 (slice
-73.3% of all against 85%, top 65% of control against 70%, bench checks of run
-r20), all listed in `signoff/pending`.
+- An ACK behind a third chained entry of its connection reaches its calendar
+  bit in 28 cycles (unit `chain`, design review R6-1).
+- The flat clock check misses on the flow's extraction of run r22: latest
+  register 602.1 ps against 595 ps at a distributor queue entry behind its
+  clock gate, skew 86.0 ps. The tree-stage trials of run r21 did not bring
+  the gated branches in.
+- Slice mutants: 83.3% of the all draw against 85%, and by the design's own
+  bench, which binds at a release, 80.0% of all and 65% of control (run r22's
+  bench check). The top passes both draws.
+- The placed slice fills 53.2% of its core against the floorplan check's
+  53.0%, with the outline frozen.
 
-Revision 3 of the RTL (commit e72a07c) gives the distributor 16-entry slice
-queues and readies by rank, and the sustained workload takes 2.0000 events
-per cycle. The slice core margin is two rows, so the routed slice fills 53.86%
-of its core, and the top's west strip is 61 um wide for the larger
-distributor.
+A rewind held while ACKs of its connection keep arriving (design review R5-2
+and R6-9) is a liveness weakness with no limit or test.
 
-**RTL freeze.** The RTL was first frozen at commit cb38d7f, again at 33b19cf
-after revision 2, and is frozen now at e72a07c after revision 3 (see the
+**RTL freeze.** The RTL was first frozen at commit cb38d7f, again after
+revisions 2, 3 and 4, and is frozen now at c9f0898 after revision 5 (see the
 specification's "RTL freeze"). The outlines stay as they were frozen: the
 slice at 170 x 221 um (1:1.3) and the block at 823 x 494 um (5:3). An RTL
 change needs a reason from a report, a review or a failing test.

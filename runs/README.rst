@@ -61,6 +61,13 @@ revb4  top    e72a07c  rev B ECO       +7.6    0          +30.6  --        0    
 r19    top    e72a07c  ECO             +41.1   0          +28.7  --        0    21,176 ECO cells, 59%        r19
 r20    slice  879ab31  final           +25.6   0          +10.4  0         0    3,373 hold cells             r20
 r20    top    879ab31  ECO             +40.0   0          +27.7  --        0    19,744 ECO cells             r20
+r21b   top    879ab31  ECO             +46.1   0          +27.2  --        --   own taps for late gates      r21_clock
+r21c   top    879ab31  ECO             +9.3    0          +25.2  --        --   free branches delayed        r21_clock
+r21d   top    879ab31  ECO             +44.5   0          +22.2  --        --   gate branches balanced       r21_clock
+r21e   top    879ab31  ECO             +22.2   0          +30.3  --        --   tree skew bound 20 ps        r21_clock
+r22    slice  db68083  final           +38.5   0          +8.2   0         0    3,047 hold cells             r22
+r22    top    db68083  ECO             +34.6   0          +28.4  --        0    19,858 ECO cells             r22
+r22b   top    db68083  rev B ECO       +16.8   0          +28.6  --        0    158 of 1,500 changed         r22
 =====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
 
 Runs revb1 and revb2 are rev B's ECO on the routed tops of runs r14b and
@@ -78,3 +85,9 @@ setup on three completion paths, and r16b at +23.7 ps.
 Run r20 lays out revision 4 of the RTL at both levels, with the top ECO
 without r19d's gate move, and runs the flat clock check on the flow's
 databases. It made no sign-off run.
+
+Run r21 tries five changes of the top's clock tree on revision 4 against the
+flat clock check, none kept (``runs/r21_clock.rst``). Run r22 lays out
+revision 5 before its last change (source 8 of update control) at both levels
+with rev B, and records the slice sign-off of revision 4 that found the update
+capacity miss.

@@ -1,7 +1,8 @@
 r22: revision 5 laid out at both levels, with rev B
 ====================================================
 
-Run r22 lays out revision 5 of the RTL (commit 628bec4): deadline
+Run r22 lays out revision 5 of the RTL as of commit db68083, before its
+last change (source 8 of update control): deadline
 inheritance and follower joins in update control and the intake, and the
 insertion-buffer stall at a count of 8 with 12 buffer entries per calendar
 macro. It ran in the project's build folder with 8 threads on a machine with

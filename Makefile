@@ -332,14 +332,11 @@ signoff-revb: gds-revb
 
 # Release both revisions under the release bars
 # Rev B's sign-off reads rev A's routed top and the slice's report, so it runs last.
-# Give RELEASE_FLAGS=--record to write the release's own figures to runs/signoff.csv.
-RELEASE_FLAGS ?=
-
 release:
 	status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" || status=1; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) gds-revb equiv-revb check-clock-revb || status=1; \
-	$(MAKE) signoff-revb SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" || status=1; \
+	$(MAKE) signoff-revb SIGNOFF_FLAGS=--release || status=1; \
 	exit $$status
 
 $(REVB)/gds.stamp: private stamp_extra = $(wildcard $(BUILD)/txs_slice/final.gds)

@@ -147,8 +147,10 @@ later than the 530 ps budget allows will miss there first.
 
 The pins keep rev A's pitch and order. Both revisions place them
 counterclockwise round the die, so the group's first pin (``desc_valid``) is
-the southernmost in rev A and the easternmost in rev B. The figures below are
-pin centres from run revb4, on rev A's run r18.
+the southernmost in rev A and the easternmost in rev B. The ECO places the
+group above the descriptor output registers, and the pin placer places rev
+A's group within its edge span, so the pins of both revisions can move from
+one layout to the next. The figures below are pin centres from run r23.
 
 ==================  ===============================  ===============================
 Item                Rev A                            Rev B
@@ -156,10 +158,10 @@ Item                Rev A                            Rev B
 Edge                East (x = 823 um)                North (y = 494 um)
 Layer               M4                               M5
 Pitch               0.096 um                         0.096 um
-``desc_valid``      y = 371.196 um                   x = 781.356 um
-``desc_ready``      y = 371.292 um                   x = 781.260 um
-``desc_data[127]``  y = 371.388 um                   x = 781.164 um
-``desc_data[0]``    y = 383.580 um                   x = 768.972 um
+``desc_valid``      y = 372.924 um                   x = 782.124 um
+``desc_ready``      y = 373.020 um                   x = 782.028 um
+``desc_data[127]``  y = 373.116 um                   x = 781.932 um
+``desc_data[0]``    y = 385.308 um                   x = 769.740 um
 ==================  ===============================  ===============================
 
 Each revision is timed in modes of its own. Rev B keeps rev A's rule for the

@@ -28,9 +28,14 @@ up from 8), and issues an entering ACK in a decide cycle that its
 connection's held scan hit would leave empty. The update control unit bench
 now builds every worst case of the microarchitecture guide's bound, each
 seen to fail on the old priority, and reaches 24 cycles at most, and the
-hot-slice run reads 0.5000 updates per cycle. Release 1.1 was not started,
-because the slice's mutant score by its own bench and the flat clock check
-still fail, and the top's sign-off cannot pass while the slice's does not.
+hot-slice run reads 0.5000 updates per cycle. Run r23 built revision 5 from
+a clean checkout of commit 1fc6ae1 with an empty `build/` and ran the record
+sign-off of each configuration on it. A release run compares its figures with
+`runs/signoff.csv`, which held release 1.0's figures until r23 wrote its own,
+and sign-off refuses to record in a release run, so the release of revision 5
+is still to be run. It cannot give SIGNOFF PASS while the slice's mutant score
+by its own bench fails, because the top's levels check needs the slice's
+PASS.
 
 Open on revision 5, each listed in `signoff/pending` with its figure:
 
@@ -147,9 +152,9 @@ which runs the model checks, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with its placement gate and floorplan check, the equivalence proof
 of the placed slice against the RTL, and `signoff run --early` on both levels.
-`.ci/run` calls it. It took 17 minutes with an empty home folder on a clean
-clone of d2c768c (revision 4, run r20), with the mutant checks open and the
-update control and calendar unit benches listed.
+`.ci/run` calls it. It took 17 minutes 10 seconds with an empty home folder
+on a clean clone of commit 1fc6ae1 (revision 5), with the slice's mutant check
+open and the unit `chain` and the placed utilization listed.
 
     make signoff
 

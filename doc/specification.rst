@@ -281,7 +281,7 @@ the scan logic, and the datapath fills the column between the banks.
 
 .. figure:: images/txs_slice_routed.png
 
-   The routed slice of run r17, 170 x 221 um, drawn up to M3 by
+   The routed slice of run r23, 170 x 221 um, drawn up to M3 by
    ``make pictures``. The control-block SRAMs stand along the west and east
    edges and the calendar SRAMs at the top.
 

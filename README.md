@@ -60,7 +60,7 @@ specification's "RTL freeze"). The outlines stay as they were frozen: the
 slice at 170 x 221 um (1:1.3) and the block at 823 x 494 um (5:3). An RTL
 change needs a reason from a report, a review or a failing test.
 
-![Routed top, 823 x 494 um, six slices in two rows of three with their SRAMs, drawn up to M3 (run r18, picture made by make pictures)](doc/images/shuffle_txs_routed.png)
+![Routed top, 823 x 494 um, six slices in two rows of three with their SRAMs, drawn up to M3 (run r23, picture made by make pictures)](doc/images/shuffle_txs_routed.png)
 
 ## Targets and results
 

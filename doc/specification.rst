@@ -725,6 +725,14 @@ register of update control, which the change does not touch. Why the path
 moved was not traced. The placed slice keeps 26.6 ps of margin to its target.
 The clock tree, routing and sign-off timing were not run.
 
+The RTL is frozen again at commit c9f0898, which holds all three changes of
+revision 5, for the reasons above: the two failing units of the update
+control bench and the slice's update-rate goal. Run r23 lays out that RTL
+from a clean checkout and runs the record sign-off of each configuration on
+it. The slice's sign-off reads setup +47.4 ps and hold +11.0 ps, the update
+rate 0.5000 and the events 2.0000 per cycle, and passes 27 checks. It stays
+open on the mutant check alone, whose all draw reads 83.3% against 85%.
+
 Rev B
 -----
 

@@ -35,18 +35,20 @@ other rising edge of ``core_clk``, and is timed with it as one synchronous
 family. Balance neighbouring logic to the block's insertion delay, which is
 budgeted at 595 ps at the slow corner, with at most 100 ps of skew through the
 hierarchy. The port budgets of the interface assume that balance. The top's
-registers are clocked at a mean of 530 ps (``core_clk``) and 500 ps
-(``ctl_clk``) at the slow corner by sign-off's own measure (release run
-rel1), 369 ps and 309 ps at the fast corner, and the ports are timed against
-that mean. Across the hierarchy, with every slice's own parasitics, the
-latest register is clocked at 617.8 ps and the skew is 103.0 ps at the slow
-corner with the 5% late derate, so the block misses its insertion and skew
-budgets by 23 ps and 3 ps (the project's flat clock check in rel1). The
-latest registers are the distributor's queue entries, each reached 145 ps
-after the input of its entry's clock gate. This miss is open.
-Each slice's clock pin is reached at 310 to 324 ps with the derate, against a
-budget of 310 ps (326 ps with the derate), and the slice adds a mean of
-206 ps to its registers.
+registers are clocked at a mean of 528 ps (``core_clk``) and 499 ps
+(``ctl_clk``) at the slow corner by sign-off's own measure (record run r23 of
+revision 5), 370 ps and 311 ps at the fast corner, and the ports are timed
+against that mean. Across the hierarchy, with every slice's own parasitics
+from sign-off's extraction, the latest register is clocked at 603.1 ps and
+the skew is 76.1 ps at the slow corner with the 5% late derate, so the block
+misses its insertion budget by 8 ps (the project's flat clock check on run
+r23). The latest registers are the distributor's queue entries behind their
+clock gates. Each slice's clock pin is reached at 319.7 to 334.7 ps with the
+derate, against a budget of 310 ps (326 ps with the derate), so four of the
+six pins miss by up to 9 ps, and the slice adds a mean of 204 ps to its
+registers. These misses are open. The flow's own extraction of the same
+layout reads the clock about 3% earlier (586.5 ps), which is why they were
+not seen before sign-off.
 
 Port budgets
 ------------
@@ -102,15 +104,14 @@ their views carry no power.
 =========================  ==========  =================
 Figure                     Slice       Top with 6 slices
 =========================  ==========  =================
-Power of the workload      47.9 mW     307.7 mW
-Static drop on ``VDD``     0.27%       0.87%
-Static drop on ``VSS``     0.24%       1.00%
+Power of the workload      48.4 mW     310.4 mW
+Static drop on ``VDD``     0.33%       0.87%
+Static drop on ``VSS``     0.28%       0.98%
 Limit on each rail         0.5%        1.5%
 =========================  ==========  =================
 
-The figures are from the sign-off runs of the slice and the top in the
-release run rel1. The top's power counts the six slices. Rev B's workload
-power is 307.9 mW (run revb4).
+The figures are from the record sign-off runs of the slice and the top in
+run r23. The top's power counts the six slices.
 
 SRAM views
 ----------
@@ -119,7 +120,7 @@ The SRAMs have typical-corner Liberty views only. Sign-off times every path
 that starts or ends at an SRAM pin from those views, derated by 10% at the
 slow corner, so the slack of those paths, the clock insertion to the SRAM
 clock pins and the power and drop of the SRAMs are estimates. The slice's
-worst hold path at the fast corner (+12.0 ps in run rel1) ends at a
+worst hold path at the fast corner (+11.0 ps in run r23) ends at a
 control-block SRAM's data input, so that figure is an estimate too. The top's
 worst setup and hold paths do not touch an SRAM.
 
@@ -141,9 +142,12 @@ clock tree and the outline are rev A's. Only the 130 descriptor pins
 other pin keeps its rev A place. Inside the block the ECO adds buffers on the
 descriptor outputs, resizes cells on those outputs and on the paths from
 ``desc_ready``, takes off the hold cell that rev A put on ``desc_ready``, and
-adds no flop. The paths from ``desc_ready`` keep the least setup slack of rev
-B, +7.1 ps by sign-off in run revb4, so a chip that drives ``desc_ready``
-later than the 530 ps budget allows will miss there first.
+adds no flop. In run r23 it added 93 cells, resized 332 and moved 33. The
+worst path from ``desc_ready`` has +58.3 ps of setup slack by sign-off
+there, against +7.1 ps in release 1.0, because the repair now also resizes
+the paths into the selector's skid clock gates. The input delay counts from
+a distributor queue register clocked about 106 ps after the selector's
+capturing registers, which takes most of that budget.
 
 The pins keep rev A's pitch and order. Both revisions place them
 counterclockwise round the die, so the group's first pin (``desc_valid``) is
@@ -216,42 +220,43 @@ Timing models against sign-off
 ``make check-models`` reads each revision's models in a wrapper, gives a few
 ports of each interface the same budgets, drivers and loads as the block's
 sign-off, counts the port delays from sign-off's reference clock arrival
-(530.1 ps for ``core_clk`` and 500.1 ps for ``ctl_clk`` at the slow corner,
-369.0 ps and 309.4 ps at the fast one), and sets the model's slack beside
+(528.1 ps for ``core_clk`` and 499.0 ps for ``ctl_clk`` at the slow corner,
+369.7 ps and 310.6 ps at the fast one, in rev A), and sets the model's slack beside
 sign-off's own. The figures below are in ps, setup at the slow corner and
-hold at the fast corner, from the sign-off timing of the record runs of r18
-(rev A) and revb4 (rev B) and the views that ``make handoff`` wrote from the
-same layouts. Sign-off's table keeps the worst path of each register only, so
+hold at the fast corner, from the sign-off timing of the record runs of r23
+(both revisions) and the views that ``make handoff`` wrote from the same
+layouts. Sign-off's table keeps the worst path of each register only, so
 each port is one whose own path binds at its register.
 
 ====================  =====  ========  =======  ========  =======
 Port                  Check  Rev A     Rev A    Rev B     Rev B
                              sign-off  model    sign-off  model
 ====================  =====  ========  =======  ========  =======
-``ack0_data[0]``      setup  281.1     296.7    121.1     136.7
-``ack1_data[95]``     setup  280.2     297.4    120.2     137.4
-``ack0_ready``        setup  428.5     444.6    268.5     284.6
-``db_data[0]``        setup  227.2     242.6    227.2     242.6
-``db_ready``          setup  315.2     329.6    315.2     329.6
-``desc_ready``        setup  67.9      82.4     7.1       18.6
-``desc_valid``        setup  353.9     375.2    180.6     206.6
-``desc_data[0]``      setup  389.2     410.2    230.8     255.8
-``s_axil_wvalid``     setup  695.3     725.8    695.3     725.8
-``s_axil_rdata[0]``   setup  796.4     796.8    796.4     796.8
-``ack0_data[0]``      hold   46.7      93.0     46.7      93.0
-``ack1_data[95]``     hold   49.5      94.6     49.5      94.6
-``ack0_ready``        hold   81.1      61.3     81.1      61.3
-``db_data[0]``        hold   49.1      95.5     49.1      95.5
-``db_ready``          hold   109.7     93.6     109.7     93.6
-``desc_ready``        hold   45.1      91.5     45.3      94.7
-``desc_valid``        hold   112.8     91.4     148.1     127.6
-``desc_data[0]``      hold   89.7      67.3     124.1     99.9
-``s_axil_wvalid``     hold   32.3      51.5     32.3      51.5
-``s_axil_rdata[0]``   hold   135.7     142.6    135.7     142.6
+``ack0_data[0]``      setup  337.7     356.5    175.6     196.3
+``ack1_data[95]``     setup  270.9     291.9    109.0     131.7
+``ack0_ready``        setup  419.4     431.1    261.3     271.2
+``db_data[0]``        setup  234.8     256.3    233.0     256.1
+``db_ready``          setup  334.1     349.8    335.9     349.9
+``desc_ready``        setup  152.2     159.3    58.3      72.8
+``desc_valid``        setup  360.7     387.7    181.5     208.6
+``desc_data[0]``      setup  386.3     417.7    205.6     237.1
+``s_axil_wvalid``     setup  716.5     747.8    716.5     747.8
+``s_axil_rdata[0]``   setup  817.0     816.8    817.0     816.8
+``ack0_data[0]``      hold   30.6      75.7     33.0      75.9
+``ack1_data[95]``     hold   47.7      91.1     49.9      91.2
+``ack0_ready``        hold   94.8      77.9     92.6      77.8
+``db_data[0]``        hold   43.0      85.0     45.2      85.1
+``db_ready``          hold   112.7     95.8     110.5     95.7
+``desc_ready``        hold   47.0      89.2     56.2      99.1
+``desc_valid``        hold   114.7     89.0     158.2     133.8
+``desc_data[0]``      hold   101.8     71.4     144.1     117.8
+``s_axil_wvalid``     hold   33.4      53.7     33.4      53.7
+``s_axil_rdata[0]``   hold   126.8     131.4    126.8     131.4
 ====================  =====  ========  =======  ========  =======
 
-The models read setup 0.4 to 31 ps better than sign-off, input hold up to
-49 ps better and output hold up to 24 ps worse. The differences are
+The models read setup up to 31 ps better than sign-off (0.2 ps worse at
+``s_axil_rdata[0]``), input hold up to 45 ps better and output hold up to
+30 ps worse. The differences are
 alike in both revisions, which points to the method rather than the layout.
 The wrapper carries no on-chip variation and counts from the midway
 reference arrival, while sign-off derates the clock tree early and late by

@@ -68,6 +68,9 @@ r21e   top    879ab31  ECO             +22.2   0          +30.3  --        --   
 r22    slice  db68083  final           +38.5   0          +8.2   0         0    3,047 hold cells             r22
 r22    top    db68083  ECO             +34.6   0          +28.4  --        0    19,858 ECO cells             r22
 r22b   top    db68083  rev B ECO       +16.8   0          +28.6  --        0    158 of 1,500 changed         r22
+r23    slice  c9f0898  final           +38.8   0          +9.8   0         0    3,930 hold cells             r23
+r23    top    c9f0898  ECO             +24.6   0          +28.5  --        0    20,016 ECO cells             r23
+r23b   top    c9f0898  rev B ECO       +42.4   0          +28.6  --        0    458 of 1,500 changed         r23
 =====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
 
 Runs revb1 and revb2 are rev B's ECO on the routed tops of runs r14b and
@@ -91,3 +94,7 @@ flat clock check, none kept (``runs/r21_clock.rst``). Run r22 lays out
 revision 5 before its last change (source 8 of update control) at both levels
 with rev B, and records the slice sign-off of revision 4 that found the update
 capacity miss.
+
+Run r23 builds revision 5 from a clean checkout and runs the record sign-off
+of each configuration (``runs/r23.rst``). Its slice and top runs wrote their
+rows of ``runs/signoff.csv``.

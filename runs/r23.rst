@@ -74,26 +74,79 @@ among the worst ten.
 Sign-off
 --------
 
-==============================  =============================  ========
-Configuration                   Verdict                        Time
-==============================  =============================  ========
-Slice (``txs_slice``)           SIGNOFF OPEN, 27 checks pass,  31 min
+==============================  ===================================  ========
+Configuration                   Verdict                              Time
+==============================  ===================================  ========
+Slice (``txs_slice``)           SIGNOFF OPEN, 27 checks pass,        31 min
                                 mutants open
-==============================  =============================  ========
+Top (``shuffle_txs``)           SIGNOFF OPEN, 28 checks pass,        91 min
+                                open on the slice's level
+Rev B (``shuffle_txs_revb``)    not finished when    --
+                                this record was written
+==============================  ===================================  ========
 
-===================================  ==================
-Figure (sign-off)                    Slice
-===================================  ==================
-Setup, slow corner                   +47.4 ps
-Hold, fast corner                    +11.0 ps
-Clock insertion, skew at the ports   203.5 ps, 9.7 ps
-Power of the workload, typical       48.45 mW
-Static drop                          0.33%
-DRC on the windows drawn             0 (79 of 391)
-Utilization                          54.72%
-Lines / branches, own bench          99.2% / 97.7%
-Mutants, all / control               83.3% / 75%
-Mutants by the own bench             80.0% / 65%
-Update rate, hot bank                0.5000
-Events per cycle                     2.0000
-===================================  ==================
+The top's run overlapped the end of the slice's and the start of rev B's.
+When rev B's run began beside the top's DRC, the machine's free memory fell
+to 2 GB, and rev B's run was held (SIGSTOP) from 02:05 to 02:16 UTC until
+the top's run had ended. The slice's and the top's runs wrote their figures to
+``runs/signoff.csv``.
+
+==========================================  ================  ================  ================
+Figure (sign-off)                           Slice             Top               Rev B
+==========================================  ================  ================  ================
+Setup, slow corner                          +47.4 ps          +11.6 ps          --        
+Hold, fast corner                           +11.0 ps          +24.3 ps          --       
+Clock insertion (mean), port skew           203.5 ps, 9.7 ps  528 ps, 25.8 ps    same tree
+Power of the workload, typical corner       48.45 mW          310.4 mW          --        
+Static drop, VDD / VSS                      0.33% / 0.28%     0.87% / 0.98%     --     
+DRC on the windows drawn                    0 (79 of 391)     0 (830 of 4150)   --      
+Lines / branches, own bench                 99.2% / 97.7%     99.5% / 98.2%     --      
+Mutants, all / control                      83.3% / 75%       86.7% / 85%       --      
+Mutants by the own bench                    80.0% / 65%       same              --      
+Update rate, hot bank                       0.5000            0.5000            0.5000
+Events per cycle                            2.0000            2.0000            2.0000
+==========================================  ================  ================  ================
+
+The top's worst setup path runs from ``u_selector.cmpl_data_q[4]`` into
+``u_slice_1`` (+11.6 ps), and its worst hold path from ``ack0_data[47]`` to
+its pin register.
+
+Own checks
+----------
+
+======================================  ========  ================================================
+Check                                   Result    Figures
+======================================  ========  ================================================
+SLVT share                              pass      9.32% of 538,849 cells against 32%
+Outline and channels                    **fail**  slice utilization 54.40% against 52.0% +/- 2.0;
+                                                  block 5:3, channels 11.87 and 11.74 um
+Flat clock, slow corner                 **fail**  latest register 603.1 ps against 595 ps, skew
+                                                  76.1 ps; slice pins 319.7 to 334.7 ps against
+                                                  326 ps; setup +18.3 ps, hold +28.4 ps
+Flat clock, fast corner                 pass      setup +267.9 ps, hold +11.0 ps
+Slice clock tree, both corners          pass      placement estimate, not a sign-off
+Scan shift                              pass      2 slice chains of 7,061 flops; 12 block chains
+                                                  of 8,365 and 8,366 flops, no mismatch
+Four-state check after reset            pass      slice and top
+Rev B clock sinks                       pass      worst +0.902 ps of 15,665 sinks, 0.140 ps at
+                                                  the slice pins (flow's extraction)
+Rev B equivalence, ``scan_en`` at 0     pass      proved equivalent to the RTL
+Timing models against sign-off          ran       largest difference 45.1 ps (rev A) and 42.9
+                                                  ps (rev B), input hold at the fast corner
+======================================  ========  ================================================
+
+The flat clock check reads sign-off's netlists and extraction. On the flow's
+own extraction of the same layout it passes (586.5 ps), so sign-off reads the
+clock tree about 3% later than the flow, as in release 1.0. The latest
+registers are again the distributor's gated queue entries, and the slice
+clock pins now miss as well. The hand-off views of both revisions were
+written from these layouts (``make handoff``, 2 minutes each), and the
+integration notes take their clock, pin, power and model figures from this
+run.
+
+Not run
+-------
+
+The release of revision 5 under ``--release`` was not run: it needs these
+recorded figures, and its slice run would fail on the mutant score by the
+own bench. DRC covered the windows that sign-off draws.

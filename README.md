@@ -65,48 +65,51 @@ change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures name their run in `runs/`. "Sign-off" means the `signoff` command's
-own figure from the release run rel1 (commit c72e6a8), where both revisions
-were signed off; bench figures are from the same run, and the own checks' figures too.
+own figure from the record runs of run r23 (revision 5, a clean checkout of
+commit 1fc6ae1), and the own checks' figures are from the same layouts. Release
+1.0's figures are in `runs/rel1.rst`.
 
-| Target | Specification | Rev A (rel1) | Rev B (rel1) |
+| Target | Specification | Rev A (r23) | Rev B (r23) |
 |---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | slice PASS (29 checks), top PASS (30 checks) | PASS (31 checks) |
-| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +36.7 ps, fast hold +12.0 ps | same slice |
-| Clock, top | as above; ACK 400 ps and descriptors 420 ps at rev A, 560 and 530 ps at rev B | setup +54.2 ps, fast hold +28.7 ps in `func`; shift-mode output hold +70.7 ps | setup +7.1 ps, fast hold +28.7 ps in `func_revb`; shift-mode output hold +70.5 ps |
-| Clock, flat | as above | setup +36.6 ps and hold +31.5 ps at the slow corner, setup +270.0 ps and hold +9.2 ps at the fast corner (own check) | not run |
-| Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | 310.3 to 324.4 ps (own flat check) | within 0.000 ps of rev A |
-| Insertion cap and skew through the hierarchy | 595 ps, 100 ps | **617.8 ps and 103.0 ps, open** (own flat check) | sinks within 0.238 ps of rev A |
-| Insertion inside a slice | 230 ps | mean 205.9 ps, port skew 21.1 ps | same slice |
-| Slice cells | planned 24,000 | 66,934 (13,929 flops) after synthesis | same |
-| Top's own cells | planned 15,000 | 42,726 after synthesis | 82 changed by the ECO |
+| Sign-off verdict | SIGNOFF PASS under `--release` | slice OPEN (27 checks pass, mutants open), top OPEN (28 pass, open on the slice's level) | record sign-off not finished (28 checks had passed when it was last read) |
+| Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +47.4 ps, fast hold +11.0 ps | same slice |
+| Clock, top | as above; ACK 400 ps and descriptors 420 ps at rev A, 560 and 530 ps at rev B | setup +11.6 ps, fast hold +24.3 ps | setup +42.4 ps, fast hold +28.6 ps on the flow's extraction; `desc_ready` paths +58.3 ps by sign-off's timing |
+| Clock, flat | as above | setup +18.3 ps and hold +28.4 ps at the slow corner, setup +267.9 ps and hold +11.0 ps at the fast corner (own check) | not run |
+| Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | **319.7 to 334.7 ps, open** (own flat check) | within 0.140 ps of rev A (flow's extraction) |
+| Insertion cap and skew through the hierarchy | 595 ps, 100 ps | **603.1 ps, open**, and 76.1 ps (own flat check) | sinks within 0.902 ps of rev A (flow's extraction) |
+| Insertion inside a slice | 230 ps | mean 203.5 ps, port skew 9.7 ps | same slice |
+| Slice cells | planned 24,000 | 67,121 (14,122 flops) after synthesis | same |
+| Top's own cells | planned 15,000 | 42,732 after synthesis | 458 changed by the ECO |
 | Slices | 8 planned, 6 accepted | 6, see the specification's "Size and slice count" | same |
-| Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, 53.86% routed (own check) | same |
+| Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, **54.40% routed, open** (own check, 52% +/- 2) | same |
 | Block outline | 5:3, channels at most 12 um | 823 x 494 um, channels 11.87 and 11.74 um | same |
-| Bench coverage, own bench | 90% of lines and branches | slice 99.43% and 97.59%, top 99.63% and 98.10% | 99.63% and 98.10% |
-| Mutants caught, own bench | 85% of 30, 70% of 20 in control | slice 86.7% and 70%, top 90% and 70% | 90% and 70% |
+| Bench coverage, own bench | 90% of lines and branches | slice 99.2% and 97.7%, top 99.5% and 98.2% | same RTL and bench |
+| Mutants caught | 85% of 30, 70% of 20 in control, by the own bench at a release | slice **83.3% and 75%, open** (80.0% and 65% by the own bench), top 86.7% and 85% | 2 of 2 draws pass |
 | Events in | 2 per cycle | 2.0000 | same RTL |
 | Descriptors out | 1 per cycle | 1.0000 | same RTL |
-| Slice updates | 1 every 2 cycles | 0.5000 in one bank, 0.7324 over both banks | same RTL |
-| ACK to calendar bit | 24 cycles at most | checked by an RTL assertion in every bench run; 25 seen in a unit bench trial with frequent rewinds in one bank | same RTL |
+| Slice updates | 1 every 2 cycles | 0.5000 in one bank, 0.7104 over both banks | same RTL |
+| ACK to calendar bit | 24 cycles at most | checked by an RTL assertion in every bench run; 24 at most in the update control unit bench, except **28 behind a third chained entry, open** | same RTL |
 | Candidate to descriptor | 5 cycles at most | never exceeded (RTL assertion) | same RTL |
-| SLVT share | 32% of cells at most | 6.95% of the block (own check) | not run |
-| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.27% / 0.24%, top 0.87% / 1.00% (VDD / VSS) | 0.87% / 1.00% |
-| Power | workload at the typical corner | slice 47.9 mW, top 307.7 mW | 307.9 mW |
-| DRC | none | 0 at both levels, on the windows that sign-off draws | 0, on the windows that sign-off draws |
-| Rev B cell changes | at most 1,500, no new flop | -- | 82 (66 added, 14 resized, 2 moved), 1 removed, no flop; proved equivalent with `scan_en` at 0 |
-| Scan | chains balanced within 10% | 12 chains of 8,269 and 8,270 flops, shift simulation passes | same chains |
+| SLVT share | 32% of cells at most | 9.32% of the block (own check) | not run |
+| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.33% / 0.28%, top 0.87% / 0.98% (VDD / VSS) | not yet read |
+| Power | workload at the typical corner | slice 48.4 mW, top 310.4 mW | not yet read |
+| DRC | none | 0 at both levels, on the windows that sign-off draws | not yet read |
+| Rev B cell changes | at most 1,500, no new flop | -- | 458 (93 added, 332 resized, 33 moved), 1 removed, no flop; proved equivalent with `scan_en` at 0 |
+| Scan | chains balanced within 10% | 12 chains of 8,365 and 8,366 flops, shift simulation passes | same chains |
 | Unknown outputs after reset | none | none at the top or the slice (own four-state check) | same RTL |
 
 SRAM timing and power rest on typical-only views with a 10% derate, so every
 figure on a path to or from an SRAM is an estimate.
 
-Open and listed: the flat insertion and skew through the hierarchy. Known
-weaknesses: the ACK-to-calendar limit is not guaranteed under frequent
-rewinds in one bank (see the microarchitecture guide), some mutants survive
-the top-level bench and are caught only by unit benches or argued (see
-`tb/README.rst`), rev B's setup margin is 7.1 ps on the paths from
-`desc_ready`, and DRC ran on the windows that sign-off draws at each level,
-not on the whole die.
+Open and listed in `signoff/pending`: the flat insertion and the slice clock
+pins on sign-off's extraction, the slice's mutant score, the slice
+utilization over the outline check's band, the placed utilization over the
+floorplan check's limit, and the ACK behind a third chained entry. Known
+weaknesses: a rewind can wait while ACKs of its connection keep arriving
+(design review R6-9), some mutants survive the top-level bench and are
+caught only by unit benches or argued (see `tb/README.rst`), the top's setup
+margin is 11.6 ps on a path into a slice, and DRC ran on the windows that
+sign-off draws at each level, not on the whole die.
 
 ## Hand-off
 
@@ -167,7 +170,10 @@ the four-state check after reset. make's status is not zero while an own
 check fails. Layout stages take `THREADS` and `CORES`, and the sign-off runs
 take `SLICE_SIGNOFF_JOBS` and `TOP_SIGNOFF_JOBS` (both default to
 `SIGNOFF_JOBS`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
-`SIGNOFF_FLAGS=--release` applies the release bars. Run r17 used
+`SIGNOFF_FLAGS=--release` applies the release bars. A release compares its
+figures with `runs/signoff.csv` and may not write them, so record them first
+on the same layouts (run r23 did so for revision 5); the layouts repeat
+exactly at the same `THREADS` (8 in runs r22 and r23). Run r17 used
 
     make signoff THREADS=4 CORES=10-13 SLICE_SIGNOFF_JOBS=10 TOP_SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record
 

@@ -111,7 +111,8 @@ Limit on each rail         0.5%        1.5%
 =========================  ==========  =================
 
 The figures are from the record sign-off runs of the slice and the top in
-run r23. The top's power counts the six slices.
+run r23. The top's power counts the six slices. Rev B's workload power is
+310.6 mW and its drop the same as rev A's (run r23).
 
 SRAM views
 ----------

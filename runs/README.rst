@@ -97,4 +97,4 @@ capacity miss.
 
 Run r23 builds revision 5 from a clean checkout and runs the record sign-off
 of each configuration (``runs/r23.rst``). Its slice and top runs wrote their
-rows of ``runs/signoff.csv``.
+rows of ``runs/signoff.csv``, and so did its rev B run.

@@ -81,28 +81,27 @@ Slice (``txs_slice``)           SIGNOFF OPEN, 27 checks pass,        31 min
                                 mutants open
 Top (``shuffle_txs``)           SIGNOFF OPEN, 28 checks pass,        91 min
                                 open on the slice's level
-Rev B (``shuffle_txs_revb``)    not finished when    --
-                                this record was written
+Rev B (``shuffle_txs_revb``)    SIGNOFF OPEN, 29 checks pass,        118 min
+                                open on the slice's level
 ==============================  ===================================  ========
 
 The top's run overlapped the end of the slice's and the start of rev B's.
 When rev B's run began beside the top's DRC, the machine's free memory fell
 to 2 GB, and rev B's run was held (SIGSTOP) from 02:05 to 02:16 UTC until
-the top's run had ended. The slice's and the top's runs wrote their figures to
-``runs/signoff.csv``.
+the top's run had ended. Each run wrote its figures to ``runs/signoff.csv``.
 
 ==========================================  ================  ================  ================
 Figure (sign-off)                           Slice             Top               Rev B
 ==========================================  ================  ================  ================
-Setup, slow corner                          +47.4 ps          +11.6 ps          --        
-Hold, fast corner                           +11.0 ps          +24.3 ps          --       
+Setup, slow corner                          +47.4 ps          +11.6 ps          +19.5 ps
+Hold, fast corner                           +11.0 ps          +24.3 ps          +26.3 ps
 Clock insertion (mean), port skew           203.5 ps, 9.7 ps  528 ps, 25.8 ps    same tree
-Power of the workload, typical corner       48.45 mW          310.4 mW          --        
-Static drop, VDD / VSS                      0.33% / 0.28%     0.87% / 0.98%     --     
-DRC on the windows drawn                    0 (79 of 391)     0 (830 of 4150)   --      
-Lines / branches, own bench                 99.2% / 97.7%     99.5% / 98.2%     --      
-Mutants, all / control                      83.3% / 75%       86.7% / 85%       --      
-Mutants by the own bench                    80.0% / 65%       same              --      
+Power of the workload, typical corner       48.45 mW          310.4 mW          310.6 mW
+Static drop, VDD / VSS                      0.33% / 0.28%     0.87% / 0.98%     0.87% / 0.98%
+DRC on the windows drawn                    0 (79 of 391)     0 (830 of 4150)   0 (830 of 4150)
+Lines / branches, own bench                 99.2% / 97.7%     99.5% / 98.2%     99.5% / 98.2%
+Mutants, all / control                      83.3% / 75%       86.7% / 85%       86.7% / 85%
+Mutants by the own bench                    80.0% / 65%       same              same
 Update rate, hot bank                       0.5000            0.5000            0.5000
 Events per cycle                            2.0000            2.0000            2.0000
 ==========================================  ================  ================  ================

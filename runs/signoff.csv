@@ -19,28 +19,28 @@ shuffle_txs,setup_slack_ns,0.011554
 shuffle_txs,synth_cells,42726
 shuffle_txs,timed_endpoints,67660
 shuffle_txs,wire_length_um,1.47038e+06
-shuffle_txs_revb,bench_cycles,18517
+shuffle_txs_revb,bench_cycles,18513
 shuffle_txs_revb,bench_descriptors_per_cycle,1
 shuffle_txs_revb,bench_events_per_cycle,2
 shuffle_txs_revb,bench_slice_updates_per_cycle,0.5
-shuffle_txs_revb,bench_slice_updates_per_cycle_both_banks,0.7324
+shuffle_txs_revb,bench_slice_updates_per_cycle_both_banks,0.7104
 shuffle_txs_revb,bench_window_end_ns,7253.6
 shuffle_txs_revb,bench_window_start_ns,2989.6
-shuffle_txs_revb,cell_area_um2,12592.1
+shuffle_txs_revb,cell_area_um2,12481.7
 shuffle_txs_revb,core_area_um2,403563
 shuffle_txs_revb,die_area_um2,406562
-shuffle_txs_revb,eco_cells_changed,82
+shuffle_txs_revb,eco_cells_changed,458
 shuffle_txs_revb,eco_cells_removed,1
 shuffle_txs_revb,excepted_endpoints,1538
 shuffle_txs_revb,exceptions,4
-shuffle_txs_revb,hold_slack_ns,0.028736
+shuffle_txs_revb,hold_slack_ns,0.026272
 shuffle_txs_revb,multicycles,3
 shuffle_txs_revb,period_ns,1.06667
-shuffle_txs_revb,power_mw,307.889
-shuffle_txs_revb,setup_slack_ns,0.007103
+shuffle_txs_revb,power_mw,310.572
+shuffle_txs_revb,setup_slack_ns,0.019521
 shuffle_txs_revb,synth_cells,42726
 shuffle_txs_revb,timed_endpoints,67660
-shuffle_txs_revb,wire_length_um,1.48164e+06
+shuffle_txs_revb,wire_length_um,1.49118e+06
 txs_slice,bench_cycles,18513
 txs_slice,bench_descriptors_per_cycle,1
 txs_slice,bench_events_per_cycle,2

@@ -71,9 +71,9 @@ commit 1fc6ae1), and the own checks' figures are from the same layouts. Release
 
 | Target | Specification | Rev A (r23) | Rev B (r23) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS under `--release` | slice OPEN (27 checks pass, mutants open), top OPEN (28 pass, open on the slice's level) | record sign-off not finished (28 checks had passed when it was last read) |
+| Sign-off verdict | SIGNOFF PASS under `--release` | slice OPEN (27 checks pass, mutants open), top OPEN (28 pass, open on the slice's level) | OPEN (29 checks pass, open on the slice's level) |
 | Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +47.4 ps, fast hold +11.0 ps | same slice |
-| Clock, top | as above; ACK 400 ps and descriptors 420 ps at rev A, 560 and 530 ps at rev B | setup +11.6 ps, fast hold +24.3 ps | setup +42.4 ps, fast hold +28.6 ps on the flow's extraction; `desc_ready` paths +58.3 ps by sign-off's timing |
+| Clock, top | as above; ACK 400 ps and descriptors 420 ps at rev A, 560 and 530 ps at rev B | setup +11.6 ps, fast hold +24.3 ps | setup +19.5 ps, fast hold +26.3 ps in `func_revb`; `desc_ready` paths +58.3 ps |
 | Clock, flat | as above | setup +18.3 ps and hold +28.4 ps at the slow corner, setup +267.9 ps and hold +11.0 ps at the fast corner (own check) | not run |
 | Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | **319.7 to 334.7 ps, open** (own flat check) | within 0.140 ps of rev A (flow's extraction) |
 | Insertion cap and skew through the hierarchy | 595 ps, 100 ps | **603.1 ps, open**, and 76.1 ps (own flat check) | sinks within 0.902 ps of rev A (flow's extraction) |
@@ -83,17 +83,17 @@ commit 1fc6ae1), and the own checks' figures are from the same layouts. Release
 | Slices | 8 planned, 6 accepted | 6, see the specification's "Size and slice count" | same |
 | Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, **54.40% routed, open** (own check, 52% +/- 2) | same |
 | Block outline | 5:3, channels at most 12 um | 823 x 494 um, channels 11.87 and 11.74 um | same |
-| Bench coverage, own bench | 90% of lines and branches | slice 99.2% and 97.7%, top 99.5% and 98.2% | same RTL and bench |
-| Mutants caught | 85% of 30, 70% of 20 in control, by the own bench at a release | slice **83.3% and 75%, open** (80.0% and 65% by the own bench), top 86.7% and 85% | 2 of 2 draws pass |
+| Bench coverage, own bench | 90% of lines and branches | slice 99.2% and 97.7%, top 99.5% and 98.2% | 99.5% and 98.2% |
+| Mutants caught | 85% of 30, 70% of 20 in control, by the own bench at a release | slice **83.3% and 75%, open** (80.0% and 65% by the own bench), top 86.7% and 85% | 86.7% and 85% |
 | Events in | 2 per cycle | 2.0000 | same RTL |
 | Descriptors out | 1 per cycle | 1.0000 | same RTL |
 | Slice updates | 1 every 2 cycles | 0.5000 in one bank, 0.7104 over both banks | same RTL |
 | ACK to calendar bit | 24 cycles at most | checked by an RTL assertion in every bench run; 24 at most in the update control unit bench, except **28 behind a third chained entry, open** | same RTL |
 | Candidate to descriptor | 5 cycles at most | never exceeded (RTL assertion) | same RTL |
 | SLVT share | 32% of cells at most | 9.32% of the block (own check) | not run |
-| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.33% / 0.28%, top 0.87% / 0.98% (VDD / VSS) | not yet read |
-| Power | workload at the typical corner | slice 48.4 mW, top 310.4 mW | not yet read |
-| DRC | none | 0 at both levels, on the windows that sign-off draws | not yet read |
+| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.33% / 0.28%, top 0.87% / 0.98% (VDD / VSS) | 0.87% / 0.98% |
+| Power | workload at the typical corner | slice 48.4 mW, top 310.4 mW | 310.6 mW |
+| DRC | none | 0 at both levels, on the windows that sign-off draws | 0, on the windows that sign-off draws |
 | Rev B cell changes | at most 1,500, no new flop | -- | 458 (93 added, 332 resized, 33 moved), 1 removed, no flop; proved equivalent with `scan_en` at 0 |
 | Scan | chains balanced within 10% | 12 chains of 8,365 and 8,366 flops, shift simulation passes | same chains |
 | Unknown outputs after reset | none | none at the top or the slice (own four-state check) | same RTL |

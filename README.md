@@ -155,9 +155,10 @@ which runs the model checks, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with its placement gate and floorplan check, the equivalence proof
 of the placed slice against the RTL, and `signoff run --early` on both levels.
-`.ci/run` calls it. It took 17 minutes 10 seconds with an empty home folder
-on a clean clone of commit 1fc6ae1 (revision 5), with the slice's mutant check
-open and the unit `chain` and the placed utilization listed.
+`.ci/run` calls it. It took 19 minutes 40 seconds with an empty home folder
+on a clean clone of commit 388258e (revision 5, run r23's records), with the
+slice's mutant check open and the unit `chain` and the placed utilization
+listed.
 
     make signoff
 

@@ -225,14 +225,23 @@ arithmetic (with "max" as a serial compare on 16 bits).
 Scan hit
 ~~~~~~~~
 
-If ``next_send`` is after ``slot_now`` (a saturated lap count), nothing is
-sent and the connection is inserted again. Otherwise
+A send is made by a scan hit's update, or by an event update that a dropped
+scan hit rides (see Update control). If ``next_send`` is after ``slot_now`` (a
+saturated lap count), nothing is sent and the connection is inserted again. Otherwise
 ``room = min(snd_una + 64 * cwnd, edge, data_end) - snd_nxt`` using serial
 compares for the minimum; room is 0 when the minimum is not after
 ``snd_nxt``. ``len = min(room, burst)`` limited to 16 bits. With ``len`` 0 or
 the state closed, nothing is sent. Otherwise a candidate ``{conn, len,
 snd_nxt, edge}`` is queued, ``snd_nxt += len``, the outstanding bit is set, and
 ``next_send`` is advanced as above.
+
+In an event update the room and ``len`` are taken from the block as read, so
+the send comes before the event, and the candidate carries the edge after the
+event. The send is left out when the event is an ``open`` or ``close``, or an
+ACK that declares a loss or moves ``snd_nxt`` past itself. The update then
+reinserts the connection by the eligibility rule below, which for an event
+update with a send is taken before the send's ``snd_nxt`` and can only find
+more room than there is.
 
 Eligibility and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,10 +256,14 @@ Every update type (ACK, doorbell, scan hit and rewind) applies this rule.
 Rewind
 ~~~~~~
 
-A short completion becomes a rewind update: if ``snd_nxt == end``, ``snd_nxt =
-end - len + issued``. The outstanding bit is cleared when the rewind's
-control-block write is done. A full completion clears the outstanding bit at
-once and makes no update.
+A short completion becomes a rewind: if ``snd_nxt == end``, ``snd_nxt = end -
+len + issued``. Update control applies it to the block as read at R+2, ahead
+of the window arithmetic, so a rewind can be an update of its own or ride an
+event update of its connection, which then applies its event to the rewound
+block. A rewind is not applied to a closed block or to the state of an
+``open`` that joined the update. The outstanding bit is cleared when the
+control-block write of the update that carried the rewind is done. A full
+completion clears the outstanding bit at once and makes no update.
 
 Slice units
 -----------
@@ -441,7 +454,11 @@ not held, because the follower carries the ACK into the leader's update.
 The ACK then merges into the pending entry, or takes an entry of its own,
 with no update of its connection in flight. A rewind is also held while an
 event of its connection is pending, so no event waits for the write of a
-rewind that was issued after it.
+rewind that was issued after it. Instead, the head rewind rides the next
+update of its connection that issues from any source: the update applies
+the rewind at R+2 and the rewind leaves the queue in the decide cycle. A
+rewind therefore waits for at most its connection's update in flight and its
+next event, and the rewinds behind it wait no longer than that.
 
 When the held scan hit was the bank's only source, the entering ACK is issued
 itself (source 8), from the entry that it takes in the decide cycle. Lane 0
@@ -458,8 +475,19 @@ cycle. The ACK reaches its calendar bit 13 cycles after the slice port.
 
 A scan hit whose connection has a pending event is never issued. Update
 control takes it from the calendar in the next decide cycle of its bank
-without an update, which clears its ``sched`` bit, and the event's own
-update reinserts the connection if it is eligible. A hit whose connection
+without an update, which clears its ``sched`` bit, and marks the send as owed
+to every pending entry of that connection. The first update of the
+connection to issue then carries the send (it rides the event), if the
+candidate queue has room, and clears the marks of the connection's entries
+either way. Without room the event's own update reinserts the connection if
+it is eligible, as it does for an update without a send. An issue of the
+hit's own connection in the decide cycle of the drop, and source 8, carry the
+send at once. The send therefore waits for at most the connection's update
+in flight and its next event, however densely the connection's events
+arrive. A hit whose connection has a send in flight (an earlier update
+reinserted it) is held and never owed, because the scan drops it once the
+candidate is outstanding, and a send in its write cycle blocks the hit for
+that decide cycle, which the scan's check sees one cycle late. A hit whose connection
 has any event entering the intake in the decide cycle also loses the
 reserved turn of source 5. Taking a dropped hit goes beside whatever source
 issues in that decide cycle and costs no decide cycle.
@@ -696,12 +724,18 @@ At the slot change, ``nxt`` becomes ``cur``, and of the old ``cur``:
 * bits with lap 0 that were not served are ORed into the new ``cur``, so a
   late connection is served late and never lost.
 
-The slot scan looks for set bits of ``cur`` with lap 0 whose connection has no
-outstanding candidate. It starts just past the last connection that it
-served and keeps that pointer across slot changes, and it finds one hit every
-two cycles. A hit clears the bit in ``cur`` and ``sched`` and goes to update
-control. A connection whose candidate is outstanding is skipped and, being
-unserved, is carried into the next slot.
+Each bank has a slot scan of its own over its 256 connections. A scan looks
+for set bits of ``cur`` with lap 0 whose connection has no outstanding
+candidate. It starts just past the last connection that it served and keeps
+that pointer across slot changes. It holds one hit at a time and finds the
+next one in the cycle after the hit is taken, so each bank has a new hit ready
+for every decide cycle of its own, and the slice can find up to one hit per
+cycle over both banks. A hit that is taken clears the bit in ``cur`` and
+``sched`` and goes to update control. A connection whose candidate is
+outstanding is skipped and, being unserved, is carried into the next slot. A
+waiting hit whose connection gets a candidate outstanding (a send that rode an
+event while an earlier update had reinserted the connection) is dropped in
+the next cycle, and its bit stays in the calendar.
 
 Each macro reports how many entries of its insertion buffer are taken,
 counting a landing that is being pushed, and update control stalls the

@@ -12,9 +12,9 @@ module txs_calendar (
   output logic [7:0]   ins_level,
   output logic [511:0] sched,
   input  logic [511:0] outstanding,
-  output logic         hit_valid,
-  output logic [8:0]   hit_conn,
-  input  logic         hit_take
+  output logic [1:0]   hit_valid,
+  output logic [17:0]  hit_conn,
+  input  logic [1:0]   hit_take
 );
 
   localparam int ENTRIES = 12;
@@ -495,23 +495,39 @@ module txs_calendar (
     end
   end
 
-  // Slot scan
+  // Scan each control-block bank on its own
+  // Update control decides for one bank a cycle, so each bank keeps a hit ready for its own
+  // decide cycles and a hit never waits for the other bank's turn. A waiting hit is dropped once
+  // its connection has a candidate outstanding, which a send riding an event can leave behind.
   logic [511:0] ready;
-  logic [511:0] hit_onehot;
   logic [511:0] take_clear;
+  logic [255:0] bank_ready   [2];
+  logic [255:0] bank_onehot  [2];
+  logic [7:0]   bank_index   [2];
+  logic [255:0] bank_outstanding [2];
 
   assign ready = cur & lap_zero & ~outstanding;
-  assign take_clear = hit_take ? hit_onehot : '0;
 
-  txs_slot_scan u_scan (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .ready      (ready),
-    .hit_take   (hit_take),
-    .hit_valid  (hit_valid),
-    .hit_conn   (hit_conn),
-    .hit_onehot (hit_onehot)
-  );
+  for (genvar bank = 0; bank < 2; bank++) begin : g_scan
+    for (genvar position = 0; position < 256; position++) begin : g_bit
+      assign bank_ready[bank][position] = ready[2*position + bank];
+      assign bank_outstanding[bank][position] = outstanding[2*position + bank];
+      assign take_clear[2*position + bank] = hit_take[bank] && bank_onehot[bank][position];
+    end
+
+    txs_slot_scan #(.WIDTH(256)) u_scan (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .ready      (bank_ready[bank]),
+      .hit_take   (hit_take[bank]),
+      .hit_drop   (bank_outstanding[bank][bank_index[bank]]),
+      .hit_valid  (hit_valid[bank]),
+      .hit_conn   (bank_index[bank]),
+      .hit_onehot (bank_onehot[bank])
+    );
+
+    assign hit_conn[9*bank +: 9] = {bank_index[bank], 1'(bank)};
+  end
 
   // Move the slot bits. At the change the unserved due bits are carried,
   // and bits with laps left drop out because the write-back holds them.
@@ -559,13 +575,15 @@ module txs_calendar (
         assert (!sched[ins_conn])
           else $error("calendar: connection %0d inserted while scheduled", ins_conn);
       end
-      if (hit_take) begin
-        assert (hit_valid)
-          else $error("calendar: hit taken while none waits");
-      end
-      if (hit_valid) begin
-        assert (cur[hit_conn] && lap_zero[hit_conn] && sched[hit_conn])
-          else $error("calendar: waiting hit %0d is not a due scheduled bit", hit_conn);
+      for (int bank = 0; bank < 2; bank++) begin
+        if (hit_take[bank]) begin
+          assert (hit_valid[bank])
+            else $error("calendar: hit of bank %0d taken while none waits", bank);
+        end
+        if (hit_valid[bank]) begin
+          assert (cur[hit_conn[9*bank +: 9]] && lap_zero[hit_conn[9*bank +: 9]] && sched[hit_conn[9*bank +: 9]])
+            else $error("calendar: waiting hit %0d is not a due scheduled bit", hit_conn[9*bank +: 9]);
+        end
       end
       if (request_valid) begin
         assert (land_slot == slot_now + {15'd0, slot_cycle >= 5'd22})

@@ -5,6 +5,7 @@ module txs_cc_window (
   input  logic         core_rst_n,
   input  logic         in_valid,
   input  logic [1:0]   in_kind,
+  input  logic         in_send,
   input  logic [8:0]   in_conn,
   input  logic [127:0] in_word0,
   input  logic [127:0] in_word1,
@@ -25,7 +26,6 @@ module txs_cc_window (
   localparam logic [1:0] KIND_ACK = 2'd0;
   localparam logic [1:0] KIND_DOORBELL = 2'd1;
   localparam logic [1:0] KIND_SCAN = 2'd2;
-  localparam logic [1:0] KIND_REWIND = 2'd3;
 
   localparam logic [1:0] STATE_CLOSED = 2'd0;
   localparam logic [1:0] STATE_OPEN = 2'd1;
@@ -74,13 +74,6 @@ module txs_cc_window (
   } doorbell_t;
 
   typedef struct packed {
-    logic [31:0] unused;
-    logic [31:0] end_seq;
-    logic [15:0] length;
-    logic [15:0] issued;
-  } rewind_t;
-
-  typedef struct packed {
     logic [15:0] mss_u2;
     logic [15:0] burst;
     logic [7:0]  gain;
@@ -114,14 +107,12 @@ module txs_cc_window (
   word1_t    word1;
   ack_t      ack;
   doorbell_t doorbell;
-  rewind_t   completion;
   cfg_t      config_in;
 
   assign word0 = in_word0;
   assign word1 = in_word1;
   assign ack = in_event;
   assign doorbell = in_event;
-  assign completion = in_event;
   assign config_in = cfg;
 
   // Cycle 0 against the block as read
@@ -198,16 +189,17 @@ module txs_cc_window (
   end
 
   logic        append_moves;
-  logic [31:0] rewind_nxt;
-  logic        rewind_hit;
+  logic        send_blocked;
 
   always_comb begin
     // Move the data end forward
     append_moves = !state_closed && is_after(doorbell.value - word0.data_end);
 
-    // Rewind to the issued bytes
-    rewind_hit = word0.snd_nxt == completion.end_seq;
-    rewind_nxt = completion.end_seq - {16'd0, completion.length} + {16'd0, completion.issued};
+    // Keep a send that rides an event to the state that its room was taken from
+    // The room is worked out on the block as read, so the send is left out where the event moves
+    // snd_nxt or starts a new incarnation. The update then reinserts the connection.
+    send_blocked = ((in_kind == KIND_ACK) && (ack_loss || (ack_advance && ack_past_nxt)))
+                || ((in_kind == KIND_DOORBELL) && ((doorbell.op == OP_OPEN) || (doorbell.op == OP_CLOSE)));
   end
 
   // Room of a scan hit, before the send
@@ -293,11 +285,6 @@ module txs_cc_window (
           next_word0.data_end = doorbell.value;
         end
       end
-      KIND_REWIND: begin
-        if (rewind_hit) begin
-          next_word0.snd_nxt = rewind_nxt;
-        end
-      end
       default: begin
       end
     endcase
@@ -331,7 +318,7 @@ module txs_cc_window (
     s1_loss <= (in_kind == KIND_ACK) && ack_loss;
     s1_avoid <= (in_kind == KIND_ACK) && ack_growth && !ack_slow_start;
     s1_exit_check <= (in_kind == KIND_ACK) && state_recovery && !ack_loss;
-    s1_sendable <= (in_kind == KIND_SCAN) && !lap_wait && !state_closed;
+    s1_sendable <= in_send && !send_blocked && !lap_wait && !state_closed;
     s1_room <= scan_room;
     s1_burst <= config_in.burst;
   end

@@ -194,14 +194,15 @@ module txs_slice (
   logic [31:0]  push_edge;
   logic [7:0]   ins_level;
   logic [511:0] sched;
-  logic         hit_valid;
-  logic [8:0]   hit_conn;
-  logic         hit_take;
+  logic [1:0]   hit_valid;
+  logic [17:0]  hit_conn;
+  logic [1:0]   hit_take;
   logic         ins_valid;
   logic [8:0]   ins_conn;
   logic [15:0]  ins_next_send;
   logic         win_valid;
   logic [1:0]   win_kind;
+  logic         win_send;
   logic [8:0]   win_conn;
   logic [127:0] win_word0;
   logic [127:0] win_word1;
@@ -289,6 +290,7 @@ module txs_slice (
     .ins_next_send    (ins_next_send),
     .win_valid        (win_valid),
     .win_kind         (win_kind),
+    .win_send         (win_send),
     .win_conn         (win_conn),
     .win_word0        (win_word0),
     .win_word1        (win_word1),
@@ -357,6 +359,7 @@ module txs_slice (
     .core_rst_n     (core_rst_n),
     .in_valid       (win_valid),
     .in_kind        (win_kind),
+    .in_send        (win_send),
     .in_conn        (win_conn),
     .in_word0       (win_word0),
     .in_word1       (win_word1),

@@ -1,16 +1,21 @@
 // Slot scan
 
-module txs_slot_scan (
-  input  logic         core_clk,
-  input  logic         core_rst_n,
-  input  logic [511:0] ready,
-  input  logic         hit_take,
-  output logic         hit_valid,
-  output logic [8:0]   hit_conn,
-  output logic [511:0] hit_onehot
+module txs_slot_scan #(
+  parameter int WIDTH = 256
+) (
+  input  logic                     core_clk,
+  input  logic                     core_rst_n,
+  input  logic [WIDTH-1:0]         ready,
+  input  logic                     hit_take,
+  input  logic                     hit_drop,
+  output logic                     hit_valid,
+  output logic [$clog2(WIDTH)-1:0] hit_conn,
+  output logic [WIDTH-1:0]         hit_onehot
 );
 
-  localparam int GROUPS = 16;
+  localparam int GROUPS = WIDTH / 32;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int INDEX_BITS = $clog2(WIDTH);
 
   function automatic logic [4:0] lowest_of_32(input logic [31:0] bits);
     logic [4:0] index;
@@ -23,19 +28,19 @@ module txs_slot_scan (
     return index;
   endfunction
 
-  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
-    logic [3:0] index;
-    index = 4'd0;
-    for (int position = 15; position >= 0; position--) begin
+  function automatic logic [GROUP_BITS-1:0] lowest_group(input logic [GROUPS-1:0] bits);
+    logic [GROUP_BITS-1:0] index;
+    index = '0;
+    for (int position = GROUPS - 1; position >= 0; position--) begin
       if (bits[position]) begin
-        index = 4'(position);
+        index = GROUP_BITS'(position);
       end
     end
     return index;
   endfunction
 
-  logic [8:0]            pointer;
-  logic [511:0]          candidate;
+  logic [INDEX_BITS-1:0] pointer;
+  logic [WIDTH-1:0]      candidate;
   logic [31:0]           above_pointer;
   logic [31:0]           group_bits [GROUPS];
   logic [31:0]           upper_bits [GROUPS];
@@ -47,12 +52,12 @@ module txs_slot_scan (
   logic [GROUPS-1:0]     whole_any;
   logic [5*GROUPS-1:0]   upper_index;
   logic [5*GROUPS-1:0]   whole_index;
-  logic [3:0]            found_group;
+  logic [GROUP_BITS-1:0] found_group;
   logic [4:0]            found_bit;
   logic                  capture;
 
   // Leave out the hit that already waits
-  assign hit_onehot = {511'd0, hit_valid} << hit_conn;
+  assign hit_onehot = {{(WIDTH-1){1'b0}}, hit_valid} << hit_conn;
   assign candidate = ready & ~hit_onehot;
 
   // Mark the positions past the pointer within its group
@@ -66,10 +71,10 @@ module txs_slot_scan (
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       group_bits[group] = candidate[32*group +: 32];
-      if (4'(group) > pointer[8:5]) begin
+      if (GROUP_BITS'(group) > pointer[INDEX_BITS-1:5]) begin
         upper_bits[group] = group_bits[group];
       end
-      else if (4'(group) == pointer[8:5]) begin
+      else if (GROUP_BITS'(group) == pointer[INDEX_BITS-1:5]) begin
         upper_bits[group] = group_bits[group] & above_pointer;
       end
       else begin
@@ -105,11 +110,11 @@ module txs_slot_scan (
   // Pick the first group past the pointer, else wrap to the lowest
   always_comb begin
     if (|upper_any) begin
-      found_group = lowest_of_16(upper_any);
+      found_group = lowest_group(upper_any);
       found_bit = upper_index[5*found_group +: 5];
     end
     else begin
-      found_group = lowest_of_16(whole_any);
+      found_group = lowest_group(whole_any);
       found_bit = whole_index[5*found_group +: 5];
     end
   end
@@ -122,15 +127,15 @@ module txs_slot_scan (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       hit_valid <= 1'b0;
-      hit_conn <= 9'd0;
-      pointer <= 9'd511;
+      hit_conn <= '0;
+      pointer <= '1;
     end
     else if (capture) begin
       hit_valid <= 1'b1;
       hit_conn <= {found_group, found_bit};
       pointer <= {found_group, found_bit};
     end
-    else if (hit_take) begin
+    else if (hit_take || hit_drop) begin
       hit_valid <= 1'b0;
     end
   end

@@ -63,15 +63,16 @@ module txs_update_ctl (
 
   input  logic [7:0]   ins_level,
   input  logic [511:0] sched,
-  input  logic         hit_valid,
-  input  logic [8:0]   hit_conn,
-  output logic         hit_take,
+  input  logic [1:0]   hit_valid,
+  input  logic [17:0]  hit_conn,
+  output logic [1:0]   hit_take,
   output logic         ins_valid,
   output logic [8:0]   ins_conn,
   output logic [15:0]  ins_next_send,
 
   output logic         win_valid,
   output logic [1:0]   win_kind,
+  output logic         win_send,
   output logic [8:0]   win_conn,
   output logic [127:0] win_word0,
   output logic [127:0] win_word1,
@@ -107,6 +108,8 @@ module txs_update_ctl (
   logic       stage_valid [10];
   logic [1:0] stage_kind  [10];
   logic [8:0] stage_conn  [10];
+  logic       stage_send  [10];
+  logic       stage_rewind [10];
   logic       issue_pending;
   logic [1:0] issue_index;
   logic [63:0] issue_rewind;
@@ -139,6 +142,13 @@ module txs_update_ctl (
 
   assign decide_bank = !now[0];
   assign decide      = sweep_done && !stall;
+
+  // Take the scan hit of the deciding bank
+  logic       bank_hit_valid;
+  logic [8:0] bank_hit_conn;
+
+  assign bank_hit_valid = hit_valid[decide_bank];
+  assign bank_hit_conn  = hit_conn[9*decide_bank +: 9];
 
   // Count the insertions that can still reach the next bank's buffer
   // The next decide cycle's bank has its updates in the even stages now, the one in stage 8
@@ -189,18 +199,28 @@ module txs_update_ctl (
   end
 
   // Compare the rewind and the scan hit with the updates in flight
+  // A hit can be found again while a send of its connection is in flight, when an earlier update
+  // reinserted the connection. Such a hit is held, and never owed to a pending event, until the
+  // scan drops it for the candidate outstanding. A send in its write cycle has just marked that
+  // candidate, which the scan sees one cycle later, so it blocks the hit too.
   logic rewind_blocked;
   logic hit_blocked;
+  logic hit_sending;
 
   always_comb begin
     rewind_blocked = 1'b0;
     hit_blocked    = 1'b0;
-    for (int s = 1; s < 8; s += 2) begin
-      if (stage_valid[s] && (stage_conn[s] == rewind_conn)) begin
+    hit_sending    = 1'b0;
+    for (int s = 1; s < 10; s += 2) begin
+      if (s < 8 && stage_valid[s] && (stage_conn[s] == rewind_conn)) begin
         rewind_blocked = 1'b1;
       end
-      if (stage_valid[s] && (stage_conn[s] == hit_conn)) begin
+      if (s < 8 && stage_valid[s] && (stage_conn[s] == bank_hit_conn)) begin
         hit_blocked = 1'b1;
+      end
+      if (stage_valid[s] && stage_send[s] && (stage_conn[s] == bank_hit_conn)) begin
+        hit_blocked = 1'b1;
+        hit_sending = 1'b1;
       end
     end
   end
@@ -221,6 +241,7 @@ module txs_update_ctl (
   end
 
   // Find events of the waiting hit's or rewind's connection, pending or entering the intake
+  logic [3:0] hit_entry;
   logic hit_pending;
   logic hit_arriving;
   logic hit_ack_arriving;
@@ -236,7 +257,8 @@ module txs_update_ctl (
     rewind_ack_arriving = 1'b0;
     pend_ack_arriving   = 4'd0;
     for (int k = 0; k < 4; k++) begin
-      if (pend_valid[k] && (pend_conn[9*k +: 9] == hit_conn)) begin
+      hit_entry[k] = pend_valid[k] && (pend_conn[9*k +: 9] == bank_hit_conn);
+      if (hit_entry[k]) begin
         hit_pending = 1'b1;
       end
       if (pend_valid[k] && (pend_conn[9*k +: 9] == rewind_conn)) begin
@@ -244,10 +266,10 @@ module txs_update_ctl (
       end
     end
     for (int i = 0; i < 2; i++) begin
-      if (arrive_valid[i] && (arrive_conn[9*i +: 9] == hit_conn)) begin
+      if (arrive_valid[i] && (arrive_conn[9*i +: 9] == bank_hit_conn)) begin
         hit_arriving = 1'b1;
       end
-      if (arrive_ack[i] && (arrive_conn[9*i +: 9] == hit_conn)) begin
+      if (arrive_ack[i] && (arrive_conn[9*i +: 9] == bank_hit_conn)) begin
         hit_ack_arriving = 1'b1;
       end
       if (arrive_ack[i] && (arrive_conn[9*i +: 9] == rewind_conn)) begin
@@ -274,10 +296,10 @@ module txs_update_ctl (
     free_high     = !pend_valid[3] ? 2'd3 : !pend_valid[2] ? 2'd2 : !pend_valid[1] ? 2'd1 : 2'd0;
     arrival_ack   = 1'b0;
     arrival_index = free_low;
-    if (arrive_ack[0] && (arrive_conn[8:0] == hit_conn) && !(arrive_valid[1] && (arrive_conn[17:9] == hit_conn))) begin
+    if (arrive_ack[0] && (arrive_conn[8:0] == bank_hit_conn) && !(arrive_valid[1] && (arrive_conn[17:9] == bank_hit_conn))) begin
       arrival_ack = 1'b1;
     end
-    if (arrive_ack[1] && (arrive_conn[17:9] == hit_conn) && !(arrive_valid[0] && (arrive_conn[8:0] == hit_conn))) begin
+    if (arrive_ack[1] && (arrive_conn[17:9] == bank_hit_conn) && !(arrive_valid[0] && (arrive_conn[8:0] == bank_hit_conn))) begin
       arrival_ack   = 1'b1;
       arrival_index = free_high;
     end
@@ -286,14 +308,12 @@ module txs_update_ctl (
   // Keep only the sources of the deciding bank
   logic [3:0] pend_in_bank;
   logic       rewind_in_bank;
-  logic       hit_in_bank;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       pend_in_bank[k] = (pend_conn[9*k] == decide_bank);
     end
     rewind_in_bank = (rewind_conn[0] == decide_bank);
-    hit_in_bank    = (hit_conn[0] == decide_bank);
   end
 
   // Give each entry the deadline of the younger ACK entries of its connection
@@ -405,6 +425,7 @@ module txs_update_ctl (
   logic       use_arrival;
   logic       drop_hit;
   logic       issue;
+  logic [8:0] issue_conn;
 
   // Hold a rewind while its connection has a pending event, so that no event waits for the write
   // of a rewind issued after it. An oldest event that was blocked by the write of this cycle goes
@@ -413,7 +434,7 @@ module txs_update_ctl (
     bank_run    = run_without_scan[decide_bank];
     freed_ok    = (pend_first & pend_freed) != 4'd0;
     rewind_ok   = rewind_valid && rewind_in_bank && !rewind_blocked && !rewind_pending && !rewind_ack_arriving;
-    scan_ok     = hit_valid && hit_in_bank && !hit_blocked && !hit_pending && !hit_ack_arriving && scan_room;
+    scan_ok     = bank_hit_valid && !hit_blocked && !hit_pending && !hit_ack_arriving && scan_room;
     pend_ok     = pend_ready != 4'd0;
     pend_waited = 1'b0;
     for (int k = 0; k < 4; k++) begin
@@ -425,9 +446,9 @@ module txs_update_ctl (
     use_pending = decide && (freed_ok || (short && pend_ok) || (!rewind_ok && pend_ok
                 && (pend_waited || !(scan_ok && !hit_arriving && bank_run == 2'd3))));
     use_scan    = decide && !rewind_ok && !use_pending && scan_ok;
-    use_arrival = decide && !rewind_ok && !pend_ok && arrival_ack && hit_valid && hit_in_bank
+    use_arrival = decide && !rewind_ok && !pend_ok && arrival_ack && bank_hit_valid
                 && !hit_blocked && !hit_pending;
-    drop_hit    = decide && hit_valid && hit_in_bank && hit_pending;
+    drop_hit    = decide && bank_hit_valid && hit_pending;
     issue       = use_rewind || use_pending || use_scan || use_arrival;
   end
 
@@ -437,10 +458,39 @@ module txs_update_ctl (
   // hit of its connection issued after the ACK arrived. When that hit was the
   // bank's only source, the entering ACK is issued from the entry that it takes
   // in this cycle and the hit is dropped beside it, so the decide cycle is not lost.
-  assign hit_take     = use_scan || drop_hit || use_arrival;
+  assign hit_take     = {decide_bank, !decide_bank} & {2{use_scan || drop_hit || use_arrival}};
   assign issue_take   = use_pending || use_arrival;
-  assign rewind_pop   = use_rewind;
-  assign scan_reserve = use_scan;
+
+  // Let a dropped hit and a held rewind ride their connection's next event update
+  // The update of a pending event of the dropped hit's connection also makes the send, and an
+  // update of the head rewind's connection also rewinds it, so a stream of the connection's own
+  // events keeps neither waiting. Each owed entry is cleared when an update of its connection
+  // issues, with or without the send, because that update reinserts the connection.
+  logic [3:0] owe;
+  logic       ride_send;
+  logic       ride_rewind;
+
+  always_comb begin
+    ride_send   = scan_room && ((use_pending && (owe[first_index]
+                || (drop_hit && !hit_sending && first_conn == bank_hit_conn))) || use_arrival);
+    ride_rewind = rewind_valid && ((use_pending && first_conn == rewind_conn)
+                || ((use_scan || use_arrival) && bank_hit_conn == rewind_conn));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      owe <= 4'd0;
+    end
+    else begin
+      for (int k = 0; k < 4; k++) begin
+        owe[k] <= pend_valid[k] && (owe[k] || (drop_hit && !hit_sending && hit_entry[k]))
+                && !(issue && (pend_conn[9*k +: 9] == issue_conn));
+      end
+    end
+  end
+
+  assign rewind_pop   = use_rewind || ride_rewind;
+  assign scan_reserve = use_scan || ride_send;
 
   // Count each bank's issues since its last scan hit
   always_ff @(posedge core_clk) begin
@@ -457,18 +507,18 @@ module txs_update_ctl (
   end
 
   // Register the issue
-  logic [8:0] issue_conn;
-
-  assign issue_conn = use_rewind ? rewind_conn : (use_scan || use_arrival) ? hit_conn : first_conn;
+  assign issue_conn = use_rewind ? rewind_conn : (use_scan || use_arrival) ? bank_hit_conn : first_conn;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       issue_pending <= 1'b0;
       issue_index   <= 2'd0;
       for (int s = 0; s < 10; s++) begin
-        stage_valid[s] <= 1'b0;
-        stage_kind[s]  <= KIND_ACK;
-        stage_conn[s]  <= 9'd0;
+        stage_valid[s]  <= 1'b0;
+        stage_kind[s]   <= KIND_ACK;
+        stage_conn[s]   <= 9'd0;
+        stage_send[s]   <= 1'b0;
+        stage_rewind[s] <= 1'b0;
       end
     end
     else begin
@@ -476,8 +526,14 @@ module txs_update_ctl (
       stage_kind[0]  <= use_rewind ? KIND_REWIND : use_scan ? KIND_SCAN
                       : (first_ack || use_arrival) ? KIND_ACK : KIND_DOORBELL;
       stage_conn[0]  <= issue_conn;
+      stage_send[0]  <= use_scan || ride_send;
+      stage_rewind[0] <= use_rewind || ride_rewind;
       issue_pending  <= use_pending || use_arrival;
       issue_index    <= use_arrival ? arrival_index : first_index;
+      for (int s = 1; s < 10; s++) begin
+        stage_send[s]   <= stage_send[s-1];
+        stage_rewind[s] <= stage_rewind[s-1];
+      end
       stage_valid[1] <= stage_valid[0];
       stage_kind[1]  <= load_kind;
       stage_conn[1]  <= stage_conn[0];
@@ -492,17 +548,50 @@ module txs_update_ctl (
     end
   end
 
-  logic rewind_clk;
+  // Carry the rewind to the read data at R+2
+  // The other bank's rewinds issue between, so each stage holds its own copy. The rewound
+  // snd_nxt is worked out at R+1, off the read path.
+  logic        rewind_clk;
+  logic        rewind_first_clk;
+  logic        rewind_second_clk;
+  logic [31:0] first_rewind_end;
+  logic [31:0] first_rewind_nxt;
+  logic [31:0] second_rewind_end;
+  logic [31:0] second_rewind_nxt;
 
   txs_clock_gate u_rewind_gate (
     .clk_in      (core_clk),
-    .enable      (use_rewind),
+    .enable      (rewind_pop),
     .test_enable (scan_en),
     .clk_out     (rewind_clk)
   );
 
+  txs_clock_gate u_rewind_first_gate (
+    .clk_in      (core_clk),
+    .enable      (stage_rewind[0]),
+    .test_enable (scan_en),
+    .clk_out     (rewind_first_clk)
+  );
+
+  txs_clock_gate u_rewind_second_gate (
+    .clk_in      (core_clk),
+    .enable      (stage_rewind[1]),
+    .test_enable (scan_en),
+    .clk_out     (rewind_second_clk)
+  );
+
   always_ff @(posedge rewind_clk) begin
     issue_rewind <= rewind_fields;
+  end
+
+  always_ff @(posedge rewind_first_clk) begin
+    first_rewind_end <= issue_rewind[63:32];
+    first_rewind_nxt <= issue_rewind[63:32] - {16'd0, issue_rewind[31:16]} + {16'd0, issue_rewind[15:0]};
+  end
+
+  always_ff @(posedge rewind_second_clk) begin
+    second_rewind_end <= first_rewind_end;
+    second_rewind_nxt <= first_rewind_nxt;
   end
 
   assign update_pulse = stage_valid[0];
@@ -525,7 +614,7 @@ module txs_update_ctl (
   assign load_index   = issue_index;
   assign load_kind    = (issue_pending && load_ack) ? KIND_ACK : stage_kind[0];
   assign load_conn    = stage_conn[0];
-  assign load_event   = (stage_kind[0] == KIND_REWIND) ? {32'd0, issue_rewind} : 96'd0;
+  assign load_event   = 96'd0;
 
   // Register the read data at R+1 and carry it to R+2
   // The other bank's update enters one cycle behind, so every register from the read to the
@@ -601,8 +690,18 @@ module txs_update_ctl (
   assign end_diff  = stage_end - read_end;
   assign end_moves = stage_end_valid && (read_word1[1:0] != 2'd0) && (end_diff != 32'd0) && !end_diff[31];
 
+  // Rewind snd_nxt when it still ends at the cut candidate
+  // A rewind applies to the incarnation that issued the candidate, never to a state that a joined
+  // open or close put in place of the read.
+  logic        rewind_applies;
+  logic [31:0] rewound_nxt;
+
+  assign rewind_applies = stage_rewind[2] && !read_opened && (read_word1[1:0] != 2'd0)
+                        && (read_rest[63:32] == second_rewind_end);
+  assign rewound_nxt    = rewind_applies ? second_rewind_nxt : read_rest[63:32];
+
   always_ff @(posedge carry_clk) begin
-    carry_rest   <= read_rest;
+    carry_rest   <= {read_rest[95:64], rewound_nxt, read_rest[31:0]};
     carry_word1  <= read_word1;
     carry_opened <= read_opened;
     data_end     <= end_moves ? stage_end : read_end;
@@ -621,6 +720,7 @@ module txs_update_ctl (
   // Start the window arithmetic at R+3
   assign win_valid    = stage_valid[3];
   assign win_kind     = stage_kind[3];
+  assign win_send     = stage_send[3];
   assign win_conn     = stage_conn[3];
   assign win_event    = merged_event;
   assign win_now      = now;
@@ -670,7 +770,7 @@ module txs_update_ctl (
   assign push_len     = out_cand[15:0];
   assign push_seq     = out_cand[47:16];
   assign push_edge    = (edge_same != 4'd0) ? pending_edge : out_cand[79:48];
-  assign scan_release = out_valid && (stage_kind[8] == KIND_SCAN) && !out_cand_valid;
+  assign scan_release = out_valid && stage_send[8] && !out_cand_valid;
 
   // Hold the result for the write at R+9
   logic         write_clk;
@@ -689,7 +789,7 @@ module txs_update_ctl (
     write_word1 <= out_word1;
   end
 
-  assign rewind_done      = stage_valid[9] && (stage_kind[9] == KIND_REWIND);
+  assign rewind_done      = stage_valid[9] && stage_rewind[9];
   assign rewind_done_conn = stage_conn[9];
 
   // Drive both banks, each addressed by connection bits 8:1
@@ -786,7 +886,7 @@ module txs_update_ctl (
         else $error("update_ctl: bank %0d stalled on a full insertion buffer count out of its spacing", decide_bank);
       if (drop_hit) begin
         assert (!use_scan)
-          else $error("update_ctl: hit %0d dropped and issued", hit_conn);
+          else $error("update_ctl: hit %0d dropped and issued", bank_hit_conn);
       end
     end
   end

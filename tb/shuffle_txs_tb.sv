@@ -3677,6 +3677,332 @@ module shuffle_txs_tb;
     check_counters("random");
   endtask
 
+  // Scan rate and issue of a slice's two banks, and sends through a connection's own events
+
+  // Limits of the runs below, from the specification's data flow and the interface guide's
+  // throughput table and sending rules (tb/README.rst gives the reasons)
+  localparam real SCAN_SLICE_RATE = 0.48;
+  localparam real SCAN_TWO_SLICE_RATE = 0.95;
+  localparam real BOTH_BANK_UPDATE_RATE = 0.90;
+  localparam int  SLOT_CYCLES = 24;
+  localparam int  STREAM_GAP_LIMIT = 4 * SLOT_CYCLES;
+
+  // Open count connections of one slice at local indices first, first + 1, ..., so that half of
+  // them have connection ID bit 3 clear (bank 0) and half have it set (bank 1)
+  task automatic open_senders(input int slice, input int first, input int count, input int unsigned bytes,
+                              ref int conns [$]);
+    int c;
+    for (int i = 0; i < count; i++) begin
+      c = conn_of(slice, first + i);
+      conns.push_back(c);
+      open_conn(c, random32(), 16'hFFFF, 1'b0, 8'd0);
+      append_data(c, bytes);
+    end
+  endtask
+
+  // Descriptors of each bank of a slice in the descriptor log since entry start
+  function automatic void bank_counts(input int start, input int slice, output int bank0, output int bank1);
+    bank0 = 0;
+    bank1 = 0;
+    for (int i = start; i < log_count; i++) begin
+      if (int'(log_conn[i][2:0]) == slice) begin
+        if (log_conn[i][3]) bank1++;
+        else bank0++;
+      end
+    end
+  endfunction
+
+  // Close the connections, let what was chosen leave and check the counters
+  task automatic close_and_check(ref int conns [$], input string what);
+    foreach (conns[i]) close_conn(conns[i]);
+    wait_events_accepted();
+    wait_desc_quiet(200);
+    active_count = 0;
+    filler_pointer = 0;
+    check_counters(what);
+  endtask
+
+  // Item 1, case A: 24 always-due connections of one slice, 12 in each bank, no ACKs. The slot
+  // scan finds a due connection every two cycles, so the slice must issue 0.5 descriptors per
+  // cycle, and two such slices the block's 1 descriptor per cycle.
+  task automatic run_scan_banks();
+    int conns [$];
+    int slice_a;
+    int slice_b;
+    int start_log;
+    int unsigned descs_start;
+    int window_start;
+    int bank0;
+    int bank1;
+    int other0;
+    int other1;
+    real rate;
+
+    slice_a = 0;
+    slice_b = 1;
+    axi_write(REG_BURST, 32'd512);
+    set_config(REG_INIT_CWND, 32'hFFFF);
+
+    $display("scan_banks: 24 connections of slice %0d, 12 in each bank, 20,000,000 bytes each, no ACKs", slice_a);
+    open_senders(slice_a, 16, 24, 20000000, conns);
+    wait_events_accepted();
+    wait_cycles(500);
+    descs_start = count_descs;
+    start_log = log_count;
+    window_start = cycle;
+    wait_cycles(3000);
+    rate = real'(count_descs - descs_start) / real'(cycle - window_start);
+    bank_counts(start_log, slice_a, bank0, bank1);
+    $display("scan_banks: one slice, %0d descriptors in %0d cycles (bank 0 %0d, bank 1 %0d)",
+             count_descs - descs_start, cycle - window_start, bank0, bank1);
+    $display("FIGURE scan_one_slice_descriptors_per_cycle %0.4f", rate);
+    if (rate < SCAN_SLICE_RATE) begin
+      fail($sformatf("scan_banks: slice %0d with due work in both banks issued %0.4f descriptors per cycle, limit %0.2f (the scan's one hit every two cycles)",
+                     slice_a, rate, SCAN_SLICE_RATE));
+    end
+
+    $display("scan_banks: 24 more connections of slice %0d, 12 in each bank", slice_b);
+    open_senders(slice_b, 16, 24, 20000000, conns);
+    wait_events_accepted();
+    wait_cycles(500);
+    descs_start = count_descs;
+    start_log = log_count;
+    window_start = cycle;
+    wait_cycles(3000);
+    rate = real'(count_descs - descs_start) / real'(cycle - window_start);
+    bank_counts(start_log, slice_a, bank0, bank1);
+    bank_counts(start_log, slice_b, other0, other1);
+    $display("scan_banks: two slices, %0d descriptors in %0d cycles (slice %0d banks %0d %0d, slice %0d banks %0d %0d)",
+             count_descs - descs_start, cycle - window_start, slice_a, bank0, bank1, slice_b, other0, other1);
+    $display("FIGURE scan_two_slices_descriptors_per_cycle %0.4f", rate);
+    if (rate < SCAN_TWO_SLICE_RATE) begin
+      fail($sformatf("scan_banks: two slices with due work in both banks issued %0.4f descriptors per cycle, limit %0.2f (1 per cycle while work is due)",
+                     rate, SCAN_TWO_SLICE_RATE));
+    end
+    close_and_check(conns, "scan_banks");
+  endtask
+
+  // Item 1, case B: window-update ACKs of 32 connections with no data, 16 in each bank, on both
+  // ACK ports in every cycle, beside 32 connections with data, 16 in each bank, all in one slice.
+  // The slice must retire close to one update per cycle.
+  task automatic run_update_banks();
+    int conns [$];
+    int slice;
+    int c;
+    logic [31:0] first_updates;
+    logic [31:0] last_updates;
+    int first_ticket;
+    int last_ticket;
+    int cycles;
+    int unsigned events_start;
+    int unsigned descs_start;
+    real rate;
+
+    slice = 0;
+    axi_write(REG_BURST, 32'd128);
+    set_config(REG_INIT_CWND, 32'hFFFF);
+
+    $display("update_banks: slice %0d, 32 connections without data and 32 with 10,000,000 bytes, each 16 per bank", slice);
+    for (int i = 0; i < 32; i++) begin
+      c = conn_of(slice, i);
+      conns.push_back(c);
+      add_active(c);
+      open_conn(c, random32(), 16'h0100, 1'b0, 8'd0);
+    end
+    open_senders(slice, 32, 32, 10000000, conns);
+    wait_events_accepted();
+    filler_enable = 1'b1;
+    wait_cycles(300);
+
+    events_start = slice_events[slice];
+    descs_start = count_slice_descs[slice];
+    axi_read(REG_UPDATES + 12'(4 * slice), first_updates, first_ticket);
+    wait_cycles(3000);
+    axi_read(REG_UPDATES + 12'(4 * slice), last_updates, last_ticket);
+    cycles = rd_edge[last_ticket % 4096] - rd_edge[first_ticket % 4096];
+    rate = real'(last_updates - first_updates) / real'(cycles);
+    $display("update_banks: %0d updates, %0d events and %0d descriptors of slice %0d in %0d cycles",
+             last_updates - first_updates, slice_events[slice] - events_start, count_slice_descs[slice] - descs_start,
+             slice, cycles);
+    $display("FIGURE both_banks_updates_per_cycle %0.4f", rate);
+    if (rate < BOTH_BANK_UPDATE_RATE) begin
+      fail($sformatf("update_banks: slice %0d retired %0.4f updates per cycle with events and sends in both banks, limit %0.2f (up to one per cycle over both banks)",
+                     slice, rate, BOTH_BANK_UPDATE_RATE));
+    end
+    filler_enable = 1'b0;
+    wait_events_accepted();
+    close_and_check(conns, "update_banks");
+  endtask
+
+  // Offer an ACK of connection c every spacing cycles for stream_cycles cycles, alternating
+  // between ack0 and ack1, with rwnd 0xFFFF and no dup, rto or rtt. With advance set each ACK
+  // acknowledges up to 16 more of the bytes transferred. Counts the descriptors of c transferred
+  // in the stream and the longest gap between them, the stream's ends included, then the
+  // cycles after the stream to c's next descriptor (-1 for none in 300 cycles).
+  task automatic ack_stream_trial(input int c, input int spacing, input int stream_cycles, input logic advance,
+                                  output int descs, output int longest_gap, output int resume, output int offered);
+    int seen;
+    int last;
+    logic [31:0] upto;
+    logic [31:0] acked;
+    seen = int'(conn_descs[c]);
+    last = cycle;
+    descs = 0;
+    longest_gap = 0;
+    offered = 0;
+    peer_rwnd[c] = 16'hFFFF;
+    for (int t = 0; t < stream_cycles; t++) begin
+      // An offer finds its port free unless the block holds the last ACK of that port back, and
+      // then it is left out, so that the stream ends with its last cycle
+      if (t % spacing == 0 && stream_backlog(offered % 2) == 0) begin
+        upto = peer_ack[c];
+        if (advance) upto = serial_min(peer_ack[c] + 32'd16, conn_next[c]);
+        acked = upto - peer_ack[c];
+        peer_ack[c] = upto;
+        queue_ack_on(ack_word(12'(c), 1'b0, 1'b0, upto, acked[23:0], 16'hFFFF, 8'd0), offered % 2);
+        offered++;
+      end
+      @(posedge core_clk);
+      if (int'(conn_descs[c]) != seen) begin
+        descs += int'(conn_descs[c]) - seen;
+        seen = int'(conn_descs[c]);
+        if (cycle - last > longest_gap) longest_gap = cycle - last;
+        last = cycle;
+      end
+    end
+    if (cycle - last > longest_gap) longest_gap = cycle - last;
+    resume = -1;
+    for (int w = 1; w <= 300 && resume < 0; w++) begin
+      @(posedge core_clk);
+      if (int'(conn_descs[c]) != seen) resume = w;
+    end
+  endtask
+
+  // Item 2: one unpaced connection with room and data sends in every slot. An ACK stream of that
+  // connection every N cycles must not stop it: over the stream it must send at least half of
+  // what its own rate before the stream gives, and no two of its descriptors may be more than
+  // four slots apart.
+  task automatic run_ack_stream();
+    int conns [$];
+    int c;
+    int spacings [5] = '{1, 2, 4, 6, 12};
+    int base;
+    int descs;
+    int gap;
+    int resume;
+    int acks;
+    int needed;
+    int base_cycles;
+    int stream_cycles;
+
+    base_cycles = 480;
+    stream_cycles = 2000;
+    axi_write(REG_BURST, 32'd512);
+    set_config(REG_INIT_CWND, 32'hFFFF);
+    c = conn_of(2, 40);
+    $display("ack_stream: conn %0d alone, rwnd 0xFFFF, 50,000,000 bytes, BURST 512", c);
+    conns.push_back(c);
+    open_conn(c, random32(), 16'hFFFF, 1'b0, 8'd0);
+    append_data(c, 50000000);
+    wait_events_accepted();
+    wait_cycles(300);
+    foreach (spacings[k]) begin
+      wait_cycles(200);
+      base = int'(conn_descs[c]);
+      wait_cycles(base_cycles);
+      base = int'(conn_descs[c]) - base;
+      ack_stream_trial(c, spacings[k], stream_cycles, 1'b1, descs, gap, resume, acks);
+      needed = (base * stream_cycles) / (2 * base_cycles);
+      $display("ack_stream: ACK every %0d cycles (%0d offered): %0d descriptors in %0d cycles (%0d in the %0d cycles before, at least %0d needed), longest gap %0d cycles, next descriptor %0d cycles after the stream",
+               spacings[k], acks, descs, stream_cycles, base, base_cycles, needed, gap, resume);
+      if (base < base_cycles / (2 * SLOT_CYCLES)) begin
+        fail($sformatf("ack_stream: conn %0d sent %0d descriptors in the %0d cycles before the stream, below one every two slots",
+                       c, base, base_cycles));
+      end
+      if (descs < needed || gap > STREAM_GAP_LIMIT) begin
+        fail($sformatf("ack_stream: ACK every %0d cycles: conn %0d sent %0d descriptors in %0d cycles (at least %0d), longest gap %0d cycles (limit %0d)",
+                       spacings[k], c, descs, stream_cycles, needed, gap, STREAM_GAP_LIMIT));
+      end
+    end
+    wait_events_accepted();
+    close_and_check(conns, "ack_stream");
+  endtask
+
+  // Item 2 after a window-gate cut: the candidate of a connection waits behind a stopped output
+  // while an ACK moves the window edge into it, so that it is cut at the gate and the slice
+  // rewinds. Window-update ACKs of the connection every 1 to 6 cycles then reopen the window,
+  // and the connection must go on sending through them, one descriptor every two slots at
+  // least and no gap over four slots.
+  task automatic run_cut_stream();
+    int c;
+    int filler;
+    int slice;
+    int first_log;
+    int found;
+    int waited;
+    int descs;
+    int gap;
+    int resume;
+    int acks;
+    int needed;
+    int stream_cycles;
+
+    stream_cycles = 1000;
+    needed = stream_cycles / (2 * SLOT_CYCLES);
+    slice = num_slices - 1;
+    axi_write(REG_BURST, 32'd512);
+    set_config(REG_INIT_CWND, 32'hFFFF);
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      // Fill the output's skid buffer with candidates of other slices, so that the trial's
+      // candidate waits before the window gate
+      desc_mode = 2;
+      for (int i = 0; i < 10; i++) begin
+        filler = conn_of(i % (num_slices - 1), 64 + 16 * spacing + i);
+        open_conn(filler, random32(), 16'd256, 1'b0, 8'd0);
+        append_data(filler, 1024);
+      end
+      wait_events_accepted();
+      wait_cycles(60);
+      c = conn_of(slice, 320 + spacing);
+      open_conn(c, random32(), 16'hFFFF, 1'b0, 8'd0);
+      append_data(c, 50000000);
+      wait_events_accepted();
+      wait_cycles(60);
+
+      // Move the edge to 256 bytes past the ISN, into the waiting 512-byte candidate
+      send_window(c, 16'd1);
+      wait_events_accepted();
+      wait_cycles(30);
+      first_log = log_count;
+      desc_mode = 0;
+      found = -1;
+      waited = 0;
+      while (found < 0 && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+        for (int i = first_log; i < log_count && found < 0; i++) if (int'(log_conn[i]) == c) found = i;
+      end
+      if (found < 0 || log_len[found] >= 16'd512) begin
+        fail($sformatf("cut_stream: conn %0d, no descriptor cut at the window gate (%0s)", c,
+                       found < 0 ? "nothing sent" : $sformatf("first len %0d", log_len[found])));
+        continue;
+      end
+
+      ack_stream_trial(c, spacing, stream_cycles, 1'b0, descs, gap, resume, acks);
+      $display("cut_stream: cut to %0d bytes, window updates every %0d cycles (%0d offered): %0d descriptors in %0d cycles (at least %0d needed), longest gap %0d cycles, next descriptor %0d cycles after the stream",
+               log_len[found], spacing, acks, descs, stream_cycles, needed, gap, resume);
+      if (descs < needed || gap > STREAM_GAP_LIMIT) begin
+        fail($sformatf("cut_stream: window updates every %0d cycles after a cut: conn %0d sent %0d descriptors in %0d cycles (at least %0d), longest gap %0d cycles (limit %0d)",
+                       spacing, c, descs, stream_cycles, needed, gap, STREAM_GAP_LIMIT));
+      end
+      wait_events_accepted();
+      close_conn(c);
+      wait_events_accepted();
+      wait_desc_quiet(100);
+    end
+    check_counters("cut_stream");
+  endtask
+
   // Main
 
   initial begin
@@ -3841,6 +4167,10 @@ module shuffle_txs_tb;
       "regs": run_regs();
       "open_join": run_open_join();
       "random": run_random();
+      "scan_banks": run_scan_banks();
+      "update_banks": run_update_banks();
+      "ack_stream": run_ack_stream();
+      "cut_stream": run_cut_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

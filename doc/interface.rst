@@ -41,7 +41,7 @@ and afterwards until the internal sweep is done, ``ack0_ready``,
 writes every control block to the closed state and marks every calendar word
 empty. It takes 256 cycles after the internal reset ends, and the ready
 outputs rise at most 300 cycles after ``core_rst_n`` rises. Status bit
-``core_ready`` (register ``STATUS``) is 0 until then.
+``core_ready`` (register ``STATUS``) is 0 until the sweep is done.
 
 A core reset clears every connection to closed, drops every queued event,
 candidate and descriptor in flight, and clears the status counters. It keeps
@@ -132,9 +132,18 @@ connection; descriptors already chosen still leave. Opening a connection that
 is open starts it afresh.
 
 Events of one connection take effect in the order in which they were
-accepted, and in one cycle ``ack0`` before ``ack1`` before ``db``. Events of
-different connections have no order between them. In particular, two
-connections of one slice that differ in ID bit 3 are kept in different
+accepted, and in one cycle ``ack0`` before ``ack1`` before ``db``. ACKs of one
+connection that meet in the slice, pending together or arriving before the
+update of the earlier one has passed its merge stage, are applied as one
+update: the later ``ack`` in serial-number order, the newest ``rwnd`` and
+non-zero ``rtt``, the sum of ``acked``, the count of ``dup`` and the OR of
+``rto``, as in the reference model. The result can differ from applying the
+ACKs one by one (an ``rto`` ACK merged with an earlier ACK drops that ACK's
+growth). Such a merge may pass an ``append`` or an ignored doorbell, never an
+``open`` or ``close``.
+
+Events of different connections have no order between them. In particular,
+two connections of one slice that differ in ID bit 3 are kept in different
 control-block banks, which issue their updates apart, so an event of one may
 take effect before an event of the other that was accepted earlier.
 
@@ -148,8 +157,8 @@ One stream ``desc``, a valid/ready pair with 128 bits of data. ``desc_valid``
 and ``desc_data`` come from flops. ``desc_ready`` is taken combinationally into
 the load enable of the output register, so a descriptor is transferred on every
 edge where ``desc_valid`` and ``desc_ready`` are 1, and the next one, if any,
-appears in the same edge's output. The block issues one descriptor per cycle
-while ``desc_ready`` is high.
+appears in the same edge's output. The rate is given under "Throughput and
+latency".
 
 ===========  ============  ========================================================
 Bits         Field         Meaning
@@ -160,9 +169,14 @@ Bits         Field         Meaning
 31:16        ``len``       Bytes to send, 1 to ``BURST``
 63:32        ``seq``       Sequence number of the first byte
 95:64        ``edge``      Window edge against which ``len`` was checked
-127:96       ``time``      ``core_clk`` cycle count when the descriptor was
-                           chosen, from core reset
+127:96       ``time``      Cycle count (below) of the cycle in which the send
+                           selector granted the candidate
 ===========  ============  ========================================================
+
+The cycle count is 0 up to and including the third consecutive ``core_clk``
+edge at which ``core_rst_n`` is sampled high, then one more at every edge. A
+descriptor is first presented on ``desc_data`` in the cycle whose count is
+``time + 6``, or later when earlier descriptors are held by ``desc_ready``.
 
 A descriptor never reaches beyond its connection's data end or window edge. For
 every open connection, the bytes from ISN up to ``min(data end, window edge)``
@@ -174,25 +188,38 @@ Window edge at issue
 
 The last check of a descriptor is made against the newest window edge that the
 block has seen for its connection. Every ACK of the connection accepted at an
-ACK port 8 or more cycles before the descriptor's ``desc_valid`` first rises is
-taken into account. ``len`` is cut to the room up to that edge, and a
-candidate with no room left is dropped and issues nothing.
+ACK port 8 or more cycles before the descriptor is first presented on
+``desc_data`` is taken into account. ``len`` is cut to the room up to that
+edge, and a candidate with no room left is dropped and issues nothing.
+
+A descriptor chosen before an ``open`` may carry, and be checked against, the
+window edge of either incarnation of its connection. An ACK whose ``ack`` is
+before ``snd_una`` leaves the stored window edge as it is, but its edge can
+still cut a descriptor at the window gate.
 
 Sending rules
 ~~~~~~~~~~~~~
 
 A connection may send when it is open, has a candidate room
 ``min(snd_una + cwnd, window edge, data end) - snd_nxt`` above zero, and its
-next-send time has come. Each descriptor carries
-``min(room, BURST)`` bytes. The next-send time then moves forward by the
-pacing interval of the descriptor:
+next-send time has come. The slot scan of its slice then chooses it and forms
+a candidate of ``min(room, BURST)`` bytes, which leaves as a descriptor once
+the send selector has granted it and the window gate (the last check under
+"Window edge at issue") has passed it. The next-send time moves forward by
+the pacing interval of the candidate:
 
 ``interval = len * srtt * 16 / (cwnd * PACING_GAIN)``
 
 in ``core_clk`` cycles, with ``srtt`` in cycles, as computed by the reference
 model to within its stated rounding. A connection with no RTT sample yet
 (``srtt`` of 0) is not paced. The scheduler works on slots of 24 cycles, so
-the next-send time is rounded up to a slot.
+the next-send time is rounded up to a slot. The interval counts from the slot
+in which the slice chose the connection, which can be before ``time``.
+
+When its slice has nothing else to do, a connection is chosen no later than
+the second slot after the slot in which its next-send time falls. A slice
+holds at most 16 candidates that are chosen and not yet past the window gate
+(its outstanding candidates).
 
 Congestion control
 ~~~~~~~~~~~~~~~~~~
@@ -237,11 +264,18 @@ Offset    Name             Type  Reset       Description
 ========  ===============  ====  ==========  =========================================
 0x000     ``ID``           RO    0x54585331  Block identifier
 0x004     ``STATUS``       RO    0           Bit 0 ``core_ready``: the sweep after core
-                                             reset is done. Bits 11:8 ``NUM_SLICES``
-                                             (6).
-0x008     ``COMMIT``       WO    --          Writing any value copies registers 0x010
-                                             to 0x02C into the core copy
-0x00C     ``COMMITS``      RO    0           Number of commits taken, 32 bits
+                                             reset is done. It is set one cycle
+                                             before the ready outputs rise, and a
+                                             read returns it as it stood at the
+                                             ``core_clk`` edge at which the read
+                                             address was accepted, as for the
+                                             counters. Bits 11:8 ``NUM_SLICES`` (6).
+0x008     ``COMMIT``       WO    --          Any write copies registers 0x010 to
+                                             0x02C into the core copy, whatever its
+                                             strobes. A read returns 0.
+0x00C     ``COMMITS``      RO    0           Number of commits taken, 32 bits.
+                                             Cleared by a ``ctl_clk`` reset, kept by
+                                             a ``core_clk`` reset.
 0x010     ``MSS``          RW    1460        Bits 13:0, bytes
 0x014     ``INIT_CWND``    RW    228         Bits 15:0, units of 64 bytes
 0x018     ``CUBIC_C``      RW    410         Bits 15:0, CUBIC C in the reference
@@ -264,7 +298,16 @@ Offset    Name             Type  Reset       Description
 The status counters are 32 bits, count in ``core_clk`` and wrap. A read
 returns the count as it stood at the ``core_clk`` edge at which the read
 address was accepted, which includes every event of the cycles before that
-edge and none of that edge's own. A core reset clears them.
+edge and none of that edge's own. A core reset clears them. A dropped event
+counts as an event of the cycle in which it leaves the distributor's staging
+FIFO, behind the events accepted before it. That is two cycles after its
+acceptance at the soonest, and can be many cycles later.
+
+The send selector grants the current slice for up to its ``WRR`` weight of
+consecutive grants while that slice has a candidate queued, then moves to the
+next slice with a candidate queued. A slice whose queue runs empty loses the
+rest of its turn, so the shares follow the weights only while every slice
+keeps candidates queued.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~
@@ -272,7 +315,7 @@ Meeting requests
 ======================================  ===========================================
 Requests that meet                      Outcome
 ======================================  ===========================================
-Two ACKs of one connection in a cycle   ``ack0`` is applied first
+Two ACKs of one connection in a cycle   ``ack0`` is taken as the earlier one
 ACK and doorbell of one connection      ACKs first, then the doorbell
 Write to a register and a read of it    The read returns the value before the write
 in the same cycle
@@ -297,18 +340,28 @@ Commit while traffic runs               Each slice takes the new configuration a
 Throughput and latency
 ----------------------
 
-=================================================  ================================
-Figure                                             Value
-=================================================  ================================
-Events accepted                                    2 per cycle in any mix of ACKs
-                                                   and doorbells, when spread over
-                                                   the slices
-Descriptors issued                                 1 per cycle while ``desc_ready``
-                                                   is high and work is due
-Control-block updates in one slice                 1 every 2 cycles in each
-                                                   of its two banks (ID bit 3),
-                                                   so 0.5 to 1 per cycle
-ACK at the slice port to its calendar bit          24 cycles at most
-Slice candidate to ``desc_data``                   5 cycles at most, while
-                                                   ``desc_ready`` is high
-=================================================  ================================
+==========================================  =======================================
+Figure                                      Value
+==========================================  =======================================
+Events accepted                             2 per cycle in any mix of ACKs and
+                                            doorbells, when consecutive events go
+                                            to the present slices in turn. A slice
+                                            takes about one event every two cycles
+                                            at most, so uneven spreading lowers
+                                            the rate.
+Descriptors issued                          1 per cycle while ``desc_ready`` is
+                                            high and work is due in two slices or
+                                            more. One slice supplies about one
+                                            descriptor every two cycles, limited
+                                            by its 16 outstanding candidates.
+Control-block updates in one slice          1 every 2 cycles in each of its two
+                                            banks (ID bit 3), so 0.5 to 1 per
+                                            cycle
+ACK at the slice port to its calendar bit   24 cycles at most. Before the slice
+                                            port, an event waits behind the
+                                            earlier events of its slice in the
+                                            distributor, and that wait has no
+                                            bound.
+Slice candidate to ``desc_data``            5 cycles at most, while
+                                            ``desc_ready`` is high
+==========================================  =======================================

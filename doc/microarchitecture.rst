@@ -193,8 +193,8 @@ CUBIC K
 ~~~~~~~
 
 ``x = (w_max - cwnd_new) * cubic_kf``, a 32-bit product of the 16-bit drop and
-the factor. ``k = icbrt(x)``, the integer cube root rounded down, by this
-fixed procedure: if ``x`` is 0, ``k`` is 0. Otherwise let ``p`` be the
+the factor. ``k`` approximates the cube root of ``x`` by this fixed
+procedure: if ``x`` is 0, ``k`` is 0. Otherwise let ``p`` be the
 position of the leading one (0 to 31), ``e = p / 3`` and ``r = p mod 3``, and
 take the 6 bits below the leading one as ``m`` (zero-filled where ``p < 6``).
 ``k = (ROOT[r][m] << e) >> 8``, limited to 4095, where ``ROOT[r][m] =
@@ -781,8 +781,10 @@ Selector (``txs_selector``) and window gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Counts the queued candidates of each slice from ``cand_push`` and grants one
-slice with a queued candidate per cycle by weighted round-robin. The grant
-pipeline is:
+slice with a queued candidate per cycle by weighted round-robin. A weight
+counts consecutive grants, as the interface guide gives under "Registers", and
+a cycle with no grant for lack of room in the skid buffer leaves the turn as
+it is. The grant pipeline is:
 
 ========  ====================================================================
 Cycle     Work

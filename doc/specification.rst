@@ -4,7 +4,7 @@ SHUFFLE-TXS specification
 SHUFFLE-TXS schedules transmission for an 800GbE TCP offload NIC. It takes
 acknowledgement events from the RX TCP engine and doorbells from the host
 queue manager on its west edge, keeps the congestion state of every
-connection, decides when each connection may send, and issues one send
+connection, decides when each connection may send, and issues up to one send
 descriptor per cycle to the segment builder on its east edge. It is built in
 ASAP7 and runs at 937.5 MHz, 1.2 times the 781.25 MHz datapath clock of the
 800GbE MAC.

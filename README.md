@@ -3,10 +3,10 @@
 SHUFFLE-TXS is the transmit scheduler and congestion-control engine of an
 800GbE TCP offload NIC. It takes two streams of ACK events and a stream of
 doorbells, keeps NewReno and CUBIC congestion state and pacing for 3,072
-connections, and issues one send descriptor per cycle. It is built in ASAP7 at
-937.5 MHz as six hardened slices of 512 connections each (four control-block
-and two calendar SRAMs per slice) under a top level that holds the event
-distributor, the send selector and the AXI4-Lite registers.
+connections, and issues up to one send descriptor per cycle. It is built in
+ASAP7 at 937.5 MHz as six hardened slices of 512 connections each (four
+control-block and two calendar SRAMs per slice) under a top level that holds
+the event distributor, the send selector and the AXI4-Lite registers.
 
 **Release 1.0 rests on commit c72e6a8 (run rel1), and the design is not
 signed off.** The release run built both revisions from a clean checkout with

@@ -3722,7 +3722,7 @@ module shuffle_txs_tb;
     check_counters(what);
   endtask
 
-  // Item 1, case A: 24 always-due connections of one slice, 12 in each bank, no ACKs. The slot
+  // Scan rate of both banks: 24 always-due connections of one slice, 12 in each bank, no ACKs. The slot
   // scan finds a due connection every two cycles, so the slice must issue 0.5 descriptors per
   // cycle, and two such slices the block's 1 descriptor per cycle.
   task automatic run_scan_banks();
@@ -3782,7 +3782,7 @@ module shuffle_txs_tb;
     close_and_check(conns, "scan_banks");
   endtask
 
-  // Item 1, case B: window-update ACKs of 32 connections with no data, 16 in each bank, on both
+  // Update rate of both banks: window-update ACKs of 32 connections with no data, 16 in each bank, on both
   // ACK ports in every cycle, beside 32 connections with data, 16 in each bank, all in one slice.
   // The slice must retire close to one update per cycle.
   task automatic run_update_banks();
@@ -3878,7 +3878,7 @@ module shuffle_txs_tb;
     end
   endtask
 
-  // Item 2: one unpaced connection with room and data sends in every slot. An ACK stream of that
+  // Sends under an ACK stream: one unpaced connection with room and data sends in every slot. An ACK stream of that
   // connection every N cycles must not stop it: over the stream it must send at least half of
   // what its own rate before the stream gives, and no two of its descriptors may be more than
   // four slots apart.
@@ -3928,7 +3928,7 @@ module shuffle_txs_tb;
     close_and_check(conns, "ack_stream");
   endtask
 
-  // Item 2 after a window-gate cut: the candidate of a connection waits behind a stopped output
+  // Sends after a window-gate cut: the candidate of a connection waits behind a stopped output
   // while an ACK moves the window edge into it, so that it is cut at the gate and the slice
   // rewinds. Window-update ACKs of the connection every 1 to 6 cycles then reopen the window,
   // and the connection must go on sending through them, one descriptor every two slots at

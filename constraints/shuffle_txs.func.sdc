@@ -66,13 +66,26 @@ set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$ctl -max 450 [get_ports ctl_rst_n]
 set_input_delay {*}$ctl -min 0 [get_ports ctl_rst_n]
 
-# Give the core reset pin two cycles to reach the registers as it falls
+# Give the fall of the core reset pin two cycles through the internal resets
 # Each internal reset is its pipelined copy ANDed with the pin, so the pin's fall fans out across the
 # block and into the six slices. The pin must stay low for at least 4 cycles, and an assertion in
 # txs_reset_pipe fails any release after fewer than 3, so a register that sees the fall a cycle late
-# is still reset. The release cannot pass the AND, whose pipelined input is low by then.
-set_multicycle_path -setup 2 -from [get_ports core_rst_n]
-set_multicycle_path -hold 1 -from [get_ports core_rst_n]
+# is still reset. The rise, and the fall into the first flop of the pipeline, are timed in one cycle.
+# The ANDs are named as synthesis writes them (a NOR of the inverted inputs for each slice, an OR for
+# the top's active-high reset). Synthesis runs before they exist and times the whole fall in one
+# cycle, so its netlist keeps these names, and the list must be renewed with any change of the top's RTL.
+set core_reset_ands [get_pins {_43804_/Y _44173_/Y _44176_/Y _44179_/Y _44182_/Y _44185_/Y _45476_/Y}]
+set_multicycle_path -setup 2 -fall_from [get_ports core_rst_n] -through $core_reset_ands
+set_multicycle_path -hold 1 -fall_from [get_ports core_rst_n] -through $core_reset_ands
+
+# Keep the fall into the event readies and the copy clock gate to one cycle
+# Synthesis merges the pin into the top's AND on the way to both, so this overrides the exception
+# above for them. A ready must be low at the first edge that samples the pin low, or it accepts a
+# transfer into logic that is already in reset, and a late enable at the clock gate can clip the
+# clock of the copy registers, which have no reset.
+set core_reset_single [get_pins {u_distributor.ack0_ready_q*/D u_distributor.ack1_ready_q*/D u_distributor.db_ready_q*/D u_cfg_copy.u_copy_gate.u_icg/ENA}]
+set_multicycle_path -setup 1 -fall_from [get_ports core_rst_n] -to $core_reset_single
+set_multicycle_path -hold 0 -fall_from [get_ports core_rst_n] -to $core_reset_single
 
 # Scan
 set_input_delay {*}$core -max 450 [get_ports {scan_en scan_in[*]}]

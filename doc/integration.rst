@@ -72,16 +72,19 @@ Resets
 
 ``core_rst_n`` and ``ctl_rst_n`` are active low and synchronous to their
 clocks, with 450 ps of input budget each. Drive each from a register of its
-own clock. The fall of ``core_rst_n`` is timed over two ``core_clk`` cycles
-(a multicycle path of 2 from the port), because each internal reset is its
-pipelined copy ANDed with the pin, so the pin's fall fans out to every
-register of the top and the six slices. Hold ``core_rst_n`` low for at least
-4 ``core_clk`` cycles. The block's reset pipeline asserts on a release after
-fewer than 3, so a register that sees the fall one cycle late is still
-reset. The release cannot pass the AND, whose pipelined input is still low,
-so it needs only the single-cycle budget. ``ctl_rst_n`` is timed in one
-``ctl_clk`` cycle. At power-up, release ``core_rst_n`` no earlier than
-``ctl_rst_n``, as the interface guide describes.
+own clock. Each internal reset of the block is its pipelined copy ANDed with
+``core_rst_n``, so the pin's fall fans out to every register of the top and
+the six slices. That fall, through the ANDs, is timed over two ``core_clk``
+cycles (a multicycle path of 2). Hold ``core_rst_n`` low for at least 4
+``core_clk`` cycles. The block's reset pipeline asserts on a release after
+fewer than 3, so a register that sees the fall one cycle late is still reset.
+Every other path from the pin is timed in one cycle: the release, both into
+the first register of the reset pipeline and through the ANDs, and the fall
+into the event ready registers and into the enable of the clock gate of the
+configuration copy. The readies therefore go low at the first edge that
+samples the pin low. ``ctl_rst_n`` is timed in one ``ctl_clk`` cycle. At
+power-up, release ``core_rst_n`` no earlier than ``ctl_rst_n``, as the
+interface guide describes.
 
 Power
 -----

@@ -162,6 +162,25 @@ puts [format "clock: %s hold %.1f ps, TNS %.1f ps" $scene $hold [sta::total_nega
 if {$setup < 0} { fail [format "setup misses by %.1f ps at the %s corner" [expr {-$setup}] $scene] }
 if {$tree && $hold < 0} { fail [format "hold misses by %.1f ps at the %s corner" [expr {-$hold}] $scene] }
 
+# Report the paths from the core reset pin by edge
+# Only the fall through the internal resets has two cycles, so the rise and the other falls show here.
+if {$scope eq "flat"} {
+    foreach {edge from} {rise -rise_from fall -fall_from} {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths $from [get_ports core_rst_n] -path_delay $delay -group_path_count 1]
+            if {![llength $paths]} {
+                fail "no $check path from the $edge of core_rst_n"
+                continue
+            }
+            set path [lindex $paths 0]
+            puts [format "clock: %s core_rst_n %s %s %.1f ps at %s" $scene $edge $check \
+                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+        report_checks $from [get_ports core_rst_n] -path_delay max -group_path_count 5 -format full_clock_expanded \
+            > $work/reset_${edge}_setup_$scene.rpt
+    }
+}
+
 # Close
 foreach item $left_out { puts "clock: left out: $item" }
 if {$failures > 0} {

@@ -19,7 +19,8 @@ clocks_shuffle_txs := core_clk ctl_clk
 # The top reads the slice as a hardened block through its views
 SLICE_LEF ?= $(BUILD)/txs_slice/views/txs_slice.lef
 SLICE_LIB ?= $(BUILD)/txs_slice/views/txs_slice_slow.lib
-export SLICE_LEF SLICE_LIB
+SLICE_INSERTION ?= $(SLICE_LIB:.lib=.insertion)
+export SLICE_LEF SLICE_LIB SLICE_INSERTION
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice views-slice check-floorplan-slice equiv-slice synth-top floorplan-top pdn-top place-top bumps-top cts-top route-top eco-top gds-top gate-slice early-slice early-top bench-slice bench-top bench-both test-model test-units ci clean FORCE
 .SECONDARY:
@@ -87,7 +88,7 @@ $(BUILD)/shuffle_txs/pdn.stamp: flow/shuffle_txs/pdn.tcl
 $(BUILD)/shuffle_txs/place.stamp: flow/shuffle_txs/place_report.tcl
 $(BUILD)/shuffle_txs/place.stamp: private stamp_extra = $(wildcard $(SLICE_LIB))
 $(BUILD)/shuffle_txs/cts.stamp: flow/shuffle_txs/cts.tcl flow/shuffle_txs/clock_trunk.tcl flow/shuffle_txs/clock_balance.tcl
-$(BUILD)/shuffle_txs/cts.stamp: private stamp_extra = $(wildcard $(SLICE_LIB) $(SLICE_LIB:_slow.lib=_fast.lib))
+$(BUILD)/shuffle_txs/cts.stamp: private stamp_extra = $(wildcard $(SLICE_LIB) $(SLICE_LIB:_slow.lib=_fast.lib)) $(SLICE_INSERTION)
 $(BUILD)/shuffle_txs/gds.stamp: private stamp_extra = $(wildcard $(BUILD)/txs_slice/final.gds)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
@@ -115,6 +116,7 @@ $(BUILD)/%/final.odb: $(BUILD)/%/route.stamp
 	$(call layout_stage,$*,route)
 
 # Timing ECO of the top on its routed database
+$(BUILD)/shuffle_txs/eco.stamp: private stamp_extra = $(SLICE_INSERTION)
 $(BUILD)/shuffle_txs/eco.stamp: $(BUILD)/shuffle_txs/final.odb flow/eco.tcl flow/shuffle_txs/clock_eco.tcl flow/shuffle_txs/settings.tcl constraints/shuffle_txs.func.sdc $(LAYOUT_HOOK_FILES) FORCE
 	$(stamp)
 
@@ -140,6 +142,9 @@ $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb flow/views.tcl flow/%/settings.tcl 
 
 $(BUILD)/txs_slice/views/txs_slice_%.lib: $(BUILD)/txs_slice/views.stamp
 	$(call layout_views,txs_slice,$*)
+
+# Each corner's session also writes the slice's mean clock insertion at that corner
+$(BUILD)/txs_slice/views/txs_slice_%.insertion: $(BUILD)/txs_slice/views/txs_slice_%.lib ;
 
 # Bump feed points of the top's supplies, for the static drop at sign-off
 # The file is committed, so that sign-off reads the same feed points before the top is built.

@@ -33,6 +33,14 @@ read_spef $views/$design.$corner.spef
 puts [format "views: %s setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 report_clock_latency -digits 1
 
+# Write the mean clock insertion from the clock port to the registers
+# The level above aims its own registers at this mean after the block's clock pin.
+set insertion [mean_clock_arrival $clock_port]
+set insertion_file [open $views/${design}_$corner.insertion w]
+puts $insertion_file [format %.1f $insertion]
+close $insertion_file
+puts [format "views: %s mean clock insertion %.1f ps" $corner $insertion]
+
 # Write the timing model
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 puts "views: wrote $views/${design}_$corner.lib"

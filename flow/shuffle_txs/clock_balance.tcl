@@ -1,5 +1,12 @@
 # Top level register tap balance
 
+# Read the slice's own insertion
+set insertion_file [open $slice_insertion_file]
+set slice_insertion [string trim [read $insertion_file]]
+close $insertion_file
+if {![string is double -strict $slice_insertion]} { error "balance: no insertion in $slice_insertion_file" }
+puts [format "balance: slice insertion %.1f ps from %s" $slice_insertion $slice_insertion_file]
+
 # Aim the top's registers at the slices' registers
 # A slice register is clocked its own insertion delay after the slice clock pin.
 set slice_times {}

@@ -12,6 +12,13 @@ proc routed_arrival {pin_name} {
     error "eco: no clock arrival at $pin_name"
 }
 
+# Read the slice's own insertion
+set insertion_file [open $slice_insertion_file]
+set slice_insertion [string trim [read $insertion_file]]
+close $insertion_file
+if {![string is double -strict $slice_insertion]} { error "eco: no insertion in $slice_insertion_file" }
+puts [format "eco: slice insertion %.1f ps from %s" $slice_insertion $slice_insertion_file]
+
 # Find the slices' registers on the extracted trunk
 # The tree stage balanced on placement estimates, which read the trunk in the crowded channel about
 # 100 ps early in run r12, so the top's registers are aimed again here.

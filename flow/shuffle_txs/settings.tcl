@@ -168,9 +168,9 @@ set setup_target -53
 # runs north in the west strip and east along the central channel to the middle column, and an arm
 # runs on to each outer column. One tap per column feeds its two slices. Repeaters stand about every
 # 100 um, where the 138 um stages of run r12 took 35 to 66 ps each. Delay cells at the roots of the
-# register trees clock the top's registers with the slices' registers, whose mean insertion inside
-# the slice was 220 ps in run r07. The delay cells are SLVT like the tree, so that a balanced branch
-# stays balanced at the fast corner, where the LVT chain of run r12 ran early by 6 ps.
+# register trees clock the top's registers with the slices' registers. The delay cells are SLVT like
+# the tree, so that a balanced branch stays balanced at the fast corner, where the LVT chain of run
+# r12 ran early by 6 ps.
 set clock_port core_clk
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_root_buffer BUFx16f_ASAP7_75t_SL
@@ -184,7 +184,10 @@ set trunk_repeat 100.0
 set trunk_width_layers ""
 set trunk_spacing_layers M4:M7
 set trunk_ndr clock_trunk_double
-set slice_insertion 220
+# The slices' registers stand the slice's own mean insertion after its clock pin, as its slow view
+# records it (SLICE_INSERTION names another), so that the aim follows every new slice layout.
+set slice_insertion_file build/txs_slice/views/txs_slice_slow.insertion
+if {[info exists ::env(SLICE_INSERTION)] && $::env(SLICE_INSERTION) ne ""} { set slice_insertion_file $::env(SLICE_INSERTION) }
 set root_delay_limit 40
 set slice_pin_skew 20
 set register_skew 40

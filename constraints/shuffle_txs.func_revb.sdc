@@ -80,6 +80,12 @@ set core_reset_ands [get_pins {_43804_/Y _44173_/Y _44176_/Y _44179_/Y _44182_/Y
 set_multicycle_path -setup 2 -fall_from [get_ports core_rst_n] -through $core_reset_ands
 set_multicycle_path -hold 1 -fall_from [get_ports core_rst_n] -through $core_reset_ands
 
+# Leave the pin's rise through the internal resets untimed
+# When the pin rises, the pipelined input of each AND is still low, so the rise cannot pass it, and
+# each internal reset is released by its pipeline register, whose path is timed. The assertion in
+# txs_reset_pipe fails any release while the last stage is high.
+set_false_path -rise_from [get_ports core_rst_n] -through $core_reset_ands
+
 # Keep the fall into the event readies and the copy clock gate to one cycle
 # Synthesis merges the pin into the top's AND on the way to both, so this overrides the exception
 # above for them. A ready must be low at the first edge that samples the pin low, or it accepts a

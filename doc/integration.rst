@@ -78,10 +78,12 @@ the six slices. That fall, through the ANDs, is timed over two ``core_clk``
 cycles (a multicycle path of 2). Hold ``core_rst_n`` low for at least 4
 ``core_clk`` cycles. The block's reset pipeline asserts on a release after
 fewer than 3, so a register that sees the fall one cycle late is still reset.
-Every other path from the pin is timed in one cycle: the release, both into
-the first register of the reset pipeline and through the ANDs, and the fall
-into the event ready registers and into the enable of the clock gate of the
-configuration copy. The readies therefore go low at the first edge that
+The release through the ANDs is not timed, because the pipelined input of
+each AND is still low when the pin rises, and the internal resets are
+released by the timed paths from the pipeline's last registers. Every other
+path from the pin is timed in one cycle: the release into the first register
+of the reset pipeline, and the fall into the event ready registers and into
+the enable of the clock gate of the configuration copy. The readies therefore go low at the first edge that
 samples the pin low. ``ctl_rst_n`` is timed in one ``ctl_clk`` cycle. At
 power-up, release ``core_rst_n`` no earlier than ``ctl_rst_n``, as the
 interface guide describes.

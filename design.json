@@ -61,12 +61,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=hot_slice",
+      "+test=rates",
       "+test=reset_core",
       "+test=reset_ctl",
       "+test=ready_toggle",
       "+test=cases",
-      "+test=window",
+      "+test=windows",
       "+test=loss",
       "+test=pacing",
       "+test=regs",

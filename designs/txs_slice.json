@@ -50,12 +50,12 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=hot_slice",
+      "+test=rates",
       "+test=reset_core",
       "+test=reset_ctl",
       "+test=ready_toggle",
       "+test=cases",
-      "+test=window",
+      "+test=windows",
       "+test=loss",
       "+test=pacing",
       "+test=regs",

@@ -78,8 +78,11 @@ An update that leaves the connection able to send inserts it into the
 calendar at its next-send slot.
 
 The calendar is a wheel of 64 slots of 24 cycles, one revolution every 1,536
-cycles. The slot scan finds a due connection every two cycles, rotating so
-that no connection starves, and turns it into a scan-hit update. That update
+cycles. Each bank has a slot scan that finds a due connection of its bank
+for each of the bank's decide cycles, one every two cycles, rotating so that
+no connection starves, and turns it into a scan-hit update. A scan hit whose
+connection has an event pending rides that event's update instead, so the
+connection's own events never hold its sends back. That update
 reads the control block, sends ``min(cwnd room, receive-window room, data
 available, burst limit)`` bytes as a candidate into the slice's candidate
 queue, advances ``snd_nxt`` and reinserts the connection at its next-send
@@ -94,8 +97,10 @@ its connection, cuts or drops it, and returns a completion to the slice. A
 short completion rewinds ``snd_nxt`` if nothing has moved it since.
 
 Pending events have priority at issue, and scan hits take the free issue
-slots with at least one in four kept for them, so sending never starves. An
-event that has waited four cycles goes ahead of scan hits. These rules apply
+slots with at least one in four kept for them, so sending never starves. A
+scan hit or a rewind whose connection has an event pending rides that
+event's update. An event that has waited four cycles goes ahead of scan
+hits. These rules apply
 to the issue slots of each bank on their own, among the sources whose
 connection lies in that bank.
 
@@ -732,6 +737,58 @@ from a clean checkout and runs the record sign-off of each configuration on
 it. The slice's sign-off reads setup +47.4 ps and hold +11.0 ps, the update
 rate 0.5000 and the events 2.0000 per cycle, and passes 27 checks. It stays
 open on the mutant check alone, whose all draw reads 83.3% against 85%.
+
+Revision 6: a scan for each bank, and sends and rewinds that ride events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults of revision 5 were shown by runs of the top testbench that fail on
+its RTL. With due work in both banks, a slice sent 0.33 descriptors per cycle
+(``+test=scan_banks``) and retired 0.75 updates per cycle with events and
+sends in both banks (``+test=update_banks``), because one slot scan held one
+hit for both banks and a hit waited for its own bank's decide cycle. A
+connection whose own events arrived every 12 cycles or less sent one
+descriptor in 2,000 cycles (``+test=ack_stream``), and after a window-gate
+cut it sent nothing until its events stopped (``+test=cut_stream``), because
+a scan hit and a rewind were never issued while their connection had an
+event pending, in flight or entering. Revision 6 changes the calendar, the
+slot scan, update control and the window arithmetic, as the
+microarchitecture guide describes under "Calendar", "Scan hit", "Rewind" and
+"Update control":
+
+* each bank has a slot scan of its own, and update control takes the hit of
+  the deciding bank,
+* a scan hit dropped for a pending event is owed to its connection's pending
+  entries, and the first update of the connection to issue makes the send,
+* the head rewind rides the next update of its connection, and update
+  control applies it to the block as read at R+2, ahead of the window
+  arithmetic,
+* a waiting hit whose connection has a send in flight is held and then
+  dropped by its scan once the candidate is outstanding.
+
+==============================================  ==============  ==============
+Figure                                          Revision 5      Revision 6
+==============================================  ==============  ==============
+Events per cycle, workload (goal 2.0)           2.0000          2.0000
+Descriptors per cycle, workload                 1.0000          1.0000
+Slice updates per cycle, one bank (goal 0.5)    0.5000          0.5000
+Slice updates per cycle, both banks             0.7500          1.0000
+Descriptors per cycle, one slice, both banks    0.3333          0.5333
+Descriptors per cycle, two slices               0.6667          1.0000
+Descriptors in 2,000 cycles of own ACKs         1               66 to 83
+Slice cells after synthesis                     67,247          67,153
+Slice flops after synthesis                     13,938          14,277
+==============================================  ==============  ==============
+
+The rate figures come from the top testbench on the RTL of commit 236863c
+(runs ``workload``, ``hot_slice``, ``update_banks``, ``scan_banks`` and
+``ack_stream``, seed 1) and, for revision 5, the same runs on commit
+f5d36d4. The one-bank figure is the hot-slice run and the both-bank figure
+the update-banks run. A slice supplies about one descriptor every two cycles
+even with both banks due: it holds at most 16 outstanding candidates, and
+at 0.53 per cycle each stays outstanding for about 30 cycles. ACK_LATENCY_PLACEHOLDER
+
+The RTL is frozen again at the commit that lands revision 6 with run r24,
+for the reasons above.
 
 Rev B
 -----

@@ -4171,6 +4171,16 @@ module shuffle_txs_tb;
       "update_banks": run_update_banks();
       "ack_stream": run_ack_stream();
       "cut_stream": run_cut_stream();
+      "rates": begin
+        run_hot_slice();
+        run_scan_banks();
+        run_update_banks();
+      end
+      "windows": begin
+        run_window();
+        run_ack_stream();
+        run_cut_stream();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

@@ -18,7 +18,10 @@ design review of revision 5 (deadlines of leaders and doorbell followers that
 join), held on the guide of commit abf2965 by a reviewer who had no part in
 it. That review ran beside the writing of the revision-5 RTL, so the RTL of
 commit fe4ccdc was already written when its findings came in. R7-1 was found
-in a trace of the top testbench's hot-slice run on revision 5. No requirement
+in a trace of the top testbench's hot-slice run on revision 5. R8-1 to R8-3
+come from the design review of revision 6 (one scan per bank, sends and
+rewinds that ride events), held on the guide and RTL of commit 236863c by a
+reviewer who had no part in it, after the RTL was written. No requirement
 was eased by any fix.
 
 The "Covered by" column names the bench run (``+test=NAME``), the assertion in
@@ -569,3 +572,57 @@ yet says so, and the sign-off pending list carries it.
        in 3008 cycles, 0.5000); the ``holds`` case of the update control unit
        bench (13 cycles beside a scan hit, on seed 1); the intake's
        assertion that the issued entry holds the connection that is read.
+   * - R8-1
+     - A dropped scan hit is owed to a follower that is leaving the table.
+       The leader of connection C issues from the pending table in decide
+       cycle D, and the bank's waiting hit of another connection is dropped
+       beside it. The scan captures C in D+1. In D+2 the leader carries no
+       send, and C's hit meets C's follower, which joins the leader's update
+       at R+1 (D+2) and is still valid in that cycle. The hit is dropped
+       against it and the send is owed to the follower alone, which leaves
+       the table at D+3 without an issue of its own, so the owed send rides
+       nothing. C is inserted again only by the leader's update at R+8
+       (D+9), and the send waits for a new scan hit instead of C's next
+       event, against the guide's bound of the update in flight and the
+       next event.
+     - Minor
+     - The intake marks an entry that joins an update in this cycle, and
+       update control leaves it out of the pending compare of the scan hit
+       and of the owed marks. The hit is then held as blocked by the
+       leader's update in flight, and is issued or dropped after its write.
+     - None yet. A probe build of the top testbench (not kept) saw no owed
+       mark leave with its entry in the ``ack_stream``, ``cut_stream``,
+       ``hot_slice``, ``workload``, ``loss``, ``cases`` and ``open_join``
+       runs.
+   * - R8-2
+     - The guide states that a scan hit whose connection has a send in
+       flight is held and never owed. The RTL holds it only while no event
+       of the connection is pending. With an ACK of C pending behind the
+       send's update, the hit is dropped in the next decide cycle of the
+       bank (its ``cur`` and ``sched`` bits are cleared) and no entry is
+       marked. C is then inserted again by the send's update at R+8 or by
+       the ACK's update, so nothing is lost, but the text does not describe
+       what the RTL does.
+     - Minor
+     - Text only. The guide states that such a hit is dropped without a
+       mark when an event of its connection is pending, and held otherwise.
+     - None yet. A probe build of the top testbench (not kept) saw the drop
+       232 times in ``ack_stream`` and 153 times in ``cut_stream``, with
+       both runs passing.
+   * - R8-3
+     - The guide states that a send riding an event is left out when the
+       event is an ``open`` or ``close``. The RTL looks only at the update
+       kind, so an ``open`` kept by an ACK entry (an ACK that joined a pending
+       ``open``) or joined by a follower is not seen. If connection C is
+       closed while its bit is still in the calendar, a later scan hit of C
+       is dropped against the pending ``open`` entry that holds an ACK, and
+       the owed send rides that ACK update. The read is replaced by the
+       ``open`` state at R+1, and a candidate of the new incarnation is
+       queued in the update that opens it. The bytes are within the new
+       window, but the same ``open`` without an ACK sends nothing.
+     - Minor
+     - Update control clears the send of an update whose read was replaced
+       by an ``open`` (``carry_opened``), and the release at R+8 returns its
+       reservation, or the guide states the case.
+     - None yet. A probe build of the top testbench (not kept) saw no send
+       on an opened read in the ``open_join`` and ``cases`` runs.

@@ -604,8 +604,8 @@ yet says so, and the sign-off pending list carries it.
        the ACK's update, so nothing is lost, but the text does not describe
        what the RTL does.
      - Minor
-     - Text only. The guide states that such a hit is dropped without a
-       mark when an event of its connection is pending, and held otherwise.
+     - Text only. The guide now states that such a hit is dropped without
+       a mark when an event of its connection is pending, and held otherwise.
      - None yet. A probe build of the top testbench (not kept) saw the drop
        232 times in ``ack_stream`` and 153 times in ``cut_stream``, with
        both runs passing.
@@ -621,8 +621,9 @@ yet says so, and the sign-off pending list carries it.
        queued in the update that opens it. The bytes are within the new
        window, but the same ``open`` without an ACK sends nothing.
      - Minor
-     - Update control clears the send of an update whose read was replaced
-       by an ``open`` (``carry_opened``), and the release at R+8 returns its
-       reservation, or the guide states the case.
+     - Text only in revision 6. The guide states that an ACK update whose
+       read was replaced by a joined ``open`` keeps its send, taken from the
+       opened state. Clearing the send there (``carry_opened``) was proposed
+       and not made, because the layout of revision 6 was already running.
      - None yet. A probe build of the top testbench (not kept) saw no send
        on an opened read in the ``open_join`` and ``cases`` runs.

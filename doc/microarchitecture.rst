@@ -237,8 +237,10 @@ snd_nxt, edge}`` is queued, ``snd_nxt += len``, the outstanding bit is set, and
 
 In an event update the room and ``len`` are taken from the block as read, so
 the send comes before the event, and the candidate carries the edge after the
-event. The send is left out when the event is an ``open`` or ``close``, or an
-ACK that declares a loss or moves ``snd_nxt`` past itself. The update then
+event. The send is left out when the update's event is an ``open`` or
+``close`` doorbell, or an ACK that declares a loss or moves ``snd_nxt`` past
+itself. An ACK update whose read was replaced by a joined ``open`` keeps its
+send, which is then taken from the opened state. The update then
 reinserts the connection by the eligibility rule below, which for an event
 update with a send is taken before the send's ``snd_nxt`` and can only find
 more room than there is.
@@ -485,9 +487,10 @@ hit's own connection in the decide cycle of the drop, and source 8, carry the
 send at once. The send therefore waits for at most the connection's update
 in flight and its next event, however densely the connection's events
 arrive. A hit whose connection has a send in flight (an earlier update
-reinserted it) is held and never owed, because the scan drops it once the
-candidate is outstanding, and a send in its write cycle blocks the hit for
-that decide cycle, which the scan's check sees one cycle late. A hit whose connection
+reinserted it) is never owed. With no event of the connection pending it is
+held until the scan drops it once the candidate is outstanding, and with one
+pending it is dropped like any other hit. A send in its write cycle blocks
+the hit for that decide cycle, which the scan's check sees one cycle late. A hit whose connection
 has any event entering the intake in the decide cycle also loses the
 reserved turn of source 5. Taking a dropped hit goes beside whatever source
 issues in that decide cycle and costs no decide cycle.

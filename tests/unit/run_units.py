@@ -20,11 +20,14 @@ UNITS = [
     ("follower", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=follower"]),
     ("rewind", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=rewind"]),
     ("scan", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=scan"]),
+    ("stream", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=stream"]),
+    ("cut", "tb_slice_races", "tests/unit/races/files.f", "-F", ["+phase=cut"]),
     ("intake", "tb_intake", "tests/unit/intake/files.f", "-F", []),
     ("update", "tb_update_ctl", "tests/unit/update/files.f", "-F", []),
     ("doorbell", "tb_update_ctl", "tests/unit/update/files.f", "-F", ["+only=doorbell"]),
     ("leader", "tb_update_ctl", "tests/unit/update/files.f", "-F", ["+only=leader"]),
     ("chain", "tb_update_ctl", "tests/unit/update/files.f", "-F", ["+only=chain"]),
+    ("ride", "tb_update_ctl", "tests/unit/update/files.f", "-F", ["+only=ride"]),
 ]
 
 

@@ -14,7 +14,6 @@ import txs_arith as arith  # noqa: E402
 KIND_ACK = 0
 KIND_DOORBELL = 1
 KIND_SCAN = 2
-KIND_REWIND = 3
 
 LINE_BITS = 848
 MASK16 = arith.MASK16
@@ -316,32 +315,12 @@ def scan_case(src, writer, mode):
     writer.add(KIND_SCAN, src.bits(9), cb, event, now, slot_now, cfg, out, cand)
 
 
-# Rewinds
-
-def rewind_case(src, writer, mode):
-    cfg = src.cfg()
-    cb = src.any_cb() if mode == "random" else src.cb()
-    now = src.bits(32)
-    slot_now = src.bits(16)
-    length = src.pick((1, src.between(1, 8192), src.bits(16), MASK16))
-    issued = src.pick((0, src.between(0, max(length - 1, 0)), max(length - 1, 0)))
-    end = cb["snd_nxt"] if mode == "hit" else src.pick((src.bits(32), (cb["snd_nxt"] + 1) & MASK32))
-    if mode == "wrap":
-        cb["snd_nxt"] = src.between(0, length)
-        end = cb["snd_nxt"]
-    cmpl = {"issued": issued, "len": length, "end": end}
-    out = arith.rewind(cb, cmpl)
-    event = arith.pack_rewind_event(cmpl) | (src.bits(32) << 64 if mode == "random" else 0)
-    writer.add(KIND_REWIND, src.bits(9), cb, event, now, slot_now, cfg, out, None)
-
-
 ACK_MODES = (
     "rto", "three_dups", "three_dups", "recovery", "slow_start", "avoid", "avoid", "avoid",
     "wrap", "closed", "shrink", "random", "plain",
 )
 DOORBELL_MODES = ("open", "close", "append", "append", "other", "random")
 SCAN_MODES = ("plain", "lap_wait", "limited", "limited", "burst", "pacing", "pacing", "wrap", "random")
-REWIND_MODES = ("hit", "hit", "miss", "wrap", "random")
 
 
 def main():
@@ -357,13 +336,12 @@ def main():
         ack_case(src, writer, ACK_MODES[index % len(ACK_MODES)])
         doorbell_case(src, writer, DOORBELL_MODES[index % len(DOORBELL_MODES)])
         scan_case(src, writer, SCAN_MODES[index % len(SCAN_MODES)])
-        rewind_case(src, writer, REWIND_MODES[index % len(REWIND_MODES)])
         if (index + 1) % 500 == 0:
             print("gen_vectors: %d of %d per kind" % (index + 1, args.per_kind))
 
     writer.write(args.out)
-    print("gen_vectors: %d vectors (ACK %d, doorbell %d, scan %d, rewind %d), %d sends, %d eligible, in %s" % (
-        len(writer.lines), *writer.counts, writer.sends, writer.eligible, os.path.relpath(args.out)))
+    print("gen_vectors: %d vectors (ACK %d, doorbell %d, scan %d), %d sends, %d eligible, in %s" % (
+        len(writer.lines), *writer.counts[:3], writer.sends, writer.eligible, os.path.relpath(args.out)))
 
 
 if __name__ == "__main__":

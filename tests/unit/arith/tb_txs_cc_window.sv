@@ -30,6 +30,7 @@ module tb_txs_cc_window;
   logic         core_rst_n = 1'b0;
   logic         in_valid = 1'b0;
   logic [1:0]   in_kind = '0;
+  logic         in_send = 1'b0;
   logic [8:0]   in_conn = '0;
   logic [127:0] in_word0 = '0;
   logic [127:0] in_word1 = '0;
@@ -51,6 +52,7 @@ module tb_txs_cc_window;
     .core_rst_n     (core_rst_n),
     .in_valid       (in_valid),
     .in_kind        (in_kind),
+    .in_send        (in_send),
     .in_conn        (in_conn),
     .in_word0       (in_word0),
     .in_word1       (in_word1),
@@ -142,6 +144,7 @@ module tb_txs_cc_window;
     @(negedge core_clk);
     in_valid = 1'b1;
     in_kind = stimulus.kind;
+    in_send = stimulus.kind == 2'd2;
     in_conn = stimulus.conn;
     in_word0 = stimulus.word0;
     in_word1 = stimulus.word1;
@@ -158,6 +161,7 @@ module tb_txs_cc_window;
     @(negedge core_clk);
     in_valid = 1'b0;
     in_kind = 2'(index);
+    in_send = index[0];
     in_word0 = ~in_word0;
     in_word1 = {in_word1[63:0], in_word1[127:64]};
     in_event = ~in_event;

@@ -35,9 +35,9 @@ module tb_txs_calendar;
   logic [1:0]   ins_stall = 2'b00;
   logic [511:0] sched;
   logic [511:0] outstanding = '0;
-  logic         hit_valid;
-  logic [8:0]   hit_conn;
-  logic         hit_take = 1'b0;
+  logic [1:0]   hit_valid;
+  logic [17:0]  hit_conn;
+  logic [1:0]   hit_take = 2'b00;
 
   always #0.5 core_clk = ~core_clk;
 
@@ -122,7 +122,10 @@ module tb_txs_calendar;
   int           max_passed = 0;
   int           max_ready_run = 0;
   int           max_late_slots = 0;
-  logic         hit_seen = 1'b0;
+  logic [1:0]   hit_seen = 2'b00;
+  logic [1:0]   hit_taken = 2'b00;
+  int           seen_conn [2];
+  int           hit_drops = 0;
   logic         random_insert = 1'b0;
   logic         random_outstanding = 1'b0;
   logic         reinsert = 1'b0;
@@ -287,7 +290,8 @@ module tb_txs_calendar;
     expected_sched = '0;
     ready_now = '0;
     ready_last = '0;
-    hit_seen = 1'b0;
+    hit_seen = 2'b00;
+    hit_taken = 2'b00;
   endtask
 
   // One cycle of the bench, at the falling edge
@@ -313,7 +317,8 @@ module tb_txs_calendar;
       slot_cycle = 5'(now_count % 24);
     end
     ins_valid = 1'b0;
-    hit_take = 1'b0;
+    hit_taken = hit_take;
+    hit_take = 2'b00;
 
     if (core_rst_n) begin
       // Compare the scheduled set
@@ -322,9 +327,28 @@ module tb_txs_calendar;
         expected_sched = sched;
       end
 
-      // Check a new hit against the cycle in which the scan saw it
-      if (hit_valid && !hit_seen) begin
-        hit = int'(hit_conn);
+      // Return a dropped hit to the calendar
+      // A waiting hit leaves without a take only when its connection got a candidate outstanding.
+      for (int bank = 0; bank < 2; bank++) begin
+        if (hit_seen[bank] && !hit_taken[bank] && (!hit_valid[bank] || int'(hit_conn[9*bank +: 9]) != seen_conn[bank])) begin
+          hit = seen_conn[bank];
+          hit_drops++;
+          if (!outstanding[hit]) begin
+            fail($sformatf("hit of connection %0d dropped while it has no candidate outstanding", hit));
+          end
+          if (state[hit] == WAITING) begin
+            state[hit] = SCHEDULED;
+          end
+        end
+      end
+
+      // Check a new hit of each bank against the cycle in which the scan saw it
+      for (int bank = 0; bank < 2; bank++) begin
+      if (hit_valid[bank] && (!hit_seen[bank] || hit_taken[bank] || int'(hit_conn[9*bank +: 9]) != seen_conn[bank])) begin
+        hit = int'(hit_conn[9*bank +: 9]);
+        if (hit % 2 != bank) begin
+          fail($sformatf("hit of connection %0d from the scan of bank %0d", hit, bank));
+        end
         hits++;
         slot_before = slot_at(now_count - 2);
         if (state[hit] != SCHEDULED) begin
@@ -350,12 +374,16 @@ module tb_txs_calendar;
         end
         for (int index = 0; index < POOL_SIZE; index++) begin
           conn = pool[index];
-          if (ready_last[conn] && (conn != hit)) begin
+          if (ready_last[conn] && (conn != hit) && (conn % 2 == bank)) begin
             passed[conn]++;
           end
         end
         state[hit] = WAITING;
         take_cycle[hit] = strict ? cycle : cycle + $urandom_range(0, MAX_TAKE_DELAY);
+      end
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        seen_conn[bank] = int'(hit_conn[9*bank +: 9]);
       end
       hit_seen = hit_valid;
 
@@ -376,10 +404,15 @@ module tb_txs_calendar;
         end
       end
       if (cycle - last_issue >= 2) begin
-        if (hit_valid && state[int'(hit_conn)] == WAITING && cycle >= take_cycle[int'(hit_conn)]
-            && !ins_stall[hit_conn[0]]) begin
-          hit = int'(hit_conn);
-          hit_take = 1'b1;
+        int bank;
+        bank = (now_count % 2 == 1) ? 0 : 1;
+        if (!(hit_valid[bank] && state[int'(hit_conn[9*bank +: 9])] == WAITING)) begin
+          bank = 1 - bank;
+        end
+        if (hit_valid[bank] && state[int'(hit_conn[9*bank +: 9])] == WAITING && cycle >= take_cycle[int'(hit_conn[9*bank +: 9])]
+            && !ins_stall[bank] && !outstanding[int'(hit_conn[9*bank +: 9])]) begin
+          hit = int'(hit_conn[9*bank +: 9]);
+          hit_take[bank] = 1'b1;
           expected_sched[hit] = 1'b0;
           if (random_outstanding && $urandom_range(0, 1) == 1) begin
             out_timer[hit] = $urandom_range(5, 60);
@@ -721,11 +754,12 @@ module tb_txs_calendar;
 
     $display("calendar bench: %0d cycles, %0d insertions, %0d hits, %0d cleared by reset, %0d stall cycles",
              cycle, insertions, hits, dropped, stall_cycles);
+    $display("calendar bench: %0d waiting hits dropped for a candidate outstanding", hit_drops);
     $display("calendar bench: buffers held at most %0d and %0d entries, counts at most %0d and %0d, %0d level mismatches",
              buffer_most[0], buffer_most[1], stall_count_most[0], stall_count_most[1], level_errors);
     $display("calendar bench: most passes over a due connection %0d (limit %0d), longest due run %0d cycles, latest hit %0d slots",
              max_passed, PASS_LIMIT, max_ready_run, max_late_slots);
-    if (errors == 0 && hits == insertions - dropped) begin
+    if (errors == 0 && hits - hit_drops == insertions - dropped) begin
       $display("calendar bench: PASS");
     end
     else begin

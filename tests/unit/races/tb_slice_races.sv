@@ -86,6 +86,10 @@ module tb_slice_races;
   endfunction
 
   // Bench state
+  int    stream_conn = -1;
+  int    stream_sends = 0;
+  int    stream_last = 0;
+  int    stream_gap = 0;
   int    cycle = 0;
   int    errors = 0;
   int    candidates = 0;
@@ -127,6 +131,12 @@ module tb_slice_races;
   int          held_cycle;
   int          short_cycle = -1;
   logic [73:0] short_data;
+  int          hold_other = -1;
+  logic        other_valid = 1'b0;
+  logic [31:0] other_seq;
+  logic [15:0] other_len;
+  int          other_short_cycle = -1;
+  logic [73:0] other_short_data;
   int          cands_queued = 0;
 
   initial begin
@@ -230,6 +240,11 @@ module tb_slice_races;
       cmpl_valid = 1'b1;
       cmpl_data  = short_data;
     end
+    if (cycle == other_short_cycle) begin
+      if (cmpl_valid) fail("bench: two completions in one cycle");
+      cmpl_valid = 1'b1;
+      cmpl_data  = other_short_data;
+    end
     cmpl_line_valid[2] = cmpl_line_valid[1];
     cmpl_line_data[2]  = cmpl_line_data[1];
     cmpl_line_valid[1] = cmpl_line_valid[0];
@@ -271,7 +286,17 @@ module tb_slice_races;
     if (serial_after(stop, conn_end[c])) fail($sformatf("conn %0d: candidate ends at %h past the data end %h", c, stop, conn_end[c]));
     if (serial_after(stop, edge_bound(c))) fail($sformatf("conn %0d: candidate ends at %h past the edge %h", c, stop, edge_bound(c)));
     conn_next[c] = stop;
-    if (c == hold_conn) begin
+    if (c == stream_conn) begin
+      stream_sends++;
+      if (cycle - stream_last > stream_gap) stream_gap = cycle - stream_last;
+      stream_last = cycle;
+    end
+    if (c == hold_other && !other_valid) begin
+      other_valid = 1'b1;
+      other_seq = seq;
+      other_len = len;
+    end
+    else if (c == hold_conn) begin
       held_valid = 1'b1;
       held_seq = seq;
       held_len = len;
@@ -533,8 +558,8 @@ module tb_slice_races;
 
   always @(negedge core_clk) begin
     if (core_rst_n && scan_conn >= 0) begin
-      if (dut.u_update_ctl.hit_valid && dut.u_update_ctl.hit_conn == 9'(scan_conn)
-          && dut.u_update_ctl.decide && dut.u_update_ctl.hit_in_bank
+      if (dut.u_update_ctl.bank_hit_valid && dut.u_update_ctl.bank_hit_conn == 9'(scan_conn)
+          && dut.u_update_ctl.decide
           && ((dut.u_update_ctl.arrive_ack[0] && dut.u_update_ctl.arrive_conn[8:0] == 9'(scan_conn))
               || (dut.u_update_ctl.arrive_ack[1] && dut.u_update_ctl.arrive_conn[17:9] == 9'(scan_conn)))) begin
         scan_aimed++;
@@ -587,6 +612,173 @@ module tb_slice_races;
     if (scan_aimed == 0) fail("scan hit and ACK: no ACK entered the intake in a decide cycle of its waiting scan hit");
   endtask
 
+
+  // Sends under a stream of the connection's own ACKs. Each ACK acknowledges all that was sent
+  // and opens 4,096 bytes past it, and the next one follows 1 to 8 cycles later, as far as the
+  // credits allow. A scan hit of the connection then mostly finds an ACK pending and is dropped,
+  // and its send must ride the next update of the connection. The connection must keep sending
+  // through the stream, with no two candidates more than four slots (96 cycles) apart.
+  localparam int STREAM_S = 320;
+  localparam int STREAM_CYCLES = 1200;
+  localparam int STREAM_GAP_LIMIT = 96;
+
+  int stream_worst = 0;
+
+  task automatic run_stream();
+    int trial;
+    $display("races: ACK streams of a sending connection");
+    open_range(STREAM_S, 2);
+    trial = 0;
+    for (int spacing = 0; spacing <= 8; spacing++) begin
+      int c;
+      int start;
+      int next_at;
+      int acks;
+      c = STREAM_S + trial % 2;
+      while (credits != 4) @(posedge core_clk);
+      stream_conn = c;
+      stream_sends = 0;
+      stream_gap = 0;
+      start = cycle;
+      stream_last = cycle;
+      next_at = cycle + 2;
+      acks = 0;
+
+      // Offer an ACK every spacing cycles, or every 1 to 8 at random for spacing 0
+      while (cycle < start + STREAM_CYCLES) begin
+        if (cycle + 1 >= next_at && credits - (planned - driven) >= 1) begin
+          plan(cycle + 1, acks % 2, peer_ack(c, conn_next[c], 16'd16));
+          acks++;
+          next_at = cycle + 1 + ((spacing == 0) ? $urandom_range(1, 8) : spacing);
+        end
+        @(posedge core_clk);
+      end
+      if (cycle - stream_last > stream_gap) stream_gap = cycle - stream_last;
+      stream_conn = -1;
+      if (stream_gap > stream_worst) stream_worst = stream_gap;
+      $display("races: stream trial %0d, conn %0d, ACK every %s cycles, %0d ACKs, %0d candidates in %0d cycles, longest gap %0d cycles",
+               trial, c, (spacing == 0) ? "1 to 8" : $sformatf("%0d", spacing), acks, stream_sends, STREAM_CYCLES, stream_gap);
+      if (stream_gap > STREAM_GAP_LIMIT) begin
+        fail($sformatf("ACK stream: conn %0d went %0d cycles without a candidate under ACKs every %s cycles (limit %0d)",
+                       c, stream_gap, (spacing == 0) ? "1 to 8" : $sformatf("%0d", spacing), STREAM_GAP_LIMIT));
+      end
+      plan(cycle + 2, 0, peer_ack(c, conn_next[c], 16'd16));
+      settle("ACK stream", c, 1);
+      trial++;
+    end
+    $display("races: ACK stream, %0d trials, longest gap between candidates %0d cycles (limit %0d)", trial, stream_worst,
+             STREAM_GAP_LIMIT);
+  endtask
+
+  // Rewinds under a stream of the connection's own events. Connection C sends a candidate of
+  // 1,024 bytes and the bench completes it short, and connection D of the same bank does the same
+  // two cycles later, so that D's rewind queues behind C's. Window-update ACKs of C follow every
+  // 1 to 6 cycles from the completion on. C's rewind must ride one of C's updates and leave the
+  // queue within the bound below, D's must follow, and C must send again during the stream.
+  localparam int CUT_C = 352;
+  localparam int CUT_CONNS = 4;
+  localparam int CUT_STREAM = 400;
+  localparam int CUT_POP_LIMIT = 32;
+
+  int cut_conns [2] = '{-1, -1};
+  int cut_pop [2];
+  int cut_worst [2] = '{0, 0};
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && dut.u_update_ctl.rewind_pop) begin
+      for (int k = 0; k < 2; k++) begin
+        if (cut_conns[k] >= 0 && dut.u_update_ctl.rewind_conn == 9'(cut_conns[k]) && cut_pop[k] < 0) cut_pop[k] = cycle;
+      end
+    end
+  end
+
+  task automatic run_cut_stream();
+    int trial;
+    $display("races: rewinds under an event stream of their connection");
+    open_range(CUT_C, CUT_CONNS);
+    trial = 0;
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        int c;
+        int d;
+        int t;
+        int next_at;
+        int acks;
+        int cut_at;
+        logic [15:0] issued;
+        logic [15:0] other_issued;
+        c = CUT_C + bank;
+        d = CUT_C + 2 + bank;
+        while (credits != 4) @(posedge core_clk);
+
+        // Open 1,024 bytes of C and of D, and hold both candidates
+        hold_conn = c;
+        hold_other = d;
+        held_valid = 1'b0;
+        other_valid = 1'b0;
+        cut_pop = '{-1, -1};
+        plan(cycle + 2, 0, peer_ack(c, conn_next[c], 16'd4));
+        plan(cycle + 2, 1, peer_ack(d, conn_next[d], 16'd4));
+        while (!(held_valid && other_valid) && cycle < WATCHDOG) @(posedge core_clk);
+        issued = held_len / 2;
+        other_issued = other_len / 2;
+        hold_conn = -1;
+        hold_other = -1;
+        cut_conns = '{c, d};
+
+        // Complete both short, C first
+        cut_at = cycle + 4;
+        short_data = {held_seq + 32'(held_len), held_len, issued, 1'b1, 9'(c)};
+        short_cycle = cut_at;
+        other_short_data = {other_seq + 32'(other_len), other_len, other_issued, 1'b1, 9'(d)};
+        other_short_cycle = cut_at + 2;
+        conn_next[c] = held_seq + 32'(issued);
+        conn_next[d] = other_seq + 32'(other_issued);
+
+        // Stream window-update ACKs of C from the completion on
+        next_at = cut_at;
+        acks = 0;
+        while (cycle < cut_at + CUT_STREAM) begin
+          if (cycle + 1 >= next_at && credits - (planned - driven) >= 1) begin
+            plan(cycle + 1, acks % 2, peer_ack(c, conn_una[c], 16'd8 + 16'(acks % 2)));
+            acks++;
+            next_at = cycle + 1 + spacing;
+          end
+          @(posedge core_clk);
+        end
+        cut_conns = '{-1, -1};
+
+        $display("races: cut trial %0d, conns %0d and %0d, ACK every %0d cycles, %0d ACKs, rewinds left the queue %0d and %0d cycles after the completion of C",
+                 trial, c, d, spacing, acks, (cut_pop[0] < 0) ? -1 : cut_pop[0] - cut_at,
+                 (cut_pop[1] < 0) ? -1 : cut_pop[1] - cut_at);
+        if (cut_pop[0] < 0 || cut_pop[0] - cut_at > CUT_POP_LIMIT) begin
+          fail($sformatf("rewind stream: head rewind of conn %0d left the queue %0d cycles after its completion under ACKs every %0d cycles (limit %0d)",
+                         c, (cut_pop[0] < 0) ? CUT_STREAM : cut_pop[0] - cut_at, spacing, CUT_POP_LIMIT));
+        end
+        if (cut_pop[1] < 0 || cut_pop[1] - cut_at > CUT_POP_LIMIT + 2) begin
+          fail($sformatf("rewind stream: rewind of conn %0d behind the head left the queue %0d cycles after the head's completion (limit %0d)",
+                         d, (cut_pop[1] < 0) ? CUT_STREAM : cut_pop[1] - cut_at, CUT_POP_LIMIT + 2));
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (cut_pop[k] >= 0 && cut_pop[k] - cut_at > cut_worst[k]) cut_worst[k] = cut_pop[k] - cut_at;
+        end
+        if (conn_next[c] == held_seq + 32'(issued)) begin
+          fail($sformatf("rewind stream: conn %0d sent nothing in the %0d cycles of the stream after its rewind", c, CUT_STREAM));
+        end
+
+        // Take the windows back to what was sent
+        settle("rewind stream", c, 1);
+        while (credits != 4) @(posedge core_clk);
+        plan(cycle + 2, 0, peer_ack(c, conn_next[c], 16'd0));
+        plan(cycle + 2, 1, peer_ack(d, conn_next[d], 16'd0));
+        settle("rewind stream", CUT_C, CUT_CONNS);
+        trial++;
+      end
+    end
+    $display("races: rewind stream, %0d trials, head rewind out at most %0d cycles after its completion, the one behind it at most %0d (limits %0d and %0d)",
+             trial, cut_worst[0], cut_worst[1], CUT_POP_LIMIT, CUT_POP_LIMIT + 2);
+  endtask
+
   initial begin
     int phase_errors;
     int passed;
@@ -620,6 +812,20 @@ module tb_slice_races;
       if (errors == phase_errors) passed++;
       else failed++;
       $display("races: scan hit and ACK %s", (errors == phase_errors) ? "passed" : "FAILED");
+    end
+    if (phase == "all" || phase == "stream") begin
+      phase_errors = errors;
+      run_stream();
+      if (errors == phase_errors) passed++;
+      else failed++;
+      $display("races: ACK stream %s", (errors == phase_errors) ? "passed" : "FAILED");
+    end
+    if (phase == "all" || phase == "cut") begin
+      phase_errors = errors;
+      run_cut_stream();
+      if (errors == phase_errors) passed++;
+      else failed++;
+      $display("races: rewind stream %s", (errors == phase_errors) ? "passed" : "FAILED");
     end
     $display("races: %0d candidates, %0d errors, %0d cycles", candidates, errors, cycle);
     $display("races: %0d passed, %0d failed", passed, failed);

@@ -78,12 +78,16 @@ module tb_update_ctl;
   logic         hit_valid = 1'b0;
   logic [8:0]   hit_conn = '0;
   logic         hit_take;
+  logic [1:0]   bank_hit_valid;
+  logic [17:0]  bank_hit_conn;
+  logic [1:0]   bank_hit_take;
   logic         ins_valid;
   logic [8:0]   ins_conn;
   logic [15:0]  ins_next_send;
 
   logic         win_valid;
   logic [1:0]   win_kind;
+  logic         win_send;
   logic [8:0]   win_conn;
   logic [127:0] win_word0;
   logic [127:0] win_word1;
@@ -160,7 +164,7 @@ module tb_update_ctl;
     .rewind_pop       (rewind_pop),
     .rewind_done      (rewind_done),
     .rewind_done_conn (rewind_done_conn),
-    .scan_room        (1'b1),
+    .scan_room        (scan_room),
     .scan_reserve     (scan_reserve),
     .scan_release     (scan_release),
     .push_valid       (push_valid),
@@ -174,14 +178,15 @@ module tb_update_ctl;
     .ins_level        (ins_level),
 `endif
     .sched            (sched),
-    .hit_valid        (hit_valid),
-    .hit_conn         (hit_conn),
-    .hit_take         (hit_take),
+    .hit_valid        (bank_hit_valid),
+    .hit_conn         (bank_hit_conn),
+    .hit_take         (bank_hit_take),
     .ins_valid        (ins_valid),
     .ins_conn         (ins_conn),
     .ins_next_send    (ins_next_send),
     .win_valid        (win_valid),
     .win_kind         (win_kind),
+    .win_send         (win_send),
     .win_conn         (win_conn),
     .win_word0        (win_word0),
     .win_word1        (win_word1),
@@ -206,6 +211,14 @@ module tb_update_ctl;
     .cb_read_data2    (cb_read_data[2]),
     .cb_read_data3    (cb_read_data[3])
   );
+
+  logic         scan_room = 1'b1;
+  logic         room_toggle = 1'b0;
+
+  // Present the one waiting hit to the scan port of its bank
+  assign bank_hit_valid = {hit_valid && hit_conn[0], hit_valid && !hit_conn[0]};
+  assign bank_hit_conn  = {hit_conn, hit_conn};
+  assign hit_take       = |bank_hit_take;
 
   // Bench state
   int          cycle = 0;
@@ -492,6 +505,10 @@ module tb_update_ctl;
   int           read_arrival  [HISTORY];
   logic [127:0] read_word0    [HISTORY];
   logic [127:0] read_word1    [HISTORY];
+  logic         read_send     [HISTORY];
+  int           read_send_item [HISTORY];
+  logic         read_rewind   [HISTORY];
+  int           read_rewind_item [HISTORY];
   int           last_read     [512];
 
   // Decisions seen and expected
@@ -501,6 +518,21 @@ module tb_update_ctl;
   int           expect_source  [HISTORY];
   int           expect_item    [HISTORY];
   logic         expect_arrival [HISTORY];
+  logic         decided_send   [HISTORY];
+  int           decided_send_item [HISTORY];
+  int           decided_rewind_item [HISTORY];
+  logic         entry_owed     [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int           entry_owed_item [4];
+  int           owed_hits = 0;
+  int           lost_rides = 0;
+  int           ride_limit = 0;
+  int           ride_late = 0;
+  int           rode_sends = 0;
+  int           rode_rewinds = 0;
+  int           sending_holds = 0;
+  int           ride_worst = 0;
+  int           owed_at [512];
+  int           rewind_waited [int];
   int           scan_run [2] = '{0, 0};
 
   // Expected control block contents
@@ -560,6 +592,7 @@ module tb_update_ctl;
     end
     for (int c = 0; c < 512; c++) begin
       last_read[c] = -100;
+      owed_at[c] = -1;
       shadow_count[c] = 0;
       shadow_item[c] = 0;
       in_calendar[c] = 1'b0;
@@ -613,7 +646,7 @@ module tb_update_ctl;
 
   always @(posedge core_clk) begin
     int id;
-    id = (win_kind == KIND_SCAN) ? read_item[(cycle - 3) % HISTORY] : int'(win_event[63:32]);
+    id = (win_kind == KIND_SCAN || win_kind == KIND_REWIND) ? read_item[(cycle - 3) % HISTORY] : int'(win_event[63:32]);
     if (id <= 0 || id >= item_count) id = 0;
     window_valid[0]    <= win_valid === 1'b1 && core_rst_n;
     window_kind[0]     <= win_kind;
@@ -621,7 +654,7 @@ module tb_update_ctl;
     window_word0[0]    <= {55'd0, win_conn, 32'(id), win_word0[31:0] + 32'd1};
     window_word1[0]    <= {24'd0, next_send_of(id), 56'd0, win_word1[31:0] + 32'd1};
     window_eligible[0] <= item_eligible[id];
-    window_sends[0]    <= (win_kind == KIND_SCAN) && item_sends[id];
+    window_sends[0]    <= win_send === 1'b1 && item_sends[read_send_item[(cycle - 3) % HISTORY]];
     window_cand[0]     <= {~32'(id), 32'(id), 16'(id % 1500 + 1)};
     for (int i = 1; i < 5; i++) begin
       window_valid[i]    <= window_valid[i-1] && core_rst_n;
@@ -660,6 +693,7 @@ module tb_update_ctl;
       feed_hit();
     end
     drive_levels();
+    scan_room = !room_toggle || $urandom_range(0, 3) != 0;
     for (int c = 0; c < 512; c++) sched[c] = in_calendar[c];
     show_table();
     drive_merge();
@@ -805,6 +839,7 @@ module tb_update_ctl;
       if (!take_credit(lane_plan[lane][0])) continue;
       id = lane_plan[lane].pop_front();
       entry_valid[slot]   = 1'b1;
+      entry_owed[slot]    = 1'b0;
       entry_item[slot]    = id;
       entry_since[slot]   = cycle + 1;
       entry_age_from[slot] = cycle + 1;
@@ -963,6 +998,19 @@ module tb_update_ctl;
     return read_at(conn, at - 1) || read_at(conn, at - 3) || read_at(conn, at - 5) || read_at(conn, at - 7);
   endfunction
 
+  // Find a send of the connection from its read to its write, the write cycle included
+  function automatic logic sending(input logic [8:0] conn, input int at);
+    for (int j = 1; j <= 9; j += 2) begin
+      if (read_at(conn, at - j) && read_send[(at - j) % HISTORY]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int entry_of(input int id);
+    for (int k = 0; k < 4; k++) if (entry_valid[k] && entry_item[k] == id) return k;
+    return -1;
+  endfunction
+
   function automatic logic ack_arriving(input logic [8:0] conn);
     return (arrive_ack[0] && arrive_conn[8:0] == conn) || (arrive_ack[1] && arrive_conn[17:9] == conn);
   endfunction
@@ -1046,8 +1094,8 @@ module tb_update_ctl;
     short = bank_short(bank, at);
     head = rewind_conn;
     rewind_ok = rewind_valid && head[0] == 1'(bank) && !in_flight(head, at) && !shown_pending(head, at) && !ack_arriving(head);
-    hit_ok = hit_valid && hit_conn[0] == 1'(bank) && !in_flight(hit_conn, at) && !shown_pending(hit_conn, at)
-             && !ack_arriving(hit_conn);
+    hit_ok = hit_valid && hit_conn[0] == 1'(bank) && !in_flight(hit_conn, at) && !sending(hit_conn, at)
+             && !shown_pending(hit_conn, at) && !ack_arriving(hit_conn) && scan_room;
     hit_arriving = (arrive_valid[0] && arrive_conn[8:0] == hit_conn) || (arrive_valid[1] && arrive_conn[17:9] == hit_conn);
 
     // Sources 1 to 7 in priority order
@@ -1073,8 +1121,8 @@ module tb_update_ctl;
     else if (hit_ok) begin
       expect_source[at % HISTORY] = SOURCE_SCAN;
     end
-    else if (hit_valid && hit_conn[0] == 1'(bank) && !in_flight(hit_conn, at) && !shown_pending(hit_conn, at)
-             && arrival_lane(hit_conn) >= 0) begin
+    else if (hit_valid && hit_conn[0] == 1'(bank) && !in_flight(hit_conn, at) && !sending(hit_conn, at)
+             && !shown_pending(hit_conn, at) && arrival_lane(hit_conn) >= 0) begin
       expect_source[at % HISTORY] = SOURCE_PENDING;
       expect_arrival[at % HISTORY] = 1'b1;
     end
@@ -1111,31 +1159,66 @@ module tb_update_ctl;
     int   source;
     int   taken;
     logic pending_hit;
+    logic hit_held;
+    logic owes;
+    logic ride_send;
+    logic ride_rewind;
+    int   first;
+    logic [8:0] issued_conn;
     bank = bank_of_cycle(at);
     expect_decision(at);
-    source = issue_take ? SOURCE_PENDING : rewind_pop ? SOURCE_REWIND : scan_reserve ? SOURCE_SCAN : SOURCE_NONE;
-    taken = int'(issue_take) + int'(rewind_pop) + int'(scan_reserve);
+    source = issue_take ? SOURCE_PENDING : scan_reserve ? SOURCE_SCAN : rewind_pop ? SOURCE_REWIND : SOURCE_NONE;
+    taken = int'(issue_take) + int'(scan_reserve && !issue_take) + int'(rewind_pop && !issue_take && !scan_reserve);
     pending_hit = hit_valid && hit_conn[0] == 1'(bank) && shown_pending(hit_conn, at);
+    hit_held = pending_hit && sending(hit_conn, at);
+    if (hit_held) sending_holds++;
+
+    // Work out the sends and rewinds that ride this decision
+    owes = pending_hit && !hit_held && sweep_done && !stall_expect[at % HISTORY];
+    first = -1;
+    issued_conn = 9'd0;
+    case (expect_source[at % HISTORY])
+      SOURCE_PENDING: begin
+        issued_conn = expect_arrival[at % HISTORY] ? hit_conn : item_conn[expect_item[at % HISTORY]];
+        if (!expect_arrival[at % HISTORY]) first = entry_of(expect_item[at % HISTORY]);
+      end
+      SOURCE_SCAN:   issued_conn = hit_conn;
+      SOURCE_REWIND: issued_conn = rewind_conn;
+      default: ;
+    endcase
+    ride_send = scan_room && expect_source[at % HISTORY] == SOURCE_PENDING
+                && (expect_arrival[at % HISTORY] || (first >= 0 && (entry_owed[first] || (owes && issued_conn == hit_conn))));
+    ride_rewind = rewind_valid && rewind_queue.size() > 0
+                  && ((expect_source[at % HISTORY] == SOURCE_PENDING && issued_conn == rewind_conn)
+                      || (expect_source[at % HISTORY] == SOURCE_SCAN && hit_conn == rewind_conn));
 
     if (taken > 1) fail("decide", $sformatf("bank %0d took %0d sources in one cycle", bank, taken));
+    if (source == expect_source[at % HISTORY] && scan_reserve !== (source == SOURCE_SCAN || ride_send)) begin
+      fail("ride", $sformatf("bank %0d scan_reserve %0b, expected a send riding %0b with conn %0d", bank, scan_reserve, ride_send,
+                             issued_conn));
+    end
+    if (source == expect_source[at % HISTORY] && rewind_pop !== (source == SOURCE_REWIND || ride_rewind)) begin
+      fail("ride", $sformatf("bank %0d rewind_pop %0b, expected the head rewind of conn %0d riding %0b", bank, rewind_pop,
+                             rewind_conn, ride_rewind));
+    end
     if (issue_take && expect_arrival[at % HISTORY]) arrival_issues++;
     if (source != expect_source[at % HISTORY]) begin
       fail("decide", $sformatf("bank %0d decided %s, expected %s (item %0d)", bank, source_name(source),
                                source_name(expect_source[at % HISTORY]), expect_item[at % HISTORY]));
     end
-    if (hit_take != (scan_reserve || (pending_hit && sweep_done && !stall_expect[at % HISTORY])
+    if (hit_take != (source == SOURCE_SCAN || (pending_hit && sweep_done && !stall_expect[at % HISTORY])
                      || (issue_take && expect_arrival[at % HISTORY]))) begin
       fail("decide", $sformatf("hit_take %0b with scan_reserve %0b", hit_take, scan_reserve));
     end
     if (rewind_pop && !rewind_valid) fail("decide", "rewind popped from an empty queue");
-    if (scan_reserve && !hit_valid) fail("decide", "scan hit reserved with no hit waiting");
+    if (source == SOURCE_SCAN && !hit_valid) fail("decide", "scan hit reserved with no hit waiting");
 
     // Take only the deciding bank's sources
     if (rewind_pop && rewind_valid && rewind_conn[0] != 1'(bank)) begin
       fail("bank", $sformatf("rewind of conn %0d (bank %0d) popped in a decide cycle of bank %0d", rewind_conn,
                              rewind_conn[0], bank));
     end
-    if (scan_reserve && hit_valid && hit_conn[0] != 1'(bank)) begin
+    if (source == SOURCE_SCAN && hit_valid && hit_conn[0] != 1'(bank)) begin
       fail("bank", $sformatf("scan hit of conn %0d (bank %0d) taken in a decide cycle of bank %0d", hit_conn,
                              hit_conn[0], bank));
     end
@@ -1160,21 +1243,71 @@ module tb_update_ctl;
     decided_source[at % HISTORY] = source;
     decided_stalled[at % HISTORY] = stall_expect[at % HISTORY];
     decided_item[at % HISTORY] = 0;
+    decided_send[at % HISTORY] = scan_reserve;
+    decided_send_item[at % HISTORY] = 0;
+    decided_rewind_item[at % HISTORY] = 0;
     if (rewind_pop && rewind_queue.size() > 0) begin
-      decided_item[at % HISTORY] = rewind_queue.pop_front();
-      if (at - item_fed[decided_item[at % HISTORY]] > longest_rewind_wait) longest_rewind_wait = at - item_fed[decided_item[at % HISTORY]];
+      int id;
+      id = rewind_queue.pop_front();
+      if (source == SOURCE_REWIND) decided_item[at % HISTORY] = id;
+      else begin
+        decided_rewind_item[at % HISTORY] = id;
+        item_dropped[id] = 1'b1;
+        rode_rewinds++;
+      end
+      if (at - item_fed[id] > longest_rewind_wait) longest_rewind_wait = at - item_fed[id];
+      rewind_waited[id] = at - item_fed[id];
       rewinds_bank[bank]++;
     end
-    if (scan_reserve && hit_valid) begin
+    if (source == SOURCE_SCAN && hit_valid) begin
       decided_item[at % HISTORY] = hit_item;
+      decided_send_item[at % HISTORY] = hit_item;
       scans_bank[bank]++;
+    end
+    if (source == SOURCE_PENDING && scan_reserve) begin
+      decided_send_item[at % HISTORY] = (first >= 0 && entry_owed[first]) ? entry_owed_item[first] : hit_item;
+      if (owed_at[issued_conn] >= 0 && at - owed_at[issued_conn] > ride_worst) ride_worst = at - owed_at[issued_conn];
+      if (ride_limit > 0 && owed_at[issued_conn] >= 0 && at - owed_at[issued_conn] > ride_limit) begin
+        fail("ride", $sformatf("send of conn %0d rode %0d cycles after its hit was dropped, limit %0d", issued_conn,
+                               at - owed_at[issued_conn], ride_limit));
+      end
+      owed_at[issued_conn] = -1;
+      rode_sends++;
+    end
+    if (hit_take && bank_hit_take != {hit_conn[0], !hit_conn[0]}) begin
+      fail("bank", $sformatf("hit_take %b for the hit of conn %0d", bank_hit_take, hit_conn));
+    end
+
+    // Clear the marks of the issued connection, then owe a dropped hit to its connection's entries
+    // An owed send that finds the candidate queue full is lost, as the event's update reinserts.
+    if (source == SOURCE_PENDING && !scan_room && first >= 0 && entry_owed[first]) begin
+      item_closes[entry_owed_item[first]]++;
+      owed_at[issued_conn] = -1;
+      lost_rides++;
+    end
+    if (source != SOURCE_NONE) begin
+      for (int k = 0; k < 4; k++) begin
+        if (entry_valid[k] && item_conn[entry_item[k]] == issued_conn) entry_owed[k] = 1'b0;
+      end
     end
     if (hit_take) begin
       hit_clear = 1'b1;
-      if (!scan_reserve) begin
-        item_closes[hit_item]++;
-        item_dropped[hit_item] = 1'b1;
-        dropped_hits++;
+      if (source != SOURCE_SCAN) item_dropped[hit_item] = 1'b1;
+      if (owes) dropped_hits++;
+      if (source != SOURCE_SCAN && !(ride_send && issued_conn == hit_conn)) begin
+        if (owes && !(source != SOURCE_NONE && issued_conn == hit_conn)) begin
+          for (int k = 0; k < 4; k++) begin
+            if (entry_valid[k] && entry_since[k] <= at && item_conn[entry_item[k]] == hit_conn) begin
+              entry_owed[k] = 1'b1;
+              entry_owed_item[k] = hit_item;
+            end
+          end
+          owed_at[hit_conn] = at;
+          owed_hits++;
+        end
+        else begin
+          item_closes[hit_item]++;
+        end
       end
       in_calendar[hit_conn] = 1'b0;
     end
@@ -1216,6 +1349,10 @@ module tb_update_ctl;
     source = decided_source[d];
     read_valid[r] = 1'b0;
     read_item[r] = 0;
+    read_send[r] = 1'b0;
+    read_send_item[r] = 0;
+    read_rewind[r] = 1'b0;
+    read_rewind_item[r] = 0;
     if (update_pulse !== load_valid) fail("load", "update_pulse differs from the read");
     if (!load_valid) begin
       if (source != SOURCE_NONE) fail("load", $sformatf("%s decided at %0d and not read", source_name(source), at - 1));
@@ -1255,7 +1392,7 @@ module tb_update_ctl;
     else begin
       id = decided_item[d];
       if (load_pending) fail("load", "rewind or scan hit read with load_pending");
-      if (source == SOURCE_REWIND && (load_kind != KIND_REWIND || load_event != {32'd0, rewind_fields_of(id)})) begin
+      if (source == SOURCE_REWIND && (load_kind != KIND_REWIND || load_event != '0)) begin
         fail("load", $sformatf("rewind item %0d read as kind %0d with event %h", id, load_kind, load_event));
       end
       if (source == SOURCE_SCAN && load_kind != KIND_SCAN) fail("load", $sformatf("scan hit item %0d read as kind %0d", id, load_kind));
@@ -1289,6 +1426,10 @@ module tb_update_ctl;
     read_item[r] = id;
     read_conn[r] = load_conn;
     read_kind[r] = load_kind;
+    read_send[r] = decided_send[d];
+    read_send_item[r] = decided_send_item[d];
+    read_rewind[r] = source == SOURCE_REWIND || decided_rewind_item[d] > 0;
+    read_rewind_item[r] = (source == SOURCE_REWIND) ? id : decided_rewind_item[d];
     read_event[r] = (source == SOURCE_PENDING) ? event_fields(id) : load_event;
     read_arrival[r] = (source == SOURCE_PENDING && id > 0 && item_arrival[id] >= 0) ? item_arrival[id] : at;
     read_word0[r] = shadow_word0(load_conn);
@@ -1338,6 +1479,7 @@ module tb_update_ctl;
     if (win_conn != read_conn[r] || win_kind != read_kind[r]) begin
       fail("window", $sformatf("window for conn %0d kind %0d, read conn %0d kind %0d", win_conn, win_kind, read_conn[r], read_kind[r]));
     end
+    if (win_send !== read_send[r]) fail("window", $sformatf("win_send %0b for conn %0d, decided %0b", win_send, win_conn, read_send[r]));
     if (win_event != read_event[r]) fail("window", $sformatf("event %h of conn %0d, expected %h", win_event, win_conn, read_event[r]));
     if (win_word0 != read_word0[r] || win_word1 != read_word1[r]) begin
       fail("read_data", $sformatf("conn %0d read word0 %h word1 %h, its last write left %h %h", win_conn, win_word0,
@@ -1390,7 +1532,7 @@ module tb_update_ctl;
           && (newest < 0 || entry_order[k] > entry_order[newest])) newest = k;
     end
     if (newest >= 0) expected_edge = 32'(entry_item[newest]);
-    if (push_valid !== out_cand_valid || scan_release !== (out_valid && out_kind == KIND_SCAN && !out_cand_valid)) begin
+    if (push_valid !== out_cand_valid || scan_release !== (out_valid && read_send[r] && !out_cand_valid)) begin
       fail("candidate", $sformatf("push %0b release %0b for a %0s result of conn %0d that sends %0b", push_valid,
                                   scan_release, out_valid ? "valid" : "missing", out_conn, out_cand_valid));
     end
@@ -1400,7 +1542,7 @@ module tb_update_ctl;
                                   push_seq, push_edge, expected_edge));
     end
     if (push_valid && newest >= 0) pending_edges++;
-    if ((push_valid || scan_release) && id > 0) item_closes[id]++;
+    if ((push_valid || scan_release) && read_send_item[r] > 0) item_closes[read_send_item[r]]++;
   endfunction
 
   // Measure each inserting ACK update from the port cycle to the bit at R+11
@@ -1473,12 +1615,12 @@ module tb_update_ctl;
       shadow_item[conn] = id;
       if (id > 0) item_writes[id]++;
     end
-    if (rewind_done !== (read_valid[r] && read_kind[r] == KIND_REWIND)
+    if (rewind_done !== (read_valid[r] && read_rewind[r])
         || (rewind_done && rewind_done_conn != read_conn[r])) begin
       fail("rewind_done", $sformatf("rewind_done %0b for conn %0d at the write of conn %0d kind %0d", rewind_done,
                                     rewind_done_conn, read_conn[r], read_kind[r]));
     end
-    if (rewind_done && read_item[r] > 0) item_closes[read_item[r]]++;
+    if (rewind_done && read_rewind_item[r] > 0) item_closes[read_rewind_item[r]]++;
   endfunction
 
   // Mark entries blocked or freed next cycle
@@ -1800,6 +1942,84 @@ module tb_update_ctl;
   // Each is held in d, and the ACK's update is decided in d+2 with nothing of C in flight. The
   // bank has nothing else to issue, so the ACK beside the scan hit is itself decided in d and
   // the hit is dropped.
+
+  // Stream the connection's own ACKs under its scan hits. Each ACK waits for the last one's
+  // issue, so the connection nearly always has one pending and its hits are dropped. Each owed
+  // send must ride the next update of the connection, which comes after at most its update in
+  // flight (10 cycles) and the issue of its next event (an ACK is due by age 10), so the bench
+  // bounds the wait from the drop to the ride at 20 decide cycles.
+  task automatic case_ride(input logic with_room);
+    int before_owed;
+    int before_rode;
+    begin_phase(with_room ? "sends riding an ACK stream" : "sends riding an ACK stream, candidate queue often full");
+    before_owed = owed_hits;
+    before_rode = rode_sends;
+    ride_limit = 20;
+    room_toggle = !with_room;
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [8:0] conn;
+      int         at;
+      conn = hit_target(trial % 2);
+      at = cycle + 4;
+      for (int t = 0; t < 240; t += random_range(1, 8)) plan_event_at(t % 2, conn, 1'b1, at + t);
+      for (int t = 6; t < 240; t += random_range(12, 40)) plan_hit_at(conn, at + t);
+      settle("ride stream", 2000);
+    end
+    room_toggle = 1'b0;
+    ride_limit = 0;
+    end_phase("ride");
+    $display("update_ctl bench: %0d hits owed, %0d sends rode, %0d lost for a full queue, a send rode at most %0d cycles after its drop",
+             owed_hits - before_owed, rode_sends - before_rode, lost_rides, ride_worst);
+    if (owed_hits - before_owed < 20) fail("coverage", "too few hits of an ACK stream were owed to its events");
+    if (with_room && rode_sends - before_rode < 20) fail("coverage", "too few sends rode an event of their connection");
+    if (!with_room && lost_rides == 0) fail("coverage", "no owed send met a full candidate queue");
+  endtask
+
+  // Queue a head rewind of a connection with a dense event stream, and rewinds of other
+  // connections of both banks behind it. The head must ride an update of its connection within
+  // the same bound, and the others must follow.
+  task automatic case_rewind_ride();
+    int worst_head;
+    int worst_behind;
+    int before_rode;
+    begin_phase("rewinds riding an event stream");
+    worst_head = 0;
+    worst_behind = 0;
+    before_rode = rode_rewinds;
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [8:0] conn;
+      int         at;
+      int         head;
+      int         behind [3];
+      conn = rewind_target(trial % 2);
+      at = cycle + 4;
+      for (int t = 0; t < 120; t += random_range(1, 6)) plan_event_at(t % 2, conn, 1'b1, at + t);
+      plan_rewind(conn, at + 10, 1'b0);
+      head = item_count - 1;
+      for (int i = 0; i < 3; i++) begin
+        plan_rewind(rewind_target(i % 2), at + 10, 1'b0);
+        behind[i] = item_count - 1;
+      end
+      settle("rewind ride", 2000);
+      if (rewind_waited[head] > worst_head) worst_head = rewind_waited[head];
+      for (int i = 0; i < 3; i++) if (rewind_waited[behind[i]] > worst_behind) worst_behind = rewind_waited[behind[i]];
+      if (rewind_waited[head] > 20) begin
+        fail("ride", $sformatf("head rewind of conn %0d with an event stream left the queue %0d cycles after it was queued, limit 20",
+                               conn, rewind_waited[head]));
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (rewind_waited[behind[i]] > 26) begin
+          fail("ride", $sformatf("rewind of conn %0d behind the head left the queue %0d cycles after it was queued, limit 26",
+                                 item_conn[behind[i]], rewind_waited[behind[i]]));
+        end
+      end
+    end
+    end_phase("rewind ride");
+    $display("update_ctl bench: %0d rewinds rode an event, head rewind out at most %0d cycles after it was queued, the ones behind at most %0d",
+             rode_rewinds - before_rode, worst_head, worst_behind);
+    if (rode_rewinds - before_rode < 4) fail("coverage", "too few head rewinds rode an event of their connection");
+  endtask
+
   task automatic case_holds();
     begin_phase("ACK arrival holds");
     for (int trial = 0; trial < 8; trial++) begin
@@ -2095,16 +2315,22 @@ module tb_update_ctl;
     merge_item.delete();
     join_entry = '{-1, -1};
     credit_free_at = '{0, 0, 0, 0};
-    for (int k = 0; k < 4; k++) entry_valid[k] = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      entry_valid[k] = 1'b0;
+      entry_owed[k] = 1'b0;
+    end
     for (int i = 0; i < HISTORY; i++) begin
       read_valid[i] = 1'b0;
       read_item[i] = 0;
+      read_send[i] = 1'b0;
+      decided_send[i] = 1'b0;
       decided_source[i] = SOURCE_NONE;
       decided_stalled[i] = 1'b0;
       expect_source[i] = SOURCE_NONE;
     end
     for (int c = 0; c < 512; c++) begin
       last_read[c] = -100;
+      owed_at[c] = -1;
       shadow_count[c] = 0;
       shadow_item[c] = 0;
       in_calendar[c] = 1'b0;
@@ -2535,6 +2761,8 @@ module tb_update_ctl;
     $display("update_ctl bench: %0d scan hits lost their reserved turn to an arriving event, %0d were dropped for a pending event",
              lost_turns, dropped_hits);
     $display("update_ctl bench: %0d candidates took the edge of a pending ACK", pending_edges);
+    $display("update_ctl bench: %0d hits owed to their connection's events, %0d sends and %0d rewinds rode an event, %0d hits held for a send in flight, a send rode at most %0d cycles after its drop",
+             owed_hits, rode_sends, rode_rewinds, sending_holds, ride_worst);
     if (lost_turns < 20 || dropped_hits < 20) fail("coverage", "too few scan hits met an event of their connection");
     if (pending_edges < 10) fail("coverage", "too few candidates met a pending ACK of their connection");
 
@@ -2581,6 +2809,11 @@ module tb_update_ctl;
     if (only == "doorbell") case_doorbell();
     if (only == "leader") case_append_follower();
     if (only == "" || only == "hold") case_leader_hold();
+    if (only == "" || only == "ride") begin
+      case_ride(1'b1);
+      case_ride(1'b0);
+      case_rewind_ride();
+    end
     if (only == "chain") case_chain();
     if (only == "" || only == "reset") case_reset();
     if (only == "" || only == "stress") case_stress(4, 1500);

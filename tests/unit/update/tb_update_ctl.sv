@@ -521,10 +521,13 @@ module tb_update_ctl;
   logic         decided_send   [HISTORY];
   int           decided_send_item [HISTORY];
   int           decided_rewind_item [HISTORY];
+  logic [63:0]  decided_rewind_fields [HISTORY];
+  int           rewinds_applied = 0;
   logic         entry_owed     [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int           entry_owed_item [4];
   int           owed_hits = 0;
   int           lost_rides = 0;
+  int           folded_owes = 0;
   int           ride_limit = 0;
   int           ride_late = 0;
   int           rode_sends = 0;
@@ -873,6 +876,7 @@ module tb_update_ctl;
     rewind_valid = rewind_queue.size() > 0;
     rewind_conn = rewind_valid ? item_conn[rewind_queue[0]] : 9'd0;
     rewind_fields = rewind_valid ? rewind_fields_of(rewind_queue[0]) : 64'd0;
+    if (rewind_valid && rewind_queue[0] % 2 == 1) rewind_fields[63:32] = 32'(shadow_item[rewind_conn]);
   endfunction
 
   // Hold a hit until taken, then leave the hit input low for at least one cycle
@@ -1257,6 +1261,7 @@ module tb_update_ctl;
       end
       if (at - item_fed[id] > longest_rewind_wait) longest_rewind_wait = at - item_fed[id];
       rewind_waited[id] = at - item_fed[id];
+      decided_rewind_fields[at % HISTORY] = rewind_fields;
       rewinds_bank[bank]++;
     end
     if (source == SOURCE_SCAN && hit_valid) begin
@@ -1286,16 +1291,39 @@ module tb_update_ctl;
       lost_rides++;
     end
     if (source != SOURCE_NONE) begin
+      int cleared;
+      cleared = 0;
       for (int k = 0; k < 4; k++) begin
-        if (entry_valid[k] && item_conn[entry_item[k]] == issued_conn) entry_owed[k] = 1'b0;
+        if (entry_valid[k] && entry_owed[k] && item_conn[entry_item[k]] == issued_conn) begin
+          if (entry_owed_item[k] != decided_send_item[at % HISTORY] && entry_owed_item[k] != cleared
+              && !(!scan_room && k == first)) begin
+            cleared = entry_owed_item[k];
+            item_closes[cleared]++;
+            folded_owes++;
+          end
+          entry_owed[k] = 1'b0;
+        end
       end
     end
     if (hit_take) begin
       hit_clear = 1'b1;
       if (source != SOURCE_SCAN) item_dropped[hit_item] = 1'b1;
       if (owes) dropped_hits++;
+      if (ride_send && issued_conn == hit_conn && decided_send_item[at % HISTORY] != hit_item) begin
+        item_closes[hit_item]++;
+        folded_owes++;
+      end
       if (source != SOURCE_SCAN && !(ride_send && issued_conn == hit_conn)) begin
         if (owes && !(source != SOURCE_NONE && issued_conn == hit_conn)) begin
+          // Fold an earlier owed hit of the connection into this one, as the marks are one bit
+          int folded;
+          folded = 0;
+          for (int k = 0; k < 4; k++) begin
+            if (entry_valid[k] && entry_owed[k] && item_conn[entry_item[k]] == hit_conn && entry_owed_item[k] != folded) begin
+              folded = entry_owed_item[k];
+              item_closes[folded]++;
+            end
+          end
           for (int k = 0; k < 4; k++) begin
             if (entry_valid[k] && entry_since[k] <= at && item_conn[entry_item[k]] == hit_conn) begin
               entry_owed[k] = 1'b1;
@@ -1433,6 +1461,14 @@ module tb_update_ctl;
     read_event[r] = (source == SOURCE_PENDING) ? event_fields(id) : load_event;
     read_arrival[r] = (source == SOURCE_PENDING && id > 0 && item_arrival[id] >= 0) ? item_arrival[id] : at;
     read_word0[r] = shadow_word0(load_conn);
+
+    // Rewind snd_nxt where the block still ends at the cut candidate and is not closed
+    if (read_rewind[r] && shadow_count[load_conn] % 4 != 0
+        && read_word0[r][63:32] == decided_rewind_fields[d][63:32]) begin
+      read_word0[r][63:32] = decided_rewind_fields[d][63:32] - 32'(decided_rewind_fields[d][31:16])
+                             + 32'(decided_rewind_fields[d][15:0]);
+      rewinds_applied++;
+    end
     read_word1[r] = shadow_word1(load_conn);
     last_read[load_conn] = at;
     issues_bank[load_conn[0]]++;
@@ -1962,14 +1998,15 @@ module tb_update_ctl;
       conn = hit_target(trial % 2);
       at = cycle + 4;
       for (int t = 0; t < 240; t += random_range(1, 8)) plan_event_at(t % 2, conn, 1'b1, at + t);
-      for (int t = 6; t < 240; t += random_range(12, 40)) plan_hit_at(conn, at + t);
+      for (int t = 6; t < 240; t += random_range(3, 40)) plan_hit_at(conn, at + t);
       settle("ride stream", 2000);
     end
     room_toggle = 1'b0;
     ride_limit = 0;
     end_phase("ride");
-    $display("update_ctl bench: %0d hits owed, %0d sends rode, %0d lost for a full queue, a send rode at most %0d cycles after its drop",
-             owed_hits - before_owed, rode_sends - before_rode, lost_rides, ride_worst);
+    $display("update_ctl bench: %0d hits owed, %0d sends rode, %0d lost for a full queue, %0d hits held for a send in flight, a send rode at most %0d cycles after its drop",
+             owed_hits - before_owed, rode_sends - before_rode, lost_rides, sending_holds, ride_worst);
+    if (sending_holds == 0) fail("coverage", "no hit met a send of its connection in flight");
     if (owed_hits - before_owed < 20) fail("coverage", "too few hits of an ACK stream were owed to its events");
     if (with_room && rode_sends - before_rode < 20) fail("coverage", "too few sends rode an event of their connection");
     if (!with_room && lost_rides == 0) fail("coverage", "no owed send met a full candidate queue");
@@ -2887,7 +2924,8 @@ module tb_update_ctl;
                                      word1[31:0], counts[c]));
       end
     end
-    $display("update_ctl bench: %0d items fed, %0d not accounted for exactly once", item_count - 1, lost);
+    $display("update_ctl bench: %0d items fed, %0d not accounted for exactly once, %0d rewinds applied to the block", item_count - 1,
+             lost, rewinds_applied);
   endfunction
 
 endmodule

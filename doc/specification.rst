@@ -785,7 +785,17 @@ The rate figures come from the top testbench on the RTL of commit 236863c
 f5d36d4. The one-bank figure is the hot-slice run and the both-bank figure
 the update-banks run. A slice supplies about one descriptor every two cycles
 even with both banks due: it holds at most 16 outstanding candidates, and
-at 0.53 per cycle each stays outstanding for about 30 cycles. ACK_LATENCY_PLACEHOLDER
+at 0.53 per cycle each stays outstanding for about 30 cycles. The update control unit bench on the same RTL
+(``tests/unit/run_units.py``, seed 1) reads a worst ACK-to-calendar figure of
+24 cycles in the whole ``update`` unit, 22 in ``leader``, 21 in ``doorbell``
+and 22 in ``scan``, all within the limit of 24, and ``chain`` still reaches 28.
+Its ``ride`` unit bounds the wait of an owed send at 20 decide cycles and
+reads 6 at worst, and the slice-level units ``stream`` and ``cut``, which fail
+on revision 5, read a longest gap of 39 cycles between candidates under an
+own ACK stream and a head rewind leaving the queue after 2 cycles. The
+design review of revision 6 gave rows R8-1 to R8-3 of the design review
+record. R8-2 and R8-3 changed the guide's text, and R8-1, a send owed to a
+follower that leaves the table as it joins, is open.
 
 The RTL is frozen again at the commit that lands revision 6 with run r24,
 for the reasons above.

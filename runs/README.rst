@@ -71,6 +71,9 @@ r22b   top    db68083  rev B ECO       +16.8   0          +28.6  --        0    
 r23    slice  c9f0898  final           +38.8   0          +9.8   0         0    3,930 hold cells             r23
 r23    top    c9f0898  ECO             +24.6   0          +28.5  --        0    20,016 ECO cells             r23
 r23b   top    c9f0898  rev B ECO       +42.4   0          +28.6  --        0    458 of 1,500 changed         r23
+r24    slice  236863c  final           +25.5   0          +10.9  0         0    3,244 hold cells             r24
+r24    top    236863c  ECO             +37.3   0          +28.9  --        0    19,341 ECO cells             r24
+r24b   top    236863c  rev B ECO       +21.4   0          +28.2  --        0    284 of 1,500 changed         r24
 =====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
 
 Runs revb1 and revb2 are rev B's ECO on the routed tops of runs r14b and
@@ -98,3 +101,8 @@ capacity miss.
 Run r23 builds revision 5 from a clean checkout and runs the record sign-off
 of each configuration (``runs/r23.rst``). Its slice and top runs wrote their
 rows of ``runs/signoff.csv``, and so did its rev B run.
+
+Run r24 lays out revision 6 (a slot scan for each bank, sends and rewinds
+that ride events), with the core reset exception limited to the fall and the
+top's clock aim read from the slice's own insertion, and runs the record
+sign-off of each configuration on it (``runs/r24.rst``).

@@ -147,8 +147,8 @@ clock tree and the outline are rev A's. Only the 130 descriptor pins
 (``desc_valid``, ``desc_ready`` and ``desc_data[127:0]``) move, and every
 other pin keeps its rev A place. Inside the block the ECO adds buffers on the
 descriptor outputs, resizes cells on those outputs and on the paths from
-``desc_ready``, takes off the hold cell that rev A put on ``desc_ready``, and
-adds no flop. In run r23 it added 93 cells, resized 332 and moved 33. The
+``desc_ready``, takes off any hold cell that rev A put on ``desc_ready`` (none
+in run r24), and adds no flop. In run r24 it added 121 cells, resized 148 and moved 15. The
 worst path from ``desc_ready`` has +58.3 ps of setup slack by sign-off
 there, against +7.1 ps in release 1.0, because the repair now also resizes
 the paths into the selector's skid clock gates. The input delay counts from
@@ -160,7 +160,7 @@ counterclockwise round the die, so the group's first pin (``desc_valid``) is
 the southernmost in rev A and the easternmost in rev B. The ECO places the
 group above the descriptor output registers, and the pin placer places rev
 A's group within its edge span, so the pins of both revisions can move from
-one layout to the next. The figures below are pin centres from run r23.
+one layout to the next. The figures below are pin centres from run r24.
 
 ==================  ===============================  ===============================
 Item                Rev A                            Rev B
@@ -168,10 +168,10 @@ Item                Rev A                            Rev B
 Edge                East (x = 823 um)                North (y = 494 um)
 Layer               M4                               M5
 Pitch               0.096 um                         0.096 um
-``desc_valid``      y = 372.924 um                   x = 782.124 um
-``desc_ready``      y = 373.020 um                   x = 782.028 um
-``desc_data[127]``  y = 373.116 um                   x = 781.932 um
-``desc_data[0]``    y = 385.308 um                   x = 769.740 um
+``desc_valid``      y = 364.764 um                   x = 781.692 um
+``desc_ready``      y = 364.860 um                   x = 781.596 um
+``desc_data[127]``  y = 364.956 um                   x = 781.500 um
+``desc_data[0]``    y = 377.148 um                   x = 769.308 um
 ==================  ===============================  ===============================
 
 Each revision is timed in modes of its own. Rev B keeps rev A's rule for the

@@ -346,11 +346,9 @@ yet says so, and the sign-off pending list carries it.
        scan hits stop at 16 outstanding candidates. No overflow follows,
        because a rewind counts as outstanding until it is written.
      - Moderate
-     - Open. The guide states the count. A rewind that rides the next event
-       update of its connection, or an issue of the first free rewind of the
-       bank, would remove the wait. It predates revision 4.
-     - The full-rate rewind case of the update control unit bench measures
-       the longest rewind wait (743 cycles on seed 1, with the bank's stall count held at 7), without a limit.
+     - Fixed in revision 6, where the head rewind rides the next update of
+       its connection (see R6-9).
+     - Units ``cut`` and ``ride``, which bound the head rewind's wait.
    * - R5-3
      - The guide did not say that a scan hit waits while its connection has
        an update in flight, so a hit could seem to read the control block
@@ -530,10 +528,11 @@ yet says so, and the sign-off pending list carries it.
        stop its connection and every connection queued behind it until the
        ACKs pause.
      - Moderate
-     - Open. Not a DR-2 case. Letting the rewind ride the pending event's
-       update, or taking a later rewind whose connection is idle, was
-       proposed and not made.
-     - None yet.
+     - Fixed in revision 6. The head rewind rides the next update of its
+       connection from any source, applied to the block as read at R+2.
+     - Unit ``cut`` (head rewind out after 2 cycles under an own ACK stream,
+       the one behind after 4), unit ``ride``, and ``+test=cut_stream`` of
+       the top testbench.
    * - R6-10
      - Dropped scan hits and a configuration commit have no term in the
        bound table.

@@ -35,20 +35,20 @@ other rising edge of ``core_clk``, and is timed with it as one synchronous
 family. Balance neighbouring logic to the block's insertion delay, which is
 budgeted at 595 ps at the slow corner, with at most 100 ps of skew through the
 hierarchy. The port budgets of the interface assume that balance. The top's
-registers are clocked at a mean of 528 ps (``core_clk``) and 499 ps
-(``ctl_clk``) at the slow corner by sign-off's own measure (record run r23 of
-revision 5), 370 ps and 311 ps at the fast corner, and the ports are timed
+registers are clocked at a mean of 525 ps (``core_clk``) and 509 ps
+(``ctl_clk``) at the slow corner by sign-off's own measure (record run r24 of
+revision 6), 369 ps and 316 ps at the fast corner, and the ports are timed
 against that mean. Across the hierarchy, with every slice's own parasitics
-from sign-off's extraction, the latest register is clocked at 603.1 ps and
-the skew is 76.1 ps at the slow corner with the 5% late derate, so the block
-misses its insertion budget by 8 ps (the project's flat clock check on run
-r23). The latest registers are the distributor's queue entries behind their
-clock gates. Each slice's clock pin is reached at 319.7 to 334.7 ps with the
+from sign-off's extraction, the latest register is clocked at 605.2 ps and
+the skew is 72.8 ps at the slow corner with the 5% late derate, so the block
+misses its insertion budget by 10 ps (the project's flat clock check on run
+r24). The latest registers are the distributor's queue entries behind their
+clock gates. Each slice's clock pin is reached at 321.0 to 332.1 ps with the
 derate, against a budget of 310 ps (326 ps with the derate), so four of the
-six pins miss by up to 9 ps, and the slice adds a mean of 204 ps to its
+six pins miss by up to 6 ps, and the slice adds a mean of 220 ps to its
 registers. These misses are open. The flow's own extraction of the same
-layout reads the clock about 3% earlier (586.5 ps), which is why they were
-not seen before sign-off.
+layout reads the clock about 3% earlier (587.7 ps), and the top's clock tree
+aims at the slice's insertion as the flow reads it.
 
 Port budgets
 ------------
@@ -109,15 +109,16 @@ their views carry no power.
 =========================  ==========  =================
 Figure                     Slice       Top with 6 slices
 =========================  ==========  =================
-Power of the workload      48.4 mW     310.4 mW
-Static drop on ``VDD``     0.33%       0.87%
-Static drop on ``VSS``     0.28%       0.98%
+Power of the workload      48.9 mW     313.0 mW
+Static drop on ``VDD``     0.26%       0.88%
+Static drop on ``VSS``     0.27%       0.99%
 Limit on each rail         0.5%        1.5%
 =========================  ==========  =================
 
 The figures are from the record sign-off runs of the slice and the top in
-run r23. The top's power counts the six slices. Rev B's workload power is
-310.6 mW and its drop the same as rev A's (run r23).
+run r24. The top's power counts the six slices. Rev B's power and drop were
+not signed off again on run r24. On revision 5 (run r23) its workload power
+was 310.6 mW, 0.2 mW over rev A's, with the same drop.
 
 SRAM views
 ----------
@@ -126,7 +127,7 @@ The SRAMs have typical-corner Liberty views only. Sign-off times every path
 that starts or ends at an SRAM pin from those views, derated by 10% at the
 slow corner, so the slack of those paths, the clock insertion to the SRAM
 clock pins and the power and drop of the SRAMs are estimates. The slice's
-worst hold path at the fast corner (+11.0 ps in run r23) ends at a
+worst hold path at the fast corner (+10.6 ps in run r24) ends at a
 control-block SRAM's data input, so that figure is an estimate too. The top's
 worst setup and hold paths do not touch an SRAM.
 
@@ -148,11 +149,10 @@ clock tree and the outline are rev A's. Only the 130 descriptor pins
 other pin keeps its rev A place. Inside the block the ECO adds buffers on the
 descriptor outputs, resizes cells on those outputs and on the paths from
 ``desc_ready``, takes off any hold cell that rev A put on ``desc_ready`` (none
-in run r24), and adds no flop. In run r24 it added 121 cells, resized 148 and moved 15. The
-worst path from ``desc_ready`` has +58.3 ps of setup slack by sign-off
-there, against +7.1 ps in release 1.0, because the repair now also resizes
-the paths into the selector's skid clock gates. The input delay counts from
-a distributor queue register clocked about 106 ps after the selector's
+in run r24), and adds no flop. In run r24 it added 121 cells, resized 148 and moved 15. The worst path from ``desc_ready`` ends at the enable of a selector skid
+clock gate (``u_selector.g_skid[3].u_gate``) with +38.5 ps of setup slack by
+sign-off's timing checks on run r24. The input delay counts from a
+distributor queue register clocked later than the selector's
 capturing registers, which takes most of that budget.
 
 The pins keep rev A's pitch and order. Both revisions place them
@@ -231,7 +231,11 @@ sign-off, counts the port delays from sign-off's reference clock arrival
 sign-off's own. The figures below are in ps, setup at the slow corner and
 hold at the fast corner, from the sign-off timing of the record runs of r23
 (both revisions) and the views that ``make handoff`` wrote from the same
-layouts. Sign-off's table keeps the worst path of each register only, so
+layouts. On run r24 the comparison of rev A read a largest difference of
++44.5 ps (``ack1_data[95]`` hold at the fast corner) and then failed, because
+sign-off's table of that run holds no fast-corner figure for
+``s_axil_wvalid``, so rev B's models were not compared and the table stays
+that of run r23. Sign-off's table keeps the worst path of each register only, so
 each port is one whose own path binds at its register.
 
 ====================  =====  ========  =======  ========  =======

@@ -3722,9 +3722,9 @@ module shuffle_txs_tb;
     check_counters(what);
   endtask
 
-  // Scan rate of both banks: 24 always-due connections of one slice, 12 in each bank, no ACKs. The slot
-  // scan finds a due connection every two cycles, so the slice must issue 0.5 descriptors per
-  // cycle, and two such slices the block's 1 descriptor per cycle.
+  // Scan rate of both banks: 24 always-due connections of one slice, 12 in each bank, no ACKs. Each
+  // bank's scan finds a due connection every two cycles, and the outstanding candidates hold the
+  // slice near 0.5 descriptors per cycle, so two such slices must give the block's 1 per cycle.
   task automatic run_scan_banks();
     int conns [$];
     int slice_a;

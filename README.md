@@ -149,12 +149,10 @@ which runs the model checks, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with its placement gate and floorplan check, the equivalence proof
 of the placed slice against the RTL, and `signoff run --early` on both levels.
-`.ci/run` calls it. It passed in 33 minutes 54 seconds with an empty home
-folder on a clean clone of commit de0b3af (revision 6), run with
-`SIGNOFF_JOBS=3` beside the top's record sign-off of run r24, with the
-slice's mutant check open and the unit `chain` and the placed utilization
-listed. On an idle machine with the default jobs it took 19 minutes 40
-seconds on revision 5 (commit 388258e).
+`.ci/run` calls it. It passed in 19 minutes 25 seconds with an empty home
+folder on a clean clone of commit ba77c96 (revision 6, run r24's records),
+with the slice's mutant check open and the unit `chain` and the placed
+utilization listed.
 
     make signoff
 

@@ -8,7 +8,8 @@ import re
 import sys
 
 # Sign-off's table keeps the worst path of each endpoint only, so a port is taken where its own path
-# binds at its register. The reset pipeline's path binds at the register of ack0_valid since run r17.
+# binds at its register. The reset pipeline's path binds at the register of ack0_valid since run r17,
+# and the write valid's hold path does not bind at the fast corner, so the AXI4-Lite input is the read valid.
 PORTS = [
     ("ACK", "ack0_data[0]"),
     ("ACK", "ack1_data[95]"),
@@ -18,7 +19,7 @@ PORTS = [
     ("Descriptor", "desc_ready"),
     ("Descriptor", "desc_valid"),
     ("Descriptor", "desc_data[0]"),
-    ("AXI4-Lite", "s_axil_wvalid"),
+    ("AXI4-Lite", "s_axil_arvalid"),
     ("AXI4-Lite", "s_axil_rdata[0]"),
 ]
 CORNERS = {"slow": "SS", "fast": "FF"}

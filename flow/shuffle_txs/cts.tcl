@@ -27,7 +27,11 @@ foreach iterm $slice_pins { $iterm disconnect }
 
 # Grow the register trees of both clocks
 # Built alone, the tree builder balances the branches behind the clock gates with the free ones.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+# Sinks are clustered within 40 um and the levels balanced, because a distributor queue entry's
+# registers spread over 200 um of the west strip: unclustered, one gated branch drove a leaf buffer
+# over 95 um of wire, and its registers came 43 ps after the top's mean.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_max_diameter 40 -balance_levels
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 report_clock_latency -digits 1

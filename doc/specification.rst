@@ -363,16 +363,19 @@ Skew between top and slice registers  40
 The top's own registers are clocked late on purpose to match the slices. The
 tree builder grows their trees from the clock ports while the slice clock pins
 are detached, so that it balances the branches behind clock gates with the
-free ones, and the trunk to the slices is laid afterwards. Delay cells at the
-roots of the register trees then bring the mean arrival of the top's
-registers to that of the slices' registers, the slice clock pin's arrival
-plus the slice's own insertion. Placement estimates read the trunk about
-100 ps early, so the timing ECO on the routed database measures the slice
-pins again on the extracted wires and adds delay cells at the roots where the
-top's registers still come early. ``ctl_clk`` has its own port and tree and is
-balanced to the same arrival, so the registers that cross between the two
-clocks are clocked together. Every clock gate is the kit's ICG behind
-``txs_clock_gate``, with its test enable on ``scan_en``.
+free ones, and the trunk to the slices is laid afterwards. It clusters the
+registers within 40 um and balances the levels of the branches, because the
+registers of one distributor queue entry spread along 200 um of the west
+strip, and an unclustered branch left their leaf wires up to 95 um long.
+Delay cells at the roots of the register trees then bring the mean arrival
+of the top's registers to that of the slices' registers, the slice clock
+pin's arrival plus the slice's own insertion. Placement estimates read the
+trunk about 100 ps early, so the timing ECO on the routed database measures
+the slice pins again on the extracted wires and adds delay cells at the roots
+where the top's registers still come early. ``ctl_clk`` has its own port and
+tree and is balanced to the same arrival, so the registers that cross
+between the two clocks are clocked together. Every clock gate is the kit's
+ICG behind ``txs_clock_gate``, with its test enable on ``scan_en``.
 
 Power
 -----

@@ -149,18 +149,20 @@ clock tree and the outline are rev A's. Only the 130 descriptor pins
 other pin keeps its rev A place. Inside the block the ECO adds buffers on the
 descriptor outputs, resizes cells on those outputs and on the paths from
 ``desc_ready``, takes off any hold cell that rev A put on ``desc_ready`` (none
-in run r24), and adds no flop. In run r24 it added 121 cells, resized 148 and moved 15. The worst path from ``desc_ready`` ends at the enable of a selector skid
-clock gate (``u_selector.g_skid[3].u_gate``) with +38.5 ps of setup slack by
-sign-off's timing checks on run r24. The input delay counts from a
-distributor queue register clocked later than the selector's
-capturing registers, which takes most of that budget.
+in run r25), and adds no flop. In run r25 it added 131 cells, resized 112 and
+moved 17 by sign-off's count (260 of the 1,500 allowed). The worst path from
+``desc_ready`` ends at the enable of a selector skid clock gate
+(``u_selector.g_skid[2].u_gate``) with +32.9 ps of setup slack in rev B's
+record sign-off of run r25. The input delay counts from a distributor queue
+register clocked later than the selector's capturing registers, which takes
+most of that budget.
 
 The pins keep rev A's pitch and order. Both revisions place them
 counterclockwise round the die, so the group's first pin (``desc_valid``) is
 the southernmost in rev A and the easternmost in rev B. The ECO places the
 group above the descriptor output registers, and the pin placer places rev
 A's group within its edge span, so the pins of both revisions can move from
-one layout to the next. The figures below are pin centres from run r24.
+one layout to the next. The figures below are pin centres from run r25.
 
 ==================  ===============================  ===============================
 Item                Rev A                            Rev B
@@ -168,10 +170,10 @@ Item                Rev A                            Rev B
 Edge                East (x = 823 um)                North (y = 494 um)
 Layer               M4                               M5
 Pitch               0.096 um                         0.096 um
-``desc_valid``      y = 364.764 um                   x = 781.692 um
-``desc_ready``      y = 364.860 um                   x = 781.596 um
-``desc_data[127]``  y = 364.956 um                   x = 781.500 um
-``desc_data[0]``    y = 377.148 um                   x = 769.308 um
+``desc_valid``      y = 364.764 um                   x = 781.980 um
+``desc_ready``      y = 364.860 um                   x = 781.884 um
+``desc_data[127]``  y = 364.956 um                   x = 781.788 um
+``desc_data[0]``    y = 377.148 um                   x = 769.596 um
 ==================  ===============================  ===============================
 
 Each revision is timed in modes of its own. Rev B keeps rev A's rule for the

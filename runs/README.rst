@@ -74,6 +74,8 @@ r23b   top    c9f0898  rev B ECO       +42.4   0          +28.6  --        0    
 r24    slice  236863c  final           +25.5   0          +10.9  0         0    3,244 hold cells             r24
 r24    top    236863c  ECO             +37.3   0          +28.9  --        0    19,341 ECO cells             r24
 r24b   top    236863c  rev B ECO       +21.4   0          +28.2  --        0    284 of 1,500 changed         r24
+r25    top    236863c  ECO             +45.2   0          +30.0  --        0    19,888 ECO cells             r25
+r25b   top    236863c  rev B ECO       +21.7   0          +29.0  --        0    269 of 1,500 changed         r25
 =====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
 
 Runs revb1 and revb2 are rev B's ECO on the routed tops of runs r14b and
@@ -82,7 +84,7 @@ clean checkout (commit 85e78fc, RTL of 33b19cf), with the top's new clock
 trunk arms and the ECO's slew repair with the scan enable free; its slice is
 r16's, rebuilt the same. Run revb3 is rev B's ECO on r17, with rev B's whole
 sign-off. ``runs/signoff.csv`` is written by the sign-off runs made with
-``--record``, last by those of r18 and revb4. Runs r18 and revb4 lay out
+``--record``, last by those of r25 at all three levels. Runs r18 and revb4 lay out
 revision 3 with the new floorplans, and the release run rel1 (its own record)
 rebuilt them from a clean checkout and signed off both revisions. The hold of r16 and r16b at the top is the
 flow's fast-corner figure after the ECO; sign-off read r16 at -18.4 ps of
@@ -106,3 +108,9 @@ Run r24 lays out revision 6 (a slot scan for each bank, sends and rewinds
 that ride events), with the core reset exception limited to the fall and the
 top's clock aim read from the slice's own insertion, and runs the record
 sign-off of each configuration on it (``runs/r24.rst``).
+
+Run r25 lays out the top again with its register sinks clustered within 40
+um and balanced tree levels (commit 668a246), on revision 6 and run r24's
+slice. Its layouts were built again from an empty ``build/`` on a new
+machine, which gave the same slice figures and the same top database, and it
+runs the record sign-off of each configuration on them (``runs/r25.rst``).

@@ -9,41 +9,44 @@ shuffle_txs,bench_slice_updates_per_cycle,0.5
 shuffle_txs,bench_slice_updates_per_cycle_both_banks,0.88
 shuffle_txs,bench_window_end_ns,7253.6
 shuffle_txs,bench_window_start_ns,2989.6
-shuffle_txs,cell_area_um2,12259.8
+shuffle_txs,cell_area_um2,12853
 shuffle_txs,core_area_um2,403563
 shuffle_txs,die_area_um2,406562
 shuffle_txs,excepted_endpoints,2312
 shuffle_txs,exceptions,7
-shuffle_txs,hold_slack_ns,0.021691
+shuffle_txs,hold_slack_ns,0.027937
 shuffle_txs,multicycles,4
 shuffle_txs,period_ns,1.06667
-shuffle_txs,power_mw,312.975
-shuffle_txs,setup_slack_ns,0.043647
+shuffle_txs,power_mw,313.378
+shuffle_txs,setup_slack_ns,0.045232
 shuffle_txs,synth_cells,42838
 shuffle_txs,timed_endpoints,67660
-shuffle_txs,wire_length_um,1.49656e+06
-shuffle_txs_revb,bench_cycles,18513
+shuffle_txs,wire_length_um,1.5055e+06
+shuffle_txs_revb,bench_both_banks_updates_per_cycle,1
+shuffle_txs_revb,bench_cycles,18171
 shuffle_txs_revb,bench_descriptors_per_cycle,1
 shuffle_txs_revb,bench_events_per_cycle,2
+shuffle_txs_revb,bench_scan_one_slice_descriptors_per_cycle,0.5333
+shuffle_txs_revb,bench_scan_two_slices_descriptors_per_cycle,1
 shuffle_txs_revb,bench_slice_updates_per_cycle,0.5
-shuffle_txs_revb,bench_slice_updates_per_cycle_both_banks,0.7104
+shuffle_txs_revb,bench_slice_updates_per_cycle_both_banks,0.88
 shuffle_txs_revb,bench_window_end_ns,7253.6
 shuffle_txs_revb,bench_window_start_ns,2989.6
-shuffle_txs_revb,cell_area_um2,12481.7
+shuffle_txs_revb,cell_area_um2,12864.2
 shuffle_txs_revb,core_area_um2,403563
 shuffle_txs_revb,die_area_um2,406562
-shuffle_txs_revb,eco_cells_changed,458
-shuffle_txs_revb,eco_cells_removed,1
-shuffle_txs_revb,excepted_endpoints,1538
-shuffle_txs_revb,exceptions,4
-shuffle_txs_revb,hold_slack_ns,0.026272
-shuffle_txs_revb,multicycles,3
+shuffle_txs_revb,eco_cells_changed,260
+shuffle_txs_revb,eco_cells_removed,0
+shuffle_txs_revb,excepted_endpoints,2312
+shuffle_txs_revb,exceptions,7
+shuffle_txs_revb,hold_slack_ns,0.026689
+shuffle_txs_revb,multicycles,4
 shuffle_txs_revb,period_ns,1.06667
-shuffle_txs_revb,power_mw,310.572
-shuffle_txs_revb,setup_slack_ns,0.019521
-shuffle_txs_revb,synth_cells,42726
+shuffle_txs_revb,power_mw,313.57
+shuffle_txs_revb,setup_slack_ns,0.032949
+shuffle_txs_revb,synth_cells,42838
 shuffle_txs_revb,timed_endpoints,67660
-shuffle_txs_revb,wire_length_um,1.49118e+06
+shuffle_txs_revb,wire_length_um,1.52722e+06
 txs_slice,bench_both_banks_updates_per_cycle,1
 txs_slice,bench_cycles,18171
 txs_slice,bench_descriptors_per_cycle,1

@@ -35,20 +35,20 @@ other rising edge of ``core_clk``, and is timed with it as one synchronous
 family. Balance neighbouring logic to the block's insertion delay, which is
 budgeted at 595 ps at the slow corner, with at most 100 ps of skew through the
 hierarchy. The port budgets of the interface assume that balance. The top's
-registers are clocked at a mean of 525 ps (``core_clk``) and 509 ps
-(``ctl_clk``) at the slow corner by sign-off's own measure (record run r24 of
-revision 6), 369 ps and 316 ps at the fast corner, and the ports are timed
-against that mean. Across the hierarchy, with every slice's own parasitics
-from sign-off's extraction, the latest register is clocked at 605.2 ps and
-the skew is 72.8 ps at the slow corner with the 5% late derate, so the block
-misses its insertion budget by 10 ps (the project's flat clock check on run
-r24). The latest registers are the distributor's queue entries behind their
-clock gates. Each slice's clock pin is reached at 321.0 to 332.1 ps with the
-derate, against a budget of 310 ps (326 ps with the derate), so four of the
-six pins miss by up to 6 ps, and the slice adds a mean of 220 ps to its
-registers. These misses are open. The flow's own extraction of the same
-layout reads the clock about 3% earlier (587.7 ps), and the top's clock tree
-aims at the slice's insertion as the flow reads it.
+registers are clocked at a mean of 512.8 ps (``core_clk``) and 493.9 ps
+(``ctl_clk``) at the slow corner by sign-off's own measure (record runs of
+r25 on revision 6, the same in both revisions), 350.7 ps and 303.2 ps at the
+fast corner, and the ports are timed against that mean. Across the
+hierarchy, with every slice's own parasitics from sign-off's extraction, the
+latest register is clocked at 594.3 ps (a slice's calendar SRAM) and the
+skew is 77.6 ps at the slow corner with the 5% late derate, within the
+budget of 595 ps and 100 ps (the project's flat clock check on run r25).
+Each slice's clock pin is reached at 322.0 to 333.4 ps with the derate,
+against a budget of 310 ps (326 ps with the derate), so four of the six pins
+miss by up to 7.4 ps, and the slice adds a mean of 220 ps to its registers.
+That miss is open. The flow's own extraction of the same layout reads the
+pins 9 to 19 ps earlier (312.8 to 316.1 ps), and the top's clock tree aims
+at the slice's insertion as the flow reads it.
 
 Port budgets
 ------------
@@ -106,19 +106,17 @@ parasitics, and the static drop at that power. The SRAMs are taken at 3 mW
 for each ``fakeram_256x128`` and 2 mW for each ``fakeram7_64x256``, because
 their views carry no power.
 
-=========================  ==========  =================
-Figure                     Slice       Top with 6 slices
-=========================  ==========  =================
-Power of the workload      48.9 mW     313.0 mW
-Static drop on ``VDD``     0.26%       0.88%
-Static drop on ``VSS``     0.27%       0.99%
-Limit on each rail         0.5%        1.5%
-=========================  ==========  =================
+=========================  ==========  =================  ==========
+Figure                     Slice       Top with 6 slices  Rev B
+=========================  ==========  =================  ==========
+Power of the workload      48.9 mW     313.4 mW           313.6 mW
+Static drop on ``VDD``     0.26%       0.88%              0.88%
+Static drop on ``VSS``     0.27%       1.00%              1.00%
+Limit on each rail         0.5%        1.5%               1.5%
+=========================  ==========  =================  ==========
 
-The figures are from the record sign-off runs of the slice and the top in
-run r24. The top's power counts the six slices. Rev B's power and drop were
-not signed off again on run r24. On revision 5 (run r23) its workload power
-was 310.6 mW, 0.2 mW over rev A's, with the same drop.
+The figures are from the record sign-off runs of the slice, the top and rev
+B in run r25. The top's power counts the six slices.
 
 SRAM views
 ----------
@@ -127,7 +125,7 @@ The SRAMs have typical-corner Liberty views only. Sign-off times every path
 that starts or ends at an SRAM pin from those views, derated by 10% at the
 slow corner, so the slack of those paths, the clock insertion to the SRAM
 clock pins and the power and drop of the SRAMs are estimates. The slice's
-worst hold path at the fast corner (+10.6 ps in run r24) ends at a
+worst hold path at the fast corner (+10.6 ps in runs r24 and r25) ends at a
 control-block SRAM's data input, so that figure is an estimate too. The top's
 worst setup and hold paths do not touch an SRAM.
 
@@ -228,50 +226,46 @@ Timing models against sign-off
 ``make check-models`` reads each revision's models in a wrapper, gives a few
 ports of each interface the same budgets, drivers and loads as the block's
 sign-off, counts the port delays from sign-off's reference clock arrival
-(528.1 ps for ``core_clk`` and 499.0 ps for ``ctl_clk`` at the slow corner,
-369.7 ps and 310.6 ps at the fast one, in rev A), and sets the model's slack beside
-sign-off's own. The figures below are in ps, setup at the slow corner and
-hold at the fast corner, from the sign-off timing of the record runs of r23
-(both revisions) and the views that ``make handoff`` wrote from the same
-layouts. On run r24 the comparison of rev A read a largest difference of
-+44.5 ps (``ack1_data[95]`` hold at the fast corner) and then failed, because
-sign-off's table of that run holds no fast-corner figure for
-``s_axil_wvalid``, so rev B's models were not compared and the table stays
-that of run r23. Sign-off's table keeps the worst path of each register only, so
-each port is one whose own path binds at its register.
+(512.8 ps for ``core_clk`` and 493.9 ps for ``ctl_clk`` at the slow corner,
+350.7 ps and 303.2 ps at the fast one, in both revisions), and sets the
+model's slack beside sign-off's own. The figures below are in ps, setup at
+the slow corner and hold at the fast corner, from the sign-off timing of the
+record runs of r25 (both revisions) and the views that ``make handoff`` wrote
+from the same layouts. Sign-off's table keeps the worst path of each register
+only, so each port is one whose own path binds at its register.
 
-====================  =====  ========  =======  ========  =======
-Port                  Check  Rev A     Rev A    Rev B     Rev B
-                             sign-off  model    sign-off  model
-====================  =====  ========  =======  ========  =======
-``ack0_data[0]``      setup  337.7     356.5    175.6     196.3
-``ack1_data[95]``     setup  270.9     291.9    109.0     131.7
-``ack0_ready``        setup  419.4     431.1    261.3     271.2
-``db_data[0]``        setup  234.8     256.3    233.0     256.1
-``db_ready``          setup  334.1     349.8    335.9     349.9
-``desc_ready``        setup  152.2     159.3    58.3      72.8
-``desc_valid``        setup  360.7     387.7    181.5     208.6
-``desc_data[0]``      setup  386.3     417.7    205.6     237.1
-``s_axil_wvalid``     setup  716.5     747.8    716.5     747.8
-``s_axil_rdata[0]``   setup  817.0     816.8    817.0     816.8
-``ack0_data[0]``      hold   30.6      75.7     33.0      75.9
-``ack1_data[95]``     hold   47.7      91.1     49.9      91.2
-``ack0_ready``        hold   94.8      77.9     92.6      77.8
-``db_data[0]``        hold   43.0      85.0     45.2      85.1
-``db_ready``          hold   112.7     95.8     110.5     95.7
-``desc_ready``        hold   47.0      89.2     56.2      99.1
-``desc_valid``        hold   114.7     89.0     158.2     133.8
-``desc_data[0]``      hold   101.8     71.4     144.1     117.8
-``s_axil_wvalid``     hold   33.4      53.7     33.4      53.7
-``s_axil_rdata[0]``   hold   126.8     131.4    126.8     131.4
-====================  =====  ========  =======  ========  =======
+======================  =====  ========  =======  ========  =======
+Port                    Check  Rev A     Rev A    Rev B     Rev B
+                               sign-off  model    sign-off  model
+======================  =====  ========  =======  ========  =======
+``ack0_data[0]``        setup  350.9     370.3    190.9     210.3
+``ack1_data[95]``       setup  345.0     364.3    185.0     204.3
+``ack0_ready``          setup  418.1     430.9    258.1     270.9
+``db_data[0]``          setup  286.4     304.9    286.4     304.9
+``db_ready``            setup  318.2     334.6    318.2     334.6
+``desc_ready``          setup  107.7     122.6    32.9      47.6
+``desc_valid``          setup  377.0     397.7    168.7     187.7
+``desc_data[0]``        setup  364.7     384.2    117.1     145.3
+``s_axil_arvalid``      setup  724.7     751.7    724.7     751.7
+``s_axil_rdata[0]``     setup  801.3     806.0    801.3     806.0
+``ack0_data[0]``        hold   30.6      69.5     29.6      69.5
+``ack1_data[95]``       hold   31.2      70.1     30.1      70.1
+``ack0_ready``          hold   86.1      72.1     87.1      72.1
+``db_data[0]``          hold   34.3      73.8     33.3      73.8
+``db_ready``            hold   116.9     103.6    118.0     103.6
+``desc_ready``          hold   44.4      84.6     83.1      116.8
+``desc_valid``          hold   104.9     84.7     156.6     141.0
+``desc_data[0]``        hold   101.6     82.3     168.6     151.3
+``s_axil_arvalid``      hold   35.0      56.3     35.0      56.3
+``s_axil_rdata[0]``     hold   133.5     138.0    133.5     138.0
+======================  =====  ========  =======  ========  =======
 
-The models read setup up to 31 ps better than sign-off (0.2 ps worse at
-``s_axil_rdata[0]``), input hold up to 45 ps better and output hold up to
-30 ps worse. The differences are
-alike in both revisions, which points to the method rather than the layout.
-The wrapper carries no on-chip variation and counts from the midway
-reference arrival, while sign-off derates the clock tree early and late by
-5%. This cause has not been checked further. Until it is, time the block
-flat with its netlist and SPEF where a port path has less slack than these
-differences, or keep 50 ps of margin on the model's input hold.
+The models read setup 4.7 to 28.1 ps better than sign-off, input hold up to
+40.5 ps better (``db_data[0]`` in rev B) and output hold up to 20.2 ps worse.
+The differences are alike in both revisions, which points to the method
+rather than the layout. The wrapper carries no on-chip variation and counts
+from the midway reference arrival, while sign-off derates the clock tree
+early and late by 5%. This cause has not been checked further. Until it is,
+time the block flat with its netlist and SPEF where a port path has less
+slack than these differences, or keep 50 ps of margin on the model's input
+hold.

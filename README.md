@@ -145,10 +145,10 @@ which runs the model checks, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with its placement gate and floorplan check, the equivalence proof
 of the placed slice against the RTL, and `signoff run --early` on both levels.
-`.ci/run` calls it. It passed in 20 minutes 37 seconds with an empty home
-folder on a clean clone of commit aada4de, beside rev B's record sign-off,
-with the slice's mutant check open and the unit `chain` and the placed
-utilization listed.
+`.ci/run` calls it. It passed in 20 minutes 34 seconds with an empty home
+folder on a clean clone of commit 98b49b6 (run r25's records), with the
+slice's mutant check open and the unit `chain` and the placed utilization
+listed.
 
     make signoff
 

@@ -140,7 +140,9 @@ non-zero ``rtt``, the sum of ``acked``, the count of ``dup`` and the OR of
 ``rto``, as in the reference model. The result can differ from applying the
 ACKs one by one (an ``rto`` ACK merged with an earlier ACK drops that ACK's
 growth). Such a merge may pass an ``append`` or an ignored doorbell, never an
-``open`` or ``close``.
+``open`` or ``close``. An ``append`` that arrives while an ACK of its
+connection waits in the slice joins that ACK's update. A send made by that
+update is formed with the ``append``'s data end and before the ACK.
 
 Events of different connections have no order between them. In particular,
 two connections of one slice that differ in ID bit 3 are kept in different
@@ -157,8 +159,10 @@ One stream ``desc``, a valid/ready pair with 128 bits of data. ``desc_valid``
 and ``desc_data`` come from flops. ``desc_ready`` is taken combinationally into
 the load enable of the output register, so a descriptor is transferred on every
 edge where ``desc_valid`` and ``desc_ready`` are 1, and the next one, if any,
-appears in the same edge's output. The rate is given under "Throughput and
-latency".
+appears in the same edge's output. A candidate that the window gate drops
+while it waits behind earlier descriptors takes one cycle of its own, so when
+it is next in line the output shows no descriptor for that cycle. The rate is
+given under "Throughput and latency".
 
 ===========  ============  ========================================================
 Bits         Field         Meaning
@@ -176,7 +180,8 @@ Bits         Field         Meaning
 The cycle count is 0 up to and including the third consecutive ``core_clk``
 edge at which ``core_rst_n`` is sampled high, then one more at every edge. A
 descriptor is first presented on ``desc_data`` in the cycle whose count is
-``time + 6``, or later when earlier descriptors are held by ``desc_ready``.
+``time + 6``, or later when earlier descriptors, or candidates dropped behind
+them, are held by ``desc_ready``.
 
 A descriptor never reaches beyond its connection's data end or window edge. For
 every open connection, the bytes from ISN up to ``min(data end, window edge)``

@@ -235,11 +235,12 @@ the state closed, nothing is sent. Otherwise a candidate ``{conn, len,
 snd_nxt, edge}`` is queued, ``snd_nxt += len``, the outstanding bit is set, and
 ``next_send`` is advanced as above.
 
-In an event update the room and ``len`` are taken from the block as read, so
-the send comes before the event, and the candidate carries the edge after the
-event. The send is left out when the update's event is an ``open`` or
-``close`` doorbell, or an ACK that declares a loss or moves ``snd_nxt`` past
-itself. An ACK update whose read was replaced by a joined ``open`` keeps its
+In an event update the room and ``len`` are taken from the block as read
+with the update's data end applied at R+2, so the send comes after the appends
+that the update carries and before its other event fields, and the candidate
+carries the edge after the event. The send is left out when the update's event
+is an ``open`` or ``close`` doorbell, or an ACK that declares a loss or moves
+``snd_nxt`` past itself. An ACK update whose read was replaced by a joined ``open`` keeps its
 send, which is then taken from the opened state. The update then
 reinserts the connection by the eligibility rule below, which for an event
 update with a send is taken before the send's ``snd_nxt`` and can only find
@@ -289,8 +290,9 @@ once or takes a pending entry:
 
 An ACK and an ``append`` change disjoint fields of the control block, and
 eligibility is worked out after both, so one update can apply the two in
-either order with the same result. An entry that holds both is issued as an
-ACK update and carries the data end (the later of its appends) beside the
+either order with the same control block. A send that rides the update sees
+the append and not the ACK. An entry that holds both is issued as an ACK
+update and carries the data end (the later of its appends) beside the
 ACK fields. Update control applies that data end at R+2, as the doorbell
 update would (only when it is ahead of the stored one and the connection is
 not closed). Merged ACKs are combined as before. The age of the entry is
@@ -853,8 +855,10 @@ slice (short when cut), and drops the candidate when no room is left. The
 room ``edge - seq`` and the overshoot ``seq + len - edge`` are worked out side
 by side, because the edge arrives at the start of the cycle: the candidate is
 dropped when the edge is not after ``seq`` and cut when the overshoot is after
-zero. The output skid buffer holds 8 descriptors, and grants stop while its
-free entries are fewer than the candidates in flight plus one.
+zero. The output skid buffer holds 8 descriptors. A skid entry that a later
+edge leaves with no room is dropped when it reaches the head, in a cycle of
+its own that does not load the output register. Grants stop while its free
+entries are fewer than the candidates in flight plus one.
 
 Window edge timing
 ~~~~~~~~~~~~~~~~~~

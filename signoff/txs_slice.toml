@@ -45,3 +45,10 @@ reason = "scan chains are stitched by location after the first global placement 
 top = "txs_slice_lanes_tb"
 files = ["tests/slice/txs_slice_lanes_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Update order and timing at the slice's own ports need lane words planned to the cycle, which the
+# top's distributor does not allow
+[[extra_bench]]
+top = "txs_slice_timing_tb"
+files = ["tests/slice/txs_slice_timing_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

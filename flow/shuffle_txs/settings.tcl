@@ -176,7 +176,10 @@ set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_root_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set trunk_delay_buffer BUFx2_ASAP7_75t_SL
-set trunk_x 24.0
+# The trunk runs north at x = 12 um, on the west edge of the distributor's fence. At 24 um, inside the
+# fence, the router led the second repeater's net 22 um east on M2 around congested rows, and that
+# stage took 49 ps against 31 to 37 ps for the others in run r25.
+set trunk_x 12.0
 set trunk_repeat 100.0
 # The router tapers the trunk's wires to the default width and spacing under a double-width rule
 # (every segment in run r12, and the M6 runs in r14a), and it keeps a double-spacing rule. With the

@@ -9,19 +9,19 @@ shuffle_txs,bench_slice_updates_per_cycle,0.5
 shuffle_txs,bench_slice_updates_per_cycle_both_banks,0.88
 shuffle_txs,bench_window_end_ns,7253.6
 shuffle_txs,bench_window_start_ns,2989.6
-shuffle_txs,cell_area_um2,12853
+shuffle_txs,cell_area_um2,12511.5
 shuffle_txs,core_area_um2,403563
 shuffle_txs,die_area_um2,406562
 shuffle_txs,excepted_endpoints,2312
 shuffle_txs,exceptions,7
-shuffle_txs,hold_slack_ns,0.027937
+shuffle_txs,hold_slack_ns,0.020102
 shuffle_txs,multicycles,4
 shuffle_txs,period_ns,1.06667
-shuffle_txs,power_mw,313.378
-shuffle_txs,setup_slack_ns,0.045232
+shuffle_txs,power_mw,313.159
+shuffle_txs,setup_slack_ns,0.039951
 shuffle_txs,synth_cells,42838
 shuffle_txs,timed_endpoints,67660
-shuffle_txs,wire_length_um,1.5055e+06
+shuffle_txs,wire_length_um,1.49951e+06
 shuffle_txs_revb,bench_both_banks_updates_per_cycle,1
 shuffle_txs_revb,bench_cycles,18171
 shuffle_txs_revb,bench_descriptors_per_cycle,1

@@ -35,20 +35,19 @@ other rising edge of ``core_clk``, and is timed with it as one synchronous
 family. Balance neighbouring logic to the block's insertion delay, which is
 budgeted at 595 ps at the slow corner, with at most 100 ps of skew through the
 hierarchy. The port budgets of the interface assume that balance. The top's
-registers are clocked at a mean of 512.8 ps (``core_clk``) and 493.9 ps
+registers are clocked at a mean of 512.2 ps (``core_clk``) and 494.5 ps
 (``ctl_clk``) at the slow corner by sign-off's own measure (record runs of
-r25 on revision 6, the same in both revisions), 350.7 ps and 303.2 ps at the
+r26 on revision 6, the same in both revisions), 349.5 ps and 303.6 ps at the
 fast corner, and the ports are timed against that mean. Across the
 hierarchy, with every slice's own parasitics from sign-off's extraction, the
-latest register is clocked at 594.3 ps (a slice's calendar SRAM) and the
-skew is 77.6 ps at the slow corner with the 5% late derate, within the
-budget of 595 ps and 100 ps (the project's flat clock check on run r25).
-Each slice's clock pin is reached at 322.0 to 333.4 ps with the derate,
-against a budget of 310 ps (326 ps with the derate), so four of the six pins
-miss by up to 7.4 ps, and the slice adds a mean of 220 ps to its registers.
-That miss is open. The flow's own extraction of the same layout reads the
-pins 9 to 19 ps earlier (312.8 to 316.1 ps), and the top's clock tree aims
-at the slice's insertion as the flow reads it.
+latest register is clocked at 589.7 ps (a distributor queue register) and
+the skew is 73.5 ps at the slow corner with the 5% late derate, within the
+budget of 595 ps and 100 ps (the project's flat clock check on run r26).
+Each slice's clock pin is reached at 309.3 to 320.3 ps with the derate,
+against a budget of 310 ps (326 ps with the derate), and the slice adds a
+mean of 220 ps to its registers. The flow's own extraction of the same
+layout reads the pins 11 to 16 ps earlier (298.1 to 304.6 ps), and the top's
+clock tree aims at the slice's insertion as the flow reads it.
 
 Port budgets
 ------------
@@ -109,14 +108,14 @@ their views carry no power.
 =========================  ==========  =================  ==========
 Figure                     Slice       Top with 6 slices  Rev B
 =========================  ==========  =================  ==========
-Power of the workload      48.9 mW     313.4 mW           313.6 mW
+Power of the workload      48.9 mW     313.2 mW           313.3 mW
 Static drop on ``VDD``     0.26%       0.88%              0.88%
-Static drop on ``VSS``     0.27%       1.00%              1.00%
+Static drop on ``VSS``     0.27%       1.03%              1.03%
 Limit on each rail         0.5%        1.5%               1.5%
 =========================  ==========  =================  ==========
 
 The figures are from the record sign-off runs of the slice, the top and rev
-B in run r25. The top's power counts the six slices.
+B in run r26. The top's power counts the six slices.
 
 SRAM views
 ----------
@@ -125,7 +124,7 @@ The SRAMs have typical-corner Liberty views only. Sign-off times every path
 that starts or ends at an SRAM pin from those views, derated by 10% at the
 slow corner, so the slack of those paths, the clock insertion to the SRAM
 clock pins and the power and drop of the SRAMs are estimates. The slice's
-worst hold path at the fast corner (+10.6 ps in runs r24 and r25) ends at a
+worst hold path at the fast corner (+10.6 ps in runs r24 to r26) ends at a
 control-block SRAM's data input, so that figure is an estimate too. The top's
 worst setup and hold paths do not touch an SRAM.
 
@@ -147,20 +146,17 @@ clock tree and the outline are rev A's. Only the 130 descriptor pins
 other pin keeps its rev A place. Inside the block the ECO adds buffers on the
 descriptor outputs, resizes cells on those outputs and on the paths from
 ``desc_ready``, takes off any hold cell that rev A put on ``desc_ready`` (none
-in run r25), and adds no flop. In run r25 it added 131 cells, resized 112 and
-moved 17 by sign-off's count (260 of the 1,500 allowed). The worst path from
-``desc_ready`` ends at the enable of a selector skid clock gate
-(``u_selector.g_skid[2].u_gate``) with +32.9 ps of setup slack in rev B's
-record sign-off of run r25. The input delay counts from a distributor queue
-register clocked later than the selector's capturing registers, which takes
-most of that budget.
+in run r26), and adds no flop. In run r26 it added 107 cells, resized 65 and
+moved 9 by the flow's count (181 of the 1,500 allowed). Rev B's worst setup
+path in its record sign-off of run r26 is rev A's (+40.0 ps, inside the top),
+and no path from ``desc_ready`` is worse.
 
 The pins keep rev A's pitch and order. Both revisions place them
 counterclockwise round the die, so the group's first pin (``desc_valid``) is
 the southernmost in rev A and the easternmost in rev B. The ECO places the
 group above the descriptor output registers, and the pin placer places rev
 A's group within its edge span, so the pins of both revisions can move from
-one layout to the next. The figures below are pin centres from run r25.
+one layout to the next. The figures below are pin centres from run r26.
 
 ==================  ===============================  ===============================
 Item                Rev A                            Rev B
@@ -168,10 +164,10 @@ Item                Rev A                            Rev B
 Edge                East (x = 823 um)                North (y = 494 um)
 Layer               M4                               M5
 Pitch               0.096 um                         0.096 um
-``desc_valid``      y = 364.764 um                   x = 781.980 um
-``desc_ready``      y = 364.860 um                   x = 781.884 um
-``desc_data[127]``  y = 364.956 um                   x = 781.788 um
-``desc_data[0]``    y = 377.148 um                   x = 769.596 um
+``desc_valid``      y = 364.764 um                   x = 781.788 um
+``desc_ready``      y = 364.860 um                   x = 781.692 um
+``desc_data[127]``  y = 364.956 um                   x = 781.596 um
+``desc_data[0]``    y = 377.148 um                   x = 769.404 um
 ==================  ===============================  ===============================
 
 Each revision is timed in modes of its own. Rev B keeps rev A's rule for the
@@ -231,7 +227,7 @@ sign-off, counts the port delays from sign-off's reference clock arrival
 model's slack beside sign-off's own. The figures below are in ps, setup at
 the slow corner and hold at the fast corner, from the sign-off timing of the
 record runs of r25 (both revisions) and the views that ``make handoff`` wrote
-from the same layouts. Sign-off's table keeps the worst path of each register
+from the same layouts. The comparison was not run again on run r26's layouts. Sign-off's table keeps the worst path of each register
 only, so each port is one whose own path binds at its register.
 
 ======================  =====  ========  =======  ========  =======

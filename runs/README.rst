@@ -76,6 +76,12 @@ r24    top    236863c  ECO             +37.3   0          +28.9  --        0    
 r24b   top    236863c  rev B ECO       +21.4   0          +28.2  --        0    284 of 1,500 changed         r24
 r25    top    236863c  ECO             +45.2   0          +30.0  --        0    19,888 ECO cells             r25
 r25b   top    236863c  rev B ECO       +21.7   0          +29.0  --        0    269 of 1,500 changed         r25
+r26t1  top    236863c  ECO             +44.5   0          +29.5  --        --   trunk at x = 48 um           r26
+r26t2  top    236863c  clock tree      -8.8    --         +10.0  --        --   trunk BUFx16f                r26
+r26t3  top    236863c  ECO             +51.8   0          +30.4  --        --   trunk repeaters every 80 um  r26
+r26t4  top    236863c  ECO             +31.2   0          +23.7  --        --   a split buffer per column    r26
+r26    top    236863c  ECO             +49.6   0          +30.9  --        0    17,775 ECO cells             r26
+r26b   top    236863c  rev B ECO       +33.3   0          +28.1  --        0    181 of 1,500 changed         r26
 =====  =====  =======  ==============  ======  =========  =====  ========  ===  ===========================  ======
 
 Runs revb1 and revb2 are rev B's ECO on the routed tops of runs r14b and
@@ -84,7 +90,7 @@ clean checkout (commit 85e78fc, RTL of 33b19cf), with the top's new clock
 trunk arms and the ECO's slew repair with the scan enable free; its slice is
 r16's, rebuilt the same. Run revb3 is rev B's ECO on r17, with rev B's whole
 sign-off. ``runs/signoff.csv`` is written by the sign-off runs made with
-``--record``, last by those of r25 at all three levels. Runs r18 and revb4 lay out
+``--record``, last by those of r26 at all three levels. Runs r18 and revb4 lay out
 revision 3 with the new floorplans, and the release run rel1 (its own record)
 rebuilt them from a clean checkout and signed off both revisions. The hold of r16 and r16b at the top is the
 flow's fast-corner figure after the ECO; sign-off read r16 at -18.4 ps of
@@ -114,3 +120,8 @@ um and balanced tree levels (commit 668a246), on revision 6 and run r24's
 slice. Its layouts were built again from an empty ``build/`` on a new
 machine, which gave the same slice figures and the same top database, and it
 runs the record sign-off of each configuration on them (``runs/r25.rst``).
+
+Run r26 moves the top's clock trunk out of the distributor fence's crowded
+rows (commit a719242), after four trials from the same placement (r26t1 to
+r26t4), adds the slice timing bench to the slice's sign-off, and runs the
+record sign-off of each configuration on revision 6 (``runs/r26.rst``).

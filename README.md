@@ -8,43 +8,40 @@ ASAP7 at 937.5 MHz as six hardened slices of 512 connections each (four
 control-block and two calendar SRAMs per slice) under a top level that holds
 the event distributor, the send selector and the AXI4-Lite registers.
 
-**Release 1.0 rests on commit c72e6a8 (run rel1), and the design is not
-signed off.** The release run built both revisions from a clean checkout with
+**Release 1.0 rests on commit c72e6a8 (run rel1), and was not signed
+off.** The release run built both revisions from a clean checkout with
 an empty `build/` and gave **SIGNOFF PASS** under `--release` on the slice,
 the top and rev B, but the project's flat clock check failed there, and a
 unit bench trial showed that the ACK-to-calendar limit of 24 cycles was not
 guaranteed. Release 1.1 has not been run.
 
-**Revision 6 (commit 236863c) is laid out, and run r25 gives the record
-sign-off of the slice, the top and rev B on it.** Each control-block bank of
-a slice has a slot scan of its own, so a slice with due work in both banks
-retires one update per cycle and two slices supply one descriptor per cycle.
-A scan hit dropped for a pending event of its connection rides that event's
-update, and the head rewind rides the next update of its connection, so a
-connection's own events never hold its sends or rewinds back. The core reset
-pin's two-cycle exception covers only its fall through the internal resets,
-and the top's clock tree aims at the slice's own insertion, with its register
-sinks clustered within 40 um. Run r25 built every layout from an empty
-`build/` and gave SIGNOFF OPEN on the slice (open on its mutant score alone),
-and on the top and rev B (each open only because the slice is open).
+**Revision 6 (commit 236863c) is laid out, and run r26 gives the record
+sign-off of the slice, the top and rev B on it: SIGNOFF PASS on the slice and
+the top, SIGNOFF PASS on rev B.** Each control-block bank of a slice has a
+slot scan of its own, so a slice with due work in both banks retires one
+update per cycle and two slices supply one descriptor per cycle. A scan hit
+dropped for a pending event of its connection rides that event's update, and
+the head rewind rides the next update of its connection, so a connection's
+own events never hold its sends or rewinds back. The core reset pin's
+two-cycle exception covers only its fall through the internal resets, and
+the top's clock tree aims at the slice's own insertion, with its register
+sinks clustered within 40 um and its trunk clear of the distributor's
+crowded rows. The project's flat clock check passes on sign-off's
+extraction. These are not release runs: no run under `--release` has been
+made on revision 6.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure, or below:
 
-- Slice mutants: 76.7% of the all draw against 85%, and by the design's own
-  bench, which binds at a release, 73.3% of all and 65% of control (run r25's
-  slice sign-off, the same as run r24's). The top and rev B pass both draws.
-  Several survivors change only ACK latency, stall timing or a wasted decide
-  cycle, which no test at the block's ports sees.
-- The flat clock check on sign-off's extraction: four of six slice clock
-  pins at up to 333.4 ps against 326 ps. The latest register now meets the
-  insertion cap (594.3 ps against 595 ps, a slice calendar SRAM), with 77.6
-  ps of skew. On the flow's own extraction the same layout passes (pins
-  312.8 to 316.1 ps).
 - An ACK behind a third chained entry of its connection reaches its calendar
   bit in 28 cycles (unit `chain`, design review R6-1).
 - The slice fills 53.4% of its core when placed, against the floorplan
   check's 53.0%, and 54.50% routed, against the outline check's 52% +/- 2,
   with the outline frozen.
+- Slice mutants by the design's own bench alone, which is what binds at a
+  release: 73.3% of the all draw against 85% and 65% of control against 70%
+  (run r26). The slice timing bench and the lane bench bring them to 90% and
+  80%, which is what a non-release sign-off counts, so a release run would
+  fail there.
 
 Known weaknesses: a send owed to a follower that leaves the pending table as
 it joins its leader's update waits for a new scan hit (design review R8-1),
@@ -57,44 +54,44 @@ each revision, now at 236863c after revision 6 (see the specification's "RTL
 freeze"). The outlines stay as they were frozen: the slice at 170 x 221 um
 (1:1.3) and the block at 823 x 494 um (5:3). An RTL change needs a reason
 from a report, a review or a failing test. No ECO or metal-change script was
-retired by runs r24 and r25: the top's ECO and rev B's ECO run on the new
+retired by runs r24 to r26: the top's ECO and rev B's ECO run on the new
 layout as before.
 
-![Routed top, 823 x 494 um, six slices in two rows of three with their SRAMs, drawn up to M3 (run r25, picture made by make pictures)](doc/images/shuffle_txs_routed.png)
+![Routed top, 823 x 494 um, six slices in two rows of three with their SRAMs, drawn up to M3 (run r26, picture made by make pictures)](doc/images/shuffle_txs_routed.png)
 
 ## Targets and results
 
 Figures name their run in `runs/`. "Sign-off" means the `signoff` command's
-own figure from the record runs of run r25 (revision 6, commit 236863c, with
-the flow of commit 668a246), and the own checks' figures are from the same
+own figure from the record runs of run r26 (revision 6, commit 236863c, with
+the flow of commit a719242), and the own checks' figures are from the same
 layouts. Release 1.0's figures are in `runs/rel1.rst`.
 
-| Target | Specification | Rev A (r25) | Rev B (r25) |
+| Target | Specification | Rev A (r26) | Rev B (r26) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS under `--release` | slice OPEN (27 checks pass, mutants open), top OPEN (28 pass, open on the slice's level) | OPEN (29 pass, open on the slice's level) |
+| Sign-off verdict | SIGNOFF PASS under `--release` | slice PASS (28 checks), top PASS (29 checks), not under `--release` | PASS (30 checks), not under `--release` |
 | Clock, slice | 937.5 MHz (1.066667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps | setup +37.2 ps, fast hold +10.6 ps | same slice |
-| Clock, top | as above; ACK 400 ps and descriptors 420 ps at rev A, 560 and 530 ps at rev B | setup +45.2 ps (the `core_rst_n` fall into `ack1_ready_q`), fast hold +28.6 ps (+27.9 ps in shift) | setup +32.9 ps (a `desc_ready` path), fast hold +26.7 ps in `func_revb` |
-| Clock, flat | as above | setup +22.9 ps and hold +25.5 ps at the slow corner, setup +252.4 ps and hold +10.5 ps at the fast corner (own check) | no sink past rev A's by 3 ps (flow's extraction) |
-| Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | **322.0 to 333.4 ps, open** (own flat check) | as rev A |
-| Insertion cap and skew through the hierarchy | 595 ps, 100 ps | 594.3 ps and 77.6 ps (own flat check) | 0 of 15,665 sinks past the 3 ps limit |
+| Clock, top | as above; ACK 400 ps and descriptors 420 ps at rev A, 560 and 530 ps at rev B | setup +40.0 ps (slice 1's `cand_data[1]` into the selector), fast hold +20.1 ps in `func` and `shift` (an AXI4-Lite read index into a status snapshot register) | setup +40.0 ps (the same path as rev A), fast hold +20.1 ps in `func_revb` |
+| Clock, flat | as above | setup +32.1 ps and hold +25.5 ps at the slow corner, setup +227.7 ps and hold +10.5 ps at the fast corner (own check) | no sink past rev A's by 3 ps (flow's extraction) |
+| Slice clock pin | 310 ps, 325.5 ps with the 5% late derate | 309.3 to 320.3 ps (own flat check) | as rev A |
+| Insertion cap and skew through the hierarchy | 595 ps, 100 ps | 589.7 ps and 73.5 ps (own flat check) | 0 of 15,665 sinks past the 3 ps limit |
 | Insertion inside a slice | 230 ps | mean 219.5 ps, port skew 17.4 ps | same slice |
 | Slice cells | planned 24,000 | 67,153 (14,277 flops) after synthesis | same |
-| Top's own cells | planned 15,000 | 42,844 after synthesis | 260 changed by the ECO |
+| Top's own cells | planned 15,000 | 42,838 after synthesis | 181 (flow's count) changed by the ECO |
 | Slices | 8 planned, 6 accepted | 6, see the specification's "Size and slice count" | same |
 | Slice outline and utilization | 1:1.3 at 52% | 170 x 221 um, **54.50% routed, open** (own check, 52% +/- 2) | same |
 | Block outline | 5:3, channels at most 12 um | 823 x 494 um, channels 11.87 and 11.74 um | same |
 | Bench coverage, own bench | 90% of lines and branches | slice 99.7% and 99.1%, top 99.6% and 98.5% | 99.6% and 98.5% |
-| Mutants caught | 85% of 30, 70% of 20 in control, by the own bench at a release | slice **76.7% and 75%, open** (73.3% and 65% by the own bench), top 90% and 80% | 90% and 80% |
+| Mutants caught | 85% of 30, 70% of 20 in control, by the own bench at a release | slice 90% and 80% with its extra benches (**73.3% and 65% by the own bench, short of a release**), top 90% and 80% | 90% and 80% |
 | Events in | 2 per cycle | 2.0000 | 2.0000 |
 | Descriptors out | 1 per cycle | 1.0000 | 1.0000 |
 | Slice updates | 1 every 2 cycles | 0.5000 in one bank, 1.0000 over both banks | same |
 | ACK to calendar bit | 24 cycles at most | checked by an RTL assertion in every bench run; 24 at most in the update control unit bench, except **28 behind a third chained entry, open** | same RTL |
 | Candidate to descriptor | 5 cycles at most | never exceeded (RTL assertion) | same RTL |
-| SLVT share | 32% of cells at most | 10.21% of the block (own check) | 10.23% (`scripts/check_slvt.py` on rev B's DEF) |
-| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.26% / 0.27%, top 0.88% / 1.00% (VDD / VSS) | 0.88% / 1.00% |
-| Power | workload at the typical corner | slice 48.9 mW, top 313.4 mW | 313.6 mW |
+| SLVT share | 32% of cells at most | 11.08% of the block (own check) | not counted on rev B's DEF in run r26 |
+| Static IR drop | 0.5% in a slice, 1.5% at the top | slice 0.26% / 0.27%, top 0.88% / 1.03% (VDD / VSS) | 0.88% / 1.03% |
+| Power | workload at the typical corner | slice 48.9 mW, top 313.2 mW | 313.3 mW |
 | DRC | none | 0 at both levels, on the windows that sign-off draws | 0, on the windows drawn |
-| Rev B cell changes | at most 1,500, no new flop | -- | 260 by sign-off's count (131 added, 112 resized, 17 moved), none removed, no flop; proved equivalent with `scan_en` at 0 |
+| Rev B cell changes | at most 1,500, no new flop | -- | 181 by the flow's count (107 added, 65 resized, 9 moved), none removed, no flop; proved equivalent with `scan_en` at 0 |
 | Scan | chains balanced within 10% | 12 chains of 8,442 to 8,444 flops, shift simulation passes with no mismatch | same chains |
 | Unknown outputs after reset | none | none at the top or the slice (own four-state check) | same RTL |
 
@@ -145,9 +142,9 @@ which runs the model checks, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the slice flow through
 placement with its placement gate and floorplan check, the equivalence proof
 of the placed slice against the RTL, and `signoff run --early` on both levels.
-`.ci/run` calls it. It passed in 20 minutes 34 seconds with an empty home
-folder on a clean clone of commit 98b49b6 (run r25's records), with the
-slice's mutant check open and the unit `chain` and the placed utilization
+`.ci/run` calls it. It passed in 24 minutes 13 seconds with an empty home
+folder on a clean clone of commit c08c78b (run r26's slice and top records),
+beside rev B's sign-off, with the unit `chain` and the placed utilization
 listed.
 
     make signoff
@@ -163,9 +160,9 @@ take `SLICE_SIGNOFF_JOBS` and `TOP_SIGNOFF_JOBS` (both default to
 `SIGNOFF_JOBS`). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars. A release compares its
 figures with `runs/signoff.csv` and may not write them, so record them first
-on the same layouts (run r25 did so for the slice, the top and rev B of
+on the same layouts (run r26 did so for the slice, the top and rev B of
 revision 6); the layouts repeat exactly at the same `THREADS` (8 in runs r22
-to r25, where a new machine gave the same top database). Run r17 used
+to r26; a new machine gave the same top database in run r25). Run r17 used
 
     make signoff THREADS=4 CORES=10-13 SLICE_SIGNOFF_JOBS=10 TOP_SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record
 

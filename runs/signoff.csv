@@ -32,21 +32,21 @@ shuffle_txs_revb,bench_slice_updates_per_cycle,0.5
 shuffle_txs_revb,bench_slice_updates_per_cycle_both_banks,0.88
 shuffle_txs_revb,bench_window_end_ns,7253.6
 shuffle_txs_revb,bench_window_start_ns,2989.6
-shuffle_txs_revb,cell_area_um2,12864.2
+shuffle_txs_revb,cell_area_um2,12520.3
 shuffle_txs_revb,core_area_um2,403563
 shuffle_txs_revb,die_area_um2,406562
-shuffle_txs_revb,eco_cells_changed,260
+shuffle_txs_revb,eco_cells_changed,178
 shuffle_txs_revb,eco_cells_removed,0
 shuffle_txs_revb,excepted_endpoints,2312
 shuffle_txs_revb,exceptions,7
-shuffle_txs_revb,hold_slack_ns,0.026689
+shuffle_txs_revb,hold_slack_ns,0.020102
 shuffle_txs_revb,multicycles,4
 shuffle_txs_revb,period_ns,1.06667
-shuffle_txs_revb,power_mw,313.57
-shuffle_txs_revb,setup_slack_ns,0.032949
+shuffle_txs_revb,power_mw,313.336
+shuffle_txs_revb,setup_slack_ns,0.039951
 shuffle_txs_revb,synth_cells,42838
 shuffle_txs_revb,timed_endpoints,67660
-shuffle_txs_revb,wire_length_um,1.52722e+06
+shuffle_txs_revb,wire_length_um,1.52113e+06
 txs_slice,bench_both_banks_updates_per_cycle,1
 txs_slice,bench_cycles,18171
 txs_slice,bench_descriptors_per_cycle,1
